@@ -1,0 +1,626 @@
+module output_arbiter #(
+  parameter int OUTPUT_INDEX = 0
+) (
+  input  logic        clk,
+  input  logic        reset,
+  input  logic [1:0]  cell_phase,
+  input  logic        msg_valid,
+  input  logic [7:0]  msg_data,
+  output logic        msg_pop,
+  output logic [15:0] grant_onehot,
+  output logic [3:0]  grant_input,
+  output logic [2:0]  grant_class,
+  output logic        grant_last,
+  output logic        grant_first,
+  input  logic        accepted,
+  output logic        init_done,
+  input  logic        cfg_request,
+  input  logic        cfg_write,
+  input  logic [7:0]  cfg_address,
+  input  logic [15:0] cfg_wdata,
+  output logic        cfg_done,
+  output logic [15:0] cfg_rdata,
+  input  logic        scan_en
+);
+
+  // phases
+  logic phase0;
+  logic phase1;
+  logic phase2;
+  logic phase3;
+
+  assign phase0 = cell_phase == 2'd0;
+  assign phase1 = cell_phase == 2'd1;
+  assign phase2 = cell_phase == 2'd2;
+  assign phase3 = cell_phase == 2'd3;
+
+  // queue states
+  logic [127:0] listed;
+  logic [127:0] leaving;
+  logic [127:0] apply_select;
+  logic [127:0] remove_select;
+
+  // list and head word
+  logic        list_valid;
+  logic [6:0]  head;
+  logic [6:0]  tail;
+  logic        first_pending;
+  logic        word_valid;
+  logic [6:0]  word_address;
+  logic [6:0]  head_next;
+  logic [11:0] head_credit;
+  logic [11:0] head_quantum;
+
+  // loop control
+  logic        read_issued;
+  logic        granted_cell;
+  logic        grant_live;
+  logic        removal_pending;
+  logic        write_back;
+  logic        tail_link_pending;
+  logic [6:0]  tail_link_address;
+
+  // rebuild and initialization
+  logic        rebuild_active;
+  logic [7:0]  rebuild_count;
+  logic        rebuild_found;
+  logic [6:0]  init_count;
+
+  // register access
+  logic        cfg_served;
+  logic        cfg_read_wait;
+  logic [10:0] diagnostic_mask;
+  logic [15:0] corrected_count;
+  logic [15:0] uncorrectable_count;
+  logic [15:0] protocol_count;
+  logic        last_error_link;
+  logic [6:0]  last_error_index;
+
+  // error events
+  logic        link_single_event;
+  logic        link_double_event;
+  logic        credit_single_event;
+  logic        credit_double_event;
+  logic        protocol_event;
+
+  // sram ports
+  logic        read_enable;
+  logic [6:0]  read_address;
+  logic [63:0] read_data;
+  logic        write_enable;
+  logic [6:0]  write_address;
+  logic [63:0] write_data;
+  logic [63:0] write_mask;
+
+  // message decode
+  logic       msg_nonempty;
+  logic [6:0] msg_queue;
+  logic [6:0] lookup_index;
+  logic       lookup_listed;
+  logic       lookup_leaving;
+  logic       head_listed;
+  logic       head_leaving;
+  logic       any_listed;
+  logic       emptying;
+
+  assign msg_nonempty = msg_data[7];
+  assign msg_queue = msg_data[6:0];
+
+  // the rebuild scan borrows the message lookup, since the staging fifo is stopped meanwhile
+  assign lookup_index = rebuild_active ? rebuild_count[6:0] : msg_queue;
+  assign lookup_listed = listed[lookup_index];
+  assign lookup_leaving = leaving[lookup_index];
+  assign head_listed = listed[head];
+
+  // every queue in the list is LISTED or LEAVING, so one lookup serves the head
+  assign head_leaving = !head_listed;
+
+  assign any_listed = |listed;
+  assign emptying = list_valid && !any_listed && !rebuild_active;
+
+  // register access decode
+  logic        cfg_start;
+  logic        cfg_quantum_write;
+  logic        cfg_quantum_read;
+  logic        cfg_status_access;
+  logic [11:0] cfg_quantum;
+  logic        cfg_word_hit;
+
+  assign cfg_start = cfg_request && !cfg_served && !cfg_read_wait && init_done && !rebuild_active;
+  assign cfg_quantum_write = cfg_start && cfg_write && !cfg_address[7] && phase2;
+  assign cfg_quantum_read = cfg_start && !cfg_write && !cfg_address[7] && !phase3;
+  assign cfg_status_access = cfg_start && cfg_address[7];
+  assign cfg_quantum = (cfg_wdata[11:0] == 12'd0) ? 12'd1 : cfg_wdata[11:0];
+  assign cfg_word_hit = cfg_quantum_write && word_valid && cfg_address[6:0] == word_address;
+
+  // message rules
+  logic msg_protocol_error;
+  logic needs_append;
+  logic append_slot;
+  logic hold_for_removal;
+  logic msg_apply;
+  logic append_now;
+
+  assign msg_protocol_error = msg_nonempty ? lookup_listed : !lookup_listed;
+  assign needs_append = msg_nonempty && !lookup_listed && !lookup_leaving;
+  assign append_slot = phase1 || (phase2 && !cfg_quantum_write);
+
+  // a head that may be removed at this p2 edge keeps its non-empty message waiting one cycle
+  assign hold_for_removal = phase2 && msg_nonempty && lookup_leaving && msg_queue == head && (removal_pending || (grant_live && grant_last));
+
+  assign msg_pop = msg_valid && init_done && !rebuild_active && !emptying && !hold_for_removal && (!needs_append || append_slot);
+  assign msg_apply = msg_pop && !msg_protocol_error;
+  assign append_now = msg_pop && needs_append;
+
+  // head word check
+  logic [6:0]  link_corrected;
+  logic        link_single;
+  logic        link_double;
+  logic [23:0] credit_corrected;
+  logic        credit_single;
+  logic        credit_double;
+  logic        head_kept;
+  logic        word_present;
+  logic        link_fault;
+  logic        credit_one;
+  logic        loop_active;
+  logic        grant_valid;
+  logic        removal_check;
+  logic        rebuild_start;
+  logic        word_load;
+
+  secded_decode #(
+    .DATA_WIDTH  (7),
+    .CHECK_WIDTH (4)
+  ) u_link_decode (
+    .data         (read_data[6:0]),
+    .check        (read_data[11:7]),
+    .corrected    (link_corrected),
+    .single_error (link_single),
+    .double_error (link_double)
+  );
+
+  secded_decode #(
+    .DATA_WIDTH  (24),
+    .CHECK_WIDTH (5)
+  ) u_credit_decode (
+    .data         (read_data[35:12]),
+    .check        (read_data[41:36]),
+    .corrected    (credit_corrected),
+    .single_error (credit_single),
+    .double_error (credit_double)
+  );
+
+  assign head_kept = word_valid && word_address == head;
+  assign word_present = read_issued || head_kept;
+  assign link_fault = read_issued && link_double;
+  assign credit_one = read_issued ? (credit_double || credit_corrected[11:0] == 12'd1) : head_credit == 12'd1;
+
+  assign loop_active = phase0 && list_valid && !rebuild_active && word_present;
+  assign grant_valid = loop_active && head_listed && !link_fault;
+  assign removal_check = loop_active && head_leaving && !link_fault;
+  assign rebuild_start = loop_active && link_fault;
+  assign word_load = loop_active && read_issued && !link_fault;
+
+  // p2 list update
+  logic       list_update;
+  logic       accepted_last;
+  logic       remove_now;
+  logic       move_now;
+  logic       append_to_head;
+  logic [6:0] effective_next;
+
+  assign list_update = phase2 && list_valid;
+  assign accepted_last = grant_live && accepted && grant_last;
+  assign remove_now = list_update && head_leaving && (removal_pending || accepted_last);
+  assign append_to_head = append_now && tail == head;
+  assign move_now = list_update && head_listed && accepted_last && (head != tail || append_now);
+  assign effective_next = append_to_head ? msg_queue : head_next;
+
+  // rebuild scan
+  logic rebuild_scan;
+  logic rebuild_hit;
+  logic rebuild_end;
+
+  assign rebuild_scan = rebuild_active && !rebuild_count[7];
+  assign rebuild_hit = rebuild_scan && (lookup_listed || lookup_leaving);
+  assign rebuild_end = rebuild_active && rebuild_count[7];
+
+  // write port schedule
+  logic        init_write;
+  logic        rebuild_write;
+  logic        tail_link_write;
+  logic        append_write;
+  logic        credit_write;
+  logic        link_write;
+  logic [6:0]  link_value;
+  logic [23:0] credit_value;
+  logic [4:0]  link_check;
+  logic [5:0]  credit_check;
+
+  assign init_write = !init_done && !reset;
+  assign rebuild_write = rebuild_found && (rebuild_hit || rebuild_end);
+  assign tail_link_write = phase0 && tail_link_pending;
+  assign append_write = append_now && list_valid;
+  assign credit_write = init_write || cfg_quantum_write || (phase3 && write_back);
+  assign link_write = init_write || rebuild_write || tail_link_write || append_write;
+
+  always_comb begin
+    if (init_write) begin
+      write_address = init_count;
+    end else if (rebuild_active) begin
+      write_address = tail;
+    end else if (tail_link_write) begin
+      write_address = tail_link_address;
+    end else if (append_write) begin
+      write_address = tail;
+    end else if (cfg_quantum_write) begin
+      write_address = cfg_address[6:0];
+    end else begin
+      write_address = word_address;
+    end
+  end
+
+  always_comb begin
+    if (init_write || rebuild_end) begin
+      link_value = 7'd0;
+    end else if (rebuild_active) begin
+      link_value = rebuild_count[6:0];
+    end else if (tail_link_write) begin
+      // tail still names the moved head here, since no append lands between the p2 and p0 edges
+      link_value = tail;
+    end else begin
+      link_value = msg_queue;
+    end
+  end
+
+  always_comb begin
+    if (init_write) begin
+      credit_value = {12'd1, 12'd1};
+    end else if (cfg_quantum_write) begin
+      credit_value = {cfg_quantum, cfg_quantum};
+    end else begin
+      credit_value = {head_quantum, head_credit};
+    end
+  end
+
+  secded_encode #(
+    .DATA_WIDTH  (7),
+    .CHECK_WIDTH (4)
+  ) u_link_encode (
+    .data  (link_value),
+    .check (link_check)
+  );
+
+  secded_encode #(
+    .DATA_WIDTH  (24),
+    .CHECK_WIDTH (5)
+  ) u_credit_encode (
+    .data  (credit_value),
+    .check (credit_check)
+  );
+
+  assign write_enable = link_write || credit_write;
+  assign write_data[6:0] = link_value;
+  assign write_data[11:7] = link_check ^ (init_write ? 5'd0 : diagnostic_mask[10:6]);
+  assign write_data[35:12] = credit_value;
+  assign write_data[41:36] = credit_check ^ (cfg_quantum_write ? diagnostic_mask[5:0] : 6'd0);
+  assign write_data[63:42] = '0;
+  assign write_mask = {{22{init_write}}, {30{credit_write}}, {12{link_write}}};
+
+  // read port
+  logic loop_read;
+
+  assign loop_read = phase3 && list_valid && !rebuild_active && !head_kept;
+  assign read_enable = loop_read || cfg_quantum_read;
+  assign read_address = phase3 ? head : cfg_address[6:0];
+
+  sram_2p_128x64 u_sram (
+    .clk           (clk),
+    .scan_en       (scan_en),
+    .read_enable   (read_enable),
+    .read_address  (read_address),
+    .read_data     (read_data),
+    .write_enable  (write_enable),
+    .write_address (write_address),
+    .write_data    (write_data),
+    .write_mask    (write_mask)
+  );
+
+  // queue state update
+  always_comb begin
+    apply_select = '0;
+    remove_select = '0;
+    apply_select[msg_queue] = msg_apply;
+    remove_select[head] = remove_now;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      listed <= '0;
+      leaving <= '0;
+    end else begin
+      listed <= (listed & ~apply_select) | (apply_select & {128{msg_nonempty}});
+      leaving <= (leaving & ~apply_select & ~remove_select & ~{128{emptying}}) | (apply_select & {128{!msg_nonempty}});
+    end
+  end
+
+  // list registers
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      list_valid <= 1'b0;
+      head <= 7'd0;
+      tail <= 7'd0;
+    end else if (rebuild_start) begin
+      list_valid <= 1'b0;
+    end else if (rebuild_active) begin
+      if (rebuild_hit && !rebuild_found) begin
+        head <= rebuild_count[6:0];
+      end
+      if (rebuild_hit) begin
+        tail <= rebuild_count[6:0];
+      end
+      if (rebuild_end) begin
+        list_valid <= rebuild_found;
+      end
+    end else if (emptying) begin
+      list_valid <= 1'b0;
+    end else if (append_now && !list_valid) begin
+      list_valid <= 1'b1;
+      head <= msg_queue;
+      tail <= msg_queue;
+    end else begin
+      if (remove_now && head == tail && !append_now) begin
+        list_valid <= 1'b0;
+      end
+      if (remove_now || move_now) begin
+        head <= effective_next;
+      end
+      if (move_now) begin
+        tail <= head;
+      end else if (append_now) begin
+        tail <= msg_queue;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      first_pending <= 1'b0;
+    end else if (append_now && !list_valid && !rebuild_active) begin
+      first_pending <= 1'b1;
+    end else if (rebuild_start || emptying || remove_now || move_now || (phase2 && grant_live && accepted)) begin
+      first_pending <= 1'b0;
+    end
+  end
+
+  // old tail link of a moved head
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      tail_link_pending <= 1'b0;
+    end else if (move_now) begin
+      tail_link_pending <= 1'b1;
+    end else if (phase0) begin
+      tail_link_pending <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (move_now) begin
+      tail_link_address <= append_now ? msg_queue : tail;
+    end
+  end
+
+  // head word registers, kept current by every write to their address
+  logic link_hit;
+
+  assign link_hit = link_write && !rebuild_active && (word_load ? write_address == head : (word_valid && write_address == word_address));
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      word_valid <= 1'b0;
+    end else if (rebuild_start || !init_done) begin
+      word_valid <= 1'b0;
+    end else if (word_load) begin
+      word_valid <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (loop_active && read_issued) begin
+      word_address <= head;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (link_hit) begin
+      head_next <= link_value;
+    end else if (word_load) begin
+      head_next <= link_corrected;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (word_load) begin
+      head_credit <= credit_double ? 12'd1 : credit_corrected[11:0];
+      head_quantum <= credit_double ? 12'd1 : credit_corrected[23:12];
+    end else if (cfg_word_hit) begin
+      head_credit <= cfg_quantum;
+      head_quantum <= cfg_quantum;
+    end else if (phase2 && granted_cell && accepted) begin
+      head_credit <= grant_last ? head_quantum : head_credit - 12'd1;
+    end
+  end
+
+  // loop flags
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      read_issued <= 1'b0;
+      granted_cell <= 1'b0;
+      grant_live <= 1'b0;
+      removal_pending <= 1'b0;
+      write_back <= 1'b0;
+    end else begin
+      read_issued <= loop_read;
+      if (phase0) begin
+        granted_cell <= grant_valid;
+        grant_live <= grant_valid;
+        removal_pending <= removal_check;
+        write_back <= loop_active && !link_fault;
+      end else begin
+        if (phase2) begin
+          granted_cell <= 1'b0;
+        end
+        if (phase2 || emptying) begin
+          grant_live <= 1'b0;
+          removal_pending <= 1'b0;
+        end
+        if (phase3) begin
+          write_back <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // grant
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      grant_onehot <= 16'd0;
+      grant_input <= 4'd0;
+      grant_class <= 3'd0;
+      grant_last <= 1'b0;
+      grant_first <= 1'b0;
+    end else if (phase0) begin
+      grant_onehot <= grant_valid ? (16'd1 << head[6:3]) : 16'd0;
+      grant_input <= head[6:3];
+      grant_class <= head[2:0];
+      grant_last <= credit_one;
+      grant_first <= first_pending;
+    end
+  end
+
+  // initialization and rebuild
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      init_count <= 7'd0;
+      init_done <= 1'b0;
+    end else if (!init_done) begin
+      init_count <= init_count + 7'd1;
+      init_done <= init_count == 7'd127;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      rebuild_active <= 1'b0;
+      rebuild_count <= 8'd0;
+      rebuild_found <= 1'b0;
+    end else if (rebuild_start) begin
+      rebuild_active <= 1'b1;
+      rebuild_count <= 8'd0;
+      rebuild_found <= 1'b0;
+    end else if (rebuild_active) begin
+      rebuild_count <= rebuild_count + 8'd1;
+      rebuild_found <= rebuild_found || rebuild_hit;
+      rebuild_active <= !rebuild_end;
+    end
+  end
+
+  // error events
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      link_single_event <= 1'b0;
+      link_double_event <= 1'b0;
+      credit_single_event <= 1'b0;
+      credit_double_event <= 1'b0;
+      protocol_event <= 1'b0;
+    end else begin
+      link_single_event <= loop_active && read_issued && link_single;
+      link_double_event <= loop_active && read_issued && link_double;
+      credit_single_event <= loop_active && read_issued && credit_single;
+      credit_double_event <= loop_active && read_issued && credit_double;
+      protocol_event <= msg_pop && msg_protocol_error;
+    end
+  end
+
+  // status counters
+  logic [16:0] corrected_sum;
+  logic [16:0] uncorrectable_sum;
+
+  assign corrected_sum = {1'b0, corrected_count} + 17'(link_single_event) + 17'(credit_single_event);
+  assign uncorrectable_sum = {1'b0, uncorrectable_count} + 17'(link_double_event) + 17'(credit_double_event);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      corrected_count <= 16'd0;
+      uncorrectable_count <= 16'd0;
+      protocol_count <= 16'd0;
+      last_error_link <= 1'b0;
+      last_error_index <= 7'd0;
+    end else begin
+      corrected_count <= corrected_sum[16] ? 16'hffff : corrected_sum[15:0];
+      uncorrectable_count <= uncorrectable_sum[16] ? 16'hffff : uncorrectable_sum[15:0];
+      if (protocol_event && protocol_count != 16'hffff) begin
+        protocol_count <= protocol_count + 16'd1;
+      end
+      if (link_single_event || link_double_event) begin
+        last_error_link <= 1'b1;
+        last_error_index <= word_address;
+      end else if (credit_single_event || credit_double_event) begin
+        last_error_link <= 1'b0;
+        last_error_index <= word_address;
+      end
+    end
+  end
+
+  // diagnostic mask, each part cleared once used
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      diagnostic_mask <= 11'd0;
+    end else if (cfg_status_access && cfg_write && cfg_address[2:0] == 3'd3) begin
+      diagnostic_mask <= cfg_wdata[10:0];
+    end else begin
+      if (cfg_quantum_write) begin
+        diagnostic_mask[5:0] <= 6'd0;
+      end
+      if (link_write && !init_write) begin
+        diagnostic_mask[10:6] <= 5'd0;
+      end
+    end
+  end
+
+  // register access handshake
+  logic [15:0] status_value;
+
+  always_comb begin
+    case (cfg_address[2:0])
+      3'd0: status_value = corrected_count;
+      3'd1: status_value = uncorrectable_count;
+      3'd2: status_value = {8'd0, last_error_link, last_error_index};
+      3'd3: status_value = {5'd0, diagnostic_mask};
+      3'd4: status_value = protocol_count;
+      default: status_value = 16'd0;
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      cfg_served <= 1'b0;
+      cfg_read_wait <= 1'b0;
+      cfg_done <= 1'b0;
+      cfg_rdata <= 16'd0;
+    end else begin
+      cfg_read_wait <= cfg_quantum_read;
+      cfg_done <= cfg_quantum_write || cfg_read_wait || cfg_status_access;
+      cfg_served <= cfg_request && (cfg_served || cfg_quantum_write || cfg_read_wait || cfg_status_access);
+      if (cfg_read_wait) begin
+        cfg_rdata <= {4'd0, credit_double ? 12'd1 : credit_corrected[23:12]};
+      end else if (cfg_status_access) begin
+        cfg_rdata <= status_value;
+      end else if (cfg_quantum_write) begin
+        cfg_rdata <= 16'd0;
+      end
+    end
+  end
+
+endmodule
