@@ -1,0 +1,199 @@
+Lerici-SCH design review
+========================
+
+The plan was reviewed before design work against the Lerici-SCH requirements,
+by working concrete cases through it and recomputing its budgets. Rows R1 to R11
+are the faults of the first review, and rows S1 to S6 the cases of the second
+review of the arbiter loop and the pickers. Every fix is part of the Lerici-SCH
+specification, and no requirement was eased. Testbench runs are named by their
+``+test`` argument.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - R1
+     - Every input announces its 128 queues with the output varying fastest, so
+       all 16 lists hold the same order and all heads meet on input 0. A pointer
+       that moves one past every accept takes each output once in 8 cells, the
+       credits run out together, and the outputs move on together. Each output
+       carries a grant in 2 cell times of 16 (12.5%).
+     - high
+     - A picker holds an accepted output until a grant with the last-cell bit
+       and then moves its pointer past it, so pairs leave an input one turn
+       apart.
+     - * reference model with lists filled in one order and in random
+         orders, quanta 1, 64 and 4095, before the picker RTL
+       * ``+test=workload`` (``output_grant_pct_min``)
+   * - R2
+     - With quantum 1, output 7 grants eight one-cell queues that all become
+       ``LEAVING``. A new message is appended behind eight stale entries, each
+       removed in its own cell time, and is granted 32 cycles after entry
+       instead of 12.
+     - high
+     - When no queue of an arbiter is ``LISTED``, its list is emptied in one
+       cycle. Queues keep their remaining credit on leaving, so no refill is
+       needed then.
+     - ``+test=latency`` with stale entries ahead of the new message
+   * - R3
+     - All 16 links send to output 5, and link 3 then takes a message for idle
+       output 7 into its second entry. Seen only at the link head, it reaches
+       output 7 about 16 cycles late and is granted 21 to 24 cycles after
+       entry.
+     - high
+     - The crossbar may take the younger entry when the two entries address
+       different outputs. The limit applies to a message that reaches an empty
+       list having entered while no other message for its output was in the
+       block, and the budget is 10 cycles.
+     - * ``+test=latency`` with the congested output on the same link
+       * ``+test=burst``
+       * the latency check on every qualifying message in every run
+   * - R4
+     - Queue H heads output 2 with quantum 8 and credit 5. A host write of
+       quantum 2 lands after the loop's credit write, the next read has already
+       returned the old word, and the loop's next write stores credit 3 with
+       quantum 8 over the new quantum.
+     - high
+     - The head word is held in registers for the cell time, and a register
+       write to the head updates them, so the loop's own write carries the new
+       quantum.
+     - ``+test=registers``, writing the head's quantum while it is granted every
+       cell and checking the read-back and the turn lengths
+   * - R5
+     - List [5, 9] after initialization. 5 moves to the tail and 9 becomes head.
+       If the tail link 9.next = 5 is written after the read of 9, 9 later moves
+       with next = 0, an ``IDLE`` queue becomes head and queue 5 is lost.
+     - medium
+     - Write slots are assigned (credit at the end of p3, tail link at the end
+       of the next p0, appends at the end of p1 and p2), and a link write to the
+       head also updates the head registers.
+     - * Murphi model of the arbiter loop
+       * ``+test=small_lists``
+   * - R6
+     - Queue (3, 0) of output 5 holds cells and is ``LISTED``. A pulse on
+       ``rst_n`` empties every list, and input 3 never reports the queue again,
+       since it reports only changes.
+     - high
+     - Each input-port block must announce every non-empty queue again once
+       ``req_ready`` rises after a reset of the ``clk`` domain.
+     - ``+test=reset_clk`` in mid-traffic, with an input-port model that
+       announces again, checking that throughput recovers
+   * - R7
+     - Head H is ``LEAVING`` at p0, so its removal is set up. A non-empty
+       message for H in p1 returns it to ``LISTED`` without an append, the p2
+       update removes it anyway, and H is never granted again.
+     - high
+     - Removal is decided in p2 from the state at that time. A head that is
+       ``LISTED`` again stays, to be granted in the next cell time.
+     - * Murphi model of the arbiter loop with messages in every phase
+       * ``+test=protocol``
+   * - R8
+     - Lists 10, 20, 30. A double error in the head's link starts the rebuild
+       scan, queue 25 is appended by a message during the scan, and the scan
+       appends it again, which makes queue 20 unreachable.
+     - high
+     - An uncorrectable link error cancels that cell time's grant and stops the
+       loop and the staging FIFO until the rebuild ends.
+     - ``+test=ecc``, injecting a double link error under traffic through the
+       diagnostic mask and checking that every backlogged queue is granted
+       afterwards
+   * - R9
+     - ``req_ready`` is high when ``rst_n`` falls between edges. Its synchronous
+       reset acts one or two edges later, so a message is taken into logic being
+       reset and lost. A register read during the initialization returns the old
+       quantum.
+     - medium
+     - ``req_ready`` and every grant and crossbar valid bit are gated by the
+       asynchronously asserted reset synchronizer output. Register accesses wait,
+       with ``reg_ack`` low, until the initialization ends.
+     - ``+test=reset_clk`` and ``+test=reset_reg`` with the reset falling
+       between edges in mid-traffic and an access in the first cycle after each
+       reset
+   * - R10
+     - The SRAM Liberty charges 1.345 pJ per clock edge on each clock pin. With
+       free-running clocks that is over 4.5 mW a macro, to which sign-off adds
+       1.5 mW. The 16 macros then draw about 100 mW and the VDD drop on a 40 um
+       bump grid comes out near 3.5%, over the 3% limit.
+     - high
+     - Each SRAM clock pin has its own clock gate, enabled only in cycles that
+       read or write, and the grid is sized for the Liberty power plus 1.5 mW a
+       macro, with source points along the straps under each bump pad.
+     - * sign-off power and IR run on the workload
+       * the project's VDDA check
+   * - R11
+     - Each SRAM clock pin is 25 fF. Hung on a leaf after the tree is built, it
+       gives 92 ps slew at the typical corner (limit 60 ps) and shifts that leaf
+       by 35 to 50 ps. A hand-built trunk with many gated branches is estimated
+       at 84 ps skew in this kit, and a clock gate adds 45 to 70 ps to a tree of
+       about 300 ps.
+     - medium
+     - A clock gate per SRAM clock pin beside the macro, placed before the tree
+       is built. The tree builder builds every net below the trunk, gated ones
+       included. The aim is 320 ps, with SLVT clock buffers if needed.
+     - * clock insertion script at every corner
+       * sign-off clocks check
+   * - S1
+     - A non-empty message for the head that is being removed in p2, or one
+       arriving in the cycle in which the list is emptied, returns the queue to
+       ``LISTED`` while it leaves the list, so the queue is ``LISTED`` outside the
+       list and never granted.
+     - high
+     - Fixed in the arbiter. The message stays in the staging FIFO for one
+       cycle, then sees the queue ``IDLE`` and appends it normally.
+     - * Murphi models of the messages and of the arbiter loop
+       * ``+test=protocol``
+       * ``+test=random``
+   * - S2
+     - The list is emptied while a grant is in flight to a head that has become
+       ``LEAVING``. The p2 update of that grant then moves the head or sets a new
+       head from links of an emptied list.
+     - high
+     - Fixed in the arbiter. The head and tail update of the grant in flight is
+       cancelled, and its accept only charges or refills the credit.
+     - * Murphi model of the arbiter loop
+       * ``+test=small_lists``
+       * ``+test=random``
+   * - S3
+     - A queue that reaches an empty list is granted to an input that holds two
+       outputs with long turns. Its grant is refused until one of those turns
+       ends, far beyond the 12-cycle limit.
+     - high
+     - Fixed by the picker priority. A first grant is a priority grant and
+       displaces a held output for that cell time. The held output stays held
+       and loses no credit.
+     - * reference model
+       * ``+test=latency``
+       * the latency check in every run
+   * - S4
+     - An output whose head has one cell left grants an input that holds two
+       other outputs. The grant is refused for a whole turn of a held output, and
+       the output idles meanwhile.
+     - high
+     - Fixed by the picker priority. A last-cell grant is a priority grant and
+       displaces a held output for that cell time.
+     - * reference model
+       * ``+test=workload`` (``output_grant_pct_min``)
+       * ``+test=random``
+   * - S5
+     - A queue that becomes ``LEAVING`` while other queues of its output are
+       ``LISTED`` stays in the list until it reaches the head, where it is
+       removed without a grant.
+     - medium
+     - Open in this revision. Each stale ``LEAVING`` entry costs its output one
+       cell time. Throughput with every queue backlogged is unaffected, since no
+       queue leaves then, and a list without ``LISTED`` queues is still emptied
+       in one cycle.
+     - No fix to cover. ``+test=random`` runs with stale entries present.
+   * - S6
+     - The head keeps its credit until its empty message is handled, so the next
+       grant can name a queue that its input has already reported empty.
+     - medium
+     - Specified. The input-port block pops nothing, sends an idle cell and no
+       second empty message, and the grant is charged like any other.
+     - ``+test=random`` and ``+test=protocol``, whose input-port model follows
+       the rule and checks that no protocol error is counted

@@ -1,0 +1,143 @@
+Lerici-SCH integration notes
+============================
+
+Lerici-SCH is a flat hard block of about 132 x 185 um in the ASAP7 kit, placed
+twice on the chip, once per crossbar plane. Its request and grant pins face the
+input-port blocks on the west edge, its crossbar setting pins face the crossbar
+block on the east edge, and the register port, clocks, resets and scan are on
+the south edge. The ports and registers are specified in the Lerici-SCH
+interface specification.
+
+Views
+-----
+
+The Makefile builds the hand-off views from the routed database.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - View
+     - Content
+   * - GDS
+     - layout of the block, with the SRAM and sensor macros referenced by cell
+       name
+   * - LEF
+     - abstract with the outline, pins, supply pins and routing obstructions
+   * - Liberty
+     - timing model of the ports
+   * - netlist
+     - Verilog netlist after routing, with the scan chains stitched
+   * - SPEF
+     - parasitics of the routed block
+   * - SDC
+     - constraints of the ``func`` and ``shift`` modes
+
+The SRAM has only a typical timing view, which sign-off derates by 10% at every
+corner, so the timing of paths through the SRAMs is an estimate. The sensor is a
+black box with its own LEF, Liberty and behavioural Verilog views, which the
+chip takes from the same source as this block.
+
+Port budgets
+------------
+
+Each budget is the part of the cycle given to the outside of the block. It counts
+from the mean clock arrival at the block's registers, so the chip's clock must
+reach this block and its neighbours with the same insertion delay. The
+constraints drive every input with ``BUFx2_ASAP7_75t_L`` and load every output
+with 4 fF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 20 30
+
+   * - Interface
+     - Outside
+     - Inside
+     - Neighbour
+   * - request link inputs
+     - 600 ps
+     - 541 ps
+     - input-port blocks
+   * - ``req_ready``
+     - 600 ps
+     - 541 ps
+     - input-port blocks
+   * - grant link
+     - 560 ps
+     - 581 ps
+     - input-port blocks
+   * - crossbar setting
+     - 420 ps
+     - 721 ps
+     - crossbar block (abutting)
+   * - register port
+     - 4.0 ns
+     - 5.97 ns
+     - host on ``reg_clk``
+   * - scan ports (``shift``)
+     - 4.0 ns
+     - 5.97 ns
+     - chip scan control
+
+The inside figures leave 35 ps of setup uncertainty out of the 1.176 ns or 10 ns
+period. ``rst_n`` and ``reg_rst_n`` are asynchronous and are bounded by a
+maximum delay of one ``clk`` period to their synchronizers.
+
+Supplies
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 15 35 35
+
+   * - Net
+     - Voltage
+     - Pins
+     - Static IR budget
+   * - VDD
+     - 0.7 V
+     - M9 straps under the bump pads
+     - 3% (21 mV) from the bumps
+   * - VSS
+     - 0 V
+     - M9 straps under the bump pads
+     - 3% (21 mV) from the bumps
+   * - VDDA
+     - 0.7 V
+     - own M9 pin above the sensor
+     - 2% (14 mV) from its bump
+
+The block expects VDD and VSS bumps that alternate on a 40 um grid with 16 um
+pads over its outline, and VDDA on its own bump above the sensor. The IR budgets
+above are the block's own share and start at the bump pads, so the package and
+bump drop must be budgeted by the chip on top of them. The sensor draws 0.6 mA
+from VDDA. Each SRAM draws up to about 3.3 mW, made of the 1.5 mW of the
+requirements, its Liberty clock-pin power with gated clocks and 0.13 mW of
+leakage.
+The logic power is measured on the workload, and the figure is recorded in
+``runs/``.
+
+Signals use M1 to M7, and M8 and M9 carry the block's power mesh, so no chip
+signal should cross the block.
+
+Clocks
+------
+
+The clock latency target is 350 ps from the ``clk`` pin to every flop and macro
+clock pin, the sensor's 60 ps internal latency included, with skew within
+80 ps. The block aims at 320 ps. The input-port and crossbar blocks are expected
+to meet the same insertion, so that the port budgets hold at the chip level.
+``reg_clk`` has the same limit and reaches only the south strip.
+
+In the ``shift`` mode both clocks run at 10 ns with ``scan_en`` at 1. The nine
+scan chains are stitched after placement, chains 0 to 7 on ``clk`` and chain 8
+on ``reg_clk``.
+
+Reset and start-up
+------------------
+
+``rst_n`` is shared with the input-port blocks. After it is released the block
+initializes its SRAMs for 128 cycles before ``req_ready`` rises, and each
+input-port block must then announce every non-empty queue again. ``reg_rst_n``
+resets only the register-port front end and may be applied alone.

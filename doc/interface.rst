@@ -1,0 +1,558 @@
+Lerici-SCH interface
+====================
+
+Lerici-SCH connects to the 16 input-port blocks of its plane through request and
+grant links, drives the crossbar through the crossbar setting, and is configured
+through a register port. All traffic ports are on ``clk`` (1.176 ns). The
+register port is on ``reg_clk`` (10 ns), which is asynchronous to ``clk``. A
+cell time is 4 cycles of ``clk``. Its phases p0 to p3 and the scheduling rules
+are those of the Lerici-SCH specification, Arbiter loop and Accept picker.
+
+Ports
+-----
+
+Multi-port buses are flat packed vectors. Port ``i`` of a bus of width ``w``
+occupies bits ``[w*i+w-1 : w*i]``. Budgets are the external input or output
+delay in the ``func`` mode, counted from the mean clock arrival at the block's
+registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 7 10 14 33 8
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Budget
+     - Edge
+   * - ``clk``
+     - in
+     - 1
+     -
+     -
+     - south
+   * - ``reg_clk``
+     - in
+     - 1
+     -
+     -
+     - south
+   * - ``rst_n``
+     - in
+     - 1
+     - asynchronous
+     - maximum delay of one ``clk`` period
+     - south
+   * - ``reg_rst_n``
+     - in
+     - 1
+     - asynchronous
+     - maximum delay of one ``clk`` period
+     - south
+   * - ``req_valid``
+     - in
+     - 16
+     - ``clk``
+     - 600 ps input
+     - west
+   * - ``req_msg``
+     - in
+     - 128 (16 x 8)
+     - ``clk``
+     - 600 ps input
+     - west
+   * - ``req_ready``
+     - out
+     - 16
+     - ``clk``
+     - 600 ps output
+     - west
+   * - ``gnt_link``
+     - out
+     - 256 (16 x 16)
+     - ``clk``
+     - 560 ps output
+     - west
+   * - ``xbar_setting``
+     - out
+     - 80 (16 x 5)
+     - ``clk``
+     - 420 ps output
+     - east
+   * - ``reg_req``, ``reg_write``
+     - in
+     - 1 each
+     - ``reg_clk``
+     - 4.0 ns input
+     - south
+   * - ``reg_addr``
+     - in
+     - 12
+     - ``reg_clk``
+     - 4.0 ns input
+     - south
+   * - ``reg_wdata``
+     - in
+     - 16
+     - ``reg_clk``
+     - 4.0 ns input
+     - south
+   * - ``reg_ack``
+     - out
+     - 1
+     - ``reg_clk``
+     - 4.0 ns output
+     - south
+   * - ``reg_rdata``
+     - out
+     - 16
+     - ``reg_clk``
+     - 4.0 ns output
+     - south
+   * - ``scan_en``
+     - in
+     - 1
+     - both
+     - 4.0 ns input in ``shift``, held at 0 in ``func``
+     - south
+   * - ``scan_in``
+     - in
+     - 9
+     - chains 0 to 7 ``clk``, chain 8 ``reg_clk``
+     - 4.0 ns input in ``shift``
+     - south
+   * - ``scan_out``
+     - out
+     - 9
+     - as ``scan_in``
+     - 4.0 ns output in ``shift``
+     - south
+
+On the west edge the pins are interleaved by port, with port 0 at the south end
+and each port's request pins next to its grant pins. The crossbar setting pins
+are in output order with output 0 at the south end.
+
+Request link
+------------
+
+Each input-port block has one request link (``req_valid[i]``, ``req_msg[8i+7:8i]``,
+``req_ready[i]``). A message is transferred on a rising edge of ``clk`` at which
+``req_valid`` and ``req_ready`` are both high. ``req_ready`` comes from a
+register and does not depend on ``req_valid``. While ``req_valid`` is high and
+``req_ready`` is low, the sender must hold ``req_msg`` stable.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 20 65
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 7
+     - ``nonempty``
+     - 1 when the queue became non-empty, 0 when it became empty
+   * - 6:3
+     - ``output``
+     - output of the queue
+   * - 2:0
+     - ``class``
+     - class of the queue
+
+The input is implied by the link. Each link takes at most one message per cycle.
+The link buffer holds two messages, and ``req_ready`` falls when it cannot take
+another. A full staging FIFO holds messages in the link buffers, which then
+back-pressure.
+
+Grant link
+----------
+
+Each input has one grant link ``gnt_link[16i+15:16i]`` with two slots. Each slot
+is ``{valid, output[3:0], class[2:0]}``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Bits
+     - Content
+   * - 7:0
+     - the accepted grant of the lower output number, or the only one
+   * - 15:8
+     - the accepted grant of the higher output number, when there are two
+
+Within a slot, bit 7 (or 15) is ``valid``, bits 6:3 (or 14:11) the output and
+bits 2:0 (or 10:8) the class. An input receives at most two accepted grants per
+cell time. The grant link registers load on the edge that ends p2 and clear on
+the edge that ends p3, so a grant link is non-zero in exactly one cycle of each
+cell time in which its input accepted a grant, and zero otherwise. An unused
+slot is all zero. A slot asks the input-port block for one cell of the named
+queue.
+
+Crossbar setting
+----------------
+
+Each output has one field ``xbar_setting[5o+4:5o]`` of ``{valid, input[3:0]}``.
+It loads on the edge that ends p2, the same edge on which the grant links of that
+cell time load, and holds for the whole cell time of 4 cycles until the next such
+edge. ``valid`` is 1 when the output's grant was accepted, and ``input`` names
+the accepted input. ``input`` has no meaning while ``valid`` is 0.
+
+For every output ``o`` and input ``i``, ``xbar_setting`` of ``o`` is
+``{1, i}`` exactly when the grant link of ``i`` carries a slot with output ``o``
+loaded on the same edge. Every output has at most one accepted grant per cell
+time.
+
+Cell timing
+-----------
+
+The cell phase starts at p0 in the first cycle after the ``clk`` reset
+synchronizer releases and never slips. Grant links are therefore non-zero only
+in cycles 4k + 3 counted from that cycle, and the crossbar setting changes only
+at the start of those cycles.
+
+The figure measured at the ports is the latency from message to grant. It
+counts from the edge that transfers a non-empty message to the edge that puts
+its grant on the grant link. For a message that reaches an empty list, entered
+while no other message for its output was in the block, and whose first grant
+did not meet two other priority grants at its input, the latency is at most 12
+cycles. The derivation and the conditions are in the Lerici-SCH specification,
+Latency to grant.
+
+Register port
+-------------
+
+Handshake
+~~~~~~~~~
+
+The register port uses a level four-phase handshake on ``reg_clk``. The host
+raises ``reg_req`` with ``reg_write``, ``reg_addr`` and, for a write,
+``reg_wdata``, and holds all of them stable until it sees ``reg_ack`` high. The
+block performs the access and raises ``reg_ack``. For a read, ``reg_rdata`` is
+valid while ``reg_ack`` is high. The host then drops ``reg_req``, and the block
+drops ``reg_ack``. The host may start the next access once ``reg_ack`` is low.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 30 12 28 10 10
+
+   * - Step
+     - Event
+     - ``reg_req``
+     - ``reg_write``, ``reg_addr``, ``reg_wdata``
+     - ``reg_ack``
+     - ``reg_rdata``
+   * - 1
+     - idle
+     - 0
+     - free
+     - 0
+     - free
+   * - 2
+     - host requests
+     - 1
+     - stable
+     - 0
+     - free
+   * - 3
+     - block acknowledges
+     - 1
+     - stable
+     - 1
+     - valid (read)
+   * - 4
+     - host releases
+     - 0
+     - free
+     - 1
+     - free
+   * - 5
+     - block releases, back to step 1
+     - 0
+     - free
+     - 0
+     - free
+
+The number of ``reg_clk`` cycles between steps 2 and 3 is not fixed. It
+includes the synchronization into the ``clk`` domain and back and a wait for a
+free SRAM slot, and an access waits, with ``reg_ack`` low, while the ``clk``
+domain is in reset or initializing. On a write, ``reg_rdata`` carries no defined
+value.
+
+Register map
+~~~~~~~~~~~~
+
+Addresses are 12 bits and data 16 bits. Bits not listed read 0 and are ignored
+on a write. Reset values are those after a ``clk`` reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 22 8 40 14
+
+   * - Address
+     - Register
+     - Access
+     - Fields
+     - Reset
+   * - 0x000 to 0x7FF
+     - quantum of ``{output[3:0], input[3:0], class[2:0]}`` (address bits 10:7,
+       6:3, 2:0)
+     - r/w
+     - [11:0] quantum, a write of 0 stores 1
+     - 1
+   * - 0x800
+     - sensor control
+     - r/w
+     - bit 0 enable, bit 1 select, bit 2 start
+     - 0
+   * - 0x801
+     - sensor status
+     - r
+     - [11:0] code, bit 15 done, as captured from the sensor
+     -
+   * - 0x810 + o
+     - corrected-error count of output o
+     - r
+     - [15:0] count, saturating
+     - 0
+   * - 0x820 + o
+     - uncorrectable-error count of output o
+     - r
+     - [15:0] count, saturating
+     - 0
+   * - 0x830 + o
+     - last error address of output o
+     - r
+     - [6:0] queue ``{input, class}``, bit 7 set for the link field
+     - 0
+   * - 0x840 + o
+     - diagnostic check-bit mask of output o
+     - r/w
+     - [5:0] credit field check bits, [10:6] link field check bits
+     - 0
+   * - 0x850 + o
+     - protocol error count of output o
+     - r
+     - [15:0] count, saturating
+     - 0
+
+Other addresses read 0. Writes to read-only or unused addresses are
+acknowledged and ignored.
+
+A quantum write also reloads the queue's credit to the new quantum. A quantum
+read returns the stored quantum, which is the last value written (1 for a
+written 0), or 1 after a ``clk`` reset or after an uncorrectable error in that
+word's credit field. Register reads return corrected data and change no counter.
+
+The sensor control bits drive the sensor's ``enable``, ``select`` and ``start``
+inputs directly and are not cleared by the block. The sensor status follows the
+sensor's ``code`` and ``done`` outputs.
+
+The error counters count every corrected and every uncorrectable error that the
+loop finds in its head word. The last error address is written for either kind.
+
+Diagnostic mask
+~~~~~~~~~~~~~~~
+
+The mask of output ``o`` inverts stored check bits in that output's SRAM. Mask
+bits 5:0 act on the next quantum write to output ``o`` and bits 10:6 on the next
+write of any link field in output ``o``. Each part clears itself once used. The
+bit positions are those of the Lerici-SCH specification, SRAM word and codes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 50
+
+   * - Mask bits
+     - Check bits
+     - SRAM word bits
+   * - 4:0
+     - C0 to C4
+     - 40:36
+   * - 5
+     - CP
+     - 41
+   * - 9:6
+     - L0 to L3
+     - 10:7
+   * - 10
+     - LP
+     - 11
+
+One inverted bit gives a corrected error and two give an uncorrectable one, when
+the word is next read as a head. An error injected into the word of the current
+head by a quantum write is overwritten by the loop's own credit write in that
+cell time and is never seen.
+
+Resets
+------
+
+Each clock domain can be reset alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Port
+     - ``rst_n`` (``clk`` domain)
+     - ``reg_rst_n`` (``reg_clk`` domain)
+   * - request links
+     - ``req_ready`` falls as ``rst_n`` falls, before any edge, and rises after
+       the 128-cycle initialization
+     - unchanged
+   * - grant links and crossbar setting
+     - every valid bit falls as ``rst_n`` falls and stays 0 until the
+       initialization has ended
+     - unchanged
+   * - register port
+     - an access that has not been acknowledged waits and is performed after the
+       initialization (a write possibly a second time), one already acknowledged
+       completes
+     - ``reg_ack`` falls on the first ``reg_clk`` edge, and an access not yet
+       acknowledged may or may not be performed
+   * - state
+     - every list empty, every quantum and credit 1, counters, last error
+       addresses, masks and sensor control 0
+     - unchanged
+
+While a valid bit is 0 the other bits of its slot or field have no meaning.
+After ``rst_n`` is released, an access or a message presented in the first
+cycle waits for the initialization, since ``req_ready`` and ``reg_ack`` stay
+low until it ends. After ``reg_rst_n`` is released, an access presented in the
+first ``reg_clk`` cycle is performed once and acknowledged normally.
+
+After a reset of the ``clk`` domain every list is empty. The input-port blocks
+share ``rst_n`` with this block, and each must send a non-empty message for
+every queue that is non-empty when ``req_ready`` first rises after the reset.
+Without that, a backlogged queue would never be granted again, since an
+input-port block reports only changes.
+
+Collisions
+----------
+
+Two links to one output in one cycle
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The crossbar passes one message per output per cycle and chooses among the
+inputs in round-robin order, with the pointer one past the last winner. The
+other message waits in its link buffer. The order of messages of one queue is
+kept, and the order between queues is free. A link buffer whose older entry
+waits for a busy output may pass its younger entry to another output.
+
+An append and a head move in one cell time
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+When a queue is appended in the same cell time in which the head's turn ends and
+the head moves to the tail, the appended queue is placed first. With the list
+[A, B] and a non-empty message for C, the list becomes [B, C, A].
+
+A register write to the head's word
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The write takes effect in the head registers at once, and the loop's own credit
+write stores it. The credit is reloaded to the new quantum ``Q``. After the cell
+time of the write, the turn in progress ends after at most ``Q`` further
+accepted grants, and every later turn of that queue is exactly ``Q`` accepted
+grants long. A read of the quantum returns ``Q``.
+
+A status message in each loop phase
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A message is handled in the phase in which it leaves the staging FIFO. The
+outcomes for a message about the head H of a list are given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 45 45
+
+   * - Phase
+     - Non-empty message, H ``LEAVING``
+     - Empty message, H ``LISTED``
+   * - p0
+     - H returns to ``LISTED`` before the p2 update and stays at the head with
+       its credit. If it got no grant in this cell time, it is granted in the
+       next one.
+     - The grant of this cell time stands. If it is accepted with credit 1, H
+       leaves the list in p2. Otherwise H stays at the head, gets no grant in the
+       next cell time and is removed then.
+   * - p1
+     - as in p0
+     - as in p0
+   * - p2
+     - If H is removed in this p2, the message stays in the staging FIFO for one
+       cycle and then appends H at the tail. Otherwise H returns to ``LISTED`` in
+       its place.
+     - As in p0, except that a grant accepted with credit 1 either removes H or
+       moves it to the tail as a ``LEAVING`` entry. Either order is allowed.
+   * - p3
+     - If H was removed in p2, the message appends it. Otherwise H returns to
+       ``LISTED`` and is granted in the next cell time.
+     - H gets no grant in the next cell time and is removed then.
+
+A non-empty message for a ``LEAVING`` queue that is not the head returns it to
+``LISTED`` in its place, and one for an ``IDLE`` queue appends it. A ``LEAVING``
+entry behind the head costs its output one cell time without a grant when it
+reaches the head. When no queue of an output is ``LISTED``, its list is emptied
+in one cycle. A non-empty message arriving in that cycle waits one cycle and is
+then appended, and a grant in flight then only charges or refills its credit.
+
+ECC errors in the head word
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A single error in either field is corrected and the grant goes ahead. The error
+is counted and its address captured. The credit field is written back corrected
+in the same cell time. The link field is written back by the next write of that
+queue's link, and until then the error is counted again on every read of the
+word as a head.
+
+A double error in the credit field sets the queue's credit and quantum to 1
+until the quantum is written again.
+
+A double error in the link field cancels that cell time's grant. The output then
+grants nothing while it rebuilds its list from its queue states, appending every
+``LISTED`` and ``LEAVING`` queue in index order (``{input, class}`` ascending).
+Its staging FIFO is stopped meanwhile, so the request links back-pressure.
+Credits are kept.
+
+A grant naming an empty queue
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A queue stays at the head with its credit until its empty message is handled, so
+it can be granted after its input reported it empty. The input-port block then
+pops nothing, sends an idle cell and sends no second empty message. The grant is
+charged like any other.
+
+More than two grants at one input
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The input's accept picker takes two in the order of the Lerici-SCH
+specification, Accept picker. A refused grant costs no credit and is issued again
+in the next cell time.
+
+Register accesses and the loop
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A register write of a quantum takes the p2 write slot, and an append then waits
+for the next p1. A register read uses a read edge that the loop does not use.
+The loop is never delayed beyond that, and a register access waits for its slot,
+which changes only the time to ``reg_ack``.
+
+Input-port block
+----------------
+
+To work with this block, each input-port block must:
+
+* send one non-empty message when a queue goes from empty to non-empty, and one
+  empty message when a granted cell empties it, so that the messages of one queue
+  alternate, starting with a non-empty one,
+* hold each message on its link until it is transferred,
+* send one cell of the named queue for every slot of its grant link, in the cell
+  time given by the crossbar setting loaded on the same edge,
+* for a slot naming a queue that is already empty, pop nothing, send an idle cell
+  and send no second empty message,
+* after a reset of the ``clk`` domain, send a non-empty message for every queue
+  that is non-empty when ``req_ready`` first rises.
+
+A non-empty message for a queue already ``LISTED``, and an empty message for a
+queue that is ``IDLE`` or ``LEAVING``, are protocol errors. They are counted in
+the protocol error count of the output and change nothing.

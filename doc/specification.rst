@@ -1,0 +1,836 @@
+Lerici-SCH specification
+========================
+
+Lerici-SCH is the crossbar scheduler of one plane of the switch. It takes queue
+status messages from 16 input-port blocks, keeps one list of backlogged queues
+for each of 16 outputs, and issues at most one accepted grant per output in
+every cell time of 4 cycles. The block runs at 850 MHz in the ASAP7 kit and is
+built flat as the single sign-off level ``lerici_sch``, with 16 two-port SRAM
+macros (``fakeregfile_128x64``) and one thermal and supply sensor
+(``thermal_sensor``). The chip places it twice, once per crossbar plane.
+
+The targets are those of the Lerici-SCH requirements, Targets. Everything seen at
+the ports and registers is given in the Lerici-SCH interface specification, and
+the notes for chip integration are in the Lerici-SCH integration notes.
+
+Function
+--------
+
+Scheduling
+~~~~~~~~~~
+
+The scheduling discipline is SRA+, the single round-robin arbitration with
+deficit-credit weighting of the single round-robin QoS schedulers paper,
+section 4.1. Every input-port block keeps 128 virtual output queues (16 outputs
+by 8 classes) and reports each change of a queue between empty and non-empty
+with one status message. Each output arbiter keeps its backlogged queues in FIFO
+order as a linked list and grants the queue at the head of its list once per
+cell time. An accepted grant charges one cell of credit. When the credit runs
+out, it is refilled by the queue's quantum and the queue moves to the tail, so
+each class receives grants in proportion to its quantum.
+
+The block differs from the paper in three ways. An input accepts at most two
+grants per cell time, chosen by its accept picker. A refused grant costs no
+credit, so the same queue is granted again in the next cell time. A queue that
+becomes empty keeps its remaining credit instead of losing it, and is refilled
+only when its credit runs out.
+
+Data flow
+~~~~~~~~~
+
+A status message enters a two-entry link buffer on its request link. The request
+crossbar moves at most one message per output per cycle into that output's
+staging FIFO. The output arbiter takes messages from the FIFO, updates the
+queue's state and appends the queue to its list where needed. In every cell
+time the arbiter reads the head word from its SRAM, checks it, and sends a grant
+to the accept picker of the head's input. Each picker accepts up to two grants
+and returns an accept bit to every output. The accepted grants leave on the
+grant links, and each output's accepted input leaves on the crossbar setting.
+
+Units
+~~~~~
+
+The cell counts are estimates. The measured counts are recorded in ``runs/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 55 15
+
+   * - Module
+     - Count
+     - Function
+     - Cells (est.)
+   * - ``request_link``
+     - 16
+     - two-entry skid buffer for one request link, with registered ready
+     - 1,000
+   * - ``request_crossbar``
+     - 1
+     - round-robin choice, for each output, among the link buffer entries that
+       address it, one message per output per cycle
+     - 4,000
+   * - ``staging_fifo``
+     - 16
+     - arrival FIFO of ``STAGING_DEPTH`` entries of
+       ``{nonempty, input[3:0], class[2:0]}``
+     - 3,200
+   * - ``output_arbiter``
+     - 16
+     - queue states, list control, SRAM schedule, SEC-DED, credit, grant
+     - 35,000
+   * - ``accept_picker``
+     - 16
+     - accepts up to two grants for one input and builds its grant link slots
+     - 5,600
+   * - ``register_port``
+     - 1
+     - four-phase handshake, clock-domain crossing, register decode and status
+     - 1,500
+   * - ``sensor_control``
+     - 1
+     - sensor control register and code capture
+     - 100
+   * - ``sram_2p_128x64``
+     - 16
+     - wrapper around ``fakeregfile_128x64`` with a clock gate on each clock pin
+     - macro
+   * - ``clock_gate``, ``sync_cell``, ``reset_sync``
+     -
+     - wrappers around the kit's clock gate and flip-flops
+     -
+
+The total is about 50,000 cells. The 256 bits of queue state in each arbiter are
+the largest single item. ``STAGING_DEPTH`` costs about 25 cells per entry in each
+of the 16 FIFOs (400 cells per step of depth).
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 66
+
+   * - Clock
+     - Period
+     - Contents
+   * - ``clk``
+     - 1.176 ns (850 MHz)
+     - everything except the register-port front end
+   * - ``reg_clk``
+     - 10 ns (100 MHz), asynchronous to ``clk``
+     - register-port handshake and its synchronizers
+
+``rst_n`` resets the ``clk`` domain and ``reg_rst_n`` resets the ``reg_clk``
+domain. Both are active low, asserted asynchronously and released through a
+``reset_sync`` of two flops with asynchronous clear in their own domain. Every
+other register has a synchronous active-high reset taken from the synchronizer
+output, because the kit's scan flops have no asynchronous reset. The outputs
+that open a port (``req_ready`` and every grant and crossbar valid bit) are also
+gated by the synchronizer output, which falls with ``rst_n`` before any clock
+edge, and by ``init_done``, which rises when every arbiter has initialized its
+SRAM.
+
+In the ``func`` mode ``scan_en`` is 0 and the clocks run at the periods above.
+In the ``shift`` mode ``scan_en`` is 1, both clocks run at 10 ns and both resets
+are released. There are nine scan chains. Chains 0 to 7 are clocked by ``clk``
+and chain 8 by ``reg_clk``, so no chain mixes domains. The chains are stitched
+after placement, and ``scan_out`` is tied to 0 in the RTL.
+
+Queue states and status messages
+--------------------------------
+
+A status message is ``{nonempty, output[3:0], class[2:0]}``. ``nonempty`` is 1
+when the queue became non-empty and 0 when it became empty, and the input is
+implied by the link. Each arbiter holds a 2-bit state for each of its 128 queues
+(input by class) in flip-flops.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - State
+     - Non-empty message
+     - Empty message
+     - At the head
+   * - ``IDLE`` (not in the list)
+     - ``LISTED``, appended at the tail
+     - protocol error, no change
+     - (never at the head)
+   * - ``LISTED`` (in the list, backlogged)
+     - protocol error, no change
+     - ``LEAVING``
+     - granted
+   * - ``LEAVING`` (in the list after an empty message)
+     - ``LISTED``, keeps its place
+     - protocol error, no change
+     - removed without a grant, becomes ``IDLE``
+
+Protocol errors are counted per output. Messages of one queue stay in order,
+because they share one link buffer, one crossbar leg and one staging FIFO.
+Messages of different queues may be reordered. The crossbar takes the younger
+entry of a link buffer when the older one addresses a different output, so a
+message never waits behind one for a busy output.
+
+When no queue of an arbiter is ``LISTED``, the arbiter empties its list in one
+cycle by setting every ``LEAVING`` queue to ``IDLE``. A new message is then never
+queued behind stale entries.
+
+SRAM word and codes
+-------------------
+
+Each arbiter has one 128 x 64 word SRAM with one word per ``{input[3:0],
+class[2:0]}``. The link field and the credit field carry separate SEC-DED codes,
+so that an append can write the link under the SRAM's bit mask without reading
+the word first.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 46 40
+
+   * - Bits
+     - Content
+     - Code
+   * - 11:0
+     - link field, ``next[6:0]`` and 5 check bits
+     - Hamming (11,7) and overall parity
+   * - 41:12
+     - credit field, ``credit[11:0]``, ``quantum[11:0]`` and 6 check bits
+     - Hamming (29,24) and overall parity
+   * - 63:42
+     - unused, written 0 and masked
+     -
+
+Credit counts the cells left in the queue's current turn, from 1 up to its
+quantum. A quantum written as 0 is stored as 1.
+
+Code construction
+~~~~~~~~~~~~~~~~~
+
+Both fields use the same Hamming construction. The data bits are given the
+codeword positions from 3 upward that are not powers of two, lowest data bit
+first. Check bit ``k`` belongs to position 2\ :sup:`k` and is the exclusive OR
+of every data bit whose position has bit ``k`` set. The overall parity bit is
+the exclusive OR of the data bits and the Hamming check bits, so a valid field
+has even parity. In the word each field stores its data bits first, then its
+Hamming check bits from bit 0 upward, then its overall parity bit.
+
+The link field has 4 Hamming check bits (L0 to L3), since 2\ :sup:`4` covers
+11 positions and the zero syndrome, and the overall parity LP. ``next[6:0]``
+takes positions 3, 5, 6, 7, 9, 10 and 11.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 72
+
+   * - Word bit
+     - Content
+     - Exclusive OR of
+   * - 6:0
+     - ``next[6:0]``
+     -
+   * - 7
+     - L0
+     - ``next[0]``, ``next[1]``, ``next[3]``, ``next[4]``, ``next[6]``
+   * - 8
+     - L1
+     - ``next[0]``, ``next[2]``, ``next[3]``, ``next[5]``, ``next[6]``
+   * - 9
+     - L2
+     - ``next[1]``, ``next[2]``, ``next[3]``
+   * - 10
+     - L3
+     - ``next[4]``, ``next[5]``, ``next[6]``
+   * - 11
+     - LP
+     - word bits 10:0
+
+The credit field has 5 Hamming check bits (C0 to C4), since 2\ :sup:`5` covers
+29 positions and the zero syndrome, and the overall parity CP. Its 24 data bits
+are ``credit[11:0]`` followed by ``quantum[11:0]``. ``credit[0]`` takes position
+3, ``credit[3:1]`` positions 5 to 7, ``credit[10:4]`` positions 9 to 15,
+``credit[11]`` position 17 and ``quantum[11:0]`` positions 18 to 29.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 18 68
+
+   * - Word bit
+     - Content
+     - Exclusive OR of
+   * - 23:12
+     - ``credit[11:0]``
+     -
+   * - 35:24
+     - ``quantum[11:0]``
+     -
+   * - 36
+     - C0
+     - ``credit[0, 1, 3, 4, 6, 8, 10, 11]``, ``quantum[1, 3, 5, 7, 9, 11]``
+   * - 37
+     - C1
+     - ``credit[0, 2, 3, 5, 6, 9, 10]``, ``quantum[0, 1, 4, 5, 8, 9]``
+   * - 38
+     - C2
+     - ``credit[1, 2, 3, 7, 8, 9, 10]``, ``quantum[2, 3, 4, 5, 10, 11]``
+   * - 39
+     - C3
+     - ``credit[10:4]``, ``quantum[11:6]``
+   * - 40
+     - C4
+     - ``credit[11]``, ``quantum[11:0]``
+   * - 41
+     - CP
+     - word bits 40:12
+
+A field is decoded from its syndrome ``s`` (the Hamming check bits recomputed
+from the read data, XORed with the stored ones, L0 or C0 as bit 0) and its
+parity ``e`` (the exclusive OR of the whole read field). A single error at
+position ``s`` flips the data bit or check bit that belongs to that position.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Syndrome and parity
+     - Result
+   * - ``s`` = 0, ``e`` = 0
+     - no error
+   * - ``s`` = 0, ``e`` = 1
+     - single error in the overall parity bit, data correct
+   * - ``s`` in 1 to 11 (link) or 1 to 29 (credit), ``e`` = 1
+     - single error at position ``s``, corrected
+   * - ``s`` above the last position, ``e`` = 1
+     - uncorrectable
+   * - ``s`` not 0, ``e`` = 0
+     - double error, uncorrectable
+
+All single errors count as corrected errors, and the other two cases as
+uncorrectable errors. As an example, the word written by the initialization
+(``next`` 0, credit 1, quantum 1) is ``0x0000_0110_0100_1000``. Its link field
+is all zero, and its credit field sets ``credit[0]``, ``quantum[0]``, C0 and C4.
+
+Arbiter loop
+------------
+
+A 2-bit counter ``cell_phase`` in the top is reset to 0 by the synchronized
+``clk`` reset and increments every cycle. It is common to all arbiters and
+pickers, so every cell time starts on the same edge across the block. Phase
+``k`` is called p\ ``k``. The edge that ends p3 is the SRAM read edge of the
+loop.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 54 38
+
+   * - Phase
+     - Work
+     - Registered at the end
+   * - p0
+     - SRAM data of the head word (218 ps after the edge), SEC-DED, head state
+       check, grant
+     - grant one-hot, class, last, first
+   * - p1
+     - grant wires to the 16 pickers, accept
+     - accept bits, grant link slots
+   * - p2
+     - accept wires back to the arbiters, credit charge or refill, head and
+       tail update
+     - head, tail, credit write data, grant links and crossbar setting
+   * - p3
+     - SRAM write of the head's credit field, next read address
+     - the SRAM takes the read address (read edge)
+
+A grant is issued in p0 when the head is ``LISTED``. It carries ``last`` when the
+credit is 1 and ``first`` when the queue was appended to an empty list and has
+not yet been accepted. A ``LEAVING`` head at its p0 check gets no grant. It is
+removed in p2 only if it is still ``LEAVING`` then, so a non-empty message
+handled in p0 or p1 keeps it at the head, to be granted in the next cell time.
+
+In p2 a refused grant changes nothing. An accepted grant decrements the credit.
+When the credit was 1, the credit is refilled to the quantum and the queue moves
+to the tail, or leaves the list if it is ``LEAVING`` by then. A list of one queue
+keeps that queue at the head.
+
+Write slots
+~~~~~~~~~~~
+
+The SRAM write port takes one address per cycle, so its four slots in a cell
+time are assigned.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Write at the end of
+     - Use
+   * - p0
+     - link of the old tail, for a head that moved in the previous cell time
+   * - p1
+     - append (link of the current tail)
+   * - p2
+     - register-port write of a quantum, or else an append
+   * - p3
+     - credit field of the head (credit and quantum)
+
+At most one message leaves the staging FIFO per cycle, and only an append needs
+a slot. A message that appends is therefore taken in p1 or p2, and other messages
+in any cycle. A register-port write of a quantum takes the p2 slot from an
+append. The read port is used
+by the loop on the edge that ends p3 and is free for register-port reads on the
+other edges.
+
+When a head moves to the tail and a queue is appended in the same cell time,
+both write a tail link. The appended queue is placed first and the moving head
+behind it.
+
+The 128-cycle initialization after a ``clk`` reset uses every write slot, and
+the list rebuild after an uncorrectable link error uses the slots while the loop
+is stopped.
+
+Head registers and forwarding
+-----------------------------
+
+The arbiter holds the head word (next link, credit and quantum) in registers for
+the whole cell time. The read that ends p3 loads them, and every later write to
+the head's word also updates them. These writes are:
+
+* an append to a list of one queue, which writes the head's own link,
+* the tail link of a move whose new head is the old tail, written at the end of
+  the p0 that follows the read of the new head,
+* a register-port write of the head's quantum, which the loop's own p3 write then
+  carries.
+
+The SRAM returns the old word when a read and a write of one address meet on one
+edge. The arbiter forwards the new data into the head registers in that case.
+
+A register-port write that hits the head's word lands on the same edge as the
+p2 charge, and the reloaded credit is kept in place of the charged one. An
+accepted grant with ``last`` set still moves the head to the tail.
+
+Accept picker
+-------------
+
+Each input has one accept picker with the state ``held[15:0]`` (at most two bits
+set) and ``pointer[3:0]``. A held output is one whose turn the input is taking.
+A grant with ``last`` or ``first`` set is a priority grant.
+
+In p1, with the granting outputs known, held outputs that do not grant are
+released. The picker then accepts up to two grants in this order:
+
+#. priority grants from outputs that are not held, in round-robin order from
+   the pointer,
+#. held outputs that grant, in round-robin order from the pointer when only one
+   slot is left,
+#. other grants, in round-robin order from the pointer.
+
+A held output refused because a priority grant took its slot stays held, and
+its refused grant costs no credit. After accepting, an accepted grant with
+``last`` set releases its output, and an accepted grant without ``last`` from an
+output that was not held makes that output held if fewer than two are held. The
+pointer moves one past the last output accepted under steps 1 or 3.
+
+Holding an output for its whole turn keeps the outputs from moving through the
+inputs in step. With a pointer that moved every cell time, lists filled in the
+same order make all 16 heads meet on one input and leave it together, which
+gives each output a grant in 2 cell times of 16. The priority for ``last`` lets
+a short turn end without waiting for a held output's long turn, and the priority
+for ``first`` keeps a queue that reached an empty list within the latency limit.
+
+Latency to grant
+----------------
+
+A message that reaches an empty list, and that entered while no other message
+for its output was in the block, is granted within 12 cycles. The count runs
+from the edge that transfers it on the request link to the edge that puts the
+grant on the grant link. A message that waits behind others for the same output
+reaches a list that they filled, or reaches it later than 12 cycles whatever the
+design, so the limit cannot apply to it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Step
+     - Cycles
+     - Edge
+   * - transfer into the link buffer
+     -
+     - 0
+   * - link buffer
+     - 1
+     - 1
+   * - crossbar and staging FIFO write
+     - 1
+     - 2
+   * - state update and append
+     - 1
+     - 3
+   * - wait for an append slot and the read edge
+     - at most 4
+     - 7
+   * - SRAM read, correction and grant (p0)
+     - 1
+     - 8
+   * - accept (p1)
+     - 1
+     - 9
+   * - grant link register (p2)
+     - 1
+     - 10
+
+The wait is longest when the message could first be taken on an edge that ends
+p3. It is then appended at the end of the next p1 and read on the edge that ends
+the next p3, four edges later. Taken on an edge that ends p0, p1 or p2, it is read
+3, 2 or 1 edges later. A register-port write in the p2 slot moves the append to
+the next p1, and the read edge still comes within 4 edges. The total is 10 cycles, leaving 2 for the one-cycle hold of a message that meets a
+removal or the emptying of its list (second review case 1), which gives at most
+11.
+
+A first grant is refused only when two other priority grants reach the same input
+in the same cell time, and each refusal adds one cell time. The limit therefore
+applies to messages whose first grant is not refused in that way. A testbench
+that does not model the pickers may treat any cell time in which the input's
+grant link carried two grants, between the message's transfer and its grant, as
+such a case.
+
+Errors and status
+-----------------
+
+A single error in the head word is corrected in the loop and counted. The
+corrected data are written back by the next write of that field. For the credit
+field that is the loop's own p3 write in the same cell time. For the link field
+it is the next write of the queue's link, when a queue is appended or moved
+behind it, and until then the error is corrected and counted on every read.
+
+A double error in the credit field sets the queue's credit and quantum to 1,
+and the loop's write stores them with a valid code, so the queue keeps quantum 1
+until the quantum is written again.
+
+A double error in the link field cancels that cell time's grant. The arbiter
+then rebuilds its list from its queue states, appending every ``LISTED`` and
+``LEAVING`` queue in index order. The loop and the staging FIFO are stopped until
+the rebuild ends, so no queue is appended twice, and the request links
+back-pressure meanwhile. Credits are kept.
+
+Each arbiter counts corrected errors, uncorrectable errors and protocol errors in
+saturating 16-bit counters, and captures the address of the last ECC error with
+a flag for the link field. A diagnostic mask inverts chosen check bits on the
+next write of a field, so that both the correction and the uncorrectable paths
+can be reached from the ports. Errors are counted when the loop reads the head
+word.
+
+Initialization and reset
+------------------------
+
+After the ``clk`` reset is released each arbiter writes all 128 words with
+quantum 1, credit 1, ``next`` 0 and valid codes, which takes 128 cycles. The top
+then raises ``init_done``, and only then do ``req_ready`` and the grant and
+crossbar valid bits follow their logic. Register accesses wait, with ``reg_ack``
+low, until the initialization has ended.
+
+A reset of the ``clk`` domain alone empties every list, returns every quantum
+and credit to 1, and clears the counters, the last error addresses, the
+diagnostic masks and the sensor control register. The input-port blocks share
+``rst_n`` and must announce every non-empty queue again once ``req_ready``
+rises. A register write that was in flight during the reset is performed after
+the initialization, because the handshake is held at its level.
+
+A reset of the ``reg_clk`` domain alone returns the handshake to idle and leaves
+the lists, quanta, counters and sensor registers unchanged. The level four-phase
+handshake lets either side recover from a reset of the other.
+
+Second review cases
+-------------------
+
+The second review of the plan found six cases in the interaction of messages,
+the loop and the pickers. They are settled as follows.
+
+1. A non-empty message for the queue that is being removed in p2, or one that
+   arrives in the cycle in which the list is emptied, stays in the staging FIFO
+   for one cycle. It then sees the queue ``IDLE`` and is appended normally. This
+   avoids a ``LISTED`` queue that is outside the list.
+2. When the list is emptied while a grant is in flight, the head and tail update
+   of that grant is cancelled, and its accept only charges or refills the credit.
+3. A first grant is a priority grant, so a queue that reaches an empty list is
+   not held off by the outputs that its input holds.
+4. A last-cell grant is a priority grant, so an output whose head ends its turn
+   is not held off for a whole turn of another output. The held output that it
+   displaces stays held and loses no credit.
+5. A ``LEAVING`` entry left in a list that still has ``LISTED`` queues is removed
+   only when it reaches the head. Each such entry costs its output one cell time
+   without a grant. This is not fixed in this revision and stays an open
+   limitation. Throughput with every queue backlogged is unaffected, because no
+   queue leaves then, and the latency limit is unaffected, because a list without
+   ``LISTED`` queues is emptied in one cycle.
+6. A grant may name a queue that its input has already reported empty, because
+   the head keeps its credit until the empty message is handled. The input-port
+   block then pops nothing, sends an idle cell and sends no second empty
+   message. The accepted grant is charged like any other.
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+The outline is sized for 50% utilization of standard cells and macros, with a
+height 1.4 times its width.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Item
+     - Area (um²)
+   * - standard cells with scan, about 50,000 cells (estimate)
+     - 7,000
+   * - SRAM macros, 16 x 8.36 x 33.6 um
+     - 4,494
+   * - sensor, 20 x 14 um
+     - 280
+   * - total
+     - 11,774
+   * - core at 50% utilization
+     - 23,549
+
+A width ``W`` with ``1.4 W²`` = 23,549 um² gives ``W`` = 129.7 um. On the kit's
+placement grid (0.054 um sites, 0.27 um rows) the core is 129.6 um wide (2,400
+sites) and 181.44 um tall (672 rows), which is exactly 1.4 and 23,515 um²
+(50.1% utilization). The floorplan computes it again from the
+synthesized area and adds a margin of 1.08 um on every side for the pins, with
+the die kept at 1.4, which gives a die of about 132 x 185 um. The standard-cell
+figure corresponds to 0.14 um² per cell on average, and the measured area and
+die are recorded in ``runs/``.
+
+Bands and macros
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 25 55
+
+   * - Region
+     - Size (um)
+     - Contents
+   * - west band
+     - 24 wide
+     - one slice per port, port 0 at the south, each 11.34 um tall with the link
+       buffer, the accept picker and the grant link register of that input
+       beside its pins, and the request crossbar along the east side of the band
+   * - SRAM array
+     - 99.6 x 156.4
+     - 4 columns of 4 SRAMs, each column 24.9 um wide with a 16.5 um arbiter
+       channel west of an 8.36 um macro
+   * - middle channel
+     - 22 tall
+     - between the second and third SRAM rows, holding the sensor and its halo
+   * - east band
+     - 6 wide
+     - crossbar setting output registers
+   * - south strip
+     - 12.5 tall
+     - register port, reset synchronizers, scan ports
+   * - north strip
+     - 12.5 tall
+     - cells of the top row's arbiters
+
+The SRAM array is 4 x 33.6 + 22 = 156.4 um tall and is centered, which leaves
+12.5 um above and below it. Every SRAM is placed at R0, so its pins face west,
+and each arbiter and its staging FIFO sit in the channel west of their own SRAM.
+The SRAM and arbiter of output ``o`` are in row ``o div 4`` counted from the
+south and column ``o mod 4`` counted from the west. Each row then faces the east
+pins of its own four outputs.
+
+An arbiter and its FIFO need about 340 um² of cells against 554 um² of channel
+(about 60%). The west band holds about 1,500 um² of cells in 4,355 um² (about
+35%). The longest grant or accept wire runs from the south slice of the west
+band to the arbiter of output 15, about 90 um east and 150 um north, which is
+about 240 um.
+
+Sensor
+~~~~~~
+
+The sensor is placed with its center at the block center, inside
+the middle channel and over the arbiter array, so it is 0 um from the center
+against the allowed 25 um. A halo of 4 um around it is a placement blockage, and
+a routing blockage on M1 to M4 covers the sensor and its halo (28 x 22 um). The
+grant and accept wires that cross it use M5 to M7. Its pins are on M5 at its
+north edge.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 15 70
+
+   * - Edge
+     - Pins
+     - Order
+   * - west
+     - 416
+     - interleaved by port, port 0 at the south end, each port's request pins
+       next to its grant pins (26 pins per 11.34 um slice, about 0.44 um apart)
+   * - east
+     - 80
+     - crossbar setting, output 0 at the south end
+   * - south
+     - 70
+     - register port, clocks, resets and scan, with ``clk`` at the middle
+
+The west and east pins are on the horizontal layers M4 and M6, and the south pins
+on the vertical layers M5 and M7. Signals use M1 to M7, and M8 and M9 carry only
+power.
+
+Power grid and bumps
+--------------------
+
+VDD and VSS use the M1 and M2 rails, M5 straps over the SRAMs to reach their M4
+supply pins, M6 and M7 straps, and an M8 and M9 mesh with block pins on M9. VDDA
+has its own M9 pin above the sensor and a short stack down to the sensor's VDDA
+pin. The VDD and VSS straps avoid that stack.
+
+For static IR the VDD and VSS feeds are bumps that alternate on a 40 um grid
+with 16 um pads. They are given to sign-off as source points along the M9 straps
+under each pad. The outline holds about three columns and four to five rows of
+bump sites.
+
+Each SRAM draws the 1.5 mW of the requirements in addition to the power that its
+Liberty gives. The Liberty charges 1.345 pJ for each rising and each falling
+edge on each of its two clock pins, which is about 4.6 mW at 850 MHz with free
+running clocks and would break the 3% budget. Each SRAM clock pin is therefore
+driven by its own clock gate, enabled only in cycles that read or write. The read
+clock then runs at most one cycle in four and the write clock about one or two in
+four, which brings the Liberty part to about 1.7 mW a macro at most. The grid is sized for
+the Liberty power, the 1.5 mW per SRAM and the sensor's 0.42 mW.
+
+The IR budgets are 3% on VDD (21 mV at 0.7 V) and 2% on VDDA (14 mV). The
+sensor draws 0.6 mA from VDDA, so the path from the VDDA pin to the sensor must
+stay under 23 ohm, which calls for several cuts on each via layer of the stack.
+
+Clock plan
+----------
+
+``clk`` enters at the middle of the south edge, and a trunk runs north to the
+array center beside the sensor's halo. The tree builder builds every net below
+the trunk, gated nets included, with clock wires estimated on M5 and large
+clock buffers.
+
+Each SRAM clock pin (25 fF, the load of about 100 flop clock pins) has its own clock gate
+beside the macro, placed before the tree is built, so the macro's load does not
+slow a leaf shared with flops. Other clock gates drive groups of at least 16
+registers and are placed beside them.
+
+The sensor's clock pin is driven 60 ps earlier than the flops near it, so that
+its internal latency of 60 ps lands on the same arrival. The insertion limit of
+350 ps includes that internal latency, so the sensor pin must be reached by
+290 ps.
+
+A tuned tree of this size reaches about 300 ps in LVT and a clock gate adds 45 to
+70 ps, so the aim is 320 ps against the limit of 350 ps, with SLVT clock buffers
+if needed, and skew within 80 ps. ``reg_clk`` drives only the south strip and
+stays well within the same limits.
+
+Timing budget
+-------------
+
+Each leg of the loop gets one cycle of 1.176 ns. After 35 ps of setup
+uncertainty and the 5% derate, about 1.0 ns remains for delay and the capturing
+setup time. The typical-only SRAM view is derated by 10%.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 62 15 15
+
+   * - Phase
+     - Path
+     - Estimate (ps)
+     - Left (ps)
+   * - p0
+     - SRAM read (218 ps + 10%), SEC-DED correction, state check and grant
+     - 240 + 200 + 100
+     - 460
+   * - p1
+     - grant wires (up to 250 um) and accept logic
+     - 250 + 300
+     - 450
+   * - p2
+     - accept wires (up to 250 um), credit charge and list update
+     - 250 + 300
+     - 450
+   * - p3
+     - head registers to SRAM write data and read address (50 ps setup)
+     - 150
+     - 850
+
+The port budgets count from the mean clock arrival at the registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Port group
+     - Left inside (ps)
+     - Placement that meets it
+   * - request link inputs (600 ps)
+     - 541
+     - link buffer in the port's west slice
+   * - ``req_ready`` (600 ps)
+     - 541
+     - ready register in the port's west slice
+   * - grant link (560 ps)
+     - 581
+     - grant link register beside its pins
+   * - crossbar setting (420 ps)
+     - 721
+     - output register in the east band
+   * - register port (4.0 ns on 10 ns)
+     - 5,965
+     - south strip
+
+The crossbar setting registers take the OR of 16 picker accept bits from across
+the west band, a path of about 200 um, which fits p2 with room. The sensor
+interface is timed from its views (250 ps clock-to-out, 120 ps setup, 30 ps
+hold). With its clock pin 60 ps early, its hold check is against the same
+arrival as the flops, and a flop driving it directly may need a hold buffer.
+
+Vt policy
+---------
+
+Logic is mapped to LVT. SLVT is used only where a path needs it, and stays under
+35% of the cells. Clock buffers may be SLVT where the insertion aim needs it.
+
+Trial synthesis and staging depth
+---------------------------------
+
+``STAGING_DEPTH`` is 8 by default and may be set from 4 to 16 to bring the cell
+count nearest 50,000. The depth changes only how long a burst to one output is
+absorbed before the request links back-pressure. A burst of non-empty messages
+for idle queues arrives at up to one per cycle and is appended at two per cell
+time, so a FIFO of depth ``D`` absorbs about ``2 D`` messages.
+
+The figures come from the trial synthesis runs recorded in ``runs/``.
+
+=================  =====  ===============  ================  ==========
+``STAGING_DEPTH``  Cells  Cell area (um²)  Setup slack (ns)  Run record
+=================  =====  ===============  ================  ==========
+=================  =====  ===============  ================  ==========
+
+Model checking results
+----------------------
+
+Two Murphi models are run by ``make model``, one of the status messages and one
+of the arbiter loop cycle by cycle with its write slots, head registers and
+forwarding.
+
+.. include:: models.rst
+
+Reference model results
+-----------------------
+
+The reference model is cycle-accurate at the ports and measures, over long runs,
+the smallest share of cell times in which an output carries an accepted grant and
+the largest relative error of a class's share of grants against its quantum's
+share. It runs with lists filled in the same order and in random orders, with
+quanta of 1, 64 and 4095. The targets are at least 85% and within 1%. Its results
+are given with the model checking results above.
