@@ -13,51 +13,43 @@ module accept_picker #(
   output logic [7:0]  slot_high
 );
 
-  // sklansky prefixes keep the p1 path shallow
-  function automatic logic [15:0] prefix_or16(input logic [15:0] value);
-    logic [15:0] result;
-    result = value;
+  // grants ahead of each output in pointer order, counted to two
+  // The prefix restarts at the pointer, so the outputs below the pointer see only
+  // their own part and add the total of the outputs at or above it afterwards.
+  function automatic void count_ahead(
+    input  logic [15:0] value,
+    input  logic [15:0] start,
+    input  logic [15:0] upper,
+    output logic [15:0] one_ahead,
+    output logic [15:0] two_ahead
+  );
+    logic [15:0] one;
+    logic [15:0] two;
+    logic [15:0] cut;
+    logic [15:0] one_before;
+    logic [15:0] two_before;
+    one = value;
+    two = 16'd0;
+    cut = start;
     for (int level = 0; level < 4; level++) begin
       for (int k = 0; k < 16; k++) begin
         if (((k >> level) & 1) == 1) begin
-          result[k] = result[k] | result[((k >> level) << level) - 1];
+          logic [3:0] j;
+          j = 4'(((k >> level) << level) - 1);
+          two[k] = two[k] | (~cut[k] & (two[j] | (one[j] & one[k])));
+          one[k] = one[k] | (~cut[k] & one[j]);
+          cut[k] = cut[k] | cut[j];
         end
       end
     end
-    return result;
+
+    one_before = (one << 1) & ~start;
+    two_before = (two << 1) & ~start;
+    one_ahead = one_before | (~upper & {16{one[15]}});
+    two_ahead = two_before | (~upper & ({16{two[15]}} | ({16{one[15]}} & one_before)));
   endfunction
 
-  function automatic logic [31:0] prefix_or32(input logic [31:0] value);
-    logic [31:0] result;
-    result = value;
-    for (int level = 0; level < 5; level++) begin
-      for (int k = 0; k < 32; k++) begin
-        if (((k >> level) & 1) == 1) begin
-          result[k] = result[k] | result[((k >> level) << level) - 1];
-        end
-      end
-    end
-    return result;
-  endfunction
-
-  // prefix of "at least two set", carried beside the plain or
-  function automatic logic [31:0] prefix_two32(input logic [31:0] value);
-    logic [31:0] one;
-    logic [31:0] two;
-    one = value;
-    two = 32'd0;
-    for (int level = 0; level < 5; level++) begin
-      for (int k = 0; k < 32; k++) begin
-        if (((k >> level) & 1) == 1) begin
-          two[k] = two[k] | two[((k >> level) << level) - 1] | (one[k] & one[((k >> level) << level) - 1]);
-          one[k] = one[k] | one[((k >> level) << level) - 1];
-        end
-      end
-    end
-    return two;
-  endfunction
-
-  function automatic logic [3:0] encode16(input logic [15:0] onehot);
+  function automatic logic [3:0] encode(input logic [15:0] onehot);
     logic [3:0] index;
     index = 4'd0;
     for (int k = 0; k < 16; k++) begin
@@ -82,193 +74,156 @@ module accept_picker #(
   logic [15:0] held_q;
   logic [3:0]  pointer_q;
   logic [15:0] accept_q;
-  logic [7:0]  slot_low_q;
-  logic [7:0]  slot_high_q;
 
-  logic [15:0] priority_grant;
-  logic [15:0] fresh_priority;
-  logic [15:0] held_granting;
-  logic [15:0] fresh_other;
-  logic [15:0] at_or_above;
-
-  // each class in pointer order: outputs at or above the pointer first
-  logic [31:0] fresh_priority_order;
-  logic [31:0] held_order;
-  logic [31:0] fresh_other_order;
-
-  logic [31:0] fresh_priority_seen;
-  logic [31:0] fresh_priority_two;
-  logic [31:0] held_seen;
-  logic [31:0] fresh_other_seen;
-  logic [31:0] fresh_other_two;
-
-  logic [15:0] priority_first;
-  logic [15:0] priority_second;
+  logic [15:0] start;
+  logic [15:0] upper;
+  logic [15:0] held_below;
+  logic        held_split;
   logic [15:0] held_first;
   logic [15:0] held_second;
+
+  logic [15:0] fresh_priority;
+  logic [15:0] fresh_other;
+  logic [15:0] priority_one_ahead;
+  logic [15:0] priority_two_ahead;
+  logic [15:0] other_one_ahead;
+  logic [15:0] other_two_ahead;
+  logic [15:0] priority_first;
+  logic [15:0] priority_second;
   logic [15:0] other_first;
   logic [15:0] other_second;
-
   logic        priority_any;
   logic        priority_both;
+  logic        other_any;
+  logic        other_both;
+
+  logic        held_first_grants;
+  logic        held_second_grants;
   logic        held_any;
   logic        held_both;
-
-  logic        take_held_first;
-  logic        take_held_second;
+  logic [15:0] held_take;
   logic        take_other_first;
   logic        take_other_second;
-
   logic [15:0] accept_next;
-  logic [15:0] accept_seen;
+
+  logic [15:0] last_fresh;
+  logic [15:0] held_kept;
+  logic        kept_any;
+  logic        kept_both;
+  logic [15:0] fresh_hold;
+  logic [15:0] held_next;
+
   logic [15:0] lower_accept;
   logic [15:0] higher_accept;
 
-  logic [15:0] last_moved;
-  logic        pointer_moves;
+  // pointer and held order, from registers only
+  assign start = 16'd1 << pointer_q;
+  assign upper = ~(start - 16'd1);
 
-  logic [15:0] held_kept;
-  logic [15:0] held_kept_seen;
-  logic        held_kept_any;
-  logic        held_kept_both;
-  logic [15:0] new_first;
-  logic [15:0] new_second;
-  logic [15:0] new_candidate_a;
-  logic [15:0] new_candidate_b;
-  logic [15:0] new_candidate_c;
-  logic [15:0] new_candidate_d;
-  logic [15:0] held_next;
-
-  // sort the grants into the three classes
-  assign priority_grant = grant_valid & (grant_last | grant_first);
-  assign fresh_priority = priority_grant & ~held_q;
-  assign held_granting = grant_valid & held_q;
-  assign fresh_other = grant_valid & ~held_q & ~priority_grant;
-
-  assign at_or_above = ~((16'd1 << pointer_q) - 16'd1);
-
-  assign fresh_priority_order = {fresh_priority & ~at_or_above, fresh_priority & at_or_above};
-  assign held_order = {held_granting & ~at_or_above, held_granting & at_or_above};
-  assign fresh_other_order = {fresh_other & ~at_or_above, fresh_other & at_or_above};
-
-  // first two of each class
-  assign fresh_priority_seen = prefix_or32(fresh_priority_order) << 1;
-  assign fresh_priority_two = prefix_two32(fresh_priority_order) << 1;
-  assign held_seen = prefix_or32(held_order) << 1;
-  assign fresh_other_seen = prefix_or32(fresh_other_order) << 1;
-  assign fresh_other_two = prefix_two32(fresh_other_order) << 1;
-
+  // No more than two outputs are held. The upper one comes second unless the pair
+  // straddles the pointer.
   always_comb begin
-    logic [31:0] first;
-    logic [31:0] second;
-    first = fresh_priority_order & ~fresh_priority_seen;
-    second = fresh_priority_order & fresh_priority_seen & ~fresh_priority_two;
-    priority_first = first[15:0] | first[31:16];
-    priority_second = second[15:0] | second[31:16];
-    first = held_order & ~held_seen;
-    second = held_order & held_seen;
-    held_first = first[15:0] | first[31:16];
-    held_second = second[15:0] | second[31:16];
-    first = fresh_other_order & ~fresh_other_seen;
-    second = fresh_other_order & fresh_other_seen & ~fresh_other_two;
-    other_first = first[15:0] | first[31:16];
-    other_second = second[15:0] | second[31:16];
+    logic seen;
+    seen = 1'b0;
+    for (int k = 0; k < 16; k++) begin
+      held_below[k] = seen;
+      seen = seen | held_q[k];
+    end
   end
 
-  assign priority_any = |fresh_priority;
-  assign priority_both = |priority_second;
-  assign held_any = |held_granting;
-  assign held_both = |held_second;
+  assign held_split = |(held_q & upper) & |(held_q & ~upper);
+  assign held_second = held_q & (held_split ? ~upper : held_below);
+  assign held_first = held_q & ~held_second;
 
-  // fill two slots: priority, then held, then the rest
-  assign take_held_first = ~priority_both;
-  assign take_held_second = ~priority_any;
+  // first two of each fresh class
+  assign fresh_priority = grant_valid & (grant_last | grant_first) & ~held_q;
+  assign fresh_other = grant_valid & ~(grant_last | grant_first) & ~held_q;
+
+  always_comb begin
+    count_ahead(fresh_priority, start, upper, priority_one_ahead, priority_two_ahead);
+    count_ahead(fresh_other, start, upper, other_one_ahead, other_two_ahead);
+  end
+
+  assign priority_first = fresh_priority & ~priority_one_ahead;
+  assign priority_second = fresh_priority & priority_one_ahead & ~priority_two_ahead;
+  assign other_first = fresh_other & ~other_one_ahead;
+  assign other_second = fresh_other & other_one_ahead & ~other_two_ahead;
+
+  assign priority_any = |fresh_priority;
+  assign priority_both = |(fresh_priority & priority_one_ahead);
+  assign other_any = |fresh_other;
+  assign other_both = |(fresh_other & other_one_ahead);
+
+  // two slots: priority, then held, then the rest
+  assign held_first_grants = |(grant_valid & held_first);
+  assign held_second_grants = |(grant_valid & held_second);
+  assign held_any = held_first_grants | held_second_grants;
+  assign held_both = held_first_grants & held_second_grants;
+
+  assign held_take = priority_any ? (priority_both ? 16'd0 : (held_first_grants ? held_first : held_second)) : held_q;
   assign take_other_first = ~priority_both & ~(priority_any & held_any) & ~held_both;
   assign take_other_second = ~priority_any & ~held_any;
 
   assign accept_next = priority_first
                      | priority_second
-                     | (take_held_first ? held_first : 16'd0)
-                     | (take_held_second ? held_second : 16'd0)
+                     | (grant_valid & held_take)
                      | (take_other_first ? other_first : 16'd0)
                      | (take_other_second ? other_second : 16'd0);
 
-  // slots ordered by output number
-  assign accept_seen = prefix_or16(accept_next) << 1;
-  assign lower_accept = accept_next & ~accept_seen;
-  assign higher_accept = accept_next & accept_seen;
-
-  // pointer follows the last fresh accept
+  // pointer moves past the last fresh accept
   always_comb begin
-    if (take_other_second && (|other_second)) begin
-      last_moved = other_second;
-    end else if (take_other_first && (|other_first)) begin
-      last_moved = other_first;
+    if (take_other_second && other_both) begin
+      last_fresh = other_second;
+    end else if (take_other_first && other_any) begin
+      last_fresh = other_first;
     end else if (priority_both) begin
-      last_moved = priority_second;
+      last_fresh = priority_second;
     end else begin
-      last_moved = priority_first;
+      last_fresh = priority_first;
     end
   end
-
-  assign pointer_moves = |last_moved;
 
   // hold rules
-  assign held_kept = held_granting & ~(accept_next & grant_last);
-  assign held_kept_seen = prefix_or16(held_kept) << 1;
-  assign held_kept_any = |held_kept;
-  assign held_kept_both = |(held_kept & held_kept_seen);
-
-  assign new_candidate_a = priority_first & ~grant_last;
-  assign new_candidate_b = priority_second & ~grant_last;
-  assign new_candidate_c = (take_other_first ? other_first : 16'd0) & ~grant_last;
-  assign new_candidate_d = (take_other_second ? other_second : 16'd0) & ~grant_last;
+  // With one output kept, two fresh accepts are both priority grants, and only
+  // the earlier of them in pointer order can be held.
+  assign held_kept = grant_valid & held_q & ~(held_take & grant_last);
+  assign kept_any = |held_kept;
+  assign kept_both = |(held_kept & held_first) & |(held_kept & held_second);
+  assign fresh_hold = accept_next & ~held_q & ~grant_last;
 
   always_comb begin
-    if (|new_candidate_a) begin
-      new_first = new_candidate_a;
-    end else if (|new_candidate_b) begin
-      new_first = new_candidate_b;
-    end else if (|new_candidate_c) begin
-      new_first = new_candidate_c;
-    end else begin
-      new_first = new_candidate_d;
-    end
-  end
-
-  assign new_second = (new_candidate_a | new_candidate_b | new_candidate_c | new_candidate_d) & ~new_first;
-
-  always_comb begin
-    if (held_kept_both) begin
+    if (kept_both) begin
       held_next = held_kept;
-    end else if (held_kept_any) begin
-      held_next = held_kept | new_first;
+    end else if (kept_any && |(priority_first & ~grant_last)) begin
+      held_next = held_kept | (fresh_hold & ~priority_second);
     end else begin
-      held_next = new_first | new_second;
+      held_next = held_kept | fresh_hold;
     end
   end
 
-  // decide at the end of p1
   always_ff @(posedge clk) begin
     if (reset) begin
       held_q <= 16'd0;
       pointer_q <= 4'd0;
       accept_q <= 16'd0;
-      slot_low_q <= 8'd0;
-      slot_high_q <= 8'd0;
     end else if (cell_phase == 2'd1) begin
       held_q <= held_next;
-      if (pointer_moves) begin
-        pointer_q <= encode16(last_moved) + 4'd1;
+      if (|last_fresh) begin
+        pointer_q <= encode({last_fresh[14:0], last_fresh[15]});
       end
       accept_q <= accept_next;
-      slot_low_q <= {|lower_accept, encode16(lower_accept), class_of(lower_accept, grant_class)};
-      slot_high_q <= {|higher_accept, encode16(higher_accept), class_of(higher_accept, grant_class)};
     end
   end
 
   assign accept = accept_q;
-  assign slot_low = slot_low_q;
-  assign slot_high = slot_high_q;
+
+  // grant link slots
+  // Decode the slots in p2 from the registered accepts, to keep them off the p1
+  // path. The arbiters hold grant_class from the end of p0 through p2.
+  assign lower_accept = accept_q & ~(accept_q - 16'd1);
+  assign higher_accept = accept_q & ~lower_accept;
+
+  assign slot_low = {|lower_accept, encode(lower_accept), class_of(lower_accept, grant_class)};
+  assign slot_high = {|higher_accept, encode(higher_accept), class_of(higher_accept, grant_class)};
 
 endmodule

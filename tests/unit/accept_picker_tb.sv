@@ -17,6 +17,8 @@ module accept_picker_tb;
   logic [3:0]  pointer = 4'd0;
   int          errors = 0;
   int          accepted_total = 0;
+  int          cells_run = 0;
+  int          wrapped_with_two_held = 0;
 
   accept_picker #(
     .INPUT_INDEX (0)
@@ -89,35 +91,76 @@ module accept_picker_tb;
     accepted_total += count;
   endtask
 
-  initial begin
+  // one cell time: grants in p1, results checked in p2
+  task automatic run_cell(input logic [15:0] valid, input logic [15:0] last, input logic [15:0] first, input logic [47:0] classes);
     logic [15:0] accept_model;
     logic [7:0]  low_model;
     logic [7:0]  high_model;
+    logic [3:0]  pointer_before;
+    logic [15:0] held_before;
+    @(negedge clk);
+    cell_phase = 2'd1;
+    grant_valid = valid;
+    grant_last = last;
+    grant_first = first;
+    grant_class = classes;
+    pointer_before = pointer;
+    held_before = held;
+    expected(accept_model, low_model, high_model);
+    if ($countones(held_before) == 2 && pointer < pointer_before) begin
+      wrapped_with_two_held++;
+    end
+    @(negedge clk);
+    cell_phase = 2'd2;
+    grant_valid = 16'($urandom);
+    if (accept !== accept_model || slot_low !== low_model || slot_high !== high_model) begin
+      errors++;
+      if (errors < 10) begin
+        $display("UNIT FAIL cell_time %0d accept %h expected %h slots %h %h expected %h %h", cells_run, accept, accept_model, slot_high, slot_low, high_model, low_model);
+      end
+    end
+    cells_run++;
+    @(negedge clk);
+    cell_phase = 2'd3;
+    @(negedge clk);
+    cell_phase = 2'd0;
+  endtask
+
+  initial begin
     repeat (3) @(negedge clk);
     reset = 1'b0;
-    for (int cell_time = 0; cell_time < 4000; cell_time++) begin
-      @(negedge clk);
-      cell_phase = 2'd1;
-      grant_valid = 16'($urandom) & 16'($urandom) & ((cell_time % 7 == 0) ? 16'hffff : 16'($urandom));
-      grant_last = 16'($urandom) & 16'($urandom);
-      grant_first = 16'($urandom) & 16'($urandom) & 16'($urandom);
-      grant_class = {16'($urandom), 32'($urandom)};
-      expected(accept_model, low_model, high_model);
-      @(negedge clk);
-      cell_phase = 2'd2;
-      grant_valid = 16'($urandom);
-      if (accept !== accept_model || slot_low !== low_model || slot_high !== high_model) begin
-        errors++;
-        if (errors < 10) begin
-          $display("UNIT FAIL cell_time %0d accept %h expected %h slots %h %h expected %h %h", cell_time, accept, accept_model, slot_high, slot_low, high_model, low_model);
-        end
-      end
-      @(negedge clk);
-      cell_phase = 2'd3;
-      @(negedge clk);
-      cell_phase = 2'd0;
+
+    // pointer wrap and two held outputs
+    run_cell(16'hc000, 16'h0000, 16'h0000, 48'h0);
+    run_cell(16'hc003, 16'h0000, 16'h0000, 48'h0);
+    run_cell(16'hc008, 16'h0000, 16'h0008, 48'h1234_5678_9abc);
+    run_cell(16'hc030, 16'h8020, 16'h0010, 48'hfedc_ba98_7654);
+    run_cell(16'hc000, 16'hc000, 16'h0000, 48'h0);
+    run_cell(16'ha004, 16'h0000, 16'h0000, 48'h0);
+    run_cell(16'ha001, 16'h0000, 16'h0001, 48'h0);
+    run_cell(16'ha000, 16'ha000, 16'h0000, 48'h0);
+    run_cell(16'h2004, 16'h0000, 16'h0000, 48'h0);
+    run_cell(16'h2005, 16'h0000, 16'h0001, 48'h0);
+    run_cell(16'h2014, 16'h0000, 16'h0010, 48'h0);
+    run_cell(16'h2005, 16'h0000, 16'h0001, 48'h0);
+    run_cell(16'ha004, 16'h0000, 16'h8000, 48'h0);
+
+    // one output kept, so only the first of two priority grants is held
+    run_cell(16'h2004, 16'h0004, 16'h0000, 48'h0);
+    run_cell(16'h20a0, 16'h0000, 16'h00a0, 48'h0);
+    run_cell(16'h0680, 16'h0000, 16'h0000, 48'h0);
+    if (wrapped_with_two_held < 2) begin
+      errors++;
+      $display("UNIT FAIL pointer wrapped %0d times with two outputs held", wrapped_with_two_held);
     end
-    $display("accepted %0d grants in 4000 cells", accepted_total);
+
+    for (int cell_time = 0; cell_time < 4000; cell_time++) begin
+      run_cell(16'($urandom) & 16'($urandom) & ((cell_time % 7 == 0) ? 16'hffff : 16'($urandom)),
+               16'($urandom) & 16'($urandom),
+               16'($urandom) & 16'($urandom) & 16'($urandom),
+               {16'($urandom), 32'($urandom)});
+    end
+    $display("accepted %0d grants in %0d cells", accepted_total, cells_run);
     if (errors == 0) begin
       $display("UNIT PASS");
     end else begin
