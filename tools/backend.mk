@@ -1,0 +1,35 @@
+# netlist simulations of the routed block
+
+# The kit ships RVT cell models only. Run-time copies are renamed to the flavours
+# that the netlist uses, outside the repository.
+SIM_DIR = build/sim/netlist
+STDCELL_MODELS = $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v)
+NETLIST_MODELS = $(foreach vt,$(VT_TAGS),$(patsubst %.v,$(SIM_DIR)/%_$(vt).v,$(notdir $(STDCELL_MODELS))))
+MACRO_MODELS = views/fakeregfile_128x64.v views/thermal_sensor.v
+SIM_SEED = 1
+
+$(SIM_DIR)/%_L.v: $(PLATFORM_DIR)/verilog/stdcell/%.v
+	@mkdir -p $(SIM_DIR)
+	sed 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' $< > $@
+$(SIM_DIR)/%_SL.v: $(PLATFORM_DIR)/verilog/stdcell/%.v
+	@mkdir -p $(SIM_DIR)
+	sed 's/_ASAP7_75t_R\b/_ASAP7_75t_SL/g' $< > $@
+
+# every chain flushed, its length measured and a random pattern shifted through it
+scan-shift: $(FINAL_NETLIST) $(NETLIST_MODELS)
+	$(SIM) sim -nospecify --seed $(SIM_SEED) --top scan_shift_tb \
+	    +flops=$$(grep -c '^ *SDFH' $(FINAL_NETLIST)) \
+	    tests/netlist/scan_shift_tb.sv $(FINAL_NETLIST) $(NETLIST_MODELS) $(MACRO_MODELS) \
+	    > $(SIM_DIR)/scan_shift.log 2>&1 || { tail -20 $(SIM_DIR)/scan_shift.log; exit 1; }
+	grep -E "^chain|SCAN PASS" $(SIM_DIR)/scan_shift.log
+
+# no control output unknown after reset, four-state from an unknown start
+four-state: $(FINAL_NETLIST) $(NETLIST_MODELS)
+	$(SIM) sim -nospecify --seed $(SIM_SEED) --top reset_state_tb \
+	    tests/netlist/reset_state_tb.sv $(FINAL_NETLIST) $(NETLIST_MODELS) $(MACRO_MODELS) \
+	    > $(SIM_DIR)/reset_state.log 2>&1 || { tail -20 $(SIM_DIR)/reset_state.log; exit 1; }
+	grep -E "RESET PASS" $(SIM_DIR)/reset_state.log
+
+$(FINAL_NETLIST): $(RESULTS_DIR)/finish.odb
+
+.PHONY: scan-shift four-state
