@@ -1,5 +1,5 @@
 module lerici_sch #(
-  parameter int STAGING_DEPTH = 8
+  parameter int STAGING_DEPTH = 4
 ) (
   input  logic         clk,
   input  logic         reg_clk,

@@ -1,5 +1,5 @@
 module staging_fifo #(
-  parameter int STAGING_DEPTH = 8
+  parameter int STAGING_DEPTH = 4
 ) (
   input  logic       clk,
   input  logic       reset,

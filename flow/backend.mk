@@ -1,0 +1,119 @@
+# corners
+FAST_CELL_LIBS = $(subst _SS_,_FF_,$(CELL_LIBS))
+TYPICAL_CELL_LIBS = $(subst _SS_,_TT_,$(CELL_LIBS))
+export FAST_LIB_FILES = $(FAST_CELL_LIBS) $(LIB_DIR)/fakeregfile_128x64.lib views/thermal_sensor_ff.lib
+TYPICAL_LIB_FILES = $(TYPICAL_CELL_LIBS) $(LIB_DIR)/fakeregfile_128x64.lib views/thermal_sensor_tt.lib
+export RCX_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
+CORNER_VARS = LIB_FILES FAST_LIB_FILES
+
+# clock tree
+export CLOCK_PORT = clk
+export REG_CLOCK_PORT = reg_clk
+export CLOCK_TRUNK_STAGES = 3
+export CLOCK_TRUNK_BUFFER = BUFx16f_ASAP7_75t_L
+export CTS_ROOT_BUF = BUFx16f_ASAP7_75t_L
+export CTS_BUF_LIST = BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+export CTS_CLUSTER_SIZE = 24
+export CTS_CLUSTER_DIAMETER = 40
+export HOLD_MARGIN = 10
+CTS_VARS = $(CORNER_VARS) CLOCK_PORT REG_CLOCK_PORT CLOCK_TRUNK_STAGES CLOCK_TRUNK_BUFFER CTS_ROOT_BUF \
+    CTS_BUF_LIST CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER HOLD_MARGIN SETUP_MARGIN SLEW_MARGIN CAP_MARGIN
+
+# routing
+export ROUTING_LAYER_ADJUSTMENTS = M2 0.5 M3 0.4 M4 0.3 M5 0.2 M6 0.2 M7 0.2
+export GLOBAL_ROUTE_ITERATIONS = 50
+export DETAILED_ROUTE_ITERATIONS = 64
+ROUTE_VARS = $(CORNER_VARS) ROUTING_LAYER_ADJUSTMENTS GLOBAL_ROUTE_ITERATIONS DETAILED_ROUTE_ITERATIONS \
+    HOLD_MARGIN SETUP_MARGIN SLEW_MARGIN CAP_MARGIN MIN_ROUTING_LAYER MAX_ROUTING_LAYER
+ECO_VARS = $(ROUTE_VARS) RCX_RULES
+
+# fill and final views
+export FILL_CELLS = $(foreach vt,$(VT_TAGS) R,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
+export PHYSICAL_CELLS = $(FILL_CELLS) $(TAP_CELL_NAME)
+FINISH_VARS = $(CORNER_VARS) FILL_CELLS PHYSICAL_CELLS RCX_RULES
+FINAL_DIR = $(RESULTS_DIR)/final
+FINAL_DEF = $(FINAL_DIR)/$(DESIGN_NAME).def
+FINAL_GDS = $(FINAL_DIR)/$(DESIGN_NAME).gds
+FINAL_NETLIST = $(FINAL_DIR)/$(DESIGN_NAME).v
+
+# gds merge
+PYTHON_EXE ?= /opt/eda/bin/python
+KLAYOUT_TECH = $(PLATFORM_DIR)/KLayout/asap7.lyt
+GDS_FILES = $(foreach vt,$(VT_TAGS) R,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+GDS_ALLOW_EMPTY = fakeregfile_128x64|thermal_sensor
+
+BACKEND_FILES = $(COMMON_FILES) $(FLOW_DIR)/corners.tcl
+
+cts: $(RESULTS_DIR)/cts.odb
+route: $(RESULTS_DIR)/route.odb
+eco: $(RESULTS_DIR)/eco.odb
+finish: $(RESULTS_DIR)/finish.odb
+gds: $(FINAL_GDS)
+
+$(RESULTS_DIR)/cts.stamp: FORCE | $(RESULTS_DIR)/repair.odb
+	$(call stamp,$(RESULTS_DIR)/repair.stamp $(FLOW_DIR)/cts.tcl $(BACKEND_FILES),$(CTS_VARS))
+$(RESULTS_DIR)/route.stamp: FORCE | $(RESULTS_DIR)/cts.odb
+	$(call stamp,$(RESULTS_DIR)/cts.stamp $(FLOW_DIR)/route.tcl $(BACKEND_FILES),$(ROUTE_VARS))
+$(RESULTS_DIR)/eco.stamp: FORCE | $(RESULTS_DIR)/route.odb
+	$(call stamp,$(RESULTS_DIR)/route.stamp $(FLOW_DIR)/eco.tcl $(BACKEND_FILES),$(ECO_VARS))
+$(RESULTS_DIR)/finish.stamp: FORCE | $(RESULTS_DIR)/eco.odb
+	$(call stamp,$(RESULTS_DIR)/eco.stamp $(FLOW_DIR)/finish.tcl $(BACKEND_FILES),$(FINISH_VARS))
+
+$(FINAL_GDS): $(RESULTS_DIR)/finish.odb $(SCRIPTS_DIR)/merge_gds.py
+	$(PYTHON_EXE) $(SCRIPTS_DIR)/merge_gds.py --def $(FINAL_DEF) --lyt $(KLAYOUT_TECH) --lef $(LEF_FILES) \
+	    --gds $(GDS_FILES) --allow-empty '$(GDS_ALLOW_EMPTY)' --top $(DESIGN_NAME) --output $@ > $(RESULTS_DIR)/gds.log 2>&1 \
+	    || { tail -5 $(RESULTS_DIR)/gds.log; exit 1; }
+
+# routed layout picture
+layout-picture: $(RESULTS_DIR)/finish.png
+
+# own checks of the routed block
+SIGNOFF_OUT = build/signoff/$(DESIGN_NAME)
+SPEF_DIR ?= $(SIGNOFF_OUT)/parasitics
+CHECK_CLOCK_TREE = python3 $(SCRIPTS_DIR)/check_clock_tree.py --sdc constraints/func.sdc --lef $(LEF_FILES) \
+    --insertion-limit 350 --skew-limit 80 --internal-latency u_sensor/clk=60
+CHECK_LAYOUT = python3 $(SCRIPTS_DIR)/check_layout.py --lef $(LEF_FILES) --sensor $(SENSOR_INSTANCE) \
+    --sensor-halo $(SENSOR_HALO) --sensor-offset-limit 25 --blocked-layers $(SENSOR_BLOCKED_LAYERS) \
+    --slvt-limit 35 --utilization-limit 70 --physical $(PHYSICAL_CELLS)
+CHECK_VDDA = python3 $(SCRIPTS_DIR)/check_supply_drop.py --supply 0.7 --limit 2 --instance $(SENSOR_INSTANCE)
+
+check-clock-tree:
+	$(CHECK_CLOCK_TREE) --def $(FINAL_DEF) \
+	    --corner SS $(SPEF_DIR)/SS.spef "$(LIB_FILES)" \
+	    --corner TT $(SPEF_DIR)/TT.spef "$(TYPICAL_LIB_FILES)" \
+	    --corner FF $(SPEF_DIR)/FF.spef "$(FAST_LIB_FILES)"
+
+check-layout:
+	$(CHECK_LAYOUT) --def $(FINAL_DEF)
+
+check-vdda:
+	$(CHECK_VDDA) --voltages $(SIGNOFF_OUT)/ir/VDDA.voltage.csv
+
+backend-checks: check-clock-tree check-layout check-vdda
+
+# each check seen to fail on a bad input
+backend-checks-fail:
+	! $(CHECK_CLOCK_TREE) --def tests/cases/late_clock.def --sdc tests/cases/late_clock.sdc --internal-latency \
+	    --corner TT tests/cases/late_clock.spef "$(TYPICAL_LIB_FILES)"
+	! $(CHECK_CLOCK_TREE) --def tests/cases/late_clock.def --sdc tests/cases/late_clock.sdc --internal-latency \
+	    --corner TT tests/cases/empty.spef "$(TYPICAL_LIB_FILES)"
+	! $(CHECK_LAYOUT) --def tests/cases/sensor_crossed.def
+	! $(CHECK_LAYOUT) --def tests/cases/empty.def
+	! $(CHECK_VDDA) --voltages tests/cases/vdda_high_drop.voltage.csv
+	! $(CHECK_VDDA) --voltages tests/cases/vdda_no_sensor.voltage.csv
+
+# full rebuild and sign-off
+# Every result is built again from the sources. Sign-off and each own check run even when
+# an earlier one fails, and the target fails at the end if any of them did.
+signoff:
+	rm -rf $(RESULTS_DIR)
+	$(MAKE) gds layout-picture
+	status=0; \
+	signoff run signoff/$(DESIGN_NAME).toml || status=1; \
+	$(MAKE) -k backend-checks scan-shift four-state || status=1; \
+	exit $$status
+
+-include $(TOOLS_DIR)/backend.mk
+
+.PHONY: cts route eco finish gds layout-picture check-clock-tree check-layout check-vdda backend-checks \
+    backend-checks-fail signoff

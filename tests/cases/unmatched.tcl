@@ -1,0 +1,2 @@
+source $::env(FLOW_DIR)/common.tcl
+load_stage repair
