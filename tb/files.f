@@ -1,0 +1,1 @@
+tb/lerici_sch_tb.sv

@@ -1,0 +1,1598 @@
+`timescale 1ns/1ps
+
+module lerici_sch_tb;
+
+  localparam int PORTS = 16;
+  localparam int CLASSES = 8;
+  localparam int QUEUES = 2048;
+  localparam int PENDING_DEPTH = 1024;
+  localparam int LATENCY_LIMIT = 12;
+  localparam int INIT_CYCLES = 128;
+  localparam int FOREVER = 32'h3fff_ffff;
+  localparam int NEVER = -32'h3fff_ffff;
+
+  real clk_period = 1.176;
+  string test_name = "random";
+  int seed = 1;
+
+  logic clk = 1'b0;
+  logic reg_clk = 1'b0;
+  logic rst_n = 1'b1;
+  logic reg_rst_n = 1'b1;
+  logic [15:0] req_valid = '0;
+  logic [127:0] req_msg = '0;
+  wire [15:0] req_ready;
+  wire [255:0] gnt_link;
+  wire [79:0] xbar_setting;
+  logic reg_req = 1'b0;
+  logic reg_write = 1'b0;
+  logic [11:0] reg_addr = '0;
+  logic [15:0] reg_wdata = '0;
+  wire reg_ack;
+  wire [15:0] reg_rdata;
+  logic scan_en = 1'b0;
+  logic [8:0] scan_in = '0;
+  wire [8:0] scan_out;
+
+  lerici_sch dut (
+    .clk(clk),
+    .reg_clk(reg_clk),
+    .rst_n(rst_n),
+    .reg_rst_n(reg_rst_n),
+    .req_valid(req_valid),
+    .req_msg(req_msg),
+    .req_ready(req_ready),
+    .gnt_link(gnt_link),
+    .xbar_setting(xbar_setting),
+    .reg_req(reg_req),
+    .reg_write(reg_write),
+    .reg_addr(reg_addr),
+    .reg_wdata(reg_wdata),
+    .reg_ack(reg_ack),
+    .reg_rdata(reg_rdata),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // clocks
+  initial begin
+    void'($value$plusargs("period_ns=%f", clk_period));
+    forever begin
+      #(clk_period / 2.0);
+      clk = ~clk;
+    end
+  end
+
+  // the register clock starts at an odd offset so that its edges drift against clk
+  initial begin
+    #3.713;
+    forever begin
+      #5.0;
+      reg_clk = ~reg_clk;
+    end
+  end
+
+  // error reporting
+  int cycle = 0;
+  int error_count = 0;
+
+  function automatic void fail(string text);
+    error_count++;
+    if (error_count <= 40)
+      $display("ERROR %0.3f ns cycle %0d: %s", $realtime, cycle, text);
+  endfunction
+
+  function automatic int queue_index(int output_port, int input_port, int class_id);
+    return output_port * 128 + input_port * 8 + class_id;
+  endfunction
+
+  function automatic string queue_name(int q);
+    return $sformatf("(out %0d, in %0d, class %0d)", q / 128, (q / 8) % 16, q % 8);
+  endfunction
+
+  function automatic int max2(int a, int b);
+    return a > b ? a : b;
+  endfunction
+
+  // input-port model
+  int cells [QUEUES];
+  int total_cells = 0;
+  logic [8:0] pending [PORTS][PENDING_DEPTH];
+  int pending_head [PORTS];
+  int pending_count [PORTS];
+  bit announce_wait [PORTS];
+  int empty_grants = 0;
+  int cells_sent = 0;
+
+  // protocol history of each queue, as transferred on its link
+  bit has_last [QUEUES];
+  bit last_nonempty [QUEUES];
+  int last_time [QUEUES];
+  int last_done [QUEUES];
+  bit has_prev [QUEUES];
+  bit prev_nonempty [QUEUES];
+  int prev_time [QUEUES];
+  int prev_done [QUEUES];
+  int listed_count [PORTS];
+  int pend_until [PORTS];
+  int stall_until [PORTS];
+  int disturb_until [PORTS];
+  int messages_sent = 0;
+  int edge_messages [PORTS];
+
+  // credit model
+  int quantum [QUEUES];
+  int credit [QUEUES];
+  bit credit_known [QUEUES];
+  int uncertain_until [QUEUES];
+  int window_grants [QUEUES];
+  int last_accept [QUEUES];
+  int grant_count [QUEUES];
+  bit starved [QUEUES];
+  int turn_queue [PORTS];
+  bit turn_was_last [PORTS];
+  bit turn_checkable [PORTS];
+  int turn_time [PORTS];
+
+  // link and crossbar observation
+  bit link_up = 1'b0;
+  int release_cycle = 0;
+  bit phase_known = 1'b0;
+  int grant_phase = 0;
+  logic [79:0] xbar_held = '0;
+  int total_grants = 0;
+  int backpressure_seen = 0;
+  int last_grant_edge [PORTS];
+
+  // latency
+  bit latency_active [PORTS];
+  bit latency_late [PORTS];
+  int latency_queue [PORTS];
+  int latency_start [PORTS];
+  int latency_max = 0;
+  int recent_output [PORTS][8];
+  int recent_edge [PORTS][8];
+  int recent_next [PORTS];
+  int latency_count = 0;
+
+  // traffic generator
+  bit traffic_on = 1'b0;
+  int traffic_rate = 0;
+  int traffic_burst = 1;
+  int traffic_cap = 8;
+  int hot_output = -1;
+  int hot_share = 0;
+  int starve_limit = 20000;
+
+  // workload measurement
+  bit measure_on = 1'b0;
+  int round_start_queue [PORTS];
+  int round_turns [PORTS];
+  int rounds_done [PORTS];
+  longint class_running [PORTS][CLASSES];
+  longint class_rounds [PORTS][CLASSES];
+  int window_grants_out [PORTS];
+
+  // sequence hooks for directed cases
+  int watch_queue = -1;
+  int watch_grants = 0;
+  int watch_first = 0;
+  int watch_last = 0;
+
+  // message queue of an input
+  function automatic void push_message(int input_port, logic [8:0] entry);
+    if (pending_count[input_port] == PENDING_DEPTH) begin
+      fail($sformatf("input %0d message queue overflow", input_port));
+      return;
+    end
+    pending[input_port][(pending_head[input_port] + pending_count[input_port]) % PENDING_DEPTH] = entry;
+    pending_count[input_port]++;
+  endfunction
+
+  function automatic void add_cells(int output_port, int input_port, int class_id, int count);
+    int q;
+    q = queue_index(output_port, input_port, class_id);
+    if (count <= 0)
+      return;
+    if (cells[q] == 0 && !announce_wait[input_port])
+      push_message(input_port, {1'b0, 1'b1, output_port[3:0], class_id[2:0]});
+    cells[q] += count;
+    total_cells += count;
+  endfunction
+
+  // a message that breaks the protocol on purpose, kept out of the history
+  function automatic void push_raw(int output_port, int input_port, int class_id, bit nonempty);
+    push_message(input_port, {1'b1, nonempty, output_port[3:0], class_id[2:0]});
+  endfunction
+
+  function automatic void announce_input(int input_port);
+    int order [128];
+    int swap;
+    int k;
+    int q;
+    for (int n = 0; n < 128; n++)
+      order[n] = n;
+    for (int n = 127; n > 0; n--) begin
+      k = $urandom_range(n, 0);
+      swap = order[n];
+      order[n] = order[k];
+      order[k] = swap;
+    end
+    for (int n = 0; n < 128; n++) begin
+      q = queue_index(order[n] / 8, input_port, order[n] % 8);
+      if (cells[q] > 0)
+        push_message(input_port, {1'b0, 1'b1, order[n][6:3], order[n][2:0]});
+    end
+  endfunction
+
+  // model state lost with a clk-domain reset
+  function automatic void forget_clk_domain();
+    link_up = 1'b0;
+    phase_known = 1'b0;
+    for (int i = 0; i < PORTS; i++) begin
+      pending_head[i] = 0;
+      pending_count[i] = 0;
+      announce_wait[i] = 1'b1;
+      listed_count[i] = 0;
+      pend_until[i] = 0;
+      stall_until[i] = NEVER;
+      disturb_until[i] = NEVER;
+      turn_queue[i] = -1;
+      turn_was_last[i] = 1'b0;
+      turn_checkable[i] = 1'b0;
+      turn_time[i] = 0;
+      latency_active[i] = 1'b0;
+      latency_late[i] = 1'b0;
+      last_grant_edge[i] = NEVER;
+      recent_next[i] = 0;
+      for (int k = 0; k < 8; k++)
+        recent_edge[i][k] = NEVER;
+    end
+    for (int q = 0; q < QUEUES; q++) begin
+      has_last[q] = 1'b0;
+      has_prev[q] = 1'b0;
+      last_nonempty[q] = 1'b0;
+      quantum[q] = 1;
+      credit[q] = 1;
+      credit_known[q] = 1'b1;
+      uncertain_until[q] = NEVER;
+      last_accept[q] = NEVER;
+      starved[q] = 1'b0;
+    end
+  endfunction
+
+  // a grant must name a queue whose state at the p0 check can be LISTED
+  function automatic bit grant_legit(int q, int put_edge);
+    if (!has_last[q])
+      return 1'b0;
+    if (last_nonempty[q]) begin
+      if (last_time[q] <= put_edge - 5)
+        return 1'b1;
+      return has_prev[q] && !prev_nonempty[q] && prev_done[q] >= put_edge - 4;
+    end
+    return last_done[q] >= put_edge - 4 && has_prev[q] && prev_nonempty[q] && prev_time[q] <= put_edge - 5;
+  endfunction
+
+  function automatic bit queue_quiet(int q, int since);
+    return has_last[q] && last_nonempty[q] && last_done[q] < since - 4
+           && uncertain_until[q] < since && disturb_until[q / 128] < since;
+  endfunction
+
+  // a queue that was granted after its last message was handled is still LISTED
+  function automatic bit other_listed(int output_port, int q);
+    int r;
+    for (int k = 0; k < 128; k++) begin
+      r = output_port * 128 + k;
+      if (r != q && last_accept[r] != NEVER && has_last[r] && last_nonempty[r] && last_done[r] < last_accept[r] - 4)
+        return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  // transfer on a request link
+  function automatic void take_message(int input_port);
+    logic [8:0] entry;
+    int output_port;
+    int class_id;
+    int q;
+    int done;
+    bit qualifies;
+    entry = pending[input_port][pending_head[input_port]];
+    pending_head[input_port] = (pending_head[input_port] + 1) % PENDING_DEPTH;
+    pending_count[input_port]--;
+    messages_sent++;
+    if (req_msg[8 * input_port +: 8] !== entry[7:0])
+      fail($sformatf("bench drove input %0d with a stale message", input_port));
+    output_port = entry[6:3];
+    class_id = entry[2:0];
+    q = queue_index(output_port, input_port, class_id);
+    qualifies = entry[7] && !entry[8] && listed_count[output_port] == 0 && !latency_active[output_port]
+                && edge_messages[output_port] == 1
+                && cycle >= pend_until[output_port] && cycle >= stall_until[output_port];
+    done = max2(max2(pend_until[output_port], stall_until[output_port]) + 3, cycle + 7);
+    pend_until[output_port] = done;
+    if (entry[8])
+      return;
+    if (has_last[q] && last_nonempty[q] == entry[7])
+      fail($sformatf("bench sent two %s messages for %s", entry[7] ? "non-empty" : "empty", queue_name(q)));
+    has_prev[q] = has_last[q];
+    prev_nonempty[q] = last_nonempty[q];
+    prev_time[q] = last_time[q];
+    prev_done[q] = last_done[q];
+    has_last[q] = 1'b1;
+    last_nonempty[q] = entry[7];
+    last_time[q] = cycle;
+    last_done[q] = done;
+    if (entry[7])
+      listed_count[output_port]++;
+    else
+      listed_count[output_port]--;
+    if (qualifies) begin
+      latency_active[output_port] = 1'b1;
+      latency_late[output_port] = 1'b0;
+      latency_queue[output_port] = q;
+      latency_start[output_port] = cycle;
+    end
+  endfunction
+
+  // accepted grant of one slot
+  function automatic void take_grant(int input_port, int output_port, int class_id, int put_edge);
+    int q;
+    int previous;
+    int latency;
+    bit is_last;
+    q = queue_index(output_port, input_port, class_id);
+    total_grants++;
+    grant_count[q]++;
+    window_grants[q]++;
+    if (!grant_legit(q, put_edge))
+      fail($sformatf("grant names %s, which is not listed", queue_name(q)));
+
+    if (latency_active[output_port] && latency_queue[output_port] == q) begin
+      latency = put_edge - latency_start[output_port];
+      if (latency > latency_max)
+        latency_max = latency;
+      latency_count++;
+      latency_active[output_port] = 1'b0;
+    end
+
+    // turn boundaries
+    previous = turn_queue[output_port];
+    if (previous >= 0 && previous != q) begin
+      if (!turn_was_last[output_port] && turn_checkable[output_port] && queue_quiet(previous, turn_time[output_port]))
+        fail($sformatf("turn of %s ended before its credit ran out (credit %0d of quantum %0d)",
+                       queue_name(previous), credit[previous] + 1, quantum[previous]));
+      if (!credit_known[previous] && queue_quiet(previous, turn_time[output_port])) begin
+        credit_known[previous] = 1'b1;
+        credit[previous] = quantum[previous];
+      end
+    end
+    if (previous == q && turn_was_last[output_port] && turn_checkable[output_port]
+        && queue_quiet(q, turn_time[output_port]) && other_listed(output_port, q))
+      fail($sformatf("%s granted again after its last cell while another queue is listed (quantum %0d)",
+                     queue_name(q), quantum[q]));
+
+    // credit charge
+    is_last = 1'b0;
+    if (credit_known[q]) begin
+      is_last = credit[q] <= 1;
+      credit[q] = is_last ? quantum[q] : credit[q] - 1;
+    end
+    turn_queue[output_port] = q;
+    turn_was_last[output_port] = is_last;
+    turn_checkable[output_port] = credit_known[q] && put_edge > uncertain_until[q];
+    turn_time[output_port] = put_edge;
+    last_accept[q] = put_edge;
+    last_grant_edge[output_port] = put_edge;
+    recent_output[input_port][recent_next[input_port]] = output_port;
+    recent_edge[input_port][recent_next[input_port]] = put_edge;
+    recent_next[input_port] = (recent_next[input_port] + 1) % 8;
+
+    if (q == watch_queue) begin
+      if (watch_grants == 0)
+        watch_first = put_edge;
+      watch_grants++;
+      watch_last = put_edge;
+    end
+
+    if (measure_on) begin
+      window_grants_out[output_port]++;
+      if (previous != q) begin
+        if (round_turns[output_port] < 0) begin
+          round_start_queue[output_port] = q;
+          round_turns[output_port] = 0;
+          for (int c = 0; c < CLASSES; c++)
+            class_running[output_port][c] = 0;
+        end else begin
+          round_turns[output_port]++;
+          if (round_turns[output_port] % 128 == 0) begin
+            if (q != round_start_queue[output_port])
+              fail($sformatf("output %0d list order changed: round starts with %s instead of %s",
+                             output_port, queue_name(q), queue_name(round_start_queue[output_port])));
+            rounds_done[output_port]++;
+            for (int c = 0; c < CLASSES; c++)
+              class_rounds[output_port][c] = class_running[output_port][c];
+          end
+        end
+      end
+      if (round_turns[output_port] >= 0)
+        class_running[output_port][class_id]++;
+    end
+
+    // the input pops a cell if it has one
+    if (cells[q] > 0) begin
+      cells[q]--;
+      total_cells--;
+      cells_sent++;
+      if (cells[q] == 0)
+        push_message(input_port, {1'b0, 1'b0, output_port[3:0], class_id[2:0]});
+    end else begin
+      empty_grants++;
+    end
+  endfunction
+
+  function automatic void observe_grants();
+    int put_edge;
+    logic [7:0] low;
+    logic [7:0] high;
+    logic [15:0] granted;
+    int grant_input [PORTS];
+    int grant_class [PORTS];
+    bit grant_slot;
+    put_edge = cycle - 1;
+    if ($isunknown(gnt_link) || $isunknown(xbar_setting) || $isunknown(req_ready)) begin
+      fail("unknown value on a grant link, crossbar setting or request ready");
+      return;
+    end
+    if (!phase_known) begin
+      if (gnt_link == '0) begin
+        for (int o = 0; o < PORTS; o++)
+          if (xbar_setting[5 * o + 4])
+            fail($sformatf("crossbar setting of output %0d valid before any grant", o));
+        xbar_held = xbar_setting;
+        return;
+      end
+      phase_known = 1'b1;
+      grant_phase = put_edge % 4;
+    end
+    if (put_edge % 4 != grant_phase) begin
+      if (gnt_link != '0)
+        fail($sformatf("grant link non-zero outside its cycle of the cell (%h)", gnt_link));
+      if (xbar_setting != xbar_held)
+        fail("crossbar setting changed within a cell time");
+      return;
+    end
+    xbar_held = xbar_setting;
+    granted = '0;
+    for (int i = 0; i < PORTS; i++) begin
+      low = gnt_link[16 * i +: 8];
+      high = gnt_link[16 * i + 8 +: 8];
+      if (high[7] && !low[7])
+        fail($sformatf("input %0d: grant in slot A with slot B empty", i));
+      if (high[7] && low[7] && high[6:3] <= low[6:3])
+        fail($sformatf("input %0d: slot order wrong (A output %0d, B output %0d)", i, high[6:3], low[6:3]));
+      for (int s = 0; s < 2; s++) begin
+        grant_slot = s == 0 ? low[7] : high[7];
+        if (grant_slot) begin
+          int o;
+          o = s == 0 ? low[6:3] : high[6:3];
+          if (granted[o])
+            fail($sformatf("output %0d accepted by two inputs in one cell", o));
+          granted[o] = 1'b1;
+          grant_input[o] = i;
+          grant_class[o] = s == 0 ? low[2:0] : high[2:0];
+        end
+      end
+    end
+    for (int o = 0; o < PORTS; o++) begin
+      if (xbar_setting[5 * o + 4] != granted[o])
+        fail($sformatf("crossbar setting of output %0d valid=%0b, grant link says %0b", o, xbar_setting[5 * o + 4], granted[o]));
+      else if (granted[o] && xbar_setting[5 * o +: 4] != grant_input[o][3:0])
+        fail($sformatf("crossbar setting of output %0d names input %0d, grant went to %0d", o, xbar_setting[5 * o +: 4], grant_input[o]));
+    end
+    for (int o = 0; o < PORTS; o++)
+      if (granted[o])
+        take_grant(grant_input[o], o, grant_class[o], put_edge);
+  endfunction
+
+  function automatic void check_deadlines();
+    int input_port;
+    string accepted;
+    for (int o = 0; o < PORTS; o++)
+      if (latency_active[o] && !latency_late[o] && cycle - 1 - latency_start[o] > LATENCY_LIMIT) begin
+        input_port = (latency_queue[o] / 8) % 16;
+        accepted = "";
+        for (int k = 0; k < 8; k++)
+          if (recent_edge[input_port][k] > latency_start[o])
+            accepted = {accepted, $sformatf(" %0d@%0d", recent_output[input_port][k], recent_edge[input_port][k])};
+        fail($sformatf("message for empty list of output %0d, %s, transferred at cycle %0d, not granted within %0d cycles (input %0d accepted output@cycle:%s)",
+                       o, queue_name(latency_queue[o]), latency_start[o], LATENCY_LIMIT, input_port, accepted));
+        latency_late[o] = 1'b1;
+        latency_max = max2(latency_max, LATENCY_LIMIT + 1);
+      end
+  endfunction
+
+  function automatic void check_starvation();
+    int waited;
+    for (int q = 0; q < QUEUES; q++)
+      if (cells[q] > 0 && has_last[q] && last_nonempty[q] && !starved[q]) begin
+        waited = cycle - max2(last_accept[q], last_time[q]);
+        if (waited > starve_limit) begin
+          fail($sformatf("%s backlogged with %0d cells, not granted for %0d cycles", queue_name(q), cells[q], waited));
+          starved[q] = 1'b1;
+        end
+      end
+  endfunction
+
+  function automatic void generate_traffic();
+    int output_port;
+    int class_id;
+    int q;
+    int count;
+    if (!traffic_on)
+      return;
+    for (int i = 0; i < PORTS; i++) begin
+      if ($urandom_range(999, 0) < traffic_rate) begin
+        if (hot_output >= 0 && $urandom_range(99, 0) < hot_share)
+          output_port = hot_output;
+        else
+          output_port = $urandom_range(15, 0);
+        class_id = $urandom_range(7, 0);
+        q = queue_index(output_port, i, class_id);
+        count = $urandom_range(traffic_burst, 1);
+        if (cells[q] + count <= traffic_cap)
+          add_cells(output_port, i, class_id, count);
+      end
+    end
+  endfunction
+
+  // reset state of the clk-domain outputs
+  function automatic void check_gated(string when);
+    logic [15:0] grant_valid;
+    logic [15:0] xbar_valid;
+    for (int n = 0; n < PORTS; n++) begin
+      grant_valid[n] = gnt_link[16 * n + 15] | gnt_link[16 * n + 7];
+      xbar_valid[n] = xbar_setting[5 * n + 4];
+    end
+    if (req_ready !== 16'h0)
+      fail($sformatf("req_ready %h %s", req_ready, when));
+    if (grant_valid !== 16'h0)
+      fail($sformatf("grant valid bits %h %s", grant_valid, when));
+    if (xbar_valid !== 16'h0)
+      fail($sformatf("crossbar valid bits %h %s", xbar_valid, when));
+  endfunction
+
+  // per-cycle monitor and link driver
+  bit ready_late_reported = 1'b0;
+  bit monitor_on = 1'b0;
+
+  always @(posedge clk) begin
+    cycle++;
+    if (!monitor_on) begin
+    end else if (!rst_n) begin
+      check_gated("while rst_n is asserted");
+    end else if (!link_up) begin
+      if (req_ready !== 16'h0 && !$isunknown(req_ready)) begin
+        if (cycle - release_cycle < INIT_CYCLES)
+          fail($sformatf("req_ready rose %0d cycles after reset release, before initialization could end", cycle - release_cycle));
+        link_up = 1'b1;
+      end else begin
+        check_gated("before initialization ended");
+        if (cycle - release_cycle > 3 * INIT_CYCLES && !ready_late_reported) begin
+          fail("req_ready still low long after reset release");
+          ready_late_reported = 1'b1;
+        end
+      end
+    end
+
+    if (link_up && rst_n) begin
+      for (int o = 0; o < PORTS; o++)
+        edge_messages[o] = 0;
+      for (int i = 0; i < PORTS; i++)
+        if (req_valid[i] && req_ready[i])
+          edge_messages[pending[i][pending_head[i]][6:3]]++;
+      for (int i = 0; i < PORTS; i++) begin
+        if (req_valid[i] && req_ready[i])
+          take_message(i);
+        else if (req_valid[i])
+          backpressure_seen++;
+      end
+      observe_grants();
+      check_deadlines();
+      for (int i = 0; i < PORTS; i++)
+        if (announce_wait[i] && req_ready[i]) begin
+          announce_wait[i] = 1'b0;
+          announce_input(i);
+        end
+      if (cycle % 512 == 0)
+        check_starvation();
+    end
+
+    generate_traffic();
+
+    for (int i = 0; i < PORTS; i++) begin
+      if (rst_n && link_up && pending_count[i] > 0) begin
+        req_valid[i] <= 1'b1;
+        req_msg[8 * i +: 8] <= pending[i][pending_head[i]][7:0];
+      end else begin
+        req_valid[i] <= 1'b0;
+        req_msg[8 * i +: 8] <= 8'($urandom);
+      end
+    end
+  end
+
+  // register host
+  always @(negedge reg_rst_n)
+    reg_req <= 1'b0;
+
+  always @(posedge reg_ack)
+    if (monitor_on && (!link_up || !rst_n))
+      fail("reg_ack rose while the clk domain is in reset or initializing");
+
+  task automatic register_access(input bit write, input int address, input int data, output int read_data);
+    int waited;
+    read_data = 0;
+    @(posedge reg_clk);
+    reg_write <= write;
+    reg_addr <= address[11:0];
+    reg_wdata <= data[15:0];
+    reg_req <= 1'b1;
+    waited = 0;
+    do begin
+      @(posedge reg_clk);
+      waited++;
+      if (!reg_rst_n)
+        return;
+    end while (reg_ack !== 1'b1 && waited < 2000);
+    if (reg_ack !== 1'b1) begin
+      fail($sformatf("no reg_ack for %s of address %h", write ? "write" : "read", address));
+      reg_req <= 1'b0;
+      return;
+    end
+    if ($isunknown(reg_rdata))
+      fail($sformatf("reg_rdata unknown on access to %h", address));
+    read_data = reg_rdata;
+    reg_req <= 1'b0;
+    waited = 0;
+    do begin
+      @(posedge reg_clk);
+      waited++;
+      if (!reg_rst_n)
+        return;
+    end while (reg_ack !== 1'b0 && waited < 2000);
+    if (reg_ack !== 1'b0)
+      fail($sformatf("reg_ack stuck high after access to %h", address));
+  endtask
+
+  task automatic register_write(input int address, input int data);
+    int unused;
+    register_access(1'b1, address, data, unused);
+  endtask
+
+  task automatic register_read(input int address, output int data);
+    register_access(1'b0, address, 0, data);
+  endtask
+
+  task automatic expect_register(input int address, input int expected, input string what);
+    int data;
+    register_read(address, data);
+    if (data != expected)
+      fail($sformatf("%s: register %h reads %h, expected %h", what, address, data, expected));
+  endtask
+
+  task automatic write_quantum(input int q, input int value);
+    uncertain_until[q] = FOREVER;
+    credit_known[q] = 1'b0;
+    window_grants[q] = 0;
+    register_write(q, value);
+    quantum[q] = (value & 12'hfff) == 0 ? 1 : (value & 12'hfff);
+    uncertain_until[q] = cycle + 8;
+    repeat (10) @(posedge clk);
+    if (window_grants[q] == 0) begin
+      credit_known[q] = 1'b1;
+      credit[q] = quantum[q];
+    end
+  endtask
+
+  // reset sequences
+  task automatic wait_link_up();
+    int waited;
+    waited = 0;
+    while (!link_up && waited < 4 * INIT_CYCLES + 50) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (!link_up)
+      fail("links never became ready after reset");
+  endtask
+
+  task automatic clk_reset_assert(input real fraction);
+    @(posedge clk);
+    #(clk_period * fraction);
+    rst_n = 1'b0;
+    forget_clk_domain();
+    #0.002;
+    check_gated("just after rst_n fell");
+  endtask
+
+  task automatic clk_reset_release(input real fraction);
+    @(posedge clk);
+    #(clk_period * fraction);
+    rst_n = 1'b1;
+    release_cycle = cycle;
+  endtask
+
+  task automatic start_up();
+    forget_clk_domain();
+    #1.3;
+    rst_n = 1'b0;
+    reg_rst_n = 1'b0;
+    monitor_on = 1'b1;
+    repeat (6) @(posedge clk);
+    #0.2;
+    reg_rst_n = 1'b1;
+    clk_reset_release(0.41);
+    wait_link_up();
+  endtask
+
+  task automatic run_cycles(input int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  task automatic drain(input int limit);
+    int waited;
+    bit busy;
+    traffic_on = 1'b0;
+    waited = 0;
+    do begin
+      @(posedge clk);
+      waited++;
+      busy = total_cells > 0;
+      for (int i = 0; i < PORTS; i++)
+        if (pending_count[i] > 0)
+          busy = 1'b1;
+    end while (busy && waited < limit);
+    if (busy) begin
+      int shown;
+      shown = 0;
+      fail($sformatf("traffic did not drain in %0d cycles, %0d cells left", limit, total_cells));
+      for (int q = 0; q < QUEUES && shown < 8; q++)
+        if (cells[q] > 0) begin
+          $display("  left: %s %0d cells, last grant cycle %0d, last message cycle %0d",
+                   queue_name(q), cells[q], last_accept[q], last_time[q]);
+          shown++;
+        end
+    end
+    run_cycles(200);
+  endtask
+
+  task automatic expect_counters_clear(input string what);
+    for (int o = 0; o < PORTS; o++) begin
+      expect_register(12'h810 + o, 0, $sformatf("%s, corrected errors of output %0d", what, o));
+      expect_register(12'h820 + o, 0, $sformatf("%s, uncorrectable errors of output %0d", what, o));
+      expect_register(12'h850 + o, 0, $sformatf("%s, protocol errors of output %0d", what, o));
+    end
+  endtask
+
+  task automatic wait_grants(input int q, input int count, input int limit);
+    int waited;
+    waited = 0;
+    watch_queue = q;
+    watch_grants = 0;
+    while (watch_grants < count && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (watch_grants < count)
+      fail($sformatf("%s: %0d of %0d grants in %0d cycles", queue_name(q), watch_grants, count, limit));
+  endtask
+
+  // workload
+  task automatic test_workload();
+    int window;
+    int start_cycle;
+    longint expected_weight [PORTS][CLASSES];
+    longint expected_total [PORTS];
+    longint measured_total;
+    real minimum_pct;
+    real worst_error;
+    real pct;
+    real error_pct;
+    int minimum_rounds;
+    int special [CLASSES];
+    longint smallest;
+    special = '{2, 3, 5, 4, 2, 3, 5, 6};
+
+    // quanta of one queue per class and output
+    for (int o = 0; o < PORTS; o++)
+      for (int c = 0; c < CLASSES; c++)
+        write_quantum(queue_index(o, (o + 3 * c + 1) % 16, c), special[c]);
+    for (int o = 0; o < PORTS; o++) begin
+      expected_total[o] = 0;
+      for (int c = 0; c < CLASSES; c++) begin
+        expected_weight[o][c] = 0;
+        for (int i = 0; i < PORTS; i++)
+          expected_weight[o][c] += quantum[queue_index(o, i, c)];
+        expected_total[o] += expected_weight[o][c];
+      end
+    end
+
+    @(negedge clk);
+    for (int i = 0; i < PORTS; i++) begin
+      for (int q = 0; q < QUEUES; q++)
+        if ((q / 8) % 16 == i) begin
+          cells[q] = 1000000;
+          total_cells += 1000000;
+        end
+      announce_input(i);
+    end
+    while (messages_sent < QUEUES)
+      @(posedge clk);
+    run_cycles(2000);
+
+    for (int o = 0; o < PORTS; o++) begin
+      round_turns[o] = -1;
+      rounds_done[o] = 0;
+      window_grants_out[o] = 0;
+      for (int c = 0; c < CLASSES; c++)
+        class_rounds[o][c] = 0;
+    end
+    start_cycle = cycle;
+    measure_on = 1'b1;
+
+    // one grant must stay within 0.1% of the smallest class count
+    do begin
+      run_cycles(2000);
+      smallest = class_rounds[0][0];
+      for (int o = 0; o < PORTS; o++)
+        for (int c = 0; c < CLASSES; c++)
+          if (class_rounds[o][c] < smallest)
+            smallest = class_rounds[o][c];
+    end while (smallest < 1000 && cycle - start_cycle < 150000);
+    measure_on = 1'b0;
+    window = cycle - start_cycle;
+
+    minimum_pct = 100.0;
+    worst_error = 0.0;
+    minimum_rounds = 1000000;
+    for (int o = 0; o < PORTS; o++) begin
+      pct = 100.0 * window_grants_out[o] / (window / 4.0);
+      if (pct < minimum_pct)
+        minimum_pct = pct;
+      if (rounds_done[o] < minimum_rounds)
+        minimum_rounds = rounds_done[o];
+      measured_total = 0;
+      for (int c = 0; c < CLASSES; c++)
+        measured_total += class_rounds[o][c];
+      if (rounds_done[o] == 0 || measured_total == 0) begin
+        fail($sformatf("output %0d completed no list round", o));
+        continue;
+      end
+      for (int c = 0; c < CLASSES; c++) begin
+        real expected_share;
+        real measured_share;
+        expected_share = real'(expected_weight[o][c]) / real'(expected_total[o]);
+        measured_share = real'(class_rounds[o][c]) / real'(measured_total);
+        error_pct = 100.0 * (measured_share > expected_share ? measured_share - expected_share : expected_share - measured_share) / expected_share;
+        if (error_pct > worst_error)
+          worst_error = error_pct;
+      end
+    end
+    $display("workload: %0d cycles measured, %0d full list rounds at least per output, %0d empty grants",
+             window, minimum_rounds, empty_grants);
+    if (smallest < 1000)
+      fail($sformatf("smallest class count %0d is too few to resolve 0.1%%", smallest));
+    $display("FIGURE output_grant_pct_min %0.2f", minimum_pct);
+    $display("FIGURE class_share_error_pct %0.3f", worst_error);
+    if (minimum_pct < 85.0)
+      fail($sformatf("output grant rate %0.2f%% below 85%%", minimum_pct));
+    if (worst_error > 1.0)
+      fail($sformatf("class share error %0.3f%% above 1%%", worst_error));
+  endtask
+
+  // latency
+  task automatic test_latency();
+    int o;
+    int checked;
+
+    // stale LEAVING entries ahead of a new message
+    for (int round = 0; round < 3; round++) begin
+      o = 7 + round;
+      @(negedge clk);
+      for (int i = 0; i < 10; i++)
+        add_cells(o, i, round, 1);
+      while (total_cells > 0)
+        @(posedge clk);
+      run_cycles(14 + 3 * round);
+      @(negedge clk);
+      checked = latency_count;
+      add_cells(o, 12, 7, 2);
+      run_cycles(200);
+      if (latency_count != checked + 1)
+        fail($sformatf("message behind stale entries of output %0d was not measured", o));
+    end
+
+    // congested output on the same link
+    for (int round = 0; round < 4; round++) begin
+      @(negedge clk);
+      for (int i = 0; i < PORTS; i++)
+        add_cells(5, i, round, 3);
+      @(negedge clk);
+      checked = latency_count;
+      add_cells(9 + round, 3 + 2 * round, 6, 1);
+      run_cycles(3);
+      @(negedge clk);
+      add_cells(14, 11 - round, 5, 1);
+      drain(4000);
+      if (latency_count != checked + 2)
+        fail($sformatf("messages behind a congested output were not measured (%0d of 2)", latency_count - checked));
+    end
+
+    // sparse random traffic
+    traffic_rate = 4;
+    traffic_burst = 3;
+    traffic_cap = 6;
+    traffic_on = 1'b1;
+    run_cycles(16000);
+    drain(4000);
+    $display("latency: %0d qualifying messages checked", latency_count);
+    if (latency_count < 100)
+      fail($sformatf("only %0d messages met the latency condition", latency_count));
+    $display("FIGURE empty_list_latency_cycles %0d", latency_max);
+  endtask
+
+  // random traffic
+  task automatic test_random();
+    int q;
+    int value;
+    for (int n = 0; n < 96; n++) begin
+      q = $urandom_range(QUEUES - 1, 0);
+      write_quantum(q, $urandom_range(6, 0));
+    end
+    traffic_rate = 30;
+    traffic_burst = 4;
+    traffic_cap = 12;
+    hot_output = seed % 16;
+    hot_share = 12;
+    traffic_on = 1'b1;
+    for (int n = 0; n < 12; n++) begin
+      run_cycles(1500);
+      q = $urandom_range(QUEUES - 1, 0);
+      value = $urandom_range(5, 1);
+      write_quantum(q, value);
+      expect_register(q, value, "quantum read-back under traffic");
+    end
+    drain(20000);
+    run_cycles(300);
+    for (int n = 0; n < 16; n++) begin
+      q = $urandom_range(QUEUES - 1, 0);
+      expect_register(q, quantum[q], "quantum read-back after traffic");
+    end
+    expect_counters_clear("random traffic");
+    $display("random: %0d messages, %0d cells sent, %0d grants, %0d empty grants", messages_sent, cells_sent, total_grants, empty_grants);
+    if (cells_sent < 5000)
+      fail("random traffic too light");
+  endtask
+
+  // burst to one output
+  task automatic test_burst();
+    int held_before;
+    write_quantum(queue_index(6, 4, 2), 3);
+    write_quantum(queue_index(6, 9, 0), 2);
+    for (int round = 0; round < 2; round++) begin
+      held_before = backpressure_seen;
+      @(negedge clk);
+      for (int i = 0; i < PORTS; i++) begin
+        for (int c = 0; c < CLASSES; c++)
+          add_cells(6, i, c, 1 + (i + c) % 3);
+        add_cells((i + 1) % 16 == 6 ? 7 : (i + 1) % 16, i, 1, 2);
+      end
+      run_cycles(100);
+      if (backpressure_seen == held_before)
+        fail("burst to one output never back-pressured a request link");
+      drain(12000);
+    end
+    traffic_rate = 60;
+    traffic_burst = 2;
+    traffic_cap = 4;
+    hot_output = 6;
+    hot_share = 70;
+    traffic_on = 1'b1;
+    run_cycles(4000);
+    drain(20000);
+    expect_counters_clear("burst");
+    $display("burst: %0d cycles with a valid request held back", backpressure_seen);
+  endtask
+
+  // error injection
+  task automatic wait_counter(input int address, input int at_least, input int limit, output int value);
+    int tries;
+    tries = 0;
+    do begin
+      register_read(address, value);
+      tries++;
+    end while (value < at_least && tries < limit);
+  endtask
+
+  task automatic trim_cells(input int limit);
+    for (int q = 0; q < QUEUES; q++)
+      if (cells[q] > limit) begin
+        total_cells -= cells[q] - limit;
+        cells[q] = limit;
+      end
+  endtask
+
+  task automatic test_ecc();
+    int o;
+    int q;
+    int value;
+    int address;
+    int k;
+
+    // lists that never meet a refusal: every input feeds at most two outputs
+    for (int n = 0; n < 8; n++)
+      for (int c = 0; c < 3; c++) begin
+        o = 2 * n + 1;
+        write_quantum(queue_index(o, 2 * n, c), 2 + c);
+        write_quantum(queue_index(o, 2 * n + 1, c), 1 + c);
+      end
+    @(negedge clk);
+    for (int n = 0; n < 8; n++)
+      for (int c = 0; c < 3; c++) begin
+        add_cells(2 * n + 1, 2 * n, c, 200000);
+        add_cells(2 * n + 1, 2 * n + 1, c, 200000);
+      end
+    run_cycles(600);
+
+    // Corrupt the quantum of an idle queue. A head's word would be rewritten by the loop before any read saw the error.
+    o = 1;
+    q = queue_index(o, 0, 5);
+    register_write(12'h840 + o, 16'h0001);
+    expect_register(12'h840 + o, 16'h0001, "diagnostic mask read-back");
+    write_quantum(q, 4);
+    expect_register(12'h840 + o, 0, "credit part of the mask after use");
+    @(negedge clk);
+    add_cells(o, 0, 5, 50);
+    wait_counter(12'h810 + o, 1, 60, value);
+    if (value != 1)
+      fail($sformatf("corrected count of output %0d is %0d after one credit error", o, value));
+    expect_register(12'h830 + o, q % 128, "last error address, credit field");
+    expect_register(q, 4, "quantum after a corrected credit error");
+
+    // double error, credit field
+    o = 3;
+    q = queue_index(o, 2, 5);
+    register_write(12'h840 + o, 16'h0006);
+    write_quantum(q, 5);
+    uncertain_until[q] = FOREVER;
+    credit_known[q] = 1'b0;
+    @(negedge clk);
+    add_cells(o, 2, 5, 60);
+    wait_counter(12'h820 + o, 1, 60, value);
+    if (value != 1)
+      fail($sformatf("uncorrectable count of output %0d is %0d after one credit error", o, value));
+    quantum[q] = 1;
+    uncertain_until[q] = cycle + 8;
+    expect_register(12'h830 + o, q % 128, "last error address, credit field double error");
+    expect_register(q, 1, "quantum after an uncorrectable credit error");
+    run_cycles(300);
+    write_quantum(q, 3);
+    run_cycles(300);
+
+    // single error, link field
+    o = 5;
+    register_write(12'h840 + o, 16'h0040);
+    run_cycles(60);
+    expect_register(12'h840 + o, 0, "link part of the mask after use");
+    wait_counter(12'h810 + o, 1, 60, value);
+    if (value < 1)
+      fail($sformatf("no corrected link error counted on output %0d", o));
+    register_read(12'h830 + o, address);
+    if (address[15:7] != 9'h001 || (address[6:3] != 4 && address[6:3] != 5) || address[2:0] > 2)
+      fail($sformatf("last error address of output %0d is %h, expected a link error of a listed queue", o, address));
+
+    // double link errors rebuild the list while messages keep arriving
+    for (int round = 0; round < 2; round++) begin
+      o = 7 + 2 * round;
+      stall_until[o] = FOREVER;
+      disturb_until[o] = FOREVER;
+      register_write(12'h840 + o, 16'h0180);
+      for (int n = 0; n < 10; n++) begin
+        @(negedge clk);
+        add_cells(o, (o + 5 + n) % 16, 5 + n % 3, 3);
+        run_cycles(7 + 3 * n);
+      end
+      wait_counter(12'h820 + o, 1, 60, value);
+      if (value < 1)
+        fail($sformatf("no uncorrectable link error counted on output %0d", o));
+      register_read(12'h830 + o, address);
+      if (address[15:7] != 9'h001 || (address[6:3] != o - 1 && address[6:3] != o) || address[2:0] > 2)
+        fail($sformatf("last error address of output %0d is %h, expected a link error of a listed queue", o, address));
+      stall_until[o] = cycle + 400;
+      disturb_until[o] = cycle + 400;
+      run_cycles(800);
+      for (int i = 0; i < PORTS; i++)
+        for (int c = 0; c < CLASSES; c++) begin
+          k = queue_index(o, i, c);
+          if (cells[k] > 0 && last_accept[k] < cycle - 600)
+            fail($sformatf("%s not granted since the list rebuild", queue_name(k)));
+        end
+    end
+
+    trim_cells(30);
+    drain(20000);
+    for (int n = 0; n < PORTS; n++) begin
+      if (n != 1 && n != 5)
+        expect_register(12'h810 + n, 0, $sformatf("corrected errors of output %0d", n));
+      if (n != 3 && n != 7 && n != 9)
+        expect_register(12'h820 + n, 0, $sformatf("uncorrectable errors of output %0d", n));
+      if (n != 1 && n != 3 && n != 5 && n != 7 && n != 9)
+        expect_register(12'h830 + n, 0, $sformatf("last error address of output %0d", n));
+      expect_register(12'h850 + n, 0, $sformatf("protocol errors of output %0d", n));
+    end
+  endtask
+
+  // registers
+  task automatic test_registers();
+    int q;
+    int value;
+    int data;
+    int head;
+    int other;
+    int turns;
+    int length;
+    int waited;
+    int expected;
+    int tries;
+
+    // quanta read-back
+    for (int n = 0; n < 40; n++) begin
+      q = $urandom_range(QUEUES - 1, 0);
+      value = n < 4 ? 0 : $urandom_range(4095, 1);
+      write_quantum(q, value);
+      expect_register(q, value == 0 ? 1 : value, "quantum read-back");
+    end
+    expect_register(12'h000, quantum[0], "quantum read-back, first address");
+    write_quantum(12'h7ff, 12'hfff);
+    expect_register(12'h7ff, 12'hfff, "quantum read-back, last address");
+
+    // unused and read-only addresses
+    register_write(12'h810, 16'h1234);
+    register_write(12'h85f, 16'h00ff);
+    register_write(12'h801, 16'h8fff);
+    expect_register(12'h810, 0, "write to a read-only counter");
+    expect_register(12'h85f, 0, "write to a read-only counter");
+    expect_register(12'h802, 0, "unused address");
+    expect_register(12'h80f, 0, "unused address");
+    expect_register(12'h860, 0, "unused address");
+    expect_register(12'h8ff, 0, "unused address");
+    expect_register(12'ha00, 0, "unused address");
+    expect_register(12'hfff, 0, "unused address");
+    register_write(12'hc00, 16'hffff);
+    expect_register(12'hc00, 0, "write to an unused address");
+
+    // diagnostic masks
+    for (int o = 0; o < PORTS; o += 5) begin
+      register_write(12'h840 + o, 16'h07ff);
+      expect_register(12'h840 + o, 16'h07ff, "diagnostic mask read-back");
+      register_write(12'h840 + o, 0);
+      expect_register(12'h840 + o, 0, "diagnostic mask cleared");
+    end
+    expect_counters_clear("idle");
+    for (int o = 0; o < PORTS; o++)
+      expect_register(12'h830 + o, 0, "last error address without errors");
+
+    // sensor control and status
+    for (int source = 0; source < 2; source++) begin
+      register_write(12'h800, 1 + 2 * source);
+      expect_register(12'h800, 1 + 2 * source, "sensor control read-back");
+      register_write(12'h800, 5 + 2 * source);
+      expect_register(12'h800, 5 + 2 * source, "sensor control read-back with start");
+      expected = source == 0 ? 16'h85a3 : 16'h8a5c;
+      tries = 0;
+      do begin
+        register_read(12'h801, data);
+        tries++;
+      end while (data != expected && tries < 20);
+      if (data != expected)
+        fail($sformatf("sensor status %h after a conversion, expected %h", data, expected));
+      expect_register(12'h801, expected, "sensor status held");
+    end
+    register_write(12'h800, 0);
+    expect_register(12'h800, 0, "sensor control cleared");
+    expect_register(12'h801, 0, "sensor status while disabled");
+
+    // a quantum write to the head while it is granted every cell
+    head = queue_index(2, 6, 4);
+    other = queue_index(2, 8, 1);
+    write_quantum(head, 40);
+    write_quantum(other, 1);
+    @(negedge clk);
+    add_cells(2, 6, 4, 100000);
+    add_cells(2, 8, 1, 100000);
+    wait_grants(head, 3, 400);
+    write_quantum(head, 3);
+    expect_register(head, 3, "head quantum read-back");
+    turns = 0;
+    length = 0;
+    waited = 0;
+    watch_queue = -1;
+    while (turns < 6 && waited < 3000) begin
+      @(negedge clk);
+      waited++;
+      if (last_grant_edge[2] == cycle - 1) begin
+        if (turn_queue[2] == head)
+          length++;
+        else if (length > 0) begin
+          if (turns > 0 && length != 3)
+            fail($sformatf("head turn of %0d cells after its quantum was written to 3", length));
+          turns++;
+          length = 0;
+        end
+      end
+    end
+    if (turns < 6)
+      fail($sformatf("only %0d turns of the head seen after its quantum write", turns));
+    trim_cells(2);
+    drain(2000);
+    expect_counters_clear("register test");
+  endtask
+
+  // clk-domain reset in mid-traffic
+  task automatic test_reset_clk();
+    int q;
+    int data;
+    int grants_before;
+    int grants_after;
+    int written [4];
+
+    for (int n = 0; n < 4; n++) begin
+      written[n] = queue_index(4 * n + 1, n + 3, n);
+      write_quantum(written[n], 3 + n);
+    end
+    @(negedge clk);
+    for (int o = 0; o < PORTS; o++)
+      for (int c = 0; c < 2; c++) begin
+        add_cells(o, (o + 1) % 16, c, 100000);
+        add_cells(o, (o + 2) % 16, c, 100000);
+      end
+    traffic_rate = 20;
+    traffic_burst = 3;
+    traffic_cap = 6;
+    traffic_on = 1'b1;
+    run_cycles(3000);
+    grants_before = total_grants;
+    run_cycles(2000);
+    grants_before = total_grants - grants_before;
+
+    // reset while a quantum write is in flight
+    fork
+      register_write(written[0], 9);
+      begin
+        #12.0;
+        clk_reset_assert(0.37);
+        uncertain_until[written[0]] = FOREVER;
+        credit_known[written[0]] = 1'b0;
+        repeat (7) @(posedge clk);
+        clk_reset_release(0.53);
+      end
+    join
+    quantum[written[0]] = 9;
+    uncertain_until[written[0]] = cycle + 8;
+    wait_link_up();
+    expect_register(written[0], 9, "quantum written across a clk reset");
+    for (int n = 1; n < 4; n++)
+      expect_register(written[n], 1, "quantum after clk reset");
+    run_cycles(1500);
+    grants_after = total_grants;
+    run_cycles(2000);
+    grants_after = total_grants - grants_after;
+    $display("reset_clk: %0d grants in 2000 cycles before reset, %0d after", grants_before, grants_after);
+    if (grants_after < grants_before * 9 / 10)
+      fail($sformatf("throughput did not recover after clk reset (%0d grants, %0d before)", grants_after, grants_before));
+
+    // access in the first register cycle after the reset ends
+    for (int round = 0; round < 2; round++) begin
+      q = written[1 + round];
+      write_quantum(q, 6);
+      run_cycles(300);
+      clk_reset_assert(0.23 + 0.3 * round);
+      repeat (4 + round) @(posedge clk);
+      clk_reset_release(0.71);
+      if (round == 0) begin
+        register_read(q, data);
+        if (data != 1)
+          fail($sformatf("read in the first cycle after clk reset returned %h, expected 1", data));
+      end else begin
+        write_quantum(q, 5);
+        expect_register(q, 5, "write in the first cycle after clk reset");
+      end
+      if (!link_up)
+        fail("register access completed before initialization ended");
+      run_cycles(2000);
+    end
+    trim_cells(20);
+    drain(30000);
+    expect_counters_clear("clk reset");
+  endtask
+
+  // reg_clk-domain reset in mid-traffic
+  task automatic test_reset_reg();
+    int q;
+    int other;
+    int data;
+    int grants_before;
+
+    q = queue_index(3, 5, 2);
+    other = queue_index(3, 7, 0);
+    write_quantum(q, 5);
+    write_quantum(other, 2);
+    @(negedge clk);
+    add_cells(3, 5, 2, 100000);
+    add_cells(3, 7, 0, 100000);
+    for (int o = 0; o < PORTS; o++)
+      if (o != 3)
+        add_cells(o, (o + 1) % 16, 3, 100000);
+    traffic_rate = 20;
+    traffic_burst = 3;
+    traffic_cap = 6;
+    traffic_on = 1'b1;
+    run_cycles(2000);
+
+    for (int round = 0; round < 3; round++) begin
+      grants_before = total_grants;
+      if (round == 1) begin
+        uncertain_until[queue_index(9, 1, 1)] = FOREVER;
+        credit_known[queue_index(9, 1, 1)] = 1'b0;
+      end
+      fork
+        begin
+          if (round == 1)
+            register_write(queue_index(9, 1, 1), 7);
+          else
+            register_read(round == 0 ? q : 12'h801, data);
+        end
+        begin
+          #(13.0 + 9.0 * round);
+          @(posedge reg_clk);
+          #(3.1 + round);
+          reg_rst_n = 1'b0;
+        end
+      join
+      repeat (2) @(posedge reg_clk);
+      #0.5;
+      for (int n = 0; n < 6; n++) begin
+        if (reg_ack !== 1'b0)
+          fail("reg_ack high while reg_rst_n is asserted");
+        @(posedge reg_clk);
+        #0.5;
+      end
+      #(2.7 + round);
+      reg_rst_n = 1'b1;
+      if (round == 2) begin
+        write_quantum(q, 4);
+      end else begin
+        register_read(q, data);
+        if (data != quantum[q])
+          fail($sformatf("read in the first cycle after reg reset returned %h, expected %h", data, quantum[q]));
+      end
+      if (total_grants - grants_before < 50)
+        fail("grants stopped during a register-port reset");
+      run_cycles(1500);
+    end
+    expect_register(q, 4, "quantum written after reg reset");
+    expect_register(other, 2, "quantum kept through reg reset");
+    register_read(queue_index(9, 1, 1), data);
+    if (data != 1 && data != 7)
+      fail($sformatf("quantum of an aborted write is %h, neither old nor new", data));
+    quantum[queue_index(9, 1, 1)] = data;
+    uncertain_until[queue_index(9, 1, 1)] = cycle;
+    trim_cells(20);
+    drain(20000);
+    expect_counters_clear("reg reset");
+  endtask
+
+  // protocol errors
+  task automatic test_protocol();
+    int q [3];
+    int counts [3];
+    int expected [PORTS];
+    int start;
+
+    for (int o = 0; o < PORTS; o++)
+      expected[o] = 0;
+    for (int n = 0; n < 3; n++) begin
+      q[n] = queue_index(10, 4 + 3 * n, n);
+      write_quantum(q[n], 2);
+      add_cells(10, 4 + 3 * n, n, 100000);
+    end
+    run_cycles(400);
+
+    // non-empty to a LISTED queue
+    @(negedge clk);
+    push_raw(10, 4, 0, 1'b1);
+    expected[10]++;
+    run_cycles(20);
+    push_raw(10, 7, 1, 1'b1);
+    expected[10]++;
+    // empty to IDLE queues
+    push_raw(11, 0, 3, 1'b0);
+    expected[11]++;
+    push_raw(0, 15, 7, 1'b0);
+    expected[0]++;
+    push_raw(10, 1, 6, 1'b0);
+    expected[10]++;
+    run_cycles(200);
+    for (int n = 0; n < 3; n++)
+      counts[n] = grant_count[q[n]];
+    start = cycle;
+    run_cycles(3000);
+    for (int n = 0; n < 3; n++) begin
+      counts[n] = grant_count[q[n]] - counts[n];
+      if (counts[n] < counts[0] - 2 || counts[n] > counts[0] + 2)
+        fail($sformatf("grants after protocol errors are unequal: %0d %0d %0d", counts[0], counts[1], counts[2]));
+    end
+
+    // empty to a LEAVING queue
+    @(negedge clk);
+    add_cells(12, 2, 2, 1);
+    add_cells(12, 3, 3, 100000);
+    while (cells[queue_index(12, 2, 2)] != 0)
+      @(posedge clk);
+    push_raw(12, 2, 2, 1'b0);
+    expected[12]++;
+    run_cycles(400);
+
+    for (int o = 0; o < PORTS; o++)
+      expect_register(12'h850 + o, expected[o], $sformatf("protocol errors of output %0d", o));
+    for (int n = 0; n < 3; n++) begin
+      total_cells -= cells[q[n]];
+      cells[q[n]] = 1;
+      total_cells += 1;
+    end
+    total_cells -= cells[queue_index(12, 3, 3)] - 1;
+    cells[queue_index(12, 3, 3)] = 1;
+    drain(4000);
+    for (int o = 0; o < PORTS; o++)
+      expect_register(12'h850 + o, expected[o], $sformatf("protocol errors of output %0d after drain", o));
+  endtask
+
+  // lists of one and two queues, and the hazards around removal
+  task automatic test_small_lists();
+    int a;
+    int b;
+    int order [24];
+    int count;
+    int run;
+    int expected;
+
+    // list of one queue: granted every cell
+    a = queue_index(1, 3, 0);
+    @(negedge clk);
+    add_cells(1, 3, 0, 12);
+    wait_grants(a, 12, 400);
+    if (watch_last - watch_first != 44)
+      fail($sformatf("list of one queue: 12 grants took %0d cycles, expected 44", watch_last - watch_first));
+    watch_queue = -1;
+    run_cycles(100);
+
+    // list of two queues after initialization
+    a = queue_index(0, 0, 5);
+    b = queue_index(0, 1, 1);
+    for (int round = 0; round < 3; round++) begin
+      write_quantum(a, 1 + round);
+      write_quantum(b, 1 + 2 * round);
+      @(negedge clk);
+      add_cells(0, 0, 5, 30);
+      add_cells(0, 1, 1, 30);
+      count = 0;
+      while (count < 24) begin
+        @(negedge clk);
+        if (last_grant_edge[0] == cycle - 1) begin
+          order[count] = turn_queue[0];
+          count++;
+        end
+      end
+      run = 1;
+      for (int n = 1; n < 24; n++) begin
+        if (order[n] == order[n - 1]) begin
+          run++;
+        end else begin
+          expected = quantum[order[n - 1]];
+          if (run != expected)
+            fail($sformatf("list of two: turn of %s lasted %0d cells, quantum %0d", queue_name(order[n - 1]), run, expected));
+          if (order[n] != a && order[n] != b)
+            fail($sformatf("list of two: %s granted", queue_name(order[n])));
+          run = 1;
+        end
+      end
+      drain(2000);
+    end
+
+    // a LEAVING head receives a non-empty message in every phase
+    a = queue_index(4, 2, 3);
+    for (int size = 1; size <= 2; size++) begin
+      write_quantum(a, size);
+      for (int offset = 0; offset < 12; offset++) begin
+        @(negedge clk);
+        add_cells(4, 2, 3, size);
+        if (size == 2)
+          add_cells(4, 9, 1, 4);
+        while (cells[a] != 0)
+          @(negedge clk);
+        while (last_nonempty[a])
+          @(negedge clk);
+        repeat (offset) @(negedge clk);
+        add_cells(4, 2, 3, 1);
+        drain(600);
+      end
+    end
+
+    // list emptied while a grant is in flight, then reused at once
+    a = queue_index(8, 5, 6);
+    b = queue_index(8, 10, 2);
+    for (int size = 1; size <= 4; size++)
+      for (int value = 1; value <= 4; value++) begin
+        write_quantum(a, value);
+        @(negedge clk);
+        add_cells(8, 5, 6, size);
+        while (cells[a] != 0)
+          @(negedge clk);
+        repeat (2 + size) @(negedge clk);
+        add_cells(8, 10, 2, 2);
+        run_cycles(30);
+        @(negedge clk);
+        add_cells(8, 5, 6, 2 * value + 1);
+        drain(600);
+      end
+    expect_counters_clear("small lists");
+  endtask
+
+  // watchdog
+  initial begin
+    string name;
+    int limit;
+    limit = 400000;
+    if ($value$plusargs("test=%s", name) && name == "workload")
+      limit = 300000;
+    #(limit * 1.0);
+    fail($sformatf("watchdog expired at %0d ns", limit));
+    $display("BENCH FAIL");
+    $finish;
+  end
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($urandom(seed));
+    for (int q = 0; q < QUEUES; q++) begin
+      cells[q] = 0;
+      grant_count[q] = 0;
+      window_grants[q] = 0;
+    end
+    start_up();
+    case (test_name)
+      "workload": test_workload();
+      "latency": test_latency();
+      "random": test_random();
+      "burst": test_burst();
+      "ecc": test_ecc();
+      "registers": test_registers();
+      "reset_clk": test_reset_clk();
+      "reset_reg": test_reset_reg();
+      "protocol": test_protocol();
+      "small_lists": test_small_lists();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    check_starvation();
+    $display("FIGURE cycles %0d", cycle);
+    $display("%s: %0d cycles, %0d grants, %0d errors", test_name, cycle, total_grants, error_count);
+    if (error_count == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL");
+    $finish;
+  end
+
+endmodule
