@@ -1,0 +1,319 @@
+Models
+======
+
+Two Murphi models check the status-message protocol and the arbiter loop,
+and a Python reference model measures throughput, class shares and latency.
+The Murphi models are run by ``make model`` outside CI with rumur (Debian
+package ``rumur``), whose generated C is compiled with ``-O2 -mcx16`` and run
+on 4 threads. Dead fields (empty FIFO slots, list registers of an empty list,
+links of a tail or of an IDLE queue) are undefined so that equal states
+compare equal. ``make model-cases`` builds one variant of a model for each fix
+switched off and writes its counterexample to ``tests/cases/`` as a short
+trace, one line per cycle or rule with the state changes below it.
+
+Status-message model
+--------------------
+
+``model/status_messages.m`` has two inputs, two outputs and three queues:
+input 0 to output 0, input 0 to output 1, and input 1 to output 0. This is the
+smallest size at which messages collide in the crossbar (two inputs for output
+0) and at which the younger entry of a link buffer can pass the older one
+(input 0 addresses both outputs). Each queue holds at most one cell, each link
+buffer two entries and each staging FIFO two entries.
+
+The input-port block sends the current state of a queue whenever it differs
+from the last state it sent. An accepted grant travels to its input and pops a
+cell. A grant that names an empty queue pops nothing and sends nothing. The
+arbiter keeps its list as an ordered array, grants the head with a
+nondeterministic last-cell bit, removes a LEAVING head and empties a list with
+no LISTED queue in one step. One clk reset may occur at any time. It clears
+links, crossbar, FIFOs, lists and grants, and the input-port blocks then
+announce every non-empty queue again.
+
+The model checks the following:
+
+* a message that the arbiter's state does not expect stops the run as an
+  error, which also checks that the messages of one queue stay in order,
+* every queue is in its own output's list exactly once while it is LISTED or
+  LEAVING, and in no list while IDLE,
+* a queue with no message in flight is LISTED exactly when its input last
+  announced it non-empty, so no backlog is lost,
+* from every state in which no more cells arrive, each queue can still be
+  drained (rumur ``liveness``),
+* no state other than a drained one is stuck.
+
+The cycle timing of the arbiter is left out, since the loop model covers it.
+Credit is reduced to the nondeterministic last-cell bit, and accept and
+refusal to the choice of when an accepted grant is issued.
+
+Arbiter loop model
+------------------
+
+``model/arbiter_loop.m`` follows one arbiter cycle by cycle with three queues,
+an SRAM of three words, a staging FIFO of two entries and quanta of 1 and 2.
+The pickers are reduced to a nondeterministic accept bit in p1. The model
+holds the cell phase, the queue states, the head and tail registers, the head
+word registers (next, credit, quantum), the SRAM read data, the deferred tail
+link, the grant in flight and a pending register write. It has exactly these
+write slots:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Write
+   * - end of p0
+     - tail link of the head that moved in the previous cell
+   * - end of p1, end of p2
+     - append, or a register write of a quantum (the register write wins the slot)
+   * - end of p3
+     - credit field of the head word, on the same edge as the read of the next head
+
+The SRAM returns the old word when the p3 read and the credit write meet on
+one address, and the arbiter forwards the written credit and quantum. Every
+link write to the word held in the head registers, and every register write
+to it, also updates the registers. A message can arrive in every cycle and
+at most one leaves the FIFO per cycle. An append waits for a p1 or p2 slot.
+Removal of a LEAVING head is decided in p2 from its state then. A non-empty
+message for the queue removed in that p2, or any non-empty message in a cycle
+that empties the list, stays in the FIFO for one cycle. When the list is
+emptied with a grant in flight, that grant's head and tail update is
+cancelled and its accept only charges the credit. A removal in flight is
+dropped by the emptying in the same way.
+
+The model checks the following:
+
+* a walk from the head along the SRAM links (with the deferred tail link
+  applied) visits every LISTED or LEAVING queue once, ends at the tail, and
+  matches the order of a reference list updated by appends, moves and removals,
+* in p1 and p2 the head word registers equal the SRAM word, and in p3 their
+  link does,
+* no backlogged queue is lost and no unexpected message reaches the arbiter,
+* once the inputs stop, every announced queue can still be granted and the
+  FIFO drains.
+
+Error correction, the list rebuild after an uncorrectable error, register
+reads and the other 125 queues are left out. The quanta are limited to 1 and
+2, which is enough to produce both last and non-last grants.
+
+Model runs
+----------
+
+Run with ``make model`` on 4 threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Model
+     - States
+     - Rules fired
+     - Time (s)
+     - Result
+   * - status_messages
+     - 3,675,304
+     - 28,075,924
+     - 134
+     - no error
+   * - arbiter_loop
+     - 4,040,946
+     - 12,671,721
+     - 71
+     - no error
+
+With a staging FIFO of two entries and two cells per queue the status-message
+model took more than five minutes, so each queue holds at most one cell.
+
+Each fix was switched off in turn by ``make model-cases``. Every variant
+fails, and its trace is kept as a testbench case:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Constant set false
+     - Hazard shown
+     - Property that fails
+     - Case
+   * - ``FIX_R4``
+     - register write of the head's quantum overwritten by the loop's credit write
+     - head word registers match the SRAM word
+     - ``arbiter_loop_r4.trace``
+   * - ``FIX_R5``
+     - tail link written after the new head was read, head registers keep the stale link
+     - head word registers match the SRAM word
+     - ``arbiter_loop_r5.trace``
+   * - ``FIX_R7``
+     - LEAVING head made LISTED in p1 and still removed in p2
+     - no backlogged queue is lost
+     - ``arbiter_loop_r7.trace``
+   * - ``FIX_HOLD_MESSAGE``
+     - non-empty message taken in the cycle that removes its queue or empties the list
+     - list holds each LISTED or LEAVING queue once, in order
+     - ``arbiter_loop_hold_message.trace``
+   * - ``FIX_CANCEL_UPDATE``
+     - grant in flight moves the head of a list emptied in p1 or p2
+     - list holds each LISTED or LEAVING queue once, in order
+     - ``arbiter_loop_cancel_update.trace``
+   * - ``FIX_READ_FORWARD``
+     - p3 read returns the old credit of a head that stays at the head
+     - head word registers match the SRAM word
+     - ``arbiter_loop_read_forward.trace``
+   * - ``FIX_EMPTY_GRANT``
+     - input sends a second empty message for a grant that names an empty queue
+     - unexpected message (empty message for a queue that is not LISTED)
+     - ``status_messages_empty_grant.trace``
+   * - ``FIX_REANNOUNCE``
+     - input does not announce its non-empty queues again after a clk reset
+     - no backlogged queue is lost
+     - ``status_messages_reannounce.trace``
+
+Reference model
+---------------
+
+``model/reference.py`` models all 16 inputs, 16 outputs and 8 classes. Message
+transport is cycle-accurate: request links with two-entry buffers and
+registered ready, the crossbar with its younger-entry rule and round-robin
+pointer, staging FIFOs of 8 entries, appends in p1 and p2 only, and grant
+delivery at the end of p2. Grants, accepts and list updates run once per cell
+in p0, p1 and p2 with the contract's accept picker, and removals, list
+emptying and held messages follow the loop model. With every queue
+backlogged no message flows after the lists have filled, so a cell whose
+decisions will repeat unchanged is skipped ahead to the next credit that runs
+out.
+
+Throughput and class shares are measured per output over two whole list
+rounds, starting one round after the lists have filled. A round is as many
+turn completions as the list holds queues. Over whole rounds every queue is
+granted exactly its quantum, so the class share error is zero by
+construction and only confirms the credit arithmetic. The window columns are
+measured over the first 20,000 cell times after the fill, which is about what
+a testbench run can afford.
+
+The cases are the following:
+
+* ``fill_output_fastest_*``: every input announces its 128 queues with the
+  output varying fastest,
+* ``fill_random_*``: every input announces its queues in its own random order,
+* ``q1``, ``q64``, ``q4095``: all quanta equal, ``mixed``: each queue's quantum
+  drawn from 1, 64 and 4095,
+* ``case3_*``: class 0 at quantum 4095 and the other classes at 1,
+  ``class_fastest`` announcing all classes of one output together so that
+  every list repeats the pattern,
+* ``case4_latency``: input 3 holds outputs 0 and 1 in turns of 4095 cells when
+  it announces a queue to the empty list of output 15, over 32 arrival cycles,
+* ``case4_contention``: as ``case4_latency``, with outputs 2 to 13 also
+  granting input 3 one-cell turns,
+* ``burst_latency``: input 0 announces one-cell queues to all 16 empty outputs,
+* ``case5_stale``: output 7 gets 127 one-cell queues and then a backlogged one,
+  all at quantum 1.
+
+Made by ``python3 model/reference.py --summary`` (seed 1, 16 s):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - output_grant_pct_min
+     - class_share_error_pct
+     - Window grant % min
+     - Window share error %
+   * - fill_output_fastest_q1
+     - 89.51
+     - 0.000
+     - 91.98
+     - 0.51
+   * - fill_output_fastest_q64
+     - 100.00
+     - 0.000
+     - 98.05
+     - 25.32
+   * - fill_output_fastest_q4095
+     - 100.00
+     - 0.000
+     - 0.00
+     - 700.00
+   * - fill_output_fastest_mixed
+     - **81.29**
+     - 0.000
+     - 37.60
+     - 969.67
+   * - fill_random_q1
+     - 87.07
+     - 0.000
+     - 89.43
+     - 0.25
+   * - fill_random_q64
+     - 86.20
+     - 0.000
+     - 86.24
+     - 12.80
+   * - fill_random_q4095
+     - 86.20
+     - 0.000
+     - 61.09
+     - 536.20
+   * - fill_random_mixed
+     - **77.86**
+     - 0.000
+     - 42.90
+     - 540.45
+   * - case3_output_fastest
+     - 99.90
+     - 0.000
+     - 0.00
+     - 100.00
+   * - case3_class_fastest
+     - 99.86
+     - 0.000
+     - 0.00
+     - 100.00
+   * - case3_random
+     - 86.47
+     - 0.000
+     - 59.24
+     - 166.45
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Result
+   * - case4_latency
+     - first grant 6 to 9 cycles after the link transfer
+   * - case4_contention
+     - first grant 6 to 29 cycles after the link transfer
+   * - burst_latency
+     - 6, 8, 9, 10, 11, 12, 13, 14, 15, 16, 17, 18, 19, 20, 21 and 23 cycles
+   * - case5_stale
+     - 123 of the next 314 cell times idle, one for each stale LEAVING entry
+
+Findings
+--------
+
+With quanta mixed at random per queue the contract's picker misses the
+specification's 85% on some outputs (77.1% to 82.1% over three rounds with
+seeds 1 to 3, mean over outputs 83.5% to 85.7%). The loss comes from a third output whose head
+is on an input that already holds two long turns: it waits, refused, for a
+whole turn. Because the mean over outputs is itself near 85%, a picker that
+only moves the loss between outputs cannot reach 85% on every output. Neither
+accepting refused outputs oldest first (75.7% to 82.1%) nor a pointer that
+moves every cell (80.0% to 83.7%) does. A pointer that moves every cell also
+reproduces hazard R1, with 12.67% for lists filled in one order at quantum 64
+and 12.52% for ``case3_output_fastest``. An arbiter that moves a head refused
+for 1,024 cells to the tail with its credit reaches 86.2% to 89.1%, but then
+the class share error over the run is 26% to 42%, because a queue on a busy
+input loses turns. Equal quanta and ``case3_random`` pass, with 86.2% and 86.5%
+at the narrowest.
+
+The first-grant bit is needed for ``case4_latency``. Without it the queue
+waits for one of the held turns to end (16,315 to 16,346 cycles). When other
+outputs send the same input priority grants (``case4_contention``), or one
+input announces queues to many empty outputs at once (``burst_latency``),
+the limit of 12 cycles is not met by any picker, because an input accepts at
+most two grants per cell time. In ``case4_contention`` the two held outputs
+also receive no grant for as long as the priority grants last.
+
+Over the first 20,000 cell times the share error reaches 13% to 25% with
+quanta of 64 and 100% to 970% with quanta of 4095, and some outputs have no grant at all while two others
+hold the input that every list starts with. A testbench figure for class
+shares must therefore count grants over whole rounds, or use quanta whose
+rounds fit in the run.

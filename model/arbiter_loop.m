@@ -1,0 +1,568 @@
+const
+  QUEUES: 3;
+  FIFO_DEPTH: 2;
+  MAX_QUANTUM: 2;
+
+  -- each fix can be switched off to reproduce its hazard
+  FIX_R4: true;
+  FIX_R5: true;
+  FIX_R7: true;
+  FIX_HOLD_MESSAGE: true;
+  FIX_CANCEL_UPDATE: true;
+  FIX_READ_FORWARD: true;
+
+type
+  queue_t: 0..QUEUES-1;
+  slot_t: 0..FIFO_DEPTH-1;
+  count_t: 0..FIFO_DEPTH;
+  length_t: 0..QUEUES;
+  phase_t: 0..3;
+  credit_t: 1..MAX_QUANTUM;
+  state_t: enum { IDLE, LISTED, LEAVING };
+
+  word_t: record
+    next: queue_t;
+    credit: credit_t;
+    quantum: credit_t;
+  end;
+
+  message_t: record
+    nonempty: boolean;
+    queue: queue_t;
+  end;
+
+var
+  phase: phase_t;
+  state: array [queue_t] of state_t;
+  sram: array [queue_t] of word_t;
+
+  -- list registers
+  listed: boolean;
+  head: queue_t;
+  tail: queue_t;
+
+  -- head word registers
+  word_valid: boolean;
+  word_address: queue_t;
+  word: word_t;
+  read_data: word_t;
+
+  -- tail link written at the end of the next p0
+  link_pending: boolean;
+  link_address: queue_t;
+  link_data: queue_t;
+
+  -- grant in flight
+  grant_valid: boolean;
+  grant_queue: queue_t;
+  grant_last: boolean;
+  removal: boolean;
+  accepted: boolean;
+  cancelled: boolean;
+
+  fifo: array [slot_t] of message_t;
+  fifo_count: count_t;
+
+  config_pending: boolean;
+  config_queue: queue_t;
+  config_value: credit_t;
+
+  -- input side and the list as it should be
+  announced: array [queue_t] of boolean;
+  quiet: boolean;
+  ghost: array [queue_t] of queue_t;
+  ghost_count: length_t;
+
+procedure ghost_push(q: queue_t);
+begin
+  ghost[ghost_count] := q;
+  ghost_count := ghost_count + 1;
+end;
+
+procedure ghost_pop();
+begin
+  for k: queue_t do
+    if k + 1 < ghost_count then
+      ghost[k] := ghost[k + 1];
+    end;
+  end;
+  ghost_count := ghost_count - 1;
+  undefine ghost[ghost_count];
+end;
+
+procedure fifo_pop();
+begin
+  for k: slot_t do
+    if k + 1 < fifo_count then
+      fifo[k] := fifo[k + 1];
+    end;
+  end;
+  fifo_count := fifo_count - 1;
+  undefine fifo[fifo_count];
+end;
+
+procedure write_link(address: queue_t; data: queue_t);
+begin
+  sram[address].next := data;
+  if FIX_R5 & word_valid & word_address = address then
+    word.next := data;
+  end;
+end;
+
+procedure tidy();
+begin
+  if !listed & FIX_CANCEL_UPDATE then
+    undefine head;
+    undefine tail;
+  end;
+  if !word_valid then
+    undefine word_address;
+    undefine word;
+  end;
+  if phase != 0 then
+    undefine read_data;
+  end;
+  if !link_pending then
+    undefine link_address;
+    undefine link_data;
+  end;
+  if !grant_valid then
+    undefine grant_queue;
+    undefine grant_last;
+  end;
+  if !config_pending then
+    undefine config_queue;
+    undefine config_value;
+  end;
+end;
+
+startstate
+begin
+  phase := 0;
+  for q: queue_t do
+    state[q] := IDLE;
+    undefine sram[q].next;
+    sram[q].credit := 1;
+    sram[q].quantum := 1;
+    announced[q] := false;
+    undefine ghost[q];
+  end;
+  listed := false;
+  word_valid := false;
+  link_pending := false;
+  grant_valid := false;
+  removal := false;
+  accepted := false;
+  cancelled := false;
+  for k: slot_t do
+    undefine fifo[k];
+  end;
+  fifo_count := 0;
+  config_pending := false;
+  quiet := false;
+  ghost_count := 0;
+  tidy();
+end;
+
+ruleset q: queue_t; value: credit_t do
+  rule "register write request"
+    !config_pending & !quiet
+  ==>
+  begin
+    config_pending := true;
+    config_queue := q;
+    config_value := value;
+  end;
+end;
+
+-- liveness is judged from the states in which the inputs have stopped
+rule "inputs stop"
+  !quiet
+==>
+begin
+  quiet := true;
+end;
+
+ruleset arrival: 0..QUEUES; take: boolean do
+  rule "cycle"
+    (arrival = QUEUES | !quiet & fifo_count < FIFO_DEPTH) & (take -> phase = 1 & grant_valid)
+  ==>
+  var
+    emptying: boolean;
+    cancel_now: boolean;
+    slot_free: boolean;
+    config_now: boolean;
+    message: message_t;
+    pop: boolean;
+    append: boolean;
+    relist: boolean;
+    start_head: queue_t;
+    start_tail: queue_t;
+    start_listed: boolean;
+    head_state: state_t;
+    leaves: boolean;
+    moves: boolean;
+    stale: boolean;
+    old_head: queue_t;
+    new_queue: queue_t;
+  begin
+    -- decisions from the registers at the start of the cycle
+    emptying := listed & forall k: queue_t do state[k] != LISTED end;
+    cancel_now := cancelled | (emptying & phase = 2);
+    slot_free := phase = 1 | phase = 2;
+    config_now := config_pending & slot_free;
+    start_listed := listed;
+    if isundefined(tail) then
+      undefine start_tail;
+    else
+      start_tail := tail;
+    end;
+    if listed then
+      start_head := head;
+      head_state := state[head];
+    else
+      undefine start_head;
+      undefine head_state;
+    end;
+
+    -- p2 removal and move of the head
+    leaves := false;
+    moves := false;
+    stale := false;
+    if phase = 2 then
+      if grant_valid & accepted & grant_last then
+        if cancel_now then
+          stale := !FIX_CANCEL_UPDATE;
+        elsif head_state = LEAVING then
+          leaves := true;
+        else
+          moves := true;
+        end;
+      elsif !grant_valid & removal & listed & !cancel_now then
+        leaves := !FIX_R7 | head_state = LEAVING;
+      end;
+    end;
+
+    -- staging FIFO head
+    pop := false;
+    append := false;
+    relist := false;
+    if fifo_count > 0 then
+      message := fifo[0];
+      if message.nonempty then
+        if state[message.queue] = LISTED then
+          error "non-empty message for a LISTED queue";
+        elsif state[message.queue] = IDLE then
+          append := slot_free & !config_now & !(FIX_HOLD_MESSAGE & emptying);
+          pop := append;
+        else
+          relist := !(FIX_HOLD_MESSAGE & (emptying | (leaves & message.queue = head)));
+          pop := relist;
+        end;
+      else
+        if state[message.queue] != LISTED then
+          error "empty message for a queue that is not LISTED";
+        end;
+        state[message.queue] := LEAVING;
+        pop := true;
+      end;
+    end;
+
+    -- list emptied in one cycle
+    if emptying then
+      for k: queue_t do
+        if state[k] = LEAVING then
+          state[k] := IDLE;
+        end;
+      end;
+      listed := false;
+      if FIX_CANCEL_UPDATE then
+        for k: queue_t do
+          undefine sram[k].next;
+        end;
+        if word_valid then
+          undefine word.next;
+        end;
+      end;
+      while ghost_count > 0 do
+        ghost_pop();
+      end;
+      if phase = 1 & grant_valid then
+        cancelled := true;
+      end;
+      if phase = 1 then
+        removal := false;
+      end;
+    end;
+
+    -- appends use the slots at the end of p1 and p2
+    if append then
+      new_queue := message.queue;
+      state[new_queue] := LISTED;
+      if !listed then
+        head := new_queue;
+        tail := new_queue;
+        listed := true;
+      else
+        write_link(tail, new_queue);
+        tail := new_queue;
+      end;
+      -- dead links are undefined to keep the state space small, except where
+      -- the variant without the cancel needs the stale link it would follow
+      if FIX_CANCEL_UPDATE then
+        undefine sram[new_queue].next;
+        if word_valid & word_address = new_queue then
+          undefine word.next;
+        end;
+      end;
+      ghost_push(new_queue);
+    end;
+
+    if relist then
+      state[message.queue] := LISTED;
+    end;
+
+    -- p2 update, with the appended queue placed ahead of a moving head
+    if phase = 2 & grant_valid & accepted then
+      if word.credit = 1 then
+        word.credit := word.quantum;
+      else
+        word.credit := word.credit - 1;
+      end;
+    end;
+
+    if moves then
+      old_head := start_head;
+      if tail != old_head then
+        head := word.next;
+        link_pending := true;
+        link_address := tail;
+        link_data := old_head;
+        tail := old_head;
+        undefine sram[old_head].next;
+        undefine word.next;
+        ghost_pop();
+        ghost_push(old_head);
+      end;
+    end;
+
+    -- without the cancel, the stale head registers win over an append
+    if stale then
+      if start_tail != grant_queue then
+        head := word.next;
+        tail := grant_queue;
+        listed := true;
+      end;
+    end;
+
+    if leaves then
+      old_head := start_head;
+      if FIX_HOLD_MESSAGE | !(relist & message.queue = old_head) then
+        state[old_head] := IDLE;
+      end;
+      if tail = old_head then
+        listed := false;
+      else
+        head := word.next;
+      end;
+      undefine sram[old_head].next;
+      if word_valid then
+        undefine word.next;
+      end;
+      if ghost_count > 0 then
+        if ghost[0] = old_head then
+          ghost_pop();
+        end;
+      end;
+    end;
+
+    if !FIX_HOLD_MESSAGE & emptying & append then
+      listed := false;
+    end;
+
+    -- register write of a quantum takes an append slot
+    if config_now then
+      sram[config_queue].credit := config_value;
+      sram[config_queue].quantum := config_value;
+      if FIX_R4 & word_valid & word_address = config_queue then
+        word.credit := config_value;
+        word.quantum := config_value;
+      end;
+      config_pending := false;
+    end;
+
+    -- p3: credit write and head read on the same edge
+    if phase = 3 then
+      if listed then
+        read_data := sram[head];
+      end;
+      if word_valid then
+        sram[word_address].credit := word.credit;
+        sram[word_address].quantum := word.quantum;
+        if FIX_READ_FORWARD & listed & head = word_address then
+          read_data.credit := word.credit;
+          read_data.quantum := word.quantum;
+        end;
+      end;
+    end;
+
+    -- p0: grant, head word load and the deferred tail link
+    if phase = 0 then
+      grant_valid := false;
+      removal := false;
+      if start_listed & !emptying then
+        grant_valid := head_state = LISTED;
+        removal := head_state = LEAVING;
+      end;
+      cancelled := false;
+      if grant_valid then
+        grant_queue := start_head;
+        grant_last := read_data.credit = 1;
+      end;
+      word_valid := start_listed & !emptying;
+      if word_valid then
+        word_address := start_head;
+        word := read_data;
+      end;
+      if link_pending then
+        write_link(link_address, link_data);
+        link_pending := false;
+      end;
+    end;
+
+    if phase = 1 then
+      accepted := take;
+    end;
+
+    if phase = 2 then
+      grant_valid := false;
+      removal := false;
+      accepted := false;
+      cancelled := false;
+    end;
+
+    if pop then
+      fifo_pop();
+    end;
+
+    -- input side pushes one message per cycle
+    if arrival < QUEUES then
+      fifo[fifo_count].nonempty := !announced[arrival];
+      fifo[fifo_count].queue := arrival;
+      fifo_count := fifo_count + 1;
+      announced[arrival] := !announced[arrival];
+    end;
+
+    phase := (phase + 1) % 4;
+    tidy();
+  end;
+end;
+
+function list_ok(): boolean;
+var
+  q: queue_t;
+  seen: array [queue_t] of boolean;
+  count: length_t;
+  done: boolean;
+begin
+  for k: queue_t do
+    seen[k] := false;
+  end;
+  count := 0;
+  if listed then
+    q := head;
+    done := false;
+    while !done do
+      if seen[q] | count >= ghost_count then
+        return false;
+      end;
+      if ghost[count] != q then
+        return false;
+      end;
+      seen[q] := true;
+      count := count + 1;
+      if q = tail then
+        done := true;
+      elsif link_pending & link_address = q then
+        q := link_data;
+      elsif isundefined(sram[q].next) then
+        return false;
+      else
+        q := sram[q].next;
+      end;
+    end;
+  end;
+  if count != ghost_count then
+    return false;
+  end;
+  for k: queue_t do
+    if seen[k] != (state[k] != IDLE) then
+      return false;
+    end;
+  end;
+  return true;
+end;
+
+function word_ok(): boolean;
+begin
+  if !word_valid | phase = 0 then
+    return true;
+  end;
+  if link_pending & link_address = word_address then
+    if isundefined(word.next) then
+      return false;
+    end;
+    if word.next != link_data then
+      return false;
+    end;
+  elsif isundefined(sram[word_address].next) then
+    if !isundefined(word.next) then
+      return false;
+    end;
+  else
+    if isundefined(word.next) then
+      return false;
+    end;
+    if word.next != sram[word_address].next then
+      return false;
+    end;
+  end;
+  if phase = 3 then
+    return true;
+  end;
+  return word.credit = sram[word_address].credit & word.quantum = sram[word_address].quantum;
+end;
+
+function messages_for(q: queue_t): count_t;
+var
+  n: count_t;
+begin
+  n := 0;
+  for k: slot_t do
+    if k < fifo_count then
+      if fifo[k].queue = q then
+        n := n + 1;
+      end;
+    end;
+  end;
+  return n;
+end;
+
+invariant "list holds each LISTED or LEAVING queue once, in order"
+  list_ok();
+
+invariant "head word registers match the SRAM word"
+  word_ok();
+
+ruleset q: queue_t do
+  invariant "no backlogged queue is lost"
+    messages_for(q) = 0 -> announced[q] = (state[q] = LISTED);
+end;
+
+ruleset q: queue_t do
+  liveness "every announced queue is granted"
+    !quiet | !announced[q] | phase = 2 & accepted & grant_queue = q;
+end;
+
+liveness "staging FIFO drains"
+  !quiet | fifo_count = 0;

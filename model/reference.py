@@ -1,0 +1,631 @@
+#!/usr/bin/env python3
+import argparse
+import random
+import sys
+import time
+from collections import deque
+
+PORTS = 16
+CLASSES = 8
+QUEUES = PORTS * CLASSES
+STAGING_DEPTH = 8
+IDLE, LISTED, LEAVING = 0, 1, 2
+BACKLOGGED = 1 << 40
+
+
+class Grant:
+    __slots__ = ("queue", "last", "first")
+
+    def __init__(self, queue, last, first):
+        self.queue = queue
+        self.last = last
+        self.first = first
+
+
+class Switch:
+    def __init__(self, quantum, policy="contract", yield_after=0):
+        self.policy = policy
+        self.yield_after = yield_after
+        self.refused = [0] * PORTS
+        self.waiting = [[0] * PORTS for _ in range(PORTS)]
+        self.quantum = [[max(1, quantum(output, queue >> 3, queue & 7)) for queue in range(QUEUES)]
+                        for output in range(PORTS)]
+        self.credit = [row[:] for row in self.quantum]
+        self.state = [[IDLE] * QUEUES for _ in range(PORTS)]
+        self.first = [[False] * QUEUES for _ in range(PORTS)]
+        self.lists = [deque() for _ in range(PORTS)]
+        self.held = [[] for _ in range(PORTS)]
+        self.pointer = [0] * PORTS
+        self.grant = [None] * PORTS
+        self.removal = [False] * PORTS
+        self.cancelled = [False] * PORTS
+        self.head_state = [None] * PORTS
+        self.accepted = [False] * PORTS
+        self.protocol_errors = 0
+
+        # message path
+        self.cells = [[0] * QUEUES for _ in range(PORTS)]
+        self.announced = [[False] * QUEUES for _ in range(PORTS)]
+        self.pending = [deque() for _ in range(PORTS)]
+        self.link = [deque() for _ in range(PORTS)]
+        self.crossbar_pointer = [0] * PORTS
+        self.fifo = [deque() for _ in range(PORTS)]
+        self.in_flight = [0] * PORTS
+        self.cycle_count = 0
+
+        # statistics
+        self.cells_run = 0
+        self.accepted_total = [0] * PORTS
+        self.class_total = [[0] * CLASSES for _ in range(PORTS)]
+        self.turns = [0] * PORTS
+        self.idle_cells = [0] * PORTS
+        self.watch = {}
+        self.latencies = []
+        self.first_grant = {}
+
+    # accept picker
+    def pick(self, input_port, offers):
+        if self.policy == "rotate":
+            return self.pick_rotate(input_port, offers)
+        held = [o for o in self.held[input_port] if o in offers]
+        start = self.pointer[input_port]
+        order = [(start + k) % PORTS for k in range(PORTS)]
+        taken = []
+        counted = []
+        use_first = self.policy != "no_first"
+
+        for o in order:
+            if len(taken) < 2 and o in offers and o not in held:
+                grant = offers[o]
+                if grant.last or (grant.first and use_first):
+                    taken.append(o)
+                    counted.append(o)
+        for o in order:
+            if len(taken) < 2 and o in held:
+                taken.append(o)
+        rest = [o for o in order if o in offers and o not in held and o not in taken]
+        if self.policy == "age":
+            rest.sort(key=lambda o: -self.waiting[input_port][o])
+        for o in rest:
+            if len(taken) < 2:
+                taken.append(o)
+                counted.append(o)
+        for o in offers:
+            self.waiting[input_port][o] = 0 if o in taken else self.waiting[input_port][o] + 1
+
+        was_held = set(held)
+        for o in taken:
+            if offers[o].last:
+                if o in held:
+                    held.remove(o)
+            elif o not in was_held and len(held) < 2:
+                held.append(o)
+        self.held[input_port] = held
+        if counted:
+            self.pointer[input_port] = (counted[-1] + 1) % PORTS
+        return taken
+
+    def pick_rotate(self, input_port, offers):
+        start = self.pointer[input_port]
+        taken = []
+        for k in range(PORTS):
+            o = (start + k) % PORTS
+            if o in offers and len(taken) < 2:
+                taken.append(o)
+        if taken:
+            self.pointer[input_port] = (taken[-1] + 1) % PORTS
+        return taken
+
+    # cell phases
+    def phase0(self):
+        for o in range(PORTS):
+            self.grant[o] = None
+            self.removal[o] = False
+            self.cancelled[o] = False
+            queues = self.lists[o]
+            if not queues:
+                continue
+            queue = queues[0]
+            if self.state[o][queue] == LISTED:
+                self.grant[o] = Grant(queue, self.credit[o][queue] == 1, self.first[o][queue])
+            else:
+                self.removal[o] = True
+
+    def phase1(self):
+        offers = [dict() for _ in range(PORTS)]
+        for o in range(PORTS):
+            grant = self.grant[o]
+            if grant is not None:
+                offers[grant.queue >> 3][o] = grant
+        self.accepted = [False] * PORTS
+        for i in range(PORTS):
+            if offers[i]:
+                for o in self.pick(i, offers[i]):
+                    self.accepted[o] = True
+
+    def leaving_head(self, o):
+        grant = self.grant[o]
+        if self.cancelled[o] or self.head_state[o] != LEAVING:
+            return False
+        if grant is None:
+            return self.removal[o]
+        return self.accepted[o] and grant.last
+
+    def sample_heads(self):
+        self.head_state = [self.state[o][q[0]] if q else None for o, q in enumerate(self.lists)]
+
+    def phase2(self):
+        delivered = []
+        for o in range(PORTS):
+            grant = self.grant[o]
+            queues = self.lists[o]
+            if grant is None:
+                if self.leaving_head(o):
+                    self.state[o][queues.popleft()] = IDLE
+                continue
+            if not self.accepted[o]:
+                self.refused[o] += 1
+                if self.yield_after and self.refused[o] >= self.yield_after and len(queues) > 1:
+                    queues.rotate(-1)
+                    self.refused[o] = 0
+                continue
+            self.refused[o] = 0
+            queue = grant.queue
+            self.accepted_total[o] += 1
+            self.class_total[o][queue & 7] += 1
+            self.first[o][queue] = False
+            delivered.append((o, queue))
+            if self.credit[o][queue] > 1:
+                self.credit[o][queue] -= 1
+                continue
+            self.credit[o][queue] = self.quantum[o][queue]
+            self.turns[o] += 1
+            if self.cancelled[o]:
+                continue
+            if self.head_state[o] == LEAVING:
+                queues.popleft()
+                self.state[o][queue] = IDLE
+            elif len(queues) > 1:
+                queues.rotate(-1)
+            self.turn_done(o)
+        return delivered
+
+    def turn_done(self, o):
+        watch = self.watch.get(o)
+        if watch is None:
+            return
+        start_turn, length, marks = watch
+        if (self.turns[o] - start_turn) % length == 0:
+            marks.append((self.cells_run + 1, self.accepted_total[o], self.class_total[o][:]))
+
+    # input-port blocks, request links, crossbar, staging FIFOs
+    def announce(self, i, o, c, cells=BACKLOGGED):
+        queue = i * CLASSES + c
+        self.cells[o][queue] = cells
+        self.note_change(i, o, queue)
+
+    def note_change(self, i, o, queue):
+        wanted = self.cells[o][queue] > 0
+        key = (o, queue)
+        if wanted != self.announced[o][queue]:
+            if key not in self.pending[i]:
+                self.pending[i].append(key)
+        elif key in self.pending[i]:
+            self.pending[i].remove(key)
+
+    def deliver(self, delivered):
+        for o, queue in delivered:
+            i = queue >> 3
+            if self.cells[o][queue] > 0:
+                if self.cells[o][queue] < BACKLOGGED:
+                    self.cells[o][queue] -= 1
+                self.note_change(i, o, queue)
+            key = (o, queue)
+            if key in self.first_grant:
+                self.latencies.append((key, self.cycle_count - self.first_grant.pop(key)))
+
+    def quiet(self):
+        return not any(self.pending) and not any(self.link) and not any(self.fifo)
+
+    def handle_message(self, o, phase, emptying):
+        if not self.fifo[o]:
+            return
+        nonempty, queue = self.fifo[o][0]
+        state = self.state[o][queue]
+        queues = self.lists[o]
+        if nonempty and state == IDLE:
+            if emptying or phase not in (1, 2):
+                return
+            self.state[o][queue] = LISTED
+            if not queues:
+                self.first[o][queue] = True
+            queues.append(queue)
+        elif nonempty and state == LEAVING:
+            if emptying:
+                return
+            if phase == 2 and queues and queues[0] == queue and self.leaving_head(o):
+                return
+            self.state[o][queue] = LISTED
+        elif not nonempty and state == LISTED:
+            self.state[o][queue] = LEAVING
+        else:
+            self.protocol_errors += 1
+        self.fifo[o].popleft()
+        self.in_flight[o] -= 1
+
+    def cycle(self):
+        phase = self.cycle_count % 4
+        emptying = [bool(self.lists[o]) and LISTED not in self.state[o] for o in range(PORTS)]
+        self.sample_heads()
+
+        for o in range(PORTS):
+            self.handle_message(o, phase, emptying[o])
+
+        delivered = []
+        if phase == 0:
+            self.phase0()
+        elif phase == 1:
+            self.phase1()
+        elif phase == 2:
+            for o in range(PORTS):
+                if emptying[o]:
+                    self.cancelled[o] = True
+            delivered = self.phase2()
+            for o in range(PORTS):
+                if self.grant[o] is None or not self.accepted[o]:
+                    self.idle_cells[o] += 1
+            self.cells_run += 1
+
+        for o in range(PORTS):
+            if emptying[o]:
+                for queue in self.lists[o]:
+                    if self.state[o][queue] == LEAVING:
+                        self.state[o][queue] = IDLE
+                self.lists[o].clear()
+                if phase == 1:
+                    self.cancelled[o] = True
+
+        # crossbar takes from the link buffers seen at the start of the cycle
+        taken = []
+        for o in range(PORTS):
+            if len(self.fifo[o]) >= STAGING_DEPTH:
+                continue
+            for k in range(PORTS):
+                i = (self.crossbar_pointer[o] + k) % PORTS
+                entries = self.link[i]
+                if entries and entries[0][0] == o:
+                    taken.append((i, 0, o))
+                elif len(entries) > 1 and entries[1][0] == o and entries[0][0] != o:
+                    taken.append((i, 1, o))
+                else:
+                    continue
+                self.crossbar_pointer[o] = (i + 1) % PORTS
+                break
+        occupancy = [len(self.link[i]) for i in range(PORTS)]
+        for i, entry, o in sorted(taken, key=lambda item: -item[1]):
+            _, nonempty, queue = self.link[i][entry]
+            del self.link[i][entry]
+            self.fifo[o].append((nonempty, queue))
+
+        # link transfers use the registered ready
+        for i in range(PORTS):
+            if occupancy[i] < 2 and self.pending[i]:
+                o, queue = self.pending[i].popleft()
+                nonempty = self.cells[o][queue] > 0
+                self.announced[o][queue] = nonempty
+                if nonempty and not self.lists[o] and self.in_flight[o] == 0:
+                    self.first_grant[(o, queue)] = self.cycle_count
+                self.link[i].append((o, nonempty, queue))
+                self.in_flight[o] += 1
+
+        self.deliver(delivered)
+        self.cycle_count += 1
+
+    def run_cycles(self, count):
+        for _ in range(count):
+            self.cycle()
+
+    def fill(self, limit=200000):
+        while not self.quiet():
+            self.cycle()
+            if self.cycle_count > limit:
+                raise RuntimeError("fill did not finish")
+        while self.cycle_count % 4:
+            self.cycle()
+
+    # backlogged steady state, one cell per call
+    def cell(self):
+        pointers = self.pointer[:]
+        held = [h[:] for h in self.held]
+        before = [len(q) and q[0] for q in self.lists]
+        self.phase0()
+        self.phase1()
+        self.sample_heads()
+        self.phase2()
+        for o in range(PORTS):
+            if not self.accepted[o]:
+                self.idle_cells[o] += 1
+        self.cells_run += 1
+        self.cycle_count += 4
+        if pointers != self.pointer or held != self.held:
+            return 0
+        if before != [len(q) and q[0] for q in self.lists]:
+            return 0
+        skip = None
+        for o in range(PORTS):
+            if self.accepted[o]:
+                if self.grant[o].first:
+                    return 0
+                left = self.credit[o][self.grant[o].queue] - 1
+                skip = left if skip is None else min(skip, left)
+            elif self.grant[o] is not None and self.yield_after:
+                left = self.yield_after - self.refused[o] - 1
+                skip = left if skip is None else min(skip, left)
+        if self.policy == "age":
+            return 0
+        return skip or 0
+
+    def fast_forward(self, count):
+        for o in range(PORTS):
+            if self.accepted[o]:
+                queue = self.grant[o].queue
+                self.credit[o][queue] -= count
+                self.accepted_total[o] += count
+                self.class_total[o][queue & 7] += count
+            else:
+                self.idle_cells[o] += count
+                if self.grant[o] is not None:
+                    self.refused[o] += count
+        self.cells_run += count
+        self.cycle_count += 4 * count
+
+    def run_rounds(self, rounds, cell_limit):
+        for o in range(PORTS):
+            self.watch[o] = (self.turns[o], max(1, len(self.lists[o])), [])
+        while self.cells_run < cell_limit and min(len(w[2]) for w in self.watch.values()) <= rounds:
+            skip = self.cell()
+            if skip:
+                self.fast_forward(min(skip, cell_limit - self.cells_run))
+
+
+def quantum_rule(name, seed=1):
+    if name == "1":
+        return lambda o, i, c: 1
+    if name == "64":
+        return lambda o, i, c: 64
+    if name == "4095":
+        return lambda o, i, c: 4095
+    if name == "mixed":
+        rng = random.Random(seed)
+        table = [[[rng.choice((1, 64, 4095)) for _ in range(CLASSES)] for _ in range(PORTS)] for _ in range(PORTS)]
+        return lambda o, i, c: table[o][i][c]
+    if name == "class0":
+        return lambda o, i, c: 4095 if c == 0 else 1
+    raise ValueError(name)
+
+
+def announce_order(name, seed=1):
+    rng = random.Random(seed)
+    orders = []
+    for i in range(PORTS):
+        if name == "output_fastest":
+            order = [(o, c) for c in range(CLASSES) for o in range(PORTS)]
+        elif name == "class_fastest":
+            order = [(o, c) for o in range(PORTS) for c in range(CLASSES)]
+        elif name == "random":
+            order = [(o, c) for c in range(CLASSES) for o in range(PORTS)]
+            rng.shuffle(order)
+        else:
+            raise ValueError(name)
+        orders.append(order)
+    return orders
+
+
+def share_error(switch, o, first, last):
+    cells = last[1] - first[1]
+    if cells == 0:
+        return 0.0
+    weights = [0] * CLASSES
+    for queue in switch.lists[o]:
+        weights[queue & 7] += switch.quantum[o][queue]
+    total = sum(weights)
+    worst = 0.0
+    for c in range(CLASSES):
+        if weights[c] == 0:
+            continue
+        share = (last[2][c] - first[2][c]) / cells
+        expected = weights[c] / total
+        worst = max(worst, abs(share - expected) / expected * 100.0)
+    return worst
+
+
+def backlogged(order, quanta, policy, rounds=2, cell_limit=3_000_000, seed=1, window=20000):
+    switch = Switch(quantum_rule(quanta, seed), policy)
+    for i, sequence in enumerate(announce_order(order, seed)):
+        for o, c in sequence:
+            switch.announce(i, o, c)
+    switch.fill()
+    fill_cycles = switch.cycle_count
+
+    # fixed window first, as a testbench run would see it
+    base_total = switch.accepted_total[:]
+    base_class = [row[:] for row in switch.class_total]
+    base_cells = switch.cells_run
+    while switch.cells_run - base_cells < window:
+        skip = switch.cell()
+        if skip:
+            switch.fast_forward(min(skip, window - (switch.cells_run - base_cells)))
+    window_pct = min((switch.accepted_total[o] - base_total[o]) * 100.0 / window for o in range(PORTS))
+    window_error = 0.0
+    for o in range(PORTS):
+        first = (0, base_total[o], base_class[o])
+        last = (0, switch.accepted_total[o], switch.class_total[o])
+        window_error = max(window_error, share_error(switch, o, first, last))
+
+    switch.run_rounds(rounds, cell_limit)
+    pct = []
+    error = 0.0
+    complete = True
+    for o in range(PORTS):
+        marks = switch.watch[o][2]
+        if len(marks) < 2:
+            complete = False
+            continue
+        first, last = marks[0], marks[-1]
+        pct.append((last[1] - first[1]) * 100.0 / (last[0] - first[0]))
+        error = max(error, share_error(switch, o, first, last))
+    return {
+        "fill_cycles": fill_cycles,
+        "cells": switch.cells_run,
+        "output_grant_pct_min": min(pct) if pct else float("nan"),
+        "class_share_error_pct": error,
+        "window_pct_min": window_pct,
+        "window_share_error_pct": window_error,
+        "rounds_complete": complete,
+        "protocol_errors": switch.protocol_errors,
+    }
+
+
+def hold_two_turns(switch, i):
+    # input i holds outputs 0 and 1 in turns of 4095 cells
+    for o in (0, 1):
+        switch.announce(i, o, 0)
+    switch.fill()
+    switch.run_cycles(32)
+
+
+def first_grant_latency(policy, offset, busy_outputs=0):
+    switch = Switch(quantum_rule("4095"), policy)
+    i = 3
+    hold_two_turns(switch, i)
+    if busy_outputs:
+        # other outputs send input i one-cell turns, each grant a priority grant
+        for o in range(2, 2 + busy_outputs):
+            switch.quantum[o][i * CLASSES + 1] = 1
+            switch.credit[o][i * CLASSES + 1] = 1
+            switch.announce(i, o, 1)
+        switch.fill()
+        switch.run_cycles(16)
+    switch.run_cycles(offset)
+    switch.latencies.clear()
+    target = 15
+    switch.announce(i, target, 2)
+    for _ in range(20000):
+        switch.cycle()
+        if switch.latencies:
+            return switch.latencies[0][1]
+    return float("inf")
+
+
+def burst_latency(policy):
+    switch = Switch(quantum_rule("1"), policy)
+    for o in range(PORTS):
+        switch.announce(0, o, 0, cells=1)
+    switch.fill()
+    switch.run_cycles(200)
+    return sorted(latency for _, latency in switch.latencies)
+
+
+def stale_entries(policy):
+    switch = Switch(quantum_rule("1"), policy)
+    o = 7
+    one_cell = [(i, c) for i in range(PORTS) for c in range(CLASSES)][:127]
+    for i, c in one_cell:
+        switch.announce(i, o, c, cells=1)
+    switch.fill()
+    switch.announce(15, o, 7)
+    start_cells = switch.cells_run
+    start_idle = switch.idle_cells[o]
+    start_total = switch.accepted_total[o]
+    while switch.accepted_total[o] - start_total < 127 + 64:
+        switch.cycle()
+    cells = switch.cells_run - start_cells
+    return {
+        "cells": cells,
+        "idle_cells": switch.idle_cells[o] - start_idle,
+        "grants": switch.accepted_total[o] - start_total,
+        "protocol_errors": switch.protocol_errors,
+    }
+
+
+THROUGHPUT_CASES = {
+    "fill_output_fastest_q1": ("output_fastest", "1"),
+    "fill_output_fastest_q64": ("output_fastest", "64"),
+    "fill_output_fastest_q4095": ("output_fastest", "4095"),
+    "fill_output_fastest_mixed": ("output_fastest", "mixed"),
+    "fill_random_q1": ("random", "1"),
+    "fill_random_q64": ("random", "64"),
+    "fill_random_q4095": ("random", "4095"),
+    "fill_random_mixed": ("random", "mixed"),
+    "case3_output_fastest": ("output_fastest", "class0"),
+    "case3_class_fastest": ("class_fastest", "class0"),
+    "case3_random": ("random", "class0"),
+}
+
+OTHER_CASES = ("case4_latency", "case4_contention", "burst_latency", "case5_stale")
+
+
+def run_case(name, policy, seed):
+    started = time.time()
+    if name in THROUGHPUT_CASES:
+        order, quanta = THROUGHPUT_CASES[name]
+        result = backlogged(order, quanta, policy, seed=seed)
+    elif name == "case4_latency":
+        latencies = [first_grant_latency(policy, offset) for offset in range(32)]
+        result = {"latency_min": min(latencies), "latency_max": max(latencies)}
+    elif name == "case4_contention":
+        latencies = [first_grant_latency(policy, offset, busy_outputs=12) for offset in range(32)]
+        result = {"latency_min": min(latencies), "latency_max": max(latencies)}
+    elif name == "burst_latency":
+        result = {"latencies": burst_latency(policy)}
+    elif name == "case5_stale":
+        result = stale_entries(policy)
+    else:
+        raise SystemExit(f"unknown case {name}")
+    result["seconds"] = round(time.time() - started, 1)
+    return result
+
+
+def summary(policy, seed):
+    rows = []
+    for name in THROUGHPUT_CASES:
+        result = run_case(name, policy, seed)
+        rows.append((name, f"{result['output_grant_pct_min']:.2f}", f"{result['class_share_error_pct']:.3f}",
+                     f"{result['window_pct_min']:.2f}", f"{result['window_share_error_pct']:.2f}",
+                     str(result["seconds"])))
+    header = ("case", "grant_pct_min", "share_err_pct", "window_pct_min", "window_share_err_pct", "seconds")
+    print_table(header, rows)
+    print()
+    rows = []
+    for name in OTHER_CASES:
+        result = run_case(name, policy, seed)
+        seconds = result.pop("seconds")
+        rows.append((name, " ".join(f"{k}={v}" for k, v in result.items()), str(seconds)))
+    print_table(("case", "result", "seconds"), rows)
+
+
+def print_table(header, rows):
+    widths = [max(len(str(row[k])) for row in rows + [header]) for k in range(len(header))]
+    print("  ".join(str(header[k]).ljust(widths[k]) for k in range(len(header))))
+    for row in rows:
+        print("  ".join(str(row[k]).ljust(widths[k]) for k in range(len(header))))
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--case")
+    parser.add_argument("--policy", default="contract", choices=("contract", "rotate", "no_first", "age"))
+    parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--summary", action="store_true")
+    args = parser.parse_args()
+    if args.summary or not args.case:
+        summary(args.policy, args.seed)
+        return 0
+    result = run_case(args.case, args.policy, args.seed)
+    for key, value in result.items():
+        print(f"{key} {value}")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
