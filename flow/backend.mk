@@ -65,7 +65,12 @@ $(FINAL_GDS): $(RESULTS_DIR)/finish.odb $(SCRIPTS_DIR)/merge_gds.py
 	    || { tail -5 $(RESULTS_DIR)/gds.log; exit 1; }
 
 # routed layout picture
-layout-picture: $(RESULTS_DIR)/finish.png
+LAYOUT_PICTURE = $(FINAL_DIR)/$(DESIGN_NAME).png
+LAYOUT_PICTURE_RESOLUTION = 0.3
+layout-picture: $(LAYOUT_PICTURE)
+$(LAYOUT_PICTURE): $(RESULTS_DIR)/finish.odb $(FLOW_DIR)/layout_picture.tcl
+	QT_QPA_PLATFORM=offscreen DEF_FILE=$(FINAL_DEF) PICTURE=$@ PICTURE_RESOLUTION=$(LAYOUT_PICTURE_RESOLUTION) \
+	    openroad -no_splash -no_init -exit $(FLOW_DIR)/layout_picture.tcl > $(RESULTS_DIR)/layout_picture.log 2>&1
 
 # own checks of the routed block
 SIGNOFF_OUT = build/signoff/$(DESIGN_NAME)

@@ -2,6 +2,7 @@
 """Clock insertion delay and skew at every register and macro clock pin, by corner."""
 
 import argparse
+import concurrent.futures
 import os
 import subprocess
 import sys
@@ -81,9 +82,12 @@ def main():
 
     misses = []
     print(f"{'corner':8} {'clock':8} {'pins':>6} {'earliest':>9} {'latest':>9} {'skew':>7}  latest pin")
-    for name, spef, libs in args.corner:
+    # one timing session a corner, side by side
+    with concurrent.futures.ThreadPoolExecutor(len(args.corner)) as pool:
+        jobs = [pool.submit(measure, args, name, libs.split(), spef) for name, spef, libs in args.corner]
+    for (name, _, _), job in zip(args.corner, jobs):
         try:
-            arrivals = measure(args, name, libs.split(), spef)
+            arrivals = job.result()
         except (RuntimeError, subprocess.TimeoutExpired) as error:
             print(f"check_clock_tree: {error}")
             sys.exit(2)

@@ -43,12 +43,13 @@ def main():
             cell.copy_tree(library.cell(name))
             filled.add(name)
 
-    # masters with no layout
+    # masters with no layout; vias keep the shapes that the DEF reader drew
     allowed = re.compile(args.allow_empty) if args.allow_empty else None
     missing = []
     for name in sorted(set(used) - filled):
+        if not used[name].is_empty():
+            continue
         if allowed and allowed.fullmatch(name):
-            used[name].clear()
             print(f"merge_gds: {name} has no layout and stays empty")
         else:
             missing.append(name)
