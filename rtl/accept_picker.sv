@@ -8,6 +8,7 @@ module accept_picker #(
   input  logic [47:0] grant_class,
   input  logic [15:0] grant_last,
   input  logic [15:0] grant_first,
+  input  logic [15:0] grant_short,
   output logic [15:0] accept,
   output logic [7:0]  slot_low,
   output logic [7:0]  slot_high
@@ -49,6 +50,21 @@ module accept_picker #(
     two_ahead = two_before | (~upper & ({16{two[15]}} | ({16{one[15]}} & one_before)));
   endfunction
 
+  // set bits counted to two, without regard to the pointer
+  function automatic logic [1:0] count_to_two(input logic [15:0] value);
+    logic [15:0] one;
+    logic [15:0] two;
+    one = value;
+    two = 16'd0;
+    for (int width = 1; width < 16; width = width * 2) begin
+      for (int k = 0; k < 16; k = k + 2 * width) begin
+        two[k] = two[k] | two[k + width] | (one[k] & one[k + width]);
+        one[k] = one[k] | one[k + width];
+      end
+    end
+    return {two[0], one[0]};
+  endfunction
+
   function automatic logic [3:0] encode(input logic [15:0] onehot);
     logic [3:0] index;
     index = 4'd0;
@@ -82,35 +98,51 @@ module accept_picker #(
   logic [15:0] held_first;
   logic [15:0] held_second;
 
-  logic [15:0] fresh_priority;
-  logic [15:0] fresh_other;
-  logic [15:0] priority_one_ahead;
-  logic [15:0] priority_two_ahead;
-  logic [15:0] other_one_ahead;
-  logic [15:0] other_two_ahead;
-  logic [15:0] priority_first;
-  logic [15:0] priority_second;
-  logic [15:0] other_first;
-  logic [15:0] other_second;
-  logic        priority_any;
-  logic        priority_both;
-  logic        other_any;
-  logic        other_both;
+  logic        first_grants;
+  logic        first_short;
+  logic        first_last;
+  logic        second_grants;
+  logic        second_short;
+  logic        second_last;
+  logic [15:0] held_short;
+  logic [15:0] held_long;
+  logic [15:0] short_lead;
+  logic [15:0] long_lead;
+  logic        short_any;
 
-  logic        held_first_grants;
-  logic        held_second_grants;
-  logic        held_any;
-  logic        held_both;
+  logic [15:0] fresh;
+  logic [15:0] tier_one;
+  logic [15:0] tier_three;
+  logic [15:0] tier_five;
+  logic [15:0] one_ahead [3];
+  logic [15:0] two_ahead [3];
+  logic [15:0] one_first;
+  logic [15:0] one_second;
+  logic [15:0] three_first;
+  logic [15:0] three_second;
+  logic [15:0] five_first;
+  logic [15:0] five_second;
+
+  logic [1:0]  one_count;
+  logic [1:0]  three_count;
+  logic [1:0]  five_count;
+  logic [1:0]  before_three;
+  logic [1:0]  before_four;
+  logic [1:0]  before_five;
+
+  logic [15:0] take_short;
+  logic [15:0] take_long;
+  logic [15:0] take_three;
+  logic [15:0] take_five;
   logic [15:0] held_take;
-  logic        take_other_first;
-  logic        take_other_second;
   logic [15:0] accept_next;
-
   logic [15:0] last_fresh;
+
   logic [15:0] held_kept;
-  logic        kept_any;
-  logic        kept_both;
   logic [15:0] fresh_hold;
+  logic [15:0] lead_hold;
+  logic        lead_released;
+  logic [15:0] held_added;
   logic [15:0] held_next;
 
   logic [15:0] lower_accept;
@@ -135,71 +167,93 @@ module accept_picker #(
   assign held_second = held_q & (held_split ? ~upper : held_below);
   assign held_first = held_q & ~held_second;
 
-  // first two of each fresh class
-  assign fresh_priority = grant_valid & (grant_last | grant_first) & ~held_q;
-  assign fresh_other = grant_valid & ~(grant_last | grant_first) & ~held_q;
+  // held tiers, ordered by the two held bits
+  assign first_grants = |(grant_valid & held_first);
+  assign first_short = |(grant_valid & grant_short & held_first);
+  assign first_last = |(grant_last & held_first);
+  assign second_grants = |(grant_valid & held_second);
+  assign second_short = |(grant_valid & grant_short & held_second);
+  assign second_last = |(grant_last & held_second);
+
+  assign held_short = grant_valid & held_q & grant_short;
+  assign held_long = grant_valid & held_q & ~grant_short;
+  assign short_lead = first_short ? held_first : (second_short ? held_second : 16'd0);
+  assign long_lead = (first_grants & ~first_short) ? held_first : ((second_grants & ~second_short) ? held_second : 16'd0);
+  assign short_any = first_short | second_short;
+
+  // fresh tiers, first two of each from the pointer
+  assign fresh = grant_valid & ~held_q;
+  assign tier_one = fresh & (grant_last | grant_first);
+  assign tier_three = fresh & ~(grant_last | grant_first) & grant_short;
+  assign tier_five = fresh & ~(grant_last | grant_first) & ~grant_short;
 
   always_comb begin
-    count_ahead(fresh_priority, start, upper, priority_one_ahead, priority_two_ahead);
-    count_ahead(fresh_other, start, upper, other_one_ahead, other_two_ahead);
+    count_ahead(tier_one, start, upper, one_ahead[0], two_ahead[0]);
+    count_ahead(tier_three, start, upper, one_ahead[1], two_ahead[1]);
+    count_ahead(tier_five, start, upper, one_ahead[2], two_ahead[2]);
   end
 
-  assign priority_first = fresh_priority & ~priority_one_ahead;
-  assign priority_second = fresh_priority & priority_one_ahead & ~priority_two_ahead;
-  assign other_first = fresh_other & ~other_one_ahead;
-  assign other_second = fresh_other & other_one_ahead & ~other_two_ahead;
+  assign one_first = tier_one & ~one_ahead[0];
+  assign one_second = tier_one & one_ahead[0] & ~two_ahead[0];
+  assign three_first = tier_three & ~one_ahead[1];
+  assign three_second = tier_three & one_ahead[1] & ~two_ahead[1];
+  assign five_first = tier_five & ~one_ahead[2];
+  assign five_second = tier_five & one_ahead[2] & ~two_ahead[2];
 
-  assign priority_any = |fresh_priority;
-  assign priority_both = |(fresh_priority & priority_one_ahead);
-  assign other_any = |fresh_other;
-  assign other_both = |(fresh_other & other_one_ahead);
+  // slots taken ahead of each tier
+  // The tiers are disjoint, so each count is taken straight from the union of the
+  // tiers ahead rather than chained through them.
+  assign one_count = count_to_two(tier_one);
+  assign three_count = count_to_two(tier_three);
+  assign five_count = count_to_two(tier_five);
+  assign before_three = count_to_two(tier_one | held_short);
+  assign before_four = count_to_two(tier_one | held_short | tier_three);
+  assign before_five = count_to_two(tier_one | held_q & grant_valid | tier_three);
 
-  // two slots: priority, then held, then the rest
-  assign held_first_grants = |(grant_valid & held_first);
-  assign held_second_grants = |(grant_valid & held_second);
-  assign held_any = held_first_grants | held_second_grants;
-  assign held_both = held_first_grants & held_second_grants;
+  // two slots in tier order
+  assign take_short = one_count[1] ? 16'd0 : (one_count[0] ? short_lead : held_short);
+  assign take_three = before_three[1] ? 16'd0 : (before_three[0] ? three_first : three_first | three_second);
+  assign take_long = before_four[1] ? 16'd0 : (before_four[0] ? long_lead : held_long);
+  assign take_five = before_five[1] ? 16'd0 : (before_five[0] ? five_first : five_first | five_second);
+  assign held_take = take_short | take_long;
 
-  assign held_take = priority_any ? (priority_both ? 16'd0 : (held_first_grants ? held_first : held_second)) : held_q;
-  assign take_other_first = ~priority_both & ~(priority_any & held_any) & ~held_both;
-  assign take_other_second = ~priority_any & ~held_any;
-
-  assign accept_next = priority_first
-                     | priority_second
-                     | (grant_valid & held_take)
-                     | (take_other_first ? other_first : 16'd0)
-                     | (take_other_second ? other_second : 16'd0);
+  assign accept_next = one_first | one_second | held_take | take_three | take_five;
 
   // pointer moves past the last fresh accept
   always_comb begin
-    if (take_other_second && other_both) begin
-      last_fresh = other_second;
-    end else if (take_other_first && other_any) begin
-      last_fresh = other_first;
-    end else if (priority_both) begin
-      last_fresh = priority_second;
+    if (!before_five[0] && five_count[1]) begin
+      last_fresh = five_second;
+    end else if (!before_five[1] && five_count[0]) begin
+      last_fresh = five_first;
+    end else if (!before_three[0] && three_count[1]) begin
+      last_fresh = three_second;
+    end else if (!before_three[1] && three_count[0]) begin
+      last_fresh = three_first;
+    end else if (one_count[1]) begin
+      last_fresh = one_second;
     end else begin
-      last_fresh = priority_first;
+      last_fresh = one_first;
     end
   end
 
   // hold rules
-  // With one output kept, two fresh accepts are both priority grants, and only
-  // the earlier of them in pointer order can be held.
+  // Accepts are applied in slot order, so a held output released in the second
+  // slot does not make room for a fresh accept in the first. With one output
+  // held, only the first slot's fresh grant is held when both slots are fresh.
   assign held_kept = grant_valid & held_q & ~(held_take & grant_last);
-  assign kept_any = |held_kept;
-  assign kept_both = |(held_kept & held_first) & |(held_kept & held_second);
-  assign fresh_hold = accept_next & ~held_q & ~grant_last;
+  assign fresh_hold = (one_first | one_second) & ~grant_last | take_three | take_five;
+  assign lead_hold = one_count[0] ? one_first & ~grant_last : (short_any ? 16'd0 : three_first);
+  assign lead_released = ~one_count[0] & (first_short ? first_last : (second_short ? second_last : ~three_count[0] & first_last));
 
   always_comb begin
-    if (kept_both) begin
-      held_next = held_kept;
-    end else if (kept_any && |(priority_first & ~grant_last)) begin
-      held_next = held_kept | (fresh_hold & ~priority_second);
-    end else begin
-      held_next = held_kept | fresh_hold;
-    end
+    case ({first_grants, second_grants})
+      2'b00: held_added = fresh_hold;
+      2'b11: held_added = lead_released ? fresh_hold : 16'd0;
+      default: held_added = |lead_hold ? lead_hold : fresh_hold;
+    endcase
   end
+
+  assign held_next = held_kept | held_added;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -207,7 +261,11 @@ module accept_picker #(
       pointer_q <= 4'd0;
       accept_q <= 16'd0;
     end else if (cell_phase == 2'd1) begin
-      held_q <= held_next;
+      // A cell time without any grant for this input leaves the held bits alone.
+      // Outputs that have moved on are dropped at the next grant instead.
+      if (|grant_valid) begin
+        held_q <= held_next;
+      end
       if (|last_fresh) begin
         pointer_q <= encode({last_fresh[14:0], last_fresh[15]});
       end

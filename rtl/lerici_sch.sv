@@ -50,6 +50,7 @@ module lerici_sch #(
   logic [2:0]   grant_class [16];
   logic [15:0]  grant_last;
   logic [15:0]  grant_first;
+  logic [15:0]  grant_short;
   logic [47:0]  grant_class_flat;
   logic [15:0]  arbiter_init_done;
 
@@ -171,6 +172,7 @@ module lerici_sch #(
       .grant_class  (grant_class[o]),
       .grant_last   (grant_last[o]),
       .grant_first  (grant_first[o]),
+      .grant_short  (grant_short[o]),
       .accepted     (accepted[o]),
       .init_done    (arbiter_init_done[o]),
       .cfg_request  (cfg_request[o]),
@@ -205,6 +207,7 @@ module lerici_sch #(
       .grant_class (grant_class_flat),
       .grant_last  (grant_last),
       .grant_first (grant_first),
+      .grant_short (grant_short),
       .accept      (accept[i]),
       .slot_low    (slot_low[i]),
       .slot_high   (slot_high[i])

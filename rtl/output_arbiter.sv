@@ -12,6 +12,7 @@ module output_arbiter #(
   output logic [2:0]  grant_class,
   output logic        grant_last,
   output logic        grant_first,
+  output logic        grant_short,
   input  logic        accepted,
   output logic        init_done,
   input  logic        cfg_request,
@@ -163,6 +164,7 @@ module output_arbiter #(
   logic        word_present;
   logic        link_fault;
   logic        credit_one;
+  logic        credit_short;
   logic        loop_active;
   logic        grant_valid;
   logic        removal_check;
@@ -195,6 +197,7 @@ module output_arbiter #(
   assign word_present = read_issued || head_kept;
   assign link_fault = read_issued && link_double;
   assign credit_one = read_issued ? (credit_double || credit_corrected[11:0] == 12'd1) : head_credit == 12'd1;
+  assign credit_short = read_issued ? (credit_double || credit_corrected[11:0] <= 12'd64) : head_credit <= 12'd64;
 
   assign loop_active = phase0 && list_valid && !rebuild_active && word_present;
   assign grant_valid = loop_active && head_listed && !link_fault;
@@ -490,12 +493,14 @@ module output_arbiter #(
       grant_class <= 3'd0;
       grant_last <= 1'b0;
       grant_first <= 1'b0;
+      grant_short <= 1'b0;
     end else if (phase0) begin
       grant_onehot <= grant_valid ? (16'd1 << head[6:3]) : 16'd0;
       grant_input <= head[6:3];
       grant_class <= head[2:0];
       grant_last <= credit_one;
       grant_first <= first_pending;
+      grant_short <= credit_short;
     end
   end
 

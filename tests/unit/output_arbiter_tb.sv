@@ -13,6 +13,7 @@ module output_arbiter_tb;
   logic [2:0]  grant_class;
   logic        grant_last;
   logic        grant_first;
+  logic        grant_short;
   logic        accepted;
   logic        init_done;
   logic        cfg_request = 1'b0;
@@ -36,6 +37,7 @@ module output_arbiter_tb;
     .grant_class  (grant_class),
     .grant_last   (grant_last),
     .grant_first  (grant_first),
+    .grant_short  (grant_short),
     .accepted     (accepted),
     .init_done    (init_done),
     .cfg_request  (cfg_request),
@@ -109,6 +111,7 @@ module output_arbiter_tb;
   logic [6:0] log_queue [0:4095];
   logic       log_last [0:4095];
   logic       log_first [0:4095];
+  logic       log_short [0:4095];
   logic       log_accepted [0:4095];
   int         log_cycle [0:4095];
   int         log_count = 0;
@@ -122,6 +125,7 @@ module output_arbiter_tb;
       log_queue[log_count] <= {grant_input, grant_class};
       log_last[log_count] <= grant_last;
       log_first[log_count] <= grant_first;
+      log_short[log_count] <= grant_short;
       log_accepted[log_count] <= accepted;
       log_cycle[log_count] <= cycle;
       log_count <= log_count + 1;
@@ -222,6 +226,28 @@ module output_arbiter_tb;
     end
   endtask
 
+  // one whole turn from its first grant, with the credit counting down
+  task automatic check_short_turn(input int first, input logic [6:0] queue, input int quantum);
+    int credit;
+    if (first < 0 || first + quantum > log_count) begin
+      $display("ERROR turn of %h not seen in full", queue);
+      errors++;
+      return;
+    end
+    for (int k = 0; k < quantum; k++) begin
+      credit = quantum - k;
+      if (log_queue[first + k] != queue || !log_accepted[first + k]) begin
+        $display("ERROR turn of %h broken at credit %0d", queue, credit);
+        errors++;
+        return;
+      end
+      if (log_short[first + k] != (credit <= 64) || log_last[first + k] != (credit == 1)) begin
+        $display("ERROR queue %h at credit %0d: short %b last %b", queue, credit, log_short[first + k], log_last[first + k]);
+        errors++;
+      end
+    end
+  endtask
+
   // codec check, since the diagnostic mask reaches only check bits
   logic [6:0]  codec_link;
   logic [4:0]  codec_link_check;
@@ -297,6 +323,8 @@ module output_arbiter_tb;
   localparam logic [6:0] QG = 7'h12;
   localparam logic [6:0] QH = 7'h13;
   localparam logic [6:0] QI = 7'h2a;
+  localparam logic [6:0] QJ = 7'h24;
+  localparam logic [6:0] QK = 7'h45;
 
   logic [15:0] value;
   int          start;
@@ -621,10 +649,21 @@ module output_arbiter_tb;
     expect_register(8'h81, 16'd2, "no new uncorrectable errors");
     expect_register(8'h80, 16'd1, "no new corrected errors");
 
+    // short bit over turns of 65 and 64
+    write_quantum(QJ, 16'd65);
+    write_quantum(QK, 16'd64);
+    push(1'b1, QJ);
+    push(1'b1, QK);
+    start = log_count;
+    wait_grants(140);
+    check_short_turn(find_accepted(start, QJ), QJ, 65);
+    check_short_turn(find_accepted(start, QK), QK, 64);
+
     if (errors == 0) begin
       $display("UNIT PASS");
     end else begin
       $display("UNIT FAIL %0d errors", errors);
+      $error("output arbiter test failed");
     end
     $finish;
   end

@@ -24,6 +24,8 @@ module top_smoke_tb;
   int errors = 0;
   int cycle = 0;
   int busy_run = 0;
+  int short_grants = 0;
+  int long_grants = 0;
   logic [15:0] read_value;
 
   // grants seen, indexed by {input, output, class}
@@ -83,6 +85,12 @@ module top_smoke_tb;
             check(xbar_setting[5*slot[6:3] +: 4] == i[3:0], "crossbar input differs from grant link");
             seen_index = {i[3:0], slot[6:3], slot[2:0]};
             seen[seen_index] = 1'b1;
+            if (i == 2 && slot[6:3] == 4'd6) begin
+              short_grants++;
+            end
+            if (i == 2 && (slot[6:3] == 4'd1 || slot[6:3] == 4'd4)) begin
+              long_grants++;
+            end
           end
         end
         check(gnt_link[16*i +: 8] == 8'd0 || gnt_link[16*i+7], "low slot carries data without valid");
@@ -185,6 +193,24 @@ module top_smoke_tb;
     check(read_value == 16'h85a3, "sensor status differs");
     register_access(1'b0, 12'h900, 16'd0, read_value);
     check(read_value == 16'd0, "unused address does not read 0");
+
+    // A turn of 10 cells on input 2 arrives while the input holds two turns of
+    // 200. Its grants are short, so it is served at once beside one of them.
+    register_access(1'b1, quantum_address(1, 2, 0), 16'd200, read_value);
+    register_access(1'b1, quantum_address(4, 2, 0), 16'd200, read_value);
+    register_access(1'b1, quantum_address(6, 2, 0), 16'd10, read_value);
+    send(2, {1'b1, 4'd1, 3'd0});
+    send(2, {1'b1, 4'd4, 3'd0});
+    repeat (40) @(negedge clk);
+    short_grants = 0;
+    long_grants = 0;
+    send(2, {1'b1, 4'd6, 3'd0});
+    repeat (60) @(negedge clk);
+    check(short_grants >= 10, "short turn held off by long held turns");
+    check(long_grants >= 10, "long held turns stopped beside a short turn");
+    send(2, {1'b0, 4'd1, 3'd0});
+    send(2, {1'b0, 4'd4, 3'd0});
+    send(2, {1'b0, 4'd6, 3'd0});
 
     if (errors == 0) begin
       $display("UNIT PASS");
