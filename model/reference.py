@@ -14,18 +14,40 @@ BACKLOGGED = 1 << 40
 
 
 class Grant:
-    __slots__ = ("queue", "last", "first")
+    __slots__ = ("queue", "last", "first", "short")
 
-    def __init__(self, queue, last, first):
+    def __init__(self, queue, last, first, short=False):
         self.queue = queue
         self.last = last
         self.first = first
+        self.short = short
 
 
 class Switch:
     def __init__(self, quantum, policy="contract", yield_after=0):
         self.policy = policy
         self.yield_after = yield_after
+        self.hold_slots = 2
+        self.short_credit = 0
+        self.release_run = 0
+        self.release_wait = 0
+        self.short_tier = False
+        name, _, value = policy.partition("_")
+        if name == "yield":
+            self.yield_after = int(value)
+        elif name == "short":
+            self.short_credit = int(value)
+        elif name == "tier":
+            self.short_credit = int(value)
+            self.short_tier = True
+        elif name == "release":
+            run, wait = value.split("_")
+            self.release_run = int(run)
+            self.release_wait = int(wait)
+        elif policy == "one_hold":
+            self.hold_slots = 1
+        self.run = [[0] * PORTS for _ in range(PORTS)]
+        self.blocked = [0] * PORTS
         self.refused = [0] * PORTS
         self.waiting = [[0] * PORTS for _ in range(PORTS)]
         self.quantum = [[max(1, quantum(output, queue >> 3, queue & 7)) for queue in range(QUEUES)]
@@ -67,7 +89,15 @@ class Switch:
     def pick(self, input_port, offers):
         if self.policy == "rotate":
             return self.pick_rotate(input_port, offers)
+        if self.policy == "oracle":
+            return self.pick_shortest(input_port, offers)
         held = [o for o in self.held[input_port] if o in offers]
+        demoted = None
+        if self.release_run and len(held) == 2 and self.blocked[input_port] >= self.release_wait:
+            longest = max(held, key=lambda o: self.run[input_port][o])
+            if self.run[input_port][longest] >= self.release_run:
+                held.remove(longest)
+                demoted = longest
         start = self.pointer[input_port]
         order = [(start + k) % PORTS for k in range(PORTS)]
         taken = []
@@ -77,15 +107,25 @@ class Switch:
         for o in order:
             if len(taken) < 2 and o in offers and o not in held:
                 grant = offers[o]
-                if grant.last or (grant.first and use_first):
+                if grant.last or (grant.first and use_first) or (grant.short and not self.short_tier):
+                    taken.append(o)
+                    counted.append(o)
+        if self.short_tier:
+            for o in order:
+                if len(taken) < 2 and o in held and offers[o].short:
+                    taken.append(o)
+            for o in order:
+                if len(taken) < 2 and o in offers and o not in held and o not in taken and offers[o].short:
                     taken.append(o)
                     counted.append(o)
         for o in order:
-            if len(taken) < 2 and o in held:
+            if len(taken) < 2 and o in held and o not in taken:
                 taken.append(o)
-        rest = [o for o in order if o in offers and o not in held and o not in taken]
+        rest = [o for o in order if o in offers and o not in held and o not in taken and o != demoted]
         if self.policy == "age":
             rest.sort(key=lambda o: -self.waiting[input_port][o])
+        if demoted is not None:
+            rest.append(demoted)
         for o in rest:
             if len(taken) < 2:
                 taken.append(o)
@@ -98,11 +138,34 @@ class Switch:
             if offers[o].last:
                 if o in held:
                     held.remove(o)
-            elif o not in was_held and len(held) < 2:
+            elif o not in was_held and len(held) < self.hold_slots:
                 held.append(o)
+        if self.release_run:
+            run = self.run[input_port]
+            for o in range(PORTS):
+                if o not in held:
+                    run[o] = 0
+                elif o in taken:
+                    run[o] += 1
+            refused = any(o not in taken and o not in held for o in offers)
+            self.blocked[input_port] = 0 if demoted is not None or not refused else self.blocked[input_port] + 1
         self.held[input_port] = held
         if counted:
             self.pointer[input_port] = (counted[-1] + 1) % PORTS
+        return taken
+
+    def pick_shortest(self, input_port, offers):
+        # best case: the picker sees every head's credit and serves the shortest remaining turns
+        start = self.pointer[input_port]
+        held = self.held[input_port]
+
+        def rank(o):
+            credit = self.credit[o][offers[o].queue]
+            return (credit, o not in held, (o - start) % PORTS)
+
+        taken = sorted(offers, key=rank)[:2]
+        self.held[input_port] = taken
+        self.pointer[input_port] = (taken[-1] + 1) % PORTS
         return taken
 
     def pick_rotate(self, input_port, offers):
@@ -127,7 +190,9 @@ class Switch:
                 continue
             queue = queues[0]
             if self.state[o][queue] == LISTED:
-                self.grant[o] = Grant(queue, self.credit[o][queue] == 1, self.first[o][queue])
+                credit = self.credit[o][queue]
+                short = credit <= self.short_credit
+                self.grant[o] = Grant(queue, credit == 1, self.first[o][queue], short)
             else:
                 self.removal[o] = True
 
@@ -356,14 +421,24 @@ class Switch:
             if self.accepted[o]:
                 if self.grant[o].first:
                     return 0
-                left = self.credit[o][self.grant[o].queue] - 1
+                credit = self.credit[o][self.grant[o].queue]
+                left = credit - 1
+                if credit >= self.short_credit:
+                    left = min(left, credit - self.short_credit - 1)
                 skip = left if skip is None else min(skip, left)
             elif self.grant[o] is not None and self.yield_after:
                 left = self.yield_after - self.refused[o] - 1
                 skip = left if skip is None else min(skip, left)
         if self.policy == "age":
             return 0
-        return skip or 0
+        if self.release_run and skip:
+            for i in range(PORTS):
+                held = self.held[i]
+                if len(held) == 2:
+                    run = max(self.run[i][o] for o in held)
+                    left = max(self.release_wait - self.blocked[i], self.release_run - run) - 2
+                    skip = min(skip, max(0, left))
+        return max(0, skip or 0)
 
     def fast_forward(self, count):
         for o in range(PORTS):
@@ -376,6 +451,13 @@ class Switch:
                 self.idle_cells[o] += count
                 if self.grant[o] is not None:
                     self.refused[o] += count
+        if self.release_run:
+            for i in range(PORTS):
+                for o in self.held[i]:
+                    if self.accepted[o]:
+                        self.run[i][o] += count
+                if self.blocked[i]:
+                    self.blocked[i] += count
         self.cells_run += count
         self.cycle_count += 4 * count
 
@@ -440,6 +522,7 @@ def share_error(switch, o, first, last):
 
 
 def backlogged(order, quanta, policy, rounds=2, cell_limit=3_000_000, seed=1, window=20000):
+    cell_limit = max(cell_limit, rounds * 1_500_000)
     switch = Switch(quantum_rule(quanta, seed), policy)
     for i, sequence in enumerate(announce_order(order, seed)):
         for o, c in sequence:
@@ -478,6 +561,7 @@ def backlogged(order, quanta, policy, rounds=2, cell_limit=3_000_000, seed=1, wi
         "fill_cycles": fill_cycles,
         "cells": switch.cells_run,
         "output_grant_pct_min": min(pct) if pct else float("nan"),
+        "output_grant_pct_mean": sum(pct) / len(pct) if pct else float("nan"),
         "class_share_error_pct": error,
         "window_pct_min": window_pct,
         "window_share_error_pct": window_error,
@@ -562,14 +646,19 @@ THROUGHPUT_CASES = {
     "case3_random": ("random", "class0"),
 }
 
+POLICIES = ("contract", "rotate", "no_first", "age", "one_hold", "oracle",
+            "short_64", "tier_64", "tier_256", "tier_1024",
+            "release_256_64", "release_1024_256",
+            "yield_2", "yield_4", "yield_16", "yield_64", "yield_1024")
+
 OTHER_CASES = ("case4_latency", "case4_contention", "burst_latency", "case5_stale")
 
 
-def run_case(name, policy, seed):
+def run_case(name, policy, seed, rounds=2):
     started = time.time()
     if name in THROUGHPUT_CASES:
         order, quanta = THROUGHPUT_CASES[name]
-        result = backlogged(order, quanta, policy, seed=seed)
+        result = backlogged(order, quanta, policy, rounds=rounds, seed=seed)
     elif name == "case4_latency":
         latencies = [first_grant_latency(policy, offset) for offset in range(32)]
         result = {"latency_min": min(latencies), "latency_max": max(latencies)}
@@ -614,14 +703,15 @@ def print_table(header, rows):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--case")
-    parser.add_argument("--policy", default="contract", choices=("contract", "rotate", "no_first", "age"))
+    parser.add_argument("--policy", default="contract", choices=POLICIES)
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--rounds", type=int, default=2)
     parser.add_argument("--summary", action="store_true")
     args = parser.parse_args()
     if args.summary or not args.case:
         summary(args.policy, args.seed)
         return 0
-    result = run_case(args.case, args.policy, args.seed)
+    result = run_case(args.case, args.policy, args.seed, args.rounds)
     for key, value in result.items():
         print(f"{key} {value}")
     return 0
