@@ -7,6 +7,8 @@ module lerici_sch_tb;
   localparam int QUEUES = 2048;
   localparam int PENDING_DEPTH = 1024;
   localparam int LATENCY_LIMIT = 12;
+  localparam int CELL_CYCLES = 4;
+  localparam int EARLIEST_GRANT = 6;
   localparam int INIT_CYCLES = 128;
   localparam int FOREVER = 32'h3fff_ffff;
   localparam int NEVER = -32'h3fff_ffff;
@@ -150,11 +152,15 @@ module lerici_sch_tb;
   bit latency_late [PORTS];
   int latency_queue [PORTS];
   int latency_start [PORTS];
+  int latency_shared [PORTS];
   int latency_max = 0;
+  int latency_shared_max = 0;
   int recent_output [PORTS][8];
   int recent_edge [PORTS][8];
   int recent_next [PORTS];
   int latency_count = 0;
+  int latency_clear_count = 0;
+  int latency_shared_count = 0;
 
   // traffic generator
   bit traffic_on = 1'b0;
@@ -244,6 +250,7 @@ module lerici_sch_tb;
       turn_time[i] = 0;
       latency_active[i] = 1'b0;
       latency_late[i] = 1'b0;
+      latency_shared[i] = 0;
       last_grant_edge[i] = NEVER;
       recent_next[i] = 0;
       for (int k = 0; k < 8; k++)
@@ -333,6 +340,22 @@ module lerici_sch_tb;
       latency_late[output_port] = 1'b0;
       latency_queue[output_port] = q;
       latency_start[output_port] = cycle;
+      latency_shared[output_port] = 0;
+    end
+  endfunction
+
+  // an input takes two grants a cell, so each full grant link it showed before the grant allows one more cell
+  function automatic int latency_limit(int output_port);
+    return LATENCY_LIMIT + CELL_CYCLES * latency_shared[output_port];
+  endfunction
+
+  function automatic void record_latency(int output_port, int latency);
+    if (latency_shared[output_port] == 0) begin
+      latency_max = max2(latency_max, latency);
+      latency_clear_count++;
+    end else begin
+      latency_shared_max = max2(latency_shared_max, latency);
+      latency_shared_count++;
     end
   endfunction
 
@@ -351,8 +374,13 @@ module lerici_sch_tb;
 
     if (latency_active[output_port] && latency_queue[output_port] == q) begin
       latency = put_edge - latency_start[output_port];
-      if (latency > latency_max)
-        latency_max = latency;
+      if (!latency_late[output_port]) begin
+        if (latency > latency_limit(output_port))
+          fail($sformatf("message for empty list of output %0d, %s, transferred at cycle %0d, granted after %0d cycles (limit %0d, %0d full grant link cells)",
+                         output_port, queue_name(q), latency_start[output_port], latency,
+                         latency_limit(output_port), latency_shared[output_port]));
+        record_latency(output_port, latency);
+      end
       latency_count++;
       latency_active[output_port] = 1'b0;
     end
@@ -432,6 +460,25 @@ module lerici_sch_tb;
     end
   endfunction
 
+  // a full link is counted only where this grant could have been refused, from the shortest path to a grant
+  // (link, crossbar, append, read and accept) up to the deadline, so it cannot excuse a grant that was already late.
+  function automatic void count_full_links(int put_edge);
+    int input_port;
+    logic [7:0] own;
+    logic [7:0] low;
+    logic [7:0] high;
+    for (int o = 0; o < PORTS; o++)
+      if (latency_active[o] && !latency_late[o] && put_edge - latency_start[o] >= EARLIEST_GRANT
+          && put_edge - latency_start[o] <= latency_limit(o)) begin
+        input_port = (latency_queue[o] / 8) % 16;
+        own = {1'b1, 4'(o), 3'(latency_queue[o] % 8)};
+        low = gnt_link[16 * input_port +: 8];
+        high = gnt_link[16 * input_port + 8 +: 8];
+        if (low[7] && high[7] && low != own && high != own)
+          latency_shared[o]++;
+      end
+  endfunction
+
   function automatic void observe_grants();
     int put_edge;
     logic [7:0] low;
@@ -491,6 +538,7 @@ module lerici_sch_tb;
       else if (granted[o] && xbar_setting[5 * o +: 4] != grant_input[o][3:0])
         fail($sformatf("crossbar setting of output %0d names input %0d, grant went to %0d", o, xbar_setting[5 * o +: 4], grant_input[o]));
     end
+    count_full_links(put_edge);
     for (int o = 0; o < PORTS; o++)
       if (granted[o])
         take_grant(grant_input[o], o, grant_class[o], put_edge);
@@ -500,16 +548,16 @@ module lerici_sch_tb;
     int input_port;
     string accepted;
     for (int o = 0; o < PORTS; o++)
-      if (latency_active[o] && !latency_late[o] && cycle - 1 - latency_start[o] > LATENCY_LIMIT) begin
+      if (latency_active[o] && !latency_late[o] && cycle - 1 - latency_start[o] > latency_limit(o)) begin
         input_port = (latency_queue[o] / 8) % 16;
         accepted = "";
         for (int k = 0; k < 8; k++)
           if (recent_edge[input_port][k] > latency_start[o])
             accepted = {accepted, $sformatf(" %0d@%0d", recent_output[input_port][k], recent_edge[input_port][k])};
-        fail($sformatf("message for empty list of output %0d, %s, transferred at cycle %0d, not granted within %0d cycles (input %0d accepted output@cycle:%s)",
-                       o, queue_name(latency_queue[o]), latency_start[o], LATENCY_LIMIT, input_port, accepted));
+        fail($sformatf("message for empty list of output %0d, %s, transferred at cycle %0d, not granted within %0d cycles (%0d full grant link cells, input %0d accepted output@cycle:%s)",
+                       o, queue_name(latency_queue[o]), latency_start[o], latency_limit(o), latency_shared[o], input_port, accepted));
         latency_late[o] = 1'b1;
-        latency_max = max2(latency_max, LATENCY_LIMIT + 1);
+        record_latency(o, latency_limit(o) + 1);
       end
   endfunction
 
@@ -895,6 +943,7 @@ module lerici_sch_tb;
   task automatic test_latency();
     int o;
     int checked;
+    int shared;
 
     // stale LEAVING entries ahead of a new message
     for (int round = 0; round < 3; round++) begin
@@ -906,10 +955,10 @@ module lerici_sch_tb;
         @(posedge clk);
       run_cycles(14 + 3 * round);
       @(negedge clk);
-      checked = latency_count;
+      checked = latency_clear_count;
       add_cells(o, 12, 7, 2);
       run_cycles(200);
-      if (latency_count != checked + 1)
+      if (latency_clear_count != checked + 1)
         fail($sformatf("message behind stale entries of output %0d was not measured", o));
     end
 
@@ -919,15 +968,31 @@ module lerici_sch_tb;
       for (int i = 0; i < PORTS; i++)
         add_cells(5, i, round, 3);
       @(negedge clk);
-      checked = latency_count;
+      checked = latency_clear_count;
       add_cells(9 + round, 3 + 2 * round, 6, 1);
       run_cycles(3);
       @(negedge clk);
       add_cells(14, 11 - round, 5, 1);
       drain(4000);
-      if (latency_count != checked + 2)
-        fail($sformatf("messages behind a congested output were not measured (%0d of 2)", latency_count - checked));
+      if (latency_clear_count != checked + 2)
+        fail($sformatf("messages behind a congested output were not measured (%0d of 2)", latency_clear_count - checked));
     end
+
+    // three first grants meet at one input, sent at each offset from the grant cycle
+    shared = latency_shared_count;
+    for (int round = 0; round < 4; round++) begin
+      do
+        @(negedge clk);
+      while (cycle % 4 != (grant_phase + round) % 4);
+      checked = latency_count;
+      for (int n = 0; n < 3; n++)
+        add_cells(2 + 2 * n, 13, round, 1);
+      drain(600);
+      if (latency_count != checked + 3)
+        fail($sformatf("messages of three to one input were not measured (%0d of 3)", latency_count - checked));
+    end
+    if (latency_shared_count == shared)
+      fail("no first grant met a full grant link in the runs of three to one input");
 
     // sparse random traffic
     traffic_rate = 4;
@@ -936,10 +1001,11 @@ module lerici_sch_tb;
     traffic_on = 1'b1;
     run_cycles(16000);
     drain(4000);
-    $display("latency: %0d qualifying messages checked", latency_count);
+    $display("latency: %0d qualifying messages checked, %0d of them met a full grant link", latency_count, latency_shared_count);
     if (latency_count < 100)
       fail($sformatf("only %0d messages met the latency condition", latency_count));
     $display("FIGURE empty_list_latency_cycles %0d", latency_max);
+    $display("FIGURE empty_list_latency_shared_input_cycles %0d", latency_shared_max);
   endtask
 
   // random traffic
@@ -971,6 +1037,8 @@ module lerici_sch_tb;
     end
     expect_counters_clear("random traffic");
     $display("random: %0d messages, %0d cells sent, %0d grants, %0d empty grants", messages_sent, cells_sent, total_grants, empty_grants);
+    $display("random: %0d messages to empty lists, longest %0d cycles, %0d met a full grant link, longest %0d cycles",
+             latency_count, latency_max, latency_shared_count, latency_shared_max);
     if (cells_sent < 5000)
       fail("random traffic too light");
   endtask
