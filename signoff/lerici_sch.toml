@@ -1,0 +1,56 @@
+include = "signoff/lerici_sch.limits.toml"
+design = "designs/lerici_sch.json"
+
+[files]
+synth = "build/flow/synth.v"
+def = "build/flow/final/lerici_sch.def"
+gds = "build/flow/final/lerici_sch.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# the kit's model has other ports and ORs its writes
+[[macro]]
+name = "fakeregfile_128x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef"
+lib = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib"
+model = ["views/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "thermal_sensor"
+lef = "views/thermal_sensor.lef"
+lib = { slow = "views/thermal_sensor_ss.lib", typical = "views/thermal_sensor_tt.lib", fast = "views/thermal_sensor_ff.lib" }
+model = ["views/thermal_sensor.v"]
+
+# clock domain crossings
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "reg_rst_n"]
+reason = "asserted asynchronously and released through a reset_sync in its own domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_register_port.request_level_q*", "u_register_port.done_level_q*"]
+reason = "four-phase handshake levels, each taken into the other domain by a sync_cell"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_register_port.host_write_q*", "u_register_port.host_address_q*", "u_register_port.host_wdata_q*", "u_register_port.read_data_q*"]
+reason = "held stable by the handshake and loaded only after the synchronized request or done level"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after placement"
+
+[power]
+# printed by flow/bumps.py 146.448 205.2 --center 72.272 102.04
+sources.VDD = [["M9", 37.272, 58.040], ["M9", 37.272, 62.040], ["M9", 37.272, 66.040], ["M9", 37.272, 138.040], ["M9", 37.272, 142.040], ["M9", 37.272, 146.040], ["M9", 77.272, 18.040], ["M9", 77.272, 22.040], ["M9", 77.272, 26.040], ["M9", 77.272, 178.040], ["M9", 77.272, 182.040], ["M9", 77.272, 186.040], ["M9", 117.272, 58.040], ["M9", 117.272, 62.040], ["M9", 117.272, 66.040], ["M9", 117.272, 138.040], ["M9", 117.272, 142.040], ["M9", 117.272, 146.040]]
+sources.VSS = [["M9", 27.272, 18.040], ["M9", 27.272, 22.040], ["M9", 27.272, 26.040], ["M9", 27.272, 98.040], ["M9", 27.272, 102.040], ["M9", 27.272, 106.040], ["M9", 27.272, 178.040], ["M9", 27.272, 182.040], ["M9", 27.272, 186.040], ["M9", 67.272, 58.040], ["M9", 67.272, 62.040], ["M9", 67.272, 66.040], ["M9", 67.272, 138.040], ["M9", 67.272, 142.040], ["M9", 67.272, 146.040], ["M9", 107.272, 18.040], ["M9", 107.272, 22.040], ["M9", 107.272, 26.040], ["M9", 107.272, 98.040], ["M9", 107.272, 102.040], ["M9", 107.272, 106.040], ["M9", 107.272, 178.040], ["M9", 107.272, 182.040], ["M9", 107.272, 186.040]]
+sources.VDDA = [["M9", 72.272, 98.040], ["M9", 72.272, 102.040], ["M9", 72.272, 106.040]]
