@@ -1,12 +1,17 @@
 Lerici-SCH design review
 ========================
 
-The plan was reviewed before design work against the Lerici-SCH requirements,
-by working concrete cases through it and recomputing its budgets. Rows R1 to R11
+The plan was reviewed before design work against the Lerici-SCH requirements, by
+working concrete cases through it and recomputing its budgets. Rows R1 to R11
 are the faults of the first review, and rows S1 to S6 the cases of the second
 review of the arbiter loop and the pickers. Every fix is part of the Lerici-SCH
-specification, and no requirement was eased. Testbench runs are named by their
-``+test`` argument.
+specification. No requirement was eased, except that the latency limit is
+settled as 12 cycles plus 4 for each cell time in which the message's input
+accepted two other grants (S4), because an input takes only two grants per cell
+time and the unconditional limit cannot hold when three first grants meet at one
+input. Testbench runs are named by their ``+test`` argument, Murphi
+counterexample traces by their file in ``tests/cases/``, and reference model
+runs by their case (Lerici-SCH specification, Models).
 
 .. list-table::
    :header-rows: 1
@@ -27,8 +32,9 @@ specification, and no requirement was eased. Testbench runs are named by their
      - A picker holds an accepted output until a grant with the last-cell bit
        and then moves its pointer past it, so pairs leave an input one turn
        apart.
-     - * reference model with lists filled in one order and in random
-         orders, quanta 1, 64 and 4095, before the picker RTL
+     - * reference model cases ``fill_output_fastest_*`` and ``fill_random_*``
+         with quanta 1, 64, 4095 and mixed, run before the picker RTL and again
+         for the tiered picker over 8 rounds
        * ``+test=workload`` (``output_grant_pct_min``)
    * - R2
      - With quantum 1, output 7 grants eight one-cell queues that all become
@@ -39,7 +45,8 @@ specification, and no requirement was eased. Testbench runs are named by their
      - When no queue of an arbiter is ``LISTED``, its list is emptied in one
        cycle. Queues keep their remaining credit on leaving, so no refill is
        needed then.
-     - ``+test=latency`` with stale entries ahead of the new message
+     - ``+test=latency``, whose first part sends a message to each of outputs
+       7 to 9 just after ten one-cell queues of that output have drained
    * - R3
      - All 16 links send to output 5, and link 3 then takes a message for idle
        output 7 into its second entry. Seen only at the link head, it reaches
@@ -62,8 +69,9 @@ specification, and no requirement was eased. Testbench runs are named by their
      - The head word is held in registers for the cell time, and a register
        write to the head updates them, so the loop's own write carries the new
        quantum.
-     - ``+test=registers``, writing the head's quantum while it is granted every
-       cell and checking the read-back and the turn lengths
+     - * ``+test=registers``, writing the head's quantum while it is granted
+         every cell and checking the read-back and the turn lengths
+       * ``arbiter_loop_r4.trace``
    * - R5
      - List [5, 9] after initialization. 5 moves to the tail and 9 becomes head.
        If the tail link 9.next = 5 is written after the read of 9, 9 later moves
@@ -72,7 +80,8 @@ specification, and no requirement was eased. Testbench runs are named by their
      - Write slots are assigned (credit at the end of p3, tail link at the end
        of the next p0, appends at the end of p1 and p2), and a link write to the
        head also updates the head registers.
-     - * Murphi model of the arbiter loop
+     - * Murphi model of the arbiter loop, ``arbiter_loop_r5.trace`` and
+         ``arbiter_loop_read_forward.trace``
        * ``+test=small_lists``
    * - R6
      - Queue (3, 0) of output 5 holds cells and is ``LISTED``. A pulse on
@@ -81,8 +90,9 @@ specification, and no requirement was eased. Testbench runs are named by their
      - high
      - Each input-port block must announce every non-empty queue again once
        ``req_ready`` rises after a reset of the ``clk`` domain.
-     - ``+test=reset_clk`` in mid-traffic, with an input-port model that
-       announces again, checking that throughput recovers
+     - * ``+test=reset_clk`` in mid-traffic, with an input-port model that
+         announces again, checking that throughput recovers
+       * ``status_messages_reannounce.trace``
    * - R7
      - Head H is ``LEAVING`` at p0, so its removal is set up. A non-empty
        message for H in p1 returns it to ``LISTED`` without an append, the p2
@@ -90,7 +100,10 @@ specification, and no requirement was eased. Testbench runs are named by their
      - high
      - Removal is decided in p2 from the state at that time. A head that is
        ``LISTED`` again stays, to be granted in the next cell time.
-     - * Murphi model of the arbiter loop with messages in every phase
+     - * Murphi model of the arbiter loop with messages in every phase,
+         ``arbiter_loop_r7.trace``
+       * ``+test=small_lists``, with a non-empty message for a ``LEAVING`` head
+         in every phase
        * ``+test=protocol``
    * - R8
      - Lists 10, 20, 30. A double error in the head's link starts the rebuild
@@ -124,7 +137,7 @@ specification, and no requirement was eased. Testbench runs are named by their
        read or write, and the grid is sized for the Liberty power plus 1.5 mW a
        macro, with source points along the straps under each bump pad.
      - * sign-off power and IR run on the workload
-       * the project's VDDA check
+       * ``make check-vdda``
    * - R11
      - Each SRAM clock pin is 25 fF. Hung on a leaf after the tree is built, it
        gives 92 ps slew at the typical corner (limit 60 ps) and shifts that leaf
@@ -135,7 +148,7 @@ specification, and no requirement was eased. Testbench runs are named by their
      - A clock gate per SRAM clock pin beside the macro, placed before the tree
        is built. The tree builder builds every net below the trunk, gated ones
        included. The aim is 320 ps, with SLVT clock buffers if needed.
-     - * clock insertion script at every corner
+     - * ``make check-clock-tree`` at every corner
        * sign-off clocks check
    * - S1
      - A non-empty message for the head that is being removed in p2, or one
@@ -145,40 +158,41 @@ specification, and no requirement was eased. Testbench runs are named by their
      - high
      - Fixed in the arbiter. The message stays in the staging FIFO for one
        cycle, then sees the queue ``IDLE`` and appends it normally.
-     - * Murphi models of the messages and of the arbiter loop
-       * ``+test=protocol``
-       * ``+test=random``
+     - * ``arbiter_loop_hold_message.trace``
+       * ``+test=small_lists``
    * - S2
      - The list is emptied while a grant is in flight to a head that has become
        ``LEAVING``. The p2 update of that grant then moves the head or sets a new
        head from links of an emptied list.
      - high
      - Fixed in the arbiter. The head and tail update of the grant in flight is
-       cancelled, and its accept only charges or refills the credit.
-     - * Murphi model of the arbiter loop
+       cancelled, and its accept only charges or refills the credit. A removal
+       in flight is dropped in the same way.
+     - * ``arbiter_loop_cancel_update.trace``
        * ``+test=small_lists``
-       * ``+test=random``
    * - S3
-     - A queue that reaches an empty list is granted to an input that holds two
-       outputs with long turns. Its grant is refused until one of those turns
-       ends, far beyond the 12-cycle limit.
+     - A head whose turn ends, or whose credit is short, grants an input that
+       holds two other outputs with long turns. It is refused for a whole long
+       turn, and its output idles meanwhile. With quanta 1, 64 and 4095 mixed at
+       random the worst output carries a grant in only 77% to 82% of cell times.
      - high
-     - Fixed by the picker priority. A first grant is a priority grant and
-       displaces a held output for that cell time. The held output stays held
-       and loses no credit.
-     - * reference model
-       * ``+test=latency``
-       * the latency check in every run
-   * - S4
-     - An output whose head has one cell left grants an input that holds two
-       other outputs. The grant is refused for a whole turn of a held output, and
-       the output idles meanwhile.
-     - high
-     - Fixed by the picker priority. A last-cell grant is a priority grant and
-       displaces a held output for that cell time.
-     - * reference model
+     - Fixed by the tiered picker. A last grant is in tier 1 and a short grant in
+       tier 2 or 3, ahead of the long turns of held outputs.
+     - * reference model cases ``case3_*`` and ``fill_*_mixed``
        * ``+test=workload`` (``output_grant_pct_min``)
-       * ``+test=random``
+   * - S4
+     - A queue that reaches an empty list grants an input that holds two outputs
+       with long turns. Its grant is refused until one of those turns ends, far
+       beyond the 12-cycle limit.
+     - high
+     - Fixed by the first-grant priority (tier 1), which displaces a held
+       output for that cell time. When three or more first grants meet at one
+       input, each cell time in which it accepts two others adds 4 cycles to the
+       limit (settled latency rule).
+     - * reference model cases ``case4_latency``, ``case4_contention`` and
+         ``burst_latency``
+       * ``+test=latency``, with three messages from one input at each offset
+       * the latency check on every qualifying message in every run
    * - S5
      - A queue that becomes ``LEAVING`` while other queues of its output are
        ``LISTED`` stays in the list until it reaches the head, where it is
@@ -188,12 +202,15 @@ specification, and no requirement was eased. Testbench runs are named by their
        cell time. Throughput with every queue backlogged is unaffected, since no
        queue leaves then, and a list without ``LISTED`` queues is still emptied
        in one cycle.
-     - No fix to cover. ``+test=random`` runs with stale entries present.
+     - reference model case ``case5_stale``, which measures the cost (one idle
+       cell time for each stale entry)
    * - S6
      - The head keeps its credit until its empty message is handled, so the next
        grant can name a queue that its input has already reported empty.
      - medium
      - Specified. The input-port block pops nothing, sends an idle cell and no
        second empty message, and the grant is charged like any other.
-     - ``+test=random`` and ``+test=protocol``, whose input-port model follows
-       the rule and checks that no protocol error is counted
+     - * ``status_messages_empty_grant.trace``
+       * ``+test=random``, whose input-port model follows the rule for every
+         grant that names an empty queue and which reads every protocol error
+         counter as 0 at the end

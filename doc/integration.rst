@@ -1,12 +1,13 @@
 Lerici-SCH integration notes
 ============================
 
-Lerici-SCH is a flat hard block of about 132 x 185 um in the ASAP7 kit, placed
+Lerici-SCH is a flat hard block of 149.904 x 209.52 um in the ASAP7 kit, placed
 twice on the chip, once per crossbar plane. Its request and grant pins face the
 input-port blocks on the west edge, its crossbar setting pins face the crossbar
 block on the east edge, and the register port, clocks, resets and scan are on
-the south edge. The ports and registers are specified in the Lerici-SCH
-interface specification.
+the south edge. The outline is sized from the synthesized area (Lerici-SCH
+specification, Floorplan) and changes when the RTL does. The ports and registers
+are specified in the Lerici-SCH interface specification.
 
 Views
 -----

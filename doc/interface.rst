@@ -213,10 +213,11 @@ at the start of those cycles.
 
 The figure measured at the ports is the latency from message to grant. It
 counts from the edge that transfers a non-empty message to the edge that puts
-its grant on the grant link. For a message that reaches an empty list, entered
-while no other message for its output was in the block, and whose first grant
-did not meet two other priority grants at its input, the latency is at most 12
-cycles. The derivation and the conditions are in the Lerici-SCH specification,
+its grant on the grant link. For a message that reaches an empty list, having
+entered while no other message for its output was in the block, the latency is
+at most 12 cycles plus 4 for each cell time in which its input accepted two
+other grants while its grant waited. The derivation, and how a testbench counts
+those cell times from the grant link, are in the Lerici-SCH specification,
 Latency to grant.
 
 Register port
@@ -341,15 +342,22 @@ acknowledged and ignored.
 
 A quantum write also reloads the queue's credit to the new quantum. A quantum
 read returns the stored quantum, which is the last value written (1 for a
-written 0), or 1 after a ``clk`` reset or after an uncorrectable error in that
-word's credit field. Register reads return corrected data and change no counter.
+written 0), or 1 after a ``clk`` reset or after the loop found a double error
+in that word's credit field. A read corrects a single error in the credit field
+and returns 1 for a double error, but it counts nothing and does not change the
+last error address.
 
 The sensor control bits drive the sensor's ``enable``, ``select`` and ``start``
 inputs directly and are not cleared by the block. The sensor status follows the
 sensor's ``code`` and ``done`` outputs.
 
-The error counters count every corrected and every uncorrectable error that the
-loop finds in its head word. The last error address is written for either kind.
+The error counters count the errors that the loop finds when it reads a head
+word. Each read counts at most one error per field, a single error in the
+corrected count and a double error in the uncorrectable count, so one read can
+add 1 to both counters, or 2 to one of them. The loop reads a word only when a
+new queue becomes head, so a head that stays at the head is not counted again.
+The last error address names the word of the last read that found an error,
+with bit 7 set when the link field had one.
 
 Diagnostic mask
 ~~~~~~~~~~~~~~~
@@ -381,8 +389,9 @@ bit positions are those of the Lerici-SCH specification, SRAM word and codes.
 
 One inverted bit gives a corrected error and two give an uncorrectable one, when
 the word is next read as a head. An error injected into the word of the current
-head by a quantum write is overwritten by the loop's own credit write in that
-cell time and is never seen.
+head by a quantum write is overwritten by the loop's own credit write at the end
+of that cell time and is never seen, so a test of the credit field must write
+the quantum of a queue that is not the head.
 
 Resets
 ------
@@ -450,10 +459,12 @@ A register write to the head's word
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The write takes effect in the head registers at once, and the loop's own credit
-write stores it. The credit is reloaded to the new quantum ``Q``. After the cell
-time of the write, the turn in progress ends after at most ``Q`` further
-accepted grants, and every later turn of that queue is exactly ``Q`` accepted
-grants long. A read of the quantum returns ``Q``.
+write stores it. The credit is reloaded to the new quantum ``Q`` on the edge that
+ends p2, in place of that cell time's charge, so a grant accepted in that cell
+time costs no credit. After the cell time of the write, the turn in progress
+ends after at most ``Q`` further accepted grants, and every later turn of that
+queue is exactly ``Q`` accepted grants long. A read of the quantum returns
+``Q``.
 
 A status message in each loop phase
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -511,8 +522,9 @@ until the quantum is written again.
 A double error in the link field cancels that cell time's grant. The output then
 grants nothing while it rebuilds its list from its queue states, appending every
 ``LISTED`` and ``LEAVING`` queue in index order (``{input, class}`` ascending).
-Its staging FIFO is stopped meanwhile, so the request links back-pressure.
-Credits are kept.
+The rebuild takes 129 cycles. Its staging FIFO and register accesses to that
+output are stopped meanwhile, so the request links back-pressure. Credits are
+kept.
 
 A grant naming an empty queue
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -535,7 +547,7 @@ Register accesses and the loop
 A register write of a quantum takes the p2 write slot, and an append then waits
 for the next p1. A register read uses a read edge that the loop does not use.
 The loop is never delayed beyond that, and a register access waits for its slot,
-which changes only the time to ``reg_ack``.
+and for the end of a list rebuild, which changes only the time to ``reg_ack``.
 
 Input-port block
 ----------------

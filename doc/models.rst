@@ -124,7 +124,7 @@ With a staging FIFO of two entries and two cells per queue the status-message
 model took more than five minutes, so each queue holds at most one cell.
 
 Each fix was switched off in turn by ``make model-cases``. Every variant
-fails, and its trace is kept as a testbench case:
+fails, and its trace is kept in ``tests/cases/``:
 
 .. list-table::
    :header-rows: 1
@@ -172,21 +172,31 @@ Reference model
 ``model/reference.py`` models all 16 inputs, 16 outputs and 8 classes. Message
 transport is cycle-accurate: request links with two-entry buffers and
 registered ready, the crossbar with its younger-entry rule and round-robin
-pointer, staging FIFOs of 8 entries, appends in p1 and p2 only, and grant
-delivery at the end of p2. Grants, accepts and list updates run once per cell
-in p0, p1 and p2 with the contract's accept picker, and removals, list
-emptying and held messages follow the loop model. With every queue
+pointer, staging FIFOs of 8 entries (the RTL uses 4), appends in p1 and p2 only,
+and grant delivery at the end of p2. Grants, accepts and list updates run once
+per cell in p0, p1 and p2, and removals, list emptying and held messages follow
+the loop model. A removal in flight is dropped when the list is emptied, which
+is a choice of the models that the arbiter follows. With every queue
 backlogged no message flows after the lists have filled, so a cell whose
 decisions will repeat unchanged is skipped ahead to the next credit that runs
 out.
 
-Throughput and class shares are measured per output over two whole list
-rounds, starting one round after the lists have filled. A round is as many
-turn completions as the list holds queues. Over whole rounds every queue is
-granted exactly its quantum, so the class share error is zero by
-construction and only confirms the credit arithmetic. The window columns are
-measured over the first 20,000 cell times after the fill, which is about what
-a testbench run can afford.
+The picker is chosen with ``--policy``. ``tier_64`` is the picker of the
+specification, with ``short`` set for a credit of 64 or less. ``contract`` is
+the earlier picker with tiers 1, 4 and 5 only. ``one_hold``, ``short_64``,
+``release_*`` and ``yield_*`` are the pickers tried and dropped, ``no_first``
+and ``age`` are variants of the earlier picker without the first-grant tier and
+with refused outputs taken oldest first, and ``rotate`` (a pointer that moves
+every cell) and ``oracle`` (shortest remaining turns first) serve for
+comparison.
+
+Throughput and class shares are measured per output over whole list rounds,
+starting one round after the lists have filled. A round is as many turn
+completions as the list holds queues. Over whole rounds every queue is granted
+exactly its quantum, so the class share error is zero by construction and only
+confirms the credit arithmetic. The window columns are measured over the first
+20,000 cell times after the fill, which is about what a testbench run can
+afford.
 
 The cases are the following:
 
@@ -206,7 +216,108 @@ The cases are the following:
 * ``case5_stale``: output 7 gets 127 one-cell queues and then a backlogged one,
   all at quantum 1.
 
-Made by ``python3 model/reference.py --summary`` (seed 1, 16 s):
+Tiered picker
+~~~~~~~~~~~~~
+
+Made by ``python3 model/reference.py --case CASE --policy tier_64 --seed 1
+--rounds 8`` for each case, which takes 1 to 16 s a case:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - output_grant_pct_min
+     - class_share_error_pct
+     - Window grant % min
+     - Window share error %
+   * - fill_output_fastest_q1
+     - 90.30
+     - 0.000
+     - 91.98
+     - 0.51
+   * - fill_output_fastest_q64
+     - 100.00
+     - 0.000
+     - 98.05
+     - 25.32
+   * - fill_output_fastest_q4095
+     - 100.00
+     - 0.000
+     - 0.00
+     - 700.00
+   * - fill_output_fastest_mixed
+     - 89.40
+     - 0.000
+     - 57.47
+     - 969.67
+   * - fill_random_q1
+     - 88.81
+     - 0.000
+     - 89.43
+     - 0.25
+   * - fill_random_q64
+     - 88.35
+     - 0.000
+     - 86.24
+     - 12.80
+   * - fill_random_q4095
+     - 88.28
+     - 0.000
+     - 61.09
+     - 536.20
+   * - fill_random_mixed
+     - 87.40
+     - 0.000
+     - 79.84
+     - 298.47
+   * - case3_output_fastest
+     - 99.91
+     - 0.000
+     - 0.00
+     - 100.00
+   * - case3_class_fastest
+     - 99.87
+     - 0.000
+     - 0.00
+     - 100.00
+   * - case3_random
+     - 85.92
+     - 0.000
+     - 59.24
+     - 166.45
+
+With seeds 2 and 3, ``fill_random_mixed`` gives 88.93% and 88.33%. The other
+cases give the same results as with the earlier picker:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Result
+   * - case4_latency
+     - first grant 6 to 9 cycles after the link transfer
+   * - case4_contention
+     - first grant 6 to 29 cycles after the link transfer
+   * - burst_latency
+     - 6, 8, 9, 10, 11, 12, 13, 14, 15, 16, 17, 18, 19, 20, 21 and 23 cycles
+   * - case5_stale
+     - 123 of the next 314 cell times idle, one for each stale LEAVING entry
+       that reaches the head
+
+The latencies above 12 cycles are those that the latency rule of the
+specification allows. Counting, as the testbench does, the cell times from 6
+cycles after the transfer in which input 3 (or input 0) accepted two other
+grants, every first grant of ``case4_contention`` and ``burst_latency`` came
+within 12 cycles plus 4 for each such cell time. In ``case4_contention`` the
+latencies of 26 to 29 cycles met 5 such cell times, and in ``burst_latency``
+the latency of 23 cycles met 4. This count was made with a short script around
+the model's ``Switch`` class, which is not kept.
+
+Earlier picker
+~~~~~~~~~~~~~~
+
+Made by ``python3 model/reference.py --summary`` (policy ``contract``, seed 1,
+two whole rounds, 16 s). The bold figures miss 85%.
 
 .. list-table::
    :header-rows: 1
@@ -272,48 +383,54 @@ Made by ``python3 model/reference.py --summary`` (seed 1, 16 s):
      - 59.24
      - 166.45
 
-.. list-table::
-   :header-rows: 1
-
-   * - Case
-     - Result
-   * - case4_latency
-     - first grant 6 to 9 cycles after the link transfer
-   * - case4_contention
-     - first grant 6 to 29 cycles after the link transfer
-   * - burst_latency
-     - 6, 8, 9, 10, 11, 12, 13, 14, 15, 16, 17, 18, 19, 20, 21 and 23 cycles
-   * - case5_stale
-     - 123 of the next 314 cell times idle, one for each stale LEAVING entry
+Over 8 whole rounds (``--rounds 8``) the earlier picker gives 80.69% for
+``fill_random_mixed`` and 81.83% for ``fill_output_fastest_mixed``.
 
 Findings
 --------
 
-With quanta mixed at random per queue the contract's picker misses the
-specification's 85% on some outputs (77.1% to 82.1% over three rounds with
-seeds 1 to 3, mean over outputs 83.5% to 85.7%). The loss comes from a third output whose head
-is on an input that already holds two long turns: it waits, refused, for a
-whole turn. Because the mean over outputs is itself near 85%, a picker that
-only moves the loss between outputs cannot reach 85% on every output. Neither
-accepting refused outputs oldest first (75.7% to 82.1%) nor a pointer that
-moves every cell (80.0% to 83.7%) does. A pointer that moves every cell also
-reproduces hazard R1, with 12.67% for lists filled in one order at quantum 64
-and 12.52% for ``case3_output_fastest``. An arbiter that moves a head refused
-for 1,024 cells to the tail with its credit reaches 86.2% to 89.1%, but then
-the class share error over the run is 26% to 42%, because a queue on a busy
-input loses turns. Equal quanta and ``case3_random`` pass, with 86.2% and 86.5%
-at the narrowest.
+With quanta mixed at random per queue the earlier picker misses 85% on some
+outputs (77.1% to 82.1% over three rounds with seeds 1 to 3). The loss comes from
+a third output whose head is on an input that already holds two long turns. It
+waits, refused, for a whole turn. The tiers for short grants remove that wait,
+and the tiered picker meets 85% in every case over 8 whole rounds, with 85.92%
+for ``case3_random`` as the narrowest.
+
+The dropped policies were run in the same way (``--case CASE --policy POLICY
+--seed 1 --rounds 8``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Policy
+     - Case
+     - Result
+   * - ``one_hold``
+     - fill_random_mixed, fill_random_q64
+     - 84.58%, 85.80%
+   * - ``release_256_64``, ``release_1024_256``
+     - fill_output_fastest_q4095
+     - 13.22%, 16.00% (R1 returns)
+   * - ``release_256_64``, ``release_1024_256``
+     - case3_output_fastest
+     - 50.53%, 56.12%
+   * - ``yield_64``, ``yield_1024``
+     - fill_random_mixed
+     - 98.88% and 89.66%, class share error 19.15% and 13.09%
+   * - ``short_64``
+     - fill_output_fastest_q64
+     - 64.13% (61.85% over two rounds)
 
 The first-grant bit is needed for ``case4_latency``. Without it the queue
 waits for one of the held turns to end (16,315 to 16,346 cycles). When other
-outputs send the same input priority grants (``case4_contention``), or one
-input announces queues to many empty outputs at once (``burst_latency``),
-the limit of 12 cycles is not met by any picker, because an input accepts at
-most two grants per cell time. In ``case4_contention`` the two held outputs
-also receive no grant for as long as the priority grants last.
+outputs send the same input tier-1 grants (``case4_contention``), or one input
+announces queues to many empty outputs at once (``burst_latency``), 12 cycles
+are not met by any picker, because an input accepts at most two grants per
+cell time. In ``case4_contention`` the two held outputs also receive no grant
+for as long as the tier-1 grants last.
 
 Over the first 20,000 cell times the share error reaches 13% to 25% with
-quanta of 64 and 100% to 970% with quanta of 4095, and some outputs have no grant at all while two others
-hold the input that every list starts with. A testbench figure for class
-shares must therefore count grants over whole rounds, or use quanta whose
-rounds fit in the run.
+quanta of 64 and 100% to 970% with quanta of 4095, and some outputs have no
+grant at all while two others hold the input that every list starts with. A
+testbench figure for class shares must therefore count grants over whole
+rounds, or use quanta whose rounds fit in the run.

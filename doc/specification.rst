@@ -9,9 +9,9 @@ built flat as the single sign-off level ``lerici_sch``, with 16 two-port SRAM
 macros (``fakeregfile_128x64``) and one thermal and supply sensor
 (``thermal_sensor``). The chip places it twice, once per crossbar plane.
 
-The targets are those of the Lerici-SCH requirements, Targets. Everything seen at
-the ports and registers is given in the Lerici-SCH interface specification, and
-the notes for chip integration are in the Lerici-SCH integration notes.
+The targets are those of the Lerici-SCH requirements, Targets. Everything seen
+at the ports and registers is given in the Lerici-SCH interface specification,
+and the notes for chip integration are in the Lerici-SCH integration notes.
 
 Function
 --------
@@ -50,7 +50,8 @@ grant links, and each output's accepted input leaves on the crossbar setting.
 Units
 ~~~~~
 
-The cell counts are estimates. The measured counts are recorded in ``runs/``.
+The cell counts in the table are the estimates of the plan. The synthesized
+counts are given in Trial synthesis and staging depth.
 
 .. list-table::
    :header-rows: 1
@@ -80,7 +81,8 @@ The cell counts are estimates. The measured counts are recorded in ``runs/``.
      - 35,000
    * - ``accept_picker``
      - 16
-     - accepts up to two grants for one input and builds its grant link slots
+     - accepts up to two grants for one input in five tiers and builds its grant
+       link slots
      - 5,600
    * - ``register_port``
      - 1
@@ -99,9 +101,9 @@ The cell counts are estimates. The measured counts are recorded in ``runs/``.
      - wrappers around the kit's clock gate and flip-flops
      -
 
-The total is about 50,000 cells. The 256 bits of queue state in each arbiter are
-the largest single item. ``STAGING_DEPTH`` costs about 25 cells per entry in each
-of the 16 FIFOs (400 cells per step of depth).
+The plan's total is about 50,000 cells. Synthesis of the full RTL gives about
+81,000, because the arbiters and the tiered pickers are larger than estimated.
+The 256 bits of queue state in each arbiter are the largest single item.
 
 Clocks, resets and modes
 ------------------------
@@ -172,8 +174,8 @@ entry of a link buffer when the older one addresses a different output, so a
 message never waits behind one for a busy output.
 
 When no queue of an arbiter is ``LISTED``, the arbiter empties its list in one
-cycle by setting every ``LEAVING`` queue to ``IDLE``. A new message is then never
-queued behind stale entries.
+cycle by setting every ``LEAVING`` queue to ``IDLE``. A new message is then
+never queued behind stale entries.
 
 SRAM word and codes
 -------------------
@@ -328,28 +330,33 @@ loop.
    * - p0
      - SRAM data of the head word (218 ps after the edge), SEC-DED, head state
        check, grant
-     - grant one-hot, class, last, first
+     - grant one-hot, class, ``last``, ``first``, ``short``
    * - p1
      - grant wires to the 16 pickers, accept
-     - accept bits, grant link slots
+     - accept bits, held bits and pointer of each picker
    * - p2
      - accept wires back to the arbiters, credit charge or refill, head and
-       tail update
+       tail update, grant link slots built from the registered accept bits and
+       the arbiters' grant class
      - head, tail, credit write data, grant links and crossbar setting
    * - p3
      - SRAM write of the head's credit field, next read address
      - the SRAM takes the read address (read edge)
 
-A grant is issued in p0 when the head is ``LISTED``. It carries ``last`` when the
-credit is 1 and ``first`` when the queue was appended to an empty list and has
-not yet been accepted. A ``LEAVING`` head at its p0 check gets no grant. It is
-removed in p2 only if it is still ``LEAVING`` then, so a non-empty message
-handled in p0 or p1 keeps it at the head, to be granted in the next cell time.
+A grant is issued in p0 when the head is ``LISTED``. It carries ``last`` when
+the credit is 1, ``first`` when the queue was appended to an empty list and has
+not yet been accepted, and ``short`` when the head's corrected credit is 64 or
+less. The grant registers hold from the end of p0 to the end of the next p0, so
+the pickers can build the grant link slots from the class in p2. Building the
+slots in p2 keeps the encoding off the p1 accept path. A ``LEAVING`` head at its
+p0 check gets no grant. It is removed in p2 only if it is still ``LEAVING``
+then, so a non-empty message handled in p0 or p1 keeps it at the head, to be
+granted in the next cell time.
 
 In p2 a refused grant changes nothing. An accepted grant decrements the credit.
 When the credit was 1, the credit is refilled to the quantum and the queue moves
-to the tail, or leaves the list if it is ``LEAVING`` by then. A list of one queue
-keeps that queue at the head.
+to the tail, or leaves the list if it is ``LEAVING`` by then. A list of one
+queue keeps that queue at the head.
 
 Write slots
 ~~~~~~~~~~~
@@ -373,11 +380,10 @@ time are assigned.
      - credit field of the head (credit and quantum)
 
 At most one message leaves the staging FIFO per cycle, and only an append needs
-a slot. A message that appends is therefore taken in p1 or p2, and other messages
-in any cycle. A register-port write of a quantum takes the p2 slot from an
-append. The read port is used
-by the loop on the edge that ends p3 and is free for register-port reads on the
-other edges.
+a slot. A message that appends is therefore taken in p1 or p2, and other
+messages in any cycle. A register-port write of a quantum takes the p2 slot from
+an append. The read port is used by the loop on the edge that ends p3 and is
+free for register-port reads on the other edges.
 
 When a head moves to the tail and a queue is appended in the same cell time,
 both write a tail link. The appended queue is placed first and the moving head
@@ -403,48 +409,84 @@ the head's word also updates them. These writes are:
 The SRAM returns the old word when a read and a write of one address meet on one
 edge. The arbiter forwards the new data into the head registers in that case.
 
+The p3 read is skipped when the head after the p2 update is the queue whose word
+the registers already hold, as for a list of one queue or a turn that goes on.
+The registers are then used as they are, and the read clock stays gated. No
+error check is made in such a cell time, since nothing is read.
+
 A register-port write that hits the head's word lands on the same edge as the
-p2 charge, and the reloaded credit is kept in place of the charged one. An
-accepted grant with ``last`` set still moves the head to the tail.
+p2 charge. The reloaded credit replaces the charged one, so the grant accepted
+in that cell time costs no credit. An accepted grant with ``last`` set still
+moves the head to the tail.
 
 Accept picker
 -------------
 
 Each input has one accept picker with the state ``held[15:0]`` (at most two bits
-set) and ``pointer[3:0]``. A held output is one whose turn the input is taking.
-A grant with ``last`` or ``first`` set is a priority grant.
+set) and ``pointer[3:0]``. A held output is one whose turn the input is taking,
+and the other outputs are called free here. In p1 the picker accepts up to two
+grants, taking the tiers below in order until both are chosen:
 
-In p1, with the granting outputs known, held outputs that do not grant are
-released. The picker then accepts up to two grants in this order:
+#. grants with ``last`` or ``first`` set from free outputs, in round-robin order
+   from the pointer,
+#. held outputs whose grant has ``short`` set, in order from the pointer,
+#. grants with ``short`` set from free outputs, in round-robin order from the
+   pointer,
+#. the other held outputs that grant, in order from the pointer,
+#. the other grants from free outputs, in round-robin order from the pointer.
 
-#. priority grants from outputs that are not held, in round-robin order from
-   the pointer,
-#. held outputs that grant, in round-robin order from the pointer when only one
-   slot is left,
-#. other grants, in round-robin order from the pointer.
+A refused grant costs no credit. The pointer moves one past the last output
+accepted under tier 1, 3 or 5, and stays where it is when only held outputs are
+accepted.
 
-A held output refused because a priority grant took its slot stays held, and
-its refused grant costs no credit. After accepting, an accepted grant with
-``last`` set releases its output, and an accepted grant without ``last`` from an
-output that was not held makes that output held if fewer than two are held. The
-pointer moves one past the last output accepted under steps 1 or 3.
+The held bits are updated at the end of p1 by these rules:
+
+* a held output that sends no grant is released, but only in a cell time in
+  which the input receives at least one grant, and a cell time with no grant
+  for the input leaves the held bits unchanged,
+* a held output refused because earlier tiers took both accepts stays held,
+* an accepted grant with ``last`` set releases its output,
+* an accepted grant without ``last`` from a free output makes that output held
+  if fewer than two outputs are held.
+
+The accepts are applied in tier order. A held output released by the second
+accept therefore does not make room for a free output taken by the first, which
+stays free. The reference model applies the same order and keeps the held bits
+in a cell time without grants in the same way.
 
 Holding an output for its whole turn keeps the outputs from moving through the
 inputs in step. With a pointer that moved every cell time, lists filled in the
 same order make all 16 heads meet on one input and leave it together, which
-gives each output a grant in 2 cell times of 16. The priority for ``last`` lets
-a short turn end without waiting for a held output's long turn, and the priority
-for ``first`` keeps a queue that reached an empty list within the latency limit.
+gives each output a grant in 2 cell times of 16 (design review, R1). Tier 1 lets
+a turn that ends, or a queue that reached an empty list, displace a held output
+for one cell time.
+
+The tiers for short grants were added after the reference model showed that,
+with quanta of 1, 64 and 4095 mixed at random, a picker with only tiers 1, 4
+and 5 leaves the worst output a grant in 77% to 82% of cell times. A short turn
+whose head sat on an input holding two long turns waited for a whole long turn.
+With the five tiers the worst output reaches 87% to 89% over 8 whole list
+rounds, and lists filled in one order stay at 100% with quanta of 64 and 4095,
+so R1 does not return. The runs are listed in Models, Reference model.
+
+Four other pickers were tried in the reference model and dropped. One held
+output per input leaves the worst output at 84.6% with mixed quanta. Releasing a
+hold after a bounded run of cells brings R1 back, with 13% to 16% for quantum
+4095 in one order. Moving a head that has been refused for 64 or 1,024 cell
+times to the tail gives a class share error of 13% to 19% over whole rounds.
+Treating short grants like tier 1 instead of giving them their own tiers brings
+R1 back as well, with 64.1% for quantum 64 in one order.
 
 Latency to grant
 ----------------
 
 A message that reaches an empty list, and that entered while no other message
-for its output was in the block, is granted within 12 cycles. The count runs
-from the edge that transfers it on the request link to the edge that puts the
-grant on the grant link. A message that waits behind others for the same output
-reaches a list that they filled, or reaches it later than 12 cycles whatever the
-design, so the limit cannot apply to it.
+for its output was in the block, is granted within 12 cycles, plus 4 cycles for
+each cell time in which its input accepted two other grants while its grant
+waited. The count runs from the edge that transfers the message on the request
+link to the edge that puts the grant on the grant link. A message that waits
+behind others for the same output reaches a list that they filled, or reaches it
+later than 12 cycles whatever the design, so the limit cannot apply to it.
 
 .. list-table::
    :header-rows: 1
@@ -480,44 +522,58 @@ design, so the limit cannot apply to it.
 
 The wait is longest when the message could first be taken on an edge that ends
 p3. It is then appended at the end of the next p1 and read on the edge that ends
-the next p3, four edges later. Taken on an edge that ends p0, p1 or p2, it is read
-3, 2 or 1 edges later. A register-port write in the p2 slot moves the append to
-the next p1, and the read edge still comes within 4 edges. The total is 10 cycles, leaving 2 for the one-cycle hold of a message that meets a
-removal or the emptying of its list (second review case 1), which gives at most
-11.
+the next p3, four edges later. Taken on an edge that ends p0, p1 or p2, it is
+read 3, 2 or 1 edges later. A register-port write in the p2 slot moves the
+append to the next p1, and the read edge still comes within 4 edges. The total
+is 10 cycles. The 2 cycles left cover the one-cycle hold of a message that meets
+a removal or the emptying of its list (second review, case 1), which gives at
+most 11.
 
-A first grant is refused only when two other priority grants reach the same input
-in the same cell time, and each refusal adds one cell time. The limit therefore
-applies to messages whose first grant is not refused in that way. A testbench
-that does not model the pickers may treat any cell time in which the input's
-grant link carried two grants, between the message's transfer and its grant, as
-such a case.
+The added 4 cycles per cell time follow from the two slots of a grant link. A
+first grant is in tier 1 and displaces any held output, but two other tier-1
+grants that come earlier from the pointer still take both accepts, and the
+refused grant is issued again one cell time later. When three first grants meet
+at one input, one of them must wait, so the requirements' unconditional 12
+cycles cannot hold for every message. A testbench that does not model the
+pickers counts, from 6 cycles after the transfer up to the limit reached so far,
+the cell times in which the input's grant link carried two slots that name
+other queues.
+
+The testbench run ``+test=latency`` (seed 1, in the sign-off bench check)
+checked 946 qualifying messages. The 944 that met no such cell time were granted
+within 9 cycles (``FIGURE empty_list_latency_cycles``), and the 2 that met one
+within 11 cycles (``FIGURE empty_list_latency_shared_input_cycles``).
 
 Errors and status
 -----------------
 
-A single error in the head word is corrected in the loop and counted. The
-corrected data are written back by the next write of that field. For the credit
-field that is the loop's own p3 write in the same cell time. For the link field
-it is the next write of the queue's link, when a queue is appended or moved
-behind it, and until then the error is corrected and counted on every read.
+Errors are found only when the loop reads a head word, so a head that stays at
+the head is not checked again until it is read anew. A single error is corrected
+in the loop and counted. The corrected data are written back by the next write
+of that field. For the credit field that is the loop's own p3 write in the same
+cell time. For the link field it is the next write of the queue's link, when a
+queue is appended or moved behind it, and until then the error is corrected and
+counted again on every read of the word as a head.
 
 A double error in the credit field sets the queue's credit and quantum to 1,
 and the loop's write stores them with a valid code, so the queue keeps quantum 1
 until the quantum is written again.
 
-A double error in the link field cancels that cell time's grant. The arbiter
-then rebuilds its list from its queue states, appending every ``LISTED`` and
-``LEAVING`` queue in index order. The loop and the staging FIFO are stopped until
-the rebuild ends, so no queue is appended twice, and the request links
-back-pressure meanwhile. Credits are kept.
+A double error in the link field cancels that cell time's grant and its credit
+write. The arbiter then rebuilds its list from its queue states, appending every
+``LISTED`` and ``LEAVING`` queue in index order. The scan takes one of the 128
+queues per cycle and writes the link of the previous queue it found, and one
+more cycle writes the link of the new tail and reopens the list. The loop, the
+staging FIFO and register accesses are stopped until the rebuild ends, so no
+queue is appended twice, and the request links back-pressure meanwhile. Credits
+are kept, and the ``first`` mark of the old list is dropped.
 
-Each arbiter counts corrected errors, uncorrectable errors and protocol errors in
-saturating 16-bit counters, and captures the address of the last ECC error with
-a flag for the link field. A diagnostic mask inverts chosen check bits on the
-next write of a field, so that both the correction and the uncorrectable paths
-can be reached from the ports. Errors are counted when the loop reads the head
-word.
+Each arbiter counts corrected errors, uncorrectable errors and protocol errors
+in saturating 16-bit counters, and captures the address of the last ECC error
+with a flag for the link field. A diagnostic mask inverts chosen check bits on
+the next write of a field, so that both the correction and the uncorrectable
+paths can be reached from the ports. The counting rules and the use of the mask
+are given in the Lerici-SCH interface specification, Register map.
 
 Initialization and reset
 ------------------------
@@ -551,11 +607,18 @@ the loop and the pickers. They are settled as follows.
    avoids a ``LISTED`` queue that is outside the list.
 2. When the list is emptied while a grant is in flight, the head and tail update
    of that grant is cancelled, and its accept only charges or refills the credit.
-3. A first grant is a priority grant, so a queue that reaches an empty list is
-   not held off by the outputs that its input holds.
-4. A last-cell grant is a priority grant, so an output whose head ends its turn
-   is not held off for a whole turn of another output. The held output that it
-   displaces stays held and loses no credit.
+   A removal of a ``LEAVING`` head in flight is dropped in the same way, since
+   the emptying already sets that queue ``IDLE``. The models made this choice,
+   and the arbiter follows it.
+3. A head whose turn ends, or whose credit is short, grants an input that holds
+   two other outputs with long turns. With only the hold it would be refused for
+   a whole long turn and its output would idle. Tiers 1 to 3 of the accept
+   picker settle this, and the held output that is displaced stays held and
+   loses no credit.
+4. A queue that reaches an empty list grants an input that holds two other
+   outputs with long turns. Its ``first`` grant is in tier 1, so it is accepted
+   in the same cell time. When three or more first grants meet at one input, the
+   latency rule of Latency to grant applies.
 5. A ``LEAVING`` entry left in a list that still has ``LISTED`` queues is removed
    only when it reaches the head. Each such entry costs its output one cell time
    without a grant. This is not fixed in this revision and stays an open
@@ -573,8 +636,11 @@ Floorplan
 Outline
 ~~~~~~~
 
-The outline is sized for 50% utilization of standard cells and macros, with a
-height 1.4 times its width.
+The outline is sized by the floorplan from the synthesized area, for 50%
+utilization of standard cells and macros and a height 1.4 times the width. Flops
+are counted at the size of the scan flops that replace them after the floorplan.
+The figures below are those of the flow's synthesis run after the picker change
+(81,272 cells).
 
 .. list-table::
    :header-rows: 1
@@ -582,25 +648,26 @@ height 1.4 times its width.
 
    * - Item
      - Area (um²)
-   * - standard cells with scan, about 50,000 cells (estimate)
-     - 7,000
+   * - standard cells, flops counted as scan flops
+     - 10,538
    * - SRAM macros, 16 x 8.36 x 33.6 um
      - 4,494
    * - sensor, 20 x 14 um
      - 280
    * - total
-     - 11,774
+     - 15,312
    * - core at 50% utilization
-     - 23,549
+     - 30,624
 
-A width ``W`` with ``1.4 W²`` = 23,549 um² gives ``W`` = 129.7 um. On the kit's
-placement grid (0.054 um sites, 0.27 um rows) the core is 129.6 um wide (2,400
-sites) and 181.44 um tall (672 rows), which is exactly 1.4 and 23,515 um²
-(50.1% utilization). The floorplan computes it again from the
-synthesized area and adds a margin of 1.08 um on every side for the pins, with
-the die kept at 1.4, which gives a die of about 132 x 185 um. The standard-cell
-figure corresponds to 0.14 um² per cell on average, and the measured area and
-die are recorded in ``runs/``.
+A width ``W`` with ``1.4 W²`` = 30,624 um² gives ``W`` = 147.9 um. A margin of
+1.08 um on every side is added for the pins, and the die width is rounded down
+to the 0.432 um placement grid, which gives 149.904 um. The die height is 1.4
+times that, rounded down to the 2.16 um grid, which gives 209.52 um. The core
+inside the margin is 147.744 x 207.36 um (30,636 um²) and is filled to 47.8%
+before the scan flops are swapped in. The plan's estimate of 7,000 um² of
+standard cells gave a core of 128 x 179 um. The first placement, made before the
+picker change with 9,800 um² of standard cells, had a die of 146.448 x 205.2 um
+(``runs/placement.rst``).
 
 Bands and macros
 ~~~~~~~~~~~~~~~~
@@ -614,48 +681,47 @@ Bands and macros
      - Contents
    * - west band
      - 24 wide
-     - one slice per port, port 0 at the south, each 11.34 um tall with the link
+     - one slice per port, port 0 at the south, each 12.96 um tall with the link
        buffer, the accept picker and the grant link register of that input
        beside its pins, and the request crossbar along the east side of the band
    * - SRAM array
-     - 99.6 x 156.4
-     - 4 columns of 4 SRAMs, each column 24.9 um wide with a 16.5 um arbiter
-       channel west of an 8.36 um macro
+     - 117.7 wide
+     - 4 columns of 4 SRAMs, each column 29.44 um wide with an arbiter channel
+       of about 21 um west of an 8.36 um macro
    * - middle channel
-     - 22 tall
+     - 24.7 tall
      - between the second and third SRAM rows, holding the sensor and its halo
+       (22 um)
    * - east band
      - 6 wide
      - crossbar setting output registers
    * - south strip
-     - 12.5 tall
+     - 11.9 tall
      - register port, reset synchronizers, scan ports
-   * - north strip
-     - 12.5 tall
-     - cells of the top row's arbiters
 
-The SRAM array is 4 x 33.6 + 22 = 156.4 um tall and is centered, which leaves
-12.5 um above and below it. Every SRAM is placed at R0, so its pins face west,
-and each arbiter and its staging FIFO sit in the channel west of their own SRAM.
-The SRAM and arbiter of output ``o`` are in row ``o div 4`` counted from the
-south and column ``o mod 4`` counted from the west. Each row then faces the east
-pins of its own four outputs.
+The four SRAM rows start 12.96, 58.32, 116.64 and 164.16 um from the south edge
+of the die. The height left beside the middle channel is shared out as gaps of
+about 12 um at the south and north ends and between the rows of each pair, and
+these gaps hold arbiter cells. Every SRAM is placed at R0, so its pins face
+west, and each arbiter and its staging FIFO sit in the channel west of their own
+SRAM. The SRAM and arbiter of output ``o`` are in row ``o div 4`` counted from
+the south and column ``o mod 4`` counted from the west. Each row then faces the
+east pins of its own four outputs.
 
-An arbiter and its FIFO need about 340 um² of cells against 554 um² of channel
-(about 60%). The west band holds about 1,500 um² of cells in 4,355 um² (about
-35%). The longest grant or accept wire runs from the south slice of the west
-band to the arbiter of output 15, about 90 um east and 150 um north, which is
-about 240 um.
+The longest grant or accept wire runs from the south slice of the west band to
+the arbiter of output 15, about 110 um east and 175 um north, which is about 285
+um. That is more than the 250 um assumed in the Timing budget, and the placed
+timing is recorded in ``runs/``.
 
 Sensor
 ~~~~~~
 
-The sensor is placed with its center at the block center, inside
-the middle channel and over the arbiter array, so it is 0 um from the center
-against the allowed 25 um. A halo of 4 um around it is a placement blockage, and
-a routing blockage on M1 to M4 covers the sensor and its halo (28 x 22 um). The
-grant and accept wires that cross it use M5 to M7. Its pins are on M5 at its
-north edge.
+The sensor is placed with its center at the block center, on the placement grid,
+inside the middle channel and over the arbiter array. Its center is 0.6 um from
+the block center against the allowed 25 um. A halo of 4 um around it is a
+placement blockage, and a routing blockage on M1 to M4 covers the sensor and its
+halo (28 x 22 um). The grant and accept wires that cross it use M5 to M7. Its
+pins are on M5 at its north edge.
 
 Pins
 ~~~~
@@ -670,7 +736,7 @@ Pins
    * - west
      - 416
      - interleaved by port, port 0 at the south end, each port's request pins
-       next to its grant pins (26 pins per 11.34 um slice, about 0.44 um apart)
+       next to its grant pins (26 pins per 12.96 um slice, about 0.5 um apart)
    * - east
      - 80
      - crossbar setting, output 0 at the south end
@@ -678,9 +744,9 @@ Pins
      - 70
      - register port, clocks, resets and scan, with ``clk`` at the middle
 
-The west and east pins are on the horizontal layers M4 and M6, and the south pins
-on the vertical layers M5 and M7. Signals use M1 to M7, and M8 and M9 carry only
-power.
+The west and east pins are on the horizontal layers M4 and M6, and the south
+pins on the vertical layers M5 and M7. Signals use M1 to M7, and M8 and M9 carry
+only power.
 
 Power grid and bumps
 --------------------
@@ -692,17 +758,18 @@ pin. The VDD and VSS straps avoid that stack.
 
 For static IR the VDD and VSS feeds are bumps that alternate on a 40 um grid
 with 16 um pads. They are given to sign-off as source points along the M9 straps
-under each pad. The outline holds about three columns and four to five rows of
-bump sites.
+under each pad. The outline holds about four columns and five rows of bump
+sites.
 
 Each SRAM draws the 1.5 mW of the requirements in addition to the power that its
 Liberty gives. The Liberty charges 1.345 pJ for each rising and each falling
 edge on each of its two clock pins, which is about 4.6 mW at 850 MHz with free
 running clocks and would break the 3% budget. Each SRAM clock pin is therefore
-driven by its own clock gate, enabled only in cycles that read or write. The read
-clock then runs at most one cycle in four and the write clock about one or two in
-four, which brings the Liberty part to about 1.7 mW a macro at most. The grid is sized for
-the Liberty power, the 1.5 mW per SRAM and the sensor's 0.42 mW.
+driven by its own clock gate, enabled only in cycles that read or write. The
+read clock then runs at most one cycle in four and the write clock about one or
+two in four, which brings the Liberty part to about 1.7 mW a macro at most. The
+grid is sized for the Liberty power, the 1.5 mW per SRAM and the sensor's 0.42
+mW.
 
 The IR budgets are 3% on VDD (21 mV at 0.7 V) and 2% on VDDA (14 mV). The
 sensor draws 0.6 mA from VDDA, so the path from the VDDA pin to the sensor must
@@ -716,20 +783,20 @@ array center beside the sensor's halo. The tree builder builds every net below
 the trunk, gated nets included, with clock wires estimated on M5 and large
 clock buffers.
 
-Each SRAM clock pin (25 fF, the load of about 100 flop clock pins) has its own clock gate
-beside the macro, placed before the tree is built, so the macro's load does not
-slow a leaf shared with flops. Other clock gates drive groups of at least 16
-registers and are placed beside them.
+Each SRAM clock pin (25 fF, the load of about 100 flop clock pins) has its own
+clock gate beside the macro, placed before the tree is built, so the macro's
+load does not slow a leaf shared with flops. Other clock gates drive groups of
+at least 16 registers and are placed beside them.
 
 The sensor's clock pin is driven 60 ps earlier than the flops near it, so that
 its internal latency of 60 ps lands on the same arrival. The insertion limit of
 350 ps includes that internal latency, so the sensor pin must be reached by
 290 ps.
 
-A tuned tree of this size reaches about 300 ps in LVT and a clock gate adds 45 to
-70 ps, so the aim is 320 ps against the limit of 350 ps, with SLVT clock buffers
-if needed, and skew within 80 ps. ``reg_clk`` drives only the south strip and
-stays well within the same limits.
+A tuned tree of this size reaches about 300 ps in LVT and a clock gate adds 45
+to 70 ps, so the aim is 320 ps against the limit of 350 ps, with SLVT clock
+buffers if needed, and skew within 80 ps. ``reg_clk`` drives only the south
+strip and stays well within the same limits.
 
 Timing budget
 -------------
@@ -803,18 +870,50 @@ Logic is mapped to LVT. SLVT is used only where a path needs it, and stays under
 Trial synthesis and staging depth
 ---------------------------------
 
-``STAGING_DEPTH`` is 8 by default and may be set from 4 to 16 to bring the cell
-count nearest 50,000. The depth changes only how long a burst to one output is
-absorbed before the request links back-pressure. A burst of non-empty messages
-for idle queues arrives at up to one per cycle and is appended at two per cell
-time, so a FIFO of depth ``D`` absorbs about ``2 D`` messages.
+``STAGING_DEPTH`` may be set from 4 to 16. The RTL default and the flow use 4,
+the legal depth nearest the plan's 50,000 cells. The depth changes only how long
+a burst to one output is absorbed before the request links back-pressure. A
+burst of non-empty messages for idle queues arrives at up to one per cycle and
+is appended at two per cell time, so a FIFO of depth ``D`` absorbs about ``2 D``
+messages, 8 at depth 4.
 
-The figures come from the trial synthesis runs recorded in ``runs/``.
+The first three rows come from the trial synthesis recorded in
+``runs/staging_depth.rst``, made before the picker had its short-grant tiers.
+The last row is the synthesis run of the flow (``make synth``) after that
+change. Areas include the 16 SRAMs and the sensor (4,774 um²).
 
-=================  =====  ===============  ================  ==========
-``STAGING_DEPTH``  Cells  Cell area (um²)  Setup slack (ns)  Run record
-=================  =====  ===============  ================  ==========
-=================  =====  ===============  ================  ==========
+.. list-table::
+   :header-rows: 1
+
+   * - ``STAGING_DEPTH``
+     - Picker
+     - Cells
+     - Registers
+     - Area (um²)
+   * - 4
+     - before the tiers
+     - 79,338
+     - 9,571
+     - 14,211.6
+   * - 8
+     - before the tiers
+     - 80,028
+     - 10,147
+     - 14,488.8
+   * - 16
+     - before the tiers
+     - 85,253
+     - 11,299
+     - 15,199.9
+   * - 4
+     - five tiers
+     - 81,272
+     - 9,331
+     - 14,540.9
+
+Each step of depth costs about 86 cells over the 16 FIFOs, so no legal depth
+comes near 50,000. The tiers raised one picker from 1,017 to 1,589 cells in its
+own synthesis.
 
 Model checking results
 ----------------------
@@ -829,8 +928,10 @@ Reference model results
 -----------------------
 
 The reference model is cycle-accurate at the ports and measures, over long runs,
-the smallest share of cell times in which an output carries an accepted grant and
-the largest relative error of a class's share of grants against its quantum's
-share. It runs with lists filled in the same order and in random orders, with
-quanta of 1, 64 and 4095. The targets are at least 85% and within 1%. Its results
-are given with the model checking results above.
+the smallest share of cell times in which an output carries an accepted grant
+and the largest relative error of a class's share of grants against its
+quantum's share. It runs with lists filled in the same order and in random
+orders, with quanta of 1, 64 and 4095. The targets are at least 85% and within
+1%. The share of cell times is stated over at least 8 whole list rounds of each
+output, and the class shares over whole rounds. The results are given with the
+model checking results above.
