@@ -145,11 +145,18 @@ check-flow-fails: $(RESULTS_DIR)/repair.odb
 	$(PNR_RUN) $(RESULTS_DIR)/flow_faults.log tests/cases/flow_faults.tcl
 	! SDC_FILE=tests/cases/unmatched.sdc $(PNR_RUN) $(RESULTS_DIR)/unmatched.log tests/cases/unmatched.tcl
 
+# the sign-off function checks and the layout run side by side
 ci:
-	signoff run signoff/$(DESIGN_NAME).toml --only lock,design,bench
+	$(MAKE) -j2 --output-sync=target ci-function ci-layout
+
+ci-function:
+	signoff run signoff/$(DESIGN_NAME).toml --only lock,design,bench,coverage,mutants --out build/signoff_ci
+
+ci-layout:
 	$(MAKE) repair
 	$(MAKE) check-floorplan
 	$(MAKE) check-floorplan-fails
+	$(MAKE) check-flow-fails
 	$(MAKE) equiv
 	signoff run signoff/$(DESIGN_NAME).toml --early $(RESULTS_DIR)/repair.def
 
@@ -158,5 +165,5 @@ clean:
 
 FORCE:
 
-.PHONY: check-flow-fails run-script synth floorplan pdn scan_swap place scan_stitch repair picture check-floorplan check-floorplan-fails ci clean FORCE
+.PHONY: check-flow-fails run-script synth floorplan pdn scan_swap place scan_stitch repair picture check-floorplan check-floorplan-fails ci ci-function ci-layout clean FORCE
 .SECONDARY:
