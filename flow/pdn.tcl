@@ -25,7 +25,8 @@ set core_y [microns [$core yMin]]
 
 # core grid
 # The straps are offset so that the sensor centre falls midway between a VDD
-# and a VSS strap, which leaves room on M9 for the VDDA strap.
+# and a VSS strap, which leaves room on M9 for the VDDA strap. Note that pdngen
+# puts the strap centre, not its edge, at the offset.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
@@ -35,14 +36,17 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing [expr {$pitch / 2 - 0.1
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing [expr {$pitch / 2 - 0.288}] -pitch $pitch \
     -offset 0.513 -nets {VDD VSS}
 set pitch 10.8
-set offset [expr {fmod($sensor_x - $core_x + $pitch / 4 - 0.544 / 2, $pitch)}]
+set offset [expr {fmod($sensor_x - $core_x + $pitch / 4, $pitch)}]
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing [expr {$pitch / 2 - 0.544}] -pitch $pitch \
     -offset $offset -nets {VDD VSS}
-set pitch 20.0
-set offset [expr {fmod($sensor_y - $core_y + $pitch / 4 - 1.6 / 2, $pitch)}]
+# M8 runs at half the M9 pitch, since it spreads each bump's current east and
+# west to the M9 straps and so sets most of the static drop.
+set pitch 10.0
+set offset [expr {fmod($sensor_y - $core_y + $pitch / 4, $pitch)}]
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing [expr {$pitch / 2 - 1.6}] -pitch $pitch \
     -offset $offset -nets {VDD VSS}
-set offset [expr {fmod($sensor_x - $core_x + $pitch / 4 - 1.6 / 2, $pitch)}]
+set pitch 20.0
+set offset [expr {fmod($sensor_x - $core_x + $pitch / 4, $pitch)}]
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing [expr {$pitch / 2 - 1.6}] -pitch $pitch \
     -offset $offset -nets {VDD VSS}
 add_pdn_connect -grid core -layers {M1 M2}
@@ -61,16 +65,16 @@ add_pdn_connect -grid sram -layers {M5 M6}
 
 # VDDA strap and pin over the sensor
 add_pdn_stripe -grid core -layer M9 -width 1.6 -pitch $pitch \
-    -offset [expr {$sensor_x - $core_x - 0.8}] -number_of_straps 1 -nets VDDA
+    -offset [expr {$sensor_x - $core_x}] -number_of_straps 1 -nets VDDA
 
 # sensor grid
 # The sensor has VDD, VSS and VDDA rails on M6. Its own M7 and M8 straps join
 # them, with the VDDA stack in the middle and VDD and VSS straps clear of it.
 define_pdn_grid -name sensor -macro -instances "^$::env(SENSOR_INSTANCE)\$" -grid_over_boundary
 add_pdn_stripe -grid sensor -layer M7 -width 0.544 -spacing 2.456 -pitch 12 -offset 2 -nets {VDD VSS}
-add_pdn_stripe -grid sensor -layer M7 -width 1.6 -pitch 20 -offset 9.2 -number_of_straps 1 -nets VDDA
+add_pdn_stripe -grid sensor -layer M7 -width 1.6 -pitch 20 -offset 10 -number_of_straps 1 -nets VDDA
 add_pdn_stripe -grid sensor -layer M8 -width 1.6 -spacing 7.4 -pitch 18 -offset 1.7 -nets {VDD VSS}
-add_pdn_stripe -grid sensor -layer M8 -width 1.6 -pitch 14 -offset 6.2 -number_of_straps 1 -nets VDDA
+add_pdn_stripe -grid sensor -layer M8 -width 1.6 -pitch 14 -offset 7 -number_of_straps 1 -nets VDDA
 add_pdn_connect -grid sensor -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid sensor -layers {M7 M8}
 add_pdn_connect -grid sensor -layers {M8 M9} -cut_pitch 0.114

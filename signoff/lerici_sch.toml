@@ -1,4 +1,4 @@
-include = "signoff/lerici_sch.limits.toml"
+include = ["signoff/lerici_sch.limits.toml", "signoff/bumps.toml"]
 design = "designs/lerici_sch.json"
 
 [files]
@@ -48,9 +48,3 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after placement"
-
-[power]
-# printed by flow/bumps.py 146.448 205.2 --center 72.272 102.04
-sources.VDD = [["M9", 37.272, 58.040], ["M9", 37.272, 62.040], ["M9", 37.272, 66.040], ["M9", 37.272, 138.040], ["M9", 37.272, 142.040], ["M9", 37.272, 146.040], ["M9", 77.272, 18.040], ["M9", 77.272, 22.040], ["M9", 77.272, 26.040], ["M9", 77.272, 178.040], ["M9", 77.272, 182.040], ["M9", 77.272, 186.040], ["M9", 117.272, 58.040], ["M9", 117.272, 62.040], ["M9", 117.272, 66.040], ["M9", 117.272, 138.040], ["M9", 117.272, 142.040], ["M9", 117.272, 146.040]]
-sources.VSS = [["M9", 27.272, 18.040], ["M9", 27.272, 22.040], ["M9", 27.272, 26.040], ["M9", 27.272, 98.040], ["M9", 27.272, 102.040], ["M9", 27.272, 106.040], ["M9", 27.272, 178.040], ["M9", 27.272, 182.040], ["M9", 27.272, 186.040], ["M9", 67.272, 58.040], ["M9", 67.272, 62.040], ["M9", 67.272, 66.040], ["M9", 67.272, 138.040], ["M9", 67.272, 142.040], ["M9", 67.272, 146.040], ["M9", 107.272, 18.040], ["M9", 107.272, 22.040], ["M9", 107.272, 26.040], ["M9", 107.272, 98.040], ["M9", 107.272, 102.040], ["M9", 107.272, 106.040], ["M9", 107.272, 178.040], ["M9", 107.272, 182.040], ["M9", 107.272, 186.040]]
-sources.VDDA = [["M9", 72.272, 98.040], ["M9", 72.272, 102.040], ["M9", 72.272, 106.040]]
