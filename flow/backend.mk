@@ -16,7 +16,7 @@ export CTS_BUF_LIST = BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L
 export CTS_CLUSTER_SIZE = 24
 export CTS_CLUSTER_DIAMETER = 40
 export HOLD_MARGIN = 10
-CTS_VARS = $(CORNER_VARS) CLOCK_PORT REG_CLOCK_PORT CLOCK_TRUNK_STAGES CLOCK_TRUNK_BUFFER CTS_ROOT_BUF \
+CTS_VARS = $(CORNER_VARS) PORT_BUFFER CLOCK_PORT REG_CLOCK_PORT CLOCK_TRUNK_STAGES CLOCK_TRUNK_BUFFER CTS_ROOT_BUF \
     CTS_BUF_LIST CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER HOLD_MARGIN SETUP_MARGIN SLEW_MARGIN CAP_MARGIN
 
 # routing
@@ -64,13 +64,32 @@ $(FINAL_GDS): $(RESULTS_DIR)/finish.odb $(SCRIPTS_DIR)/merge_gds.py
 	    --gds $(GDS_FILES) --allow-empty '$(GDS_ALLOW_EMPTY)' --top $(DESIGN_NAME) --output $@ > $(RESULTS_DIR)/gds.log 2>&1 \
 	    || { tail -5 $(RESULTS_DIR)/gds.log; exit 1; }
 
-# routed layout picture
+# routed layout pictures
+# The viewer runs offscreen in its window mode, since without it the display
+# controls and labels are ignored.
+PICTURE_RUN = QT_QPA_PLATFORM=offscreen openroad -gui -exit -no_splash -no_init $(FLOW_DIR)/layout_picture.tcl
 LAYOUT_PICTURE = $(FINAL_DIR)/$(DESIGN_NAME).png
 LAYOUT_PICTURE_RESOLUTION = 0.3
 layout-picture: $(LAYOUT_PICTURE)
 $(LAYOUT_PICTURE): $(RESULTS_DIR)/finish.odb $(FLOW_DIR)/layout_picture.tcl
-	QT_QPA_PLATFORM=offscreen DEF_FILE=$(FINAL_DEF) PICTURE=$@ PICTURE_RESOLUTION=$(LAYOUT_PICTURE_RESOLUTION) \
-	    openroad -no_splash -no_init -exit $(FLOW_DIR)/layout_picture.tcl > $(RESULTS_DIR)/layout_picture.log 2>&1
+	DEF_FILE=$(FINAL_DEF) PICTURE=$@ PICTURE_RESOLUTION=$(LAYOUT_PICTURE_RESOLUTION) \
+	    $(PICTURE_RUN) > $(RESULTS_DIR)/layout_picture.log 2>&1
+	@test -s $@ || { tail -5 $(RESULTS_DIR)/layout_picture.log; exit 1; }
+
+SMALL_PICTURE = $(FINAL_DIR)/$(DESIGN_NAME)_small.png
+small-picture: $(SMALL_PICTURE)
+$(SMALL_PICTURE): $(RESULTS_DIR)/finish.odb $(FLOW_DIR)/layout_picture.tcl
+	DEF_FILE=$(FINAL_DEF) PICTURE=$@ PICTURE_RESOLUTION=0.6 PICTURE_HIDDEN_LAYERS="M8 M9" \
+	    $(PICTURE_RUN) > $(RESULTS_DIR)/small_picture.log 2>&1
+	@test -s $@ || { tail -5 $(RESULTS_DIR)/small_picture.log; exit 1; }
+
+# bump sources for sign-off
+BUMPS = python3 $(FLOW_DIR)/bumps.py --lef $(SENSOR_LEF) --sensor $(SENSOR_INSTANCE)
+bumps:
+	$(BUMPS) --def $(FINAL_DEF) --output signoff/bumps.toml
+
+check-bumps:
+	$(BUMPS) --def $(FINAL_DEF) --output - | diff -u signoff/bumps.toml -
 
 # own checks of the routed block
 SIGNOFF_OUT = build/signoff/$(DESIGN_NAME)
@@ -94,7 +113,7 @@ check-layout:
 check-vdda:
 	$(CHECK_VDDA) --voltages $(SIGNOFF_OUT)/ir/VDDA.voltage.csv
 
-backend-checks: check-clock-tree check-layout check-vdda
+backend-checks: check-clock-tree check-layout check-vdda check-bumps
 
 # each check seen to fail on a bad input
 backend-checks-fail:
@@ -106,19 +125,21 @@ backend-checks-fail:
 	! $(CHECK_LAYOUT) --def tests/cases/empty.def
 	! $(CHECK_VDDA) --voltages tests/cases/vdda_high_drop.voltage.csv
 	! $(CHECK_VDDA) --voltages tests/cases/vdda_no_sensor.voltage.csv
+	! $(CHECK_VDDA) --voltages $(RESULTS_DIR)/absent/VDDA.voltage.csv
+	! $(BUMPS) --def tests/cases/empty.def --output -
 
 # full rebuild and sign-off
 # Every result is built again from the sources. Sign-off and each own check run even when
 # an earlier one fails, and the target fails at the end if any of them did.
 signoff:
 	rm -rf $(RESULTS_DIR)
-	$(MAKE) gds layout-picture
+	$(MAKE) gds layout-picture small-picture
 	status=0; \
-	signoff run signoff/$(DESIGN_NAME).toml || status=1; \
+	signoff run signoff/$(DESIGN_NAME).toml $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) -k backend-checks scan-shift four-state || status=1; \
 	exit $$status
 
 -include $(TOOLS_DIR)/backend.mk
 
-.PHONY: cts route eco finish gds layout-picture check-clock-tree check-layout check-vdda backend-checks \
-    backend-checks-fail signoff
+.PHONY: cts route eco finish gds layout-picture small-picture bumps check-clock-tree check-layout check-vdda \
+    check-bumps backend-checks backend-checks-fail signoff

@@ -5,6 +5,11 @@ load_corners repair
 set block [ord::get_db_block]
 set_dont_use $::env(DONT_USE_CELLS)
 
+# port buffers
+# Placement repair removes some of the buffers that synthesis put at the ports, and
+# every switching port needs one. They are put back here, and later repairs keep them.
+buffer_ports -buffer_cell $::env(PORT_BUFFER)
+
 # sram clock gates beside their macros
 # Each gate drives one 25 fF macro clock pin. It is fixed next to that pin before the
 # tree is built, so the tree builder sees a short gated net and balances the gate's

@@ -7,8 +7,12 @@ set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 
 # timing on extracted wires
-# Extraction drops the router's patches, so the database is saved again only after a new route.
+# The timer sees an extraction only once it is read back as SPEF; without that it
+# times bare pins. Extraction also drops the router's patches, so the database is
+# saved again only after a new route.
 extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/route.spef
+read_spef $::env(RESULTS_DIR)/route.spef
 report_corners "routed, before the eco"
 set setup_slack [sta::worst_slack_cmd max]
 set hold_slack [sta::worst_slack_cmd min]
@@ -72,6 +76,8 @@ if {$setup_slack < 0 || $hold_slack < 0 || $slew_misses > 0 || $capacitance_miss
 
     save_stage eco
     extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $::env(RESULTS_DIR)/eco.spef
+    read_spef $::env(RESULTS_DIR)/eco.spef
     report_corners "routed, after the eco"
 } else {
     # extraction dropped the router's patches in this session, so the routed files are kept as they are

@@ -21,4 +21,5 @@ write_sdc $final/$::env(DESIGN_NAME).sdc
 # parasitics
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $final/$::env(DESIGN_NAME).spef
+read_spef $final/$::env(DESIGN_NAME).spef
 report_corners "routed and extracted"

@@ -154,7 +154,7 @@ while {[llength $loads] > $::env(SCAN_ENABLE_FANOUT)} {
     set group_index 0
     foreach group [split_group $loads $::env(SCAN_ENABLE_FANOUT)] {
         set name "scan_enable_${level}_$group_index"
-        set buffer [odb::dbInst_create $block $enable_master $name]
+        set buffer [odb::dbInst_create $block $enable_master ${name}_buffer]
         set net [odb::dbNet_create $block $name]
         [$buffer findITerm Y] connect $net
         set x 0
