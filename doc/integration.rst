@@ -39,6 +39,46 @@ corner, so the timing of paths through the SRAMs is an estimate. The sensor is a
 black box with its own LEF, Liberty and behavioural Verilog views, which the
 chip takes from the same source as this block.
 
+Hand-off views
+--------------
+
+``make handoff`` writes the views below into ``build/flow/handoff/`` from the
+final database of the routed block. They are build results and are not kept in
+the repository.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - File
+     - Content
+   * - ``lerici_sch.lef``
+     - abstract of the block, with VDD, VSS and VDDA pins on M9 and every
+       layer in use blocked over the whole outline
+   * - ``lerici_sch_SS.lib``, ``lerici_sch_TT.lib``, ``lerici_sch_FF.lib``
+     - timing model of the ports at one corner each, library
+       ``lerici_sch_SS`` and so on, cell ``lerici_sch``
+   * - ``lerici_sch.v``
+     - netlist without the fill and tap cells
+   * - ``lerici_sch.spef``
+     - parasitics of the final extraction
+   * - ``lerici_sch.sdc``
+     - constraints of the ``func`` mode as applied to the routed netlist
+
+The LEF, netlist and SDC are written in one layout session, and the SPEF is
+copied from the final extraction. Each timing model is written in a session of
+its own that loads only that corner's cell libraries, because with several
+corners loaded the fast model would take the slow clock-to-output. The SRAM's
+single view is read at every corner, as in sign-off.
+
+The models are written from the ``func`` constraints without the input driving
+cell, so that the chip's own driver of each port is counted once. The clock
+insertion delay of the block is part of the models, and the chip must time them
+with propagated clocks, since with an ideal clock the timer leaves it out. The
+exceptions between ``clk`` and ``reg_clk``, which are given with ``-to``, are
+not carried into the models, so the models can be tighter than the block's own
+constraints on paths between the two clocks.
+
 Port budgets
 ------------
 

@@ -36,6 +36,24 @@ FINAL_DEF = $(FINAL_DIR)/$(DESIGN_NAME).def
 FINAL_GDS = $(FINAL_DIR)/$(DESIGN_NAME).gds
 FINAL_NETLIST = $(FINAL_DIR)/$(DESIGN_NAME).v
 
+# hand-off views
+# Each corner's timing model is written in a session with only that corner's
+# libraries, because with several corners loaded the fast model takes the slow
+# clock-to-output.
+export HANDOFF_DIR = $(RESULTS_DIR)/handoff
+HANDOFF_CORNERS = SS TT FF
+HANDOFF_LIB_FILES_SS = $(LIB_FILES)
+HANDOFF_LIB_FILES_TT = $(TYPICAL_LIB_FILES)
+HANDOFF_LIB_FILES_FF = $(FAST_LIB_FILES)
+HANDOFF_LEF = $(HANDOFF_DIR)/$(DESIGN_NAME).lef
+HANDOFF_LIBERTY = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(DESIGN_NAME)_$(corner).lib)
+
+# The timing models are written from the constraints without the input driving
+# cell, since the model would add its delay at the clock port (25 ps) to every arc.
+HANDOFF_SDC = $(RESULTS_DIR)/timing_model.sdc
+$(HANDOFF_SDC): $(SDC_FILE)
+	grep -v '^set_driving_cell' $(SDC_FILE) > $@
+
 # gds merge
 PYTHON_EXE ?= /opt/eda/bin/python
 KLAYOUT_TECH = $(PLATFORM_DIR)/KLayout/asap7.lyt
@@ -49,6 +67,7 @@ route: $(RESULTS_DIR)/route.odb
 eco: $(RESULTS_DIR)/eco.odb
 finish: $(RESULTS_DIR)/finish.odb
 gds: $(FINAL_GDS)
+handoff: $(HANDOFF_LEF) $(HANDOFF_LIBERTY)
 
 $(RESULTS_DIR)/cts.stamp: FORCE | $(RESULTS_DIR)/repair.odb
 	$(call stamp,$(RESULTS_DIR)/repair.stamp $(FLOW_DIR)/cts.tcl $(BACKEND_FILES),$(CTS_VARS))
@@ -141,5 +160,5 @@ signoff:
 
 -include $(TOOLS_DIR)/backend.mk
 
-.PHONY: cts route eco finish gds layout-picture small-picture bumps check-clock-tree check-layout check-vdda \
+.PHONY: cts route eco finish gds handoff layout-picture small-picture bumps check-clock-tree check-layout check-vdda \
     check-bumps backend-checks backend-checks-fail signoff

@@ -84,4 +84,7 @@ if {$setup_slack < 0 || $hold_slack < 0 || $slew_misses > 0 || $capacitance_miss
     puts "eco: nothing to repair"
     file copy -force $::env(RESULTS_DIR)/route.odb $::env(RESULTS_DIR)/eco.odb
     file copy -force $::env(RESULTS_DIR)/route.def $::env(RESULTS_DIR)/eco.def
+    # a copy keeps the routed file's time, which would leave the stage older than its stamp
+    file mtime $::env(RESULTS_DIR)/eco.odb [clock seconds]
+    file mtime $::env(RESULTS_DIR)/eco.def [clock seconds]
 }
