@@ -33,3 +33,15 @@ four-state: $(FINAL_NETLIST) $(NETLIST_MODELS)
 $(FINAL_NETLIST): $(RESULTS_DIR)/finish.odb
 
 .PHONY: scan-shift four-state
+
+# hand-off views
+$(HANDOFF_LEF): $(RESULTS_DIR)/finish.odb $(FLOW_DIR)/handoff.tcl $(FLOW_DIR)/common.tcl
+	@mkdir -p $(HANDOFF_DIR)
+	$(PNR_RUN) $(HANDOFF_DIR)/layout.log $(FLOW_DIR)/handoff.tcl > /dev/null \
+	    || { tail -20 $(HANDOFF_DIR)/layout.log; exit 1; }
+
+$(HANDOFF_DIR)/$(DESIGN_NAME)_%.lib: $(RESULTS_DIR)/finish.odb $(FLOW_DIR)/handoff.tcl $(FLOW_DIR)/common.tcl $(HANDOFF_SDC)
+	@mkdir -p $(HANDOFF_DIR)
+	HANDOFF_CORNER=$* LIB_FILES="$(HANDOFF_LIB_FILES_$*)" SDC_FILE=$(HANDOFF_SDC) \
+	    $(PNR_RUN) $(HANDOFF_DIR)/$*.log $(FLOW_DIR)/handoff.tcl > /dev/null \
+	    || { tail -20 $(HANDOFF_DIR)/$*.log; exit 1; }
