@@ -60,7 +60,8 @@
       "+test=reset_clk",
       "+test=reset_reg",
       "+test=protocol",
-      "+test=small_lists"
+      "+test=small_lists",
+      "+test=picker"
     ]
   },
   "spec": "doc/specification.rst",

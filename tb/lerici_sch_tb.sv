@@ -186,6 +186,42 @@ module lerici_sch_tb;
   int watch_first = 0;
   int watch_last = 0;
 
+  // accept picker model
+  // Used where every output of an input carries only that input's queues, so the grants reaching
+  // its picker follow from the bench's own lists and credits. The edge on which a list starts or
+  // stops granting is only bounded, so each input keeps every picker state that fits what it showed.
+  localparam int HYPOTHESES = 64;
+  localparam int SHORT_CREDIT = 64;
+  localparam int OUTPUT_IDLE = 0;
+  localparam int OUTPUT_STARTING = 1;
+  localparam int OUTPUT_ACTIVE = 2;
+  localparam int OUTPUT_STOPPING = 3;
+
+  bit model_on [PORTS];
+  int model_count [PORTS];
+  logic [15:0] model_held [PORTS][HYPOTHESES];
+  logic [3:0] model_pointer [PORTS][HYPOTHESES];
+  logic [15:0] model_granting [PORTS][HYPOTHESES];
+  int model_cells = 0;
+  int model_contested = 0;
+  int model_credit [QUEUES];
+  int track_input [PORTS];
+  int track_mode [PORTS];
+  int track_list [PORTS][2];
+  int track_size [PORTS];
+  bit track_first [PORTS];
+  bit track_wait [PORTS];
+  int track_from [PORTS];
+  int track_until [PORTS];
+  int track_free_at [PORTS];
+
+  // rebuild observation
+  bit rebuild_watch [PORTS];
+  int rebuild_seen [PORTS];
+  int rebuild_gap [PORTS];
+  int rebuild_turns [PORTS];
+  int rebuild_order [PORTS][8];
+
   // message queue of an input
   function automatic void push_message(int input_port, logic [8:0] entry);
     if (pending_count[input_port] == PENDING_DEPTH) begin
@@ -321,6 +357,7 @@ module lerici_sch_tb;
     pend_until[output_port] = done;
     if (entry[8])
       return;
+    picker_message(input_port, output_port, q, entry[7]);
     if (has_last[q] && last_nonempty[q] == entry[7])
       fail($sformatf("bench sent two %s messages for %s", entry[7] ? "non-empty" : "empty", queue_name(q)));
     has_prev[q] = has_last[q];
@@ -387,6 +424,17 @@ module lerici_sch_tb;
 
     // turn boundaries
     previous = turn_queue[output_port];
+    if (rebuild_watch[output_port] && last_grant_edge[output_port] != NEVER
+        && put_edge - last_grant_edge[output_port] > 64) begin
+      rebuild_seen[output_port]++;
+      rebuild_gap[output_port] = put_edge - last_grant_edge[output_port];
+      rebuild_turns[output_port] = 0;
+    end
+    if (rebuild_watch[output_port] && rebuild_seen[output_port] > 0 && rebuild_turns[output_port] < 8
+        && (rebuild_turns[output_port] == 0 || previous != q)) begin
+      rebuild_order[output_port][rebuild_turns[output_port]] = q;
+      rebuild_turns[output_port]++;
+    end
     if (previous >= 0 && previous != q) begin
       if (!turn_was_last[output_port] && turn_checkable[output_port] && queue_quiet(previous, turn_time[output_port]))
         fail($sformatf("turn of %s ended before its credit ran out (credit %0d of quantum %0d)",
@@ -460,6 +508,238 @@ module lerici_sch_tb;
     end
   endfunction
 
+  // picker tiers for one cell, from the held bits and pointer before it
+  function automatic void picker_step(input logic [15:0] held_in, input logic [3:0] pointer_in,
+                                      input logic [15:0] valid, input logic [15:0] last,
+                                      input logic [15:0] first, input logic [15:0] short_grant,
+                                      output logic [15:0] accept, output logic [15:0] held_out,
+                                      output logic [3:0] pointer_out);
+    int taken [2];
+    int count;
+    int fresh_last;
+    int o;
+    logic [15:0] held;
+    logic [15:0] was_held;
+    accept = '0;
+    held_out = held_in;
+    pointer_out = pointer_in;
+    if (valid == '0)
+      return;
+    held = held_in & valid;
+    count = 0;
+    fresh_last = -1;
+    for (int tier = 1; tier <= 5; tier++)
+      for (int k = 0; k < PORTS; k++) begin
+        bit take;
+        o = (pointer_in + k) % PORTS;
+        if (count == 2 || !valid[o] || accept[o])
+          continue;
+        case (tier)
+          1: take = !held[o] && (last[o] || first[o]);
+          2: take = held[o] && short_grant[o];
+          3: take = !held[o] && short_grant[o];
+          4: take = held[o];
+          default: take = !held[o];
+        endcase
+        if (take) begin
+          taken[count] = o;
+          count++;
+          accept[o] = 1'b1;
+          if (!held[o])
+            fresh_last = o;
+        end
+      end
+
+    // holds, in the order of the accepts
+    was_held = held;
+    for (int n = 0; n < count; n++) begin
+      o = taken[n];
+      if (last[o])
+        held[o] = 1'b0;
+      else if (!was_held[o] && $countones(held) < 2)
+        held[o] = 1'b1;
+    end
+    held_out = held;
+    if (fresh_last >= 0)
+      pointer_out = 4'((fresh_last + 1) % PORTS);
+  endfunction
+
+  function automatic void picker_message(int input_port, int output_port, int q, bit nonempty);
+    int o;
+    o = output_port;
+    if (track_input[o] != input_port || !model_on[input_port])
+      return;
+    track_wait[o] = 1'b0;
+    if (nonempty && track_mode[o] == OUTPUT_IDLE) begin
+      track_list[o][0] = q;
+      track_size[o] = 1;
+      track_first[o] = 1'b1;
+      track_mode[o] = OUTPUT_STARTING;
+      track_from[o] = cycle + 3;
+      track_until[o] = cycle + LATENCY_LIMIT;
+    end else if (nonempty && track_mode[o] == OUTPUT_ACTIVE && track_size[o] == 1) begin
+      track_list[o][1] = q;
+      track_size[o] = 2;
+    end else if (!nonempty && track_mode[o] == OUTPUT_ACTIVE && track_size[o] == 1 && track_list[o][0] == q) begin
+      track_mode[o] = OUTPUT_STOPPING;
+      track_from[o] = cycle;
+      track_until[o] = cycle + 8;
+    end else begin
+      fail($sformatf("picker model lost track of output %0d at %s", o, queue_name(q)));
+      model_on[input_port] = 1'b0;
+    end
+  endfunction
+
+  function automatic void picker_input(int input_port, int put_edge);
+    logic [15:0] observed;
+    logic [15:0] last;
+    logic [15:0] first;
+    logic [15:0] short_grant;
+    logic [15:0] fixed;
+    logic [15:0] open;
+    logic [15:0] granting;
+    logic [15:0] accept;
+    logic [15:0] held;
+    logic [3:0] pointer;
+    logic [15:0] next_held [HYPOTHESES];
+    logic [3:0] next_pointer [HYPOTHESES];
+    logic [15:0] next_granting [HYPOTHESES];
+    logic [7:0] slot;
+    int choices [4];
+    int choice_count;
+    int count;
+    int q;
+    bit known;
+    logic [15:0] expected;
+
+    observed = '0;
+    for (int s = 0; s < 2; s++) begin
+      slot = gnt_link[16 * input_port + 8 * s +: 8];
+      if (slot[7]) begin
+        observed[slot[6:3]] = 1'b1;
+        q = track_list[slot[6:3]][0];
+        if (track_input[slot[6:3]] != input_port || track_mode[slot[6:3]] == OUTPUT_IDLE)
+          fail($sformatf("input %0d accepted output %0d, which has none of its queues listed", input_port, slot[6:3]));
+        else if (slot[2:0] != q % 8)
+          fail($sformatf("input %0d accepted class %0d from output %0d, whose head is %s",
+                         input_port, slot[2:0], slot[6:3], queue_name(q)));
+      end
+    end
+
+    // grant flags of the heads, and which outputs surely grant
+    last = '0;
+    first = '0;
+    short_grant = '0;
+    fixed = '0;
+    open = '0;
+    for (int o = 0; o < PORTS; o++)
+      if (track_input[o] == input_port && track_mode[o] != OUTPUT_IDLE) begin
+        q = track_list[o][0];
+        last[o] = model_credit[q] == 1;
+        short_grant[o] = model_credit[q] <= SHORT_CREDIT;
+        first[o] = track_first[o];
+        case (track_mode[o])
+          OUTPUT_ACTIVE: fixed[o] = 1'b1;
+          OUTPUT_STARTING: begin
+            if (put_edge >= track_until[o])
+              fixed[o] = 1'b1;
+            else if (put_edge >= track_from[o])
+              open[o] = 1'b1;
+          end
+          default: begin
+            if (put_edge <= track_from[o])
+              fixed[o] = 1'b1;
+            else if (put_edge < track_until[o])
+              open[o] = 1'b1;
+          end
+        endcase
+      end
+
+    count = 0;
+    for (int h = 0; h < model_count[input_port]; h++) begin
+      // an output starts or stops once, so a hypothesis past the change keeps it
+      choice_count = 0;
+      granting = fixed;
+      for (int o = 0; o < PORTS; o++)
+        if (open[o]) begin
+          if (model_granting[input_port][h][o] == (track_mode[o] == OUTPUT_STARTING)) begin
+            granting[o] = model_granting[input_port][h][o];
+          end else begin
+            choices[choice_count] = o;
+            choice_count++;
+          end
+        end
+      for (int pick = 0; pick < (1 << choice_count); pick++) begin
+        logic [15:0] trial;
+        trial = granting;
+        for (int n = 0; n < choice_count; n++)
+          trial[choices[n]] = pick[n] ^ (track_mode[choices[n]] == OUTPUT_STOPPING);
+        picker_step(model_held[input_port][h], model_pointer[input_port][h], trial, last, first, short_grant,
+                    accept, held, pointer);
+        if (h == 0 && pick == 0)
+          expected = accept;
+        if (accept != observed)
+          continue;
+        known = 1'b0;
+        for (int n = 0; n < count; n++)
+          if (next_held[n] == held && next_pointer[n] == pointer && next_granting[n] == trial)
+            known = 1'b1;
+        if (!known && count == HYPOTHESES) begin
+          fail($sformatf("picker model of input %0d needs more than %0d states", input_port, HYPOTHESES));
+        end else if (!known) begin
+          next_held[count] = held;
+          next_pointer[count] = pointer;
+          next_granting[count] = trial;
+          count++;
+        end
+      end
+    end
+    model_cells++;
+    if ($countones(fixed | open) > 2)
+      model_contested++;
+    if (count == 0) begin
+      fail($sformatf("input %0d accepted outputs %h at edge %0d, its picker should take %h (held %h, pointer %0d, last %h, first %h, short %h)",
+                     input_port, observed, put_edge, expected, model_held[input_port][0], model_pointer[input_port][0],
+                     last, first, short_grant));
+      model_on[input_port] = 1'b0;
+      return;
+    end
+    model_count[input_port] = count;
+    for (int n = 0; n < count; n++) begin
+      model_held[input_port][n] = next_held[n];
+      model_pointer[input_port][n] = next_pointer[n];
+      model_granting[input_port][n] = next_granting[n];
+    end
+
+    // charges and list moves of the accepted grants
+    for (int o = 0; o < PORTS; o++) begin
+      if (track_input[o] != input_port)
+        continue;
+      if (observed[o]) begin
+        q = track_list[o][0];
+        track_first[o] = 1'b0;
+        if (track_mode[o] == OUTPUT_STARTING)
+          track_mode[o] = OUTPUT_ACTIVE;
+        if (model_credit[q] <= 1) begin
+          model_credit[q] = quantum[q];
+          if (track_size[o] == 2) begin
+            track_list[o][0] = track_list[o][1];
+            track_list[o][1] = q;
+          end
+        end else begin
+          model_credit[q]--;
+        end
+      end
+      if (track_mode[o] == OUTPUT_STARTING && put_edge >= track_until[o])
+        track_mode[o] = OUTPUT_ACTIVE;
+      if (track_mode[o] == OUTPUT_STOPPING && put_edge >= track_until[o]) begin
+        track_mode[o] = OUTPUT_IDLE;
+        track_size[o] = 0;
+        track_free_at[o] = cycle + 16;
+      end
+    end
+  endfunction
+
   // a full link is counted only where this grant could have been refused, from the shortest path to a grant
   // (link, crossbar, append, read and accept) up to the deadline, so it cannot excuse a grant that was already late.
   function automatic void count_full_links(int put_edge);
@@ -502,6 +782,9 @@ module lerici_sch_tb;
       end
       phase_known = 1'b1;
       grant_phase = put_edge % 4;
+      // p0 is the first cycle after the second synchronizer edge, so links load on edges 4k + 5 from the release
+      if (grant_phase != (release_cycle + 5) % 4)
+        fail($sformatf("grant links load on edges %0d mod 4, reset was released after edge %0d", grant_phase, release_cycle));
     end
     if (put_edge % 4 != grant_phase) begin
       if (gnt_link != '0)
@@ -539,6 +822,9 @@ module lerici_sch_tb;
         fail($sformatf("crossbar setting of output %0d names input %0d, grant went to %0d", o, xbar_setting[5 * o +: 4], grant_input[o]));
     end
     count_full_links(put_edge);
+    for (int i = 0; i < PORTS; i++)
+      if (model_on[i])
+        picker_input(i, put_edge);
     for (int o = 0; o < PORTS; o++)
       if (granted[o])
         take_grant(grant_input[o], o, grant_class[o], put_edge);
@@ -1074,15 +1360,6 @@ module lerici_sch_tb;
   endtask
 
   // error injection
-  task automatic wait_counter(input int address, input int at_least, input int limit, output int value);
-    int tries;
-    tries = 0;
-    do begin
-      register_read(address, value);
-      tries++;
-    end while (value < at_least && tries < limit);
-  endtask
-
   task automatic trim_cells(input int limit);
     for (int q = 0; q < QUEUES; q++)
       if (cells[q] > limit) begin
@@ -1091,113 +1368,176 @@ module lerici_sch_tb;
       end
   endtask
 
+  task automatic wait_granted(input int queues [PORTS], input int limit);
+    int waited;
+    bit done;
+    waited = 0;
+    do begin
+      @(posedge clk);
+      waited++;
+      done = 1'b1;
+      for (int o = 0; o < PORTS; o++)
+        if (grant_count[queues[o]] == 0)
+          done = 1'b0;
+    end while (!done && waited < limit);
+    for (int o = 0; o < PORTS; o++)
+      if (grant_count[queues[o]] == 0)
+        fail($sformatf("%s not granted within %0d cycles", queue_name(queues[o]), limit));
+  endtask
+
   task automatic test_ecc();
-    int o;
     int q;
-    int value;
     int address;
-    int k;
+    int probe [PORTS];
+    int single_one [PORTS];
+    int single_two [PORTS];
+    int double_credit [PORTS];
+    int order [6];
 
-    // lists that never meet a refusal: every input feeds at most two outputs
-    for (int n = 0; n < 8; n++)
-      for (int c = 0; c < 3; c++) begin
-        o = 2 * n + 1;
-        write_quantum(queue_index(o, 2 * n, c), 2 + c);
-        write_quantum(queue_index(o, 2 * n + 1, c), 1 + c);
-      end
+    // A probe word per output whose credit has bit 10 set. It is read once as a head and must
+    // not count, which checks the parity of the upper credit bits.
+    for (int o = 0; o < PORTS; o++) begin
+      probe[o] = queue_index(o, o, 3);
+      write_quantum(probe[o], 1100);
+    end
     @(negedge clk);
-    for (int n = 0; n < 8; n++)
-      for (int c = 0; c < 3; c++) begin
-        add_cells(2 * n + 1, 2 * n, c, 200000);
-        add_cells(2 * n + 1, 2 * n + 1, c, 200000);
-      end
-    run_cycles(600);
+    for (int o = 0; o < PORTS; o++)
+      add_cells(o, o, 3, 2);
+    wait_granted(probe, 400);
+    drain(1000);
 
-    // Corrupt the quantum of an idle queue. A head's word would be rewritten by the loop before any read saw the error.
-    o = 1;
-    q = queue_index(o, 0, 5);
-    register_write(12'h840 + o, 16'h0001);
-    expect_register(12'h840 + o, 16'h0001, "diagnostic mask read-back");
-    write_quantum(q, 4);
-    expect_register(12'h840 + o, 0, "credit part of the mask after use");
+    // every output lists six queues of two inputs, so no grant is ever refused
+    for (int o = 0; o < PORTS; o++)
+      write_quantum(queue_index(o, o, 1), 3);
     @(negedge clk);
-    add_cells(o, 0, 5, 50);
-    wait_counter(12'h810 + o, 1, 60, value);
-    if (value != 1)
-      fail($sformatf("corrected count of output %0d is %0d after one credit error", o, value));
-    expect_register(12'h830 + o, q % 128, "last error address, credit field");
-    expect_register(q, 4, "quantum after a corrected credit error");
+    for (int o = 0; o < PORTS; o++)
+      for (int c = 0; c < 3; c++) begin
+        add_cells(o, o, c, 200000);
+        add_cells(o, (o + 1) % PORTS, c, 200000);
+      end
+    run_cycles(300);
+
+    // single link error, written by the next move at each output
+    for (int o = 0; o < PORTS; o++)
+      register_write(12'h840 + o, 16'h0040);
+    run_cycles(200);
+    for (int o = 0; o < PORTS; o++) begin
+      expect_register(12'h810 + o, 1, $sformatf("corrected count of output %0d after one link error", o));
+      register_read(12'h830 + o, address);
+      if (address[15:7] != 9'h001 || (address[6:3] != o && address[6:3] != (o + 1) % PORTS))
+        fail($sformatf("last error address of output %0d is %h, expected a link error of a listed queue", o, address));
+    end
+
+    // Two single credit errors per output, on idle queues. The head's own word would be
+    // rewritten by the loop before any read saw the error.
+    for (int o = 0; o < PORTS; o++) begin
+      single_one[o] = queue_index(o, o, 5);
+      single_two[o] = queue_index(o, (o + 1) % PORTS, 6);
+      double_credit[o] = queue_index(o, o, 7);
+    end
+    for (int o = 0; o < PORTS; o++) begin
+      register_write(12'h840 + o, 16'h0001);
+      write_quantum(single_one[o], 4);
+    end
+    expect_register(12'h840, 0, "credit part of the mask after use");
+    @(negedge clk);
+    for (int o = 0; o < PORTS; o++)
+      add_cells(o, o, 5, 6);
+    wait_granted(single_one, 600);
+    for (int o = 0; o < PORTS; o++) begin
+      register_write(12'h840 + o, 16'h0020);
+      write_quantum(single_two[o], 6);
+    end
+    @(negedge clk);
+    for (int o = 0; o < PORTS; o++)
+      add_cells(o, (o + 1) % PORTS, 6, 8);
+    wait_granted(single_two, 600);
+    for (int o = 0; o < PORTS; o++) begin
+      expect_register(12'h810 + o, 3, $sformatf("corrected count of output %0d after three single errors", o));
+      expect_register(12'h830 + o, single_two[o] % 128, $sformatf("last error address of output %0d, credit field", o));
+      expect_register(single_one[o], 4, "quantum after a corrected credit error");
+      expect_register(single_two[o], 6, "quantum after a corrected parity error");
+    end
 
     // double error, credit field
-    o = 3;
-    q = queue_index(o, 2, 5);
-    register_write(12'h840 + o, 16'h0006);
-    write_quantum(q, 5);
-    uncertain_until[q] = FOREVER;
-    credit_known[q] = 1'b0;
+    for (int o = 0; o < PORTS; o++) begin
+      register_write(12'h840 + o, 16'h0006);
+      write_quantum(double_credit[o], 5);
+      uncertain_until[double_credit[o]] = FOREVER;
+      credit_known[double_credit[o]] = 1'b0;
+    end
     @(negedge clk);
-    add_cells(o, 2, 5, 60);
-    wait_counter(12'h820 + o, 1, 60, value);
-    if (value != 1)
-      fail($sformatf("uncorrectable count of output %0d is %0d after one credit error", o, value));
-    quantum[q] = 1;
-    uncertain_until[q] = cycle + 8;
-    expect_register(12'h830 + o, q % 128, "last error address, credit field double error");
-    expect_register(q, 1, "quantum after an uncorrectable credit error");
-    run_cycles(300);
-    write_quantum(q, 3);
-    run_cycles(300);
+    for (int o = 0; o < PORTS; o++)
+      add_cells(o, o, 7, 4);
+    wait_granted(double_credit, 600);
+    for (int o = 0; o < PORTS; o++) begin
+      quantum[double_credit[o]] = 1;
+      uncertain_until[double_credit[o]] = cycle + 8;
+      expect_register(12'h820 + o, 1, $sformatf("uncorrectable count of output %0d after a credit error", o));
+      expect_register(double_credit[o], 1, "quantum after an uncorrectable credit error");
+    end
+    run_cycles(400);
 
-    // single error, link field
-    o = 5;
-    register_write(12'h840 + o, 16'h0040);
-    run_cycles(60);
-    expect_register(12'h840 + o, 0, "link part of the mask after use");
-    wait_counter(12'h810 + o, 1, 60, value);
-    if (value < 1)
-      fail($sformatf("no corrected link error counted on output %0d", o));
-    register_read(12'h830 + o, address);
-    if (address[15:7] != 9'h001 || (address[6:3] != 4 && address[6:3] != 5) || address[2:0] > 2)
-      fail($sformatf("last error address of output %0d is %h, expected a link error of a listed queue", o, address));
-
-    // double link errors rebuild the list while messages keep arriving
-    for (int round = 0; round < 2; round++) begin
-      o = 7 + 2 * round;
+    // Double link errors rebuild every list. Odd outputs also take new queues meanwhile,
+    // which wait in their staging FIFOs.
+    for (int o = 0; o < PORTS; o++) begin
       stall_until[o] = FOREVER;
       disturb_until[o] = FOREVER;
+      rebuild_watch[o] = 1'b1;
+      rebuild_seen[o] = 0;
+    end
+    for (int o = 0; o < PORTS; o++) begin
       register_write(12'h840 + o, 16'h0180);
-      for (int n = 0; n < 10; n++) begin
+      if (o % 2 == 1) begin
+        run_cycles(10 + 3 * o);
         @(negedge clk);
-        add_cells(o, (o + 5 + n) % 16, 5 + n % 3, 3);
-        run_cycles(7 + 3 * n);
+        add_cells(o, o, 4, 3);
+        run_cycles(25);
+        @(negedge clk);
+        add_cells(o, (o + 1) % PORTS, 4, 3);
       end
-      wait_counter(12'h820 + o, 1, 60, value);
-      if (value < 1)
-        fail($sformatf("no uncorrectable link error counted on output %0d", o));
-      register_read(12'h830 + o, address);
-      if (address[15:7] != 9'h001 || (address[6:3] != o - 1 && address[6:3] != o) || address[2:0] > 2)
-        fail($sformatf("last error address of output %0d is %h, expected a link error of a listed queue", o, address));
-      stall_until[o] = cycle + 400;
-      disturb_until[o] = cycle + 400;
-      run_cycles(800);
+    end
+    run_cycles(600);
+    for (int o = 0; o < PORTS; o++) begin
+      stall_until[o] = cycle;
+      disturb_until[o] = cycle;
+      rebuild_watch[o] = 1'b0;
+      if (rebuild_seen[o] != 1) begin
+        fail($sformatf("output %0d showed %0d long grant gaps, expected one list rebuild", o, rebuild_seen[o]));
+        continue;
+      end
+      // the grant of the faulty read is cancelled and the 129-cycle rebuild grants nothing
+      if (rebuild_gap[o] < 133 || rebuild_gap[o] > 145)
+        fail($sformatf("output %0d granted nothing for %0d cycles around its rebuild, expected 133 to 145", o, rebuild_gap[o]));
+      if (o % 2 == 0) begin
+        for (int n = 0; n < 6; n++)
+          order[n] = queue_index(o, n < 3 ? o : o + 1, n % 3);
+        for (int n = 0; n < 6; n++)
+          if (rebuild_turns[o] <= n || rebuild_order[o][n] != order[n]) begin
+            fail($sformatf("output %0d turn %0d after its rebuild is %s, expected %s in index order",
+                           o, n, rebuild_turns[o] <= n ? "missing" : queue_name(rebuild_order[o][n]), queue_name(order[n])));
+            break;
+          end
+      end
+    end
+    for (int o = 0; o < PORTS; o++)
       for (int i = 0; i < PORTS; i++)
         for (int c = 0; c < CLASSES; c++) begin
-          k = queue_index(o, i, c);
-          if (cells[k] > 0 && last_accept[k] < cycle - 600)
-            fail($sformatf("%s not granted since the list rebuild", queue_name(k)));
+          q = queue_index(o, i, c);
+          if (cells[q] > 0 && last_accept[q] < cycle - 300)
+            fail($sformatf("%s not granted since the list rebuild", queue_name(q)));
         end
-    end
 
     trim_cells(30);
     drain(20000);
-    for (int n = 0; n < PORTS; n++) begin
-      if (n != 1 && n != 5)
-        expect_register(12'h810 + n, 0, $sformatf("corrected errors of output %0d", n));
-      if (n != 3 && n != 7 && n != 9)
-        expect_register(12'h820 + n, 0, $sformatf("uncorrectable errors of output %0d", n));
-      if (n != 1 && n != 3 && n != 5 && n != 7 && n != 9)
-        expect_register(12'h830 + n, 0, $sformatf("last error address of output %0d", n));
-      expect_register(12'h850 + n, 0, $sformatf("protocol errors of output %0d", n));
+    for (int o = 0; o < PORTS; o++) begin
+      expect_register(12'h810 + o, 3, $sformatf("corrected errors of output %0d", o));
+      expect_register(12'h820 + o, 2, $sformatf("uncorrectable errors of output %0d", o));
+      register_read(12'h830 + o, address);
+      if (address[15:7] != 9'h001 || (address[6:3] != o && address[6:3] != (o + 1) % PORTS))
+        fail($sformatf("last error address of output %0d is %h, expected a link error of a listed queue", o, address));
+      expect_register(12'h840 + o, 0, $sformatf("diagnostic mask of output %0d after use", o));
+      expect_register(12'h850 + o, 0, $sformatf("protocol errors of output %0d", o));
     end
   endtask
 
@@ -1614,7 +1954,283 @@ module lerici_sch_tb;
         add_cells(8, 5, 6, 2 * value + 1);
         drain(600);
       end
+
+    // An append that lands in the cell where the only queue ends its turn goes ahead of it.
+    // The cell of each append is taken from the first grant of the same message to an empty list.
+    for (int o = 0; o < PORTS; o++) begin
+      int other;
+      int delay [4];
+      int transfer;
+      int put;
+      int last_edge;
+      int offset;
+      bit ahead;
+      a = queue_index(o, o, 1);
+      other = (o + 5) % PORTS;
+      b = queue_index(o, other, 2);
+      for (int phase = 0; phase < 4; phase++) begin
+        do
+          @(negedge clk);
+        while ((cycle + 2 - grant_phase + 8) % 4 != phase);
+        add_cells(o, other, 2, 1);
+        transfer = cycle + 2;
+        watch_queue = b;
+        watch_grants = 0;
+        repeat (3) @(negedge clk);
+        if (last_time[b] != transfer)
+          fail($sformatf("message for %s transferred at %0d instead of %0d", queue_name(b), last_time[b], transfer));
+        wait_grants(b, 1, 100);
+        watch_queue = -1;
+        delay[phase] = watch_first - transfer;
+        run_cycles(40);
+      end
+      write_quantum(a, 3);
+      @(negedge clk);
+      add_cells(o, o, 1, 100000);
+      run_cycles(60);
+      for (int d = 0; d < 4; d++) begin
+        // the grant that leaves a credit of 2 puts the last one two cells later
+        do
+          @(negedge clk);
+        while (!(last_grant_edge[o] == cycle - 1 && turn_queue[o] == a && credit_known[a] && credit[a] == 2));
+        put = cycle - 1;
+        last_edge = put + 8;
+        transfer = put + 4 + d;
+        while (cycle < transfer - 2)
+          @(negedge clk);
+        add_cells(o, other, 2, 1);
+        repeat (3) @(negedge clk);
+        if (last_time[b] != transfer) begin
+          fail($sformatf("message for %s transferred at %0d instead of %0d", queue_name(b), last_time[b], transfer));
+          continue;
+        end
+        while (cycle < last_edge + 6)
+          @(negedge clk);
+        offset = (transfer - grant_phase + 8) % 4;
+        ahead = transfer + delay[offset] - 3 <= last_edge + 1;
+        if (last_accept[a] < last_edge || (ahead ? last_accept[b] != last_edge + 4 : last_accept[a] != last_edge + 4))
+          fail($sformatf("output %0d: message sent %0d cycles before the last grant of a turn of %s should %0s (grants at %0d and %0d)",
+                         o, last_edge - transfer, queue_name(a), ahead ? "go first" : "wait a turn",
+                         last_accept[a], last_accept[b]));
+        run_cycles(80);
+      end
+      total_cells -= cells[a] - 1;
+      cells[a] = 1;
+      drain(600);
+    end
     expect_counters_clear("small lists");
+  endtask
+
+  // accept pickers against their tiers
+  int picker_output [PORTS][4];
+
+  function automatic void picker_add(int epoch, int k, int class_id, int count);
+    for (int m = 0; m < 4; m++)
+      add_cells(picker_output[epoch + 4 * m][k], epoch + 4 * m, class_id, count);
+  endfunction
+
+  function automatic void picker_trim(int epoch, int k, int class_id);
+    int q;
+    for (int m = 0; m < 4; m++) begin
+      q = queue_index(picker_output[epoch + 4 * m][k], epoch + 4 * m, class_id);
+      if (cells[q] > 1) begin
+        total_cells -= cells[q] - 1;
+        cells[q] = 1;
+      end
+    end
+  endfunction
+
+  // until the model credit of class_id at the lowest output of every input reaches value
+  task automatic wait_credit(input int epoch, input int class_id, input int value, input int limit);
+    int waited;
+    bit done;
+    waited = 0;
+    do begin
+      @(negedge clk);
+      waited++;
+      done = 1'b1;
+      for (int m = 0; m < 4; m++)
+        if (model_on[epoch + 4 * m] && model_credit[queue_index(picker_output[epoch + 4 * m][0], epoch + 4 * m, class_id)] != value)
+          done = 1'b0;
+    end while (!done && waited < limit);
+  endtask
+
+  task automatic test_picker();
+    int offsets [4];
+    int quanta [10];
+    int input_port;
+    int o;
+    int q;
+    int head;
+    int class_id;
+    int count;
+    quanta = '{1, 2, 3, 5, 40, 64, 65, 70, 90, 1100};
+
+    // Four inputs at a time, each on four outputs of its own. The second pass gives every
+    // input four other outputs.
+    for (int pass = 0; pass < 2; pass++)
+    for (int epoch = 0; epoch < 4; epoch++) begin
+      if (pass == 0)
+        offsets = '{15, 8, 5, 2};
+      else
+        offsets = '{0, 1, 6, 11};
+      for (int i = 0; i < PORTS; i++)
+        for (int k = 0; k < 4; k++) begin
+          picker_output[i][k] = (i + offsets[k]) % PORTS;
+          for (int n = k; n > 0 && picker_output[i][n] < picker_output[i][n - 1]; n--) begin
+            o = picker_output[i][n];
+            picker_output[i][n] = picker_output[i][n - 1];
+            picker_output[i][n - 1] = o;
+          end
+        end
+      for (int m = 0; m < 4; m++) begin
+        input_port = epoch + 4 * m;
+        for (int k = 0; k < 4; k++) begin
+          o = picker_output[input_port][k];
+          for (int c = 1; c < 3; c++)
+            write_quantum(queue_index(o, input_port, c), quanta[$urandom_range(9, 0)]);
+          write_quantum(queue_index(o, input_port, 4), 65);
+          if (k == 0)
+            write_quantum(queue_index(o, input_port, 3), 70);
+          write_quantum(queue_index(o, input_port, 7), k < 2 ? 1100 : 5 - k);
+        end
+      end
+      for (int m = 0; m < 4; m++) begin
+        input_port = epoch + 4 * m;
+        for (int k = 0; k < 4; k++) begin
+          o = picker_output[input_port][k];
+          track_input[o] = input_port;
+          track_mode[o] = OUTPUT_IDLE;
+          track_size[o] = 0;
+          track_wait[o] = 1'b0;
+          track_free_at[o] = 0;
+          for (int c = 0; c < CLASSES; c++) begin
+            q = queue_index(o, input_port, c);
+            model_credit[q] = credit_known[q] ? credit[q] : quantum[q];
+          end
+        end
+        // the pointer left by an earlier pass is not known, so every value starts as a candidate
+        model_on[input_port] = 1'b1;
+        model_count[input_port] = PORTS;
+        for (int h = 0; h < PORTS; h++) begin
+          model_held[input_port][h] = '0;
+          model_pointer[input_port][h] = 4'(h);
+          model_granting[input_port][h] = '0;
+        end
+      end
+
+      // a long turn ends with no other grant, the pointer left below it
+      @(negedge clk);
+      picker_add(epoch, 3, 4, 1000000);
+      picker_add(epoch, 0, 5, 12);
+      run_cycles(340);
+      picker_trim(epoch, 3, 4);
+      run_cycles(100);
+
+      // a long turn ends beside a queue that ends a turn every cell
+      @(negedge clk);
+      picker_add(epoch, 0, 4, 1000000);
+      picker_add(epoch, 3, 5, 1000000);
+      run_cycles(340);
+      picker_trim(epoch, 0, 4);
+      picker_trim(epoch, 3, 5);
+      run_cycles(100);
+
+      // Two long turns that start in one cell end in one cell, then three one-cell turns
+      // meet the pointer they left. The start cell is only likely, the model covers either case.
+      do
+        @(negedge clk);
+      while ((cycle + 2 - grant_phase + 8) % 4 != 0);
+      picker_add(epoch, 1, 4, 1000000);
+      picker_add(epoch, 2, 4, 1000000);
+      run_cycles(340);
+      picker_trim(epoch, 1, 4);
+      picker_trim(epoch, 2, 4);
+      run_cycles(100);
+      @(negedge clk);
+      for (int k = 0; k < 3; k++)
+        picker_add(epoch, k, 6, 6);
+      run_cycles(120);
+
+      // short turns beside two held long ones
+      @(negedge clk);
+      picker_add(epoch, 0, 7, 1000000);
+      picker_add(epoch, 1, 7, 1000000);
+      run_cycles(40);
+      @(negedge clk);
+      picker_add(epoch, 2, 7, 1000000);
+      run_cycles(200);
+      @(negedge clk);
+      picker_add(epoch, 3, 7, 1000000);
+      run_cycles(200);
+      for (int k = 0; k < 4; k++)
+        picker_trim(epoch, k, 7);
+      run_cycles(100);
+
+      // a long turn that ends beside a held one, then a short one
+      @(negedge clk);
+      picker_add(epoch, 0, 3, 1000000);
+      picker_add(epoch, 1, 7, 1000000);
+      wait_credit(epoch, 3, 1, 600);
+      wait_credit(epoch, 3, 68, 100);
+      @(negedge clk);
+      picker_add(epoch, 2, 7, 1000000);
+      run_cycles(200);
+      picker_trim(epoch, 0, 3);
+      for (int k = 1; k < 3; k++)
+        picker_trim(epoch, k, 7);
+      run_cycles(100);
+
+      // random lists
+      repeat (1600) begin
+        @(negedge clk);
+        for (int m = 0; m < 4; m++) begin
+          input_port = epoch + 4 * m;
+          if (!model_on[input_port] || $urandom_range(15, 0) != 0)
+            continue;
+          o = picker_output[input_port][$urandom_range(3, 0)];
+          if (track_wait[o])
+            continue;
+          head = track_list[o][0];
+
+          // a new list, with a few cells or backlogged
+          if (track_mode[o] == OUTPUT_IDLE && cycle >= track_free_at[o]) begin
+            class_id = $urandom_range(3, 0);
+            case ($urandom_range(3, 0))
+              0: count = $urandom_range(3, 1);
+              1: count = $urandom_range(40, 4);
+              default: count = 1000000;
+            endcase
+            track_wait[o] = 1'b1;
+            add_cells(o, input_port, class_id, count);
+
+          // a second queue behind a backlogged head, or the head runs dry
+          end else if (track_mode[o] == OUTPUT_ACTIVE && track_size[o] == 1 && cells[head] >= 1000000
+                       && model_credit[head] >= 4) begin
+            track_wait[o] = 1'b1;
+            if ($urandom_range(1, 0) == 0) begin
+              class_id = (head % 8 + $urandom_range(3, 1)) % 4;
+              add_cells(o, input_port, class_id, 1000000);
+            end else begin
+              count = $urandom_range(6, 1);
+              total_cells -= cells[head] - count;
+              cells[head] = count;
+            end
+          end
+        end
+      end
+
+      for (int m = 0; m < 4; m++)
+        model_on[epoch + 4 * m] = 1'b0;
+      trim_cells(1);
+      drain(3000);
+      for (int n = 0; n < PORTS; n++)
+        track_input[n] = -1;
+    end
+    $display("picker: %0d input cells checked against the tiers, %0d with more than two grants", model_cells, model_contested);
+    if (model_contested < 1000)
+      fail($sformatf("only %0d cells offered an input more than two grants", model_contested));
+    expect_counters_clear("picker");
   endtask
 
   // watchdog
@@ -1639,6 +2255,8 @@ module lerici_sch_tb;
       grant_count[q] = 0;
       window_grants[q] = 0;
     end
+    for (int o = 0; o < PORTS; o++)
+      track_input[o] = -1;
     start_up();
     case (test_name)
       "workload": test_workload();
@@ -1651,6 +2269,7 @@ module lerici_sch_tb;
       "reset_reg": test_reset_reg();
       "protocol": test_protocol();
       "small_lists": test_small_lists();
+      "picker": test_picker();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     check_starvation();
