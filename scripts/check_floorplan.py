@@ -302,7 +302,16 @@ def main():
         net = next((n for n, (c, _) in layout.nets.items() if ("PIN", port_in) in c), None)
         order = []
         while net is not None:
-            following = [inst for inst, pin in loads[net] if pin == "SI"]
+            # repair may put buffers between two links of a chain, so the trace looks through them
+            following = []
+            reach = [net]
+            for _ in range(4):
+                following = [inst for n in reach for inst, pin in loads[n] if pin == "SI"]
+                if following:
+                    break
+                reach = [net_of.get((inst, "Y")) for n in reach for inst, pin in loads[n]
+                         if inst != "PIN" and pin == "A" and layout.components[inst][0].startswith(("BUF", "INV"))]
+                reach = [n for n in reach if n]
             if len(following) != 1:
                 break
             flop = following[0]
