@@ -27,6 +27,12 @@ lef = "views/thermal_sensor.lef"
 lib = { slow = "views/thermal_sensor_ss.lib", typical = "views/thermal_sensor_tt.lib", fast = "views/thermal_sensor_ff.lib" }
 model = ["views/thermal_sensor.v"]
 
+# register data bits above the widest register
+[[allow]]
+what = "unread_input"
+names = ["reg_wdata[12]", "reg_wdata[13]", "reg_wdata[14]", "reg_wdata[15]"]
+reason = "the register port carries 16 data bits, and no writable register is wider than 12 bits, so writes ignore bits 15:12 as the register map states"
+
 # clock domain crossings
 [[crossing]]
 scheme = "reset"
@@ -48,3 +54,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after placement"
+
+# one accepted grant per cell time while a queue is backlogged
+# this goal is expected to miss, because each LEAVING entry left behind a LISTED queue still costs its output a cell time
+[[goal]]
+figure = "bench_stale_entry_idle_cells"
+max = 0

@@ -185,6 +185,8 @@ module lerici_sch_tb;
   int watch_grants = 0;
   int watch_first = 0;
   int watch_last = 0;
+  int idle_output = -1;
+  int idle_cells = 0;
 
   // accept picker model
   // Used where every output of an input carries only that input's queues, so the grants reaching
@@ -822,6 +824,12 @@ module lerici_sch_tb;
         fail($sformatf("crossbar setting of output %0d names input %0d, grant went to %0d", o, xbar_setting[5 * o +: 4], grant_input[o]));
     end
     count_full_links(put_edge);
+
+    // idle cells between the first two grants of the watched queue
+    if (idle_output >= 0 && watch_queue >= 0 && watch_grants == 1 && cells[watch_queue] > 0
+        && !xbar_setting[5 * idle_output + 4])
+      idle_cells++;
+
     for (int i = 0; i < PORTS; i++)
       if (model_on[i])
         picker_input(i, put_edge);
@@ -1884,6 +1892,27 @@ module lerici_sch_tb;
       fail($sformatf("list of one queue: 12 grants took %0d cycles, expected 44", watch_last - watch_first));
     watch_queue = -1;
     run_cycles(100);
+
+    // stale entries ahead of a backlogged queue
+    // The crossbar serves the inputs in turn from input 0, so the queue that input 15 sends after its
+    // other seven is the last of the 128 appends. Each short queue is moved to the tail by its grant
+    // before its empty message is handled, and waits there as a LEAVING entry that costs an idle cell.
+    a = queue_index(0, 15, 7);
+    @(negedge clk);
+    for (int i = 0; i < PORTS; i++)
+      for (int c = 0; c < CLASSES; c++)
+        if (queue_index(0, i, c) != a)
+          add_cells(0, i, c, 1);
+    add_cells(0, 15, 7, 8);
+    idle_output = 0;
+    idle_cells = 0;
+    wait_grants(a, 2, 4000);
+    idle_output = -1;
+    watch_queue = -1;
+    $display("small_lists: second grant of %s %0d cells after its first, %0d of them idle",
+             queue_name(a), (watch_last - watch_first) / CELL_CYCLES, idle_cells);
+    $display("FIGURE stale_entry_idle_cells %0d", idle_cells);
+    drain(2000);
 
     // list of two queues after initialization
     a = queue_index(0, 0, 5);
