@@ -622,7 +622,9 @@ the loop and the pickers. They are settled as follows.
 5. A ``LEAVING`` entry left in a list that still has ``LISTED`` queues is removed
    only when it reaches the head. Each such entry costs its output one cell time
    without a grant. This is not fixed in this revision and stays an open
-   limitation. Throughput with every queue backlogged is unaffected, because no
+   limitation. The testbench builds the case on output 0 in ``+test=small_lists``
+   and reports ``FIGURE stale_entry_idle_cells`` (86 idle cell times of the 87
+   between two grants of the backlogged queue), against a goal of 0. Throughput with every queue backlogged is unaffected, because no
    queue leaves then, and the latency limit is unaffected, because a list without
    ``LISTED`` queues is emptied in one cycle.
 6. A grant may name a queue that its input has already reported empty, because
@@ -935,3 +937,14 @@ orders, with quanta of 1, 64 and 4095. The targets are at least 85% and within
 1%. The share of cell times is stated over at least 8 whole list rounds of each
 output, and the class shares over whole rounds. The results are given with the
 model checking results above.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 8dc6844, the change that gave the picker its
+short-grant tiers. Synthesis of that RTL at ``STAGING_DEPTH`` 4 gives 81,272
+cells and 14,540.9 um² with the macros. The floorplan counts flops at their scan
+size, which gives 10,538 um² of cells and 4,774 um² of macros, and at 50%
+utilization with a height 1.4 times the width the die is 149.904 x 209.52 um
+(core 147.744 x 207.36 um). From the freeze on, coverage runs in CI, and a
+change of the RTL needs a reason from a report, a review or a failing test.

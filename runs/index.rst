@@ -1,0 +1,27 @@
+Runs
+====
+
+One row for each run that decided something. Slack is sign-off's where the
+record says so, else the flow's own report at the slow corner. The records
+hold the paths, causes and fixes.
+
+=====================  ===============  ==========  =====  ==========  =====================  ==============  ===================
+Record                 Stage reached    WNS         TNS    Hold (FF)   Overflow               DRC markers     Area
+=====================  ===============  ==========  =====  ==========  =====================  ==============  ===================
+staging_depth          synthesis        --          --     --          --                     --              14,212 to 15,200 um2
+placement              placement        +45.7 ps    0      --          --                     --              15,117 um2 (51.6%)
+picker_policy          reference model  --          --     --          --                     --              --
+first_route            routed GDS       (note 1)    --     (note 1)    none, 60 edges full    4,677, then 0   --
+power_ir               routed, IR       --          --     --          --                     --              die 31,408 um2
+timing_closure         sign-off timing  +64.0 ps    0      +6.3 ps     none, 72 edges full    0               --
+signoff_full           whole sign-off   +64.0 ps    0      +6.3 ps     none                   0 / 0 (note 2)  11,223 um2 cells, 52.9%
+=====================  ===============  ==========  =====  ==========  =====================  ==============  ===================
+
+Note 1: the first route's slack was reported without parasitics and is not a
+figure (see ``timing_closure.rst``).
+
+Note 2: the router's checker and the kit's DRC deck. "Edges full" counts gcell
+edges above their derated capacity that still had free tracks.
+
+``signoff.csv`` holds the main figures of the whole sign-off run, written by
+its ``--record``.
