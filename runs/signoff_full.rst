@@ -52,6 +52,16 @@ router and DRC markers          0 and 0 (52,431 in the 15 rules that stock
 coverage                        98.9% of lines, 97.5% of branches
 ==============================  =============================================
 
+The same checkout, moved to commit b18f771, then ran ``signoff run --only
+structure,bench,goals`` on the same layout::
+
+    PASS  structure    7 of 7 items passed, 77 s
+          note: unread inputs that are listed: 4
+    PASS  bench        16 of 16 items passed, 266 s
+    OPEN  goals        3 of 4 items passed, 0 s
+          fail bench_stale_entry_idle_cells: 86 (at most 0) [open: ...]
+    SIGNOFF PARTIAL lerici_sch (not signed off): 2 passed; open: goals
+
 Own scripts
 -----------
 
