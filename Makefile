@@ -167,3 +167,6 @@ FORCE:
 
 .PHONY: check-flow-fails run-script synth floorplan pdn scan_swap place scan_stitch repair picture check-floorplan check-floorplan-fails ci ci-function ci-layout clean FORCE
 .SECONDARY:
+
+# model checking, outside CI
+include model/Makefile
