@@ -135,11 +135,13 @@ check-vdda:
 backend-checks: check-clock-tree check-layout check-vdda check-bumps
 
 # each check seen to fail on a bad input
+BAD_CASES = $(RESULTS_DIR)/bad_cases
 backend-checks-fail:
+	python3 tests/cases/write_parasitics.py $(BAD_CASES)
 	! $(CHECK_CLOCK_TREE) --def tests/cases/late_clock.def --sdc tests/cases/late_clock.sdc --internal-latency \
-	    --corner TT tests/cases/late_clock.spef "$(TYPICAL_LIB_FILES)"
+	    --corner TT $(BAD_CASES)/late_clock.spef "$(TYPICAL_LIB_FILES)"
 	! $(CHECK_CLOCK_TREE) --def tests/cases/late_clock.def --sdc tests/cases/late_clock.sdc --internal-latency \
-	    --corner TT tests/cases/empty.spef "$(TYPICAL_LIB_FILES)"
+	    --corner TT $(BAD_CASES)/empty.spef "$(TYPICAL_LIB_FILES)"
 	! $(CHECK_LAYOUT) --def tests/cases/sensor_crossed.def
 	! $(CHECK_LAYOUT) --def tests/cases/empty.def
 	! $(CHECK_VDDA) --voltages tests/cases/vdda_high_drop.voltage.csv
