@@ -25,3 +25,8 @@ of cells (flops counted as scan flops) and 4,774 um2 of macros at 50%. After
 scan, the scan-enable tree (546 buffers in 3 levels) and repair, cells, taps
 and macros fill 51.6% of the core. The global placer's routing estimate put
 its most crowded 1% of tiles at 1.02 of the target.
+
+``placement.png`` shows the placed block of the whole sign-off run of commit
+9e5b8d2 (``runs/signoff_full.rst``), after placement repair, with M8 and M9
+hidden. It was drawn from ``repair.def`` by ``flow/layout_picture.tcl`` and
+reduced to 32 colours.
