@@ -4,6 +4,7 @@ lerici_sch,bench_cycles,51170
 lerici_sch,bench_empty_list_latency_cycles,9
 lerici_sch,bench_empty_list_latency_shared_input_cycles,11
 lerici_sch,bench_output_grant_pct_min,89.58
+lerici_sch,bench_stale_entry_idle_cells,86
 lerici_sch,cell_area_um2,11223.3
 lerici_sch,core_area_um2,30636.2
 lerici_sch,die_area_um2,31407.9

@@ -62,6 +62,29 @@ structure,bench,goals`` on the same layout::
           fail bench_stale_entry_idle_cells: 86 (at most 0) [open: ...]
     SIGNOFF PARTIAL lerici_sch (not signed off): 2 passed; open: goals
 
+Second whole run
+----------------
+
+The same checkout, moved to commit 4804d29 (bench with the picker, ECC and
+stale-entry runs, the register-data allowance and the stale-entry goal), ran
+``signoff run --record`` on the same layout, since the RTL and the flow's
+scripts had not changed. It took 40 minutes::
+
+    PASS  structure    7 of 7 items passed, 166 s
+    PASS  bench        16 of 16 items passed, 377 s
+    PASS  coverage     3 of 3 items passed, 483 s
+    PASS  gatesim      24 of 24 items passed, 1516 s
+    PASS  drc          3 of 3 items passed, 1564 s
+    PASS  slack        42 of 42 items passed, 1638 s
+    PASS  mutants      2 of 2 items passed, 1705 s
+    PASS  ir           3 of 3 items passed, 1968 s
+    PASS  clocks       16 of 16 items passed, 2415 s
+    OPEN  goals        3 of 4 items passed, 0 s
+    SIGNOFF OPEN lerici_sch (not signed off): 27 passed; open: goals
+
+The one open item is ``bench_stale_entry_idle_cells`` (86 against 0), which
+``signoff/pending`` lists. ``runs/signoff.csv`` holds this run's figures.
+
 Own scripts
 -----------
 
