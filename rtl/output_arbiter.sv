@@ -35,6 +35,10 @@ module output_arbiter #(
   assign phase2 = cell_phase == 2'd2;
   assign phase3 = cell_phase == 2'd3;
 
+  // queues parked after their turn, oldest at index 0
+  localparam int PARK_DEPTH = 2;
+  localparam int PARK_COUNT_WIDTH = $clog2(PARK_DEPTH + 1);
+
   // queue states
   logic [127:0] listed;
   logic [127:0] leaving;
@@ -58,8 +62,22 @@ module output_arbiter #(
   logic        grant_live;
   logic        removal_pending;
   logic        write_back;
-  logic        tail_link_pending;
-  logic [6:0]  tail_link_address;
+
+  // parking
+  logic [6:0]                  parked_queue [PARK_DEPTH];
+  logic [PARK_DEPTH-1:0]       parked_valid;
+  logic [PARK_DEPTH-1:0]       parked_match;
+  logic [PARK_DEPTH-1:0]       parked_keep;
+  logic [6:0]                  next_queue [PARK_DEPTH];
+  logic [PARK_DEPTH-1:0]       next_valid;
+  logic [PARK_COUNT_WIDTH-1:0] kept_count;
+  logic                        oldest_valid;
+  logic                        msg_parked;
+  logic                        parked_take;
+  logic                        rejoin_now;
+  logic                        early_rejoin;
+  logic                        park_now;
+  logic                        park_leave;
 
   // rebuild and initialization
   logic        rebuild_active;
@@ -116,6 +134,16 @@ module output_arbiter #(
   // every queue in the list is LISTED or LEAVING, so one lookup serves the head
   assign head_leaving = !head_listed;
 
+  assign oldest_valid = parked_valid[0];
+
+  always_comb begin
+    for (int k = 0; k < PARK_DEPTH; k++) begin
+      parked_match[k] = parked_valid[k] && parked_queue[k] == msg_queue;
+    end
+  end
+
+  assign msg_parked = |parked_match;
+
   assign any_listed = |listed;
   assign emptying = list_valid && !any_listed && !rebuild_active;
 
@@ -139,6 +167,7 @@ module output_arbiter #(
   logic needs_append;
   logic append_slot;
   logic hold_for_removal;
+  logic hold_for_rejoin;
   logic msg_apply;
   logic append_now;
 
@@ -146,12 +175,18 @@ module output_arbiter #(
   assign needs_append = msg_nonempty && !lookup_listed && !lookup_leaving;
   assign append_slot = phase1 || (phase2 && !cfg_quantum_write);
 
-  // a head that may be removed at this p2 edge keeps its non-empty message waiting one cycle
-  assign hold_for_removal = phase2 && msg_nonempty && lookup_leaving && msg_queue == head && (removal_pending || (grant_live && grant_last));
+  // a head that may be removed or parked at this p2 edge keeps its message waiting one cycle
+  assign hold_for_removal = phase2 && msg_queue == head && (removal_pending || (grant_live && grant_last));
 
-  assign msg_pop = msg_valid && init_done && !rebuild_active && !emptying && !hold_for_removal && (!needs_append || append_slot);
+  // so does the oldest parked queue while it may leave the parking on this edge
+  assign hold_for_rejoin = oldest_valid && msg_queue == parked_queue[0] && (rejoin_now || (phase2 && head == tail && (removal_pending || (grant_live && grant_last))));
+
+  assign msg_pop = msg_valid && init_done && !rebuild_active && !emptying && !hold_for_removal && !hold_for_rejoin && (!needs_append || append_slot);
   assign msg_apply = msg_pop && !msg_protocol_error;
   assign append_now = msg_pop && needs_append;
+
+  // an empty message takes a parked queue straight to IDLE
+  assign parked_take = msg_apply && !msg_nonempty && msg_parked;
 
   // head word check
   logic [6:0]  link_corrected;
@@ -209,16 +244,26 @@ module output_arbiter #(
   logic       list_update;
   logic       accepted_last;
   logic       remove_now;
-  logic       move_now;
   logic       append_to_head;
+  logic       turn_end_alone;
+  logic       remove_alone;
   logic [6:0] effective_next;
 
   assign list_update = phase2 && list_valid;
   assign accepted_last = grant_live && accepted && grant_last;
   assign remove_now = list_update && head_leaving && (removal_pending || accepted_last);
   assign append_to_head = append_now && tail == head;
-  assign move_now = list_update && head_listed && accepted_last && (head != tail || append_now);
+  assign turn_end_alone = list_update && head_listed && accepted_last && head == tail && !append_now;
+  assign remove_alone = remove_now && head == tail && !append_now;
   assign effective_next = append_to_head ? msg_queue : head_next;
+
+  // a head whose turn ends is parked instead of linked at the tail
+  assign park_now = list_update && head_listed && accepted_last && (head != tail || append_now || oldest_valid);
+
+  // the oldest parked queue joins at the tail when the parking is full, or becomes head where the list would keep or lose its only queue
+  assign rejoin_now = phase0 && parked_valid[PARK_DEPTH-1];
+  assign early_rejoin = (turn_end_alone || remove_alone) && oldest_valid;
+  assign park_leave = rejoin_now || early_rejoin;
 
   // rebuild scan
   logic rebuild_scan;
@@ -232,7 +277,7 @@ module output_arbiter #(
   // write port schedule
   logic        init_write;
   logic        rebuild_write;
-  logic        tail_link_write;
+  logic        rejoin_write;
   logic        append_write;
   logic        credit_write;
   logic        link_write;
@@ -243,19 +288,17 @@ module output_arbiter #(
 
   assign init_write = !init_done && !reset;
   assign rebuild_write = rebuild_found && (rebuild_hit || rebuild_end);
-  assign tail_link_write = phase0 && tail_link_pending;
+  assign rejoin_write = rejoin_now;
   assign append_write = append_now && list_valid;
   assign credit_write = init_write || cfg_quantum_write || (phase3 && write_back);
-  assign link_write = init_write || rebuild_write || tail_link_write || append_write;
+  assign link_write = init_write || rebuild_write || rejoin_write || append_write;
 
   always_comb begin
     if (init_write) begin
       write_address = init_count;
     end else if (rebuild_active) begin
       write_address = tail;
-    end else if (tail_link_write) begin
-      write_address = tail_link_address;
-    end else if (append_write) begin
+    end else if (rejoin_write || append_write) begin
       write_address = tail;
     end else if (cfg_quantum_write) begin
       write_address = cfg_address[6:0];
@@ -269,9 +312,8 @@ module output_arbiter #(
       link_value = 7'd0;
     end else if (rebuild_active) begin
       link_value = rebuild_count[6:0];
-    end else if (tail_link_write) begin
-      // tail still names the moved head here, since no append lands between the p2 and p0 edges
-      link_value = tail;
+    end else if (rejoin_write) begin
+      link_value = parked_queue[0];
     end else begin
       link_value = msg_queue;
     end
@@ -344,7 +386,7 @@ module output_arbiter #(
       leaving <= '0;
     end else begin
       listed <= (listed & ~apply_select) | (apply_select & {128{msg_nonempty}});
-      leaving <= (leaving & ~apply_select & ~remove_select & ~{128{emptying}}) | (apply_select & {128{!msg_nonempty}});
+      leaving <= (leaving & ~apply_select & ~remove_select & ~{128{emptying}}) | (apply_select & {128{!msg_nonempty && !msg_parked}});
     end
   end
 
@@ -372,17 +414,20 @@ module output_arbiter #(
       list_valid <= 1'b1;
       head <= msg_queue;
       tail <= msg_queue;
+    end else if (early_rejoin) begin
+      head <= parked_queue[0];
+      tail <= parked_queue[0];
     end else begin
-      if (remove_now && head == tail && !append_now) begin
+      if (remove_alone) begin
         list_valid <= 1'b0;
       end
-      if (remove_now || move_now) begin
+      if (remove_now || park_now) begin
         head <= effective_next;
       end
-      if (move_now) begin
-        tail <= head;
-      end else if (append_now) begin
+      if (append_now) begin
         tail <= msg_queue;
+      end else if (rejoin_now) begin
+        tail <= parked_queue[0];
       end
     end
   end
@@ -392,25 +437,55 @@ module output_arbiter #(
       first_pending <= 1'b0;
     end else if (append_now && !list_valid && !rebuild_active) begin
       first_pending <= 1'b1;
-    end else if (rebuild_start || emptying || remove_now || move_now || (phase2 && grant_live && accepted)) begin
+    end else if (rebuild_start || emptying || remove_now || park_now || (phase2 && grant_live && accepted)) begin
       first_pending <= 1'b0;
     end
   end
 
-  // old tail link of a moved head
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      tail_link_pending <= 1'b0;
-    end else if (move_now) begin
-      tail_link_pending <= 1'b1;
-    end else if (phase0) begin
-      tail_link_pending <= 1'b0;
+  // parking order, after a leave and an empty message, with the parked head last
+  always_comb begin
+    for (int k = 0; k < PARK_DEPTH; k++) begin
+      parked_keep[k] = parked_valid[k] && !(parked_take && parked_match[k]);
+    end
+    parked_keep[0] = parked_keep[0] && !park_leave;
+  end
+
+  always_comb begin
+    kept_count = '0;
+    for (int k = 0; k < PARK_DEPTH; k++) begin
+      next_queue[k] = parked_queue[k];
+      next_valid[k] = 1'b0;
+    end
+    for (int k = 0; k < PARK_DEPTH; k++) begin
+      for (int j = 0; j <= k; j++) begin
+        if (parked_keep[k] && kept_count == PARK_COUNT_WIDTH'(j)) begin
+          next_queue[j] = parked_queue[k];
+          next_valid[j] = 1'b1;
+        end
+      end
+      kept_count = kept_count + PARK_COUNT_WIDTH'(parked_keep[k]);
+    end
+    for (int j = 0; j < PARK_DEPTH; j++) begin
+      if (park_now && kept_count == PARK_COUNT_WIDTH'(j)) begin
+        next_queue[j] = head;
+        next_valid[j] = 1'b1;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (move_now) begin
-      tail_link_address <= append_now ? msg_queue : tail;
+    if (reset) begin
+      parked_valid <= '0;
+      for (int k = 0; k < PARK_DEPTH; k++) begin
+        parked_queue[k] <= 7'd0;
+      end
+    end else if (rebuild_start) begin
+      parked_valid <= '0;
+    end else begin
+      parked_valid <= next_valid;
+      for (int k = 0; k < PARK_DEPTH; k++) begin
+        parked_queue[k] <= next_queue[k];
+      end
     end
   end
 

@@ -58,6 +58,7 @@ module output_arbiter_tb;
     cycle <= cycle + 1;
     if (cycle > 20000) begin
       $display("UNIT FAIL watchdog");
+      $error("output arbiter test timed out");
       $finish;
     end
   end
@@ -311,6 +312,158 @@ module output_arbiter_tb;
           end
         end
       end
+    end
+  endtask
+
+  // list and parking walked from the arbiter's registers and SRAM model after every edge
+  int invariant_errors = 0;
+
+  task automatic check_invariant();
+    int         count [128];
+    int         steps;
+    int         parked;
+    logic [6:0] queue;
+    string      fault;
+    fault = "";
+    for (int k = 0; k < 128; k++) begin
+      count[k] = 0;
+    end
+    if (dut.list_valid) begin
+      queue = dut.head;
+      steps = 0;
+      while (steps <= 128) begin
+        count[queue]++;
+        steps++;
+        if (queue == dut.tail) begin
+          break;
+        end
+        queue = dut.u_sram.u_macro.memory[queue][6:0];
+      end
+      if (steps > 128) begin
+        fault = "list does not reach its tail";
+      end
+    end
+    parked = 0;
+    for (int k = 0; k < $bits(dut.parked_valid); k++) begin
+      if (dut.parked_valid[k]) begin
+        parked++;
+        count[dut.parked_queue[k]]++;
+        if (!dut.listed[dut.parked_queue[k]]) begin
+          fault = $sformatf("parked queue %h not LISTED", dut.parked_queue[k]);
+        end
+        if (k > 0 && !dut.parked_valid[k - 1]) begin
+          fault = "parking has a gap";
+        end
+      end
+    end
+    if (parked > 0 && !dut.list_valid) begin
+      fault = "queue parked while the list is empty";
+    end
+    for (int k = 0; k < 128; k++) begin
+      if (dut.listed[k] && dut.leaving[k]) begin
+        fault = $sformatf("queue %h both LISTED and LEAVING", 7'(k));
+      end else if ((dut.listed[k] || dut.leaving[k]) && count[k] != 1) begin
+        fault = $sformatf("queue %h seen %0d times in list and parking", 7'(k), count[k]);
+      end else if (!dut.listed[k] && !dut.leaving[k] && count[k] != 0) begin
+        fault = $sformatf("IDLE queue %h seen %0d times in list and parking", 7'(k), count[k]);
+      end
+    end
+    if (fault != "") begin
+      invariant_errors++;
+      if (invariant_errors <= 10) begin
+        $display("ERROR invariant at cycle %0d: %s", cycle, fault);
+      end
+    end
+  endtask
+
+  always @(negedge clk) begin
+    if (!reset && init_done && !dut.rebuild_active) begin
+      check_invariant();
+    end
+  end
+
+  // events of the parking, counted so that every case is seen to reach them
+  int park_count = 0;
+  int rejoin_count = 0;
+  int early_rejoin_count = 0;
+  int take_count = 0;
+  int rejoin_hold_count = 0;
+
+  always @(posedge clk) begin
+    if (!reset) begin
+      park_count <= park_count + int'(dut.park_now);
+      rejoin_count <= rejoin_count + int'(dut.rejoin_now);
+      early_rejoin_count <= early_rejoin_count + int'(dut.early_rejoin);
+      take_count <= take_count + int'(dut.parked_take);
+      rejoin_hold_count <= rejoin_hold_count + int'(msg_valid && dut.hold_for_rejoin);
+    end
+  end
+
+  // input-port model of one-cell queues: the empty message follows the accepted grant
+  logic [127:0] drain_after_grant = '0;
+  logic [127:0] drain_pending = '0;
+  int           drain_due [128];
+  int           drain_delay = 5;
+
+  always @(posedge clk) begin
+    if (!reset && cell_phase == 2'd2 && accepted && drain_after_grant[{grant_input, grant_class}]) begin
+      drain_after_grant[{grant_input, grant_class}] <= 1'b0;
+      drain_pending[{grant_input, grant_class}] <= 1'b1;
+      drain_due[{grant_input, grant_class}] <= cycle + drain_delay;
+    end
+  end
+
+  always @(negedge clk) begin
+    for (int k = 0; k < 128; k++) begin
+      if (drain_pending[k] && cycle >= drain_due[k]) begin
+        drain_pending[k] = 1'b0;
+        fifo[fifo_count] = {1'b0, 7'(k)};
+        fifo_count = fifo_count + 1;
+      end
+    end
+  end
+
+  // grants to a queue among the n log entries from first
+  function automatic int grants_to(input int first, input int n, input logic [6:0] queue);
+    int seen;
+    seen = 0;
+    for (int k = first; k < first + n && k < log_count; k++) begin
+      if (log_queue[k] == queue) begin
+        seen++;
+      end
+    end
+    return seen;
+  endfunction
+
+  // cell times without a grant between log entries first and last
+  function automatic int idle_between(input int first, input int last);
+    int idle;
+    idle = 0;
+    for (int k = first + 1; k <= last; k++) begin
+      idle += (log_cycle[k] - log_cycle[k - 1]) / 4 - 1;
+    end
+    return idle;
+  endfunction
+
+  task automatic wait_empty();
+    while (fifo_count > 0 || drain_pending != '0 || dut.list_valid) begin
+      @(negedge clk);
+    end
+  endtask
+
+  task automatic empty_all();
+    for (int k = 0; k < 128; k++) begin
+      if (dut.listed[k]) begin
+        push(1'b0, 7'(k));
+      end
+    end
+    wait_empty();
+  endtask
+
+  task automatic wait_phase(input logic [1:0] phase);
+    @(negedge clk);
+    while (cell_phase != phase) begin
+      @(negedge clk);
     end
   endtask
 
@@ -607,7 +760,7 @@ module output_arbiter_tb;
       errors++;
     end
 
-    // head moved and append in the same cell: the appended queue goes first
+    // head parked and append in the same cell: the appended queue goes ahead of the parked ones
     write_quantum(QG, 16'd1);
     write_quantum(QI, 16'd1);
     push(1'b1, QI);
@@ -627,8 +780,8 @@ module output_arbiter_tb;
       errors++;
     end
     wait_grants(7);
-    sequence_a = '{QG, QI, QH, QG, QI, QH, QG};
-    expect_sequence(entry, sequence_a, "move and append");
+    sequence_a = '{QG, QH, QI, QG, QH, QI, QG};
+    expect_sequence(entry, sequence_a, "park and append");
 
     // append to a list of one in p2 while its head moves
     push(1'b0, QI);
@@ -658,6 +811,254 @@ module output_arbiter_tb;
     wait_grants(140);
     check_short_turn(find_accepted(start, QJ), QJ, 65);
     check_short_turn(find_accepted(start, QK), QK, 64);
+
+    // parking cases start from an empty list
+    empty_all();
+    cells(1);
+    accept_mode = 0;
+    write_quantum(QA, 16'd1);
+    write_quantum(QB, 16'd1);
+    write_quantum(QC, 16'd1);
+    write_quantum(QD, 16'd1);
+
+    // list of two alternates, each turn end handing the head to the parked queue
+    start = log_count;
+    push(1'b1, QA);
+    push(1'b1, QB);
+    wait_grants(12);
+    sequence_a = '{QA, QB, QA, QB, QA, QB, QA, QB, QA, QB};
+    expect_sequence(start, sequence_a, "list of two");
+    if (idle_between(start + 1, start + 11) != 0) begin
+      $display("ERROR list of two: %0d idle cells", idle_between(start + 1, start + 11));
+      errors++;
+    end
+    if (early_rejoin_count == 0) begin
+      $display("ERROR list of two: no early rejoin seen");
+      errors++;
+    end
+
+    // early rejoin on the p2 edge: a message for the parked queue waits, then makes it LEAVING at the head
+    wait_phase(2'd2);
+    while (!(dut.parked_valid[0] && grant_last && dut.parked_queue[0] == QB)) begin
+      wait_phase(2'd2);
+    end
+    entry = log_count;
+    value = 16'(rejoin_hold_count);
+    fifo[fifo_count] = {1'b0, QB};
+    fifo_count = fifo_count + 1;
+    #0.1;
+    if (msg_pop) begin
+      $display("ERROR message for the queue of an early rejoin taken on that edge");
+      errors++;
+    end
+    wait_grants(6);
+    if (16'(rejoin_hold_count) == value || grants_to(entry + 1, 5, QB) != 0 || idle_between(entry, entry + 5) != 1) begin
+      $display("ERROR early rejoin hold: B granted %0d times, %0d idle cells", grants_to(entry + 1, 5, QB), idle_between(entry, entry + 5));
+      errors++;
+    end
+
+    // list of three with quantum 1 runs in strict rotation
+    start = log_count;
+    push(1'b1, QB);
+    push(1'b1, QC);
+    wait_grants(3);
+    start = find_accepted(start, QB);
+    wait_grants(12);
+    sequence_a = '{QB, QC, QA, QB, QC, QA, QB, QC, QA, QB, QC, QA};
+    expect_sequence(start, sequence_a, "list of three");
+    if (idle_between(start, start + 11) != 0 || rejoin_count == 0) begin
+      $display("ERROR list of three: %0d idle cells, %0d rejoins", idle_between(start, start + 11), rejoin_count);
+      errors++;
+    end
+
+    // a non-empty message for a parked queue is a protocol error and changes nothing
+    register_access(1'b0, 8'h84, 16'd0, value);
+    wait_phase(2'd1);
+    while (!dut.parked_valid[0]) begin
+      wait_phase(2'd1);
+    end
+    entry = log_count;
+    fifo[fifo_count] = {1'b1, dut.parked_queue[0]};
+    fifo_count = fifo_count + 1;
+    wait_grants(6);
+    expect_register(8'h84, value + 16'd1, "protocol error for a parked queue");
+    if (idle_between(entry, entry + 5) != 0 || grants_to(entry, 6, QA) != 2 || grants_to(entry, 6, QB) != 2 || grants_to(entry, 6, QC) != 2) begin
+      $display("ERROR rotation after a protocol error on a parked queue");
+      errors++;
+    end
+
+    // the head parked on a p2 edge keeps its empty message one cycle, which then takes it out
+    wait_phase(2'd2);
+    while (!(grant_last && {grant_input, grant_class} == QC)) begin
+      wait_phase(2'd2);
+    end
+    entry = log_count;
+    value = 16'(take_count);
+    fifo[fifo_count] = {1'b0, QC};
+    fifo_count = fifo_count + 1;
+    #0.1;
+    if (msg_pop) begin
+      $display("ERROR message for the head taken on the edge that parks it");
+      errors++;
+    end
+    wait_grants(8);
+    if (16'(take_count) == value || grants_to(entry + 1, 7, QC) != 0 || idle_between(entry, entry + 7) != 0) begin
+      $display("ERROR parked head emptied: C granted %0d times, %0d idle cells", grants_to(entry + 1, 7, QC), idle_between(entry, entry + 7));
+      errors++;
+    end
+
+    // taken out of the parking and back again: appended as an IDLE queue, never lost
+    start = log_count;
+    push(1'b1, QC);
+    wait_grants(9);
+    sequence_a = '{QC, QA, QB, QC, QA, QB};
+    expect_sequence(find_accepted(start, QC), sequence_a, "queue back after leaving the parking");
+
+    // p0 rejoin: a message for the rejoining queue waits one cycle, then makes it LEAVING in the list
+    push(1'b1, QD);
+    wait_grants(4);
+    wait_phase(2'd0);
+    while (!dut.parked_valid[$bits(dut.parked_valid) - 1]) begin
+      wait_phase(2'd0);
+    end
+    entry = log_count;
+    value = {9'd0, dut.parked_queue[0]};
+    fifo[fifo_count] = {1'b0, dut.parked_queue[0]};
+    fifo_count = fifo_count + 1;
+    #0.1;
+    if (msg_pop) begin
+      $display("ERROR message for the rejoining queue taken on the rejoin edge");
+      errors++;
+    end
+    repeat (2) @(negedge clk);
+    if (fifo_count != 0 || !dut.leaving[value[6:0]]) begin
+      $display("ERROR held message for the rejoined queue did not act one cycle later");
+      errors++;
+    end
+    wait_grants(6);
+    if (grants_to(entry, 6, value[6:0]) != 0 || idle_between(entry, entry + 5) != 1) begin
+      $display("ERROR rejoined queue emptied: granted %0d times, %0d idle cells", grants_to(entry, 6, value[6:0]), idle_between(entry, entry + 5));
+      errors++;
+    end
+
+    // one-cell queues among two backlogged ones: each drains in the parking and costs no cell
+    // The backlogged queues take turns of 4 so that every append has left the staging fifo before
+    // the first one-cell grant, which keeps the empty messages from queueing behind them.
+    empty_all();
+    write_quantum(QA, 16'd4);
+    write_quantum(QB, 16'd4);
+    start = log_count;
+    push(1'b1, QA);
+    push(1'b1, QB);
+    for (int k = 0; k < 8; k++) begin
+      drain_after_grant[7'h30 + 7'(k)] = 1'b1;
+      push(1'b1, 7'h30 + 7'(k));
+    end
+    wait_grants(24);
+    start = find_accepted(start, QA);
+    for (int k = 0; k < 8; k++) begin
+      if (grants_to(start, log_count - start, 7'h30 + 7'(k)) != 1) begin
+        $display("ERROR one-cell queue %h granted %0d times", 7'h30 + 7'(k), grants_to(start, log_count - start, 7'h30 + 7'(k)));
+        errors++;
+      end
+    end
+    if (idle_between(start, log_count - 1) != 0) begin
+      $display("ERROR one-cell queues cost %0d idle cells", idle_between(start, log_count - 1));
+      errors++;
+    end
+
+    // beside one backlogged queue the last one-cell queue comes back by the early rejoin, one cycle
+    // before its empty message, and costs one cell at the head
+    push(1'b0, QB);
+    write_quantum(QA, 16'd1);
+    write_quantum(QB, 16'd1);
+    wait_grants(4);
+    for (int k = 0; k < 4; k++) begin
+      drain_after_grant[7'h38 + 7'(k)] = 1'b1;
+      push(1'b1, 7'h38 + 7'(k));
+    end
+    start = log_count;
+    wait_grants(16);
+    for (int k = 0; k < 4; k++) begin
+      if (grants_to(start, log_count - start, 7'h38 + 7'(k)) != 1) begin
+        $display("ERROR one-cell queue %h granted %0d times", 7'h38 + 7'(k), grants_to(start, log_count - start, 7'h38 + 7'(k)));
+        errors++;
+      end
+    end
+    if (idle_between(start, log_count - 1) != 1) begin
+      $display("ERROR one-cell queues beside one backlogged queue cost %0d idle cells, expected 1", idle_between(start, log_count - 1));
+      errors++;
+    end
+
+    // the same with the empty message by p1 of the next cell: no cell lost
+    drain_delay = 3;
+    for (int k = 0; k < 4; k++) begin
+      drain_after_grant[7'h38 + 7'(k)] = 1'b1;
+      push(1'b1, 7'h38 + 7'(k));
+    end
+    start = log_count;
+    wait_grants(16);
+    if (idle_between(start, log_count - 1) != 0) begin
+      $display("ERROR early empty messages still cost %0d idle cells", idle_between(start, log_count - 1));
+      errors++;
+    end
+    drain_delay = 5;
+
+    // every queue empties while one is parked: the parking is left empty and the next append is first
+    push(1'b1, QB);
+    push(1'b1, QC);
+    wait_grants(6);
+    while (!dut.parked_valid[0]) begin
+      @(negedge clk);
+    end
+    push(1'b0, QA);
+    push(1'b0, QB);
+    push(1'b0, QC);
+    wait_empty();
+    if (dut.parked_valid != '0) begin
+      $display("ERROR parking not empty with the list");
+      errors++;
+    end
+    cells(1);
+    start = log_count;
+    push(1'b1, QD);
+    pushed = cycle;
+    wait_grants(1);
+    latency = log_cycle[start] - pushed;
+    if (log_queue[start] != QD || !log_first[start] || latency > 7) begin
+      $display("ERROR after the parking emptied: grant %h first %b latency %0d", log_queue[start], log_first[start], latency);
+      errors++;
+    end
+
+    // rebuild with queues parked: scanned back in index order
+    push(1'b1, QA);
+    push(1'b1, QB);
+    push(1'b1, QC);
+    wait_grants(8);
+    register_access(1'b1, 8'h83, 16'h00c0, value);
+    start = log_count;
+    wait_grants(20);
+    expect_register(8'h81, 16'd3, "uncorrectable count, link error with parked queues");
+    entry = -1;
+    for (int k = start + 1; k < log_count; k++) begin
+      if (entry < 0 && log_cycle[k] - log_cycle[k - 1] > 128) begin
+        entry = k;
+      end
+    end
+    if (entry < 0) begin
+      $display("ERROR no rebuild gap seen with parked queues");
+      errors++;
+    end else begin
+      sequence_a = '{QB, QA, QC, QD, QB, QA, QC, QD};
+      expect_sequence(entry, sequence_a, "rebuilt list with parked queues");
+    end
+
+    if (park_count == 0 || rejoin_count == 0 || early_rejoin_count == 0 || take_count == 0 || rejoin_hold_count == 0) begin
+      $display("ERROR parking events not all seen: park %0d rejoin %0d early %0d take %0d hold %0d",
+               park_count, rejoin_count, early_rejoin_count, take_count, rejoin_hold_count);
+      errors++;
+    end
+    errors += invariant_errors;
 
     if (errors == 0) begin
       $display("UNIT PASS");
