@@ -2,6 +2,7 @@ const
   QUEUES: 3;
   FIFO_DEPTH: 2;
   MAX_QUANTUM: 2;
+  PARK_DEPTH: 2;
 
   -- each fix can be switched off to reproduce its hazard
   FIX_R4: true;
@@ -10,12 +11,15 @@ const
   FIX_HOLD_MESSAGE: true;
   FIX_CANCEL_UPDATE: true;
   FIX_READ_FORWARD: true;
+  FIX_PARK_HOLD: true;
 
 type
   queue_t: 0..QUEUES-1;
   slot_t: 0..FIFO_DEPTH-1;
   count_t: 0..FIFO_DEPTH;
   length_t: 0..QUEUES;
+  park_t: 0..PARK_DEPTH-1;
+  park_count_t: 0..PARK_DEPTH;
   phase_t: 0..3;
   credit_t: 1..MAX_QUANTUM;
   state_t: enum { IDLE, LISTED, LEAVING };
@@ -30,6 +34,8 @@ type
     nonempty: boolean;
     queue: queue_t;
   end;
+
+  sequence_t: array [queue_t] of queue_t;
 
 var
   phase: phase_t;
@@ -47,10 +53,9 @@ var
   word: word_t;
   read_data: word_t;
 
-  -- tail link written at the end of the next p0
-  link_pending: boolean;
-  link_address: queue_t;
-  link_data: queue_t;
+  -- parked queues, oldest first
+  parked: array [park_t] of queue_t;
+  park_count: park_count_t;
 
   -- grant in flight
   grant_valid: boolean;
@@ -70,13 +75,50 @@ var
   -- input side and the list as it should be
   announced: array [queue_t] of boolean;
   quiet: boolean;
-  ghost: array [queue_t] of queue_t;
+  ghost: sequence_t;
   ghost_count: length_t;
 
 procedure ghost_push(q: queue_t);
 begin
   ghost[ghost_count] := q;
   ghost_count := ghost_count + 1;
+end;
+
+-- appended queues go ahead of the parked ones
+procedure ghost_append(q: queue_t);
+var
+  before: sequence_t;
+  place: length_t;
+begin
+  before := ghost;
+  place := ghost_count - park_count;
+  for k: queue_t do
+    if k = place then
+      ghost[k] := q;
+    elsif k > place & k <= ghost_count then
+      ghost[k] := before[k - 1];
+    end;
+  end;
+  ghost_count := ghost_count + 1;
+end;
+
+procedure ghost_remove(q: queue_t);
+var
+  found: boolean;
+begin
+  found := false;
+  for k: queue_t do
+    if k < ghost_count then
+      if ghost[k] = q then
+        found := true;
+      end;
+      if found & k + 1 < ghost_count then
+        ghost[k] := ghost[k + 1];
+      end;
+    end;
+  end;
+  ghost_count := ghost_count - 1;
+  undefine ghost[ghost_count];
 end;
 
 procedure ghost_pop();
@@ -88,6 +130,30 @@ begin
   end;
   ghost_count := ghost_count - 1;
   undefine ghost[ghost_count];
+end;
+
+procedure park_remove(q: queue_t);
+var
+  found: boolean;
+begin
+  found := false;
+  for k: park_t do
+    if k < park_count then
+      if parked[k] = q then
+        found := true;
+      end;
+      if found & k + 1 < park_count then
+        parked[k] := parked[k + 1];
+      end;
+    end;
+  end;
+  park_count := park_count - 1;
+  undefine parked[park_count];
+end;
+
+function is_parked(q: queue_t): boolean;
+begin
+  return exists k: park_t do k < park_count & parked[k] = q end;
 end;
 
 procedure fifo_pop();
@@ -122,9 +188,10 @@ begin
   if phase != 0 then
     undefine read_data;
   end;
-  if !link_pending then
-    undefine link_address;
-    undefine link_data;
+  for k: park_t do
+    if k >= park_count then
+      undefine parked[k];
+    end;
   end;
   if !grant_valid then
     undefine grant_queue;
@@ -149,7 +216,7 @@ begin
   end;
   listed := false;
   word_valid := false;
-  link_pending := false;
+  park_count := 0;
   grant_valid := false;
   removal := false;
   accepted := false;
@@ -203,11 +270,14 @@ ruleset arrival: 0..QUEUES; take: boolean do
     leaves: boolean;
     moves: boolean;
     stale: boolean;
+    unpark: boolean;
+    unpark_queue: queue_t;
+    held: boolean;
     old_head: queue_t;
     new_queue: queue_t;
   begin
     -- decisions from the registers at the start of the cycle
-    emptying := listed & forall k: queue_t do state[k] != LISTED end;
+    emptying := (listed | park_count > 0) & forall k: queue_t do state[k] != LISTED end;
     cancel_now := cancelled | (emptying & phase = 2);
     slot_free := phase = 1 | phase = 2;
     config_now := config_pending & slot_free;
@@ -225,7 +295,7 @@ ruleset arrival: 0..QUEUES; take: boolean do
       undefine head_state;
     end;
 
-    -- p2 removal and move of the head
+    -- p2 removal and end of turn of the head
     leaves := false;
     moves := false;
     stale := false;
@@ -243,13 +313,41 @@ ruleset arrival: 0..QUEUES; take: boolean do
       end;
     end;
 
+    -- oldest parked queue leaves when the parking is full (p0), or when the head
+    -- would leave or stay alone (p2, dropped again below by an append)
+    unpark := false;
+    if park_count > 0 & !emptying then
+      if phase = 0 then
+        unpark := park_count = PARK_DEPTH;
+      elsif phase = 2 then
+        unpark := (moves | leaves) & start_tail = start_head;
+      end;
+    end;
+    if unpark then
+      unpark_queue := parked[0];
+    else
+      undefine unpark_queue;
+    end;
+
     -- staging FIFO head
     pop := false;
     append := false;
     relist := false;
+    held := false;
     if fifo_count > 0 then
       message := fifo[0];
-      if message.nonempty then
+      -- a queue that enters or leaves the parking on this edge takes its message a cycle later
+      if unpark then
+        held := FIX_PARK_HOLD & message.queue = unpark_queue;
+      end;
+      if moves | leaves then
+        if message.queue = start_head then
+          held := FIX_PARK_HOLD;
+        end;
+      end;
+      if held then
+        pop := false;
+      elsif message.nonempty then
         if state[message.queue] = LISTED then
           error "non-empty message for a LISTED queue";
         elsif state[message.queue] = IDLE then
@@ -263,12 +361,18 @@ ruleset arrival: 0..QUEUES; take: boolean do
         if state[message.queue] != LISTED then
           error "empty message for a queue that is not LISTED";
         end;
-        state[message.queue] := LEAVING;
+        if is_parked(message.queue) then
+          state[message.queue] := IDLE;
+          park_remove(message.queue);
+          ghost_remove(message.queue);
+        else
+          state[message.queue] := LEAVING;
+        end;
         pop := true;
       end;
     end;
 
-    -- list emptied in one cycle
+    -- list and parking emptied in one cycle
     if emptying then
       for k: queue_t do
         if state[k] = LEAVING then
@@ -276,6 +380,7 @@ ruleset arrival: 0..QUEUES; take: boolean do
         end;
       end;
       listed := false;
+      park_count := 0;
       if FIX_CANCEL_UPDATE then
         for k: queue_t do
           undefine sram[k].next;
@@ -315,14 +420,17 @@ ruleset arrival: 0..QUEUES; take: boolean do
           undefine word.next;
         end;
       end;
-      ghost_push(new_queue);
+      ghost_append(new_queue);
+      if phase = 2 then
+        unpark := false;
+      end;
     end;
 
     if relist then
       state[message.queue] := LISTED;
     end;
 
-    -- p2 update, with the appended queue placed ahead of a moving head
+    -- p2 update, with the appended queue placed ahead of a parking head
     if phase = 2 & grant_valid & accepted then
       if word.credit = 1 then
         word.credit := word.quantum;
@@ -331,14 +439,21 @@ ruleset arrival: 0..QUEUES; take: boolean do
       end;
     end;
 
+    -- early rejoin: a LISTED parked queue takes the head
+    if unpark & phase = 2 then
+      park_remove(unpark_queue);
+      head := unpark_queue;
+      tail := unpark_queue;
+    end;
+
     if moves then
       old_head := start_head;
       if tail != old_head then
-        head := word.next;
-        link_pending := true;
-        link_address := tail;
-        link_data := old_head;
-        tail := old_head;
+        if !unpark then
+          head := word.next;
+        end;
+        parked[park_count] := old_head;
+        park_count := park_count + 1;
         undefine sram[old_head].next;
         undefine word.next;
         ghost_pop();
@@ -350,8 +465,9 @@ ruleset arrival: 0..QUEUES; take: boolean do
     if stale then
       if start_tail != grant_queue then
         head := word.next;
-        tail := grant_queue;
         listed := true;
+        parked[park_count] := grant_queue;
+        park_count := park_count + 1;
       end;
     end;
 
@@ -360,7 +476,9 @@ ruleset arrival: 0..QUEUES; take: boolean do
       if FIX_HOLD_MESSAGE | !(relist & message.queue = old_head) then
         state[old_head] := IDLE;
       end;
-      if tail = old_head then
+      if unpark then
+        -- the parked queue already took head and tail
+      elsif tail = old_head then
         listed := false;
       else
         head := word.next;
@@ -406,7 +524,7 @@ ruleset arrival: 0..QUEUES; take: boolean do
       end;
     end;
 
-    -- p0: grant, head word load and the deferred tail link
+    -- p0: grant, head word load and rejoin
     if phase = 0 then
       grant_valid := false;
       removal := false;
@@ -424,9 +542,12 @@ ruleset arrival: 0..QUEUES; take: boolean do
         word_address := start_head;
         word := read_data;
       end;
-      if link_pending then
-        write_link(link_address, link_data);
-        link_pending := false;
+
+      -- rejoin behind the tail in the p0 write slot
+      if unpark then
+        park_remove(unpark_queue);
+        write_link(tail, unpark_queue);
+        tail := unpark_queue;
       end;
     end;
 
@@ -458,46 +579,99 @@ ruleset arrival: 0..QUEUES; take: boolean do
   end;
 end;
 
-function list_ok(): boolean;
+-- list from the head along the SRAM links
+procedure walk(var order: sequence_t; var count: length_t; var ok: boolean);
 var
   q: queue_t;
   seen: array [queue_t] of boolean;
-  count: length_t;
   done: boolean;
 begin
   for k: queue_t do
     seen[k] := false;
+    undefine order[k];
   end;
   count := 0;
+  ok := true;
   if listed then
     q := head;
     done := false;
     while !done do
-      if seen[q] | count >= ghost_count then
-        return false;
-      end;
-      if ghost[count] != q then
-        return false;
+      if seen[q] then
+        ok := false;
+        return;
       end;
       seen[q] := true;
+      order[count] := q;
       count := count + 1;
       if q = tail then
         done := true;
-      elsif link_pending & link_address = q then
-        q := link_data;
       elsif isundefined(sram[q].next) then
-        return false;
+        ok := false;
+        return;
       else
         q := sram[q].next;
       end;
     end;
   end;
-  if count != ghost_count then
+end;
+
+function ownership_ok(): boolean;
+var
+  order: sequence_t;
+  count: length_t;
+  ok: boolean;
+  copies: array [queue_t] of 0..2;
+begin
+  walk(order, count, ok);
+  if !ok then
     return false;
   end;
   for k: queue_t do
-    if seen[k] != (state[k] != IDLE) then
+    copies[k] := 0;
+  end;
+  for k: queue_t do
+    if k < count then
+      copies[order[k]] := copies[order[k]] + 1;
+    end;
+  end;
+  for k: park_t do
+    if k < park_count then
+      if copies[parked[k]] = 2 then
+        return false;
+      end;
+      copies[parked[k]] := copies[parked[k]] + 1;
+    end;
+  end;
+  for k: queue_t do
+    if copies[k] != (state[k] = IDLE ? 0 : 1) then
       return false;
+    end;
+  end;
+  return true;
+end;
+
+function order_ok(): boolean;
+var
+  order: sequence_t;
+  count: length_t;
+  ok: boolean;
+begin
+  walk(order, count, ok);
+  if !ok | count + park_count != ghost_count then
+    return false;
+  end;
+  for k: queue_t do
+    if k < count then
+      if order[k] != ghost[k] then
+        return false;
+      end;
+    end;
+  end;
+  for k: park_t do
+    if k < park_count then
+      if parked[k] != ghost[count + k] then
+        return false;
+      end;
     end;
   end;
   return true;
@@ -508,14 +682,7 @@ begin
   if !word_valid | phase = 0 then
     return true;
   end;
-  if link_pending & link_address = word_address then
-    if isundefined(word.next) then
-      return false;
-    end;
-    if word.next != link_data then
-      return false;
-    end;
-  elsif isundefined(sram[word_address].next) then
+  if isundefined(sram[word_address].next) then
     if !isundefined(word.next) then
       return false;
     end;
@@ -548,8 +715,17 @@ begin
   return n;
 end;
 
-invariant "list holds each LISTED or LEAVING queue once, in order"
-  list_ok();
+invariant "every LISTED or LEAVING queue is once in the list or the parking, an IDLE queue in neither"
+  ownership_ok();
+
+invariant "list and parking keep the order of appends and turns"
+  order_ok();
+
+invariant "every parked queue is LISTED"
+  forall k: park_t do k < park_count -> state[parked[k]] = LISTED end;
+
+invariant "the list is not empty while a queue is parked"
+  park_count > 0 -> listed;
 
 invariant "head word registers match the SRAM word"
   word_ok();

@@ -24,8 +24,11 @@ class Grant:
 
 
 class Switch:
-    def __init__(self, quantum, policy="contract", yield_after=0):
+    def __init__(self, quantum, policy="contract", yield_after=0, park_depth=2, response=2, substitute=False):
         self.policy = policy
+        self.park_depth = park_depth
+        self.substitute = substitute
+        self.response = response
         self.yield_after = yield_after
         self.hold_slots = 2
         self.short_credit = 0
@@ -56,9 +59,11 @@ class Switch:
         self.state = [[IDLE] * QUEUES for _ in range(PORTS)]
         self.first = [[False] * QUEUES for _ in range(PORTS)]
         self.lists = [deque() for _ in range(PORTS)]
+        self.parked = [deque() for _ in range(PORTS)]
         self.held = [[] for _ in range(PORTS)]
         self.pointer = [0] * PORTS
         self.grant = [None] * PORTS
+        self.substitutes = [None] * PORTS
         self.removal = [False] * PORTS
         self.cancelled = [False] * PORTS
         self.head_state = [None] * PORTS
@@ -73,6 +78,7 @@ class Switch:
         self.crossbar_pointer = [0] * PORTS
         self.fifo = [deque() for _ in range(PORTS)]
         self.in_flight = [0] * PORTS
+        self.returned = deque()
         self.cycle_count = 0
 
         # statistics
@@ -84,6 +90,7 @@ class Switch:
         self.watch = {}
         self.latencies = []
         self.first_grant = {}
+        self.trace = {}
 
     # accept picker
     def pick(self, input_port, offers):
@@ -183,6 +190,7 @@ class Switch:
     def phase0(self):
         for o in range(PORTS):
             self.grant[o] = None
+            self.substitutes[o] = None
             self.removal[o] = False
             self.cancelled[o] = False
             queues = self.lists[o]
@@ -195,6 +203,22 @@ class Switch:
                 self.grant[o] = Grant(queue, credit == 1, self.first[o][queue], short)
             else:
                 self.removal[o] = True
+                queue = self.substitute_queue(o)
+                if queue is not None:
+                    credit = self.credit[o][queue]
+                    self.grant[o] = Grant(queue, credit == 1, False, credit <= self.short_credit)
+                    self.substitutes[o] = queue
+
+    # parked queue granted in place of a leaving head
+    def substitute_queue(self, o):
+        queues = self.lists[o]
+        if not self.substitute or not queues or self.state[o][queues[0]] != LEAVING:
+            return None
+        rejoining = self.leaving_parked(o, 0)
+        for queue in self.parked[o]:
+            if queue != rejoining:
+                return queue
+        return None
 
     def phase1(self):
         offers = [dict() for _ in range(PORTS)]
@@ -212,21 +236,67 @@ class Switch:
         grant = self.grant[o]
         if self.cancelled[o] or self.head_state[o] != LEAVING:
             return False
-        if grant is None:
-            return self.removal[o]
+        if self.removal[o]:
+            return True
         return self.accepted[o] and grant.last
 
     def sample_heads(self):
         self.head_state = [self.state[o][q[0]] if q else None for o, q in enumerate(self.lists)]
+
+    def turn_ends(self, o):
+        grant = self.grant[o]
+        if grant is None or not self.accepted[o] or self.cancelled[o] or self.substitutes[o] is not None:
+            return False
+        return self.credit[o][grant.queue] == 1 and self.head_state[o] == LISTED
+
+    # parked queue that leaves the parking on this edge
+    def leaving_parked(self, o, phase):
+        parked = self.parked[o]
+        if not parked:
+            return None
+        if phase == 0 and len(parked) >= self.park_depth:
+            return parked[0]
+        if phase == 2 and len(self.lists[o]) == 1 and (self.turn_ends(o) or self.leaving_head(o)):
+            return parked[0]
+        return None
+
+    def unpark(self, o):
+        self.lists[o].append(self.parked[o].popleft())
+
+    def rejoin(self, o):
+        if self.leaving_parked(o, 0) is not None:
+            self.unpark(o)
+
+    def remove_head(self, o):
+        queues = self.lists[o]
+        self.state[o][queues.popleft()] = IDLE
+        if not queues and self.parked[o]:
+            self.unpark(o)
+
+    def end_turn(self, o):
+        queues = self.lists[o]
+        if not self.park_depth:
+            if len(queues) > 1:
+                queues.rotate(-1)
+        elif len(queues) > 1:
+            self.parked[o].append(queues.popleft())
+        elif self.parked[o]:
+            self.unpark(o)
+            self.parked[o].append(queues.popleft())
 
     def phase2(self):
         delivered = []
         for o in range(PORTS):
             grant = self.grant[o]
             queues = self.lists[o]
+            if self.substitutes[o] is not None:
+                if self.accepted[o]:
+                    self.count_grant(o, grant.queue, delivered)
+                    self.charge_parked(o, grant.queue)
+                grant = None
             if grant is None:
                 if self.leaving_head(o):
-                    self.state[o][queues.popleft()] = IDLE
+                    self.remove_head(o)
                 continue
             if not self.accepted[o]:
                 self.refused[o] += 1
@@ -236,10 +306,7 @@ class Switch:
                 continue
             self.refused[o] = 0
             queue = grant.queue
-            self.accepted_total[o] += 1
-            self.class_total[o][queue & 7] += 1
-            self.first[o][queue] = False
-            delivered.append((o, queue))
+            self.count_grant(o, queue, delivered)
             if self.credit[o][queue] > 1:
                 self.credit[o][queue] -= 1
                 continue
@@ -248,12 +315,27 @@ class Switch:
             if self.cancelled[o]:
                 continue
             if self.head_state[o] == LEAVING:
-                queues.popleft()
-                self.state[o][queue] = IDLE
-            elif len(queues) > 1:
-                queues.rotate(-1)
+                self.remove_head(o)
+            else:
+                self.end_turn(o)
             self.turn_done(o)
         return delivered
+
+    def count_grant(self, o, queue, delivered):
+        self.accepted_total[o] += 1
+        self.class_total[o][queue & 7] += 1
+        self.first[o][queue] = False
+        delivered.append((o, queue))
+        if o in self.trace:
+            self.trace[o].append(queue)
+
+    def charge_parked(self, o, queue):
+        if self.credit[o][queue] > 1:
+            self.credit[o][queue] -= 1
+            return
+        self.credit[o][queue] = self.quantum[o][queue]
+        self.parked[o].remove(queue)
+        self.parked[o].append(queue)
 
     def turn_done(self, o):
         watch = self.watch.get(o)
@@ -278,26 +360,36 @@ class Switch:
         elif key in self.pending[i]:
             self.pending[i].remove(key)
 
+    # the input sees its grant link in p3 and transfers a message from the edge after
     def deliver(self, delivered):
         for o, queue in delivered:
-            i = queue >> 3
-            if self.cells[o][queue] > 0:
-                if self.cells[o][queue] < BACKLOGGED:
-                    self.cells[o][queue] -= 1
-                self.note_change(i, o, queue)
             key = (o, queue)
             if key in self.first_grant:
                 self.latencies.append((key, self.cycle_count - self.first_grant.pop(key)))
+            self.returned.append((self.cycle_count + self.response - 1, o, queue))
+        while self.returned and self.returned[0][0] <= self.cycle_count:
+            _, o, queue = self.returned.popleft()
+            if self.cells[o][queue] > 0:
+                if self.cells[o][queue] < BACKLOGGED:
+                    self.cells[o][queue] -= 1
+                self.note_change(queue >> 3, o, queue)
 
     def quiet(self):
-        return not any(self.pending) and not any(self.link) and not any(self.fifo)
+        return not any(self.pending) and not any(self.link) and not any(self.fifo) and not self.returned
 
-    def handle_message(self, o, phase, emptying):
+    def handle_message(self, o, phase, emptying, held):
         if not self.fifo[o]:
             return
         nonempty, queue = self.fifo[o][0]
+        if queue in held:
+            return
         state = self.state[o][queue]
         queues = self.lists[o]
+
+        # a head that is parked or removed on this edge takes its message one cycle later
+        if self.park_depth and phase == 2 and queues and queues[0] == queue:
+            if self.turn_ends(o) or self.leaving_head(o):
+                return
         if nonempty and state == IDLE:
             if emptying or phase not in (1, 2):
                 return
@@ -311,6 +403,9 @@ class Switch:
             if phase == 2 and queues and queues[0] == queue and self.leaving_head(o):
                 return
             self.state[o][queue] = LISTED
+        elif not nonempty and queue in self.parked[o]:
+            self.parked[o].remove(queue)
+            self.state[o][queue] = IDLE
         elif not nonempty and state == LISTED:
             self.state[o][queue] = LEAVING
         else:
@@ -320,15 +415,26 @@ class Switch:
 
     def cycle(self):
         phase = self.cycle_count % 4
-        emptying = [bool(self.lists[o]) and LISTED not in self.state[o] for o in range(PORTS)]
+        emptying = [bool(self.lists[o] or self.parked[o]) and LISTED not in self.state[o] for o in range(PORTS)]
         self.sample_heads()
+        leaving = [None if emptying[o] else self.leaving_parked(o, phase) for o in range(PORTS)]
+
+        # a substitute queue keeps its messages until the p2 edge of its grant has passed
+        standing = [None] * PORTS
+        if phase == 0:
+            standing = [self.substitute_queue(o) for o in range(PORTS)]
+        elif phase in (1, 2):
+            standing = self.substitutes
 
         for o in range(PORTS):
-            self.handle_message(o, phase, emptying[o])
+            self.handle_message(o, phase, emptying[o], (leaving[o], standing[o]))
 
         delivered = []
         if phase == 0:
             self.phase0()
+            for o in range(PORTS):
+                if not emptying[o]:
+                    self.rejoin(o)
         elif phase == 1:
             self.phase1()
         elif phase == 2:
@@ -343,10 +449,11 @@ class Switch:
 
         for o in range(PORTS):
             if emptying[o]:
-                for queue in self.lists[o]:
+                for queue in self.lists[o] + self.parked[o]:
                     if self.state[o][queue] == LEAVING:
                         self.state[o][queue] = IDLE
                 self.lists[o].clear()
+                self.parked[o].clear()
                 if phase == 1:
                     self.cancelled[o] = True
 
@@ -378,7 +485,7 @@ class Switch:
                 o, queue = self.pending[i].popleft()
                 nonempty = self.cells[o][queue] > 0
                 self.announced[o][queue] = nonempty
-                if nonempty and not self.lists[o] and self.in_flight[o] == 0:
+                if nonempty and not self.lists[o] and not self.parked[o] and self.in_flight[o] == 0:
                     self.first_grant[(o, queue)] = self.cycle_count
                 self.link[i].append((o, nonempty, queue))
                 self.in_flight[o] += 1
@@ -403,7 +510,10 @@ class Switch:
         pointers = self.pointer[:]
         held = [h[:] for h in self.held]
         before = [len(q) and q[0] for q in self.lists]
+        parked = [tuple(p) for p in self.parked]
         self.phase0()
+        for o in range(PORTS):
+            self.rejoin(o)
         self.phase1()
         self.sample_heads()
         self.phase2()
@@ -414,7 +524,7 @@ class Switch:
         self.cycle_count += 4
         if pointers != self.pointer or held != self.held:
             return 0
-        if before != [len(q) and q[0] for q in self.lists]:
+        if before != [len(q) and q[0] for q in self.lists] or parked != [tuple(p) for p in self.parked]:
             return 0
         skip = None
         for o in range(PORTS):
@@ -463,7 +573,7 @@ class Switch:
 
     def run_rounds(self, rounds, cell_limit):
         for o in range(PORTS):
-            self.watch[o] = (self.turns[o], max(1, len(self.lists[o])), [])
+            self.watch[o] = (self.turns[o], max(1, len(self.lists[o]) + len(self.parked[o])), [])
         while self.cells_run < cell_limit and min(len(w[2]) for w in self.watch.values()) <= rounds:
             skip = self.cell()
             if skip:
@@ -508,7 +618,7 @@ def share_error(switch, o, first, last):
     if cells == 0:
         return 0.0
     weights = [0] * CLASSES
-    for queue in switch.lists[o]:
+    for queue in switch.lists[o] + switch.parked[o]:
         weights[queue & 7] += switch.quantum[o][queue]
     total = sum(weights)
     worst = 0.0
@@ -521,9 +631,9 @@ def share_error(switch, o, first, last):
     return worst
 
 
-def backlogged(order, quanta, policy, rounds=2, cell_limit=3_000_000, seed=1, window=20000):
+def backlogged(order, quanta, policy, rounds=2, cell_limit=3_000_000, seed=1, window=20000, **options):
     cell_limit = max(cell_limit, rounds * 1_500_000)
-    switch = Switch(quantum_rule(quanta, seed), policy)
+    switch = Switch(quantum_rule(quanta, seed), policy, **options)
     for i, sequence in enumerate(announce_order(order, seed)):
         for o, c in sequence:
             switch.announce(i, o, c)
@@ -578,8 +688,8 @@ def hold_two_turns(switch, i):
     switch.run_cycles(32)
 
 
-def first_grant_latency(policy, offset, busy_outputs=0):
-    switch = Switch(quantum_rule("4095"), policy)
+def first_grant_latency(policy, offset, busy_outputs=0, **options):
+    switch = Switch(quantum_rule("4095"), policy, **options)
     i = 3
     hold_two_turns(switch, i)
     if busy_outputs:
@@ -601,8 +711,8 @@ def first_grant_latency(policy, offset, busy_outputs=0):
     return float("inf")
 
 
-def burst_latency(policy):
-    switch = Switch(quantum_rule("1"), policy)
+def burst_latency(policy, **options):
+    switch = Switch(quantum_rule("1"), policy, **options)
     for o in range(PORTS):
         switch.announce(0, o, 0, cells=1)
     switch.fill()
@@ -610,8 +720,8 @@ def burst_latency(policy):
     return sorted(latency for _, latency in switch.latencies)
 
 
-def stale_entries(policy):
-    switch = Switch(quantum_rule("1"), policy)
+def stale_entries(policy, **options):
+    switch = Switch(quantum_rule("1"), policy, **options)
     o = 7
     one_cell = [(i, c) for i in range(PORTS) for c in range(CLASSES)][:127]
     for i, c in one_cell:
@@ -630,6 +740,54 @@ def stale_entries(policy):
         "grants": switch.accepted_total[o] - start_total,
         "protocol_errors": switch.protocol_errors,
     }
+
+
+def stale_small_lists(policy, offset, **options):
+    # output 0 as in the testbench's small_lists, one cell in every queue but (15, 7), which has 8
+    switch = Switch(quantum_rule("1"), policy, **options)
+    o = 0
+    watched = 15 * CLASSES + 7
+    switch.run_cycles(offset)
+    for i in range(PORTS):
+        for c in range(CLASSES):
+            switch.announce(i, o, c, cells=8 if i * CLASSES + c == watched else 1)
+    switch.trace[o] = []
+    idle = 0
+    first = None
+    while switch.trace[o].count(watched) < 2:
+        phase = switch.cycle_count % 4
+        grants = switch.trace[o].count(watched)
+        switch.cycle()
+        if phase != 2:
+            continue
+        if grants == 1 and not switch.accepted[o]:
+            idle += 1
+        if first is None and grants == 0 and switch.trace[o].count(watched) == 1:
+            first = switch.cells_run
+        if switch.cells_run > 4000:
+            raise RuntimeError("watched queue not granted twice")
+    return {"cells": switch.cells_run - first, "idle_cells": idle, "protocol_errors": switch.protocol_errors}
+
+
+def list_order(policy, size, spacing, **options):
+    # backlogged queues of quantum 1 on output 0, announced spacing cycles apart
+    switch = Switch(quantum_rule("1"), policy, **options)
+    o = 0
+    names = "ABC"
+    queues = [(0, 5), (1, 1), (2, 3)][:size]
+    switch.trace[o] = []
+    for i, c in queues:
+        switch.announce(i, o, c)
+        switch.run_cycles(spacing)
+    switch.fill()
+    switch.trace[o] = []
+    start = switch.cells_run
+    switch.run_cycles(4 * 48)
+    sequence = [names[queues.index((q >> 3, q & 7))] for q in switch.trace[o]]
+    period = sequence[:size]
+    ok = len(set(period)) == size and sequence == (period * 48)[:len(sequence)]
+    return {"order": "".join(sequence[:12]), "grants": len(sequence), "cells": switch.cells_run - start,
+            "round_robin": ok}
 
 
 THROUGHPUT_CASES = {
@@ -651,34 +809,43 @@ POLICIES = ("contract", "rotate", "no_first", "age", "one_hold", "oracle",
             "release_256_64", "release_1024_256",
             "yield_2", "yield_4", "yield_16", "yield_64", "yield_1024")
 
-OTHER_CASES = ("case4_latency", "case4_contention", "burst_latency", "case5_stale")
+OTHER_CASES = ("case4_latency", "case4_contention", "burst_latency", "case5_stale", "case5_small_lists",
+               "order_two", "order_three")
 
 
-def run_case(name, policy, seed, rounds=2):
+def run_case(name, policy, seed, rounds=2, **options):
     started = time.time()
     if name in THROUGHPUT_CASES:
         order, quanta = THROUGHPUT_CASES[name]
-        result = backlogged(order, quanta, policy, rounds=rounds, seed=seed)
+        result = backlogged(order, quanta, policy, rounds=rounds, seed=seed, **options)
     elif name == "case4_latency":
-        latencies = [first_grant_latency(policy, offset) for offset in range(32)]
+        latencies = [first_grant_latency(policy, offset, **options) for offset in range(32)]
         result = {"latency_min": min(latencies), "latency_max": max(latencies)}
     elif name == "case4_contention":
-        latencies = [first_grant_latency(policy, offset, busy_outputs=12) for offset in range(32)]
+        latencies = [first_grant_latency(policy, offset, busy_outputs=12, **options) for offset in range(32)]
         result = {"latency_min": min(latencies), "latency_max": max(latencies)}
     elif name == "burst_latency":
-        result = {"latencies": burst_latency(policy)}
+        result = {"latencies": burst_latency(policy, **options)}
     elif name == "case5_stale":
-        result = stale_entries(policy)
+        result = stale_entries(policy, **options)
+    elif name == "case5_small_lists":
+        # the testbench's start phase is not fixed, so each of the four is run
+        runs = [stale_small_lists(policy, offset, **options) for offset in range(4)]
+        result = {key: [run[key] for run in runs] for key in runs[0]}
+    elif name in ("order_two", "order_three"):
+        size = 2 if name == "order_two" else 3
+        runs = [list_order(policy, size, spacing, **options) for spacing in (0, 5, 23)]
+        result = {"order": runs[0]["order"], "round_robin": all(run["round_robin"] for run in runs)}
     else:
         raise SystemExit(f"unknown case {name}")
     result["seconds"] = round(time.time() - started, 1)
     return result
 
 
-def summary(policy, seed):
+def summary(policy, seed, **options):
     rows = []
     for name in THROUGHPUT_CASES:
-        result = run_case(name, policy, seed)
+        result = run_case(name, policy, seed, **options)
         rows.append((name, f"{result['output_grant_pct_min']:.2f}", f"{result['class_share_error_pct']:.3f}",
                      f"{result['window_pct_min']:.2f}", f"{result['window_share_error_pct']:.2f}",
                      str(result["seconds"])))
@@ -687,7 +854,7 @@ def summary(policy, seed):
     print()
     rows = []
     for name in OTHER_CASES:
-        result = run_case(name, policy, seed)
+        result = run_case(name, policy, seed, **options)
         seconds = result.pop("seconds")
         rows.append((name, " ".join(f"{k}={v}" for k, v in result.items()), str(seconds)))
     print_table(("case", "result", "seconds"), rows)
@@ -707,11 +874,17 @@ def main():
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--rounds", type=int, default=2)
     parser.add_argument("--summary", action="store_true")
+    parser.add_argument("--park-depth", type=int, default=2, help="parked queues per arbiter, 0 moves the head at once")
+    parser.add_argument("--response", type=int, default=2,
+                        help="cycles from the grant link edge to the edge that transfers the input's next message")
+    parser.add_argument("--substitute", action="store_true",
+                        help="grant a parked queue in the cell time of a leaving head")
     args = parser.parse_args()
+    options = {"park_depth": args.park_depth, "response": args.response, "substitute": args.substitute}
     if args.summary or not args.case:
-        summary(args.policy, args.seed)
+        summary(args.policy, args.seed, **options)
         return 0
-    result = run_case(args.case, args.policy, args.seed, args.rounds)
+    result = run_case(args.case, args.policy, args.seed, args.rounds, **options)
     for key, value in result.items():
         print(f"{key} {value}")
     return 0

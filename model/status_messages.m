@@ -97,15 +97,20 @@ begin
   undefine fifo[o][fifo_count[o]];
 end;
 
-procedure list_pop(o: output_t);
+procedure list_remove(o: output_t; position: list_slot_t);
 begin
   for k: list_slot_t do
-    if k + 1 < list_count[o] then
+    if k >= position & k + 1 < list_count[o] then
       list[o][k] := list[o][k + 1];
     end;
   end;
   list_count[o] := list_count[o] - 1;
   undefine list[o][list_count[o]];
+end;
+
+procedure list_pop(o: output_t);
+begin
+  list_remove(o, 0);
 end;
 
 procedure list_push(o: output_t; q: queue_t);
@@ -281,13 +286,14 @@ ruleset o: output_t; last: boolean do
   end;
 end;
 
-ruleset o: output_t do
-  rule "arbiter removes a LEAVING head"
-    list_count[o] > 0 & state[list[o][0]] = LEAVING
+-- a LEAVING queue leaves at the head, or from the parking behind the tail
+ruleset o: output_t; position: list_slot_t do
+  rule "arbiter removes a LEAVING queue"
+    position < list_count[o] & state[list[o][position]] = LEAVING
   ==>
   begin
-    state[list[o][0]] := IDLE;
-    list_pop(o);
+    state[list[o][position]] := IDLE;
+    list_remove(o, position);
   end;
 end;
 
