@@ -122,6 +122,7 @@ module lerici_sch_tb;
   int disturb_until [PORTS];
   int messages_sent = 0;
   int edge_messages [PORTS];
+  int link_hold [PORTS];
 
   // credit model
   int quantum [QUEUES];
@@ -187,6 +188,13 @@ module lerici_sch_tb;
   int watch_last = 0;
   int idle_output = -1;
   int idle_cells = 0;
+
+  // grant of one output in every cell, -1 for an idle cell
+  localparam int TRACE_DEPTH = 64;
+  int trace_output = -1;
+  int trace_count = 0;
+  int trace_queue [TRACE_DEPTH];
+  int trace_edge [TRACE_DEPTH];
 
   // accept picker model
   // Used where every output of an input carries only that input's queues, so the grants reaching
@@ -280,6 +288,7 @@ module lerici_sch_tb;
       announce_wait[i] = 1'b1;
       listed_count[i] = 0;
       pend_until[i] = 0;
+      link_hold[i] = 0;
       stall_until[i] = NEVER;
       disturb_until[i] = NEVER;
       turn_queue[i] = -1;
@@ -830,6 +839,13 @@ module lerici_sch_tb;
         && !xbar_setting[5 * idle_output + 4])
       idle_cells++;
 
+    if (trace_output >= 0 && trace_count < TRACE_DEPTH) begin
+      trace_edge[trace_count] = put_edge;
+      trace_queue[trace_count] = granted[trace_output]
+                                 ? queue_index(trace_output, grant_input[trace_output], grant_class[trace_output]) : -1;
+      trace_count++;
+    end
+
     for (int i = 0; i < PORTS; i++)
       if (model_on[i])
         picker_input(i, put_edge);
@@ -953,8 +969,9 @@ module lerici_sch_tb;
 
     generate_traffic();
 
+    // a held link starts no transfer before its hold edge, but keeps a message it already offers
     for (int i = 0; i < PORTS; i++) begin
-      if (rst_n && link_up && pending_count[i] > 0) begin
+      if (rst_n && link_up && pending_count[i] > 0 && ((req_valid[i] && !req_ready[i]) || cycle + 1 >= link_hold[i])) begin
         req_valid[i] <= 1'b1;
         req_msg[8 * i +: 8] <= pending[i][pending_head[i]][7:0];
       end else begin
@@ -1128,6 +1145,98 @@ module lerici_sch_tb;
     end
     if (watch_grants < count)
       fail($sformatf("%s: %0d of %0d grants in %0d cycles", queue_name(q), watch_grants, count, limit));
+  endtask
+
+  // cell trace of one output
+  task automatic trace_start(input int output_port);
+    trace_output = output_port;
+    trace_count = 0;
+  endtask
+
+  task automatic trace_wait(input int count);
+    int waited;
+    waited = 0;
+    while (trace_count < count && waited < CELL_CYCLES * (count + 4)) begin
+      @(negedge clk);
+      waited++;
+    end
+    trace_output = -1;
+  endtask
+
+  function automatic string trace_text(int from, int count);
+    string text;
+    text = "";
+    for (int n = from < 0 ? 0 : from; n < trace_count && n < from + count; n++)
+      text = {text, trace_queue[n] < 0 ? $sformatf(" idle@%0d", trace_edge[n])
+                                        : $sformatf(" %0d.%0d@%0d", (trace_queue[n] / 8) % 16, trace_queue[n] % 8, trace_edge[n])};
+    return text;
+  endfunction
+
+  function automatic int trace_find(int q, int from);
+    for (int n = from; n < trace_count; n++)
+      if (trace_queue[n] == q)
+        return n;
+    return -1;
+  endfunction
+
+  // The cells from trace index start on: q is never granted, only the cell at idle_at is idle, and
+  // the grants of the others alternate between two queues (or repeat one queue).
+  function automatic void check_cells(string what, int q, int start, int count, int idle_at, bit alternate);
+    int previous;
+    string problem;
+    if (start < 0 || start + count > trace_count) begin
+      fail($sformatf("%s: %0d cells traced, %0d needed", what, trace_count, start + count));
+      return;
+    end
+    previous = -1;
+    problem = "";
+    for (int n = start; n < start + count && problem == ""; n++) begin
+      if (q >= 0 && trace_queue[n] == q)
+        problem = $sformatf("%s granted again at cycle %0d", queue_name(q), trace_edge[n]);
+      else if (trace_queue[n] < 0 && n - start != idle_at)
+        problem = $sformatf("idle cell at cycle %0d", trace_edge[n]);
+      else if (trace_queue[n] >= 0 && n - start == idle_at)
+        problem = $sformatf("%s granted at cycle %0d, expected an idle cell", queue_name(trace_queue[n]), trace_edge[n]);
+      else if (trace_queue[n] >= 0 && previous >= 0 && (trace_queue[n] == previous) == alternate)
+        problem = $sformatf("%s granted at cycle %0d after %s", queue_name(trace_queue[n]), trace_edge[n], queue_name(previous));
+      if (trace_queue[n] >= 0)
+        previous = trace_queue[n];
+    end
+    if (problem != "")
+      fail($sformatf("%s: %s (input.class@cycle:%s)", what, problem, trace_text(start - 1, count + 1)));
+  endfunction
+
+  // One cell for q, whose empty message is then handled the given number of cycles after the grant.
+  // A message is handled at the earliest two edges after its transfer, four after the grant.
+  task automatic drain_late(input int q, input int delay, output int put);
+    int input_port;
+    int count;
+    int waited;
+    input_port = (q / 8) % 16;
+    count = grant_count[q];
+    @(negedge clk);
+    add_cells(q / 128, input_port, q % 8, 1);
+    while (!last_nonempty[q])
+      @(negedge clk);
+    if (delay > 4)
+      link_hold[input_port] = FOREVER;
+    waited = 0;
+    while (grant_count[q] == count && waited < 200) begin
+      @(negedge clk);
+      waited++;
+    end
+    put = last_accept[q];
+    link_hold[input_port] = put + delay - 2;
+    if (grant_count[q] == count) begin
+      fail($sformatf("%s not granted within 200 cycles", queue_name(q)));
+      link_hold[input_port] = 0;
+      return;
+    end
+    while (last_nonempty[q] && cycle < put + delay)
+      @(negedge clk);
+    link_hold[input_port] = 0;
+    if (last_nonempty[q] || last_time[q] != put + delay - 2)
+      fail($sformatf("empty message of %s transferred at cycle %0d, expected %0d", queue_name(q), last_time[q], put + delay - 2));
   endtask
 
   // workload
@@ -1815,6 +1924,14 @@ module lerici_sch_tb;
     int counts [3];
     int expected [PORTS];
     int start;
+    int head;
+    int other;
+    int put;
+    int parked;
+    int stale;
+    int fresh;
+    int checked;
+    int first;
 
     for (int o = 0; o < PORTS; o++)
       expected[o] = 0;
@@ -1850,7 +1967,7 @@ module lerici_sch_tb;
         fail($sformatf("grants after protocol errors are unequal: %0d %0d %0d", counts[0], counts[1], counts[2]));
     end
 
-    // empty to a LEAVING queue
+    // empty right behind a queue's own empty message
     @(negedge clk);
     add_cells(12, 2, 2, 1);
     add_cells(12, 3, 3, 100000);
@@ -1870,6 +1987,77 @@ module lerici_sch_tb;
     total_cells -= cells[queue_index(12, 3, 3)] - 1;
     cells[queue_index(12, 3, 3)] = 1;
     drain(4000);
+
+    // Non-empty to the parked one of two queues of quantum 1, handled while it is parked, on the edge
+    // where it rejoins as head, and after. It stays LISTED and the two keep alternating.
+    head = queue_index(13, 2, 0);
+    other = queue_index(13, 6, 1);
+    @(negedge clk);
+    add_cells(13, 2, 0, 100000);
+    add_cells(13, 6, 1, 100000);
+    run_cycles(100);
+    trace_start(13);
+    for (int offset = 0; offset < 5; offset++) begin
+      do
+        @(negedge clk);
+      while (last_grant_edge[13] != cycle - 1);
+      parked = turn_queue[13] == head ? other : head;
+      repeat (offset) @(negedge clk);
+      push_raw(13, (parked / 8) % 16, parked % 8, 1'b1);
+      expected[13]++;
+      run_cycles(24);
+    end
+    trace_wait(trace_count + 4);
+    check_cells("non-empty messages to a parked queue", -1, 0, trace_count, -1, 1'b1);
+    for (int n = 0; n < 2; n++) begin
+      total_cells -= cells[n == 0 ? head : other] - 1;
+      cells[n == 0 ? head : other] = 1;
+    end
+    drain(600);
+
+    // The last LISTED queue is dropped from the parking while the list holds only a LEAVING head,
+    // so the list is emptied and a new queue reaches an empty list.
+    parked = queue_index(13, 9, 4);
+    stale = queue_index(13, 2, 0);
+    for (int delay = 9; delay <= 11; delay++) begin
+      fresh = queue_index(13, 11, delay - 9);
+      write_quantum(stale, 3);
+      trace_start(13);
+      @(negedge clk);
+      add_cells(13, 9, 4, 1);
+      @(negedge clk);
+      add_cells(13, 2, 0, 1);
+      while (!last_nonempty[parked])
+        @(negedge clk);
+      link_hold[9] = FOREVER;
+      while (cells[parked] != 0 && trace_count < 20)
+        @(negedge clk);
+      put = last_accept[parked];
+      link_hold[9] = put + delay - 2;
+      while (cycle < put + delay || cycle < pend_until[13])
+        @(negedge clk);
+      link_hold[9] = 0;
+      if (last_nonempty[parked] || last_time[parked] != put + delay - 2)
+        fail($sformatf("empty message of %s transferred at cycle %0d, expected %0d", queue_name(parked), last_time[parked], put + delay - 2));
+      checked = latency_count;
+      add_cells(13, 11, delay - 9, 1);
+      run_cycles(40);
+      trace_wait(trace_count + 1);
+      first = trace_find(parked, 0);
+      if (first < 0 || first + 2 >= trace_count || trace_edge[first] != put
+          || trace_queue[first + 1] != stale || trace_queue[first + 2] != stale) begin
+        fail($sformatf("parked queue dropped into an emptied list: expected grants of %s at cycle %0d and of %s twice after (input.class@cycle:%s)",
+                       queue_name(parked), put, queue_name(stale), trace_text(first - 2, 8)));
+      end else begin
+        for (int n = first + 3; n < trace_count && trace_queue[n] != fresh; n++)
+          if (trace_queue[n] >= 0)
+            fail($sformatf("parked queue dropped into an emptied list: %s granted at cycle %0d", queue_name(trace_queue[n]), trace_edge[n]));
+      end
+      if (latency_count != checked + 1)
+        fail($sformatf("parked queue dropped into an emptied list: message for %s was not measured as one to an empty list", queue_name(fresh)));
+      drain(200);
+    end
+
     for (int o = 0; o < PORTS; o++)
       expect_register(12'h850 + o, expected[o], $sformatf("protocol errors of output %0d after drain", o));
   endtask
@@ -1878,10 +2066,15 @@ module lerici_sch_tb;
   task automatic test_small_lists();
     int a;
     int b;
+    int c;
     int order [24];
+    int edges [24];
     int count;
     int run;
     int expected;
+    int put;
+    int first;
+    int transfer;
 
     // list of one queue: granted every cell
     a = queue_index(1, 3, 0);
@@ -1895,8 +2088,9 @@ module lerici_sch_tb;
 
     // stale entries ahead of a backlogged queue
     // The crossbar serves the inputs in turn from input 0, so the queue that input 15 sends after its
-    // other seven is the last of the 128 appends. Each short queue is moved to the tail by its grant
-    // before its empty message is handled, and waits there as a LEAVING entry that costs an idle cell.
+    // other seven is the last of the 128 appends. Each short queue is parked by its grant. Its empty
+    // message drops it from the parking, unless announcements ahead of it in the staging FIFO delay
+    // the message past the rejoin, and the queue then costs an idle cell as a LEAVING entry.
     a = queue_index(0, 15, 7);
     @(negedge clk);
     for (int i = 0; i < PORTS; i++)
@@ -1928,11 +2122,14 @@ module lerici_sch_tb;
         @(negedge clk);
         if (last_grant_edge[0] == cycle - 1) begin
           order[count] = turn_queue[0];
+          edges[count] = cycle - 1;
           count++;
         end
       end
       run = 1;
       for (int n = 1; n < 24; n++) begin
+        if (edges[n] != edges[n - 1] + CELL_CYCLES)
+          fail($sformatf("list of two: no grant for %0d cells before cycle %0d", (edges[n] - edges[n - 1]) / CELL_CYCLES - 1, edges[n]));
         if (order[n] == order[n - 1]) begin
           run++;
         end else begin
@@ -1946,6 +2143,113 @@ module lerici_sch_tb;
       end
       drain(2000);
     end
+
+    // parked queues on output 13, all three queues of quantum 1 on inputs of their own
+    a = queue_index(13, 9, 4);
+    b = queue_index(13, 2, 0);
+    c = queue_index(13, 6, 1);
+    @(negedge clk);
+    add_cells(13, 2, 0, 100000);
+    run_cycles(20);
+    @(negedge clk);
+    add_cells(13, 6, 1, 100000);
+    run_cycles(60);
+
+    // list of two: the head whose turn ends hands over to the parked queue
+    trace_start(13);
+    trace_wait(12);
+    check_cells("list of two, quantum 1", a, 0, 12, -1, 1'b1);
+
+    // A third queue appended in p1 goes ahead of the queue parked then, so the three run in turn.
+    do
+      @(negedge clk);
+    while ((cycle + 2 - grant_phase + 8) % 4 != 0);
+    transfer = cycle + 2;
+    trace_start(13);
+    add_cells(13, 9, 4, 100000);
+    trace_wait(20);
+    if (last_time[a] != transfer)
+      fail($sformatf("message for %s transferred at %0d instead of %0d", queue_name(a), last_time[a], transfer));
+    if (trace_count < 20 || trace_edge[0] != transfer || trace_queue[2] != a || trace_queue[0] == trace_queue[1]
+        || (trace_queue[1] != b && trace_queue[1] != c)) begin
+      fail($sformatf("list of three: %s appended at cycle %0d is not granted two cells later, ahead of the parked queue (input.class@cycle:%s)",
+                     queue_name(a), transfer + 3, trace_text(0, 6)));
+    end else begin
+      for (int n = 3; n < 20; n++)
+        if (trace_queue[n] != trace_queue[n - 3]) begin
+          fail($sformatf("list of three, quantum 1: %s granted at cycle %0d, expected %s (input.class@cycle:%s)",
+                         trace_queue[n] < 0 ? "nothing" : queue_name(trace_queue[n]), trace_edge[n],
+                         queue_name(trace_queue[n - 3]), trace_text(n - 3, 6)));
+          break;
+        end
+    end
+    total_cells -= cells[a] - 1;
+    cells[a] = 1;
+    run_cycles(80);
+
+    // A queue drained beside two others. An empty message handled before the rejoin six cycles after
+    // the last grant drops it from the parking. One handled on the rejoin edge waits a cycle, so the
+    // queue rejoins, turns LEAVING and costs one idle cell when it reaches the head.
+    for (int delay = 4; delay <= 9; delay++) begin
+      trace_start(13);
+      drain_late(a, delay, put);
+      trace_wait(trace_count + 8);
+      first = trace_find(a, 0);
+      if (first < 0 || trace_edge[first] != put)
+        fail($sformatf("parked queue, message %0d cycles after the last grant: grant of %s at cycle %0d not traced", delay, queue_name(a), put));
+      else
+        check_cells($sformatf("parked queue, empty message handled %0d cycles after its last grant", delay), a, first + 1, 6,
+                    delay < 6 ? -1 : 2, 1'b1);
+      run_cycles(40);
+    end
+
+    // an empty message and at once a non-empty one: the queue leaves the parking and is appended ahead of it
+    trace_start(13);
+    count = grant_count[a];
+    @(negedge clk);
+    add_cells(13, 9, 4, 1);
+    while (grant_count[a] == count && trace_count < 50)
+      @(negedge clk);
+    put = last_accept[a];
+    add_cells(13, 9, 4, 1);
+    while (cycle < put + 3)
+      @(negedge clk);
+    if (last_time[a] != put + 3 || !last_nonempty[a])
+      fail($sformatf("non-empty message of %s transferred at cycle %0d, expected %0d", queue_name(a), last_time[a], put + 3));
+    trace_wait(trace_count + 8);
+    first = trace_find(a, 0);
+    if (first < 0 || trace_edge[first] != put) begin
+      fail($sformatf("parked queue appended again: grant of %s at cycle %0d not traced", queue_name(a), put));
+    end else begin
+      check_cells("parked queue appended again", a, first + 1, 2, -1, 1'b1);
+      if (trace_queue[first + 3] != a)
+        fail($sformatf("parked queue appended again: %s not granted at cycle %0d, ahead of the parked queue",
+                       queue_name(a), put + 3 * CELL_CYCLES));
+      check_cells("parked queue appended again", a, first + 4, 3, -1, 1'b1);
+    end
+    run_cycles(40);
+
+    // Beside a queue of quantum 2 the drained queue rejoins only when that turn ends, eight cycles
+    // after the last grant. A message on that edge waits a cycle and turns the new head LEAVING.
+    total_cells -= cells[c] - 1;
+    cells[c] = 1;
+    run_cycles(40);
+    write_quantum(b, 2);
+    for (int delay = 4; delay <= 9; delay++) begin
+      trace_start(13);
+      drain_late(a, delay, put);
+      trace_wait(trace_count + 8);
+      first = trace_find(a, 0);
+      if (first < 0 || trace_edge[first] != put)
+        fail($sformatf("early rejoin, message %0d cycles after the last grant: grant of %s at cycle %0d not traced", delay, queue_name(a), put));
+      else
+        check_cells($sformatf("early rejoin, empty message handled %0d cycles after the last grant", delay), a, first + 1, 6,
+                    delay < 8 ? -1 : 2, 1'b0);
+      run_cycles(40);
+    end
+    total_cells -= cells[b] - 1;
+    cells[b] = 1;
+    drain(600);
 
     // a LEAVING head receives a non-empty message in every phase
     a = queue_index(4, 2, 3);
