@@ -198,12 +198,18 @@ runs by their case (Lerici-SCH specification, Models).
        ``LISTED`` stays in the list until it reaches the head, where it is
        removed without a grant.
      - medium
-     - Open in this revision. Each stale ``LEAVING`` entry costs its output one
-       cell time. Throughput with every queue backlogged is unaffected, since no
-       queue leaves then, and a list without ``LISTED`` queues is still emptied
-       in one cycle.
-     - reference model case ``case5_stale``, which measures the cost (one idle
-       cell time for each stale entry)
+     - Reduced, still open. A head whose turn ends is parked for about a cell
+       time, and its empty message then takes it out as ``IDLE`` instead of
+       leaving a stale entry. Entries whose empty message comes later, behind
+       a burst of announcements, still cost one cell time each. Throughput
+       with every queue backlogged is unaffected, and a list without
+       ``LISTED`` queues is still emptied in one cycle.
+     - * ``+test=small_lists``, ``FIGURE stale_entry_idle_cells`` (86 before
+         the parking, 10 with it, goal 0) and directed cases of a drained
+         queue whose empty message arrives before, on and after its rejoin
+       * reference model cases ``case5_stale`` and ``case5_small_lists``
+       * ``arbiter_loop_park_hold.trace`` and the parking invariants of the
+         arbiter loop model
    * - S6
      - The head keeps its credit until its empty message is handled, so the next
        grant can name a queue that its input has already reported empty.

@@ -451,9 +451,11 @@ waits for a busy output may pass its younger entry to another output.
 An append and a head move in one cell time
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-When a queue is appended in the same cell time in which the head's turn ends and
-the head moves to the tail, the appended queue is placed first. With the list
-[A, B] and a non-empty message for C, the list becomes [B, C, A].
+A head whose turn ends is parked and rejoins the tail at the end of p0 two cell
+times later, or earlier when the list would otherwise keep a single queue (see
+the Lerici-SCH specification, Parked queues). A queue appended while a head is
+parked is placed ahead of it. With the list [A, B] and a non-empty message for
+C in the cell time in which A's turn ends, the list becomes [B, C, A].
 
 A register write to the head's word
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -493,17 +495,19 @@ outcomes for a message about the head H of a list are given below.
      - If H is removed in this p2, the message stays in the staging FIFO for one
        cycle and then appends H at the tail. Otherwise H returns to ``LISTED`` in
        its place.
-     - As in p0, except that a grant accepted with credit 1 either removes H or
-       moves it to the tail as a ``LEAVING`` entry. Either order is allowed.
+     - As in p0, except that a grant accepted with credit 1 parks H. The
+       message then waits one cycle and makes H ``IDLE``.
    * - p3
      - If H was removed in p2, the message appends it. Otherwise H returns to
        ``LISTED`` and is granted in the next cell time.
-     - H gets no grant in the next cell time and is removed then.
+     - If H was parked in p2, H becomes ``IDLE``. Otherwise H gets no grant in
+       the next cell time and is removed then.
 
 A non-empty message for a ``LEAVING`` queue that is not the head returns it to
-``LISTED`` in its place, and one for an ``IDLE`` queue appends it. A ``LEAVING``
-entry behind the head costs its output one cell time without a grant when it
-reaches the head. When no queue of an output is ``LISTED``, its list is emptied
+``LISTED`` in its place, and one for an ``IDLE`` queue appends it. An empty
+message for a parked queue makes it ``IDLE``, so a queue whose empty message
+arrives before it rejoins costs nothing. A ``LEAVING`` entry behind the head
+costs its output one cell time without a grant when it reaches the head. When no queue of an output is ``LISTED``, its list is emptied
 in one cycle. A non-empty message arriving in that cycle waits one cycle and is
 then appended, and a grant in flight then only charges or refills its credit.
 

@@ -25,8 +25,9 @@ The input-port block sends the current state of a queue whenever it differs
 from the last state it sent. An accepted grant travels to its input and pops a
 cell. A grant that names an empty queue pops nothing and sends nothing. The
 arbiter keeps its list as an ordered array, grants the head with a
-nondeterministic last-cell bit, removes a LEAVING head and empties a list with
-no LISTED queue in one step. One clk reset may occur at any time. It clears
+nondeterministic last-cell bit, removes a LEAVING queue at the head or from
+any later place (which covers a parked queue taken out by its empty message)
+and empties a list with no LISTED queue in one step. One clk reset may occur at any time. It clears
 links, crossbar, FIFOs, lists and grants, and the input-port blocks then
 announce every non-empty queue again.
 
@@ -53,8 +54,8 @@ Arbiter loop model
 an SRAM of three words, a staging FIFO of two entries and quanta of 1 and 2.
 The pickers are reduced to a nondeterministic accept bit in p1. The model
 holds the cell phase, the queue states, the head and tail registers, the head
-word registers (next, credit, quantum), the SRAM read data, the deferred tail
-link, the grant in flight and a pending register write. It has exactly these
+word registers (next, credit, quantum), the SRAM read data, two parking
+registers, the grant in flight and a pending register write. It has exactly these
 write slots:
 
 .. list-table::
@@ -63,7 +64,7 @@ write slots:
    * - Edge
      - Write
    * - end of p0
-     - tail link of the head that moved in the previous cell
+     - tail link of the parked queue that rejoins
    * - end of p1, end of p2
      - append, or a register write of a quantum (the register write wins the slot)
    * - end of p3
@@ -81,11 +82,21 @@ emptied with a grant in flight, that grant's head and tail update is
 cancelled and its accept only charges the credit. A removal in flight is
 dropped by the emptying in the same way.
 
+A head whose turn ends is parked as the specification states: it rejoins at
+the tail at the end of p0 when both parking registers are full, or becomes head
+and tail at the end of p2 when the list would otherwise keep or lose its only
+queue, and an empty message takes it out of the parking as ``IDLE``. A message
+for the head on a p2 edge that may park or remove it, and one for the queue
+that leaves the parking on the current edge, stays in the FIFO for one cycle.
+
 The model checks the following:
 
-* a walk from the head along the SRAM links (with the deferred tail link
-  applied) visits every LISTED or LEAVING queue once, ends at the tail, and
-  matches the order of a reference list updated by appends, moves and removals,
+* a walk from the head along the SRAM links, followed by the parking
+  registers, visits every LISTED or LEAVING queue once, ends at the tail, and
+  matches the order of a reference list updated by appends, parks, rejoins and
+  removals,
+* every parked queue is LISTED, and the list is not empty while a queue is
+  parked,
 * in p1 and p2 the head word registers equal the SRAM word, and in p3 their
   link does,
 * no backlogged queue is lost and no unexpected message reaches the arbiter,
@@ -111,13 +122,13 @@ Run with ``make model`` on 4 threads:
      - Result
    * - status_messages
      - 3,675,304
-     - 28,075,924
-     - 134
+     - 29,192,016
+     - 135
      - no error
    * - arbiter_loop
-     - 4,040,946
-     - 12,671,721
-     - 71
+     - 2,599,758
+     - 8,377,263
+     - 48
      - no error
 
 With a staging FIFO of two entries and two cells per queue the status-message
@@ -157,6 +168,11 @@ fails, and its trace is kept in ``tests/cases/``:
      - p3 read returns the old credit of a head that stays at the head
      - head word registers match the SRAM word
      - ``arbiter_loop_read_forward.trace``
+   * - ``FIX_PARK_HOLD``
+     - empty message for the head taken on the edge that parks it, which leaves
+       a LEAVING queue parked
+     - every parked queue is LISTED
+     - ``arbiter_loop_park_hold.trace``
    * - ``FIX_EMPTY_GRANT``
      - input sends a second empty message for a grant that names an empty queue
      - unexpected message (empty message for a queue that is not LISTED)
@@ -166,6 +182,10 @@ fails, and its trace is kept in ``tests/cases/``:
      - no backlogged queue is lost
      - ``status_messages_reannounce.trace``
 
+``FIX_PARK_HOLD`` also turns off the hold of a message for a queue that leaves
+the parking, but the search stops at the first hazard, so only the hold at a
+park has a trace.
+
 Reference model
 ---------------
 
@@ -173,9 +193,13 @@ Reference model
 transport is cycle-accurate: request links with two-entry buffers and
 registered ready, the crossbar with its younger-entry rule and round-robin
 pointer, staging FIFOs of 8 entries (the RTL uses 4), appends in p1 and p2 only,
-and grant delivery at the end of p2. Grants, accepts and list updates run once
-per cell in p0, p1 and p2, and removals, list emptying and held messages follow
-the loop model. A removal in flight is dropped when the list is emptied, which
+and grant delivery at the end of p2. The input-port block transfers the message
+that a grant causes on the second edge after the grant link edge, as the
+testbench does (``--response``). Grants, accepts and list updates run once per
+cell in p0, p1 and p2, and removals, list emptying, parked queues and held
+messages follow the loop model. ``--park-depth`` sets the number of parking
+registers (2 in the design, 0 for the earlier rule that linked a head at the
+tail at once). A removal in flight is dropped when the list is emptied, which
 is a choice of the models that the arbiter follows. With every queue
 backlogged no message flows after the lists have filled, so a cell whose
 decisions will repeat unchanged is skipped ahead to the next credit that runs
@@ -214,13 +238,20 @@ The cases are the following:
   granting input 3 one-cell turns,
 * ``burst_latency``: input 0 announces one-cell queues to all 16 empty outputs,
 * ``case5_stale``: output 7 gets 127 one-cell queues and then a backlogged one,
-  all at quantum 1.
+  all at quantum 1,
+* ``case5_small_lists``: the testbench's case of ``+test=small_lists``, in
+  which output 0 gets 127 one-cell queues and the queue of input 15, class 7
+  with 8 cells in one burst, counting the idle cell times between that queue's
+  first and second grant, from each of the four cell phases,
+* ``order_two``, ``order_three``: lists of two and three queues at quantum 1,
+  which must be served in strict round-robin order.
 
 Tiered picker
 ~~~~~~~~~~~~~
 
 Made by ``python3 model/reference.py --case CASE --policy tier_64 --seed 1
---rounds 8`` for each case, which takes 1 to 16 s a case:
+--rounds 8`` for each case, with two parking registers, which takes 1 to 18 s
+a case:
 
 .. list-table::
    :header-rows: 1
@@ -231,10 +262,10 @@ Made by ``python3 model/reference.py --case CASE --policy tier_64 --seed 1
      - Window grant % min
      - Window share error %
    * - fill_output_fastest_q1
-     - 90.30
+     - 91.27
      - 0.000
-     - 91.98
-     - 0.51
+     - 91.80
+     - 0.54
    * - fill_output_fastest_q64
      - 100.00
      - 0.000
@@ -246,29 +277,29 @@ Made by ``python3 model/reference.py --case CASE --policy tier_64 --seed 1
      - 0.00
      - 700.00
    * - fill_output_fastest_mixed
-     - 89.40
+     - 90.37
      - 0.000
      - 57.47
      - 969.67
    * - fill_random_q1
-     - 88.81
+     - 89.20
      - 0.000
-     - 89.43
-     - 0.25
+     - 89.19
+     - 0.19
    * - fill_random_q64
-     - 88.35
+     - 88.66
      - 0.000
      - 86.24
-     - 12.80
+     - 12.63
    * - fill_random_q4095
      - 88.28
      - 0.000
      - 61.09
      - 536.20
    * - fill_random_mixed
-     - 87.40
+     - 88.11
      - 0.000
-     - 79.84
+     - 79.85
      - 298.47
    * - case3_output_fastest
      - 99.91
@@ -281,13 +312,18 @@ Made by ``python3 model/reference.py --case CASE --policy tier_64 --seed 1
      - 0.00
      - 100.00
    * - case3_random
-     - 85.92
+     - 92.08
      - 0.000
      - 59.24
      - 166.45
 
-With seeds 2 and 3, ``fill_random_mixed`` gives 88.93% and 88.33%. The other
-cases give the same results as with the earlier picker:
+With no parking registers the model gives the figures of the earlier rule, in
+which ``fill_random_mixed`` gave 87.40%, ``case3_random`` 85.92% and
+``fill_output_fastest_q1`` 90.30%, and with seeds 2 and 3 ``fill_random_mixed``
+gave 88.93% and 88.33%. The figures move with the parking because a queue
+appended during the fill goes ahead of the parked queues, so the lists leave
+the fill in another order. The other cases give the same latencies as with the
+earlier picker and rule:
 
 .. list-table::
    :header-rows: 1
@@ -301,8 +337,12 @@ cases give the same results as with the earlier picker:
    * - burst_latency
      - 6, 8, 9, 10, 11, 12, 13, 14, 15, 16, 17, 18, 19, 20, 21 and 23 cycles
    * - case5_stale
-     - 123 of the next 314 cell times idle, one for each stale LEAVING entry
-       that reaches the head
+     - 46 of the next 237 cell times idle (123 of 314 with no parking)
+   * - case5_small_lists
+     - 9 or 10 idle cell times between the two grants, by start phase (85 or
+       86 with no parking, as in the testbench before the parking)
+   * - order_two, order_three
+     - B A B A and B C A B C A, strict round robin
 
 The latencies above 12 cycles are those that the latency rule of the
 specification allows. Counting, as the testbench does, the cell times from 6
@@ -316,8 +356,9 @@ the model's ``Switch`` class, which is not kept.
 Earlier picker
 ~~~~~~~~~~~~~~
 
-Made by ``python3 model/reference.py --summary`` (policy ``contract``, seed 1,
-two whole rounds, 16 s). The bold figures miss 85%.
+Made by ``python3 model/reference.py --summary --park-depth 0`` (policy
+``contract``, seed 1, two whole rounds, 16 s), before the parking was added.
+The bold figures miss 85%.
 
 .. list-table::
    :header-rows: 1
@@ -393,8 +434,9 @@ With quanta mixed at random per queue the earlier picker misses 85% on some
 outputs (77.1% to 82.1% over three rounds with seeds 1 to 3). The loss comes from
 a third output whose head is on an input that already holds two long turns. It
 waits, refused, for a whole turn. The tiers for short grants remove that wait,
-and the tiered picker meets 85% in every case over 8 whole rounds, with 85.92%
-for ``case3_random`` as the narrowest.
+and the tiered picker meets 85% in every case over 8 whole rounds. Before the
+parking the narrowest case was ``case3_random`` with 85.92%, and with the
+parking it is ``fill_random_mixed`` with 88.11%.
 
 The dropped policies were run in the same way (``--case CASE --policy POLICY
 --seed 1 --rounds 8``):
@@ -420,6 +462,16 @@ The dropped policies were run in the same way (``--case CASE --policy POLICY
    * - ``short_64``
      - fill_output_fastest_q64
      - 64.13% (61.85% over two rounds)
+
+A substitute grant (``--substitute``), which grants the oldest parked queue
+in place of a ``LEAVING`` head, was tried with two parking registers and
+dropped. It brings ``case5_small_lists`` from 9 or 10 idle cell times to 0,
+but only because the backlogged queue, which is parked, and queues that have
+just drained are granted in those cell times. Grants that carry no cell rose
+from 20 to 61 in that case, ``case5_stale`` carried its 191 cells in the same
+237 cell times, and a parked queue was granted beyond its quantum while
+another backlogged queue waited in the list. The throughput, latency and order
+cases did not change with it.
 
 The first-grant bit is needed for ``case4_latency``. Without it the queue
 waits for one of the held turns to end (16,315 to 16,346 cycles). When other

@@ -33,7 +33,9 @@ The block differs from the paper in three ways. An input accepts at most two
 grants per cell time, chosen by its accept picker. A refused grant costs no
 credit, so the same queue is granted again in the next cell time. A queue that
 becomes empty keeps its remaining credit instead of losing it, and is refilled
-only when its credit runs out.
+only when its credit runs out. A queue whose turn ends rejoins the tail about
+one cell time later, so that a queue that has just drained does not take a turn
+without cells.
 
 Data flow
 ~~~~~~~~~
@@ -158,9 +160,9 @@ implied by the link. Each arbiter holds a 2-bit state for each of its 128 queues
      - ``LISTED``, appended at the tail
      - protocol error, no change
      - (never at the head)
-   * - ``LISTED`` (in the list, backlogged)
+   * - ``LISTED`` (in the list or parked, backlogged)
      - protocol error, no change
-     - ``LEAVING``
+     - ``LEAVING``, or ``IDLE`` when parked
      - granted
    * - ``LEAVING`` (in the list after an empty message)
      - ``LISTED``, keeps its place
@@ -176,6 +178,46 @@ message never waits behind one for a busy output.
 When no queue of an arbiter is ``LISTED``, the arbiter empties its list in one
 cycle by setting every ``LEAVING`` queue to ``IDLE``. A new message is then
 never queued behind stale entries.
+
+Parked queues
+~~~~~~~~~~~~~
+
+A head whose turn ends is not linked behind the tail at once. It is parked in
+one of two registers, which keep the parked queues in the order they came, and
+rejoins the list from there. A queue that had one cell left drains with the
+grant that ends its turn, and its empty message is handled at the earliest in
+p3 of the next cell time (second review, case 6). The message then finds the
+queue parked and makes it ``IDLE`` at once, so the queue never rejoins the list
+and costs its output no cell time.
+
+A parked queue is always ``LISTED`` and counts as the end of the list. The
+parking follows these rules:
+
+* On the edge that ends p0, when two queues are parked, the older one is linked
+  behind the tail through the p0 write slot and becomes the tail. A queue parked
+  at the end of p2 in cell time ``t`` therefore rejoins at the end of p0 in cell
+  time ``t+2``.
+* When the head leaves the list at the end of p2 while it is also the tail, and
+  no queue is appended on that edge, the older parked queue becomes head and
+  tail on that edge. A head whose turn ended is then parked in its place rather
+  than kept at the head, so lists of one or two backlogged queues keep their
+  round-robin order. The list is therefore never empty while a queue is parked.
+* An empty message for a parked queue makes it ``IDLE`` and takes it out of the
+  parking. A non-empty message for it is a protocol error, as for any ``LISTED``
+  queue.
+* A queue appended by a message is linked at the tail at once, ahead of the
+  parked queues.
+* A list rebuild clears the parking first and appends the parked queues with
+  the others. Emptying finds no parked queue, since it needs every queue to be
+  other than ``LISTED``.
+
+A message for the head on an edge that ends p2 and may park or remove it waits
+one cycle in the staging FIFO, and so does a message for a queue that leaves the
+parking on the current edge. It then acts on the parked queue, or on the queue
+in the list, by the table above. A ``LEAVING`` entry can still reach the list
+when its empty message comes after the queue has rejoined, for example behind
+announcements that fill the staging FIFO, and it then costs its output one cell
+time when it reaches the head.
 
 SRAM word and codes
 -------------------
@@ -354,9 +396,9 @@ then, so a non-empty message handled in p0 or p1 keeps it at the head, to be
 granted in the next cell time.
 
 In p2 a refused grant changes nothing. An accepted grant decrements the credit.
-When the credit was 1, the credit is refilled to the quantum and the queue moves
-to the tail, or leaves the list if it is ``LEAVING`` by then. A list of one
-queue keeps that queue at the head.
+When the credit was 1, the credit is refilled to the quantum and the queue is
+parked, or leaves the list if it is ``LEAVING`` by then. A list of one queue
+keeps that queue at the head when no queue is parked.
 
 Write slots
 ~~~~~~~~~~~
@@ -371,7 +413,7 @@ time are assigned.
    * - Write at the end of
      - Use
    * - p0
-     - link of the old tail, for a head that moved in the previous cell time
+     - link of the tail, for a parked queue that rejoins
    * - p1
      - append (link of the current tail)
    * - p2
@@ -385,9 +427,8 @@ messages in any cycle. A register-port write of a quantum takes the p2 slot from
 an append. The read port is used by the loop on the edge that ends p3 and is
 free for register-port reads on the other edges.
 
-When a head moves to the tail and a queue is appended in the same cell time,
-both write a tail link. The appended queue is placed first and the moving head
-behind it.
+An appended queue is linked at the tail at once and therefore goes ahead of
+the parked queues, including a head parked in the same cell time.
 
 The 128-cycle initialization after a ``clk`` reset uses every write slot, and
 the list rebuild after an uncorrectable link error uses the slots while the loop
@@ -401,8 +442,8 @@ the whole cell time. The read that ends p3 loads them, and every later write to
 the head's word also updates them. These writes are:
 
 * an append to a list of one queue, which writes the head's own link,
-* the tail link of a move whose new head is the old tail, written at the end of
-  the p0 that follows the read of the new head,
+* the tail link of a rejoin while the head is also the tail, written at the end
+  of p0,
 * a register-port write of the head's quantum, which the loop's own p3 write then
   carries.
 
@@ -417,7 +458,7 @@ error check is made in such a cell time, since nothing is read.
 A register-port write that hits the head's word lands on the same edge as the
 p2 charge. The reloaded credit replaces the charged one, so the grant accepted
 in that cell time costs no credit. An accepted grant with ``last`` set still
-moves the head to the tail.
+parks the head.
 
 Accept picker
 -------------
@@ -466,8 +507,8 @@ with quanta of 1, 64 and 4095 mixed at random, a picker with only tiers 1, 4
 and 5 leaves the worst output a grant in 77% to 82% of cell times. A short turn
 whose head sat on an input holding two long turns waited for a whole long turn.
 With the five tiers the worst output reaches 87% to 89% over 8 whole list
-rounds, and lists filled in one order stay at 100% with quanta of 64 and 4095,
-so R1 does not return. The runs are listed in Models, Reference model.
+rounds (88% to 90% with the parked queues), and lists filled in one order stay
+at 100% with quanta of 64 and 4095, so R1 does not return. The runs are listed in Models, Reference model.
 
 Four other pickers were tried in the reference model and dropped. One held
 output per input leaves the worst output at 84.6% with mixed quanta. Releasing a
@@ -540,7 +581,7 @@ the cell times in which the input's grant link carried two slots that name
 other queues.
 
 The testbench run ``+test=latency`` (seed 1, in the sign-off bench check)
-checked 946 qualifying messages. The 944 that met no such cell time were granted
+checked 937 qualifying messages. The 935 that met no such cell time were granted
 within 9 cycles (``FIGURE empty_list_latency_cycles``), and the 2 that met one
 within 11 cycles (``FIGURE empty_list_latency_shared_input_cycles``).
 
@@ -620,13 +661,24 @@ the loop and the pickers. They are settled as follows.
    in the same cell time. When three or more first grants meet at one input, the
    latency rule of Latency to grant applies.
 5. A ``LEAVING`` entry left in a list that still has ``LISTED`` queues is removed
-   only when it reaches the head. Each such entry costs its output one cell time
-   without a grant. This is not fixed in this revision and stays an open
-   limitation. The testbench builds the case on output 0 in ``+test=small_lists``
-   and reports ``FIGURE stale_entry_idle_cells`` (86 idle cell times of the 87
-   between two grants of the backlogged queue), against a goal of 0. Throughput with every queue backlogged is unaffected, because no
-   queue leaves then, and the latency limit is unaffected, because a list without
-   ``LISTED`` queues is emptied in one cycle.
+   only when it reaches the head, and costs its output one cell time without a
+   grant. The parked queues (see Parked queues) remove the usual cause, a queue
+   that drains with the grant ending its turn, since its empty message then
+   finds it parked. The case stays open where empty messages are late. The
+   testbench builds it on output 0 in ``+test=small_lists``, where 128 queues
+   are announced at once and the empty messages of the queues granted meanwhile
+   wait behind the announcements in the staging FIFO for many cell times. It
+   reports ``FIGURE stale_entry_idle_cells``, which fell from 86 to 10 idle cell
+   times between two grants of the backlogged queue, against a goal of 0.
+   Clearing the rest needs empty messages to overtake announcements on their
+   way to the arbiter, which is not done in this revision. A grant to the
+   oldest parked queue in place of a ``LEAVING`` head was tried in the
+   reference model and dropped: it reaches 0 in that case only by granting the
+   backlogged queue and queues that have already drained in the idle cell
+   times, which adds grants that carry no cell and serves the parked queue
+   beyond its quantum. Throughput with every queue backlogged is unaffected,
+   because no queue leaves then, and the latency limit is unaffected, because a
+   list without ``LISTED`` queues is emptied in one cycle.
 6. A grant may name a queue that its input has already reported empty, because
    the head keeps its credit until the empty message is handled. The input-port
    block then pops nothing, sends an idle cell and sends no second empty
@@ -641,8 +693,8 @@ Outline
 The outline is sized by the floorplan from the synthesized area, for 50%
 utilization of standard cells and macros and a height 1.4 times the width. Flops
 are counted at the size of the scan flops that replace them after the floorplan.
-The figures below are those of the flow's synthesis run after the picker change
-(81,272 cells).
+The figures below are those of the flow's synthesis run with the parked queues
+(82,672 cells).
 
 .. list-table::
    :header-rows: 1
@@ -651,22 +703,24 @@ The figures below are those of the flow's synthesis run after the picker change
    * - Item
      - Area (um²)
    * - standard cells, flops counted as scan flops
-     - 10,538
+     - 10,660
    * - SRAM macros, 16 x 8.36 x 33.6 um
      - 4,494
    * - sensor, 20 x 14 um
      - 280
    * - total
-     - 15,312
+     - 15,434
    * - core at 50% utilization
-     - 30,624
+     - 30,868
 
-A width ``W`` with ``1.4 W²`` = 30,624 um² gives ``W`` = 147.9 um. A margin of
-1.08 um on every side is added for the pins, and the die width is rounded down
-to the 0.432 um placement grid, which gives 149.904 um. The die height is 1.4
-times that, rounded down to the 2.16 um grid, which gives 209.52 um. The core
-inside the margin is 147.744 x 207.36 um (30,636 um²) and is filled to 47.8%
-before the scan flops are swapped in. The plan's estimate of 7,000 um² of
+A width ``W`` with ``1.4 W²`` = 30,868 um² gives ``W`` = 148.5 um. A margin of
+1.08 um on every side is added for the pins, and the die width is rounded to
+the nearest step of the 0.432 um placement grid, which gives 150.768 um. The
+die height is 1.4 times that, rounded to the nearest step of the 2.16 um grid,
+which gives 211.68 um. The core inside the margin is 148.608 x 209.52 um
+(31,136 um²) and is filled to 47.4% before the scan flops are swapped in. At
+the RTL freeze, with 81,272 cells and 10,538 um² of standard cells, the die was
+149.904 x 209.52 um. The plan's estimate of 7,000 um² of
 standard cells gave a core of 128 x 179 um. The first placement, made before the
 picker change with 9,800 um² of standard cells, had a die of 146.448 x 205.2 um
 (``runs/placement.rst``).
@@ -948,3 +1002,22 @@ size, which gives 10,538 um² of cells and 4,774 um² of macros, and at 50%
 utilization with a height 1.4 times the width the die is 149.904 x 209.52 um
 (core 147.744 x 207.36 um). From the freeze on, coverage runs in CI, and a
 change of the RTL needs a reason from a report, a review or a failing test.
+
+Changes after the freeze
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 46 40
+
+   * - Commit
+     - Change
+     - Reason
+   * - a3787ab
+     - parked queues in ``output_arbiter``
+     - the stale-entry goal failed in the sign-off run (86 idle cell times,
+       second review case 5)
+
+With the parked queues synthesis gives 82,672 cells and 14,653.6 um² with the
+macros, and the floorplan's die grows to 150.768 x 211.68 um (core 148.608 x
+209.52 um).
