@@ -23,7 +23,8 @@ puts "eco: setup $setup_slack, hold $hold_slack, slew $slew_misses, capacitance 
 # repair round
 # Only new and resized cells may move: the rest are locked around legalisation, and
 # only the nets whose pins changed lose their wires before the incremental route.
-if {$setup_slack < 0 || $hold_slack < 0 || $slew_misses > 0 || $capacitance_misses > 0} {
+set hold_floor [expr {$::env(ECO_HOLD_FLOOR) * 1e-12}]
+if {$setup_slack < 0 || $hold_slack < $hold_floor || $slew_misses > 0 || $capacitance_misses > 0} {
     set locked {}
     foreach inst [$block getInsts] {
         if {[$inst getPlacementStatus] eq "PLACED"} {
