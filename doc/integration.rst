@@ -1,7 +1,7 @@
 Lerici-SCH integration notes
 ============================
 
-Lerici-SCH is a flat hard block of 149.904 x 209.52 um in the ASAP7 kit, placed
+Lerici-SCH is a flat hard block of 150.768 x 211.68 um in the ASAP7 kit, placed
 twice on the chip, once per crossbar plane. Its request and grant pins face the
 input-port blocks on the west edge, its crossbar setting pins face the crossbar
 block on the east edge, and the register port, clocks, resets and scan are on
