@@ -77,9 +77,11 @@ runs by their case (Lerici-SCH specification, Models).
        If the tail link 9.next = 5 is written after the read of 9, 9 later moves
        with next = 0, an ``IDLE`` queue becomes head and queue 5 is lost.
      - medium
-     - Write slots are assigned (credit at the end of p3, tail link at the end
-       of the next p0, appends at the end of p1 and p2), and a link write to the
-       head also updates the head registers.
+     - Write slots are assigned (credit at the end of p3, the tail link of a
+       parked queue that rejoins at the end of p0, appends at the end of p1 and
+       p2), and a link write to the head also updates the head registers. With
+       the parked queues, 5 is parked and becomes head again when 9's turn
+       ends, so this list writes no tail link at all.
      - * Murphi model of the arbiter loop, ``arbiter_loop_r5.trace`` and
          ``arbiter_loop_read_forward.trace``
        * ``+test=small_lists``
