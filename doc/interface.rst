@@ -495,8 +495,11 @@ outcomes for a message about the head H of a list are given below.
      - If H is removed in this p2, the message stays in the staging FIFO for one
        cycle and then appends H at the tail. Otherwise H returns to ``LISTED`` in
        its place.
-     - As in p0, except that a grant accepted with credit 1 parks H. The
-       message then waits one cycle and makes H ``IDLE``.
+     - As in p0, except that the message waits one cycle when a grant with
+       credit 1 is in flight. If that grant is accepted, H is parked and the
+       message makes it ``IDLE``, or, when H is alone in the list with nothing
+       parked, H stays at the head, becomes ``LEAVING`` and is removed in the
+       next cell time.
    * - p3
      - If H was removed in p2, the message appends it. Otherwise H returns to
        ``LISTED`` and is granted in the next cell time.
