@@ -38,7 +38,7 @@ export SDC_HELPER_DIR = /opt/signoff
 export SYNTH_NETLIST = $(RESULTS_DIR)/synth.v
 export SYNTH_STAGES = $(RESULTS_DIR)/synth_stages
 export SYNTH_EFFORT SYNTH_SEED PORT_BUFFER DONT_USE_CELLS
-export CORE_UTILIZATION CORE_ASPECT_RATIO CORE_MARGIN PLACE_SITE PLACE_GRID_X PLACE_GRID_Y
+export DIE_WIDTH DIE_HEIGHT CORE_UTILIZATION MAX_UTILIZATION CORE_ASPECT_RATIO CORE_MARGIN PLACE_SITE PLACE_GRID_X PLACE_GRID_Y
 export WEST_BAND EAST_BAND SENSOR_INSTANCE SENSOR_CHANNEL SENSOR_HALO SENSOR_BLOCKED_LAYERS
 export MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y IO_PLACER_H IO_PLACER_V
 export MIN_ROUTING_LAYER MIN_CLK_ROUTING_LAYER MAX_ROUTING_LAYER
@@ -70,7 +70,7 @@ define run_stage
 endef
 
 SYNTH_VARS = DESIGN_NAME STAGING_DEPTH ASAP7_USE_VT SYNTH_EFFORT SYNTH_SEED PORT_BUFFER DONT_USE_CELLS SYNTH_LIBS
-FLOORPLAN_VARS = CORE_UTILIZATION CORE_ASPECT_RATIO CORE_MARGIN PLACE_SITE PLACE_GRID_X PLACE_GRID_Y \
+FLOORPLAN_VARS = DIE_WIDTH DIE_HEIGHT MAX_UTILIZATION CORE_MARGIN PLACE_SITE PLACE_GRID_X PLACE_GRID_Y \
     WEST_BAND EAST_BAND SENSOR_INSTANCE SENSOR_CHANNEL SENSOR_HALO SENSOR_BLOCKED_LAYERS \
     MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y IO_PLACER_H IO_PLACER_V LEF_FILES
 PDN_VARS = TAP_CELL_NAME TAPCELL_DISTANCE M8_RESISTANCE M8_CAPACITANCE M9_RESISTANCE M9_CAPACITANCE
@@ -139,6 +139,13 @@ check-floorplan-fails:
 	! python3 $(SCRIPTS_DIR)/check_floorplan.py --def tests/cases/bad_floorplan.def --settings $(FLOW_DIR)/settings.mk \
 	    --lef $(LEF_FILES)
 
+# the check seen to fail on a grown outline
+check-outline-fails: $(RESULTS_DIR)/repair.odb
+	sed 's/^DIEAREA .*/DIEAREA ( 0 0 ) ( 155088 216000 ) ;/' $(RESULTS_DIR)/repair.def > $(RESULTS_DIR)/grown_outline.def
+	! python3 $(SCRIPTS_DIR)/check_floorplan.py --def $(RESULTS_DIR)/grown_outline.def --settings $(FLOW_DIR)/settings.mk \
+	    --lef $(LEF_FILES) > $(RESULTS_DIR)/grown_outline.log
+	grep 'not the fixed outline' $(RESULTS_DIR)/grown_outline.log
+
 # the flow's checks seen to fail on an unconstrained output, a misplaced macro,
 # a cut supply and a constraint that names nothing
 check-flow-fails: $(RESULTS_DIR)/repair.odb
@@ -156,6 +163,7 @@ ci-layout:
 	$(MAKE) repair
 	$(MAKE) check-floorplan
 	$(MAKE) check-floorplan-fails
+	$(MAKE) check-outline-fails
 	$(MAKE) check-flow-fails
 	$(MAKE) equiv
 	signoff run signoff/$(DESIGN_NAME).toml --early $(RESULTS_DIR)/repair.def
@@ -165,7 +173,7 @@ clean:
 
 FORCE:
 
-.PHONY: check-flow-fails run-script synth floorplan pdn scan_swap place scan_stitch repair picture check-floorplan check-floorplan-fails ci ci-function ci-layout clean FORCE
+.PHONY: check-flow-fails run-script synth floorplan pdn scan_swap place scan_stitch repair picture check-floorplan check-floorplan-fails check-outline-fails ci ci-function ci-layout clean FORCE
 .SECONDARY:
 
 # model checking, outside CI

@@ -690,11 +690,14 @@ Floorplan
 Outline
 ~~~~~~~
 
-The outline is sized by the floorplan from the synthesized area, for 50%
-utilization of standard cells and macros and a height 1.4 times the width. Flops
-are counted at the size of the scan flops that replace them after the floorplan.
-The figures below are those of the flow's synthesis run with the parked queues
-(82,672 cells).
+The outline is fixed at 150.768 x 211.68 um (31,915 um²). It was sized once,
+from the flow's synthesis run with the parked queues (82,672 cells), for 50%
+utilization of standard cells and macros and a height 1.4 times the width, and
+the flow takes it as a setting (``DIE_WIDTH``, ``DIE_HEIGHT``). A later netlist
+changes the utilization and never the outline. The floorplan stops when a
+netlist would fill more than 62% of the core, which is the placement density
+limit. Flops are counted at the size of the scan flops that replace them after
+the floorplan.
 
 .. list-table::
    :header-rows: 1
@@ -718,12 +721,12 @@ A width ``W`` with ``1.4 W²`` = 30,868 um² gives ``W`` = 148.5 um. A margin of
 the nearest step of the 0.432 um placement grid, which gives 150.768 um. The
 die height is 1.4 times that, rounded to the nearest step of the 2.16 um grid,
 which gives 211.68 um. The core inside the margin is 148.608 x 209.52 um
-(31,136 um²) and is filled to 47.4% before the scan flops are swapped in. At
-the RTL freeze, with 81,272 cells and 10,538 um² of standard cells, the die was
-149.904 x 209.52 um. The plan's estimate of 7,000 um² of
-standard cells gave a core of 128 x 179 um. The first placement, made before the
-picker change with 9,800 um² of standard cells, had a die of 146.448 x 205.2 um
-(``runs/placement.rst``).
+(31,136 um²) and was filled to 47.4% by that netlist before the scan flops were
+swapped in. Before the outline was fixed it followed each netlist. The first
+RTL freeze (81,272 cells, 10,538 um² of standard cells) gave a die of 149.904 x
+209.52 um, the plan's estimate of 7,000 um² of standard cells a core of 128 x
+179 um, and the first placement, made before the picker change with 9,800 um² of
+standard cells, a die of 146.448 x 205.2 um (``runs/placement.rst``).
 
 Bands and macros
 ~~~~~~~~~~~~~~~~

@@ -12,7 +12,20 @@ set_parasitics
 set block [ord::get_db_block]
 set db [ord::get_db]
 
-# area to plan for
+# outline
+foreach lib [$db getLibs] {
+    set found [$lib findSite $::env(PLACE_SITE)]
+    if {$found ne "NULL"} { set site $found }
+}
+set site_width [microns [$site getWidth]]
+set row_height [microns [$site getHeight]]
+set margin $::env(CORE_MARGIN)
+set die_width $::env(DIE_WIDTH)
+set die_height $::env(DIE_HEIGHT)
+set core_right [expr {$margin + floor(($die_width - 2 * $margin) / $site_width) * $site_width}]
+set core_top [expr {$margin + floor(($die_height - 2 * $margin) / $row_height) * $row_height}]
+
+# utilization of the fixed outline
 # Flops are counted at the size of their scan twins, which replace them after the floorplan.
 set cell_area 0.0
 set macro_area 0.0
@@ -29,22 +42,13 @@ foreach inst [$block getInsts] {
     }
     set cell_area [expr {$cell_area + $area}]
 }
-set core_area [expr {($cell_area + $macro_area) / ($::env(CORE_UTILIZATION) / 100.0)}]
-puts "floorplan: cells [format %.0f $cell_area] um2 with scan, macros [format %.0f $macro_area] um2"
-
-# outline
-foreach lib [$db getLibs] {
-    set found [$lib findSite $::env(PLACE_SITE)]
-    if {$found ne "NULL"} { set site $found }
+set utilization [expr {100.0 * ($cell_area + $macro_area) / (($core_right - $margin) * ($core_top - $margin))}]
+puts "floorplan: cells [format %.0f $cell_area] um2 with scan, macros [format %.0f $macro_area] um2,\
+    utilization [format %.1f $utilization]%"
+if {$utilization > $::env(MAX_UTILIZATION)} {
+    error "floorplan: the netlist fills [format %.1f $utilization]% of the fixed outline, over $::env(MAX_UTILIZATION)%"
 }
-set site_width [microns [$site getWidth]]
-set row_height [microns [$site getHeight]]
-set margin $::env(CORE_MARGIN)
-set core_width [expr {sqrt($core_area / $::env(CORE_ASPECT_RATIO))}]
-set die_width [snap [expr {$core_width + 2 * $margin}] $::env(PLACE_GRID_X)]
-set die_height [snap [expr {$die_width * $::env(CORE_ASPECT_RATIO)}] $::env(PLACE_GRID_Y)]
-set core_right [expr {$margin + floor(($die_width - 2 * $margin) / $site_width) * $site_width}]
-set core_top [expr {$margin + floor(($die_height - 2 * $margin) / $row_height) * $row_height}]
+
 initialize_floorplan -site $::env(PLACE_SITE) \
     -die_area [list 0 0 $die_width $die_height] \
     -core_area [list $margin $margin $core_right $core_top]

@@ -11,9 +11,14 @@ PORT_BUFFER = BUFx2_ASAP7_75t_L
 DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQ* DHL* DLL*
 
 # floorplan
-CORE_UTILIZATION = 50
-CORE_ASPECT_RATIO = 1.4
+# The outline was sized once, at the RTL freeze, for 50% utilization and a
+# height 1.4 times the width. A later netlist changes the utilization, never the outline.
+DIE_WIDTH = 150.768
+DIE_HEIGHT = 211.68
 CORE_MARGIN = 1.08
+CORE_UTILIZATION = 50
+MAX_UTILIZATION = 62
+CORE_ASPECT_RATIO = 1.4
 PLACE_SITE = asap7sc7p5t
 PLACE_GRID_X = 0.432
 PLACE_GRID_Y = 2.16

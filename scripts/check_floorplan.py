@@ -11,7 +11,6 @@ SENSOR_MASTER = "thermal_sensor"
 SRAM_MASTER = "fakeregfile_128x64"
 SENSOR_CENTRE_LIMIT = 25.0
 ARBITER_DISTANCE_LIMIT = 40.0
-UTILIZATION_GROWTH = 12.0
 
 
 def read_settings(path):
@@ -142,6 +141,9 @@ def main():
     height = die[3] - die[1]
     aspect = height / width
     figures["aspect"] = aspect
+    fixed = (float(settings["DIE_WIDTH"]), float(settings["DIE_HEIGHT"]))
+    if abs(width - fixed[0]) > 0.001 or abs(height - fixed[1]) > 0.001:
+        fail("outline is %.3f x %.3f um, not the fixed outline %.3f x %.3f um" % (width, height, fixed[0], fixed[1]))
     if abs(aspect - float(settings["CORE_ASPECT_RATIO"])) > 0.01:
         fail("outline is %.3f times as tall as wide, not %s" % (aspect, settings["CORE_ASPECT_RATIO"]))
     margin = float(settings["CORE_MARGIN"])
@@ -158,8 +160,9 @@ def main():
     utilization = 100.0 * used / core_area
     figures["utilization_pct"] = utilization
     target = float(settings["CORE_UTILIZATION"])
-    if not target - 2.0 <= utilization <= target + UTILIZATION_GROWTH:
-        fail("utilization %.1f%% is outside %.0f%% to %.0f%%" % (utilization, target - 2, target + UTILIZATION_GROWTH))
+    ceiling = float(settings["MAX_UTILIZATION"])
+    if not target - 2.0 <= utilization <= ceiling:
+        fail("utilization %.1f%% is outside %.0f%% to %.0f%%" % (utilization, target - 2, ceiling))
 
     # macros
     srams = sorted(name for name, (master, _, _) in layout.components.items() if master == SRAM_MASTER)

@@ -83,3 +83,8 @@ max = 1.0
 [[goal]]
 figure = "bench_empty_list_latency_cycles"
 max = 12
+
+# outline at rtl freeze, 150.768 x 211.68 um
+[[goal]]
+figure = "die_area_um2"
+max = 31915
