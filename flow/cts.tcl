@@ -88,6 +88,203 @@ report_clock_skew
 report_clock_latency -include_internal_latency
 report_corners "after the tree"
 
+# scan chains in tree order
+# The chains were stitched by location before the tree existed, so most links join
+# flops on different leaves. Under the 5% derates a link whose two clock paths part
+# above the leaf keeps less than the hold margin at FF and takes a hold buffer. The
+# chains are stitched again along the tree: the flops of one leaf follow each other,
+# and sibling branches are visited from the latest to the earliest.
+proc clock_parent {inst} {
+    foreach name {A CLK} {
+        set iterm [$inst findITerm $name]
+        if {$iterm eq "NULL"} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
+            return ""
+        }
+        foreach other [$net getITerms] {
+            if {[$other isOutputSignal]} {
+                return [$other getInst]
+            }
+        }
+    }
+    return ""
+}
+
+proc centre {inst} {
+    set box [$inst getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc order_branch {node point} {
+    upvar #0 children children arrival arrival
+    set flops {}
+    set branches {}
+    foreach child [dict get $children $node] {
+        if {[dict exists $children $child]} {
+            lappend branches [list $child [dict get $arrival $child]]
+        } else {
+            lappend flops $child
+        }
+    }
+    set order {}
+    while {[llength $flops] > 0} {
+        set best 0
+        set distance inf
+        set index 0
+        foreach flop $flops {
+            lassign [centre $flop] x y
+            set d [expr {abs($x - [lindex $point 0]) + abs($y - [lindex $point 1])}]
+            if {$d < $distance} {
+                set distance $d
+                set best $index
+            }
+            incr index
+        }
+        set flop [lindex $flops $best]
+        set flops [lreplace $flops $best $best]
+        lappend order $flop
+        set point [centre $flop]
+    }
+    foreach branch [lsort -real -decreasing -index 1 $branches] {
+        set part [order_branch [lindex $branch 0] $point]
+        if {[llength $part] > 0} {
+            set order [concat $order $part]
+            set point [centre [lindex $part end]]
+        }
+    }
+    return $order
+}
+
+set children [dict create]
+set arrival [dict create]
+set roots [dict create]
+foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    set child $inst
+    while 1 {
+        set parent [clock_parent $child]
+        if {$parent eq ""} {
+            set input [expr {[$child findITerm A] ne "NULL" ? "A" : "CLK"}]
+            dict set roots $child [[lindex [[[$child findITerm $input] getNet] getBTerms] 0] getName]
+            break
+        }
+        if {[dict exists $children $parent]} {
+            if {$child ni [dict get $children $parent]} {
+                dict lappend children $parent $child
+            }
+            break
+        }
+        dict set children $parent [list $child]
+        set output [expr {[$parent findITerm Y] ne "NULL" ? "Y" : "GCLK"}]
+        dict set arrival $parent [get_property [sta::find_pin "[$parent getName]/$output"] arrival_max_rise]
+        set child $parent
+    }
+}
+
+# chain heads and tails as the location stitch left them
+set heads {}
+set tails {}
+set chain_count [expr {$::env(SCAN_CHAINS) + 1}]
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+    set buffer [$block findInst "scan_out_buffer_$chain"]
+    lappend tails $buffer
+    set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    while 1 {
+        set next ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "SI"} {
+                set next SI
+            }
+        }
+        if {$next eq "SI"} break
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "A"} {
+                set net [[[$iterm getInst] findITerm Y] getNet]
+                set next A
+            }
+        }
+        if {$next eq ""} {
+            error "cts: scan_in\[$chain\] reaches no scan input"
+        }
+    }
+    lappend heads $net
+}
+
+# new order, cut into chains of the old lengths
+set chains {}
+dict for {root port} $roots {
+    set order [order_branch $root [centre $root]]
+    if {$port eq $::env(SCAN_CLOCK)} {
+        set count [llength $order]
+        for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
+            set first [expr {$chain * $count / $::env(SCAN_CHAINS)}]
+            set last [expr {($chain + 1) * $count / $::env(SCAN_CHAINS) - 1}]
+            dict set chains $chain [lrange $order $first $last]
+        }
+    } elseif {$port eq $::env(SCAN_REG_CLOCK)} {
+        dict set chains $::env(SCAN_CHAINS) $order
+    } else {
+        error "cts: scan flops under '$port', which no chain serves"
+    }
+}
+
+# restitch
+set old_nets {}
+foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    set iterm [$inst findITerm SI]
+    lappend old_nets [$iterm getNet]
+    $iterm disconnect
+}
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+    set flops [dict get $chains $chain]
+    while {[string match $::env(SCAN_EXCLUDE) [[lindex $flops end] getName]]} {
+        set flops [linsert [lrange $flops 0 end-1] 0 [lindex $flops end]]
+    }
+    set previous [lindex $heads $chain]
+    foreach flop $flops {
+        [$flop findITerm SI] connect $previous
+        set previous [[$flop findITerm QN] getNet]
+    }
+    set buffer [lindex $tails $chain]
+    set input [$buffer findITerm A]
+    lappend old_nets [$input getNet]
+    $input disconnect
+    $input connect $previous
+    lassign [centre [lindex $flops end]] x y
+    $buffer setLocation $x $y
+    puts "cts: chain $chain restitched with [llength $flops] flops"
+}
+
+# buffers left driving nothing
+set removed 0
+while {[llength $old_nets] > 0} {
+    set net [lindex $old_nets 0]
+    set old_nets [lrange $old_nets 1 end]
+    if {[llength [$net getBTerms]] > 0} continue
+    set driver ""
+    set loads 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        } else {
+            incr loads
+        }
+    }
+    if {$loads > 0 || $driver eq ""} continue
+    if {![string match {BUF*} [[$driver getMaster] getName]] && ![string match {INV*} [[$driver getMaster] getName]]} continue
+    set input [[$driver findITerm A] getNet]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    lappend old_nets $input
+    incr removed
+}
+puts "cts: $removed scan buffers removed"
+detailed_placement
+estimate_parasitics -placement
+report_corners "after the restitch"
+
 # timing repair at both corners
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_pin_swap
