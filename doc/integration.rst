@@ -2,91 +2,77 @@ Lerici-SCH integration notes
 ============================
 
 Lerici-SCH is a flat hard block of 150.768 x 211.68 um in the ASAP7 kit, placed
-twice on the chip, once per crossbar plane. Its request and grant pins face the
-input-port blocks on the west edge, its crossbar setting pins face the crossbar
-block on the east edge, and the register port, clocks, resets and scan are on
-the south edge. The outline is sized from the synthesized area (Lerici-SCH
-specification, Floorplan) and changes when the RTL does. The ports and registers
-are specified in the Lerici-SCH interface specification.
+twice on the chip, once per crossbar plane. The outline is fixed (Lerici-SCH
+specification, Outline). Its request and grant pins face the input-port blocks
+on the west edge, its crossbar setting pins face the crossbar block on the east
+edge, and the register port, clocks, resets and scan are on the south edge. The
+ports and registers are specified in the Lerici-SCH interface specification.
 
-Views
------
-
-The Makefile builds the hand-off views from the routed database.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 20 80
-
-   * - View
-     - Content
-   * - GDS
-     - layout of the block, with the SRAM and sensor macros referenced by cell
-       name
-   * - LEF
-     - abstract with the outline, pins, supply pins and routing obstructions
-   * - Liberty
-     - timing model of the ports
-   * - netlist
-     - Verilog netlist after routing, with the scan chains stitched
-   * - SPEF
-     - parasitics of the routed block
-   * - SDC
-     - constraints of the ``func`` and ``shift`` modes
-
-The SRAM has only a typical timing view, which sign-off derates by 10% at every
-corner, so the timing of paths through the SRAMs is an estimate. The sensor is a
-black box with its own LEF, Liberty and behavioural Verilog views, which the
-chip takes from the same source as this block.
+Figures below name the run they come from. The run of b5d4df9 is the routed
+database of that commit, with its sign-off run and the load-back of its views
+described under Load-back.
 
 Hand-off views
 --------------
 
-``make handoff`` writes the views below into ``build/flow/handoff/`` from the
-final database of the routed block. They are build results and are not kept in
-the repository.
+``make handoff`` writes the views into ``build/flow/handoff/`` from the final
+database of the routed block. They are build results and are not kept in the
+repository.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 70
+   :widths: 32 68
 
    * - File
      - Content
+   * - ``lerici_sch.gds``
+     - layout of the block, with the SRAM and sensor macros referenced by cell
+       name
    * - ``lerici_sch.lef``
-     - abstract of the block, with VDD, VSS and VDDA pins on M9 and every
-       layer in use blocked over the whole outline
+     - abstract with the outline, signal pins, VDD, VSS and VDDA pins on M9,
+       and every layer from M1 to M9 blocked over the whole outline
    * - ``lerici_sch_SS.lib``, ``lerici_sch_TT.lib``, ``lerici_sch_FF.lib``
      - timing model of the ports at one corner each, library
        ``lerici_sch_SS`` and so on, cell ``lerici_sch``
    * - ``lerici_sch.v``
-     - netlist without the fill and tap cells
+     - netlist after routing, with the scan chains stitched and without the
+       fill and tap cells
    * - ``lerici_sch.spef``
-     - parasitics of the final extraction
-   * - ``lerici_sch.sdc``
-     - constraints of the ``func`` mode as applied to the routed netlist
+     - parasitics of the final extraction, for every corner
+   * - ``lerici_sch_func.sdc``, ``lerici_sch_shift.sdc``
+     - constraints of each mode as applied to the routed netlist
 
-The LEF, netlist and SDC are written in one layout session, and the SPEF is
-copied from the final extraction. Each timing model is written in a session of
-its own that loads only that corner's cell libraries, because with several
-corners loaded the fast model would take the slow clock-to-output. The SRAM's
-single view is read at every corner, as in sign-off.
+The kit has one set of extraction rules, for one process corner, so the block
+is extracted once and the same SPEF serves SS, TT and FF. Sign-off does the
+same. The constraints are written from ``constraints/func.sdc`` and
+``constraints/shift.sdc`` with every budget resolved. Each port budget is given
+against a named register clock pin (``-reference_pin``), the one nearest the
+mean clock arrival, and the typical-only macros are named under any library so
+that the file reads at every corner.
 
-The models are written from the ``func`` constraints without the input driving
-cell, so that the chip's own driver of each port is counted once. The clock
-insertion delay of the block is part of the models, and the chip must time them
-with propagated clocks, since with an ideal clock the timer leaves it out. The
-exceptions between ``clk`` and ``reg_clk``, which are given with ``-to``, are
-not carried into the models, so the models can be tighter than the block's own
-constraints on paths between the two clocks.
+Each timing model is written in a session of its own that loads only that
+corner's cell libraries, because with several corners loaded the fast model
+would take the slow clock-to-output. The SRAM's single view is read at every
+corner, as in sign-off. The models are written from the ``func`` constraints
+without the input driving cell, so that the chip's own driver of each port is
+counted once, and without the OCV derate, which the chip applies as it does to
+every other cell. The exceptions between ``clk`` and ``reg_clk``, which are
+given with ``-to``, are not carried into the models, so the models can be
+tighter than the block's own constraints on paths between the two clocks.
+
+The clock insertion delay of the block is part of the models, as a clock tree
+path at the ``clk`` pin. The chip must time them with propagated clocks,
+because with an ideal clock the timer leaves the insertion out and every
+clock-to-output arc comes out about 300 ps early.
 
 Port budgets
 ------------
 
-Each budget is the part of the cycle given to the outside of the block. It counts
-from the mean clock arrival at the block's registers, so the chip's clock must
-reach this block and its neighbours with the same insertion delay. The
-constraints drive every input with ``BUFx2_ASAP7_75t_L`` and load every output
-with 4 fF.
+Each budget is the part of the cycle given to the outside of the block. It
+counts from the mean clock arrival at the block's registers, so the chip's
+clock must reach this block and its neighbours with the same insertion delay.
+The constraints drive every input with ``BUFx2_ASAP7_75t_L`` and load every
+output with 4 fF.
 
 .. list-table::
    :header-rows: 1
@@ -121,64 +107,304 @@ with 4 fF.
      - 5.97 ns
      - chip scan control
 
-The inside figures leave 35 ps of setup uncertainty out of the 1.176 ns or 10 ns
-period. ``rst_n`` and ``reg_rst_n`` are asynchronous and are bounded by a
+The inside figures leave 35 ps of setup uncertainty out of the 1.176 ns or
+10 ns period. ``rst_n`` and ``reg_rst_n`` are asynchronous and are bounded by a
 maximum delay of one ``clk`` period to their synchronizers.
 
-Supplies
---------
+Placement of the two instances
+------------------------------
+
+Only the orientations that keep the west and east edges where they are can be
+used, because the request and grant pins must face the input-port blocks and
+the crossbar setting pins must abut the crossbar block. Rotated orientations
+are excluded in any case, since the pins and straps would leave the preferred
+direction of their layers.
 
 .. list-table::
    :header-rows: 1
-   :widths: 15 15 35 35
+   :widths: 14 43 43
+
+   * - Orientation
+     - Pins
+     - Origin
+   * - R0
+     - port 0 at the south end of the west edge, clock, register port and
+       scan on the south edge
+     - x and y on the 0.048 um track grid of M4 and M5
+   * - MX
+     - port 0 at the north end, clock, register port and scan on the north
+       edge
+     - x on the 0.048 um grid, y at 0.024 um past a multiple of 0.048 um, so
+       that the mirrored M4 pins land on tracks
+
+R180 and MY put the request and grant pins on the east edge and suit only a
+chip that places the input-port blocks east of the scheduler.
+
+Both instances must have the same orientation. The sensor centre is 0.52 um
+above the block centre, so an R0 and an MX instance cannot have both sensors on
+bump sites of one 40 um grid while their pins stay on tracks. With both at R0,
+the origins must differ by a multiple of 120 um in x and in y (the common
+multiple of 40 um and the track pitch), with an even number of 40 um steps in
+all. The simplest arrangement stacks them in one column between the input-port
+blocks and the crossbar block, with origins 240 um apart. That leaves a
+28.32 um channel between them, into which the upper instance's clock, register
+port and scan pins face. The trial top of the load-back uses exactly this
+arrangement.
+
+Bumps and power
+---------------
+
+The power grid was designed and signed off for the bump plan in
+``signoff/bumps.toml``, which ``flow/bumps.py`` derives from the routed
+layout. The chip's bumps must match it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Item
+     - Value (block coordinates, R0)
+   * - bump pitch, pad
+     - 40 um in x and y, 16 um pads
+   * - grid origin
+     - sensor centre (75.232, 106.36) um, which holds the VDDA bump
+   * - VDD and VSS
+     - alternate on every other site, VDD where the column and row indices
+       from the sensor add to an even number
+   * - sites over the block
+     - columns at x = 35.232, 75.232 and 115.232 um, rows at y = 26.36 to
+       186.36 um, which gives 6 VDD, 8 VSS and 1 VDDA bump
+   * - M9 straps
+     - 1.6 um wide, VDD and VSS alternating every 10 um, the VDDA strap at
+       x = 75.232 um over the whole height
+
+Every pad covers one VDD and one VSS strap, and the pads in the middle column
+also cover the VDDA strap, so the chip's bump vias must land only on straps of
+their own net. A different bump plan voids the IR figures below and needs a new
+IR run of the block.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 18 22 22 22
 
    * - Net
-     - Voltage
-     - Pins
-     - Static IR budget
+     - Limit
+     - Block, run of b5d4df9
+     - Left above the block
+     - Load
    * - VDD
-     - 0.7 V
-     - M9 straps under the bump pads
-     - 3% (21 mV) from the bumps
-   * - VSS
-     - 0 V
-     - M9 straps under the bump pads
-     - 3% (21 mV) from the bumps
+     - 3% (21 mV)
+     - 1.88% (13.2 mV)
+     - 1.12% (7.8 mV)
+     - 64.8 mW (TT, workload)
    * - VDDA
-     - 0.7 V
-     - own M9 pin above the sensor
-     - 2% (14 mV) from its bump
+     - 2% (14 mV)
+     - 0.034% (0.24 mV)
+     - 1.97% (13.8 mV)
+     - 0.6 mA
 
-The block expects VDD and VSS bumps that alternate on a 40 um grid with 16 um
-pads over its outline, and VDDA on its own bump above the sensor. The IR budgets
-above are the block's own share and start at the bump pads, so the package and
-bump drop must be budgeted by the chip on top of them. The sensor draws 0.6 mA
-from VDDA. Each SRAM draws up to about 3.3 mW, made of the 1.5 mW of the
+The block's drop counts from the bump pads, so the chip's share (package,
+bumps and any chip metal between a bump and the M9 pins) must stay within the
+remainder. Each SRAM draws up to about 3.3 mW, made of the 1.5 mW of the
 requirements, its Liberty clock-pin power with gated clocks and 0.13 mW of
 leakage.
-The logic power is measured on the workload, and the figure is recorded in
-``runs/``.
 
-Signals use M1 to M7, and M8 and M9 carry the block's power mesh, so no chip
-signal should cross the block.
+Sensor
+------
+
+In the run of b5d4df9 the thermal sensor (``u_sensor``, 20 x 14 um) is placed
+at R0 with its origin at (65.232, 99.36) um, so its centre is 0.54 um from the
+block centre. Its VDDA pin
+is on the block's own VDDA net, which reaches the M9 strap at x = 75.232 um
+through a stack above the sensor. VDDA needs its own bump at the sensor centre
+and its own supply at 0.7 V. The sensor's halo and the block's M1 to M4
+blockage over it are internal and need nothing from the chip.
+
+Layers over the block
+---------------------
+
+The abstract blocks M1 to M9 over the whole outline. The chip may route no
+signal and no power strap over the block on any of these layers. It connects
+only to the signal pins at the edges and, from the bump layer above M9, to the
+VDD, VSS and VDDA pins on M9.
 
 Clocks
 ------
 
-The clock latency target is 350 ps from the ``clk`` pin to every flop and macro
+The clock latency limit is 350 ps from the ``clk`` pin to every flop and macro
 clock pin, the sensor's 60 ps internal latency included, with skew within
-80 ps. The block aims at 320 ps. The input-port and crossbar blocks are expected
-to meet the same insertion, so that the port budgets hold at the chip level.
-``reg_clk`` has the same limit and reaches only the south strip.
+80 ps. The input-port and crossbar blocks must be balanced to the block's mean
+arrival, so that the port budgets hold at the chip level.
 
-In the ``shift`` mode both clocks run at 10 ns with ``scan_en`` at 1. The nine
-scan chains are stitched after placement, chains 0 to 7 on ``clk`` and chain 8
-on ``reg_clk``.
+.. list-table::
+   :header-rows: 1
+   :widths: 55 45
+
+   * - Measure, run of b5d4df9
+     - Value
+   * - clock latency, sign-off (SS)
+     - 268 ps, skew 12.7 ps
+   * - insertion to every flop and macro pin, project's own script (SS)
+     - 284 to 301 ps
+   * - clock tree path in the SS model, earliest to latest
+     - 243 to 276 ps
+   * - clock tree path in the TT model
+     - 184 to 227 ps
+   * - clock tree path in the FF model
+     - 149 to 199 ps
+
+``reg_clk`` has the same limit and reaches only the south strip. In the
+``shift`` mode both clocks run at 10 ns with ``scan_en`` at 1. The nine scan
+chains are stitched after placement, chains 0 to 7 on ``clk`` and chain 8 on
+``reg_clk``.
 
 Reset and start-up
 ------------------
 
 ``rst_n`` is shared with the input-port blocks. After it is released the block
 initializes its SRAMs for 128 cycles before ``req_ready`` rises, and each
-input-port block must then announce every non-empty queue again. ``reg_rst_n``
-resets only the register-port front end and may be applied alone.
+input-port block must then announce every non-empty queue again.
+``reg_rst_n`` resets only the register-port front end and may be applied alone.
+
+Load-back
+---------
+
+``make handoff-check`` reads the views back in OpenROAD, as a chip team would,
+and ``make handoff-check-fails`` shows that its checks fail on a bad input.
+The figures below are from the views of the run of b5d4df9.
+
+The abstract check holds the LEF to the fixed outline, every signal pin to its
+edge (416 west, 80 east, 70 south) and to M1 to M7, the west pins to port
+order, VDD, VSS and VDDA to M9, and the obstructions to cover the outline on M1
+to M7. It failed, as it should, on a copy with ``gnt_link[0]`` moved to the
+east edge and on a missing file.
+
+The netlist was timed with its SPEF and the constraints of each mode, one
+corner a session.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 21 21 21 21
+
+   * - Corner
+     - Setup, func
+     - Hold, func
+     - Setup, shift
+     - Hold, shift
+   * - SS
+     - +50.3 ps
+     - +36.5 ps
+     - +738.5 ps
+     - +36.5 ps
+   * - TT
+     - +234.3 ps
+     - +23.9 ps
+     - +855.7 ps
+     - +23.9 ps
+   * - FF
+     - +309.7 ps
+     - +15.9 ps
+     - +916.2 ps
+     - +15.9 ps
+
+These agree with sign-off's figures of the same run within 5 ps, except setup
+at SS, where sign-off gives +63.9 ps. The router's own timing of the same SPEF
+gave +50.1 ps, so the difference lies in sign-off's own extraction or settings.
+It was not traced further.
+
+The trial top (``tests/cases/trial_top.v``) holds the block twice as
+``u_plane0`` and ``u_plane1``, both R0 at (48, 19.2) and (48, 259.2) um on a
+250 x 500 um die, and connects port 0 of each interface (``req_valid``,
+``req_msg``, ``req_ready``, 16 ``gnt_link`` bits and 5 ``xbar_setting`` bits)
+and ``clk`` to top ports. It reads the LEF and each corner's model, with the
+port budgets counted from a neighbour clock at the model's mean insertion and
+5% OCV derate. With wires estimated from the placed pins, the worst slacks were
+-1.8 ps setup and +65.5 ps hold at SS, +167.9 and +58.6 ps at TT, and +261.0 and
++52.3 ps at FF. The SS setup miss is at ``plane1_req_ready`` and comes from the
+trial top's unbuffered wire between the block pin and a top port, which a chip
+must keep short or buffer.
+
+The models were compared with the netlist at a few ports, with no wire in the
+top. Outputs give the clock-to-output from the edge at the ``clk`` port, and
+inputs the setup and hold figures at the port, uncertainty included (a larger
+setup or hold figure is more demanding). The difference is the model less the
+netlist.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 16 16 16 16
+
+   * - Port, check
+     - Model SS
+     - Netlist SS
+     - Diff SS
+     - Diff TT
+     - Diff FF
+   * - ``gnt_link[0]`` max
+     - 445.0
+     - 434.3
+     - +10.8
+     - +7.5
+     - +5.8
+   * - ``gnt_link[0]`` min
+     - 375.5
+     - 368.2
+     - +7.3
+     - +5.3
+     - +3.9
+   * - ``xbar_setting[4]`` max
+     - 773.0
+     - 761.8
+     - +11.2
+     - +7.6
+     - +5.8
+   * - ``xbar_setting[4]`` min
+     - 370.1
+     - 362.8
+     - +7.3
+     - +5.3
+     - +3.9
+   * - ``req_ready[0]`` max
+     - 721.6
+     - 710.5
+     - +11.1
+     - +7.5
+     - +5.8
+   * - ``req_msg[0]`` setup
+     - 26.2
+     - 33.6
+     - -7.5
+     - -5.3
+     - -4.0
+   * - ``req_msg[0]`` hold
+     - 164.2
+     - 153.4
+     - +10.7
+     - +7.4
+     - +5.6
+
+All figures are in ps. The other compared ports (``gnt_link[15]``,
+``xbar_setting[0]``, ``req_ready[0]`` min, ``req_msg[7]``, ``req_valid[0]``)
+differ by the same amounts within 0.5 ps, and the largest difference is
+11.3 ps, against the check's limit of 20 ps. The differences are nearly
+constant at each corner. Most of each is at the clock port: in the trial top
+one driver feeds both instances' ``clk`` pins, and the clock reaches them about
+10 to 14 ps after the edge at SS, against 5 to 8 ps in the block's own run. The
+rest, up to 5 ps, was not traced. Note that the model's minimum
+clock-to-output is about 7 ps later than the netlist's at SS, so the chip must
+keep that much more hold margin on paths from the grant and crossbar setting
+outputs.
+
+The warnings were those of the kit's own libraries (a timing group from an
+output port, 20 a session) and, in the trial top, the snap of its core to the
+site grid. Reading the views gave none. Writing each model gave the one warning
+that exceptions given with ``-to`` or ``-through`` are left out. Without the OCV
+derate in the trial top, the SS model came out about 4% early on every maximum
+clock-to-output and about 6% late on every minimum, which shows that the derate
+is not in the models.
+
+Not checked: routing of the trial top and of the chip's connections to the
+pins, DRC and LVS of the block in a chip's GDS, the register-port and scan
+arcs of the models, the models in the ``shift`` mode, the paths between
+``clk`` and ``reg_clk`` that the models leave out, and MX placement, which was
+derived here and not loaded.

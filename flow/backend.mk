@@ -45,17 +45,87 @@ FINAL_NETLIST = $(FINAL_DIR)/$(DESIGN_NAME).v
 # clock-to-output.
 export HANDOFF_DIR = $(RESULTS_DIR)/handoff
 HANDOFF_CORNERS = SS TT FF
+HANDOFF_MODES = func shift
 HANDOFF_LIB_FILES_SS = $(LIB_FILES)
 HANDOFF_LIB_FILES_TT = $(TYPICAL_LIB_FILES)
 HANDOFF_LIB_FILES_FF = $(FAST_LIB_FILES)
 HANDOFF_LEF = $(HANDOFF_DIR)/$(DESIGN_NAME).lef
 HANDOFF_LIBERTY = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(DESIGN_NAME)_$(corner).lib)
+HANDOFF_NETLIST = $(HANDOFF_DIR)/$(DESIGN_NAME).v
+HANDOFF_SPEF = $(HANDOFF_DIR)/$(DESIGN_NAME).spef
+HANDOFF_MODE_SDC = $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(DESIGN_NAME)_$(mode).sdc)
+HANDOFF_GDS = $(HANDOFF_DIR)/$(DESIGN_NAME).gds
+HANDOFF_VIEWS = $(HANDOFF_GDS) $(HANDOFF_LEF) $(HANDOFF_LIBERTY) $(HANDOFF_NETLIST) $(HANDOFF_SPEF) $(HANDOFF_MODE_SDC)
 
 # The timing models are written from the constraints without the input driving
 # cell, since the model would add its delay at the clock port (25 ps) to every arc.
 HANDOFF_SDC = $(RESULTS_DIR)/timing_model.sdc
 $(HANDOFF_SDC): $(SDC_FILE)
 	grep -v '^set_driving_cell' $(SDC_FILE) > $@
+
+# The abstract's session also writes the netlist, the parasitics of the final
+# extraction and the func constraints.
+$(HANDOFF_LEF): $(SDC_FILE)
+$(HANDOFF_NETLIST) $(HANDOFF_SPEF) $(HANDOFF_DIR)/$(DESIGN_NAME)_func.sdc: $(HANDOFF_LEF)
+	@test -s $@ || { echo "$@ was not written"; exit 1; }
+
+$(HANDOFF_DIR)/$(DESIGN_NAME)_shift.sdc: $(RESULTS_DIR)/finish.odb $(FLOW_DIR)/handoff.tcl $(FLOW_DIR)/common.tcl constraints/shift.sdc
+	@mkdir -p $(HANDOFF_DIR)
+	HANDOFF_MODE=shift SDC_FILE=constraints/shift.sdc $(PNR_RUN) $(HANDOFF_DIR)/shift.log $(FLOW_DIR)/handoff.tcl > /dev/null \
+	    || { tail -20 $(HANDOFF_DIR)/shift.log; exit 1; }
+
+$(HANDOFF_GDS): $(FINAL_GDS)
+	@mkdir -p $(HANDOFF_DIR)
+	cp $< $@
+
+# hand-off views loaded back
+# The netlist is timed with its parasitics and constraints at every corner and
+# mode, and the models in a trial top that holds the block twice. OpenROAD reads
+# them, as a chip team would, rather than the tool that wrote them.
+HANDOFF_CHECK_DIR = $(HANDOFF_DIR)/check
+HANDOFF_LOAD = openroad -threads 4 -no_splash -no_init -exit
+HANDOFF_CHECK = python3 $(SCRIPTS_DIR)/check_handoff.py
+TRIAL_TOP = tests/cases/trial_top.v
+NETLIST_REPORTS = $(foreach corner,$(HANDOFF_CORNERS),$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_CHECK_DIR)/netlist_$(corner)_$(mode).rpt))
+TOP_REPORTS = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_CHECK_DIR)/top_$(corner).rpt)
+HANDOFF_SIDES = --west 'req_*' 'gnt_*' --east 'xbar_*' --south 'reg_*' 'scan_*' clk rst_n
+ABSTRACT_CHECK = $(HANDOFF_CHECK) abstract --size $(DIE_WIDTH) $(DIE_HEIGHT) $(HANDOFF_SIDES) \
+    --signal-layers M1 M2 M3 M4 M5 M6 M7 --supply VDD:M9 VSS:M9 VDDA:M9
+
+$(HANDOFF_CHECK_DIR)/netlist_%.rpt: $(HANDOFF_NETLIST) $(HANDOFF_SPEF) $(HANDOFF_MODE_SDC) $(FLOW_DIR)/handoff_check.tcl
+	@mkdir -p $(@D)
+	HANDOFF_LOAD=netlist HANDOFF_CORNER=$(word 1,$(subst _, ,$*)) HANDOFF_MODE=$(word 2,$(subst _, ,$*)) \
+	    LIB_FILES="$(HANDOFF_LIB_FILES_$(word 1,$(subst _, ,$*)))" HANDOFF_REPORT=$@.new \
+	    $(HANDOFF_LOAD) -log $(@:.rpt=.log) $(FLOW_DIR)/handoff_check.tcl > /dev/null \
+	    || { tail -20 $(@:.rpt=.log); exit 1; }
+	mv $@.new $@
+
+$(HANDOFF_CHECK_DIR)/top_%.rpt: $(HANDOFF_LEF) $(HANDOFF_DIR)/$(DESIGN_NAME)_%.lib $(TRIAL_TOP) $(FLOW_DIR)/handoff_check.tcl
+	@mkdir -p $(@D)
+	HANDOFF_LOAD=top HANDOFF_CORNER=$* HANDOFF_MODE=func LIB_FILES="$(HANDOFF_LIB_FILES_$*)" TRIAL_TOP=$(TRIAL_TOP) \
+	    HANDOFF_REPORT=$@.new $(HANDOFF_LOAD) -log $(@:.rpt=.log) $(FLOW_DIR)/handoff_check.tcl > /dev/null \
+	    || { tail -20 $(@:.rpt=.log); exit 1; }
+	mv $@.new $@
+
+handoff-check: $(HANDOFF_VIEWS) $(NETLIST_REPORTS) $(TOP_REPORTS)
+	$(ABSTRACT_CHECK) --lef $(HANDOFF_LEF)
+	$(HANDOFF_CHECK) timing --corners $(HANDOFF_CORNERS) --modes $(HANDOFF_MODES) \
+	    --netlist $(NETLIST_REPORTS) --top $(TOP_REPORTS) > $(HANDOFF_CHECK_DIR)/summary.txt \
+	    || { cat $(HANDOFF_CHECK_DIR)/summary.txt; exit 1; }
+	cat $(HANDOFF_CHECK_DIR)/summary.txt
+
+# the checks seen to fail on a pin moved to the wrong edge, a missing abstract and
+# a missing corner
+HANDOFF_BAD = $(HANDOFF_CHECK_DIR)/bad
+handoff-check-fails: $(HANDOFF_LEF) $(NETLIST_REPORTS) $(TOP_REPORTS)
+	@mkdir -p $(HANDOFF_BAD)
+	sed '/^  PIN gnt_link\[0\]$$/,/^  END gnt_link\[0\]$$/ s/RECT .*/RECT  150.684 6.432 150.768 6.456 ;/' \
+	    $(HANDOFF_LEF) > $(HANDOFF_BAD)/moved_pin.lef
+	! cmp -s $(HANDOFF_LEF) $(HANDOFF_BAD)/moved_pin.lef
+	! $(ABSTRACT_CHECK) --lef $(HANDOFF_BAD)/moved_pin.lef
+	! $(ABSTRACT_CHECK) --lef $(HANDOFF_BAD)/absent.lef
+	! $(HANDOFF_CHECK) timing --corners $(HANDOFF_CORNERS) --modes $(HANDOFF_MODES) \
+	    --netlist $(filter-out %_FF_shift.rpt,$(NETLIST_REPORTS)) --top $(TOP_REPORTS)
 
 # gds merge
 PYTHON_EXE ?= /opt/eda/bin/python
@@ -70,7 +140,7 @@ route: $(RESULTS_DIR)/route.odb
 eco: $(RESULTS_DIR)/eco.odb
 finish: $(RESULTS_DIR)/finish.odb
 gds: $(FINAL_GDS)
-handoff: $(HANDOFF_LEF) $(HANDOFF_LIBERTY)
+handoff: $(HANDOFF_VIEWS)
 
 $(RESULTS_DIR)/cts.stamp: FORCE | $(RESULTS_DIR)/repair.odb
 	$(call stamp,$(RESULTS_DIR)/repair.stamp $(FLOW_DIR)/cts.tcl $(BACKEND_FILES),$(CTS_VARS))
@@ -165,5 +235,5 @@ signoff:
 
 -include $(TOOLS_DIR)/backend.mk
 
-.PHONY: cts route eco finish gds handoff layout-picture small-picture bumps check-clock-tree check-layout check-vdda \
+.PHONY: cts route eco finish gds handoff handoff-check handoff-check-fails layout-picture small-picture bumps check-clock-tree check-layout check-vdda \
     check-bumps backend-checks backend-checks-fail signoff
