@@ -175,6 +175,16 @@ $(SMALL_PICTURE): $(RESULTS_DIR)/finish.odb $(FLOW_DIR)/layout_picture.tcl
 	    $(PICTURE_RUN) > $(RESULTS_DIR)/small_picture.log 2>&1
 	@test -s $@ || { tail -5 $(RESULTS_DIR)/small_picture.log; exit 1; }
 
+# floorplan picture of the routed block, reduced to a small file
+OVERVIEW_PICTURE = $(FINAL_DIR)/$(DESIGN_NAME)_overview.png
+overview-picture: $(OVERVIEW_PICTURE)
+$(OVERVIEW_PICTURE): $(RESULTS_DIR)/finish.odb $(FLOW_DIR)/overview_picture.tcl
+	DEF_FILE=$(FINAL_DEF) PICTURE=$(RESULTS_DIR)/overview_full.png PICTURE_RESOLUTION=0.15 \
+	    QT_QPA_PLATFORM=offscreen openroad -gui -exit -no_splash -no_init $(FLOW_DIR)/overview_picture.tcl \
+	    > $(RESULTS_DIR)/overview_picture.log 2>&1
+	@test -s $(RESULTS_DIR)/overview_full.png || { tail -5 $(RESULTS_DIR)/overview_picture.log; exit 1; }
+	convert $(RESULTS_DIR)/overview_full.png -resize 40% -colors 48 $@
+
 # bump sources for sign-off
 BUMPS = python3 $(FLOW_DIR)/bumps.py --lef $(SENSOR_LEF) --sensor $(SENSOR_INSTANCE)
 bumps:
@@ -227,7 +237,7 @@ backend-checks-fail:
 # an earlier one fails, and the target fails at the end if any of them did.
 signoff:
 	rm -rf $(RESULTS_DIR)
-	$(MAKE) gds layout-picture small-picture
+	$(MAKE) gds layout-picture small-picture overview-picture
 	status=0; \
 	signoff run signoff/$(DESIGN_NAME).toml $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) -k backend-checks scan-shift four-state || status=1; \
