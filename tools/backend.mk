@@ -32,7 +32,25 @@ four-state: $(FINAL_NETLIST) $(NETLIST_MODELS)
 
 $(FINAL_NETLIST): $(RESULTS_DIR)/finish.odb
 
-.PHONY: scan-shift four-state
+# the arbiters' own first grant, checked inside the design beside the testbench
+# The sign-off bench sees only the ports, so this run binds a checker to every
+# arbiter's grant registers. It is also run once with a bound the design can't meet.
+FIRST_GRANT_DIR = build/sim/first_grant
+FIRST_GRANT_SOURCES = $(RTL_FILES) tb/lerici_sch_tb.sv tb/first_grant_check.sv $(NETLIST_MODELS) $(MACRO_MODELS)
+first-grant: $(NETLIST_MODELS)
+	@mkdir -p $(FIRST_GRANT_DIR)
+	$(SIM) sim --seed $(SIM_SEED) --top lerici_sch_tb $(FIRST_GRANT_SOURCES) +test=latency +period_ns=1.176 \
+	    > $(FIRST_GRANT_DIR)/latency.log 2>&1 || { tail -20 $(FIRST_GRANT_DIR)/latency.log; exit 1; }
+	grep -q "BENCH PASS" $(FIRST_GRANT_DIR)/latency.log
+	grep -E "^first grant|FIGURE first_grant_arbiter_cycles" $(FIRST_GRANT_DIR)/latency.log
+
+first-grant-fails: $(NETLIST_MODELS)
+	@mkdir -p $(FIRST_GRANT_DIR)
+	! $(SIM) sim --seed $(SIM_SEED) --top lerici_sch_tb $(FIRST_GRANT_SOURCES) +test=latency +period_ns=1.176 \
+	    +first_grant_limit=6 > $(FIRST_GRANT_DIR)/limit6.log 2>&1
+	grep -m1 "granted the message for its empty list" $(FIRST_GRANT_DIR)/limit6.log
+
+.PHONY: scan-shift four-state first-grant first-grant-fails
 
 # hand-off views
 $(HANDOFF_LEF): $(RESULTS_DIR)/finish.odb $(FLOW_DIR)/handoff.tcl $(FLOW_DIR)/common.tcl
