@@ -5,11 +5,10 @@ The plan was reviewed before design work against the Lerici-SCH requirements, by
 working concrete cases through it and recomputing its budgets. Rows R1 to R11
 are the faults of the first review, and rows S1 to S6 the cases of the second
 review of the arbiter loop and the pickers. Every fix is part of the Lerici-SCH
-specification. No requirement was eased, except that the latency limit is
-settled as 12 cycles plus 4 for each cell time in which the message's input
-accepted two other grants (S4), because an input takes only two grants per cell
-time and the unconditional limit cannot hold when three first grants meet at one
-input. Testbench runs are named by their ``+test`` argument, Murphi
+specification. No requirement was eased. The first-grant limit of 12 cycles
+is held on the arbiter's own grant (S4). The grant accepted on the grant link
+is later by 4 cycles for each cell time in which its input accepts two other
+grants, because an input takes only two grants per cell time. Testbench runs are named by their ``+test`` argument, Murphi
 counterexample traces by their file in ``tests/cases/``, and reference model
 runs by their case (Lerici-SCH specification, Models).
 
@@ -188,13 +187,21 @@ runs by their case (Lerici-SCH specification, Models).
        beyond the 12-cycle limit.
      - high
      - Fixed by the first-grant priority (tier 1), which displaces a held
-       output for that cell time. When three or more first grants meet at one
-       input, each cell time in which it accepts two others adds 4 cycles to the
-       limit (settled latency rule).
+       output for that cell time. The requirement is held to the arbiter's
+       grant, which comes within 12 cycles of the message whatever the pickers
+       do, because a refused grant is issued again in every cell time. When
+       three or more first grants meet at one input, the accepted grant is
+       later by 4 cycles for each cell time in which the input accepts two
+       others, and it is checked against that bound.
      - * reference model cases ``case4_latency``, ``case4_contention`` and
          ``burst_latency``
        * ``+test=latency``, with three messages from one input at each offset
-       * the latency check on every qualifying message in every run
+       * the check of the accepted grant on every qualifying message in every
+         run
+       * ``make first-grant``: a checker bound to every arbiter's grant
+         registers beside ``+test=latency`` holds the arbiter's grant of every
+         qualifying message to 12 cycles, and ``make first-grant-fails`` sees it
+         fail at a bound of 6
    * - S5
      - A queue that becomes ``LEAVING`` while other queues of its output are
        ``LISTED`` stays in the list until it reaches the head, where it is

@@ -154,6 +154,7 @@ module lerici_sch_tb;
   int latency_queue [PORTS];
   int latency_start [PORTS];
   int latency_shared [PORTS];
+  int latency_bound = LATENCY_LIMIT;
   int latency_max = 0;
   int latency_shared_max = 0;
   int recent_output [PORTS][8];
@@ -394,7 +395,7 @@ module lerici_sch_tb;
 
   // an input takes two grants a cell, so each full grant link it showed before the grant allows one more cell
   function automatic int latency_limit(int output_port);
-    return LATENCY_LIMIT + CELL_CYCLES * latency_shared[output_port];
+    return latency_bound + CELL_CYCLES * latency_shared[output_port];
   endfunction
 
   function automatic void record_latency(int output_port, int latency);
@@ -2582,6 +2583,7 @@ module lerici_sch_tb;
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("latency_limit=%d", latency_bound));
     void'($urandom(seed));
     for (int q = 0; q < QUEUES; q++) begin
       cells[q] = 0;
