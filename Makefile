@@ -158,6 +158,7 @@ ci:
 
 ci-function:
 	signoff run signoff/$(DESIGN_NAME).toml --only lock,design,bench,coverage,mutants --out build/signoff_ci
+	$(MAKE) first-grant first-grant-fails
 
 ci-layout:
 	$(MAKE) repair

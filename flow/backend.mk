@@ -240,7 +240,7 @@ signoff:
 	$(MAKE) gds layout-picture small-picture overview-picture
 	status=0; \
 	signoff run signoff/$(DESIGN_NAME).toml $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) -k backend-checks scan-shift four-state || status=1; \
+	$(MAKE) -k backend-checks scan-shift four-state first-grant || status=1; \
 	exit $$status
 
 -include $(TOOLS_DIR)/backend.mk
