@@ -24,10 +24,16 @@ class Grant:
 
 
 class Switch:
-    def __init__(self, quantum, policy="contract", yield_after=0, park_depth=2, response=2, substitute=False):
+    def __init__(self, quantum, policy="contract", yield_after=0, park_depth=2, response=2, substitute=False,
+                 skip=0, advance=0, empty_first=False, staging_depth=STAGING_DEPTH, unpark_on_empty=False):
         self.policy = policy
         self.park_depth = park_depth
         self.substitute = substitute
+        self.skip = skip
+        self.advance = advance
+        self.empty_first = empty_first
+        self.unpark_on_empty = unpark_on_empty
+        self.staging_depth = staging_depth
         self.response = response
         self.yield_after = yield_after
         self.hold_slots = 2
@@ -87,6 +93,10 @@ class Switch:
         self.class_total = [[0] * CLASSES for _ in range(PORTS)]
         self.turns = [0] * PORTS
         self.idle_cells = [0] * PORTS
+        self.leaving_cells = [0] * PORTS
+        self.removed_unseen = [0] * PORTS
+        self.empty_grants = [0] * PORTS
+        self.out_of_turn = [0] * PORTS
         self.watch = {}
         self.latencies = []
         self.first_grant = {}
@@ -197,17 +207,48 @@ class Switch:
             if not queues:
                 continue
             queue = queues[0]
+            if self.state[o][queue] == LEAVING and self.skip:
+                self.skip_leaving(o)
+                queue = queues[0]
             if self.state[o][queue] == LISTED:
                 credit = self.credit[o][queue]
                 short = credit <= self.short_credit
                 self.grant[o] = Grant(queue, credit == 1, self.first[o][queue], short)
             else:
                 self.removal[o] = True
+                if LISTED in self.state[o]:
+                    self.leaving_cells[o] += 1
                 queue = self.substitute_queue(o)
                 if queue is not None:
                     credit = self.credit[o][queue]
                     self.grant[o] = Grant(queue, credit == 1, False, credit <= self.short_credit)
                     self.substitutes[o] = queue
+
+    # leaving entries ahead of the first listed one within reach leave the list on the p0 edge
+    def skip_leaving(self, o):
+        queues = self.lists[o]
+        for depth in range(1, min(self.skip, len(queues) - 1) + 1):
+            state = self.state[o][queues[depth]]
+            if state == LISTED:
+                for _ in range(depth):
+                    self.state[o][queues.popleft()] = IDLE
+                self.removed_unseen[o] += depth
+                return
+            if state != LEAVING:
+                return
+
+    # entries behind the head that a p2 update passes when they are leaving
+    def passable(self, o):
+        queues = self.lists[o]
+        return [queues[k] for k in range(1, min(self.advance + 1, len(queues)))]
+
+    def pass_leaving(self, o):
+        queues = self.lists[o]
+        for _ in range(self.advance):
+            if not queues or self.state[o][queues[0]] != LEAVING:
+                return
+            self.state[o][queues.popleft()] = IDLE
+            self.removed_unseen[o] += 1
 
     # parked queue granted in place of a leaving head
     def substitute_queue(self, o):
@@ -256,8 +297,10 @@ class Switch:
             return None
         if phase == 0 and len(parked) >= self.park_depth:
             return parked[0]
-        if phase == 2 and len(self.lists[o]) == 1 and (self.turn_ends(o) or self.leaving_head(o)):
-            return parked[0]
+        if phase == 2 and (self.turn_ends(o) or self.leaving_head(o)):
+            rest = self.passable(o) if self.advance else []
+            if len(self.lists[o]) == 1 + len(rest) and all(self.state[o][q] == LEAVING for q in rest):
+                return parked[0]
         return None
 
     def unpark(self, o):
@@ -270,6 +313,7 @@ class Switch:
     def remove_head(self, o):
         queues = self.lists[o]
         self.state[o][queues.popleft()] = IDLE
+        self.pass_leaving(o)
         if not queues and self.parked[o]:
             self.unpark(o)
 
@@ -280,6 +324,9 @@ class Switch:
                 queues.rotate(-1)
         elif len(queues) > 1:
             self.parked[o].append(queues.popleft())
+            self.pass_leaving(o)
+            if not queues:
+                self.unpark(o)
         elif self.parked[o]:
             self.unpark(o)
             self.parked[o].append(queues.popleft())
@@ -322,6 +369,8 @@ class Switch:
         return delivered
 
     def count_grant(self, o, queue, delivered):
+        if not self.lists[o] or self.lists[o][0] != queue:
+            self.out_of_turn[o] += 1
         self.accepted_total[o] += 1
         self.class_total[o][queue & 7] += 1
         self.first[o][queue] = False
@@ -373,35 +422,56 @@ class Switch:
                 if self.cells[o][queue] < BACKLOGGED:
                     self.cells[o][queue] -= 1
                 self.note_change(queue >> 3, o, queue)
+            else:
+                self.empty_grants[o] += 1
 
     def quiet(self):
         return not any(self.pending) and not any(self.link) and not any(self.fifo) and not self.returned
 
     def handle_message(self, o, phase, emptying, held):
-        if not self.fifo[o]:
+        if not self.fifo[o] or self.take_message(o, 0, phase, emptying, held):
             return
-        nonempty, queue = self.fifo[o][0]
+        if not self.empty_first or emptying:
+            return
+
+        # the oldest empty message that can act goes ahead, behind any older message of its own queue
+        seen = {self.fifo[o][0][1]}
+        for index in range(1, len(self.fifo[o])):
+            nonempty, queue = self.fifo[o][index]
+            if queue in seen:
+                continue
+            seen.add(queue)
+            if not nonempty and self.take_message(o, index, phase, emptying, held):
+                return
+
+    def take_message(self, o, index, phase, emptying, held):
+        nonempty, queue = self.fifo[o][index]
         if queue in held:
-            return
+            return False
         state = self.state[o][queue]
         queues = self.lists[o]
 
         # a head that is parked or removed on this edge takes its message one cycle later
         if self.park_depth and phase == 2 and queues and queues[0] == queue:
             if self.turn_ends(o) or self.leaving_head(o):
-                return
+                return False
+
+        # and so do the entries that the head update may pass
+        if self.advance and phase == 2 and queue in self.passable(o):
+            if self.turn_ends(o) or self.leaving_head(o):
+                return False
         if nonempty and state == IDLE:
             if emptying or phase not in (1, 2):
-                return
+                return False
             self.state[o][queue] = LISTED
             if not queues:
                 self.first[o][queue] = True
             queues.append(queue)
         elif nonempty and state == LEAVING:
             if emptying:
-                return
+                return False
             if phase == 2 and queues and queues[0] == queue and self.leaving_head(o):
-                return
+                return False
             self.state[o][queue] = LISTED
         elif not nonempty and queue in self.parked[o]:
             self.parked[o].remove(queue)
@@ -410,12 +480,20 @@ class Switch:
             self.state[o][queue] = LEAVING
         else:
             self.protocol_errors += 1
-        self.fifo[o].popleft()
+        del self.fifo[o][index]
         self.in_flight[o] -= 1
+        return True
 
     def cycle(self):
         phase = self.cycle_count % 4
         emptying = [bool(self.lists[o] or self.parked[o]) and LISTED not in self.state[o] for o in range(PORTS)]
+
+        # when only parked queues are listed, the list is emptied and the oldest parked queue becomes head
+        clearing = [False] * PORTS
+        if self.unpark_on_empty:
+            clearing = [bool(self.lists[o] and self.parked[o]) and LISTED not in (self.state[o][q] for q in self.lists[o])
+                        for o in range(PORTS)]
+        emptying = [emptying[o] or clearing[o] for o in range(PORTS)]
         self.sample_heads()
         leaving = [None if emptying[o] else self.leaving_parked(o, phase) for o in range(PORTS)]
 
@@ -427,7 +505,8 @@ class Switch:
             standing = self.substitutes
 
         for o in range(PORTS):
-            self.handle_message(o, phase, emptying[o], (leaving[o], standing[o]))
+            if not clearing[o]:
+                self.handle_message(o, phase, emptying[o], (leaving[o], standing[o]))
 
         delivered = []
         if phase == 0:
@@ -453,14 +532,17 @@ class Switch:
                     if self.state[o][queue] == LEAVING:
                         self.state[o][queue] = IDLE
                 self.lists[o].clear()
-                self.parked[o].clear()
+                if clearing[o]:
+                    self.unpark(o)
+                else:
+                    self.parked[o].clear()
                 if phase == 1:
                     self.cancelled[o] = True
 
         # crossbar takes from the link buffers seen at the start of the cycle
         taken = []
         for o in range(PORTS):
-            if len(self.fifo[o]) >= STAGING_DEPTH:
+            if len(self.fifo[o]) >= self.staging_depth:
                 continue
             for k in range(PORTS):
                 i = (self.crossbar_pointer[o] + k) % PORTS
@@ -676,6 +758,8 @@ def backlogged(order, quanta, policy, rounds=2, cell_limit=3_000_000, seed=1, wi
         "window_pct_min": window_pct,
         "window_share_error_pct": window_error,
         "rounds_complete": complete,
+        "empty_grants": sum(switch.empty_grants),
+        "out_of_turn": sum(switch.out_of_turn),
         "protocol_errors": switch.protocol_errors,
     }
 
@@ -731,6 +815,8 @@ def stale_entries(policy, **options):
     start_cells = switch.cells_run
     start_idle = switch.idle_cells[o]
     start_total = switch.accepted_total[o]
+    start_empty = switch.empty_grants[o]
+    start_leaving = switch.leaving_cells[o]
     while switch.accepted_total[o] - start_total < 127 + 64:
         switch.cycle()
     cells = switch.cells_run - start_cells
@@ -738,6 +824,9 @@ def stale_entries(policy, **options):
         "cells": cells,
         "idle_cells": switch.idle_cells[o] - start_idle,
         "grants": switch.accepted_total[o] - start_total,
+        "leaving_cells": switch.leaving_cells[o] - start_leaving,
+        "empty_grants": switch.empty_grants[o] - start_empty,
+        "out_of_turn": switch.out_of_turn[o],
         "protocol_errors": switch.protocol_errors,
     }
 
@@ -748,6 +837,7 @@ def stale_small_lists(policy, offset, **options):
     o = 0
     watched = 15 * CLASSES + 7
     switch.run_cycles(offset)
+    start = switch.cells_run
     for i in range(PORTS):
         for c in range(CLASSES):
             switch.announce(i, o, c, cells=8 if i * CLASSES + c == watched else 1)
@@ -766,7 +856,17 @@ def stale_small_lists(policy, offset, **options):
             first = switch.cells_run
         if switch.cells_run > 4000:
             raise RuntimeError("watched queue not granted twice")
-    return {"cells": switch.cells_run - first, "idle_cells": idle, "protocol_errors": switch.protocol_errors}
+    cells = switch.cells_run - first
+
+    # the whole burst, until every cell has left and the list is empty
+    switch.fill()
+    while switch.lists[o] or switch.parked[o]:
+        switch.run_cycles(4)
+        if switch.cells_run > 8000:
+            raise RuntimeError("list of output 0 not drained")
+    return {"cells": cells, "idle_cells": idle, "burst_cells": switch.cells_run - start,
+            "leaving_cells": switch.leaving_cells[o], "empty_grants": switch.empty_grants[o],
+            "out_of_turn": switch.out_of_turn[o], "protocol_errors": switch.protocol_errors}
 
 
 def list_order(policy, size, spacing, **options):
@@ -879,8 +979,19 @@ def main():
                         help="cycles from the grant link edge to the edge that transfers the input's next message")
     parser.add_argument("--substitute", action="store_true",
                         help="grant a parked queue in the cell time of a leaving head")
+    parser.add_argument("--skip", type=int, default=0, choices=(0, 1, 2),
+                        help="entries behind a leaving head that p0 may grant, passing the leaving ones")
+    parser.add_argument("--advance", type=int, default=0, choices=(0, 1, 2),
+                        help="leaving entries behind the head that the p2 update passes")
+    parser.add_argument("--empty-first", action="store_true",
+                        help="an empty message leaves the staging FIFO ahead of older messages of other queues")
+    parser.add_argument("--staging-depth", type=int, default=STAGING_DEPTH)
+    parser.add_argument("--unpark-on-empty", action="store_true",
+                        help="empty the list when only parked queues are listed, the oldest parked one becoming head")
     args = parser.parse_args()
-    options = {"park_depth": args.park_depth, "response": args.response, "substitute": args.substitute}
+    options = {"park_depth": args.park_depth, "response": args.response, "substitute": args.substitute,
+               "skip": args.skip, "advance": args.advance, "empty_first": args.empty_first,
+               "staging_depth": args.staging_depth, "unpark_on_empty": args.unpark_on_empty}
     if args.summary or not args.case:
         summary(args.policy, args.seed, **options)
         return 0
