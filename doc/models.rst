@@ -54,58 +54,101 @@ Arbiter loop model
 an SRAM of three words, a staging FIFO of two entries and quanta of 1 and 2.
 The pickers are reduced to a nondeterministic accept bit in p1. The model
 holds the cell phase, the queue states, the head and tail registers, the head
-word registers (next, credit, quantum), the SRAM read data, two parking
-registers, the grant in flight and a pending register write. It has exactly these
-write slots:
+word registers and the follower word registers (next, credit, quantum each),
+the SRAM read in flight, two parking registers, the grant in flight and a
+pending register write. The SRAM ports are used on exactly these edges:
 
 .. list-table::
    :header-rows: 1
 
    * - Edge
+     - Read
      - Write
    * - end of p0
+     - none
      - tail link of the parked queue that rejoins
-   * - end of p1, end of p2
+   * - end of p1
+     - follower word, when it is not held
      - append, or a register write of a quantum (the register write wins the slot)
+   * - end of p2
+     - none
+     - append, or a register write of a quantum
    * - end of p3
-     - credit field of the head word, on the same edge as the read of the next head
+     - head word, or else the follower word when it is not held
+     - credit field of the head word
 
-The SRAM returns the old word when the p3 read and the credit write meet on
-one address, and the arbiter forwards the written credit and quantum. Every
-link write to the word held in the head registers, and every register write
-to it, also updates the registers. A message can arrive in every cycle and
-at most one leaves the FIFO per cycle. An append waits for a p1 or p2 slot.
-Removal of a LEAVING head is decided in p2 from its state then. A non-empty
-message for the queue removed in that p2, or any non-empty message in a cycle
-that empties the list, stays in the FIFO for one cycle. When the list is
-emptied with a grant in flight, that grant's head and tail update is
-cancelled and its accept only charges the credit. A removal in flight is
-dropped by the emptying in the same way.
+The SRAM returns the old word when a read and a write meet on one address,
+and the arbiter forwards the new data. Two such meetings can occur. The p1
+read of the follower can meet an append behind it or a register write of its
+quantum. The p3 read can meet the credit write when an emptying on that edge
+unparks the queue whose turn ended in p2. Every link write and register write
+to a word held in the head or follower registers also updates those
+registers. The model lets a register write take the p1 slot as well, which
+the specification gives to appends only, so it checks more orders than the
+arbiter uses.
 
-A head whose turn ends is parked as the specification states: it rejoins at
-the tail at the end of p0 when both parking registers are full, or becomes head
-and tail at the end of p2 when the list would otherwise keep or lose its only
-queue, and an empty message takes it out of the parking as ``IDLE``. A message
-for the head on a p2 edge that may park or remove it, and one for the queue
-that leaves the parking on the current edge, stays in the FIFO for one cycle.
+A message can arrive in every cycle and at most one leaves the FIFO per
+cycle. An append waits for a p1 or p2 slot. Removal of a LEAVING head is
+decided in p2 from its state then. A non-empty message for the queue removed
+in that p2, or any non-empty message in a cycle that empties the list, stays
+in the FIFO for one cycle. When the list is emptied with a grant in flight,
+that grant's head and tail update is cancelled and its accept only charges
+the credit. A removal in flight is dropped by the emptying in the same way.
+
+A head whose turn ends is parked as the specification states. It rejoins at
+the tail at the end of p0 when both parking registers are full, or becomes
+head and tail at the end of p2 when the list would otherwise keep or lose its
+only queue, and an empty message takes it out of the parking as ``IDLE``.
+When no queue in the list is LISTED while a queue is parked, the list is
+emptied and the oldest parked queue becomes head and tail on that edge, while
+the other stays parked. An emptying on the edge that ends p3 moves the loop
+read to the new head. A message for the head on a p2 edge that may park or
+remove it stays in the FIFO for one cycle, and so does a message for a queue
+that leaves the parking on the current edge, by a rejoin or by an emptying.
+
+The follower is the queue named by the head's link, so a head that is also
+the tail has none. A head that is LEAVING at its p0 check, with a LISTED
+follower whose word is held or was read on the p3 edge, is passed. The
+follower is granted from its own word and becomes head on the edge that ends
+p0, where the head registers take its word, and the passed queue becomes
+``IDLE``. A message for the passed queue on that edge stays in the FIFO for
+one cycle. A head that moves or leaves in p2 hands over to its follower, whose
+word moves into the head registers at the end of p3, after the credit write
+of the old head. The follower registers are dropped on a pass, on that move
+and on an emptying, and the next follower is then read on the following p3 or
+p1 edge.
 
 The model checks the following:
 
 * a walk from the head along the SRAM links, followed by the parking
   registers, visits every LISTED or LEAVING queue once, ends at the tail, and
-  matches the order of a reference list updated by appends, parks, rejoins and
-  removals,
+  matches the order of a reference list updated by appends, parks, rejoins,
+  passes and removals,
 * every parked queue is LISTED, and the list is not empty while a queue is
   parked,
 * in p1 and p2 the head word registers equal the SRAM word, and in p3 their
   link does,
+* the follower registers, while valid, equal the SRAM word of the queue named
+  by the head's link, which is never a parked queue (in p3 they may instead
+  hold the queue that became head at the end of p2),
+* after a pass the passed queue is ``IDLE`` and in neither the list nor the
+  parking,
+* a parked queue waits at most one cycle behind a list with no LISTED queue,
+* a queue that stays LISTED in the list never loses two p0 checks in a row to
+  LEAVING heads whose LISTED follower could not be passed,
 * no backlogged queue is lost and no unexpected message reaches the arbiter,
 * once the inputs stop, every announced queue can still be granted and the
   FIFO drains.
 
-Error correction, the list rebuild after an uncorrectable error, register
-reads and the other 125 queues are left out. The quanta are limited to 1 and
-2, which is enough to produce both last and non-last grants.
+Error correction, a follower word with an uncorrectable error, the list
+rebuild, register reads (and their wait behind the p1 follower read) and the
+other 125 queues are left out. The model finds an emptying from the queue
+states, not from the count of LISTED queues that the arbiter keeps, and it
+does not model the ``first`` and ``short`` bits of a grant. With three queues
+a LEAVING head with a LISTED follower can meet one parked queue, but two
+LEAVING entries ahead of a LISTED queue occur only with no queue parked. The
+quanta are limited to 1 and 2, which is enough to produce both last and
+non-last grants.
 
 Model runs
 ----------
@@ -126,16 +169,21 @@ Run with ``make model`` on 4 threads:
      - 135
      - no error
    * - arbiter_loop
-     - 2,599,758
-     - 8,377,263
-     - 48
+     - 4,793,796
+     - 15,797,430
+     - 134
      - no error
 
 With a staging FIFO of two entries and two cells per queue the status-message
-model took more than five minutes, so each queue holds at most one cell.
+model took more than five minutes, so each queue holds at most one cell. The
+arbiter loop model had 2,599,758 states (48 s) before the follower registers,
+the pass and the emptying with parked queues were added, and it keeps its
+three queues. Its time was measured while other jobs ran on the machine.
 
 Each fix was switched off in turn by ``make model-cases``. Every variant
-fails, and its trace is kept in ``tests/cases/``:
+fails, and its trace is kept in ``tests/cases/``. The search runs on 4
+threads, so a later run can keep a different trace, or a different failing
+property, for the same fix.
 
 .. list-table::
    :header-rows: 1
@@ -149,7 +197,7 @@ fails, and its trace is kept in ``tests/cases/``:
      - head word registers match the SRAM word
      - ``arbiter_loop_r4.trace``
    * - ``FIX_R5``
-     - tail link written after the new head was read, head registers keep the stale link
+     - append to a list of one queue writes the head's link, head registers keep the old one
      - head word registers match the SRAM word
      - ``arbiter_loop_r5.trace``
    * - ``FIX_R7``
@@ -165,7 +213,8 @@ fails, and its trace is kept in ``tests/cases/``:
      - list holds each LISTED or LEAVING queue once, in order
      - ``arbiter_loop_cancel_update.trace``
    * - ``FIX_READ_FORWARD``
-     - p3 read returns the old credit of a head that stays at the head
+     - p3 read of the queue that an emptying unparks returns the credit that the
+       p3 write of its own turn end replaces
      - head word registers match the SRAM word
      - ``arbiter_loop_read_forward.trace``
    * - ``FIX_PARK_HOLD``
@@ -173,6 +222,44 @@ fails, and its trace is kept in ``tests/cases/``:
        a LEAVING queue parked
      - every parked queue is LISTED
      - ``arbiter_loop_park_hold.trace``
+   * - ``FIX_UNPARK_EMPTY``
+     - emptying only when no queue at all is LISTED, so a parked queue waits
+       behind a LEAVING head
+     - a parked queue waits at most one cycle behind a list with no LISTED queue
+     - ``arbiter_loop_unpark_empty.trace``
+   * - ``FIX_UNPARK_READ``
+     - p3 read made at the old head on the edge on which an emptying unparks a
+       queue, whose head registers then take the old head's word
+     - head word registers match the SRAM word
+     - ``arbiter_loop_unpark_read.trace``
+   * - ``FIX_PASS_HOLD``
+     - non-empty message for a LEAVING head taken on the edge that passes it
+     - a passed queue is ``IDLE`` and out of the list and the parking
+     - ``arbiter_loop_pass_hold.trace``
+   * - ``FIX_FOLLOWER_LINK``
+     - append behind the follower, on the p2 edge that loads its word, not
+       written into the follower registers
+     - follower registers match the SRAM word
+     - ``arbiter_loop_follower_link.trace``
+   * - ``FIX_FOLLOWER_QUANTUM``
+     - register write of the follower's quantum not written into the follower
+       registers
+     - follower registers match the SRAM word
+     - ``arbiter_loop_follower_quantum.trace``
+   * - ``FIX_FOLLOWER_READ_FORWARD``
+     - p1 follower read meets an append behind the follower and returns the old
+       link
+     - follower registers match the SRAM word
+     - ``arbiter_loop_follower_read_forward.trace``
+   * - ``FIX_FOLLOWER_CLEAR``
+     - follower registers kept valid through an emptying in p2
+     - follower registers match the SRAM word
+     - ``arbiter_loop_follower_clear.trace``
+   * - ``FIX_FOLLOWER_P1_READ``
+     - no follower read on the p1 edge, so after a LEAVING head that could not
+       be passed, the next head's follower is not held either
+     - a LISTED queue never loses two p0 checks in a row to LEAVING heads
+     - ``arbiter_loop_follower_p1_read.trace``
    * - ``FIX_EMPTY_GRANT``
      - input sends a second empty message for a grant that names an empty queue
      - unexpected message (empty message for a queue that is not LISTED)
@@ -182,9 +269,12 @@ fails, and its trace is kept in ``tests/cases/``:
      - no backlogged queue is lost
      - ``status_messages_reannounce.trace``
 
-``FIX_PARK_HOLD`` also turns off the hold of a message for a queue that leaves
-the parking, but the search stops at the first hazard, so only the hold at a
-park has a trace.
+``FIX_PARK_HOLD`` turns off three holds: for a head parked on a p2 edge, for a
+queue that rejoins, and for a queue that an emptying unparks. The search stops
+at the first hazard, so the kept trace shows only one of them.
+``FIX_UNPARK_EMPTY`` and ``FIX_FOLLOWER_P1_READ`` switch off parts of the rule
+rather than a hold or a forward. Each of their variants stops at one of the
+two waiting checks, which shows that these checks can fail.
 
 Reference model
 ---------------
@@ -199,7 +289,10 @@ testbench does (``--response``). Grants, accepts and list updates run once per
 cell in p0, p1 and p2, and removals, list emptying, parked queues and held
 messages follow the loop model. ``--park-depth`` sets the number of parking
 registers (2 in the design, 0 for the earlier rule that linked a head at the
-tail at once). A removal in flight is dropped when the list is emptied, which
+tail at once). The emptying with parked queues (``--unpark-on-empty``) and the
+pass of a ``LEAVING`` head at p0 with one follower (``--skip 1``) are on by
+default, and ``--no-unpark-on-empty --skip 0`` gives the rule before them.
+A removal in flight is dropped when the list is emptied, which
 is a choice of the models that the arbiter follows. With every queue
 backlogged no message flows after the lists have filled, so a cell whose
 decisions will repeat unchanged is skipped ahead to the next credit that runs
@@ -337,10 +430,12 @@ earlier picker and rule:
    * - burst_latency
      - 6, 8, 9, 10, 11, 12, 13, 14, 15, 16, 17, 18, 19, 20, 21 and 23 cycles
    * - case5_stale
-     - 46 of the next 237 cell times idle (123 of 314 with no parking)
+     - 1 of the next 192 cell times idle (46 of 237 with the parking alone,
+       123 of 314 with no parking)
    * - case5_small_lists
-     - 9 or 10 idle cell times between the two grants, by start phase (85 or
-       86 with no parking, as in the testbench before the parking)
+     - 0 idle cell times between the two grants in every start phase (9 or 10
+       with the parking alone, 85 or 86 with no parking, as in the testbench
+       before the parking)
    * - order_two, order_three
      - B A B A and B C A B C A, strict round robin
 
@@ -472,6 +567,74 @@ from 20 to 61 in that case, ``case5_stale`` carried its 191 cells in the same
 237 cell times, and a parked queue was granted beyond its quantum while
 another backlogged queue waited in the list. The throughput, latency and order
 cases did not change with it.
+
+Stale entries
+~~~~~~~~~~~~~
+
+The third attempt at the stale entries was chosen from these candidates, each
+run with ``--policy tier_64 --seed 1 --rounds 8`` on every case. The columns
+give ``case5_small_lists`` by start phase (idle cell times, the cells of the
+whole burst) and ``case5_stale`` (idle cell times), and then, over
+``case5_small_lists``, the cell times with a ``LEAVING`` head while a queue was
+``LISTED``, the grants that carry no cell and the grants out of turn.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Options
+     - small_lists idle
+     - burst cells
+     - case5_stale idle
+     - leaving, no-cell, out of turn
+   * - ``--no-unpark-on-empty --skip 0`` (parking alone)
+     - 9, 10, 10, 10
+     - 209 to 210
+     - 46
+     - 50 to 51, 21 to 22, 0
+   * - ``--substitute`` (dropped, see above)
+     - 0
+     - 199 to 200
+     - 8
+     - 48 to 50, 62 to 63, 48 to 50
+   * - ``--skip 1`` or ``--skip 2`` alone
+     - 13
+     - 172 to 173
+     - 1
+     - 13, 22, 0
+   * - ``--advance 1`` (the pass made at p2)
+     - 6
+     - 165 to 166
+     - 1
+     - 6, 22, 0
+   * - ``--empty-first``
+     - 7
+     - 205 to 207
+     - 45
+     - 47 to 49, 21, 0
+   * - ``--unpark-on-empty`` alone
+     - 0
+     - 199 to 200
+     - 46
+     - 40 to 42, 21 to 22, 0
+   * - ``--unpark-on-empty --skip 1`` (chosen)
+     - 0
+     - 159 to 160
+     - 1
+     - 0, 22, 0
+
+The rest of the parking's 9 or 10 idle cell times came after the backlogged
+queue's first grant, while the list held only ``LEAVING`` entries and that
+queue was parked. A pass cannot reach a parked queue, so the pass alone does
+worse, and the emptying with parked queues clears such a list at once. An
+empty message waits mostly upstream of the staging FIFO, about 85 cycles in
+the input-port block and 41 in the link buffer against 4 in a FIFO of 4
+entries, so ``--empty-first`` can take back only the FIFO's share. The chosen
+pair leaves every backlogged, latency and order case unchanged. In random
+traffic, from a short script around the model that is not kept (4 inputs, 2
+outputs, 3 classes, seeds 1 to 3), it cut the ``LEAVING``-head cell times by
+13% to 81% against the parking alone and added 0.1% to 0.4% grants that carry
+no cell, while the emptying alone added 5% to 10% ``LEAVING``-head cell times at
+light load.
 
 The first-grant bit is needed for ``case4_latency``. Without it the queue
 waits for one of the held turns to end (16,315 to 16,346 cycles). When other

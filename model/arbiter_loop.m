@@ -12,6 +12,14 @@ const
   FIX_CANCEL_UPDATE: true;
   FIX_READ_FORWARD: true;
   FIX_PARK_HOLD: true;
+  FIX_UNPARK_EMPTY: true;
+  FIX_UNPARK_READ: true;
+  FIX_PASS_HOLD: true;
+  FIX_FOLLOWER_LINK: true;
+  FIX_FOLLOWER_QUANTUM: true;
+  FIX_FOLLOWER_READ_FORWARD: true;
+  FIX_FOLLOWER_CLEAR: true;
+  FIX_FOLLOWER_P1_READ: true;
 
 type
   queue_t: 0..QUEUES-1;
@@ -23,6 +31,7 @@ type
   phase_t: 0..3;
   credit_t: 1..MAX_QUANTUM;
   state_t: enum { IDLE, LISTED, LEAVING };
+  read_t: enum { NO_READ, HEAD_READ, FOLLOWER_READ };
 
   word_t: record
     next: queue_t;
@@ -51,6 +60,15 @@ var
   word_valid: boolean;
   word_address: queue_t;
   word: word_t;
+
+  -- follower word registers
+  follower_valid: boolean;
+  follower_address: queue_t;
+  follower: word_t;
+
+  -- SRAM read data, in p0 from the p3 edge and in p2 from the p1 edge
+  read_kind: read_t;
+  read_address: queue_t;
   read_data: word_t;
 
   -- parked queues, oldest first
@@ -77,6 +95,12 @@ var
   quiet: boolean;
   ghost: sequence_t;
   ghost_count: length_t;
+
+  -- history for the checks
+  passed: boolean;
+  passed_queue: queue_t;
+  parked_waited: boolean;
+  lost_for: array [queue_t] of boolean;
 
 procedure ghost_push(q: queue_t);
 begin
@@ -156,6 +180,28 @@ begin
   return exists k: park_t do k < park_count & parked[k] = q end;
 end;
 
+function list_has_listed(): boolean;
+begin
+  return exists k: queue_t do state[k] = LISTED & !is_parked(k) end;
+end;
+
+function parked_behind_leaving(): boolean;
+begin
+  return listed & park_count > 0 & !list_has_listed();
+end;
+
+-- p0 check of a LEAVING head whose LISTED follower cannot be passed
+function leaving_head_loses(): boolean;
+begin
+  if phase != 0 | !listed then
+    return false;
+  end;
+  if head = tail | state[head] != LEAVING | isundefined(sram[head].next) then
+    return false;
+  end;
+  return state[sram[head].next] = LISTED & read_kind != FOLLOWER_READ & !follower_valid;
+end;
+
 procedure fifo_pop();
 begin
   for k: slot_t do
@@ -173,6 +219,12 @@ begin
   if FIX_R5 & word_valid & word_address = address then
     word.next := data;
   end;
+  if FIX_FOLLOWER_LINK & follower_valid & follower_address = address then
+    follower.next := data;
+  end;
+  if FIX_FOLLOWER_READ_FORWARD & read_kind = FOLLOWER_READ & read_address = address then
+    read_data.next := data;
+  end;
 end;
 
 procedure tidy();
@@ -185,8 +237,16 @@ begin
     undefine word_address;
     undefine word;
   end;
-  if phase != 0 then
+  if !follower_valid then
+    undefine follower_address;
+    undefine follower;
+  end;
+  if read_kind = NO_READ then
+    undefine read_address;
     undefine read_data;
+  end;
+  if !passed then
+    undefine passed_queue;
   end;
   for k: park_t do
     if k >= park_count then
@@ -216,6 +276,8 @@ begin
   end;
   listed := false;
   word_valid := false;
+  follower_valid := false;
+  read_kind := NO_READ;
   park_count := 0;
   grant_valid := false;
   removal := false;
@@ -228,6 +290,11 @@ begin
   config_pending := false;
   quiet := false;
   ghost_count := 0;
+  passed := false;
+  parked_waited := false;
+  for q: queue_t do
+    lost_for[q] := false;
+  end;
   tidy();
 end;
 
@@ -256,6 +323,8 @@ ruleset arrival: 0..QUEUES; take: boolean do
   ==>
   var
     emptying: boolean;
+    clearing: boolean;
+    waiting: boolean;
     cancel_now: boolean;
     slot_free: boolean;
     config_now: boolean;
@@ -267,6 +336,7 @@ ruleset arrival: 0..QUEUES; take: boolean do
     start_tail: queue_t;
     start_listed: boolean;
     head_state: state_t;
+    head_kept: boolean;
     leaves: boolean;
     moves: boolean;
     stale: boolean;
@@ -275,9 +345,28 @@ ruleset arrival: 0..QUEUES; take: boolean do
     held: boolean;
     old_head: queue_t;
     new_queue: queue_t;
+    passing: boolean;
+    follower_seen: boolean;
+    next_queue: queue_t;
+    next_word: word_t;
+    read_head: queue_t;
+    head_held: boolean;
+    takes_follower: boolean;
   begin
     -- decisions from the registers at the start of the cycle
-    emptying := (listed | park_count > 0) & forall k: queue_t do state[k] != LISTED end;
+    if FIX_UNPARK_EMPTY then
+      emptying := listed & !list_has_listed();
+    else
+      emptying := (listed | park_count > 0) & forall k: queue_t do state[k] != LISTED end;
+    end;
+    clearing := emptying & park_count > 0;
+    waiting := parked_behind_leaving();
+    if phase = 0 then
+      for q: queue_t do
+        lost_for[q] := leaving_head_loses() & state[q] = LISTED & !is_parked(q);
+      end;
+    end;
+    passed := false;
     cancel_now := cancelled | (emptying & phase = 2);
     slot_free := phase = 1 | phase = 2;
     config_now := config_pending & slot_free;
@@ -293,6 +382,25 @@ ruleset arrival: 0..QUEUES; take: boolean do
     else
       undefine start_head;
       undefine head_state;
+    end;
+    head_kept := listed & word_valid & word_address = start_head;
+
+    -- p0: a LEAVING head is passed when its follower is LISTED and its word is held
+    passing := false;
+    follower_seen := false;
+    if phase = 0 & start_listed & !emptying & head_state = LEAVING & start_head != start_tail then
+      if read_kind = FOLLOWER_READ then
+        follower_seen := true;
+        next_queue := read_address;
+        next_word := read_data;
+      elsif follower_valid then
+        follower_seen := true;
+        next_queue := follower_address;
+        next_word := follower;
+      end;
+      if follower_seen then
+        passing := state[next_queue] = LISTED;
+      end;
     end;
 
     -- p2 removal and end of turn of the head
@@ -323,10 +431,29 @@ ruleset arrival: 0..QUEUES; take: boolean do
         unpark := (moves | leaves) & start_tail = start_head;
       end;
     end;
-    if unpark then
+    if unpark | clearing then
       unpark_queue := parked[0];
     else
       undefine unpark_queue;
+    end;
+
+    -- follower word read on the p1 edge lands in the registers on the p2 edge
+    if phase = 2 & read_kind = FOLLOWER_READ then
+      follower := read_data;
+      follower_address := read_address;
+      follower_valid := true;
+    end;
+    if phase = 2 then
+      read_kind := NO_READ;
+    end;
+
+    -- p1 edge reads a follower that is still not held
+    if phase = 1 & FIX_FOLLOWER_P1_READ & !emptying & head_kept & start_head != start_tail then
+      if !isundefined(word.next) & !(follower_valid & follower_address = word.next) then
+        read_address := word.next;
+        read_data := sram[word.next];
+        read_kind := FOLLOWER_READ;
+      end;
     end;
 
     -- staging FIFO head
@@ -337,13 +464,16 @@ ruleset arrival: 0..QUEUES; take: boolean do
     if fifo_count > 0 then
       message := fifo[0];
       -- a queue that enters or leaves the parking on this edge takes its message a cycle later
-      if unpark then
+      if unpark | clearing then
         held := FIX_PARK_HOLD & message.queue = unpark_queue;
       end;
       if moves | leaves then
         if message.queue = start_head then
           held := FIX_PARK_HOLD;
         end;
+      end;
+      if passing & message.queue = start_head then
+        held := FIX_PASS_HOLD;
       end;
       if held then
         pop := false;
@@ -372,7 +502,7 @@ ruleset arrival: 0..QUEUES; take: boolean do
       end;
     end;
 
-    -- list and parking emptied in one cycle
+    -- list emptied in one cycle, the oldest parked queue becoming head and tail
     if emptying then
       for k: queue_t do
         if state[k] = LEAVING then
@@ -380,7 +510,6 @@ ruleset arrival: 0..QUEUES; take: boolean do
         end;
       end;
       listed := false;
-      park_count := 0;
       if FIX_CANCEL_UPDATE then
         for k: queue_t do
           undefine sram[k].next;
@@ -389,9 +518,26 @@ ruleset arrival: 0..QUEUES; take: boolean do
           undefine word.next;
         end;
       end;
-      while ghost_count > 0 do
-        ghost_pop();
+      if clearing then
+        while ghost_count > park_count do
+          ghost_pop();
+        end;
+        if is_parked(unpark_queue) then
+          park_remove(unpark_queue);
+        end;
+        listed := true;
+        head := unpark_queue;
+        tail := unpark_queue;
+      else
+        park_count := 0;
+        while ghost_count > 0 do
+          ghost_pop();
+        end;
       end;
+      if FIX_FOLLOWER_CLEAR then
+        follower_valid := false;
+      end;
+      read_kind := NO_READ;
       if phase = 1 & grant_valid then
         cancelled := true;
       end;
@@ -446,6 +592,7 @@ ruleset arrival: 0..QUEUES; take: boolean do
       tail := unpark_queue;
     end;
 
+    -- a head that moves hands over to its follower, whose registers stay valid
     if moves then
       old_head := start_head;
       if tail != old_head then
@@ -469,6 +616,7 @@ ruleset arrival: 0..QUEUES; take: boolean do
         parked[park_count] := grant_queue;
         park_count := park_count + 1;
       end;
+      follower_valid := false;
     end;
 
     if leaves then
@@ -494,7 +642,7 @@ ruleset arrival: 0..QUEUES; take: boolean do
       end;
     end;
 
-    if !FIX_HOLD_MESSAGE & emptying & append then
+    if !FIX_HOLD_MESSAGE & emptying & append & !clearing then
       listed := false;
     end;
 
@@ -506,21 +654,62 @@ ruleset arrival: 0..QUEUES; take: boolean do
         word.credit := config_value;
         word.quantum := config_value;
       end;
+      if FIX_FOLLOWER_QUANTUM & follower_valid & follower_address = config_queue then
+        follower.credit := config_value;
+        follower.quantum := config_value;
+      end;
+      if FIX_FOLLOWER_READ_FORWARD & read_kind = FOLLOWER_READ & read_address = config_queue then
+        read_data.credit := config_value;
+        read_data.quantum := config_value;
+      end;
       config_pending := false;
     end;
 
-    -- p3: credit write and head read on the same edge
+    -- p3: credit write, and a read of the head or of a follower not yet held
     if phase = 3 then
-      if listed then
-        read_data := sram[head];
+      -- an emptying that unparks a queue on this edge moves the read to the new head
+      if !listed then
+        undefine read_head;
+      elsif FIX_UNPARK_READ then
+        read_head := head;
+      else
+        read_head := start_head;
+      end;
+      head_held := false;
+      takes_follower := false;
+      if listed & !(emptying & FIX_UNPARK_READ) then
+        if word_valid & word_address = read_head then
+          head_held := true;
+        elsif follower_valid & follower_address = read_head then
+          takes_follower := true;
+        end;
+      end;
+      if listed & !head_held & !takes_follower then
+        read_kind := HEAD_READ;
+        read_address := read_head;
+        read_data := sram[read_head];
       end;
       if word_valid then
         sram[word_address].credit := word.credit;
         sram[word_address].quantum := word.quantum;
-        if FIX_READ_FORWARD & listed & head = word_address then
+        if FIX_READ_FORWARD & read_kind = HEAD_READ & read_address = word_address then
           read_data.credit := word.credit;
           read_data.quantum := word.quantum;
         end;
+      end;
+
+      -- a follower that became head in p2 moves into the head registers after the credit write
+      if takes_follower then
+        word := follower;
+        word_address := read_head;
+        word_valid := true;
+        follower_valid := false;
+        head_held := true;
+      end;
+      if head_held & head != tail & !isundefined(word.next) & !(follower_valid & follower_address = word.next) then
+        read_kind := FOLLOWER_READ;
+        read_address := word.next;
+        read_data := sram[word.next];
       end;
     end;
 
@@ -528,20 +717,44 @@ ruleset arrival: 0..QUEUES; take: boolean do
     if phase = 0 then
       grant_valid := false;
       removal := false;
-      if start_listed & !emptying then
+      cancelled := false;
+      word_valid := start_listed & !emptying;
+      if passing then
+        old_head := start_head;
+        if FIX_PASS_HOLD | !(relist & message.queue = old_head) then
+          state[old_head] := IDLE;
+        end;
+        head := next_queue;
+        word_address := next_queue;
+        word := next_word;
+        grant_valid := true;
+        grant_queue := next_queue;
+        grant_last := next_word.credit = 1;
+        undefine sram[old_head].next;
+        ghost_pop();
+        passed := true;
+        passed_queue := old_head;
+        follower_valid := false;
+      elsif word_valid then
+        if read_kind = HEAD_READ then
+          word_address := start_head;
+          word := read_data;
+        elsif !head_kept then
+          error "head word neither read nor held at p0";
+        end;
         grant_valid := head_state = LISTED;
         removal := head_state = LEAVING;
+        if grant_valid then
+          grant_queue := start_head;
+          grant_last := word.credit = 1;
+        end;
+        if read_kind = FOLLOWER_READ then
+          follower := read_data;
+          follower_address := read_address;
+          follower_valid := true;
+        end;
       end;
-      cancelled := false;
-      if grant_valid then
-        grant_queue := start_head;
-        grant_last := read_data.credit = 1;
-      end;
-      word_valid := start_listed & !emptying;
-      if word_valid then
-        word_address := start_head;
-        word := read_data;
-      end;
+      read_kind := NO_READ;
 
       -- rejoin behind the tail in the p0 write slot
       if unpark then
@@ -574,6 +787,11 @@ ruleset arrival: 0..QUEUES; take: boolean do
       announced[arrival] := !announced[arrival];
     end;
 
+    -- a queue that a lost cell time kept waiting stays marked while it stays LISTED in the list
+    for q: queue_t do
+      lost_for[q] := lost_for[q] & state[q] = LISTED & !is_parked(q);
+    end;
+    parked_waited := waiting;
     phase := (phase + 1) % 4;
     tidy();
   end;
@@ -700,6 +918,55 @@ begin
   return word.credit = sram[word_address].credit & word.quantum = sram[word_address].quantum;
 end;
 
+-- in p3 a follower that became head at the end of p2 still waits in the follower registers
+function follower_ok(): boolean;
+var
+  address: queue_t;
+begin
+  if !follower_valid then
+    return true;
+  end;
+  address := follower_address;
+  if !listed | is_parked(address) then
+    return false;
+  end;
+  if address = head then
+    if phase != 3 then
+      return false;
+    end;
+  elsif head = tail | isundefined(sram[head].next) then
+    return false;
+  elsif sram[head].next != address then
+    return false;
+  end;
+  if isundefined(sram[address].next) then
+    if !isundefined(follower.next) then
+      return false;
+    end;
+  else
+    if isundefined(follower.next) then
+      return false;
+    end;
+    if follower.next != sram[address].next then
+      return false;
+    end;
+  end;
+  return follower.credit = sram[address].credit & follower.quantum = sram[address].quantum;
+end;
+
+function in_list(q: queue_t): boolean;
+var
+  order: sequence_t;
+  count: length_t;
+  ok: boolean;
+begin
+  walk(order, count, ok);
+  if !ok then
+    return true;
+  end;
+  return exists k: queue_t do k < count & order[k] = q end;
+end;
+
 function messages_for(q: queue_t): count_t;
 var
   n: count_t;
@@ -715,6 +982,9 @@ begin
   return n;
 end;
 
+invariant "a passed queue is IDLE and out of the list and the parking"
+  passed -> state[passed_queue] = IDLE & !in_list(passed_queue) & !is_parked(passed_queue);
+
 invariant "every LISTED or LEAVING queue is once in the list or the parking, an IDLE queue in neither"
   ownership_ok();
 
@@ -729,6 +999,15 @@ invariant "the list is not empty while a queue is parked"
 
 invariant "head word registers match the SRAM word"
   word_ok();
+
+invariant "follower registers match the SRAM word of the queue behind the head"
+  follower_ok();
+
+invariant "a parked queue waits at most one cycle behind a list without a LISTED queue"
+  !(parked_waited & parked_behind_leaving());
+
+invariant "a LISTED queue in the list never loses two cell times in a row to LEAVING heads"
+  leaving_head_loses() -> !exists q: queue_t do lost_for[q] end;
 
 ruleset q: queue_t do
   invariant "no backlogged queue is lost"

@@ -979,14 +979,14 @@ def main():
                         help="cycles from the grant link edge to the edge that transfers the input's next message")
     parser.add_argument("--substitute", action="store_true",
                         help="grant a parked queue in the cell time of a leaving head")
-    parser.add_argument("--skip", type=int, default=0, choices=(0, 1, 2),
+    parser.add_argument("--skip", type=int, default=1, choices=(0, 1, 2),
                         help="entries behind a leaving head that p0 may grant, passing the leaving ones")
     parser.add_argument("--advance", type=int, default=0, choices=(0, 1, 2),
                         help="leaving entries behind the head that the p2 update passes")
     parser.add_argument("--empty-first", action="store_true",
                         help="an empty message leaves the staging FIFO ahead of older messages of other queues")
     parser.add_argument("--staging-depth", type=int, default=STAGING_DEPTH)
-    parser.add_argument("--unpark-on-empty", action="store_true",
+    parser.add_argument("--unpark-on-empty", action=argparse.BooleanOptionalAction, default=True,
                         help="empty the list when only parked queues are listed, the oldest parked one becoming head")
     args = parser.parse_args()
     options = {"park_depth": args.park_depth, "response": args.response, "substitute": args.substitute,
