@@ -56,8 +56,22 @@ module output_arbiter #(
   logic [11:0] head_credit;
   logic [11:0] head_quantum;
 
+  // word of the queue behind the head
+  logic        follower_valid;
+  logic [6:0]  follower_address;
+  logic [6:0]  follower_next;
+  logic [11:0] follower_credit;
+  logic [11:0] follower_quantum;
+  logic        follower_fresh;
+  logic        follower_spoiled;
+  logic        follower_poison;
+
   // loop control
   logic        read_issued;
+  logic        read_follower;
+  logic        follower_read_late;
+  logic        pass_candidate;
+  logic        pass;
   logic        granted_cell;
   logic        grant_live;
   logic        removal_pending;
@@ -78,6 +92,8 @@ module output_arbiter #(
   logic                        early_rejoin;
   logic                        park_now;
   logic                        park_leave;
+  logic [PARK_COUNT_WIDTH-1:0] parked_count;
+  logic                        unpark_now;
 
   // rebuild and initialization
   logic        rebuild_active;
@@ -92,6 +108,7 @@ module output_arbiter #(
   logic [15:0] corrected_count;
   logic [15:0] uncorrectable_count;
   logic [15:0] protocol_count;
+  logic        event_follower;
   logic        last_error_link;
   logic [6:0]  last_error_index;
 
@@ -119,7 +136,8 @@ module output_arbiter #(
   logic       lookup_leaving;
   logic       head_listed;
   logic       head_leaving;
-  logic       any_listed;
+  logic       follower_listed;
+  logic [7:0] listed_count;
   logic       emptying;
 
   assign msg_nonempty = msg_data[7];
@@ -133,6 +151,7 @@ module output_arbiter #(
 
   // every queue in the list is LISTED or LEAVING, so one lookup serves the head
   assign head_leaving = !head_listed;
+  assign follower_listed = listed[head_next];
 
   assign oldest_valid = parked_valid[0];
 
@@ -144,8 +163,16 @@ module output_arbiter #(
 
   assign msg_parked = |parked_match;
 
-  assign any_listed = |listed;
-  assign emptying = list_valid && !any_listed && !rebuild_active;
+  always_comb begin
+    parked_count = '0;
+    for (int k = 0; k < PARK_DEPTH; k++) begin
+      parked_count = parked_count + PARK_COUNT_WIDTH'(parked_valid[k]);
+    end
+  end
+
+  // parked queues are LISTED outside the list, so equal counts mean no LISTED queue in it
+  assign emptying = list_valid && !rebuild_active && listed_count == 8'(parked_count);
+  assign unpark_now = emptying && oldest_valid;
 
   // register access decode
   logic        cfg_start;
@@ -157,7 +184,7 @@ module output_arbiter #(
 
   assign cfg_start = cfg_request && !cfg_served && !cfg_read_wait && init_done && !rebuild_active;
   assign cfg_quantum_write = cfg_start && cfg_write && !cfg_address[7] && phase2;
-  assign cfg_quantum_read = cfg_start && !cfg_write && !cfg_address[7] && !phase3;
+  assign cfg_quantum_read = cfg_start && !cfg_write && !cfg_address[7] && !phase3 && !follower_read_late;
   assign cfg_status_access = cfg_start && cfg_address[7];
   assign cfg_quantum = (cfg_wdata[11:0] == 12'd0) ? 12'd1 : cfg_wdata[11:0];
   assign cfg_word_hit = cfg_quantum_write && word_valid && cfg_address[6:0] == word_address;
@@ -168,6 +195,7 @@ module output_arbiter #(
   logic append_slot;
   logic hold_for_removal;
   logic hold_for_rejoin;
+  logic hold_for_pass;
   logic msg_apply;
   logic append_now;
 
@@ -181,7 +209,10 @@ module output_arbiter #(
   // so does the oldest parked queue while it may leave the parking on this edge
   assign hold_for_rejoin = oldest_valid && msg_queue == parked_queue[0] && (rejoin_now || (phase2 && head == tail && (removal_pending || (grant_live && grant_last))));
 
-  assign msg_pop = msg_valid && init_done && !rebuild_active && !emptying && !hold_for_removal && !hold_for_rejoin && (!needs_append || append_slot);
+  // a head that may be passed on this p0 edge keeps its message waiting one cycle as well
+  assign hold_for_pass = msg_queue == head && pass_candidate;
+
+  assign msg_pop = msg_valid && init_done && !rebuild_active && !emptying && !hold_for_removal && !hold_for_rejoin && !hold_for_pass && (!needs_append || append_slot);
   assign msg_apply = msg_pop && !msg_protocol_error;
   assign append_now = msg_pop && needs_append;
 
@@ -198,9 +229,15 @@ module output_arbiter #(
   logic        head_kept;
   logic        word_present;
   logic        link_fault;
+  logic        follower_held;
+  logic        follower_clean;
+  logic        use_follower;
+  logic        sram_select;
+  logic [11:0] register_credit;
   logic        credit_one;
   logic        credit_short;
   logic        loop_active;
+  logic        head_grant;
   logic        grant_valid;
   logic        removal_check;
   logic        rebuild_start;
@@ -231,12 +268,24 @@ module output_arbiter #(
   assign head_kept = word_valid && word_address == head;
   assign word_present = read_issued || head_kept;
   assign link_fault = read_issued && link_double;
-  assign credit_one = read_issued ? (credit_double || credit_corrected[11:0] == 12'd1) : head_credit == 12'd1;
-  assign credit_short = read_issued ? (credit_double || credit_corrected[11:0] <= 12'd64) : head_credit <= 12'd64;
+  assign follower_held = follower_valid && follower_address == head_next;
+  assign follower_clean = !link_double && !credit_double;
+
+  // A leaving head grants from the follower word. Both selects come from flops, so the decoded
+  // SRAM data still meet a single mux before the grant registers.
+  assign use_follower = head_leaving;
+  assign sram_select = use_follower ? read_follower : read_issued;
+  assign register_credit = use_follower ? follower_credit : head_credit;
+  assign credit_one = sram_select ? (credit_double || credit_corrected[11:0] == 12'd1) : register_credit == 12'd1;
+  assign credit_short = sram_select ? (credit_double || credit_corrected[11:0] <= 12'd64) : register_credit <= 12'd64;
 
   assign loop_active = phase0 && list_valid && !rebuild_active && word_present;
-  assign grant_valid = loop_active && head_listed && !link_fault;
-  assign removal_check = loop_active && head_leaving && !link_fault;
+  assign pass_candidate = phase0 && list_valid && !rebuild_active && head_kept && head_leaving && head != tail && follower_listed && (read_follower || follower_held)
+                          && !(rejoin_now && tail == head_next && diagnostic_mask[10:6] != 5'd0);
+  assign pass = pass_candidate && (!read_follower || follower_clean);
+  assign head_grant = loop_active && head_listed && !link_fault;
+  assign grant_valid = head_grant || pass;
+  assign removal_check = loop_active && head_leaving && !link_fault && !pass;
   assign rebuild_start = loop_active && link_fault;
   assign word_load = loop_active && read_issued && !link_fault;
 
@@ -261,9 +310,9 @@ module output_arbiter #(
   assign park_now = list_update && head_listed && accepted_last && (head != tail || append_now || oldest_valid);
 
   // the oldest parked queue joins at the tail when the parking is full, or becomes head where the list would keep or lose its only queue
-  assign rejoin_now = phase0 && parked_valid[PARK_DEPTH-1];
+  assign rejoin_now = phase0 && parked_valid[PARK_DEPTH-1] && !emptying;
   assign early_rejoin = (turn_end_alone || remove_alone) && oldest_valid;
-  assign park_leave = rejoin_now || early_rejoin;
+  assign park_leave = rejoin_now || early_rejoin || unpark_now;
 
   // rebuild scan
   logic rebuild_scan;
@@ -354,11 +403,33 @@ module output_arbiter #(
   assign write_mask = {{22{init_write}}, {30{credit_write}}, {12{link_write}}};
 
   // read port
-  logic loop_read;
+  logic       loop_turn;
+  logic [6:0] target_head;
+  logic       target_kept;
+  logic       head_transfer;
+  logic [6:0] target_next;
+  logic       loop_read;
+  logic       follower_read_early;
+  logic       follower_read;
+  logic [6:0] follower_fill;
 
-  assign loop_read = phase3 && list_valid && !rebuild_active && !head_kept;
-  assign read_enable = loop_read || cfg_quantum_read;
-  assign read_address = phase3 ? head : cfg_address[6:0];
+  // the head for the next cell, which is the oldest parked queue when the list is emptied on this edge
+  assign loop_turn = phase3 && list_valid && !rebuild_active && (!emptying || unpark_now);
+  assign target_head = unpark_now ? parked_queue[0] : head;
+  assign target_kept = word_valid && word_address == target_head;
+  assign head_transfer = loop_turn && !target_kept && follower_valid && follower_address == target_head;
+  assign target_next = target_kept ? head_next : follower_next;
+
+  // the follower is read on the p3 edge when the head word is held, and otherwise on the p1 edge
+  assign loop_read = loop_turn && !target_kept && !head_transfer;
+  assign follower_read_early = loop_turn && (target_kept || head_transfer) && !unpark_now && head != tail
+                               && !(follower_valid && follower_address == target_next);
+  assign follower_read_late = phase1 && list_valid && !rebuild_active && !emptying && head_kept && head != tail && !follower_held;
+  assign follower_read = follower_read_early || follower_read_late;
+  assign follower_fill = phase3 ? target_next : head_next;
+
+  assign read_enable = loop_read || follower_read || cfg_quantum_read;
+  assign read_address = loop_read ? target_head : (follower_read ? follower_fill : cfg_address[6:0]);
 
   sram_2p_128x64 u_sram (
     .clk           (clk),
@@ -377,7 +448,7 @@ module output_arbiter #(
     apply_select = '0;
     remove_select = '0;
     apply_select[msg_queue] = msg_apply;
-    remove_select[head] = remove_now;
+    remove_select[head] = remove_now || pass;
   end
 
   always_ff @(posedge clk) begin
@@ -387,6 +458,14 @@ module output_arbiter #(
     end else begin
       listed <= (listed & ~apply_select) | (apply_select & {128{msg_nonempty}});
       leaving <= (leaving & ~apply_select & ~remove_select & ~{128{emptying}}) | (apply_select & {128{!msg_nonempty && !msg_parked}});
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      listed_count <= 8'd0;
+    end else if (msg_apply) begin
+      listed_count <= msg_nonempty ? listed_count + 8'd1 : listed_count - 8'd1;
     end
   end
 
@@ -408,6 +487,9 @@ module output_arbiter #(
       if (rebuild_end) begin
         list_valid <= rebuild_found;
       end
+    end else if (unpark_now) begin
+      head <= parked_queue[0];
+      tail <= parked_queue[0];
     end else if (emptying) begin
       list_valid <= 1'b0;
     end else if (append_now && !list_valid) begin
@@ -421,7 +503,7 @@ module output_arbiter #(
       if (remove_alone) begin
         list_valid <= 1'b0;
       end
-      if (remove_now || park_now) begin
+      if (remove_now || park_now || pass) begin
         head <= effective_next;
       end
       if (append_now) begin
@@ -437,7 +519,7 @@ module output_arbiter #(
       first_pending <= 1'b0;
     end else if (append_now && !list_valid && !rebuild_active) begin
       first_pending <= 1'b1;
-    end else if (rebuild_start || emptying || remove_now || park_now || (phase2 && grant_live && accepted)) begin
+    end else if (rebuild_start || emptying || remove_now || park_now || pass || (phase2 && grant_live && accepted)) begin
       first_pending <= 1'b0;
     end
   end
@@ -490,16 +572,43 @@ module output_arbiter #(
   end
 
   // head word registers, kept current by every write to their address
-  logic link_hit;
+  logic       head_from_sram;
+  logic       head_from_follower;
+  logic       link_hit;
 
-  assign link_hit = link_write && !rebuild_active && (word_load ? write_address == head : (word_valid && write_address == word_address));
+  assign head_from_sram = word_load || (pass && read_follower);
+  assign head_from_follower = head_transfer || (pass && !read_follower);
+
+  // the address compares come from flops, and the late pass and load only pick among them
+  logic link_to_word;
+  logic link_to_head;
+  logic link_to_follower;
+  logic link_to_target;
+
+  assign link_to_word = word_valid && write_address == word_address;
+  assign link_to_head = write_address == head;
+  assign link_to_follower = write_address == head_next;
+  assign link_to_target = write_address == target_head;
+
+  always_comb begin
+    if (pass) begin
+      link_hit = link_to_follower;
+    end else if (word_load) begin
+      link_hit = link_to_head;
+    end else if (head_transfer) begin
+      link_hit = link_to_target;
+    end else begin
+      link_hit = link_to_word;
+    end
+    link_hit = link_hit && link_write && !rebuild_active;
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin
       word_valid <= 1'b0;
     end else if (rebuild_start || !init_done) begin
       word_valid <= 1'b0;
-    end else if (word_load) begin
+    end else if (word_load || pass || head_transfer) begin
       word_valid <= 1'b1;
     end
   end
@@ -507,21 +616,33 @@ module output_arbiter #(
   always_ff @(posedge clk) begin
     if (loop_active && read_issued) begin
       word_address <= head;
+    end else if (pass) begin
+      word_address <= head_next;
+    end else if (head_transfer) begin
+      word_address <= target_head;
     end
   end
 
+  // reset, since a leaving head's grant fields come from head_next before any read
   always_ff @(posedge clk) begin
-    if (link_hit) begin
+    if (reset) begin
+      head_next <= 7'd0;
+    end else if (link_hit) begin
       head_next <= link_value;
-    end else if (word_load) begin
+    end else if (head_from_sram) begin
       head_next <= link_corrected;
+    end else if (head_from_follower) begin
+      head_next <= follower_next;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (word_load) begin
+    if (head_from_sram) begin
       head_credit <= credit_double ? 12'd1 : credit_corrected[11:0];
       head_quantum <= credit_double ? 12'd1 : credit_corrected[23:12];
+    end else if (head_from_follower) begin
+      head_credit <= follower_credit;
+      head_quantum <= follower_quantum;
     end else if (cfg_word_hit) begin
       head_credit <= cfg_quantum;
       head_quantum <= cfg_quantum;
@@ -530,16 +651,78 @@ module output_arbiter #(
     end
   end
 
+  // follower word registers, filled the cycle after their read
+  // A link write that meets the read on its edge is kept over the old word that the SRAM returns.
+  // A write that carries diagnostic check bits drops the word instead, so that the error is read.
+  logic [6:0] follower_write_address;
+  logic       follower_link_hit;
+  logic       follower_credit_hit;
+
+  assign follower_write_address = follower_read ? follower_fill : follower_address;
+  assign follower_link_hit = link_write && !rebuild_active && write_address == follower_write_address;
+  assign follower_credit_hit = credit_write && !init_write && write_address == follower_write_address;
+  assign follower_poison = (follower_link_hit && !init_write && diagnostic_mask[10:6] != 5'd0)
+                           || (follower_credit_hit && cfg_quantum_write && diagnostic_mask[5:0] != 6'd0);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      follower_valid <= 1'b0;
+    end else if (!init_done || rebuild_start || emptying || pass || head_transfer || follower_read || follower_poison) begin
+      follower_valid <= 1'b0;
+    end else if (read_follower) begin
+      follower_valid <= follower_clean && !follower_spoiled;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      follower_fresh <= 1'b0;
+      follower_spoiled <= 1'b0;
+    end else if (follower_read) begin
+      follower_fresh <= follower_link_hit;
+      follower_spoiled <= follower_poison;
+    end else if (read_follower) begin
+      follower_fresh <= 1'b0;
+      follower_spoiled <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (follower_read) begin
+      follower_address <= follower_fill;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (follower_link_hit) begin
+      follower_next <= link_value;
+    end else if (read_follower && !follower_fresh) begin
+      follower_next <= link_corrected;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (follower_credit_hit) begin
+      follower_credit <= credit_value[11:0];
+      follower_quantum <= credit_value[23:12];
+    end else if (read_follower) begin
+      follower_credit <= credit_corrected[11:0];
+      follower_quantum <= credit_corrected[23:12];
+    end
+  end
+
   // loop flags
   always_ff @(posedge clk) begin
     if (reset) begin
       read_issued <= 1'b0;
+      read_follower <= 1'b0;
       granted_cell <= 1'b0;
       grant_live <= 1'b0;
       removal_pending <= 1'b0;
       write_back <= 1'b0;
     end else begin
       read_issued <= loop_read;
+      read_follower <= follower_read;
       if (phase0) begin
         granted_cell <= grant_valid;
         grant_live <= grant_valid;
@@ -570,11 +753,11 @@ module output_arbiter #(
       grant_first <= 1'b0;
       grant_short <= 1'b0;
     end else if (phase0) begin
-      grant_onehot <= grant_valid ? (16'd1 << head[6:3]) : 16'd0;
-      grant_input <= head[6:3];
-      grant_class <= head[2:0];
+      grant_onehot <= ({16{head_grant}} & (16'd1 << head[6:3])) | ({16{pass}} & (16'd1 << head_next[6:3]));
+      grant_input <= use_follower ? head_next[6:3] : head[6:3];
+      grant_class <= use_follower ? head_next[2:0] : head[2:0];
       grant_last <= credit_one;
-      grant_first <= first_pending;
+      grant_first <= first_pending && !use_follower;
       grant_short <= credit_short;
     end
   end
@@ -607,6 +790,13 @@ module output_arbiter #(
   end
 
   // error events
+  // a follower word counts only its corrected errors, since one that cannot be used is read again as the head
+  logic head_checked;
+  logic follower_checked;
+
+  assign head_checked = loop_active && read_issued;
+  assign follower_checked = read_follower && follower_clean;
+
   always_ff @(posedge clk) begin
     if (reset) begin
       link_single_event <= 1'b0;
@@ -614,12 +804,14 @@ module output_arbiter #(
       credit_single_event <= 1'b0;
       credit_double_event <= 1'b0;
       protocol_event <= 1'b0;
+      event_follower <= 1'b0;
     end else begin
-      link_single_event <= loop_active && read_issued && link_single;
-      link_double_event <= loop_active && read_issued && link_double;
-      credit_single_event <= loop_active && read_issued && credit_single;
-      credit_double_event <= loop_active && read_issued && credit_double;
+      link_single_event <= (head_checked || follower_checked) && link_single;
+      link_double_event <= head_checked && link_double;
+      credit_single_event <= (head_checked || follower_checked) && credit_single;
+      credit_double_event <= head_checked && credit_double;
       protocol_event <= msg_pop && msg_protocol_error;
+      event_follower <= follower_checked;
     end
   end
 
@@ -645,10 +837,10 @@ module output_arbiter #(
       end
       if (link_single_event || link_double_event) begin
         last_error_link <= 1'b1;
-        last_error_index <= word_address;
+        last_error_index <= event_follower ? follower_address : word_address;
       end else if (credit_single_event || credit_double_event) begin
         last_error_link <= 1'b0;
-        last_error_index <= word_address;
+        last_error_index <= event_follower ? follower_address : word_address;
       end
     end
   end

@@ -56,7 +56,7 @@ module output_arbiter_tb;
 
   always @(posedge clk) begin
     cycle <= cycle + 1;
-    if (cycle > 20000) begin
+    if (cycle > 40000) begin
       $display("UNIT FAIL watchdog");
       $error("output arbiter test timed out");
       $finish;
@@ -315,24 +315,55 @@ module output_arbiter_tb;
     end
   endtask
 
+  // words of the head and follower registers as the SRAM model holds them
+  logic [63:0] head_word;
+  logic [63:0] follower_word;
+  logic [6:0]  head_word_next;
+  logic        head_word_single;
+  logic        head_word_double;
+  logic [6:0]  follower_word_next;
+  logic        follower_word_link_single;
+  logic        follower_word_link_double;
+  logic [23:0] follower_word_credit;
+  logic        follower_word_credit_single;
+  logic        follower_word_credit_double;
+
+  assign head_word = dut.u_sram.u_macro.memory[dut.word_address];
+  assign follower_word = dut.u_sram.u_macro.memory[dut.follower_address];
+
+  secded_decode #(.DATA_WIDTH(7), .CHECK_WIDTH(4)) u_head_link_decode (
+    .data(head_word[6:0]), .check(head_word[11:7]), .corrected(head_word_next),
+    .single_error(head_word_single), .double_error(head_word_double));
+  secded_decode #(.DATA_WIDTH(7), .CHECK_WIDTH(4)) u_follower_link_decode (
+    .data(follower_word[6:0]), .check(follower_word[11:7]), .corrected(follower_word_next),
+    .single_error(follower_word_link_single), .double_error(follower_word_link_double));
+  secded_decode #(.DATA_WIDTH(24), .CHECK_WIDTH(5)) u_follower_credit_decode (
+    .data(follower_word[35:12]), .check(follower_word[41:36]), .corrected(follower_word_credit),
+    .single_error(follower_word_credit_single), .double_error(follower_word_credit_double));
+
   // list and parking walked from the arbiter's registers and SRAM model after every edge
   int invariant_errors = 0;
+  int unlisted_cycles = 0;
 
   task automatic check_invariant();
     int         count [128];
     int         steps;
     int         parked;
+    int         listed_total;
+    int         listed_in_list;
     logic [6:0] queue;
     string      fault;
     fault = "";
     for (int k = 0; k < 128; k++) begin
       count[k] = 0;
     end
+    listed_in_list = 0;
     if (dut.list_valid) begin
       queue = dut.head;
       steps = 0;
       while (steps <= 128) begin
         count[queue]++;
+        listed_in_list += int'(dut.listed[queue]);
         steps++;
         if (queue == dut.tail) begin
           break;
@@ -359,6 +390,39 @@ module output_arbiter_tb;
     if (parked > 0 && !dut.list_valid) begin
       fault = "queue parked while the list is empty";
     end
+    listed_total = 0;
+    for (int k = 0; k < 128; k++) begin
+      listed_total += int'(dut.listed[k]);
+    end
+    if (int'(dut.listed_count) != listed_total) begin
+      fault = $sformatf("LISTED count %0d, %0d queues LISTED", dut.listed_count, listed_total);
+    end
+
+    // a list without LISTED queues is emptied on the next edge, handing the head to the oldest parked queue
+    if (dut.list_valid && listed_in_list == 0) begin
+      unlisted_cycles++;
+      if (unlisted_cycles > 1) begin
+        fault = $sformatf("list without LISTED queues kept for %0d cycles, %0d parked", unlisted_cycles, parked);
+      end
+    end else begin
+      unlisted_cycles = 0;
+    end
+
+    // head and follower registers hold what the SRAM holds, the credit being charged from p2 to p3
+    if (dut.word_valid && !head_word_double && dut.head_next != head_word_next) begin
+      fault = $sformatf("head registers of %h link to %h, SRAM to %h", dut.word_address, dut.head_next, head_word_next);
+    end
+    if (dut.follower_valid) begin
+      if (!dut.word_valid || dut.follower_address != dut.head_next) begin
+        fault = $sformatf("follower registers hold %h, which is not behind %h", dut.follower_address, dut.word_address);
+      end else if (follower_word_link_double || follower_word_credit_double) begin
+        fault = $sformatf("follower registers hold %h, whose SRAM word cannot be corrected", dut.follower_address);
+      end else if (dut.follower_next != follower_word_next || {dut.follower_quantum, dut.follower_credit} != follower_word_credit) begin
+        fault = $sformatf("follower registers of %h hold %h %h %h, SRAM %h %h", dut.follower_address, dut.follower_next,
+                          dut.follower_credit, dut.follower_quantum, follower_word_next, follower_word_credit);
+      end
+    end
+
     for (int k = 0; k < 128; k++) begin
       if (dut.listed[k] && dut.leaving[k]) begin
         fault = $sformatf("queue %h both LISTED and LEAVING", 7'(k));
@@ -379,6 +443,8 @@ module output_arbiter_tb;
   always @(negedge clk) begin
     if (!reset && init_done && !dut.rebuild_active) begin
       check_invariant();
+    end else begin
+      unlisted_cycles = 0;
     end
   end
 
@@ -388,6 +454,9 @@ module output_arbiter_tb;
   int early_rejoin_count = 0;
   int take_count = 0;
   int rejoin_hold_count = 0;
+  int pass_count = 0;
+  int unpark_count = 0;
+  int pass_hold_count = 0;
 
   always @(posedge clk) begin
     if (!reset) begin
@@ -396,6 +465,9 @@ module output_arbiter_tb;
       early_rejoin_count <= early_rejoin_count + int'(dut.early_rejoin);
       take_count <= take_count + int'(dut.parked_take);
       rejoin_hold_count <= rejoin_hold_count + int'(msg_valid && dut.hold_for_rejoin);
+      pass_count <= pass_count + int'(dut.pass);
+      unpark_count <= unpark_count + int'(dut.unpark_now);
+      pass_hold_count <= pass_hold_count + int'(msg_valid && dut.hold_for_pass);
     end
   end
 
@@ -478,6 +550,11 @@ module output_arbiter_tb;
   localparam logic [6:0] QI = 7'h2a;
   localparam logic [6:0] QJ = 7'h24;
   localparam logic [6:0] QK = 7'h45;
+  localparam logic [6:0] QL = 7'h09;
+  localparam logic [6:0] QM = 7'h1a;
+  localparam logic [6:0] QN = 7'h33;
+  localparam logic [6:0] QO = 7'h4c;
+  localparam logic [6:0] QP = 7'h6e;
 
   logic [15:0] value;
   int          start;
@@ -485,6 +562,8 @@ module output_arbiter_tb;
   int          latency;
   int          pushed;
   logic [6:0]  sequence_a [];
+  logic [6:0]  random_queue [6];
+  logic        announced [6];
 
   initial begin
     check_codecs();
@@ -580,7 +659,8 @@ module output_arbiter_tb;
     cells(2);
     expect_register(8'h84, 16'd2, "protocol error count");
 
-    // a leaving head that is listed again before p2 stays at the head
+    // A leaving head alone in the list beside a parked queue: the list is emptied on the next edge and
+    // the parked queue becomes head. A message for the old head on that edge waits, then appends it.
     entry = -1;
     while (entry < 0) begin
       @(negedge clk);
@@ -588,49 +668,38 @@ module output_arbiter_tb;
         entry = log_count;
       end
     end
+    if (!dut.parked_valid[0] || dut.parked_queue[0] != QA || dut.head != QC || dut.tail != QC) begin
+      $display("ERROR emptying with a parked queue: set-up not reached");
+      errors++;
+    end
+    value = 16'(unpark_count);
     fifo[fifo_count] = {1'b0, QC};
     fifo_count = fifo_count + 1;
     @(negedge clk);
     fifo[fifo_count] = {1'b1, QC};
     fifo_count = fifo_count + 1;
-    wait_grants(1);
-    if (log_queue[entry] != QC || !log_last[entry]) begin
-      $display("ERROR relisted head: next grant %h last %b", log_queue[entry], log_last[entry]);
-      errors++;
-    end
-    if (log_cycle[entry] - log_cycle[entry - 1] != 8) begin
-      $display("ERROR relisted head: expected one empty cell, gap %0d", log_cycle[entry] - log_cycle[entry - 1]);
-      errors++;
-    end
-    start = log_count;
-    wait_grants(10);
-    if (find_accepted(start, QC) < 0) begin
-      $display("ERROR relisted queue lost");
-      errors++;
-    end
-
-    // a non-empty message for the head being removed waits one cycle, then appends
-    entry = -1;
-    while (entry < 0) begin
-      @(negedge clk);
-      if (cell_phase == 2'd3 && log_count > 0 && log_queue[log_count - 1] == QC && !log_last[log_count - 1]) begin
-        entry = log_count;
-      end
-    end
-    fifo[fifo_count] = {1'b0, QC};
-    fifo_count = fifo_count + 1;
-    repeat (3) @(negedge clk);
-    fifo[fifo_count] = {1'b1, QC};
-    fifo_count = fifo_count + 1;
     #0.1;
     if (msg_pop) begin
-      $display("ERROR message for the removed head taken in p2");
+      $display("ERROR message taken on the edge that empties the list");
       errors++;
     end
-    start = log_count;
-    wait_grants(10);
+    @(negedge clk);
+    if (16'(unpark_count) != value + 16'd1 || dut.head != QA || dut.tail != QA || dut.parked_valid != '0) begin
+      $display("ERROR emptying with a parked queue: head %h tail %h parked %b", dut.head, dut.tail, dut.parked_valid);
+      errors++;
+    end
+    wait_grants(9);
+    if (log_queue[entry] != QA || log_cycle[entry] - log_cycle[entry - 1] != 8) begin
+      $display("ERROR emptying with a parked queue: next grant %h after %0d cycles, expected %h after 8",
+               log_queue[entry], log_cycle[entry] - log_cycle[entry - 1], QA);
+      errors++;
+    end
     sequence_a = '{QA, QA, QA, QC, QA, QA, QA, QC, QC};
-    expect_sequence(start, sequence_a, "append after removal");
+    expect_sequence(entry, sequence_a, "emptying with a parked queue");
+    if (!log_last[entry + 3] || log_first[entry + 3]) begin
+      $display("ERROR appended again after the emptying: last %b first %b", log_last[entry + 3], log_first[entry + 3]);
+      errors++;
+    end
 
     // stale entries are emptied in one cycle
     for (int k = 0; k < 8; k++) begin
@@ -812,6 +881,254 @@ module output_arbiter_tb;
     check_short_turn(find_accepted(start, QJ), QJ, 65);
     check_short_turn(find_accepted(start, QK), QK, 64);
 
+    // passing a leaving head starts from an empty list
+    empty_all();
+    cells(1);
+    accept_mode = 0;
+
+    // list of one: a leaving head listed again before p2 stays at the head, with no follower to pass to
+    write_quantum(QL, 16'd2);
+    push(1'b1, QL);
+    wait_grants(2);
+    entry = -1;
+    while (entry < 0) begin
+      @(negedge clk);
+      if (cell_phase == 2'd3 && log_count > 0 && log_queue[log_count - 1] == QL && !log_last[log_count - 1]) begin
+        entry = log_count;
+      end
+    end
+    value = 16'(pass_count);
+    fifo[fifo_count] = {1'b0, QL};
+    fifo_count = fifo_count + 1;
+    @(negedge clk);
+    fifo[fifo_count] = {1'b1, QL};
+    fifo_count = fifo_count + 1;
+    wait_grants(1);
+    if (log_queue[entry] != QL || !log_last[entry] || log_cycle[entry] - log_cycle[entry - 1] != 8 || 16'(pass_count) != value) begin
+      $display("ERROR relisted head alone: next grant %h last %b gap %0d, %0d passes", log_queue[entry], log_last[entry],
+               log_cycle[entry] - log_cycle[entry - 1], pass_count - int'(value));
+      errors++;
+    end
+
+    // list of one: a non-empty message for the head being removed waits one cycle, then appends it
+    entry = -1;
+    while (entry < 0) begin
+      @(negedge clk);
+      if (cell_phase == 2'd3 && log_count > 0 && log_queue[log_count - 1] == QL && !log_last[log_count - 1]) begin
+        entry = log_count;
+      end
+    end
+    fifo[fifo_count] = {1'b0, QL};
+    fifo_count = fifo_count + 1;
+    repeat (3) @(negedge clk);
+    fifo[fifo_count] = {1'b1, QL};
+    fifo_count = fifo_count + 1;
+    #0.1;
+    if (msg_pop) begin
+      $display("ERROR message for the removed head taken in p2");
+      errors++;
+    end
+    wait_grants(1);
+    if (log_queue[entry] != QL || !log_first[entry] || !log_last[entry]) begin
+      $display("ERROR append after removal: grant %h first %b last %b", log_queue[entry], log_first[entry], log_last[entry]);
+      errors++;
+    end
+    push(1'b0, QL);
+    wait_empty();
+
+    // a leaving follower is not passed to: the head costs one cell, then the follower is passed in turn
+    write_quantum(QM, 16'd2);
+    write_quantum(QN, 16'd2);
+    write_quantum(QO, 16'd2);
+    push(1'b1, QM);
+    push(1'b1, QN);
+    push(1'b1, QO);
+    entry = -1;
+    while (entry < 0) begin
+      @(negedge clk);
+      if (cell_phase == 2'd2 && (|grant_onehot) && {grant_input, grant_class} == QM && !grant_last) begin
+        entry = log_count;
+      end
+    end
+    value = 16'(pass_count);
+    fifo[fifo_count] = {1'b0, QM};
+    fifo_count = fifo_count + 1;
+    @(negedge clk);
+    fifo[fifo_count] = {1'b0, QN};
+    fifo_count = fifo_count + 1;
+    wait_grants(3);
+    sequence_a = '{QM, QO, QO};
+    expect_sequence(entry, sequence_a, "leaving follower");
+    if (log_cycle[entry + 1] - log_cycle[entry] != 8 || 16'(pass_count) != value + 16'd1) begin
+      $display("ERROR leaving follower: %0d cycles from %h to %h, %0d passes, expected 8 and 1",
+               log_cycle[entry + 1] - log_cycle[entry], QM, QO, pass_count - int'(value));
+      errors++;
+    end
+    push(1'b0, QO);
+    wait_empty();
+
+    // a message for the head passed on the p0 edge waits one cycle, then finds it IDLE and appends it
+    write_quantum(QM, 16'd2);
+    write_quantum(QN, 16'd2);
+    write_quantum(QO, 16'd2);
+    push(1'b1, QM);
+    push(1'b1, QN);
+    entry = -1;
+    while (entry < 0) begin
+      @(negedge clk);
+      if (cell_phase == 2'd3 && log_count > 0 && log_queue[log_count - 1] == QM && !log_last[log_count - 1]) begin
+        entry = log_count;
+      end
+    end
+    value = 16'(pass_hold_count);
+    fifo[fifo_count] = {1'b0, QM};
+    fifo_count = fifo_count + 1;
+    @(negedge clk);
+    fifo[fifo_count] = {1'b1, QM};
+    fifo_count = fifo_count + 1;
+    #0.1;
+    if (msg_pop) begin
+      $display("ERROR message for the passed head taken on the p0 edge");
+      errors++;
+    end
+    repeat (2) @(negedge clk);
+    if (16'(pass_hold_count) == value || fifo_count != 0 || !dut.listed[QM] || dut.tail != QM) begin
+      $display("ERROR message for the passed head: held %0d, %0d left, LISTED %b, tail %h",
+               pass_hold_count - int'(value), fifo_count, dut.listed[QM], dut.tail);
+      errors++;
+    end
+    wait_grants(4);
+    sequence_a = '{QN, QN, QM, QN};
+    expect_sequence(entry, sequence_a, "passed head appended again");
+    if (log_cycle[entry] - log_cycle[entry - 1] != 4 || !log_last[entry + 2] || log_first[entry + 2]) begin
+      $display("ERROR passed head appended again: gap %0d, last %b first %b", log_cycle[entry] - log_cycle[entry - 1],
+               log_last[entry + 2], log_first[entry + 2]);
+      errors++;
+    end
+    push(1'b0, QM);
+    push(1'b0, QN);
+    wait_empty();
+
+    // A leaving head with a listed follower is passed at p0, with the follower's word read on the p1 edge.
+    // An append onto that follower, which is the tail, meets the read (p1) or the load (p2) of its word.
+    write_quantum(QN, 16'd1);
+    write_quantum(QO, 16'd1);
+    for (int offset = 0; offset < 2; offset++) begin
+      write_quantum(QM, 16'd2);
+      wait_phase(2'd3);
+      start = log_count;
+      value = 16'(pass_count);
+      push(1'b1, QM);
+      push(1'b1, QN);
+      repeat (4 + offset) @(negedge clk);
+      fifo[fifo_count] = {1'b1, QO};
+      fifo_count = fifo_count + 1;
+      @(negedge clk);
+      fifo[fifo_count] = {1'b0, QM};
+      fifo_count = fifo_count + 1;
+      wait_grants(4);
+      sequence_a = '{QM, QN, QO, QN};
+      expect_sequence(start, sequence_a, $sformatf("append onto the follower at p%0d", offset + 1));
+      if (idle_between(start, start + 3) != 0 || 16'(pass_count) != value + 16'd1 || !log_last[start + 1]) begin
+        $display("ERROR append onto the follower at p%0d: %0d idle cells, %0d passes", offset + 1,
+                 idle_between(start, start + 3), pass_count - int'(value));
+        errors++;
+      end
+      push(1'b0, QN);
+      push(1'b0, QO);
+      wait_empty();
+    end
+
+    // a register-port quantum write to the follower reaches its held word
+    write_quantum(QM, 16'd8);
+    write_quantum(QN, 16'd1);
+    wait_phase(2'd3);
+    start = log_count;
+    push(1'b1, QM);
+    push(1'b1, QN);
+    wait_grants(1);
+    write_quantum(QN, 16'd3);
+    push(1'b0, QM);
+    while (grants_to(start, log_count - start, QN) < 3) begin
+      @(negedge clk);
+    end
+    entry = find_accepted(start, QN);
+    sequence_a = '{QN, QN, QN};
+    expect_sequence(entry, sequence_a, "quantum written to the follower");
+    if (entry < 1 || log_cycle[entry] - log_cycle[entry - 1] != 4 || log_last[entry] || log_last[entry + 1] || !log_last[entry + 2]) begin
+      $display("ERROR quantum written to the follower: gap %0d, last %b %b %b", entry < 1 ? -1 : log_cycle[entry] - log_cycle[entry - 1],
+               log_last[entry], log_last[entry + 1], log_last[entry + 2]);
+      errors++;
+    end
+    push(1'b0, QN);
+    wait_empty();
+
+    // a register-port read that meets the follower read on the p1 edge waits for the next edge
+    write_quantum(QP, 16'd5);
+    write_quantum(QM, 16'd2);
+    write_quantum(QN, 16'd1);
+    wait_phase(2'd3);
+    start = log_count;
+    push(1'b1, QM);
+    push(1'b1, QN);
+    repeat (4) @(negedge clk);
+    cfg_request = 1'b1;
+    cfg_write = 1'b0;
+    cfg_address = {1'b0, QP};
+    fifo[fifo_count] = {1'b0, QM};
+    fifo_count = fifo_count + 1;
+    @(posedge clk);
+    while (!cfg_done) begin
+      @(posedge clk);
+    end
+    value = cfg_rdata;
+    @(negedge clk);
+    cfg_request = 1'b0;
+    if (value != 16'd5) begin
+      $display("ERROR register read beside the follower read: %h, expected 5", value);
+      errors++;
+    end
+    wait_grants(2);
+    sequence_a = '{QM, QN};
+    expect_sequence(start, sequence_a, "pass after a register read on the p1 edge");
+    if (log_cycle[start + 1] - log_cycle[start] != 4) begin
+      $display("ERROR pass after a register read on the p1 edge: gap %0d", log_cycle[start + 1] - log_cycle[start]);
+      errors++;
+    end
+    push(1'b0, QN);
+    wait_empty();
+
+    // random announcements of six queues with refusals and quantum writes, under the invariant checker
+    for (int k = 0; k < 6; k++) begin
+      random_queue[k] = 7'h70 + 7'(k);
+      announced[k] = 1'b0;
+      write_quantum(random_queue[k], 16'(1 + k % 3));
+    end
+    value = 16'(pass_count + unpark_count);
+    for (int step = 0; step < 900; step++) begin
+      entry = $urandom_range(0, 5);
+      if (fifo_count < 4) begin
+        announced[entry] = !announced[entry];
+        push(announced[entry], random_queue[entry]);
+      end
+      accept_mode = $urandom_range(0, 4) == 0 ? 1 : 0;
+      if ($urandom_range(0, 60) == 0) begin
+        write_quantum(random_queue[$urandom_range(0, 5)], 16'($urandom_range(1, 3)));
+      end
+      repeat ($urandom_range(0, 6)) @(negedge clk);
+    end
+    accept_mode = 0;
+    for (int k = 0; k < 6; k++) begin
+      if (announced[k]) begin
+        push(1'b0, random_queue[k]);
+      end
+    end
+    wait_empty();
+    if (16'(pass_count + unpark_count) == value) begin
+      $display("ERROR random announcements reached no pass and no emptying with a parked queue");
+      errors++;
+    end
+
     // parking cases start from an empty list
     empty_all();
     cells(1);
@@ -935,8 +1252,9 @@ module output_arbiter_tb;
       $display("ERROR held message for the rejoined queue did not act one cycle later");
       errors++;
     end
+    // its follower is LISTED and held when it reaches the head, so it is passed without a lost cell
     wait_grants(6);
-    if (grants_to(entry, 6, value[6:0]) != 0 || idle_between(entry, entry + 5) != 1) begin
+    if (grants_to(entry, 6, value[6:0]) != 0 || idle_between(entry, entry + 5) != 0) begin
       $display("ERROR rejoined queue emptied: granted %0d times, %0d idle cells", grants_to(entry, 6, value[6:0]), idle_between(entry, entry + 5));
       errors++;
     end
@@ -1053,9 +1371,10 @@ module output_arbiter_tb;
       expect_sequence(entry, sequence_a, "rebuilt list with parked queues");
     end
 
-    if (park_count == 0 || rejoin_count == 0 || early_rejoin_count == 0 || take_count == 0 || rejoin_hold_count == 0) begin
-      $display("ERROR parking events not all seen: park %0d rejoin %0d early %0d take %0d hold %0d",
-               park_count, rejoin_count, early_rejoin_count, take_count, rejoin_hold_count);
+    if (park_count == 0 || rejoin_count == 0 || early_rejoin_count == 0 || take_count == 0 || rejoin_hold_count == 0
+        || pass_count == 0 || unpark_count == 0 || pass_hold_count == 0) begin
+      $display("ERROR parking events not all seen: park %0d rejoin %0d early %0d take %0d hold %0d pass %0d unpark %0d pass hold %0d",
+               park_count, rejoin_count, early_rejoin_count, take_count, rejoin_hold_count, pass_count, unpark_count, pass_hold_count);
       errors++;
     end
     errors += invariant_errors;
