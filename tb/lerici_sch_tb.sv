@@ -1207,6 +1207,32 @@ module lerici_sch_tb;
       fail($sformatf("%s: %s (input.class@cycle:%s)", what, problem, trace_text(start - 1, count + 1)));
   endfunction
 
+  // The cells from trace index start on: q is never granted, no cell is idle, and the others are
+  // granted in a fixed order of the given number of queues.
+  function automatic void check_rotation(string what, int q, int start, int count, int period);
+    string problem;
+    if (start < 0 || start + count > trace_count) begin
+      fail($sformatf("%s: %0d cells traced, %0d needed", what, trace_count, start + count));
+      return;
+    end
+    problem = "";
+    for (int n = start; n < start + count && problem == ""; n++) begin
+      if (trace_queue[n] < 0)
+        problem = $sformatf("idle cell at cycle %0d", trace_edge[n]);
+      else if (trace_queue[n] == q)
+        problem = $sformatf("%s granted again at cycle %0d", queue_name(q), trace_edge[n]);
+      else if (n - start >= period && trace_queue[n] != trace_queue[n - period])
+        problem = $sformatf("%s granted at cycle %0d, expected %s", queue_name(trace_queue[n]), trace_edge[n],
+                            queue_name(trace_queue[n - period]));
+      else
+        for (int k = 1; k < period && n - k >= start; k++)
+          if (trace_queue[n - k] == trace_queue[n])
+            problem = $sformatf("%s granted again at cycle %0d within %0d cells", queue_name(trace_queue[n]), trace_edge[n], period);
+    end
+    if (problem != "")
+      fail($sformatf("%s: %s (input.class@cycle:%s)", what, problem, trace_text(start - 1, count + 1)));
+  endfunction
+
   // One cell for q, whose empty message is then handled the given number of cycles after the grant.
   // A message is handled at the earliest two edges after its transfer, four after the grant.
   task automatic drain_late(input int q, input int delay, output int put);
@@ -1348,19 +1374,34 @@ module lerici_sch_tb;
     int o;
     int checked;
     int shared;
+    int transfer;
 
     // stale LEAVING entries ahead of a new message
+    // The ten queues can drain before their last empty messages are handled, so the new message is
+    // timed from the last of them. It is transferred in the first cycle in which every other message
+    // for the output may have been handled, or one or two cycles later.
     for (int round = 0; round < 3; round++) begin
+      bit busy;
       o = 7 + round;
       @(negedge clk);
       for (int i = 0; i < 10; i++)
         add_cells(o, i, round, 1);
       while (total_cells > 0)
         @(posedge clk);
-      run_cycles(14 + 3 * round);
-      @(negedge clk);
+      do begin
+        @(negedge clk);
+        busy = 1'b0;
+        for (int i = 0; i < 10; i++)
+          if (pending_count[i] > 0 || req_valid[i])
+            busy = 1'b1;
+      end while (busy || cycle + 2 < pend_until[o] + round);
       checked = latency_clear_count;
       add_cells(o, 12, 7, 2);
+      transfer = cycle + 2;
+      repeat (3) @(negedge clk);
+      if (last_time[queue_index(o, 12, 7)] != transfer)
+        fail($sformatf("message behind stale entries of output %0d transferred at cycle %0d instead of %0d",
+                       o, last_time[queue_index(o, 12, 7)], transfer));
       run_cycles(200);
       if (latency_clear_count != checked + 1)
         fail($sformatf("message behind stale entries of output %0d was not measured", o));
@@ -2016,8 +2057,9 @@ module lerici_sch_tb;
     end
     drain(600);
 
-    // The last LISTED queue is dropped from the parking while the list holds only a LEAVING head,
-    // so the list is emptied and a new queue reaches an empty list.
+    // The stale queue turns LEAVING while the drained queue is parked, so the list is emptied and the
+    // parked queue becomes head. It is granted once more without a cell, its late empty message then
+    // empties the list, and a new queue reaches an empty list.
     parked = queue_index(13, 9, 4);
     stale = queue_index(13, 2, 0);
     for (int delay = 9; delay <= 11; delay++) begin
@@ -2045,17 +2087,18 @@ module lerici_sch_tb;
       run_cycles(40);
       trace_wait(trace_count + 1);
       first = trace_find(parked, 0);
-      if (first < 0 || first + 2 >= trace_count || trace_edge[first] != put
-          || trace_queue[first + 1] != stale || trace_queue[first + 2] != stale) begin
-        fail($sformatf("parked queue dropped into an emptied list: expected grants of %s at cycle %0d and of %s twice after (input.class@cycle:%s)",
-                       queue_name(parked), put, queue_name(stale), trace_text(first - 2, 8)));
+      if (first < 0 || first + 3 >= trace_count || trace_edge[first] != put
+          || trace_queue[first + 1] != stale || trace_queue[first + 2] != stale || trace_queue[first + 3] != parked) begin
+        fail($sformatf("parked queue made head of an emptied list: expected grants of %s at cycle %0d, of %s twice after and of %s again (input.class@cycle:%s)",
+                       queue_name(parked), put, queue_name(stale), queue_name(parked), trace_text(first - 2, 8)));
       end else begin
-        for (int n = first + 3; n < trace_count && trace_queue[n] != fresh; n++)
+        for (int n = first + 4; n < trace_count && trace_queue[n] != fresh; n++)
           if (trace_queue[n] >= 0)
-            fail($sformatf("parked queue dropped into an emptied list: %s granted at cycle %0d", queue_name(trace_queue[n]), trace_edge[n]));
+            fail($sformatf("parked queue made head of an emptied list: %s granted at cycle %0d (input.class@cycle:%s)",
+                           queue_name(trace_queue[n]), trace_edge[n], trace_text(first, n - first + 1)));
       end
       if (latency_count != checked + 1)
-        fail($sformatf("parked queue dropped into an emptied list: message for %s was not measured as one to an empty list", queue_name(fresh)));
+        fail($sformatf("parked queue made head of an emptied list: message for %s was not measured as one to an empty list", queue_name(fresh)));
       drain(200);
     end
 
@@ -2068,6 +2111,7 @@ module lerici_sch_tb;
     int a;
     int b;
     int c;
+    int d;
     int order [24];
     int edges [24];
     int count;
@@ -2076,6 +2120,7 @@ module lerici_sch_tb;
     int put;
     int first;
     int transfer;
+    int empty_before;
 
     // list of one queue: granted every cell
     a = queue_index(1, 3, 0);
@@ -2101,13 +2146,15 @@ module lerici_sch_tb;
     add_cells(0, 15, 7, 8);
     idle_output = 0;
     idle_cells = 0;
+    empty_before = empty_grants;
     wait_grants(a, 2, 4000);
     idle_output = -1;
     watch_queue = -1;
-    $display("small_lists: second grant of %s %0d cells after its first, %0d of them idle",
-             queue_name(a), (watch_last - watch_first) / CELL_CYCLES, idle_cells);
-    $display("FIGURE stale_entry_idle_cells %0d", idle_cells);
     drain(2000);
+    $display("small_lists: second grant of %s %0d cells after its first, %0d of them idle, %0d grants without a cell",
+             queue_name(a), (watch_last - watch_first) / CELL_CYCLES, idle_cells, empty_grants - empty_before);
+    $display("FIGURE stale_entry_idle_cells %0d", idle_cells);
+    $display("FIGURE small_lists_empty_grants %0d", empty_grants - empty_before);
 
     // list of two queues after initialization
     a = queue_index(0, 0, 5);
@@ -2189,8 +2236,9 @@ module lerici_sch_tb;
     run_cycles(80);
 
     // A queue drained beside two others. An empty message handled before the rejoin six cycles after
-    // the last grant drops it from the parking. One handled on the rejoin edge waits a cycle, so the
-    // queue rejoins, turns LEAVING and costs one idle cell when it reaches the head.
+    // the last grant drops it from the parking. One handled later turns the rejoined queue LEAVING.
+    // Until it is head that leaves the other two parked, so the list is emptied and the older parked
+    // queue becomes head. Handled once it is head, which is also the tail, it costs one idle cell.
     for (int delay = 4; delay <= 9; delay++) begin
       trace_start(13);
       drain_late(a, delay, put);
@@ -2200,7 +2248,7 @@ module lerici_sch_tb;
         fail($sformatf("parked queue, message %0d cycles after the last grant: grant of %s at cycle %0d not traced", delay, queue_name(a), put));
       else
         check_cells($sformatf("parked queue, empty message handled %0d cycles after its last grant", delay), a, first + 1, 6,
-                    delay < 6 ? -1 : 2, 1'b1);
+                    delay < 9 ? -1 : 2, 1'b1);
       run_cycles(40);
     end
 
@@ -2352,6 +2400,118 @@ module lerici_sch_tb;
       cells[a] = 1;
       drain(600);
     end
+    // Four queues of quantum 1 on output 6, one of them drained with a late empty message. It rejoins,
+    // turns LEAVING and reaches the head with a LISTED follower, which is granted in its place in the
+    // cell after the last grant of the queue ahead. The follower's turn ends there, the queue behind it
+    // is granted next, and the three keep their order.
+    a = queue_index(6, 1, 0);
+    b = queue_index(6, 4, 2);
+    c = queue_index(6, 7, 5);
+    d = queue_index(6, 12, 3);
+    @(negedge clk);
+    add_cells(6, 4, 2, 100000);
+    @(negedge clk);
+    add_cells(6, 7, 5, 100000);
+    @(negedge clk);
+    add_cells(6, 12, 3, 100000);
+    run_cycles(80);
+    for (int delay = 4; delay <= 13; delay++) begin
+      trace_start(6);
+      drain_late(a, delay, put);
+      trace_wait(trace_count + 12);
+      first = trace_find(a, 0);
+      if (first < 0 || trace_edge[first] != put)
+        fail($sformatf("leaving head passed, message %0d cycles after the last grant: grant of %s at cycle %0d not traced", delay, queue_name(a), put));
+      else
+        check_rotation($sformatf("leaving head passed, empty message handled %0d cycles after the last grant", delay), a, first + 1, 12, 3);
+      run_cycles(40);
+    end
+
+    // The same list with a non-empty message for the LEAVING queue, transferred 10 to 13 cycles after
+    // its last grant and so handled on the edges that end p2, p3, p0 and p1 before its turn. Handled
+    // before the p0 check, it keeps its place and is granted. On the p0 edge it waits for the pass,
+    // and on the p1 edge it finds the queue IDLE, so it is appended behind the follower's successor.
+    for (int offset = 10; offset <= 13; offset++) begin
+      int next;
+      trace_start(6);
+      drain_late(a, 8, put);
+      while (cycle < put + offset - 2)
+        @(negedge clk);
+      add_cells(6, 1, 0, 1);
+      repeat (3) @(negedge clk);
+      if (last_time[a] != put + offset || !last_nonempty[a])
+        fail($sformatf("non-empty message of %s transferred at cycle %0d, expected %0d", queue_name(a), last_time[a], put + offset));
+      trace_wait(trace_count + 10);
+      first = trace_find(a, 0);
+      next = first < 0 ? -1 : trace_find(a, first + 1);
+      expected = put + (offset < 12 ? 4 : 6) * CELL_CYCLES;
+      if (first < 0 || trace_edge[first] != put || next < 0 || trace_edge[next] != expected)
+        fail($sformatf("non-empty message for a LEAVING head transferred %0d cycles after its last grant: %s granted at cycle %0d, expected %0d (input.class@cycle:%s)",
+                       offset, queue_name(a), next < 0 ? -1 : trace_edge[next], expected, trace_text(first, 8)));
+      else
+        for (int n = first + 1; n < next; n++)
+          if (trace_queue[n] < 0)
+            fail($sformatf("non-empty message for a LEAVING head transferred %0d cycles after its last grant: idle cell at cycle %0d (input.class@cycle:%s)",
+                           offset, trace_edge[n], trace_text(first, 8)));
+      run_cycles(40);
+    end
+    for (int n = 0; n < 3; n++) begin
+      int q;
+      q = n == 0 ? b : (n == 1 ? c : d);
+      total_cells -= cells[q] - 1;
+      cells[q] = 1;
+    end
+    drain(600);
+
+    // G of quantum 4 ends its turn ahead of a LEAVING entry with nothing parked. The p2 edge parks G,
+    // the list is emptied on the p3 edge and G becomes head again, read on the edge that writes its
+    // refilled credit. A queue appended meanwhile is granted only after G's next full turn.
+    a = queue_index(6, 1, 0);
+    b = queue_index(6, 4, 2);
+    c = queue_index(6, 9, 6);
+    d = queue_index(6, 13, 4);
+    write_quantum(c, 4);
+    trace_start(6);
+    count = grant_count[a];
+    @(negedge clk);
+    add_cells(6, 1, 0, 1);
+    @(negedge clk);
+    add_cells(6, 4, 2, 1);
+    @(negedge clk);
+    add_cells(6, 9, 6, 100000);
+    while (!last_nonempty[a])
+      @(negedge clk);
+    link_hold[1] = FOREVER;
+    while (grant_count[a] == count && trace_count < 40)
+      @(negedge clk);
+    put = last_accept[a];
+    link_hold[1] = put + 8;
+    while (cycle < put + 21)
+      @(negedge clk);
+    link_hold[1] = 0;
+    if (last_nonempty[a] || last_time[a] != put + 8)
+      fail($sformatf("empty message of %s transferred at cycle %0d, expected %0d", queue_name(a), last_time[a], put + 8));
+    add_cells(6, 13, 4, 2);
+    trace_wait(trace_count + 12);
+    first = trace_find(a, 0);
+    if (first < 0 || first + 10 >= trace_count || trace_edge[first] != put || trace_queue[first + 1] != b) begin
+      fail($sformatf("turn ahead of a LEAVING entry: expected grants of %s at cycle %0d and of %s after it (input.class@cycle:%s)",
+                     queue_name(a), put, queue_name(b), trace_text(first, 6)));
+    end else begin
+      for (int n = first + 2; n < first + 10; n++)
+        if (trace_queue[n] != c) begin
+          fail($sformatf("turn ahead of a LEAVING entry: %s granted at cycle %0d, expected two turns of %s of quantum 4 (input.class@cycle:%s)",
+                         trace_queue[n] < 0 ? "nothing" : queue_name(trace_queue[n]), trace_edge[n], queue_name(c), trace_text(first, 12)));
+          break;
+        end
+      if (trace_queue[first + 10] != d)
+        fail($sformatf("turn ahead of a LEAVING entry: %s sent at cycle %0d not granted at cycle %0d (input.class@cycle:%s)",
+                       queue_name(d), put + 21, put + 10 * CELL_CYCLES, trace_text(first, 12)));
+    end
+    total_cells -= cells[c] - 1;
+    cells[c] = 1;
+    drain(600);
+
     expect_counters_clear("small lists");
   endtask
 
