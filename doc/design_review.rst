@@ -3,8 +3,11 @@ Lerici-SCH design review
 
 The plan was reviewed before design work against the Lerici-SCH requirements, by
 working concrete cases through it and recomputing its budgets. Rows R1 to R11
-are the faults of the first review, and rows S1 to S6 the cases of the second
-review of the arbiter loop and the pickers. Every fix is part of the Lerici-SCH
+are the faults of the first review, rows S1 to S6 the cases of the second
+review of the arbiter loop and the pickers, and rows T1 to T11 the findings of
+the review of the pass of a leaving head and the emptying with parked queues,
+which was made from the requirements and the changed sections of the
+specification alone. Every fix is part of the Lerici-SCH
 specification. No requirement was eased. The first-grant limit of 12 cycles
 is held on the arbiter's own grant (S4). The grant accepted on the grant link
 is later by 4 cycles for each cell time in which its input accepts two other
@@ -207,18 +210,20 @@ runs by their case (Lerici-SCH specification, Models).
        ``LISTED`` stays in the list until it reaches the head, where it is
        removed without a grant.
      - medium
-     - Reduced, still open. A head whose turn ends is parked for about a cell
-       time, and its empty message then takes it out as ``IDLE`` instead of
-       leaving a stale entry. Entries whose empty message comes later, behind
-       a burst of announcements, still cost one cell time each. Throughput
-       with every queue backlogged is unaffected, and a list without
-       ``LISTED`` queues is still emptied in one cycle.
+     - Fixed in three steps. A head whose turn ends is parked for about a cell
+       time, and its empty message then takes it out as ``IDLE``. A list whose
+       only ``LISTED`` queues are parked is emptied at once and the oldest
+       parked queue becomes head. A ``LEAVING`` head with a ``LISTED``
+       follower is passed at p0 without costing a cell time. A ``LEAVING``
+       head without such a follower still costs one. Throughput with every
+       queue backlogged is unaffected.
      - * ``+test=small_lists``, ``FIGURE stale_entry_idle_cells`` (86 before
-         the parking, 10 with it, goal 0) and directed cases of a drained
-         queue whose empty message arrives before, on and after its rejoin
+         the parking, 10 with it, 0 with the pass and the emptying) and
+         directed cases of a drained queue whose empty message arrives before,
+         on and after its rejoin
        * reference model cases ``case5_stale`` and ``case5_small_lists``
-       * ``arbiter_loop_park_hold.trace`` and the parking invariants of the
-         arbiter loop model
+       * ``arbiter_loop_park_hold.trace``, ``arbiter_loop_unpark_empty.trace``
+         and the parking invariants of the arbiter loop model
    * - S6
      - The head keeps its credit until its empty message is handled, so the next
        grant can name a queue that its input has already reported empty.
@@ -229,3 +234,127 @@ runs by their case (Lerici-SCH specification, Models).
        * ``+test=random``, whose input-port model follows the rule for every
          grant that names an empty queue and which reads every protocol error
          counter as 0 at the end
+   * - T1
+     - After a pass, which registers supply the credit of the p2 charge, the
+       link of the p2 head update and the p3 write is not stated. Taking the
+       next head from the passed queue's link makes a queue both head and
+       parked (list B ``LEAVING``, C ``LISTED`` with credit 1, D).
+     - must fix
+     - Specified. The head registers take the follower's word on the edge that
+       ends p0, and the p2 and p3 work acts on the new head.
+     - * top-level ``+test=small_lists``, four quantum-1 queues on output 6 with
+         one empty message 4 to 13 cycles late: no idle cell, the drained
+         queue is never granted again and the others keep their order of three
+       * unit bench checker after every edge (each ``LISTED`` queue in the
+         list or parked exactly once, head registers equal the SRAM word)
+       * arbiter loop model, ``arbiter_loop_pass_hold.trace``
+   * - T2
+     - "Whose word is held" is undefined. A stale entry usually becomes head in
+       p2, and the follower's word is read on the p3 edge and arrives during the
+       p0 check, so a strict reading never passes it.
+     - must fix
+     - Specified. A word read on the edge that ends p3 without an
+       uncorrectable error counts as held.
+     - * top-level case of T1, in which the queue behind the passed one is
+         granted in the cell time after the last grant of the queue ahead
+       * unit bench cases of a leaving head with a leaving follower and of a
+         pass after a register read on the p1 edge
+       * not covered: a pass decision with a double error in the follower's
+         word is not injected by any bench
+   * - T3
+     - The follower registers have no valid flag or tag, so a pass could use a
+       word that belongs to another queue after the head's link changed.
+     - must fix
+     - Specified. The registers carry a valid flag and the follower's address,
+       and become invalid on every change of the head's link, a move of the
+       head, an emptying, a rebuild, a reset and a diagnostic write.
+     - * unit bench checker: the follower registers equal the SRAM word of the
+         head's link whenever valid
+       * arbiter loop model, ``arbiter_loop_follower_clear.trace`` and
+         ``arbiter_loop_follower_link.trace``
+   * - T4
+     - Writes on the edge that loads a read into the follower or head
+       registers are not covered by the forwarding rule (a quantum write after
+       a p1 follower read, a rejoin after a p3 follower read).
+     - should clarify
+     - Specified. Such a write is forwarded and its data win.
+     - * unit bench cases of an append onto a follower that is the tail at
+         each phase and of a quantum written to a held follower
+       * arbiter loop model, ``arbiter_loop_follower_quantum.trace`` and
+         ``arbiter_loop_follower_read_forward.trace``
+   * - T5
+     - An emptying at the end of p3 makes a queue parked in p2 the head, and
+       the loop read meets the p3 write of its refilled credit, so the queue
+       would get one cell instead of its quantum.
+     - must fix
+     - Specified. The p3 credit write goes to the queue granted in that cell
+       time and is forwarded into the head registers when the read is at that
+       queue.
+     - * top-level ``+test=small_lists``, a quantum-4 queue ending its turn
+         ahead of a ``LEAVING`` entry with nothing parked gets two full turns
+         of 4
+       * arbiter loop model, ``arbiter_loop_read_forward.trace`` and
+         ``arbiter_loop_unpark_read.trace``
+       * not covered: an emptying in p1 with a grant in flight is not built by
+         the top-level bench
+   * - T6
+     - The order of an emptying against a rejoin, a ``last`` accept and a grant
+       in flight on the same edge is open, as is the edge on which the
+       emptying is decided.
+     - must fix
+     - Specified. No queue rejoins on the emptying edge, a grant in flight
+       neither parks nor removes its queue, the emptying is decided from
+       registered state and not made during a rebuild.
+     - * arbiter loop model, every phase of the emptying with every rejoin,
+         park and accept, ``arbiter_loop_unpark_empty.trace`` and
+         ``arbiter_loop_cancel_update.trace``
+       * unit bench case of the emptying with a parked queue and its checker
+         (a list without ``LISTED`` queues lasts at most one cycle)
+   * - T7
+     - Case 5 still described the stale entries as open, the read clock as
+       gated whenever the head word is held, and no figure of grants that
+       carry no cell was given.
+     - must fix
+     - The texts are brought to the new rule, and the testbench reports the
+       grants that carry no cell beside the idle cell times.
+     - * top-level ``+test=small_lists``, ``FIGURE small_lists_empty_grants``
+         (22 before and after) beside ``FIGURE stale_entry_idle_cells``
+       * reference model cases ``case5_small_lists`` and ``case5_stale``
+   * - T8
+     - Where a corrected or uncorrectable error found by a follower read is
+       counted is not stated, so the status counts cannot be predicted.
+     - should clarify
+     - Specified. A corrected error is counted when the word is used, and an
+       uncorrectable one only when the queue is read as head.
+     - * not covered: no bench injects an error into a follower's word, and the
+         arbiter loop model has no codes
+   * - T9
+     - The value of the ``LISTED`` count and of the follower's valid flag after
+       reset, during the initialization and after a rebuild is not stated.
+     - should clarify
+     - Specified. Both are cleared by the ``clk`` reset, and the count changes
+       only when a message is applied.
+     - * unit bench checker: the count equals the number of ``LISTED`` queues
+         after every edge
+       * four-state reset simulation of the routed netlist and
+         ``make first-grant``, which run from unknown state
+   * - T10
+     - A non-empty message for a ``LEAVING`` head now keeps its place or goes
+       to the tail depending on whether the head was passed.
+     - should clarify
+     - Specified. Handled before the p0 check the queue keeps its place, and
+       on or after the p0 edge a passed head is appended at the tail.
+     - * top-level ``+test=small_lists``, the message delivered on the p2, p3,
+         p0 and p1 edges with the grant order checked
+       * unit bench case of a message for the passed head on the p0 edge
+   * - T11
+     - The follower read could be made on every p3 edge, and the pass adds to
+       the p0 grant path and a load into the head registers at p2.
+     - should clarify
+     - Specified. The follower is read only while it is not held. The pass
+       decision and every select come from flops, so the SRAM data meet one
+       mux before the grant registers.
+     - * synthesis estimate: met with 4 ps to spare (2 ps before the change)
+       * the whole sign-off run's timing at every corner
+       * not covered: the read enables of the sustained workload were not
+         counted

@@ -175,9 +175,12 @@ Messages of different queues may be reordered. The crossbar takes the younger
 entry of a link buffer when the older one addresses a different output, so a
 message never waits behind one for a busy output.
 
-When no queue of an arbiter is ``LISTED``, the arbiter empties its list in one
-cycle by setting every ``LEAVING`` queue to ``IDLE``. A new message is then
-never queued behind stale entries.
+When no queue in the list of an arbiter is ``LISTED``, the arbiter empties its
+list in one cycle by setting every ``LEAVING`` queue to ``IDLE``. A new message
+is then never queued behind stale entries. When a queue is parked at that
+moment, the oldest parked queue becomes head and tail on the same edge (see
+Parked queues). The arbiter counts its ``LISTED`` queues and compares the count
+with the number of parked queues to find this case.
 
 Parked queues
 ~~~~~~~~~~~~~
@@ -208,16 +211,21 @@ parking follows these rules:
 * A queue appended by a message is linked at the tail at once, ahead of the
   parked queues.
 * A list rebuild clears the parking first and appends the parked queues with
-  the others. Emptying finds no parked queue, since it needs every queue to be
-  other than ``LISTED``.
+  the others.
+* When no queue in the list is ``LISTED`` while a queue is parked, the list is
+  emptied and the oldest parked queue becomes head and tail on that edge. The
+  other parked queue stays parked. A parked queue therefore never waits behind
+  a list of ``LEAVING`` entries. On an edge that ends p3 the loop read is made
+  at the new head.
 
 A message for the head on an edge that ends p2 and may park or remove it waits
 one cycle in the staging FIFO, and so does a message for a queue that leaves the
 parking on the current edge. It then acts on the parked queue, or on the queue
 in the list, by the table above. A ``LEAVING`` entry can still reach the list
 when its empty message comes after the queue has rejoined, for example behind
-announcements that fill the staging FIFO, and it then costs its output one cell
-time when it reaches the head.
+announcements that back up the input links. It is then passed at the head when
+the queue behind it is ``LISTED`` (see Passing a leaving head), and otherwise
+costs its output one cell time.
 
 SRAM word and codes
 -------------------
@@ -391,9 +399,10 @@ not yet been accepted, and ``short`` when the head's corrected credit is 64 or
 less. The grant registers hold from the end of p0 to the end of the next p0, so
 the pickers can build the grant link slots from the class in p2. Building the
 slots in p2 keeps the encoding off the p1 accept path. A ``LEAVING`` head at its
-p0 check gets no grant. It is removed in p2 only if it is still ``LEAVING``
-then, so a non-empty message handled in p0 or p1 keeps it at the head, to be
-granted in the next cell time.
+p0 check is passed when the follower allows it (see Passing a leaving head), and
+otherwise gets no grant. A head that is not passed is removed in p2 only if it
+is still ``LEAVING`` then, so a non-empty message handled in p0 or p1 keeps it
+at the head, to be granted in the next cell time.
 
 In p2 a refused grant changes nothing. An accepted grant decrements the credit.
 When the credit was 1, the credit is refilled to the quantum and the queue is
@@ -424,8 +433,10 @@ time are assigned.
 At most one message leaves the staging FIFO per cycle, and only an append needs
 a slot. A message that appends is therefore taken in p1 or p2, and other
 messages in any cycle. A register-port write of a quantum takes the p2 slot from
-an append. The read port is used by the loop on the edge that ends p3 and is
-free for register-port reads on the other edges.
+an append. The read port is used by the loop on the edge that ends p3, and once
+more in a cell time for the follower word (see Passing a leaving head), on the
+edge that ends p1 when the follower is still not held. Register-port reads take the
+other edges, and one that meets the follower read waits for the next free edge.
 
 An appended queue is linked at the tail at once and therefore goes ahead of
 the parked queues, including a head parked in the same cell time.
@@ -450,15 +461,78 @@ the head's word also updates them. These writes are:
 The SRAM returns the old word when a read and a write of one address meet on one
 edge. The arbiter forwards the new data into the head registers in that case.
 
-The p3 read is skipped when the head after the p2 update is the queue whose word
-the registers already hold, as for a list of one queue or a turn that goes on.
-The registers are then used as they are, and the read clock stays gated. No
-error check is made in such a cell time, since nothing is read.
+The p3 read of the head is skipped when the head after the p2 update is the
+queue whose word the registers already hold, as for a list of one queue, a turn
+that goes on or a head taken from the follower registers. The registers are
+then used as they are. The edge reads the follower's word instead when the
+follower registers are not valid, and otherwise the read clock stays gated.
 
 A register-port write that hits the head's word lands on the same edge as the
 p2 charge. The reloaded credit replaces the charged one, so the grant accepted
 in that cell time costs no credit. An accepted grant with ``last`` set still
 parks the head.
+
+Passing a leaving head
+----------------------
+
+The arbiter also holds the word of the queue behind the head, called the
+follower, in a second set of registers with a valid flag. A head that is
+``LEAVING`` at its p0 check, with a ``LISTED`` follower whose word is held, is
+passed. The follower is granted in that cell time, and on the edge that ends p0
+it becomes the head, the head registers take its word and the passed queue
+becomes ``IDLE``. Only the head pointer moves, so no SRAM write is needed. The
+p2 charge, head update and p3 credit write then act on the new head as on any
+other. A ``LEAVING`` head without such a follower gets no grant and is removed
+in p2 as before. Adjacent ``LEAVING`` entries are passed one per cell time.
+
+* The follower is the queue named by the head's link. A head that is also the
+  tail has no follower, and a parked queue is never one.
+* The follower's word is held when the follower registers are valid, or when it
+  is read on the edge that ends p3 and has no uncorrectable error.
+* On the edge that ends p3 the loop reads the head's word when the head
+  registers do not hold it, and otherwise the follower's word when the follower
+  registers are not valid. A follower that is still not held is read on the
+  edge that ends p1, and a register-port read that meets it waits for the next
+  free edge.
+* When the head moves to the follower by a pass, the head registers take the
+  follower's word on the edge that ends p0. When it moves in p2, they take it
+  on the edge that ends p3, since the old head's credit is written back from
+  them on that edge. The follower registers then become invalid, so the next
+  follower is read on the edge that ends p1 and passes can follow in
+  consecutive cell times. The follower registers also become invalid when the
+  head's link changes to another queue, on an emptying, at the start of a
+  rebuild, at a ``clk`` reset and on a register-port write that carries
+  diagnostic check bits to the follower's word.
+* Every write to the follower's word also updates the follower registers: an
+  append or a rejoin that links behind a follower that is the tail, and a
+  register-port write of its quantum. A write on the edge that loads a read of
+  the same word into the head or follower registers is forwarded, and the
+  written data win.
+* A corrected error in a follower read is counted when the word is used. An
+  uncorrectable error in a follower read is not counted there and the word is
+  not used. The queue is read again when it becomes head, where the error is
+  counted and handled.
+* A message for the passed head on the edge that ends p0 waits one cycle in the
+  staging FIFO, and then finds the queue ``IDLE``. A non-empty message for a
+  ``LEAVING`` head handled in p1 therefore appends a passed head at the tail,
+  while a head that was not passed keeps its place.
+
+Emptying with parked queues
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The arbiter keeps a count of its ``LISTED`` queues, which is 0 after a ``clk``
+reset and changes only when a message is applied. The list is emptied on the
+edge after the count equals the number of parked queues, since then no queue in
+the list is ``LISTED``. Emptying is not made during a rebuild.
+
+* No parked queue rejoins on the edge that empties the list. The oldest parked
+  queue becomes head and tail, and the other stays parked.
+* A grant in flight across an emptying charges or refills its credit, and
+  neither parks nor removes its queue (second review, case 2).
+* The p3 credit write goes to the queue granted in that cell time. When the
+  loop read on the same edge is at that queue, as when a queue parked in p2
+  becomes head by an emptying at the end of p3, the written credit field is
+  forwarded into the head registers.
 
 Accept picker
 -------------
@@ -522,12 +596,17 @@ Latency to grant
 ----------------
 
 A message that reaches an empty list, and that entered while no other message
-for its output was in the block, is granted within 12 cycles, plus 4 cycles for
-each cell time in which its input accepted two other grants while its grant
-waited. The count runs from the edge that transfers the message on the request
-link to the edge that puts the grant on the grant link. A message that waits
-behind others for the same output reaches a list that they filled, or reaches it
-later than 12 cycles whatever the design, so the limit cannot apply to it.
+for its output was in the block, is granted by its arbiter within 12 cycles.
+The count runs from the edge that transfers the message on the request link to
+the edge that loads the arbiter's grant register at the end of p0. A message
+that waits behind others for the same output reaches a list that they filled,
+or reaches it later than 12 cycles whatever the design, so the limit cannot
+apply to it.
+
+The grant is put on the grant link two edges later if the input's picker
+accepts it. The accepted grant is therefore on the grant link within 12 cycles
+of the transfer, plus 4 cycles for each cell time in which the input accepted
+two other grants while this grant waited.
 
 .. list-table::
    :header-rows: 1
@@ -551,7 +630,7 @@ later than 12 cycles whatever the design, so the limit cannot apply to it.
    * - wait for an append slot and the read edge
      - at most 4
      - 7
-   * - SRAM read, correction and grant (p0)
+   * - SRAM read, correction and arbiter's grant (p0)
      - 1
      - 8
    * - accept (p1)
@@ -565,31 +644,62 @@ The wait is longest when the message could first be taken on an edge that ends
 p3. It is then appended at the end of the next p1 and read on the edge that ends
 the next p3, four edges later. Taken on an edge that ends p0, p1 or p2, it is
 read 3, 2 or 1 edges later. A register-port write in the p2 slot moves the
-append to the next p1, and the read edge still comes within 4 edges. The total
-is 10 cycles. The 2 cycles left cover the one-cycle hold of a message that meets
-a removal or the emptying of its list (second review, case 1), which gives at
-most 11.
+append to the next p1, and the read edge still comes within 4 edges. The
+arbiter's grant is loaded at most 8 cycles after the transfer and an accepted
+grant reaches the grant link at most 10 cycles after it. The one-cycle hold of
+a message that meets a removal or the emptying of its list (second review, case
+1) adds 1 to both, which gives 9 and 11.
 
-The added 4 cycles per cell time follow from the two slots of a grant link. A
-first grant is in tier 1 and displaces any held output, but two other tier-1
-grants that come earlier from the pointer still take both accepts, and the
-refused grant is issued again one cell time later. When three first grants meet
-at one input, one of them must wait, so the requirements' unconditional 12
-cycles cannot hold for every message. A testbench that does not model the
-pickers counts, from 6 cycles after the transfer up to the limit reached so far,
-the cell times in which the input's grant link carried two slots that name
-other queues.
+A refused grant changes nothing in the arbiter, and the queue is granted again
+in every cell time until the grant is accepted. The arbiter's bound therefore
+holds whatever the pickers do. A first grant is in tier 1 and displaces any held
+output, but two other tier-1 grants that come earlier from the pointer still
+take both accepts. When three or more first grants meet at one input in one
+cell time, the ones beyond two are refused, and each cell time in which that
+happens delays their accepted grant by 4 cycles.
 
-The testbench run ``+test=latency`` (seed 1, in the sign-off bench check)
-checked 937 qualifying messages. The 935 that met no such cell time were granted
-within 9 cycles (``FIGURE empty_list_latency_cycles``), and the 2 that met one
-within 11 cycles (``FIGURE empty_list_latency_shared_input_cycles``).
+The testbench sees only the ports, so it checks the accepted grant of every
+qualifying message in every run against the second bound. It counts the cell
+times in which the input's grant link carried two slots that name other queues,
+from 6 cycles after the transfer up to the limit reached so far. A message that
+met no such cell time had its first grant accepted, and its arbiter's grant
+came exactly 2 cycles before its grant link. The arbiter's grant of a refused
+first grant is not visible at the ports. A checker bound to the grant registers
+of every arbiter (``tb/first_grant_check.sv``, run by ``make first-grant``
+beside ``+test=latency``) therefore holds the arbiter's grant of every
+qualifying message to 12 cycles and reports ``FIGURE
+first_grant_arbiter_cycles``. It gave 7 cycles over 934 messages, with two cell
+times in which three first grants met at one input, and with
+``+first_grant_limit=6`` it fails (``make first-grant-fails``).
+The plusarg ``+latency_limit=N`` replaces the 12 cycles of the check, so that
+the check can be seen to fail. With ``+test=latency +latency_limit=8`` it
+reports 224 messages granted after 9 cycles and the run fails.
+
+The run ``+test=latency`` of the sign-off bench check gave these figures. The
+sign-off goal of 12 cycles reads ``empty_list_latency_cycles``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 12 13
+
+   * - Figure
+     - Messages
+     - Worst
+     - Limit
+   * - ``empty_list_latency_cycles``
+     - 935, accepted at the first grant
+     - 9
+     - 12
+   * - ``empty_list_latency_shared_input_cycles``
+     - 2, refused in one cell time
+     - 11
+     - 16
 
 Errors and status
 -----------------
 
-Errors are found only when the loop reads a head word, so a head that stays at
-the head is not checked again until it is read anew. A single error is corrected
+Errors are found only when the loop reads a head or follower word, so a head
+that stays at the head is not checked again until it is read anew. A single error is corrected
 in the loop and counted. The corrected data are written back by the next write
 of that field. For the credit field that is the loop's own p3 write in the same
 cell time. For the link field it is the next write of the queue's link, when a
@@ -660,25 +770,32 @@ the loop and the pickers. They are settled as follows.
    outputs with long turns. Its ``first`` grant is in tier 1, so it is accepted
    in the same cell time. When three or more first grants meet at one input, the
    latency rule of Latency to grant applies.
-5. A ``LEAVING`` entry left in a list that still has ``LISTED`` queues is removed
-   only when it reaches the head, and costs its output one cell time without a
-   grant. The parked queues (see Parked queues) remove the usual cause, a queue
-   that drains with the grant ending its turn, since its empty message then
-   finds it parked. The case stays open where empty messages are late. The
-   testbench builds it on output 0 in ``+test=small_lists``, where 128 queues
-   are announced at once and the empty messages of the queues granted meanwhile
-   wait behind the announcements in the staging FIFO for many cell times. It
-   reports ``FIGURE stale_entry_idle_cells``, which fell from 86 to 10 idle cell
-   times between two grants of the backlogged queue, against a goal of 0.
-   Clearing the rest needs empty messages to overtake announcements on their
-   way to the arbiter, which is not done in this revision. A grant to the
-   oldest parked queue in place of a ``LEAVING`` head was tried in the
-   reference model and dropped: it reaches 0 in that case only by granting the
-   backlogged queue and queues that have already drained in the idle cell
-   times, which adds grants that carry no cell and serves the parked queue
-   beyond its quantum. Throughput with every queue backlogged is unaffected,
-   because no queue leaves then, and the latency limit is unaffected, because a
-   list without ``LISTED`` queues is emptied in one cycle.
+5. A ``LEAVING`` entry left in a list that still has ``LISTED`` queues used to
+   be removed only when it reached the head, and cost its output one cell time
+   without a grant. It comes from an empty message that reaches the arbiter
+   after its queue has rejoined the list, because the input links are
+   back-pressured while the arbiter appends two queues per cell time. The
+   testbench builds it on output 0 in ``+test=small_lists`` and reports
+   ``FIGURE stale_entry_idle_cells`` (goal 0). Three changes were made in turn:
+
+   * The parked queues (see Parked queues) took the figure from 86 to 10, since
+     a queue that drains with the grant ending its turn is usually still parked
+     when its empty message comes.
+   * A grant to the oldest parked queue in place of a ``LEAVING`` head was tried
+     in the reference model and dropped. It reached 0 only by granting queues
+     out of turn and beyond their quantum.
+   * The emptying with parked queues and the pass of a ``LEAVING`` head (see
+     Passing a leaving head) took it to 0. The rest of the 10 came after the
+     backlogged queue's first grant, when the list held only ``LEAVING``
+     entries while that queue was parked, and the emptying now clears such a
+     list at once.
+
+   A ``LEAVING`` head still costs a cell time when the entry behind it is also
+   ``LEAVING`` or there is none, and the faster list can bring a drained queue
+   to the head before its empty message, where it is granted and answered with
+   an idle cell (case 6). Throughput with every queue backlogged and the
+   first-grant latency are unaffected, because no queue leaves in the first and
+   the second concerns an empty list.
 6. A grant may name a queue that its input has already reported empty, because
    the head keeps its credit until the empty message is handled. The input-port
    block then pops nothing, sends an idle cell and sends no second empty
