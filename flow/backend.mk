@@ -18,7 +18,7 @@ export CTS_CLUSTER_DIAMETER = 40
 # Flat timing at the chip level reads hold inside a block a few ps worse than the
 # block alone, so the routed block keeps at least ECO_HOLD_FLOOR of hold slack.
 export HOLD_MARGIN = 15
-export ECO_HOLD_FLOOR = 12
+export ECO_HOLD_FLOOR = 15
 CTS_VARS = $(CORNER_VARS) PORT_BUFFER CLOCK_PORT REG_CLOCK_PORT CLOCK_TRUNK_STAGES CLOCK_TRUNK_BUFFER CTS_ROOT_BUF \
     CTS_BUF_LIST CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER HOLD_MARGIN SETUP_MARGIN SLEW_MARGIN CAP_MARGIN
 

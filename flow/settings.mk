@@ -62,4 +62,7 @@ GPL_SEED = 1
 CLOCK_WIRE_LAYER = M5
 SLEW_MARGIN = 10
 CAP_MARGIN = 10
-SETUP_MARGIN = 0
+# The repairs keep 40 ps of setup slack in the flow's own timing, which reads
+# about 14 ps below sign-off's, so that the larger arbiter keeps the sign-off
+# margin of the block before it.
+SETUP_MARGIN = 40
