@@ -46,8 +46,9 @@ first-grant: $(NETLIST_MODELS)
 
 first-grant-fails: $(NETLIST_MODELS)
 	@mkdir -p $(FIRST_GRANT_DIR)
-	! $(SIM) sim --seed $(SIM_SEED) --top lerici_sch_tb $(FIRST_GRANT_SOURCES) +test=latency +period_ns=1.176 \
+	-$(SIM) sim --seed $(SIM_SEED) --top lerici_sch_tb $(FIRST_GRANT_SOURCES) +test=latency +period_ns=1.176 \
 	    +first_grant_limit=6 > $(FIRST_GRANT_DIR)/limit6.log 2>&1
+	grep -q "BENCH FAIL" $(FIRST_GRANT_DIR)/limit6.log
 	grep -m1 "granted the message for its empty list" $(FIRST_GRANT_DIR)/limit6.log
 
 .PHONY: scan-shift four-state first-grant first-grant-fails
