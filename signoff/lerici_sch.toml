@@ -56,8 +56,6 @@ stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after placement"
 
 # one accepted grant per cell time while a queue is backlogged
-# this goal is expected to miss: an empty message that waits behind a burst of announcements
-# comes after its queue has rejoined the list, which then costs its output a cell time
 [[goal]]
 figure = "bench_stale_entry_idle_cells"
 max = 0
