@@ -1266,6 +1266,101 @@ module lerici_sch_tb;
       fail($sformatf("empty message of %s transferred at cycle %0d, expected %0d", queue_name(q), last_time[q], put + delay - 2));
   endtask
 
+  // Two queues of one cell each, sent on one edge so that they are appended in p1 and p2 of one cell
+  // time and are granted in consecutive cells. Both empty messages are held on their links and handled
+  // on the same edges, delay and delay + 1 cycles after the first of the two grants.
+  task automatic adjacent_leaving(input int output_port, input int a, input int b, input int delay);
+    int input_a;
+    int input_b;
+    int count_a;
+    int count_b;
+    int transfer;
+    int waited;
+    int put;
+    int first;
+    int x;
+    int y;
+    int count;
+    int granted [12];
+    string what;
+    string problem;
+    input_a = (a / 8) % 16;
+    input_b = (b / 8) % 16;
+    what = $sformatf("output %0d, adjacent LEAVING entries, empty messages handled %0d cycles after the first grant", output_port, delay);
+    count_a = grant_count[a];
+    count_b = grant_count[b];
+    do
+      @(negedge clk);
+    while ((cycle + 2 - grant_phase + 8) % 4 != 0);
+    transfer = cycle + 2;
+    trace_start(output_port);
+    add_cells(output_port, input_a, a % 8, 1);
+    add_cells(output_port, input_b, b % 8, 1);
+    repeat (3) @(negedge clk);
+    link_hold[input_a] = FOREVER;
+    link_hold[input_b] = FOREVER;
+    if (last_time[a] != transfer || last_time[b] != transfer)
+      fail($sformatf("%s: messages transferred at cycles %0d and %0d, expected %0d", what, last_time[a], last_time[b], transfer));
+
+    waited = 0;
+    while ((grant_count[a] == count_a || grant_count[b] == count_b) && waited < 200) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (grant_count[a] == count_a || grant_count[b] == count_b) begin
+      fail($sformatf("%s: %s and %s not both granted within 200 cycles", what, queue_name(a), queue_name(b)));
+      link_hold[input_a] = 0;
+      link_hold[input_b] = 0;
+      return;
+    end
+    x = last_accept[a] < last_accept[b] ? a : b;
+    y = x == a ? b : a;
+    put = last_accept[x];
+    if (last_accept[y] != put + CELL_CYCLES)
+      fail($sformatf("%s: %s granted at cycle %0d, %s at cycle %0d, expected consecutive cells",
+                     what, queue_name(x), put, queue_name(y), last_accept[y]));
+    link_hold[input_a] = put + delay - 2;
+    link_hold[input_b] = put + delay - 2;
+    while ((last_nonempty[a] || last_nonempty[b]) && cycle < put + delay + 4)
+      @(negedge clk);
+    link_hold[input_a] = 0;
+    link_hold[input_b] = 0;
+    if (last_nonempty[a] || last_nonempty[b] || last_time[a] != put + delay - 2 || last_time[b] != put + delay - 2)
+      fail($sformatf("%s: empty messages transferred at cycles %0d and %0d, expected %0d", what, last_time[a], last_time[b], put + delay - 2));
+
+    trace_wait(trace_count + 16);
+    first = trace_find(x, 0);
+    if (first < 0 || trace_edge[first] != put || first + 14 > trace_count || trace_queue[first + 1] != y) begin
+      fail($sformatf("%s: grants of %s at cycle %0d and %s after it not traced (input.class@cycle:%s)",
+                     what, queue_name(x), put, queue_name(y), trace_text(first, 6)));
+      return;
+    end
+
+    // three backlogged queues in turn, then the idle cell of the first LEAVING head, then the same turns
+    count = 0;
+    problem = "";
+    for (int n = first + 2; n < first + 14 && problem == ""; n++) begin
+      if (n == first + 5) begin
+        if (trace_queue[n] >= 0)
+          problem = $sformatf("%s granted at cycle %0d, expected an idle cell", queue_name(trace_queue[n]), trace_edge[n]);
+      end else if (trace_queue[n] < 0) begin
+        problem = $sformatf("idle cell at cycle %0d", trace_edge[n]);
+      end else if (trace_queue[n] == x || trace_queue[n] == y) begin
+        problem = $sformatf("%s granted again at cycle %0d", queue_name(trace_queue[n]), trace_edge[n]);
+      end else begin
+        if (count >= 3 && trace_queue[n] != granted[count - 3])
+          problem = $sformatf("%s granted at cycle %0d, expected %s", queue_name(trace_queue[n]), trace_edge[n], queue_name(granted[count - 3]));
+        else if ((count >= 1 && trace_queue[n] == granted[count - 1]) || (count >= 2 && trace_queue[n] == granted[count - 2]))
+          problem = $sformatf("%s granted again at cycle %0d within three cells", queue_name(trace_queue[n]), trace_edge[n]);
+        granted[count] = trace_queue[n];
+        count++;
+      end
+    end
+    if (problem != "")
+      fail($sformatf("%s: %s (input.class@cycle:%s)", what, problem, trace_text(first, 14)));
+    run_cycles(40);
+  endtask
+
   // workload
   task automatic test_workload();
     int window;
@@ -1514,8 +1609,80 @@ module lerici_sch_tb;
     traffic_on = 1'b1;
     run_cycles(4000);
     drain(20000);
+    full_lists();
     expect_counters_clear("burst");
     $display("burst: %0d cycles with a valid request held back", backpressure_seen);
+  endtask
+
+  // Every output lists all 128 of its queues while nothing is parked. The first queue of each output,
+  // on an input of its own, has a turn that outlasts the fill, so no head is parked before the last
+  // append. The head must keep its turn and every queue must then be served.
+  task automatic full_lists();
+    int heads [PORTS];
+    int granted_before [PORTS];
+    int waited;
+    int settle;
+    bit busy;
+    for (int o = 0; o < PORTS; o++) begin
+      heads[o] = queue_index(o, o, 0);
+      write_quantum(heads[o], 300);
+      granted_before[o] = grant_count[heads[o]];
+    end
+    @(negedge clk);
+    for (int o = 0; o < PORTS; o++)
+      add_cells(o, o, 0, 400);
+    waited = 0;
+    do begin
+      @(negedge clk);
+      waited++;
+      busy = 1'b0;
+      for (int o = 0; o < PORTS; o++)
+        if (grant_count[heads[o]] == granted_before[o])
+          busy = 1'b1;
+    end while (busy && waited < 200);
+    for (int o = 0; o < PORTS; o++) begin
+      if (grant_count[heads[o]] == granted_before[o])
+        fail($sformatf("full lists: %s not granted within 200 cycles", queue_name(heads[o])));
+      granted_before[o] = grant_count[heads[o]];
+    end
+
+    // 127 appends per output, the inputs sending to different outputs on each edge
+    @(negedge clk);
+    for (int i = 0; i < PORTS; i++)
+      for (int c = 0; c < CLASSES; c++)
+        for (int k = 0; k < PORTS; k++)
+          if (queue_index((i + k) % PORTS, i, c) != heads[(i + k) % PORTS])
+            add_cells((i + k) % PORTS, i, c, 2);
+    waited = 0;
+    do begin
+      @(negedge clk);
+      waited++;
+      busy = 1'b0;
+      settle = 0;
+      for (int i = 0; i < PORTS; i++)
+        if (pending_count[i] > 0)
+          busy = 1'b1;
+      for (int o = 0; o < PORTS; o++)
+        settle = max2(settle, pend_until[o]);
+    end while ((busy || cycle < settle) && waited < 1000);
+    for (int o = 0; o < PORTS; o++)
+      if (listed_count[o] != 128)
+        fail($sformatf("full lists: output %0d has %0d queues listed after %0d cycles, expected 128", o, listed_count[o], waited));
+    $display("full lists: 2048 queues listed %0d cycles after the appends were sent", waited);
+
+    // the heads keep their turns for ten more cells
+    for (int o = 0; o < PORTS; o++)
+      if (grant_count[heads[o]] - granted_before[o] > 250)
+        fail($sformatf("full lists: the fill took %0d grants of %s, too close to its quantum of 300",
+                       grant_count[heads[o]] - granted_before[o], queue_name(heads[o])));
+    for (int o = 0; o < PORTS; o++)
+      granted_before[o] = grant_count[heads[o]];
+    repeat (10 * CELL_CYCLES) @(negedge clk);
+    for (int o = 0; o < PORTS; o++)
+      if (grant_count[heads[o]] - granted_before[o] != 10)
+        fail($sformatf("full lists: output %0d granted %s %0d times in the 10 cells after its 128th queue was listed, expected 10",
+                       o, queue_name(heads[o]), grant_count[heads[o]] - granted_before[o]));
+    drain(20000);
   endtask
 
   // error injection
@@ -1526,6 +1693,13 @@ module lerici_sch_tb;
         cells[q] = limit;
       end
   endtask
+
+  function automatic void trim_queue(int q);
+    if (cells[q] > 1) begin
+      total_cells -= cells[q] - 1;
+      cells[q] = 1;
+    end
+  endfunction
 
   task automatic wait_granted(input int queues [PORTS], input int limit);
     int waited;
@@ -2400,68 +2574,100 @@ module lerici_sch_tb;
       cells[a] = 1;
       drain(600);
     end
-    // Four queues of quantum 1 on output 6, one of them drained with a late empty message. It rejoins,
-    // turns LEAVING and reaches the head with a LISTED follower, which is granted in its place in the
-    // cell after the last grant of the queue ahead. The follower's turn ends there, the queue behind it
-    // is granted next, and the three keep their order.
-    a = queue_index(6, 1, 0);
-    b = queue_index(6, 4, 2);
-    c = queue_index(6, 7, 5);
-    d = queue_index(6, 12, 3);
-    @(negedge clk);
-    add_cells(6, 4, 2, 100000);
-    @(negedge clk);
-    add_cells(6, 7, 5, 100000);
-    @(negedge clk);
-    add_cells(6, 12, 3, 100000);
-    run_cycles(80);
-    for (int delay = 4; delay <= 13; delay++) begin
-      trace_start(6);
-      drain_late(a, delay, put);
-      trace_wait(trace_count + 12);
-      first = trace_find(a, 0);
-      if (first < 0 || trace_edge[first] != put)
-        fail($sformatf("leaving head passed, message %0d cycles after the last grant: grant of %s at cycle %0d not traced", delay, queue_name(a), put));
-      else
-        check_rotation($sformatf("leaving head passed, empty message handled %0d cycles after the last grant", delay), a, first + 1, 12, 3);
-      run_cycles(40);
-    end
+    // Four queues of quantum 1 on every output, one of them drained with a late empty message. It
+    // rejoins, turns LEAVING and reaches the head with a LISTED follower, which is granted in its place
+    // in the cell after the last grant of the queue ahead. The follower's turn ends there, the queue
+    // behind it is granted next, and the three keep their order. Output 6 uses inputs 1, 4, 7 and 12.
+    for (int o = 0; o < PORTS; o++) begin
+      int input_a;
+      int input_b;
+      int input_c;
+      int input_d;
+      int input_e;
+      int e;
+      input_a = (o + 11) % PORTS;
+      input_b = (o + 14) % PORTS;
+      input_c = (o + 1) % PORTS;
+      input_d = (o + 6) % PORTS;
+      input_e = (o + 9) % PORTS;
+      a = queue_index(o, input_a, 0);
+      b = queue_index(o, input_b, 2);
+      c = queue_index(o, input_c, 5);
+      d = queue_index(o, input_d, 3);
+      e = queue_index(o, input_e, 6);
+      @(negedge clk);
+      add_cells(o, input_b, 2, 100000);
+      @(negedge clk);
+      add_cells(o, input_c, 5, 100000);
+      @(negedge clk);
+      add_cells(o, input_d, 3, 100000);
+      run_cycles(80);
+      for (int delay = 4; delay <= 13; delay++) begin
+        trace_start(o);
+        drain_late(a, delay, put);
+        trace_wait(trace_count + 12);
+        first = trace_find(a, 0);
+        if (first < 0 || trace_edge[first] != put)
+          fail($sformatf("output %0d, leaving head passed, message %0d cycles after the last grant: grant of %s at cycle %0d not traced",
+                         o, delay, queue_name(a), put));
+        else
+          check_rotation($sformatf("output %0d, leaving head passed, empty message handled %0d cycles after the last grant", o, delay),
+                         a, first + 1, 12, 3);
+        run_cycles(40);
+      end
 
-    // The same list with a non-empty message for the LEAVING queue, transferred 10 to 13 cycles after
-    // its last grant and so handled on the edges that end p2, p3, p0 and p1 before its turn. Handled
-    // before the p0 check, it keeps its place and is granted. On the p0 edge it waits for the pass,
-    // and on the p1 edge it finds the queue IDLE, so it is appended behind the follower's successor.
-    for (int offset = 10; offset <= 13; offset++) begin
-      int next;
-      trace_start(6);
-      drain_late(a, 8, put);
-      while (cycle < put + offset - 2)
-        @(negedge clk);
-      add_cells(6, 1, 0, 1);
-      repeat (3) @(negedge clk);
-      if (last_time[a] != put + offset || !last_nonempty[a])
-        fail($sformatf("non-empty message of %s transferred at cycle %0d, expected %0d", queue_name(a), last_time[a], put + offset));
-      trace_wait(trace_count + 10);
-      first = trace_find(a, 0);
-      next = first < 0 ? -1 : trace_find(a, first + 1);
-      expected = put + (offset < 12 ? 4 : 6) * CELL_CYCLES;
-      if (first < 0 || trace_edge[first] != put || next < 0 || trace_edge[next] != expected)
-        fail($sformatf("non-empty message for a LEAVING head transferred %0d cycles after its last grant: %s granted at cycle %0d, expected %0d (input.class@cycle:%s)",
-                       offset, queue_name(a), next < 0 ? -1 : trace_edge[next], expected, trace_text(first, 8)));
-      else
-        for (int n = first + 1; n < next; n++)
-          if (trace_queue[n] < 0)
-            fail($sformatf("non-empty message for a LEAVING head transferred %0d cycles after its last grant: idle cell at cycle %0d (input.class@cycle:%s)",
-                           offset, trace_edge[n], trace_text(first, 8)));
-      run_cycles(40);
+      // The same list with a non-empty message for the LEAVING queue, transferred 10 to 13 cycles after
+      // its last grant and so handled on the edges that end p2, p3, p0 and p1 before its turn. Handled
+      // before the p0 check, it keeps its place and is granted. On the p0 edge it waits for the pass,
+      // and on the p1 edge it finds the queue IDLE, so it is appended behind the follower's successor.
+      for (int offset = 10; offset <= 13; offset++) begin
+        int next;
+        trace_start(o);
+        drain_late(a, 8, put);
+        while (cycle < put + offset - 2)
+          @(negedge clk);
+        add_cells(o, input_a, 0, 1);
+        repeat (3) @(negedge clk);
+        if (last_time[a] != put + offset || !last_nonempty[a])
+          fail($sformatf("non-empty message of %s transferred at cycle %0d, expected %0d", queue_name(a), last_time[a], put + offset));
+        trace_wait(trace_count + 10);
+        first = trace_find(a, 0);
+        next = first < 0 ? -1 : trace_find(a, first + 1);
+        expected = put + (offset < 12 ? 4 : 6) * CELL_CYCLES;
+        if (first < 0 || trace_edge[first] != put || next < 0 || trace_edge[next] != expected)
+          fail($sformatf("output %0d, non-empty message for a LEAVING head transferred %0d cycles after its last grant: %s granted at cycle %0d, expected %0d (input.class@cycle:%s)",
+                         o, offset, queue_name(a), next < 0 ? -1 : trace_edge[next], expected, trace_text(first, 8)));
+        else
+          for (int n = first + 1; n < next; n++)
+            if (trace_queue[n] < 0)
+              fail($sformatf("output %0d, non-empty message for a LEAVING head transferred %0d cycles after its last grant: idle cell at cycle %0d (input.class@cycle:%s)",
+                             o, offset, trace_edge[n], trace_text(first, 8)));
+        run_cycles(40);
+      end
+
+      // Two queues of one cell each beside three backlogged ones, appended in one cell time, so they
+      // stay adjacent through the parking. Both empty messages are handled after the second rejoins
+      // (10 cycles after the first grant) and before the first is head again (18). That head is
+      // LEAVING with a LEAVING follower, so it gets no grant and is removed in p2, and the next is
+      // passed in the following cell. Exactly one cell is idle.
+      trim_queue(b);
+      trim_queue(c);
+      trim_queue(d);
+      drain(600);
+      @(negedge clk);
+      add_cells(o, input_c, 5, 100000);
+      @(negedge clk);
+      add_cells(o, input_d, 3, 100000);
+      @(negedge clk);
+      add_cells(o, input_e, 6, 100000);
+      run_cycles(80);
+      for (int delay = 11; delay <= 14; delay++)
+        adjacent_leaving(o, a, b, delay);
+      trim_queue(c);
+      trim_queue(d);
+      trim_queue(e);
+      drain(600);
     end
-    for (int n = 0; n < 3; n++) begin
-      int q;
-      q = n == 0 ? b : (n == 1 ? c : d);
-      total_cells -= cells[q] - 1;
-      cells[q] = 1;
-    end
-    drain(600);
 
     // G of quantum 4 ends its turn ahead of a LEAVING entry with nothing parked. The p2 edge parks G,
     // the list is emptied on the p3 edge and G becomes head again, read on the edge that writes its
