@@ -8,9 +8,9 @@ on the west edge, its crossbar setting pins face the crossbar block on the east
 edge, and the register port, clocks, resets and scan are on the south edge. The
 ports and registers are specified in the Lerici-SCH interface specification.
 
-Figures below name the run they come from. The run of b5d4df9 is the routed
-database of that commit, with its sign-off run and the load-back of its views
-described under Load-back.
+Figures below name the run they come from. The run of 276316e is the routed
+database of that commit, with its whole sign-off run (``runs/stale_entries.rst``)
+and the load-back of its views described under Load-back.
 
 Hand-off views
 --------------
@@ -189,14 +189,14 @@ IR run of the block.
 
    * - Net
      - Limit
-     - Block, run of b5d4df9
+     - Block, run of 276316e
      - Left above the block
      - Load
    * - VDD
      - 3% (21 mV)
-     - 1.88% (13.2 mV)
-     - 1.12% (7.8 mV)
-     - 64.8 mW (TT, workload)
+     - 1.91% (13.4 mV)
+     - 1.09% (7.6 mV)
+     - 66.5 mW (TT, workload)
    * - VDDA
      - 2% (14 mV)
      - 0.034% (0.24 mV)
@@ -212,7 +212,7 @@ leakage.
 Sensor
 ------
 
-In the run of b5d4df9 the thermal sensor (``u_sensor``, 20 x 14 um) is placed
+In the run of 276316e the thermal sensor (``u_sensor``, 20 x 14 um) is placed
 at R0 with its origin at (65.232, 99.36) um, so its centre is 0.54 um from the
 block centre. Its VDDA pin
 is on the block's own VDDA net, which reaches the M9 strap at x = 75.232 um
@@ -240,18 +240,18 @@ arrival, so that the port budgets hold at the chip level.
    :header-rows: 1
    :widths: 55 45
 
-   * - Measure, run of b5d4df9
+   * - Measure, run of 276316e
      - Value
    * - clock latency, sign-off (SS)
-     - 268 ps, skew 12.7 ps
+     - 279.6 ps, skew 13.3 ps
    * - insertion to every flop and macro pin, project's own script (SS)
-     - 284 to 301 ps
+     - 295.9 to 310.1 ps
    * - clock tree path in the SS model, earliest to latest
-     - 243 to 276 ps
+     - 255.4 to 282.4 ps
    * - clock tree path in the TT model
-     - 184 to 227 ps
+     - 193.2 to 230.1 ps
    * - clock tree path in the FF model
-     - 149 to 199 ps
+     - 154.8 to 200.8 ps
 
 ``reg_clk`` has the same limit and reaches only the south strip. In the
 ``shift`` mode both clocks run at 10 ns with ``scan_en`` at 1. The nine scan
@@ -271,7 +271,7 @@ Load-back
 
 ``make handoff-check`` reads the views back in OpenROAD, as a chip team would,
 and ``make handoff-check-fails`` shows that its checks fail on a bad input.
-The figures below are from the views of the run of b5d4df9.
+The figures below are from the views of the run of 276316e.
 
 The abstract check holds the LEF to the fixed outline, every signal pin to its
 edge (416 west, 80 east, 70 south) and to M1 to M7, the west pins to port
@@ -292,25 +292,25 @@ corner a session.
      - Setup, shift
      - Hold, shift
    * - SS
-     - +50.3 ps
-     - +36.5 ps
-     - +738.5 ps
-     - +36.5 ps
+     - +73.6 ps
+     - +39.5 ps
+     - +735.0 ps
+     - +39.5 ps
    * - TT
-     - +234.3 ps
-     - +23.9 ps
-     - +855.7 ps
-     - +23.9 ps
+     - +275.0 ps
+     - +25.4 ps
+     - +851.5 ps
+     - +25.4 ps
    * - FF
-     - +309.7 ps
+     - +335.8 ps
      - +15.9 ps
-     - +916.2 ps
+     - +913.2 ps
      - +15.9 ps
 
-These agree with sign-off's figures of the same run within 5 ps, except setup
-at SS, where sign-off gives +63.9 ps. The router's own timing of the same SPEF
-gave +50.1 ps, so the difference lies in sign-off's own extraction or settings.
-It was not traced further.
+These agree with sign-off's figures of the same run within 8 ps (sign-off gives
++80.6, +270.4 and +329.0 ps of setup and +32.2, +24.1 and +15.5 ps of hold).
+Sign-off extracts the layout itself, and the differences were not traced
+further.
 
 The trial top (``tests/cases/trial_top.v``) holds the block twice as
 ``u_plane0`` and ``u_plane1``, both R0 at (48, 19.2) and (48, 259.2) um on a
@@ -319,10 +319,11 @@ The trial top (``tests/cases/trial_top.v``) holds the block twice as
 and ``clk`` to top ports. It reads the LEF and each corner's model, with the
 port budgets counted from a neighbour clock at the model's mean insertion and
 5% OCV derate. With wires estimated from the placed pins, the worst slacks were
--1.8 ps setup and +65.5 ps hold at SS, +167.9 and +58.6 ps at TT, and +261.0 and
-+52.3 ps at FF. The SS setup miss is at ``plane1_req_ready`` and comes from the
-trial top's unbuffered wire between the block pin and a top port, which a chip
-must keep short or buffer.
++87.2 ps setup and +60.5 ps hold at SS, +216.9 and +52.9 ps at TT, and +282.2
+and +46.5 ps at FF. The views of b5d4df9 gave -1.8 ps of setup at SS in the
+same top, at ``plane1_req_ready``, on the trial top's unbuffered wire between
+the block pin and a top port, so a chip must keep such wires short or buffer
+them.
 
 The models were compared with the netlist at a few ports, with no wire in the
 top. Outputs give the clock-to-output from the edge at the ``clk`` port, and
@@ -341,52 +342,52 @@ netlist.
      - Diff TT
      - Diff FF
    * - ``gnt_link[0]`` max
-     - 445.0
-     - 434.3
-     - +10.8
+     - 510.9
+     - 499.8
+     - +11.1
      - +7.5
-     - +5.8
+     - +5.7
    * - ``gnt_link[0]`` min
-     - 375.5
-     - 368.2
-     - +7.3
-     - +5.3
-     - +3.9
+     - 434.1
+     - 426.9
+     - +7.2
+     - +5.4
+     - +3.7
    * - ``xbar_setting[4]`` max
-     - 773.0
-     - 761.8
+     - 682.6
+     - 671.4
      - +11.2
      - +7.6
      - +5.8
    * - ``xbar_setting[4]`` min
-     - 370.1
-     - 362.8
-     - +7.3
-     - +5.3
-     - +3.9
+     - 402.0
+     - 394.8
+     - +7.2
+     - +5.2
+     - +3.8
    * - ``req_ready[0]`` max
-     - 721.6
-     - 710.5
+     - 651.9
+     - 640.8
      - +11.1
-     - +7.5
+     - +7.6
      - +5.8
    * - ``req_msg[0]`` setup
-     - 26.2
-     - 33.6
+     - -54.6
+     - -47.1
      - -7.5
      - -5.3
-     - -4.0
+     - -3.9
    * - ``req_msg[0]`` hold
-     - 164.2
-     - 153.4
-     - +10.7
+     - 214.0
+     - 203.2
+     - +10.9
      - +7.4
-     - +5.6
+     - +5.5
 
 All figures are in ps. The other compared ports (``gnt_link[15]``,
 ``xbar_setting[0]``, ``req_ready[0]`` min, ``req_msg[7]``, ``req_valid[0]``)
 differ by the same amounts within 0.5 ps, and the largest difference is
-11.3 ps, against the check's limit of 20 ps. The differences are nearly
+11.4 ps, against the check's limit of 20 ps. The differences are nearly
 constant at each corner. Most of each is at the clock port: in the trial top
 one driver feeds both instances' ``clk`` pins, and the clock reaches them about
 10 to 14 ps after the edge at SS, against 5 to 8 ps in the block's own run. The

@@ -839,7 +839,9 @@ the nearest step of the 0.432 um placement grid, which gives 150.768 um. The
 die height is 1.4 times that, rounded to the nearest step of the 2.16 um grid,
 which gives 211.68 um. The core inside the margin is 148.608 x 209.52 um
 (31,136 um²) and was filled to 47.4% by that netlist before the scan flops were
-swapped in. Before the outline was fixed it followed each netlist. The first
+swapped in. The netlist with the pass of a leaving head (90,751 cells) fills
+53.3% of it at the floorplan, counting scan flops, and 56.3% after routing
+(``runs/stale_entries.rst``). Before the outline was fixed it followed each netlist. The first
 RTL freeze (81,272 cells, 10,538 um² of standard cells) gave a die of 149.904 x
 209.52 um, the plan's estimate of 7,000 um² of standard cells a core of 128 x
 179 um, and the first placement, made before the picker change with 9,800 um² of

@@ -53,13 +53,13 @@ the tree so that the 60 ps of internal latency lands with the flops, but the
 sensor views give that latency as one figure for every corner, while the
 offset is made of buffer delays that shrink at FF:
 
-=======  ==================  ============  ===================  =============
+=======  ==================  ============  ====================  =============
 Corner   Flops (earliest to  Flop skew     Sensor pin, early by  Skew with the
          latest)                                                 sensor
-=======  ==================  ============  ===================  =============
+=======  ==================  ============  ====================  =============
 SS       284.2 to 296.4 ps   12.2 ps       240.9 ps, 48.0 ps     16.7 ps
 FF       174.2 to 187.8 ps   13.7 ps       153.9 ps, 25.8 ps     43.9 ps
-=======  ==================  ============  ===================  =============
+=======  ==================  ============  ====================  =============
 
 These are the sign-off parasitics of the before run. The flops, SRAMs and
 clock gates are within 18 ps at both corners. No tree setting removes the
@@ -148,3 +148,8 @@ traced in the ECO DEF, from ``scan_in`` to
 buffers and fails on either run's routed DEF, so it does not apply there. The
 route stage took 135 s against 37 s before, on a loaded machine, and its cause
 was not looked into.
+
+The larger arbiter that followed raised ``ECO_HOLD_FLOOR`` to 15 ps, so the ECO
+now runs whenever hold is under the margin. The whole sign-off run of that RTL
+(``stale_entries.rst``) holds 2,660 hold buffers for 10,275 flops, with hold
+at +15.5 ps at FF and a skew of 38.7 ps at FF, still set by the sensor.
