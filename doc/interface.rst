@@ -216,7 +216,8 @@ counts from the edge that transfers a non-empty message to the edge that puts
 its grant on the grant link. For a message that reaches an empty list, having
 entered while no other message for its output was in the block, the latency is
 at most 12 cycles plus 4 for each cell time in which its input accepted two
-other grants while its grant waited. The derivation, and how a testbench counts
+other grants while its grant waited. The arbiter's own grant, which the ports
+do not show, comes within 12 cycles. The derivation, and how a testbench counts
 those cell times from the grant link, are in the Lerici-SCH specification,
 Latency to grant.
 
@@ -482,9 +483,12 @@ outcomes for a message about the head H of a list are given below.
      - Non-empty message, H ``LEAVING``
      - Empty message, H ``LISTED``
    * - p0
-     - H returns to ``LISTED`` before the p2 update and stays at the head with
-       its credit. If it got no grant in this cell time, it is granted in the
-       next one.
+     - If H was passed at its p0 check, because the queue behind it was
+       ``LISTED``, H became ``IDLE`` on the edge that ends p0, so the message
+       waits one cycle on that edge and then appends H at the tail. Otherwise H
+       returns to ``LISTED`` before the p2 update and stays at the head with its
+       credit. If it got no grant in this cell time, it is granted in the next
+       one.
      - The grant of this cell time stands. If it is accepted with credit 1, H
        leaves the list in p2. Otherwise H stays at the head, gets no grant in the
        next cell time and is removed then.
@@ -510,8 +514,11 @@ A non-empty message for a ``LEAVING`` queue that is not the head returns it to
 ``LISTED`` in its place, and one for an ``IDLE`` queue appends it. An empty
 message for a parked queue makes it ``IDLE``, so a queue whose empty message
 arrives before it rejoins costs nothing. A ``LEAVING`` entry behind the head
-costs its output one cell time without a grant when it reaches the head. When no queue of an output is ``LISTED``, its list is emptied
-in one cycle. A non-empty message arriving in that cycle waits one cycle and is
+is passed when it reaches the head and the queue behind it is ``LISTED``, and
+that queue is granted in the same cell time. Otherwise it costs its output one
+cell time without a grant. When no queue in an output's list is ``LISTED``, the
+list is emptied in one cycle, and the oldest parked queue, if there is one,
+becomes head. A non-empty message arriving in that cycle waits one cycle and is
 then appended, and a grant in flight then only charges or refills its credit.
 
 ECC errors in the head word
