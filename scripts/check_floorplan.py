@@ -308,7 +308,7 @@ def main():
             # repair may put buffers between two links of a chain, so the trace looks through them
             following = []
             reach = [net]
-            for _ in range(4):
+            for _ in range(16):
                 following = [inst for n in reach for inst, pin in loads[n] if pin == "SI"]
                 if following:
                     break
@@ -326,7 +326,7 @@ def main():
             net = net_of.get((flop, "QN"))
         ends = False
         reach = [net] if net is not None else []
-        for _ in range(6):
+        for _ in range(16):
             if any(("PIN", "scan_out[%d]" % chain) in layout.nets[n][0] for n in reach):
                 ends = True
                 break
