@@ -886,6 +886,13 @@ SRAM. The SRAM and arbiter of output ``o`` are in row ``o div 4`` counted from
 the south and column ``o mod 4`` counted from the west. Each row then faces the
 east pins of its own four outputs.
 
+The registers of each arbiter are held in a strip 10 um wide beside the west
+edge of its SRAM, as tall as the macro, which they fill to about 57%. The strip
+is a placement region that takes no other cells, so the arbiter's logic is
+placed around it in the rest of the channel. Without the strips the placer drew
+the 256 queue-state registers of one arbiter into the west band, 46 um from its
+SRAM.
+
 The longest grant or accept wire runs from the south slice of the west band to
 the arbiter of output 15, about 110 um east and 175 um north, which is about 285
 um. That is more than the 250 um assumed in the Timing budget, and the placed

@@ -91,6 +91,14 @@ foreach inst [$block getInsts] {
     }
     place_macro -macro_name $name -location [list $x $y] -orientation R0 -exact
     $inst setPlacementStatus FIRM
+
+    # register strip beside the macro
+    # The placement stage puts the arbiter's registers into it.
+    set right [expr {$x - $::env(MACRO_ROWS_HALO_X)}]
+    set left [expr {$right - $::env(REGISTER_FENCE_WIDTH)}]
+    set region [odb::dbRegion_create $block arbiter_$index]
+    odb::dbBox_create $region [dbu $left] [dbu $y] [dbu $right] [dbu [expr {$y + $sram_height}]]
+    odb::dbGroup_create $region arbiter_$index
 }
 
 # sensor at the block centre

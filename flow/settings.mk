@@ -29,6 +29,8 @@ SENSOR_CHANNEL = 22
 SENSOR_HALO = 4
 SENSOR_BLOCKED_LAYERS = M1 M2 M3 M4
 MACRO_ROWS_HALO_X = 1.08
+# width of the strip beside each SRAM that holds its arbiter's registers, at about 57% fill
+REGISTER_FENCE_WIDTH = 10
 MACRO_ROWS_HALO_Y = 0.54
 IO_PLACER_H = M4
 IO_PLACER_V = M5
