@@ -8,9 +8,10 @@ on the west edge, its crossbar setting pins face the crossbar block on the east
 edge, and the register port, clocks, resets and scan are on the south edge. The
 ports and registers are specified in the Lerici-SCH interface specification.
 
-Figures below name the run they come from. The run of 276316e is the routed
-database of that commit, with its whole sign-off run (``runs/stale_entries.rst``)
-and the load-back of its views described under Load-back.
+Figures below name the run they come from. The release run is the routed
+database of commit 1347478 (release 1.0), with its whole sign-off run
+(``runs/release_1_0.rst``) and the load-back of its views described under
+Load-back.
 
 Hand-off views
 --------------
@@ -189,14 +190,14 @@ IR run of the block.
 
    * - Net
      - Limit
-     - Block, run of 276316e
+     - Block, release run
      - Left above the block
      - Load
    * - VDD
      - 3% (21 mV)
-     - 1.91% (13.4 mV)
-     - 1.09% (7.6 mV)
-     - 66.5 mW (TT, workload)
+     - 1.91% (13.3 mV)
+     - 1.09% (7.7 mV)
+     - 66.9 mW (TT, workload)
    * - VDDA
      - 2% (14 mV)
      - 0.034% (0.24 mV)
@@ -212,7 +213,7 @@ leakage.
 Sensor
 ------
 
-In the run of 276316e the thermal sensor (``u_sensor``, 20 x 14 um) is placed
+In the release run the thermal sensor (``u_sensor``, 20 x 14 um) is placed
 at R0 with its origin at (65.232, 99.36) um, so its centre is 0.54 um from the
 block centre. Its VDDA pin
 is on the block's own VDDA net, which reaches the M9 strap at x = 75.232 um
@@ -240,18 +241,18 @@ arrival, so that the port budgets hold at the chip level.
    :header-rows: 1
    :widths: 55 45
 
-   * - Measure, run of 276316e
+   * - Measure, release run
      - Value
    * - clock latency, sign-off (SS)
-     - 279.6 ps, skew 13.3 ps
+     - 270.7 ps, skew 18.1 ps
    * - insertion to every flop and macro pin, project's own script (SS)
-     - 295.9 to 310.1 ps
+     - 282.5 to 301.9 ps
    * - clock tree path in the SS model, earliest to latest
-     - 255.4 to 282.4 ps
+     - 243.8 to 274.5 ps
    * - clock tree path in the TT model
-     - 193.2 to 230.1 ps
+     - 184.9 to 219.7 ps
    * - clock tree path in the FF model
-     - 154.8 to 200.8 ps
+     - 150.1 to 190.1 ps
 
 ``reg_clk`` has the same limit and reaches only the south strip. In the
 ``shift`` mode both clocks run at 10 ns with ``scan_en`` at 1. The nine scan
@@ -271,7 +272,7 @@ Load-back
 
 ``make handoff-check`` reads the views back in OpenROAD, as a chip team would,
 and ``make handoff-check-fails`` shows that its checks fail on a bad input.
-The figures below are from the views of the run of 276316e.
+The figures below are from the views of the release run.
 
 The abstract check holds the LEF to the fixed outline, every signal pin to its
 edge (416 west, 80 east, 70 south) and to M1 to M7, the west pins to port
@@ -292,23 +293,23 @@ corner a session.
      - Setup, shift
      - Hold, shift
    * - SS
-     - +73.6 ps
-     - +39.5 ps
-     - +735.0 ps
-     - +39.5 ps
+     - +78.8 ps
+     - +38.6 ps
+     - +684.2 ps
+     - +38.6 ps
    * - TT
-     - +275.0 ps
-     - +25.4 ps
-     - +851.5 ps
-     - +25.4 ps
+     - +268.6 ps
+     - +23.9 ps
+     - +817.4 ps
+     - +23.9 ps
    * - FF
-     - +335.8 ps
-     - +15.9 ps
-     - +913.2 ps
-     - +15.9 ps
+     - +330.6 ps
+     - +15.2 ps
+     - +890.0 ps
+     - +15.2 ps
 
-These agree with sign-off's figures of the same run within 8 ps (sign-off gives
-+80.6, +270.4 and +329.0 ps of setup and +32.2, +24.1 and +15.5 ps of hold).
+These agree with sign-off's figures of the same run within 9 ps (sign-off gives
++87.0, +269.9 and +329.7 ps of setup and +34.4, +23.4 and +14.8 ps of hold).
 Sign-off extracts the layout itself, and the differences were not traced
 further.
 
@@ -319,8 +320,8 @@ The trial top (``tests/cases/trial_top.v``) holds the block twice as
 and ``clk`` to top ports. It reads the LEF and each corner's model, with the
 port budgets counted from a neighbour clock at the model's mean insertion and
 5% OCV derate. With wires estimated from the placed pins, the worst slacks were
-+87.2 ps setup and +60.5 ps hold at SS, +216.9 and +52.9 ps at TT, and +282.2
-and +46.5 ps at FF. The views of b5d4df9 gave -1.8 ps of setup at SS in the
++94.9 ps setup and +68.1 ps hold at SS, +229.1 and +55.4 ps at TT, and +301.3
+and +47.7 ps at FF. The views of b5d4df9 gave -1.8 ps of setup at SS in the
 same top, at ``plane1_req_ready``, on the trial top's unbuffered wire between
 the block pin and a top port, so a chip must keep such wires short or buffer
 them.
@@ -342,52 +343,52 @@ netlist.
      - Diff TT
      - Diff FF
    * - ``gnt_link[0]`` max
-     - 510.9
-     - 499.8
-     - +11.1
-     - +7.5
-     - +5.7
-   * - ``gnt_link[0]`` min
-     - 434.1
-     - 426.9
-     - +7.2
-     - +5.4
-     - +3.7
-   * - ``xbar_setting[4]`` max
-     - 682.6
-     - 671.4
-     - +11.2
+     - 534.5
+     - 523.3
+     - +11.3
      - +7.6
      - +5.8
+   * - ``gnt_link[0]`` min
+     - 458.9
+     - 451.9
+     - +7.1
+     - +5.2
+     - +3.8
+   * - ``xbar_setting[4]`` max
+     - 700.4
+     - 689.4
+     - +11.0
+     - +7.5
+     - +5.8
    * - ``xbar_setting[4]`` min
-     - 402.0
-     - 394.8
+     - 394.6
+     - 387.4
      - +7.2
      - +5.2
      - +3.8
    * - ``req_ready[0]`` max
-     - 651.9
-     - 640.8
-     - +11.1
-     - +7.6
+     - 639.4
+     - 628.5
+     - +10.9
+     - +7.5
      - +5.8
    * - ``req_msg[0]`` setup
-     - -54.6
-     - -47.1
-     - -7.5
-     - -5.3
-     - -3.9
+     - -37.5
+     - -30.3
+     - -7.2
+     - -5.1
+     - -3.8
    * - ``req_msg[0]`` hold
-     - 214.0
-     - 203.2
-     - +10.9
-     - +7.4
+     - 188.3
+     - 177.6
+     - +10.7
+     - +7.5
      - +5.5
 
 All figures are in ps. The other compared ports (``gnt_link[15]``,
 ``xbar_setting[0]``, ``req_ready[0]`` min, ``req_msg[7]``, ``req_valid[0]``)
 differ by the same amounts within 0.5 ps, and the largest difference is
-11.4 ps, against the check's limit of 20 ps. The differences are nearly
+11.3 ps, against the check's limit of 20 ps. The differences are nearly
 constant at each corner. Most of each is at the clock port: in the trial top
 one driver feeds both instances' ``clk`` pins, and the clock reaches them about
 10 to 14 ps after the edge at SS, against 5 to 8 ps in the block's own run. The

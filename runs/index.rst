@@ -18,6 +18,7 @@ signoff_full           whole sign-off   +64.0 ps    0      +6.3 ps     none     
 parked_queues          whole sign-off   +63.9 ps    0      +15.1 ps    none, 73 edges full    0 / 0 (note 2)  11,491 um2 cells, 52.9%
 hold_buffers           routed, ECO      +68.1 ps    0      +16.2 ps    --                     --              --
 stale_entries          whole sign-off   +80.6 ps    0      +15.5 ps    none, 29 edges full    0 / 0 (note 2)  12,551 um2 cells, 56.3%
+release_1_0            whole sign-off   +87.0 ps    0      +14.8 ps    none, 701 edges full   0 / 0 (note 2)  12,614 um2 cells, 56.5%
 =====================  ===============  ==========  =====  ==========  =====================  ==============  ===================
 
 Note 1: the first route's slack was reported without parasitics and is not a
