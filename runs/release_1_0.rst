@@ -96,3 +96,31 @@ far above its limit.
 The hand-off views of this run were loaded back as described in
 ``doc/integration.rst``, which gives their figures. The SPEF is one extraction
 used at every corner. No bench injects an error into a follower's word.
+
+Release commit
+--------------
+
+Commit 1347478 does not pass as it stands. A plain ``make signoff`` of it on a
+clean checkout reproduces every figure of the release run, and ``record``
+fails on ``wire_length_um: 7.9955e+05, recorded as 6.4696e+05``, because
+``runs/signoff.csv`` of that commit still holds the figures of 276316e. The
+release run's figures were committed afterwards, in 15c2a57, which changes
+only documents, pictures and recorded figures. Release 1.0 is therefore
+commit 15c2a57.
+
+``make signoff`` without ``--record`` ran on a clean checkout of 15c2a57 with
+an empty build folder and 8 threads. It rebuilt the same layout and ended::
+
+    PASS  record       22 of 22 items passed, 0 s
+    figures: bench_output_grant_pct_min=89.88 bench_class_share_error_pct=0 bench_cycles=51170 ...
+    SIGNOFF PASS lerici_sch: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Setup at SS was +87.04 ps, hold at FF +14.775 ps, the wire length 799,553 um
+and the power 66.87 mW, as in the release run. The project's own scripts
+passed with the same figures (insertion 282.5 to 301.9 ps at SS, VDDA drop
+0.034%, ``SCAN PASS 10271 flops in 9 chains``, ``RESET PASS``,
+``FIGURE first_grant_arbiter_cycles 7``).
+
+A release is from now on recorded with ``--record`` first, its figures are
+committed, and the release commit is the one that holds them, confirmed by a
+plain run of that commit.
