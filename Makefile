@@ -117,6 +117,7 @@ $(RESULTS_DIR)/%.odb: $(RESULTS_DIR)/%.stamp
 
 # clock tree and later stages
 -include $(FLOW_DIR)/backend.mk
+-include $(FLOW_DIR)/eco1.mk
 
 # a script of one's own in the flow's setting, for a look at a stage
 run-script:
@@ -159,6 +160,8 @@ ci:
 ci-function:
 	signoff run signoff/$(DESIGN_NAME).toml --only lock,design,bench,coverage,mutants --out build/signoff_ci
 	$(MAKE) first-grant first-grant-fails
+	$(MAKE) eco1-sources
+	signoff run signoff/$(DESIGN_NAME)_eco1.toml --only lock,design,bench --out build/signoff_ci_eco1
 
 ci-layout:
 	$(MAKE) repair

@@ -235,12 +235,18 @@ backend-checks-fail:
 # full rebuild and sign-off
 # Every result is built again from the sources. Sign-off and each own check run even when
 # an earlier one fails, and the target fails at the end if any of them did.
+# The ECO level is built on the 1.0 database and judged after the 1.0 level.
+ECO1_CHECK_VARS = FINAL_DIR=$(ECO1_FINAL) SIGNOFF_OUT=build/signoff/$(DESIGN_NAME)_eco1 \
+    RTL_FILE_LIST=$(ECO1_SOURCES)/$(RTL_FILE_LIST) BENCH_DIR=$(ECO1_SOURCES)/tb SIM_LOG_DIR=build/sim/eco1
 signoff:
-	rm -rf $(RESULTS_DIR)
+	rm -rf $(RESULTS_DIR) $(ECO1_DIR)
 	$(MAKE) gds layout-picture small-picture overview-picture
+	$(MAKE) eco1 eco1-pictures
 	status=0; \
 	signoff run signoff/$(DESIGN_NAME).toml $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) -k backend-checks scan-shift four-state first-grant || status=1; \
+	signoff run signoff/$(DESIGN_NAME)_eco1.toml $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) -k $(ECO1_CHECK_VARS) backend-checks scan-shift four-state first-grant || status=1; \
 	exit $$status
 
 -include $(TOOLS_DIR)/backend.mk

@@ -1,0 +1,60 @@
+include = ["signoff/lerici_sch.limits.toml", "signoff/bumps.toml"]
+design = "designs/lerici_sch_eco1.json"
+
+[files]
+synth = "build/eco1/resynth/synth.v"
+def = "build/eco1/final/lerici_sch.def"
+gds = "build/eco1/final/lerici_sch.gds"
+
+[frozen]
+start = "build/flow/final/lerici_sch.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement"]
+reason = "the pass-disable register is added as a functional ECO on the routed 1.0 database, whose cells stay in place"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# the kit's model has other ports and ORs its writes
+[[macro]]
+name = "fakeregfile_128x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef"
+lib = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib"
+model = ["views/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "thermal_sensor"
+lef = "views/thermal_sensor.lef"
+lib = { slow = "views/thermal_sensor_ss.lib", typical = "views/thermal_sensor_tt.lib", fast = "views/thermal_sensor_ff.lib" }
+model = ["views/thermal_sensor.v"]
+
+# clock domain crossings
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "reg_rst_n"]
+reason = "asserted asynchronously and released through a reset_sync in its own domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_register_port.request_level_q*", "u_register_port.done_level_q*"]
+reason = "four-phase handshake levels, each taken into the other domain by a sync_cell"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_register_port.host_write_q*", "u_register_port.host_address_q*", "u_register_port.host_wdata_q*", "u_register_port.read_data_q*"]
+reason = "held stable by the handshake and loaded only after the synchronized request or done level"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after placement, and the ECO's registers are stitched into the chain of their neighbour"
+
+# one accepted grant per cell time while a queue is backlogged, with every pass-disable bit clear
+[[goal]]
+figure = "bench_stale_entry_idle_cells"
+max = 0
