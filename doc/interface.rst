@@ -284,8 +284,9 @@ value.
 Register map
 ~~~~~~~~~~~~
 
-Addresses are 12 bits and data 16 bits. Bits not listed read 0 and are ignored
-on a write. Reset values are those after a ``clk`` reset.
+Addresses are 12 bits and data 16 bits. Bits that a register does not list read
+0 and are ignored on a write to it. Reset values are those after a ``clk``
+reset.
 
 .. list-table::
    :header-rows: 1
@@ -312,6 +313,11 @@ on a write. Reset values are those after a ``clk`` reset.
      - r
      - [11:0] code, bit 15 done, as captured from the sensor
      -
+   * - 0x802
+     - pass disable (from release 1.1)
+     - r/w
+     - [15:0] one bit per output, bit o for output o
+     - 0
    * - 0x810 + o
      - corrected-error count of output o
      - r
@@ -351,6 +357,10 @@ last error address.
 The sensor control bits drive the sensor's ``enable``, ``select`` and ``start``
 inputs directly and are not cleared by the block. The sensor status follows the
 sensor's ``code`` and ``done`` outputs.
+
+The pass-disable register is the only register that uses bits 15:12 of a
+write. A write to it is not held back by SRAM slots, and a read returns the
+value last written.
 
 The error counters count the errors that the loop finds when it reads a head
 word. Each read counts at most one error per field, a single error in the
@@ -394,6 +404,60 @@ head by a quantum write is overwritten by the loop's own credit write at the end
 of that cell time and is never seen, so a test of the credit field must write
 the quantum of a queue that is not the head.
 
+Pass disable
+~~~~~~~~~~~~
+
+A set bit of the pass-disable register returns its output to the rule of the
+parked queues alone (Lerici-SCH specification, Disabling the pass). A
+``LEAVING`` head is then never passed and costs its output one cell time
+without a grant, and a list whose only ``LISTED`` queues are parked is not
+emptied. Its ``LEAVING`` entries are removed one per cell time at the head,
+and the parked queues rejoin as they do when the list keeps or loses its only
+queue, or when both parking registers are full. A list with no ``LISTED`` queue
+and nothing parked is still emptied in one cycle, so the latency of Cell timing
+is the same with the bit set. With every bit clear the block behaves as in
+release 1.0.
+
+The register takes the write data on a ``clk`` edge after the ``reg_clk`` edge
+that samples ``reg_req`` and before ``reg_ack`` rises. From the cycle after that
+edge every decision of the output's arbiter uses the new value. A test that
+cannot place that edge can rely on the following: the new value governs every
+cell time that starts after ``reg_ack`` rises, and the old one every cell time
+that ended before ``reg_req`` was sampled. A test that controls both clocks can
+place the edge in a chosen cell phase, and the outcomes are then these:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Bit change, first cycle with the new value
+     - Outcome
+   * - set in p0, with a ``LEAVING`` head whose follower is ``LISTED``
+     - no pass in that cell time, the output has no accepted grant, and the
+       head is removed
+   * - set in p1, p2 or p3 of the cell time in which a head was passed
+     - the pass stands, the follower's grant is delivered as usual and the
+       passed queue is ``IDLE``
+   * - set in p2 or p3 of a cell time in which the head is removed or
+       parked, and cleared again before the next p0
+     - the new head's follower word is not held at that p0, so a new head
+       that is ``LEAVING`` with a ``LISTED`` queue behind it is not passed, and
+       the output has no accepted grant in that cell time either
+   * - cleared in any phase
+     - a ``LEAVING`` head with a ``LISTED`` queue behind it can be passed from
+       the first p0 after the change. From that p0 on, while the bit stays
+       clear, a ``LISTED`` queue never loses two cell times in a row to
+       ``LEAVING`` heads
+   * - cleared while the only ``LISTED`` queues of the list are parked
+     - the list is emptied at the end of the first cycle with the bit clear,
+       and the oldest parked queue becomes head
+   * - set in the cycle in which such an emptying would be made
+     - the list is not emptied, and its ``LEAVING`` entries are removed at the
+       head one per cell time
+
+A message for a head is handled as in the table of A status message in each loop
+phase, with the outcome for a head that is not passed while the bit is set.
+
 Resets
 ------
 
@@ -422,7 +486,7 @@ Each clock domain can be reset alone.
        acknowledged may or may not be performed
    * - state
      - every list empty, every quantum and credit 1, counters, last error
-       addresses, masks and sensor control 0
+       addresses, masks, sensor control and pass disable 0
      - unchanged
 
 While a valid bit is 0 the other bits of its slot or field have no meaning.
@@ -515,10 +579,11 @@ A non-empty message for a ``LEAVING`` queue that is not the head returns it to
 message for a parked queue makes it ``IDLE``, so a queue whose empty message
 arrives before it rejoins costs nothing. A ``LEAVING`` entry behind the head
 is passed when it reaches the head and the queue behind it is ``LISTED``, and
-that queue is granted in the same cell time. Otherwise it costs its output one
-cell time without a grant. When no queue in an output's list is ``LISTED``, the
-list is emptied in one cycle, and the oldest parked queue, if there is one,
-becomes head. A non-empty message arriving in that cycle waits one cycle and is
+that queue is granted in the same cell time, unless the output's pass is
+disabled. Otherwise it costs its output one cell time without a grant. When no
+queue in an output's list is ``LISTED``, the list is emptied in one cycle, and
+the oldest parked queue, if there is one, becomes head. With the pass disabled
+a list is emptied only when nothing is parked (see Pass disable). A non-empty message arriving in that cycle waits one cycle and is
 then appended, and a grant in flight then only charges or refills its credit.
 
 ECC errors in the head word

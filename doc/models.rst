@@ -55,8 +55,9 @@ an SRAM of three words, a staging FIFO of two entries and quanta of 1 and 2.
 The pickers are reduced to a nondeterministic accept bit in p1. The model
 holds the cell phase, the queue states, the head and tail registers, the head
 word registers and the follower word registers (next, credit, quantum each),
-the SRAM read in flight, two parking registers, the grant in flight and a
-pending register write. The SRAM ports are used on exactly these edges:
+the SRAM read in flight, two parking registers, the grant in flight, a
+pending register write and the output's pass-disable bit. The SRAM ports are
+used on exactly these edges:
 
 .. list-table::
    :header-rows: 1
@@ -118,6 +119,16 @@ of the old head. The follower registers are dropped on a pass, on that move
 and on an emptying, and the next follower is then read on the following p3 or
 p1 edge.
 
+A rule flips the pass-disable bit between any two cycles, so every change of
+the bit meets every phase and every state. Each cycle uses the bit it starts
+with. While the bit is set the follower valid flag is cleared on every edge, a
+follower word that lands is not loaded, no pass is made, a new head is never
+taken from the follower registers, and a list is emptied only when nothing is
+parked. Follower reads are issued by the same rules as with the bit clear, on
+the p1 edge whenever the head word is held and the follower is not, and on the
+p3 edge whenever the head word is kept. The constant ``PASS_DISABLE_FLIPS``
+set false holds the bit clear, which gives the model as it was before the bit.
+
 The model checks the following:
 
 * a walk from the head along the SRAM links, followed by the parking
@@ -133,9 +144,13 @@ The model checks the following:
   hold the queue that became head at the end of p2),
 * after a pass the passed queue is ``IDLE`` and in neither the list nor the
   parking,
+* no pass, no head taken from the follower registers and no emptying of a list
+  with a parked queue is made in a cycle with the pass-disable bit set,
 * a parked queue waits at most one cycle behind a list with no LISTED queue,
+  counting only cycles with the bit clear,
 * a queue that stays LISTED in the list never loses two p0 checks in a row to
-  LEAVING heads whose LISTED follower could not be passed,
+  LEAVING heads whose LISTED follower could not be passed, while the bit is
+  clear at both checks and in every cycle between them,
 * no backlogged queue is lost and no unexpected message reaches the arbiter,
 * once the inputs stop, every announced queue can still be granted and the
   FIFO drains.
@@ -148,12 +163,17 @@ does not model the ``first`` and ``short`` bits of a grant. With three queues
 a LEAVING head with a LISTED follower can meet one parked queue, but two
 LEAVING entries ahead of a LISTED queue occur only with no queue parked. The
 quanta are limited to 1 and 2, which is enough to produce both last and
-non-last grants.
+non-last grants. With the bit flipping, register writes go only to queues 0
+and 1, so queue 2 keeps quantum 1. The run with the bit held
+clear keeps register writes to every queue. The model does not check that the
+follower valid flag is cleared while the bit is set, only that no pass and no
+head transfer uses the follower registers then.
 
 Model runs
 ----------
 
-Run with ``make model`` on 4 threads:
+Run with ``make model`` on 4 threads, which runs the arbiter loop model twice,
+with the pass-disable bit flipping and with it held clear:
 
 .. list-table::
    :header-rows: 1
@@ -166,24 +186,36 @@ Run with ``make model`` on 4 threads:
    * - status_messages
      - 3,675,304
      - 29,192,016
-     - 135
+     - 144
      - no error
-   * - arbiter_loop
+   * - arbiter_loop, bit flipping, register writes to queues 0 and 1
+     - 2,543,340
+     - 10,777,326
+     - 71
+     - no error
+   * - arbiter_loop, bit held clear (``PASS_DISABLE_FLIPS`` false)
      - 4,793,796
      - 15,797,430
-     - 134
+     - 115
      - no error
 
 With a staging FIFO of two entries and two cells per queue the status-message
 model took more than five minutes, so each queue holds at most one cell. The
 arbiter loop model had 2,599,758 states (48 s) before the follower registers,
 the pass and the emptying with parked queues were added, and it keeps its
-three queues. Its time was measured while other jobs ran on the machine.
+three queues. With the bit held clear it gives the states and rules of the
+model before the bit. With the bit flipping and register writes to all three
+queues it had 11,396,952 states and took 320 s with no error, so that run
+writes only two queues. The times were measured while other jobs ran on the
+machine.
 
 Each fix was switched off in turn by ``make model-cases``. Every variant
 fails, and its trace is kept in ``tests/cases/``. The search runs on 4
 threads, so a later run can keep a different trace, or a different failing
-property, for the same fix.
+property, for the same fix. The traces of the fixes before the pass disable
+were made with the model before the bit. With the bit flipping, each of those
+15 variants still fails with the same property, and their traces from that run
+were not kept.
 
 .. list-table::
    :header-rows: 1
@@ -260,6 +292,28 @@ property, for the same fix.
        be passed, the next head's follower is not held either
      - a LISTED queue never loses two p0 checks in a row to LEAVING heads
      - ``arbiter_loop_follower_p1_read.trace``
+   * - ``FIX_DISABLE_READY``
+     - follower registers kept usable while the pass-disable bit is set, so a
+       head that moves in p2 is taken from them at the end of p3 with the bit
+       set
+     - no head transfer while the bit is set
+     - ``arbiter_loop_disable_ready.trace``
+   * - ``FIX_DISABLE_ARRIVED``
+     - follower word of the p3 read used when it lands with the bit set, so a
+       LEAVING head is passed at p0 with the bit set
+     - no pass while the bit is set
+     - ``arbiter_loop_disable_arrived.trace``
+   * - ``FIX_DISABLE_EMPTY``
+     - list whose only LISTED queue is parked emptied with the bit set
+     - no emptying with a parked queue while the bit is set
+     - ``arbiter_loop_disable_empty.trace``
+   * - ``FIX_DISABLE_LOSS_COUNT``
+     - bit set in p1 and p2 of the cell time in which the head is removed: the
+       follower word that lands in p2 is not loaded, the new head is read at p3
+       without its follower, and a LISTED queue loses the next p0 check too,
+       with the bit clear again
+     - a LISTED queue never loses two p0 checks in a row
+     - ``arbiter_loop_disable_loss_count.trace``
    * - ``FIX_EMPTY_GRANT``
      - input sends a second empty message for a grant that names an empty queue
      - unexpected message (empty message for a queue that is not LISTED)
@@ -275,6 +329,15 @@ at the first hazard, so the kept trace shows only one of them.
 ``FIX_UNPARK_EMPTY`` and ``FIX_FOLLOWER_P1_READ`` switch off parts of the rule
 rather than a hold or a forward. Each of their variants stops at one of the
 two waiting checks, which shows that these checks can fail.
+
+The first three ``FIX_DISABLE`` constants switch off the three parts of the
+pass disable in the arbiter: the gate on the follower registers, the gate on a
+follower word that lands, and the gate on the emptying with parked queues.
+``FIX_DISABLE_LOSS_COUNT`` belongs to the check, not to the arbiter. Set
+false, the check counts lost p0 checks across cycles with the bit set, and the
+model found the case above on its first run with the bit. The arbiter was not
+changed for it. It costs one cell time after a short set of the bit and loses
+no queue, so the check now applies only while the bit stays clear.
 
 Reference model
 ---------------
@@ -292,6 +355,15 @@ registers (2 in the design, 0 for the earlier rule that linked a head at the
 tail at once). The emptying with parked queues (``--unpark-on-empty``) and the
 pass of a ``LEAVING`` head at p0 with one follower (``--skip 1``) are on by
 default, and ``--no-unpark-on-empty --skip 0`` gives the rule before them.
+The pass-disable bits are set from the first cycle by ``--pass-disable MASK``,
+toggled at a given cycle by ``--pass-toggle CYCLE:MASK`` (repeatable, cycles
+counted from the reset) and toggled at random by ``--pass-random PERIOD``, which
+flips each bit once in ``PERIOD`` cycles on average. An output whose bit is set
+makes no pass at p0 and does not empty a list while a queue is parked, and each
+decision uses the bit of its own cycle. The model makes the pass whenever the
+bit is clear at p0, since it keeps no follower registers, so it does not show
+the cell time that a change of the bit can cost after it is cleared (see Model
+runs).
 A removal in flight is dropped when the list is emptied, which
 is a choice of the models that the arbiter follows. With every queue
 backlogged no message flows after the lists have filled, so a cell whose
@@ -649,3 +721,88 @@ quanta of 64 and 100% to 970% with quanta of 4095, and some outputs have no
 grant at all while two others hold the input that every list starts with. A
 testbench figure for class shares must therefore count grants over whole
 rounds, or use quanta whose rounds fit in the run.
+
+Pass disable
+~~~~~~~~~~~~
+
+Made by ``python3 model/reference.py --case CASE --policy tier_64 --seed 1
+--rounds 8`` with the options in the first column, each case in under 25 s.
+With every bit set the model gives exactly the figures of the parking alone
+(``--skip 0 --no-unpark-on-empty``), and with every bit clear those of the
+default, in every case below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - every bit clear (default)
+     - ``--pass-disable 0xffff``
+     - ``--skip 0 --no-unpark-on-empty``
+   * - fill_output_fastest_q1, fill_random_mixed, case3_random
+     - 91.27%, 88.11%, 92.08%
+     - 91.27%, 88.11%, 92.08%
+     - 91.27%, 88.11%, 92.08%
+   * - case4_latency
+     - 6 to 9 cycles
+     - 6 to 9 cycles
+     - 6 to 9 cycles
+   * - burst_latency
+     - 6 to 23 cycles, as listed above
+     - the same
+     - the same
+   * - case5_stale
+     - 1 of 192 cell times idle
+     - 46 of 237
+     - 46 of 237
+   * - case5_small_lists idle, burst cells
+     - 0, 159 to 160
+     - 9 or 10, 209 to 210
+     - 9 or 10, 209 to 210
+   * - order_two, order_three
+     - strict round robin
+     - strict round robin
+     - strict round robin
+
+The backlogged cases cannot differ, since no queue becomes ``LEAVING`` in
+them, and their window figures are equal as well. The bit matters only where
+queues drain.
+
+Changes of the bit during ``case5_small_lists`` give the following idle cell
+times between the watched queue's first and second grant, for the four start
+phases. No run had a protocol error.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Options
+     - Idle cell times
+     - Burst cells
+   * - ``--pass-disable 0x1 --pass-toggle 300:0x1`` (set until cycle 300)
+     - 0
+     - 161 to 162
+   * - ``--pass-disable 0x1 --pass-toggle 400:0x1``
+     - 0
+     - 169 to 170
+   * - ``--pass-toggle 300:0x1`` (set from cycle 300)
+     - 11 or 12
+     - 208 to 210
+   * - ``--pass-toggle 400:0x1``
+     - 13
+     - 197 to 198
+   * - ``--pass-random 16``
+     - 1 or 2
+     - 179 to 181
+   * - ``--pass-random 64``
+     - 13
+     - 186 to 187
+   * - ``--pass-random 256``
+     - 9 or 10
+     - 177 to 179
+
+A bit set during the burst can cost more idle cell times than a bit set from
+the start (13 against 9 or 10), because the list has by then been shaped by the
+pass and the emptying, and the watched queue meets more ``LEAVING`` entries
+after its first grant. ``case5_stale`` gave 25, 38 and 36 idle cell times with
+``--pass-random`` 16, 64 and 256, between the 1 and 46 of the two fixed
+settings.
+

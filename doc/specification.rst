@@ -179,7 +179,8 @@ When no queue in the list of an arbiter is ``LISTED``, the arbiter empties its
 list in one cycle by setting every ``LEAVING`` queue to ``IDLE``. A new message
 is then never queued behind stale entries. When a queue is parked at that
 moment, the oldest parked queue becomes head and tail on the same edge (see
-Parked queues). The arbiter counts its ``LISTED`` queues and compares the count
+Parked queues), unless the output's pass-disable bit is set, in which case the
+list is not emptied (see Disabling the pass). The arbiter counts its ``LISTED`` queues and compares the count
 with the number of parked queues to find this case.
 
 Parked queues
@@ -212,10 +213,11 @@ parking follows these rules:
   parked queues.
 * A list rebuild clears the parking first and appends the parked queues with
   the others.
-* When no queue in the list is ``LISTED`` while a queue is parked, the list is
-  emptied and the oldest parked queue becomes head and tail on that edge. The
-  other parked queue stays parked. A parked queue therefore never waits behind
-  a list of ``LEAVING`` entries. On an edge that ends p3 the loop read is made
+* When no queue in the list is ``LISTED`` while a queue is parked, and the
+  output's pass-disable bit is clear, the list is emptied and the oldest parked
+  queue becomes head and tail on that edge. The other parked queue stays
+  parked. A parked queue therefore never waits behind a list of ``LEAVING``
+  entries while the bit is clear. On an edge that ends p3 the loop read is made
   at the new head.
 
 A message for the head on an edge that ends p2 and may park or remove it waits
@@ -224,8 +226,8 @@ parking on the current edge. It then acts on the parked queue, or on the queue
 in the list, by the table above. A ``LEAVING`` entry can still reach the list
 when its empty message comes after the queue has rejoined, for example behind
 announcements that back up the input links. It is then passed at the head when
-the queue behind it is ``LISTED`` (see Passing a leaving head), and otherwise
-costs its output one cell time.
+the queue behind it is ``LISTED`` and the pass is not disabled (see Passing a
+leaving head), and otherwise costs its output one cell time.
 
 SRAM word and codes
 -------------------
@@ -435,8 +437,10 @@ a slot. A message that appends is therefore taken in p1 or p2, and other
 messages in any cycle. A register-port write of a quantum takes the p2 slot from
 an append. The read port is used by the loop on the edge that ends p3, and once
 more in a cell time for the follower word (see Passing a leaving head), on the
-edge that ends p1 when the follower is still not held. Register-port reads take the
-other edges, and one that meets the follower read waits for the next free edge.
+edge that ends p1 when the follower is still not held, which is every cell time
+with a held head word and a follower while the output's pass is disabled.
+Register-port reads take the other edges, and one that meets the follower read
+waits for the next free edge.
 
 An appended queue is linked at the tail at once and therefore goes ahead of
 the parked queues, including a head parked in the same cell time.
@@ -474,6 +478,9 @@ parks the head.
 
 Passing a leaving head
 ----------------------
+
+This section and the next describe an output whose pass-disable bit is clear.
+The changes while it is set are given in Disabling the pass.
 
 The arbiter also holds the word of the queue behind the head, called the
 follower, in a second set of registers with a valid flag. A head that is
@@ -533,6 +540,99 @@ the list is ``LISTED``. Emptying is not made during a rebuild.
   loop read on the same edge is at that queue, as when a queue parked in p2
   becomes head by an emptying at the end of p3, the written credit field is
   forwarded into the head registers.
+
+Disabling the pass
+~~~~~~~~~~~~~~~~~~
+
+From release 1.1 the register port holds a pass-disable register with one bit
+per output (Lerici-SCH interface specification, Register map). It is added by a
+functional ECO on the routed database of release 1.0. A set bit returns its
+output to the rule of the parked queues alone, as it was before the pass and
+the emptying with parked queues, at commit a3787ab. With every bit clear the
+arbiters work as described in the rest of this specification.
+
+The register is in the ``clk`` domain and takes the data of a register write on
+the edge that ends the decode cycle of the access, the edge on which a sensor
+control write is issued. Arbiter ``o`` uses bit ``o`` of the register directly
+and keeps no copy, so a new value acts from the first cycle after that edge in
+any cell phase. Every decision of a cycle uses the value held during that cycle.
+
+While the bit of an output is set, its arbiter differs in these points:
+
+* The follower valid flag is cleared on every edge. A follower word that the
+  SRAM returns is not loaded and its corrected errors are not counted. Writes
+  still update the follower registers by the forwarding rules, but the
+  registers never become valid.
+* Follower reads are issued by the unchanged rules. Because the follower is
+  never held, the read on the edge that ends p1 is made in every cell time in
+  which the head word is held and the list has more than one entry, and the
+  edge that ends p3 reads the follower whenever the head word is kept for the
+  next cell time and the head is not the tail. In a
+  turn of several cell times with a follower the read port is therefore used
+  on the p1 and p3 edges of every cell time, where with the bit clear the held
+  follower needs no read (see Power grid and bumps).
+* A ``LEAVING`` head is never passed. It gets no grant at its p0 check and is
+  removed in p2, which costs its output one cell time.
+* A new head never takes its word from the follower registers. A head that
+  moves in p2 is read on the edge that ends p3.
+* The list is emptied only when no queue in it is ``LISTED`` and no queue is
+  parked. A list whose only ``LISTED`` queues are parked is not emptied. Its
+  ``LEAVING`` entries are removed at the head, one per cell time, and the parked
+  queues rejoin by the rules of Parked queues: at the end of p0 when both
+  parking registers are full, and as head and tail at the end of p2 when the
+  head's turn ends or the head is removed while it is the only queue in the
+  list. The last case, a lone ``LEAVING`` head removed while a queue is parked,
+  occurs only with the bit set, since with the bit clear the emptying comes
+  first.
+
+Grants of ``LISTED`` heads, the charge, the parking, appends, the rebuild,
+register accesses and the error counting of head reads do not change.
+
+The emptying of a list with nothing parked is kept for the first-grant limit.
+Take the list H, G1, G2, in which H is the head with credit left and G1 and G2
+are ``LEAVING``. H's empty message is handled after its last grant, and a
+qualifying message for C is transferred one edge later. The list, with no
+``LISTED`` queue and nothing parked, is emptied, and C's arbiter grants it 7
+cycles after the transfer. Without the emptying, C would be appended behind H,
+G1 and G2 and granted after 15 cycles.
+
+The bit can change on any edge in mid-traffic, with these outcomes:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Change
+     - Outcome
+   * - bit set while the follower word is held
+     - The valid flag is cleared on the next edge. When the first cycle with
+       the bit set is a p0, no pass is made in it, although the follower word
+       was held or was read on the edge that ends p3.
+   * - bit set while a follower read is in flight (issued on the previous edge)
+     - The word is not loaded.
+   * - bit set after a pass
+     - The pass is completed on the edge that ends p0 and is not undone. The
+       passed queue is already ``IDLE`` and the follower is head.
+   * - bit set in p2 or p3 of a cell time in which the head moves in p2
+     - The new head's word is read on the edge that ends p3, and its follower
+       is not held at the next p0. A ``LEAVING`` new head with a ``LISTED``
+       follower is then not passed, even when the bit is clear again in that
+       p0.
+   * - bit cleared
+     - The follower registers start invalid. The next follower read, on the
+       edge that ends p1 or p3, loads them when it returns in a cycle with the
+       bit clear, and a pass is possible again from the next p0 in which the
+       follower word is held or is returned by the read of the p3 edge.
+   * - bit cleared while the only ``LISTED`` queues of a list are parked
+     - The list is emptied on the edge that ends the first cycle with the bit
+       clear, and the oldest parked queue becomes head and tail.
+   * - bit set in the cycle in which such an emptying would be made
+     - The emptying is not made.
+
+While the bit stays clear, a ``LISTED`` queue in the list never loses two p0
+checks in a row to ``LEAVING`` heads that are not passed. Across a change of
+the bit it can, because a bit set in p2 or p3 drops the follower that the next
+p0 would use.
 
 Accept picker
 -------------
@@ -648,7 +748,9 @@ append to the next p1, and the read edge still comes within 4 edges. The
 arbiter's grant is loaded at most 8 cycles after the transfer and an accepted
 grant reaches the grant link at most 10 cycles after it. The one-cycle hold of
 a message that meets a removal or the emptying of its list (second review, case
-1) adds 1 to both, which gives 9 and 11.
+1) adds 1 to both, which gives 9 and 11. The bounds hold with the pass
+disabled as well, because a list with no ``LISTED`` queue and nothing parked is
+emptied whatever the output's pass-disable bit (see Disabling the pass).
 
 A refused grant changes nothing in the arbiter, and the queue is granted again
 in every cell time until the grant is accepted. The arbiter's bound therefore
@@ -737,13 +839,14 @@ low, until the initialization has ended.
 
 A reset of the ``clk`` domain alone empties every list, returns every quantum
 and credit to 1, and clears the counters, the last error addresses, the
-diagnostic masks and the sensor control register. The input-port blocks share
+diagnostic masks, the sensor control register and the pass-disable register. The input-port blocks share
 ``rst_n`` and must announce every non-empty queue again once ``req_ready``
 rises. A register write that was in flight during the reset is performed after
 the initialization, because the handshake is held at its level.
 
 A reset of the ``reg_clk`` domain alone returns the handshake to idle and leaves
-the lists, quanta, counters and sensor registers unchanged. The level four-phase
+the lists, quanta, counters, sensor registers and the pass-disable register
+unchanged. The level four-phase
 handshake lets either side recover from a reset of the other.
 
 Second review cases
@@ -952,9 +1055,12 @@ edge on each of its two clock pins, which is about 4.6 mW at 850 MHz with free
 running clocks and would break the 3% budget. Each SRAM clock pin is therefore
 driven by its own clock gate, enabled only in cycles that read or write. The
 read clock then runs at most one cycle in four and the write clock about one or
-two in four, which brings the Liberty part to about 1.7 mW a macro at most. The
-grid is sized for the Liberty power, the 1.5 mW per SRAM and the sensor's 0.42
-mW.
+two in four, which brings the Liberty part to about 1.7 mW a macro at most.
+That figure is for an output whose pass-disable bit is clear. With the bit
+set, a long turn with a follower reads on two edges of every cell time (see
+Disabling the pass), so the read clock runs two cycles in four and the macro's
+Liberty part rises by about 0.57 mW. The grid is sized for the Liberty power
+with every bit clear, the 1.5 mW per SRAM and the sensor's 0.42 mW.
 
 The IR budgets are 3% on VDD (21 mV at 0.7 V) and 2% on VDDA (14 mV). The
 sensor draws 0.6 mA from VDDA, so the path from the VDDA pin to the sensor must

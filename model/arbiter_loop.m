@@ -4,6 +4,11 @@ const
   MAX_QUANTUM: 2;
   PARK_DEPTH: 2;
 
+  -- the pass-disable bit changes on any edge, and register writes then go to two of the
+  -- three queues, which keeps the run under five minutes
+  PASS_DISABLE_FLIPS: true;
+  WRITTEN_QUEUES: PASS_DISABLE_FLIPS ? 2 : QUEUES;
+
   -- each fix can be switched off to reproduce its hazard
   FIX_R4: true;
   FIX_R5: true;
@@ -20,6 +25,12 @@ const
   FIX_FOLLOWER_READ_FORWARD: true;
   FIX_FOLLOWER_CLEAR: true;
   FIX_FOLLOWER_P1_READ: true;
+
+  -- parts of the pass disable, each can be switched off as well
+  FIX_DISABLE_READY: true;
+  FIX_DISABLE_ARRIVED: true;
+  FIX_DISABLE_EMPTY: true;
+  FIX_DISABLE_LOSS_COUNT: true;
 
 type
   queue_t: 0..QUEUES-1;
@@ -50,6 +61,9 @@ var
   phase: phase_t;
   state: array [queue_t] of state_t;
   sram: array [queue_t] of word_t;
+
+  -- pass-disable bit of this output, as held in the current cycle
+  disable: boolean;
 
   -- list registers
   listed: boolean;
@@ -199,7 +213,18 @@ begin
   if head = tail | state[head] != LEAVING | isundefined(sram[head].next) then
     return false;
   end;
-  return state[sram[head].next] = LISTED & read_kind != FOLLOWER_READ & !follower_valid;
+  return state[sram[head].next] = LISTED & (disable | read_kind != FOLLOWER_READ & !follower_valid);
+end;
+
+-- follower registers usable, and a follower read usable when it lands
+function follower_ready(): boolean;
+begin
+  return follower_valid & !(disable & FIX_DISABLE_READY);
+end;
+
+function follower_arrived(): boolean;
+begin
+  return read_kind = FOLLOWER_READ & !(disable & FIX_DISABLE_ARRIVED);
 end;
 
 procedure fifo_pop();
@@ -266,6 +291,7 @@ end;
 startstate
 begin
   phase := 0;
+  disable := false;
   for q: queue_t do
     state[q] := IDLE;
     undefine sram[q].next;
@@ -298,7 +324,7 @@ begin
   tidy();
 end;
 
-ruleset q: queue_t; value: credit_t do
+ruleset q: 0..WRITTEN_QUEUES-1; value: credit_t do
   rule "register write request"
     !config_pending & !quiet
   ==>
@@ -307,6 +333,14 @@ ruleset q: queue_t; value: credit_t do
     config_queue := q;
     config_value := value;
   end;
+end;
+
+-- a register write of the bit lands on any edge
+rule "pass disable flips"
+  PASS_DISABLE_FLIPS
+==>
+begin
+  disable := !disable;
 end;
 
 -- liveness is judged from the states in which the inputs have stopped
@@ -352,21 +386,24 @@ ruleset arrival: 0..QUEUES; take: boolean do
     read_head: queue_t;
     head_held: boolean;
     takes_follower: boolean;
+    loaded: boolean;
   begin
-    -- decisions from the registers at the start of the cycle
+    -- decisions from the registers at the start of the cycle, where a set bit
+    -- empties only a list with nothing parked
     if FIX_UNPARK_EMPTY then
-      emptying := listed & !list_has_listed();
+      emptying := listed & !list_has_listed() & !(disable & park_count > 0 & FIX_DISABLE_EMPTY);
     else
       emptying := (listed | park_count > 0) & forall k: queue_t do state[k] != LISTED end;
     end;
     clearing := emptying & park_count > 0;
-    waiting := parked_behind_leaving();
+    waiting := parked_behind_leaving() & !disable;
     if phase = 0 then
       for q: queue_t do
-        lost_for[q] := leaving_head_loses() & state[q] = LISTED & !is_parked(q);
+        lost_for[q] := leaving_head_loses() & !disable & state[q] = LISTED & !is_parked(q);
       end;
     end;
     passed := false;
+    loaded := false;
     cancel_now := cancelled | (emptying & phase = 2);
     slot_free := phase = 1 | phase = 2;
     config_now := config_pending & slot_free;
@@ -389,11 +426,11 @@ ruleset arrival: 0..QUEUES; take: boolean do
     passing := false;
     follower_seen := false;
     if phase = 0 & start_listed & !emptying & head_state = LEAVING & start_head != start_tail then
-      if read_kind = FOLLOWER_READ then
+      if follower_arrived() then
         follower_seen := true;
         next_queue := read_address;
         next_word := read_data;
-      elsif follower_valid then
+      elsif follower_ready() then
         follower_seen := true;
         next_queue := follower_address;
         next_word := follower;
@@ -401,6 +438,9 @@ ruleset arrival: 0..QUEUES; take: boolean do
       if follower_seen then
         passing := state[next_queue] = LISTED;
       end;
+    end;
+    if passing & disable then
+      error "pass made while the bit is set";
     end;
 
     -- p2 removal and end of turn of the head
@@ -438,10 +478,11 @@ ruleset arrival: 0..QUEUES; take: boolean do
     end;
 
     -- follower word read on the p1 edge lands in the registers on the p2 edge
-    if phase = 2 & read_kind = FOLLOWER_READ then
+    if phase = 2 & follower_arrived() then
       follower := read_data;
       follower_address := read_address;
       follower_valid := true;
+      loaded := true;
     end;
     if phase = 2 then
       read_kind := NO_READ;
@@ -449,7 +490,7 @@ ruleset arrival: 0..QUEUES; take: boolean do
 
     -- p1 edge reads a follower that is still not held
     if phase = 1 & FIX_FOLLOWER_P1_READ & !emptying & head_kept & start_head != start_tail then
-      if !isundefined(word.next) & !(follower_valid & follower_address = word.next) then
+      if !isundefined(word.next) & !(follower_ready() & follower_address = word.next) then
         read_address := word.next;
         read_data := sram[word.next];
         read_kind := FOLLOWER_READ;
@@ -680,8 +721,11 @@ ruleset arrival: 0..QUEUES; take: boolean do
       if listed & !(emptying & FIX_UNPARK_READ) then
         if word_valid & word_address = read_head then
           head_held := true;
-        elsif follower_valid & follower_address = read_head then
+        elsif follower_ready() & follower_address = read_head then
           takes_follower := true;
+          if disable then
+            error "head taken from the follower registers while the bit is set";
+          end;
         end;
       end;
       if listed & !head_held & !takes_follower then
@@ -706,7 +750,7 @@ ruleset arrival: 0..QUEUES; take: boolean do
         follower_valid := false;
         head_held := true;
       end;
-      if head_held & head != tail & !isundefined(word.next) & !(follower_valid & follower_address = word.next) then
+      if head_held & head != tail & !isundefined(word.next) & !(follower_ready() & follower_address = word.next) then
         read_kind := FOLLOWER_READ;
         read_address := word.next;
         read_data := sram[word.next];
@@ -748,10 +792,11 @@ ruleset arrival: 0..QUEUES; take: boolean do
           grant_queue := start_head;
           grant_last := word.credit = 1;
         end;
-        if read_kind = FOLLOWER_READ then
+        if follower_arrived() then
           follower := read_data;
           follower_address := read_address;
           follower_valid := true;
+          loaded := true;
         end;
       end;
       read_kind := NO_READ;
@@ -766,6 +811,14 @@ ruleset arrival: 0..QUEUES; take: boolean do
 
     if phase = 1 then
       accepted := take;
+    end;
+
+    -- follower registers dropped on every edge while the bit is set
+    if disable & FIX_DISABLE_READY & !loaded then
+      follower_valid := false;
+    end;
+    if disable & clearing then
+      error "list with a parked queue emptied while the bit is set";
     end;
 
     if phase = 2 then
@@ -787,9 +840,11 @@ ruleset arrival: 0..QUEUES; take: boolean do
       announced[arrival] := !announced[arrival];
     end;
 
-    -- a queue that a lost cell time kept waiting stays marked while it stays LISTED in the list
+    -- a queue that a lost cell time kept waiting stays marked while it stays LISTED in the list,
+    -- and a cycle with the bit set clears the mark, because the dropped follower can cost the
+    -- next p0 check as well
     for q: queue_t do
-      lost_for[q] := lost_for[q] & state[q] = LISTED & !is_parked(q);
+      lost_for[q] := lost_for[q] & state[q] = LISTED & !is_parked(q) & !(disable & FIX_DISABLE_LOSS_COUNT);
     end;
     parked_waited := waiting;
     phase := (phase + 1) % 4;
@@ -1007,7 +1062,7 @@ invariant "a parked queue waits at most one cycle behind a list without a LISTED
   !(parked_waited & parked_behind_leaving());
 
 invariant "a LISTED queue in the list never loses two cell times in a row to LEAVING heads"
-  leaving_head_loses() -> !exists q: queue_t do lost_for[q] end;
+  leaving_head_loses() & !disable -> !exists q: queue_t do lost_for[q] end;
 
 ruleset q: queue_t do
   invariant "no backlogged queue is lost"

@@ -25,7 +25,8 @@ class Grant:
 
 class Switch:
     def __init__(self, quantum, policy="contract", yield_after=0, park_depth=2, response=2, substitute=False,
-                 skip=0, advance=0, empty_first=False, staging_depth=STAGING_DEPTH, unpark_on_empty=False):
+                 skip=0, advance=0, empty_first=False, staging_depth=STAGING_DEPTH, unpark_on_empty=False,
+                 pass_disable=0, pass_toggles=(), pass_random=0, pass_seed=1):
         self.policy = policy
         self.park_depth = park_depth
         self.substitute = substitute
@@ -101,6 +102,26 @@ class Switch:
         self.latencies = []
         self.first_grant = {}
         self.trace = {}
+
+        # pass-disable bits, toggled at given cycles or at random
+        self.pass_disable = pass_disable
+        self.pass_toggles = sorted(pass_toggles)
+        self.pass_random = pass_random
+        self.pass_rng = random.Random(pass_seed)
+        self.pass_changes = 0
+
+    def update_pass_disable(self, cycles=1):
+        while self.pass_toggles and self.pass_toggles[0][0] <= self.cycle_count:
+            self.pass_disable ^= self.pass_toggles.pop(0)[1]
+            self.pass_changes += 1
+        for _ in range(cycles if self.pass_random else 0):
+            for o in range(PORTS):
+                if self.pass_rng.random() * self.pass_random < 1.0:
+                    self.pass_disable ^= 1 << o
+                    self.pass_changes += 1
+
+    def disabled(self, o):
+        return bool(self.pass_disable >> o & 1)
 
     # accept picker
     def pick(self, input_port, offers):
@@ -207,7 +228,7 @@ class Switch:
             if not queues:
                 continue
             queue = queues[0]
-            if self.state[o][queue] == LEAVING and self.skip:
+            if self.state[o][queue] == LEAVING and self.skip and not self.disabled(o):
                 self.skip_leaving(o)
                 queue = queues[0]
             if self.state[o][queue] == LISTED:
@@ -485,14 +506,15 @@ class Switch:
         return True
 
     def cycle(self):
+        self.update_pass_disable()
         phase = self.cycle_count % 4
         emptying = [bool(self.lists[o] or self.parked[o]) and LISTED not in self.state[o] for o in range(PORTS)]
 
         # when only parked queues are listed, the list is emptied and the oldest parked queue becomes head
         clearing = [False] * PORTS
         if self.unpark_on_empty:
-            clearing = [bool(self.lists[o] and self.parked[o]) and LISTED not in (self.state[o][q] for q in self.lists[o])
-                        for o in range(PORTS)]
+            clearing = [bool(self.lists[o] and self.parked[o]) and not self.disabled(o)
+                        and LISTED not in (self.state[o][q] for q in self.lists[o]) for o in range(PORTS)]
         emptying = [emptying[o] or clearing[o] for o in range(PORTS)]
         self.sample_heads()
         leaving = [None if emptying[o] else self.leaving_parked(o, phase) for o in range(PORTS)]
@@ -589,6 +611,8 @@ class Switch:
 
     # backlogged steady state, one cell per call
     def cell(self):
+        # only p0 reads the pass-disable bits here, so a whole cell's toggles are applied first
+        self.update_pass_disable(4)
         pointers = self.pointer[:]
         held = [h[:] for h in self.held]
         before = [len(q) and q[0] for q in self.lists]
@@ -621,8 +645,10 @@ class Switch:
             elif self.grant[o] is not None and self.yield_after:
                 left = self.yield_after - self.refused[o] - 1
                 skip = left if skip is None else min(skip, left)
-        if self.policy == "age":
+        if self.policy == "age" or self.pass_random:
             return 0
+        if self.pass_toggles and skip:
+            skip = min(skip, max(0, (self.pass_toggles[0][0] - self.cycle_count) // 4))
         if self.release_run and skip:
             for i in range(PORTS):
                 held = self.held[i]
@@ -828,6 +854,7 @@ def stale_entries(policy, **options):
         "empty_grants": switch.empty_grants[o] - start_empty,
         "out_of_turn": switch.out_of_turn[o],
         "protocol_errors": switch.protocol_errors,
+        "pass_changes": switch.pass_changes,
     }
 
 
@@ -866,7 +893,8 @@ def stale_small_lists(policy, offset, **options):
             raise RuntimeError("list of output 0 not drained")
     return {"cells": cells, "idle_cells": idle, "burst_cells": switch.cells_run - start,
             "leaving_cells": switch.leaving_cells[o], "empty_grants": switch.empty_grants[o],
-            "out_of_turn": switch.out_of_turn[o], "protocol_errors": switch.protocol_errors}
+            "out_of_turn": switch.out_of_turn[o], "protocol_errors": switch.protocol_errors,
+            "pass_changes": switch.pass_changes}
 
 
 def list_order(policy, size, spacing, **options):
@@ -988,10 +1016,22 @@ def main():
     parser.add_argument("--staging-depth", type=int, default=STAGING_DEPTH)
     parser.add_argument("--unpark-on-empty", action=argparse.BooleanOptionalAction, default=True,
                         help="empty the list when only parked queues are listed, the oldest parked one becoming head")
+    parser.add_argument("--pass-disable", type=lambda text: int(text, 0), default=0, metavar="MASK",
+                        help="pass-disable bits from the first cycle, bit o for output o")
+    parser.add_argument("--pass-toggle", action="append", default=[], metavar="CYCLE:MASK",
+                        help="toggle the pass-disable bits of MASK from CYCLE on, counted from the reset")
+    parser.add_argument("--pass-random", type=int, default=0, metavar="PERIOD",
+                        help="toggle each pass-disable bit at random, once in PERIOD cycles on average")
     args = parser.parse_args()
+    toggles = []
+    for item in args.pass_toggle:
+        cycle, _, mask = item.partition(":")
+        toggles.append((int(cycle, 0), int(mask, 0)))
     options = {"park_depth": args.park_depth, "response": args.response, "substitute": args.substitute,
                "skip": args.skip, "advance": args.advance, "empty_first": args.empty_first,
-               "staging_depth": args.staging_depth, "unpark_on_empty": args.unpark_on_empty}
+               "staging_depth": args.staging_depth, "unpark_on_empty": args.unpark_on_empty,
+               "pass_disable": args.pass_disable, "pass_toggles": toggles, "pass_random": args.pass_random,
+               "pass_seed": args.seed}
     if args.summary or not args.case:
         summary(args.policy, args.seed, **options)
         return 0
