@@ -4,16 +4,19 @@ Lerici-SCH design review
 The plan was reviewed before design work against the Lerici-SCH requirements, by
 working concrete cases through it and recomputing its budgets. Rows R1 to R11
 are the faults of the first review, rows S1 to S6 the cases of the second
-review of the arbiter loop and the pickers, and rows T1 to T11 the findings of
+review of the arbiter loop and the pickers, rows T1 to T11 the findings of
 the review of the pass of a leaving head and the emptying with parked queues,
 which was made from the requirements and the changed sections of the
-specification alone. Every fix is part of the Lerici-SCH
-specification. No requirement was eased. The first-grant limit of 12 cycles
+specification alone, and rows U1 to U14 the findings of the review of the
+pass-disable change of release 1.1, made from the requirements and the changed
+sections of the specification and interface alone. Every fix is part of the
+Lerici-SCH specification or interface. No requirement was eased. The first-grant limit of 12 cycles
 is held on the arbiter's own grant (S4). The grant accepted on the grant link
 is later by 4 cycles for each cell time in which its input accepts two other
 grants, because an input takes only two grants per cell time. Testbench runs are named by their ``+test`` argument, Murphi
-counterexample traces by their file in ``tests/cases/``, and reference model
-runs by their case (Lerici-SCH specification, Models).
+counterexample traces by their file in ``tests/cases/``, reference model
+runs by their case (Lerici-SCH specification, Models), and the cases of the
+release 1.1 testbench as ECO bench cases.
 
 .. list-table::
    :header-rows: 1
@@ -358,3 +361,146 @@ runs by their case (Lerici-SCH specification, Models).
        * the whole sign-off run's timing at every corner
        * not covered: the read enables of the sustained workload were not
          counted
+   * - U1
+     - List A, B, C with A ``LISTED`` and credit 1, B ``LEAVING`` and held in
+       the follower registers, C ``LISTED``. A is parked in p2 and B becomes
+       head from the follower registers. Whether C is read on that p3 edge or
+       on the next p1 edge, and so whether B is passed at the next p0, is
+       stated two ways.
+     - must fix
+     - The arbiter reads C on that p3 edge, at the link held in the follower
+       registers, and B is passed at the next p0. Head registers and
+       forwarding and Passing a leaving head now say so.
+     - * unit bench case of a leaving head with a leaving follower (the queue
+         behind them granted 8 cycles after the one ahead, with one pass)
+       * ECO bench case: bit set briefly around a head removal, in its
+         reference run with the bit clear
+   * - U2
+     - List H, G1, G2, G3, W with H parked in T0, G1 to G3 ``LEAVING`` and W
+       ``LISTED``. G1 and G2 are not passed because their followers are
+       ``LEAVING``, so W's output has no grant in T1 and T2, against the rule
+       that a ``LISTED`` queue never loses two p0 checks in a row.
+     - must fix
+     - The rule is replaced by the cost of a run of k adjacent ``LEAVING``
+       entries, k - 1 cell times with the bit clear and k with it set. The
+       rule that holds, and that the loop model checks, concerns ``LEAVING``
+       heads whose ``LISTED`` follower could not be passed. The three-queue
+       model cannot build a run of three.
+     - * ECO bench case: run of three leaving entries
+       * unit bench case of a leaving head with a leaving follower (k = 2)
+   * - U3
+     - A link write on the edge that issues a follower read of the same word
+       (an append behind a follower that is the tail, on the p1 edge) is not
+       covered by the forwarding rule, so the follower could keep a stale
+       link.
+     - should clarify
+     - The arbiter forwards it. The written link is kept over the old word
+       returned in the next cycle, and the text names both edges. No credit
+       write can meet a follower read of the same word.
+     - * unit bench case of an append onto the follower at p1
+       * ``arbiter_loop_follower_read_forward.trace``
+       * ECO bench case: append on the first clear p1
+   * - U4
+     - A message first takeable at the end of p2 meets a quantum write in the
+       p2 slot and is read 5 edges later. With the hold of S1 the arbiter's
+       grant comes 10 cycles after the transfer and the grant link 12, not 9
+       and 11.
+     - should clarify
+     - An append to an empty list writes no link but still needs an append
+       slot. The bounds are corrected to 9 and 11, and 10 and 12 with the
+       hold, within the 12-cycle limit.
+     - * ECO bench case: append slot taken by a quantum write, alone and
+         after the hold
+   * - U5
+     - Rows that change one bit twice within two cycles cannot be reached
+       through the register port, where two writes need a whole handshake.
+     - should clarify
+     - Two writes land at least five ``reg_clk`` periods apart, more than 40
+       ``clk`` cycles. The rows are kept for the loop model and marked as
+       forced, and the interface no longer lists them.
+     - * ECO bench case: write spacing
+       * ``arbiter_loop_disable_loss_count.trace`` for the forced case
+   * - U6
+     - A bit cleared in the p3 after a head move in p2 does not allow the pass
+       at the next p0, against the interface row. A bit set in p0 does not
+       remove a head for which a non-empty message is handled in p0 or p1.
+     - should clarify
+     - The interface gives the exact condition and its one exception, and the
+       exception for the non-empty message.
+     - * ECO bench case: bit cleared in mid-traffic
+       * ECO bench case: bit set in p0 with a message for the head
+   * - U7
+     - With the bit set, a follower word with a corrected error is read and
+       dropped. Whether it changes the counters or the last error address is
+       not stated, and the interface says the loop reads only heads.
+     - should clarify
+     - A follower read counts only when its word is loaded, with the bit
+       clear and no double error. Reads that are not loaded change nothing. A
+       word dropped before use is counted again when read again.
+     - * ECO bench case: corrected error in a follower word
+   * - U8
+     - With the bit set each macro reads on two edges of every cell time in
+       a long turn, and the follower words are thrown away. No power figure is
+       given for that rate.
+     - should clarify
+     - The read enable cannot be gated by the ECO. The specification gives
+       0.57 mW per macro and 9.1 mW for the block, and a VDD drop of about
+       2.2% scaled from release 1.0 as an estimate.
+     - * not covered: power and IR are signed off on the workload with every
+         bit clear
+       * ECO bench case: steady bits set (workload)
+   * - U9
+     - The behaviour with the bit set is defined by a commit, and no text
+       says that the reference model takes the bits.
+     - should clarify
+     - The listed differences are the definition, and the reference model
+       implements them for each output.
+     - * reference model cases of Pass disable, equal with every bit set to
+         the rule of the parked queues alone in every case
+       * arbiter loop model with the bit flipping on any edge
+   * - U10
+     - No run covers the bit set. A parked queue can wait 127 cell times
+       behind ``LEAVING`` entries with the bit set. The latency checker and
+       the bench table give 934 and 937 messages.
+     - should clarify
+     - The latency bounds with the bit set now rest on the reference model
+       runs, the stale-entry goal is stated for every bit clear, and the
+       worst wait with the bit set is given. The message counts came from
+       different testbench revisions. The bench table no longer gives counts,
+       and the checker figure is that of the recorded run (951 messages).
+     - * ECO bench case: steady bits set
+       * reference model ``case4_latency`` and ``case5_stale`` with
+         ``--pass-disable 0xffff``
+       * not covered: a run of 127 ``LEAVING`` entries
+   * - U11
+     - A bit cleared during a rebuild, with L1 and L2 ``LEAVING`` and P
+       parked, has no stated emptying edge.
+     - should clarify
+     - The rebuild clears the parking and lists P with the others, so the
+       case cannot arise. The emptying condition is a level taken in every
+       cycle, and a rebuilt list without ``LISTED`` queues is emptied at the
+       end of the first cycle after the rebuild.
+     - * ECO bench case: rebuild with a parked queue
+   * - U12
+     - The scan treatment of the new flops is not stated.
+     - should clarify
+     - The 24 new flops are stitched into the chains of their domain, and the
+       specification names their places.
+     - * scan shift simulation of the routed ECO netlist
+   * - U13
+     - A write to 0x802 cut off by a ``reg_rst_n`` reset could land after the
+       next write.
+     - should clarify
+     - It cannot, because a cut-off access is performed before the domain
+       leaves the reset, or never. A quantum or status access that waits for a rebuild
+       across the reset makes the next access be acknowledged without being
+       performed. That is a fault of the register port of release 1.0, open,
+       and the interface states it.
+     - * ECO bench case: register access
+       * ECO bench case: register reset during a rebuild
+   * - U14
+     - A read of 0x802 after a ``clk`` reset returns 0, not the value last
+       written.
+     - note
+     - The readback is stated since the last ``clk`` reset.
+     - * ECO bench case: register access

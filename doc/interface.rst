@@ -359,16 +359,24 @@ inputs directly and are not cleared by the block. The sensor status follows the
 sensor's ``code`` and ``done`` outputs.
 
 The pass-disable register is the only register that uses bits 15:12 of a
-write. A write to it is not held back by SRAM slots, and a read returns the
-value last written.
+write. A write to it is not held back by SRAM slots. A read returns the value
+last written since the last ``clk`` reset, and 0 when there was no write since
+then. A ``reg_clk`` reset does not change it.
 
-The error counters count the errors that the loop finds when it reads a head
-word. Each read counts at most one error per field, a single error in the
-corrected count and a double error in the uncorrectable count, so one read can
-add 1 to both counters, or 2 to one of them. The loop reads a word only when a
-new queue becomes head, so a head that stays at the head is not counted again.
-The last error address names the word of the last read that found an error,
-with bit 7 set when the link field had one.
+The error counters count the errors found by two kinds of loop read. A read
+of a new head's word is counted at the head's p0 check. A read of the
+follower's word is counted when it is loaded into the follower registers,
+which needs the output's pass-disable bit clear in the cycle in which the word
+returns and no double error in either field, so it can add only corrected
+errors. Each counted read counts at most one error per field, a single error in
+the corrected count and a double error in the uncorrectable count, so one read
+can add 1 to both counters, or 2 to one of them. Follower reads that are not
+loaded and register-port reads of a quantum change neither the counters nor the
+last error address. A head that stays at the head is not read again, so it is
+not counted again. A follower word that is dropped before its queue becomes
+head is read again later and its errors are counted again. The last error
+address names the word of the last counted read that found an error, with bit
+7 set when the link field had one.
 
 Diagnostic mask
 ~~~~~~~~~~~~~~~
@@ -399,7 +407,8 @@ bit positions are those of the Lerici-SCH specification, SRAM word and codes.
      - 11
 
 One inverted bit gives a corrected error and two give an uncorrectable one, when
-the word is next read as a head. An error injected into the word of the current
+the loop next reads the word. An uncorrectable error is counted only when the
+word is read as a head. An error injected into the word of the current
 head by a quantum write is overwritten by the loop's own credit write at the end
 of that cell time and is never seen, so a test of the credit field must write
 the quantum of a queue that is not the head.
@@ -423,8 +432,11 @@ that samples ``reg_req`` and before ``reg_ack`` rises. From the cycle after that
 edge every decision of the output's arbiter uses the new value. A test that
 cannot place that edge can rely on the following: the new value governs every
 cell time that starts after ``reg_ack`` rises, and the old one every cell time
-that ended before ``reg_req`` was sampled. A test that controls both clocks can
-place the edge in a chosen cell phase, and the outcomes are then these:
+that ended before ``reg_req`` was sampled. Two writes to the register land at
+least five ``reg_clk`` periods apart, more than 40 ``clk`` cycles, so a test
+can change a bit at most once in ten cell times. A test that controls both
+clocks can place the edge in a chosen cell phase, and the outcomes are then
+these:
 
 .. list-table::
    :header-rows: 1
@@ -433,21 +445,20 @@ place the edge in a chosen cell phase, and the outcomes are then these:
    * - Bit change, first cycle with the new value
      - Outcome
    * - set in p0, with a ``LEAVING`` head whose follower is ``LISTED``
-     - no pass in that cell time, the output has no accepted grant, and the
-       head is removed
+     - no pass in that cell time and the output has no accepted grant. The
+       head is removed in p2, unless a non-empty message for it is handled
+       in p0 or p1, which keeps it at the head to be granted in the next cell
+       time
    * - set in p1, p2 or p3 of the cell time in which a head was passed
      - the pass stands, the follower's grant is delivered as usual and the
        passed queue is ``IDLE``
-   * - set in p2 or p3 of a cell time in which the head is removed or
-       parked, and cleared again before the next p0
-     - the new head's follower word is not held at that p0, so a new head
-       that is ``LEAVING`` with a ``LISTED`` queue behind it is not passed, and
-       the output has no accepted grant in that cell time either
    * - cleared in any phase
-     - a ``LEAVING`` head with a ``LISTED`` queue behind it can be passed from
-       the first p0 after the change. From that p0 on, while the bit stays
-       clear, a ``LISTED`` queue never loses two cell times in a row to
-       ``LEAVING`` heads
+     - a ``LEAVING`` head with a ``LISTED`` queue behind it is passed at every
+       p0 from the first one with the bit clear, a p0 that is itself the first
+       cycle with the bit clear included. The exception is a queue that
+       became head at the end of a p2 in which the bit was still set (the
+       bit cleared from the p3 after it or from the next p0). It is not
+       passed at the next p0 and is handled as a head that is not passed
    * - cleared while the only ``LISTED`` queues of the list are parked
      - the list is emptied at the end of the first cycle with the bit clear,
        and the oldest parked queue becomes head
@@ -457,6 +468,13 @@ place the edge in a chosen cell phase, and the outcomes are then these:
 
 A message for a head is handled as in the table of A status message in each loop
 phase, with the outcome for a head that is not passed while the bit is set.
+
+A ``LEAVING`` head whose follower is ``LEAVING`` too is never passed, so a run
+of k adjacent ``LEAVING`` entries ahead of a ``LISTED`` queue costs its output
+k - 1 cell times without a grant while the bit is clear, and k while it is set.
+A parked queue behind a list of k ``LEAVING`` entries and nothing else waits k
+cell times with the bit set, which can reach 127. The stale-entry goal of no
+idle cell time applies with every bit clear.
 
 Resets
 ------
@@ -482,8 +500,10 @@ Each clock domain can be reset alone.
      - an access that has not been acknowledged waits and is performed after the
        initialization (a write possibly a second time), one already acknowledged
        completes
-     - ``reg_ack`` falls on the first ``reg_clk`` edge, and an access not yet
-       acknowledged may or may not be performed
+     - ``reg_ack`` falls on the first ``reg_clk`` edge. An access not yet
+       acknowledged is either performed before the ``reg_clk`` domain leaves
+       the reset or never, except an arbiter access already waiting for a
+       slot, which completes
    * - state
      - every list empty, every quantum and credit 1, counters, last error
        addresses, masks, sensor control and pass disable 0
@@ -493,7 +513,13 @@ While a valid bit is 0 the other bits of its slot or field have no meaning.
 After ``rst_n`` is released, an access or a message presented in the first
 cycle waits for the initialization, since ``req_ready`` and ``reg_ack`` stay
 low until it ends. After ``reg_rst_n`` is released, an access presented in the
-first ``reg_clk`` cycle is performed once and acknowledged normally.
+first ``reg_clk`` cycle is performed once and acknowledged normally, after any
+access that was cut off by the reset, so a read of a register returns the
+value of the later write. Note that releases 1.0 and 1.1 break this rule in
+one case. When the cut-off access is a quantum or status access that waits for
+the end of a list rebuild, the next access is acknowledged when the cut-off
+access completes and is not performed, and a read returns the data of the
+cut-off access.
 
 After a reset of the ``clk`` domain every list is empty. The input-port blocks
 share ``rst_n`` with this block, and each must send a non-empty message for

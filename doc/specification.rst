@@ -466,10 +466,13 @@ The SRAM returns the old word when a read and a write of one address meet on one
 edge. The arbiter forwards the new data into the head registers in that case.
 
 The p3 read of the head is skipped when the head after the p2 update is the
-queue whose word the registers already hold, as for a list of one queue, a turn
-that goes on or a head taken from the follower registers. The registers are
-then used as they are. The edge reads the follower's word instead when the
-follower registers are not valid, and otherwise the read clock stays gated.
+queue whose word the registers already hold, as for a list of one queue or a
+turn that goes on, or when the follower registers hold it. The registers are
+then used as they are. The edge then reads the word of the queue behind the
+head instead, at the link in the head registers for a kept head and at the link
+in the follower registers for a head taken from them. The read clock stays
+gated only when the head is also the tail or the follower registers already
+hold that queue's word.
 
 A register-port write that hits the head's word lands on the same edge as the
 p2 charge. The reloaded credit replaces the charged one, so the grant accepted
@@ -490,35 +493,51 @@ it becomes the head, the head registers take its word and the passed queue
 becomes ``IDLE``. Only the head pointer moves, so no SRAM write is needed. The
 p2 charge, head update and p3 credit write then act on the new head as on any
 other. A ``LEAVING`` head without such a follower gets no grant and is removed
-in p2 as before. Adjacent ``LEAVING`` entries are passed one per cell time.
+in p2 as before. Of adjacent ``LEAVING`` entries only the last can be passed,
+because each of the others has a ``LEAVING`` follower. A run of k such entries
+ahead of a ``LISTED`` queue therefore costs its output k - 1 cell times without
+a grant.
 
 * The follower is the queue named by the head's link. A head that is also the
   tail has no follower, and a parked queue is never one.
 * The follower's word is held when the follower registers are valid, or when it
   is read on the edge that ends p3 and has no uncorrectable error.
-* On the edge that ends p3 the loop reads the head's word when the head
-  registers do not hold it, and otherwise the follower's word when the follower
-  registers are not valid. A follower that is still not held is read on the
-  edge that ends p1, and a register-port read that meets it waits for the next
-  free edge.
+* On the edge that ends p3 the loop reads the new head's word when neither
+  the head registers nor the follower registers hold it. Otherwise it reads the
+  word of the queue behind the new head, unless the follower registers already
+  hold it. A follower that is still not held is read on the edge that ends p1,
+  and a register-port read that meets it waits for the next free edge.
 * When the head moves to the follower by a pass, the head registers take the
   follower's word on the edge that ends p0. When it moves in p2, they take it
   on the edge that ends p3, since the old head's credit is written back from
-  them on that edge. The follower registers then become invalid, so the next
-  follower is read on the edge that ends p1 and passes can follow in
-  consecutive cell times. The follower registers also become invalid when the
-  head's link changes to another queue, on an emptying, at the start of a
+  them on that edge. The follower registers become invalid on the edge on
+  which the head registers take their word. After a pass the next follower is
+  read on the edge that ends p1. After a move in p2 the edge that ends p3
+  reads it at the link that the follower registers held, so its word returns
+  during the next p0 check and passes can follow in consecutive cell times. A
+  new head that the follower registers did not hold is read on the edge that
+  ends p3, its follower is first read on the edge that ends p1, and it cannot
+  be passed at the next p0. The follower registers also become invalid when
+  the head's link changes to another queue, on an emptying, at the start of a
   rebuild, at a ``clk`` reset and on a register-port write that carries
   diagnostic check bits to the follower's word.
 * Every write to the follower's word also updates the follower registers: an
   append or a rejoin that links behind a follower that is the tail, and a
   register-port write of its quantum. A write on the edge that loads a read of
   the same word into the head or follower registers is forwarded, and the
-  written data win.
-* A corrected error in a follower read is counted when the word is used. An
-  uncorrectable error in a follower read is not counted there and the word is
-  not used. The queue is read again when it becomes head, where the error is
-  counted and handled.
+  written data win. A link write on the edge that issues a follower read of the
+  same word (an append behind a follower that is the tail, on the edge that
+  ends p1) is forwarded as well. The follower registers keep the written link
+  and ignore the old one that the SRAM returns in the next cycle. No credit
+  write meets a follower read of the same word, since credit writes come at
+  the end of p2 and at the end of p3 to the queue granted in that cell time.
+* A corrected error in a follower read is counted, and the last error address
+  set, on the cycle in which the word is loaded into the follower registers. An
+  uncorrectable error in either field of a follower read is not counted and
+  the word is not loaded. The queue is read again when it becomes head, where
+  the error is counted and handled. A loaded word that is dropped before its
+  queue becomes head (by an emptying, a rebuild or the pass-disable bit) is
+  read and counted again later.
 * A message for the passed head on the edge that ends p0 waits one cycle in the
   staging FIFO, and then finds the queue ``IDLE``. A non-empty message for a
   ``LEAVING`` head handled in p1 therefore appends a passed head at the tail,
@@ -529,8 +548,14 @@ Emptying with parked queues
 
 The arbiter keeps a count of its ``LISTED`` queues, which is 0 after a ``clk``
 reset and changes only when a message is applied. The list is emptied on the
-edge after the count equals the number of parked queues, since then no queue in
-the list is ``LISTED``. Emptying is not made during a rebuild.
+edge that ends any cycle in which the list is not empty and the count equals
+the number of parked queues, since then no queue in the list is ``LISTED``.
+The condition is taken from registers in every cycle, so an emptying that a
+rebuild or the pass-disable bit holds back is made at the end of the first
+cycle in which neither holds it. Emptying is not made during a rebuild. A
+rebuild clears the parking and appends the parked queues with the others, so
+the rebuilt list has no parked queue and is emptied only if it holds no
+``LISTED`` queue, at the end of the first cycle after the rebuild.
 
 * No parked queue rejoins on the edge that empties the list. The oldest parked
   queue becomes head and tail, and the other stays parked.
@@ -546,16 +571,27 @@ Disabling the pass
 
 From release 1.1 the register port holds a pass-disable register with one bit
 per output (Lerici-SCH interface specification, Register map). It is added by a
-functional ECO on the routed database of release 1.0. A set bit returns its
-output to the rule of the parked queues alone, as it was before the pass and
-the emptying with parked queues, at commit a3787ab. With every bit clear the
-arbiters work as described in the rest of this specification.
+functional ECO on the routed database of release 1.0. A set bit takes the pass
+and the emptying with parked queues away from its output, which then relies on
+the parked queues alone. The differences listed below define the behaviour
+with the bit set, and the reference model implements them for each output
+(Models, Pass disable). With every bit clear the arbiters work as described in
+the rest of this specification.
 
 The register is in the ``clk`` domain and takes the data of a register write on
 the edge that ends the decode cycle of the access, the edge on which a sensor
 control write is issued. Arbiter ``o`` uses bit ``o`` of the register directly
 and keeps no copy, so a new value acts from the first cycle after that edge in
 any cell phase. Every decision of a cycle uses the value held during that cycle.
+
+The ECO adds 24 flops: the 16 register bits, and bits 15:12 of the write data
+on both sides of the register port, which release 1.0 did not use. All of them
+are stitched into the scan chains of their domain. Bit ``o`` of the register
+follows ``parked_valid[0]`` of arbiter ``o`` in that flop's chain (one of
+chains 0 to 7). The ``clk`` side data bits follow ``wdata_q[11]`` in its
+chain, and the ``reg_clk`` side bits follow ``host_wdata_q[11]`` in chain 8.
+The chain lengths are those found by the scan shift simulation of the routed
+ECO netlist.
 
 While the bit of an output is set, its arbiter differs in these points:
 
@@ -596,7 +632,12 @@ qualifying message for C is transferred one edge later. The list, with no
 cycles after the transfer. Without the emptying, C would be appended behind H,
 G1 and G2 and granted after 15 cycles.
 
-The bit can change on any edge in mid-traffic, with these outcomes:
+The bit can change on any edge in mid-traffic, with the outcomes below. Two
+writes through the register port land at least five ``reg_clk`` periods apart,
+which is more than 40 ``clk`` cycles, so two changes of one bit are at least
+ten cell times apart. Outcomes that need two changes within one cell time are
+marked as forced. They can be reached only by forcing the register in
+simulation, and are given because the arbiter uses the bit of every cycle.
 
 .. list-table::
    :header-rows: 1
@@ -616,23 +657,32 @@ The bit can change on any edge in mid-traffic, with these outcomes:
    * - bit set in p2 or p3 of a cell time in which the head moves in p2
      - The new head's word is read on the edge that ends p3, and its follower
        is not held at the next p0. A ``LEAVING`` new head with a ``LISTED``
-       follower is then not passed, even when the bit is clear again in that
-       p0.
+       follower is then not passed. This holds even when the bit is clear
+       again in that p0 (forced).
    * - bit cleared
-     - The follower registers start invalid. The next follower read, on the
-       edge that ends p1 or p3, loads them when it returns in a cycle with the
-       bit clear, and a pass is possible again from the next p0 in which the
-       follower word is held or is returned by the read of the p3 edge.
+     - The follower registers start invalid, and a follower read that returns
+       in a cycle with the bit clear loads them. A ``LEAVING`` head with a
+       ``LISTED`` follower is passed at every p0 from the first one with the
+       bit clear, with one exception. A head that moved in a p2 with the bit
+       set was read on the edge that ends p3, so its follower is first read on
+       the edge that ends the next p1, and that head is not passed at the next
+       p0.
    * - bit cleared while the only ``LISTED`` queues of a list are parked
      - The list is emptied on the edge that ends the first cycle with the bit
        clear, and the oldest parked queue becomes head and tail.
    * - bit set in the cycle in which such an emptying would be made
      - The emptying is not made.
 
-While the bit stays clear, a ``LISTED`` queue in the list never loses two p0
-checks in a row to ``LEAVING`` heads that are not passed. Across a change of
-the bit it can, because a bit set in p2 or p3 drops the follower that the next
-p0 would use.
+A ``LEAVING`` head costs its output one cell time when its follower is
+``LEAVING`` as well. A run of k adjacent ``LEAVING`` entries ahead of a
+``LISTED`` queue therefore costs k - 1 cell times while the bit is clear, and k
+while it is set. With the bit clear, a ``LEAVING`` head with a ``LISTED``
+follower whose word is not held costs one cell time too (after a follower read
+with an uncorrectable error, or in the exception of the table above). The same
+``LISTED`` queue never meets that case at two p0 checks in a row while the bit
+is clear at both checks and between them. The forced change in p2 or p3 can
+make it meet the case twice in a row, as in
+``arbiter_loop_disable_loss_count.trace``.
 
 Accept picker
 -------------
@@ -728,29 +778,36 @@ two other grants while this grant waited.
      - 1
      - 3
    * - wait for an append slot and the read edge
-     - at most 4
-     - 7
+     - at most 5
+     - 8
    * - SRAM read, correction and arbiter's grant (p0)
      - 1
-     - 8
+     - 9
    * - accept (p1)
      - 1
-     - 9
+     - 10
    * - grant link register (p2)
      - 1
-     - 10
+     - 11
 
-The wait is longest when the message could first be taken on an edge that ends
-p3. It is then appended at the end of the next p1 and read on the edge that ends
-the next p3, four edges later. Taken on an edge that ends p0, p1 or p2, it is
-read 3, 2 or 1 edges later. A register-port write in the p2 slot moves the
-append to the next p1, and the read edge still comes within 4 edges. The
-arbiter's grant is loaded at most 8 cycles after the transfer and an accepted
-grant reaches the grant link at most 10 cycles after it. The one-cycle hold of
-a message that meets a removal or the emptying of its list (second review, case
-1) adds 1 to both, which gives 9 and 11. The bounds hold with the pass
-disabled as well, because a list with no ``LISTED`` queue and nothing parked is
-emptied whatever the output's pass-disable bit (see Disabling the pass).
+An append to an empty list writes no link, but it still waits for an append
+slot, so a register-port write of a quantum to the same output in p2 moves it
+to the next p1. A message that could first be taken on an edge that ends p0,
+p1, p2 or p3 is read 3, 2, 1 or 4 edges later, and 5 edges later when it could
+first be taken at the end of p2 and a quantum write takes that slot. The
+arbiter's grant is therefore loaded at most 9 cycles after the transfer, and an
+accepted grant reaches the grant link at most 11 cycles after it. The one-cycle
+hold of a message that meets a removal or the emptying of its list (second
+review, case 1) can move the first edge from the end of p1 to the end of p2,
+where a quantum write then takes the slot, so the worst case is 10 and 12
+cycles.
+
+The bounds hold with the pass disabled as well, because a list with no
+``LISTED`` queue and nothing parked is emptied whatever the output's
+pass-disable bit (see Disabling the pass). A message for an output with a
+parked queue does not reach an empty list, since a parked queue is ``LISTED``.
+The reference model gives the same latency figures with every bit set (Models,
+Pass disable).
 
 A refused grant changes nothing in the arbiter, and the queue is granted again
 in every cell time until the grant is accepted. The arbiter's bound therefore
@@ -770,9 +827,11 @@ first grant is not visible at the ports. A checker bound to the grant registers
 of every arbiter (``tb/first_grant_check.sv``, run by ``make first-grant``
 beside ``+test=latency``) therefore holds the arbiter's grant of every
 qualifying message to 12 cycles and reports ``FIGURE
-first_grant_arbiter_cycles``. It gave 7 cycles over 934 messages, with two cell
-times in which three first grants met at one input, and with
-``+first_grant_limit=6`` it fails (``make first-grant-fails``).
+first_grant_arbiter_cycles``. It prints its own count of messages beside the
+number that the bench checked at the grant links. In the run recorded for the
+stale-entry change it gave 7 cycles over 951 messages, as many as the bench
+checked, with two cell times in which three first grants met at one input,
+and with ``+first_grant_limit=6`` it fails (``make first-grant-fails``).
 The plusarg ``+latency_limit=N`` replaces the 12 cycles of the check, so that
 the check can be seen to fail. With ``+test=latency +latency_limit=8`` it
 reports 224 messages granted after 9 cycles and the run fails.
@@ -789,11 +848,11 @@ sign-off goal of 12 cycles reads ``empty_list_latency_cycles``.
      - Worst
      - Limit
    * - ``empty_list_latency_cycles``
-     - 935, accepted at the first grant
+     - accepted at the first grant
      - 9
      - 12
    * - ``empty_list_latency_shared_input_cycles``
-     - 2, refused in one cell time
+     - refused in one cell time
      - 11
      - 16
 
@@ -1059,8 +1118,16 @@ two in four, which brings the Liberty part to about 1.7 mW a macro at most.
 That figure is for an output whose pass-disable bit is clear. With the bit
 set, a long turn with a follower reads on two edges of every cell time (see
 Disabling the pass), so the read clock runs two cycles in four and the macro's
-Liberty part rises by about 0.57 mW. The grid is sized for the Liberty power
-with every bit clear, the 1.5 mW per SRAM and the sensor's 0.42 mW.
+Liberty part rises by about 0.57 mW, one more gated read clock cycle per cell
+time. The extra reads cannot be gated by the ECO, because the SRAM read enable
+is a single term of the synthesized logic that also carries the loop and
+register reads. The grid is sized, and power and IR are signed off, on the
+workload with every bit clear, the 1.5 mW per SRAM and the sensor's 0.42 mW.
+With every bit set and long turns on every output the block draws about 9.1
+mW more, some 14% over the workload power of release 1.0 (Lerici-SCH
+integration notes, Bumps and power). Scaled by that power, the VDD drop would be
+about 2.2% against the 3% budget. That figure is an estimate and was not
+signed off.
 
 The IR budgets are 3% on VDD (21 mV at 0.7 V) and 2% on VDDA (14 mV). The
 sensor draws 0.6 mA from VDDA, so the path from the VDDA pin to the sensor must
