@@ -262,8 +262,15 @@ release 1.1 testbench as ECO bench cases.
          granted in the cell time after the last grant of the queue ahead
        * unit bench cases of a leaving head with a leaving follower and of a
          pass after a register read on the p1 edge
-       * not covered: a pass decision with a double error in the follower's
-         word is not injected by any bench
+       * top-level ``+test=ecc``, a ``LEAVING`` head behind a queue of quantum
+         100 whose follower word carries a single or a double error from the
+         diagnostic mask, read on the p3 edge before the pass decision. With a
+         single error in the credit field (output 2) or the link field (output
+         9) the follower is granted in the next cell time. With a double error
+         in the credit field (output 5) one cell time is idle and the follower
+         is then granted as head. With a double error in the link field
+         (output 12) one cell time is idle, the follower's grant is cancelled
+         and the list is rebuilt.
    * - T3
      - The follower registers have no valid flag or tag, so a pass could use a
        word that belongs to another queue after the head's link changed.
@@ -296,10 +303,15 @@ release 1.1 testbench as ECO bench cases.
      - * top-level ``+test=small_lists``, a quantum-4 queue ending its turn
          ahead of a ``LEAVING`` entry with nothing parked gets two full turns
          of 4
+       * top-level ``+test=small_lists``, the only queue of output 11 drains
+         with its first grant and its empty message is handled on the edge that
+         ends p0 and loads its third grant, so the list is emptied on the edge
+         that ends p1 with that grant in flight. With quanta 3 and 5 the grant
+         is accepted, the queue is granted no more, a new queue reaches an
+         empty list, and the queue's next turn lasts the credit that the
+         accept left (3 after a refill, 2 after a charge).
        * arbiter loop model, ``arbiter_loop_read_forward.trace`` and
          ``arbiter_loop_unpark_read.trace``
-       * not covered: an emptying in p1 with a grant in flight is not built by
-         the top-level bench
    * - T6
      - The order of an emptying against a rejoin, a ``last`` accept and a grant
        in flight on the same edge is open, as is the edge on which the
@@ -329,8 +341,18 @@ release 1.1 testbench as ECO bench cases.
      - should clarify
      - Specified. A corrected error is counted when the word is used, and an
        uncorrectable one only when the queue is read as head.
-     - * not covered: no bench injects an error into a follower's word, and the
-         arbiter loop model has no codes
+     - * top-level ``+test=ecc``, the four cases of T2 read the corrected and
+         uncorrectable counts and the last error address of their output. A
+         single error adds 1 to the corrected count when the pass uses the
+         follower's word, and a double error adds 1 to the uncorrectable count
+         only when the follower is read as head. The last error address names
+         the follower's word, with bit 7 set for the link field. A double
+         credit error leaves the follower with quantum 1.
+       * a follower whose link keeps a single error is counted again by later
+         follower reads until its link is rewritten, including the read on the
+         edge of that write. The case therefore gives the follower a single cell
+         so that its word is read only by the pass.
+       * the arbiter loop model has no codes
    * - T9
      - The value of the ``LISTED`` count and of the follower's valid flag after
        reset, during the initialization and after a rebuild is not stated.
@@ -359,8 +381,13 @@ release 1.1 testbench as ECO bench cases.
        mux before the grant registers.
      - * synthesis estimate: met with 4 ps to spare (2 ps before the change)
        * the whole sign-off run's timing at every corner
-       * not covered: the read enables of the sustained workload were not
-         counted
+       * ``make read-enables``, a counter bound to the 16 SRAM read enables
+         beside ``+test=workload``: 1.0000 reads per turn and 0.7710 per
+         output and cell time against 0.771 derived from the grants and
+         quanta, at most one read of an output in a cell time of the steady
+         window (``FIGURE sram_read_enables_per_turn``,
+         ``sram_read_enables_per_cell_time``). It fails with
+         ``+read_enables_per_turn=0.9`` (``make read-enables-fails``).
    * - U1
      - List A, B, C with A ``LISTED`` and credit 1, B ``LEAVING`` and held in
        the follower registers, C ``LISTED``. A is parked in p2 and B becomes
@@ -504,3 +531,22 @@ release 1.1 testbench as ECO bench cases.
      - note
      - The readback is stated since the last ``clk`` reset.
      - * ECO bench case: register access
+
+The arbiter's branch that clears the list when a ``LEAVING`` head that is
+also the tail is removed in p2 with no append (``remove_alone`` in
+``output_arbiter``) is never taken in 1.0, and neither is its use in the early
+rejoin. A head that is removed in p2 is ``LEAVING``, and when it is also the
+tail it is the only entry of the list. Every ``LISTED`` queue is in the list or
+parked and the count of ``LISTED`` queues equals their number, so the count
+then equals the number of parked queues and the emptying holds on the same
+edge, which takes priority in the list registers. An append on that edge is
+not possible either, because no message leaves the staging FIFO during an
+emptying. The branch stays in the frozen RTL and is the one line that
+coverage reports as not reached (``output_arbiter.sv`` lines 503 and 504). The
+arbiter loop model checks at its size that a ``LEAVING`` head that is also the
+tail never leaves in p2 without an emptying (4,793,796 states, no error), and
+the check fails when the model skips the emptying on the edge that ends p2.
+With a pass-disable bit set (release 1.1) a lone ``LEAVING`` head can be
+removed while a queue is parked, and ``remove_alone`` then starts the early
+rejoin. The line that clears the list stays unreachable, because with nothing
+parked the emptying still comes first.

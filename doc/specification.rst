@@ -479,6 +479,78 @@ p2 charge. The reloaded credit replaces the charged one, so the grant accepted
 in that cell time costs no credit. An accepted grant with ``last`` set still
 parks the head.
 
+SRAM read enables
+~~~~~~~~~~~~~~~~~
+
+With every queue backlogged the read port is used once per turn. When a turn
+ends in p2 the follower becomes head. Its word is already in the follower
+registers and moves into the head registers on the edge that ends p3, so the
+head read is skipped and that edge reads the word of the new follower. While a
+turn goes on, both register sets hold their words and the read clock stays
+gated. A refused grant changes nothing and reads nothing. The edge that ends p1
+is not used, since the follower read on the p3 edge is valid. An output then
+makes one read per turn, and its reads per cell time are
+
+.. math::
+
+   r = g \, \frac{N}{\sum_{q} Q_q}
+
+where ``g`` is the share of cell times with an accepted grant, ``N`` the number
+of queues in the list and ``Q_q`` their quanta.
+
+The sustained workload (``+test=workload``) lists all 128 queues of every
+output. In each output 120 queues have quantum 1 and eight have the quanta 2,
+3, 5, 4, 2, 3, 5 and 6, so the quanta sum to 150. With a grant in every cell
+time an output reads 128 / 150 = 0.853 times per cell time, and its read clock
+runs in 21.3% of the cycles. The measured run accepted a grant in 90.4% of the
+cell times, which gives 0.771.
+
+A counter bound to the read enable of every SRAM (``tb/read_enable_count.sv``)
+is run beside the workload by ``make read-enables``. It counts the reads in the
+bench's steady window of 10,000 cell times and compares them with the turns and
+grants that the bench counted at the ports.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Figure
+     - Derived
+     - Measured
+     - Name
+   * - reads per turn
+     - 1
+     - 1.0000 (123,364 reads, 123,364 turns)
+     - ``sram_read_enables_per_turn``
+   * - reads per output and cell time
+     - 0.771
+     - 0.7710
+     - ``sram_read_enables_per_cell_time``
+   * - the same, busiest output
+     -
+     - 0.7760
+     - ``sram_read_enables_per_cell_time_max``
+   * - most reads of one output in one cell time
+     - 1
+     - 1
+     - ``sram_read_enables_cell_most``
+   * - reads of the 16 SRAMs in the whole run
+     -
+     - 130,500
+     - ``sram_read_enables_total``
+
+The target fails when the reads per turn or per cell time are more than 1% from
+the derived value, or when an output reads twice in one cell time of the
+window. With ``+read_enables_per_turn=0.9`` it fails (``make
+read-enables-fails``).
+
+Outside the steady state a cell time can hold two reads. This happens when
+the new head was not in the follower registers, for example after an emptying
+or a rebuild, or when its follower read found an uncorrectable error. The head
+is then read on the p3 edge and its follower on the p1 edge. A register-port read of a quantum takes one
+more edge. The read clock estimate of Power grid and bumps (at most one cycle
+in four) is therefore the steady-state figure.
+
 Passing a leaving head
 ----------------------
 

@@ -422,6 +422,14 @@ ruleset arrival: 0..QUEUES; take: boolean do
     end;
     head_kept := listed & word_valid & word_address = start_head;
 
+    -- With the bit clear, a LEAVING head that is also the tail and leaves in p2 holds the list's
+    -- last entry, so the list has no LISTED queue and is emptied on that edge. The arbiter's own
+    -- removal of the only entry (remove_alone) is then never taken.
+    if phase = 2 & !disable & start_listed & start_head = start_tail & head_state != LISTED
+       & (grant_valid & !cancelled & accepted & grant_last | removal) & !emptying then
+      error "a LEAVING head that is also the tail leaves in p2 without an emptying";
+    end;
+
     -- p0: a LEAVING head is passed when its follower is LISTED and its word is held
     passing := false;
     follower_seen := false;

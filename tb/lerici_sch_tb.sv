@@ -1718,6 +1718,144 @@ module lerici_sch_tb;
         fail($sformatf("%s not granted within %0d cycles", queue_name(queues[o]), limit));
   endtask
 
+  // An error in the word of the queue behind a LEAVING head. The head drained, rejoined behind a
+  // queue of quantum 100 and turned LEAVING there, so the list stays still while the mask is set and
+  // the follower is not read. The follower's word is read on the p3 edge where the head takes over
+  // and decides the pass at the p0 check that follows.
+  task automatic follower_error(input int o, input int mask, input bit link_field);
+    int inputs [5];
+    int h;
+    int y;
+    int f;
+    int z;
+    int g;
+    int corrected;
+    int uncorrectable;
+    int count;
+    int waited;
+    int gap;
+    bit double_error;
+    string what;
+    for (int n = 0; n < 5; n++)
+      inputs[n] = (o + 3 + 2 * n) % PORTS;
+    h = queue_index(o, inputs[0], 1);
+    y = queue_index(o, inputs[1], 2);
+    f = queue_index(o, inputs[2], 3);
+    z = queue_index(o, inputs[3], 4);
+    g = queue_index(o, inputs[4], 5);
+    double_error = $countones(mask) == 2;
+    what = $sformatf("output %0d, %s error in the %s field of the follower's word", o,
+                     double_error ? "double" : "single", link_field ? "link" : "credit");
+    register_read(12'h810 + o, corrected);
+    register_read(12'h820 + o, uncorrectable);
+    write_quantum(g, 100);
+    if (double_error && link_field) begin
+      stall_until[o] = FOREVER;
+      disturb_until[o] = FOREVER;
+    end
+
+    // H drains with its first grant and keeps its empty message, Y parks and H rejoins behind G
+    @(negedge clk);
+    add_cells(o, inputs[0], 1, 1);
+    while (!last_nonempty[h])
+      @(negedge clk);
+    link_hold[inputs[0]] = FOREVER;
+    add_cells(o, inputs[1], 2, 100000);
+    while (!last_nonempty[y])
+      @(negedge clk);
+    add_cells(o, inputs[4], 5, 100000);
+    count = grant_count[g];
+    waited = 0;
+    while (grant_count[g] == count && waited < 200) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (grant_count[h] != 1 || grant_count[g] == count) begin
+      fail($sformatf("%s: %s and %s not granted in turn", what, queue_name(h), queue_name(g)));
+      link_hold[inputs[0]] = 0;
+      return;
+    end
+
+    // H turns LEAVING in the list, F joins behind it and Z behind F
+    link_hold[inputs[0]] = 0;
+    while (last_nonempty[h])
+      @(negedge clk);
+    add_cells(o, inputs[2], 3, 100000);
+    while (!last_nonempty[f])
+      @(negedge clk);
+    run_cycles(8);
+    register_write(12'h840 + o, mask);
+    if (!link_field) begin
+      if (double_error) begin
+        uncertain_until[f] = FOREVER;
+        credit_known[f] = 1'b0;
+      end
+      write_quantum(f, 3);
+    end
+    @(negedge clk);
+    add_cells(o, inputs[3], 4, 100000);
+    while (!last_nonempty[z])
+      @(negedge clk);
+    run_cycles(8);
+    expect_register(12'h840 + o, 0, $sformatf("%s, mask after use", what));
+    if (turn_queue[o] != g || turn_was_last[o] || grant_count[g] - count > 90)
+      fail($sformatf("%s: the turn of %s ended before the error was set", what, queue_name(g)));
+
+    // F keeps a single cell, so it leaves after its grant and a link error left in its word is not read again
+    trim_queue(f);
+
+    // the cell after G's last grant
+    waited = 0;
+    while (!(last_grant_edge[o] == cycle - 1 && turn_queue[o] == g && turn_was_last[o]) && waited < 600) begin
+      @(negedge clk);
+      waited++;
+    end
+    trace_start(o);
+    trace_wait(double_error && link_field ? 48 : 6);
+    if (trace_find(h, 0) >= 0)
+      fail($sformatf("%s: LEAVING %s granted (input.class@cycle:%s)", what, queue_name(h), trace_text(0, 6)));
+    if (!double_error) begin
+      if (trace_queue[0] != f)
+        fail($sformatf("%s: %s not passed in the cell after the last grant of %s (input.class@cycle:%s)",
+                       what, queue_name(f), queue_name(g), trace_text(0, 6)));
+      for (int n = 1; n < 6; n++)
+        if (trace_queue[n] < 0) begin
+          fail($sformatf("%s: idle cell at cycle %0d after the pass (input.class@cycle:%s)", what, trace_edge[n], trace_text(0, 6)));
+          break;
+        end
+    end else if (!link_field) begin
+      if (trace_queue[0] >= 0 || trace_queue[1] != f)
+        fail($sformatf("%s: expected one idle cell for the removal of %s, then %s read and granted as head (input.class@cycle:%s)",
+                       what, queue_name(h), queue_name(f), trace_text(0, 6)));
+    end else begin
+      gap = 0;
+      while (gap < trace_count && trace_queue[gap] < 0)
+        gap++;
+      // the removal's idle cell, the cancelled grant of F and the 129-cycle rebuild
+      if (gap < 34 || gap > 37)
+        fail($sformatf("%s: %0d idle cells after the last grant of %s, expected the removal, F's cancelled grant and a list rebuild (input.class@cycle:%s)",
+                       what, gap, queue_name(g), trace_text(0, 40)));
+      stall_until[o] = cycle;
+      disturb_until[o] = cycle;
+    end
+
+    expect_register(12'h810 + o, corrected + (double_error ? 0 : 1), $sformatf("%s, corrected count", what));
+    expect_register(12'h820 + o, uncorrectable + (double_error ? 1 : 0), $sformatf("%s, uncorrectable count", what));
+    expect_register(12'h830 + o, (link_field ? 12'h080 : 0) + f % 128, $sformatf("%s, last error address", what));
+    if (!link_field) begin
+      expect_register(f, double_error ? 1 : 3, $sformatf("%s, quantum", what));
+      if (double_error) begin
+        quantum[f] = 1;
+        uncertain_until[f] = cycle + 8;
+      end
+    end
+    trim_queue(y);
+    trim_queue(f);
+    trim_queue(z);
+    trim_queue(g);
+    drain(2000);
+  endtask
+
   task automatic test_ecc();
     int q;
     int address;
@@ -1872,6 +2010,12 @@ module lerici_sch_tb;
       expect_register(12'h840 + o, 0, $sformatf("diagnostic mask of output %0d after use", o));
       expect_register(12'h850 + o, 0, $sformatf("protocol errors of output %0d", o));
     end
+
+    // errors in the follower's word
+    follower_error(2, 16'h0001, 1'b0);
+    follower_error(5, 16'h0006, 1'b0);
+    follower_error(9, 16'h0040, 1'b1);
+    follower_error(12, 16'h0180, 1'b1);
   endtask
 
   // registers
@@ -2295,6 +2439,7 @@ module lerici_sch_tb;
     int first;
     int transfer;
     int empty_before;
+    int checked;
 
     // list of one queue: granted every cell
     a = queue_index(1, 3, 0);
@@ -2717,6 +2862,55 @@ module lerici_sch_tb;
     total_cells -= cells[c] - 1;
     cells[c] = 1;
     drain(600);
+
+    // The only queue drains with its first grant and its empty message is handled on the edge that
+    // ends p0 two cells later, which loads its third grant. The list is emptied on the edge that ends
+    // p1, so that grant's accept only charges the credit, refilling it for quantum 3, and the queue is
+    // neither parked nor kept. A message sent after it reaches an empty list, and the queue's next
+    // turn lasts the credit left.
+    a = queue_index(11, 7, 2);
+    b = queue_index(11, 12, 6);
+    for (int value = 3; value <= 5; value += 2) begin
+      int left;
+      write_quantum(a, value);
+      left = value;
+      for (int n = 0; n < 3; n++)
+        left = left == 1 ? value : left - 1;
+      trace_start(11);
+      drain_late(a, 6, put);
+      run_cycles(12);
+      checked = latency_count;
+      @(negedge clk);
+      add_cells(11, 12, 6, 1);
+      drain(100);
+      if (latency_count != checked + 1)
+        fail($sformatf("emptying in p1, quantum %0d: message for %s was not measured as one to an empty list", value, queue_name(b)));
+      first = trace_find(a, 0);
+      if (first < 0 || first + 3 >= trace_count || trace_edge[first] != put || trace_queue[first + 1] != a
+          || trace_queue[first + 2] != a || trace_queue[first + 3] >= 0)
+        fail($sformatf("emptying in p1, quantum %0d: expected grants of %s at cycles %0d, %0d and %0d and none after (input.class@cycle:%s)",
+                       value, queue_name(a), put, put + CELL_CYCLES, put + 2 * CELL_CYCLES, trace_text(first, 6)));
+
+      // a turn of the credit left, then one of b and a full turn
+      trace_start(11);
+      @(negedge clk);
+      add_cells(11, 7, 2, 100000);
+      while (!last_nonempty[a])
+        @(negedge clk);
+      add_cells(11, 12, 6, 100000);
+      trace_wait(left + value + 8);
+      first = trace_find(a, 0);
+      count = 0;
+      while (first >= 0 && first + count < trace_count && trace_queue[first + count] == a)
+        count++;
+      first = first + count;
+      if (count != left || trace_queue[first] != b || trace_find(a, first) != first + 1 || trace_find(b, first + 1) != first + 1 + value)
+        fail($sformatf("emptying in p1, quantum %0d: %s expected a turn of %0d cells, then %s and a turn of %0d (input.class@cycle:%s)",
+                       value, queue_name(a), left, queue_name(b), value, trace_text(0, left + value + 3)));
+      trim_queue(a);
+      trim_queue(b);
+      drain(600);
+    end
 
     expect_counters_clear("small lists");
   endtask
