@@ -3,6 +3,8 @@
 # The kit ships RVT cell models only. Run-time copies are renamed to the flavours
 # that the netlist uses, outside the repository.
 SIM_DIR = build/sim/netlist
+SIM_LOG_DIR ?= build/sim
+BENCH_DIR ?= tb
 STDCELL_MODELS = $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v)
 NETLIST_MODELS = $(foreach vt,$(VT_TAGS),$(patsubst %.v,$(SIM_DIR)/%_$(vt).v,$(notdir $(STDCELL_MODELS))))
 MACRO_MODELS = views/fakeregfile_128x64.v views/thermal_sensor.v
@@ -17,26 +19,28 @@ $(SIM_DIR)/%_SL.v: $(PLATFORM_DIR)/verilog/stdcell/%.v
 
 # every chain flushed, its length measured and a random pattern shifted through it
 scan-shift: $(FINAL_NETLIST) $(NETLIST_MODELS)
+	@mkdir -p $(SIM_LOG_DIR)/netlist
 	$(SIM) sim -nospecify --seed $(SIM_SEED) --top scan_shift_tb \
 	    +flops=$$(grep -c '^ *SDFH' $(FINAL_NETLIST)) \
 	    tests/netlist/scan_shift_tb.sv $(FINAL_NETLIST) $(NETLIST_MODELS) $(MACRO_MODELS) \
-	    > $(SIM_DIR)/scan_shift.log 2>&1 || { tail -20 $(SIM_DIR)/scan_shift.log; exit 1; }
-	grep -E "^chain|SCAN PASS" $(SIM_DIR)/scan_shift.log
+	    > $(SIM_LOG_DIR)/netlist/scan_shift.log 2>&1 || { tail -20 $(SIM_LOG_DIR)/netlist/scan_shift.log; exit 1; }
+	grep -E "^chain|SCAN PASS" $(SIM_LOG_DIR)/netlist/scan_shift.log
 
 # no control output unknown after reset, four-state from an unknown start
 four-state: $(FINAL_NETLIST) $(NETLIST_MODELS)
+	@mkdir -p $(SIM_LOG_DIR)/netlist
 	$(SIM) sim -nospecify --seed $(SIM_SEED) --top reset_state_tb \
 	    tests/netlist/reset_state_tb.sv $(FINAL_NETLIST) $(NETLIST_MODELS) $(MACRO_MODELS) \
-	    > $(SIM_DIR)/reset_state.log 2>&1 || { tail -20 $(SIM_DIR)/reset_state.log; exit 1; }
-	grep -E "RESET PASS" $(SIM_DIR)/reset_state.log
+	    > $(SIM_LOG_DIR)/netlist/reset_state.log 2>&1 || { tail -20 $(SIM_LOG_DIR)/netlist/reset_state.log; exit 1; }
+	grep -E "RESET PASS" $(SIM_LOG_DIR)/netlist/reset_state.log
 
 $(FINAL_NETLIST): $(RESULTS_DIR)/finish.odb
 
 # the arbiters' own first grant, checked inside the design beside the testbench
 # The sign-off bench sees only the ports, so this run binds a checker to every
 # arbiter's grant registers. It is also run once with a bound the design can't meet.
-FIRST_GRANT_DIR = build/sim/first_grant
-FIRST_GRANT_SOURCES = $(RTL_FILES) tb/lerici_sch_tb.sv tb/first_grant_check.sv $(NETLIST_MODELS) $(MACRO_MODELS)
+FIRST_GRANT_DIR = $(SIM_LOG_DIR)/first_grant
+FIRST_GRANT_SOURCES = $(RTL_FILES) $(BENCH_DIR)/lerici_sch_tb.sv $(BENCH_DIR)/first_grant_check.sv $(NETLIST_MODELS) $(MACRO_MODELS)
 first-grant: $(NETLIST_MODELS)
 	@mkdir -p $(FIRST_GRANT_DIR)
 	$(SIM) sim --seed $(SIM_SEED) --top lerici_sch_tb $(FIRST_GRANT_SOURCES) +test=latency +period_ns=1.176 \
@@ -51,7 +55,27 @@ first-grant-fails: $(NETLIST_MODELS)
 	grep -q "BENCH FAIL" $(FIRST_GRANT_DIR)/limit6.log
 	grep -m1 "granted the message for its empty list" $(FIRST_GRANT_DIR)/limit6.log
 
-.PHONY: scan-shift four-state first-grant first-grant-fails
+# SRAM read enables of the sustained workload, counted beside the testbench
+# The counter is bound to every arbiter's SRAM read enable and prints its own verdict after the
+# bench's, checking one read per turn. It is also run once with a ratio the design can't meet.
+READ_ENABLE_DIR = $(SIM_LOG_DIR)/read_enables
+READ_ENABLE_SOURCES = $(RTL_FILES) $(BENCH_DIR)/lerici_sch_tb.sv $(BENCH_DIR)/read_enable_count.sv $(NETLIST_MODELS) $(MACRO_MODELS)
+read-enables: $(NETLIST_MODELS)
+	@mkdir -p $(READ_ENABLE_DIR)
+	$(SIM) sim --seed $(SIM_SEED) --top lerici_sch_tb $(READ_ENABLE_SOURCES) +test=workload +period_ns=1.176 \
+	    > $(READ_ENABLE_DIR)/workload.log 2>&1 || { tail -20 $(READ_ENABLE_DIR)/workload.log; exit 1; }
+	grep -q "BENCH PASS" $(READ_ENABLE_DIR)/workload.log
+	grep -q "READ ENABLES PASS" $(READ_ENABLE_DIR)/workload.log
+	grep -E "^read enables|FIGURE sram_read_enables" $(READ_ENABLE_DIR)/workload.log
+
+read-enables-fails: $(NETLIST_MODELS)
+	@mkdir -p $(READ_ENABLE_DIR)
+	-$(SIM) sim --seed $(SIM_SEED) --top lerici_sch_tb $(READ_ENABLE_SOURCES) +test=workload +period_ns=1.176 \
+	    +read_enables_per_turn=0.9 > $(READ_ENABLE_DIR)/per_turn.log 2>&1
+	grep -q "READ ENABLES FAIL" $(READ_ENABLE_DIR)/per_turn.log
+	grep -m1 "per turn" $(READ_ENABLE_DIR)/per_turn.log
+
+.PHONY: scan-shift four-state first-grant first-grant-fails read-enables read-enables-fails
 
 # hand-off views
 $(HANDOFF_LEF): $(RESULTS_DIR)/finish.odb $(FLOW_DIR)/handoff.tcl $(FLOW_DIR)/common.tcl
