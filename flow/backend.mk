@@ -204,7 +204,7 @@ CHECK_LAYOUT = python3 $(SCRIPTS_DIR)/check_layout.py --lef $(LEF_FILES) --senso
 CHECK_VDDA = python3 $(SCRIPTS_DIR)/check_supply_drop.py --supply 0.7 --limit 2 --instance $(SENSOR_INSTANCE)
 
 check-clock-tree:
-	$(CHECK_CLOCK_TREE) --def $(FINAL_DEF) \
+	$(CHECK_CLOCK_TREE) $(CLOCK_TREE_SHOW) --def $(FINAL_DEF) \
 	    --corner SS $(SPEF_DIR)/SS.spef "$(LIB_FILES)" \
 	    --corner TT $(SPEF_DIR)/TT.spef "$(TYPICAL_LIB_FILES)" \
 	    --corner FF $(SPEF_DIR)/FF.spef "$(FAST_LIB_FILES)"
@@ -237,16 +237,17 @@ backend-checks-fail:
 # an earlier one fails, and the target fails at the end if any of them did.
 # The ECO level is built on the 1.0 database and judged after the 1.0 level.
 ECO1_CHECK_VARS = FINAL_DIR=$(ECO1_FINAL) SIGNOFF_OUT=build/signoff/$(DESIGN_NAME)_eco1 \
-    RTL_FILE_LIST=$(ECO1_SOURCES)/$(RTL_FILE_LIST) BENCH_DIR=$(ECO1_SOURCES)/tb SIM_LOG_DIR=build/sim/eco1
+    RTL_FILE_LIST=$(ECO1_SOURCES)/$(RTL_FILE_LIST) BENCH_DIR=$(ECO1_SOURCES)/tb SIM_LOG_DIR=build/sim/eco1 \
+    CLOCK_TREE_SHOW="--show '*pass_disable_q*' '*u_register_port.wdata_q*1[2-5]*'"
 signoff:
 	rm -rf $(RESULTS_DIR) $(ECO1_DIR)
 	$(MAKE) gds layout-picture small-picture overview-picture
 	$(MAKE) eco1 eco1-pictures
 	status=0; \
 	signoff run signoff/$(DESIGN_NAME).toml $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) -k backend-checks scan-shift four-state first-grant || status=1; \
+	$(MAKE) -k backend-checks scan-shift four-state first-grant read-enables || status=1; \
 	signoff run signoff/$(DESIGN_NAME)_eco1.toml $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) -k $(ECO1_CHECK_VARS) backend-checks scan-shift four-state first-grant || status=1; \
+	$(MAKE) -k $(ECO1_CHECK_VARS) backend-checks scan-shift four-state first-grant read-enables || status=1; \
 	exit $$status
 
 -include $(TOOLS_DIR)/backend.mk

@@ -11,7 +11,7 @@ ECO1_EDITS = $(ECO1_DIR)/edits.tcl
 ECO1_GDS = $(ECO1_FINAL)/$(DESIGN_NAME).gds
 ECO1_DEF = $(ECO1_FINAL)/$(DESIGN_NAME).def
 ECO1_VERILOG = $(ECO1_FINAL)/$(DESIGN_NAME).v
-ECO1_COPIED = $(RTL_FILE_LIST) $(RTL_FILES) tb/lerici_sch_tb.sv tb/first_grant_check.sv $(wildcard tests/unit/*.sv)
+ECO1_COPIED = $(RTL_FILE_LIST) $(RTL_FILES) tb/lerici_sch_tb.sv tb/first_grant_check.sv tb/read_enable_count.sv $(wildcard tests/unit/*.sv)
 
 # patched copy of the sources
 # The file list of the copy names the copied files, since synthesis would otherwise

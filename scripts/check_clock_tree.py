@@ -3,6 +3,7 @@
 
 import argparse
 import concurrent.futures
+import fnmatch
 import os
 import subprocess
 import sys
@@ -70,6 +71,8 @@ def main():
                         help="latency inside a macro behind its clock pin")
     parser.add_argument("--insertion-limit", type=float, required=True, help="ps")
     parser.add_argument("--skew-limit", type=float, required=True, help="ps")
+    parser.add_argument("--show", nargs="*", default=[], metavar="PATTERN",
+                        help="also print the insertion delay of the clock pins that match, which must exist")
     parser.add_argument("--openroad", default="openroad")
     parser.add_argument("--timeout", type=int, default=1200)
     args = parser.parse_args()
@@ -103,6 +106,13 @@ def main():
             earliest = min(pins, key=pins.get)
             skew = pins[latest] - pins[earliest]
             print(f"{name:8} {clock:8} {len(pins):6d} {pins[earliest]:9.1f} {pins[latest]:9.1f} {skew:7.1f}  {latest}")
+            for pattern in args.show:
+                shown = sorted(pin for pin in pins if fnmatch.fnmatchcase(pin, pattern))
+                if clock == args.clock[0] and not shown:
+                    print(f"check_clock_tree: {name}: no clock pin of {clock} matches {pattern}")
+                    sys.exit(2)
+                for pin in shown:
+                    print(f"{name:8} {clock:8} {'':6} {'':9} {pins[pin]:9.1f} {'':7}  {pin}")
             if pins[latest] > args.insertion_limit:
                 misses.append(f"{name} {clock}: insertion delay {pins[latest]:.1f} ps at {latest}")
             if skew > args.skew_limit:
