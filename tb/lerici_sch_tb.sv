@@ -2278,6 +2278,98 @@ module lerici_sch_tb;
     expect_counters_clear("reg reset");
   endtask
 
+  // reg_clk reset while an access waits for a list rebuild
+  task automatic test_reset_reg_rebuild();
+    int inputs [4];
+    int listed [3];
+    int output_port;
+    int target;
+    int value;
+    int data;
+    int waited;
+    int lost;
+    bit held;
+
+    lost = 0;
+    for (int round = 0; round < 2; round++) begin
+      output_port = round == 0 ? 6 : 11;
+      for (int n = 0; n < 4; n++)
+        inputs[n] = (output_port + 3 + 2 * n) % PORTS;
+      for (int n = 0; n < 3; n++) begin
+        listed[n] = queue_index(output_port, inputs[n], n + 1);
+        write_quantum(listed[n], 100);
+      end
+      stall_until[output_port] = FOREVER;
+      disturb_until[output_port] = FOREVER;
+
+      // three long turns, so the list holds still while the link error is written
+      @(negedge clk);
+      for (int n = 0; n < 3; n++)
+        add_cells(output_port, inputs[n], n + 1, 100000);
+      waited = 0;
+      while (!(last_nonempty[listed[0]] && last_nonempty[listed[1]] && last_nonempty[listed[2]]) && waited < 200) begin
+        @(negedge clk);
+        waited++;
+      end
+      run_cycles(40);
+
+      // double error in the tail's link, read when that word becomes head
+      register_write(12'h840 + output_port, 16'h0180);
+      @(negedge clk);
+      add_cells(output_port, inputs[3], 4, 100000);
+      waited = 0;
+      while (cycle - last_grant_edge[output_port] < 16 && waited < 2000) begin
+        @(posedge clk);
+        waited++;
+      end
+      if (cycle - last_grant_edge[output_port] < 16) begin
+        fail($sformatf("output %0d: no list rebuild after a double link error", output_port));
+        return;
+      end
+
+      // A quantum read of the rebuilding output waits until the rebuild ends, and the reset cuts
+      // it off. The write presented right after the reset must still be performed.
+      fork
+        register_read(listed[0], data);
+        begin
+          repeat (3) @(posedge reg_clk);
+          #2.0;
+          held = reg_ack !== 1'b1;
+          reg_rst_n = 1'b0;
+        end
+      join
+      if (!held) begin
+        fail($sformatf("output %0d: quantum read completed before the reset, the rebuild was over", output_port));
+        return;
+      end
+      repeat (2) @(posedge reg_clk);
+      #1.0;
+      reg_rst_n = 1'b1;
+      if (round == 0) begin
+        target = 12'h800;
+        value = 3;
+      end else begin
+        target = queue_index((output_port + 5) % PORTS, 0, 7);
+        value = 12'h2a5;
+      end
+      register_write(target, value);
+      register_read(target, data);
+      $display("reset_reg_rebuild: output %0d rebuilding, %0h written to %0h after the reset, read back %0h",
+               output_port, value, target, data);
+      if (data != value)
+        lost++;
+
+      stall_until[output_port] = cycle;
+      disturb_until[output_port] = cycle;
+      trim_cells(20);
+      drain(5000);
+    end
+
+    $display("FIGURE reg_reset_lost_writes %0d", lost);
+    if (lost > 0)
+      fail($sformatf("%0d register writes acknowledged after a reg_clk reset and not performed", lost));
+  endtask
+
   // protocol errors
   task automatic test_protocol();
     int q [3];
@@ -3162,6 +3254,7 @@ module lerici_sch_tb;
       "registers": test_registers();
       "reset_clk": test_reset_clk();
       "reset_reg": test_reset_reg();
+      "reset_reg_rebuild": test_reset_reg_rebuild();
       "protocol": test_protocol();
       "small_lists": test_small_lists();
       "picker": test_picker();
