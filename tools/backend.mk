@@ -5,6 +5,7 @@
 SIM_DIR = build/sim/netlist
 SIM_LOG_DIR ?= build/sim
 BENCH_DIR ?= tb
+SIM_RTL_FILES ?= $(RTL_FILES)
 STDCELL_MODELS = $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v)
 NETLIST_MODELS = $(foreach vt,$(VT_TAGS),$(patsubst %.v,$(SIM_DIR)/%_$(vt).v,$(notdir $(STDCELL_MODELS))))
 MACRO_MODELS = views/fakeregfile_128x64.v views/thermal_sensor.v
@@ -40,7 +41,7 @@ $(FINAL_NETLIST): $(RESULTS_DIR)/finish.odb
 # The sign-off bench sees only the ports, so this run binds a checker to every
 # arbiter's grant registers. It is also run once with a bound the design can't meet.
 FIRST_GRANT_DIR = $(SIM_LOG_DIR)/first_grant
-FIRST_GRANT_SOURCES = $(RTL_FILES) $(BENCH_DIR)/lerici_sch_tb.sv $(BENCH_DIR)/first_grant_check.sv $(NETLIST_MODELS) $(MACRO_MODELS)
+FIRST_GRANT_SOURCES = $(SIM_RTL_FILES) $(BENCH_DIR)/lerici_sch_tb.sv $(BENCH_DIR)/first_grant_check.sv $(NETLIST_MODELS) $(MACRO_MODELS)
 first-grant: $(NETLIST_MODELS)
 	@mkdir -p $(FIRST_GRANT_DIR)
 	$(SIM) sim --seed $(SIM_SEED) --top lerici_sch_tb $(FIRST_GRANT_SOURCES) +test=latency +period_ns=1.176 \
@@ -55,11 +56,22 @@ first-grant-fails: $(NETLIST_MODELS)
 	grep -q "BENCH FAIL" $(FIRST_GRANT_DIR)/limit6.log
 	grep -m1 "granted the message for its empty list" $(FIRST_GRANT_DIR)/limit6.log
 
+# listed miss: a write right after a reg_clk reset is lost during a list rebuild
+REGISTER_RESET_DIR = $(SIM_LOG_DIR)/register_reset
+REGISTER_RESET_SOURCES = $(SIM_RTL_FILES) $(BENCH_DIR)/lerici_sch_tb.sv $(NETLIST_MODELS) $(MACRO_MODELS)
+register-reset-case: $(NETLIST_MODELS)
+	@mkdir -p $(REGISTER_RESET_DIR)
+	$(SIM) sim --threads 4 --seed $(SIM_SEED) --top lerici_sch_tb $(REGISTER_RESET_SOURCES) +test=reset_reg_rebuild +period_ns=1.176 \
+	    > $(REGISTER_RESET_DIR)/reset_reg_rebuild.log 2>&1 || { tail -20 $(REGISTER_RESET_DIR)/reset_reg_rebuild.log; exit 1; }
+	grep "FIGURE reg_reset_lost_writes" $(REGISTER_RESET_DIR)/reset_reg_rebuild.log
+	grep -q "FIGURE reg_reset_lost_writes [1-9]" $(REGISTER_RESET_DIR)/reset_reg_rebuild.log \
+	    || { echo "no write lost, the listed miss no longer shows"; exit 1; }
+
 # SRAM read enables of the sustained workload, counted beside the testbench
 # The counter is bound to every arbiter's SRAM read enable and prints its own verdict after the
 # bench's, checking one read per turn. It is also run once with a ratio the design can't meet.
 READ_ENABLE_DIR = $(SIM_LOG_DIR)/read_enables
-READ_ENABLE_SOURCES = $(RTL_FILES) $(BENCH_DIR)/lerici_sch_tb.sv $(BENCH_DIR)/read_enable_count.sv $(NETLIST_MODELS) $(MACRO_MODELS)
+READ_ENABLE_SOURCES = $(SIM_RTL_FILES) $(BENCH_DIR)/lerici_sch_tb.sv $(BENCH_DIR)/read_enable_count.sv $(NETLIST_MODELS) $(MACRO_MODELS)
 read-enables: $(NETLIST_MODELS)
 	@mkdir -p $(READ_ENABLE_DIR)
 	$(SIM) sim --seed $(SIM_SEED) --top lerici_sch_tb $(READ_ENABLE_SOURCES) +test=workload +period_ns=1.176 \
@@ -75,7 +87,7 @@ read-enables-fails: $(NETLIST_MODELS)
 	grep -q "READ ENABLES FAIL" $(READ_ENABLE_DIR)/per_turn.log
 	grep -m1 "per turn" $(READ_ENABLE_DIR)/per_turn.log
 
-.PHONY: scan-shift four-state first-grant first-grant-fails read-enables read-enables-fails
+.PHONY: scan-shift four-state first-grant first-grant-fails register-reset-case read-enables read-enables-fails
 
 # hand-off views
 $(HANDOFF_LEF): $(RESULTS_DIR)/finish.odb $(FLOW_DIR)/handoff.tcl $(FLOW_DIR)/common.tcl
