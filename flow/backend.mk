@@ -237,20 +237,25 @@ backend-checks-fail:
 # an earlier one fails, and the target fails at the end if any of them did.
 # The ECO level is built on the 1.0 database and judged after the 1.0 level.
 ECO1_CHECK_VARS = FINAL_DIR=$(ECO1_FINAL) SIGNOFF_OUT=build/signoff/$(DESIGN_NAME)_eco1 \
-    RTL_FILE_LIST=$(ECO1_SOURCES)/$(RTL_FILE_LIST) BENCH_DIR=$(ECO1_SOURCES)/tb SIM_LOG_DIR=build/sim/eco1 \
+    SIM_RTL_FILES="$(ECO1_RTL_FILES)" BENCH_DIR=$(ECO1_SOURCES)/tb SIM_LOG_DIR=build/sim/eco1 \
     CLOCK_TREE_SHOW="--show '*pass_disable_q*' '*u_register_port.wdata_q*1[2-5]*'"
+# own checks of the routed ECO database, in a make of their own so that the
+# patched copy's file list is read once it exists
+eco1-checks:
+	$(MAKE) -k $(ECO1_CHECK_VARS) backend-checks scan-shift four-state first-grant read-enables register-reset-case
+
 signoff:
 	rm -rf $(RESULTS_DIR) $(ECO1_DIR)
 	$(MAKE) gds layout-picture small-picture overview-picture
 	$(MAKE) eco1 eco1-pictures
 	status=0; \
 	signoff run signoff/$(DESIGN_NAME).toml $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) -k backend-checks scan-shift four-state first-grant read-enables || status=1; \
+	$(MAKE) -k backend-checks scan-shift four-state first-grant read-enables register-reset-case || status=1; \
 	signoff run signoff/$(DESIGN_NAME)_eco1.toml $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) -k $(ECO1_CHECK_VARS) backend-checks scan-shift four-state first-grant read-enables || status=1; \
+	$(MAKE) eco1-checks || status=1; \
 	exit $$status
 
 -include $(TOOLS_DIR)/backend.mk
 
 .PHONY: cts route eco finish gds handoff handoff-check handoff-check-fails layout-picture small-picture bumps check-clock-tree check-layout check-vdda \
-    check-bumps backend-checks backend-checks-fail signoff
+    check-bumps backend-checks backend-checks-fail eco1-checks signoff

@@ -25,6 +25,9 @@ $(ECO1_SOURCES)/stamp: $(ECO1_PATCHES) $(ECO1_COPIED)
 
 eco1-sources: $(ECO1_SOURCES)/stamp
 
+# RTL of the patched copy for the own simulations, read once the copy exists
+ECO1_RTL_FILES = $(shell sed -e 's|//.*||' -e 's|\#.*||' $(ECO1_SOURCES)/$(RTL_FILE_LIST) 2>/dev/null)
+
 # resynthesis of the patched RTL, which equivalence compares with the ECO netlist
 eco1-synth: $(ECO1_SOURCES)/stamp
 	$(MAKE) RESULTS_DIR=$(ECO1_RESYNTH) RTL_FILE_LIST=$(ECO1_SOURCES)/$(RTL_FILE_LIST) synth

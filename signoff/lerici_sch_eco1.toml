@@ -58,3 +58,28 @@ reason = "scan flops are swapped in after the floorplan and stitched after place
 [[goal]]
 figure = "bench_stale_entry_idle_cells"
 max = 0
+
+# with a pass-disable bit set, the rule of the parked queues alone
+# Stale entries cost cell times again, which shows that the bit acts.
+[[goal]]
+figure = "bench_stale_entry_idle_cells_disabled"
+min = 1
+
+[[goal]]
+figure = "bench_empty_list_latency_disabled_cycles"
+max = 12
+
+# The outputs of the small-list phase give 86.5% or more with their bits clear,
+# and each LEAVING head costs one cell time with the bit set.
+[[goal]]
+figure = "bench_output_grant_pct_disabled_min"
+min = 80
+
+# size of the ECO on the 1.0 layout
+[[goal]]
+figure = "cells_added"
+max = 400
+
+[[goal]]
+figure = "nets_rerouted"
+max = 800
