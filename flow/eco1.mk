@@ -93,6 +93,11 @@ eco1-handoff: $(ECO1_HANDOFF_VIEWS)
 # release 1.1 hands off the ECO database beside the 1.0 views
 handoff: eco1-handoff
 
+# the ECO views loaded back by the checks of the 1.0 views, which must not
+# rebuild them from the 1.0 database
+eco1-handoff-check: $(ECO1_HANDOFF_VIEWS)
+	$(MAKE) HANDOFF_DIR=$(ECO1_HANDOFF) -o $(RESULTS_DIR)/finish.odb -o $(HANDOFF_SDC) -o $(FINAL_GDS) handoff-check
+
 # routed ECO layout, small picture without the supply straps
 ECO1_PICTURE = $(ECO1_FINAL)/$(DESIGN_NAME)_small.png
 eco1-pictures: $(ECO1_PICTURE)
@@ -101,4 +106,4 @@ $(ECO1_PICTURE): $(ECO1_DIR)/finish.odb $(FLOW_DIR)/layout_picture.tcl
 	    $(PICTURE_RUN) > $(ECO1_DIR)/small_picture.log 2>&1
 	@test -s $@ || { tail -5 $(ECO1_DIR)/small_picture.log; exit 1; }
 
-.PHONY: eco1 eco1-sources eco1-synth eco1-pictures eco1-handoff
+.PHONY: eco1 eco1-sources eco1-synth eco1-pictures eco1-handoff eco1-handoff-check
