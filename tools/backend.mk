@@ -67,6 +67,23 @@ register-reset-case: $(NETLIST_MODELS)
 	grep -q "FIGURE reg_reset_lost_writes [1-9]" $(REGISTER_RESET_DIR)/reset_reg_rebuild.log \
 	    || { echo "no write lost, the listed miss no longer shows"; exit 1; }
 
+# unit benches of the arbiter, the picker and the top
+UNIT_DIR ?= tests/unit
+UNIT_ARBITER_SOURCES = $(filter %/secded_encode.sv %/secded_decode.sv %/clock_gate.sv %/sram_2p_128x64.sv \
+    %/output_arbiter.sv,$(SIM_RTL_FILES)) views/fakeregfile_128x64.v $(SIM_DIR)/asap7sc7p5t_SEQ_RVT_TT_220101_L.v
+unit-bench: $(NETLIST_MODELS)
+	@mkdir -p $(SIM_LOG_DIR)/unit
+	$(SIM) sim --threads 4 --seed $(SIM_SEED) --top output_arbiter_tb $(UNIT_ARBITER_SOURCES) $(UNIT_DIR)/output_arbiter_tb.sv \
+	    > $(SIM_LOG_DIR)/unit/output_arbiter.log 2>&1 || { tail -20 $(SIM_LOG_DIR)/unit/output_arbiter.log; exit 1; }
+	$(SIM) sim --threads 4 --seed $(SIM_SEED) --top accept_picker_tb $(filter %/accept_picker.sv,$(SIM_RTL_FILES)) \
+	    $(UNIT_DIR)/accept_picker_tb.sv > $(SIM_LOG_DIR)/unit/accept_picker.log 2>&1 \
+	    || { tail -20 $(SIM_LOG_DIR)/unit/accept_picker.log; exit 1; }
+	$(SIM) sim --threads 4 --seed $(SIM_SEED) --top top_smoke_tb $(SIM_RTL_FILES) $(NETLIST_MODELS) $(MACRO_MODELS) \
+	    $(UNIT_DIR)/top_smoke_tb.sv > $(SIM_LOG_DIR)/unit/top_smoke.log 2>&1 || { tail -20 $(SIM_LOG_DIR)/unit/top_smoke.log; exit 1; }
+	@for bench in output_arbiter accept_picker top_smoke; do \
+	    grep -q "UNIT PASS" $(SIM_LOG_DIR)/unit/$$bench.log || { echo "$$bench: no UNIT PASS"; exit 1; }; \
+	    echo "$$bench: UNIT PASS"; done
+
 # SRAM read enables of the sustained workload, counted beside the testbench
 # The counter is bound to every arbiter's SRAM read enable and prints its own verdict after the
 # bench's, checking one read per turn. It is also run once with a ratio the design can't meet.
@@ -87,7 +104,7 @@ read-enables-fails: $(NETLIST_MODELS)
 	grep -q "READ ENABLES FAIL" $(READ_ENABLE_DIR)/per_turn.log
 	grep -m1 "per turn" $(READ_ENABLE_DIR)/per_turn.log
 
-.PHONY: scan-shift four-state first-grant first-grant-fails register-reset-case read-enables read-enables-fails
+.PHONY: scan-shift four-state unit-bench first-grant first-grant-fails register-reset-case read-enables read-enables-fails
 
 # hand-off views
 $(HANDOFF_LEF): $(RESULTS_DIR)/finish.odb $(FLOW_DIR)/handoff.tcl $(FLOW_DIR)/common.tcl
