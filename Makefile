@@ -159,9 +159,10 @@ ci:
 
 ci-function:
 	signoff run signoff/$(DESIGN_NAME).toml --only lock,design,bench,coverage,mutants --out build/signoff_ci
-	$(MAKE) first-grant first-grant-fails read-enables read-enables-fails register-reset-case
+	$(MAKE) unit-bench first-grant first-grant-fails read-enables read-enables-fails register-reset-case
 	$(MAKE) eco1-sources
 	signoff run signoff/$(DESIGN_NAME)_eco1.toml --only lock,design,bench --out build/signoff_ci_eco1
+	$(MAKE) eco1-unit-bench
 
 ci-layout:
 	$(MAKE) repair

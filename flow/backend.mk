@@ -237,12 +237,12 @@ backend-checks-fail:
 # an earlier one fails, and the target fails at the end if any of them did.
 # The ECO level is built on the 1.0 database and judged after the 1.0 level.
 ECO1_CHECK_VARS = FINAL_DIR=$(ECO1_FINAL) SIGNOFF_OUT=build/signoff/$(DESIGN_NAME)_eco1 \
-    SIM_RTL_FILES="$(ECO1_RTL_FILES)" BENCH_DIR=$(ECO1_SOURCES)/tb SIM_LOG_DIR=build/sim/eco1 \
+    SIM_RTL_FILES="$(ECO1_RTL_FILES)" BENCH_DIR=$(ECO1_SOURCES)/tb UNIT_DIR=$(ECO1_SOURCES)/tests/unit SIM_LOG_DIR=build/sim/eco1 \
     CLOCK_TREE_SHOW="--show '*pass_disable_q*' '*u_register_port.wdata_q*1[2-5]*'"
 # own checks of the routed ECO database, in a make of their own so that the
 # patched copy's file list is read once it exists
 eco1-checks:
-	$(MAKE) -k $(ECO1_CHECK_VARS) backend-checks scan-shift four-state first-grant read-enables register-reset-case
+	$(MAKE) -k $(ECO1_CHECK_VARS) backend-checks scan-shift four-state unit-bench first-grant read-enables register-reset-case
 
 signoff:
 	rm -rf $(RESULTS_DIR) $(ECO1_DIR)
@@ -250,7 +250,7 @@ signoff:
 	$(MAKE) eco1 eco1-pictures
 	status=0; \
 	signoff run signoff/$(DESIGN_NAME).toml $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) -k backend-checks scan-shift four-state first-grant read-enables register-reset-case || status=1; \
+	$(MAKE) -k backend-checks scan-shift four-state unit-bench first-grant read-enables register-reset-case || status=1; \
 	signoff run signoff/$(DESIGN_NAME)_eco1.toml $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) eco1-checks || status=1; \
 	exit $$status

@@ -32,6 +32,10 @@ ECO1_RTL_FILES = $(shell sed -e 's|//.*||' -e 's|\#.*||' $(ECO1_SOURCES)/$(RTL_F
 eco1-synth: $(ECO1_SOURCES)/stamp
 	$(MAKE) RESULTS_DIR=$(ECO1_RESYNTH) RTL_FILE_LIST=$(ECO1_SOURCES)/$(RTL_FILE_LIST) synth
 
+# unit benches of the patched copy, in a make of their own that reads its file list
+eco1-unit-bench: $(ECO1_SOURCES)/stamp
+	$(MAKE) unit-bench SIM_RTL_FILES="$(ECO1_RTL_FILES)" UNIT_DIR=$(ECO1_SOURCES)/tests/unit SIM_LOG_DIR=build/sim/eco1
+
 # edits found on the routed 1.0 netlist
 $(ECO1_EDITS): $(ECO1_NETLIST) $(SCRIPTS_DIR)/eco1_edits.py
 	@mkdir -p $(ECO1_DIR)
@@ -106,4 +110,4 @@ $(ECO1_PICTURE): $(ECO1_DIR)/finish.odb $(FLOW_DIR)/layout_picture.tcl
 	    $(PICTURE_RUN) > $(ECO1_DIR)/small_picture.log 2>&1
 	@test -s $@ || { tail -5 $(ECO1_DIR)/small_picture.log; exit 1; }
 
-.PHONY: eco1 eco1-sources eco1-synth eco1-pictures eco1-handoff eco1-handoff-check
+.PHONY: eco1-unit-bench eco1 eco1-sources eco1-synth eco1-pictures eco1-handoff eco1-handoff-check
