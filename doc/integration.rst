@@ -410,3 +410,38 @@ pins, DRC and LVS of the block in a chip's GDS, the register-port and scan
 arcs of the models, the models in the ``shift`` mode, the paths between
 ``clk`` and ``reg_clk`` that the models leave out, and MX placement, which was
 derived here and not loaded.
+
+Changes from release 1.0 to release 1.1
+---------------------------------------
+
+Release 1.1 is the routed database of release 1.0 with the pass-disable ECO
+(``runs/eco1.rst``). The outline, pins, pin order, power grid, bumps and every
+cell of release 1.0 are unchanged in place. ``make handoff`` writes the views
+of release 1.1 into ``build/eco1/handoff/`` beside those of release 1.0, and
+``make eco1-handoff-check`` loads them back as described under Load-back.
+
+What the chip sees change:
+
+* Register map: the pass-disable register at 0x802, one bit per output,
+  read/write, 0 after a ``clk`` reset (Lerici-SCH interface specification,
+  Register map and Pass disable). Write data bits 15:12 are stored by this
+  register only, and ``reg_wdata[15:12]`` now have input buffers and loads.
+* With every bit clear the block behaves as release 1.0 at every port. With a
+  bit set, that output follows the rule of the parked queues alone, and its
+  SRAM reads up to twice per cell time, which adds an estimated 0.57 mW per
+  output to the 66.9 mW of the workload (Lerici-SCH specification, Power grid
+  and bumps). Power and IR drop are signed off with every bit clear.
+* Scan: 24 flops were added to the chains, so chains 0 to 8 are longer by 0 to
+  8 flops and several change polarity. The scan shift simulation of the ECO
+  netlist gives ``SCAN PASS 10295 flops in 9 chains``.
+
+Port timing of the release 1.1 views, loaded back in the trial top and timed
+as a netlist with its parasitics (the ECO build of the flow at commit
+6dab1ce, whose ECO scripts equal those of the release), differs from release
+1.0 by at most 0.4 ps at every port and corner but one. ``xbar_setting[0]``
+is 5.2 ps later at SS (549.1 ps against 543.9 ps through the model, 538.1 ps
+against 532.8 ps in the netlist) and 4.5 ps later at its minimum, because its
+route was changed by the ECO's wires. The budgets still pass at that port.
+The netlist's worst setup slack in ``func`` at SS is +49.5 ps (release 1.0:
++78.8 ps), from the emptying gates inside the arbiters, and its hold slack is
+unchanged.
