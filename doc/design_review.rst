@@ -13,10 +13,13 @@ sections of the specification and interface alone. Every fix is part of the
 Lerici-SCH specification or interface. No requirement was eased. The first-grant limit of 12 cycles
 is held on the arbiter's own grant (S4). The grant accepted on the grant link
 is later by 4 cycles for each cell time in which its input accepts two other
-grants, because an input takes only two grants per cell time. Testbench runs are named by their ``+test`` argument, Murphi
-counterexample traces by their file in ``tests/cases/``, reference model
-runs by their case (Lerici-SCH specification, Models), and the cases of the
-release 1.1 testbench as ECO bench cases.
+grants, because an input takes only two grants per cell time. Testbench runs
+are named by their ``+test`` argument and the case in a few words, unit bench
+cases by what they do, make targets by name, Murphi counterexample traces by
+their file in ``tests/cases/`` and reference model runs by their case
+(Lerici-SCH specification, Models). The cases added for release 1.1 belong to
+the same runs and unit benches, on the sources of release 1.1
+(``make eco1-sources``).
 
 .. list-table::
    :header-rows: 1
@@ -400,8 +403,11 @@ release 1.1 testbench as ECO bench cases.
        forwarding and Passing a leaving head now say so.
      - * unit bench case of a leaving head with a leaving follower (the queue
          behind them granted 8 cycles after the one ahead, with one pass)
-       * ECO bench case: bit set briefly around a head removal, in its
-         reference run with the bit clear
+       * unit bench case of list A, B, C with A and B ``LEAVING``, where A is
+         removed in p2 and B becomes head from the follower registers. Against
+         its round with the bit clear, C is granted one cell time later with
+         the bit set for one cycle in p2 or p3 of that cell time, and at the
+         same time with the bit set in p1.
    * - U2
      - List H, G1, G2, G3, W with H parked in T0, G1 to G3 ``LEAVING`` and W
        ``LISTED``. G1 and G2 are not passed because their followers are
@@ -413,7 +419,11 @@ release 1.1 testbench as ECO bench cases.
        rule that holds, and that the loop model checks, concerns ``LEAVING``
        heads whose ``LISTED`` follower could not be passed. The three-queue
        model cannot build a run of three.
-     - * ECO bench case: run of three leaving entries
+     - * top-level ``+test=protocol``, five queues of input 5 on output 0 with
+         three ``LEAVING`` entries between a queue of quantum 12 and a
+         backlogged queue of quantum 1. The turn of 12 is followed by two idle
+         cell times with the bit clear and three with bit 0 set, and no
+         ``LEAVING`` queue is granted.
        * unit bench case of a leaving head with a leaving follower (k = 2)
    * - U3
      - A link write on the edge that issues a follower read of the same word
@@ -426,7 +436,11 @@ release 1.1 testbench as ECO bench cases.
        write can meet a follower read of the same word.
      - * unit bench case of an append onto the follower at p1
        * ``arbiter_loop_follower_read_forward.trace``
-       * ECO bench case: append on the first clear p1
+       * unit bench case of H and F of quantum 1 with the bit set and grants
+         refused, the bit cleared from p1 and G appended behind F on the edge
+         of F's follower read or of its load. The follower registers hold F
+         with the link to G, and H, F, G and H are granted in consecutive cell
+         times.
    * - U4
      - A message first takeable at the end of p2 meets a quantum write in the
        p2 slot and is read 5 edges later. With the hold of S1 the arbiter's
@@ -436,8 +450,10 @@ release 1.1 testbench as ECO bench cases.
      - An append to an empty list writes no link but still needs an append
        slot. The bounds are corrected to 9 and 11, and 10 and 12 with the
        hold, within the 12-cycle limit.
-     - * ECO bench case: append slot taken by a quantum write, alone and
-         after the hold
+     - * unit bench case of an append slot taken by a quantum write in p2.
+         Counted from the first edge on which the message could be taken, it
+         is taken on edge 3 and its grant loaded on edge 6 (0 and 2 without
+         the write), and after the hold of an emptying on edges 4 and 7.
    * - U5
      - Rows that change one bit twice within two cycles cannot be reached
        through the register port, where two writes need a whole handshake.
@@ -445,7 +461,11 @@ release 1.1 testbench as ECO bench cases.
      - Two writes land at least five ``reg_clk`` periods apart, more than 40
        ``clk`` cycles. The rows are kept for the loop model and marked as
        forced, and the interface no longer lists them.
-     - * ECO bench case: write spacing
+     - * top-level ``+test=registers``, back-to-back writes of 0x802 at eight
+         alignments of ``reg_clk`` to ``clk``, whose ``reg_ack`` rises must be
+         more than 40 ``clk`` cycles and at least 5 ``reg_clk`` periods apart
+         (at least 59 and 7.0 in the run). The landing edges are not visible
+         at the ports, so the acknowledges stand for them.
        * ``arbiter_loop_disable_loss_count.trace`` for the forced case
    * - U6
      - A bit cleared in the p3 after a head move in p2 does not allow the pass
@@ -454,8 +474,22 @@ release 1.1 testbench as ECO bench cases.
      - should clarify
      - The interface gives the exact condition and its one exception, and the
        exception for the non-empty message.
-     - * ECO bench case: bit cleared in mid-traffic
-       * ECO bench case: bit set in p0 with a message for the head
+     - * unit bench case of list Z, H, F with H ``LEAVING`` and the bit
+         cleared from the p3 after the turn of Z ends in p2. H is read again
+         on that edge and not passed, so F is granted 8 cycles after Z instead
+         of 4.
+       * top-level ``+test=protocol``, a write of 0x802 placed so that its
+         first cycle is the p0 at which a ``LEAVING`` head would be passed,
+         with a non-empty message for that head handled in p0 or p1. That
+         cell time has no grant and the head is granted in the next one. In
+         a control round the first cycle is p1, and the follower is granted
+         in that cell time.
+       * unit bench rounds of list A, B with A parked, B ``LEAVING`` and the
+         bit set, and a non-empty message for B in p0 or p1 of the next cell
+         time, after which B is granted next
+       * top-level ``+test=small_lists`` and ``+test=latency``, and the unit
+         bench's random announcements, with bits set and cleared in
+         mid-traffic under every checker
    * - U7
      - With the bit set, a follower word with a corrected error is read and
        dropped. Whether it changes the counters or the last error address is
@@ -464,7 +498,13 @@ release 1.1 testbench as ECO bench cases.
      - A follower read counts only when its word is loaded, with the bit
        clear and no double error. Reads that are not loaded change nothing. A
        word dropped before use is counted again when read again.
-     - * ECO bench case: corrected error in a follower word
+     - * top-level ``+test=ecc``, a single error from the diagnostic mask in
+         the word of a follower F behind a head of quantum 300 on output 6.
+         The corrected count grows by 1 in the head's turn and by 2 by its next
+         turn with the bit clear, by 0 and then 1 (the head read of F) with
+         the bit set, and by 1, 2 and 3 with the bit set and cleared after the
+         load. Where it grows, the last error address names F's word with bit
+         7 set.
    * - U8
      - With the bit set each macro reads on two edges of every cell time in
        a long turn, and the follower words are thrown away. No power figure is
@@ -475,7 +515,11 @@ release 1.1 testbench as ECO bench cases.
        2.2% scaled from release 1.0 as an estimate.
      - * not covered: power and IR are signed off on the workload with every
          bit clear
-       * ECO bench case: steady bits set (workload)
+       * not covered: a workload run with every bit set, because the workload
+         run feeds the locked goals and the power activity and stays with
+         every bit clear
+       * unit bench case of whole turns with the bit set, in which follower
+         reads go on while no pass is made
    * - U9
      - The behaviour with the bit set is defined by a commit, and no text
        says that the reference model takes the bits.
@@ -484,7 +528,8 @@ release 1.1 testbench as ECO bench cases.
        implements them for each output.
      - * reference model cases of Pass disable, equal with every bit set to
          the rule of the parked queues alone in every case
-       * arbiter loop model with the bit flipping on any edge
+       * ``make model``, the arbiter loop model with the bit flipping between
+         any two cycles
    * - U10
      - No run covers the bit set. A parked queue can wait 127 cell times
        behind ``LEAVING`` entries with the bit set. The latency checker and
@@ -495,10 +540,17 @@ release 1.1 testbench as ECO bench cases.
        worst wait with the bit set is given. The message counts came from
        different testbench revisions. The bench table no longer gives counts,
        and the checker figure is that of the recorded run (951 messages).
-     - * ECO bench case: steady bits set
+     - * top-level ``+test=latency`` with every bit set, stale entries ahead
+         of a new message on outputs 7 to 9, the list H, G1, G2 on output 3
+         and sparse random traffic with four bits clear at a time, held to
+         the 12-cycle limit (``FIGURE empty_list_latency_disabled_cycles``)
+       * top-level ``+test=small_lists``, the stale-entry case with bit 0 set
+         (``FIGURE stale_entry_idle_cells_disabled``, which must not be 0)
        * reference model ``case4_latency`` and ``case5_stale`` with
          ``--pass-disable 0xffff``
-       * not covered: a run of 127 ``LEAVING`` entries
+       * not covered: a run of 127 ``LEAVING`` entries, which no bench
+         builds. The cost of k cell times with the bit set is checked for
+         k = 3 (U2).
    * - U11
      - A bit cleared during a rebuild, with L1 and L2 ``LEAVING`` and P
        parked, has no stated emptying edge.
@@ -507,13 +559,19 @@ release 1.1 testbench as ECO bench cases.
        case cannot arise. The emptying condition is a level taken in every
        cycle, and a rebuilt list without ``LISTED`` queues is emptied at the
        end of the first cycle after the rebuild.
-     - * ECO bench case: rebuild with a parked queue
+     - * unit bench case of a rebuild started by a double link error in the
+         word of a ``LEAVING`` head while a queue R is parked with the bit
+         set. The parking is empty during the rebuild, the rebuilt list ends
+         at R with nothing parked, and R is the only queue granted, 4 cycles
+         later when the bit stays set than when it is cleared during the
+         rebuild.
    * - U12
      - The scan treatment of the new flops is not stated.
      - should clarify
      - The 24 new flops are stitched into the chains of their domain, and the
        specification names their places.
-     - * scan shift simulation of the routed ECO netlist
+     - * ``make eco1-checks`` (the scan shift simulation of the routed ECO netlist) (``SCAN PASS 10295
+         flops in 9 chains``, 24 more than release 1.0)
    * - U13
      - A write to 0x802 cut off by a ``reg_rst_n`` reset could land after the
        next write.
@@ -523,14 +581,23 @@ release 1.1 testbench as ECO bench cases.
        across the reset makes the next access be acknowledged without being
        performed. That is a fault of the register port of release 1.0, open,
        and the interface states it.
-     - * ECO bench case: register access
-       * ECO bench case: register reset during a rebuild
+     - * top-level ``+test=registers``, 0x802 kept through a ``reg_rst_n``
+         pulse, and holding the old or the new value after a pulse that cuts
+         a write short
+       * ``make register-reset-case`` (``+test=reset_reg_rebuild``), a listed
+         miss. A quantum read waits for a rebuild across a ``reg_rst_n``
+         reset, and the next write is acknowledged without being performed
+         (``FIGURE reg_reset_lost_writes 2`` with the sources of release 1.0
+         and of release 1.1).
    * - U14
      - A read of 0x802 after a ``clk`` reset returns 0, not the value last
        written.
      - note
      - The readback is stated since the last ``clk`` reset.
-     - * ECO bench case: register access
+     - * top-level ``+test=registers``, 0x802 reads 0 in the first register
+         cycle after a ``clk`` reset, a write in that cycle is stored, and a
+         write in flight when ``rst_n`` falls is made after the
+         initialization
 
 The arbiter's branch that clears the list when a ``LEAVING`` head that is
 also the tail is removed in p2 with no append (``remove_alone`` in
