@@ -570,8 +570,9 @@ the same runs and unit benches, on the sources of release 1.1
      - should clarify
      - The 24 new flops are stitched into the chains of their domain, and the
        specification names their places.
-     - * ``make eco1-checks`` (the scan shift simulation of the routed ECO netlist) (``SCAN PASS 10295
-         flops in 9 chains``, 24 more than release 1.0)
+     - * the scan shift simulation of the routed ECO netlist in ``make
+         eco1-checks`` (``SCAN PASS 10295 flops in 9 chains``, 24 more than
+         release 1.0)
    * - U13
      - A write to 0x802 cut off by a ``reg_rst_n`` reset could land after the
        next write.
