@@ -102,12 +102,22 @@ handoff: eco1-handoff
 eco1-handoff-check: $(ECO1_HANDOFF_VIEWS)
 	$(MAKE) HANDOFF_DIR=$(ECO1_HANDOFF) -o $(RESULTS_DIR)/finish.odb -o $(HANDOFF_SDC) -o $(FINAL_GDS) handoff-check
 
+# the ECO's cells highlighted over the macros, reduced to a small file
+ECO1_CELLS_PICTURE = $(ECO1_FINAL)/$(DESIGN_NAME)_eco1_cells.png
+eco1-cells-picture: $(ECO1_CELLS_PICTURE)
+$(ECO1_CELLS_PICTURE): $(ECO1_DIR)/finish.odb $(FLOW_DIR)/eco1_picture.tcl
+	DEF_FILE=$(ECO1_DEF) PICTURE=$(ECO1_DIR)/cells_full.png PICTURE_RESOLUTION=0.15 \
+	    QT_QPA_PLATFORM=offscreen openroad -gui -exit -no_splash -no_init $(FLOW_DIR)/eco1_picture.tcl \
+	    > $(ECO1_DIR)/cells_picture.log 2>&1
+	@test -s $(ECO1_DIR)/cells_full.png || { tail -5 $(ECO1_DIR)/cells_picture.log; exit 1; }
+	convert $(ECO1_DIR)/cells_full.png -resize 40% -colors 48 $@
+
 # routed ECO layout, small picture without the supply straps
 ECO1_PICTURE = $(ECO1_FINAL)/$(DESIGN_NAME)_small.png
-eco1-pictures: $(ECO1_PICTURE)
+eco1-pictures: $(ECO1_PICTURE) $(ECO1_CELLS_PICTURE)
 $(ECO1_PICTURE): $(ECO1_DIR)/finish.odb $(FLOW_DIR)/layout_picture.tcl
 	DEF_FILE=$(ECO1_DEF) PICTURE=$@ PICTURE_RESOLUTION=0.6 PICTURE_HIDDEN_LAYERS="M8 M9" \
 	    $(PICTURE_RUN) > $(ECO1_DIR)/small_picture.log 2>&1
 	@test -s $@ || { tail -5 $(ECO1_DIR)/small_picture.log; exit 1; }
 
-.PHONY: eco1-unit-bench eco1 eco1-sources eco1-synth eco1-pictures eco1-handoff eco1-handoff-check
+.PHONY: eco1-cells-picture eco1-unit-bench eco1 eco1-sources eco1-synth eco1-pictures eco1-handoff eco1-handoff-check
