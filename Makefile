@@ -153,16 +153,19 @@ check-flow-fails: $(RESULTS_DIR)/repair.odb
 	$(PNR_RUN) $(RESULTS_DIR)/flow_faults.log tests/cases/flow_faults.tcl
 	! SDC_FILE=tests/cases/unmatched.sdc $(PNR_RUN) $(RESULTS_DIR)/unmatched.log tests/cases/unmatched.tcl
 
-# the sign-off function checks and the layout run side by side
+# the sign-off function checks, the layout run and the ECO level side by side
 ci:
-	$(MAKE) -j2 --output-sync=target ci-function ci-layout
+	$(MAKE) -j3 --output-sync=target ci-function ci-layout ci-eco
 
 ci-function:
 	signoff run signoff/$(DESIGN_NAME).toml --only lock,design,bench,coverage,mutants --out build/signoff_ci
 	$(MAKE) unit-bench first-grant first-grant-fails read-enables read-enables-fails register-reset-case
+	$(MAKE) eco1-unit-bench
+
+# the ECO level's lock, design and bench on the patched copy
+ci-eco:
 	$(MAKE) eco1-sources
 	signoff run signoff/$(DESIGN_NAME)_eco1.toml --only lock,design,bench --out build/signoff_ci_eco1
-	$(MAKE) eco1-unit-bench
 
 ci-layout:
 	$(MAKE) repair
@@ -178,7 +181,7 @@ clean:
 
 FORCE:
 
-.PHONY: check-flow-fails run-script synth floorplan pdn scan_swap place scan_stitch repair picture check-floorplan check-floorplan-fails check-outline-fails ci ci-function ci-layout clean FORCE
+.PHONY: check-flow-fails run-script synth floorplan pdn scan_swap place scan_stitch repair picture check-floorplan check-floorplan-fails check-outline-fails ci ci-function ci-layout ci-eco clean FORCE
 .SECONDARY:
 
 # model checking, outside CI
