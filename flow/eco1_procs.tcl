@@ -4,26 +4,23 @@ proc escaped {name} {
     return [string map {[ \\[ ] \\]} $name]
 }
 
+proc find_object {kind name} {
+    set object [[ord::get_db_block] find$kind $name]
+    if {$object eq "NULL"} {
+        set object [[ord::get_db_block] find$kind [escaped $name]]
+    }
+    if {$object eq "NULL"} {
+        error "eco1: no [string tolower $kind] $name"
+    }
+    return $object
+}
+
 proc find_inst {name} {
-    set inst [[ord::get_db_block] findInst $name]
-    if {$inst eq "NULL"} {
-        set inst [[ord::get_db_block] findInst [escaped $name]]
-    }
-    if {$inst eq "NULL"} {
-        error "eco1: no instance $name"
-    }
-    return $inst
+    return [find_object Inst $name]
 }
 
 proc find_net {name} {
-    set net [[ord::get_db_block] findNet $name]
-    if {$net eq "NULL"} {
-        set net [[ord::get_db_block] findNet [escaped $name]]
-    }
-    if {$net eq "NULL"} {
-        error "eco1: no net $name"
-    }
-    return $net
+    return [find_object Net $name]
 }
 
 proc eco_net {name} {

@@ -270,21 +270,13 @@ def register_port(netlist, edits):
     for bit in range(12, 16):
         buffered = edits.gate("buf", "eco1_input_reg_wdata_%d" % bit, ["reg_wdata[%d]" % bit], "reg_wdata[%d]" % bit)
         host = "%shost_wdata_q[%d]$_DFFE_PP_" % (port, bit)
-        host_qn = edits.net("eco1_host_wdata_qn_%d" % bit)
-        host_q = edits.gate("inv", "eco1_host_wdata_q_%d" % bit, [host_qn], near_host)
-        host_d = edits.gate("ao22", "eco1_host_wdata_d_%d" % bit, [host_start, buffered, host_hold, host_q], near_host)
-        edits.cell("flop", host, {"CLK": netlist.pin_net(near_host, "CLK"), "D": host_d,
-                                  "SE": netlist.pin_net(near_host, "SE"), "QN": host_qn}, near_host)
+        host_q, _ = enabled_register(netlist, edits, host, "eco1_host_wdata", bit,
+                                     (host_start, buffered, host_hold), near_host)
         host_flops.append(host)
 
         flop = "%swdata_q[%d]$_DFFE_PP_" % (port, bit)
-        data_qn = edits.net("eco1_wdata_qn_%d" % bit)
-        data_q = edits.gate("inv", "eco1_wdata_q_%d" % bit, [data_qn], near_port)
-        data_d = edits.gate("ao22", "eco1_wdata_d_%d" % bit, [take, host_q, keep, data_q], near_port)
-        edits.cell("flop", flop, {"CLK": netlist.pin_net(near_port, "CLK"), "D": data_d,
-                                  "SE": netlist.pin_net(near_port, "SE"), "QN": data_qn}, near_port)
+        data[bit], _ = enabled_register(netlist, edits, flop, "eco1_wdata", bit, (take, host_q, keep), near_port)
         data_flops.append(flop)
-        data[bit] = data_q
     for bit in range(12):
         data[bit] = q_of(port + "wdata_q[%d]" % bit, near_port)
 
@@ -311,11 +303,8 @@ def register_port(netlist, edits):
         read_flop = netlist.register(port + "read_data_q[%d]" % bit)
         beside = netlist.register("g_output[%d].u_arbiter.parked_valid[0]" % bit)
         flop = "%spass_disable_q[%d]$_SDFFE_PP0P_" % (port, bit)
-        qn = edits.net("eco1_pass_disable_qn_%d" % bit)
-        q = edits.gate("inv", "eco1_pass_disable_%d" % bit, [qn], beside)
-        d = edits.gate("ao22", "eco1_pass_disable_d_%d" % bit, [load, data[bit], keep_bits, q], beside)
-        edits.cell("flop", flop, {"CLK": netlist.pin_net(beside, "CLK"), "D": d,
-                                  "SE": netlist.pin_net(beside, "SE"), "QN": qn}, beside)
+        q, qn = enabled_register(netlist, edits, flop, "eco1_pass_disable", bit, (load, data[bit], keep_bits), beside,
+                                 q_name="eco1_pass_disable_%d" % bit)
         edits.chain(beside, [flop])
         disable[bit] = (q, qn)
 
@@ -356,6 +345,21 @@ def reset_branch(netlist, port):
                 if load.startswith(port) and load_pin == "D" and net != root:
                     return (net, None) if is_reset else (None, net)
     raise EcoError("no branch of the clk reset tree reaches the register port")
+
+
+def enabled_register(netlist, edits, flop, stem, bit, inputs, near, q_name=None):
+    """A scan flop loaded through an enable: D = load & data | keep & Q.
+
+    It takes its clock and scan enable from the register it is placed beside.
+    Returns the nets of Q and QN.
+    """
+    load, data, keep = inputs
+    qn = edits.net("%s_qn_%d" % (stem, bit))
+    q = edits.gate("inv", q_name or "%s_q_%d" % (stem, bit), [qn], near)
+    d = edits.gate("ao22", "%s_d_%d" % (stem, bit), [load, data, keep, q], near)
+    edits.cell("flop", flop, {"CLK": netlist.pin_net(near, "CLK"), "D": d,
+                              "SE": netlist.pin_net(near, "SE"), "QN": qn}, near)
+    return q, qn
 
 
 def port_buffer(netlist, port):
