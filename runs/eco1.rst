@@ -103,3 +103,92 @@ The worst setup path at SS runs through the emptying gate of arbiter 13::
 
 The gate adds 22 ps, and the two new loads on ``parked_valid[0]`` add a few
 more. This is the cause of the 28 ps lost against 1.0 at SS.
+
+Record run
+----------
+
+The testbench then gained the design review's cases and the configuration
+its goals. ``make eco1 eco1-pictures`` built the ECO on the 1.0 layout of a
+clean checkout (the record run of 962722a, ``runs/open_cases.rst``), updated
+to commit d404aab, and ``signoff run signoff/lerici_sch_eco1.toml --record``
+judged it with 8 threads. A first attempt was stopped by the machine running
+out of memory, when three sign-off runs and CI shared it, and was run again
+alone::
+
+    PASS  frozen       5 of 5 items passed
+    PASS  equiv        6 of 6 items passed, 1735 s
+    PASS  gatesim      24 of 24 items passed, 1890 s
+    PASS  drc          3 of 3 items passed, 2120 s
+    PASS  mutants      2 of 2 items passed, 2253 s
+    PASS  goals        10 of 10 items passed, 0 s
+    SIGNOFF PASS lerici_sch_eco1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+``--record`` wrote the level's 23 rows into ``runs/signoff.csv``. The layout
+is the one of the development run, figure for figure. The bits-set figures of
+the testbench are 13 idle cell times behind stale entries, 9 cycles to the
+first grant on the grant link and a grant share of 85.13% on the outputs of
+the small-list phase (goals: at least 1, at most 12, at least 80%). With
+every bit clear the bench gives the figures of release 1.0. Coverage is
+99.70% of lines and 99.09% of branches, and the mutants were caught at 100%
+and 100%.
+
+1.0 against the ECO
+-------------------
+
+==========================================  ==================  ==================  =========
+Figure                                      1.0 (15c2a57)       ECO (record run)    Change
+==========================================  ==================  ==================  =========
+setup slack func SS / TT / FF (ps)          +87.0 / +269.9 /    +59.0 / +269.1 /    -28.0 at
+                                            +329.7              +329.7              SS (1)
+setup slack shift SS / TT / FF (ps)         +689.0 / +820.8 /   +689.3 / +821.3 /   within 1
+                                            +893.2              +892.9
+hold slack func and shift SS / TT / FF      +34.4 / +23.4 /     +35.2 / +23.4 /     within 1
+(ps)                                        +14.8               +14.8
+clock latency and skew, sign-off (ps)       270.7, 18.1         270.9, 19.9         +0.2, +1.8
+insertion at SS, own script (ps)            282.5 to 301.9      282.8 to 304.1      +2.2 (2)
+insertion of the new flops at SS (ps)       --                  284.0 to 303.4      --
+static IR drop VDD                          1.907%              1.907%              0
+power on the workload (TT)                  66.87 mW            66.91 mW            +0.04
+utilization after routing                   56.49%              56.57%              +0.08 (3)
+wire length                                 799,553 um          805,469 um          +0.7%
+registers, placed cells                     10,275, 99,518      10,299, 99,750      +24, +232
+cells added, moved, removed, resized        --                  232, 0, 0, 0
+nets rerouted                               --                  493
+router violations, kit DRC, LVS             0, pass, pass       0, pass, pass
+==========================================  ==================  ==================  =========
+
+(1) The emptying gate of arbiter 13 and two more loads on its
+``parked_valid[0]`` lengthen the path from the parking to
+``follower_spoiled`` by 28 ps (First runs, Development sign-off run). Every
+other path of the arbiters keeps its 1.0 slack within 1 ps.
+
+(2) The four new ``wdata_q`` flops hang on the clock leaf of ``wdata_q[11]``,
+which also clocks ``u_request_sync``. Its latency rose by 2.2 ps, and
+``u_register_port.u_request_sync.stage1`` became the latest sink. The
+latency limit is 350 ps.
+
+(3) The 232 new cells (205 from the edits, 27 repair buffers) take
+26.3 um2, 0.08% of the core.
+
+The project's own scripts passed on the ECO database (``make eco1-checks``)::
+
+    SS       clk       10265     282.8     304.1    21.3  u_register_port.u_request_sync.stage1$_DFF_P_/CLK
+    FF       clk       10265     169.6     204.4    34.9  u_sensor/clk
+    cells_in_sensor_halo 0
+    wires_over_sensor 0
+    drop 0.24 mV (0.034%) at u_sensor (75.2320, 106.3520), limit 2.0%
+    SCAN PASS 10295 flops in 9 chains
+    FIGURE first_grant_arbiter_cycles 7
+    FIGURE sram_read_enables_per_turn 1.0000
+    FIGURE reg_reset_lost_writes 2
+
+The sensor's halo holds no new cell and no wire on M1 to M4 crosses it. The
+new flops see 284.0 to 303.4 ps of insertion at SS and 175.5 to 188.8 ps at
+FF, inside the spread of their neighbours. The SLVT share is 2.19% (1.0:
+2.15%), from the 51 fast gates of the edits. The listed register miss shows
+on the ECO as on 1.0, and the unit benches of the patched copy pass.
+
+Not run for the ECO: the release run (a plain ``make signoff`` and ``make
+handoff`` of the commit that holds these rows), which declares release 1.1.
+The hand-off views of the ECO database were built and loaded back on the
+development build (``doc/integration.rst``).
