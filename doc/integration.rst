@@ -436,8 +436,8 @@ What the chip sees change:
   netlist gives ``SCAN PASS 10295 flops in 9 chains``.
 
 Port timing of the release 1.1 views, loaded back in the trial top and timed
-as a netlist with its parasitics (the ECO build of the flow at commit
-6dab1ce, whose ECO scripts equal those of the release), differs from release
+as a netlist with its parasitics (the ECO build of commit 6dab1ce, whose
+layout the ECO level's record run reproduced figure for figure), differs from release
 1.0 by at most 0.4 ps at every port and corner but one. ``xbar_setting[0]``
 is 5.2 ps later at SS (549.1 ps against 543.9 ps through the model, 538.1 ps
 against 532.8 ps in the netlist) and 4.5 ps later at its minimum, because its
