@@ -426,7 +426,8 @@ What the chip sees change:
   read/write, 0 after a ``clk`` reset (Lerici-SCH interface specification,
   Register map and Pass disable). Write data bits 15:12 are stored by this
   register only, and ``reg_wdata[15:12]`` now have input buffers and loads.
-* With every bit clear the block behaves as release 1.0 at every port. With a
+* With every bit clear the block is specified to behave as release 1.0 at
+  every port, and the testbench gives release 1.0's figures. With a
   bit set, that output follows the rule of the parked queues alone, and its
   SRAM reads up to twice per cell time, which adds an estimated 0.57 mW per
   output to the 66.9 mW of the workload (Lerici-SCH specification, Power grid
@@ -436,12 +437,12 @@ What the chip sees change:
   netlist gives ``SCAN PASS 10295 flops in 9 chains``.
 
 Port timing of the release 1.1 views, loaded back in the trial top and timed
-as a netlist with its parasitics (the ECO build of commit 6dab1ce, whose
-layout the ECO level's record run reproduced figure for figure), differs from release
-1.0 by at most 0.4 ps at every port and corner but one. ``xbar_setting[0]``
-is 5.2 ps later at SS (549.1 ps against 543.9 ps through the model, 538.1 ps
-against 532.8 ps in the netlist) and 4.5 ps later at its minimum, because its
-route was changed by the ECO's wires. The budgets still pass at that port.
-The netlist's worst setup slack in ``func`` at SS is +49.5 ps (release 1.0:
-+78.8 ps), from the emptying gates inside the arbiters, and its hold slack is
-unchanged.
+as a netlist with its parasitics in the release run of release 1.1
+(``runs/release_1_1.rst``), differs from release 1.0's views of the same run
+by at most 0.4 ps at every port arc that the check times and every corner, but
+one. ``xbar_setting[0]`` is 5.2 ps later at SS (549.1 ps against 543.9 ps
+through the model, 538.1 ps against 532.8 ps in the netlist), 3.6 ps at TT
+and 2.7 ps at FF, and 2.3 to 4.5 ps later at its minimum, because its route was changed by the ECO's wires. The budgets
+still pass at that port. The netlist's worst setup slack in ``func`` at SS is
++49.5 ps (release 1.0: +78.8 ps), from the emptying gates inside the arbiters,
+and its hold slack is unchanged.

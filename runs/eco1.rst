@@ -188,7 +188,6 @@ FF, inside the spread of their neighbours. The SLVT share is 2.19% (1.0:
 2.15%), from the 51 fast gates of the edits. The listed register miss shows
 on the ECO as on 1.0, and the unit benches of the patched copy pass.
 
-Not run for the ECO: the release run (a plain ``make signoff`` and ``make
-handoff`` of the commit that holds these rows), which declares release 1.1.
-The hand-off views of the ECO database were built and loaded back on the
-development build (``doc/integration.rst``).
+The release run of the commit that holds these rows (69df45e), a plain
+``make signoff`` and ``make handoff`` from a clean checkout, reproduced every
+figure and ended SIGNOFF PASS on both levels (``runs/release_1_1.rst``).
