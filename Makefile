@@ -117,7 +117,7 @@ $(RESULTS_DIR)/%.odb: $(RESULTS_DIR)/%.stamp
 
 # clock tree and later stages
 -include $(FLOW_DIR)/backend.mk
--include $(FLOW_DIR)/eco1.mk
+-include $(FLOW_DIR)/functional_eco.mk
 
 # a script of one's own in the flow's setting, for a look at a stage
 run-script:

@@ -234,28 +234,26 @@ backend-checks-fail:
 
 # full rebuild and sign-off
 # Every result is built again from the sources. Sign-off and each own check run even when
-# an earlier one fails, and the target fails at the end if any of them did.
-# The ECO level is built on the 1.0 database and judged after the 1.0 level.
+# an earlier one fails, and the target fails at the end if any of them did. Each ECO level
+# is built on the database of the level before it and judged after that level. The
+# recipe calls make by its command name, so that make -n prints it and runs nothing.
 ECO1_CHECK_VARS = FINAL_DIR=$(ECO1_FINAL) SIGNOFF_OUT=build/signoff/$(DESIGN_NAME)_eco1 \
     SIM_RTL_FILES="$(ECO1_RTL_FILES)" BENCH_DIR=$(ECO1_SOURCES)/tb UNIT_DIR=$(ECO1_SOURCES)/tests/unit SIM_LOG_DIR=build/sim/eco1 \
     CLOCK_TREE_SHOW="--show '*pass_disable_q*' '*u_register_port.wdata_q*1[2-5]*'"
-# own checks of the routed ECO database, in a make of their own so that the
-# patched copy's file list is read once it exists
-eco1-checks:
-	$(MAKE) -k $(ECO1_CHECK_VARS) backend-checks scan-shift four-state unit-bench first-grant read-enables register-reset-case
+SUBMAKE = $(MAKE_COMMAND)
 
 signoff:
 	rm -rf $(RESULTS_DIR) $(ECO1_DIR)
-	$(MAKE) gds layout-picture small-picture overview-picture
-	$(MAKE) eco1 eco1-pictures
+	$(SUBMAKE) gds layout-picture small-picture overview-picture
+	$(SUBMAKE) eco1 eco1-pictures
 	status=0; \
 	signoff run signoff/$(DESIGN_NAME).toml $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) -k backend-checks scan-shift four-state unit-bench first-grant read-enables register-reset-case || status=1; \
+	$(SUBMAKE) -k backend-checks scan-shift four-state unit-bench first-grant read-enables register-reset-case || status=1; \
 	signoff run signoff/$(DESIGN_NAME)_eco1.toml $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) eco1-checks || status=1; \
+	$(SUBMAKE) eco1-checks || status=1; \
 	exit $$status
 
 -include $(TOOLS_DIR)/backend.mk
 
 .PHONY: cts route eco finish gds handoff handoff-check handoff-check-fails layout-picture small-picture bumps check-clock-tree check-layout check-vdda \
-    check-bumps backend-checks backend-checks-fail eco1-checks signoff
+    check-bumps backend-checks backend-checks-fail signoff

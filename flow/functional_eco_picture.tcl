@@ -9,9 +9,10 @@ gui::set_display_controls "Instances/Physical/*" visible false
 gui::set_display_controls "Nets/*" visible false
 gui::set_display_controls "Misc/Instances/Names" visible false
 gui::set_display_controls "Instances/StdCells/*" visible false
-select -type Inst -name "eco1_*" -highlight 0
-select -type Inst -name "*pass_disable_q*" -highlight 1
-select -type Inst -name "*wdata_q\\\[1\[2-5\]\\\]*" -highlight 1
+select -type Inst -name "$::env(ECO_NAME)_*" -highlight 0
+foreach pattern $::env(ECO_PICTURE_FLOPS) {
+    select -type Inst -name $pattern -highlight 1
+}
 
 foreach inst [$block getInsts] {
     set master [$inst getMaster]

@@ -10,7 +10,7 @@ proc find_object {kind name} {
         set object [[ord::get_db_block] find$kind [escaped $name]]
     }
     if {$object eq "NULL"} {
-        error "eco1: no [string tolower $kind] $name"
+        error "$::env(ECO_NAME): no [string tolower $kind] $name"
     }
     return $object
 }
@@ -23,6 +23,15 @@ proc find_net {name} {
     return [find_object Net $name]
 }
 
+# The repair of an earlier ECO leaves its start cells and nets dont_touch in the
+# database, so each object that the edits change is released first.
+proc eco_release {object} {
+    if {[$object isDoNotTouch]} {
+        $object setDoNotTouch 0
+    }
+    return $object
+}
+
 proc eco_net {name} {
     odb::dbNet_create [ord::get_db_block] $name
 }
@@ -30,15 +39,15 @@ proc eco_net {name} {
 proc eco_cell {master name pins near} {
     set cell [[ord::get_db] findMaster $master]
     if {$cell eq "NULL"} {
-        error "eco1: no master $master"
+        error "$::env(ECO_NAME): no master $master"
     }
     set inst [odb::dbInst_create [ord::get_db_block] $cell [escaped $name]]
     foreach {pin net} $pins {
         set term [$inst findITerm $pin]
         if {$term eq "NULL"} {
-            error "eco1: $master has no pin $pin"
+            error "$::env(ECO_NAME): $master has no pin $pin"
         }
-        set target [find_net $net]
+        set target [eco_release [find_net $net]]
         $term connect $target
         lappend ::touched_nets $target
     }
@@ -46,12 +55,12 @@ proc eco_cell {master name pins near} {
 }
 
 proc eco_move {name pin net} {
-    set term [[find_inst $name] findITerm $pin]
+    set term [[eco_release [find_inst $name]] findITerm $pin]
     if {[$term getNet] ne "NULL"} {
-        lappend ::touched_nets [$term getNet]
+        lappend ::touched_nets [eco_release [$term getNet]]
     }
     $term disconnect
-    set target [find_net $net]
+    set target [eco_release [find_net $net]]
     $term connect $target
     lappend ::touched_nets $target
 }
@@ -78,9 +87,10 @@ proc scan_successor {net} {
 proc eco_chain {after flops} {
     set successor [scan_successor [[[find_inst $after] findITerm QN] getNet]]
     if {$successor eq "NULL"} {
-        error "eco1: $after has no scan successor"
+        error "$::env(ECO_NAME): $after has no scan successor"
     }
-    set link [$successor getNet]
+    eco_release [$successor getInst]
+    set link [eco_release [$successor getNet]]
     $successor disconnect
     foreach name $flops {
         set inst [find_inst $name]
@@ -90,7 +100,7 @@ proc eco_chain {after flops} {
     }
     $successor connect $link
     lappend ::touched_nets $link
-    puts "eco1: [llength $flops] registers chained after $after"
+    puts "$::env(ECO_NAME): [llength $flops] registers chained after $after"
 }
 
 # legalisation of the new and the repair cells alone
@@ -107,7 +117,7 @@ proc eco_restore_places {} {
     set restored 0
     foreach inst $::start_cells {
         if {[$inst getLocation] ne $::start_places($inst)} {
-            puts "eco1: [$inst getName] put back from [$inst getLocation] to $::start_places($inst)"
+            puts "$::env(ECO_NAME): [$inst getName] put back from [$inst getLocation] to $::start_places($inst)"
             $inst setLocation {*}$::start_places($inst)
             incr restored
         }
@@ -128,13 +138,13 @@ proc eco_legalise {} {
     foreach inst $::start_cells {
         lassign $place($inst) location status
         if {[$inst getLocation] ne $location} {
-            puts "eco1: [$inst getName] moved from $location to [$inst getLocation]"
+            puts "$::env(ECO_NAME): [$inst getName] moved from $location to [$inst getLocation]"
             incr moved
         }
         $inst setPlacementStatus $status
     }
     if {$moved > 0} {
-        error "eco1: legalisation moved $moved cells of the start database"
+        error "$::env(ECO_NAME): legalisation moved $moved cells of the start database"
     }
     check_placement -verbose
     connect_supplies
@@ -163,15 +173,15 @@ proc eco_route {} {
         }
     }
     set ::rerouted_nets [llength $nets]
-    puts "eco1: $::rerouted_nets nets rerouted"
+    puts "$::env(ECO_NAME): $::rerouted_nets nets rerouted"
     global_route -end_incremental
-    detailed_route -output_drc $::env(RESULTS_DIR)/eco1_drc.rpt \
+    detailed_route -output_drc $::env(RESULTS_DIR)/$::env(ECO_NAME)_drc.rpt \
         -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
         -top_routing_layer $::env(MAX_ROUTING_LAYER) \
         -droute_end_iter $::env(DETAILED_ROUTE_ITERATIONS) \
         -verbose 1
-    set report [open $::env(RESULTS_DIR)/eco1_drc.rpt]
-    puts "eco1: [regexp -all -line {^\s*violation type} [read $report]] router violations"
+    set report [open $::env(RESULTS_DIR)/$::env(ECO_NAME)_drc.rpt]
+    puts "$::env(ECO_NAME): [regexp -all -line {^\s*violation type} [read $report]] router violations"
     close $report
 }
 

@@ -1,12 +1,12 @@
 source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/corners.tcl
-source $::env(FLOW_DIR)/eco1_procs.tcl
+source $::env(FLOW_DIR)/functional_eco_procs.tcl
 set ::clock_tree_built 1
-load_corners eco1_route
+load_corners $::env(ECO_NAME)_route
 set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 
-# cells of 1.0, as the start database holds them
+# cells of the start database, as it holds them
 set start [dict create]
 foreach name [split [string trim [read [open $::env(ECO_START_CELLS)]]] "\n"] {
     dict set start $name 1
@@ -22,17 +22,17 @@ eco_keep_places
 
 # timing on extracted wires
 extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/eco1_route.spef
-read_spef $::env(RESULTS_DIR)/eco1_route.spef
+write_spef $::env(RESULTS_DIR)/$::env(ECO_NAME)_route.spef
+read_spef $::env(RESULTS_DIR)/$::env(ECO_NAME)_route.spef
 report_corners "edited and routed"
 set setup_slack [sta::worst_slack_cmd max]
 set hold_slack [sta::worst_slack_cmd min]
 set slew_misses [sta::max_slew_violation_count]
 set capacitance_misses [sta::max_capacitance_violation_count]
-puts "eco1: setup $setup_slack, hold $hold_slack, slew $slew_misses, capacitance $capacitance_misses"
+puts "$::env(ECO_NAME): setup $setup_slack, hold $hold_slack, slew $slew_misses, capacitance $capacitance_misses"
 
 # repair of the paths through new cells
-# The cells and nets of 1.0 are held, so only new nets get buffers and only new
+# The cells and nets of the start database are held, so only new nets get buffers and only new
 # cells change size.
 set hold_floor [expr {$::env(ECO_HOLD_FLOOR) * 1e-12}]
 set ::touched_nets {}
@@ -61,7 +61,7 @@ if {$setup_slack < 0 || $hold_slack < $hold_floor || $slew_misses > 0 || $capaci
     eco_legalise
     eco_route
 } else {
-    puts "eco1: nothing to repair"
+    puts "$::env(ECO_NAME): nothing to repair"
     set ::rerouted_nets 0
 }
 
@@ -69,7 +69,7 @@ if {$setup_slack < 0 || $hold_slack < $hold_floor || $slew_misses > 0 || $capaci
 # The database and DEF are written ahead of extraction, which drops the router's patches.
 filler_placement $::env(FILL_CELLS)
 if {[eco_restore_places] > 0} {
-    error "eco1: filler placement moved cells of the start database"
+    error "$::env(ECO_NAME): filler placement moved cells of the start database"
 }
 check_placement
 connect_supplies

@@ -1,9 +1,9 @@
 source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/corners.tcl
-source $::env(FLOW_DIR)/eco1_procs.tcl
+source $::env(FLOW_DIR)/functional_eco_procs.tcl
 set ::clock_tree_built 1
 
-# the routed 1.0 database
+# the routed start database
 define_corners slow fast
 foreach lib $::env(LIB_FILES) {
     read_liberty -corner slow $lib
@@ -39,10 +39,10 @@ eco_keep_places
 remove_fillers
 global_route -start_incremental
 source $::env(ECO_EDITS)
-puts "eco1: [llength $::new_cells] cells added"
+puts "$::env(ECO_NAME): [llength $::new_cells] cells added"
 
 # new cells beside the cell or pin that they serve
-# Every cell of 1.0 is locked, so legalisation moves only the new ones.
+# Every cell of the start database is locked, so legalisation moves only the new ones.
 foreach entry $::new_cells {
     lassign $entry inst near
     set anchor [$block findInst [escaped $near]]
@@ -51,7 +51,7 @@ foreach entry $::new_cells {
     } else {
         set pin [$block findBTerm $near]
         if {$pin eq "NULL"} {
-            error "eco1: nothing named $near to place beside"
+            error "$::env(ECO_NAME): nothing named $near to place beside"
         }
         set box [$pin getBBox]
         set x [expr {max([$box xMin], [dbu 2])}]
@@ -63,4 +63,4 @@ foreach entry $::new_cells {
 eco_legalise
 
 eco_route
-save_stage eco1_route
+save_stage $::env(ECO_NAME)_route

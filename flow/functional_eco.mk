@@ -1,0 +1,159 @@
+# functional ECOs on a routed database
+# Each level is made by the same rules: a patched copy of the sources, its resynthesis, edits
+# found on the start database's netlist, then placement, routing and repair of the edits alone.
+# Every stage reruns only when the content of what it reads has changed.
+ECO_COPIED = $(RTL_FILE_LIST) $(RTL_FILES) tb/lerici_sch_tb.sv tb/first_grant_check.sv tb/read_enable_count.sv \
+    $(wildcard tests/unit/*.sv)
+ECO_STAGE_FILES = $(FLOW_DIR)/functional_eco.tcl $(FLOW_DIR)/functional_eco_procs.tcl $(BACKEND_FILES)
+
+# $(1) level, $(2) prefix of its variables, $(3) results folder of the start database,
+# $(4) patches in the order applied, $(5) script that writes the edits
+define functional_eco
+$(2)_DIR = build/$(1)
+$(2)_SOURCES = $$($(2)_DIR)/src
+$(2)_PATCHES = $(4)
+$(2)_RESYNTH = $$($(2)_DIR)/resynth
+$(2)_FINAL = $$($(2)_DIR)/final
+$(2)_START = $(3)/finish.odb
+$(2)_NETLIST = $(3)/final/$$(DESIGN_NAME).v
+$(2)_EDITS = $$($(2)_DIR)/edits.tcl
+$(2)_GDS = $$($(2)_FINAL)/$$(DESIGN_NAME).gds
+$(2)_DEF = $$($(2)_FINAL)/$$(DESIGN_NAME).def
+$(2)_VERILOG = $$($(2)_FINAL)/$$(DESIGN_NAME).v
+
+# patched copy of the sources
+# The file list of the copy names the copied files, since synthesis would otherwise
+# find the originals under the same relative names.
+$$($(2)_DIR)/sources.stamp: FORCE
+	@mkdir -p $$(@D)
+	$$(call stamp,$$($(2)_PATCHES) $$(ECO_COPIED),)
+
+$$($(2)_SOURCES)/stamp: $$($(2)_DIR)/sources.stamp
+	rm -rf $$($(2)_SOURCES) && mkdir -p $$($(2)_SOURCES)
+	cp --parents $$(ECO_COPIED) $$($(2)_SOURCES)
+	for patch in $$($(2)_PATCHES); do patch -d $$($(2)_SOURCES) -p1 --no-backup-if-mismatch -s < $$$$patch || exit 1; done
+	sed 's|^rtl/|$$($(2)_SOURCES)/rtl/|' $$(RTL_FILE_LIST) > $$($(2)_SOURCES)/$$(RTL_FILE_LIST)
+	touch $$@
+
+$(1)-sources: $$($(2)_SOURCES)/stamp
+
+# RTL of the patched copy for the own simulations, read once the copy exists
+$(2)_RTL_FILES = $$(shell sed -e 's|//.*||' -e 's|\#.*||' $$($(2)_SOURCES)/$$(RTL_FILE_LIST) 2>/dev/null)
+
+# resynthesis of the patched RTL, which equivalence compares with the ECO netlist
+$(1)-synth: $$($(2)_SOURCES)/stamp
+	$$(MAKE) RESULTS_DIR=$$($(2)_RESYNTH) RTL_FILE_LIST=$$($(2)_SOURCES)/$$(RTL_FILE_LIST) synth
+
+# unit benches of the patched copy, in a make of their own that reads its file list
+$(1)-unit-bench: $$($(2)_SOURCES)/stamp
+	$$(MAKE) unit-bench SIM_RTL_FILES="$$($(2)_RTL_FILES)" UNIT_DIR=$$($(2)_SOURCES)/tests/unit SIM_LOG_DIR=build/sim/$(1)
+
+# edits found on the routed netlist of the start database
+$$($(2)_DIR)/edits.stamp: FORCE | $$($(2)_START)
+	@mkdir -p $$(@D)
+	$$(call stamp,$(3)/finish.stamp $(5) $$(SCRIPTS_DIR)/eco1_edits.py,LIB_FILES)
+
+$$($(2)_EDITS): $$($(2)_DIR)/edits.stamp
+	python3 $(5) --netlist $$($(2)_NETLIST) --liberty $$(LIB_FILES) \
+	    --output $$@.new --report $$($(2)_DIR)/edits.txt
+	mv $$@.new $$@
+
+# edits placed and routed, then repaired and filled
+$(2)_ENV = RESULTS_DIR=$$($(2)_DIR) ECO_NAME=$(1) ECO_START=$$($(2)_START) ECO_EDITS=$$($(2)_EDITS) \
+    ECO_START_CELLS=$$($(2)_DIR)/start_cells.txt
+$$($(2)_DIR)/$(1)_route.stamp: FORCE | $$($(2)_EDITS)
+	$$(call stamp,$(3)/finish.stamp $$($(2)_DIR)/edits.stamp $$($(2)_EDITS) $$(ECO_STAGE_FILES),$$(ECO_VARS))
+
+$$($(2)_DIR)/$(1)_route.odb: $$($(2)_DIR)/$(1)_route.stamp
+	@start=$$$$(date +%s); \
+	$$($(2)_ENV) $$(PNR_RUN) $$($(2)_DIR)/$(1)_route.log $$(FLOW_DIR)/functional_eco.tcl > /dev/null \
+	    || { tail -20 $$($(2)_DIR)/$(1)_route.log; exit 1; }; \
+	echo "$(1) route $$$$(( $$$$(date +%s) - start )) s" | tee -a $$($(2)_DIR)/times.txt
+
+$$($(2)_DIR)/finish.stamp: FORCE | $$($(2)_DIR)/$(1)_route.odb
+	$$(call stamp,$$($(2)_DIR)/$(1)_route.stamp $$(FLOW_DIR)/functional_eco_repair.tcl,)
+
+$$($(2)_DIR)/finish.odb: $$($(2)_DIR)/finish.stamp
+	@start=$$$$(date +%s); \
+	$$($(2)_ENV) $$(PNR_RUN) $$($(2)_DIR)/$(1).log $$(FLOW_DIR)/functional_eco_repair.tcl > /dev/null \
+	    || { tail -20 $$($(2)_DIR)/$(1).log; exit 1; }; \
+	echo "$(1) repair $$$$(( $$$$(date +%s) - start )) s" | tee -a $$($(2)_DIR)/times.txt
+
+$$($(2)_DIR)/gds.stamp: FORCE | $$($(2)_DIR)/finish.odb
+	$$(call stamp,$$($(2)_DIR)/finish.stamp $$(SCRIPTS_DIR)/merge_gds.py,GDS_FILES)
+
+$$($(2)_GDS): $$($(2)_DIR)/gds.stamp
+	$$(PYTHON_EXE) $$(SCRIPTS_DIR)/merge_gds.py --def $$($(2)_DEF) --lyt $$(KLAYOUT_TECH) --lef $$(LEF_FILES) \
+	    --gds $$(GDS_FILES) --allow-empty '$$(GDS_ALLOW_EMPTY)' --top $$(DESIGN_NAME) --output $$@ \
+	    > $$($(2)_DIR)/gds.log 2>&1 || { tail -5 $$($(2)_DIR)/gds.log; exit 1; }
+
+$(1): $$($(2)_GDS) $(1)-synth
+
+# hand-off views of the ECO database, by the scripts of the 1.0 views
+$(2)_HANDOFF = $$($(2)_DIR)/handoff
+$(2)_HANDOFF_RUN = RESULTS_DIR=$$($(2)_DIR) HANDOFF_DIR=$$($(2)_HANDOFF) $$(PNR_RUN)
+$(2)_HANDOFF_VIEWS = $$($(2)_HANDOFF)/$$(DESIGN_NAME).gds $$($(2)_HANDOFF)/$$(DESIGN_NAME).lef \
+    $$(foreach corner,$$(HANDOFF_CORNERS),$$($(2)_HANDOFF)/$$(DESIGN_NAME)_$$(corner).lib) \
+    $$($(2)_HANDOFF)/$$(DESIGN_NAME)_shift.sdc
+
+$$($(2)_HANDOFF)/$$(DESIGN_NAME).lef: $$($(2)_DIR)/finish.odb $$(FLOW_DIR)/handoff.tcl $$(FLOW_DIR)/common.tcl
+	@mkdir -p $$(@D)
+	$$($(2)_HANDOFF_RUN) $$(@D)/layout.log $$(FLOW_DIR)/handoff.tcl > /dev/null || { tail -20 $$(@D)/layout.log; exit 1; }
+	@for view in $$(DESIGN_NAME).v $$(DESIGN_NAME).spef $$(DESIGN_NAME)_func.sdc; do \
+	    test -s $$(@D)/$$$$view || { echo "$$(@D)/$$$$view was not written"; exit 1; }; done
+
+$$($(2)_HANDOFF)/$$(DESIGN_NAME)_%.lib: $$($(2)_DIR)/finish.odb $$(FLOW_DIR)/handoff.tcl $$(FLOW_DIR)/common.tcl $$(HANDOFF_SDC)
+	@mkdir -p $$(@D)
+	HANDOFF_CORNER=$$* LIB_FILES="$$(HANDOFF_LIB_FILES_$$*)" SDC_FILE=$$(HANDOFF_SDC) \
+	    $$($(2)_HANDOFF_RUN) $$(@D)/$$*.log $$(FLOW_DIR)/handoff.tcl > /dev/null || { tail -20 $$(@D)/$$*.log; exit 1; }
+
+$$($(2)_HANDOFF)/$$(DESIGN_NAME)_shift.sdc: $$($(2)_DIR)/finish.odb $$(FLOW_DIR)/handoff.tcl $$(FLOW_DIR)/common.tcl constraints/shift.sdc
+	@mkdir -p $$(@D)
+	HANDOFF_MODE=shift SDC_FILE=constraints/shift.sdc \
+	    $$($(2)_HANDOFF_RUN) $$(@D)/shift.log $$(FLOW_DIR)/handoff.tcl > /dev/null || { tail -20 $$(@D)/shift.log; exit 1; }
+
+$$($(2)_HANDOFF)/$$(DESIGN_NAME).gds: $$($(2)_GDS)
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+$(1)-handoff: $$($(2)_HANDOFF_VIEWS)
+
+handoff: $(1)-handoff
+
+# the ECO views loaded back by the checks of the 1.0 views, which must not
+# rebuild them from the 1.0 database
+$(1)-handoff-check: $$($(2)_HANDOFF_VIEWS)
+	$$(MAKE) HANDOFF_DIR=$$($(2)_HANDOFF) -o $$(RESULTS_DIR)/finish.odb -o $$(HANDOFF_SDC) -o $$(FINAL_GDS) handoff-check
+
+# the ECO's cells highlighted over the macros, reduced to a small file
+$(2)_CELLS_PICTURE = $$($(2)_FINAL)/$$(DESIGN_NAME)_$(1)_cells.png
+$(1)-cells-picture: $$($(2)_CELLS_PICTURE)
+$$($(2)_CELLS_PICTURE): $$($(2)_DIR)/finish.odb $$(FLOW_DIR)/functional_eco_picture.tcl
+	DEF_FILE=$$($(2)_DEF) PICTURE=$$($(2)_DIR)/cells_full.png PICTURE_RESOLUTION=0.15 \
+	    ECO_NAME=$(1) ECO_PICTURE_FLOPS='$$($(2)_PICTURE_FLOPS)' \
+	    QT_QPA_PLATFORM=offscreen openroad -gui -exit -no_splash -no_init $$(FLOW_DIR)/functional_eco_picture.tcl \
+	    > $$($(2)_DIR)/cells_picture.log 2>&1
+	@test -s $$($(2)_DIR)/cells_full.png || { tail -5 $$($(2)_DIR)/cells_picture.log; exit 1; }
+	convert $$($(2)_DIR)/cells_full.png -resize 40% -colors 48 $$@
+
+# routed ECO layout, small picture without the supply straps
+$(2)_PICTURE = $$($(2)_FINAL)/$$(DESIGN_NAME)_small.png
+$(1)-pictures: $$($(2)_PICTURE) $$($(2)_CELLS_PICTURE)
+$$($(2)_PICTURE): $$($(2)_DIR)/finish.odb $$(FLOW_DIR)/layout_picture.tcl
+	DEF_FILE=$$($(2)_DEF) PICTURE=$$@ PICTURE_RESOLUTION=0.6 PICTURE_HIDDEN_LAYERS="M8 M9" \
+	    $$(PICTURE_RUN) > $$($(2)_DIR)/small_picture.log 2>&1
+	@test -s $$@ || { tail -5 $$($(2)_DIR)/small_picture.log; exit 1; }
+
+# own checks of the routed ECO database, in a make of their own so that the
+# patched copy's file list is read once it exists
+$(1)-checks:
+	$$(MAKE) -k $$($(2)_CHECK_VARS) $$($(2)_OWN_CHECKS)
+
+.PHONY: $(1) $(1)-sources $(1)-synth $(1)-unit-bench $(1)-handoff $(1)-handoff-check $(1)-cells-picture \
+    $(1)-pictures $(1)-checks
+endef
+
+# release 1.1: the pass-disable register, on the routed 1.0 database
+ECO1_PICTURE_FLOPS = *pass_disable_q* {*wdata_q\[1[2-5]\]*}
+ECO1_OWN_CHECKS = backend-checks scan-shift four-state unit-bench first-grant read-enables register-reset-case
+$(eval $(call functional_eco,eco1,ECO1,$(RESULTS_DIR),$(sort $(wildcard eco/eco1/*.patch)),$(SCRIPTS_DIR)/eco1_edits.py))
