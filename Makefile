@@ -160,12 +160,13 @@ ci:
 ci-function:
 	signoff run signoff/$(DESIGN_NAME).toml --only lock,design,bench,coverage,mutants --out build/signoff_ci
 	$(MAKE) unit-bench first-grant first-grant-fails read-enables read-enables-fails register-reset-case
-	$(MAKE) eco1-unit-bench
+	$(MAKE) eco1-unit-bench eco2-unit-bench
 
-# the ECO level's lock, design and bench on the patched copy
+# the ECO levels' lock, design and bench on their patched copies
 ci-eco:
-	$(MAKE) eco1-sources
+	$(MAKE) eco1-sources eco2-sources
 	signoff run signoff/$(DESIGN_NAME)_eco1.toml --only lock,design,bench --out build/signoff_ci_eco1
+	signoff run signoff/$(DESIGN_NAME)_eco2.toml --only lock,design,bench --out build/signoff_ci_eco2
 
 ci-layout:
 	$(MAKE) repair

@@ -240,20 +240,42 @@ backend-checks-fail:
 ECO1_CHECK_VARS = FINAL_DIR=$(ECO1_FINAL) SIGNOFF_OUT=build/signoff/$(DESIGN_NAME)_eco1 \
     SIM_RTL_FILES="$(ECO1_RTL_FILES)" BENCH_DIR=$(ECO1_SOURCES)/tb UNIT_DIR=$(ECO1_SOURCES)/tests/unit SIM_LOG_DIR=build/sim/eco1 \
     CLOCK_TREE_SHOW="--show '*pass_disable_q*' '*u_register_port.wdata_q*1[2-5]*'"
+ECO2_CHECK_VARS = FINAL_DIR=$(ECO2_FINAL) SIGNOFF_OUT=build/signoff/$(DESIGN_NAME)_eco2 \
+    SIM_RTL_FILES="$(ECO2_RTL_FILES)" BENCH_DIR=$(ECO2_SOURCES)/tb UNIT_DIR=$(ECO2_SOURCES)/tests/unit SIM_LOG_DIR=build/sim/eco2 \
+    CLOCK_TREE_SHOW="--show '*cut_off_q*' '*u_register_port.state_q*' '*u_register_port.done_level_q*'"
 SUBMAKE = $(MAKE_COMMAND)
 
 signoff:
-	rm -rf $(RESULTS_DIR) $(ECO1_DIR)
+	rm -rf $(RESULTS_DIR) $(ECO1_DIR) $(ECO2_DIR)
+	status=0; \
+	$(SUBMAKE) signoff-base || status=1; \
+	$(SUBMAKE) signoff-eco1 || status=1; \
+	$(SUBMAKE) signoff-eco2 || status=1; \
+	exit $$status
+
+# one level at a time, from what the build folder holds
+signoff-base:
 	$(SUBMAKE) gds layout-picture small-picture overview-picture
-	$(SUBMAKE) eco1 eco1-pictures
 	status=0; \
 	signoff run signoff/$(DESIGN_NAME).toml $(SIGNOFF_ARGS) || status=1; \
 	$(SUBMAKE) -k backend-checks scan-shift four-state unit-bench first-grant read-enables register-reset-case || status=1; \
+	exit $$status
+
+signoff-eco1:
+	$(SUBMAKE) eco1 eco1-pictures
+	status=0; \
 	signoff run signoff/$(DESIGN_NAME)_eco1.toml $(SIGNOFF_ARGS) || status=1; \
 	$(SUBMAKE) eco1-checks || status=1; \
+	exit $$status
+
+signoff-eco2:
+	$(SUBMAKE) eco2 eco2-pictures
+	status=0; \
+	signoff run signoff/$(DESIGN_NAME)_eco2.toml $(SIGNOFF_ARGS) $(ECO2_SIGNOFF_ARGS) || status=1; \
+	$(SUBMAKE) eco2-checks || status=1; \
 	exit $$status
 
 -include $(TOOLS_DIR)/backend.mk
 
 .PHONY: cts route eco finish gds handoff handoff-check handoff-check-fails layout-picture small-picture bumps check-clock-tree check-layout check-vdda \
-    check-bumps backend-checks backend-checks-fail signoff
+    check-bumps backend-checks backend-checks-fail signoff signoff-base signoff-eco1 signoff-eco2

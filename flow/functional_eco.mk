@@ -157,3 +157,8 @@ endef
 ECO1_PICTURE_FLOPS = *pass_disable_q* {*wdata_q\[1[2-5]\]*}
 ECO1_OWN_CHECKS = backend-checks scan-shift four-state unit-bench first-grant read-enables register-reset-case
 $(eval $(call functional_eco,eco1,ECO1,$(RESULTS_DIR),$(sort $(wildcard eco/eco1/*.patch)),$(SCRIPTS_DIR)/eco1_edits.py))
+
+# release 1.2: the register write after a reg_clk reset, on the routed 1.1 database
+ECO2_PICTURE_FLOPS = *cut_off_q*
+ECO2_OWN_CHECKS = backend-checks scan-shift four-state unit-bench first-grant read-enables
+$(eval $(call functional_eco,eco2,ECO2,$(ECO1_DIR),$(sort $(wildcard eco/eco1/*.patch)) $(sort $(wildcard eco/eco2/*.patch)),$(SCRIPTS_DIR)/eco2_edits.py))
