@@ -446,3 +446,15 @@ and 2.7 ps at FF, and 2.3 to 4.5 ps later at its minimum, because its route was 
 still pass at that port. The netlist's worst setup slack in ``func`` at SS is
 +49.5 ps (release 1.0: +78.8 ps), from the emptying gates inside the arbiters,
 and its hold slack is unchanged.
+
+Known faults of releases 1.0 and 1.1
+------------------------------------
+
+In releases 1.0 and 1.1, when a ``reg_rst_n`` reset cuts off a quantum or
+status access that waits for its arbiter, for example during a list rebuild,
+that access completes after the host has presented its next access, and the
+block acknowledges the next access with the read data of the cut-off one and
+never performs it. A host on a chip with these releases must therefore make its
+first access after ``reg_rst_n`` a read without side effects, such as of the
+sensor status at 0x801, and discard its data. Release 1.2 removes the fault
+(Lerici-SCH specification, Cut-off accesses).

@@ -278,8 +278,9 @@ drops ``reg_ack``. The host may start the next access once ``reg_ack`` is low.
 The number of ``reg_clk`` cycles between steps 2 and 3 is not fixed. It
 includes the synchronization into the ``clk`` domain and back and a wait for a
 free SRAM slot, and an access waits, with ``reg_ack`` low, while the ``clk``
-domain is in reset or initializing. On a write, ``reg_rdata`` carries no defined
-value.
+domain is in reset or initializing, and after a ``reg_clk`` reset until an
+access that the reset cut off has completed (see Resets). On a write,
+``reg_rdata`` carries no defined value.
 
 Register map
 ~~~~~~~~~~~~
@@ -434,7 +435,10 @@ cannot place that edge can rely on the following: the new value governs every
 cell time that starts after ``reg_ack`` rises, and the old one every cell time
 that ended before ``reg_req`` was sampled. Two writes to the register land at
 least five ``reg_clk`` periods apart, more than 40 ``clk`` cycles, so a test
-can change a bit at most once in ten cell times. A test that controls both
+can change a bit at most once in ten cell times. Across a ``reg_rst_n`` reset
+that cuts off the first write's handshake, the second lands at least two
+``reg_clk`` periods less three ``clk`` cycles after it, more than three cell
+times. A test that controls both
 clocks can place the edge in a chosen cell phase, and the outcomes are then
 these:
 
@@ -497,13 +501,12 @@ Each clock domain can be reset alone.
        initialization has ended
      - unchanged
    * - register port
-     - an access that has not been acknowledged waits and is performed after the
-       initialization (a write possibly a second time), one already acknowledged
-       completes
-     - ``reg_ack`` falls on the first ``reg_clk`` edge. An access not yet
-       acknowledged is either performed before the ``reg_clk`` domain leaves
-       the reset or never, except an arbiter access already waiting for a
-       slot, which completes
+     - an access in flight waits with ``reg_ack`` low and is performed again
+       after the initialization, unless its done level had already crossed
+       (see Register accesses across a reset)
+     - ``reg_ack`` falls on the first ``reg_clk`` edge, and an access in flight
+       completes without being acknowledged (see Register accesses across a
+       reset)
    * - state
      - every list empty, every quantum and credit 1, counters, last error
        addresses, masks, sensor control and pass disable 0
@@ -515,17 +518,112 @@ cycle waits for the initialization, since ``req_ready`` and ``reg_ack`` stay
 low until it ends. After ``reg_rst_n`` is released, an access presented in the
 first ``reg_clk`` cycle is performed once and acknowledged normally, after any
 access that was cut off by the reset, so a read of a register returns the
-value of the later write. Note that releases 1.0 and 1.1 break this rule in
-one case. When the cut-off access is a quantum or status access that waits for
-the end of a list rebuild, the next access is acknowledged when the cut-off
-access completes and is not performed, and a read returns the data of the
-cut-off access.
+value of the later write.
 
 After a reset of the ``clk`` domain every list is empty. The input-port blocks
 share ``rst_n`` with this block, and each must send a non-empty message for
 every queue that is non-empty when ``req_ready`` first rises after the reset.
 Without that, a backlogged queue would never be granted again, since an
 input-port block reports only changes.
+
+Register accesses across a reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ``reg_clk`` side is held in reset on every ``reg_clk`` edge while
+``reg_rst_n`` is low and on the first two edges after it rises. A pulse that
+contains no edge therefore still resets it on two edges, called E1 and E2
+below, and the next access can start on E3. The outcomes below hold only when
+at least three ``clk`` edges fall between any two successive ``reg_clk``
+edges, not counting an edge so close to a change of a synchronized level that
+its synchronizer flop may take either value, and the initialization after
+``rst_n`` lasts at least three ``reg_clk`` periods (Lerici-SCH specification,
+Cut-off accesses). The specified clocks give eight or nine edges and about 15
+periods.
+
+The table gives what the host sees of the access in flight when a reset takes
+effect, by the state of the ``clk`` side of the register port, and of the next
+access. An arbiter access is a quantum access, a status read (0x810 to 0x85F)
+or a diagnostic mask write. Every other access, to sensor control, sensor
+status or pass disable or an ignored write, is a local register access.
+``reg_rdata`` has a meaning only for a read and only while ``reg_ack`` is
+high. Both resets together means that each is asserted while the other is.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - Access in flight
+     - ``rst_n``
+     - ``reg_rst_n``
+     - both
+   * - none (``IDLE``)
+     - Nothing is cut off.
+     - Nothing is cut off. A ``reg_req`` that is not yet sampled starts no
+       access. A started access reaches ``DECODE`` within four ``clk``
+       cycles, before the first reset edge, unless it waits behind an access
+       cut off by an earlier reset (see the second-reset row).
+     - Nothing is cut off.
+   * - ``DECODE`` or ``WAIT_ARBITER``, for a slot or for a list rebuild
+     - ``reg_ack`` stays low. The access is taken again after the
+       initialization, performed once and acknowledged, and a read returns
+       the value after the reset. A write may also have been made before the
+       reset, which undoes it.
+     - The access is never acknowledged and is performed once. A local
+       register write is made on the edge that ends ``DECODE``, and an arbiter
+       access in its slot, which during a list rebuild can come up to 129
+       ``clk`` cycles later, after the reset has ended.
+     - The access is never acknowledged and is not performed after the
+       ``clk`` reset. A write made before it is undone by the reset.
+   * - ``DONE``, ``reg_ack`` not yet high
+     - If a ``reg_clk`` edge has taken the done level before the reset clears
+       it, ``reg_ack`` rises on one of the first three ``reg_clk`` edges
+       after ``rst_n`` falls, with the data read before the reset. The access
+       is not performed again, and a write is undone by the reset. Otherwise
+       as in the row above.
+     - The access was performed once and is never acknowledged.
+     - The access was performed once, before the reset, which undoes a write.
+       ``reg_ack`` is low from the first reset edge of ``reg_clk`` on, and can
+       rise before that edge only as after ``rst_n`` alone.
+   * - ``DONE``, ``reg_ack`` high
+     - The handshake ends normally, and ``reg_rdata`` holds the data read
+       before the reset. A write is undone by the reset.
+     - ``reg_ack`` falls on the first ``reg_clk`` edge of the reset, also
+       while ``reg_req`` is high. The access was performed once, and
+       ``reg_rdata`` was valid while ``reg_ack`` was high.
+     - As for ``reg_rst_n`` alone, and a write is undone by the reset.
+   * - any of the above, shortest ``reg_rst_n`` pulse (two ``reg_clk``
+       edges)
+     - As above. Every ``rst_n`` pulse is followed by the initialization.
+     - As above. The next access starts on E3, or on the edge after E3 when
+       the cut-off access was in ``DONE`` and E1 took its done level.
+     - As above.
+   * - a second ``reg_rst_n`` that cuts off the access presented after an
+       arbiter access cut off by the first
+     - As above, by the state of the second access.
+     - Neither access is acknowledged. The first is performed once, when its
+       slot ends. The second is performed once if the ``clk`` side took it
+       before the low level of the second reset arrived, and never
+       otherwise. The access presented after the second reset is performed
+       once, after the first and after the second if that is performed.
+     - Neither access is acknowledged or performed after the ``clk`` reset.
+   * - the next access
+     - It can be presented at any time. ``reg_ack`` stays low until the
+       128-cycle initialization has ended, and the access is then performed
+       once. A read returns the value after the reset.
+     - It can be presented from the first ``reg_clk`` cycle after
+       ``reg_rst_n`` rises in which ``reg_ack`` is low, and starts on the
+       third ``reg_clk`` edge after the rise at the earliest. It is performed
+       once, after the cut-off access, and acknowledged with its own data, so
+       a read returns the value that a cut-off write left. Its ``reg_ack``
+       also waits for the rest of the cut-off access's slot.
+     - As for ``rst_n`` alone.
+
+The ``reg_clk`` side takes a ``reg_req`` that is still high when it leaves the
+reset as a new access, so a host that holds ``reg_req`` through a ``reg_rst_n``
+reset has its access performed again. A write whose ``reg_ack`` rises after
+``rst_n`` has fallen may have been made before the reset and undone by it, so a
+host that can meet ``rst_n`` during an access must write again, after the
+initialization, every register that it relies on.
 
 Collisions
 ----------

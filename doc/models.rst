@@ -1,15 +1,16 @@
 Models
 ======
 
-Two Murphi models check the status-message protocol and the arbiter loop,
-and a Python reference model measures throughput, class shares and latency.
+Three Murphi models check the status-message protocol, the arbiter loop and
+the handshake of the register port, and a Python reference model measures
+throughput, class shares and latency.
 The Murphi models are run by ``make model`` outside CI with rumur (Debian
 package ``rumur``), whose generated C is compiled with ``-O2 -mcx16`` and run
 on 4 threads. Dead fields (empty FIFO slots, list registers of an empty list,
 links of a tail or of an IDLE queue) are undefined so that equal states
 compare equal. ``make model-cases`` builds one variant of a model for each fix
-switched off and writes its counterexample to ``tests/cases/`` as a short
-trace, one line per cycle or rule with the state changes below it.
+or assumption switched off and writes its counterexample to ``tests/cases/``
+as a short trace, one line per cycle or rule with the state changes below it.
 
 Status-message model
 --------------------
@@ -169,6 +170,142 @@ clear keeps register writes to every queue. The model does not check that the
 follower valid flag is cleared while the bit is set, only that no pass and no
 head transfer uses the follower registers then.
 
+Register handshake model
+------------------------
+
+``model/register_handshake.m`` follows the register port of release 1.2
+across both clock domains. There is one rule for a ``clk`` edge and one for a
+``reg_clk`` edge. Each updates every flop of its domain from the values before
+the edge, as the RTL does, and the edges of the two clocks interleave freely
+within the clock bound below. The model holds these registers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Domain
+     - Registers
+   * - ``reg_clk``
+     - both flops of the ``reg_rst_n`` reset synchronizer, ``request_level_q``,
+       ``ack_q``, the host fields, both flops of ``u_done_sync``
+   * - ``clk``
+     - both flops of the ``rst_n`` reset synchronizer, ``init_done``,
+       ``state_q``, ``done_level_q``, ``cut_off_q``, the fields latched from
+       the host fields, both flops of ``u_request_sync``, ``read_data_q``, and
+       whether ``cfg_request`` has been high for a cycle
+
+An access is reduced to a tag and a kind, local register or arbiter access.
+The fields carry only the tag, and ``read_data_q`` only records whether it
+holds the data of the access in the host fields. Reads and writes are not told
+apart, so every access is checked both for its effect and for the data
+returned with it. The tags form a scalarset of three, since the host's
+request, the host fields and the ``clk`` side's fields name at most three
+accesses. The records of an access that nothing names any more are undefined.
+
+The host presents a new access while ``reg_req`` and ``reg_ack`` are low,
+holds it until ``reg_ack`` rises and then drops ``reg_req``. ``reg_rst_n`` can
+fall at any time. The host then drops ``reg_req`` and abandons its access, and
+it can present the next one as soon as ``reg_rst_n`` rises, while ``reg_reset``
+is still high. ``rst_n`` can fall and rise at any time, and the initialization
+ends at any time allowed by the bound below. The arbiter ends a slot on any
+``clk`` edge from the second one after ``cfg_request`` rises, so a slot can be
+held for any time, as by a list rebuild. A synchronizer flop takes the value
+of its input at the edge, and a metastable capture is covered by the edge
+falling before or after the change.
+
+The fix rests on the clock bound of the specification, which the model
+assumes as two constants:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Constant
+     - Assumption
+     - Real value
+   * - ``CLOCK_BOUND``
+     - at least three ``clk`` edges fall between any two consecutive
+       ``reg_clk`` edges, at all times
+     - 8 or 9 edges
+   * - ``INIT_BOUND``
+     - the initialization lasts at least three ``reg_clk`` periods, so at
+       least three ``reg_clk`` edges fall between the ``clk`` edge that
+       releases the reset and the end of the initialization
+     - 128 ``clk`` cycles, about 15 periods
+
+The model counts the ``clk`` edges since the last ``reg_clk`` edge, up to
+three, and the ``reg_clk`` edges since the last ``clk`` edge in reset, up to
+three. The two parts of the bound are separate constants so that each, switched
+off, shows its own fault. Nothing else is assumed about the clock ratio or
+the length of a reset. ``FIX_CUT_OFF`` set false gives the register port of
+releases 1.0 and 1.1, and ``FIX_SAME_CYCLE`` set false makes the completion
+look at ``cut_off_q`` alone. Below, E1 is the first ``reg_clk`` edge after
+``reg_rst_n`` falls, which clears the request level, and E2 and E3 are the
+next two. E3 is the first edge at which the request level can rise again.
+
+An access is performed when its local register or arbiter slot takes effect,
+and its done level is raised when its completion sets ``done_level_q``. The
+rule of the interface specification for ``rst_n`` is checked on each
+acknowledge. The acknowledge is correct if the access was performed after the
+last fall of ``rst_n`` before it, or if the done level of the access was
+raised before that fall. With no fall of ``rst_n`` since the access was
+presented, the access must have been performed. An access whose done level
+was raised before ``rst_n`` fell can thus be acknowledged during the reset or
+the initialization, with the data read before the reset, and need not be
+performed again. An access whose done level was not raised must be performed
+after the initialization.
+
+The model checks the following:
+
+* an acknowledged access satisfies the rule above,
+* it is acknowledged with its own data,
+* no access is performed twice, except once more after an ``rst_n`` that fell
+  before its acknowledge,
+* no access is performed after its acknowledge, which also holds an access
+  acknowledged on a done level from before ``rst_n`` to the effect that the
+  reset left,
+* no access is performed while the ``clk`` domain is in reset or
+  initializing,
+* once no reset falls any more, every access is acknowledged (rumur
+  ``liveness``).
+
+A cut-off access cannot be performed after the access that follows it, since
+the ``clk`` side holds one access at a time and takes it from the host fields,
+which only a new start changes. This order is not checked separately.
+
+The initialization must last three ``reg_clk`` periods, not two. With two,
+the ``clk`` side can take an access acknowledged on a done level from before
+``rst_n`` once more from the stale request level just after the acknowledge
+and perform it as cut off, without a done level, which restores a write that
+the reset cleared (access performed after its acknowledge). The real
+initialization is far longer.
+
+The address decode and the arbiter are left out, and the kind of an access
+stands for its decode. The arbiter's write, which is made one cycle before
+``cfg_done``, and the sensor control write, made one cycle after DECODE, are
+taken as made on the completion. Data values, the scan mode and the other
+ports are left out. The initialization may end one ``clk`` edge earlier than
+in the RTL, which only adds behaviour.
+
+With every constant true the model passes (see Model runs). An earlier form
+of the bound, at least three ``clk`` edges between E1 and E3 with the
+initialization free, let the model find four faults. The first, a done level
+on its way through ``u_done_sync`` when ``rst_n`` falls, occurs with the real
+clocks in every release and is now the specified behaviour described above.
+The stated bound excludes the other three:
+
+* An access that completes on the first or second ``clk`` edge after E1, on
+  the old high ``request_sync``, raises its done level for one cycle, and E2
+  takes it for the next access. This needs fewer than three ``clk`` edges
+  between E1 and E2, which ``CLOCK_BOUND`` excludes.
+* The next access's fields, loaded during ``reg_reset``, are taken by
+  ``IDLE`` on the stale high level of the cut-off access, so the access is
+  performed as cut off and again later. This also needs fewer than three
+  ``clk`` edges between E1 and E2.
+* An initialization that ends before the done level of an access performed
+  before ``rst_n`` has arrived lets DECODE take the access again and overwrite
+  ``read_data_q`` before the acknowledge. ``INIT_BOUND`` excludes it, and
+  with three periods rather than two it also excludes the access performed
+  once more after its acknowledge.
+
 Model runs
 ----------
 
@@ -198,6 +335,11 @@ with the pass-disable bit flipping and with it held clear:
      - 15,797,430
      - 115
      - no error
+   * - register_handshake
+     - 45,290
+     - 183,463
+     - 0
+     - no error
 
 With a staging FIFO of two entries and two cells per queue the status-message
 model took more than five minutes, so each queue holds at most one cell. The
@@ -208,6 +350,8 @@ model before the bit. With the bit flipping and register writes to all three
 queues it had 11,396,952 states and took 320 s with no error, so that run
 writes only two queues. The times were measured while other jobs ran on the
 machine.
+
+The handshake model finishes in about a second, and no deadlock is found.
 
 Each fix was switched off in turn by ``make model-cases``. Every variant
 fails, and its trace is kept in ``tests/cases/``. The search runs on 4
@@ -314,6 +458,37 @@ were not kept.
        with the bit clear again
      - a LISTED queue never loses two p0 checks in a row
      - ``arbiter_loop_disable_loss_count.trace``
+   * - ``FIX_CUT_OFF``
+     - lost write of releases 1.0 and 1.1, in which an access cut off by
+       ``reg_rst_n`` completes after E1 unmarked and raises its done level,
+       E2 takes it, and the next access is acknowledged before it is
+       performed. In the kept trace a local access completes in DECODE on
+       the third ``clk`` edge after E1
+     - access acknowledged that was not performed
+     - ``register_handshake_cut_off.trace``
+   * - ``FIX_SAME_CYCLE``
+     - an access completes on the third ``clk`` edge after E1, where
+       ``request_sync`` first reads 0, so it is not yet marked and its done
+       level is high for one cycle, which E2 takes for the next access. In
+       the kept trace a local access completes in DECODE
+     - access acknowledged that was not performed
+     - ``register_handshake_same_cycle.trace``
+   * - ``CLOCK_BOUND``
+     - with no ``clk`` edge between E1 and E2, the next access's fields are
+       loaded during ``reg_reset`` and taken on the stale request level, and
+       the access is performed as cut off and again on its own level
+     - access performed twice
+     - ``register_handshake_clock_bound.trace``
+   * - ``INIT_BOUND``
+     - a local access completes and raises its done level, ``rst_n`` falls
+       and rises, and the initialization ends after two ``reg_clk`` edges,
+       while the request level is still high. The access is acknowledged on
+       its old done level and then taken and performed once more from
+       ``IDLE``, which restores a write that the reset cleared. With an
+       initialization shorter still, DECODE overwrites ``read_data_q`` before
+       the acknowledge (access acknowledged with the data of another access)
+     - access performed after its acknowledge
+     - ``register_handshake_init_bound.trace``
    * - ``FIX_EMPTY_GRANT``
      - input sends a second empty message for a grant that names an empty queue
      - unexpected message (empty message for a queue that is not LISTED)
@@ -338,6 +513,26 @@ false, the check counts lost p0 checks across cycles with the bit set, and the
 model found the case above on its first run with the bit. The arbiter was not
 changed for it. It costs one cell time after a short set of the bit and loses
 no queue, so the check now applies only while the bit stays clear.
+
+``CLOCK_BOUND`` and ``INIT_BOUND`` are assumptions about the clocks, not
+fixes, and are switched off by ``make model-cases`` in the same way.
+``FIX_CUT_OFF`` set false also drops the look at ``request_sync`` of the
+completing cycle, so its kept trace completes the access on the same edge as
+the ``FIX_SAME_CYCLE`` trace. The search runs on 4 threads, so a variant can
+stop at a different path of the same hazard from one run to the next, and
+the kept traces are those of the last ``make model-cases``. Both need exactly three ``clk`` edges between E1
+and E2, which the real clocks never give but the stated bound allows. A
+copy of the ``FIX_CUT_OFF`` variant with no ``rst_n`` and at least eight
+``clk`` edges in every ``reg_clk`` period, run by hand, shows the lost write
+with the real clock ratio (6,126 states). An arbiter access waits across a
+``reg_rst_n`` pulse, and its done level acknowledges the next access.
+
+With ``CLOCK_BOUND`` false the search stops at the host fields loaded during
+``reg_reset`` (the second fault excluded above). The case in which an
+arbiter access waiting for its slot completes with no ``clk`` edge between E1
+and E2, on the old high ``request_sync`` and after the next access's fields
+have been loaded, is reached as well when a copy of this variant makes that
+completion an error and drops the other errors (27,667 states).
 
 Reference model
 ---------------

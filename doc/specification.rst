@@ -707,7 +707,10 @@ G1 and G2 and granted after 15 cycles.
 The bit can change on any edge in mid-traffic, with the outcomes below. Two
 writes through the register port land at least five ``reg_clk`` periods apart,
 which is more than 40 ``clk`` cycles, so two changes of one bit are at least
-ten cell times apart. Outcomes that need two changes within one cell time are
+ten cell times apart. A ``reg_rst_n`` reset that cuts off the first write's
+handshake can bring the next write closer, to the reset's two ``reg_clk``
+periods less three ``clk`` cycles (Cut-off accesses), which is still more than
+three cell times. Outcomes that need two changes within one cell time are
 marked as forced. They can be reached only by forcing the register in
 simulation, and are given because the arbiter uses the bit of every cycle.
 
@@ -959,6 +962,139 @@ the next write of a field, so that both the correction and the uncorrectable
 paths can be reached from the ports. The counting rules and the use of the mask
 are given in the Lerici-SCH interface specification, Register map.
 
+Register port
+-------------
+
+The register port carries each host access from ``reg_clk`` to ``clk`` and its
+result back with one level in each direction, the request level
+``request_level_q`` of the ``reg_clk`` side and the done level
+``done_level_q`` of the ``clk`` side. Each level crosses through a two-flop
+``sync_cell``, ``u_request_sync`` giving ``request_sync`` and ``u_done_sync``
+giving ``done_sync``. The fields of an access and its read data cross as buses
+that are stable while the level that announces them is high. The handshake at
+the ports is given in the Lerici-SCH interface specification, Handshake.
+
+The ``reg_clk`` side starts an access on an edge at which ``reg_req`` is high
+and the request level, ``reg_ack`` and ``done_sync`` are low. On that edge it
+loads ``reg_write``, ``reg_addr`` and ``reg_wdata`` into the host fields and
+raises the request level. When ``done_sync`` rises it drops the request level,
+raises ``reg_ack`` and loads ``reg_rdata`` from ``read_data_q``. It drops
+``reg_ack`` on the first edge at which ``reg_req`` is low. The ``clk`` side
+drops the done level once it sees the request level low, so the next access
+cannot start before ``done_sync`` has fallen.
+
+An arbiter access is a quantum access (0x000 to 0x7FF), a read of 0x810 to
+0x85F or a write of a diagnostic mask (0x840 to 0x84F). It is made by the
+arbiter of the addressed output, in a free SRAM slot for a quantum and at once
+for a status register, and it waits while that arbiter rebuilds its list. Every
+other access is a local register access and is made in ``DECODE``. A write of
+sensor control or pass disable takes effect on the edge that ends ``DECODE``,
+and other local writes are ignored. The ``clk`` side goes through these states:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 30 16 38
+
+   * - State
+     - Condition
+     - Next state
+     - Action on the edge
+   * - ``IDLE``
+     - ``request_sync`` and ``init_done`` high, done level low
+     - ``DECODE``
+     - host fields taken into ``write_q``, ``address_q`` and ``wdata_q``
+   * - ``DECODE``
+     - arbiter access
+     - ``WAIT_ARBITER``
+     - ``cfg_request`` raised for the addressed output, mark loaded
+   * - ``DECODE``
+     - local register access, not cut off
+     - ``DONE``
+     - read data taken, write made, done level raised
+   * - ``DECODE``
+     - local register access, cut off (from release 1.2)
+     - ``IDLE``
+     - read data taken, write made
+   * - ``WAIT_ARBITER``
+     - no ``cfg_done`` from the addressed output
+     - ``WAIT_ARBITER``
+     - mark loaded
+   * - ``WAIT_ARBITER``
+     - ``cfg_done``, not cut off
+     - ``DONE``
+     - read data taken, ``cfg_request`` dropped, done level raised
+   * - ``WAIT_ARBITER``
+     - ``cfg_done``, cut off (from release 1.2)
+     - ``IDLE``
+     - read data taken, ``cfg_request`` dropped
+   * - ``DONE``
+     - ``request_sync`` low
+     - ``IDLE``
+     - done level dropped
+
+An access is cut off when ``cut_off``, the OR of the mark ``cut_off_q`` and of
+``request_sync`` low in the same cycle, is 1. The mark is loaded with
+``cut_off`` on every edge that ends a ``DECODE`` or ``WAIT_ARBITER`` cycle and
+is cleared on every other edge. The ``clk`` reset returns the state to
+``IDLE`` and clears the done level, the mark and ``cfg_request``. The
+``reg_clk`` reset clears the request level and ``reg_ack`` on each of its
+edges and leaves the host fields and ``u_done_sync`` as they are.
+
+Cut-off accesses
+~~~~~~~~~~~~~~~~
+
+From release 1.2 the ``clk`` side marks an access that a ``reg_clk`` reset cuts
+off. The change is made by a second functional ECO, on the routed database of
+release 1.1. In ordinary operation the request level falls only after the done
+level has risen, so ``request_sync`` reads 0 in ``DECODE`` or
+``WAIT_ARBITER`` only after ``reg_rst_n`` has cleared the request level. In
+releases 1.0 and 1.1 such an access went on to ``DONE`` and raised its done
+level, which the ``reg_clk`` side could take as the end of the host's next
+access (Lerici-SCH integration notes, Known faults of releases 1.0 and 1.1).
+
+A cut-off access still completes. An arbiter access completes its slot, as the
+interface requires of an arbiter access that is already waiting, and a local
+register write in ``DECODE`` is still made. The access then returns to
+``IDLE`` with the done level low and is never acknowledged, and the next
+request is taken from ``IDLE`` with its own fields. The completion looks at
+``request_sync`` of its own cycle as well as at the mark, so an access that
+completes in the cycle in which the low level first arrives raises no done
+level either. No signal crosses between the domains beyond those of release
+1.1. The new state is the one flop ``cut_off_q``, on a scan chain of ``clk``
+(0 to 7), without a clock gate.
+
+The mark depends on the ratio of the clocks. The reset synchronizer of
+``reg_clk`` holds ``reg_reset`` on at least two ``reg_clk`` edges, even for a
+``reg_rst_n`` pulse that contains no edge: E1, the first edge after
+``reg_rst_n`` falls, and E2. The request level is therefore low from E1 to at
+least E3, two ``reg_clk`` periods (20 ns, about 17 ``clk`` cycles), and the
+next access can raise it at E3 at the earliest. The low level reaches
+``request_sync`` on the second ``clk`` edge after E1, and the ``clk`` side acts
+on it at the third, which marks a waiting access long before E3. The tighter
+limit is E2. An access that completes on the first or second ``clk`` edge after
+E1 still sees the old high level and raises its done level, which it drops on
+the third edge. ``u_done_sync`` is not cleared by ``reg_reset``, so a done level
+taken on E2 would reach ``done_sync`` after E3 and end the access started at E3
+with the data of the cut-off one. The rule is therefore:
+
+  At least three ``clk`` edges fall between any two successive ``reg_clk``
+  edges, not counting an edge so close to a change of a synchronized level that
+  its synchronizer flop may take either value.
+
+The same count makes a request level raised on the edge before E1 reach
+``DECODE`` before E1. The specified clocks give eight or nine ``clk`` edges in
+every ``reg_clk`` period. A model or a testbench that varies the clock periods
+must keep to this rule. Three ``clk`` edges within the two periods of low
+request level, which would be enough for the mark, are not enough for the done
+level.
+
+The initialization after a ``clk`` reset must also last at least three
+``reg_clk`` periods, and its 128 cycles give about 15 with the specified
+clocks. With a shorter one, an access acknowledged on a done level from before
+``rst_n`` (see Initialization and reset) can be taken once more from the
+request level that the ``reg_clk`` side still holds, and performed after its
+acknowledge, which restores a write that the reset cleared.
+
 Initialization and reset
 ------------------------
 
@@ -972,13 +1108,19 @@ A reset of the ``clk`` domain alone empties every list, returns every quantum
 and credit to 1, and clears the counters, the last error addresses, the
 diagnostic masks, the sensor control register and the pass-disable register. The input-port blocks share
 ``rst_n`` and must announce every non-empty queue again once ``req_ready``
-rises. A register write that was in flight during the reset is performed after
-the initialization, because the handshake is held at its level.
+rises. The ``reg_clk`` side keeps its request level through the reset, so a
+register access that had not raised its done level is taken again and
+performed after the initialization. An access whose done level a ``reg_clk``
+edge had already taken when the reset cleared it is acknowledged while the
+``clk`` domain is in reset or initializing, with the data read before the
+reset, and is not performed again, so its write is undone by the reset.
 
 A reset of the ``reg_clk`` domain alone returns the handshake to idle and leaves
 the lists, quanta, counters, sensor registers and the pass-disable register
-unchanged. The level four-phase
-handshake lets either side recover from a reset of the other.
+unchanged. An access that it cuts off completes on the ``clk`` side without
+being acknowledged, before the next access is taken (see Cut-off accesses).
+The level four-phase handshake lets either side recover from a reset of the
+other.
 
 Second review cases
 -------------------
@@ -1348,9 +1490,9 @@ own synthesis.
 Model checking results
 ----------------------
 
-Two Murphi models are run by ``make model``, one of the status messages and one
+Three Murphi models are run by ``make model``, one of the status messages, one
 of the arbiter loop cycle by cycle with its write slots, head registers and
-forwarding.
+forwarding, and one of the register port's handshake across both clock domains.
 
 .. include:: models.rst
 
