@@ -235,8 +235,9 @@ backend-checks-fail:
 # full rebuild and sign-off
 # Every result is built again from the sources. Sign-off and each own check run even when
 # an earlier one fails, and the target fails at the end if any of them did. Each ECO level
-# is built on the database of the level before it and judged after that level. The
-# recipe calls make by its command name, so that make -n prints it and runs nothing.
+# is built on the database of the level before it, and every level is built before the
+# first is judged. The recipes call make by its command name, so that make -n prints
+# them and runs nothing.
 ECO1_CHECK_VARS = FINAL_DIR=$(ECO1_FINAL) SIGNOFF_OUT=build/signoff/$(DESIGN_NAME)_eco1 \
     SIM_RTL_FILES="$(ECO1_RTL_FILES)" BENCH_DIR=$(ECO1_SOURCES)/tb UNIT_DIR=$(ECO1_SOURCES)/tests/unit SIM_LOG_DIR=build/sim/eco1 \
     CLOCK_TREE_SHOW="--show '*pass_disable_q*' '*u_register_port.wdata_q*1[2-5]*'"
@@ -247,6 +248,7 @@ SUBMAKE = $(MAKE_COMMAND)
 
 signoff:
 	rm -rf $(RESULTS_DIR) $(ECO1_DIR) $(ECO2_DIR)
+	$(SUBMAKE) gds layout-picture small-picture overview-picture eco1 eco1-pictures eco2 eco2-pictures
 	status=0; \
 	$(SUBMAKE) signoff-base || status=1; \
 	$(SUBMAKE) signoff-eco1 || status=1; \
