@@ -106,6 +106,41 @@ read-enables-fails: $(NETLIST_MODELS)
 
 .PHONY: scan-shift four-state unit-bench first-grant first-grant-fails register-reset-case read-enables read-enables-fails
 
+# the 1.2 bench's register-port checks seen to fail: writes spaced closer than the bound allows,
+# the clock bound broken on purpose, a clock ratio that the monitor refuses, and the reg_ack window
+# of a clk reset shrunk to nothing
+REGISTER_PORT_DIR = $(SIM_LOG_DIR)/register_port
+REGISTER_PORT_SOURCES = $(SIM_RTL_FILES) $(BENCH_DIR)/lerici_sch_tb.sv $(NETLIST_MODELS) $(MACRO_MODELS)
+write-spacing-fails: $(NETLIST_MODELS)
+	@mkdir -p $(REGISTER_PORT_DIR)
+	-$(SIM) sim --threads 4 --seed $(SIM_SEED) --top lerici_sch_tb $(REGISTER_PORT_SOURCES) +test=registers +period_ns=1.176 \
+	    +write_spacing_periods=8 > $(REGISTER_PORT_DIR)/write_spacing.log 2>&1
+	grep -q "BENCH FAIL" $(REGISTER_PORT_DIR)/write_spacing.log
+	grep -m1 "^ERROR .*write spacing" $(REGISTER_PORT_DIR)/write_spacing.log
+
+clock-bound-fails: $(NETLIST_MODELS)
+	@mkdir -p $(REGISTER_PORT_DIR)
+	-$(SIM) sim --threads 4 --seed $(SIM_SEED) --top lerici_sch_tb $(REGISTER_PORT_SOURCES) +test=reset_reg_ratio +period_ns=1.176 \
+	    > $(REGISTER_PORT_DIR)/reset_reg_ratio.log 2>&1
+	grep -q "BENCH FAIL" $(REGISTER_PORT_DIR)/reset_reg_ratio.log
+	grep -m1 "^ERROR .*outside the clock bound" $(REGISTER_PORT_DIR)/reset_reg_ratio.log
+
+clock-monitor-fails: $(NETLIST_MODELS)
+	@mkdir -p $(REGISTER_PORT_DIR)
+	-$(SIM) sim --threads 4 --seed $(SIM_SEED) --top lerici_sch_tb $(REGISTER_PORT_SOURCES) +test=protocol +period_ns=4.0 \
+	    > $(REGISTER_PORT_DIR)/protocol_4ns.log 2>&1
+	grep -q "BENCH FAIL" $(REGISTER_PORT_DIR)/protocol_4ns.log
+	grep -m1 "^ERROR .*clk edges between the reg_clk edges" $(REGISTER_PORT_DIR)/protocol_4ns.log
+
+reset-window-fails: $(NETLIST_MODELS)
+	@mkdir -p $(REGISTER_PORT_DIR)
+	-$(SIM) sim --threads 4 --seed $(SIM_SEED) --top lerici_sch_tb $(REGISTER_PORT_SOURCES) +test=reset_reg +period_ns=1.176 \
+	    +ack_window_edges=0 > $(REGISTER_PORT_DIR)/ack_window.log 2>&1
+	grep -q "BENCH FAIL" $(REGISTER_PORT_DIR)/ack_window.log
+	grep -m1 "^ERROR .*reg_ack rose while the clk domain is in reset or initializing" $(REGISTER_PORT_DIR)/ack_window.log
+
+.PHONY: write-spacing-fails clock-bound-fails clock-monitor-fails reset-window-fails
+
 # hand-off views
 $(HANDOFF_LEF): $(RESULTS_DIR)/finish.odb $(FLOW_DIR)/handoff.tcl $(FLOW_DIR)/common.tcl
 	@mkdir -p $(HANDOFF_DIR)
