@@ -9,7 +9,11 @@ the review of the pass of a leaving head and the emptying with parked queues,
 which was made from the requirements and the changed sections of the
 specification alone, and rows U1 to U14 the findings of the review of the
 pass-disable change of release 1.1, made from the requirements and the changed
-sections of the specification and interface alone. Every fix is part of the
+sections of the specification and interface alone. Rows F1 and F2 are the
+findings of the review of the plan for release 1.2 (the register write lost
+after a ``reg_rst_n`` reset), and rows V1 to V11 those of the review of the
+sections that specify it, made from the requirements and the changed sections
+alone. Every fix is part of the
 Lerici-SCH specification or interface. No requirement was eased. The first-grant limit of 12 cycles
 is held on the arbiter's own grant (S4). The grant accepted on the grant link
 is later by 4 cycles for each cell time in which its input accepts two other
@@ -577,11 +581,11 @@ the same runs and unit benches, on the sources of release 1.1
      - A write to 0x802 cut off by a ``reg_rst_n`` reset could land after the
        next write.
      - should clarify
-     - It cannot, because a cut-off access is performed before the domain
-       leaves the reset, or never. A quantum or status access that waits for a rebuild
-       across the reset makes the next access be acknowledged without being
-       performed. That is a fault of the register port of release 1.0, open,
-       and the interface states it.
+     - It cannot, because the ``clk`` side holds one access at a time and a
+       cut-off access completes before the next is taken. In releases 1.0 and
+       1.1 a quantum or status access that waits for a rebuild across the
+       reset makes the next access be acknowledged without being performed.
+       Release 1.2 removes that fault (rows F1 and F2).
      - * top-level ``+test=registers``, 0x802 kept through a ``reg_rst_n``
          pulse, and holding the old or the new value after a pulse that cuts
          a write short
@@ -599,6 +603,151 @@ the same runs and unit benches, on the sources of release 1.1
          cycle after a ``clk`` reset, a write in that cycle is stored, and a
          write in flight when ``rst_n`` falls is made after the
          initialization
+   * - F1
+     - The fix holds only through the clock ratio, which the plan did not
+       state. A quantum read waits for a rebuild and ``reg_rst_n`` clears the
+       request level at E1 and E2. With no ``clk`` edge between E1 and E3 the
+       read is never marked and acknowledges the next access with its data.
+       An access that completes in the cycle in which ``request_sync`` first
+       reads 0 raises its done level for one cycle, which a ``reg_clk`` edge
+       can take.
+     - medium
+     - The completion looks at the mark and at ``request_sync`` of the same
+       cycle. The clock rule is stated once, in the interface (Register
+       accesses across a reset), and the model takes it with free reset
+       timing. The plan's form of the rule proved too weak (V1).
+     - * ``make model``, register_handshake with the rule, no error (45,290
+         states)
+       * ``register_handshake_same_cycle.trace`` and
+         ``register_handshake_clock_bound.trace``
+       * top-level ``+test=reset_reg``, the slot ending 2, 3 and 4 ``clk``
+         edges after the reset's first edge, the second being the cycle in
+         which the low level arrives, with the read after the reset
+         returning its own data
+       * ``make clock-bound-fails``, the same case with ``clk`` at 4 ns,
+         outside the rule, which fails
+   * - F2
+     - The pending row, the own checks and the release rule of 1.2
+       contradicted each other: ``register-reset-case`` fails when no write
+       is lost, so it fails on the 1.2 sources.
+     - medium
+     - The 1.2 bench prints ``FIGURE reg_reset_lost_writes``, whose goal is 0
+       in the 1.2 configuration. ``make register-reset-case`` runs on the 1.0
+       and 1.1 sources only, its pending row names those levels, and the 1.2
+       own checks leave it out. Release 1.2 is recorded in a run of its own
+       and released with ``--release``.
+     - * the recording and release runs of ``lerici_sch_eco2``
+         (``runs/eco2.rst``, ``runs/release_1_2.rst``)
+   * - V1
+     - Three ``clk`` edges between ``reg_clk`` edges are not enough at the
+       limit. With ``clk`` at 3.332 ns the third edge after E1 drops the done
+       level of an access that completed on the first edge 5 ps before E2,
+       which takes it cleanly, and the next access is acknowledged with the
+       cut-off access's data. A slow crossing wire has the same effect.
+     - medium
+     - The rule asks for five ``clk`` edges, which leaves one for a
+       metastable or late capture, and the constraints hold each level
+       crossing to one ``clk`` period. The model holds with three edges and
+       clean captures.
+     - * the handshake model with three edges
+       * sign-off's crossing and path-delay checks of the level crossings
+       * ``make clock-bound-fails``, fails outside the rule, and ``make
+         clock-monitor-fails``, the testbench's clock monitor refusing
+         ``clk`` at 4 ns
+   * - V2
+     - "When ``done_sync`` rises" does not say on which edge ``reg_ack``
+       rises. Read as an edge detector, or as ``done_sync`` alone, the
+       shortest pulse in ``DONE`` acknowledges the next access at E3 with
+       the cut-off access's data.
+     - medium
+     - The specification gives the condition: an edge at which the request
+       level and ``done_sync`` are both high.
+     - * the handshake model, whose host side is the RTL's
+       * top-level ``+test=reset_reg``, ``reg_rst_n`` in ``DONE`` before and
+         after the acknowledge
+   * - V3
+     - ``reg_ack`` can rise while the ``clk`` domain is in reset. A sensor
+       control write raises its done level, a ``reg_clk`` edge takes it, and
+       ``rst_n`` falls 1 ns later. ``reg_ack`` rises 20 ns later with
+       ``rst_n`` low, and the write is cleared by the reset. This breaks the
+       requirement that no port accepts a transfer while the logic behind it
+       is in reset.
+     - medium
+     - Not fixed. Every release behaves so, and holding the acknowledge back
+       needs a copy of the ``clk`` reset in the ``reg_clk`` domain, a new
+       crossing that the ECO of release 1.2 does not add. The documents state
+       the behaviour and its window, and the README lists it as open.
+     - * the handshake model, whose rule allows the acknowledge only for an
+         access whose done level rose before ``rst_n`` fell
+       * top-level ``+test=reset_reg``, ``rst_n`` in ``DONE`` before the
+         acknowledge, with the acknowledge on the second or third
+         ``reg_clk`` edge after ``rst_n`` falls and checked against the
+         window that the RTL allows
+       * ``make reset-window-fails``, the same run with no window allowed
+   * - V4
+     - The clock ratio had no upper bound. With ``reg_clk`` at 5 MHz the
+       initialization ends before the done level of an access in ``DONE``
+       has crossed, the access is performed again, and a read can be
+       sampled while ``read_data_q`` changes.
+     - medium
+     - The initialization must last three ``reg_clk`` periods, which bounds
+       the ratio at about 42 ``clk`` periods in one ``reg_clk`` period.
+     - * ``register_handshake_init_bound.trace``, the model without that part
+         of the rule
+   * - V5
+     - ``reg_rst_n`` during the initialization after ``rst_n``, and an
+       ``rst_n`` while a cut-off access waits, were not covered, and the
+       ``IDLE`` row claimed that nothing is cut off.
+     - medium
+     - The table covers both. An access that waits for the initialization is
+       performed at most once and never acknowledged, and a cut-off access
+       that waits is dropped by ``rst_n``.
+     - * the handshake model, in which both resets fall and rise at any time
+   * - V6
+     - A ``reg_rst_n`` pulse of 60 ps that ends 40 ps before a ``reg_clk``
+       edge resets the ``reg_clk`` side on one edge only, so the request
+       level is low for one period.
+     - medium
+     - The interface asks for a pulse of at least one ``reg_clk`` period
+       and counts E1 from the first edge at which the reset has taken effect.
+       The asynchronous clear of the request level that the review proposed
+       is a ``reg_clk``-side change beyond the ECO and was not made.
+     - * not tested. The benches' pulses cover two ``reg_clk`` edges or more,
+         and the model holds the reset for at least two edges.
+   * - V7
+     - After a cut-off completion ``cfg_request`` is low for two cycles
+       before the next access raises it, which no earlier release did. A
+       ``cfg_done`` that lags could end the next access.
+     - medium
+     - No fault. ``cfg_done`` is a registered one-cycle pulse, and
+       ``cfg_served`` clears one cycle after ``cfg_request`` falls, so the
+       arbiter starts the next access afresh.
+     - * top-level ``+test=reset_reg``, accesses taken right after a cut-off
+         completion
+   * - V8
+     - The text loads the mark on every ``DECODE`` and ``WAIT_ARBITER`` edge,
+       the table only on the waiting ones.
+     - low
+     - Every ``DECODE`` and ``WAIT_ARBITER`` row of the table loads the mark.
+     - * ``equiv`` of the ECO netlist against the resynthesized RTL
+   * - V9
+     - Cells of the reset table had no meaning (``rst_n`` in rows made by
+       ``reg_rst_n`` pulses), and "state unchanged" under ``reg_rst_n``
+       missed a cut-off write that completes later.
+     - low
+     - The cells say so.
+     - * documentation only
+   * - V10
+     - The clock rule and its figures were given in both documents.
+     - low
+     - The rule stands in the interface, and the specification derives it.
+     - * documentation only
+   * - V11
+     - No upper bound is given on the time from request to acknowledge.
+     - low
+     - None exists, because an arbiter access waits for every list rebuild
+       of its output. The interface says so.
+     - * documentation only
 
 The arbiter's branch that clears the list when a ``LEAVING`` head that is
 also the tail is removed in p2 with no append (``remove_alone`` in

@@ -277,9 +277,12 @@ drops ``reg_ack``. The host may start the next access once ``reg_ack`` is low.
 
 The number of ``reg_clk`` cycles between steps 2 and 3 is not fixed. It
 includes the synchronization into the ``clk`` domain and back and a wait for a
-free SRAM slot, and an access waits, with ``reg_ack`` low, while the ``clk``
-domain is in reset or initializing, and after a ``reg_clk`` reset until an
-access that the reset cut off has completed (see Resets). On a write,
+free SRAM slot, and an access that has not been performed waits, with
+``reg_ack`` low, while the ``clk`` domain is in reset or initializing, and
+after a ``reg_clk`` reset until an access that the reset cut off has completed
+(see Resets). The number has no upper bound, because an arbiter access also
+waits for every list rebuild of its output, and a rebuild follows each double
+error in a link word. On a write,
 ``reg_rdata`` carries no defined value.
 
 Register map
@@ -510,12 +513,12 @@ Each clock domain can be reset alone.
    * - state
      - every list empty, every quantum and credit 1, counters, last error
        addresses, masks, sensor control and pass disable 0
-     - unchanged
+     - unchanged by the reset, and a cut-off access still completes
 
 While a valid bit is 0 the other bits of its slot or field have no meaning.
 After ``rst_n`` is released, an access or a message presented in the first
-cycle waits for the initialization, since ``req_ready`` and ``reg_ack`` stay
-low until it ends. After ``reg_rst_n`` is released, an access presented in the
+cycle waits for the initialization, since ``req_ready`` and the ``reg_ack`` of
+every access not yet performed stay low until it ends. After ``reg_rst_n`` is released, an access presented in the
 first ``reg_clk`` cycle is performed once and acknowledged normally, after any
 access that was cut off by the reset, so a read of a register returns the
 value of the later write.
@@ -529,16 +532,21 @@ input-port block reports only changes.
 Register accesses across a reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The ``reg_clk`` side is held in reset on every ``reg_clk`` edge while
-``reg_rst_n`` is low and on the first two edges after it rises. A pulse that
-contains no edge therefore still resets it on two edges, called E1 and E2
-below, and the next access can start on E3. The outcomes below hold only when
-at least three ``clk`` edges fall between any two successive ``reg_clk``
-edges, not counting an edge so close to a change of a synchronized level that
-its synchronizer flop may take either value, and the initialization after
-``rst_n`` lasts at least three ``reg_clk`` periods (Lerici-SCH specification,
-Cut-off accesses). The specified clocks give eight or nine edges and about 15
-periods.
+``reg_rst_n`` is asserted asynchronously and must stay low for at least one
+``reg_clk`` period. The ``reg_clk`` side is then held in reset on every
+``reg_clk`` edge while ``reg_rst_n`` is low and on the first two edges after
+it rises. The first edge at which the reset has taken effect is called E1
+below, and the next two E2 and E3. The next access can start on E3. The
+outcomes below hold when the clocks keep this rule:
+
+  At least five ``clk`` edges fall between any two successive ``reg_clk``
+  edges, and the initialization after ``rst_n`` lasts at least three
+  ``reg_clk`` periods, so at most about 42 ``clk`` periods fall in one
+  ``reg_clk`` period.
+
+The specified clocks give eight or nine ``clk`` edges in a ``reg_clk`` period
+and an initialization of about 15 periods. The rule is derived in the
+Lerici-SCH specification, Cut-off accesses.
 
 The table gives what the host sees of the access in flight when a reset takes
 effect, by the state of the ``clk`` side of the register port, and of the next
@@ -561,7 +569,9 @@ high. Both resets together means that each is asserted while the other is.
      - Nothing is cut off. A ``reg_req`` that is not yet sampled starts no
        access. A started access reaches ``DECODE`` within four ``clk``
        cycles, before the first reset edge, unless it waits behind an access
-       cut off by an earlier reset (see the second-reset row).
+       cut off by an earlier reset (see the second-reset row) or for the
+       initialization after ``rst_n``. An access that waits for the
+       initialization is performed at most once and never acknowledged.
      - Nothing is cut off.
    * - ``DECODE`` or ``WAIT_ARBITER``, for a slot or for a list rebuild
      - ``reg_ack`` stays low. The access is taken again after the
@@ -599,13 +609,20 @@ high. Both resets together means that each is asserted while the other is.
      - As above.
    * - a second ``reg_rst_n`` that cuts off the access presented after an
        arbiter access cut off by the first
-     - As above, by the state of the second access.
+     - Not applicable, the row is made by two ``reg_rst_n`` pulses.
      - Neither access is acknowledged. The first is performed once, when its
        slot ends. The second is performed once if the ``clk`` side took it
        before the low level of the second reset arrived, and never
        otherwise. The access presented after the second reset is performed
        once, after the first and after the second if that is performed.
      - Neither access is acknowledged or performed after the ``clk`` reset.
+   * - an arbiter access cut off by ``reg_rst_n`` and still waiting for its
+       slot, with the next access presented
+     - The cut-off access is dropped and never performed. The next access is
+       performed once after the initialization and acknowledged with its own
+       data.
+     - As in the second-reset row.
+     - As for ``rst_n`` alone.
    * - the next access
      - It can be presented at any time. ``reg_ack`` stays low until the
        128-cycle initialization has ended, and the access is then performed

@@ -977,8 +977,10 @@ the ports is given in the Lerici-SCH interface specification, Handshake.
 The ``reg_clk`` side starts an access on an edge at which ``reg_req`` is high
 and the request level, ``reg_ack`` and ``done_sync`` are low. On that edge it
 loads ``reg_write``, ``reg_addr`` and ``reg_wdata`` into the host fields and
-raises the request level. When ``done_sync`` rises it drops the request level,
-raises ``reg_ack`` and loads ``reg_rdata`` from ``read_data_q``. It drops
+raises the request level. On an edge at which the request level and
+``done_sync`` are both high it drops the request level, raises ``reg_ack`` and
+loads ``reg_rdata`` from ``read_data_q``. ``done_sync`` high with the request
+level low starts nothing and acknowledges nothing. It drops
 ``reg_ack`` on the first edge at which ``reg_req`` is low. The ``clk`` side
 drops the done level once it sees the request level low, so the next access
 cannot start before ``done_sync`` has fallen.
@@ -1010,11 +1012,11 @@ and other local writes are ignored. The ``clk`` side goes through these states:
    * - ``DECODE``
      - local register access, not cut off
      - ``DONE``
-     - read data taken, write made, done level raised
+     - read data taken, write made, done level raised, mark loaded
    * - ``DECODE``
      - local register access, cut off (from release 1.2)
      - ``IDLE``
-     - read data taken, write made
+     - read data taken, write made, mark loaded
    * - ``WAIT_ARBITER``
      - no ``cfg_done`` from the addressed output
      - ``WAIT_ARBITER``
@@ -1022,11 +1024,12 @@ and other local writes are ignored. The ``clk`` side goes through these states:
    * - ``WAIT_ARBITER``
      - ``cfg_done``, not cut off
      - ``DONE``
-     - read data taken, ``cfg_request`` dropped, done level raised
+     - read data taken, ``cfg_request`` dropped, done level raised, mark
+       loaded
    * - ``WAIT_ARBITER``
      - ``cfg_done``, cut off (from release 1.2)
      - ``IDLE``
-     - read data taken, ``cfg_request`` dropped
+     - read data taken, ``cfg_request`` dropped, mark loaded
    * - ``DONE``
      - ``request_sync`` low
      - ``IDLE``
@@ -1064,36 +1067,41 @@ level either. No signal crosses between the domains beyond those of release
 (0 to 7), without a clock gate.
 
 The mark depends on the ratio of the clocks. The reset synchronizer of
-``reg_clk`` holds ``reg_reset`` on at least two ``reg_clk`` edges, even for a
-``reg_rst_n`` pulse that contains no edge: E1, the first edge after
-``reg_rst_n`` falls, and E2. The request level is therefore low from E1 to at
-least E3, two ``reg_clk`` periods (20 ns, about 17 ``clk`` cycles), and the
-next access can raise it at E3 at the earliest. The low level reaches
-``request_sync`` on the second ``clk`` edge after E1, and the ``clk`` side acts
-on it at the third, which marks a waiting access long before E3. The tighter
-limit is E2. An access that completes on the first or second ``clk`` edge after
-E1 still sees the old high level and raises its done level, which it drops on
-the third edge. ``u_done_sync`` is not cleared by ``reg_reset``, so a done level
-taken on E2 would reach ``done_sync`` after E3 and end the access started at E3
-with the data of the cut-off one. The rule is therefore:
-
-  At least three ``clk`` edges fall between any two successive ``reg_clk``
-  edges, not counting an edge so close to a change of a synchronized level that
-  its synchronizer flop may take either value.
-
-The same count makes a request level raised on the edge before E1 reach
-``DECODE`` before E1. The specified clocks give eight or nine ``clk`` edges in
-every ``reg_clk`` period. A model or a testbench that varies the clock periods
-must keep to this rule. Three ``clk`` edges within the two periods of low
+``reg_clk`` holds ``reg_reset`` on at least two ``reg_clk`` edges: E1, the first
+edge at which the reset has taken effect, and E2. The request level is
+therefore low from E1 to at least E3, two ``reg_clk`` periods (20 ns, about 17
+``clk`` cycles), and the next access can raise it at E3 at the earliest. The
+low level reaches ``request_sync`` on the second or third ``clk`` edge after
+E1, and the ``clk`` side acts on it one edge later, which marks a waiting
+access long before E3. The tighter limit is E2. An access that completes before
+the low level has arrived still sees the old high level and raises its done
+level, which it drops one edge after the low level arrives. ``u_done_sync`` is
+not cleared by ``reg_reset``, so a done level taken on E2 would reach
+``done_sync`` after E3 and end the access started at E3 with the data of the
+cut-off one. The done level must therefore have fallen, and its fall have
+crossed to ``u_done_sync``, before E2. The clock rule that follows from this is
+given in the Lerici-SCH interface specification, Register accesses across a
+reset. It asks for five ``clk`` edges between two ``reg_clk`` edges: one that a
+metastable capture or the crossing's delay can lose (the constraints hold each
+level crossing to one ``clk`` period), two for the synchronizer, one for the
+``clk`` side, and one period for the fall to cross. The handshake model
+(Lerici-SCH specification, Model checking results) takes every capture as
+clean and holds with three. So does the top-level testbench, whose simulation
+has neither metastable captures nor wire delays. It runs the cases of a slot
+that ends near the reset's first edge with ``clk`` at 3 ns, as few as three
+edges in a ``reg_clk`` period, checks in every run that no period holds fewer
+than three, and shows in a run of its own, with ``clk`` at 4 ns, the cut-off
+access's data returned for the next read. Three ``clk`` edges within the two periods of low
 request level, which would be enough for the mark, are not enough for the done
 level.
 
 The initialization after a ``clk`` reset must also last at least three
-``reg_clk`` periods, and its 128 cycles give about 15 with the specified
-clocks. With a shorter one, an access acknowledged on a done level from before
-``rst_n`` (see Initialization and reset) can be taken once more from the
-request level that the ``reg_clk`` side still holds, and performed after its
-acknowledge, which restores a write that the reset cleared.
+``reg_clk`` periods (the same rule). With a shorter one, an access acknowledged
+on a done level from before ``rst_n`` (see Initialization and reset) can be
+taken once more from the request level that the ``reg_clk`` side still holds,
+and performed after its acknowledge, which restores a write that the reset
+cleared. The 128-cycle initialization therefore bounds the clock ratio from
+above as well, at about 42 ``clk`` periods in one ``reg_clk`` period.
 
 Initialization and reset
 ------------------------
@@ -1101,19 +1109,24 @@ Initialization and reset
 After the ``clk`` reset is released each arbiter writes all 128 words with
 quantum 1, credit 1, ``next`` 0 and valid codes, which takes 128 cycles. The top
 then raises ``init_done``, and only then do ``req_ready`` and the grant and
-crossbar valid bits follow their logic. Register accesses wait, with ``reg_ack``
-low, until the initialization has ended.
+crossbar valid bits follow their logic. A register access that has not been
+performed before the reset waits, with ``reg_ack`` low, until the
+initialization has ended.
 
 A reset of the ``clk`` domain alone empties every list, returns every quantum
 and credit to 1, and clears the counters, the last error addresses, the
 diagnostic masks, the sensor control register and the pass-disable register. The input-port blocks share
 ``rst_n`` and must announce every non-empty queue again once ``req_ready``
 rises. The ``reg_clk`` side keeps its request level through the reset, so a
-register access that had not raised its done level is taken again and
-performed after the initialization. An access whose done level a ``reg_clk``
-edge had already taken when the reset cleared it is acknowledged while the
+register access whose done level no ``reg_clk`` edge had taken when the reset
+cleared it is taken again and performed after the initialization. An access
+whose done level a ``reg_clk`` edge had already taken is acknowledged while the
 ``clk`` domain is in reset or initializing, with the data read before the
-reset, and is not performed again, so its write is undone by the reset.
+reset, and is not performed again, so its write is undone by the reset. This
+acknowledge during the reset is a known deviation of every release from the
+rule that no port accepts a transfer while the logic behind it is in reset.
+Holding it back needs a copy of the ``clk`` reset in the ``reg_clk`` domain,
+a new crossing that a functional ECO of release 1.2 does not add.
 
 A reset of the ``reg_clk`` domain alone returns the handshake to idle and leaves
 the lists, quanta, counters, sensor registers and the pass-disable register

@@ -160,5 +160,12 @@ $(eval $(call functional_eco,eco1,ECO1,$(RESULTS_DIR),$(sort $(wildcard eco/eco1
 
 # release 1.2: the register write after a reg_clk reset, on the routed 1.1 database
 ECO2_PICTURE_FLOPS = *cut_off_q*
-ECO2_OWN_CHECKS = backend-checks scan-shift four-state unit-bench first-grant read-enables
+ECO2_BENCH_CASES = write-spacing-fails clock-bound-fails clock-monitor-fails reset-window-fails
+ECO2_OWN_CHECKS = backend-checks scan-shift four-state unit-bench first-grant read-enables $(ECO2_BENCH_CASES)
 $(eval $(call functional_eco,eco2,ECO2,$(ECO1_DIR),$(sort $(wildcard eco/eco1/*.patch)) $(sort $(wildcard eco/eco2/*.patch)),$(SCRIPTS_DIR)/eco2_edits.py))
+
+# the 1.2 bench's cases outside the sign-off runs, each expected to fail
+eco2-bench-cases: $(ECO2_SOURCES)/stamp
+	$(MAKE) -k $(ECO2_CHECK_VARS) $(ECO2_BENCH_CASES)
+
+.PHONY: eco2-bench-cases
