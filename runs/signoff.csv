@@ -42,3 +42,27 @@ lerici_sch_eco1,setup_slack_ns,0.059014
 lerici_sch_eco1,synth_cells,90592
 lerici_sch_eco1,timed_endpoints,45922
 lerici_sch_eco1,wire_length_um,805469
+lerici_sch_eco2,bench_class_share_error_pct,0
+lerici_sch_eco2,bench_cycles,51170
+lerici_sch_eco2,bench_empty_list_latency_cycles,9
+lerici_sch_eco2,bench_empty_list_latency_disabled_cycles,9
+lerici_sch_eco2,bench_empty_list_latency_shared_input_cycles,11
+lerici_sch_eco2,bench_output_grant_pct_disabled_min,85.13
+lerici_sch_eco2,bench_output_grant_pct_min,89.88
+lerici_sch_eco2,bench_reg_reset_lost_writes,0
+lerici_sch_eco2,bench_small_lists_empty_grants,22
+lerici_sch_eco2,bench_stale_entry_idle_cells,0
+lerici_sch_eco2,bench_stale_entry_idle_cells_disabled,13
+lerici_sch_eco2,cell_area_um2,12642
+lerici_sch_eco2,core_area_um2,31136.3
+lerici_sch_eco2,die_area_um2,31914.6
+lerici_sch_eco2,excepted_endpoints,204
+lerici_sch_eco2,exceptions,14
+lerici_sch_eco2,hold_slack_ns,0.014775
+lerici_sch_eco2,max_delays_ns,1.176
+lerici_sch_eco2,period_ns,1.176
+lerici_sch_eco2,power_mw,66.9125
+lerici_sch_eco2,setup_slack_ns,0.059014
+lerici_sch_eco2,synth_cells,91123
+lerici_sch_eco2,timed_endpoints,45926
+lerici_sch_eco2,wire_length_um,805502
