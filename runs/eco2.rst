@@ -107,8 +107,9 @@ frozen items (ports, pins, pin order, outline, placement) show 0 changes
 against the routed 1.1 database, with 0 cells removed, resized or moved.
 Mutants of the patched RTL were caught at 96.7% of all and 100% of control
 mutants. The one survivor (``register_port.sv:195``, ``state_q[1]`` stuck at
-1 in the ``WAIT_ARBITER`` decode of ``cfg_request_q``) lies in 1.1 code and
-is listed in the README. The resynthesis of the patched RTL gave 91,123 cells
+1 in the ``WAIT_ARBITER`` decode of ``cfg_request_q``) lies in 1.1 code; it
+acts only in ``IDLE``, where ``cfg_request_q`` is always 0, and is listed in
+the README as equivalent by reasoning. The resynthesis of the patched RTL gave 91,123 cells
 against 90,592 for 1.1; it serves ``equiv`` only, and the layout gained 10.
 
 The project's own scripts passed on the 1.2 database (``make eco2-checks``)::

@@ -25,6 +25,7 @@ eco1 (development)     ECO sign-off     +59.0 ps    0      +14.8 ps    --       
 eco1 (record)          ECO sign-off     +59.0 ps    0      +14.8 ps    --                     0 / 0 (note 2)  12,641 um2 cells, 56.6%
 release_1_1            both levels      +59.0 ps    0      +14.8 ps    --                     0 / 0 (note 2)  12,641 um2 cells, 56.6%
 eco2 (record)          ECO sign-off     +59.0 ps    0      +14.8 ps    --                     0 / 0 (note 2)  12,642 um2 cells, 56.6%
+release_1_2            three levels     +59.0 ps    0      +14.8 ps    --                     0 / 0 (note 2)  12,642 um2 cells, 56.6%
 =====================  ===============  ==========  =====  ==========  =====================  ==============  ===================
 
 Note 1: the first route's slack was reported without parasitics and is not a
