@@ -195,6 +195,11 @@ IR run of the block.
      - Load
    * - VDD
      - 3% (21 mV)
+     - 1.80% (12.6 mV)
+     - 1.20% (8.4 mV)
+     - 66.9 mW (TT, workload)
+   * - VSS
+     - 3% (21 mV)
      - 1.91% (13.3 mV)
      - 1.09% (7.7 mV)
      - 66.9 mW (TT, workload)
@@ -203,6 +208,11 @@ IR run of the block.
      - 0.034% (0.24 mV)
      - 1.97% (13.8 mV)
      - 0.6 mA
+
+These are the figures of release 1.0. Releases 1.1 and 1.2 give the same VDD
+drop and 0.001% more on VSS (13.4 mV), in the release run of release 1.2
+(``runs/release_1_2.rst``). Sign-off records the worst rail, VSS, as its IR
+figure, and earlier versions of these notes gave that figure as VDD's.
 
 The block's drop counts from the bump pads, so the chip's share (package,
 bumps and any chip metal between a bump and the M9 pins) must stay within the
@@ -446,6 +456,48 @@ and 2.7 ps at FF, and 2.3 to 4.5 ps later at its minimum, because its route was 
 still pass at that port. The netlist's worst setup slack in ``func`` at SS is
 +49.5 ps (release 1.0: +78.8 ps), from the emptying gates inside the arbiters,
 and its hold slack is unchanged.
+
+Changes from release 1.1 to release 1.2
+---------------------------------------
+
+Release 1.2 is the routed database of release 1.1 with the register port's
+cut-off ECO (``runs/eco2.rst``): 10 cells beside the register port's access
+state, 20 nets routed again, and no cell of release 1.1 moved, removed or
+resized. The outline, pins, pin order, power grid and bumps are unchanged.
+``make handoff`` writes the views of release 1.2 into ``build/eco2/handoff/``,
+and ``make eco2-handoff-check`` loads them back as described under Load-back.
+
+What the chip sees change:
+
+* The register port after ``reg_rst_n``. An access that a ``reg_rst_n`` reset
+  cuts off while it is decoded or waits for its arbiter still completes inside
+  the block (a write to an arbiter register or to the pass-disable or sensor
+  control register is made), but it raises no done level, and the host's next
+  access is taken with its own fields and acknowledged with its own data
+  (Lerici-SCH specification, Cut-off accesses; interface specification,
+  Register accesses across a reset). The fault listed below for releases 1.0
+  and 1.1 is gone. The rule that this rests on is a clock rule for the chip:
+  at least five ``clk`` edges in every ``reg_clk`` period, the initialization
+  after ``rst_n`` lasting at least three ``reg_clk`` periods, and a
+  ``reg_rst_n`` pulse of at least one ``reg_clk`` period. The chip's 850 MHz
+  ``clk`` and 100 MHz ``reg_clk`` keep it.
+* Unchanged in every release: ``reg_ack`` can rise up to three ``reg_clk``
+  edges after ``rst_n`` falls, for an access whose done level rose before the
+  reset, although the reset clears what that access wrote (interface
+  specification, Register accesses across a reset). A host that resets the
+  ``clk`` domain must not take such an acknowledge as proof that the write was
+  made.
+* Scan: one flop was added after ``done_level_q`` on its ``clk`` chain, chain
+  3, which grows from 1,287 to 1,288 flops and no longer inverts, because the
+  scan flop has only an inverted output. The scan shift
+  simulation of the 1.2 netlist gives ``SCAN PASS 10296 flops in 9 chains``.
+* Ports and timing: no port, pin or register address changed. Port timing of
+  the release 1.2 views, loaded back in the trial top and timed as a netlist
+  with its parasitics in the release run of release 1.2
+  (``runs/release_1_2.rst``), differs from release 1.1's views of the same run
+  by at most 0.1 ps at every port arc that the check times and every corner.
+  The netlist's worst slack (setup +49.5 ps and hold +38.6 ps in ``func`` at
+  SS) and the trial top's are those of release 1.1 within 0.1 ps.
 
 Known faults of releases 1.0 and 1.1
 ------------------------------------
