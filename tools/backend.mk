@@ -10,6 +10,7 @@ STDCELL_MODELS = $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*_RVT_TT
 NETLIST_MODELS = $(foreach vt,$(VT_TAGS),$(patsubst %.v,$(SIM_DIR)/%_$(vt).v,$(notdir $(STDCELL_MODELS))))
 MACRO_MODELS = views/fakeregfile_128x64.v views/thermal_sensor.v
 SIM_SEED = 1
+BENCH_PERIOD_NS ?= 1.176
 
 $(SIM_DIR)/%_L.v: $(PLATFORM_DIR)/verilog/stdcell/%.v
 	@mkdir -p $(SIM_DIR)
@@ -44,14 +45,14 @@ FIRST_GRANT_DIR = $(SIM_LOG_DIR)/first_grant
 FIRST_GRANT_SOURCES = $(SIM_RTL_FILES) $(BENCH_DIR)/lerici_sch_tb.sv $(BENCH_DIR)/first_grant_check.sv $(NETLIST_MODELS) $(MACRO_MODELS)
 first-grant: $(NETLIST_MODELS)
 	@mkdir -p $(FIRST_GRANT_DIR)
-	$(SIM) sim --seed $(SIM_SEED) --top lerici_sch_tb $(FIRST_GRANT_SOURCES) +test=latency +period_ns=1.176 \
+	$(SIM) sim --seed $(SIM_SEED) --top lerici_sch_tb $(FIRST_GRANT_SOURCES) +test=latency +period_ns=$(BENCH_PERIOD_NS) \
 	    > $(FIRST_GRANT_DIR)/latency.log 2>&1 || { tail -20 $(FIRST_GRANT_DIR)/latency.log; exit 1; }
 	grep -q "BENCH PASS" $(FIRST_GRANT_DIR)/latency.log
 	grep -E "^first grant|FIGURE first_grant_arbiter_cycles" $(FIRST_GRANT_DIR)/latency.log
 
 first-grant-fails: $(NETLIST_MODELS)
 	@mkdir -p $(FIRST_GRANT_DIR)
-	-$(SIM) sim --seed $(SIM_SEED) --top lerici_sch_tb $(FIRST_GRANT_SOURCES) +test=latency +period_ns=1.176 \
+	-$(SIM) sim --seed $(SIM_SEED) --top lerici_sch_tb $(FIRST_GRANT_SOURCES) +test=latency +period_ns=$(BENCH_PERIOD_NS) \
 	    +first_grant_limit=6 > $(FIRST_GRANT_DIR)/limit6.log 2>&1
 	grep -q "BENCH FAIL" $(FIRST_GRANT_DIR)/limit6.log
 	grep -m1 "granted the message for its empty list" $(FIRST_GRANT_DIR)/limit6.log
@@ -61,7 +62,7 @@ REGISTER_RESET_DIR = $(SIM_LOG_DIR)/register_reset
 REGISTER_RESET_SOURCES = $(SIM_RTL_FILES) $(BENCH_DIR)/lerici_sch_tb.sv $(NETLIST_MODELS) $(MACRO_MODELS)
 register-reset-case: $(NETLIST_MODELS)
 	@mkdir -p $(REGISTER_RESET_DIR)
-	$(SIM) sim --threads 4 --seed $(SIM_SEED) --top lerici_sch_tb $(REGISTER_RESET_SOURCES) +test=reset_reg_rebuild +period_ns=1.176 \
+	$(SIM) sim --threads 4 --seed $(SIM_SEED) --top lerici_sch_tb $(REGISTER_RESET_SOURCES) +test=reset_reg_rebuild +period_ns=$(BENCH_PERIOD_NS) \
 	    > $(REGISTER_RESET_DIR)/reset_reg_rebuild.log 2>&1 || { tail -20 $(REGISTER_RESET_DIR)/reset_reg_rebuild.log; exit 1; }
 	grep "FIGURE reg_reset_lost_writes" $(REGISTER_RESET_DIR)/reset_reg_rebuild.log
 	grep -q "FIGURE reg_reset_lost_writes [1-9]" $(REGISTER_RESET_DIR)/reset_reg_rebuild.log \
@@ -91,7 +92,7 @@ READ_ENABLE_DIR = $(SIM_LOG_DIR)/read_enables
 READ_ENABLE_SOURCES = $(SIM_RTL_FILES) $(BENCH_DIR)/lerici_sch_tb.sv $(BENCH_DIR)/read_enable_count.sv $(NETLIST_MODELS) $(MACRO_MODELS)
 read-enables: $(NETLIST_MODELS)
 	@mkdir -p $(READ_ENABLE_DIR)
-	$(SIM) sim --seed $(SIM_SEED) --top lerici_sch_tb $(READ_ENABLE_SOURCES) +test=workload +period_ns=1.176 \
+	$(SIM) sim --seed $(SIM_SEED) --top lerici_sch_tb $(READ_ENABLE_SOURCES) +test=workload +period_ns=$(BENCH_PERIOD_NS) \
 	    > $(READ_ENABLE_DIR)/workload.log 2>&1 || { tail -20 $(READ_ENABLE_DIR)/workload.log; exit 1; }
 	grep -q "BENCH PASS" $(READ_ENABLE_DIR)/workload.log
 	grep -q "READ ENABLES PASS" $(READ_ENABLE_DIR)/workload.log
@@ -99,7 +100,7 @@ read-enables: $(NETLIST_MODELS)
 
 read-enables-fails: $(NETLIST_MODELS)
 	@mkdir -p $(READ_ENABLE_DIR)
-	-$(SIM) sim --seed $(SIM_SEED) --top lerici_sch_tb $(READ_ENABLE_SOURCES) +test=workload +period_ns=1.176 \
+	-$(SIM) sim --seed $(SIM_SEED) --top lerici_sch_tb $(READ_ENABLE_SOURCES) +test=workload +period_ns=$(BENCH_PERIOD_NS) \
 	    +read_enables_per_turn=0.9 > $(READ_ENABLE_DIR)/per_turn.log 2>&1
 	grep -q "READ ENABLES FAIL" $(READ_ENABLE_DIR)/per_turn.log
 	grep -m1 "per turn" $(READ_ENABLE_DIR)/per_turn.log
@@ -113,14 +114,14 @@ REGISTER_PORT_DIR = $(SIM_LOG_DIR)/register_port
 REGISTER_PORT_SOURCES = $(SIM_RTL_FILES) $(BENCH_DIR)/lerici_sch_tb.sv $(NETLIST_MODELS) $(MACRO_MODELS)
 write-spacing-fails: $(NETLIST_MODELS)
 	@mkdir -p $(REGISTER_PORT_DIR)
-	-$(SIM) sim --threads 4 --seed $(SIM_SEED) --top lerici_sch_tb $(REGISTER_PORT_SOURCES) +test=registers +period_ns=1.176 \
+	-$(SIM) sim --threads 4 --seed $(SIM_SEED) --top lerici_sch_tb $(REGISTER_PORT_SOURCES) +test=registers +period_ns=$(BENCH_PERIOD_NS) \
 	    +write_spacing_periods=8 > $(REGISTER_PORT_DIR)/write_spacing.log 2>&1
 	grep -q "BENCH FAIL" $(REGISTER_PORT_DIR)/write_spacing.log
 	grep -m1 "^ERROR .*write spacing" $(REGISTER_PORT_DIR)/write_spacing.log
 
 clock-bound-fails: $(NETLIST_MODELS)
 	@mkdir -p $(REGISTER_PORT_DIR)
-	-$(SIM) sim --threads 4 --seed $(SIM_SEED) --top lerici_sch_tb $(REGISTER_PORT_SOURCES) +test=reset_reg_ratio +period_ns=1.176 \
+	-$(SIM) sim --threads 4 --seed $(SIM_SEED) --top lerici_sch_tb $(REGISTER_PORT_SOURCES) +test=reset_reg_ratio +period_ns=$(BENCH_PERIOD_NS) \
 	    > $(REGISTER_PORT_DIR)/reset_reg_ratio.log 2>&1
 	grep -q "BENCH FAIL" $(REGISTER_PORT_DIR)/reset_reg_ratio.log
 	grep -m1 "^ERROR .*outside the clock bound" $(REGISTER_PORT_DIR)/reset_reg_ratio.log
@@ -134,12 +135,43 @@ clock-monitor-fails: $(NETLIST_MODELS)
 
 reset-window-fails: $(NETLIST_MODELS)
 	@mkdir -p $(REGISTER_PORT_DIR)
-	-$(SIM) sim --threads 4 --seed $(SIM_SEED) --top lerici_sch_tb $(REGISTER_PORT_SOURCES) +test=reset_reg +period_ns=1.176 \
+	-$(SIM) sim --threads 4 --seed $(SIM_SEED) --top lerici_sch_tb $(REGISTER_PORT_SOURCES) +test=reset_reg +period_ns=$(BENCH_PERIOD_NS) \
 	    +ack_window_edges=0 > $(REGISTER_PORT_DIR)/ack_window.log 2>&1
 	grep -q "BENCH FAIL" $(REGISTER_PORT_DIR)/ack_window.log
 	grep -m1 "^ERROR .*reg_ack rose while the clk domain is in reset or initializing" $(REGISTER_PORT_DIR)/ack_window.log
 
 .PHONY: write-spacing-fails clock-bound-fails clock-monitor-fails reset-window-fails
+
+# the protocol run at exactly the period that its clock ratio can't serve
+# At a whole ratio of the two clocks the reg_clk edges meet only two cell phases, and the
+# run waits for another one until its watchdog stops it.
+HANG_PERIOD_NS = 1.0
+bench-hang: $(NETLIST_MODELS)
+	@mkdir -p $(REGISTER_PORT_DIR)
+	-$(SIM) sim --threads 4 --seed $(SIM_SEED) --top lerici_sch_tb $(REGISTER_PORT_SOURCES) +test=protocol \
+	    +period_ns=$(HANG_PERIOD_NS) > $(REGISTER_PORT_DIR)/protocol_hang.log 2>&1
+	grep -q "BENCH FAIL" $(REGISTER_PORT_DIR)/protocol_hang.log
+	grep -m1 "watchdog expired" $(REGISTER_PORT_DIR)/protocol_hang.log
+
+# listed bench faults near 1.0 ns
+# At 0.995 ns the clock waits half the period rounded to the bench's 1 ps precision, while
+# its cell phase model counts the period as given, and the protocol run fails on the
+# difference. At 0.996 ns the reg_clk edges drift so slowly through the cell phases that a
+# pass-disable case waits longer than its 64-entry grant trace holds.
+ROUNDED_PERIOD_NS = 0.995
+SLOW_DRIFT_PERIOD_NS = 0.996
+bench-period-case: $(NETLIST_MODELS)
+	@mkdir -p $(REGISTER_PORT_DIR)
+	-$(SIM) sim --threads 4 --seed $(SIM_SEED) --top lerici_sch_tb $(REGISTER_PORT_SOURCES) +test=protocol \
+	    +period_ns=$(ROUNDED_PERIOD_NS) > $(REGISTER_PORT_DIR)/protocol_rounded.log 2>&1
+	grep -q "BENCH FAIL" $(REGISTER_PORT_DIR)/protocol_rounded.log
+	grep -m1 "clk model gives cycle" $(REGISTER_PORT_DIR)/protocol_rounded.log
+	-$(SIM) sim --threads 4 --seed $(SIM_SEED) --top lerici_sch_tb $(REGISTER_PORT_SOURCES) +test=protocol \
+	    +period_ns=$(SLOW_DRIFT_PERIOD_NS) > $(REGISTER_PORT_DIR)/protocol_slow_drift.log 2>&1
+	grep -q "BENCH FAIL" $(REGISTER_PORT_DIR)/protocol_slow_drift.log
+	grep -m1 -E "bit set in p0 .*(not traced|not granted next)" $(REGISTER_PORT_DIR)/protocol_slow_drift.log
+
+.PHONY: bench-hang bench-period-case
 
 # hand-off views
 $(HANDOFF_LEF): $(RESULTS_DIR)/finish.odb $(FLOW_DIR)/handoff.tcl $(FLOW_DIR)/common.tcl
