@@ -1,10 +1,13 @@
 include flow/settings.mk
 
+# the 1 GHz grade: its settings under GRADE=1ghz, else the targets that build it
+include flow/grade_1ghz.mk
+
 export FLOW_HOME ?= /opt/orfs/flow
 export PDK_ROOT ?= /opt/pdk
 
 export DESIGN_NAME NUM_CORES STAGING_DEPTH
-export RESULTS_DIR = build/flow
+export RESULTS_DIR ?= build/flow
 export FLOW_DIR = flow
 export TOOLS_DIR = tools
 export SCRIPTS_DIR = scripts
@@ -43,7 +46,7 @@ export WEST_BAND EAST_BAND SENSOR_INSTANCE SENSOR_CHANNEL SENSOR_HALO SENSOR_BLO
 export MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y REGISTER_FENCE_WIDTH IO_PLACER_H IO_PLACER_V
 export MIN_ROUTING_LAYER MIN_CLK_ROUTING_LAYER MAX_ROUTING_LAYER
 export TAP_CELL_NAME TAPCELL_DISTANCE M8_RESISTANCE M8_CAPACITANCE M9_RESISTANCE M9_CAPACITANCE
-export SCAN_CHAINS SCAN_CLOCK SCAN_REG_CLOCK SCAN_ENABLE SCAN_ENABLE_FANOUT SCAN_EXCLUDE SCAN_BUFFER SCAN_ENABLE_BUFFER
+export SCAN_CHAINS SCAN_CLOCK SCAN_REG_CLOCK SCAN_ENABLE SCAN_ENABLE_FANOUT SCAN_EXCLUDE SCAN_BUFFER SCAN_ENABLE_BUFFER SCAN_ENABLE_KEEP
 export PLACE_DENSITY GPL_TIMING_DRIVEN GPL_ROUTABILITY_DRIVEN GPL_SEED CLOCK_WIRE_LAYER
 export SLEW_MARGIN CAP_MARGIN SETUP_MARGIN
 
@@ -78,7 +81,7 @@ SCAN_SWAP_VARS =
 PLACE_VARS = PLACE_DENSITY GPL_TIMING_DRIVEN GPL_ROUTABILITY_DRIVEN GPL_SEED CLOCK_WIRE_LAYER \
     MIN_ROUTING_LAYER MIN_CLK_ROUTING_LAYER MAX_ROUTING_LAYER
 SCAN_STITCH_VARS = SCAN_CHAINS SCAN_CLOCK SCAN_REG_CLOCK SCAN_ENABLE SCAN_ENABLE_FANOUT SCAN_EXCLUDE \
-    SCAN_BUFFER SCAN_ENABLE_BUFFER
+    SCAN_BUFFER SCAN_ENABLE_BUFFER SCAN_ENABLE_KEEP
 REPAIR_VARS = SLEW_MARGIN CAP_MARGIN SETUP_MARGIN
 COMMON_FILES = $(FLOW_DIR)/common.tcl $(SDC_FILE)
 
@@ -123,6 +126,15 @@ $(RESULTS_DIR)/%.odb: $(RESULTS_DIR)/%.stamp
 run-script:
 	$(PNR_RUN) $(RESULTS_DIR)/run_script.log $(SCRIPT)
 
+# worst paths of a stage by loop phase, unit and port group
+PATH_TABLE_STAGE ?= repair
+PATH_TABLE_WINDOW ?= 100
+path-table: $(RESULTS_DIR)/$(PATH_TABLE_STAGE).odb
+	PATH_TABLE_STAGE=$(PATH_TABLE_STAGE) PATH_TABLE_WINDOW=$(PATH_TABLE_WINDOW) \
+	    $(PNR_RUN) $(RESULTS_DIR)/path_table_$(PATH_TABLE_STAGE).log $(FLOW_DIR)/path_table.tcl > /dev/null \
+	    || { tail -20 $(RESULTS_DIR)/path_table_$(PATH_TABLE_STAGE).log; exit 1; }
+	sed -n '/^path table/,$$p' $(RESULTS_DIR)/path_table_$(PATH_TABLE_STAGE).log
+
 # pictures of a stage
 PICTURE_RESOLUTION = 0.15
 picture: $(RESULTS_DIR)/repair.png
@@ -155,7 +167,8 @@ check-flow-fails: $(RESULTS_DIR)/repair.odb
 
 # the sign-off function checks, the layout run and the ECO level side by side
 ci:
-	$(MAKE) -j3 --output-sync=target ci-function ci-layout ci-eco
+	$(MAKE) eco1-sources eco2-sources
+	$(MAKE) -j4 --output-sync=target ci-function ci-layout ci-eco ci-grade
 
 ci-function:
 	signoff run signoff/$(DESIGN_NAME).toml --only lock,design,bench,coverage,mutants --out build/signoff_ci
@@ -182,7 +195,7 @@ clean:
 
 FORCE:
 
-.PHONY: check-flow-fails run-script synth floorplan pdn scan_swap place scan_stitch repair picture check-floorplan check-floorplan-fails check-outline-fails ci ci-function ci-layout ci-eco clean FORCE
+.PHONY: check-flow-fails path-table run-script synth floorplan pdn scan_swap place scan_stitch repair picture check-floorplan check-floorplan-fails check-outline-fails ci ci-function ci-layout ci-eco clean FORCE
 .SECONDARY:
 
 # model checking, outside CI

@@ -44,6 +44,8 @@ FINAL_NETLIST = $(FINAL_DIR)/$(DESIGN_NAME).v
 # libraries, because with several corners loaded the fast model takes the slow
 # clock-to-output.
 export HANDOFF_DIR = $(RESULTS_DIR)/handoff
+export CLOCK_PERIOD_PS ?= 1176
+SHIFT_SDC_FILE ?= constraints/shift.sdc
 HANDOFF_CORNERS = SS TT FF
 HANDOFF_MODES = func shift
 HANDOFF_LIB_FILES_SS = $(LIB_FILES)
@@ -69,9 +71,9 @@ $(HANDOFF_LEF): $(SDC_FILE)
 $(HANDOFF_NETLIST) $(HANDOFF_SPEF) $(HANDOFF_DIR)/$(DESIGN_NAME)_func.sdc: $(HANDOFF_LEF)
 	@test -s $@ || { echo "$@ was not written"; exit 1; }
 
-$(HANDOFF_DIR)/$(DESIGN_NAME)_shift.sdc: $(RESULTS_DIR)/finish.odb $(FLOW_DIR)/handoff.tcl $(FLOW_DIR)/common.tcl constraints/shift.sdc
+$(HANDOFF_DIR)/$(DESIGN_NAME)_shift.sdc: $(RESULTS_DIR)/finish.odb $(FLOW_DIR)/handoff.tcl $(FLOW_DIR)/common.tcl $(SHIFT_SDC_FILE)
 	@mkdir -p $(HANDOFF_DIR)
-	HANDOFF_MODE=shift SDC_FILE=constraints/shift.sdc $(PNR_RUN) $(HANDOFF_DIR)/shift.log $(FLOW_DIR)/handoff.tcl > /dev/null \
+	HANDOFF_MODE=shift SDC_FILE=$(SHIFT_SDC_FILE) $(PNR_RUN) $(HANDOFF_DIR)/shift.log $(FLOW_DIR)/handoff.tcl > /dev/null \
 	    || { tail -20 $(HANDOFF_DIR)/shift.log; exit 1; }
 
 $(HANDOFF_GDS): $(FINAL_GDS)
@@ -196,7 +198,7 @@ check-bumps:
 # own checks of the routed block
 SIGNOFF_OUT = build/signoff/$(DESIGN_NAME)
 SPEF_DIR ?= $(SIGNOFF_OUT)/parasitics
-CHECK_CLOCK_TREE = python3 $(SCRIPTS_DIR)/check_clock_tree.py --sdc constraints/func.sdc --lef $(LEF_FILES) \
+CHECK_CLOCK_TREE = python3 $(SCRIPTS_DIR)/check_clock_tree.py --sdc $(SDC_FILE) --lef $(LEF_FILES) \
     --insertion-limit 350 --skew-limit 80 --internal-latency u_sensor/clk=60
 CHECK_LAYOUT = python3 $(SCRIPTS_DIR)/check_layout.py --lef $(LEF_FILES) --sensor $(SENSOR_INSTANCE) \
     --sensor-halo $(SENSOR_HALO) --sensor-offset-limit 25 --blocked-layers $(SENSOR_BLOCKED_LAYERS) \
@@ -247,12 +249,13 @@ ECO2_CHECK_VARS = FINAL_DIR=$(ECO2_FINAL) SIGNOFF_OUT=build/signoff/$(DESIGN_NAM
 SUBMAKE = $(MAKE_COMMAND)
 
 signoff:
-	rm -rf $(RESULTS_DIR) $(ECO1_DIR) $(ECO2_DIR)
-	$(SUBMAKE) gds layout-picture small-picture overview-picture eco1 eco1-pictures eco2 eco2-pictures
+	rm -rf $(RESULTS_DIR) $(ECO1_DIR) $(ECO2_DIR) build/1ghz
+	$(SUBMAKE) gds layout-picture small-picture overview-picture eco1 eco1-pictures eco2 eco2-pictures 1ghz
 	status=0; \
 	$(SUBMAKE) signoff-base || status=1; \
 	$(SUBMAKE) signoff-eco1 || status=1; \
 	$(SUBMAKE) signoff-eco2 || status=1; \
+	$(SUBMAKE) signoff-1ghz || status=1; \
 	exit $$status
 
 # one level at a time, from what the build folder holds

@@ -2,7 +2,7 @@ set design $::env(DESIGN_NAME)
 set handoff $::env(HANDOFF_DIR)
 set corner $::env(HANDOFF_CORNER)
 set mode $::env(HANDOFF_MODE)
-set period 1176.0
+set period [expr {double($::env(CLOCK_PERIOD_PS))}]
 set report [open $::env(HANDOFF_REPORT) w]
 
 # Outputs give the latest or earliest arrival, inputs the time before the edge by

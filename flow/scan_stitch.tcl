@@ -119,7 +119,9 @@ foreach flops $chains {
 # scan enable tree
 # Every load of the scan enable is cut into compact groups by halving the longer
 # side, each group gets a buffer at its centre, and the buffers are grouped the
-# same way until one group is left for the port.
+# same way until one group is left for the port. With SCAN_ENABLE_KEEP the tree is
+# kept from timing repair, which at a short period removes its buffers as it would
+# any other.
 proc split_group {pins limit} {
     if {[llength $pins] <= $limit} {
         return [list $pins]
@@ -167,6 +169,10 @@ while {[llength $loads] > $::env(SCAN_ENABLE_FANOUT)} {
         }
         $buffer setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
         $buffer setPlacementStatus PLACED
+        if {$::env(SCAN_ENABLE_KEEP)} {
+            $buffer setDoNotTouch 1
+            $net setDoNotTouch 1
+        }
         lappend inputs [$buffer findITerm A]
         incr group_index
         incr buffers
