@@ -149,6 +149,7 @@ foreach inst [$block getInsts] {
     }
 }
 set enable_master [$db findMaster $::env(SCAN_ENABLE_BUFFER)]
+set tree {}
 set level 0
 set buffers 0
 while {[llength $loads] > $::env(SCAN_ENABLE_FANOUT)} {
@@ -169,10 +170,7 @@ while {[llength $loads] > $::env(SCAN_ENABLE_FANOUT)} {
         }
         $buffer setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
         $buffer setPlacementStatus PLACED
-        if {$::env(SCAN_ENABLE_KEEP)} {
-            $buffer setDoNotTouch 1
-            $net setDoNotTouch 1
-        }
+        lappend tree $buffer $net
         lappend inputs [$buffer findITerm A]
         incr group_index
         incr buffers
@@ -184,6 +182,11 @@ foreach pin $loads {
     $pin connect $enable
 }
 puts "scan_stitch: scan enable tree of $buffers buffers in $level levels"
+if {$::env(SCAN_ENABLE_KEEP)} {
+    foreach object $tree {
+        $object setDoNotTouch 1
+    }
+}
 
 connect_supplies
 save_stage scan_stitch
