@@ -13,11 +13,14 @@ sections of the specification and interface alone. Rows F1 and F2 are the
 findings of the review of the plan for release 1.2 (the register write lost
 after a ``reg_rst_n`` reset), and rows V1 to V11 those of the review of the
 sections that specify it, made from the requirements and the changed sections
-alone. Every fix is part of the
-Lerici-SCH specification or interface. No requirement was eased. The first-grant limit of 12 cycles
-is held on the arbiter's own grant (S4). The grant accepted on the grant link
-is later by 4 cycles for each cell time in which its input accepts two other
-grants, because an input takes only two grants per cell time. Testbench runs
+alone. Rows G1 to G5 are the findings of the review of the plan for the 1 GHz
+grade of release 1.3 (Review of the 1 GHz grade, below), and rows H1 to H9
+those of the read of the sections that specify it. Every fix is part of
+the Lerici-SCH specification or interface. No requirement was eased. The
+first-grant limit of 12 cycles is held on the arbiter's own grant (S4). The
+grant accepted on the grant link is later by 4 cycles for each cell time in
+which its input accepts two other grants, because an input takes only two
+grants per cell time. Testbench runs
 are named by their ``+test`` argument and the case in a few words, unit bench
 cases by what they do, make targets by name, Murphi counterexample traces by
 their file in ``tests/cases/`` and reference model runs by their case
@@ -767,3 +770,283 @@ With a pass-disable bit set (release 1.1) a lone ``LEAVING`` head can be
 removed while a queue is parked, and ``remove_alone`` then starts the early
 rejoin. The line that clears the list stays unreachable, because with nothing
 parked the emptying still comes first.
+
+Review of the 1 GHz grade
+-------------------------
+
+The plan of release 1.3, the 1 GHz grade, was read with the whole plan, the
+requirements, the locked limits of both grades and the constraints, bench
+patches and run records of release 1.2, by one independent read that looked
+for failures in ordinary operation, at limits and mode changes, and against
+the budgets. The read ran no simulation, flow or sign-off. G1 was worked by
+hand from the bench source, and the ``req_ready`` figure of G5 was taken from
+the Lerici-SCH integration notes, Load-back. Every fix is part of the
+Lerici-SCH specification, 1 GHz grade, and no requirement was eased. The
+grade's figures come with its run records: the first path table
+(``runs/grade_1ghz_trial.rst``), the closure and the record run
+(``runs/grade_1ghz_closure.rst``) and the release run
+(``runs/release_1_3.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - G1
+     - With ``clk`` at exactly 1.0 ns and the bench's fixed ``reg_clk`` of
+       10 ns, every ``reg_clk`` edge lands 213 ps after a ``clk`` edge, ten
+       cycles and so two cell phases after the one before. Register accesses
+       meet only two of the four phases, and the protocol run, which waits
+       for a ``reg_clk`` edge in a chosen phase for the pass-disable cases of
+       release 1.1, waits until its watchdog ends it. The bench is locked, so
+       its ``reg_clk`` period stays.
+     - high
+     - The grade's design file simulates ``clk`` at 0.994 ns beside its
+       1.0 ns target. The plan's 0.995 ns was replaced, because the bench
+       rounds its half period to 1 ps, so its clock ran at 0.996 ns while
+       its cycle model counted 0.995 ns, and the protocol run failed its
+       model check. At 0.996 ns a pass-disable case waits longer than its
+       grant trace holds. At 0.994 ns (half 0.497 ns exactly) the
+       ``reg_clk`` edges drift through every phase and the bench passes.
+       0.994 ns is within sign-off's 1% of the period for the bench and the
+       power workload. Both bench faults are listed in ``signoff/pending``.
+     - * ``make 1ghz-bench-hang``, the protocol run at exactly 1.0 ns, which
+         shows the hang once
+       * ``make 1ghz-bench-period-case``, the two faults at 0.995 and
+         0.996 ns
+       * the grade's bench at 0.994 ns, ``signoff run
+         signoff/lerici_sch_1ghz.toml --only lock,design,bench`` in CI, 16
+         of 16 items (``runs/grade_1ghz_trial.rst``)
+   * - G2
+     - The goals of release 1.2 hold ``cells_added`` to 60 and
+       ``nets_rerouted`` to 150, counted from the ``[frozen]`` start. For the
+       grade that start is the routed 1.2 database, against which a new
+       synthesis, placement and clock tree change nearly every cell and net,
+       so every run of the grade would fail ``goals``.
+     - high
+     - The grade keeps the goals of its bench (stale entries, the
+       pass-disable figures, lost writes) and leaves out the two that bound
+       an ECO's size. Its ``[frozen]`` table keeps ports, pins, pin order and
+       outline, and not placement.
+     - * the grade's record run, with ``frozen`` and ``goals`` passing
+         (``runs/grade_1ghz_closure.rst``)
+   * - G3
+     - A timing patch computes the staging FIFO's read decision one cycle
+       early from a value that is not yet stable, and one append slips by a
+       cell time. ``equiv`` holds the layout to the resynthesized patched RTL
+       and ``rtl`` to the same patched RTL, so neither sees the slip, and the
+       bench need not hit it.
+     - medium
+     - A timing patch is made only where a path has more logic than its cycle
+       holds, and each is proved against the unpatched 1.2 RTL: the grade's
+       design file names the 1.2 sources, with moved registers under
+       ``[[retimed]]``, or the equivalence tool compares the two RTLs. The
+       locked bench runs as well, and the arbiter loop model where the write
+       schedule or forwarding changes.
+     - * no timing patch unless the path table calls for one
+       * the grade's design file naming the 1.2 sources, so that the ``rtl``
+         check compares the routed grade with them; the figures come with
+         the closure record (``runs/grade_1ghz_closure.rst``)
+   * - G4
+     - ``constraints/shift.sdc`` bounds the resets and the crossings at
+       1,176 ps. Taken unchanged by the grade, it breaks the locked
+       ``max_delay_ns`` of 1.0, which applies to the longest
+       ``set_max_delay`` of any mode, and the miss would show first in a
+       whole ``make signoff`` of about two hours.
+     - low
+     - The grade's constraints of both modes are generated from
+       ``constraints/func.sdc`` and ``constraints/shift.sdc`` with the bound
+       at one ``clk`` period, 1,000 ps, and CI runs the grade's synthesis and
+       placement with the early sign-off run of those constraints.
+     - * the generated shift constraints with the 1.0 ns bound
+       * CI's early sign-off run of the grade's constraints
+       * the ``sdc`` check
+   * - G5
+     - With the budgets kept in picoseconds the block has 365 ps of a
+       request-link cycle. The released ``req_ready`` outputs already take
+       about 358 ps of it (628.5 ps from the ``clk`` port at SS against a
+       mean clock arrival of 270.9 ps), which leaves about 7 ps before any
+       change, and the plan budgeted only the loop legs and the grant and
+       accept wires.
+     - low
+     - Each port group has its own line in the budget table at 1.0 ns and in
+       the first path table. A register or gating term copied into each port
+       slice is an allowed RTL change where a port path has more logic than
+       the time left inside holds.
+     - * the first path table (``runs/grade_1ghz_trial.rst``)
+       * the port slack at SS in the record run
+
+Findings of the independent read
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Rows H1 to H9 are the findings of an independent read of the two changed
+sections (Lerici-SCH specification, 1 GHz grade, and Lerici-SCH interface,
+Port timing of the two grades), made with the requirements, both limits files,
+the constraints, the grade's make include, its design file and the patched
+testbench. The read ran no simulation, flow or sign-off. The fixes use the
+runs of the grade made since, named in each row.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - H1
+     - A timing patch was to be applied after the patches of both ECOs, but
+       no make step built a patched tree. The grade's file list, every grade
+       target and the design file use ``build/eco2/src``. A patch kept apart
+       would never reach the netlist, and one added to the second ECO's patch
+       step would change the 1.2 sources, turn the ``rtl`` check into a
+       comparison of the grade with its own RTL and move the bench's RTL runs
+       off release 1.2.
+     - high
+     - No timing patch was needed, so the grade's RTL is exactly the 1.2 copy
+       in ``build/eco2/src``, which the design file names and the bench's RTL
+       runs use. A patch needed later gets a copy of the sources of its own,
+       the 1.2 copy stays untouched, and the patch gets its own proof against
+       the 1.2 RTL.
+     - * the closure record, with no RTL change
+         (``runs/grade_1ghz_closure.rst``)
+       * sign-off's ``rtl`` check of the routed grade against the 1.2 sources
+         in the record run (``runs/grade_1ghz_closure.rst``)
+       * not covered: the make steps of a patched copy and the way a
+         duplicated register is declared to the ``rtl`` check, which only a
+         patch would need
+   * - H2
+     - ``req_ready`` keeps about 7 ps of its 365 ps in the 1.2 views. A
+       register copied into each port slice could sample the reset gating
+       term, so that ``req_ready`` falls on the first ``clk`` edge after
+       ``rst_n`` instead of with it, or delay ``init_done``, so that it rises
+       a cycle late. The interface named only clock-to-output and setup as
+       what the time left inside holds.
+     - medium
+     - The time left inside holds all delay from the launching clock pin to
+       the port or from the port to the capturing register (logic, wire,
+       setup) and the register's clock arrival against the mean. A copy of
+       the gating term must fall with ``rst_n``, and a copy of
+       ``init_done`` must rise on the same edge. The grade's layout needed
+       neither.
+     - * the first path table, with a line for each port group
+         (``runs/grade_1ghz_trial.rst``)
+       * the output setup check at SS in the partial sign-off of the first
+         layout, which passed (``runs/grade_1ghz_closure.rst``)
+       * the port slack at SS in the record run
+       * not covered: ``+test=reset_clk`` with a slice copy, since none was
+         made
+   * - H3
+     - "The planned legs of the Timing budget still fit" rested on the plan's
+       leg estimates, which came before the grant and accept wires of about
+       285 um and the larger picker. Every 1.2 path with less than 176 ps of
+       SS setup slack fails at 1.0 ns, and the section named none.
+     - medium
+     - The sentence is replaced by a pointer to the first path table, which
+       gives the worst path of each leg and port group after placement at
+       1.0 ns. That table showed the p1 grant wires as the grade's main
+       timing work, which the flow's repair after the clock tree met.
+     - * the first path table (``runs/grade_1ghz_trial.rst``)
+       * setup at every corner in the partial sign-off of the first layout,
+         which passed (``runs/grade_1ghz_closure.rst``)
+       * not covered: timing of the routed 1.2 database with the grade's
+         constraints, which was not run
+   * - H4
+     - The half period of 0.995 ns, 497.5 ps, is not a whole picosecond, and
+       the bench's precision is 1 ps. The clock then runs at another period
+       while ``cycle_at`` counts cycles of 0.995 ns, and the protocol run
+       fails its model check.
+     - medium
+     - Confirmed. At 0.995 ns the clock runs at 0.996 ns and the protocol
+       run fails on "clk model gives cycle 10501 at 10448.713 ns, bench
+       counts 10491". At 0.996 ns a pass-disable case waits for its
+       ``reg_clk`` edge longer than its 64-entry grant trace holds. The
+       design file gives ``clk`` 0.994 ns (half 0.497 ns exactly), at which
+       the whole bench passes. Both faults lie in the locked bench and are
+       listed.
+     - * ``make 1ghz-bench-period-case``, both faults
+       * the grade's bench at 0.994 ns in sign-off, 16 of 16 items
+         (``runs/grade_1ghz_trial.rst``)
+       * ``signoff/pending``, ``1ghz-bench-period-case``
+   * - H5
+     - ``scan_in`` and ``scan_out`` of chains 0 to 7 keep 600 ps against
+       ``clk`` in ``func``, which leaves 365 ps inside at 1 GHz. The path
+       from a chain's last flop to its pin is timed in ``func``, the
+       stitching has no rule on where a chain ends, and the interface gave the
+       scan ports only their ``shift`` budget.
+     - medium
+     - The port tables of both documents have ``func`` rows for the scan
+       ports, and the interface's Ports table gives their ``func`` budget.
+       The scan port paths are signed off as port paths. No rule on the
+       place of a chain's end was added.
+     - * the first path table, with positive slack on ``scan_in`` and
+         ``scan_out`` (``runs/grade_1ghz_trial.rst``)
+       * setup and output setup at SS in the partial sign-off of the first
+         layout, which passed, and in the record run
+       * not covered: a chain end far from its pin after another stitch,
+         which only sign-off's timing would show
+   * - H6
+     - The section said that either grade fits either slot, but the
+       ``[frozen]`` table keeps only ports, pins, pin order and outline. A
+       sensor moved by a grid step within the 25 um, or a changed blockage,
+       passes it and would show only at chip integration.
+     - medium
+     - The specification names the four checks that hold the abstract: the
+       ``[frozen]`` table, ``check-bumps`` on the grade's final DEF, the
+       layout check of the sensor, its halo and the M1 to M4 keep-out, and
+       the hand-off abstract check. Nothing compares the grade's LEF shape
+       for shape with that of 1.2, which the specification lists as a
+       weakness.
+     - * the ``frozen`` check in the partial sign-off of the first layout,
+         which passed (``runs/grade_1ghz_closure.rst``)
+       * ``check-bumps`` and the layout check in ``make 1ghz-checks``, and
+         ``make 1ghz-handoff-check``
+       * not covered: a comparison of the grade's LEF and sensor placement
+         with those of 1.2, which does not exist
+   * - H7
+     - The grade kept the two deviations of 1.2, the ``reg_ack`` during a
+       ``clk`` reset and the ungated pass-disable follower read, whose only
+       reasons were limits of an ECO. The grade is not an ECO, and the IR
+       estimate with every pass-disable bit set was not given at 1 GHz.
+     - medium
+     - Both are kept with a reason that holds for the grade: it must be
+       cycle for cycle the same as 1.2 at every port, so that either grade
+       can stand in either slot. The specification says that the IR estimate
+       with every bit set was not rerun at 1 GHz.
+     - * ``+test=reset_reg`` in the grade's bench, the acknowledge checked
+         against the window that the RTL allows
+       * not covered: static IR at 1 GHz with every pass-disable bit set,
+         not run. The read's scaling with the clock gives about 2.6%
+         against 3%, an estimate only.
+   * - H8
+     - The grade's CI had no equivalence proof and no floorplan check, the
+       stale-entry and pass-disable goals are not in the locked limits, and
+       the section did not say whether ``make signoff`` builds the grade.
+     - low
+     - CI's grade job runs the lock, design and bench in sign-off, synthesis
+       and placement at 1.0 ns, ``check-floorplan`` and ``equiv`` on the
+       placed grade, the early sign-off run of its constraints,
+       ``grade-constraints-fails`` and ``bench-hang``. ``make signoff``
+       builds and signs off the grade. The stale-entry and pass-disable goals
+       stay in the configuration, as in that of 1.2.
+     - * ``make ci-grade``
+       * not covered: a removed stale-entry or pass-disable goal, which the
+         lock check does not see
+   * - H9
+     - The interface gave eight or nine ``clk`` edges in a ``reg_clk`` period
+       and about 15 periods of initialization, figures of 850 MHz. "One
+       ``clk`` period in both modes" reads as 10 ns in ``shift``, where the
+       constraints bound the crossings and resets at one ``func`` period.
+     - low
+     - The interface gives the figures of each grade: eight or nine edges and
+       about 15 periods at 850 MHz, ten edges and about 13 periods at 1 GHz.
+       The bound is one ``func`` ``clk`` period (1,176 ps or 1,000 ps) in
+       both modes.
+     - * documentation only. The bench's own count, printed by
+         ``+test=reset_reg``, is 3, because that run slows ``clk`` to 3 ns
+         for its cut-off cases, so it does not show the grade's figure.

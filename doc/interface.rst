@@ -3,10 +3,11 @@ Lerici-SCH interface
 
 Lerici-SCH connects to the 16 input-port blocks of its plane through request and
 grant links, drives the crossbar through the crossbar setting, and is configured
-through a register port. All traffic ports are on ``clk`` (1.176 ns). The
-register port is on ``reg_clk`` (10 ns), which is asynchronous to ``clk``. A
-cell time is 4 cycles of ``clk``. Its phases p0 to p3 and the scheduling rules
-are those of the Lerici-SCH specification, Arbiter loop and Accept picker.
+through a register port. All traffic ports are on ``clk`` (1.176 ns, or 1.0 ns
+in the 1 GHz grade of release 1.3). The register port is on ``reg_clk``
+(10 ns), which is asynchronous to ``clk``. A cell time is 4 cycles of
+``clk``. Its phases p0 to p3 and the scheduling rules are those of the
+Lerici-SCH specification, Arbiter loop and Accept picker.
 
 Ports
 -----
@@ -42,13 +43,13 @@ registers.
      - in
      - 1
      - asynchronous
-     - maximum delay of one ``clk`` period
+     - maximum delay of one ``func`` ``clk`` period
      - south
    * - ``reg_rst_n``
      - in
      - 1
      - asynchronous
-     - maximum delay of one ``clk`` period
+     - maximum delay of one ``func`` ``clk`` period
      - south
    * - ``req_valid``
      - in
@@ -120,18 +121,92 @@ registers.
      - in
      - 9
      - chains 0 to 7 ``clk``, chain 8 ``reg_clk``
-     - 4.0 ns input in ``shift``
+     - 600 ps input in ``func``, 4.0 ns in ``shift``
      - south
    * - ``scan_out``
      - out
      - 9
      - as ``scan_in``
-     - 4.0 ns output in ``shift``
+     - 600 ps output in ``func``, 4.0 ns in ``shift``
      - south
 
 On the west edge the pins are interleaved by port, with port 0 at the south end
 and each port's request pins next to its grant pins. The crossbar setting pins
 are in output order with output 0 at the south end.
+
+Port timing of the two grades
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3 adds a 1 GHz grade of the block (Lerici-SCH specification, 1 GHz
+grade), with ``clk`` at 1.0 ns in ``func``. In both grades ``reg_clk`` is 10 ns,
+and ``shift`` runs both clocks at 10 ns. The budgets in the table above are
+the same in picoseconds for both grades. The time left inside is the period
+less 35 ps of setup uncertainty and the budget. It must hold all delay from
+the launching clock pin to the port, or from the port to the capturing
+register, with logic, wire and setup, and any clock arrival at that register
+later (for an input, earlier) than the mean.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 16 20 18 18
+
+   * - Port group
+     - Budget outside
+     - Clock period, 850 MHz and 1 GHz
+     - Left inside, 850 MHz
+     - Left inside, 1 GHz
+   * - ``req_valid``, ``req_msg``
+     - 600 ps input
+     - 1.176 ns, 1.0 ns
+     - 541 ps
+     - 365 ps
+   * - ``req_ready``
+     - 600 ps output
+     - 1.176 ns, 1.0 ns
+     - 541 ps
+     - 365 ps
+   * - ``gnt_link``
+     - 560 ps output
+     - 1.176 ns, 1.0 ns
+     - 581 ps
+     - 405 ps
+   * - ``xbar_setting``
+     - 420 ps output
+     - 1.176 ns, 1.0 ns
+     - 721 ps
+     - 545 ps
+   * - register port (``reg_``)
+     - 4.0 ns
+     - 10 ns, 10 ns
+     - 5,965 ps
+     - 5,965 ps
+   * - scan ports of chains 0 to 7 (``func``)
+     - 600 ps
+     - 1.176 ns, 1.0 ns
+     - 541 ps
+     - 365 ps
+   * - scan ports of chain 8 (``func``)
+     - 600 ps
+     - 10 ns, 10 ns
+     - 9,365 ps
+     - 9,365 ps
+   * - scan ports (``shift``)
+     - 4.0 ns
+     - 10 ns, 10 ns
+     - 5,965 ps
+     - 5,965 ps
+
+The scan ports of chains 0 to 7 are timed against ``clk`` in ``func`` as well,
+so the path from a chain's last flop to its ``scan_out`` pin has 365 ps inside
+in the 1 GHz grade. ``rst_n``, ``reg_rst_n`` and the paths between ``clk`` and
+``reg_clk`` are bounded by one ``func`` ``clk`` period (1,176 ps or 1,000 ps)
+in both modes. The clock rule of Register accesses across a reset holds for
+both grades.
+
+Both grades have the same abstract: the same outline, pins, pin shapes,
+layers, edges and order, and the same power pins and bump feed points. The
+ports, the register map and every rule of this specification hold for both
+grades, cycle for cycle.
 
 Request link
 ------------
@@ -544,9 +619,10 @@ outcomes below hold when the clocks keep this rule:
   ``reg_clk`` periods, so at most about 42 ``clk`` periods fall in one
   ``reg_clk`` period.
 
-The specified clocks give eight or nine ``clk`` edges in a ``reg_clk`` period
-and an initialization of about 15 periods. The rule is derived in the
-Lerici-SCH specification, Cut-off accesses.
+At 850 MHz the specified clocks give eight or nine ``clk`` edges in a
+``reg_clk`` period and an initialization of about 15 ``reg_clk`` periods. In
+the 1 GHz grade they give ten edges and about 13 periods. The rule is derived
+in the Lerici-SCH specification, Cut-off accesses.
 
 The table gives what the host sees of the access in flight when a reset takes
 effect, by the state of the ``clk`` side of the register port, and of the next

@@ -354,12 +354,13 @@ machine.
 The handshake model finishes in about a second, and no deadlock is found.
 
 Each fix was switched off in turn by ``make model-cases``. Every variant
-fails, and its trace is kept in ``tests/cases/``. The search runs on 4
-threads, so a later run can keep a different trace, or a different failing
-property, for the same fix. The traces of the fixes before the pass disable
-were made with the model before the bit. With the bit flipping, each of those
-15 variants still fails with the same property, and their traces from that run
-were not kept.
+fails, and its trace is kept in ``tests/cases/``. Each search runs on one
+thread, in a fixed breadth-first order, so it keeps a shortest trace and two
+runs write identical files. All variants then take about 190 to 230 s,
+against 84 to 98 s on 4 threads, measured while other jobs ran. The arbiter
+loop traces come from the model with the bit flipping, and the 15 fixes from
+before the pass disable fail with the same property as in the model before the
+bit.
 
 .. list-table::
    :header-rows: 1
@@ -438,7 +439,7 @@ were not kept.
      - ``arbiter_loop_follower_p1_read.trace``
    * - ``FIX_DISABLE_READY``
      - follower registers kept usable while the pass-disable bit is set, so a
-       head that moves in p2 is taken from them at the end of p3 with the bit
+       head that leaves in p2 is taken from them at the end of p3 with the bit
        set
      - no head transfer while the bit is set
      - ``arbiter_loop_disable_ready.trace``
@@ -462,22 +463,24 @@ were not kept.
      - lost write of releases 1.0 and 1.1, in which an access cut off by
        ``reg_rst_n`` completes after E1 unmarked and raises its done level,
        E2 takes it, and the next access is acknowledged before it is
-       performed. In the kept trace a local access completes in DECODE on
-       the third ``clk`` edge after E1
+       performed. In the kept trace an arbiter access waits in
+       ``WAIT_ARBITER`` and completes as its slot ends, on the third ``clk``
+       edge after E1
      - access acknowledged that was not performed
      - ``register_handshake_cut_off.trace``
    * - ``FIX_SAME_CYCLE``
      - an access completes on the third ``clk`` edge after E1, where
        ``request_sync`` first reads 0, so it is not yet marked and its done
        level is high for one cycle, which E2 takes for the next access. In
-       the kept trace a local access completes in DECODE
+       the kept trace an arbiter access completes from ``WAIT_ARBITER``
      - access acknowledged that was not performed
      - ``register_handshake_same_cycle.trace``
    * - ``CLOCK_BOUND``
-     - with no ``clk`` edge between E1 and E2, the next access's fields are
-       loaded during ``reg_reset`` and taken on the stale request level, and
-       the access is performed as cut off and again on its own level
-     - access performed twice
+     - with two ``clk`` edges between E1 and E2, a local access cut off by
+       ``reg_rst_n`` completes on the second of them, on the old high
+       ``request_sync``, so it is not marked, and E2 takes its done level for
+       the next access
+     - access acknowledged that was not performed
      - ``register_handshake_clock_bound.trace``
    * - ``INIT_BOUND``
      - a local access completes and raises its done level, ``rst_n`` falls
@@ -518,17 +521,19 @@ no queue, so the check now applies only while the bit stays clear.
 fixes, and are switched off by ``make model-cases`` in the same way.
 ``FIX_CUT_OFF`` set false also drops the look at ``request_sync`` of the
 completing cycle, so its kept trace completes the access on the same edge as
-the ``FIX_SAME_CYCLE`` trace. The search runs on 4 threads, so a variant can
-stop at a different path of the same hazard from one run to the next, and
-the kept traces are those of the last ``make model-cases``. Both need exactly three ``clk`` edges between E1
-and E2, which the real clocks never give but the stated bound allows. A
-copy of the ``FIX_CUT_OFF`` variant with no ``rst_n`` and at least eight
-``clk`` edges in every ``reg_clk`` period, run by hand, shows the lost write
-with the real clock ratio (6,126 states). An arbiter access waits across a
-``reg_rst_n`` pulse, and its done level acknowledges the next access.
+the ``FIX_SAME_CYCLE`` trace, and the two traces differ only in the mark.
+Both need exactly three ``clk`` edges between E1 and E2, which the real clocks
+never give but the stated bound allows. A copy of the ``FIX_CUT_OFF`` variant
+with no ``rst_n`` and at least eight ``clk`` edges in every ``reg_clk``
+period, run by hand, shows the lost write with the real clock ratio (6,126
+states). An arbiter access waits across a ``reg_rst_n`` pulse, and its done
+level acknowledges the next access.
 
-With ``CLOCK_BOUND`` false the search stops at the host fields loaded during
-``reg_reset`` (the second fault excluded above). The case in which an
+With ``CLOCK_BOUND`` false the search stops at the first fault excluded
+above. DECODE takes the cut-off access on the first ``clk`` edge after E1, and
+the next access is acknowledged on the ``reg_clk`` edge after E3 without
+having been taken. A search on 4 threads stopped instead at the host fields
+loaded during ``reg_reset`` (the second fault). The case in which an
 arbiter access waiting for its slot completes with no ``clk`` edge between E1
 and E2, on the old high ``request_sync`` and after the next access's fields
 have been loaded, is reached as well when a copy of this variant makes that

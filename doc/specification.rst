@@ -1452,6 +1452,255 @@ Vt policy
 Logic is mapped to LVT. SLVT is used only where a path needs it, and stays under
 35% of the cells. Clock buffers may be SLVT where the insertion aim needs it.
 
+1 GHz grade
+-----------
+
+Release 1.3 adds a grade of the block with ``clk`` at 1.0 ns beside the
+850 MHz block, which stays at release 1.2. The grade is signed off as the level
+``lerici_sch_1ghz``, with the configuration ``signoff/lerici_sch_1ghz.toml``,
+the design file ``designs/lerici_sch_1ghz.json`` and the locked limits
+``signoff/lerici_sch_1ghz.limits.toml``. What this section does not name is as
+specified for release 1.2. The grade's figures are in its run records in
+``runs/`` and are not repeated here.
+
+Implementation and function
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grade is a new implementation from synthesis, not an ECO. Its RTL is that
+of release 1.2, the 1.0 sources with the patches of release 1.1
+(``eco/eco1/``) and release 1.2 (``eco/eco2/``), and it behaves cycle for cycle
+as release 1.2 at every port. Releases 1.0 to 1.2 keep their sources, scripts
+and configurations and still rebuild.
+
+The grade is built by the flow of 1.0 with the same floorplan, grid, clock tree
+and repair scripts, driven by ``GRADE=1ghz`` (``flow/grade_1ghz.mk``), which
+sets the sources, the constraints, the ``clk`` period and the testbench period.
+One layout setting is added. Timing repair at 1.0 ns removed scan-enable
+buffers and left scan-enable nets of up to 66 loads against the 24 of the
+floorplan target, so ``SCAN_ENABLE_KEEP = 1`` keeps the scan-enable tree from
+timing repair.
+
+No timing change to the RTL was needed (``runs/grade_1ghz_closure.rst``). The
+grade's RTL is therefore exactly the 1.2 copy in ``build/eco2/src``, which the
+design file names and the testbench's RTL runs use, and sign-off's ``rtl``
+check compares the routed grade with those sources. A timing change is allowed
+only where a path has more logic than its cycle holds. It would get a copy of
+the sources of its own, made from the 1.2 copy with the patch and its reason,
+from which the grade is then built. The 1.2 copy is never patched, and the
+change has its own proof against the 1.2 RTL. The design file then keeps the
+1.2 sources, so that the ``rtl`` check compares the routed grade with them
+(moved registers under ``[[retimed]]``), or the equivalence tool compares the
+two RTLs.
+
+The grade keeps the two deviations of release 1.2. ``reg_ack`` can rise during
+a ``clk`` reset for an access whose done level rose just before it
+(Initialization and reset), and the follower read of an output whose
+pass-disable bit is set is not gated (Power grid and bumps). A new
+implementation could remove both, but the grade must behave cycle for cycle as
+release 1.2 at every port, so that either grade can stand in either slot. The
+IR estimate with every pass-disable bit set was not rerun at 1 GHz.
+
+The configuration keeps the goals of the 1.2 bench and leaves out
+``cells_added`` and ``nets_rerouted``, which bound the size of an ECO. The
+lost-write goal is in the grade's locked limits, and the stale-entry and
+pass-disable goals are in its configuration, as they are in that of release
+1.2. The ``[frozen]`` table starts from the routed 1.2 database and keeps
+ports, pins, pin order and outline, not placement.
+
+CI runs the grade's lock, design and bench in sign-off, its synthesis and
+placement at 1.0 ns, the floorplan check on the placed grade
+(``check-floorplan``), the equivalence tool on the placed netlist (``equiv``),
+the early sign-off run of its constraints, the constraint generator's failing
+case (``grade-constraints-fails``) and the hang at 1.0 ns (``bench-hang``).
+``make signoff`` builds and signs off ``lerici_sch_1ghz`` with the other
+levels.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Make target
+     - What it does
+   * - ``1ghz``
+     - the grade from synthesis to GDS
+   * - ``1ghz-place``
+     - the grade's synthesis and placement at 1.0 ns, through placement
+       repair
+   * - ``1ghz-bench-hang``
+     - the locked bench's protocol run with ``clk`` at exactly 1.0 ns, which
+       is expected to end at its watchdog (Clocks of the grade)
+   * - ``1ghz-bench-period-case``
+     - the protocol run at 0.995 ns and 0.996 ns, each expected to fail
+       (Clocks of the grade)
+   * - ``signoff-1ghz``
+     - the level ``lerici_sch_1ghz``, with its own scripts
+   * - ``1ghz-checks``
+     - the own scripts on the grade's database
+
+Clocks of the grade
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Item
+     - 850 MHz (release 1.2)
+     - 1 GHz (release 1.3)
+   * - ``clk`` in ``func``
+     - 1.176 ns
+     - 1.0 ns
+   * - ``reg_clk`` in ``func``
+     - 10 ns
+     - 10 ns
+   * - both clocks in ``shift``
+     - 10 ns
+     - 10 ns
+   * - crossing and reset bound, both modes
+     - 1,176 ps
+     - 1,000 ps
+   * - ``clk`` period in the testbench
+     - 1.176 ns
+     - 0.994 ns
+
+The crossing and reset bound is one ``func`` ``clk`` period in both modes,
+because the locked ``max_delay_ns`` holds for the longest ``set_max_delay`` of
+any mode. The uncertainty (35 ps setup, 8 ps hold), the 5% derate, the SS
+setup corner and the FF hold corner are unchanged. The grade's constraints are
+generated at build time from ``constraints/func.sdc`` and
+``constraints/shift.sdc``, with the ``clk`` period of ``func`` and the
+one-period bounds of both modes set to 1000 ps and nothing else changed.
+
+The design file gives ``clk`` a simulated period of 0.994 ns beside its target
+of 1.0 ns, because the locked testbench fails both at the target and at
+0.995 ns. Its ``reg_clk`` is fixed at 10 ns. At exactly 1.0 ns every
+``reg_clk`` edge falls at the same point of the ``clk`` cycle, 213 ps after a
+``clk`` edge and ten cycles after the previous ``reg_clk`` edge, which is two
+cell phases on. Register accesses then see only two of the four cell phases,
+and the protocol run's wait for a ``reg_clk`` edge in a chosen phase lasts
+until its 400 us watchdog. The testbench waits half the period between ``clk``
+edges, rounded to its 1 ps precision. At 0.995 ns the clock therefore runs at
+0.996 ns while the testbench's cycle model counts 0.995 ns, and the protocol
+run fails its own model check. At 0.996 ns a pass-disable case of the protocol
+run waits for the ``reg_clk`` edge of its cell phase longer than its 64-entry
+grant trace holds, and fails. Both faults are listed in ``signoff/pending``
+(``1ghz-bench-period-case``).
+
+At 0.994 ns the half period is exactly 497 ps, the ``reg_clk`` edges drift by
+0.06 cycle a period through every cell phase, and the whole testbench passes.
+0.998 ns passes as well, but drifts three times more slowly. 0.994 ns is within
+sign-off's 1% of the period, and it runs the power workload slightly above the
+1 GHz rate, not below it.
+
+A cell time is still 4 cycles and the first-grant limit 12 cycles. At 1.0 ns
+ten ``clk`` edges fall in a ``reg_clk`` period (ten or eleven at the
+testbench's 0.994 ns), and the initialization of 128 cycles lasts about 13
+``reg_clk`` periods, within the clock rule of the register port (Lerici-SCH
+interface specification, Register accesses across a reset).
+
+Budgets at 1.0 ns
+~~~~~~~~~~~~~~~~~
+
+Each leg of the loop gets one cycle of 1.0 ns. After 35 ps of setup uncertainty
+and the 5% derate about 915 ps remains, against about 1,080 ps at 850 MHz. The
+estimates of the Timing budget are not carried over. The first path table of
+the grade gives the worst path of each leg and port group after placement at
+1.0 ns (``runs/grade_1ghz_trial.rst``).
+
+The port budgets stay in picoseconds, because the input-port and crossbar
+blocks keep the time that they were given, and count from the mean clock
+arrival at the registers. Inside the block each port group keeps the period
+less 35 ps and its budget. That time must hold all delay from the launching
+clock pin to the port, or from the port to the capturing register, with logic,
+wire and setup, and any clock arrival at that register later (for an input,
+earlier) than the mean. The released ``req_ready`` outputs already use about
+358 ps of their 365 ps (Lerici-SCH integration notes, Load-back), so each port
+group has its own line in the grade's path tables.
+
+Where a port path has more logic than the time left inside holds, a register
+or gating term copied into each port slice is an allowed RTL change. A copy of
+the reset gating term must fall with ``rst_n`` before any clock edge, as the
+synchronizer output does, and a copy of ``init_done`` must be loaded from the
+same next-state term, so that ``req_ready`` and the valid bits fall and rise on
+the same edges as in release 1.2.
+
+The scan ports of chains 0 to 7 keep their 600 ps against ``clk`` in ``func``,
+and chain 8 its 600 ps against ``reg_clk``. The path from a chain's last flop
+to its ``scan_out`` pin is timed in ``func`` like any other port path.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Port group
+     - Budget outside
+     - Left inside, 850 MHz (ps)
+     - Left inside, 1 GHz (ps)
+   * - request link inputs (``req_``)
+     - 600 ps
+     - 541
+     - 365
+   * - ``req_ready``
+     - 600 ps
+     - 541
+     - 365
+   * - grant link (``gnt_``)
+     - 560 ps
+     - 581
+     - 405
+   * - crossbar setting (``xbar_``)
+     - 420 ps
+     - 721
+     - 545
+   * - register port (``reg_``, 10 ns)
+     - 4.0 ns
+     - 5,965
+     - 5,965
+   * - scan ports of chains 0 to 7 in ``func``
+     - 600 ps
+     - 541
+     - 365
+   * - scan ports of chain 8 in ``func`` (10 ns)
+     - 600 ps
+     - 9,365
+     - 9,365
+
+The clock insertion delay stays at most 350 ps to every flop and macro clock
+pin, the sensor's 60 ps included, with skew within 80 ps. The static IR limits
+stay 3% on VDD and 2% on VDDA. Sign-off takes each SRAM at 1.77 mW beside its
+Liberty power, the 1.5 mW of the requirements scaled from 850 MHz to 1 GHz,
+and the sensor at 0.42 mW.
+
+Abstract of the grade
+~~~~~~~~~~~~~~~~~~~~~
+
+The grade keeps the abstract of release 1.2: the outline of 150.768 x
+211.68 um, the pin shapes, edges and order, the M8 and M9 grid and the bump
+feed points, the sensor's place and halo, the M1 to M4 keep-out over it and
+the VDDA stack. The chip can therefore place either grade in either slot.
+
+Four checks hold the abstract:
+
+* sign-off's ``[frozen]`` table, for the ports, pins, pin order and outline
+  against the routed 1.2 database
+* ``check-bumps``, for the bump feed points derived from the grade's final DEF,
+  which must equal ``signoff/bumps.toml``
+* the layout check, for the sensor within 25 um of the block centre, nothing in
+  its halo and no wire over it on M1 to M4
+* the hand-off abstract check, for pin sides, layers and size and the supply
+  pins on M9
+
+Nothing compares the grade's LEF shape for shape with that of release 1.2. A
+sensor moved within the 25 um, or a changed routing blockage, passes all four
+checks. This is a known weakness of the grade.
+
+Vt policy of the grade
+~~~~~~~~~~~~~~~~~~~~~~
+
+Logic is mapped to LVT by default. SLVT is used only on paths that need it and
+stays under 35% of the cells. Hold at FF is repaired with cells that are not
+SLVT.
+
 Trial synthesis and staging depth
 ---------------------------------
 
