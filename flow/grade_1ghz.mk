@@ -76,6 +76,18 @@ GRADE_1GHZ_OWN_CHECKS = backend-checks scan-shift four-state unit-bench first-gr
 	$(GRADE_1GHZ_MAKE) handoff-check
 handoff: 1ghz-handoff
 
+# the grade's abstract against that of 1.2, line for line, and the comparison seen to
+# fail on a pin moved by one track
+GRADE_1GHZ_LEF = build/1ghz/flow/handoff/$(DESIGN_NAME).lef
+RELEASE_1_2_LEF = build/eco2/handoff/$(DESIGN_NAME).lef
+1ghz-abstract-check: 1ghz-handoff $(RELEASE_1_2_LEF)
+	cmp $(RELEASE_1_2_LEF) $(GRADE_1GHZ_LEF)
+	@echo "abstract: the LEF of the 1 GHz grade equals that of release 1.2"
+1ghz-abstract-check-fails: 1ghz-handoff
+	sed '/^  PIN gnt_link\[0\]$$/,/^  END gnt_link\[0\]$$/ s/RECT  0 6.432 0.084 6.456/RECT  0 6.480 0.084 6.504/' $(GRADE_1GHZ_LEF) > build/1ghz/moved_pin.lef
+	! cmp -s $(GRADE_1GHZ_LEF) build/1ghz/moved_pin.lef
+	! cmp $(RELEASE_1_2_LEF) build/1ghz/moved_pin.lef
+
 signoff-1ghz:
 	$(SUBMAKE) 1ghz
 	status=0; \
@@ -94,6 +106,7 @@ ci-grade:
 	signoff run signoff/$(GRADE_1GHZ_LEVEL).toml --only lock,design,bench --out build/signoff_ci_1ghz
 	signoff run signoff/$(GRADE_1GHZ_LEVEL).toml --early build/1ghz/flow/repair.def
 
-.PHONY: 1ghz 1ghz-place 1ghz-checks 1ghz-bench-hang 1ghz-handoff 1ghz-handoff-check signoff-1ghz ci-grade
+.PHONY: 1ghz 1ghz-place 1ghz-checks 1ghz-bench-hang 1ghz-handoff 1ghz-handoff-check 1ghz-abstract-check \
+    1ghz-abstract-check-fails signoff-1ghz ci-grade
 
 endif

@@ -19,6 +19,30 @@ lerici_sch,setup_slack_ns,0.08704
 lerici_sch,synth_cells,90856
 lerici_sch,timed_endpoints,45826
 lerici_sch,wire_length_um,799553
+lerici_sch_1ghz,bench_class_share_error_pct,0
+lerici_sch_1ghz,bench_cycles,51456
+lerici_sch_1ghz,bench_empty_list_latency_cycles,9
+lerici_sch_1ghz,bench_empty_list_latency_disabled_cycles,9
+lerici_sch_1ghz,bench_empty_list_latency_shared_input_cycles,11
+lerici_sch_1ghz,bench_output_grant_pct_disabled_min,85.53
+lerici_sch_1ghz,bench_output_grant_pct_min,89.59
+lerici_sch_1ghz,bench_reg_reset_lost_writes,0
+lerici_sch_1ghz,bench_small_lists_empty_grants,22
+lerici_sch_1ghz,bench_stale_entry_idle_cells,0
+lerici_sch_1ghz,bench_stale_entry_idle_cells_disabled,13
+lerici_sch_1ghz,cell_area_um2,12686.3
+lerici_sch_1ghz,core_area_um2,31136.3
+lerici_sch_1ghz,die_area_um2,31914.6
+lerici_sch_1ghz,excepted_endpoints,204
+lerici_sch_1ghz,exceptions,14
+lerici_sch_1ghz,hold_slack_ns,0.014754
+lerici_sch_1ghz,max_delays_ns,1
+lerici_sch_1ghz,period_ns,1
+lerici_sch_1ghz,power_mw,78.6078
+lerici_sch_1ghz,setup_slack_ns,0.07803
+lerici_sch_1ghz,synth_cells,91867
+lerici_sch_1ghz,timed_endpoints,45926
+lerici_sch_1ghz,wire_length_um,805280
 lerici_sch_eco1,bench_class_share_error_pct,0
 lerici_sch_eco1,bench_cycles,51170
 lerici_sch_eco1,bench_empty_list_latency_cycles,9
