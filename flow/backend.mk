@@ -19,8 +19,10 @@ export CTS_CLUSTER_DIAMETER = 40
 # block alone, so the routed block keeps at least ECO_HOLD_FLOOR of hold slack.
 export HOLD_MARGIN = 15
 export ECO_HOLD_FLOOR = 15
+# Steps of slack, in ps, above which SLVT cells go back to LVT after the tree; none by default.
+export VT_RECOVERY_STEPS ?=
 CTS_VARS = $(CORNER_VARS) PORT_BUFFER CLOCK_PORT REG_CLOCK_PORT CLOCK_TRUNK_STAGES CLOCK_TRUNK_BUFFER CTS_ROOT_BUF \
-    CTS_BUF_LIST CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER HOLD_MARGIN SETUP_MARGIN SLEW_MARGIN CAP_MARGIN
+    CTS_BUF_LIST CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER HOLD_MARGIN SETUP_MARGIN SLEW_MARGIN CAP_MARGIN VT_RECOVERY_STEPS
 
 # routing
 export ROUTING_LAYER_ADJUSTMENTS = M2 0.5 M3 0.4 M4 0.3 M5 0.2 M6 0.2 M7 0.2
@@ -145,7 +147,7 @@ gds: $(FINAL_GDS)
 handoff: $(HANDOFF_VIEWS)
 
 $(RESULTS_DIR)/cts.stamp: FORCE | $(RESULTS_DIR)/repair.odb
-	$(call stamp,$(RESULTS_DIR)/repair.stamp $(FLOW_DIR)/cts.tcl $(BACKEND_FILES),$(CTS_VARS))
+	$(call stamp,$(RESULTS_DIR)/repair.stamp $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/vt_recovery.tcl $(BACKEND_FILES),$(CTS_VARS))
 $(RESULTS_DIR)/route.stamp: FORCE | $(RESULTS_DIR)/cts.odb
 	$(call stamp,$(RESULTS_DIR)/cts.stamp $(FLOW_DIR)/route.tcl $(BACKEND_FILES),$(ROUTE_VARS))
 $(RESULTS_DIR)/eco.stamp: FORCE | $(RESULTS_DIR)/route.odb

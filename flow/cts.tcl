@@ -288,6 +288,9 @@ report_corners "after the restitch"
 # timing repair at both corners
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_pin_swap
+if {[info exists ::env(VT_RECOVERY_STEPS)] && $::env(VT_RECOVERY_STEPS) ne ""} {
+    source $::env(FLOW_DIR)/vt_recovery.tcl
+}
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement
 check_placement -verbose

@@ -15,6 +15,9 @@ BENCH_PERIOD_NS = 0.994
 # settings of the grade's layout
 # Timing repair at 1.0 ns removes scan enable buffers and leaves nets of up to 66 loads.
 SCAN_ENABLE_KEEP = 1
+# Synthesis at 1.0 ns maps 19% of the cells to SLVT by its own estimate; after the tree
+# those whose paths keep the slack go back to LVT.
+VT_RECOVERY_STEPS = 200 150 100 80 60 50
 
 # sdc of the grade
 GRADE_PERIOD_EDIT = -e 's/^\(create_clock -name clk -period\) 1176 /\1 $(CLOCK_PERIOD_PS) /' \
