@@ -1377,6 +1377,44 @@ module output_arbiter_tb;
                park_count, rejoin_count, early_rejoin_count, take_count, rejoin_hold_count, pass_count, unpark_count, pass_hold_count);
       errors++;
     end
+
+    // rebuild whose faulty queue has the lowest index
+    // B's link takes the double error and B heads the rebuilt list. Its word must be read again, since
+    // the head registers still hold the link and credit of A, the head before the faulty read.
+    empty_all();
+    cells(1);
+    accept_mode = 0;
+    write_quantum(QB, 16'd1);
+    write_quantum(QA, 16'd3);
+    push(1'b1, QB);
+    wait_grants(2);
+    register_access(1'b1, 8'h83, 16'h00c0, value);
+    push(1'b1, QA);
+    start = log_count;
+    wait_grants(14);
+    expect_register(8'h82, {8'd0, 1'b1, QB}, "last error address, link of the lowest queue");
+    entry = -1;
+    for (int k = start + 1; k < log_count; k++) begin
+      if (entry < 0 && log_cycle[k] - log_cycle[k - 1] > 128) begin
+        entry = k;
+      end
+    end
+    if (entry < 0) begin
+      $display("ERROR no rebuild gap seen for the lowest queue");
+      errors++;
+    end else begin
+      if (log_queue[entry] != QB || !log_last[entry] || log_last[entry + 1]) begin
+        $display("ERROR rebuilt head %h with last %b, then last %b, expected %h with a turn of 1", log_queue[entry],
+                 log_last[entry], log_last[entry + 1], QB);
+        errors++;
+      end
+      sequence_a = '{QB, QA, QA, QA, QB, QA, QA, QA};
+      expect_sequence(entry, sequence_a, "rebuilt list headed by the faulty queue");
+    end
+    push(1'b0, QA);
+    push(1'b0, QB);
+    wait_empty();
+
     errors += invariant_errors;
 
     if (errors == 0) begin
