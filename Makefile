@@ -129,8 +129,9 @@ run-script:
 # worst paths of a stage by loop phase, unit and port group
 PATH_TABLE_STAGE ?= repair
 PATH_TABLE_WINDOW ?= 100
+PATH_TABLE_SPEF ?=
 path-table: $(RESULTS_DIR)/$(PATH_TABLE_STAGE).odb
-	PATH_TABLE_STAGE=$(PATH_TABLE_STAGE) PATH_TABLE_WINDOW=$(PATH_TABLE_WINDOW) \
+	PATH_TABLE_STAGE=$(PATH_TABLE_STAGE) PATH_TABLE_WINDOW=$(PATH_TABLE_WINDOW) PATH_TABLE_SPEF=$(PATH_TABLE_SPEF) \
 	    $(PNR_RUN) $(RESULTS_DIR)/path_table_$(PATH_TABLE_STAGE).log $(FLOW_DIR)/path_table.tcl > /dev/null \
 	    || { tail -20 $(RESULTS_DIR)/path_table_$(PATH_TABLE_STAGE).log; exit 1; }
 	sed -n '/^path table/,$$p' $(RESULTS_DIR)/path_table_$(PATH_TABLE_STAGE).log

@@ -1,7 +1,13 @@
 source $::env(FLOW_DIR)/common.tcl
+
+# a routed stage is timed with its tree and the extraction given
+set extracted [expr {[info exists ::env(PATH_TABLE_SPEF)] && $::env(PATH_TABLE_SPEF) ne ""}]
+set ::clock_tree_built $extracted
 load_stage $::env(PATH_TABLE_STAGE)
 
-if {$::env(PATH_TABLE_STAGE) in {repair place scan_stitch}} {
+if {$extracted} {
+    read_spef $::env(PATH_TABLE_SPEF)
+} elseif {$::env(PATH_TABLE_STAGE) in {repair place scan_stitch}} {
     estimate_parasitics -placement
 } else {
     estimate_parasitics -global_routing
@@ -18,12 +24,12 @@ proc unit_of {name} {
     if {[regexp {^u_crossbar\.} $name]} { return crossbar }
     if {[regexp {^u_register_port\.} $name]} { return register_port }
     if {[regexp {^u_sensor} $name]} { return sensor }
-    if {[regexp {^(req_valid|req_msg)} $name]} { return port:req_in }
-    if {[regexp {^req_ready} $name]} { return port:req_ready }
-    if {[regexp {^gnt_} $name]} { return port:gnt }
-    if {[regexp {^xbar_} $name]} { return port:xbar }
-    if {[regexp {^reg_} $name]} { return port:reg }
-    if {[regexp {^scan_} $name]} { return port:scan }
+    if {[regexp {^req_(valid|msg)\[[0-9]+\]$} $name]} { return port:req_in }
+    if {[regexp {^req_ready\[[0-9]+\]$} $name]} { return port:req_ready }
+    if {[regexp {^gnt_link\[[0-9]+\]$} $name]} { return port:gnt }
+    if {[regexp {^xbar_setting\[[0-9]+\]$} $name]} { return port:xbar }
+    if {[regexp {^reg_[a-z]+(\[[0-9]+\])?$} $name]} { return port:reg }
+    if {[regexp {^scan_(en|in\[[0-9]+\]|out\[[0-9]+\])$} $name]} { return port:scan }
     if {[regexp {^(rst_n|clk)$} $name]} { return port:$name }
     return top
 }

@@ -30,19 +30,19 @@ lerici_sch_1ghz,bench_reg_reset_lost_writes,0
 lerici_sch_1ghz,bench_small_lists_empty_grants,22
 lerici_sch_1ghz,bench_stale_entry_idle_cells,0
 lerici_sch_1ghz,bench_stale_entry_idle_cells_disabled,13
-lerici_sch_1ghz,cell_area_um2,12686.3
+lerici_sch_1ghz,cell_area_um2,12714.8
 lerici_sch_1ghz,core_area_um2,31136.3
 lerici_sch_1ghz,die_area_um2,31914.6
 lerici_sch_1ghz,excepted_endpoints,204
 lerici_sch_1ghz,exceptions,14
-lerici_sch_1ghz,hold_slack_ns,0.014754
+lerici_sch_1ghz,hold_slack_ns,0.014736
 lerici_sch_1ghz,max_delays_ns,1
 lerici_sch_1ghz,period_ns,1
-lerici_sch_1ghz,power_mw,78.6078
-lerici_sch_1ghz,setup_slack_ns,0.07803
+lerici_sch_1ghz,power_mw,78.3819
+lerici_sch_1ghz,setup_slack_ns,0.065073
 lerici_sch_1ghz,synth_cells,91867
 lerici_sch_1ghz,timed_endpoints,45926
-lerici_sch_1ghz,wire_length_um,805280
+lerici_sch_1ghz,wire_length_um,806974
 lerici_sch_eco1,bench_class_share_error_pct,0
 lerici_sch_eco1,bench_cycles,51170
 lerici_sch_eco1,bench_empty_list_latency_cycles,9
