@@ -175,7 +175,8 @@ ci-function:
 	signoff run signoff/$(DESIGN_NAME).toml --only lock,design,bench,coverage,mutants --out build/signoff_ci
 	$(MAKE) unit-bench first-grant first-grant-fails read-enables read-enables-fails register-reset-case
 	$(MAKE) eco1-unit-bench eco2-unit-bench eco2-bench-cases
-	$(MAKE) mutant-proof mutant-proof-fails
+	$(MAKE) mutant-proof
+	$(MAKE) mutant-proof-fails
 
 # the ECO levels' lock, design and bench on their patched copies
 ci-eco:
