@@ -622,7 +622,10 @@ the same runs and unit benches, on the sources of release 1.1
      - * ``make model``, register_handshake with the rule, no error (45,290
          states)
        * ``register_handshake_same_cycle.trace`` and
-         ``register_handshake_clock_bound.trace``
+         ``register_handshake_clock_bound.trace`` (since the one-thread
+         search of release 1.3, the clock-bound trace shows a local access
+         cut off with two ``clk`` edges between E1 and E2, not the quantum
+         read above; Models, Register handshake model)
        * top-level ``+test=reset_reg``, the slot ending 2, 3 and 4 ``clk``
          edges after the reset's first edge, the second being the cycle in
          which the low level arrives, with the read after the reset
@@ -996,18 +999,21 @@ runs of the grade made since, named in each row.
        sensor moved by a grid step within the 25 um, or a changed blockage,
        passes it and would show only at chip integration.
      - medium
-     - The specification names the four checks that hold the abstract: the
-       ``[frozen]`` table, ``check-bumps`` on the grade's final DEF, the
-       layout check of the sensor, its halo and the M1 to M4 keep-out, and
-       the hand-off abstract check. Nothing compares the grade's LEF shape
-       for shape with that of 1.2, which the specification lists as a
-       weakness.
-     - * the ``frozen`` check in the partial sign-off of the first layout,
-         which passed (``runs/grade_1ghz_closure.rst``)
+     - The specification names the five checks that hold the abstract: the
+       grade's LEF compared with that of 1.2 line for line, the ``[frozen]``
+       table, ``check-bumps`` on the grade's final DEF, the layout check of
+       the sensor, its halo and the M1 to M4 keep-out, and the hand-off
+       abstract check.
+     - * ``make 1ghz-abstract-check``: the grade's LEF equals that of 1.2,
+         and ``make 1ghz-abstract-check-fails`` fails on a pin moved by one
+         track
+       * the ``frozen`` check in both record runs, which passed
+         (``runs/grade_1ghz_closure.rst``)
        * ``check-bumps`` and the layout check in ``make 1ghz-checks``, and
          ``make 1ghz-handoff-check``
-       * not covered: a comparison of the grade's LEF and sensor placement
-         with those of 1.2, which does not exist
+       * not covered: the sensor's exact place against that of 1.2, which
+         the LEF does not carry and the layout check holds only to within
+         25 um of the centre
    * - H7
      - The grade kept the two deviations of 1.2, the ``reg_ack`` during a
        ``clk`` reset and the ungated pass-disable follower read, whose only

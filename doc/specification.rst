@@ -1475,10 +1475,11 @@ and configurations and still rebuild.
 The grade is built by the flow of 1.0 with the same floorplan, grid, clock tree
 and repair scripts, driven by ``GRADE=1ghz`` (``flow/grade_1ghz.mk``), which
 sets the sources, the constraints, the ``clk`` period and the testbench period.
-One layout setting is added. Timing repair at 1.0 ns removed scan-enable
+Two layout settings are added. Timing repair at 1.0 ns removed scan-enable
 buffers and left scan-enable nets of up to 66 loads against the 24 of the
 floorplan target, so ``SCAN_ENABLE_KEEP = 1`` keeps the scan-enable tree from
-timing repair.
+timing repair. ``VT_RECOVERY_STEPS`` turns on the threshold recovery after the
+clock tree (Vt policy of the grade).
 
 No timing change to the RTL was needed (``runs/grade_1ghz_closure.rst``). The
 grade's RTL is therefore exactly the 1.2 copy in ``build/eco2/src``, which the
@@ -1588,7 +1589,8 @@ grant trace holds, and fails. Both faults are listed in ``signoff/pending``
 
 At 0.994 ns the half period is exactly 497 ps, the ``reg_clk`` edges drift by
 0.06 cycle a period through every cell phase, and the whole testbench passes.
-0.998 ns passes as well, but drifts three times more slowly. 0.994 ns is within
+The protocol run alone passes at 0.998 ns as well, but there the edges drift
+three times more slowly. 0.994 ns is within
 sign-off's 1% of the period, and it runs the power workload slightly above the
 1 GHz rate, not below it.
 
@@ -1679,7 +1681,11 @@ The grade keeps the abstract of release 1.2: the outline of 150.768 x
 feed points, the sensor's place and halo, the M1 to M4 keep-out over it and
 the VDDA stack. The chip can therefore place either grade in either slot.
 
-Four checks hold the abstract:
+Five checks hold the abstract:
+
+* ``make 1ghz-abstract-check``, for the grade's LEF, which must equal that of
+  release 1.2 line for line, and which is seen to fail on a pin moved by one
+  track
 
 * sign-off's ``[frozen]`` table, for the ports, pins, pin order and outline
   against the routed 1.2 database
@@ -1690,9 +1696,9 @@ Four checks hold the abstract:
 * the hand-off abstract check, for pin sides, layers and size and the supply
   pins on M9
 
-Nothing compares the grade's LEF shape for shape with that of release 1.2. A
-sensor moved within the 25 um, or a changed routing blockage, passes all four
-checks. This is a known weakness of the grade.
+The LEF carries the outline, pins and obstructions but not the sensor's
+place, which the layout check holds only to within 25 um of the centre, and
+the ``[frozen]`` table does not hold the placement.
 
 Vt policy of the grade
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -1700,6 +1706,15 @@ Vt policy of the grade
 Logic is mapped to LVT by default. SLVT is used only on paths that need it and
 stays under 35% of the cells. Hold at FF is repaired with cells that are not
 SLVT.
+
+Synthesis is given LVT and SLVT cells, as for 1.0, and picks SLVT by its own
+estimate of the layout. After the clock tree, with ``VT_RECOVERY_STEPS`` set,
+every SLVT cell whose worst path keeps more slack than a step is swapped to
+its LVT twin, which has the same footprint and pins, the widest steps first
+(200, 150, 100, 80, 60 and 50 ps for the grade), and a cell whose path then
+falls under the 40 ps setup margin of the flow is swapped back. The repairs on
+routed wires may swap cells to SLVT again where a path needs it
+(``runs/grade_1ghz_closure.rst``).
 
 Trial synthesis and staging depth
 ---------------------------------
