@@ -499,6 +499,110 @@ What the chip sees change:
   The netlist's worst slack (setup +49.5 ps and hold +38.6 ps in ``func`` at
   SS) and the trial top's are those of release 1.1 within 0.1 ps.
 
+The 1 GHz grade
+---------------
+
+Release 1.3 adds the grade ``lerici_sch_1ghz``, the 1.2 RTL implemented anew
+at ``clk`` 1.0 ns (Lerici-SCH specification, 1 GHz grade). The chip can place
+either grade in either slot: the LEF of the grade equals that of release 1.2
+line for line (``make 1ghz-abstract-check``), so the outline, pin shapes,
+edges and order, the supply pins and the obstructions are the same, and the
+bump feed points derived from its layout equal ``signoff/bumps.toml``. The GDS
+and everything inside the outline differ. ``make handoff`` writes the grade's
+views into ``build/1ghz/flow/handoff/``, and ``make 1ghz-handoff-check`` loads
+them back as described under Load-back. The figures below are from the views
+of the release run of release 1.3 (``runs/release_1_3.rst``).
+
+What the chip sees differ between the grades:
+
+* Clock: ``clk`` at 1.0 ns against 1.176 ns. ``reg_clk`` stays at 10 ns and
+  the register port's clock rule holds with ten ``clk`` edges in a ``reg_clk``
+  period. The port budgets outside the block are the same in picoseconds, so
+  the block keeps 176 ps less of each port cycle (interface specification,
+  Port timing of the two grades).
+* Clock insertion, by the project's own script at SS: 291.8 to 308.6 ps
+  against 282.8 to 304.0 ps for release 1.2, and 216.4 to 240.3 ps at TT and
+  172.3 to 208.2 ps at FF, within the same limit of 350 ps. The clock tree
+  path of the grade's SS model runs from 252.9 to 281.5 ps (1.2: 244.1 to
+  276.2 ps).
+* Power on the workload at TT: 78.4 mW against 66.9 mW, with each SRAM taken
+  at 1.77 mW beside its Liberty. Static IR drop: 2.06% on VDD and 2.20% on
+  VSS against 1.80% and 1.91%, and 0.034% on VDDA for both.
+* Port timing arcs of the models in the trial top, release 1.2 against the
+  grade, in ps (outputs give the clock-to-output from the edge at the ``clk``
+  port, inputs the setup or hold figure at the port):
+
+  .. list-table::
+     :header-rows: 1
+     :widths: 22 8 24 23 23
+
+     * - Port
+       - Check
+       - SS
+       - TT
+       - FF
+     * - ``req_valid[0]``
+       - setup
+       - -33.7 / -4.5
+       - -29.2 / -6.5
+       - -24.9 / -5.9
+     * - ``req_msg[0]``
+       - setup
+       - -37.8 / -31.1
+       - -32.5 / -25.5
+       - -26.7 / -19.1
+     * - ``req_ready[0]``
+       - max
+       - 639.7 / 578.5
+       - 469.4 / 427.2
+       - 375.5 / 343.2
+     * - ``req_ready[0]``
+       - min
+       - 385.7 / 430.7
+       - 283.2 / 315.8
+       - 225.2 / 249.7
+     * - ``gnt_link[15]``
+       - max
+       - 641.7 / 597.0
+       - 470.4 / 437.1
+       - 376.0 / 347.7
+     * - ``gnt_link[15]``
+       - min
+       - 385.7 / 395.3
+       - 283.7 / 292.8
+       - 225.9 / 233.6
+     * - ``xbar_setting[4]``
+       - max
+       - 700.8 / 719.8
+       - 505.1 / 529.6
+       - 394.5 / 421.3
+     * - ``xbar_setting[4]``
+       - min
+       - 394.8 / 483.6
+       - 289.9 / 352.2
+       - 228.7 / 275.6
+
+  The grade's outputs leave the block earlier, except the crossbar setting,
+  which its registers in the east band reach later, and its request inputs
+  need their data up to 29 ps earlier.
+* The trial top with the grade's models at 1.0 ns leaves +4.7 ps of setup at
+  SS on ``plane0_req_ready`` and misses by 16.9 ps on ``plane1_req_ready``,
+  whose pin reaches its top port over the trial top's longest unbuffered
+  wire; ``plane1_gnt_link[7]`` misses by 0.04 ps on the same kind of wire.
+  The 1.2 models in the same top at 1.176 ns leave +95.6 ps. A chip with the
+  1 GHz grade must therefore buffer the ``req_ready`` and ``gnt_link`` wires
+  at the block's pins and keep them short. The block's own sign-off holds
+  ``req_ready`` to its budget with +95.6 ps at SS. The difference between the
+  two views was not traced further.
+* Scan: the chains are stitched anew, 1,280 or 1,281 flops on each ``clk``
+  chain and 49 on chain 8, and chain 0 alone does not invert. The scan shift
+  simulation of the grade gives ``SCAN PASS 10296 flops in 9 chains``.
+
+The function at every port, the register map, the reset behaviour and the two
+deviations of release 1.2 (the ``reg_ack`` window during a ``clk`` reset and
+the ungated follower read with a pass-disable bit set) are the same in both
+grades, so that either can stand in either slot.
+
 Known faults of releases 1.0 and 1.1
 ------------------------------------
 

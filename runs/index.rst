@@ -29,13 +29,15 @@ release_1_2            three levels     +59.0 ps    0      +14.8 ps    --       
 grade_1ghz_trial       placement        -159.6 ps   -4632  --          --                     --              17,369 um2 (56%)
 grade_1ghz_closure     whole sign-off   +78.0 ps    0      +14.8 ps    none, 875 edges full   0 / 0 (note 2)  12,686 um2 cells, 56.7%
 grade_1ghz_closure     whole sign-off   +65.1 ps    0      +14.7 ps    --                     0 / 0 (note 2)  12,715 um2 cells, 56.8%
+release_1_3            four levels      +65.1 ps    0      +14.7 ps    --                     0 / 0 (note 2)  12,715 um2 cells, 56.8%
 =====================  ===============  ==========  =====  ==========  =====================  ==============  ===================
 
 Note 1: the first route's slack was reported without parasitics and is not a
 figure (see ``timing_closure.rst``).
 
 The grade rows are at 1.0 ns. The first closure row is the first record run,
-the second the record run after the threshold recovery.
+the second the record run after the threshold recovery, and the release_1_3
+row gives the grade's figures of that release run.
 
 Note 2: the router's checker and the kit's DRC deck. "Edges full" counts gcell
 edges above their derated capacity that still had free tracks.
