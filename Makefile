@@ -168,8 +168,8 @@ check-flow-fails: $(RESULTS_DIR)/repair.odb
 
 # the sign-off function checks, the layout run and the ECO level side by side
 ci:
-	$(MAKE) eco1-sources eco2-sources
-	$(MAKE) -j4 --output-sync=target ci-function ci-layout ci-eco ci-grade
+	$(MAKE) eco1-sources eco2-sources eco3-sources 1ghz-eco3-sources
+	$(MAKE) -j5 --output-sync=target ci-function ci-layout ci-eco ci-eco3 ci-grade
 
 ci-function:
 	signoff run signoff/$(DESIGN_NAME).toml --only lock,design,bench,coverage,mutants --out build/signoff_ci
@@ -183,6 +183,11 @@ ci-eco:
 	$(MAKE) eco1-sources eco2-sources
 	signoff run signoff/$(DESIGN_NAME)_eco1.toml --only lock,design,bench --out build/signoff_ci_eco1
 	signoff run signoff/$(DESIGN_NAME)_eco2.toml --only lock,design,bench --out build/signoff_ci_eco2
+
+# the 1.4 levels' lock, design and bench on their patched copies
+ci-eco3:
+	signoff run signoff/$(DESIGN_NAME)_eco3.toml --only lock,design,bench --out build/signoff_ci_eco3
+	signoff run signoff/$(DESIGN_NAME)_1ghz_eco3.toml --only lock,design,bench --out build/signoff_ci_1ghz_eco3
 
 ci-layout:
 	$(MAKE) repair
@@ -198,7 +203,7 @@ clean:
 
 FORCE:
 
-.PHONY: check-flow-fails path-table run-script synth floorplan pdn scan_swap place scan_stitch repair picture check-floorplan check-floorplan-fails check-outline-fails ci ci-function ci-layout ci-eco clean FORCE
+.PHONY: check-flow-fails path-table run-script synth floorplan pdn scan_swap place scan_stitch repair picture check-floorplan check-floorplan-fails check-outline-fails ci ci-function ci-layout ci-eco ci-eco3 clean FORCE
 .SECONDARY:
 
 # model checking, outside CI

@@ -237,52 +237,78 @@ backend-checks-fail:
 	! $(BUMPS) --def tests/cases/empty.def --output -
 
 # full rebuild and sign-off
-# Every result is built again from the sources. Sign-off and each own check run even when
-# an earlier one fails, and the target fails at the end if any of them did. Each ECO level
-# is built on the database of the level before it, and every level is built before the
-# first is judged. The recipes call make by its command name, so that make -n prints
-# them and runs nothing.
+# Every result is built again from the sources, one level after the other and each ECO
+# level on the database of its base, before the first is judged. The sign-off runs then go
+# side by side, SIGNOFF_JOBS at a time, since each reads only the files of its own level,
+# and the own checks follow one level at a time. Sign-off and each own check run even when
+# an earlier one fails, and the target fails at the end if any of them did. The recipes
+# call make by its command name, so that make -n prints them and runs nothing.
 ECO1_CHECK_VARS = FINAL_DIR=$(ECO1_FINAL) SIGNOFF_OUT=build/signoff/$(DESIGN_NAME)_eco1 \
     SIM_RTL_FILES="$(ECO1_RTL_FILES)" BENCH_DIR=$(ECO1_SOURCES)/tb UNIT_DIR=$(ECO1_SOURCES)/tests/unit SIM_LOG_DIR=build/sim/eco1 \
     CLOCK_TREE_SHOW="--show '*pass_disable_q*' '*u_register_port.wdata_q*1[2-5]*'"
 ECO2_CHECK_VARS = FINAL_DIR=$(ECO2_FINAL) SIGNOFF_OUT=build/signoff/$(DESIGN_NAME)_eco2 \
     SIM_RTL_FILES="$(ECO2_RTL_FILES)" BENCH_DIR=$(ECO2_SOURCES)/tb UNIT_DIR=$(ECO2_SOURCES)/tests/unit SIM_LOG_DIR=build/sim/eco2 \
     CLOCK_TREE_SHOW="--show '*cut_off_q*' '*u_register_port.state_q*' '*u_register_port.done_level_q*'"
+ECO3_CHECK_VARS = FINAL_DIR=$(ECO3_FINAL) SIGNOFF_OUT=build/signoff/$(ECO3_LEVEL) \
+    SIM_RTL_FILES="$(ECO3_RTL_FILES)" BENCH_DIR=$(ECO3_SOURCES)/tb UNIT_DIR=$(ECO3_SOURCES)/tests/unit \
+    SIM_LOG_DIR=build/sim/$(notdir $(ECO3_DIR)) $(ECO3_BENCH_PERIOD) \
+    CLOCK_TREE_SHOW="--show '*u_clk_reset_copy*' '*done_fresh_q*' '*finish_q*'"
+ECO3_LEVEL = $(DESIGN_NAME)_$(notdir $(ECO3_DIR))
+ECO3_BENCH_PERIOD = $(if $(filter 1ghz,$(GRADE)),BENCH_PERIOD_NS=1.0)
+ECO3_OWN_CHECKS = backend-checks scan-shift four-state unit-bench first-grant read-enables
 SUBMAKE = $(MAKE_COMMAND)
 
+SIGNOFF_LEVELS = base eco1 eco2 1ghz eco3 1ghz-eco3
+SIGNOFF_JOBS = 3
+LEVEL_BUILD_base = gds layout-picture small-picture overview-picture
+LEVEL_BUILD_eco1 = eco1 eco1-pictures
+LEVEL_BUILD_eco2 = eco2 eco2-pictures
+LEVEL_BUILD_1ghz = 1ghz
+LEVEL_BUILD_eco3 = eco3 eco3-pictures
+LEVEL_BUILD_1ghz-eco3 = 1ghz-eco3 1ghz-eco3-pictures
+LEVEL_CONFIG_base = $(DESIGN_NAME)
+LEVEL_CONFIG_eco1 = $(DESIGN_NAME)_eco1
+LEVEL_CONFIG_eco2 = $(DESIGN_NAME)_eco2
+LEVEL_CONFIG_1ghz = $(DESIGN_NAME)_1ghz
+LEVEL_CONFIG_eco3 = $(DESIGN_NAME)_eco3
+LEVEL_CONFIG_1ghz-eco3 = $(DESIGN_NAME)_1ghz_eco3
+LEVEL_ARGS_eco2 = $(ECO2_SIGNOFF_ARGS)
+LEVEL_ARGS_1ghz = $(GRADE_1GHZ_SIGNOFF_ARGS)
+LEVEL_ARGS_eco3 = $(ECO3_SIGNOFF_ARGS)
+LEVEL_ARGS_1ghz-eco3 = $(GRADE_1GHZ_ECO3_SIGNOFF_ARGS)
+LEVEL_CHECKS_base = -k backend-checks scan-shift four-state unit-bench first-grant read-enables register-reset-case
+LEVEL_CHECKS_eco1 = eco1-checks
+LEVEL_CHECKS_eco2 = eco2-checks
+LEVEL_CHECKS_1ghz = 1ghz-checks
+LEVEL_CHECKS_eco3 = eco3-checks
+LEVEL_CHECKS_1ghz-eco3 = 1ghz-eco3-checks
+
 signoff:
-	rm -rf $(RESULTS_DIR) $(ECO1_DIR) $(ECO2_DIR) build/1ghz
-	$(SUBMAKE) gds layout-picture small-picture overview-picture eco1 eco1-pictures eco2 eco2-pictures 1ghz
+	rm -rf $(RESULTS_DIR) $(ECO1_DIR) $(ECO2_DIR) build/1ghz build/eco3 build/1ghz_eco3
+	$(SUBMAKE) $(foreach level,$(SIGNOFF_LEVELS),$(LEVEL_BUILD_$(level)))
 	status=0; \
-	$(SUBMAKE) signoff-base || status=1; \
-	$(SUBMAKE) signoff-eco1 || status=1; \
-	$(SUBMAKE) signoff-eco2 || status=1; \
-	$(SUBMAKE) signoff-1ghz || status=1; \
+	$(SUBMAKE) -k -j$(SIGNOFF_JOBS) --output-sync=target $(addprefix signoff-run-,$(SIGNOFF_LEVELS)) || status=1; \
+	$(foreach level,$(SIGNOFF_LEVELS),$(SUBMAKE) $(LEVEL_CHECKS_$(level)) || status=1; )\
 	exit $$status
 
 # one level at a time, from what the build folder holds
-signoff-base:
-	$(SUBMAKE) gds layout-picture small-picture overview-picture
+define signoff_level
+signoff-$(1):
+	$$(SUBMAKE) $$(LEVEL_BUILD_$(1))
 	status=0; \
-	signoff run signoff/$(DESIGN_NAME).toml $(SIGNOFF_ARGS) || status=1; \
-	$(SUBMAKE) -k backend-checks scan-shift four-state unit-bench first-grant read-enables register-reset-case || status=1; \
-	exit $$status
+	signoff run signoff/$$(LEVEL_CONFIG_$(1)).toml $$(SIGNOFF_ARGS) $$(LEVEL_ARGS_$(1)) || status=1; \
+	$$(SUBMAKE) $$(LEVEL_CHECKS_$(1)) || status=1; \
+	exit $$$$status
 
-signoff-eco1:
-	$(SUBMAKE) eco1 eco1-pictures
-	status=0; \
-	signoff run signoff/$(DESIGN_NAME)_eco1.toml $(SIGNOFF_ARGS) || status=1; \
-	$(SUBMAKE) eco1-checks || status=1; \
-	exit $$status
+# the sign-off run alone, on a level already built
+signoff-run-$(1):
+	signoff run signoff/$$(LEVEL_CONFIG_$(1)).toml $$(SIGNOFF_ARGS) $$(LEVEL_ARGS_$(1))
 
-signoff-eco2:
-	$(SUBMAKE) eco2 eco2-pictures
-	status=0; \
-	signoff run signoff/$(DESIGN_NAME)_eco2.toml $(SIGNOFF_ARGS) $(ECO2_SIGNOFF_ARGS) || status=1; \
-	$(SUBMAKE) eco2-checks || status=1; \
-	exit $$status
+.PHONY: signoff-$(1) signoff-run-$(1)
+endef
+$(foreach level,$(SIGNOFF_LEVELS),$(eval $(call signoff_level,$(level))))
 
 -include $(TOOLS_DIR)/backend.mk
 
 .PHONY: cts route eco finish gds handoff handoff-check handoff-check-fails layout-picture small-picture bumps check-clock-tree check-layout check-vdda \
-    check-bumps backend-checks backend-checks-fail signoff signoff-base signoff-eco1 signoff-eco2
+    check-bumps backend-checks backend-checks-fail signoff

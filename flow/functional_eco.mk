@@ -2,14 +2,17 @@
 # Each level is made by the same rules: a patched copy of the sources, its resynthesis, edits
 # found on the start database's netlist, then placement, routing and repair of the edits alone.
 # Every stage reruns only when the content of what it reads has changed.
-ECO_COPIED = $(RTL_FILE_LIST) $(RTL_FILES) tb/lerici_sch_tb.sv tb/first_grant_check.sv tb/read_enable_count.sv \
+# The copy starts from the sources of release 1.0 in every make, the grade's included.
+ECO_FILE_LIST = rtl/files.f
+ECO_COPIED = $(ECO_FILE_LIST) $(shell sed -e 's|//.*||' -e 's|\#.*||' $(ECO_FILE_LIST)) tb/lerici_sch_tb.sv tb/first_grant_check.sv tb/read_enable_count.sv \
     $(wildcard tests/unit/*.sv)
 ECO_STAGE_FILES = $(FLOW_DIR)/functional_eco.tcl $(FLOW_DIR)/functional_eco_procs.tcl $(BACKEND_FILES)
 
 # $(1) level, $(2) prefix of its variables, $(3) results folder of the start database,
-# $(4) patches in the order applied, $(5) script that writes the edits
+# $(4) patches in the order applied, $(5) script that writes the edits, $(6) results
+# folder of the level when it is not build/$(1)
 define functional_eco
-$(2)_DIR = build/$(1)
+$(2)_DIR = $(if $(6),$(6),build/$(1))
 $(2)_SOURCES = $$($(2)_DIR)/src
 $(2)_PATCHES = $(4)
 $(2)_RESYNTH = $$($(2)_DIR)/resynth
@@ -32,17 +35,17 @@ $$($(2)_SOURCES)/stamp: $$($(2)_DIR)/sources.stamp
 	rm -rf $$($(2)_SOURCES) && mkdir -p $$($(2)_SOURCES)
 	cp --parents $$(ECO_COPIED) $$($(2)_SOURCES)
 	for patch in $$($(2)_PATCHES); do patch -d $$($(2)_SOURCES) -p1 --no-backup-if-mismatch -s < $$$$patch || exit 1; done
-	sed 's|^rtl/|$$($(2)_SOURCES)/rtl/|' $$(RTL_FILE_LIST) > $$($(2)_SOURCES)/$$(RTL_FILE_LIST)
+	sed 's|^rtl/|$$($(2)_SOURCES)/rtl/|' $$(ECO_FILE_LIST) > $$($(2)_SOURCES)/$$(ECO_FILE_LIST)
 	touch $$@
 
 $(1)-sources: $$($(2)_SOURCES)/stamp
 
 # RTL of the patched copy for the own simulations, read once the copy exists
-$(2)_RTL_FILES = $$(shell sed -e 's|//.*||' -e 's|\#.*||' $$($(2)_SOURCES)/$$(RTL_FILE_LIST) 2>/dev/null)
+$(2)_RTL_FILES = $$(shell sed -e 's|//.*||' -e 's|\#.*||' $$($(2)_SOURCES)/$$(ECO_FILE_LIST) 2>/dev/null)
 
 # resynthesis of the patched RTL, which equivalence compares with the ECO netlist
 $(1)-synth: $$($(2)_SOURCES)/stamp
-	$$(MAKE) RESULTS_DIR=$$($(2)_RESYNTH) RTL_FILE_LIST=$$($(2)_SOURCES)/$$(RTL_FILE_LIST) synth
+	$$(MAKE) RESULTS_DIR=$$($(2)_RESYNTH) RTL_FILE_LIST=$$($(2)_SOURCES)/$$(ECO_FILE_LIST) synth
 
 # unit benches of the patched copy, in a make of their own that reads its file list
 $(1)-unit-bench: $$($(2)_SOURCES)/stamp
@@ -107,9 +110,9 @@ $$($(2)_HANDOFF)/$$(DESIGN_NAME)_%.lib: $$($(2)_DIR)/finish.odb $$(FLOW_DIR)/han
 	HANDOFF_CORNER=$$* LIB_FILES="$$(HANDOFF_LIB_FILES_$$*)" SDC_FILE=$$(HANDOFF_SDC) \
 	    $$($(2)_HANDOFF_RUN) $$(@D)/$$*.log $$(FLOW_DIR)/handoff.tcl > /dev/null || { tail -20 $$(@D)/$$*.log; exit 1; }
 
-$$($(2)_HANDOFF)/$$(DESIGN_NAME)_shift.sdc: $$($(2)_DIR)/finish.odb $$(FLOW_DIR)/handoff.tcl $$(FLOW_DIR)/common.tcl constraints/shift.sdc
+$$($(2)_HANDOFF)/$$(DESIGN_NAME)_shift.sdc: $$($(2)_DIR)/finish.odb $$(FLOW_DIR)/handoff.tcl $$(FLOW_DIR)/common.tcl $$(SHIFT_SDC_FILE)
 	@mkdir -p $$(@D)
-	HANDOFF_MODE=shift SDC_FILE=constraints/shift.sdc \
+	HANDOFF_MODE=shift SDC_FILE=$$(SHIFT_SDC_FILE) \
 	    $$($(2)_HANDOFF_RUN) $$(@D)/shift.log $$(FLOW_DIR)/handoff.tcl > /dev/null || { tail -20 $$(@D)/shift.log; exit 1; }
 
 $$($(2)_HANDOFF)/$$(DESIGN_NAME).gds: $$($(2)_GDS)
@@ -169,3 +172,19 @@ eco2-bench-cases: $(ECO2_SOURCES)/stamp
 	$(MAKE) -k $(ECO2_CHECK_VARS) $(ECO2_BENCH_CASES)
 
 .PHONY: eco2-bench-cases
+
+# release 1.4: reg_ack held back during a clk reset, on the routed 1.2 database, and in the
+# 1 GHz grade on the routed grade, by the same rules with the grade's settings
+ECO3_PATCHES = $(sort $(wildcard eco/eco1/*.patch)) $(sort $(wildcard eco/eco2/*.patch)) $(sort $(wildcard eco/eco3/*.patch))
+ECO3_PICTURE_FLOPS = *u_clk_reset_copy* *done_fresh_q* *finish_q*
+ECO3_BASE = $(if $(filter 1ghz,$(GRADE)),$(RESULTS_DIR),$(ECO2_DIR))
+ECO3_LEVEL_DIR = $(if $(filter 1ghz,$(GRADE)),build/1ghz_eco3,build/eco3)
+$(eval $(call functional_eco,eco3,ECO3,$(ECO3_BASE),$(ECO3_PATCHES),$(SCRIPTS_DIR)/eco3_edits.py,$(ECO3_LEVEL_DIR)))
+
+# the abstract of each 1.4 level against that of its base, line for line
+ECO3_BASE_LEF = $(if $(filter 1ghz,$(GRADE)),$(HANDOFF_LEF),$(ECO2_HANDOFF)/$(DESIGN_NAME).lef)
+eco3-abstract-check: eco3-handoff $(ECO3_BASE_LEF)
+	cmp $(ECO3_BASE_LEF) $(ECO3_HANDOFF)/$(DESIGN_NAME).lef
+	@echo "abstract: the LEF of $(ECO3_DIR) equals that of its base"
+
+.PHONY: eco3-abstract-check

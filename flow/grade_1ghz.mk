@@ -91,13 +91,6 @@ RELEASE_1_2_LEF = build/eco2/handoff/$(DESIGN_NAME).lef
 	! cmp -s $(GRADE_1GHZ_LEF) build/1ghz/moved_pin.lef
 	! cmp $(RELEASE_1_2_LEF) build/1ghz/moved_pin.lef
 
-signoff-1ghz:
-	$(SUBMAKE) 1ghz
-	status=0; \
-	signoff run signoff/$(GRADE_1GHZ_LEVEL).toml $(SIGNOFF_ARGS) $(GRADE_1GHZ_SIGNOFF_ARGS) || status=1; \
-	$(SUBMAKE) 1ghz-checks || status=1; \
-	exit $$status
-
 # the grade's lock, bench and placement in CI
 # The patched sources are made before the CI jobs start, so this job reads them only.
 ci-grade:
@@ -110,6 +103,6 @@ ci-grade:
 	signoff run signoff/$(GRADE_1GHZ_LEVEL).toml --early build/1ghz/flow/repair.def
 
 .PHONY: 1ghz 1ghz-place 1ghz-checks 1ghz-bench-hang 1ghz-handoff 1ghz-handoff-check 1ghz-abstract-check \
-    1ghz-abstract-check-fails signoff-1ghz ci-grade
+    1ghz-abstract-check-fails ci-grade
 
 endif
