@@ -221,6 +221,19 @@ check-vdda:
 
 backend-checks: check-clock-tree check-layout check-vdda check-bumps
 
+# the assertion of the reg_clk copy of the clk reset, from rst_n through the clear arcs
+# to the one register that decides a finish, within the one-period bound of the grade
+RESET_ASSERTION_DIR ?= $(RESULTS_DIR)
+CHECK_RESET_ASSERTION = python3 $(SCRIPTS_DIR)/check_reset_assertion.py \
+    --decider 'u_register_port.finish_q$$_SDFF_PP0_' --held 'u_register_port.done_fresh_q$$_DFFE_PN0P_'
+define reset_assertion
+	RESULTS_DIR=$(1) RESET_ASSERTION_REPORT=$(abspath $(1))/reset_assertion.rpt $(PNR_RUN) $(1)/reset_assertion.log \
+	    $(FLOW_DIR)/reset_assertion.tcl > /dev/null || { tail -20 $(1)/reset_assertion.log; exit 1; }
+endef
+reset-assertion-check: $(RESET_ASSERTION_DIR)/finish.odb
+	$(call reset_assertion,$(RESET_ASSERTION_DIR))
+	$(CHECK_RESET_ASSERTION) --bound-ps $(CLOCK_PERIOD_PS) --report $(RESET_ASSERTION_DIR)/reset_assertion.rpt
+
 # each check seen to fail on a bad input
 BAD_CASES = $(RESULTS_DIR)/bad_cases
 backend-checks-fail:
@@ -251,11 +264,11 @@ ECO2_CHECK_VARS = FINAL_DIR=$(ECO2_FINAL) SIGNOFF_OUT=build/signoff/$(DESIGN_NAM
     CLOCK_TREE_SHOW="--show '*cut_off_q*' '*u_register_port.state_q*' '*u_register_port.done_level_q*'"
 ECO3_CHECK_VARS = FINAL_DIR=$(ECO3_FINAL) SIGNOFF_OUT=build/signoff/$(ECO3_LEVEL) \
     SIM_RTL_FILES="$(ECO3_RTL_FILES)" BENCH_DIR=$(ECO3_SOURCES)/tb UNIT_DIR=$(ECO3_SOURCES)/tests/unit \
-    SIM_LOG_DIR=build/sim/$(notdir $(ECO3_DIR)) $(ECO3_BENCH_PERIOD) \
+    SIM_LOG_DIR=build/sim/$(notdir $(ECO3_DIR)) $(ECO3_BENCH_PERIOD) RESET_ASSERTION_DIR=$(ECO3_DIR) \
     CLOCK_TREE_SHOW="--show '*u_clk_reset_copy*' '*done_fresh_q*' '*finish_q*'"
 ECO3_LEVEL = $(DESIGN_NAME)_$(notdir $(ECO3_DIR))
 ECO3_BENCH_PERIOD = $(if $(filter 1ghz,$(GRADE)),BENCH_PERIOD_NS=1.0)
-ECO3_OWN_CHECKS = backend-checks scan-shift four-state unit-bench first-grant read-enables
+ECO3_OWN_CHECKS = backend-checks scan-shift four-state unit-bench first-grant read-enables reset-assertion-check
 SUBMAKE = $(MAKE_COMMAND)
 
 SIGNOFF_LEVELS = base eco1 eco2 1ghz eco3 1ghz-eco3
@@ -311,4 +324,4 @@ $(foreach level,$(SIGNOFF_LEVELS),$(eval $(call signoff_level,$(level))))
 -include $(TOOLS_DIR)/backend.mk
 
 .PHONY: cts route eco finish gds handoff handoff-check handoff-check-fails layout-picture small-picture bumps check-clock-tree check-layout check-vdda \
-    check-bumps backend-checks backend-checks-fail signoff
+    check-bumps backend-checks backend-checks-fail reset-assertion-check signoff

@@ -187,4 +187,10 @@ eco3-abstract-check: eco3-handoff $(ECO3_BASE_LEF)
 	cmp $(ECO3_BASE_LEF) $(ECO3_HANDOFF)/$(DESIGN_NAME).lef
 	@echo "abstract: the LEF of $(ECO3_DIR) equals that of its base"
 
-.PHONY: eco3-abstract-check
+# the check seen to fail on the 1.2 database, which has no copy, and with a bound of 400 ps
+reset-assertion-check-fails: $(ECO2_DIR)/finish.odb reset-assertion-check
+	$(call reset_assertion,$(ECO2_DIR))
+	! $(CHECK_RESET_ASSERTION) --bound-ps $(CLOCK_PERIOD_PS) --report $(ECO2_DIR)/reset_assertion.rpt
+	! $(CHECK_RESET_ASSERTION) --bound-ps 400 --report $(RESET_ASSERTION_DIR)/reset_assertion.rpt
+
+.PHONY: eco3-abstract-check reset-assertion-check-fails
