@@ -234,6 +234,17 @@ reset-assertion-check: $(RESET_ASSERTION_DIR)/finish.odb
 	$(call reset_assertion,$(RESET_ASSERTION_DIR))
 	$(CHECK_RESET_ASSERTION) --bound-ps $(CLOCK_PERIOD_PS) --report $(RESET_ASSERTION_DIR)/reset_assertion.rpt
 
+# slack at the register port's pins in func, each corner in a session of its own, on the
+# parasitics that sign-off extracted, for the run records
+PORT_SLACK_DIR ?= $(RESULTS_DIR)
+port-slack:
+	$(foreach corner,$(HANDOFF_CORNERS),RESULTS_DIR=$(PORT_SLACK_DIR) LIB_FILES="$(HANDOFF_LIB_FILES_$(corner))" \
+	    PORT_SLACK_CORNER=$(corner) PORT_SLACK_SPEF=$(SPEF_DIR)/$(corner).spef \
+	    PORT_SLACK_REPORT=$(PORT_SLACK_DIR)/port_slack_$(corner).txt \
+	    $(PNR_RUN) $(PORT_SLACK_DIR)/port_slack_$(corner).log $(FLOW_DIR)/port_slack.tcl > /dev/null \
+	    || { tail -20 $(PORT_SLACK_DIR)/port_slack_$(corner).log; exit 1; }; )
+	@cat $(foreach corner,$(HANDOFF_CORNERS),$(PORT_SLACK_DIR)/port_slack_$(corner).txt)
+
 # each check seen to fail on a bad input
 BAD_CASES = $(RESULTS_DIR)/bad_cases
 backend-checks-fail:
@@ -272,7 +283,7 @@ ECO3_OWN_CHECKS = backend-checks scan-shift four-state unit-bench first-grant re
 SUBMAKE = $(MAKE_COMMAND)
 
 SIGNOFF_LEVELS = base eco1 eco2 1ghz eco3 1ghz-eco3
-SIGNOFF_JOBS = 3
+SIGNOFF_JOBS = 2
 LEVEL_BUILD_base = gds layout-picture small-picture overview-picture
 LEVEL_BUILD_eco1 = eco1 eco1-pictures
 LEVEL_BUILD_eco2 = eco2 eco2-pictures
@@ -324,4 +335,4 @@ $(foreach level,$(SIGNOFF_LEVELS),$(eval $(call signoff_level,$(level))))
 -include $(TOOLS_DIR)/backend.mk
 
 .PHONY: cts route eco finish gds handoff handoff-check handoff-check-fails layout-picture small-picture bumps check-clock-tree check-layout check-vdda \
-    check-bumps backend-checks backend-checks-fail reset-assertion-check signoff
+    check-bumps backend-checks backend-checks-fail reset-assertion-check port-slack signoff
