@@ -155,7 +155,10 @@ $(RESULTS_DIR)/eco.stamp: FORCE | $(RESULTS_DIR)/route.odb
 $(RESULTS_DIR)/finish.stamp: FORCE | $(RESULTS_DIR)/eco.odb
 	$(call stamp,$(RESULTS_DIR)/eco.stamp $(FLOW_DIR)/finish.tcl $(BACKEND_FILES),$(FINISH_VARS))
 
-$(FINAL_GDS): $(RESULTS_DIR)/finish.odb $(SCRIPTS_DIR)/merge_gds.py
+# The GDS and the pictures follow the content of what they read, as the stages do.
+$(RESULTS_DIR)/gds.stamp: FORCE | $(RESULTS_DIR)/finish.odb
+	$(call stamp,$(RESULTS_DIR)/finish.stamp $(SCRIPTS_DIR)/merge_gds.py,GDS_FILES GDS_ALLOW_EMPTY)
+$(FINAL_GDS): $(RESULTS_DIR)/gds.stamp
 	$(PYTHON_EXE) $(SCRIPTS_DIR)/merge_gds.py --def $(FINAL_DEF) --lyt $(KLAYOUT_TECH) --lef $(LEF_FILES) \
 	    --gds $(GDS_FILES) --allow-empty '$(GDS_ALLOW_EMPTY)' --top $(DESIGN_NAME) --output $@ > $(RESULTS_DIR)/gds.log 2>&1 \
 	    || { tail -5 $(RESULTS_DIR)/gds.log; exit 1; }
@@ -167,14 +170,16 @@ PICTURE_RUN = QT_QPA_PLATFORM=offscreen openroad -gui -exit -no_splash -no_init 
 LAYOUT_PICTURE = $(FINAL_DIR)/$(DESIGN_NAME).png
 LAYOUT_PICTURE_RESOLUTION = 0.3
 layout-picture: $(LAYOUT_PICTURE)
-$(LAYOUT_PICTURE): $(RESULTS_DIR)/finish.odb $(FLOW_DIR)/layout_picture.tcl
+$(RESULTS_DIR)/%_picture.stamp: FORCE | $(RESULTS_DIR)/finish.odb
+	$(call stamp,$(RESULTS_DIR)/finish.stamp $(FLOW_DIR)/$*_picture.tcl,)
+$(LAYOUT_PICTURE): $(RESULTS_DIR)/layout_picture.stamp
 	DEF_FILE=$(FINAL_DEF) PICTURE=$@ PICTURE_RESOLUTION=$(LAYOUT_PICTURE_RESOLUTION) \
 	    $(PICTURE_RUN) > $(RESULTS_DIR)/layout_picture.log 2>&1
 	@test -s $@ || { tail -5 $(RESULTS_DIR)/layout_picture.log; exit 1; }
 
 SMALL_PICTURE = $(FINAL_DIR)/$(DESIGN_NAME)_small.png
 small-picture: $(SMALL_PICTURE)
-$(SMALL_PICTURE): $(RESULTS_DIR)/finish.odb $(FLOW_DIR)/layout_picture.tcl
+$(SMALL_PICTURE): $(RESULTS_DIR)/layout_picture.stamp
 	DEF_FILE=$(FINAL_DEF) PICTURE=$@ PICTURE_RESOLUTION=0.6 PICTURE_HIDDEN_LAYERS="M8 M9" \
 	    $(PICTURE_RUN) > $(RESULTS_DIR)/small_picture.log 2>&1
 	@test -s $@ || { tail -5 $(RESULTS_DIR)/small_picture.log; exit 1; }
@@ -182,7 +187,7 @@ $(SMALL_PICTURE): $(RESULTS_DIR)/finish.odb $(FLOW_DIR)/layout_picture.tcl
 # floorplan picture of the routed block, reduced to a small file
 OVERVIEW_PICTURE = $(FINAL_DIR)/$(DESIGN_NAME)_overview.png
 overview-picture: $(OVERVIEW_PICTURE)
-$(OVERVIEW_PICTURE): $(RESULTS_DIR)/finish.odb $(FLOW_DIR)/overview_picture.tcl
+$(OVERVIEW_PICTURE): $(RESULTS_DIR)/overview_picture.stamp
 	DEF_FILE=$(FINAL_DEF) PICTURE=$(RESULTS_DIR)/overview_full.png PICTURE_RESOLUTION=0.15 \
 	    QT_QPA_PLATFORM=offscreen openroad -gui -exit -no_splash -no_init $(FLOW_DIR)/overview_picture.tcl \
 	    > $(RESULTS_DIR)/overview_picture.log 2>&1

@@ -131,9 +131,11 @@ $(1)-handoff-check: $$($(2)_HANDOFF_VIEWS)
 # the ECO's cells highlighted over the macros, reduced to a small file
 $(2)_CELLS_PICTURE = $$($(2)_FINAL)/$$(DESIGN_NAME)_$(1)_cells.png
 $(1)-cells-picture: $$($(2)_CELLS_PICTURE)
-$$($(2)_CELLS_PICTURE): $$($(2)_DIR)/finish.odb $$(FLOW_DIR)/functional_eco_picture.tcl
-	DEF_FILE=$$($(2)_DEF) PICTURE=$$($(2)_DIR)/cells_full.png PICTURE_RESOLUTION=0.15 \
-	    ECO_NAME=$(1) ECO_PICTURE_FLOPS='$$($(2)_PICTURE_FLOPS)' \
+$$($(2)_DIR)/%_picture.stamp: FORCE | $$($(2)_DIR)/finish.odb
+	$$(call stamp,$$($(2)_DIR)/finish.stamp $$(FLOW_DIR)/$$*_picture.tcl,$(2)_PICTURE_FLOPS $(2)_PICTURE_AREA $(2)_PICTURE_RESOLUTION)
+$$($(2)_CELLS_PICTURE): $$($(2)_DIR)/functional_eco_picture.stamp
+	DEF_FILE=$$($(2)_DEF) PICTURE=$$($(2)_DIR)/cells_full.png PICTURE_RESOLUTION=$$(or $$($(2)_PICTURE_RESOLUTION),0.15) \
+	    ECO_NAME=$(1) ECO_PICTURE_FLOPS='$$($(2)_PICTURE_FLOPS)' ECO_PICTURE_AREA='$$($(2)_PICTURE_AREA)' \
 	    QT_QPA_PLATFORM=offscreen openroad -gui -exit -no_splash -no_init $$(FLOW_DIR)/functional_eco_picture.tcl \
 	    > $$($(2)_DIR)/cells_picture.log 2>&1
 	@test -s $$($(2)_DIR)/cells_full.png || { tail -5 $$($(2)_DIR)/cells_picture.log; exit 1; }
@@ -142,7 +144,7 @@ $$($(2)_CELLS_PICTURE): $$($(2)_DIR)/finish.odb $$(FLOW_DIR)/functional_eco_pict
 # routed ECO layout, small picture without the supply straps
 $(2)_PICTURE = $$($(2)_FINAL)/$$(DESIGN_NAME)_small.png
 $(1)-pictures: $$($(2)_PICTURE) $$($(2)_CELLS_PICTURE)
-$$($(2)_PICTURE): $$($(2)_DIR)/finish.odb $$(FLOW_DIR)/layout_picture.tcl
+$$($(2)_PICTURE): $$($(2)_DIR)/layout_picture.stamp
 	DEF_FILE=$$($(2)_DEF) PICTURE=$$@ PICTURE_RESOLUTION=0.6 PICTURE_HIDDEN_LAYERS="M8 M9" \
 	    $$(PICTURE_RUN) > $$($(2)_DIR)/small_picture.log 2>&1
 	@test -s $$@ || { tail -5 $$($(2)_DIR)/small_picture.log; exit 1; }
@@ -177,6 +179,9 @@ eco2-bench-cases: $(ECO2_SOURCES)/stamp
 # 1 GHz grade on the routed grade, by the same rules with the grade's settings
 ECO3_PATCHES = $(sort $(wildcard eco/eco1/*.patch)) $(sort $(wildcard eco/eco2/*.patch)) $(sort $(wildcard eco/eco3/*.patch))
 ECO3_PICTURE_FLOPS = *u_clk_reset_copy* *done_fresh_q* *finish_q*
+# the south band around the register port, since the whole block shows the new cells as a dot
+ECO3_PICTURE_AREA = 44 0 80 14
+ECO3_PICTURE_RESOLUTION = 0.02
 ECO3_BASE = $(if $(filter 1ghz,$(GRADE)),$(RESULTS_DIR),$(ECO2_DIR))
 ECO3_LEVEL_DIR = $(if $(filter 1ghz,$(GRADE)),build/1ghz_eco3,build/eco3)
 $(eval $(call functional_eco,eco3,ECO3,$(ECO3_BASE),$(ECO3_PATCHES),$(SCRIPTS_DIR)/eco3_edits.py,$(ECO3_LEVEL_DIR)))

@@ -31,4 +31,7 @@ foreach inst [$block getInsts] {
 }
 set die [$block getDieArea]
 set area [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] { ord::dbu_to_microns $value }]
+if {[info exists ::env(ECO_PICTURE_AREA)] && $::env(ECO_PICTURE_AREA) ne ""} {
+    set area $::env(ECO_PICTURE_AREA)
+}
 save_image -area $area -resolution $::env(PICTURE_RESOLUTION) $::env(PICTURE)
