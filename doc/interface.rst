@@ -206,7 +206,7 @@ both grades.
 Both grades have the same abstract: the same outline, pins, pin shapes,
 layers, edges and order, and the same power pins and bump feed points. The
 ports, the register map and every rule of this specification hold for both
-grades, cycle for cycle.
+grades, and with the same clocks the two behave cycle for cycle alike.
 
 Request link
 ------------
@@ -352,13 +352,23 @@ drops ``reg_ack``. The host may start the next access once ``reg_ack`` is low.
 
 The number of ``reg_clk`` cycles between steps 2 and 3 is not fixed. It
 includes the synchronization into the ``clk`` domain and back and a wait for a
-free SRAM slot, and an access that has not been performed waits, with
-``reg_ack`` low, while the ``clk`` domain is in reset or initializing, and
-after a ``reg_clk`` reset until an access that the reset cut off has completed
-(see Resets). The number has no upper bound, because an arbiter access also
-waits for every list rebuild of its output, and a rebuild follows each double
-error in a link word. On a write,
-``reg_rdata`` carries no defined value.
+free SRAM slot. From release 1.4 the ``reg_clk`` edge at which the block sees
+the access done decides its finish, and ``reg_ack`` rises on the next edge,
+one ``reg_clk`` edge later than in releases 1.0 to 1.3. ``reg_ack`` therefore
+rises at the earliest on the fourth ``reg_clk`` edge after the edge that
+samples ``reg_req`` high, against the third before. Counted from the rise of
+``reg_ack``, the rest of the handshake is unchanged, so every access takes one
+``reg_clk`` period more than in release 1.2. Both grades behave alike. A chip
+may hold blocks of release 1.4 beside blocks of earlier releases only if its
+register host accepts both acknowledge latencies. The handshake is level-based,
+so a host that waits for ``reg_ack`` works with both.
+
+An access that has not been performed waits, with ``reg_ack`` low, while the
+``clk`` domain is in reset or initializing, and after a ``reg_clk`` reset until
+an access that the reset cut off has completed (see Resets). The number of
+cycles has no upper bound, because an arbiter access also waits for every list
+rebuild of its output, and a rebuild follows each double error in a link word.
+On a write, ``reg_rdata`` carries no defined value.
 
 Register map
 ~~~~~~~~~~~~
@@ -561,7 +571,12 @@ idle cell time applies with every bit clear.
 Resets
 ------
 
-Each clock domain can be reset alone.
+Each clock domain can be reset alone. From release 1.4 every ``rst_n`` pulse
+must last at least two ``clk`` periods (2,352 ps at 850 MHz, 2,000 ps in the
+1 GHz grade), because ``rst_n`` reaches a reset synchronizer in each domain and
+both must take every pulse. The length includes a margin for the delivery of
+the pulse (Lerici-SCH specification, Reset pulse and clock rule). The shortest
+``reg_rst_n`` pulse is given in Register accesses across a reset.
 
 .. list-table::
    :header-rows: 1
@@ -571,8 +586,9 @@ Each clock domain can be reset alone.
      - ``rst_n`` (``clk`` domain)
      - ``reg_rst_n`` (``reg_clk`` domain)
    * - request links
-     - ``req_ready`` falls as ``rst_n`` falls, before any edge, and rises after
-       the 128-cycle initialization
+     - ``req_ready`` falls as ``rst_n`` falls, without waiting for a clock
+       edge (Lerici-SCH specification, Clocks, resets and modes), and rises
+       after the 128-cycle initialization
      - unchanged
    * - grant links and crossbar setting
      - every valid bit falls as ``rst_n`` falls and stays 0 until the
@@ -580,8 +596,9 @@ Each clock domain can be reset alone.
      - unchanged
    * - register port
      - an access in flight waits with ``reg_ack`` low and is performed again
-       after the initialization, unless its done level had already crossed
-       (see Register accesses across a reset)
+       after the initialization, unless its finish was decided within the
+       bound (from release 1.4) or its done level had already crossed
+       (releases 1.0 to 1.3), see Register accesses across a reset
      - ``reg_ack`` falls on the first ``reg_clk`` edge, and an access in flight
        completes without being acknowledged (see Register accesses across a
        reset)
@@ -608,11 +625,14 @@ Register accesses across a reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``reg_rst_n`` is asserted asynchronously and must stay low for at least one
-``reg_clk`` period. The ``reg_clk`` side is then held in reset on every
-``reg_clk`` edge while ``reg_rst_n`` is low and on the first two edges after
-it rises. The first edge at which the reset has taken effect is called E1
-below, and the next two E2 and E3. The next access can start on E3. The
-outcomes below hold when the clocks keep this rule:
+``reg_clk`` period, so that at least one ``reg_clk`` edge falls while it is
+low. The ``reg_clk`` side is held in reset on every ``reg_clk`` edge while
+``reg_rst_n`` is low and on the first two edges after it rises. These two
+edges are called E1 and E2 below, and the next edge E3. The next access can
+start on E3 at the earliest. ``rst_n`` reaches the ``clk`` side and, from
+release 1.4, a copy of the ``clk`` reset on the ``reg_clk`` side, each within
+the bound of one ``clk`` period (Port timing of the two grades). The outcomes
+below hold in ``func`` when the clocks keep this rule:
 
   At least five ``clk`` edges fall between any two successive ``reg_clk``
   edges, and the initialization after ``rst_n`` lasts at least three
@@ -621,8 +641,39 @@ outcomes below hold when the clocks keep this rule:
 
 At 850 MHz the specified clocks give eight or nine ``clk`` edges in a
 ``reg_clk`` period and an initialization of about 15 ``reg_clk`` periods. In
-the 1 GHz grade they give ten edges and about 13 periods. The rule is derived
-in the Lerici-SCH specification, Cut-off accesses.
+the 1 GHz grade they give ten edges and about 13 periods. The first part of
+the rule keeps the done level of an access cut off by ``reg_rst_n`` from
+ending the next access. The second part keeps an access that is acknowledged
+across ``rst_n`` from being taken again and performed after its acknowledge.
+From release 1.4 it also lets the ``reg_clk`` side see the cleared done level
+low before the ``clk`` side raises the new one, without which the handshake
+would wait for the next reset. The rule is derived in the Lerici-SCH
+specification, Cut-off accesses and Reset pulse and clock rule.
+
+The rule holds in ``func`` only. In ``shift`` both clocks run at 10 ns, so one
+``clk`` edge falls between two ``reg_clk`` edges, and the shift leaves every
+flop of the register port with a value that has no meaning, those on the scan
+chains and those on none (such as ``u_done_sync`` and ``done_fresh_q``) alike.
+``func`` is therefore entered from ``shift`` only through a reset of both
+domains. ``rst_n`` and ``reg_rst_n`` are both asserted after the last shift
+cycle, and the first register access is presented after both have been
+released with ``scan_en`` at 0 and the clocks of ``func``.
+
+From release 1.4, after a fall of ``rst_n``, ``reg_ack`` rises for an access
+that is not performed after that reset only on the first ``reg_clk`` edge
+after the fall, or on the second when the first came less than one ``clk``
+period after the fall. Such an acknowledge follows a finish within the bound,
+decided on the ``reg_clk`` edge before the fall or on an edge less than one
+``clk`` period after it. It carries the data read before the reset and counts
+as given before it. The edges are those of ``reg_clk`` at the block, and the
+fall is that of ``rst_n`` at its pin. The last allowed edge comes at most one
+``clk`` period and one ``reg_clk`` period after the fall (11,176 ps at
+850 MHz, 11,000 ps in the 1 GHz grade), and ``reg_ack`` reaches its pin later
+by its clock-to-output delay. Every other access in flight keeps ``reg_ack``
+low, is taken again after the initialization and is acknowledged with data
+read after the reset. In releases 1.0 to 1.3 ``reg_ack`` can also rise later,
+while the ``clk`` domain is in reset or initializing, which is a known fault of
+those releases (design review, V3).
 
 The table gives what the host sees of the access in flight when a reset takes
 effect, by the state of the ``clk`` side of the register port, and of the next
@@ -654,34 +705,44 @@ high. Both resets together means that each is asserted while the other is.
        initialization, performed once and acknowledged, and a read returns
        the value after the reset. A write may also have been made before the
        reset, which undoes it.
-     - The access is never acknowledged and is performed once. A local
-       register write is made on the edge that ends ``DECODE``, and an arbiter
-       access in its slot, which during a list rebuild can come up to 129
-       ``clk`` cycles later, after the reset has ended.
+     - The access is never acknowledged and is performed once. A pass-disable
+       write is made on the edge that ends ``DECODE``, a sensor control write
+       on the next ``clk`` edge, and an arbiter access in its slot, which
+       during a list rebuild can come up to 129 ``clk`` cycles later, after
+       the reset has ended.
      - The access is never acknowledged and is not performed after the
        ``clk`` reset. A write made before it is undone by the reset.
    * - ``DONE``, ``reg_ack`` not yet high
-     - If a ``reg_clk`` edge has taken the done level before the reset clears
-       it, ``reg_ack`` rises on one of the first three ``reg_clk`` edges
-       after ``rst_n`` falls, with the data read before the reset. The access
-       is not performed again, and a write is undone by the reset. Otherwise
-       as in the row above.
+     - From release 1.4, after a finish within the bound, ``reg_ack`` rises on
+       the next ``reg_clk`` edge as above, with the data read before the
+       reset, and the access is not performed again, so a write is undone by
+       the reset. Otherwise ``reg_ack`` stays low, and the access is taken
+       again after the initialization, performed once more and acknowledged with the data
+       read after the reset. In releases 1.0 to 1.3, if a ``reg_clk`` edge has
+       taken the done level before the reset clears it, ``reg_ack`` rises on
+       one of the first three ``reg_clk`` edges after ``rst_n`` falls, with
+       the data read before the reset, and the access is not performed again
+       (V3). Otherwise it is as in the row above.
      - The access was performed once and is never acknowledged.
      - The access was performed once, before the reset, which undoes a write.
        ``reg_ack`` is low from the first reset edge of ``reg_clk`` on, and can
        rise before that edge only as after ``rst_n`` alone.
    * - ``DONE``, ``reg_ack`` high
      - The handshake ends normally, and ``reg_rdata`` holds the data read
-       before the reset. A write is undone by the reset.
+       before the reset. The access is not performed again, since its request
+       level fell with the acknowledge, and a write is undone by the reset.
      - ``reg_ack`` falls on the first ``reg_clk`` edge of the reset, also
        while ``reg_req`` is high. The access was performed once, and
        ``reg_rdata`` was valid while ``reg_ack`` was high.
      - As for ``reg_rst_n`` alone, and a write is undone by the reset.
-   * - any of the above, shortest ``reg_rst_n`` pulse (two ``reg_clk``
-       edges)
+   * - any of the above, shortest ``reg_rst_n`` pulse (one ``reg_clk``
+       period, one reset edge while ``reg_rst_n`` is low, then E1 and E2)
+     - Not applicable, the row is made by a ``reg_rst_n`` pulse.
+     - As above. The next access can start on E3.
+     - As above.
+   * - any of the above, shortest ``rst_n`` pulse (see Resets)
      - As above. Every ``rst_n`` pulse is followed by the initialization.
-     - As above. The next access starts on E3, or on the edge after E3 when
-       the cut-off access was in ``DONE`` and E1 took its done level.
+     - Not applicable, the row is made by an ``rst_n`` pulse.
      - As above.
    * - a second ``reg_rst_n`` that cuts off the access presented after an
        arbiter access cut off by the first
@@ -704,8 +765,8 @@ high. Both resets together means that each is asserted while the other is.
        128-cycle initialization has ended, and the access is then performed
        once. A read returns the value after the reset.
      - It can be presented from the first ``reg_clk`` cycle after
-       ``reg_rst_n`` rises in which ``reg_ack`` is low, and starts on the
-       third ``reg_clk`` edge after the rise at the earliest. It is performed
+       ``reg_rst_n`` rises in which ``reg_ack`` is low, and starts on E3 at
+       the earliest. It is performed
        once, after the cut-off access, and acknowledged with its own data, so
        a read returns the value that a cut-off write left. Its ``reg_ack``
        also waits for the rest of the cut-off access's slot.
@@ -714,8 +775,9 @@ high. Both resets together means that each is asserted while the other is.
 The ``reg_clk`` side takes a ``reg_req`` that is still high when it leaves the
 reset as a new access, so a host that holds ``reg_req`` through a ``reg_rst_n``
 reset has its access performed again. A write whose ``reg_ack`` rises after
-``rst_n`` has fallen may have been made before the reset and undone by it, so a
-host that can meet ``rst_n`` during an access must write again, after the
+``rst_n`` has fallen may have been made before the reset and undone by it,
+which from release 1.4 happens only within the window above. A host that can
+meet ``rst_n`` during an access must therefore write again, after the
 initialization, every register that it relies on.
 
 Collisions

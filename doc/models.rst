@@ -173,7 +173,7 @@ head transfer uses the follower registers then.
 Register handshake model
 ------------------------
 
-``model/register_handshake.m`` follows the register port of release 1.2
+``model/register_handshake.m`` follows the register port of release 1.4
 across both clock domains. There is one rule for a ``clk`` edge and one for a
 ``reg_clk`` edge. Each updates every flop of its domain from the values before
 the edge, as the RTL does, and the edges of the two clocks interleave freely
@@ -185,8 +185,10 @@ within the clock bound below. The model holds these registers:
    * - Domain
      - Registers
    * - ``reg_clk``
-     - both flops of the ``reg_rst_n`` reset synchronizer, ``request_level_q``,
-       ``ack_q``, the host fields, both flops of ``u_done_sync``
+     - both flops of the ``reg_rst_n`` reset synchronizer, both flops of
+       ``u_clk_reset_copy``, ``request_level_q``, ``ack_q``,
+       ``done_fresh_q``, ``finish_q``, the host fields, both flops of
+       ``u_done_sync``
    * - ``clk``
      - both flops of the ``rst_n`` reset synchronizer, ``init_done``,
        ``state_q``, ``done_level_q``, ``cut_off_q``, the fields latched from
@@ -195,9 +197,12 @@ within the clock bound below. The model holds these registers:
 
 An access is reduced to a tag and a kind, local register or arbiter access.
 The fields carry only the tag, and ``read_data_q`` only records whether it
-holds the data of the access in the host fields. Reads and writes are not told
-apart, so every access is checked both for its effect and for the data
-returned with it. The tags form a scalarset of three, since the host's
+holds the data of the access in the host fields. As in the RTL, a ``clk``
+reset leaves that record as it is, and only the edges that load
+``read_data_q`` change it, the end of ``DECODE`` and of an arbiter slot, also
+when the reset is applied on that edge. Reads and writes are not told apart,
+so every access is checked both for its effect and for the data returned with
+it. The tags form a scalarset of three, since the host's
 request, the host fields and the ``clk`` side's fields name at most three
 accesses. The records of an access that nothing names any more are undefined.
 
@@ -205,15 +210,42 @@ The host presents a new access while ``reg_req`` and ``reg_ack`` are low,
 holds it until ``reg_ack`` rises and then drops ``reg_req``. ``reg_rst_n`` can
 fall at any time. The host then drops ``reg_req`` and abandons its access, and
 it can present the next one as soon as ``reg_rst_n`` rises, while ``reg_reset``
-is still high. ``rst_n`` can fall and rise at any time, and the initialization
-ends at any time allowed by the bound below. The arbiter ends a slot on any
-``clk`` edge from the second one after ``cfg_request`` rises, so a slot can be
-held for any time, as by a list rebuild. A synchronizer flop takes the value
-of its input at the edge, and a metastable capture is covered by the edge
-falling before or after the change.
+is still high. ``rst_n`` can fall and rise at any time. Each of its edges
+reaches the copy and the ``clk`` side's synchronizer in two steps, in either
+order, with at most one ``clk`` edge between them, as the constraints' bound
+of one ``clk`` period allows. The step that takes the fall clears both flops
+of that synchronizer, and at the copy also ``done_fresh_q``, as their
+asynchronous clears do. The ``clk`` side takes the reset on its first edge
+after the fall has reached it, and clears its done level there, not at the
+fall. A pulse may hold no edge of either clock, so every pulse from the
+specified minimum up is covered. The initialization ends at any time allowed
+by the bound below. The arbiter ends a slot on any ``clk`` edge from the
+second one after ``cfg_request`` rises, so a slot can be held for any time, as
+by a list rebuild. A synchronizer flop takes the value of its input at the
+edge, and a metastable capture is covered by the edge falling before or after
+the change.
 
-The fix rests on the clock bound of the specification, which the model
-assumes as two constants:
+Each fix can be switched off by its constant:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Constant
+     - Set false
+   * - ``FIX_CUT_OFF``
+     - the register port of releases 1.0 and 1.1, without the mark of an access
+       cut off by ``reg_rst_n``
+   * - ``FIX_SAME_CYCLE``
+     - the completion looks at ``cut_off_q`` alone
+   * - ``FIX_CLK_RESET_COPY``
+     - the copy takes the reset but ``done_fresh_q`` stays 1, which leaves the
+       ``reg_clk`` side of release 1.2 with ``finish_q`` added
+   * - ``FIX_LOW_AFTER_RELEASE``
+     - ``done_fresh_q`` is cleared as the copy is asserted but set by a low of
+       ``done_sync`` on any edge, also while the copy is asserted
+
+The fixes rest on the clock and reset rules of the specification, which the
+model assumes as four constants:
 
 .. list-table::
    :header-rows: 1
@@ -224,73 +256,114 @@ assumes as two constants:
    * - ``CLOCK_BOUND``
      - at least three ``clk`` edges fall between any two consecutive
        ``reg_clk`` edges, at all times
-     - 8 or 9 edges
+     - 8 or 9 edges at 850 MHz, 10 in the 1 GHz grade
+   * - ``PULSE_BOUND``
+     - the fall of every ``rst_n`` pulse reaches the clears of both
+       synchronizers before its rise reaches either, an assumption about how
+       the pulse is delivered
+     - the minimum pulse of the interface at the pin, each edge reaching
+       both clears within one ``clk`` period
    * - ``INIT_BOUND``
-     - the initialization lasts at least three ``reg_clk`` periods, so at
-       least three ``reg_clk`` edges fall between the ``clk`` edge that
-       releases the reset and the end of the initialization
-     - 128 ``clk`` cycles, about 15 periods
+     - at least three ``reg_clk`` edges fall between the ``clk`` edge that
+       releases the reset and the end of the initialization, as in any
+       initialization of three ``reg_clk`` periods
+     - 128 ``clk`` cycles, 15 or 16 edges at 850 MHz and 12 or 13 in the
+       1 GHz grade
+   * - ``INIT_PERIOD``
+     - at least one ``reg_clk`` edge falls there. Set false it lets the
+       initialization end before any, whatever ``INIT_BOUND`` holds
+     - as above
 
 The model counts the ``clk`` edges since the last ``reg_clk`` edge, up to
-three, and the ``reg_clk`` edges since the last ``clk`` edge in reset, up to
-three. The two parts of the bound are separate constants so that each, switched
-off, shows its own fault. Nothing else is assumed about the clock ratio or
-the length of a reset. ``FIX_CUT_OFF`` set false gives the register port of
-releases 1.0 and 1.1, and ``FIX_SAME_CYCLE`` set false makes the completion
-look at ``cut_off_q`` alone. Below, E1 is the first ``reg_clk`` edge after
-``reg_rst_n`` falls, which clears the request level, and E2 and E3 are the
-next two. E3 is the first edge at which the request level can rise again.
+three, the ``reg_clk`` edges since the last ``clk`` edge in reset, up to
+three, and the ``clk`` edges between the two steps of an edge of ``rst_n``, up
+to one. The two parts of the clock bound and the two bounds on the
+initialization are separate constants so that each, switched off, shows its
+own fault. Nothing else is assumed about the clock ratio or the length of a
+reset. Every bound is a count of edges, so an initialization with three
+``reg_clk`` edges in it can last just over two periods. Below, E1 and E2 are
+the two ``reg_clk`` edges after ``reg_rst_n`` rises, at which the reset is
+still held, and E3, the next, is the first edge at which the request level can
+rise again, as in the interface specification. The model also lets
+``reg_rst_n`` rise before any ``reg_clk`` edge has fallen, a pulse shorter
+than the interface allows. The traces below that hold a ``reg_rst_n`` pulse
+are of such pulses, so there E1 is also the first edge at which the reset
+takes effect.
 
 An access is performed when its local register or arbiter slot takes effect,
 and its done level is raised when its completion sets ``done_level_q``. The
-rule of the interface specification for ``rst_n`` is checked on each
-acknowledge. The acknowledge is correct if the access was performed after the
-last fall of ``rst_n`` before it, or if the done level of the access was
-raised before that fall. With no fall of ``rst_n`` since the access was
-presented, the access must have been performed. An access whose done level
-was raised before ``rst_n`` fell can thus be acknowledged during the reset or
-the initialization, with the data read before the reset, and need not be
-performed again. An access whose done level was not raised must be performed
-after the initialization.
+rule of the interface specification for ``rst_n`` is checked on the
+``reg_clk`` edge on which ``finish_q`` raises ``reg_ack``. When the fall of
+``rst_n`` reaches either place, every done level on its way is marked old, in
+``done_level_q`` and in both flops of ``u_done_sync``. A finish decided from an
+old level counts as given before the reset only while the fall has reached
+one place and not yet the other, which is within the bound after the fall.
+Any other acknowledge that follows a finish from an old level is the fault of
+design review V3.
+Otherwise the acknowledge is correct if the access was performed after the
+last fall of ``rst_n`` at the ``clk`` side, or if its done level was raised
+before that fall and its finish was decided within the bound. With no fall of
+``rst_n`` since the access was presented, the access must have been
+performed.
 
 The model checks the following:
 
+* no ``reg_ack`` follows a finish decided from an old done level outside the
+  bound,
 * an acknowledged access satisfies the rule above,
 * it is acknowledged with its own data,
 * no access is performed twice, except once more after an ``rst_n`` that fell
   before its acknowledge,
-* no access is performed after its acknowledge, which also holds an access
-  acknowledged on a done level from before ``rst_n`` to the effect that the
-  reset left,
+* no access is performed after its acknowledge,
 * no access is performed while the ``clk`` domain is in reset or
   initializing,
+* no state is reached in which only a reset can end the handshake, with the
+  request level, the done level and both flops of ``u_done_sync`` high,
+  ``done_fresh_q`` clear, ``finish_q`` low, the ``clk`` side in ``DONE`` and
+  no reset asserted or on its way,
 * once no reset falls any more, every access is acknowledged (rumur
   ``liveness``).
+
+The last two overlap. rumur checks liveness only after the whole search, so a
+search that also reaches another fault stops there first, and it reports a
+liveness failure without an error trace. The wait that the model finds
+without ``PULSE_BOUND`` or ``INIT_PERIOD`` is therefore also an invariant,
+which stops the search on the shortest path to it.
 
 A cut-off access cannot be performed after the access that follows it, since
 the ``clk`` side holds one access at a time and takes it from the host fields,
 which only a new start changes. This order is not checked separately.
 
-The initialization must last three ``reg_clk`` periods, not two. With two,
-the ``clk`` side can take an access acknowledged on a done level from before
-``rst_n`` once more from the stale request level just after the acknowledge
-and perform it as cut off, without a done level, which restores a write that
-the reset cleared (access performed after its acknowledge). The real
-initialization is far longer.
+The model of release 1.4 needs at least two ``reg_clk`` edges in the
+initialization. With one (``INIT_BOUND`` false), an access whose finish was
+decided within the bound keeps its request level high until the edge on which
+``reg_ack`` rises, and the ``clk`` side can take it once more from that level
+and perform it after its acknowledge. With none (``INIT_PERIOD`` false), the
+new done level can rise before the copy's first flop takes the rise of
+``rst_n``, and the handshake waits for a reset. With two (``INIT_MARGIN``
+false) it passes, and ``make model`` runs that copy beside the model itself.
+The specification asks for three periods, which hold at least three edges, for
+a capture in ``u_done_sync`` near the edge that counts and for the skew of the
+rise.
 
 The address decode and the arbiter are left out, and the kind of an access
 stands for its decode. The arbiter's write, which is made one cycle before
-``cfg_done``, and the sensor control write, made one cycle after DECODE, are
-taken as made on the completion. Data values, the scan mode and the other
-ports are left out. The initialization may end one ``clk`` edge earlier than
-in the RTL, which only adds behaviour.
+``cfg_done``, and the sensor control write, which the sensor control register
+takes on the ``clk`` edge after the one that ends ``DECODE``, are taken as
+made on the completion. Data values, the scan mode and the other ports are
+left out. The initialization may end one ``clk`` edge earlier than in the RTL,
+which only adds behaviour. A metastable capture of an edge of
+``rst_n`` by the first flop of a synchronizer is covered by that edge
+reaching the synchronizer before or after the clock edge.
 
-With every constant true the model passes (see Model runs). An earlier form
-of the bound, at least three ``clk`` edges between E1 and E3 with the
-initialization free, let the model find four faults. The first, a done level
-on its way through ``u_done_sync`` when ``rst_n`` falls, occurs with the real
-clocks in every release and is now the specified behaviour described above.
-The stated bound excludes the other three:
+With every constant true the model passes (see Model runs). The model of
+release 1.2 began with an earlier form of the clock bound, at least three
+``clk`` edges between E1 and E3 with the initialization free, and found four
+faults. The first, a done level on its way through ``u_done_sync`` when
+``rst_n`` falls, occurs with the real clocks in releases 1.0 to 1.3, and
+release 1.4 removes it except after a finish decided within the bound
+(``FIX_CLK_RESET_COPY``). The stated bound excludes the
+other three:
 
 * An access that completes on the first or second ``clk`` edge after E1, on
   the old high ``request_sync``, raises its done level for one cycle, and E2
@@ -302,15 +375,14 @@ The stated bound excludes the other three:
   ``clk`` edges between E1 and E2.
 * An initialization that ends before the done level of an access performed
   before ``rst_n`` has arrived lets DECODE take the access again and overwrite
-  ``read_data_q`` before the acknowledge. ``INIT_BOUND`` excludes it, and
-  with three periods rather than two it also excludes the access performed
-  once more after its acknowledge.
+  ``read_data_q`` before the acknowledge. ``INIT_BOUND`` excludes it.
 
 Model runs
 ----------
 
 Run with ``make model`` on 4 threads, which runs the arbiter loop model twice,
-with the pass-disable bit flipping and with it held clear:
+with the pass-disable bit flipping and with it held clear, and the handshake
+model twice, with three and with two ``reg_clk`` edges in the initialization:
 
 .. list-table::
    :header-rows: 1
@@ -323,22 +395,28 @@ with the pass-disable bit flipping and with it held clear:
    * - status_messages
      - 3,675,304
      - 29,192,016
-     - 144
+     - 97
      - no error
    * - arbiter_loop, bit flipping, register writes to queues 0 and 1
      - 2,543,340
      - 10,777,326
-     - 71
+     - 38
      - no error
    * - arbiter_loop, bit held clear (``PASS_DISABLE_FLIPS`` false)
      - 4,793,796
      - 15,797,430
-     - 115
+     - 74
      - no error
    * - register_handshake
-     - 45,290
-     - 183,463
-     - 0
+     - 192,838
+     - 819,053
+     - 1
+     - no error
+   * - register_handshake, two ``reg_clk`` edges in the initialization
+       (``INIT_MARGIN`` false)
+     - 197,786
+     - 847,999
+     - 1
      - no error
 
 With a staging FIFO of two entries and two cells per queue the status-message
@@ -351,16 +429,30 @@ queues it had 11,396,952 states and took 320 s with no error, so that run
 writes only two queues. The times were measured while other jobs ran on the
 machine.
 
-The handshake model finishes in about a second, and no deadlock is found.
+The handshake model finishes in about a second with no error, its invariants
+and its liveness property holding, and so does its copy with two edges in the
+initialization. It had 45,290 states before the copy of the ``clk`` reset.
+``make model`` took 3 min 40 s in all.
+
+``make model-handshake`` runs the handshake model, its copy with two edges in
+the initialization, and its four cases of release 1.4
+(``FIX_CLK_RESET_COPY``, ``FIX_LOW_AFTER_RELEASE``, ``PULSE_BOUND`` and
+``INIT_PERIOD``). It compares each trace with the one kept in
+``tests/cases/`` and fails on a missing counterexample or a changed trace. It
+takes about 15 s, which suits CI.
 
 Each fix was switched off in turn by ``make model-cases``. Every variant
 fails, and its trace is kept in ``tests/cases/``. Each search runs on one
 thread, in a fixed breadth-first order, so it keeps a shortest trace and two
-runs write identical files. All variants then take about 190 to 230 s,
-against 84 to 98 s on 4 threads, measured while other jobs ran. The arbiter
-loop traces come from the model with the bit flipping, and the 15 fixes from
-before the pass disable fail with the same property as in the model before the
-bit.
+runs write identical files. All variants took about 190 to 230 s before the
+cases of release 1.4, against 84 to 98 s on 4 threads, and 4 min 38 s with
+them, measured while other jobs ran. The arbiter loop traces come from the
+model with the bit flipping, and the 15 fixes from before the pass disable
+fail with the same property as in the model before the bit. With the model of
+release 1.4 the status-message and arbiter loop traces came out unchanged. The
+four handshake traces of release 1.2 changed, since every acknowledge now
+follows ``finish_q`` one ``reg_clk`` edge later and the state holds the new
+registers.
 
 .. list-table::
    :header-rows: 1
@@ -465,33 +557,71 @@ bit.
        E2 takes it, and the next access is acknowledged before it is
        performed. In the kept trace an arbiter access waits in
        ``WAIT_ARBITER`` and completes as its slot ends, on the third ``clk``
-       edge after E1
+       edge after E1, and the next access is an arbiter access, still
+       waiting for its slot when ``finish_q`` raises ``reg_ack``
      - access acknowledged that was not performed
      - ``register_handshake_cut_off.trace``
    * - ``FIX_SAME_CYCLE``
      - an access completes on the third ``clk`` edge after E1, where
        ``request_sync`` first reads 0, so it is not yet marked and its done
        level is high for one cycle, which E2 takes for the next access. In
-       the kept trace an arbiter access completes from ``WAIT_ARBITER``
+       the kept trace an arbiter access completes from ``WAIT_ARBITER``, and
+       the next access is an arbiter access as in the trace above
      - access acknowledged that was not performed
      - ``register_handshake_same_cycle.trace``
+   * - ``FIX_CLK_RESET_COPY``
+     - the fault V3 of releases 1.0 to 1.3. A local access is decoded, the
+       fall of ``rst_n`` reaches the copy, the access raises its done level on
+       the one ``clk`` edge before the fall reaches the ``clk`` side, and the
+       ``clk`` side clears it on its next edge. ``u_done_sync`` still carries
+       the level, ``finish_q`` is set on the third ``reg_clk`` edge after the
+       fall and ``reg_ack`` rises on the fourth, with ``rst_n`` still low, for
+       an access that the reset undid
+     - acknowledge from a done level raised before the clk reset
+     - ``register_handshake_clk_reset_copy.trace``
+   * - ``FIX_LOW_AFTER_RELEASE``
+     - the stale done level of J1. The same access and fall as above, but the
+       first ``reg_clk`` edge after the fall, with the copy asserted, takes
+       ``done_sync`` low and sets ``done_fresh_q``, while the old level is on
+       its way through ``u_done_sync``. It decides the finish two edges later
+     - acknowledge from a done level raised before the clk reset
+     - ``register_handshake_low_after_release.trace``
    * - ``CLOCK_BOUND``
-     - with two ``clk`` edges between E1 and E2, a local access cut off by
-       ``reg_rst_n`` completes on the second of them, on the old high
-       ``request_sync``, so it is not marked, and E2 takes its done level for
-       the next access
-     - access acknowledged that was not performed
+     - with no ``clk`` edge between E1 and E2 and one between E2 and E3, the
+       next access's fields, loaded during ``reg_reset`` at E2, are taken by
+       ``IDLE`` on the old high ``request_sync`` of a local access cut off by
+       ``reg_rst_n``. The next access is performed as cut off, and again
+       from its own request level
+     - access performed twice
      - ``register_handshake_clock_bound.trace``
+   * - ``PULSE_BOUND``
+     - the wait of J3. An ``rst_n`` pulse reaches the copy but not the
+       ``clk`` side, and the host's access starts while it lasts. The ``clk``
+       side performs the access and raises its done level, which both flops
+       of ``u_done_sync`` hold when the copy is released, so ``done_fresh_q``
+       is never set and the ``clk`` side waits in ``DONE``
+     - no access waits for a reset to end its handshake
+     - ``register_handshake_pulse_bound.trace``
    * - ``INIT_BOUND``
-     - a local access completes and raises its done level, ``rst_n`` falls
-       and rises, and the initialization ends after two ``reg_clk`` edges,
-       while the request level is still high. The access is acknowledged on
-       its old done level and then taken and performed once more from
-       ``IDLE``, which restores a write that the reset cleared. With an
-       initialization shorter still, DECODE overwrites ``read_data_q`` before
-       the acknowledge (access acknowledged with the data of another access)
+     - with one ``reg_clk`` edge in the initialization, a local access
+       raises its done level and ``done_sync`` is high when the fall of
+       ``rst_n`` reaches the ``clk`` side. The next ``reg_clk`` edge, before
+       the fall reaches the copy, decides the finish, which counts as given
+       before the reset. The initialization ends after one ``reg_clk`` edge,
+       the one on which ``reg_ack`` rises, and ``IDLE`` takes the access once
+       more from the old high ``request_sync`` and performs it after its
+       acknowledge, which restores a write that the reset cleared
      - access performed after its acknowledge
      - ``register_handshake_init_bound.trace``
+   * - ``INIT_PERIOD``
+     - the wait of J4. The host's access starts during an ``rst_n`` pulse,
+       whose rise reaches the ``clk`` side one ``reg_clk`` edge before the
+       copy. The initialization ends with no ``reg_clk`` edge, and the access
+       is performed and raises its done level before the copy's first flop
+       takes the rise. ``done_sync`` is high from the copy's release on, so
+       ``done_fresh_q`` is never set and the ``clk`` side waits in ``DONE``
+     - no access waits for a reset to end its handshake
+     - ``register_handshake_init_period.trace``
    * - ``FIX_EMPTY_GRANT``
      - input sends a second empty message for a grant that names an empty queue
      - unexpected message (empty message for a queue that is not LISTED)
@@ -517,8 +647,10 @@ model found the case above on its first run with the bit. The arbiter was not
 changed for it. It costs one cell time after a short set of the bit and loses
 no queue, so the check now applies only while the bit stays clear.
 
-``CLOCK_BOUND`` and ``INIT_BOUND`` are assumptions about the clocks, not
-fixes, and are switched off by ``make model-cases`` in the same way.
+``CLOCK_BOUND``, ``PULSE_BOUND``, ``INIT_BOUND`` and ``INIT_PERIOD`` are
+assumptions about the clocks and resets, not fixes, and are switched off by
+``make model-cases`` in the same way. ``INIT_MARGIN`` is neither. Its copy
+must pass and is run by ``make model``.
 ``FIX_CUT_OFF`` set false also drops the look at ``request_sync`` of the
 completing cycle, so its kept trace completes the access on the same edge as
 the ``FIX_SAME_CYCLE`` trace, and the two traces differ only in the mark.
@@ -529,11 +661,13 @@ period, run by hand, shows the lost write with the real clock ratio (6,126
 states). An arbiter access waits across a ``reg_rst_n`` pulse, and its done
 level acknowledges the next access.
 
-With ``CLOCK_BOUND`` false the search stops at the first fault excluded
-above. DECODE takes the cut-off access on the first ``clk`` edge after E1, and
-the next access is acknowledged on the ``reg_clk`` edge after E3 without
-having been taken. A search on 4 threads stopped instead at the host fields
-loaded during ``reg_reset`` (the second fault). The case in which an
+With ``CLOCK_BOUND`` false the search of release 1.4 stops at the second
+fault excluded above, the host fields loaded during ``reg_reset``. Up to
+release 1.3 it stopped at the first, in which DECODE takes the cut-off access
+on the first ``clk`` edge after E1 and the next access is acknowledged after
+E3 without having been taken. That trace is one ``reg_clk`` edge longer with
+``finish_q``. A search on 4 threads of the model of release 1.2 stopped at the
+second fault as well. The case in which an
 arbiter access waiting for its slot completes with no ``clk`` edge between E1
 and E2, on the old high ``request_sync`` and after the next access's fields
 have been loaded, is reached as well when a copy of this variant makes that

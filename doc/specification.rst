@@ -127,12 +127,25 @@ Clocks, resets and modes
 ``rst_n`` resets the ``clk`` domain and ``reg_rst_n`` resets the ``reg_clk``
 domain. Both are active low, asserted asynchronously and released through a
 ``reset_sync`` of two flops with asynchronous clear in their own domain. Every
-other register has a synchronous active-high reset taken from the synchronizer
-output, because the kit's scan flops have no asynchronous reset. The outputs
-that open a port (``req_ready`` and every grant and crossbar valid bit) are also
-gated by the synchronizer output, which falls with ``rst_n`` before any clock
-edge, and by ``init_done``, which rises when every arbiter has initialized its
-SRAM.
+other register that needs a reset has a synchronous active-high reset taken
+from the synchronizer output, because the kit's scan flops have no asynchronous
+reset. Registers that only hold data, such as the fields and read data of the
+register port, have none (Register port). From release 1.4 ``rst_n`` also
+clears a copy of the ``clk`` reset in the ``reg_clk`` domain, which clears
+``done_fresh_q`` of the register port asynchronously (Acknowledge held back
+during a clk reset). The outputs that open a port (``req_ready`` and every
+grant and crossbar valid bit) are also gated by the synchronizer output and by
+``init_done``, which rises when every arbiter has initialized its SRAM.
+
+The gating follows the fall of ``rst_n`` through the asynchronous clear of
+``u_reset_sync`` without waiting for a clock edge. Sign-off's timing checks do
+not time through clear arcs, so they leave this path untimed. Timed with clear
+arcs on, by the method of Crossing, layout and scan, on the routed database of
+release 1.4 at 850 MHz, ``rst_n`` reaches ``req_ready`` in about 902 ps at SS,
+against the 576 ps that the output budget leaves in a cycle. "``req_ready``
+falls as ``rst_n`` falls" therefore means within about 0.9 ns at SS, not within
+one cycle's budget. The path is the same in every release since 1.0. The grant
+and crossbar valid bits and the 1 GHz grade were not measured.
 
 In the ``func`` mode ``scan_en`` is 0 and the clocks run at the periods above.
 In the ``shift`` mode ``scan_en`` is 1, both clocks run at 10 ns and both resets
@@ -977,21 +990,26 @@ the ports is given in the Lerici-SCH interface specification, Handshake.
 The ``reg_clk`` side starts an access on an edge at which ``reg_req`` is high
 and the request level, ``reg_ack`` and ``done_sync`` are low. On that edge it
 loads ``reg_write``, ``reg_addr`` and ``reg_wdata`` into the host fields and
-raises the request level. On an edge at which the request level and
-``done_sync`` are both high it drops the request level, raises ``reg_ack`` and
-loads ``reg_rdata`` from ``read_data_q``. ``done_sync`` high with the request
-level low starts nothing and acknowledges nothing. It drops
-``reg_ack`` on the first edge at which ``reg_req`` is low. The ``clk`` side
-drops the done level once it sees the request level low, so the next access
-cannot start before ``done_sync`` has fallen.
+raises the request level. In releases 1.0 to 1.3, on an edge at which the
+request level and ``done_sync`` are both high, it drops the request level,
+raises ``reg_ack`` and loads ``reg_rdata`` from ``read_data_q``. From release
+1.4 an edge at which the request level, ``done_sync`` and ``done_fresh_q`` are
+high and ``finish_q`` is low sets ``finish_q`` instead, and the three follow
+on the next edge (Acknowledge held back during a clk reset). ``done_sync``
+high with the request level low starts nothing and acknowledges nothing. The
+``reg_clk`` side drops ``reg_ack`` on the first edge at which ``reg_req`` is
+low. The ``clk`` side drops the done level once it sees the request level low,
+so the next access cannot start before ``done_sync`` has fallen.
 
 An arbiter access is a quantum access (0x000 to 0x7FF), a read of 0x810 to
 0x85F or a write of a diagnostic mask (0x840 to 0x84F). It is made by the
 arbiter of the addressed output, in a free SRAM slot for a quantum and at once
 for a status register, and it waits while that arbiter rebuilds its list. Every
 other access is a local register access and is made in ``DECODE``. A write of
-sensor control or pass disable takes effect on the edge that ends ``DECODE``,
-and other local writes are ignored. The ``clk`` side goes through these states:
+pass disable takes effect on the edge that ends ``DECODE``. A write of sensor
+control is passed on that edge to ``sensor_write``, a register, and the sensor
+control register takes it on the next ``clk`` edge. Other local writes are
+ignored. The ``clk`` side goes through these states:
 
 .. list-table::
    :header-rows: 1
@@ -1012,11 +1030,13 @@ and other local writes are ignored. The ``clk`` side goes through these states:
    * - ``DECODE``
      - local register access, not cut off
      - ``DONE``
-     - read data taken, write made, done level raised, mark loaded
+     - read data taken, write made (sensor control on the next edge), done
+       level raised, mark loaded
    * - ``DECODE``
      - local register access, cut off (from release 1.2)
      - ``IDLE``
-     - read data taken, write made, mark loaded
+     - read data taken, write made (sensor control on the next edge), mark
+       loaded
    * - ``WAIT_ARBITER``
      - no ``cfg_done`` from the addressed output
      - ``WAIT_ARBITER``
@@ -1041,7 +1061,19 @@ An access is cut off when ``cut_off``, the OR of the mark ``cut_off_q`` and of
 is cleared on every other edge. The ``clk`` reset returns the state to
 ``IDLE`` and clears the done level, the mark and ``cfg_request``. The
 ``reg_clk`` reset clears the request level and ``reg_ack`` on each of its
-edges and leaves the host fields and ``u_done_sync`` as they are.
+edges and leaves the host fields and ``u_done_sync`` as they are. The
+registers that release 1.4 adds are cleared as given in Reset copy and finish
+register.
+
+``read_data_q``, ``write_q``, ``address_q``, ``wdata_q``, the host fields and
+``host_rdata_q``, which drives ``reg_rdata``, have no reset. ``read_data_q`` is
+loaded only on the edge that ends a ``DECODE`` cycle and on the edge that ends
+an arbiter slot. It therefore keeps its value through a ``clk`` reset and the
+initialization after it, until the ``clk`` side takes the next access from
+``IDLE``, and ``reg_rdata`` loaded from it after a fall of ``rst_n`` holds the
+data read before the reset. ``write_q``, ``address_q`` and ``wdata_q`` are
+loaded from the host fields on every ``clk`` edge at which the state is
+``IDLE`` and ``request_sync`` is high, and the host fields only on a start.
 
 Cut-off accesses
 ~~~~~~~~~~~~~~~~
@@ -1067,24 +1099,32 @@ level either. No signal crosses between the domains beyond those of release
 (0 to 7), without a clock gate.
 
 The mark depends on the ratio of the clocks. The reset synchronizer of
-``reg_clk`` holds ``reg_reset`` on at least two ``reg_clk`` edges: E1, the first
-edge at which the reset has taken effect, and E2. The request level is
-therefore low from E1 to at least E3, two ``reg_clk`` periods (20 ns, about 17
-``clk`` cycles), and the next access can raise it at E3 at the earliest. The
-low level reaches ``request_sync`` on the second or third ``clk`` edge after
-E1, and the ``clk`` side acts on it one edge later, which marks a waiting
-access long before E3. The tighter limit is E2. An access that completes before
-the low level has arrived still sees the old high level and raises its done
-level, which it drops one edge after the low level arrives. ``u_done_sync`` is
-not cleared by ``reg_reset``, so a done level taken on E2 would reach
+``reg_clk`` holds ``reg_reset`` on every ``reg_clk`` edge while ``reg_rst_n``
+is low and on E1 and E2, the first two edges after it rises (Lerici-SCH
+interface specification, Register accesses across a reset). The first edge at
+which the reset takes effect clears the request level, and the next access can
+raise it at E3 at the earliest. The derivation below counts from that first
+reset edge and assumes that only one more reset edge follows before E3, as
+after a pulse that holds no ``reg_clk`` edge. The pulse of the interface holds
+at least one, so it keeps the request level low for at least one more period
+than the derivation needs.
+
+The low level reaches ``request_sync`` on the second or third ``clk`` edge
+after the first reset edge, and the ``clk`` side acts on it one edge later,
+which marks a waiting access long before E3. The tighter limit is the second
+reset edge. An access that completes before the low level has arrived still
+sees the old high level and raises its done level, which it drops one edge
+after the low level arrives. ``u_done_sync`` is not cleared by ``reg_reset``,
+so a done level taken on the last reset edge before E3 would reach
 ``done_sync`` after E3 and end the access started at E3 with the data of the
 cut-off one. The done level must therefore have fallen, and its fall have
-crossed to ``u_done_sync``, before E2. The clock rule that follows from this is
-given in the Lerici-SCH interface specification, Register accesses across a
-reset. It asks for five ``clk`` edges between two ``reg_clk`` edges: one that a
-metastable capture or the crossing's delay can lose (the constraints hold each
-level crossing to one ``clk`` period), two for the synchronizer, one for the
-``clk`` side, and one period for the fall to cross. The handshake model
+crossed to ``u_done_sync``, before the second reset edge. The lower part of the
+clock rule (Lerici-SCH interface specification, Register accesses across a
+reset) follows from this. It asks for five ``clk`` edges between two
+``reg_clk`` edges: one that a metastable capture or the crossing's delay can
+lose (the constraints hold each level crossing to one ``clk`` period), two for
+the synchronizer, one for the ``clk`` side, and one period for the fall to
+cross. The handshake model
 (Lerici-SCH specification, Model checking results) takes every capture as
 clean and holds with three. So does the top-level testbench, whose simulation
 has neither metastable captures nor wire delays. It runs the cases of a slot
@@ -1095,13 +1135,14 @@ access's data returned for the next read. Three ``clk`` edges within the two per
 request level, which would be enough for the mark, are not enough for the done
 level.
 
-The initialization after a ``clk`` reset must also last at least three
-``reg_clk`` periods (the same rule). With a shorter one, an access acknowledged
-on a done level from before ``rst_n`` (see Initialization and reset) can be
-taken once more from the request level that the ``reg_clk`` side still holds,
-and performed after its acknowledge, which restores a write that the reset
-cleared. The 128-cycle initialization therefore bounds the clock ratio from
-above as well, at about 42 ``clk`` periods in one ``reg_clk`` period.
+The upper part of the rule concerns the initialization after a ``clk`` reset.
+In releases 1.0 to 1.3, with an initialization shorter than the rule allows,
+an access acknowledged on a done level from before ``rst_n`` (see
+Initialization and reset) can be taken once more from the request level that
+the ``reg_clk`` side still holds, and performed after its acknowledge, which
+restores a write that the reset cleared. Since the initialization lasts 128
+``clk`` cycles, this part bounds the clock ratio from above. Release 1.4 keeps
+it for the reasons given in Reset pulse and clock rule.
 
 Initialization and reset
 ------------------------
@@ -1117,16 +1158,19 @@ A reset of the ``clk`` domain alone empties every list, returns every quantum
 and credit to 1, and clears the counters, the last error addresses, the
 diagnostic masks, the sensor control register and the pass-disable register. The input-port blocks share
 ``rst_n`` and must announce every non-empty queue again once ``req_ready``
-rises. The ``reg_clk`` side keeps its request level through the reset, so a
-register access whose done level no ``reg_clk`` edge had taken when the reset
-cleared it is taken again and performed after the initialization. An access
-whose done level a ``reg_clk`` edge had already taken is acknowledged while the
-``clk`` domain is in reset or initializing, with the data read before the
-reset, and is not performed again, so its write is undone by the reset. This
-acknowledge during the reset is a known deviation of every release from the
-rule that no port accepts a transfer while the logic behind it is in reset.
-Holding it back needs a copy of the ``clk`` reset in the ``reg_clk`` domain,
-a new crossing that a functional ECO of release 1.2 does not add.
+rises. The ``reg_clk`` side keeps its request level through the reset. In
+releases 1.0 to 1.3 a register access whose done level no ``reg_clk`` edge had
+taken when the reset cleared it is taken again and performed after the
+initialization. An access whose done level a ``reg_clk`` edge had already
+taken is acknowledged while the ``clk`` domain is in reset or initializing,
+with the data read before the reset, and is not performed again, so its write
+is undone by the reset. This acknowledge during the reset is a known fault of
+those releases against the rule that no port accepts a transfer while the
+logic behind it is in reset (design review, V3). From release 1.4 a copy of
+the ``clk`` reset in the ``reg_clk`` domain holds it back. An access in flight
+is acknowledged without being performed again only after a finish decided
+within the copy's bound, and every other access in flight is taken again
+after the initialization (Acknowledge held back during a clk reset).
 
 A reset of the ``reg_clk`` domain alone returns the handshake to idle and leaves
 the lists, quanta, counters, sensor registers and the pass-disable register
@@ -1468,9 +1512,9 @@ Implementation and function
 
 The grade is a new implementation from synthesis, not an ECO. Its RTL is that
 of release 1.2, the 1.0 sources with the patches of release 1.1
-(``eco/eco1/``) and release 1.2 (``eco/eco2/``), and it behaves cycle for cycle
-as release 1.2 at every port. Releases 1.0 to 1.2 keep their sources, scripts
-and configurations and still rebuild.
+(``eco/eco1/``) and release 1.2 (``eco/eco2/``), and with the same clocks it
+behaves cycle for cycle as release 1.2 at every port. Releases 1.0 to 1.2 keep
+their sources, scripts and configurations and still rebuild.
 
 The grade is built by the flow of 1.0 with the same floorplan, grid, clock tree
 and repair scripts, driven by ``GRADE=1ghz`` (``flow/grade_1ghz.mk``), which
@@ -1499,7 +1543,9 @@ a ``clk`` reset for an access whose done level rose just before it
 pass-disable bit is set is not gated (Power grid and bumps). A new
 implementation could remove both, but the grade must behave cycle for cycle as
 release 1.2 at every port, so that either grade can stand in either slot. The
-IR estimate with every pass-disable bit set was not rerun at 1 GHz.
+IR estimate with every pass-disable bit set was not rerun at 1 GHz. Release
+1.4 narrows the first deviation in both grades to the acknowledge of a finish
+decided within the copy's bound (Acknowledge held back during a clk reset).
 
 The configuration keeps the goals of the 1.2 bench and leaves out
 ``cells_added`` and ``nets_rerouted``, which bound the size of an ECO. The
@@ -1537,6 +1583,10 @@ levels.
      - the level ``lerici_sch_1ghz``, with its own scripts
    * - ``1ghz-checks``
      - the own scripts on the grade's database
+
+``1ghz-bench-hang`` and ``1ghz-bench-period-case`` run the bench and sources of
+release 1.3 and keep these expected results after release 1.4. The grade's
+level of release 1.4 runs its own bench (Testbench of release 1.4).
 
 Clocks of the grade
 ~~~~~~~~~~~~~~~~~~~
@@ -1715,6 +1765,284 @@ its LVT twin, which has the same footprint and pins, the widest steps first
 falls under the 40 ps setup margin of the flow is swapped back. The repairs on
 routed wires may swap cells to SLVT again where a path needs it
 (``runs/grade_1ghz_closure.rst``).
+
+Acknowledge held back during a clk reset
+----------------------------------------
+
+From release 1.4 ``reg_ack`` does not rise while the ``clk`` domain is in
+reset or initializing, except on the edge after a finish decided before the
+fall of ``rst_n`` or within the copy's bound after it (Reset copy and finish
+register).
+Releases 1.0 to 1.3 can acknowledge later in the reset (see Initialization and
+reset, and design review, V3). The change is the same in both grades. One RTL
+patch, ``eco/eco3/``, is applied after the patches of releases 1.1 and 1.2 and
+is made as a third functional ECO twice: on the routed database of release 1.2
+(level ``lerici_sch_eco3``, configuration ``signoff/lerici_sch_eco3.toml``)
+and on the routed grade of release 1.3 (level ``lerici_sch_1ghz_eco3``,
+configuration ``signoff/lerici_sch_1ghz_eco3.toml``). Each level keeps the
+locked limits of its base. The two grades keep one RTL and, with the same
+clocks, behave cycle for cycle alike at every port. What this section does not
+name is as in release 1.2, and releases 1.0 to 1.3 keep their sources and
+configurations.
+
+Reset copy and finish register
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ``reg_clk`` side gets a copy of the ``clk`` reset, ``u_clk_reset_copy``.
+It is a ``reset_sync`` like ``u_reset_sync`` and ``u_reg_reset_sync``, clocked
+by ``reg_clk`` and cleared asynchronously by ``rst_n``. Its output
+``clk_reset_copy_n`` falls with ``rst_n`` and rises on the second ``reg_clk``
+edge after ``rst_n`` rises. The register port uses it in two new registers on
+``reg_clk``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 32 50
+
+   * - Register
+     - Clear
+     - Next state on a ``reg_clk`` edge
+   * - ``done_fresh_q``
+     - asynchronous, while ``clk_reset_copy_n`` is low. ``reg_reset`` does
+       not clear it.
+     - 1 when ``done_sync`` is 0, otherwise held
+   * - ``finish_q``
+     - synchronous, by ``reg_reset``
+     - ``host_finish``, the AND of ``request_level_q``, ``done_sync``,
+       ``done_fresh_q`` and ``~finish_q``
+
+From the copy's assertion until the ``reg_clk`` side has seen a done level
+that the ``clk`` side raised after the reset, no access finishes. The ``clk``
+side clears its done level on its first ``clk`` edge after the fall of
+``rst_n`` has reached ``u_reset_sync``, and ``u_done_sync``, which no reset
+clears, still carries the old level for two ``reg_clk`` edges after that. A
+low of ``done_sync`` therefore shows that the old done level has ended only
+when it is taken on an edge at which the copy was already released (design
+review, J1). ``done_fresh_q`` is held clear while the copy is asserted, so the
+first edge that can set it is the edge after the one that releases the copy,
+and a high ``done_sync`` after it belongs to a done level raised after the
+reset. Without a ``clk`` reset ``done_fresh_q`` stays 1.
+
+``finish_q`` decides every finish. The copy's assertion reaches its data
+input, through the asynchronous clear of ``done_fresh_q``, and the data input
+of no other register. Every effect of a finish follows from ``finish_q`` on the
+next ``reg_clk`` edge: ``reg_ack`` rises, the request level falls and
+``reg_rdata`` is loaded from ``read_data_q``, which the ``clk`` reset does not
+change (Register port). A finish on the edge that meets the fall of ``rst_n``
+is therefore taken whole or not at all (design review, J2).
+
+The path from ``rst_n`` through the copy and ``done_fresh_q`` to the data
+input of ``finish_q`` is held to one ``clk`` period, the copy's bound
+(Crossing, layout and scan). A finish within the bound is one decided on a
+``reg_clk`` edge before the fall of ``rst_n`` or less than the bound after it.
+One decided after the fall may or may not be taken, and a finish within the
+bound that is taken counts as given before the reset. Its ``reg_ack`` rises
+on the next edge, which can come while ``rst_n`` is low, on one of the edges
+that the Lerici-SCH interface specification allows (Register accesses across a
+reset). This acknowledge is an exception to the rule that no port accepts a
+transfer while the logic behind it is in reset, and in release 1.4 the only one
+at the register port. It is kept because the ``reg_clk`` side sees the fall of
+``rst_n`` only when it reaches the copy, which the constraints allow up to the
+bound after the pin, and a finish decided on an edge before that is, for the
+``reg_clk`` side, decided before the reset. The access was performed and its
+data read before the reset, and the finish is taken whole (design review,
+K4).
+
+When ``rst_n`` falls during an access whose done level is high or about to
+rise, and no finish is decided within the bound, ``reg_ack`` stays low and the
+request level stays high. The ``clk`` side, reset to ``IDLE``, takes the same
+access again from the request level after its initialization, performs it once
+and raises a new done level, and the access is acknowledged with data read
+after the reset. An acknowledge that is already high when ``rst_n`` falls ends
+normally. That access was performed and acknowledged before the reset, and it
+is not performed again, because its request level fell with the acknowledge.
+``reg_rst_n`` keeps its behaviour of release 1.2.
+
+Handshake timing
+~~~~~~~~~~~~~~~~
+
+``finish_q`` adds one ``reg_clk`` edge to every access, with or without a
+reset. ``reg_ack`` rises and the request level falls on the edge after the one
+that decides the finish, one ``reg_clk`` edge later than in release 1.2. The
+``clk`` side then sees the request level fall and drops its done level one
+period later, so the earliest start of the next access moves by one edge as
+well, and the handshake after the rise of ``reg_ack`` is as in release 1.2.
+``host_start``, the ``clk`` side and the behaviour under ``reg_rst_n`` are
+unchanged. The timing is the same in both grades, since they share the RTL and
+``reg_clk``. A chip that holds blocks of release 1.4 and of earlier releases
+is covered in the Lerici-SCH interface specification, Handshake.
+
+Reset pulse and clock rule
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``rst_n`` now reaches two synchronizers, ``u_reset_sync`` on ``clk`` and the
+copy on ``reg_clk``, each within the one-period bound. The design needs every
+pulse to reach the clears of both, with at least the flops' minimum pulse width
+of the clear at each. A pulse that cleared only the copy would leave the
+``reg_clk`` side waiting for a low of ``done_sync`` and the ``clk`` side
+waiting in ``DONE`` for a low request level, until a ``reg_rst_n``. A pulse
+that cleared only ``u_reset_sync`` would let the old done level finish the
+access, as in release 1.2 (design review, J3). The handshake model assumes a
+little more, that the fall of every pulse reaches both clears before its rise
+reaches either (Models, Register handshake model).
+
+With each edge of ``rst_n`` delivered within the bound, a pulse longer than one
+``clk`` period gives that assumption. The minimum pulse of the interface
+(Resets) adds one period to it as a margin for the delivery of the pulse. A
+shorter pulse that reaches both clears within the bound is not known to cause
+either failure, and no simulation or model run covers one (design review, K6).
+
+The clock rule of the interface keeps both of its parts. Its lower part is
+derived in Cut-off accesses and does not change, because ``finish_q`` only
+delays by one edge what a done level does once ``done_sync`` has taken it.
+
+Its upper part, on the initialization after ``rst_n``, has a new reason
+(design review, J4). Let R1, R2 and R3 be the ``reg_clk`` edges after
+``rst_n`` rises. The copy takes the rise at R1 and is released at R2, so
+``done_fresh_q`` can first be set at R3. ``done_sync`` at R3 is the done level
+as the first flop of ``u_done_sync`` took it at R1. When the rise reaches the
+copy late, or its first flop takes it late, each of these edges comes one
+period later, and the done level at R2 counts. The ``reg_clk`` side must take
+the cleared done level low on that edge, before the ``clk`` side raises the
+new one, so the new done level must rise after R2. When it is already high on
+the edge that counts, ``done_sync`` is high at every edge that could set
+``done_fresh_q``, no finish is decided, and the ``clk`` side waits in ``DONE``
+for a low request level for ever. The ``clk`` side is released two ``clk``
+edges after the rise and raises the new done level only after its
+initialization, so an initialization of three periods brings that level after
+R3. The third period is a margin for a capture in ``u_done_sync`` near R2 and
+for the skew of the rise between the two synchronizers.
+
+The rule has a second reason in release 1.4, a form of the reason of releases
+1.0 to 1.3 (Cut-off accesses). An access whose finish was decided within the
+bound keeps its request level high until the next ``reg_clk`` edge, and an
+initialization that ended before that level's fall reached the ``clk`` side
+would let the ``clk`` side take the access once more and perform it after its
+acknowledge. The handshake model counts the ``reg_clk`` edges that fall
+between the release of the ``clk`` side's reset and the end of the
+initialization. It finds this fault when one edge falls there and the wait
+above when none does, and it holds with two edges as with three (Models,
+Register handshake model). An initialization of three periods holds at least
+three edges. The 128-cycle initialization therefore bounds the clock ratio as
+in releases 1.0 to 1.3.
+
+Crossing, layout and scan
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``rst_n`` into the ``reg_clk`` domain is a new crossing, a reset crossing. It
+is asserted asynchronously at the two flops of the copy and released through
+them, and it is declared with its reason in both configurations of release
+1.4. Every other new path starts and ends in ``reg_clk``. The constraints do
+not change. Their ``set_max_delay`` from ``rst_n`` and ``reg_rst_n`` of one
+``func`` ``clk`` period in both modes (1,176 ps at 850 MHz, 1,000 ps in the
+1 GHz grade) is the copy's bound.
+
+Sign-off's timing checks do not time through clear arcs, so they hold
+``rst_n`` only to the clear pins of the copy. At SS on the routed databases
+of release 1.4 that slack is +834.6 ps at 850 MHz and +645.0 ps in the 1 GHz
+grade. The whole path of the copy's assertion is timed by the project's own
+check, ``make reset-assertion-check`` (``flow/reset_assertion.tcl``,
+``scripts/check_reset_assertion.py``). With the timer's clear arcs on, it times
+``rst_n`` through the clear of the copy and its clear-to-output arc, the clear
+of ``done_fresh_q`` and its clear-to-output arc, and the AND gate of
+``host_finish`` to the data input of ``finish_q``, against the
+``set_max_delay`` of the constraints. It reports every data input that the
+copy's output reaches. It fails if ``finish_q`` is not among them, if any
+other is, apart from that of ``done_fresh_q``, which the copy holds in clear,
+or if the slack is negative. It is seen to fail on the database of release
+1.2, which has no copy, and with a bound of 400 ps
+(``make reset-assertion-check-fails``). Both levels of release 1.4 run it
+among their own checks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 16 16 16
+
+   * - Level, at SS
+     - Endpoint
+     - Arrival (ps)
+     - Required (ps)
+     - Slack (ps)
+   * - ``lerici_sch_eco3``
+     - ``finish_q`` data input
+     - 590.6
+     - 1,157.1
+     - +566.6
+   * - ``lerici_sch_1ghz_eco3``
+     - ``finish_q`` data input
+     - 600.4
+     - 982.7
+     - +382.3
+
+The ECO adds four flops and about ten gates: the two flops of the copy,
+``done_fresh_q``, ``finish_q``, their next-state gates and the new next state
+of the request level. They are placed beside the register port's ``reg_clk``
+flops in the south band, in the free sites that the register strips leave,
+and use no layer that the sensor keep-out forbids. ``finish_q`` is a scan flop
+stitched into chain 8 of ``reg_clk``, behind ``ack_q``. The two flops of the
+copy and ``done_fresh_q`` have an asynchronous clear and are not scan cells,
+like the flops of the existing reset synchronizers. In ``shift`` ``rst_n`` is
+released, so the copy has no effect there. The state that a shift leaves in
+the register port has no meaning in ``func``, which is entered through both
+resets (Lerici-SCH interface specification, Register accesses across a
+reset).
+
+Testbench of release 1.4
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The cases of release 1.4 are in the bench patch of ``eco/eco3/``, applied after
+those of releases 1.1 and 1.2, so that the released levels keep their benches.
+The patch adds a unit bench of the register port,
+``tests/unit/register_port_tb.sv``, which runs with ``clk`` at 1.176 ns and at
+1.0 ns. It wires the three reset synchronizers as in the top, checks
+``reg_ack``, the request level and ``reg_rdata`` on every ``reg_clk`` edge, and
+counts how often each access is performed after a ``clk`` reset. A register
+read across a reset holds, before the reset, a value that differs from the one
+that the reset leaves, so the bench can tell data read before the reset from
+data read after it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Cases
+     - What is varied
+   * - ``rst_n`` in every state
+     - the state of the ``clk`` side when ``rst_n`` falls, for reads and
+       writes, with the shortest pulse and a long one
+   * - ``rst_n`` after the done level
+     - the fall of ``rst_n``, at 66 positions from the rise of the done level
+       to past the acknowledge, for a read and a write
+   * - resets around the finishing edge
+     - the fall of ``rst_n``, of ``reg_rst_n`` or of both, at eight offsets
+       from 0.02 ns to 3 ns on either side of the edge that decides the
+       finish, 48 cases in all
+   * - ``reg_rst_n`` alone and both resets
+     - the state of the ``clk`` side, with the shortest pulse and a longer one
+       and, for both resets, each order of assertion
+
+The top-level bench adds, inside existing runs, the short ``rst_n`` pulse of
+design review J1, a fall of ``rst_n`` on the edge that finishes an access (J2)
+and the minimum pulse (J3). The V3 case of ``+test=reset_reg`` now expects no
+acknowledge that the interface does not allow.
+``FIGURE reg_ack_in_clk_reset`` counts every ``reg_ack`` that rises later than
+the rule of the interface allows (Register accesses across a reset) for an
+access not performed after that reset, and its goal is 0 in both
+configurations of release 1.4. The bench applies the rule at the ``reg_clk``
+edges of zero-delay simulation. There the copy clears ``done_fresh_q`` at the moment of the fall,
+so an acknowledge after the fall can only follow a finish decided before it.
+The interior of the window, a finish decided on an edge after the fall and
+less than the bound after it, is reached by the handshake model. The unit
+bench's offsets put the fall just before and just after the finishing edge,
+and with no delay on the path to the copy they do not reach it either.
+
+The level ``lerici_sch_eco3`` runs the top-level bench with ``clk`` at
+1.176 ns, as release 1.2 does. The level ``lerici_sch_1ghz_eco3`` runs it with
+``clk`` at exactly 1.0 ns, its target. The bench patch removes the two faults
+of the bench near 1.0 ns (Clocks of the grade), and the ``reg_clk`` that the
+bench drives keeps the ratio of the two clocks off an exact ten, so that the
+``reg_clk`` edges still pass through every cell phase. The level of release
+1.3 keeps its 0.994 ns and its listed faults.
 
 Trial synthesis and staging depth
 ---------------------------------

@@ -6,12 +6,32 @@ const
   -- the completion also looks at request_sync of its own cycle, not only at the mark
   FIX_SAME_CYCLE: true;
 
+  -- the reg_clk side holds done_fresh_q clear from the assertion of its copy of the clk reset,
+  -- so no finish is decided until a low of done_sync has been seen
+  FIX_CLK_RESET_COPY: true;
+
+  -- that low counts only on an edge at which the copy was already released
+  FIX_LOW_AFTER_RELEASE: true;
+
   -- at least three clk edges fall between any two consecutive reg_clk edges
   CLOCK_BOUND: true;
 
+  -- the fall of every rst_n pulse reaches the clears of both the copy and the clk side before its
+  -- rise reaches either, which the specified pulse delivered within the one-period bound gives
+  PULSE_BOUND: true;
+
   -- at least three reg_clk edges fall between the release of the clk reset and the end of the
-  -- initialization, which lasts at least three reg_clk periods
+  -- initialization, as an initialization of three reg_clk periods gives
   INIT_BOUND: true;
+
+  -- set false, INIT_BOUND asks for two reg_clk edges instead of three, and make model runs that
+  -- copy as well
+  INIT_MARGIN: true;
+
+  -- at least one reg_clk edge falls between the release of the clk reset and the end of the
+  -- initialization, and with this false the initialization may end before any, whatever
+  -- INIT_BOUND says
+  INIT_PERIOD: true;
 
   -- the host's request, the host fields and the clk side's fields can name three accesses
   TAGS: 3;
@@ -24,20 +44,26 @@ type
   reg_clk_count_t: 0..3;
 
 var
-  -- host and reset pins
+  -- host and reset pins, with rst_n as it has reached the copy and the clk side
   reg_rst_asserted: boolean;
-  rst_asserted: boolean;
+  rst_at_copy: boolean;
+  rst_at_clk: boolean;
+  rst_rising: boolean;
   reg_req: boolean;
   request_tag: tag_t;
 
   -- reg_clk side
   reg_reset_stage1: boolean;
   reg_reset_stage2: boolean;
+  copy_stage1: boolean;
+  copy_stage2: boolean;
   request_level_q: boolean;
   ack_q: boolean;
   host_fields: tag_t;
   done_stage1: boolean;
   done_stage2: boolean;
+  done_fresh_q: boolean;
+  finish_q: boolean;
 
   -- clk side
   reset_stage1: boolean;
@@ -54,6 +80,13 @@ var
   -- whether read_data_q holds the data of the access in host_fields
   read_data_current: boolean;
 
+  -- whether the done level in each place was raised before the last fall of rst_n, and whether
+  -- finish_q was decided from such a level outside the bound after the fall
+  done_level_old: boolean;
+  done_stage1_old: boolean;
+  done_stage2_old: boolean;
+  finish_old: boolean;
+
   -- what became of each access
   kind: array [tag_t] of kind_t;
   performed: array [tag_t] of boolean;
@@ -64,6 +97,7 @@ var
   -- clock bounds
   clk_edges: clk_count_t;
   init_reg_clk_edges: reg_clk_count_t;
+  skew_clk_edges: 0..1;
 
   quiet: boolean;
 
@@ -125,20 +159,68 @@ begin
   read_data_current := is_host_fields(t);
 end;
 
+-- every done level on its way when rst_n falls is old
+procedure mark_old_done_levels();
+begin
+  done_level_old := done_level_q;
+  done_stage1_old := done_stage1;
+  done_stage2_old := done_stage2;
+end;
+
+-- each edge of rst_n reaches one place first and the other by the next clk edge, since the
+-- constraints hold both paths to one clk period
+procedure start_or_end_skew();
+begin
+  if rst_at_copy = rst_at_clk then
+    undefine skew_clk_edges;
+  else
+    skew_clk_edges := 0;
+  end;
+end;
+
+function minimum_init_edges(): reg_clk_count_t;
+begin
+  if !INIT_PERIOD then
+    return 0;
+  elsif !INIT_BOUND then
+    return 1;
+  elsif INIT_MARGIN then
+    return 3;
+  else
+    return 2;
+  end;
+end;
+
+-- no edge can end the handshake: done_fresh_q needs a low of done_sync and the clk side a low of
+-- request_sync, and neither comes without a reset
+function waits_for_reset(): boolean;
+begin
+  return !reg_rst_asserted & reg_reset_stage1 & reg_reset_stage2 &
+    !rst_at_copy & !rst_at_clk & copy_stage1 & copy_stage2 & reset_stage1 & reset_stage2 &
+    request_level_q & !finish_q & !done_fresh_q & done_stage1 & done_stage2 &
+    state_q = DONE & done_level_q & request_stage1 & request_stage2;
+end;
+
 startstate
 begin
   reg_rst_asserted := false;
-  rst_asserted := false;
+  rst_at_copy := false;
+  rst_at_clk := false;
+  rst_rising := false;
   reg_req := false;
   undefine request_tag;
 
   reg_reset_stage1 := true;
   reg_reset_stage2 := true;
+  copy_stage1 := true;
+  copy_stage2 := true;
   request_level_q := false;
   ack_q := false;
   undefine host_fields;
   done_stage1 := false;
   done_stage2 := false;
+  done_fresh_q := true;
+  finish_q := false;
 
   reset_stage1 := true;
   reset_stage2 := true;
@@ -152,6 +234,11 @@ begin
   request_stage2 := false;
   read_data_current := false;
 
+  done_level_old := false;
+  done_stage1_old := false;
+  done_stage2_old := false;
+  undefine finish_old;
+
   for t: tag_t do
     undefine kind[t];
     undefine performed[t];
@@ -162,6 +249,7 @@ begin
 
   clk_edges := 3;
   undefine init_reg_clk_edges;
+  undefine skew_clk_edges;
   quiet := false;
 end;
 
@@ -213,13 +301,27 @@ begin
   reg_rst_asserted := false;
 end;
 
--- an access that is not acknowledged must take effect again after the initialization, unless
--- its done level has already been raised, and may take effect once more in either case
-rule "rst_n falls"
-  !rst_asserted & !quiet
+rule "rst_n falls at the copy"
+  !rst_at_copy & !rst_rising & (rst_at_clk | !quiet)
 ==>
 begin
-  rst_asserted := true;
+  rst_at_copy := true;
+  copy_stage1 := false;
+  copy_stage2 := false;
+  if FIX_CLK_RESET_COPY then
+    done_fresh_q := false;
+  end;
+  mark_old_done_levels();
+  start_or_end_skew();
+end;
+
+-- an access that is not yet acknowledged must take effect again after the initialization,
+-- unless its finish was decided within the bound after the fall
+rule "rst_n falls at the clk side"
+  !rst_at_clk & !rst_rising & (rst_at_copy | !quiet)
+==>
+begin
+  rst_at_clk := true;
   reset_stage1 := false;
   reset_stage2 := false;
   for t: tag_t do
@@ -230,17 +332,30 @@ begin
       end;
     end;
   end;
+  mark_old_done_levels();
+  start_or_end_skew();
 end;
 
-rule "rst_n rises"
-  rst_asserted
+rule "rst_n rises at the copy"
+  rst_at_copy & (rst_at_clk | rst_rising | !PULSE_BOUND)
 ==>
 begin
-  rst_asserted := false;
+  rst_at_copy := false;
+  rst_rising := rst_at_clk;
+  start_or_end_skew();
+end;
+
+rule "rst_n rises at the clk side"
+  rst_at_clk & (rst_at_copy | rst_rising | !PULSE_BOUND)
+==>
+begin
+  rst_at_clk := false;
+  rst_rising := rst_at_copy;
+  start_or_end_skew();
 end;
 
 rule "initialization ends"
-  reset_stage2 & !init_done & !(INIT_BOUND & init_reg_clk_edges < 3)
+  reset_stage2 & !init_done & init_reg_clk_edges >= minimum_init_edges()
 ==>
 begin
   init_done := true;
@@ -260,25 +375,30 @@ rule "reg_clk edge"
 ==>
 var
   reg_reset: boolean;
+  copy_released: boolean;
   host_start: boolean;
   host_finish: boolean;
 begin
   reg_reset := !reg_reset_stage2;
+  copy_released := copy_stage2;
   host_start := reg_req & !request_level_q & !ack_q & !done_stage2;
-  host_finish := request_level_q & done_stage2;
+  host_finish := request_level_q & done_stage2 & done_fresh_q & !finish_q;
 
-  -- handshake toward the host
+  -- handshake toward the host, which follows finish_q
   if reg_reset then
     request_level_q := false;
     ack_q := false;
   else
     if host_start then
       request_level_q := true;
-    elsif host_finish then
+    elsif finish_q then
       request_level_q := false;
     end;
-    if host_finish then
+    if finish_q then
       ack_q := true;
+      if finish_old then
+        error "acknowledge from a done level raised before the clk reset";
+      end;
       if !performed[host_fields] & !done_raised[host_fields] then
         if wiped[host_fields] then
           error "access acknowledged that was not performed again after the clk reset";
@@ -294,6 +414,23 @@ begin
     end;
   end;
 
+  -- a finish decided while rst_n has reached only one of its two places is within the bound
+  -- after the fall, and counts as given before the reset
+  if !reg_reset & host_finish then
+    finish_q := true;
+    finish_old := done_stage2_old & !(rst_at_copy != rst_at_clk & !rst_rising);
+  else
+    finish_q := false;
+    undefine finish_old;
+  end;
+
+  -- the copy holds done_fresh_q clear while it is asserted
+  if FIX_CLK_RESET_COPY & !done_stage2 then
+    if copy_released | !FIX_LOW_AFTER_RELEASE then
+      done_fresh_q := true;
+    end;
+  end;
+
   -- the host fields are loaded on a start even while reg_reset is high
   if host_start then
     if !is_host_fields(request_tag) then
@@ -303,9 +440,13 @@ begin
   end;
 
   done_stage2 := done_stage1;
+  done_stage2_old := done_stage1_old;
   done_stage1 := done_level_q;
+  done_stage1_old := done_level_old;
   reg_reset_stage2 := reg_reset_stage1;
   reg_reset_stage1 := !reg_rst_asserted;
+  copy_stage2 := copy_stage1;
+  copy_stage1 := !rst_at_copy;
 
   clk_edges := 0;
   if !isundefined(init_reg_clk_edges) then
@@ -320,7 +461,8 @@ end;
 -- the first edge after cfg_request rises
 ruleset slot_done: boolean do
   rule "clk edge"
-    slot_done -> state_q = WAIT_ARBITER & slot_armed
+    (slot_done -> state_q = WAIT_ARBITER & slot_armed) &
+    !(rst_at_copy != rst_at_clk & skew_clk_edges = 1)
   ==>
   var
     reset: boolean;
@@ -397,6 +539,9 @@ ruleset slot_done: boolean do
         end;
       end;
     end;
+    if !done_level_q | state_q != DONE then
+      done_level_old := false;
+    end;
 
     -- host fields are taken while IDLE sees the request level, and dropped outside an access
     if state_q = IDLE & request_sync then
@@ -415,14 +560,21 @@ ruleset slot_done: boolean do
     request_stage2 := request_stage1;
     request_stage1 := request_level_q;
     reset_stage2 := reset_stage1;
-    reset_stage1 := !rst_asserted;
+    reset_stage1 := !rst_at_clk;
 
     if clk_edges < 3 then
       clk_edges := clk_edges + 1;
     end;
+    if !isundefined(skew_clk_edges) then
+      skew_clk_edges := 1;
+    end;
     tidy();
   end;
 end;
+
+-- the wait of a too short initialization, named so that the search stops at it with a trace
+invariant "no access waits for a reset to end its handshake"
+  !(waits_for_reset());
 
 liveness "every access is acknowledged once the resets stop"
   !quiet | !reg_req & !ack_q;
