@@ -188,6 +188,7 @@ ci-eco:
 ci-eco3:
 	signoff run signoff/$(DESIGN_NAME)_eco3.toml --only lock,design,bench --out build/signoff_ci_eco3
 	signoff run signoff/$(DESIGN_NAME)_1ghz_eco3.toml --only lock,design,bench --out build/signoff_ci_1ghz_eco3
+	$(MAKE) model-handshake
 
 ci-layout:
 	$(MAKE) repair

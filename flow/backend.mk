@@ -284,7 +284,8 @@ ECO3_CHECK_VARS = FINAL_DIR=$(ECO3_FINAL) SIGNOFF_OUT=build/signoff/$(ECO3_LEVEL
     CLOCK_TREE_SHOW="--show '*u_clk_reset_copy*' '*done_fresh_q*' '*finish_q*'"
 ECO3_LEVEL = $(DESIGN_NAME)_$(notdir $(ECO3_DIR))
 ECO3_BENCH_PERIOD = $(if $(filter 1ghz,$(GRADE)),BENCH_PERIOD_NS=1.0)
-ECO3_OWN_CHECKS = backend-checks scan-shift four-state unit-bench first-grant read-enables reset-assertion-check
+ECO3_OWN_CHECKS = backend-checks scan-shift four-state unit-bench first-grant read-enables reset-assertion-check \
+    eco3-mutants eco3-bench-cases register-ack-reset-case
 SUBMAKE = $(MAKE_COMMAND)
 
 SIGNOFF_LEVELS = base eco1 eco2 1ghz eco3 1ghz-eco3

@@ -199,3 +199,12 @@ reset-assertion-check-fails: $(ECO2_DIR)/finish.odb reset-assertion-check
 	! $(CHECK_RESET_ASSERTION) --bound-ps 400 --report $(RESET_ASSERTION_DIR)/reset_assertion.rpt
 
 .PHONY: eco3-abstract-check reset-assertion-check-fails
+
+# the 1.4 bench's cases outside the sign-off runs, each expected to fail
+# Back-to-back writes are acknowledged eight reg_clk periods apart from release 1.4, so the write
+# spacing case asks for nine.
+ECO3_BENCH_CASES = write-spacing-fails clock-bound-fails clock-monitor-fails reset-window-fails init-bound-fails
+eco3-bench-cases: $(ECO3_SOURCES)/stamp
+	$(MAKE) -k $(ECO3_CHECK_VARS) WRITE_SPACING_FAILS_PERIODS=9 $(ECO3_BENCH_CASES)
+
+.PHONY: eco3-bench-cases
