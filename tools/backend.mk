@@ -68,6 +68,28 @@ register-reset-case: $(NETLIST_MODELS)
 	grep -q "FIGURE reg_reset_lost_writes [1-9]" $(REGISTER_RESET_DIR)/reset_reg_rebuild.log \
 	    || { echo "no write lost, the listed miss no longer shows"; exit 1; }
 
+# listed miss of releases 1.0 to 1.2: reg_ack from a done level raised before a clk reset
+# The clk reset cases of the 1.4 bench run on the sources of each of these levels, whose ports are
+# those of 1.4, and each level must show an acknowledge later than the bound allows.
+ACK_RESET_DIR = $(SIM_LOG_DIR)/ack_reset
+ACK_RESET_BENCH = $(ECO3_SOURCES)/tb/lerici_sch_tb.sv
+ACK_RESET_RTL_FILES = $(shell sed -e 's|//.*||' -e 's|\#.*||' rtl/files.f)
+ACK_RESET_RUN = $(SIM) sim --threads 4 --seed $(SIM_SEED) --top lerici_sch_tb
+register-ack-reset-case: $(NETLIST_MODELS) eco1-sources eco2-sources eco3-sources
+	@mkdir -p $(ACK_RESET_DIR)
+	$(ACK_RESET_RUN) $(ACK_RESET_RTL_FILES) $(ACK_RESET_BENCH) $(NETLIST_MODELS) $(MACRO_MODELS) +test=reset_ack +period_ns=$(BENCH_PERIOD_NS) \
+	    > $(ACK_RESET_DIR)/$(DESIGN_NAME).log 2>&1 || { tail -20 $(ACK_RESET_DIR)/$(DESIGN_NAME).log; exit 1; }
+	$(ACK_RESET_RUN) $(ECO1_RTL_FILES) $(ACK_RESET_BENCH) $(NETLIST_MODELS) $(MACRO_MODELS) +test=reset_ack +period_ns=$(BENCH_PERIOD_NS) \
+	    > $(ACK_RESET_DIR)/$(DESIGN_NAME)_eco1.log 2>&1 || { tail -20 $(ACK_RESET_DIR)/$(DESIGN_NAME)_eco1.log; exit 1; }
+	$(ACK_RESET_RUN) $(ECO2_RTL_FILES) $(ACK_RESET_BENCH) $(NETLIST_MODELS) $(MACRO_MODELS) +test=reset_ack +period_ns=$(BENCH_PERIOD_NS) \
+	    > $(ACK_RESET_DIR)/$(DESIGN_NAME)_eco2.log 2>&1 || { tail -20 $(ACK_RESET_DIR)/$(DESIGN_NAME)_eco2.log; exit 1; }
+	@for level in $(DESIGN_NAME) $(DESIGN_NAME)_eco1 $(DESIGN_NAME)_eco2; do \
+	    figure=$$(grep "FIGURE reg_ack_in_clk_reset" $(ACK_RESET_DIR)/$$level.log) \
+	        || { echo "$$level: no acknowledge figure printed"; exit 1; }; \
+	    echo "$$level: $$figure"; \
+	    grep -q "FIGURE reg_ack_in_clk_reset [1-9]" $(ACK_RESET_DIR)/$$level.log \
+	        || { echo "$$level: no reg_ack in a clk reset, the listed miss no longer shows"; exit 1; }; done
+
 # unit benches of the arbiter, the picker and the top
 UNIT_DIR ?= tests/unit
 UNIT_ARBITER_SOURCES = $(filter %/secded_encode.sv %/secded_decode.sv %/clock_gate.sv %/sram_2p_128x64.sv \
@@ -84,6 +106,47 @@ unit-bench: $(NETLIST_MODELS)
 	@for bench in output_arbiter accept_picker top_smoke; do \
 	    grep -q "UNIT PASS" $(SIM_LOG_DIR)/unit/$$bench.log || { echo "$$bench: no UNIT PASS"; exit 1; }; \
 	    echo "$$bench: UNIT PASS"; done
+	$(if $(wildcard $(UNIT_DIR)/register_port_tb.sv),$(MAKE) --no-print-directory register-port-unit)
+
+# unit bench of the register port from release 1.4, at both clk periods
+# unit-bench runs it only where the sources hold it, so the benches of 1.0 to 1.3 run as before.
+REGISTER_PORT_UNIT_SOURCES = $(filter %/sync_cell.sv %/reset_sync.sv %/register_port.sv,$(SIM_RTL_FILES))
+register-port-unit:
+	@mkdir -p $(SIM_LOG_DIR)/unit
+	$(SIM) sim --threads 4 --seed $(SIM_SEED) --top register_port_tb $(REGISTER_PORT_UNIT_SOURCES) $(UNIT_DIR)/register_port_tb.sv \
+	    +clk_period_ns=1.176 > $(SIM_LOG_DIR)/unit/register_port.log 2>&1 || { tail -20 $(SIM_LOG_DIR)/unit/register_port.log; exit 1; }
+	$(SIM) sim --threads 4 --seed $(SIM_SEED) --top register_port_tb $(REGISTER_PORT_UNIT_SOURCES) $(UNIT_DIR)/register_port_tb.sv \
+	    +clk_period_ns=1.0 > $(SIM_LOG_DIR)/unit/register_port_1ghz.log 2>&1 || { tail -20 $(SIM_LOG_DIR)/unit/register_port_1ghz.log; exit 1; }
+	@for bench in register_port register_port_1ghz; do \
+	    test "$$(tail -n 1 $(SIM_LOG_DIR)/unit/$$bench.log)" = "UNIT PASS" || { echo "$$bench: no UNIT PASS"; exit 1; }; \
+	    echo "$$bench: UNIT PASS"; done
+
+# mutants of the lines that release 1.4 adds to the RTL
+# Each mutant is run by the register port's unit bench at both clk periods and by the top bench's
+# runs that reach the register port, four simulations at a time on one thread each. The top bench
+# is the one of the patched copy, with the cases that the 1.4 bench patch gives it.
+ECO3_MUTANT_DIR = $(ECO3_DIR)/mutants
+ECO3_MUTANT_UNIT = $(ECO3_SOURCES)/tests/unit/register_port_tb.sv
+ECO3_MUTANT_TOP_TESTS = reset_reg registers
+ECO3_MUTANT_RUN = python3 $(SCRIPTS_DIR)/rtl_mutants.py --rtl $(ECO3_SOURCES)/rtl --patch eco/eco3/rtl.patch --jobs 4 \
+    --simulate '$(SIM) sim --threads 1 --seed $(SIM_SEED) --top {top}' \
+    --unit-bench $(ECO3_MUTANT_UNIT) --unit-rtl sync_cell.sv reset_sync.sv register_port.sv \
+    --unit-run +clk_period_ns=1.176 --unit-run +clk_period_ns=1.0
+eco3-mutants: $(NETLIST_MODELS)
+	$(MAKE) --no-print-directory eco3-sources
+	$(ECO3_MUTANT_RUN) --cases tests/cases/eco3_mutants.txt --complete --work $(ECO3_MUTANT_DIR)/all \
+	    --top-bench $(ECO3_SOURCES)/tb/lerici_sch_tb.sv --top-files $(NETLIST_MODELS) $(MACRO_MODELS) \
+	    $(foreach test,$(ECO3_MUTANT_TOP_TESTS),--top-run '+test=$(test) +period_ns=$(BENCH_PERIOD_NS)')
+
+# a rewrite that changes nothing must be reported as a survivor
+eco3-mutants-fails:
+	$(MAKE) --no-print-directory eco3-sources
+	@mkdir -p $(ECO3_MUTANT_DIR)
+	! $(ECO3_MUTANT_RUN) --cases tests/cases/eco3_mutants_unobservable.txt --work $(ECO3_MUTANT_DIR)/unobservable \
+	    > $(ECO3_MUTANT_DIR)/unobservable.log 2>&1
+	grep -m1 "survived the unit bench" $(ECO3_MUTANT_DIR)/unobservable.log
+
+.PHONY: register-port-unit eco3-mutants eco3-mutants-fails
 
 # SRAM read enables of the sustained workload, counted beside the testbench
 # The counter is bound to every arbiter's SRAM read enable and prints its own verdict after the
@@ -105,17 +168,19 @@ read-enables-fails: $(NETLIST_MODELS)
 	grep -q "READ ENABLES FAIL" $(READ_ENABLE_DIR)/per_turn.log
 	grep -m1 "per turn" $(READ_ENABLE_DIR)/per_turn.log
 
-.PHONY: scan-shift four-state unit-bench first-grant first-grant-fails register-reset-case read-enables read-enables-fails
+.PHONY: scan-shift four-state unit-bench first-grant first-grant-fails register-reset-case register-ack-reset-case \
+    read-enables read-enables-fails
 
 # the 1.2 bench's register-port checks seen to fail: writes spaced closer than the bound allows,
 # the clock bound broken on purpose, a clock ratio that the monitor refuses, and the reg_ack window
 # of a clk reset shrunk to nothing
 REGISTER_PORT_DIR = $(SIM_LOG_DIR)/register_port
 REGISTER_PORT_SOURCES = $(SIM_RTL_FILES) $(BENCH_DIR)/lerici_sch_tb.sv $(NETLIST_MODELS) $(MACRO_MODELS)
+WRITE_SPACING_FAILS_PERIODS ?= 8
 write-spacing-fails: $(NETLIST_MODELS)
 	@mkdir -p $(REGISTER_PORT_DIR)
 	-$(SIM) sim --threads 4 --seed $(SIM_SEED) --top lerici_sch_tb $(REGISTER_PORT_SOURCES) +test=registers +period_ns=$(BENCH_PERIOD_NS) \
-	    +write_spacing_periods=8 > $(REGISTER_PORT_DIR)/write_spacing.log 2>&1
+	    +write_spacing_periods=$(WRITE_SPACING_FAILS_PERIODS) > $(REGISTER_PORT_DIR)/write_spacing.log 2>&1
 	grep -q "BENCH FAIL" $(REGISTER_PORT_DIR)/write_spacing.log
 	grep -m1 "^ERROR .*write spacing" $(REGISTER_PORT_DIR)/write_spacing.log
 
@@ -140,7 +205,18 @@ reset-window-fails: $(NETLIST_MODELS)
 	grep -q "BENCH FAIL" $(REGISTER_PORT_DIR)/ack_window.log
 	grep -m1 "^ERROR .*reg_ack rose while the clk domain is in reset or initializing" $(REGISTER_PORT_DIR)/ack_window.log
 
-.PHONY: write-spacing-fails clock-bound-fails clock-monitor-fails reset-window-fails
+# the clock rule's bound on the initialization broken on purpose, from the 1.4 bench
+# With reg_clk at 5 MHz the initialization after rst_n ends within one reg_clk period, so the
+# reg_clk side never sees the cleared done level low and the access across the reset waits.
+INIT_BOUND_REG_PERIOD_NS = 200
+init-bound-fails: $(NETLIST_MODELS)
+	@mkdir -p $(REGISTER_PORT_DIR)
+	-$(SIM) sim --threads 4 --seed $(SIM_SEED) --top lerici_sch_tb $(REGISTER_PORT_SOURCES) +test=reset_ack +period_ns=$(BENCH_PERIOD_NS) \
+	    +reg_period_ns=$(INIT_BOUND_REG_PERIOD_NS) > $(REGISTER_PORT_DIR)/init_bound.log 2>&1
+	grep -q "BENCH FAIL" $(REGISTER_PORT_DIR)/init_bound.log
+	grep -m1 "^ERROR .*initialization of .* outside the clock bound" $(REGISTER_PORT_DIR)/init_bound.log
+
+.PHONY: write-spacing-fails clock-bound-fails clock-monitor-fails reset-window-fails init-bound-fails
 
 # the protocol run at exactly the period that its clock ratio can't serve
 # At a whole ratio of the two clocks the reg_clk edges meet only two cell phases, and the
