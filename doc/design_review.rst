@@ -620,7 +620,8 @@ the same runs and unit benches, on the sources of release 1.1
        accesses across a reset), and the model takes it with free reset
        timing. The plan's form of the rule proved too weak (V1).
      - * ``make model``, register_handshake with the rule, no error (45,290
-         states)
+         states in release 1.2; the model of release 1.4, which holds the
+         ``clk`` reset copy, has 192,838)
        * ``register_handshake_same_cycle.trace`` and
          ``register_handshake_clock_bound.trace`` (since the one-thread
          search of release 1.3, the clock-bound trace shows a local access
@@ -679,17 +680,20 @@ the same runs and unit benches, on the sources of release 1.1
        requirement that no port accepts a transfer while the logic behind it
        is in reset.
      - medium
-     - Not fixed. Every release behaves so, and holding the acknowledge back
+     - Not fixed in releases 1.0 to 1.3, where holding the acknowledge back
        needs a copy of the ``clk`` reset in the ``reg_clk`` domain, a new
-       crossing that the ECO of release 1.2 does not add. The documents state
-       the behaviour and its window, and the README lists it as open.
-     - * the handshake model, whose rule allows the acknowledge only for an
-         access whose done level rose before ``rst_n`` fell
-       * top-level ``+test=reset_reg``, ``rst_n`` in ``DONE`` before the
-         acknowledge, with the acknowledge on the second or third
-         ``reg_clk`` edge after ``rst_n`` falls and checked against the
-         window that the RTL allows
-       * ``make reset-window-fails``, the same run with no window allowed
+       crossing that the ECO of release 1.2 does not add; the README lists it
+       as a known fault of those releases. Fixed in release 1.4 by that copy
+       and a finish register (J1 to J4 and K1 to K12 below).
+     - * releases 1.0 to 1.3: top-level ``+test=reset_reg`` of their bench,
+         with the acknowledge on the second or third ``reg_clk`` edge after
+         ``rst_n`` falls and checked against the window that the RTL allows,
+         and ``make reset-window-fails``, the same run with no window
+       * ``make register-ack-reset-case``, the 1.4 bench's ``clk`` reset
+         cases on the 1.0, 1.1 and 1.2 sources, ``FIGURE
+         reg_ack_in_clk_reset 7`` on each
+       * release 1.4: ``FIGURE reg_ack_in_clk_reset 0`` at 1.176 and 1.0 ns,
+         goal at most 0 in both configurations
    * - V4
      - The clock ratio had no upper bound. With ``reg_clk`` at 5 MHz the
        initialization ends before the done level of an access in ``DONE``
@@ -1056,3 +1060,231 @@ runs of the grade made since, named in each row.
      - * documentation only. The bench's own count, printed by
          ``+test=reset_reg``, is 3, because that run slows ``clk`` to 3 ns
          for its cut-off cases, so it does not show the grade's figure.
+
+Review of release 1.4
+---------------------
+
+The plan of release 1.4, a copy of the ``clk`` reset in the ``reg_clk``
+domain that holds ``reg_ack`` back, made as a third functional ECO on the
+routed 1.2 database and on the routed 1 GHz grade, was read with the
+requirements, the 1.2 register port, its reset synchronizer and synchronizer
+cell, the specification's Register port, Cut-off accesses and Initialization
+and reset, the interface's reset sections, row V3 and the crossing
+declarations of the 1.2 and grade configurations, by one independent read
+that ran no simulation, model or flow. It found nothing to report on operation
+without a reset, on the existing ``set_max_delay`` from ``rst_n``, on scan or
+on one patch serving both bases. The fixes are part of the Lerici-SCH
+specification, Acknowledge held back during a clk reset, and the interface
+specification, Register accesses across a reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - J1
+     - A stale done level passes after a short ``rst_n`` pulse. A sensor
+       control write raises the done level, a ``reg_clk`` edge takes it into
+       the first stage of ``u_done_sync``, and ``rst_n`` is low for a fraction
+       of a nanosecond before the ``clk`` edge that clears the done level. A
+       "seen low" flag set on the next edge, while the copy is still
+       asserted, lets the stale ``done_sync`` finish the access once the copy
+       is released, with the data from before the reset.
+     - high
+     - ``done_fresh_q`` is held clear while the copy is asserted, so a low of
+       ``done_sync`` counts only when taken on an edge at which the copy was
+       already released. The model clears the done level on a ``clk`` step
+       after the fall, not at the fall.
+     - * ``make model-handshake``: the model passes, and with
+         ``FIX_LOW_AFTER_RELEASE`` false it finds the case
+         (``register_handshake_low_after_release.trace``)
+       * top-level ``+test=reset_reg`` of 1.4, the shortest pulse placed as
+         here, ``FIGURE reg_ack_in_clk_reset 0``
+       * the register port's unit bench, every state and pulse
+   * - J2
+     - The copy's asynchronous assertion reaches several flops. On the edge
+       that meets the fall of ``rst_n`` the acknowledge can take the finish
+       while the request level does not drop, and the access is then
+       performed again with its acknowledge already given.
+     - high
+     - The copy reaches the data input of ``finish_q`` alone, and the
+       acknowledge, the fall of the request level and the load of
+       ``reg_rdata`` follow from it on the next edge. A finish on the edge
+       that meets the fall counts as given before the reset, and the window
+       is counted from the bound.
+     - * top-level ``+test=reset_reg``, ``rst_n`` falling from 5 ns before
+         to 1 ns after the finishing edge for a read and a write, each
+         finish whole, both outcomes seen
+       * the unit bench, 48 offsets of 0.02 to 3 ns around that edge
+       * ``make reset-assertion-check`` on both 1.4 databases: the copy
+         reaches ``finish_q``'s data input alone, 590.6 ps of 1,157.1 ps at
+         850 MHz and 600.4 ps of 982.7 ps in the grade at SS
+       * sign-off's ``crossings`` check with the reset crossing declared
+   * - J3
+     - A short pulse can clear one synchronizer of ``rst_n`` and not the
+       other. The ``reg_clk`` side then waits for a low of ``done_sync`` and
+       the ``clk`` side in ``DONE`` for a low request level, or V3 returns.
+     - medium
+     - The interface states a minimum ``rst_n`` pulse of two ``clk``
+       periods as a margin, and the constraints hold ``rst_n`` to both
+       synchronizers within the one-period bound.
+     - * the model with ``PULSE_BOUND`` false finds the wait
+         (``register_handshake_pulse_bound.trace``)
+       * top-level ``+test=reset_reg`` and the unit bench at the two-period
+         pulse
+       * the ``sdc`` and ``constrained`` checks of both 1.4 levels
+   * - J4
+     - The clock-ratio upper bound is still needed. With ``reg_clk`` at
+       5 MHz the reset, the initialization and the repeated access take less
+       than one ``reg_clk`` period, ``done_sync`` is never taken low, and
+       both sides wait for ever.
+     - medium
+     - The clock rule keeps the initialization of at least three ``reg_clk``
+       periods, with this wait as its new reason, derived in the
+       specification.
+     - * the model with ``INIT_PERIOD`` false finds the wait
+         (``register_handshake_init_period.trace``); with two edges of
+         initialization (``INIT_MARGIN``) it passes
+       * ``make init-bound-fails``: the 1.4 bench with ``reg_clk`` at 200 ns
+         reports the clock rule and then waits until its watchdog
+
+Findings of the independent read of release 1.4
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Rows K1 to K12 are the findings of an independent read of the changed
+sections (the specification's Clocks, resets and modes, Register port,
+Cut-off accesses, Initialization and reset, the grade's Implementation and
+function and Acknowledge held back during a clk reset; the interface's
+Handshake, Resets and Register accesses across a reset; Models, Register
+handshake model), made with the requirements alone. The read ran no
+simulation, model or flow and worked each case by hand. It found the finish
+register, the fresh flag, the figures, the five-edge derivation and every row
+of the reset table sound.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - K1
+     - The reset of ``read_data_q`` was not stated, and the data of an
+       acknowledge within the bound depends on it: with a reset the host
+       would read 0.
+     - medium
+     - The specification, Register port, lists the registers without a
+       reset. ``read_data_q`` keeps its value through a ``clk`` reset and
+       changes only on the edge that completes an access.
+     - * top-level ``+test=reset_reg``: a read across the finishing edge
+         returns its value, within the bound or after the initialization
+       * the unit bench checks ``reg_rdata`` on every edge
+   * - K2
+     - The labels E1 to E3 and the shortest ``reg_rst_n`` pulse contradicted
+       each other: with the one-period minimum the earliest next start had
+       two values.
+     - medium
+     - E1 and E2 are the two reset edges after the rise, the next access
+       starts on E3, the third edge after the rise, and the shortest-pulse
+       row follows. The five-edge derivation counts from the first reset
+       edge.
+     - * the unit bench's ``reg_rst_n`` cases in every state
+       * not covered: a one-period pulse swept by phase in a kept bench
+   * - K3
+     - The constraint did not visibly time ``rst_n`` to ``finish_q``: the
+       timer leaves clear arcs out by default, so ``set_max_delay`` from
+       ``rst_n`` ends at the copy's clear pins.
+     - medium
+     - The constraints are unchanged and bound ``rst_n`` to the copy's clear
+       pins in sign-off. The whole assertion path is timed by an own check
+       with the clear arcs on, which also finds every data input that the
+       copy reaches. The same default leaves the path from ``rst_n`` to the
+       gating of ``req_ready`` untimed; measured the same way it is about
+       0.9 ns at SS, which the specification now states.
+     - * ``make reset-assertion-check`` in the own checks of both 1.4 levels
+       * ``make reset-assertion-check-fails``: the 1.2 database and a
+         400 ps bound fail
+   * - K4
+     - "Keeps ``reg_ack`` low while the ``clk`` domain is in reset" was
+       contradicted by the allowed window of a finish decided within the
+       bound.
+     - medium
+     - Both sentences make the exception for such a finish, which counts as
+       given before the reset, and the specification gives its reason.
+     - * top-level ``+test=reset_reg``: an acknowledge within the bound is
+         counted as before the reset, any later one in the figure
+   * - K5
+     - The window was given in picoseconds at the pins, which timed
+       simulation would misread, and zero-delay simulation cannot reach its
+       interior.
+     - low
+     - The rule is given in ``reg_clk`` edges. The interior, a finish
+       decided less than the bound after the fall, is reached by the model.
+     - * the bench's window monitor counts edges
+       * the handshake model
+   * - K6
+     - The reason given for the two-period ``rst_n`` pulse was not what the
+       design needs and could not be tested.
+     - low
+     - The two periods are kept as a margin. What the design needs is that
+       every pulse reaches both clear pins with the flops' minimum width
+       within the one-period skew, and ``PULSE_BOUND`` is described as an
+       assumption about how the pulse is delivered.
+     - * not covered in simulation; the model run with ``PULSE_BOUND`` true
+   * - K7
+     - The model counts edges while the documents spoke of periods, and a
+       two-period result was run by hand only.
+     - low
+     - The model's bounds are stated in edges, with the values of both
+       grades, and the two-edge initialization is the constant
+       ``INIT_MARGIN``, which the model targets run.
+     - * ``make model`` and ``make model-handshake`` (197,786 states with
+         ``INIT_MARGIN``)
+   * - K8
+     - The edge of the sensor control write differed between the
+       specification and the model.
+     - low
+     - One edge, after the edge that ends ``DECODE``, in the
+       specification, the interface and the model notes.
+     - * not covered: ``rst_n`` on that later edge in a bench case
+   * - K9
+     - Rules were stated more than once, and the 1.4 finish condition in
+       Register port lacked ``done_fresh_q``.
+     - low
+     - Each rule is given once, the finish condition is complete, and the
+       ``clk`` side clears its done level after the fall reaches
+       ``u_reset_sync``.
+     - * documentation only
+   * - K10
+     - ``shift`` breaks the five-edge rule, and the way back to ``func`` was
+       not stated, although ``done_fresh_q`` and ``u_done_sync`` hold what
+       the shift left.
+     - low
+     - The clock rule holds in ``func``, which is entered from ``shift`` only
+       through ``rst_n`` and ``reg_rst_n``.
+     - * not covered: the scan shift simulation ties ``reg_req`` low and
+         makes no access after it
+   * - K11
+     - The expectations of the grade's bench were not restated for 1.4.
+     - low
+     - The grade's 1.4 level runs its bench at exactly 1.0 ns, the hang and
+       period targets run the 1.3 bench, both grades behave alike with the
+       same clocks, and a host that waits for ``reg_ack`` works with every
+       release.
+     - * ``signoff run signoff/lerici_sch_1ghz_eco3.toml --only
+         lock,design,bench`` in CI, at 1.0 ns
+       * ``make 1ghz-bench-hang`` and ``make 1ghz-bench-period-case`` on the
+         1.3 bench
+   * - K12
+     - No planned bench case dropped ``rst_n`` across the finishing edge.
+     - low
+     - The bench and the unit bench sweep it.
+     - * top-level ``+test=reset_reg``, the J2 offsets
+       * the unit bench, 66 positions from the rise of the done level to
+         past the acknowledge
