@@ -268,10 +268,11 @@ backend-checks-fail:
 # full rebuild and sign-off
 # Every result is built again from the sources, one level after the other and each ECO
 # level on the database of its base, before the first is judged. The sign-off runs then go
-# side by side, SIGNOFF_JOBS at a time, since each reads only the files of its own level,
-# and the own checks follow one level at a time. Sign-off and each own check run even when
-# an earlier one fails, and the target fails at the end if any of them did. The recipes
-# call make by its command name, so that make -n prints them and runs nothing.
+# in batches of SIGNOFF_JOBS, since each reads only the files of its own level, and the own
+# checks of a batch, one level at a time, while the next batch is judged
+# (flow/signoff_levels.sh). Sign-off and each own check run even when an earlier one fails,
+# and the target fails at the end if any of them did. The recipes call make by its command
+# name, so that make -n prints them and runs nothing.
 ECO1_CHECK_VARS = FINAL_DIR=$(ECO1_FINAL) SIGNOFF_OUT=build/signoff/$(DESIGN_NAME)_eco1 \
     SIM_RTL_FILES="$(ECO1_RTL_FILES)" BENCH_DIR=$(ECO1_SOURCES)/tb UNIT_DIR=$(ECO1_SOURCES)/tests/unit SIM_LOG_DIR=build/sim/eco1 \
     CLOCK_TREE_SHOW="--show '*pass_disable_q*' '*u_register_port.wdata_q*1[2-5]*'"
@@ -316,10 +317,7 @@ LEVEL_CHECKS_1ghz-eco3 = 1ghz-eco3-checks
 signoff:
 	rm -rf $(RESULTS_DIR) $(ECO1_DIR) $(ECO2_DIR) build/1ghz build/eco3 build/1ghz_eco3
 	$(SUBMAKE) $(foreach level,$(SIGNOFF_LEVELS),$(LEVEL_BUILD_$(level)))
-	status=0; \
-	$(SUBMAKE) -k -j$(SIGNOFF_JOBS) --output-sync=target $(addprefix signoff-run-,$(SIGNOFF_LEVELS)) || status=1; \
-	$(foreach level,$(SIGNOFF_LEVELS),$(SUBMAKE) $(LEVEL_CHECKS_$(level)) || status=1; )\
-	exit $$status
+	bash $(FLOW_DIR)/signoff_levels.sh $(SUBMAKE) $(SIGNOFF_JOBS) build/signoff/levels $(SIGNOFF_LEVELS)
 
 # one level at a time, from what the build folder holds
 define signoff_level
@@ -330,11 +328,14 @@ signoff-$(1):
 	$$(SUBMAKE) $$(LEVEL_CHECKS_$(1)) || status=1; \
 	exit $$$$status
 
-# the sign-off run alone, on a level already built
+# the sign-off run alone, and the own checks alone, on a level already built
 signoff-run-$(1):
 	signoff run signoff/$$(LEVEL_CONFIG_$(1)).toml $$(SIGNOFF_ARGS) $$(LEVEL_ARGS_$(1))
 
-.PHONY: signoff-$(1) signoff-run-$(1)
+checks-$(1):
+	$$(SUBMAKE) $$(LEVEL_CHECKS_$(1))
+
+.PHONY: signoff-$(1) signoff-run-$(1) checks-$(1)
 endef
 $(foreach level,$(SIGNOFF_LEVELS),$(eval $(call signoff_level,$(level))))
 
