@@ -43,6 +43,31 @@ lerici_sch_1ghz,setup_slack_ns,0.065073
 lerici_sch_1ghz,synth_cells,91867
 lerici_sch_1ghz,timed_endpoints,45926
 lerici_sch_1ghz,wire_length_um,806974
+lerici_sch_1ghz_eco3,bench_class_share_error_pct,0
+lerici_sch_1ghz_eco3,bench_cycles,52766
+lerici_sch_1ghz_eco3,bench_empty_list_latency_cycles,9
+lerici_sch_1ghz_eco3,bench_empty_list_latency_disabled_cycles,9
+lerici_sch_1ghz_eco3,bench_empty_list_latency_shared_input_cycles,11
+lerici_sch_1ghz_eco3,bench_output_grant_pct_disabled_min,85.06
+lerici_sch_1ghz_eco3,bench_output_grant_pct_min,89.94
+lerici_sch_1ghz_eco3,bench_reg_ack_in_clk_reset,0
+lerici_sch_1ghz_eco3,bench_reg_reset_lost_writes,0
+lerici_sch_1ghz_eco3,bench_small_lists_empty_grants,22
+lerici_sch_1ghz_eco3,bench_stale_entry_idle_cells,0
+lerici_sch_1ghz_eco3,bench_stale_entry_idle_cells_disabled,12
+lerici_sch_1ghz_eco3,cell_area_um2,12717.1
+lerici_sch_1ghz_eco3,core_area_um2,31136.3
+lerici_sch_1ghz_eco3,die_area_um2,31914.6
+lerici_sch_1ghz_eco3,excepted_endpoints,220
+lerici_sch_1ghz_eco3,exceptions,14
+lerici_sch_1ghz_eco3,hold_slack_ns,0.014736
+lerici_sch_1ghz_eco3,max_delays_ns,1
+lerici_sch_1ghz_eco3,period_ns,1
+lerici_sch_1ghz_eco3,power_mw,77.4401
+lerici_sch_1ghz_eco3,setup_slack_ns,0.065073
+lerici_sch_1ghz_eco3,synth_cells,92897
+lerici_sch_1ghz_eco3,timed_endpoints,45940
+lerici_sch_1ghz_eco3,wire_length_um,807041
 lerici_sch_eco1,bench_class_share_error_pct,0
 lerici_sch_eco1,bench_cycles,51170
 lerici_sch_eco1,bench_empty_list_latency_cycles,9
@@ -90,3 +115,28 @@ lerici_sch_eco2,setup_slack_ns,0.059014
 lerici_sch_eco2,synth_cells,91123
 lerici_sch_eco2,timed_endpoints,45926
 lerici_sch_eco2,wire_length_um,805502
+lerici_sch_eco3,bench_class_share_error_pct,0
+lerici_sch_eco3,bench_cycles,52375
+lerici_sch_eco3,bench_empty_list_latency_cycles,9
+lerici_sch_eco3,bench_empty_list_latency_disabled_cycles,9
+lerici_sch_eco3,bench_empty_list_latency_shared_input_cycles,11
+lerici_sch_eco3,bench_output_grant_pct_disabled_min,83.85
+lerici_sch_eco3,bench_output_grant_pct_min,90.16
+lerici_sch_eco3,bench_reg_ack_in_clk_reset,0
+lerici_sch_eco3,bench_reg_reset_lost_writes,0
+lerici_sch_eco3,bench_small_lists_empty_grants,22
+lerici_sch_eco3,bench_stale_entry_idle_cells,0
+lerici_sch_eco3,bench_stale_entry_idle_cells_disabled,12
+lerici_sch_eco3,cell_area_um2,12644.3
+lerici_sch_eco3,core_area_um2,31136.3
+lerici_sch_eco3,die_area_um2,31914.6
+lerici_sch_eco3,excepted_endpoints,220
+lerici_sch_eco3,exceptions,14
+lerici_sch_eco3,hold_slack_ns,0.014775
+lerici_sch_eco3,max_delays_ns,1.176
+lerici_sch_eco3,period_ns,1.176
+lerici_sch_eco3,power_mw,66.4257
+lerici_sch_eco3,setup_slack_ns,0.059014
+lerici_sch_eco3,synth_cells,90622
+lerici_sch_eco3,timed_endpoints,45940
+lerici_sch_eco3,wire_length_um,805564
