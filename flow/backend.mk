@@ -282,7 +282,7 @@ ECO2_CHECK_VARS = FINAL_DIR=$(ECO2_FINAL) SIGNOFF_OUT=build/signoff/$(DESIGN_NAM
 ECO3_CHECK_VARS = FINAL_DIR=$(ECO3_FINAL) SIGNOFF_OUT=build/signoff/$(ECO3_LEVEL) \
     SIM_RTL_FILES="$(ECO3_RTL_FILES)" BENCH_DIR=$(ECO3_SOURCES)/tb UNIT_DIR=$(ECO3_SOURCES)/tests/unit \
     SIM_LOG_DIR=build/sim/$(notdir $(ECO3_DIR)) $(ECO3_BENCH_PERIOD) RESET_ASSERTION_DIR=$(ECO3_DIR) \
-    CLOCK_TREE_SHOW="--show '*u_clk_reset_copy*' '*done_fresh_q*' '*finish_q*'"
+    CLOCK_TREE_SHOW="--clock clk reg_clk --show '*u_clk_reset_copy*' '*done_fresh_q*' '*finish_q*'"
 ECO3_LEVEL = $(DESIGN_NAME)_$(notdir $(ECO3_DIR))
 ECO3_BENCH_PERIOD = $(if $(filter 1ghz,$(GRADE)),BENCH_PERIOD_NS=1.0)
 ECO3_OWN_CHECKS = backend-checks scan-shift four-state unit-bench first-grant read-enables reset-assertion-check \

@@ -84,6 +84,7 @@ def main():
     args.internal = list(internal)
 
     misses = []
+    matched = set()
     print(f"{'corner':8} {'clock':8} {'pins':>6} {'earliest':>9} {'latest':>9} {'skew':>7}  latest pin")
     # one timing session a corner, side by side
     with concurrent.futures.ThreadPoolExecutor(len(args.corner)) as pool:
@@ -108,15 +109,18 @@ def main():
             print(f"{name:8} {clock:8} {len(pins):6d} {pins[earliest]:9.1f} {pins[latest]:9.1f} {skew:7.1f}  {latest}")
             for pattern in args.show:
                 shown = sorted(pin for pin in pins if fnmatch.fnmatchcase(pin, pattern))
-                if clock == args.clock[0] and not shown:
-                    print(f"check_clock_tree: {name}: no clock pin of {clock} matches {pattern}")
-                    sys.exit(2)
+                if shown:
+                    matched.add((name, pattern))
                 for pin in shown:
                     print(f"{name:8} {clock:8} {'':6} {'':9} {pins[pin]:9.1f} {'':7}  {pin}")
             if pins[latest] > args.insertion_limit:
                 misses.append(f"{name} {clock}: insertion delay {pins[latest]:.1f} ps at {latest}")
             if skew > args.skew_limit:
                 misses.append(f"{name} {clock}: skew {skew:.1f} ps from {earliest} to {latest}")
+        for pattern in args.show:
+            if (name, pattern) not in matched:
+                print(f"check_clock_tree: {name}: no clock pin of {' or '.join(args.clock)} matches {pattern}")
+                sys.exit(2)
     for miss in misses:
         print(f"MISS {miss}")
     print("check_clock_tree: " + ("FAILED" if misses else "passed"))

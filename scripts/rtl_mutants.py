@@ -30,8 +30,9 @@ def read_cases(path):
                 block = {}
             continue
         key, colon, value = text.partition(":")
-        if not colon or key not in ("name", "file", "line", "after", "with", "equivalent"):
-            sys.exit(f"mutants: {path}:{number}: expected 'name', 'file', 'line', 'after', 'with' or 'equivalent'")
+        if not colon or key not in ("name", "file", "line", "after", "with", "equivalent", "top_miss"):
+            sys.exit(f"mutants: {path}:{number}: expected 'name', 'file', 'line', 'after', 'with', 'equivalent' "
+                     "or 'top_miss'")
         if key in block:
             sys.exit(f"mutants: {path}:{number}: '{key}' given twice in one mutant")
         block[key] = value.strip()
@@ -280,7 +281,7 @@ def main():
     # one row per mutant
     width = max(len(case["name"]) for case in cases)
     print(f"{'mutant'.ljust(width)}  {'line'.ljust(22)}  {'unit'.ljust(10)}  top")
-    killed = survived = equivalent = unchecked = 0
+    killed = survived = equivalent = unchecked = top_misses = 0
     for number, (case, result) in enumerate(zip(cases, results), 1):
         unit, top = result["unit"][0], result["top"][0]
         where = f"{case['file']}:{case['number']}"
@@ -301,6 +302,12 @@ def main():
             else:
                 equivalent += 1
                 print(f"  {number:02d} survived, listed as equivalent: {case['equivalent']}")
+        elif "top_miss" in case and result["unit"][0] == "killed" and result["top"][0] == "passed":
+            top_misses += 1
+            print(f"  {number:02d} survived the top bench, a listed miss: {case['top_miss']}")
+        elif "top_miss" in case and result["top"][0] == "killed":
+            unchecked += 1
+            print(f"  {number:02d} is listed as a miss of the top bench but was killed")
         elif "passed" in states:
             survived += 1
             passing = [bench for bench in runner.benches(case["file"]) if result[bench][0] == "passed"]
@@ -308,7 +315,7 @@ def main():
         else:
             killed += 1
     print(f"mutants: {len(cases)}, killed {killed}, survived {survived}, listed as equivalent {equivalent}, "
-          f"without a verdict {unchecked}")
+          f"listed misses of the top bench {top_misses}, without a verdict {unchecked}")
     return 0 if survived == 0 and unchecked == 0 else 1
 
 
