@@ -1085,7 +1085,7 @@ level has risen, so ``request_sync`` reads 0 in ``DECODE`` or
 ``WAIT_ARBITER`` only after ``reg_rst_n`` has cleared the request level. In
 releases 1.0 and 1.1 such an access went on to ``DONE`` and raised its done
 level, which the ``reg_clk`` side could take as the end of the host's next
-access (Lerici-SCH integration notes, Known faults of releases 1.0 and 1.1).
+access (Lerici-SCH integration notes, Known faults of releases 1.0 to 1.3).
 
 A cut-off access still completes. An arbiter access completes its slot, as the
 interface requires of an arbiter access that is already waiting, and a local
@@ -1974,10 +1974,14 @@ among their own checks.
      - 982.7
      - +382.3
 
-The ECO adds four flops and about ten gates: the two flops of the copy,
-``done_fresh_q``, ``finish_q``, their next-state gates and the new next state
-of the request level. They are placed beside the register port's ``reg_clk``
-flops in the south band, in the free sites that the register strips leave,
+The ECO adds 14 cells to each base: the two flops of the copy,
+``done_fresh_q`` and ``finish_q``, four inverters, a tie cell, the ``OR2`` and
+``AND4`` of their next states, an ``AND3`` and an ``AO21`` for the new next
+state of the request level, and a buffer that takes ``rst_n`` from its input
+buffer to the copy. The repair adds two hold buffers on the copy's output
+(``runs/eco3.rst``). The cells are placed beside the register port's
+``reg_clk`` flops in the south band, in the free sites that the register
+strips leave,
 and use no layer that the sensor keep-out forbids. ``finish_q`` is a scan flop
 stitched into chain 8 of ``reg_clk``, behind ``ack_q``. The two flops of the
 copy and ``done_fresh_q`` have an asynchronous clear and are not scan cells,
