@@ -691,7 +691,8 @@ the same runs and unit benches, on the sources of release 1.1
          and ``make reset-window-fails``, the same run with no window
        * ``make register-ack-reset-case``, the 1.4 bench's ``clk`` reset
          cases on the 1.0, 1.1 and 1.2 sources, ``FIGURE
-         reg_ack_in_clk_reset 11`` on each
+         reg_ack_in_clk_reset 11`` on each at 1.176 ns, 12 at
+         1.0 ns
        * release 1.4: ``FIGURE reg_ack_in_clk_reset 0`` at 1.176 and 1.0 ns,
          goal at most 0 in both configurations
    * - V4

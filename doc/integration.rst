@@ -481,12 +481,12 @@ What the chip sees change:
   after ``rst_n`` lasting at least three ``reg_clk`` periods, and a
   ``reg_rst_n`` pulse of at least one ``reg_clk`` period. The chip's 850 MHz
   ``clk`` and 100 MHz ``reg_clk`` keep it.
-* Unchanged in every release: ``reg_ack`` can rise up to three ``reg_clk``
-  edges after ``rst_n`` falls, for an access whose done level rose before the
-  reset, although the reset clears what that access wrote (interface
-  specification, Register accesses across a reset). A host that resets the
-  ``clk`` domain must not take such an acknowledge as proof that the write was
-  made.
+* Unchanged in releases 1.0 to 1.3: ``reg_ack`` can rise up to three
+  ``reg_clk`` edges after ``rst_n`` falls, for an access whose done level rose
+  before the reset, although the reset clears what that access wrote
+  (interface specification, Register accesses across a reset). A host that
+  resets the ``clk`` domain must not take such an acknowledge as proof that
+  the write was made. Release 1.4 removes this (Changes to release 1.4).
 * Scan: one flop was added after ``done_level_q`` on its ``clk`` chain, chain
   3, which grows from 1,287 to 1,288 flops and no longer inverts, because the
   scan flop has only an inverted output. The scan shift
@@ -603,8 +603,62 @@ deviations of release 1.2 (the ``reg_ack`` window during a ``clk`` reset and
 the ungated follower read with a pass-disable bit set) are the same in both
 grades, so that either can stand in either slot.
 
-Known faults of releases 1.0 and 1.1
-------------------------------------
+Changes to release 1.4
+----------------------
+
+Release 1.4 is two levels made by one ECO: ``lerici_sch_eco3``, the routed
+database of release 1.2 with the ``clk`` reset copy (``build/eco3``), and
+``lerici_sch_1ghz_eco3``, the routed 1 GHz grade of release 1.3 with the same
+cells (``build/1ghz_eco3``, ``runs/eco3.rst``). Each adds 16 cells beside the
+register port in the south band, reroutes 26 nets and moves, removes or
+resizes no cell of its base. ``make handoff`` writes their views into
+``build/eco3/handoff/`` and ``build/1ghz_eco3/handoff/``, and ``make
+eco3-handoff-check`` and ``make 1ghz-eco3-handoff-check`` load them back as
+described under Load-back. The LEF of each equals that of its base line for
+line (``make eco3-abstract-check``, ``make 1ghz-eco3-abstract-check``), so
+the abstracts, pins, supplies and bump feed points are unchanged.
+
+What the chip sees change, the same in both grades:
+
+* The acknowledge across a ``clk`` reset. No access is acknowledged from a
+  done level raised before a fall of ``rst_n``, except an access whose finish
+  was decided on a ``reg_clk`` edge less than one ``clk`` period after the
+  fall, which counts as acknowledged before the reset and rises on the next
+  edge. An access in flight waits with ``reg_ack`` low, is performed once
+  after the initialization and is acknowledged with the data read after it
+  (interface specification, Register accesses across a reset). The fault of
+  releases 1.0 to 1.3 listed below is gone.
+* The ``rst_n`` pulse: at least two ``clk`` periods, so that both
+  synchronizers of ``rst_n``, ``u_reset_sync`` on ``clk`` and the new copy on
+  ``reg_clk``, take every pulse. The chip's reset generator already gives
+  pulses of many periods.
+* The clock rule, in ``func``: at least five ``clk`` edges between successive
+  ``reg_clk`` edges and an initialization after ``rst_n`` of at least three
+  ``reg_clk`` periods, now also because the ``reg_clk`` side must see the
+  cleared done level low before the ``clk`` side raises the next one. Both
+  grades keep it with the chip's 100 MHz ``reg_clk``. From ``shift``, ``func``
+  is entered only through ``rst_n`` and ``reg_rst_n``.
+* The handshake timing: ``reg_ack`` rises, and the request level falls, one
+  ``reg_clk`` edge later than in releases 1.2 and 1.3, because a finish is
+  first decided in a register. A host that waits for ``reg_ack``, as the
+  interface requires, works unchanged, but back-to-back accesses take one
+  ``reg_clk`` period more each.
+* Scan: ``finish_q`` is added behind ``ack_q`` on chain 8 of ``reg_clk``,
+  which grows by one flop and changes polarity. The two flops of the copy and
+  ``done_fresh_q`` have an asynchronous clear and are not on a chain. The scan
+  shift simulation of each 1.4 netlist gives ``SCAN PASS 10297 flops in 9
+  chains``.
+* Ports and timing: no port, pin or register address changed. The 1.4 views,
+  loaded back in the trial top and timed as a netlist with their parasitics in
+  the release run of 1.4 (``runs/release_1_4.rst``), give the port arcs of
+  the 1.2 and 1.3 views tabled in The 1 GHz grade within 0.1 ps at every
+  corner. The netlist's worst slack in ``func`` at SS is +49.5 ps of setup and
+  +38.6 ps of hold at 850 MHz (+57.5 and +38.1 ps in the grade), and the trial
+  tops keep +95.6 ps at 850 MHz and miss by 16.9 ps at 1 GHz on the same
+  unbuffered wire as in release 1.3.
+
+Known faults of releases 1.0 to 1.3
+-----------------------------------
 
 In releases 1.0 and 1.1, when a ``reg_rst_n`` reset cuts off a quantum or
 status access that waits for its arbiter, for example during a list rebuild,
@@ -614,3 +668,13 @@ never performs it. A host on a chip with these releases must therefore make its
 first access after ``reg_rst_n`` a read without side effects, such as of the
 sensor status at 0x801, and discard its data. Release 1.2 removes the fault
 (Lerici-SCH specification, Cut-off accesses).
+
+In releases 1.0 to 1.3, in both grades, ``reg_ack`` can rise up to three
+``reg_clk`` edges after ``rst_n`` falls, for an access whose done level rose
+just before the reset, with the data read before it, although the reset
+undoes what the access wrote (design review, V3). ``make
+register-ack-reset-case`` shows it on the 1.0, 1.1 and 1.2 sources, which the
+1.3 grade shares. A host on a chip with these releases that resets the
+``clk`` domain must write again, after the initialization, every register
+that it relies on. Release 1.4 removes the fault (Lerici-SCH specification,
+Acknowledge held back during a clk reset).

@@ -122,7 +122,7 @@ offsets; the offsets of 2.5 and 5 ns before the edge were added after the
 mutant run below showed that a clear taken on the edge instead of at once
 passed the bench. ``make register-ack-reset-case`` runs the ``clk`` reset cases
 of this bench on the 1.0, 1.1 and 1.2 sources: ``FIGURE reg_ack_in_clk_reset
-11`` on each.
+11`` on each at 1.176 ns, 12 at 1.0 ns.
 
 ``make eco3-mutants`` runs 49 mutants of the lines that the RTL patch adds
 (``tests/cases/eco3_mutants.txt``) against the register port's unit bench at

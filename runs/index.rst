@@ -30,6 +30,9 @@ grade_1ghz_trial       placement        -159.6 ps   -4632  --          --       
 grade_1ghz_closure     whole sign-off   +78.0 ps    0      +14.8 ps    none, 875 edges full   0 / 0 (note 2)  12,686 um2 cells, 56.7%
 grade_1ghz_closure     whole sign-off   +65.1 ps    0      +14.7 ps    --                     0 / 0 (note 2)  12,715 um2 cells, 56.8%
 release_1_3            four levels      +65.1 ps    0      +14.7 ps    --                     0 / 0 (note 2)  12,715 um2 cells, 56.8%
+eco3 (record)          ECO sign-off     +59.0 ps    0      +14.8 ps    --                     0 / 0 (note 2)  12,644 um2 cells, 56.6%
+eco3 (record, 1 GHz)   ECO sign-off     +65.1 ps    0      +14.7 ps    --                     0 / 0 (note 2)  12,717 um2 cells, 56.8%
+release_1_4            six levels       +59.0 ps    0      +14.8 ps    --                     0 / 0 (note 2)  12,644 um2 cells, 56.6%
 =====================  ===============  ==========  =====  ==========  =====================  ==============  ===================
 
 Note 1: the first route's slack was reported without parasitics and is not a
@@ -37,7 +40,10 @@ figure (see ``timing_closure.rst``).
 
 The grade rows are at 1.0 ns. The first closure row is the first record run,
 the second the record run after the threshold recovery, and the release_1_3
-row gives the grade's figures of that release run.
+row gives the grade's figures of that release run. The two eco3 rows are the
+record runs of the 1.4 levels, at 850 MHz and at 1 GHz (``eco3.rst``), and
+the release_1_4 row gives the 850 MHz level of that release run; its grade
+level gives the figures of the second eco3 row.
 
 Note 2: the router's checker and the kit's DRC deck. "Edges full" counts gcell
 edges above their derated capacity that still had free tracks.
