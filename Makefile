@@ -177,6 +177,8 @@ ci-function:
 	$(MAKE) eco1-unit-bench eco2-unit-bench eco2-bench-cases
 	$(MAKE) mutant-proof
 	$(MAKE) mutant-proof-fails
+	$(MAKE) mutant-proof-eco3
+	$(MAKE) mutant-proof-eco3-fails
 
 # the ECO levels' lock, design and bench on their patched copies
 ci-eco:

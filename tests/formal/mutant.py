@@ -5,7 +5,6 @@ import subprocess
 import sys
 from pathlib import Path
 
-LINE = 195
 LINE_TEXT = "WAIT_ARBITER: begin"
 WAIT_ARBITER = ["0", "1"]
 
@@ -17,7 +16,7 @@ def run_yosys(script, log):
         sys.exit(f"mutant: yosys failed, see {log}")
 
 
-def decode_cell(module):
+def decode_cell(module, line):
     state = module["netnames"]["state_q"]["bits"]
     hold = module["netnames"]["cfg_request_q"]["bits"]
     selects = {bit for cell in module["cells"].values()
@@ -25,7 +24,7 @@ def decode_cell(module):
                for bit in cell["connections"]["S"]}
     found = [name for name, cell in module["cells"].items()
              if cell["type"] == "$eq"
-             and f"register_port.sv:{LINE}." in cell["attributes"].get("src", "")
+             and f"register_port.sv:{line}." in cell["attributes"].get("src", "")
              and cell["connections"]["A"] == state
              and cell["connections"]["B"] == WAIT_ARBITER
              and cell["connections"]["Y"][0] in selects]
@@ -35,6 +34,7 @@ def decode_cell(module):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--rtl", required=True, type=Path)
+    parser.add_argument("--line", required=True, type=int)
     parser.add_argument("--bit", required=True, type=int, choices=(0, 1))
     parser.add_argument("--out", required=True, type=Path)
     args = parser.parse_args()
@@ -43,8 +43,8 @@ def main():
 
     # the case item that the sign-off run names
     lines = source.read_text().splitlines()
-    if len(lines) < LINE or lines[LINE - 1].strip() != LINE_TEXT:
-        sys.exit(f"mutant: {source}:{LINE} is not '{LINE_TEXT}'")
+    if not 0 < args.line <= len(lines) or lines[args.line - 1].strip() != LINE_TEXT:
+        sys.exit(f"mutant: {source}:{args.line} is not '{LINE_TEXT}'")
 
     # elaboration as the mutant run reads the RTL
     run_yosys(f"read_slang --top register_port {args.rtl / 'sync_cell.sv'} {source}; "
@@ -54,9 +54,9 @@ def main():
     original = json.loads((out / "original.json").read_text())["modules"]["register_port"]
 
     # the WAIT_ARBITER match that selects the next cfg_request_q
-    found = decode_cell(original)
+    found = decode_cell(original, args.line)
     if len(found) != 1:
-        sys.exit(f"mutant: expected one WAIT_ARBITER decode of cfg_request_q at line {LINE}, found {len(found)}")
+        sys.exit(f"mutant: expected one WAIT_ARBITER decode of cfg_request_q at line {args.line}, found {len(found)}")
     cell = found[0]
     expected = list(original["cells"][cell]["connections"]["A"])
     if expected[args.bit] in ("0", "1"):
@@ -76,7 +76,7 @@ def main():
             or mutant["cells"][cell]["connections"]["A"] != expected):
         sys.exit(f"mutant: state_q[{args.bit}] of {cell} was not tied high alone")
 
-    print(f"mutant: state_q[{args.bit}] stuck at 1 in {cell} (register_port.sv:{LINE}), in the logic of cfg_request_q")
+    print(f"mutant: state_q[{args.bit}] stuck at 1 in {cell} (register_port.sv:{args.line}), in the logic of cfg_request_q")
     return 0
 
 

@@ -1,6 +1,9 @@
 module register_port_proof (
   input logic          reg_clk,
   input logic          reg_reset,
+`ifdef CLK_RESET_COPY
+  input logic          clk_reset_copy_n,
+`endif
   input logic          reg_req,
   input logic          reg_write,
   input logic [11:0]   reg_addr,
@@ -22,6 +25,9 @@ module register_port_proof (
   miter u_miter (
     .in_reg_clk         (reg_clk),
     .in_reg_reset       (reg_reset),
+`ifdef CLK_RESET_COPY
+    .in_clk_reset_copy_n (clk_reset_copy_n),
+`endif
     .in_reg_req         (reg_req),
     .in_reg_write       (reg_write),
     .in_reg_addr        (reg_addr),
