@@ -20,13 +20,24 @@ $(SIM_DIR)/%_SL.v: $(PLATFORM_DIR)/verilog/stdcell/%.v
 	sed 's/_ASAP7_75t_R\b/_ASAP7_75t_SL/g' $< > $@
 
 # every chain flushed, its length measured and a random pattern shifted through it
-scan-shift: $(FINAL_NETLIST) $(NETLIST_MODELS)
+# Spare scan flops are on no chain, so the count leaves out the spare_ cells.
+SCAN_NETLIST ?= $(FINAL_NETLIST)
+scan-shift: $(SCAN_NETLIST) $(NETLIST_MODELS)
 	@mkdir -p $(SIM_LOG_DIR)/netlist
 	$(SIM) sim -nospecify --seed $(SIM_SEED) --top scan_shift_tb \
-	    +flops=$$(grep -c '^ *SDFH' $(FINAL_NETLIST)) \
-	    tests/netlist/scan_shift_tb.sv $(FINAL_NETLIST) $(NETLIST_MODELS) $(MACRO_MODELS) \
+	    +flops=$$(grep -E '^ *SDFH' $(SCAN_NETLIST) | grep -cv -E '^ *SDFH\S+ +spare_') \
+	    tests/netlist/scan_shift_tb.sv $(SCAN_NETLIST) $(NETLIST_MODELS) $(MACRO_MODELS) \
 	    > $(SIM_LOG_DIR)/netlist/scan_shift.log 2>&1 || { tail -20 $(SIM_LOG_DIR)/netlist/scan_shift.log; exit 1; }
 	grep -E "^chain|SCAN PASS" $(SIM_LOG_DIR)/netlist/scan_shift.log
+
+# the check seen to fail on a copy of the netlist with its first scan input tied low
+SCAN_BROKEN = $(SIM_LOG_DIR)/netlist/broken_chain.v
+scan-shift-fails: $(SCAN_NETLIST) $(NETLIST_MODELS)
+	@mkdir -p $(dir $(SCAN_BROKEN))
+	sed "0,/\.SI([^)]*)/s//.SI(1'b0)/" $(SCAN_NETLIST) > $(SCAN_BROKEN)
+	! cmp -s $(SCAN_NETLIST) $(SCAN_BROKEN)
+	! $(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(SCAN_BROKEN) SIM_LOG_DIR=$(SIM_LOG_DIR)/broken_chain
+	grep -E "chains hold [0-9]+ flops, the netlist has" $(SIM_LOG_DIR)/broken_chain/netlist/scan_shift.log
 
 # no control output unknown after reset, four-state from an unknown start
 four-state: $(FINAL_NETLIST) $(NETLIST_MODELS)
@@ -168,7 +179,7 @@ read-enables-fails: $(NETLIST_MODELS)
 	grep -q "READ ENABLES FAIL" $(READ_ENABLE_DIR)/per_turn.log
 	grep -m1 "per turn" $(READ_ENABLE_DIR)/per_turn.log
 
-.PHONY: scan-shift four-state unit-bench first-grant first-grant-fails register-reset-case register-ack-reset-case \
+.PHONY: scan-shift scan-shift-fails four-state unit-bench first-grant first-grant-fails register-reset-case register-ack-reset-case \
     read-enables read-enables-fails
 
 # the 1.2 bench's register-port checks seen to fail: writes spaced closer than the bound allows,
