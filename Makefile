@@ -121,6 +121,7 @@ $(RESULTS_DIR)/%.odb: $(RESULTS_DIR)/%.stamp
 # clock tree and later stages
 -include $(FLOW_DIR)/backend.mk
 -include $(FLOW_DIR)/functional_eco.mk
+-include $(FLOW_DIR)/spare_cells.mk
 
 # a script of one's own in the flow's setting, for a look at a stage
 run-script:
@@ -179,6 +180,7 @@ ci-function:
 	$(MAKE) mutant-proof-fails
 	$(MAKE) mutant-proof-eco3
 	$(MAKE) mutant-proof-eco3-fails
+	$(MAKE) spare-reach-case-fails
 
 # the ECO levels' lock, design and bench on their patched copies
 ci-eco:
@@ -186,10 +188,12 @@ ci-eco:
 	signoff run signoff/$(DESIGN_NAME)_eco1.toml --only lock,design,bench --out build/signoff_ci_eco1
 	signoff run signoff/$(DESIGN_NAME)_eco2.toml --only lock,design,bench --out build/signoff_ci_eco2
 
-# the 1.4 levels' lock, design and bench on their patched copies
+# the 1.4 levels' lock, design and bench on their patched copies, and the lock of the 1.5 levels
 ci-eco3:
 	signoff run signoff/$(DESIGN_NAME)_eco3.toml --only lock,design,bench --out build/signoff_ci_eco3
 	signoff run signoff/$(DESIGN_NAME)_1ghz_eco3.toml --only lock,design,bench --out build/signoff_ci_1ghz_eco3
+	signoff run signoff/$(DESIGN_NAME)_spare.toml --only lock --out build/signoff_ci_spare
+	signoff run signoff/$(DESIGN_NAME)_1ghz_spare.toml --only lock --out build/signoff_ci_1ghz_spare
 	$(MAKE) model-handshake
 
 ci-layout:
@@ -199,14 +203,20 @@ ci-layout:
 	$(MAKE) check-outline-fails
 	$(MAKE) check-flow-fails
 	$(MAKE) equiv
+	$(MAKE) scan-chains
 	signoff run signoff/$(DESIGN_NAME).toml --early $(RESULTS_DIR)/repair.def
+
+# the chains of the placed netlist shifted, and the check seen to fail on a cut chain
+scan-chains: $(RESULTS_DIR)/repair.odb
+	NETLIST_OUT=$(RESULTS_DIR)/repair_scan.v NETLIST_KEEP_SCAN=1 $(PNR_RUN) $(RESULTS_DIR)/repair_scan.log $(FLOW_DIR)/netlist.tcl > /dev/null
+	$(MAKE) scan-shift scan-shift-fails SCAN_NETLIST=$(RESULTS_DIR)/repair_scan.v SIM_LOG_DIR=build/sim/repair
 
 clean:
 	rm -rf $(RESULTS_DIR)
 
 FORCE:
 
-.PHONY: check-flow-fails path-table run-script synth floorplan pdn scan_swap place scan_stitch repair picture check-floorplan check-floorplan-fails check-outline-fails ci ci-function ci-layout ci-eco ci-eco3 clean FORCE
+.PHONY: check-flow-fails scan-chains path-table run-script synth floorplan pdn scan_swap place scan_stitch repair picture check-floorplan check-floorplan-fails check-outline-fails ci ci-function ci-layout ci-eco ci-eco3 clean FORCE
 .SECONDARY:
 
 # model checking, outside CI

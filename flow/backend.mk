@@ -272,7 +272,8 @@ backend-checks-fail:
 # checks of a batch, one level at a time, while the next batch is judged
 # (flow/signoff_levels.sh). Sign-off and each own check run even when an earlier one fails,
 # and the target fails at the end if any of them did. The recipes call make by its command
-# name, so that make -n prints them and runs nothing.
+# name, so that make -n prints them and runs nothing. A run with its simulator builds takes
+# about 30 GB, so on a machine of 48 GB the levels are judged one at a time.
 ECO1_CHECK_VARS = FINAL_DIR=$(ECO1_FINAL) SIGNOFF_OUT=build/signoff/$(DESIGN_NAME)_eco1 \
     SIM_RTL_FILES="$(ECO1_RTL_FILES)" BENCH_DIR=$(ECO1_SOURCES)/tb UNIT_DIR=$(ECO1_SOURCES)/tests/unit SIM_LOG_DIR=build/sim/eco1 \
     CLOCK_TREE_SHOW="--show '*pass_disable_q*' '*u_register_port.wdata_q*1[2-5]*'"
@@ -289,33 +290,41 @@ ECO3_OWN_CHECKS = backend-checks scan-shift four-state unit-bench first-grant re
     eco3-mutants eco3-bench-cases register-ack-reset-case
 SUBMAKE = $(MAKE_COMMAND)
 
-SIGNOFF_LEVELS = base eco1 eco2 1ghz eco3 1ghz-eco3
-SIGNOFF_JOBS = 2
+SIGNOFF_LEVELS = base eco1 eco2 1ghz eco3 1ghz-eco3 spare 1ghz-spare
+SIGNOFF_JOBS = 1
 LEVEL_BUILD_base = gds layout-picture small-picture overview-picture
 LEVEL_BUILD_eco1 = eco1 eco1-pictures
 LEVEL_BUILD_eco2 = eco2 eco2-pictures
 LEVEL_BUILD_1ghz = 1ghz
 LEVEL_BUILD_eco3 = eco3 eco3-pictures
 LEVEL_BUILD_1ghz-eco3 = 1ghz-eco3 1ghz-eco3-pictures
+LEVEL_BUILD_spare = spare spare-picture
+LEVEL_BUILD_1ghz-spare = 1ghz-spare 1ghz-spare-picture
 LEVEL_CONFIG_base = $(DESIGN_NAME)
 LEVEL_CONFIG_eco1 = $(DESIGN_NAME)_eco1
 LEVEL_CONFIG_eco2 = $(DESIGN_NAME)_eco2
 LEVEL_CONFIG_1ghz = $(DESIGN_NAME)_1ghz
 LEVEL_CONFIG_eco3 = $(DESIGN_NAME)_eco3
 LEVEL_CONFIG_1ghz-eco3 = $(DESIGN_NAME)_1ghz_eco3
+LEVEL_CONFIG_spare = $(DESIGN_NAME)_spare
+LEVEL_CONFIG_1ghz-spare = $(DESIGN_NAME)_1ghz_spare
 LEVEL_ARGS_eco2 = $(ECO2_SIGNOFF_ARGS)
 LEVEL_ARGS_1ghz = $(GRADE_1GHZ_SIGNOFF_ARGS)
 LEVEL_ARGS_eco3 = $(ECO3_SIGNOFF_ARGS)
 LEVEL_ARGS_1ghz-eco3 = $(GRADE_1GHZ_ECO3_SIGNOFF_ARGS)
+LEVEL_ARGS_spare = $(SPARE_SIGNOFF_ARGS)
+LEVEL_ARGS_1ghz-spare = $(GRADE_1GHZ_SPARE_SIGNOFF_ARGS)
 LEVEL_CHECKS_base = -k backend-checks scan-shift four-state unit-bench first-grant read-enables register-reset-case
 LEVEL_CHECKS_eco1 = eco1-checks
 LEVEL_CHECKS_eco2 = eco2-checks
 LEVEL_CHECKS_1ghz = 1ghz-checks
 LEVEL_CHECKS_eco3 = eco3-checks
 LEVEL_CHECKS_1ghz-eco3 = 1ghz-eco3-checks
+LEVEL_CHECKS_spare = spare-checks
+LEVEL_CHECKS_1ghz-spare = 1ghz-spare-checks
 
 signoff:
-	rm -rf $(RESULTS_DIR) $(ECO1_DIR) $(ECO2_DIR) build/1ghz build/eco3 build/1ghz_eco3
+	rm -rf $(RESULTS_DIR) $(ECO1_DIR) $(ECO2_DIR) build/1ghz build/eco3 build/1ghz_eco3 build/spare build/1ghz_spare
 	$(SUBMAKE) $(foreach level,$(SIGNOFF_LEVELS),$(LEVEL_BUILD_$(level)))
 	bash $(FLOW_DIR)/signoff_levels.sh $(SUBMAKE) $(SIGNOFF_JOBS) build/signoff/levels $(SIGNOFF_LEVELS)
 

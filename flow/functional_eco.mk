@@ -92,7 +92,38 @@ $$($(2)_GDS): $$($(2)_DIR)/gds.stamp
 
 $(1): $$($(2)_GDS) $(1)-synth
 
-# hand-off views of the ECO database, by the scripts of the 1.0 views
+# the ECO's cells highlighted over the macros, reduced to a small file
+$(2)_CELLS_PICTURE = $$($(2)_FINAL)/$$(DESIGN_NAME)_$(1)_cells.png
+$(1)-cells-picture: $$($(2)_CELLS_PICTURE)
+$$($(2)_DIR)/%_picture.stamp: FORCE | $$($(2)_DIR)/finish.odb
+	$$(call stamp,$$($(2)_DIR)/finish.stamp $$(FLOW_DIR)/$$*_picture.tcl,$(2)_PICTURE_FLOPS $(2)_PICTURE_AREA $(2)_PICTURE_RESOLUTION)
+$$($(2)_CELLS_PICTURE): $$($(2)_DIR)/functional_eco_picture.stamp
+	DEF_FILE=$$($(2)_DEF) PICTURE=$$($(2)_DIR)/cells_full.png PICTURE_RESOLUTION=$$(or $$($(2)_PICTURE_RESOLUTION),0.15) \
+	    ECO_NAME=$(1) ECO_PICTURE_FLOPS='$$($(2)_PICTURE_FLOPS)' ECO_PICTURE_AREA='$$($(2)_PICTURE_AREA)' \
+	    QT_QPA_PLATFORM=offscreen openroad -gui -exit -no_splash -no_init $$(FLOW_DIR)/functional_eco_picture.tcl \
+	    > $$($(2)_DIR)/cells_picture.log 2>&1
+	@test -s $$($(2)_DIR)/cells_full.png || { tail -5 $$($(2)_DIR)/cells_picture.log; exit 1; }
+	convert $$($(2)_DIR)/cells_full.png -resize 40% -colors 48 $$@
+
+# routed ECO layout, small picture without the supply straps
+$(2)_PICTURE = $$($(2)_FINAL)/$$(DESIGN_NAME)_small.png
+$(1)-pictures: $$($(2)_PICTURE) $$($(2)_CELLS_PICTURE)
+$$($(2)_PICTURE): $$($(2)_DIR)/layout_picture.stamp
+	DEF_FILE=$$($(2)_DEF) PICTURE=$$@ PICTURE_RESOLUTION=0.6 PICTURE_HIDDEN_LAYERS="M8 M9" \
+	    $$(PICTURE_RUN) > $$($(2)_DIR)/small_picture.log 2>&1
+	@test -s $$@ || { tail -5 $$($(2)_DIR)/small_picture.log; exit 1; }
+
+# own checks of the routed ECO database, in a make of their own so that the
+# patched copy's file list is read once it exists
+$(1)-checks:
+	$$(MAKE) -k $$($(2)_CHECK_VARS) $$($(2)_OWN_CHECKS)
+
+.PHONY: $(1) $(1)-sources $(1)-synth $(1)-unit-bench $(1)-cells-picture $(1)-pictures $(1)-checks
+endef
+
+# hand-off views of a level made on a routed database, by the scripts of the 1.0 views
+# $(1) level, $(2) prefix of its variables, which give its folder and GDS
+define level_handoff
 $(2)_HANDOFF = $$($(2)_DIR)/handoff
 $(2)_HANDOFF_RUN = RESULTS_DIR=$$($(2)_DIR) HANDOFF_DIR=$$($(2)_HANDOFF) $$(PNR_RUN)
 $(2)_HANDOFF_VIEWS = $$($(2)_HANDOFF)/$$(DESIGN_NAME).gds $$($(2)_HANDOFF)/$$(DESIGN_NAME).lef \
@@ -128,46 +159,21 @@ handoff: $(1)-handoff
 $(1)-handoff-check: $$($(2)_HANDOFF_VIEWS)
 	$$(MAKE) HANDOFF_DIR=$$($(2)_HANDOFF) -o $$(RESULTS_DIR)/finish.odb -o $$(HANDOFF_SDC) -o $$(FINAL_GDS) handoff-check
 
-# the ECO's cells highlighted over the macros, reduced to a small file
-$(2)_CELLS_PICTURE = $$($(2)_FINAL)/$$(DESIGN_NAME)_$(1)_cells.png
-$(1)-cells-picture: $$($(2)_CELLS_PICTURE)
-$$($(2)_DIR)/%_picture.stamp: FORCE | $$($(2)_DIR)/finish.odb
-	$$(call stamp,$$($(2)_DIR)/finish.stamp $$(FLOW_DIR)/$$*_picture.tcl,$(2)_PICTURE_FLOPS $(2)_PICTURE_AREA $(2)_PICTURE_RESOLUTION)
-$$($(2)_CELLS_PICTURE): $$($(2)_DIR)/functional_eco_picture.stamp
-	DEF_FILE=$$($(2)_DEF) PICTURE=$$($(2)_DIR)/cells_full.png PICTURE_RESOLUTION=$$(or $$($(2)_PICTURE_RESOLUTION),0.15) \
-	    ECO_NAME=$(1) ECO_PICTURE_FLOPS='$$($(2)_PICTURE_FLOPS)' ECO_PICTURE_AREA='$$($(2)_PICTURE_AREA)' \
-	    QT_QPA_PLATFORM=offscreen openroad -gui -exit -no_splash -no_init $$(FLOW_DIR)/functional_eco_picture.tcl \
-	    > $$($(2)_DIR)/cells_picture.log 2>&1
-	@test -s $$($(2)_DIR)/cells_full.png || { tail -5 $$($(2)_DIR)/cells_picture.log; exit 1; }
-	convert $$($(2)_DIR)/cells_full.png -resize 40% -colors 48 $$@
-
-# routed ECO layout, small picture without the supply straps
-$(2)_PICTURE = $$($(2)_FINAL)/$$(DESIGN_NAME)_small.png
-$(1)-pictures: $$($(2)_PICTURE) $$($(2)_CELLS_PICTURE)
-$$($(2)_PICTURE): $$($(2)_DIR)/layout_picture.stamp
-	DEF_FILE=$$($(2)_DEF) PICTURE=$$@ PICTURE_RESOLUTION=0.6 PICTURE_HIDDEN_LAYERS="M8 M9" \
-	    $$(PICTURE_RUN) > $$($(2)_DIR)/small_picture.log 2>&1
-	@test -s $$@ || { tail -5 $$($(2)_DIR)/small_picture.log; exit 1; }
-
-# own checks of the routed ECO database, in a make of their own so that the
-# patched copy's file list is read once it exists
-$(1)-checks:
-	$$(MAKE) -k $$($(2)_CHECK_VARS) $$($(2)_OWN_CHECKS)
-
-.PHONY: $(1) $(1)-sources $(1)-synth $(1)-unit-bench $(1)-handoff $(1)-handoff-check $(1)-cells-picture \
-    $(1)-pictures $(1)-checks
+.PHONY: $(1)-handoff $(1)-handoff-check
 endef
 
 # release 1.1: the pass-disable register, on the routed 1.0 database
 ECO1_PICTURE_FLOPS = *pass_disable_q* {*wdata_q\[1[2-5]\]*}
 ECO1_OWN_CHECKS = backend-checks scan-shift four-state unit-bench first-grant read-enables register-reset-case
 $(eval $(call functional_eco,eco1,ECO1,$(RESULTS_DIR),$(sort $(wildcard eco/eco1/*.patch)),$(SCRIPTS_DIR)/eco1_edits.py))
+$(eval $(call level_handoff,eco1,ECO1))
 
 # release 1.2: the register write after a reg_clk reset, on the routed 1.1 database
 ECO2_PICTURE_FLOPS = *cut_off_q*
 ECO2_BENCH_CASES = write-spacing-fails clock-bound-fails clock-monitor-fails reset-window-fails
 ECO2_OWN_CHECKS = backend-checks scan-shift four-state unit-bench first-grant read-enables $(ECO2_BENCH_CASES)
 $(eval $(call functional_eco,eco2,ECO2,$(ECO1_DIR),$(sort $(wildcard eco/eco1/*.patch)) $(sort $(wildcard eco/eco2/*.patch)),$(SCRIPTS_DIR)/eco2_edits.py))
+$(eval $(call level_handoff,eco2,ECO2))
 
 # the 1.2 bench's cases outside the sign-off runs, each expected to fail
 eco2-bench-cases: $(ECO2_SOURCES)/stamp
@@ -185,6 +191,7 @@ ECO3_PICTURE_RESOLUTION = 0.02
 ECO3_BASE = $(if $(filter 1ghz,$(GRADE)),$(RESULTS_DIR),$(ECO2_DIR))
 ECO3_LEVEL_DIR = $(if $(filter 1ghz,$(GRADE)),build/1ghz_eco3,build/eco3)
 $(eval $(call functional_eco,eco3,ECO3,$(ECO3_BASE),$(ECO3_PATCHES),$(SCRIPTS_DIR)/eco3_edits.py,$(ECO3_LEVEL_DIR)))
+$(eval $(call level_handoff,eco3,ECO3))
 
 # the abstract of each 1.4 level against that of its base, line for line
 ECO3_BASE_LEF = $(if $(filter 1ghz,$(GRADE)),$(HANDOFF_LEF),$(ECO2_HANDOFF)/$(DESIGN_NAME).lef)

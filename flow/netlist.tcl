@@ -4,9 +4,11 @@ read_db $::env(RESULTS_DIR)/repair.odb
 
 # scan outputs off, for a comparison with scan held off
 set block [ord::get_db_block]
-foreach bterm [$block getBTerms] {
-    if {[string match scan_out* [$bterm getName]]} {
-        odb::dbBTerm_destroy $bterm
+if {![info exists ::env(NETLIST_KEEP_SCAN)]} {
+    foreach bterm [$block getBTerms] {
+        if {[string match scan_out* [$bterm getName]]} {
+            odb::dbBTerm_destroy $bterm
+        }
     }
 }
 
