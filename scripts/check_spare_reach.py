@@ -198,6 +198,24 @@ def main():
                 misses += 1
             print(f"{label} {name} {master} ({x:.2f}, {y:.2f}): {'+'.join(recipe)} within {farthest:.2f} um, {status}")
 
+        # the whole change from one set of spares, each cell taking the nearest still free
+        taken = defaultdict(set)
+        farthest = (0.0, "")
+        for name, master, x, y in sorted(added):
+            for kind in RECIPES[kind_of(master)]:
+                if kind in ("TIEHI", "TIELO"):
+                    continue
+                choices = [(distance((x, y), point), index) for index, point in enumerate(free[kind])
+                           if index not in taken[kind]]
+                if not choices:
+                    fail(f"the {label} ECO needs more free {kind} spares than the block holds")
+                reach, index = min(choices)
+                taken[kind].add(index)
+                if reach > farthest[0]:
+                    farthest = (reach, f"{kind} for {name}")
+        used = sum(len(indices) for indices in taken.values())
+        print(f"{label} ECO as a whole: {used} spares, the farthest {farthest[0]:.2f} um away ({farthest[1]})")
+
     if beyond or misses:
         fail(f"{beyond} cells and {misses} ECO cells beyond {args.reach:g} um")
     print(f"spare reach: PASS, every cell within {worst[0]:.2f} um of an island with every kind")

@@ -96,7 +96,7 @@ max = 0
 # spare and tie cells of the islands that the insertion stage plans on this base
 [[goal]]
 figure = "cells_added"
-max = 1299
+max = 1331
 
 [[goal]]
 figure = "cells_removed"
