@@ -5,6 +5,10 @@ One row for each run that decided something. Slack is sign-off's where the
 record says so, else the flow's own report at the slow corner. The records
 hold the paths, causes and fixes.
 
+``releases.rst`` describes each release, what it closed, its release run
+against its base and the items still open. The release runs themselves are
+the rows ``release_1_0`` to ``release_1_4`` below.
+
 =====================  ===============  ==========  =====  ==========  =====================  ==============  ===================
 Record                 Stage reached    WNS         TNS    Hold (FF)   Overflow               DRC markers     Area
 =====================  ===============  ==========  =====  ==========  =====================  ==============  ===================
