@@ -1289,3 +1289,113 @@ of the reset table sound.
      - * top-level ``+test=reset_reg``, the J2 offsets
        * the unit bench, 66 positions from the rise of the done level to
          past the acknowledge
+
+Review of release 1.5
+---------------------
+
+The plan of release 1.5, islands of spare cells added to the routed 1.4
+databases of both grades, a metal-only ECO stage and a rehearsal that rebuilds
+the 16 cells of the 1.4 change from spares, was read with the requirements,
+the 1.4 configurations and RTL patch, the ECO, scan and clock scripts, the
+project's own scan, clock and reset-assertion checks, the 1.4 run records and
+sign-off's notes on frozen tables, equivalence and ECOs. One independent read
+hunted failures in ordinary operation, at limits and mode changes, and against
+the budgets. It ran no flow, simulation or check, and it stopped after six
+findings. The fixes are part of the Lerici-SCH specification, Spare cells for
+metal-only fixes, and the integration notes, Metal-only fixes, and that of L5
+is part of how the release run is made.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - L1
+     - The scan shift check fails on both 1.5 levels. It takes the number of
+       chain flops from the count of ``SDFH`` cells in the final netlist, and
+       every spare scan flop adds one to that count while the chains stay at
+       the 10,297 flops of release 1.4.
+     - high
+     - The check counts the chain flops of the netlist without the
+       ``spare_`` cells, with that reason. Levels 1.0 to 1.4 have no spare
+       cells, so their results do not change.
+     - * ``make scan-shift`` on both 1.5 databases in the release run
+       * its case with a broken chain, which must fail
+   * - L2
+     - Sign-off's frozen clock tree counts a flop whose clock pin is tied low
+       as a sink, so every spare flop shows as an added sink and ``frozen``
+       fails on both 1.5 levels.
+     - high
+     - The 1.5 configurations keep ``clock_tree`` with
+       ``except = ["spare_*"]`` and its reason. The project's clock script
+       measures only clocked registers, and its insertion and skew are
+       compared with those of the base.
+     - * ``frozen`` in both 1.5 runs
+       * ``make check-clock-tree`` on both 1.5 databases, against the
+         figures of their bases
+   * - L3
+     - A metal-only fix that replaces a chain flop cuts the chain unseen. In
+       1.4 ``finish_q`` follows ``ack_q`` on chain 8. The stage disconnects
+       it and ties its inputs, and the spare that takes over has its scan
+       enable and scan input tied low, so the next flop's scan input sees a
+       constant. Equivalence compares with scan enable low and sign-off
+       traces no chain, so the rehearsal would pass and a real fix would ship
+       a dead chain.
+     - high
+     - In place of the replaced register, the stage connects the spare by
+       metal to the previous flop's output, the chain's scan enable and the
+       next flop's scan input. Each rehearsal runs the scan shift check.
+     - * ``make scan-shift`` on each rehearsal database
+   * - L4
+     - The mix cannot rebuild the 1.4 change within reach, and its planned
+       flop does not exist. The kit has no scan flop with an asynchronous
+       clear. The 1.4 change placed three ``DFFASRHQN`` and one ``SDFH`` at
+       x = 53.6 to 55.0 um, y = 3.0 to 5.4 um, against the south edge, where
+       half of a 20 um reach lies outside the die. About one island is in
+       reach there, with one flop of the clear kind against three needed, and
+       once the base masks freeze the mix cannot change.
+     - medium
+     - The flop kinds are ``SDFH`` and ``DFFASRHQN``, at least one of each in
+       every island, and the south-band islands beside the register port and
+       the reset synchronizers hold three ``DFFASRHQN`` and two ``SDFH``. The
+       cell count and the ``cells_added`` goal follow.
+     - * ``make spare-reach-check`` on both 1.5 databases, with the cells of
+         the 1.2 and 1.4 ECOs against the spares
+       * ``make spare-reach-check-fails``: the same check on a layout with
+         islands taken out must fail
+       * the distances of each rehearsal from each rebuilt function to its
+         spares
+   * - L5
+     - The release run runs out of memory with two levels at a time. Two
+       sign-off runs with their simulator builds take about 60 GB, against
+       the 48 GB of the machine, and the first record attempt of 1.4 was
+       ended by the kernel. Eight levels make four such batches.
+     - high
+     - The levels are judged one at a time on this machine, and the release
+       run is started with the time that this takes ahead of it. The two
+       rehearsal runs are made one after the other outside the release run.
+     - * the release run of 1.5 and its recorded time
+   * - L6
+     - The rehearsal's frozen table would fail on its own ``except``, and
+       ``cells_moved`` counts names. The spare flops that join a ``reg_clk``
+       leaf were listed under ``except``, but none of the kept items
+       (``base_layers``, ports, pins, pin order, outline) changes when a clock
+       pin is wired, so the pattern matches nothing and fails. Each renamed
+       register shows in ``cells_moved``, so a record of 0 moved cells cannot
+       come from that figure.
+     - medium
+     - The rehearsal configurations have no ``except``. That no cell moved,
+       was removed or was resized is read from ``base_layers``, which compares
+       cell kind and place, and the record explains the ``cells_moved``
+       figure.
+     - * ``frozen`` in each rehearsal run and its record
+
+Findings of the independent read of release 1.5
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The findings of an independent read of the sections that specify release 1.5
+follow.

@@ -657,6 +657,74 @@ What the chip sees change, the same in both grades:
   tops keep +95.6 ps at 850 MHz and miss by 16.9 ps at 1 GHz on the same
   unbuffered wire as in release 1.3.
 
+Metal-only fixes
+----------------
+
+Release 1.5 places spare cells in both grades, so that a fix to the block
+after the chip's base layers are frozen can be made in metal alone
+(Lerici-SCH specification, Spare cells for metal-only fixes). Such a fix may
+change only the signal wiring inside the block, on M2 to M7 and the vias V1
+to V6, and builds its logic from the listed spares. It must not change any of
+the following:
+
+* a cell's kind, place or orientation, and the fill and tap cells
+* M1, which holds the cells' internals and the supply rails, beyond the
+  bottom enclosures of the V1 vias on the pins that the fix connects or frees
+* the supply grid (the M1 and M2 rails, the M5 to M9 straps and their vias)
+* the pins, the outline and the blockages of the abstract
+
+The LEF of each 1.5 level equals that of its base line for line, and a
+metal-only fix keeps it, so the chip's view of the block does not change.
+
+``make handoff`` writes a list of the spare cells into the hand-off folder of
+each 1.5 level (``build/spare/handoff/`` and ``build/1ghz_spare/handoff/``),
+named ``lerici_sch_spares.tsv``. The list is generated from the routed
+database and is marked as generated, and it has one row per spare cell.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Column
+     - Content
+   * - instance
+     - instance name, ``spare_i<NN>_<kind>_<k>``
+   * - cell
+     - kit cell, for example ``NAND2x1_ASAP7_75t_L``
+   * - island
+     - island number (``i00``, ``i01`` and so on), whose tie nets are
+       ``spare_i<NN>_one`` and ``spare_i<NN>_zero``
+   * - x_um, y_um
+     - centre of the placed cell in um
+   * - state
+     - ``free``, ``used`` by a fix, or ``tie`` for the island's tie cells
+
+The list describes the delivered database. After a fix, the free spares are
+the cells named ``spare_`` whose outputs are unconnected, and the list is
+generated again from the fixed database.
+
+Any change to a 1.5 level must be signed off again with a configuration of the
+metal-only stage's form, as for its rehearsal
+(``signoff/lerici_sch_spare_rehearsal.toml``,
+``signoff/lerici_sch_1ghz_spare_rehearsal.toml``). Its ``[frozen]`` table
+keeps ``base_layers``, ports, pins, pin order and outline against the 1.5
+database, with no ``except``. Sign-off traces no scan chain, so the project's scan shift check is
+run on the fixed netlist as well.
+
+Changes to release 1.5
+----------------------
+
+Release 1.5 is two levels: ``lerici_sch_spare``, the routed database of
+release 1.4 at 850 MHz with spare cells (``build/spare``), and
+``lerici_sch_1ghz_spare``, the routed 1 GHz grade of release 1.4 with spare
+cells (``build/1ghz_spare``). Each adds islands of spare and tie cells in free
+sites (their number is given in the specification), and moves, removes or resizes no cell
+of its base. The function, ports, pins, register map, timing budgets and
+abstract are those of release 1.4. The spares are on no scan chain and no
+clock tree, so the chains are those of release 1.4. The hand-off adds the
+spare list (Metal-only fixes). The figures of both levels are in the release
+record, ``runs/release_1_5.rst``.
+
 Known faults of releases 1.0 to 1.3
 -----------------------------------
 

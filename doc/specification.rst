@@ -2048,6 +2048,355 @@ bench drives keeps the ratio of the two clocks off an exact ten, so that the
 ``reg_clk`` edges still pass through every cell phase. The level of release
 1.3 keeps its 0.994 ns and its listed faults.
 
+Spare cells for metal-only fixes
+--------------------------------
+
+Every change after release 1.0 placed new cells and so would have needed new
+base masks. Once the chip's base layers are frozen, a fix may change only the
+metal and via layers and must use cells that are already placed. Release 1.5
+adds spare cells to both levels of release 1.4 for such fixes. The function,
+RTL, testbench, ports and abstract are those of release 1.4 in both grades.
+
+One stage, ``flow/spare_cells.tcl``, adds the spares, driven by a setting for
+the base database and the grade. The level ``lerici_sch_spare`` is made on the
+routed database of ``lerici_sch_eco3`` (configuration
+``signoff/lerici_sch_spare.toml``, folder ``build/spare``) and the level
+``lerici_sch_1ghz_spare`` on the routed database of ``lerici_sch_1ghz_eco3``
+(configuration ``signoff/lerici_sch_1ghz_spare.toml``, folder
+``build/1ghz_spare``). Each keeps the locked limits of its base and takes its
+base's design file, synthesized netlist, modes, crossings and goals. Releases
+1.0 to 1.4 keep their sources and configurations.
+
+Islands
+~~~~~~~
+
+The spares are placed in islands. An island is a group of spare cells with one
+tie-high and one tie-low cell, and every island holds every kind in the table.
+The kinds follow from what a metal-only fix does, which is to change a
+next-state or enable term, add or re-time a register, or drive or delay a net.
+All are LVT cells (suffix ``_ASAP7_75t_L``) at small drives, as most of the
+logic is.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 12 46
+
+   * - Cell
+     - Island
+     - South band
+     - Use in a fix
+   * - ``TIEHIx1``
+     - 1
+     - 1
+     - drives the island's tie-high net
+   * - ``TIELOx1``
+     - 1
+     - 1
+     - drives the island's tie-low net
+   * - ``INVx1``
+     - 2
+     - 4
+     - inverts a term, and completes an AND, OR or AO cell
+   * - ``BUFx2``
+     - 1
+     - 2
+     - drives a long or heavily loaded net
+   * - ``HB1xp67``
+     - 1
+     - 1
+     - delays a net for hold
+   * - ``NAND2x1``
+     - 2
+     - 2
+     - changes a next-state or enable term, and builds AND3, NAND3 and AND4
+   * - ``NOR2x1``
+     - 1
+     - 2
+     - changes a next-state or enable term, and builds OR2, AND3 and AND4
+   * - ``AOI21x1``, ``OAI21x1``, ``AOI22x1``
+     - 1 each
+     - 1 each
+     - changes a next-state or enable term
+   * - ``XOR2x1``
+     - 1
+     - 1
+     - changes a compare, parity or toggle term
+   * - ``SDFHx1``
+     - 1
+     - 2
+     - adds or re-times a register that stays on a scan chain
+   * - ``DFFASRHQNx1``
+     - 1
+     - 3
+     - adds a register with an asynchronous clear, such as a reset
+       synchronizer stage or a register cleared by a reset copy
+   * - total
+     - 15
+     - 22
+     - 13 spares and 2 tie cells, 20 and 2 in the south band
+
+AND, OR and AO cells are not kept as spares. A fix builds them from the kinds
+above as follows, and an input that the fix ties high takes the island's
+tie-high net.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Cell of a fix
+     - Built from spares
+   * - AND2
+     - NAND2 followed by INV
+   * - OR2
+     - NOR2 followed by INV
+   * - AND3 (``a & b & c``)
+     - NOR2(NAND2(a, b), INV(c))
+   * - NAND3
+     - NAND2(INV(NAND2(a, b)), c)
+   * - AND4
+     - NOR2(NAND2(a, b), NAND2(c, d))
+   * - AO21
+     - INV(AOI21)
+
+An island holds two NAND2, since an AND3, a NAND3 and an AND4 take one or two
+and the change of release 1.2 had three NAND3 side by side. A fix that needs
+more cells of one kind than an island holds takes the rest from another island
+within the reach.
+
+Two flop kinds are kept. ``SDFHx1`` is the scan flop that scan swap puts in
+place of every ``DFFHQN`` of the netlist, so a spare of that kind can take over
+or add a register on a scan chain. The reset synchronizers, the ``reg_clk``
+copy of the ``clk`` reset and ``done_fresh_q`` need an asynchronous clear, and
+the kit has no scan flop with one. Their kind, ``DFFASRHQNx1``, with an
+asynchronous clear and set, is kept as well. Every island holds at least one
+flop of each kind. The islands of the south band, below the first SRAM row at
+12.96 um, beside the register port and the reset synchronizers, hold three
+``DFFASRHQNx1`` and two ``SDFHx1``. Those registers sit against the die edge,
+where half of an island's reach lies outside the die, and the change of
+release 1.4 alone placed three flops with a clear and one scan flop at
+x = 53.6 to 55.0 um, y = 3.0 to 5.4 um in the 850 MHz level (design review,
+L4). The south-band islands also hold two more inverters, a second NOR2 and a
+second buffer. The 1.4 change built from spares takes 8 INV, 3 NAND2, 3 NOR2
+and 3 buffers, and with these the whole change finds its spares within 20 um
+of its cells (Number and places).
+
+Number and places
+~~~~~~~~~~~~~~~~~
+
+The reach of the islands is the rule that sizes their grid. No standard cell
+may lie more than 20 um, measured along x plus y, from an island that holds
+every kind. The cells counted are every placed cell but the macros, the fill
+and tap cells and the spare and tie cells themselves. The distance is taken
+from a cell's centre to the island's centre, the mean of its cells' centres,
+and an island counts only if each of its cells lies within 6 um of that
+centre, also along x plus y, so that every kind that a fix takes from it is
+near.
+
+The islands stand on a staggered grid over the standard-cell area: rows of
+grid points 19 um apart, with the points of a row 38 um apart and those of
+every other row offset by 19 um. Every point of the plane then lies within
+19 um, along x plus y, of a grid point, which leaves about 1 um for the
+island's own centre. A grid point that falls on a macro, its halo, the sensor
+keep-out or outside the rows moves to the nearest point on a row, and then by
+up to 4 um to the place with the most free row area around it, so that the
+island's cells find free sites close together. Where a cell still lies more
+than 19.5 um from every island's point, an island is added near it, at the
+place that brings the most such cells within reach. The islands so cover the
+channels beside the SRAM columns, the west band slices, the east band and the
+south band, and no spare lies in a macro halo or the sensor keep-out.
+
+The plan expected about 1% of the standard cells, roughly 900 spare and tie
+cells a level, from a square grid of 20 um. The reach as measured here, the
+macros, the sensor and the die edges need more islands. The 850 MHz level has
+81 islands (9 in the south band) with 1,278 spare and tie cells, 1.3% of the
+99,776 cells counted for the reach, and the 1 GHz level 85 islands (8 in the
+south band) with 1,331 cells, 1.3% of 102,531 (``runs/spare_cells.rst``).
+
+The stage finds the rows, macros, halos, the sensor keep-out and the existing
+cells by query. It removes the fill and places each island's cells itself, the
+widest first, in the free gaps of the rows nearest the island's point, on the
+site grid and in each row's orientation. The cells of the base are not moved.
+The legalizer is not used for the spares, because on the routed database it
+moves new cells away from the existing wires, by up to 25 um in the register
+strips, which breaks an island apart. The router then moves the few wires that
+lie over the new pins. The tie nets are routed and the fill is put back.
+
+``make spare-reach-check`` (``scripts/check_spare_reach.py``) measures on each
+database the largest x-plus-y distance from a standard cell to an island with
+every kind, against 20 um. It also checks the mix against the changes of
+releases 1.2 and 1.4. Each of their cells, at its placed location, must have
+spares of the kinds that build it within 20 um, counted once for each spare
+that the cell needs. The check also reports each change built as a whole,
+every cell taking the nearest spares that the cells before it left free, with
+the farthest spare used. That figure is reported and not bound, because a
+change of the size of release 1.2 (ten cells, 21 spares) draws on several
+islands. The check is seen to fail on a layout with islands taken out and on a
+small case whose one island lacks a kind.
+
+The 232 cells of the pass-disable register of release 1.1 (24 registers,
+their logic and the repair buffers) are a change of the size that spares are
+not for. Such a change needs new cells, and so new base masks.
+
+Connections and names
+~~~~~~~~~~~~~~~~~~~~~
+
+Every spare input is tied to one of its island's tie nets, at the level that
+holds the output constant, so no input floats.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 45
+
+   * - Pins of a spare
+     - Connection
+   * - every logic input
+     - tie-low net
+   * - data, scan enable, scan input and clock of a flop (``D``, ``SE``,
+       ``SI``, ``CLK``)
+     - tie-low net
+   * - asynchronous clear and set of ``DFFASRHQNx1`` (``RESETN``, ``SETN``)
+     - tie-high net, inactive
+   * - every output
+     - unconnected
+
+A spare flop with its clock pin tied low is a sink of neither clock tree, so
+insertion and skew do not change. Spares are on no scan chain.
+
+Spare cells are named ``spare_i<NN>_<kind>_<k>``, for example
+``spare_i07_nand2_0`` and ``spare_i07_dffasrhqn_2``, and the tie cells
+``spare_i<NN>_tiehi_0`` and ``spare_i<NN>_tielo_0``. The islands are numbered
+``i00``, ``i01`` and so on, and the tie nets of an island are
+``spare_i<NN>_one`` and ``spare_i<NN>_zero``. Scripts, reports and the
+hand-off list find the spares by the prefix. Every spare and tie cell is
+``dont_touch``, so that timing repair neither resizes nor removes it.
+
+Sign-off of the spare levels
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ``[frozen]`` table of each 1.5 level starts from its base and keeps ports,
+pins, pin order, outline, placement (no cell of the base moved, removed or
+resized) and the clock tree. Its goals bound ``cells_added`` to the number of
+spare and tie cells that the stage plans on that base (1,278 and 1,331), and
+``nets_rerouted`` to 400, the tie nets (162 and 170) and the nets that the
+router moves aside for the new pins. The fill that the stage takes out and
+puts back is not counted by these figures.
+
+Sign-off counts a flop whose clock pin is tied as a clock-tree sink, so every
+spare flop would show as an added sink. ``clock_tree`` is therefore kept with
+``except = ["spare_*"]`` and that reason in both configurations. The
+project's clock script (``make check-clock-tree``) measures only clocked
+registers, and its insertion and skew on each 1.5 database are compared with
+those of the base (design review, L2).
+
+The scan shift check (``make scan-shift``) counts the chain flops of the
+netlist without the ``spare_`` cells. Counted with them, each spare scan flop
+would be a flop missing from the chains, and the check would fail on both 1.5
+levels (design review, L1). Levels 1.0 to 1.4 have no spare cells, so their
+counts do not change, and the check still fails on a broken chain. After a
+metal-only fix the count stays right, because a spare that takes over a
+register takes its name and the cell that it replaces takes the spare's name
+(Metal-only fixes).
+
+Timing, power, IR drop and utilization move only by the tie cells, the new
+wires and the router's detours. Each figure that moves by more than 5 ps or
+1% against the base has its cause in the run record.
+
+Metal-only fixes
+~~~~~~~~~~~~~~~~
+
+A metal-only fix changes only the signal wiring, on M2 to M7 and the vias V1
+to V6 between M1 and M7. It keeps every cell in its kind, place and
+orientation, the fill, the taps, M1 with the cells' internals and the rails,
+the supply grid (the M1 and M2 rails, the M5 to M9 straps and their vias), the
+pins and the outline. No cell is added, moved, removed or resized. Signals are
+routed from M2 up, and the routed databases hold no M1 signal wire, only the
+V1 vias onto the cells' M1 pins. The bottom enclosure of a V1 via is drawn on
+M1, so a fix changes M1 by those enclosures on the pins that it connects or
+frees, and by nothing else.
+
+The metal-only ECO stage, ``flow/metal_eco.tcl``, starts from a patched RTL,
+as the functional ECOs do. It maps each cone that the patch changes onto the
+nearest free spares of its kinds, with the compositions above. The cells that
+the cones replace are disconnected, and their inputs are tied to the tie nets
+of the nearest island. A spare flop's clock pin is disconnected from its tie
+and connected by metal to the nearest leaf net of its clock.
+
+Where the replaced register is on a scan chain, the stage moves its chain
+connections to the spare by metal. The spare takes the scan input from the
+previous flop of the chain and the chain's scan enable net, and its output
+drives the scan input of the next flop. In release 1.4, for example,
+``finish_q`` follows ``ack_q`` on chain 8 of ``reg_clk``. A new register joins
+the chain of its neighbour in the same way. Equivalence compares with scan
+enable low and sign-off traces no chain, so a chain left cut would pass both.
+Every fix and every rehearsal therefore runs the scan shift check (design
+review, L3).
+
+A spare that takes over a register of the RTL takes that register's name, and
+the cell that it replaces takes the spare's former name. Register names then
+keep matching the RTL for equivalence, and the cells named ``spare_`` whose
+outputs are unconnected are the free spares.
+
+The stage routes only the changed nets and holds every other wire. It then
+runs the fill step, which leaves the fill cells unchanged, and writes the GDS.
+
+Rehearsal
+~~~~~~~~~
+
+The stage is rehearsed on each 1.5 database by rebuilding from spares the
+function of the 16 cells that the change of release 1.4 added. The 16
+original cells stay in place, unused, with their inputs tied. The rehearsed
+netlist keeps the 1.4 function.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 37 37
+
+   * - Function of release 1.4
+     - Cells of release 1.4
+     - Spares that rebuild it
+   * - ``reg_clk`` copy of the ``clk`` reset
+     - buffer of ``rst_n``, ``TIEHIx1``, two ``DFFASRHQNx1`` stages, two
+       inverters
+     - ``BUFx2``, the island's tie-high net, two ``DFFASRHQNx1``, two
+       ``INVx1``
+   * - ``done_fresh_q``
+     - ``DFFASRHQNx1``, inverter, OR2
+     - ``DFFASRHQNx1``, ``INVx1``, and a NOR2 and an INV for the OR2
+   * - ``finish_q``
+     - ``SDFHx1``, AND4, inverter
+     - ``SDFHx1``, two NAND2 and a NOR2 for the AND4, ``INVx1``
+   * - next state of the request level
+     - AND3, AO21
+     - a NAND2, an INV and a NOR2 for the AND3, an AOI21 and an INV for the
+       AO21
+   * - hold on the copy's output
+     - two buffers
+     - two buffers or hold delay cells
+
+The configurations ``signoff/lerici_sch_spare_rehearsal.toml`` and
+``signoff/lerici_sch_1ghz_spare_rehearsal.toml`` prove the rehearsed netlist
+against the resynthesized RTL of release 1.4. Their ``[frozen]`` tables keep
+``base_layers`` (the same cells in the same places, the fill too), ports,
+pins, pin order and outline against the 1.5 database, with no ``except``.
+Wiring a clock pin changes none of these, and a pattern under ``except`` that
+matches nothing fails (design review, L6).
+
+Sign-off's ``cells_moved`` counts by instance name, so each renamed register
+shows there as moved. That no cell moved, was
+removed or was resized is read from ``base_layers``, which compares cell kind
+and place, and the run record explains the ``cells_moved`` figure.
+
+Each rehearsal has one whole sign-off run, recorded in ``runs/``. The two
+runs are made one after the other in a development run, not in the release
+run (design review, L5). The record gives the nets rerouted, the distance
+from each rebuilt function to its spares, the slack of the paths through the
+spares, the copy's assertion to ``finish_q`` within one ``clk`` period by
+``make reset-assertion-check``, the insertion and skew of ``reg_clk``, and
+the scan shift check through every chain. A rehearsal is not
+a delivered level and is not part of ``make signoff``. The mix was checked
+against the change of release 1.4, so the rehearsal shows the stage and the
+reach, not that the mix suits every fix.
+
 Trial synthesis and staging depth
 ---------------------------------
 
