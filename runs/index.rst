@@ -37,6 +37,8 @@ release_1_3            four levels      +65.1 ps    0      +14.7 ps    --       
 eco3 (record)          ECO sign-off     +59.0 ps    0      +14.8 ps    --                     0 / 0 (note 2)  12,644 um2 cells, 56.6%
 eco3 (record, 1 GHz)   ECO sign-off     +65.1 ps    0      +14.7 ps    --                     0 / 0 (note 2)  12,717 um2 cells, 56.8%
 release_1_4            six levels       +59.0 ps    0      +14.8 ps    --                     0 / 0 (note 2)  12,644 um2 cells, 56.6%
+spare_cells (record)   spare sign-off   +58.9 ps    0      +14.8 ps    --                     0 / 0 (note 2)  12,808 um2 cells, 57.1%
+spare_cells (1 GHz)    spare sign-off   +65.1 ps    0      +14.7 ps    --                     0 / 0 (note 2)  12,887 um2 cells, 57.4%
 =====================  ===============  ==========  =====  ==========  =====================  ==============  ===================
 
 Note 1: the first route's slack was reported without parasitics and is not a
@@ -48,6 +50,9 @@ row gives the grade's figures of that release run. The two eco3 rows are the
 record runs of the 1.4 levels, at 850 MHz and at 1 GHz (``eco3.rst``), and
 the release_1_4 row gives the 850 MHz level of that release run; its grade
 level gives the figures of the second eco3 row.
+
+The two spare_cells rows are the record runs of the 1.5 levels with their
+spare islands (``spare_cells.rst``).
 
 Note 2: the router's checker and the kit's DRC deck. "Edges full" counts gcell
 edges above their derated capacity that still had free tracks.
