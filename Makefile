@@ -122,6 +122,7 @@ $(RESULTS_DIR)/%.odb: $(RESULTS_DIR)/%.stamp
 -include $(FLOW_DIR)/backend.mk
 -include $(FLOW_DIR)/functional_eco.mk
 -include $(FLOW_DIR)/spare_cells.mk
+-include $(FLOW_DIR)/metal_eco.mk
 
 # a script of one's own in the flow's setting, for a look at a stage
 run-script:
