@@ -1397,5 +1397,143 @@ is part of how the release run is made.
 Findings of the independent read of release 1.5
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The findings of an independent read of the sections that specify release 1.5
-follow.
+Rows M1 to M12 are the findings of an independent read of the specification's
+Spare cells for metal-only fixes and the integration notes' Metal-only fixes
+and Changes to release 1.5, made with the requirements alone. The read ran no
+flow or check. It found the island totals, the compositions, the grid's reach
+of 19 um, the rehearsal table and the tie levels of the spares sound.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - M1
+     - The mix is checked one cell at a time. The 1.4 change built from
+       spares takes 8 INV, 3 NAND2, 3 NOR2 and 3 buffers, more than one or
+       two islands hold, so the rehearsal would reach spares 30 um or more
+       away while the check passes.
+     - high
+     - The south-band islands hold two more INV, a second NOR2 and a second
+       buffer. The reach check also reports each change built as a whole,
+       every cell taking the nearest spares left free: the 1.4 change
+       reaches 19.14 um (9.42 um in the grade). The 1.2 change as a whole
+       reaches 23.65 um (21.95 um); that figure is reported and not bound,
+       since a change of ten cells and 21 spares is near the size that
+       spares are not for.
+     - * ``make spare-reach-check`` on both 1.5 databases
+       * the rehearsals' distances (``runs/spare_rehearsal.rst``)
+       * not covered: a bound on a whole change
+   * - M2
+     - The rule that a fix keeps M1 clashes with signal pins on M1, and no
+       check compares the layers that a fix must keep. The LEF equality is
+       stated but not tested.
+     - high
+     - Signals are routed from M2 up, and the routed databases hold no M1
+       signal wire, only V1 vias onto the cells' pins; the specification
+       now says that a fix changes M1 by those vias' enclosures alone.
+       ``make spare-abstract-check`` compares each 1.5 LEF with its base's.
+       The kept cells and fill are sign-off's ``base_layers``.
+     - * ``make spare-abstract-check``, in the hand-off of the release run
+       * not covered: a comparison of the GDS layers below M2 and above M7
+         between a rehearsal and its 1.5 database
+   * - M3
+     - "The nearest leaf net of its clock" can pick a leaf of another clock
+       gate, and the clock script's comparison has no pass rule.
+     - high
+     - The stage walks from the replaced register's clock net up through
+       the tree's buffers to the first cell that is not one, a clock gate
+       or the root, and takes the nearest leaf below it, so a spare flop
+       stays behind the same gate. The clock script fails above 350 ps of
+       insertion or 80 ps of skew, and both clocks are recorded.
+     - * ``make check-clock-tree`` on each rehearsal database
+   * - M4
+     - The rehearsal's input was not defined, and a run that rebuilt
+       nothing would pass equivalence, the bench and ``base_layers``.
+     - high
+     - The rehearsal's edits are the 1.4 change as its patched RTL gives it
+       (the edits that the 1.4 ECO's generator wrote) and its two hold
+       buffers, checked pin by pin against the 1.5 netlist. The stage
+       disconnects every output of a cell that it replaces, ties its inputs
+       and reports each function with its spares. The record gives the 21
+       spares used and the 37 nets rerouted.
+     - * the stage's report in each rehearsal
+       * ``make spare-rehearsal-fails``: a pin on another net fails the
+         generator
+       * not covered: a bound on the number of cells that a run rebuilds,
+         so empty edits would pass
+   * - M5
+     - After a fix the cell that a spare replaced carries the spare's name,
+       so the spare list shows it under that spare's island at its own
+       place, and the reach check counts it into that island.
+     - medium
+     - Kept: the swap leaves the netlist with the start's names, so
+       sign-off counts no cell as added, and the cell is a free cell with
+       its inputs tied. The list gives each cell's kind and place, which is
+       what a fix reads. On the rehearsal database three islands fail the
+       reach check's 6 um rule because of such cells.
+     - * not covered: the reach check of a fixed database
+   * - M6
+     - The stage has no step that repairs timing or inserts hold cells.
+     - medium
+     - Kept: a fix lists its delay cells in its edits, as the rehearsal
+       does for the two hold buffers, and the stage takes ``HB1xp67`` or
+       ``BUFx2`` spares for them. The slack through the spares is reported.
+     - * ``make spare-rehearsal-slack``
+       * not covered: a fix whose timing needs new delay cells
+   * - M7
+     - Fill taken out and put back, ``cells_added`` against an unclear
+       planned number, and no bound on ``nets_rerouted``.
+     - medium
+     - Sign-off does not count fill in its placement and cell figures. The
+       goals are the stage's exact numbers, 1,278 and 1,331 cells, and 400
+       nets for 162 and 170 tie nets and the router's moves (353 and 366
+       measured).
+     - * ``frozen`` and ``goals`` in the record runs of both 1.5 levels
+   * - M8
+     - Scan stitching at a chain's end, at a lockup latch and across clocks
+       is undefined.
+     - medium
+     - The chains of this block have no lockup latch. A replaced register's
+       own scan connections move to the spare, whatever they are. A new
+       register joins the chain of a neighbour on its own clock.
+     - * ``make scan-shift`` on each rehearsal database
+       * not covered: a replaced register at a chain's end
+   * - M9
+     - A synchronizer rebuilt from spares can take its two stages from
+       islands far apart.
+     - medium
+     - Not a rule of the stage. In both rehearsals the two stages of the
+       copy come from one island (i02 at 850 MHz), 5.4 and 6.2 um from the
+       originals, and sign-off's crossing check runs on the rehearsed
+       netlist.
+     - * ``crossings`` in each rehearsal run
+       * not covered: a rule that keeps the stages in one island
+   * - M10
+     - Tie-net fan-out grows with each fix, and the tie levels of replaced
+       cells are not given.
+     - low
+     - A replaced cell is tied off by the same rule as a spare, its
+       asynchronous clear and set high. The tie-low net of an island drives
+       up to 40 inputs; sign-off's electrical check passes on both levels
+       and rehearsals.
+     - * ``electrical`` in each run
+   * - M11
+     - The tolerances of the island construction do not add up, and a
+       failed reach check has no defined action.
+     - low
+     - The reach check on the placed islands is the pass criterion, and a
+       failing check means new grid settings. The 6 um spread is measured
+       along x plus y, and the counted cells exclude macros, fill, taps and
+       the spare and tie cells.
+     - * ``make spare-reach-check``
+   * - M12
+     - Figures were given twice and the counted cells were not defined.
+     - low
+     - The integration notes refer to the specification for the counts,
+       and the specification names the counted cells.
+     - * the documents

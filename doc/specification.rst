@@ -2315,29 +2315,46 @@ M1, so a fix changes M1 by those enclosures on the pins that it connects or
 frees, and by nothing else.
 
 The metal-only ECO stage, ``flow/metal_eco.tcl``, starts from a patched RTL,
-as the functional ECOs do. It maps each cone that the patch changes onto the
-nearest free spares of its kinds, with the compositions above. The cells that
-the cones replace are disconnected, and their inputs are tied to the tie nets
-of the nearest island. A spare flop's clock pin is disconnected from its tie
-and connected by metal to the nearest leaf net of its clock.
+as the functional ECOs do: it reads the edits that their generator writes from
+the patched RTL's resynthesis. It maps each cell of the edits onto the nearest
+free spares of its kinds, with the compositions above. A cell of the edits
+that the database already holds is replaced: its outputs are disconnected and
+its inputs are tied to the tie nets of the nearest island, by the rule of a
+spare (asynchronous clear and set high). A tie cell of the edits gives each of
+its loads the tie net of the load's nearest island.
+
+A spare flop's clock pin is disconnected from its tie and connected by metal
+to the nearest leaf net of its clock. The leaf is searched below the same
+clock gate or clock root as the register that the RTL gives the spare: the
+stage follows the register's clock net up through the tree's buffers to the
+first cell that is not one, and takes the leaf below it whose buffer is
+nearest the spare.
 
 Where the replaced register is on a scan chain, the stage moves its chain
 connections to the spare by metal. The spare takes the scan input from the
 previous flop of the chain and the chain's scan enable net, and its output
 drives the scan input of the next flop. In release 1.4, for example,
 ``finish_q`` follows ``ack_q`` on chain 8 of ``reg_clk``. A new register joins
-the chain of its neighbour in the same way. Equivalence compares with scan
-enable low and sign-off traces no chain, so a chain left cut would pass both.
-Every fix and every rehearsal therefore runs the scan shift check (design
-review, L3).
+the chain of a neighbour on its own clock in the same way. The chains of this
+block have no lockup latch. Equivalence compares with scan enable low and
+sign-off traces no chain, so a chain left cut would pass both. Every fix and
+every rehearsal therefore runs the scan shift check (design review, L3).
 
-A spare that takes over a register of the RTL takes that register's name, and
-the cell that it replaces takes the spare's former name. Register names then
-keep matching the RTL for equivalence, and the cells named ``spare_`` whose
-outputs are unconnected are the free spares.
+The spare that drives a function's output and the cell that it replaces swap
+names. A spare that takes over a register of the RTL so takes that register's
+name, the replaced cell takes the spare's former ``spare_`` name, and the
+netlist keeps the start's names, so that equivalence matches the registers and
+sign-off counts no cell as added. The other spares of a composition keep their
+``spare_`` names, and their connected outputs mark them as used. After a fix a
+replaced cell carries the name of the spare that took its place, though it
+stands at its own place; the spare list gives every cell's kind and place.
 
-The stage routes only the changed nets and holds every other wire. It then
-runs the fill step, which leaves the fill cells unchanged, and writes the GDS.
+The stage routes only the changed nets: their wires are removed, and an
+incremental global route and the detailed router connect them, with every
+other wire held. The fill is not touched. The stage fails if a cell's kind,
+place or orientation differs from the start, if a net outside the change has
+other wiring, or if a kind has no free spare left. It then writes the final
+views, and the GDS is merged as for every level.
 
 Rehearsal
 ~~~~~~~~~
@@ -2371,7 +2388,7 @@ netlist keeps the 1.4 function.
        AO21
    * - hold on the copy's output
      - two buffers
-     - two buffers or hold delay cells
+     - two ``BUFx2``
 
 The configurations ``signoff/lerici_sch_spare_rehearsal.toml`` and
 ``signoff/lerici_sch_1ghz_spare_rehearsal.toml`` prove the rehearsed netlist
