@@ -1507,10 +1507,10 @@ of 19 um, the rehearsal table and the tie levels of the spares sound.
      - A synchronizer rebuilt from spares can take its two stages from
        islands far apart.
      - medium
-     - Not a rule of the stage. In both rehearsals the two stages of the
-       copy come from one island (i02 at 850 MHz), 5.4 and 6.2 um from the
-       originals, and sign-off's crossing check runs on the rehearsed
-       netlist.
+     - Not a rule of the stage. At 850 MHz the two stages of the copy come
+       from one island (i02), 0.27 um apart; in the grade they come from
+       i01 and i03, 8.4 um apart along x plus y, 7.9 and 8.1 um from the
+       originals. Sign-off's crossing check runs on the rehearsed netlist.
      - * ``crossings`` in each rehearsal run
        * not covered: a rule that keeps the stages in one island
    * - M10

@@ -93,6 +93,31 @@ lerici_sch_1ghz_spare,setup_slack_ns,0.065069
 lerici_sch_1ghz_spare,synth_cells,92897
 lerici_sch_1ghz_spare,timed_endpoints,45940
 lerici_sch_1ghz_spare,wire_length_um,807906
+lerici_sch_1ghz_spare_rehearsal,bench_class_share_error_pct,0
+lerici_sch_1ghz_spare_rehearsal,bench_cycles,52766
+lerici_sch_1ghz_spare_rehearsal,bench_empty_list_latency_cycles,9
+lerici_sch_1ghz_spare_rehearsal,bench_empty_list_latency_disabled_cycles,9
+lerici_sch_1ghz_spare_rehearsal,bench_empty_list_latency_shared_input_cycles,11
+lerici_sch_1ghz_spare_rehearsal,bench_output_grant_pct_disabled_min,85.06
+lerici_sch_1ghz_spare_rehearsal,bench_output_grant_pct_min,89.94
+lerici_sch_1ghz_spare_rehearsal,bench_reg_ack_in_clk_reset,0
+lerici_sch_1ghz_spare_rehearsal,bench_reg_reset_lost_writes,0
+lerici_sch_1ghz_spare_rehearsal,bench_small_lists_empty_grants,22
+lerici_sch_1ghz_spare_rehearsal,bench_stale_entry_idle_cells,0
+lerici_sch_1ghz_spare_rehearsal,bench_stale_entry_idle_cells_disabled,12
+lerici_sch_1ghz_spare_rehearsal,cell_area_um2,12886.7
+lerici_sch_1ghz_spare_rehearsal,core_area_um2,31136.3
+lerici_sch_1ghz_spare_rehearsal,die_area_um2,31914.6
+lerici_sch_1ghz_spare_rehearsal,excepted_endpoints,220
+lerici_sch_1ghz_spare_rehearsal,exceptions,14
+lerici_sch_1ghz_spare_rehearsal,hold_slack_ns,0.014727
+lerici_sch_1ghz_spare_rehearsal,max_delays_ns,1
+lerici_sch_1ghz_spare_rehearsal,period_ns,1
+lerici_sch_1ghz_spare_rehearsal,power_mw,77.4426
+lerici_sch_1ghz_spare_rehearsal,setup_slack_ns,0.065069
+lerici_sch_1ghz_spare_rehearsal,synth_cells,92897
+lerici_sch_1ghz_spare_rehearsal,timed_endpoints,45940
+lerici_sch_1ghz_spare_rehearsal,wire_length_um,808097
 lerici_sch_eco1,bench_class_share_error_pct,0
 lerici_sch_eco1,bench_cycles,51170
 lerici_sch_eco1,bench_empty_list_latency_cycles,9
@@ -190,3 +215,28 @@ lerici_sch_spare,setup_slack_ns,0.058886
 lerici_sch_spare,synth_cells,90622
 lerici_sch_spare,timed_endpoints,45940
 lerici_sch_spare,wire_length_um,806428
+lerici_sch_spare_rehearsal,bench_class_share_error_pct,0
+lerici_sch_spare_rehearsal,bench_cycles,52375
+lerici_sch_spare_rehearsal,bench_empty_list_latency_cycles,9
+lerici_sch_spare_rehearsal,bench_empty_list_latency_disabled_cycles,9
+lerici_sch_spare_rehearsal,bench_empty_list_latency_shared_input_cycles,11
+lerici_sch_spare_rehearsal,bench_output_grant_pct_disabled_min,83.85
+lerici_sch_spare_rehearsal,bench_output_grant_pct_min,90.16
+lerici_sch_spare_rehearsal,bench_reg_ack_in_clk_reset,0
+lerici_sch_spare_rehearsal,bench_reg_reset_lost_writes,0
+lerici_sch_spare_rehearsal,bench_small_lists_empty_grants,22
+lerici_sch_spare_rehearsal,bench_stale_entry_idle_cells,0
+lerici_sch_spare_rehearsal,bench_stale_entry_idle_cells_disabled,12
+lerici_sch_spare_rehearsal,cell_area_um2,12807.8
+lerici_sch_spare_rehearsal,core_area_um2,31136.3
+lerici_sch_spare_rehearsal,die_area_um2,31914.6
+lerici_sch_spare_rehearsal,excepted_endpoints,220
+lerici_sch_spare_rehearsal,exceptions,14
+lerici_sch_spare_rehearsal,hold_slack_ns,0.014775
+lerici_sch_spare_rehearsal,max_delays_ns,1.176
+lerici_sch_spare_rehearsal,period_ns,1.176
+lerici_sch_spare_rehearsal,power_mw,66.4279
+lerici_sch_spare_rehearsal,setup_slack_ns,0.058886
+lerici_sch_spare_rehearsal,synth_cells,90622
+lerici_sch_spare_rehearsal,timed_endpoints,45940
+lerici_sch_spare_rehearsal,wire_length_um,806578
