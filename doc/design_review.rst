@@ -1439,8 +1439,12 @@ of 19 um, the rehearsal table and the tie levels of the spares sound.
        ``make spare-abstract-check`` compares each 1.5 LEF with its base's.
        The kept cells and fill are sign-off's ``base_layers``.
      - * ``make spare-abstract-check``, in the hand-off of the release run
-       * not covered: a comparison of the GDS layers below M2 and above M7
-         between a rehearsal and its 1.5 database
+       * ``make spare-rehearsal-layers`` (``scripts/check_metal_only.py``):
+         every GDS layer of a rehearsal against its 1.5 database, with only
+         the signal wiring of M2 to M7 and V1 to V6 free, M1 only inside
+         the V1 enclosures, and the supply wiring of both DEFs equal; seen
+         to fail on an added gate and M9 box, a moved M1 rail, a moved M5
+         strap and a missing GDS (``make spare-rehearsal-layers-fails``)
    * - M3
      - "The nearest leaf net of its clock" can pick a leaf of another clock
        gate, and the clock script's comparison has no pass rule.

@@ -82,7 +82,8 @@ REHEARSAL_CHECK_VARS = FINAL_DIR=$(REHEARSAL_FINAL) SIGNOFF_OUT=build/signoff/$(
     CLOCK_TREE_SHOW="--clock clk reg_clk --show '*u_clk_reset_copy*' '*done_fresh_q*' '*finish_q*'"
 spare-rehearsal-checks: $(REHEARSAL_DIR)/finish.odb
 	$(MAKE) -k $(REHEARSAL_CHECK_VARS) -o $(REHEARSAL_FINAL)/$(DESIGN_NAME).v \
-	    scan-shift reset-assertion-check check-clock-tree spare-rehearsal-slack spare-rehearsal-fails
+	    scan-shift reset-assertion-check check-clock-tree spare-rehearsal-slack spare-rehearsal-fails \
+	    spare-rehearsal-layers spare-rehearsal-layers-fails
 
 # worst slack of the paths through each spare taken, at SS and FF in both modes, each corner
 # and mode in a session of its own on the stage's extraction
@@ -97,4 +98,41 @@ spare-rehearsal-slack: $(REHEARSAL_DIR)/finish.odb
 	    || { tail -20 $(REHEARSAL_DIR)/spare_slack_$(run).log; exit 1; }; )
 	@cat $(foreach run,$(REHEARSAL_SLACK_RUNS),$(REHEARSAL_DIR)/spare_slack_$(run).txt)
 
-.PHONY: spare-rehearsal spare-rehearsal-fails spare-rehearsal-checks spare-rehearsal-slack
+
+# drawn layers of the rehearsal against its 1.5 database: only the signal wiring on M2 to M7
+# and V1 to V6 may differ, M1 only by the bottom enclosures of V1 vias, and the supply nets'
+# special wiring of the two DEFs must be equal
+CHECK_METAL_ONLY = $(PYTHON_EXE) $(SCRIPTS_DIR)/check_metal_only.py --lyt $(KLAYOUT_TECH) --lef $(LEF_FILES)
+REHEARSAL_LAYERS_ARGS = --before $(SPARE_GDS) --before-def $(SPARE_DEF)
+spare-rehearsal-layers: $(REHEARSAL_GDS) $(SPARE_GDS)
+	$(CHECK_METAL_ONLY) $(REHEARSAL_LAYERS_ARGS) --after $(REHEARSAL_GDS) --after-def $(REHEARSAL_DEF) \
+	    > $(REHEARSAL_DIR)/layers.txt 2>&1 || { cat $(REHEARSAL_DIR)/layers.txt; exit 1; }
+	@cat $(REHEARSAL_DIR)/layers.txt
+
+# the check seen to fail on copies of the rehearsal GDS with a box added on the gate layer
+# and on M9, and with an M1 rail moved by 0.1 um, and on a copy of the rehearsal DEF with
+# one M5 strap moved by 0.144 um
+# The box lies between the M8 and M9 straps, so that it is new on both layers.
+REHEARSAL_LAYERS_BAD = $(REHEARSAL_DIR)/bad/layers
+REHEARSAL_GDS_EDIT = $(PYTHON_EXE) -c 'import sys, klayout.db as db; layout = db.Layout(); layout.read(sys.argv[1]); \
+    top = layout.top_cell(); exec(sys.argv[3]); layout.write(sys.argv[2])'
+define metal_only_case
+	! $(CHECK_METAL_ONLY) $(REHEARSAL_LAYERS_ARGS) --after $(2) --after-def $(3) > $(REHEARSAL_LAYERS_BAD)/$(1).txt 2>&1
+	grep -E '$(4)' $(REHEARSAL_LAYERS_BAD)/$(1).txt
+endef
+spare-rehearsal-layers-fails: $(REHEARSAL_GDS) $(SPARE_GDS)
+	@mkdir -p $(REHEARSAL_LAYERS_BAD)
+	$(REHEARSAL_GDS_EDIT) $(REHEARSAL_GDS) $(REHEARSAL_LAYERS_BAD)/added.gds \
+	    'for layer in ((7, 0), (90, 0)): top.shapes(layout.layer(*layer)).insert(db.DBox(24, 24, 24.2, 24.2))'
+	$(call metal_only_case,added,$(REHEARSAL_LAYERS_BAD)/added.gds,$(REHEARSAL_DEF),^metal-only: FAIL$(comma) Gate differs; M9 differs$$)
+	$(REHEARSAL_GDS_EDIT) $(REHEARSAL_GDS) $(REHEARSAL_LAYERS_BAD)/moved_rail.gds \
+	    'rails = top.shapes(layout.layer(19, 0)); rails.transform(next(iter(rails.each())), db.DTrans(0, 0.1))'
+	$(call metal_only_case,moved_rail,$(REHEARSAL_LAYERS_BAD)/moved_rail.gds,$(REHEARSAL_DEF),^metal-only: FAIL$(comma) M1 differs outside the V1 enclosures$$)
+	awk '/^SPECIALNETS/ {inside = 1} inside && !moved && $$1 == "NEW" && $$2 == "M5" && $$6 == "STRIPE" \
+	    {$$8 += 144; $$12 += 144; moved = 1} {print}' $(REHEARSAL_DEF) > $(REHEARSAL_LAYERS_BAD)/moved_strap.def
+	! cmp -s $(REHEARSAL_DEF) $(REHEARSAL_LAYERS_BAD)/moved_strap.def
+	$(call metal_only_case,moved_strap,$(REHEARSAL_GDS),$(REHEARSAL_LAYERS_BAD)/moved_strap.def,^metal-only: FAIL$(comma) supply wiring of VDD differs$$)
+	$(call metal_only_case,absent,$(REHEARSAL_LAYERS_BAD)/absent.gds,$(REHEARSAL_DEF),^metal-only: FAIL$(comma) no GDS )
+
+.PHONY: spare-rehearsal spare-rehearsal-fails spare-rehearsal-checks spare-rehearsal-slack spare-rehearsal-layers \
+    spare-rehearsal-layers-fails
