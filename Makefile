@@ -189,12 +189,13 @@ ci-eco:
 	signoff run signoff/$(DESIGN_NAME)_eco1.toml --only lock,design,bench --out build/signoff_ci_eco1
 	signoff run signoff/$(DESIGN_NAME)_eco2.toml --only lock,design,bench --out build/signoff_ci_eco2
 
-# the 1.4 levels' lock, design and bench on their patched copies, and the lock of the 1.5 levels
+# the 1.4 levels' lock, design and bench on their patched copies, and the lock and design of the
+# 1.5 levels (a run of the lock alone judges nothing in a checkout without the locked files)
 ci-eco3:
 	signoff run signoff/$(DESIGN_NAME)_eco3.toml --only lock,design,bench --out build/signoff_ci_eco3
 	signoff run signoff/$(DESIGN_NAME)_1ghz_eco3.toml --only lock,design,bench --out build/signoff_ci_1ghz_eco3
-	signoff run signoff/$(DESIGN_NAME)_spare.toml --only lock --out build/signoff_ci_spare
-	signoff run signoff/$(DESIGN_NAME)_1ghz_spare.toml --only lock --out build/signoff_ci_1ghz_spare
+	signoff run signoff/$(DESIGN_NAME)_spare.toml --only lock,design --out build/signoff_ci_spare
+	signoff run signoff/$(DESIGN_NAME)_1ghz_spare.toml --only lock,design --out build/signoff_ci_1ghz_spare
 	$(MAKE) model-handshake
 
 ci-layout:
