@@ -7,7 +7,7 @@ hold the paths, causes and fixes.
 
 ``releases.rst`` describes each release, what it closed, its release run
 against its base and the items still open. The release runs themselves are
-the rows ``release_1_0`` to ``release_1_4`` below.
+the rows ``release_1_0`` to ``release_1_5`` below.
 
 =====================  ===============  ==========  =====  ==========  =====================  ==============  ===================
 Record                 Stage reached    WNS         TNS    Hold (FF)   Overflow               DRC markers     Area
@@ -39,6 +39,8 @@ eco3 (record, 1 GHz)   ECO sign-off     +65.1 ps    0      +14.7 ps    --       
 release_1_4            six levels       +59.0 ps    0      +14.8 ps    --                     0 / 0 (note 2)  12,644 um2 cells, 56.6%
 spare_cells (record)   spare sign-off   +58.9 ps    0      +14.8 ps    --                     0 / 0 (note 2)  12,808 um2 cells, 57.1%
 spare_cells (1 GHz)    spare sign-off   +65.1 ps    0      +14.7 ps    --                     0 / 0 (note 2)  12,887 um2 cells, 57.4%
+spare_rehearsal        rehearsal s/o    +58.9 ps    0      +14.8 ps    --                     0 (router)      12,808 um2 cells, 57.1%
+release_1_5            eight levels     +58.9 ps    0      +14.8 ps    --                     0 / 0 (note 2)  12,808 um2 cells, 57.1%
 =====================  ===============  ==========  =====  ==========  =====================  ==============  ===================
 
 Note 1: the first route's slack was reported without parasitics and is not a
@@ -52,7 +54,9 @@ the release_1_4 row gives the 850 MHz level of that release run; its grade
 level gives the figures of the second eco3 row.
 
 The two spare_cells rows are the record runs of the 1.5 levels with their
-spare islands (``spare_cells.rst``).
+spare islands (``spare_cells.rst``). The spare_rehearsal row is the 850 MHz
+record run of the metal-only rehearsal (``spare_rehearsal.rst``), and the
+release_1_5 row gives the 850 MHz spare level of that release run.
 
 Note 2: the router's checker and the kit's DRC deck. "Edges full" counts gcell
 edges above their derated capacity that still had free tracks.

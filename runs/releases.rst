@@ -295,6 +295,17 @@ ratio to its ``reg_clk`` off a whole number (10.06 ns), and its workload run
 is 2.5% longer than that of 1.3, so power is 0.9 mW below the 1.3 grade's,
 which was measured with ``clk`` at 0.994 ns.
 
+Release 1.5
+-----------
+
+Release 1.5 is commit 4c2137f, the delivered pair: the 1.4 levels of both
+grades with islands of spare cells for metal-only fixes, ``lerici_sch_spare``
+and ``lerici_sch_1ghz_spare``, with the same RTL, bench, ports, pins and
+abstract (``spare_cells.rst``). Its release run signed off all eight levels
+with ``--release`` on 1.2 to 1.5 (``release_1_5.rst``), and a rehearsal
+rebuilt the 1.4 change from spares in metal alone on each database
+(``spare_rehearsal.rst``).
+
 RTL freeze
 ----------
 
