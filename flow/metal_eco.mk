@@ -43,7 +43,9 @@ $(REHEARSAL_GDS): $(REHEARSAL_DIR)/gds.stamp
 	    --gds $(GDS_FILES) --allow-empty '$(GDS_ALLOW_EMPTY)' --top $(DESIGN_NAME) --output $@ \
 	    > $(REHEARSAL_DIR)/gds.log 2>&1 || { tail -5 $(REHEARSAL_DIR)/gds.log; exit 1; }
 
-spare-rehearsal: $(REHEARSAL_GDS)
+# The sign-off run of the rehearsal compares the resynthesized 1.4 RTL with its netlist, and its
+# bench runs on the patched 1.4 copy, so both are built with it.
+spare-rehearsal: $(REHEARSAL_GDS) eco3-synth
 
 # the generator seen to fail on a database where one pin of the change is on another net, and
 # the stage on edits that want more spares of a kind than the islands hold, that move a cell,
