@@ -4,7 +4,12 @@ set_thread_count $::env(NUM_CORES)
 foreach lib $::env(SYNTH_LIBS) {
     read_liberty $lib
 }
-set_dont_use $::env(DONT_USE_CELLS)
+# synthesis may have a list of its own, where the layout's repairs bar more cells
+if {[info exists ::env(SYNTH_DONT_USE_CELLS)] && $::env(SYNTH_DONT_USE_CELLS) ne ""} {
+    set_dont_use $::env(SYNTH_DONT_USE_CELLS)
+} else {
+    set_dont_use $::env(DONT_USE_CELLS)
+}
 
 # keep every register of the RTL
 # Sign-off compares registers by name with the RTL, and gatesyn would otherwise
@@ -31,7 +36,11 @@ link_design $::env(DESIGN_NAME)
 read_sdc -read_dir $::env(SDC_HELPER_DIR) $::env(SDC_FILE)
 
 set_layout_estimate -port_buffer $::env(PORT_BUFFER)
-synthesize -effort $::env(SYNTH_EFFORT) -seed $::env(SYNTH_SEED) -stages $::env(SYNTH_STAGES)
+set goal {}
+if {[info exists ::env(SYNTH_GOAL)] && $::env(SYNTH_GOAL) ne ""} {
+    set goal [list -goal $::env(SYNTH_GOAL)]
+}
+synthesize {*}$goal -effort $::env(SYNTH_EFFORT) -seed $::env(SYNTH_SEED) -stages $::env(SYNTH_STAGES)
 
 report_results
 report_cell_usage -flat
