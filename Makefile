@@ -3,6 +3,9 @@ include flow/settings.mk
 # the 1 GHz grade: its settings under GRADE=1ghz, else the targets that build it
 include flow/grade_1ghz.mk
 
+# the area-recovered derivative: its settings under GRADE=compact, else the targets that build it
+include flow/compact.mk
+
 export FLOW_HOME ?= /opt/orfs/flow
 export PDK_ROOT ?= /opt/pdk
 
@@ -40,7 +43,7 @@ export MAKE_TRACKS = $(PLATFORM_DIR)/openRoad/make_tracks.tcl
 export SDC_HELPER_DIR = /opt/signoff
 export SYNTH_NETLIST = $(RESULTS_DIR)/synth.v
 export SYNTH_STAGES = $(RESULTS_DIR)/synth_stages
-export SYNTH_EFFORT SYNTH_SEED PORT_BUFFER DONT_USE_CELLS
+export SYNTH_EFFORT SYNTH_GOAL SYNTH_SEED PORT_BUFFER DONT_USE_CELLS SYNTH_DONT_USE_CELLS
 export DIE_WIDTH DIE_HEIGHT CORE_UTILIZATION MAX_UTILIZATION CORE_ASPECT_RATIO CORE_MARGIN PLACE_SITE PLACE_GRID_X PLACE_GRID_Y
 export WEST_BAND EAST_BAND SENSOR_INSTANCE SENSOR_CHANNEL SENSOR_HALO SENSOR_BLOCKED_LAYERS
 export MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y REGISTER_FENCE_WIDTH IO_PLACER_H IO_PLACER_V
@@ -72,7 +75,7 @@ define run_stage
 	echo "$(1) $$(( $$(date +%s) - start )) s" | tee -a $(RESULTS_DIR)/times.txt
 endef
 
-SYNTH_VARS = DESIGN_NAME STAGING_DEPTH ASAP7_USE_VT SYNTH_EFFORT SYNTH_SEED PORT_BUFFER DONT_USE_CELLS SYNTH_LIBS
+SYNTH_VARS = DESIGN_NAME STAGING_DEPTH ASAP7_USE_VT SYNTH_EFFORT SYNTH_GOAL SYNTH_SEED PORT_BUFFER DONT_USE_CELLS SYNTH_DONT_USE_CELLS SYNTH_LIBS
 FLOORPLAN_VARS = DIE_WIDTH DIE_HEIGHT MAX_UTILIZATION CORE_MARGIN PLACE_SITE PLACE_GRID_X PLACE_GRID_Y \
     WEST_BAND EAST_BAND SENSOR_INSTANCE SENSOR_CHANNEL SENSOR_HALO SENSOR_BLOCKED_LAYERS \
     MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y REGISTER_FENCE_WIDTH IO_PLACER_H IO_PLACER_V LEF_FILES
@@ -146,9 +149,21 @@ $(RESULTS_DIR)/%.png: $(RESULTS_DIR)/%.odb $(FLOW_DIR)/picture.tcl
 	    openroad -no_splash -no_init -exit $(FLOW_DIR)/picture.tcl > $(RESULTS_DIR)/$*.picture.log 2>&1
 
 # floorplan and scan targets of the placed block
-check-floorplan: $(RESULTS_DIR)/repair.odb
-	python3 $(SCRIPTS_DIR)/check_floorplan.py --def $(RESULTS_DIR)/repair.def --settings $(FLOW_DIR)/settings.mk \
+SETTINGS_FILES ?= $(FLOW_DIR)/settings.mk
+
+# the global router's overflow over the macros, from the congestion report of the route stage
+congestion-map: $(RESULTS_DIR)/route.odb
+	python3 $(SCRIPTS_DIR)/congestion_map.py --report $(RESULTS_DIR)/congestion.rpt --def $(RESULTS_DIR)/route.def \
+	    --lef $(LEF_FILES) --output $(RESULTS_DIR)/congestion.png
+
+# area of the routed block by cause, region and unit, against its synthesis
+AREA_ACCOUNT_DEF ?= $(RESULTS_DIR)/final/$(DESIGN_NAME).def
+area-account:
+	python3 $(SCRIPTS_DIR)/area_account.py $(AREA_ACCOUNT_DEF) --synth $(SYNTH_NETLIST) --settings $(SETTINGS_FILES) \
 	    --lef $(LEF_FILES)
+check-floorplan: $(RESULTS_DIR)/repair.odb
+	python3 $(SCRIPTS_DIR)/check_floorplan.py --def $(RESULTS_DIR)/repair.def --settings $(SETTINGS_FILES) \
+	    --lef $(LEF_FILES) $(FLOORPLAN_CHECK_ARGS)
 
 # the check seen to fail on a layout with a misplaced macro and a broken chain
 check-floorplan-fails:
@@ -158,7 +173,7 @@ check-floorplan-fails:
 # the check seen to fail on a grown outline
 check-outline-fails: $(RESULTS_DIR)/repair.odb
 	sed 's/^DIEAREA .*/DIEAREA ( 0 0 ) ( 155088 216000 ) ;/' $(RESULTS_DIR)/repair.def > $(RESULTS_DIR)/grown_outline.def
-	! python3 $(SCRIPTS_DIR)/check_floorplan.py --def $(RESULTS_DIR)/grown_outline.def --settings $(FLOW_DIR)/settings.mk \
+	! python3 $(SCRIPTS_DIR)/check_floorplan.py --def $(RESULTS_DIR)/grown_outline.def --settings $(SETTINGS_FILES) \
 	    --lef $(LEF_FILES) > $(RESULTS_DIR)/grown_outline.log
 	grep 'not the fixed outline' $(RESULTS_DIR)/grown_outline.log
 
@@ -169,9 +184,11 @@ check-flow-fails: $(RESULTS_DIR)/repair.odb
 	! SDC_FILE=tests/cases/unmatched.sdc $(PNR_RUN) $(RESULTS_DIR)/unmatched.log tests/cases/unmatched.tcl
 
 # the sign-off function checks, the layout run and the ECO level side by side
+# The 1.0 placement is built first, since the derivative's floorplan check reads its pins.
 ci:
 	$(MAKE) eco1-sources eco2-sources eco3-sources 1ghz-eco3-sources
-	$(MAKE) -j5 --output-sync=target ci-function ci-layout ci-eco ci-eco3 ci-grade
+	$(MAKE) repair
+	$(MAKE) -j6 --output-sync=target ci-function ci-layout ci-eco ci-eco3 ci-grade ci-compact
 
 ci-function:
 	signoff run signoff/$(DESIGN_NAME).toml --only lock,design,bench,coverage,mutants --out build/signoff_ci
@@ -198,6 +215,14 @@ ci-eco3:
 	signoff run signoff/$(DESIGN_NAME)_1ghz_spare.toml --only lock,design --out build/signoff_ci_1ghz_spare
 	$(MAKE) model-handshake
 
+# the derivative's lock and design, its placement, floorplan, outline and equivalence with the 1.4 RTL
+ci-compact:
+	signoff run signoff/$(DESIGN_NAME)_compact.toml --only lock,design --out build/signoff_ci_compact
+	$(MAKE) compact-place
+	$(MAKE) compact-outline compact-outline-fails compact-check-floorplan compact-check-pin-order-fails
+	$(MAKE) compact-equiv
+	signoff run signoff/$(DESIGN_NAME)_compact.toml --early build/compact/flow/repair.def --out build/signoff_ci_compact_early
+
 ci-layout:
 	$(MAKE) repair
 	$(MAKE) check-floorplan
@@ -218,7 +243,7 @@ clean:
 
 FORCE:
 
-.PHONY: check-flow-fails scan-chains path-table run-script synth floorplan pdn scan_swap place scan_stitch repair picture check-floorplan check-floorplan-fails check-outline-fails ci ci-function ci-layout ci-eco ci-eco3 clean FORCE
+.PHONY: area-account congestion-map check-flow-fails scan-chains path-table run-script synth floorplan pdn scan_swap place scan_stitch repair picture check-floorplan check-floorplan-fails check-outline-fails ci ci-function ci-layout ci-eco ci-eco3 ci-compact clean FORCE
 .SECONDARY:
 
 # model checking, outside CI

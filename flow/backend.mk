@@ -146,8 +146,10 @@ finish: $(RESULTS_DIR)/finish.odb
 gds: $(FINAL_GDS)
 handoff: $(HANDOFF_VIEWS)
 
-$(RESULTS_DIR)/cts.stamp: FORCE | $(RESULTS_DIR)/repair.odb
-	$(call stamp,$(RESULTS_DIR)/repair.stamp $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/vt_recovery.tcl $(BACKEND_FILES),$(CTS_VARS))
+# the tree starts from the repaired placement, or from a stage of the level's own after it
+export TREE_START_STAGE ?= repair
+$(RESULTS_DIR)/cts.stamp: FORCE | $(RESULTS_DIR)/$(TREE_START_STAGE).odb
+	$(call stamp,$(RESULTS_DIR)/$(TREE_START_STAGE).stamp $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/vt_recovery.tcl $(BACKEND_FILES),$(CTS_VARS))
 $(RESULTS_DIR)/route.stamp: FORCE | $(RESULTS_DIR)/cts.odb
 	$(call stamp,$(RESULTS_DIR)/cts.stamp $(FLOW_DIR)/route.tcl $(BACKEND_FILES),$(ROUTE_VARS))
 $(RESULTS_DIR)/eco.stamp: FORCE | $(RESULTS_DIR)/route.odb
@@ -196,11 +198,12 @@ $(OVERVIEW_PICTURE): $(RESULTS_DIR)/overview_picture.stamp
 
 # bump sources for sign-off
 BUMPS = python3 $(FLOW_DIR)/bumps.py --lef $(SENSOR_LEF) --sensor $(SENSOR_INSTANCE)
+BUMPS_FILE ?= signoff/bumps.toml
 bumps:
-	$(BUMPS) --def $(FINAL_DEF) --output signoff/bumps.toml
+	$(BUMPS) --def $(FINAL_DEF) --output $(BUMPS_FILE)
 
 check-bumps:
-	$(BUMPS) --def $(FINAL_DEF) --output - | diff -u signoff/bumps.toml -
+	$(BUMPS) --def $(FINAL_DEF) --output - | diff -u $(BUMPS_FILE) -
 
 # own checks of the routed block
 SIGNOFF_OUT = build/signoff/$(DESIGN_NAME)
@@ -290,7 +293,7 @@ ECO3_OWN_CHECKS = backend-checks scan-shift four-state unit-bench first-grant re
     eco3-mutants eco3-bench-cases register-ack-reset-case
 SUBMAKE = $(MAKE_COMMAND)
 
-SIGNOFF_LEVELS = base eco1 eco2 1ghz eco3 1ghz-eco3 spare 1ghz-spare
+SIGNOFF_LEVELS = base eco1 eco2 1ghz eco3 1ghz-eco3 spare 1ghz-spare compact
 SIGNOFF_JOBS = 1
 LEVEL_BUILD_base = gds layout-picture small-picture overview-picture
 LEVEL_BUILD_eco1 = eco1 eco1-pictures
@@ -300,6 +303,7 @@ LEVEL_BUILD_eco3 = eco3 eco3-pictures
 LEVEL_BUILD_1ghz-eco3 = 1ghz-eco3 1ghz-eco3-pictures
 LEVEL_BUILD_spare = spare spare-picture
 LEVEL_BUILD_1ghz-spare = 1ghz-spare 1ghz-spare-picture
+LEVEL_BUILD_compact = compact
 LEVEL_CONFIG_base = $(DESIGN_NAME)
 LEVEL_CONFIG_eco1 = $(DESIGN_NAME)_eco1
 LEVEL_CONFIG_eco2 = $(DESIGN_NAME)_eco2
@@ -308,12 +312,14 @@ LEVEL_CONFIG_eco3 = $(DESIGN_NAME)_eco3
 LEVEL_CONFIG_1ghz-eco3 = $(DESIGN_NAME)_1ghz_eco3
 LEVEL_CONFIG_spare = $(DESIGN_NAME)_spare
 LEVEL_CONFIG_1ghz-spare = $(DESIGN_NAME)_1ghz_spare
+LEVEL_CONFIG_compact = $(DESIGN_NAME)_compact
 LEVEL_ARGS_eco2 = $(ECO2_SIGNOFF_ARGS)
 LEVEL_ARGS_1ghz = $(GRADE_1GHZ_SIGNOFF_ARGS)
 LEVEL_ARGS_eco3 = $(ECO3_SIGNOFF_ARGS)
 LEVEL_ARGS_1ghz-eco3 = $(GRADE_1GHZ_ECO3_SIGNOFF_ARGS)
 LEVEL_ARGS_spare = $(SPARE_SIGNOFF_ARGS)
 LEVEL_ARGS_1ghz-spare = $(GRADE_1GHZ_SPARE_SIGNOFF_ARGS)
+LEVEL_ARGS_compact = $(COMPACT_SIGNOFF_ARGS)
 LEVEL_CHECKS_base = -k backend-checks scan-shift four-state unit-bench first-grant read-enables register-reset-case
 LEVEL_CHECKS_eco1 = eco1-checks
 LEVEL_CHECKS_eco2 = eco2-checks
@@ -322,9 +328,10 @@ LEVEL_CHECKS_eco3 = eco3-checks
 LEVEL_CHECKS_1ghz-eco3 = 1ghz-eco3-checks
 LEVEL_CHECKS_spare = spare-checks
 LEVEL_CHECKS_1ghz-spare = 1ghz-spare-checks
+LEVEL_CHECKS_compact = compact-checks
 
 signoff:
-	rm -rf $(RESULTS_DIR) $(ECO1_DIR) $(ECO2_DIR) build/1ghz build/eco3 build/1ghz_eco3 build/spare build/1ghz_spare
+	rm -rf $(RESULTS_DIR) $(ECO1_DIR) $(ECO2_DIR) build/1ghz build/eco3 build/1ghz_eco3 build/spare build/1ghz_spare build/compact
 	$(SUBMAKE) $(foreach level,$(SIGNOFF_LEVELS),$(LEVEL_BUILD_$(level)))
 	bash $(FLOW_DIR)/signoff_levels.sh $(SUBMAKE) $(SIGNOFF_JOBS) build/signoff/levels $(SIGNOFF_LEVELS)
 

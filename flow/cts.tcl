@@ -1,6 +1,6 @@
 source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/corners.tcl
-load_corners repair
+load_corners $::env(TREE_START_STAGE)
 
 set block [ord::get_db_block]
 set_dont_use $::env(DONT_USE_CELLS)
@@ -156,11 +156,17 @@ proc order_branch {node point} {
     return $order
 }
 
+# Spare flops, placed before the tree in a level that has them there, have their clock
+# and scan pins tied and belong to no chain.
+proc chained_flop {inst} {
+    return [expr {[string match SDFH* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]}]
+}
+
 set children [dict create]
 set arrival [dict create]
 set roots [dict create]
 foreach inst [$block getInsts] {
-    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    if {![chained_flop $inst]} continue
     set child $inst
     while 1 {
         set parent [clock_parent $child]
@@ -232,7 +238,7 @@ dict for {root port} $roots {
 # restitch
 set old_nets {}
 foreach inst [$block getInsts] {
-    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    if {![chained_flop $inst]} continue
     set iterm [$inst findITerm SI]
     lappend old_nets [$iterm getNet]
     $iterm disconnect

@@ -1,9 +1,13 @@
 source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/corners.tcl
 source $::env(FLOW_DIR)/functional_eco_procs.tcl
-set ::clock_tree_built 1
 
-# the routed base database
+# The islands go either into a routed database, which is then routed and filled again,
+# or into a placed one before the tree (SPARE_BEFORE_TREE), which the later stages route.
+set before_tree [expr {[info exists ::env(SPARE_BEFORE_TREE)] && $::env(SPARE_BEFORE_TREE)}]
+set ::clock_tree_built [expr {!$before_tree}]
+
+# the base database
 define_corners slow fast
 foreach lib $::env(LIB_FILES) {
     read_liberty -corner slow $lib
@@ -185,6 +189,19 @@ foreach inst $logic_cells {
     set box [$inst getBBox]
     lappend centres [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
+# Before the tree each port still gets its buffer beside the pin, so the pins are covered too.
+if {$before_tree} {
+    set core_box [$block getCoreArea]
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getSigType] in {POWER GROUND}} continue
+        foreach bpin [$bterm getBPins] {
+            set box [$bpin getBBox]
+            set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core_box xMin]), [$core_box xMax])}]
+            set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core_box yMin]), [$core_box yMax])}]
+            lappend centres [list $x $y]
+        }
+    }
+}
 proc uncovered {centres islands reach} {
     set left {}
     foreach centre $centres {
@@ -270,8 +287,10 @@ set tie_high_pins {}
 foreach entry $::env(SPARE_TIE_HIGH_PINS) {
     lappend tie_high_pins $entry
 }
-remove_fillers
-global_route -start_incremental
+if {!$before_tree} {
+    remove_fillers
+    global_route -start_incremental
+}
 
 # free gaps of each row once the fill is out, the keep-out taken as occupied
 set occupied [dict create]
@@ -416,15 +435,6 @@ foreach net $::touched_nets {
     $net setDoNotTouch 1
 }
 
-# tie nets routed, fill back
-eco_route
-filler_placement $::env(FILL_CELLS)
-if {[eco_restore_places] > 0} {
-    error "spare: filler placement moved cells of the base database"
-}
-check_placement
-connect_supplies
-
 # the spares as placed
 set spare_cells [open $::env(RESULTS_DIR)/spare_cells.tsv w]
 puts $spare_cells "instance\tcell\tisland\tx_um\ty_um"
@@ -435,17 +445,35 @@ foreach inst $::new_cells {
 }
 close $spare_cells
 
-# final views
-# The database and DEF are written ahead of extraction, which drops the router's patches.
-set final $::env(RESULTS_DIR)/final
-file mkdir $final
-save_stage finish
-write_def $final/$::env(DESIGN_NAME).def
-write_verilog -remove_cells $::env(PHYSICAL_CELLS) $final/$::env(DESIGN_NAME).v
-write_verilog -include_pwr_gnd -remove_cells $::env(PHYSICAL_CELLS) $final/$::env(DESIGN_NAME).pg.v
-write_sdc $final/$::env(DESIGN_NAME).sdc
+# Before the tree the islands are fixed, so that the legalisation of the tree and the
+# repairs places around them, and the later stages route their tie nets.
+if {$before_tree} {
+    foreach inst $::new_cells {
+        $inst setPlacementStatus FIRM
+    }
+    save_stage spare
+} else {
+    # tie nets routed, fill back
+    eco_route
+    filler_placement $::env(FILL_CELLS)
+    if {[eco_restore_places] > 0} {
+        error "spare: filler placement moved cells of the base database"
+    }
+    check_placement
+    connect_supplies
 
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $final/$::env(DESIGN_NAME).spef
-read_spef $final/$::env(DESIGN_NAME).spef
-report_corners "spares added, routed and extracted"
+    # final views
+    # The database and DEF are written ahead of extraction, which drops the router's patches.
+    set final $::env(RESULTS_DIR)/final
+    file mkdir $final
+    save_stage finish
+    write_def $final/$::env(DESIGN_NAME).def
+    write_verilog -remove_cells $::env(PHYSICAL_CELLS) $final/$::env(DESIGN_NAME).v
+    write_verilog -include_pwr_gnd -remove_cells $::env(PHYSICAL_CELLS) $final/$::env(DESIGN_NAME).pg.v
+    write_sdc $final/$::env(DESIGN_NAME).sdc
+
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $final/$::env(DESIGN_NAME).spef
+    read_spef $final/$::env(DESIGN_NAME).spef
+    report_corners "spares added, routed and extracted"
+}

@@ -13,12 +13,14 @@ SENSOR_CENTRE_LIMIT = 25.0
 ARBITER_DISTANCE_LIMIT = 40.0
 
 
-def read_settings(path):
+def read_settings(paths):
+    # a later file overrides an earlier one, as make reads them
     settings = {}
-    for line in open(path):
-        match = re.match(r"^\s*([A-Z0-9_]+)\s*\??=\s*(.*?)\s*$", line)
-        if match:
-            settings[match.group(1)] = match.group(2)
+    for path in paths:
+        for line in open(path):
+            match = re.match(r"^\s*([A-Z0-9_]+)\s*\??=\s*(.*?)\s*$", line)
+            if match:
+                settings[match.group(1)] = match.group(2)
     return settings
 
 
@@ -115,8 +117,9 @@ def covers(outer, inner, slack=0.01):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_file", required=True)
-    parser.add_argument("--settings", required=True)
+    parser.add_argument("--settings", nargs="+", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--pin-order", help="layout whose pin order and layers every edge must keep")
     args = parser.parse_args()
 
     settings = read_settings(args.settings)
@@ -256,6 +259,31 @@ def main():
             fail("west pins are not in port order at %s" % name)
             break
         last_port = port
+    # pin order and layers along each edge, against a reference layout
+    if args.pin_order:
+        reference = Layout(args.pin_order)
+
+        def edges(pins, outline):
+            found = defaultdict(list)
+            for name, (layer, place, special) in pins.items():
+                if special or place is None:
+                    continue
+                x, y = place
+                if x <= outline[0] + 0.5:
+                    found["west"].append((y, name, layer))
+                elif x >= outline[2] - 0.5:
+                    found["east"].append((y, name, layer))
+                elif y <= outline[1] + 0.5:
+                    found["south"].append((x, name, layer))
+                else:
+                    found["north"].append((x, name, layer))
+            return {edge: [(name, layer) for _, name, layer in sorted(pins)] for edge, pins in found.items()}
+
+        ours = edges(layout.pins, die)
+        theirs = edges(reference.pins, reference.die)
+        for edge in sorted(set(ours) | set(theirs)):
+            if ours.get(edge, []) != theirs.get(edge, []):
+                fail("pins of the %s edge differ in order or layer from %s" % (edge, args.pin_order))
     for net, (connections, layers) in layout.nets.items():
         for layer in layers:
             if int(layer.lstrip("M")) > max_layer:
@@ -305,7 +333,7 @@ def main():
         net = next((n for n, (c, _) in layout.nets.items() if ("PIN", port_in) in c), None)
         order = []
         while net is not None:
-            # repair may put buffers between two links of a chain, so the trace looks through them
+            # repair may put buffers or delay cells between two links of a chain, so the trace looks through them
             following = []
             reach = [net]
             for _ in range(16):
@@ -313,7 +341,7 @@ def main():
                 if following:
                     break
                 reach = [net_of.get((inst, "Y")) for n in reach for inst, pin in loads[n]
-                         if inst != "PIN" and pin == "A" and layout.components[inst][0].startswith(("BUF", "INV"))]
+                         if inst != "PIN" and pin == "A" and layout.components[inst][0].startswith(("BUF", "INV", "HB"))]
                 reach = [n for n in reach if n]
             if len(following) != 1:
                 break
@@ -331,7 +359,7 @@ def main():
                 ends = True
                 break
             reach = [net_of.get((inst, "Y")) for n in reach for inst, pin in loads[n]
-                     if inst != "PIN" and pin == "A" and layout.components[inst][0].startswith("BUF")]
+                     if inst != "PIN" and pin == "A" and layout.components[inst][0].startswith(("BUF", "HB"))]
             reach = [n for n in reach if n]
         if not order or not ends:
             fail("chain %d does not run from scan_in[%d] to scan_out[%d]" % (chain, chain, chain))
