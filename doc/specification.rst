@@ -2414,6 +2414,265 @@ a delivered level and is not part of ``make signoff``. The mix was checked
 against the change of release 1.4, so the rehearsal shows the stage and the
 reach, not that the mix suits every fix.
 
+Area-recovered derivative
+-------------------------
+
+The chip places the block twice, so area given back by the block counts twice.
+Release 1.6 adds the level ``lerici_sch_compact``, a new implementation of the
+1.4 RTL at 850 MHz that recovers standard-cell area at its causes and then
+sizes its own outline by the rule of the 1.0 outline (see Outline): 50%
+utilization of its own first synthesis, with flops counted as scan flops, and a
+height 1.4 times the width. It is built from synthesis to GDS by the scripts of
+releases 1.0 to 1.5 under a settings file of its own,
+``flow/settings_compact.mk``, read after ``flow/settings.mk`` in the make of
+``GRADE=compact`` (folder ``build/compact``). Release 1.5 stays the delivered
+pair, and the derivative is offered beside it.
+
+The following stay exactly as in the 850 MHz level of release 1.5: the RTL and
+testbench of release 1.4 (the patched copy of ``build/eco3/src``, design file
+``designs/lerici_sch_eco3.json``), the constraints of both modes, the ports and
+their order along every edge with their layers, the clocks and their limits,
+the port budgets, the scan plan of eight ``clk`` chains and one ``reg_clk``
+chain, the supply grid's layers, widths and pitches, the spare-cell mix and
+its reach, and every target of that level. The level has no frozen base, so it
+has no ECO-size goal.
+
+Area account of release 1.5
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``scripts/area_account.py`` (``make area-account``) sorts the cells of a routed
+layout by cause, from their names and masters, and compares the masters with
+the synthesized netlist. On the routed 1.5 database (``build/spare``) it gives
+the table below. The cell area without taps, 12,807.8 um², equals sign-off's
+``cell_area_um2`` of that level.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 30
+
+   * - Class
+     - Cells
+     - Area (um²)
+     - Cause
+   * - scan flops
+     - 10,297
+     - 3,753.9
+     - every register, ``SDFHx1`` (0.3645 um²), the kit's smallest scan flop
+   * - synthesized logic
+     - 79,847
+     - 8,106.1
+     - no cell of the smallest drives, 54,595 cells of ``x1`` (5,342.0 um²)
+   * - repair buffers
+     - 5,579
+     - 400.0
+     - placement and route repair of slew, load and the 40 ps setup margin
+   * - taps and edge cells
+     - 6,838
+     - 199.4
+     - tap every 24 um, edge cells at row ends
+   * - spare and tie cells
+     - 1,278 and 358
+     - 163.5 and 15.7
+     - islands of release 1.5, ties inside the SRAM wrappers
+   * - hold buffers
+     - 1,814
+     - 141.5
+     - hold at FF with the 15 ps margin
+   * - clock tree buffers
+     - 531
+     - 101.2
+     - both trees and the trunk
+   * - scan buffers
+     - 552
+     - 56.2
+     - scan-enable tree and chain outputs
+   * - port buffers
+     - 559
+     - 41.2
+     - one ``BUFx2`` at each switching port
+   * - ECO cells, clock gates, other flops
+     - 239
+     - 28.7
+     - the three ECOs, the 32 SRAM clock gates, reset synchronizers
+
+The hold buffers end at 732 scan-in pins, 239 SRAM inputs, 251 flop data
+inputs, 220 ports and 356 logic inputs (16 elsewhere). Against the synthesized
+netlist, the scan swap adds 748.8 um², upsizing of 5,469 cells adds 111.1 um²,
+and 700 synthesized cells (57.3 um²) are removed by the layout. The scan flops
+cannot shrink, and buffers, taps and spares are small, so the logic is the only
+large cause left.
+
+The kit's default dont-use list, which the flow took from the platform, bars
+every cell of the smallest drives (``*xp*`` and ``*x1p*``) from synthesis and
+repair. These cells are a third smaller than the ``x1`` cells that replace
+them, but drive less wire and have narrower pin shapes. The derivative allows
+them in synthesis and in the repairs, with two exceptions in the repairs: the
+inverters ``INVxp33`` and ``INVxp67``. In a placement trial the rebuffering of
+the timing repair put an ``INVxp33`` on a 17.5 fF net (a 556 ps slew) and lost
+94 ps at placement. The derivative's routed layout shows that the smallest
+cells route. It holds 65,709 logic cells of the smallest drives, its detailed
+route reached no violation in its eighth pass against the sixth in 1.0 (9,862
+violations after the first pass against 8,866), and its global route leaves no
+edge short of tracks.
+
+Recovered netlist and outline
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``scripts/outline.py`` (``make compact-outline``) applies the rule to a
+synthesized netlist: cell area from the LEF views with every flop at the size
+of its scan twin, macros 4,774.3 um² (16 SRAMs of 8.36 x 33.6 um and the 20 x
+14 um sensor), a core of twice their sum, a core width ``W`` with ``1.4 W²``
+equal to it, a margin of 1.08 um on every side, the die width to the nearest
+step of 0.432 um and the height 1.4 times that to the nearest step of 2.16 um.
+It fails where the settings hold another outline. The syntheses of the 1.4
+RTL give:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 12 14 28
+
+   * - Synthesis of the 1.4 RTL
+     - Cells
+     - Cells (um²)
+     - Die by the rule (um)
+   * - 1.5 settings (``build/eco3/resynth``)
+     - 90,622
+     - 11,811
+     - 155.952 x 218.16 (34,022 um²)
+   * - smallest drives allowed
+     - 91,252
+     - 10,133
+     - 148.176 x 207.36 (30,726 um²)
+   * - and goal area, high effort (the level's)
+     - 87,638
+     - 9,977
+     - 147.312 x 205.2 (30,228 um²)
+   * - goal area, highest effort
+     - 87,276
+     - 9,959
+     - 147.312 x 205.2
+   * - goal area, clock gates on enables
+     - 88,530
+     - 9,946
+     - 147.312 x 205.2
+   * - goal area, free period of 2,100 ps
+     - 89,811
+     - 9,973
+     - 147.312 x 205.2
+   * - die of at most 28,723 um²
+     -
+     - 9,066 at most
+     - 142.56 x 198.72 (28,330 um²)
+
+The smallest drives and the area goal together recover 15.5% of the cell area
+and 22.8% of the logic, 1.5% of it from the area goal. The other three runs show that the mapping is at its
+floor: more effort, gates in place of the enable multiplexers (341 clock gates
+for 3,834 register bits) and a period under which timing costs nothing each
+move the cells by less than 0.4%, and none moves the die. The derivative
+therefore takes the level's synthesis, and its outline is 147.312 x 205.2 um
+(30,228 um², 5.3% less than 31,915 um²), started at 50.1%.
+
+The goal of at most 28,723 um² is missed by 1,505 um², and the cells would
+have to shrink by another 911 um² (9.1%) to meet it. It was set at 90% of
+31,915 um² on the plan's figure of about 10,800 um² of cells at the RTL freeze,
+15% of which gives 9,220 um². The 1.4 RTL synthesizes to 11,811 um² with the
+1.5 settings, since the changes after the freeze added logic, and the same
+15.5% recovery leaves 9,977 um². The miss stands in ``signoff/pending`` with
+this figure.
+
+Floorplan
+~~~~~~~~~
+
+The floorplan script and its arithmetic are those of 1.0, and only the settings
+differ. The table gives the derivative against release 1.5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 28 28
+
+   * - Item
+     - 1.5
+     - Derivative
+   * - die (um)
+     - 150.768 x 211.68
+     - 147.312 x 205.2
+   * - core (um)
+     - 148.608 x 209.52
+     - 145.152 x 203.04
+   * - west and east bands (um)
+     - 24 and 6
+     - 24 and 6
+   * - column width (um)
+     - 29.652
+     - 28.788
+   * - free width of an arbiter channel (um)
+     - 9.13
+     - 8.27
+   * - register strip (um)
+     - 10 x 33.6
+     - 10 x 33.6
+   * - SRAM columns, west edge x (um)
+     - 46.224, 75.6, 105.408, 135.216
+     - 45.36, 73.872, 102.816, 131.76
+   * - SRAM rows, south edge y (um)
+     - 12.96, 58.32, 116.64, 164.16
+     - 10.8, 56.16, 114.48, 159.84
+   * - south band, gaps and north band (um)
+     - 11.88, 11.76, 24.72, 13.92, 12.84
+     - 9.72, 11.76, 24.72, 11.76, 10.68
+   * - west slice and pin pitch (um)
+     - 13.095 and 0.485
+     - 12.69 and 0.470
+   * - east and south pin pitch (um)
+     - 2.587 and 1.457
+     - 2.507 and 1.423
+
+The free width of an arbiter channel is the column width less the SRAM, both
+of its 1.08 um halos and the strip. The register strips keep their width,
+since the registers do not shrink: 554 scan flops of an arbiter (202 um²) fill
+a strip to 58%, in 1.5 as in the derivative.
+
+The bands were derived from the placed area of each region in the recovered
+netlist at the densities of 1.5 (west band 50.6%, east band 31.8%). The west
+band then holds 2,170 um² and the east band 268 um², which at those densities
+need 21.6 and 4.32 um on the placement grid. That floorplan widened each
+channel to 9.29 um, but the global router's overflow over the adjusted
+capacity rose from 1,053 to 2,221 tracks, along the west edges of the register
+strips, where the arbiter's logic, spread over a wider channel, meets its
+registers (``runs/compact_area.rst``). The derivative therefore keeps the 1.5
+band widths, and its channels run at 51% to 61% density against 52% to 65% in
+1.5.
+
+The pins keep the 1.5 order along every edge and its layers, at positions that
+the script scales to the new edges. ``make compact-check-floorplan`` holds
+them to the 1.0 placement, whose pin order and layers every later level keeps.
+
+Clock, power and spares
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The clock enters at the middle of the south edge and its trunk runs north to
+the array centre as before, 3.2 um shorter. The flow's estimate at global route
+gives 255 to 318 ps of ``clk`` insertion at SS with 63 ps of skew, against the
+limits of 350 ps and 80 ps with the sensor's 60 ps offset.
+
+The supply grid keeps its layers, widths and pitches. Its M9 straps move with
+the outline, so the derivative has its own bump file,
+``signoff/bumps_compact.toml``, generated from its routed DEF by ``make
+compact-bumps``. Release 1.5 dropped 1.892% on its worst rail at 66.43 mW. The
+derivative's power is about that of 1.5, since its switching is the same and
+its cells are smaller, over the same bump pitch, so its drop on VDD is
+estimated near 2% against 3%. VDDA keeps its stack above the sensor.
+
+The spare islands keep the 1.5 mix and reach. They are placed by
+``flow/spare_cells.tcl`` with ``SPARE_BEFORE_TREE`` set, on the database after
+detailed placement and repair (stage ``spare``), and the tree starts from that
+stage. The islands are fixed in place and ``dont_touch``, with their tie nets,
+so the later legalisation places around them and the router routes their tie
+nets. Since the port buffers are put in only at the tree, the pins count as
+cells in the grid's coverage. In the routed derivative 78 islands hold 1,233
+spare and tie cells, 1.4% of its 87,638 synthesized cells, and every cell lies
+within 19.84 um of an island with every kind.
+
 Trial synthesis and staging depth
 ---------------------------------
 
