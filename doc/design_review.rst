@@ -1541,3 +1541,176 @@ of 19 um, the rehearsal table and the tie levels of the spares sound.
      - The integration notes refer to the specification for the counts,
        and the specification names the counted cells.
      - * the documents
+
+Review of release 1.6
+---------------------
+
+The plan of release 1.6, a derivative of the 850 MHz block with the 1.4
+function that recovers standard-cell area and sizes its own outline, was read
+once with the requirements and the whole plan, hunting faults against its
+budgets and at its limits. Rows R1 to R5 of this section are its findings
+(they are not the R rows of the review of release 1.0). The fixes are part of
+the Lerici-SCH specification, Area-recovered derivative.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - R1
+     - A smaller outline over the same netlist drops the 50% starting
+       utilization: the 1.4 netlist in a 25,531 um² die starts at 63%.
+     - high
+     - The derivative recovers cell area first and sizes its outline by the
+       1.0 rule from its own first synthesis. The recovery reached 15.5%, and
+       the rule gives 30,228 um², which misses the locked 28,723 um².
+     - * ``make compact-outline`` and its failing case in CI
+       * ``check-floorplan`` (50.1% at the floorplan)
+       * ``die_area_um2`` in the level's run, open in ``signoff/pending``
+   * - R2
+     - ECO-size goals cannot be judged on a level with no base.
+     - high
+     - The configuration carries the bench goals of 1.5 and leaves out the
+       ECO-size goals, with the reason written in it.
+     - * the first whole run of ``lerici_sch_compact`` (``runs/compact.rst``)
+   * - R3
+     - A locked pending row ``*`` seemed to block ``--release``.
+     - noted
+     - No change: the row only lets the project list its own misses, each
+       with its figure.
+     - * not run: the release run of 1.6 was not made
+   * - R4
+     - The arbiter channel was computed with one SRAM halo.
+     - medium
+     - The specification gives the free width of each channel with both
+       halos and the strip, and the band widths were derived from the placed
+       area of each region and tried at global route.
+     - * arbiter channel densities in ``runs/compact_area.rst``
+   * - R5
+     - The release run time was understated.
+     - low
+     - The plan asks for 3.5 to 4 hours for nine levels.
+     - * not run: no development run of all nine levels was made yet
+
+Findings of the independent read of release 1.6
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Rows C1 to C16 are the findings of an independent read of the specification's
+Area-recovered derivative, made with the requirements and the files that the
+section names. The read ran no flow or check. It recomputed and found sound
+every die of the outline table, the cores, column widths, the derivative's
+SRAM positions and gaps, the pin slices and pitches, the recovery percentages,
+the hold-buffer and area totals, the island counts and the detailed route's
+passes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - C1
+     - The cited run record did not exist, and the section did not say
+       whether the level was signed off.
+     - high
+     - ``runs/compact_area.rst`` and ``runs/compact.rst`` hold the runs, and
+       the section states the level's verdict.
+     - * the records
+   * - C2
+     - The 1.5 SRAM rows were given as 58.32 and 116.64 um; the script and
+       the DEF give 60.48 and 118.8 um, so the gaps were out of order.
+     - medium
+     - Corrected in both Floorplan sections.
+     - * the 1.5 DEF
+   * - C3
+     - One free width was given where the four channels differ by snapping
+       (9.20, 7.99, 8.42, 8.42 um).
+     - medium
+     - The table gives each column's width.
+     - * the documents
+   * - C4
+     - 10,800 um² less 15% is 9,180, not 9,220, and either sizes a die of
+       28,811 um², above the goal.
+     - medium
+     - The section gives the rule's 9,066 um² and the plan's own figure.
+     - * ``make compact-outline``
+   * - C5
+     - ``*x1p*`` cells are larger than ``x1``, and some ``xp`` cells are as
+       large as ``x1``.
+     - medium
+     - Described as they are; the barred inverters cost no area.
+     - * the documents
+   * - C6
+     - The clock figures were the flow's rising-edge estimate, without the
+       sensor and without a routed measurement.
+     - medium
+     - The section gives both edges of the estimate and the project's clock
+       script on sign-off's parasitics at SS, TT and FF.
+     - * ``make compact-check-clock-tree``
+   * - C7
+     - The IR paragraph named the wrong rail and estimated without figures.
+     - medium
+     - Rails named; the measured drops are given.
+     - * ``ir`` in the level's run, ``make compact-check-vdda``
+   * - C8
+     - The outline holds only for 9,930 to 10,018 um² of cells; a drift of
+       synthesis fails CI.
+     - medium
+     - The range is stated, and the outline check in CI fails on a netlist
+       outside it, after which the settings follow the rule.
+     - * ``make compact-outline`` in CI
+   * - C9
+     - The reach is 19.84 um against 20 um, and buffers placed after the
+       islands are not planned for.
+     - medium
+     - No change to the grid; the reach is checked on the routed layout.
+       The margin is listed as a weakness.
+     - * ``make compact-reach-check`` (not in CI)
+   * - C10
+     - The routed area of the derivative was not given.
+     - medium
+     - The routed area account stands beside that of 1.5 in
+       ``runs/compact.rst``.
+     - * ``make compact-area-account``
+   * - C11
+     - The west band of the trial (21.6 um) does not follow from 21.12 um.
+     - low
+     - The section gives 21.12 um and the trial's 21.6 um, one grid step
+       above the nearest.
+     - * the documents
+   * - C12
+     - The strip's fill was 60% by flops alone.
+     - low
+     - The section gives the placed cells' 58% and the flops' share.
+     - * ``make compact-area-account``
+   * - C13
+     - "1.5% of it from the area goal" was unclear.
+     - low
+     - Given as 1.3 of the 15.5 points.
+     - * the documents
+   * - C14
+     - The routing statements did not name the overflow figure.
+     - low
+     - The record gives the overflow over the adjusted capacity and the
+       edges short of tracks for each layout.
+     - * ``runs/compact_area.rst``
+   * - C15
+     - The list of what stays from 1.5 left out the scan-enable buffers and
+       the die goal, and the spare share had another base.
+     - low
+     - Both named; the spare share is given on the cells without fill and
+       macros for both levels.
+     - * the documents
+   * - C16
+     - Smaller points: the account's make call, the die's aspect of 1.393,
+       the south band's fit, spelling.
+     - low
+     - The make call, the aspect and the south band's density are given.
+     - * the documents

@@ -1310,7 +1310,7 @@ Bands and macros
      - 11.9 tall
      - register port, reset synchronizers, scan ports
 
-The four SRAM rows start 12.96, 58.32, 116.64 and 164.16 um from the south edge
+The four SRAM rows start 12.96, 60.48, 118.8 and 164.16 um from the south edge
 of the die. The height left beside the middle channel is shared out as gaps of
 about 12 um at the south and north ends and between the rows of each pair, and
 these gaps hold arbiter cells. Every SRAM is placed at R0, so its pins face
@@ -2420,7 +2420,7 @@ Area-recovered derivative
 The chip places the block twice, so area given back by the block counts twice.
 Release 1.6 adds the level ``lerici_sch_compact``, a new implementation of the
 1.4 RTL at 850 MHz that recovers standard-cell area at its causes and then
-sizes its own outline by the rule of the 1.0 outline (see Outline): 50%
+sizes its own outline by the rule of the 1.0 outline (see Outline), which is 50%
 utilization of its own first synthesis, with flops counted as scan flops, and a
 height 1.4 times the width. It is built from synthesis to GDS by the scripts of
 releases 1.0 to 1.5 under a settings file of its own,
@@ -2434,16 +2434,25 @@ testbench of release 1.4 (the patched copy of ``build/eco3/src``, design file
 their order along every edge with their layers, the clocks and their limits,
 the port budgets, the scan plan of eight ``clk`` chains and one ``reg_clk``
 chain, the supply grid's layers, widths and pitches, the spare-cell mix and
-its reach, and every target of that level. The level has no frozen base, so it
-has no ECO-size goal.
+its reach, and every target of that level but the die, which the locked limits
+of the derivative set at 28,723 um² at most. The level has no frozen base and
+therefore no ECO-size goal. Its flow differs from that of 1.5 in the settings
+named below and in keeping the scan-enable buffers through the repairs
+(``SCAN_ENABLE_KEEP``), which the timing repair otherwise removed, leaving nets
+of up to 68 loads, as at 1 GHz.
+
+The level was signed off by ``signoff run signoff/lerici_sch_compact.toml
+--record`` with every check passed but the die goal, which stands open in
+``signoff/pending`` (``runs/compact.rst``).
 
 Area account of release 1.5
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``scripts/area_account.py`` (``make area-account``) sorts the cells of a routed
-layout by cause, from their names and masters, and compares the masters with
-the synthesized netlist. On the routed 1.5 database (``build/spare``) it gives
-the table below. The cell area without taps, 12,807.8 um², equals sign-off's
+``scripts/area_account.py`` sorts the cells of a routed layout by cause, from
+their names and masters, and compares the masters with the synthesized
+netlist. ``make area-account AREA_ACCOUNT_DEF=build/spare/final/lerici_sch.def``
+runs it on the routed 1.5 database against the 1.0 synthesis, and ``make
+compact-area-account`` on the derivative. For 1.5 it gives the table below. The cell area without taps, 12,807.8 um², equals sign-off's
 ``cell_area_um2`` of that level.
 
 .. list-table::
@@ -2503,13 +2512,15 @@ cannot shrink, and buffers, taps and spares are small, so the logic is the only
 large cause left.
 
 The kit's default dont-use list, which the flow took from the platform, bars
-every cell of the smallest drives (``*xp*`` and ``*x1p*``) from synthesis and
-repair. These cells are a third smaller than the ``x1`` cells that replace
-them, but drive less wire and have narrower pin shapes. The derivative allows
-them in synthesis and in the repairs, with two exceptions in the repairs: the
-inverters ``INVxp33`` and ``INVxp67``. In a placement trial the rebuffering of
-the timing repair put an ``INVxp33`` on a 17.5 fF net (a 556 ps slew) and lost
-94 ps at placement. The derivative's routed layout shows that the smallest
+every cell of the drives below ``x1`` (``*xp*``) and of ``x1p5`` (``*x1p*``)
+from synthesis and repair. The ``xp`` cells take 0.45 to 1.0 of the area of
+their ``x1`` twins (``NAND2xp5`` 0.0583 against ``NAND2x1`` 0.0875 um²), but
+drive less wire and have narrower pin shapes; the ``x1p5`` cells are larger
+than ``x1`` and only add choice. The derivative allows them in synthesis and
+in the repairs, with two exceptions in the repairs: the inverters ``INVxp33``
+and ``INVxp67``, whose area is that of ``INVx1``, so barring them costs no
+area. In a placement trial the rebuffering of the timing repair put an
+``INVxp33`` on a 17.5 fF net (a 556 ps slew) and lost 94 ps at placement. The derivative's routed layout shows that the smallest
 cells route. It holds 65,709 logic cells of the smallest drives, its detailed
 route reached no violation in its eighth pass against the sixth in 1.0 (9,862
 violations after the first pass against 8,866), and its global route leaves no
@@ -2565,20 +2576,25 @@ RTL give:
      - 142.56 x 198.72 (28,330 um²)
 
 The smallest drives and the area goal together recover 15.5% of the cell area
-and 22.8% of the logic, 1.5% of it from the area goal. The other three runs show that the mapping is at its
+and 22.8% of the logic, 1.3 of the 15.5 points from the area goal. The other three runs show that the mapping is at its
 floor: more effort, gates in place of the enable multiplexers (341 clock gates
 for 3,834 register bits) and a period under which timing costs nothing each
 move the cells by less than 0.4%, and none moves the die. The derivative
 therefore takes the level's synthesis, and its outline is 147.312 x 205.2 um
-(30,228 um², 5.3% less than 31,915 um²), started at 50.1%.
+(30,228 um², 5.3% less than 31,915 um²), started at 50.1%. The die is 1.393
+times as tall as wide, since the height rounds to the 2.16 um grid. The rule
+gives this outline for 9,930 to 10,018 um² of cells. A netlist outside that
+range fails ``make compact-outline`` in CI, and the settings must then take
+the outline that the rule gives for it.
 
 The goal of at most 28,723 um² is missed by 1,505 um², and the cells would
-have to shrink by another 911 um² (9.1%) to meet it. It was set at 90% of
-31,915 um² on the plan's figure of about 10,800 um² of cells at the RTL freeze,
-15% of which gives 9,220 um². The 1.4 RTL synthesizes to 11,811 um² with the
-1.5 settings, since the changes after the freeze added logic, and the same
-15.5% recovery leaves 9,977 um². The miss stands in ``signoff/pending`` with
-this figure.
+have to shrink by another 911 um² (9.1%), to 23.2% below 11,811 um², to meet
+it. It was set at 90% of 31,915 um² on the plan's figure of about 10,800 um²
+of cells at the RTL freeze and its aim of 9,220 um² after recovery; by the rule
+even 9,220 um² gives a die of 143.424 x 200.88 um (28,811 um²). The 1.4 RTL
+synthesizes to 11,811 um² with the 1.5 settings, since the changes after the
+freeze added logic, and the recovery of 15.5% leaves 9,977 um². The miss
+stands in ``signoff/pending`` with this figure.
 
 Floorplan
 ~~~~~~~~~
@@ -2605,9 +2621,9 @@ differ. The table gives the derivative against release 1.5.
    * - column width (um)
      - 29.652
      - 28.788
-   * - free width of an arbiter channel (um)
-     - 9.13
-     - 8.27
+   * - free width of the arbiter channels, columns 0 to 3 (um)
+     - 10.06, 8.86, 9.29, 9.29
+     - 9.20, 7.99, 8.42, 8.42
    * - register strip (um)
      - 10 x 33.6
      - 10 x 33.6
@@ -2615,10 +2631,10 @@ differ. The table gives the derivative against release 1.5.
      - 46.224, 75.6, 105.408, 135.216
      - 45.36, 73.872, 102.816, 131.76
    * - SRAM rows, south edge y (um)
-     - 12.96, 58.32, 116.64, 164.16
+     - 12.96, 60.48, 118.8, 164.16
      - 10.8, 56.16, 114.48, 159.84
    * - south band, gaps and north band (um)
-     - 11.88, 11.76, 24.72, 13.92, 12.84
+     - 11.88, 13.92, 24.72, 11.76, 12.84
      - 9.72, 11.76, 24.72, 11.76, 10.68
    * - west slice and pin pitch (um)
      - 13.095 and 0.485
@@ -2627,16 +2643,23 @@ differ. The table gives the derivative against release 1.5.
      - 2.587 and 1.457
      - 2.507 and 1.423
 
-The free width of an arbiter channel is the column width less the SRAM, both
-of its 1.08 um halos and the strip. The register strips keep their width,
-since the registers do not shrink: 554 scan flops of an arbiter (202 um²) fill
-a strip to 58%, in 1.5 as in the derivative.
+The free width of an arbiter channel is the space between the west band, or
+the halo of the SRAM to its west, and the strip, which is the column width less
+the SRAM, both of its 1.08 um halos and the strip (28.79 less 20.52 um on
+average, 8.27 um). The SRAM positions snap to the 0.432 um grid, so the
+channels differ, and column 1 is the narrowest in both. The register strips
+keep their width, since the registers do not shrink: an arbiter has 554 scan
+flops (202 um²), 93.5% of them in its strip, and the strip's placed cells fill
+it to 58%, in 1.5 as in the derivative. The south band holds the register
+port, the reset synchronizers and nine spare islands at 26% density, against
+34% in 1.5.
 
 The bands were derived from the placed area of each region in the recovered
 netlist at the densities of 1.5 (west band 50.6%, east band 31.8%). The west
 band then holds 2,170 um² and the east band 268 um², which at those densities
-need 21.6 and 4.32 um on the placement grid. That floorplan widened each
-channel to 9.29 um, but the global router's overflow over the adjusted
+need 21.12 and 4.16 um over the core's height. The trial took 21.6 and 4.32 um
+on the placement grid (one grid step above 21.168 um in the west). That
+floorplan widened the channels by 1.02 um each, but the global router's overflow over the adjusted
 capacity rose from 1,053 to 2,221 tracks, along the west edges of the register
 strips, where the arbiter's logic, spread over a wider channel, meets its
 registers (``runs/compact_area.rst``). The derivative therefore keeps the 1.5
@@ -2651,27 +2674,36 @@ Clock, power and spares
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 The clock enters at the middle of the south edge and its trunk runs north to
-the array centre as before, 3.2 um shorter. The flow's estimate at global route
-gives 255 to 318 ps of ``clk`` insertion at SS with 63 ps of skew, against the
-limits of 350 ps and 80 ps with the sensor's 60 ps offset.
+the array center as before, 3.2 um shorter. The flow's estimate at global
+route, with derates and without the removal of common path pessimism, gave
+255 to 318 ps of ``clk`` insertion at SS on rising edges and 260 to 332 ps on
+falling ones, as 1.0's estimate gave 253 to 321 ps against a measured 282.8 to
+304.0 ps. The project's clock script on the routed derivative with sign-off's
+parasitics measures 286.4 to 303.2 ps at SS (skew 16.8 ps), 213.0 to 231.9 ps
+at TT and 168.2 to 199.5 ps at FF (skew 31.3 ps), with the sensor pin counted
+60 ps late for its internal latency, against 350 ps and 80 ps.
 
 The supply grid keeps its layers, widths and pitches. Its M9 straps move with
 the outline, so the derivative has its own bump file,
 ``signoff/bumps_compact.toml``, generated from its routed DEF by ``make
-compact-bumps``. Release 1.5 dropped 1.892% on its worst rail at 66.43 mW. The
-derivative's power is about that of 1.5, since its switching is the same and
-its cells are smaller, over the same bump pitch, so its drop on VDD is
-estimated near 2% against 3%. VDDA keeps its stack above the sensor.
+compact-bumps``. Release 1.5 dropped 1.794% on VDD and 1.892% on VSS at 66.43
+mW. The derivative switches the same logic with smaller cells over the same
+bump pitch, so its drop was estimated near that of 1.5, under 3%; sign-off
+measured 1.788% on VDD and 1.918% on VSS at 65.38 mW. VDDA keeps its stack
+above the sensor, and its drop stays at 0.034% against 2%.
 
 The spare islands keep the 1.5 mix and reach. They are placed by
 ``flow/spare_cells.tcl`` with ``SPARE_BEFORE_TREE`` set, on the database after
 detailed placement and repair (stage ``spare``), and the tree starts from that
 stage. The islands are fixed in place and ``dont_touch``, with their tie nets,
-so the later legalisation places around them and the router routes their tie
+so the later legalization places around them and the router routes their tie
 nets. Since the port buffers are put in only at the tree, the pins count as
-cells in the grid's coverage. In the routed derivative 78 islands hold 1,233
-spare and tie cells, 1.4% of its 87,638 synthesized cells, and every cell lies
-within 19.84 um of an island with every kind.
+cells in the grid's coverage. The tree, hold and repair buffers that come
+later are not planned for, so the reach is checked on the routed layout
+(``make compact-reach-check``), outside CI. In the routed derivative 78
+islands hold 1,233 spare and tie cells, 1.2% of the 105,218 cells without fill
+and macros (1.5: 1,278 of 107,892), and every cell lies within 19.84 um of an
+island with every kind, the farthest a queue-state register of arbiter 4.
 
 Trial synthesis and staging depth
 ---------------------------------
