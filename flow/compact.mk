@@ -64,7 +64,13 @@ $(ISLANDS_PICTURE): $(RESULTS_DIR)/islands_picture.stamp
 	@test -s $(RESULTS_DIR)/islands_full.png || { tail -5 $(RESULTS_DIR)/islands_picture.log; exit 1; }
 	convert $(RESULTS_DIR)/islands_full.png -resize 40% -colors 48 $@
 
-.PHONY: spare-place check-pin-order-fails outline outline-fails reach-check islands-picture
+# the list of spare cells handed off with the views
+COMPACT_SPARE_LIST = $(HANDOFF_DIR)/$(DESIGN_NAME)_spares.tsv
+spare-list: $(RESULTS_DIR)/finish.odb $(SCRIPTS_DIR)/spare_list.py
+	@mkdir -p $(HANDOFF_DIR)
+	python3 $(SCRIPTS_DIR)/spare_list.py --def $(FINAL_DEF) --lef $(LEF_FILES) --output $(COMPACT_SPARE_LIST)
+
+.PHONY: spare-place check-pin-order-fails outline outline-fails reach-check islands-picture spare-list
 
 else
 
@@ -89,6 +95,13 @@ compact-checks: eco3-sources repair
 compact-%: eco3-sources
 	$(COMPACT_MAKE) $*
 
-.PHONY: compact compact-place compact-checks
+# hand-off views of the derivative, its spare list, and their load-back
+compact-handoff: eco3-sources
+	$(COMPACT_MAKE) $(patsubst $(RESULTS_DIR)/%,build/compact/flow/%,$(HANDOFF_VIEWS)) spare-list
+compact-handoff-check: eco3-sources
+	$(COMPACT_MAKE) handoff-check
+handoff: compact-handoff
+
+.PHONY: compact compact-place compact-checks compact-handoff compact-handoff-check
 
 endif

@@ -118,6 +118,31 @@ lerici_sch_1ghz_spare_rehearsal,setup_slack_ns,0.065069
 lerici_sch_1ghz_spare_rehearsal,synth_cells,92897
 lerici_sch_1ghz_spare_rehearsal,timed_endpoints,45940
 lerici_sch_1ghz_spare_rehearsal,wire_length_um,808097
+lerici_sch_compact,bench_class_share_error_pct,0
+lerici_sch_compact,bench_cycles,52375
+lerici_sch_compact,bench_empty_list_latency_cycles,9
+lerici_sch_compact,bench_empty_list_latency_disabled_cycles,9
+lerici_sch_compact,bench_empty_list_latency_shared_input_cycles,11
+lerici_sch_compact,bench_output_grant_pct_disabled_min,83.85
+lerici_sch_compact,bench_output_grant_pct_min,90.16
+lerici_sch_compact,bench_reg_ack_in_clk_reset,0
+lerici_sch_compact,bench_reg_reset_lost_writes,0
+lerici_sch_compact,bench_small_lists_empty_grants,22
+lerici_sch_compact,bench_stale_entry_idle_cells,0
+lerici_sch_compact,bench_stale_entry_idle_cells_disabled,12
+lerici_sch_compact,cell_area_um2,10976.1
+lerici_sch_compact,core_area_um2,29432.5
+lerici_sch_compact,die_area_um2,30228.4
+lerici_sch_compact,excepted_endpoints,220
+lerici_sch_compact,exceptions,14
+lerici_sch_compact,hold_slack_ns,0.013483
+lerici_sch_compact,max_delays_ns,1.176
+lerici_sch_compact,period_ns,1.176
+lerici_sch_compact,power_mw,65.3841
+lerici_sch_compact,setup_slack_ns,0.107716
+lerici_sch_compact,synth_cells,87638
+lerici_sch_compact,timed_endpoints,45940
+lerici_sch_compact,wire_length_um,727048
 lerici_sch_eco1,bench_class_share_error_pct,0
 lerici_sch_eco1,bench_cycles,51170
 lerici_sch_eco1,bench_empty_list_latency_cycles,9
