@@ -725,6 +725,61 @@ clock tree, so the chains are those of release 1.4. The hand-off adds the
 spare list (Metal-only fixes). The figures of both levels are in the release
 record, ``runs/release_1_5.rst``.
 
+The compact derivative
+----------------------
+
+``lerici_sch_compact`` is the 1.4 function at 850 MHz in a smaller outline, a
+new implementation of the 1.4 RTL from synthesis (Lerici-SCH specification,
+Area-recovered derivative). It is offered beside release 1.5 and does not
+replace it: its footprint and pin positions differ, so the chip's floorplan
+takes one or the other. Its sign-off run passed every check but the die goal
+of at most 28,723 um², which its 30,228 um² misses, so it is not signed off
+(``runs/compact.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - ``lerici_sch_spare`` (1.5)
+     - ``lerici_sch_compact``
+   * - outline (um)
+     - 150.768 x 211.68
+     - 147.312 x 205.2
+   * - west pins, ``req_valid[0]`` to ``gnt_link[255]`` (y, um)
+     - 1.596 to 210.108
+     - 1.548 to 203.388
+   * - west pins, slice of a port (um)
+     - 13.095
+     - 12.69
+   * - east pins, ``xbar_setting[0]`` to ``[79]`` (y, um)
+     - 3.66 to 208.044
+     - 3.612 to 201.372
+   * - ``clk`` on the south edge (x, um)
+     - 75.42
+     - 73.692
+   * - south pins, ``reg_addr[0]`` to ``scan_out[8]`` (x, um)
+     - 3.996 to 103.068
+     - 3.948 to 100.716
+   * - sensor center from block center (um)
+     - 0.54
+     - 0.58
+
+The pins keep the order and layers of release 1.5 on every edge, at
+positions that the floorplan scales to the shorter edges, and the supply pins
+stay on M9 over the whole outline. The ports, register map, timing budgets,
+scan chains and reset behaviour are those of release 1.4, and the block keeps
+spare islands with the 1.5 mix and reach. Its bump feed points are its own
+(``signoff/bumps_compact.toml``).
+
+``make compact-handoff`` writes the same views as the other levels into
+``build/compact/flow/handoff/``, with the spare list
+``lerici_sch_spares.tsv``, and ``make compact-handoff-check`` loads them
+back. In the views of the run of ``runs/compact.rst`` the netlist with its
+SPEF gives +93.5 ps of setup and +14.0 ps of hold in ``func`` at SS and FF,
+and the trial top +17.3 ps of setup at SS and +70.8 ps of hold at FF, with
+model insertion of 246.8 to 276.8 ps at SS.
+
 Known faults of releases 1.0 to 1.3
 -----------------------------------
 
