@@ -107,14 +107,15 @@ TT and FF the worst paths are port paths (``req_valid[0]`` to the link's
 ready register, and the reset synchronizer to ``req_ready``); their gain of 5
 to 6 ps was not traced further.
 
-(6) In ``shift`` the derivative's worst setup item is the register port's
-crossing from ``host_wdata_q`` to ``wdata_q``, timed between the two trees.
-The 1.5 path behind +683.9 ps was not at hand, so the cause of the change was
-not traced.
+(6) In ``shift`` the worst of the three is in both levels the recovery of
+``rst_n`` at ``u_reset_sync.stage2`` (the reset synchronizer's second stage),
+read from a sign-off run of 1.5 on this machine (``--only slack``, with the
+same figures). It gains 74 ps at SS in the derivative; the parts of the path
+(port buffer, wire, clock arrival at the synchronizer) were not compared.
 
-(7) The 1.5 values are those of its record run of release 1.5
-(``spare_cells.rst``), equal to 1.4's to 0.0 ps; the port slack was not run
-again on 1.5 parasitics for this table.
+(7) ``make port-slack`` on the parasitics of a sign-off run of the 1.5 level
+on this machine (``--only slack``) gave exactly these values, which equal
+those of the 1.5 record run (``spare_cells.rst``).
 
 (8) The capture registers of the ``reg_`` inputs and the launch of
 ``reg_ack`` sit at other places in the south band, which is 2.2 um lower; the
@@ -133,6 +134,6 @@ shorter wires switch less capacitance.
 Not run
 -------
 
-The release run of 1.6 and the first development run of all nine levels (R5
-of the plan review) were not made. The derivative's own clock, VDDA and bump
-checks ran on this run's parasitics; its ``reg_`` port slack too.
+The release run of 1.6 was not made. The derivative's own clock, VDDA and
+bump checks ran on this run's parasitics; its ``reg_`` port slack too. The
+cause of the shift and port-path changes marked above was not traced.

@@ -41,6 +41,9 @@ spare_cells (record)   spare sign-off   +58.9 ps    0      +14.8 ps    --       
 spare_cells (1 GHz)    spare sign-off   +65.1 ps    0      +14.7 ps    --                     0 / 0 (note 2)  12,887 um2 cells, 57.4%
 spare_rehearsal        rehearsal s/o    +58.9 ps    0      +14.8 ps    --                     0 (router)      12,808 um2 cells, 57.1%
 release_1_5            eight levels     +58.9 ps    0      +14.8 ps    --                     0 / 0 (note 2)  12,808 um2 cells, 57.1%
+spare_rehearsal        rehearsal s/o    +58.9 ps    0      +14.8 ps    --                     0 / 0 (note 2)  12,808 um2 cells, 57.1%
+compact_area           routed, trials   -25.5 ps    --     --          none, 962 edges full   0 (router)      14,752 um2 synth (50.1%)
+compact (record)       whole sign-off   +107.7 ps   0      +13.5 ps    none, 962 edges full   0 / 0 (note 2)  10,976 um2 cells, 54.2%
 =====================  ===============  ==========  =====  ==========  =====================  ==============  ===================
 
 Note 1: the first route's slack was reported without parasitics and is not a
@@ -56,7 +59,14 @@ level gives the figures of the second eco3 row.
 The two spare_cells rows are the record runs of the 1.5 levels with their
 spare islands (``spare_cells.rst``). The spare_rehearsal row is the 850 MHz
 record run of the metal-only rehearsal (``spare_rehearsal.rst``), and the
-release_1_5 row gives the 850 MHz spare level of that release run.
+release_1_5 row gives the 850 MHz spare level of that release run. The second
+spare_rehearsal row is its repeat from an empty build folder on the fourth
+machine, beside the grade's (both SIGNOFF PASS, ``spare_rehearsal.rst``).
+
+The compact_area row gives the placed slack (ideal clocks) and the routed
+figures of the level's final layout trial, its area the synthesized cells and
+macros with flops as scan flops (``compact_area.rst``); the compact row its
+first whole sign-off run, SIGNOFF OPEN on the die goal (``compact.rst``).
 
 Note 2: the router's checker and the kit's DRC deck. "Edges full" counts gcell
 edges above their derated capacity that still had free tracks.

@@ -306,6 +306,18 @@ with ``--release`` on 1.2 to 1.5 (``release_1_5.rst``), and a rehearsal
 rebuilt the 1.4 change from spares in metal alone on each database
 (``spare_rehearsal.rst``).
 
+Release 1.6, not made
+---------------------
+
+Release 1.6 adds ``lerici_sch_compact``, a new implementation of the 1.4 RTL
+at 850 MHz whose outline follows its own synthesis with the smallest drives
+allowed (``compact_area.rst``). Its first whole sign-off run at c3dfca6 passed
+every check but the die goal: 30,228 um² against at most 28,723 um², which
+three recorded attempts at synthesis could not reach (``compact.rst``). The
+release run of 1.6 from a clean checkout, with ``--release`` on the levels
+released that way before, and the first timed development run of all nine
+levels were not made; 1.5 stays the delivered pair.
+
 RTL freeze
 ----------
 
@@ -325,6 +337,12 @@ Open items
 
 These items are open or were not checked. The README lists each in one line.
 
+* The compact derivative misses its die goal of at most 28,723 um² with
+  30,228 um² (``signoff/pending``). The 1.4 RTL synthesizes to 11,811 um² of
+  cells against the plan's 10,800 um² at the freeze, and the best recovered
+  synthesis gives 9,946 um² where the goal needs 9,066 um² or less
+  (``compact_area.rst``). Its spare reach is 19.84 um against 20 um, checked
+  on the routed layout only, and its release run was not made.
 * A register write in the first ``reg_clk`` cycles after a ``reg_rst_n``
   reset is acknowledged and not performed when an earlier quantum or status
   access still waits for a list rebuild, in releases 1.0 and 1.1 (not 1.2).
