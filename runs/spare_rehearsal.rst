@@ -14,38 +14,52 @@ suits every fix.
 Where the figures come from
 ---------------------------
 
-The build machine was replaced twice during this work, and each time the
-build folder was lost. The record runs of both rehearsals, with their rows in
-``runs/signoff.csv``, were made from the flow of 13525b4 on the first
-machine. The project's own checks below come from a rebuild of 8431081 on the
-second machine (``make spare-rehearsal-checks`` and
-``1ghz-spare-rehearsal-checks``); the commits between change no input of the
-stage. On the third machine a rebuild of 83d2f34 made both rehearsal
-databases again (exit status 0), but the repeated sign-off run of the 850 MHz
-rehearsal ended in SIGNOFF FAIL, because that build folder lacked the
-resynthesized 1.4 netlist that its ``equiv``, ``size`` and ``gatesim`` read
-(``there is no file build/eco3/resynth/synth.v``), so ``record`` could not
-measure ``synth_cells``; its other 26 checks passed with the recorded
-figures. ``make spare-rehearsal`` does not build that netlist. That run
-counts as a failed run, not as a record.
+The build machine was replaced three times during this work, and each time
+the build folder was lost. The record runs of both rehearsals, with their rows
+in ``runs/signoff.csv``, were made from the flow of 13525b4 on the first
+machine. On the third machine a repeated 850 MHz sign-off run ended in SIGNOFF
+FAIL, because ``make spare-rehearsal`` did not build the resynthesized 1.4
+netlist that ``equiv``, ``size`` and ``gatesim`` read. Since 68a9185 it
+builds that netlist and the patched 1.4 copy with the rehearsal.
 
-Record runs
------------
+On the fourth machine a clean checkout of 68a9185, beside the locked files and
+with an empty build folder, built both rehearsals with ``make spare-rehearsal
+1ghz-spare-rehearsal`` in 19 minutes (every level from 1.0 up), and both were
+then judged one after the other on that machine. The figures below are from
+those runs unless a row says otherwise.
 
-Both record runs ended in SIGNOFF PASS. The 850 MHz run gave setup in
-``func`` at SS, TT and FF +58.9, +269.0 and +329.7 ps, hold +35.4, +23.4 and
-+14.8 ps, and in ``shift`` setup +685.5, +818.7 and +890.9 ps; power
-66.428 mW, cell area 12,807.8 um2, wire 806,578 um. The grade's run gave
-setup +65.1 ps at SS, hold +14.7 ps at FF, power 77.443 mW, cell area
-12,886.7 um2, wire 808,097 um. ``[frozen]`` kept ``base_layers``, ports,
-pins, pin order and outline against the 1.5 database with no ``except``;
-``base_layers`` compares cell kind and place, fill included, so no cell
-moved, was removed or was resized. Sign-off's ``cells_moved`` counts by
-instance name: at 850 MHz it gave 30, from the name swaps by which a spare
-takes the name of the cell that it replaces, ``cells_resized`` 8 for the same
-reason and ``cells_removed`` 1 (the unconnected ``eco3_tie_copy``, which the
-netlist view leaves out); ``cells_added`` was 0 (design review, L6). The
-grade's counts of the same figures were not kept.
+Sign-off runs
+-------------
+
+Both runs ended in SIGNOFF PASS with 30 checks, and ``record`` found every
+recorded figure equal to the record runs of the first machine (27 of 27 in
+each)::
+
+    SIGNOFF PASS lerici_sch_spare_rehearsal: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS lerici_sch_1ghz_spare_rehearsal: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The 850 MHz run took 35 minutes and the grade's 40. At 850 MHz setup in
+``func`` at SS, TT and FF was +58.9, +269.0 and +329.7 ps, hold +35.4, +23.4
+and +14.8 ps, and in ``shift`` setup +685.5, +818.7 and +890.9 ps; power
+66.428 mW, cell area 12,807.8 um2, wire 806,578 um. The grade gave setup
++65.1, +162.1 and +208.3 ps, hold +37.7, +23.4 and +14.7 ps, in ``shift``
++558.7, +675.6 and +739.3 ps; power 77.443 mW, cell area 12,886.7 um2, wire
+808,097 um.
+
+``[frozen]`` kept ``base_layers``, ports, pins, pin order and outline against
+the 1.5 database with no ``except``; ``base_layers`` compares cell kind and
+place, fill included, so no cell moved, was removed or was resized. Sign-off's
+cell counts go by instance name, and both rehearsals gave the same::
+
+    cells_added 0, cells_removed 1, cells_resized 8, cells_moved 30, nets_rerouted 37
+
+``cells_moved`` 30 and ``cells_resized`` 8 come from the name swaps by which
+a spare takes the name of the cell whose function it rebuilds
+(``flow/metal_eco.tcl``, ``rename_cell``): the name then stands at the spare's
+place, and on a spare of another drive or kind where the two differ, while
+the original, renamed, stays where it was. ``cells_removed`` 1 is the
+unconnected ``eco3_tie_copy``, which the netlist view leaves out (design
+review, L6).
 
 Own checks
 ----------
@@ -77,14 +91,12 @@ added, an M1 rail and an M5 strap moved, no GDS) and the stage's failing
 cases (a rewired pin, an exhausted XOR2, a moved cell, a stripped leaf)
 failed for their reasons.
 
-``reg_clk`` insertion and skew need sign-off's parasitics. From the 850 MHz
-record run: 100.7 to 102.2 ps at SS, skew 1.5 ps (base 100.7 to 103.5 ps,
-2.8 ps); the spare flops joined ``clknet_leaf_1_reg_clk``. The grade's
-figure was not measured, since its sign-off parasitics were lost with the
-machine before the check ran.
+``reg_clk`` insertion and skew are the project's clock script on each run's
+parasitics. At 850 MHz: 100.7 to 102.2 ps at SS, skew 1.5 ps (1.5 database
+100.7 to 103.5 ps, 2.8 ps); the spare flops joined ``clknet_leaf_1_reg_clk``.
+GRADE_REG_CLK
 
 Not run
 -------
 
-The grade's ``reg_clk`` insertion and skew; a sign-off run of either
-rehearsal on the current build machine with a complete build folder.
+GRADE_NOT_RUN
