@@ -118,3 +118,28 @@ Not run
 The rehearsals are not part of the release run (``spare_rehearsal.rst``).
 The ``reg_`` port slack (``make port-slack``) was not run on this run's
 parasitics.
+
+``reg_`` port slack, run later
+------------------------------
+
+``make port-slack`` was run later on the parasitics of a sign-off run of each
+1.5 level (``signoff run ... --only slack``) on the fourth build machine, from
+a clean checkout of 68a9185. The flow's timer on those parasitics, in ps:
+
+==============================  ==========================  ==========================
+Port group, SS / TT / FF        ``lerici_sch_spare``        ``lerici_sch_1ghz_spare``
+==============================  ==========================  ==========================
+``reg_`` inputs setup           +5643.0 / +5739.3 /         +5628.6 / +5730.4 /
+                                +5792.1                     +5787.2
+``reg_`` inputs hold            +49.0 / +31.3 / +17.8       +43.1 / +25.3 / +15.4
+``reg_`` outputs setup          +5682.9 / +5771.1 /         +5732.4 / +5807.5 /
+                                +5822.0                     +5849.5
+``reg_`` outputs hold           +119.6 / +81.7 / +58.6      +106.2 / +72.7 / +52.8
+``reg_ack`` setup               +5797.1 / +5848.2 /         +5816.5 / +5862.0 /
+                                +5877.3                     +5887.2
+``reg_ack`` hold                +123.4 / +84.5 / +60.9      +106.2 / +72.7 / +52.8
+==============================  ==========================  ==========================
+
+At 850 MHz every figure that ``release_1_4.rst`` gives for 1.4 is equal; in
+the grade they are within 0.1 ps of 1.4's.
+
