@@ -64,6 +64,13 @@ review, L6).
 Own checks
 ----------
 
+The table was first filled from a rebuild of 8431081 on the second machine.
+On the fourth machine ``make spare-rehearsal-checks`` and
+``1ghz-spare-rehearsal-checks`` ran again on the databases and sign-off runs
+above, and every figure of the table that they print came back equal: the
+slack through the spares, the reset copy's arrival, required time and slack,
+the scan shift and the layer check, each with its failing cases.
+
 ==========================================  =====================  =====================
 Figure                                      850 MHz                1 GHz
 ==========================================  =====================  =====================
@@ -92,11 +99,24 @@ cases (a rewired pin, an exhausted XOR2, a moved cell, a stripped leaf)
 failed for their reasons.
 
 ``reg_clk`` insertion and skew are the project's clock script on each run's
-parasitics. At 850 MHz: 100.7 to 102.2 ps at SS, skew 1.5 ps (1.5 database
-100.7 to 103.5 ps, 2.8 ps); the spare flops joined ``clknet_leaf_1_reg_clk``.
-GRADE_REG_CLK
+parasitics, with the ``clk`` insertion equal to that of its 1.5 database:
+
+=========  ============================  ============================
+Corner     850 MHz rehearsal             1 GHz rehearsal
+=========  ============================  ============================
+SS         100.7 to 102.2 ps, skew 1.5   99.3 to 103.9 ps, skew 4.6
+TT         76.5 to 77.8 ps, skew 1.3     74.2 to 78.2 ps, skew 4.0
+FF         62.8 to 64.3 ps, skew 1.5     59.6 to 63.3 ps, skew 3.7
+=========  ============================  ============================
+
+The 1.5 databases give 100.7 to 103.5 ps (skew 2.8 ps) and 99.3 to 102.7 ps
+(skew 3.4 ps) at SS. In both rehearsals the latest ``reg_clk`` pin is
+``done_fresh_q``, whose function the rehearsal rebuilt from spares; at
+850 MHz the spare flops joined ``clknet_leaf_1_reg_clk``. The grade's skew
+rises by 1.2 ps and stays far under 80 ps.
 
 Not run
 -------
 
-GRADE_NOT_RUN
+The rehearsals are not part of ``make signoff`` or of a release run; each
+was judged once on the fourth machine as described above.
