@@ -181,6 +181,10 @@ module lerici_sch_tb;
   longint class_running [PORTS][CLASSES];
   longint class_rounds [PORTS][CLASSES];
   int window_grants_out [PORTS];
+  bit announce_by_output = 1'b0;
+  int span_grants [PORTS];
+  int span_cycle [PORTS];
+  real span_pct_min = 100.0;
 
   // sequence hooks for directed cases
   int watch_queue = -1;
@@ -271,6 +275,19 @@ module lerici_sch_tb;
       swap = order[n];
       order[n] = order[k];
       order[k] = swap;
+    end
+
+    // output by output, each output's classes in a random order
+    if (announce_by_output) begin
+      for (int n = 0; n < 128; n++)
+        order[n] = n;
+      for (int o = 0; o < PORTS; o++)
+        for (int n = 7; n > 0; n--) begin
+          k = $urandom_range(n, 0);
+          swap = order[8 * o + n];
+          order[8 * o + n] = order[8 * o + k];
+          order[8 * o + k] = swap;
+        end
     end
     for (int n = 0; n < 128; n++) begin
       q = queue_index(order[n] / 8, input_port, order[n] % 8);
@@ -490,6 +507,8 @@ module lerici_sch_tb;
         if (round_turns[output_port] < 0) begin
           round_start_queue[output_port] = q;
           round_turns[output_port] = 0;
+          span_grants[output_port] = window_grants_out[output_port];
+          span_cycle[output_port] = cycle;
           for (int c = 0; c < CLASSES; c++)
             class_running[output_port][c] = 0;
         end else begin
@@ -501,6 +520,16 @@ module lerici_sch_tb;
             rounds_done[output_port]++;
             for (int c = 0; c < CLASSES; c++)
               class_rounds[output_port][c] = class_running[output_port][c];
+
+            // share of cell times over each span of 8 whole list rounds
+            if (rounds_done[output_port] % 8 == 0) begin
+              real span_pct;
+              span_pct = 100.0 * (window_grants_out[output_port] - span_grants[output_port]) / ((cycle - span_cycle[output_port]) / 4.0);
+              if (span_pct < span_pct_min)
+                span_pct_min = span_pct;
+              span_grants[output_port] = window_grants_out[output_port];
+              span_cycle[output_port] = cycle;
+            end
           end
         end
       end
@@ -1375,6 +1404,9 @@ module lerici_sch_tb;
     int minimum_rounds;
     int special [CLASSES];
     longint smallest;
+    int sent_before;
+    int fill_start;
+    bit fill_done;
     special = '{2, 3, 5, 4, 2, 3, 5, 6};
 
     // quanta of one queue per class and output
@@ -1400,8 +1432,16 @@ module lerici_sch_tb;
         end
       announce_input(i);
     end
-    while (messages_sent < QUEUES)
+
+    // the input-port blocks announce at random moments, so the lists take their inputs in random orders
+    while (messages_sent < QUEUES) begin
       @(posedge clk);
+      for (int i = 0; i < PORTS; i++)
+        if ($urandom_range(1, 0) == 1)
+          link_hold[i] = cycle + 1 + $urandom_range(8, 0);
+    end
+    for (int i = 0; i < PORTS; i++)
+      link_hold[i] = 0;
     run_cycles(2000);
 
     for (int o = 0; o < PORTS; o++) begin
@@ -1452,8 +1492,53 @@ module lerici_sch_tb;
           worst_error = error_pct;
       end
     end
+    $display("FIGURE workload_steady_end_ns %0d", int'($realtime));
+
+    // Six more fills in random orders, each judged over its first 8 whole list rounds. A clk reset
+    // returns every quantum to 1, and every input-port block then announces its queues again, in
+    // a random order or output by output.
+    for (int fill = 0; fill < 6; fill++) begin
+      announce_by_output = fill % 2 == 0;
+      clk_reset_assert(0.37);
+      repeat (4) @(posedge clk);
+      clk_reset_release(0.53);
+      wait_link_up();
+      sent_before = messages_sent;
+      while (messages_sent < sent_before + QUEUES && cycle - release_cycle < 20000) begin
+        @(posedge clk);
+        for (int i = 0; i < PORTS; i++)
+          if ($urandom_range(1, 0) == 1)
+            link_hold[i] = cycle + 1 + $urandom_range(8, 0);
+      end
+      for (int i = 0; i < PORTS; i++)
+        link_hold[i] = 0;
+      run_cycles(2000);
+      for (int o = 0; o < PORTS; o++) begin
+        round_turns[o] = -1;
+        rounds_done[o] = 0;
+      end
+      fill_start = cycle;
+      measure_on = 1'b1;
+      do begin
+        run_cycles(500);
+        fill_done = 1'b1;
+        for (int o = 0; o < PORTS; o++)
+          if (rounds_done[o] < 8)
+            fill_done = 1'b0;
+      end while (!fill_done && cycle - fill_start < 40000);
+      measure_on = 1'b0;
+      if (!fill_done)
+        fail($sformatf("fill %0d: an output completed fewer than 8 list rounds", fill + 1));
+    end
+    announce_by_output = 1'b0;
+
     $display("workload: %0d cycles measured, %0d full list rounds at least per output, %0d empty grants",
              window, minimum_rounds, empty_grants);
+    $display("workload: worst output share %0.2f%% over the whole first window, %0.2f%% over 8 whole list rounds of any fill", minimum_pct, span_pct_min);
+    if (minimum_rounds < 8)
+      fail($sformatf("only %0d full list rounds, fewer than 8", minimum_rounds));
+    if (span_pct_min < minimum_pct)
+      minimum_pct = span_pct_min;
     if (smallest < 1000)
       fail($sformatf("smallest class count %0d is too few to resolve 0.1%%", smallest));
     $display("FIGURE output_grant_pct_min %0.2f", minimum_pct);
