@@ -517,7 +517,8 @@ class Switch:
                         and LISTED not in (self.state[o][q] for q in self.lists[o]) for o in range(PORTS)]
         emptying = [emptying[o] or clearing[o] for o in range(PORTS)]
         self.sample_heads()
-        leaving = [None if emptying[o] else self.leaving_parked(o, phase) for o in range(PORTS)]
+        leaving = [self.parked[o][0] if clearing[o] else None if emptying[o] else self.leaving_parked(o, phase)
+                   for o in range(PORTS)]
 
         # a substitute queue keeps its messages until the p2 edge of its grant has passed
         standing = [None] * PORTS
@@ -527,8 +528,7 @@ class Switch:
             standing = self.substitutes
 
         for o in range(PORTS):
-            if not clearing[o]:
-                self.handle_message(o, phase, emptying[o], (leaving[o], standing[o]))
+            self.handle_message(o, phase, emptying[o], (leaving[o], standing[o]))
 
         delivered = []
         if phase == 0:
@@ -558,7 +558,7 @@ class Switch:
                     self.unpark(o)
                 else:
                     self.parked[o].clear()
-                if phase == 1:
+                if phase in (0, 1):
                     self.cancelled[o] = True
 
         # crossbar takes from the link buffers seen at the start of the cycle
