@@ -237,7 +237,8 @@ register and does not depend on ``req_valid``. While ``req_valid`` is high and
 The input is implied by the link. Each link takes at most one message per cycle.
 The link buffer holds two messages, and ``req_ready`` falls when it cannot take
 another. A full staging FIFO holds messages in the link buffers, which then
-back-pressure.
+back-pressure. Beyond these rules, the cycle in which ``req_ready`` falls under
+back-pressure is free.
 
 Grant link
 ----------
@@ -497,10 +498,14 @@ bit positions are those of the Lerici-SCH specification, SRAM word and codes.
 
 One inverted bit gives a corrected error and two give an uncorrectable one, when
 the loop next reads the word. An uncorrectable error is counted only when the
-word is read as a head. An error injected into the word of the current
-head by a quantum write is overwritten by the loop's own credit write at the end
-of that cell time and is never seen, so a test of the credit field must write
-the quantum of a queue that is not the head.
+word is read as a head. The head registers hold the word of the head, and after
+a list has emptied that of its last head, which is not read when the queue
+becomes head again (Lerici-SCH specification, Head registers and forwarding).
+A quantum write to a word that they hold also updates them, and the loop's own
+credit write then stores a valid code over the inverted bits, so nothing is
+counted. A test of the credit field must therefore write the quantum of a queue
+whose word the head registers do not hold: neither the head nor the last head of
+a list that has since emptied.
 
 Pass disable
 ~~~~~~~~~~~~
@@ -565,8 +570,9 @@ A ``LEAVING`` head whose follower is ``LEAVING`` too is never passed, so a run
 of k adjacent ``LEAVING`` entries ahead of a ``LISTED`` queue costs its output
 k - 1 cell times without a grant while the bit is clear, and k while it is set.
 A parked queue behind a list of k ``LEAVING`` entries and nothing else waits k
-cell times with the bit set, which can reach 127. The stale-entry goal of no
-idle cell time applies with every bit clear.
+cell times with the bit set, which can reach 127. The stale-entry goal is the
+figure ``stale_entry_idle_cells`` of the testbench scenario
+``+test=small_lists``, which must be 0 with every bit clear.
 
 Resets
 ------
@@ -790,7 +796,9 @@ The crossbar passes one message per output per cycle and chooses among the
 inputs in round-robin order, with the pointer one past the last winner. The
 other message waits in its link buffer. The order of messages of one queue is
 kept, and the order between queues is free. A link buffer whose older entry
-waits for a busy output may pass its younger entry to another output.
+waits for a busy output may pass its younger entry to another output. Both
+entries of a link buffer can leave in one cycle, to two outputs. The
+crossbar's pointers are 0 after a ``clk`` reset.
 
 An append and a head move in one cell time
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -234,13 +234,16 @@ parking follows these rules:
   at the new head.
 
 A message for the head on an edge that ends p2 and may park or remove it waits
-one cycle in the staging FIFO, and so does a message for a queue that leaves the
-parking on the current edge. It then acts on the parked queue, or on the queue
-in the list, by the table above. A ``LEAVING`` entry can still reach the list
-when its empty message comes after the queue has rejoined, for example behind
-announcements that back up the input links. It is then passed at the head when
-the queue behind it is ``LISTED`` and the pass is not disabled (see Passing a
-leaving head), and otherwise costs its output one cell time.
+one cycle in the staging FIFO, and so does a message for a queue that may leave
+the parking on the current edge. It then acts on the parked queue, or on the
+queue in the list, by the table above. The older parked queue may leave the
+parking on an edge that ends p2 while the head is the tail, when a grant with
+credit 1 is in flight, whether or not that grant is accepted, or when the head
+was ``LEAVING`` at its p0 check and not passed. A ``LEAVING`` entry can still
+reach the list when its empty message comes after the queue has rejoined, for
+example behind announcements that back up the input links. It is then passed at
+the head when the queue behind it is ``LISTED`` and the pass is not disabled
+(see Passing a leaving head), and otherwise costs its output one cell time.
 
 SRAM word and codes
 -------------------
@@ -405,7 +408,8 @@ loop.
        the arbiters' grant class
      - head, tail, credit write data, grant links and crossbar setting
    * - p3
-     - SRAM write of the head's credit field, next read address
+     - SRAM write of the credit field of the queue checked at p0, or of the
+       follower after a pass, granted or not, next read address
      - the SRAM takes the read address (read edge)
 
 A grant is issued in p0 when the head is ``LISTED``. It carries ``last`` when
@@ -477,6 +481,11 @@ the head's word also updates them. These writes are:
 
 The SRAM returns the old word when a read and a write of one address meet on one
 edge. The arbiter forwards the new data into the head registers in that case.
+
+When a list empties, the registers keep the word of its last head, and every
+write to that word, a quantum write included, still updates them. A queue that
+becomes head again while they hold its word is not read. A rebuild drops them,
+so the first head after a rebuild is read on the edge that ends p3.
 
 The p3 read of the head is skipped when the head after the p2 update is the
 queue whose word the registers already hold, as for a list of one queue or a
@@ -604,18 +613,26 @@ a grant.
   ends p3, its follower is first read on the edge that ends p1, and it cannot
   be passed at the next p0. The follower registers also become invalid when
   the head's link changes to another queue, on an emptying, at the start of a
-  rebuild, at a ``clk`` reset and on a register-port write that carries
-  diagnostic check bits to the follower's word.
-* Every write to the follower's word also updates the follower registers: an
-  append or a rejoin that links behind a follower that is the tail, and a
+  rebuild, at a ``clk`` reset and on a write that carries diagnostic check
+  bits to the follower's word, a register-port quantum write or a link write.
+  No pass is made on an edge that ends p0 whose rejoin writes such check bits
+  into the follower's word.
+* Every write to the follower's word, other than one that carries diagnostic
+  check bits, also updates the follower registers. These writes are an append
+  or a rejoin that links behind a follower that is the tail, and a
   register-port write of its quantum. A write on the edge that loads a read of
   the same word into the head or follower registers is forwarded, and the
   written data win. A link write on the edge that issues a follower read of the
   same word (an append behind a follower that is the tail, on the edge that
   ends p1) is forwarded as well. The follower registers keep the written link
-  and ignore the old one that the SRAM returns in the next cycle. No credit
-  write meets a follower read of the same word, since credit writes come at
-  the end of p2 and at the end of p3 to the queue granted in that cell time.
+  and ignore the old one that the SRAM returns in the next cycle. Errors in the
+  word that the read returns are counted as for any follower read, those of
+  the replaced link included, and a double error there keeps the word from
+  being loaded. A follower read issued on the edge of a write with diagnostic
+  check bits to the same word is not loaded, so that the check bits are read
+  from the SRAM. No credit write meets a follower read of the same word, since
+  credit writes come at the end of p2 and at the end of p3 to the queue
+  checked at p0, or to the follower after a pass.
 * A corrected error in a follower read is counted, and the last error address
   set, on the cycle in which the word is loaded into the follower registers. An
   uncorrectable error in either field of a follower read is not counted and
@@ -646,10 +663,10 @@ the rebuilt list has no parked queue and is emptied only if it holds no
   queue becomes head and tail, and the other stays parked.
 * A grant in flight across an emptying charges or refills its credit, and
   neither parks nor removes its queue (second review, case 2).
-* The p3 credit write goes to the queue granted in that cell time. When the
-  loop read on the same edge is at that queue, as when a queue parked in p2
-  becomes head by an emptying at the end of p3, the written credit field is
-  forwarded into the head registers.
+* The p3 credit write goes to the queue checked at p0 of that cell time, or
+  to the follower after a pass, granted or not. A queue parked in p2 that
+  becomes head by an emptying at the end of p3 still has its word in the head
+  registers, so that edge makes no read.
 
 Disabling the pass
 ~~~~~~~~~~~~~~~~~~
@@ -856,39 +873,38 @@ two other grants while this grant waited.
    * - transfer into the link buffer
      -
      - 0
-   * - link buffer
-     - 1
-     - 1
    * - crossbar and staging FIFO write
      - 1
-     - 2
-   * - state update and append
      - 1
-     - 3
+   * - state update and append, at the earliest
+     - 1
+     - 2
    * - wait for an append slot and the read edge
      - at most 5
-     - 8
+     - 7
    * - SRAM read, correction and arbiter's grant (p0)
      - 1
-     - 9
+     - 8
    * - accept (p1)
      - 1
-     - 10
+     - 9
    * - grant link register (p2)
      - 1
-     - 11
+     - 10
 
 An append to an empty list writes no link, but it still waits for an append
 slot, so a register-port write of a quantum to the same output in p2 moves it
 to the next p1. A message that could first be taken on an edge that ends p0,
 p1, p2 or p3 is read 3, 2, 1 or 4 edges later, and 5 edges later when it could
 first be taken at the end of p2 and a quantum write takes that slot. The
-arbiter's grant is therefore loaded at most 9 cycles after the transfer, and an
-accepted grant reaches the grant link at most 11 cycles after it. The one-cycle
-hold of a message that meets a removal or the emptying of its list (second
-review, case 1) can move the first edge from the end of p1 to the end of p2,
-where a quantum write then takes the slot, so the worst case is 10 and 12
-cycles.
+arbiter's grant is therefore loaded at most 8 cycles after the transfer, and an
+accepted grant reaches the grant link at most 10 cycles after it. Without a
+quantum write the worst case is a message that could first be taken at the end
+of p3, which is granted by its arbiter after 7 cycles. A qualifying message
+meets neither one-cycle hold of second review, case 1. An emptying that leaves
+its list empty is made on the edge after the last message for its output was
+taken, at edge 1 at the latest, and a removal never leaves a list empty,
+because a list with no ``LISTED`` queue and nothing parked is emptied instead.
 
 The bounds hold with the pass disabled as well, because a list with no
 ``LISTED`` queue and nothing parked is emptied whatever the output's
@@ -965,8 +981,12 @@ write. The arbiter then rebuilds its list from its queue states, appending every
 queues per cycle and writes the link of the previous queue it found, and one
 more cycle writes the link of the new tail and reopens the list. The loop, the
 staging FIFO and register accesses are stopped until the rebuild ends, so no
-queue is appended twice, and the request links back-pressure meanwhile. Credits
-are kept, and the ``first`` mark of the old list is dropped.
+queue is appended twice, and the request links back-pressure meanwhile. The
+staging FIFO stops from the cycle after the edge that ends the p0 check that
+finds the error. On that edge a message is still taken by the ordinary rules,
+the link write of a rejoin is still made and an emptying due in that p0 cycle
+is made, so the rebuild scans the queue states that result. Credits are kept,
+and the ``first`` mark of the old list is dropped.
 
 Each arbiter counts corrected errors, uncorrectable errors and protocol errors
 in saturating 16-bit counters, and captures the address of the last ECC error
