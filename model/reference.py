@@ -11,6 +11,9 @@ QUEUES = PORTS * CLASSES
 STAGING_DEPTH = 8
 IDLE, LISTED, LEAVING = 0, 1, 2
 BACKLOGGED = 1 << 40
+LOSS_STEP = 9
+LOSS_PRIORITY = 9
+LOSS_LIMIT = 31
 
 
 class Grant:
@@ -26,7 +29,7 @@ class Grant:
 class Switch:
     def __init__(self, quantum, policy="contract", yield_after=0, park_depth=2, response=2, substitute=False,
                  skip=0, advance=0, empty_first=False, staging_depth=STAGING_DEPTH, unpark_on_empty=False,
-                 pass_disable=0, pass_toggles=(), pass_random=0, pass_seed=1):
+                 pass_disable=0, pass_toggles=(), pass_random=0, pass_seed=1, announce_seed=None):
         self.policy = policy
         self.park_depth = park_depth
         self.substitute = substitute
@@ -42,6 +45,8 @@ class Switch:
         self.release_run = 0
         self.release_wait = 0
         self.short_tier = False
+        self.pointer_rule = "last"
+        self.swap_refused = False
         name, _, value = policy.partition("_")
         if name == "yield":
             self.yield_after = int(value)
@@ -50,6 +55,14 @@ class Switch:
         elif name == "tier":
             self.short_credit = int(value)
             self.short_tier = True
+        elif name in ("refused", "random", "behind", "swap"):
+            # tiered picker with another pointer rule, a loss counter or a list change on refusal
+            self.short_credit = int(value)
+            self.short_tier = True
+            if name == "swap":
+                self.swap_refused = True
+            else:
+                self.pointer_rule = name
         elif name == "release":
             run, wait = value.split("_")
             self.release_run = int(run)
@@ -69,6 +82,8 @@ class Switch:
         self.parked = [deque() for _ in range(PORTS)]
         self.held = [[] for _ in range(PORTS)]
         self.pointer = [0] * PORTS
+        self.lfsr = [input_port + 1 for input_port in range(PORTS)]
+        self.loss = [0] * PORTS
         self.grant = [None] * PORTS
         self.substitutes = [None] * PORTS
         self.removal = [False] * PORTS
@@ -110,6 +125,10 @@ class Switch:
         self.pass_rng = random.Random(pass_seed)
         self.pass_changes = 0
 
+        # input-port blocks that wait 0 to 8 cycles at random before a message
+        self.announce_rng = random.Random(announce_seed) if announce_seed is not None else None
+        self.announce_hold = [0] * PORTS
+
     def update_pass_disable(self, cycles=1):
         while self.pass_toggles and self.pass_toggles[0][0] <= self.cycle_count:
             self.pass_disable ^= self.pass_toggles.pop(0)[1]
@@ -138,6 +157,8 @@ class Switch:
                 demoted = longest
         start = self.pointer[input_port]
         order = [(start + k) % PORTS for k in range(PORTS)]
+        if self.pointer_rule == "behind":
+            order.sort(key=lambda o: self.loss[o] < LOSS_PRIORITY)
         taken = []
         counted = []
         use_first = self.policy != "no_first"
@@ -190,7 +211,30 @@ class Switch:
         self.held[input_port] = held
         if counted:
             self.pointer[input_port] = (counted[-1] + 1) % PORTS
+        if self.pointer_rule == "refused":
+            refused = [o for o in order if o in offers and o not in taken]
+            if refused:
+                self.pointer[input_port] = refused[0]
+        elif self.pointer_rule == "random":
+            self.pointer[input_port] = self.step_lfsr(input_port) & 15
         return taken
+
+    # x^16 + x^14 + x^13 + x^11 + 1, one step per cell time with a grant
+    def step_lfsr(self, input_port):
+        value = self.lfsr[input_port]
+        bit = (value ^ (value >> 2) ^ (value >> 3) ^ (value >> 5)) & 1
+        self.lfsr[input_port] = (value >> 1) | (bit << 15)
+        return self.lfsr[input_port]
+
+    # refusals weigh LOSS_STEP accepted grants, and an output within them has priority
+    def count_loss(self):
+        for o in range(PORTS):
+            if self.grant[o] is None:
+                continue
+            if self.accepted[o]:
+                self.loss[o] = max(0, self.loss[o] - 1)
+            else:
+                self.loss[o] = min(LOSS_LIMIT, self.loss[o] + LOSS_STEP)
 
     def pick_shortest(self, input_port, offers):
         # best case: the picker sees every head's credit and serves the shortest remaining turns
@@ -293,6 +337,8 @@ class Switch:
             if offers[i]:
                 for o in self.pick(i, offers[i]):
                     self.accepted[o] = True
+        if self.pointer_rule == "behind":
+            self.count_loss()
 
     def leaving_head(self, o):
         grant = self.grant[o]
@@ -368,6 +414,9 @@ class Switch:
                 continue
             if not self.accepted[o]:
                 self.refused[o] += 1
+                if self.swap_refused and len(queues) > 1 and self.state[o][queues[1]] == LISTED \
+                        and self.head_state[o] == LISTED and not self.cancelled[o]:
+                    queues[0], queues[1] = queues[1], queues[0]
                 if self.yield_after and self.refused[o] >= self.yield_after and len(queues) > 1:
                     queues.rotate(-1)
                     self.refused[o] = 0
@@ -585,7 +634,7 @@ class Switch:
 
         # link transfers use the registered ready
         for i in range(PORTS):
-            if occupancy[i] < 2 and self.pending[i]:
+            if occupancy[i] < 2 and self.pending[i] and self.cycle_count + 1 >= self.announce_hold[i]:
                 o, queue = self.pending[i].popleft()
                 nonempty = self.cells[o][queue] > 0
                 self.announced[o][queue] = nonempty
@@ -595,6 +644,10 @@ class Switch:
                 self.in_flight[o] += 1
 
         self.deliver(delivered)
+        if self.announce_rng is not None:
+            for i in range(PORTS):
+                if self.announce_rng.random() < 0.5:
+                    self.announce_hold[i] = self.cycle_count + 2 + self.announce_rng.randint(0, 8)
         self.cycle_count += 1
 
     def run_cycles(self, count):
@@ -645,7 +698,8 @@ class Switch:
             elif self.grant[o] is not None and self.yield_after:
                 left = self.yield_after - self.refused[o] - 1
                 skip = left if skip is None else min(skip, left)
-        if self.policy == "age" or self.pass_random:
+        if self.policy == "age" or self.pass_random or self.pointer_rule in ("behind", "random") \
+                or self.swap_refused:
             return 0
         if self.pass_toggles and skip:
             skip = min(skip, max(0, (self.pass_toggles[0][0] - self.cycle_count) // 4))
@@ -701,6 +755,8 @@ def quantum_rule(name, seed=1):
         return lambda o, i, c: table[o][i][c]
     if name == "class0":
         return lambda o, i, c: 4095 if c == 0 else 1
+    if name == "straddle":
+        return lambda o, i, c: (1, 64, 65)[c % 3]
     raise ValueError(name)
 
 
@@ -715,6 +771,12 @@ def announce_order(name, seed=1):
         elif name == "random":
             order = [(o, c) for c in range(CLASSES) for o in range(PORTS)]
             rng.shuffle(order)
+        elif name == "by_output":
+            order = []
+            for o in range(PORTS):
+                classes = list(range(CLASSES))
+                rng.shuffle(classes)
+                order += [(o, c) for c in classes]
         else:
             raise ValueError(name)
         orders.append(order)
@@ -787,6 +849,42 @@ def backlogged(order, quanta, policy, rounds=2, cell_limit=3_000_000, seed=1, wi
         "empty_grants": sum(switch.empty_grants),
         "out_of_turn": sum(switch.out_of_turn),
         "protocol_errors": switch.protocol_errors,
+    }
+
+
+def fills(quanta, policy, count, seed=1, rounds=8, **options):
+    # as the testbench's workload: the input-port blocks announce every queue in a random
+    # order, or output by output, and wait 0 to 8 cycles at random before about half of
+    # their messages, so each list takes its inputs in a random order
+    worst = []
+    means = []
+    error = 0.0
+    for fill in range(count):
+        fill_seed = seed * 1000 + fill
+        order = "by_output" if fill % 2 else "random"
+        switch = Switch(quantum_rule(quanta, fill_seed), policy, announce_seed=fill_seed, **options)
+        for i, sequence in enumerate(announce_order(order, fill_seed)):
+            for o, c in sequence:
+                switch.announce(i, o, c)
+        switch.fill()
+        switch.announce_rng = None
+        switch.run_cycles(2000)
+        switch.run_rounds(rounds, 50_000_000)
+        pct = []
+        for o in range(PORTS):
+            marks = switch.watch[o][2]
+            first, last = marks[0], marks[-1]
+            pct.append((last[1] - first[1]) * 100.0 / (last[0] - first[0]))
+            error = max(error, share_error(switch, o, first, last))
+        worst.append(min(pct))
+        means.append(sum(pct) / len(pct))
+    return {
+        "fills": count,
+        "output_grant_pct_min": min(worst),
+        "output_grant_pct_mean": sum(means) / len(means),
+        "fills_below_85": sum(1 for value in worst if value < 85.0),
+        "worst_fill": worst.index(min(worst)),
+        "class_share_error_pct": error,
     }
 
 
@@ -933,17 +1031,26 @@ THROUGHPUT_CASES = {
 }
 
 POLICIES = ("contract", "rotate", "no_first", "age", "one_hold", "oracle",
-            "short_64", "tier_64", "tier_256", "tier_1024",
+            "refused_64", "random_64", "behind_64", "swap_64", "short_64", "tier_64", "tier_256", "tier_1024",
             "release_256_64", "release_1024_256",
             "yield_2", "yield_4", "yield_16", "yield_64", "yield_1024")
+
+FILL_CASES = {
+    "fills_q1": "1",
+    "fills_straddle": "straddle",
+    "fills_case3": "class0",
+    "fills_mixed": "mixed",
+}
 
 OTHER_CASES = ("case4_latency", "case4_contention", "burst_latency", "case5_stale", "case5_small_lists",
                "order_two", "order_three")
 
 
-def run_case(name, policy, seed, rounds=2, **options):
+def run_case(name, policy, seed, rounds=2, fill_count=40, **options):
     started = time.time()
-    if name in THROUGHPUT_CASES:
+    if name in FILL_CASES:
+        result = fills(FILL_CASES[name], policy, fill_count, seed=seed, rounds=rounds, **options)
+    elif name in THROUGHPUT_CASES:
         order, quanta = THROUGHPUT_CASES[name]
         result = backlogged(order, quanta, policy, rounds=rounds, seed=seed, **options)
     elif name == "case4_latency":
@@ -1002,6 +1109,7 @@ def main():
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--rounds", type=int, default=2)
     parser.add_argument("--summary", action="store_true")
+    parser.add_argument("--fills", type=int, default=40, help="fills of the fills_* cases, each with its own seed")
     parser.add_argument("--park-depth", type=int, default=2, help="parked queues per arbiter, 0 moves the head at once")
     parser.add_argument("--response", type=int, default=2,
                         help="cycles from the grant link edge to the edge that transfers the input's next message")
@@ -1035,7 +1143,7 @@ def main():
     if args.summary or not args.case:
         summary(args.policy, args.seed, **options)
         return 0
-    result = run_case(args.case, args.policy, args.seed, args.rounds, **options)
+    result = run_case(args.case, args.policy, args.seed, args.rounds, args.fills, **options)
     for key, value in result.items():
         print(f"{key} {value}")
     return 0
