@@ -853,13 +853,18 @@ outcomes for a message about the head H of a list are given below.
      - As in p0, except that the message waits one cycle when a grant with
        credit 1 is in flight. If that grant is accepted, H is parked and the
        message makes it ``IDLE``, or, when H is alone in the list with nothing
-       parked, H stays at the head, becomes ``LEAVING`` and is removed in the
-       next cell time.
+       parked, H stays at the head and becomes ``LEAVING``, and the list is
+       emptied on the edge that ends the next p0.
    * - p3
      - If H was removed in p2, the message appends it. Otherwise H returns to
        ``LISTED`` and is granted in the next cell time.
      - If H was parked in p2, H becomes ``IDLE``. Otherwise H gets no grant in
        the next cell time and is removed then.
+
+When H is alone in the list with nothing parked, the list is emptied on the
+edge after the one on which its empty message acts. A non-empty message for H
+after that edge appends it on the first p1 or p2 edge on which it leaves the
+staging FIFO.
 
 A non-empty message for a ``LEAVING`` queue that is not the head returns it to
 ``LISTED`` in its place, and one for an ``IDLE`` queue appends it. An empty
@@ -870,8 +875,13 @@ that queue is granted in the same cell time, unless the output's pass is
 disabled. Otherwise it costs its output one cell time without a grant. When no
 queue in an output's list is ``LISTED``, the list is emptied in one cycle, and
 the oldest parked queue, if there is one, becomes head. With the pass disabled
-a list is emptied only when nothing is parked (see Pass disable). A non-empty message arriving in that cycle waits one cycle and is
-then appended, and a grant in flight then only charges or refills its credit.
+a list is emptied only when nothing is parked (see Pass disable). A non-empty
+message arriving in that cycle waits one cycle and is then appended, and so does
+a message for the parked queue that becomes head. An empty message in that
+cycle acts at once, so an empty message for the other parked queue makes it
+``IDLE`` on that edge. A grant in flight then only charges or refills its
+credit, and a head that was ``LEAVING`` at the p0 check of that cell time is
+not removed in p2.
 
 ECC errors in the head word
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~

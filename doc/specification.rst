@@ -239,7 +239,11 @@ the parking on the current edge. It then acts on the parked queue, or on the
 queue in the list, by the table above. The older parked queue may leave the
 parking on an edge that ends p2 while the head is the tail, when a grant with
 credit 1 is in flight, whether or not that grant is accepted, or when the head
-was ``LEAVING`` at its p0 check and not passed. A ``LEAVING`` entry can still
+was ``LEAVING`` at its p0 check, was not passed, and the list was not emptied on
+the edge that ends that p0. On an edge that empties the list only a non-empty
+message and a message for the oldest parked queue, which becomes head, wait one
+cycle. An empty message for the other parked queue takes it out of the parking
+on that edge. A ``LEAVING`` entry can still
 reach the list when its empty message comes after the queue has rejoined, for
 example behind announcements that back up the input links. It is then passed at
 the head when the queue behind it is ``LISTED`` and the pass is not disabled
@@ -660,9 +664,14 @@ the rebuilt list has no parked queue and is emptied only if it holds no
 ``LISTED`` queue, at the end of the first cycle after the rebuild.
 
 * No parked queue rejoins on the edge that empties the list. The oldest parked
-  queue becomes head and tail, and the other stays parked.
+  queue becomes head and tail, and the other stays parked unless its empty
+  message is taken on that edge, which makes it ``IDLE``. A message for the
+  oldest parked queue waits one cycle on that edge, and so does every non-empty
+  message.
 * A grant in flight across an emptying charges or refills its credit, and
-  neither parks nor removes its queue (second review, case 2).
+  neither parks nor removes its queue (second review, case 2). A removal found
+  at a p0 check is dropped when the list is emptied on the edge that ends that
+  p0, so no message waits for it in p2.
 * The p3 credit write goes to the queue checked at p0 of that cell time, or
   to the follower after a pass, granted or not. A queue parked in p2 that
   becomes head by an emptying at the end of p3 still has its word in the head
@@ -1205,14 +1214,17 @@ Second review cases
 The second review of the plan found six cases in the interaction of messages,
 the loop and the pickers. They are settled as follows.
 
-1. A non-empty message for the queue that is being removed in p2, or one that
-   arrives in the cycle in which the list is emptied, stays in the staging FIFO
-   for one cycle. It then sees the queue ``IDLE`` and is appended normally. This
-   avoids a ``LISTED`` queue that is outside the list.
+1. A non-empty message for the queue that is being removed in p2, or a
+   non-empty message that arrives in the cycle in which the list is emptied,
+   stays in the staging FIFO for one cycle. It then sees the queue ``IDLE`` and
+   is appended normally. This avoids a ``LISTED`` queue that is outside the
+   list. An empty message in the cycle of an emptying is taken at once, except
+   one for the parked queue that becomes head on that edge (see Parked queues).
 2. When the list is emptied while a grant is in flight, the head and tail update
    of that grant is cancelled, and its accept only charges or refills the credit.
-   A removal of a ``LEAVING`` head in flight is dropped in the same way, since
-   the emptying already sets that queue ``IDLE``. The models made this choice,
+   A removal of a ``LEAVING`` head in flight is dropped in the same way, also
+   when the list is emptied on the edge that ends the p0 check that found the
+   head ``LEAVING``, since the emptying already sets that queue ``IDLE``. The models made this choice,
    and the arbiter follows it.
 3. A head whose turn ends, or whose credit is short, grants an input that holds
    two other outputs with long turns. With only the hold it would be refused for
