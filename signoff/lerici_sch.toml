@@ -59,3 +59,7 @@ reason = "scan flops are swapped in after the floorplan and stitched after place
 [[goal]]
 figure = "bench_stale_entry_idle_cells"
 max = 0
+
+# power over the first measurement of the workload, before its clk resets and refills
+[power]
+to_ns = "workload_steady_end_ns"

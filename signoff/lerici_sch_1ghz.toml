@@ -74,3 +74,7 @@ max = 12
 [[goal]]
 figure = "bench_output_grant_pct_disabled_min"
 min = 80
+
+# power over the first measurement of the workload, before its clk resets and refills
+[power]
+to_ns = "workload_steady_end_ns"
