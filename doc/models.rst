@@ -854,6 +854,75 @@ latencies of 26 to 29 cycles met 5 such cell times, and in ``burst_latency``
 the latency of 23 cycles met 4. This count was made with a short script around
 the model's ``Switch`` class, which is not kept.
 
+Fill orders
+~~~~~~~~~~~
+
+The ``fills_*`` cases fill the lists as the testbench's workload does. Every
+input announces its 128 queues in its own random order (even fills) or output
+by output with the classes of each output in a random order (odd fills), and
+waits 0 to 8 cycles at random before about half of its messages, so each list
+takes its inputs in a random order. Each fill has its own seed, runs 2,000
+cycles after the lists have filled and is then judged over 8 whole list rounds
+of every output. ``fills_q1`` has quanta of 1, ``fills_straddle`` quanta of 1,
+64 and 65 on classes 0, 1 and 2 modulo 3, ``fills_case3`` class 0 at 4095 and
+the others at 1, and ``fills_mixed`` each quantum drawn from 1, 64 and 4095.
+
+Made by ``python3 model/reference.py --case CASE --policy POLICY --rounds 8
+--fills N --staging-depth 4``, with 40 fills of ``fills_q1`` and
+``fills_straddle`` and 12 of the others. The first row is the picker of the
+specification, and the figure is the worst output of any fill, with the
+number of fills below 85% in parentheses:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Policy
+     - fills_q1
+     - fills_straddle
+     - fills_case3
+     - fills_mixed
+     - Class share error
+   * - ``tier_64``
+     - 80.94% (10)
+     - 80.54% (4)
+     - 86.47% (0)
+     - 82.44% (3)
+     - 0.000%
+   * - ``refused_64``
+     - 82.11% (13)
+     - 82.44% (3)
+     - 87.07% (0)
+     - 83.38% (3)
+     - 0.000%
+   * - ``random_64``
+     - 85.26% (0)
+     - 83.94% (6)
+     - 86.49% (0)
+     - not run
+     - 0.000%
+   * - ``behind_64``
+     - 83.86% (1)
+     - 74.67% (8)
+     - 84.76% (1)
+     - not run
+     - 0.000%
+   * - ``swap_64``
+     - 79.37% (8)
+     - 86.46% (0)
+     - not run
+     - not run
+     - 2.08%
+
+The mean over all outputs stays at 89.3% to 89.8% in ``fills_q1`` and
+``fills_straddle`` with every policy but ``swap_64``. ``refused_64`` stops the
+pointer at the first refused output, ``random_64`` takes the pointer from a
+16-bit LFSR per input (x^16 + x^14 + x^13 + x^11 + 1) in every cell time with
+a grant, ``behind_64`` gives priority within each tier to an output refused
+within its last 9 accepted grants (``LOSS_STEP``, ``LOSS_PRIORITY``), and
+``swap_64`` links a refused head behind the queue after it. The runs without
+skipping ahead take up to 20 minutes a case, and those marked not run were
+not made.
+
 Earlier picker
 ~~~~~~~~~~~~~~
 
@@ -935,9 +1004,11 @@ With quanta mixed at random per queue the earlier picker misses 85% on some
 outputs (77.1% to 82.1% over three rounds with seeds 1 to 3). The loss comes from
 a third output whose head is on an input that already holds two long turns. It
 waits, refused, for a whole turn. The tiers for short grants remove that wait,
-and the tiered picker meets 85% in every case over 8 whole rounds. Before the
-parking the narrowest case was ``case3_random`` with 85.92%, and with the
-parking it is ``fill_random_mixed`` with 88.11%.
+and the tiered picker meets 85% in every case above over 8 whole rounds.
+Before the parking the narrowest case was ``case3_random`` with 85.92%, and
+with the parking it is ``fill_random_mixed`` with 88.11%. Those cases fill the
+lists with every input announcing back to back, and the fills of the
+testbench's kind below miss 85%.
 
 The dropped policies were run in the same way (``--case CASE --policy POLICY
 --seed 1 --rounds 8``):

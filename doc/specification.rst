@@ -844,9 +844,15 @@ The tiers for short grants were added after the reference model showed that,
 with quanta of 1, 64 and 4095 mixed at random, a picker with only tiers 1, 4
 and 5 leaves the worst output a grant in 77% to 82% of cell times. A short turn
 whose head sat on an input holding two long turns waited for a whole long turn.
-With the five tiers the worst output reaches 87% to 89% over 8 whole list
-rounds (88% to 90% with the parked queues), and lists filled in one order stay
-at 100% with quanta of 64 and 4095, so R1 does not return. The runs are listed in Models, Reference model.
+Lists filled in one order stay at 100% with quanta of 64 and 4095, so R1 does
+not return. Lists filled in random orders miss the target. Over 8 whole list
+rounds of each of 40 fills, the worst output gets 80.9% of cell times with
+quanta of 1 and 80.5% with quanta of 1, 64 and 65, against a mean of 89.5%
+(Models, Fill orders). With quantum 1 every grant is in tier 1, three or more
+heads meet at one input about as often as random heads would, and a refused
+head is granted again unchanged while the lists keep their order, so the same
+meetings return each round and the loss falls on a few outputs. With quanta
+that straddle the short threshold a third long turn still waits for a hold.
 
 Four other pickers were tried in the reference model and dropped. One held
 output per input leaves the worst output at 84.6% with mixed quanta. Releasing a
@@ -855,6 +861,15 @@ hold after a bounded run of cells brings R1 back, with 13% to 16% for quantum
 times to the tail gives a class share error of 13% to 19% over whole rounds.
 Treating short grants like tier 1 instead of giving them their own tiers brings
 R1 back as well, with 64.1% for quantum 64 in one order.
+
+Against the loss with random fill orders four more changes were run in the
+reference model, and none reaches 85% in every case: a pointer that stops at
+the first refused output (82.1% with quanta of 1), a pointer from a 16-bit
+LFSR per input (85.3% with quanta of 1, 83.9% with 1, 64 and 65), priority
+within each tier for an output refused within its last 9 accepted grants
+(74.7% with 1, 64 and 65), and a refused head linked behind the queue after it
+(79.4% with quanta of 1, class shares 2.1% off). Each of them also changes the
+accepts or the list order that the testbench checks against this section.
 
 Latency to grant
 ----------------
@@ -2801,9 +2816,12 @@ The reference model is cycle-accurate at the ports and measures, over long runs,
 the smallest share of cell times in which an output carries an accepted grant
 and the largest relative error of a class's share of grants against its
 quantum's share. It runs with lists filled in the same order and in random
-orders, with quanta of 1, 64 and 4095. The targets are at least 85% and within
-1%. The share of cell times is stated over at least 8 whole list rounds of each
-output, and the class shares over whole rounds. The results are given with the
+orders, with quanta of 1, 64 and 4095, and with fills made as the testbench
+makes them, in many random orders with random waits at the input-port blocks
+and with quanta of 1, of 1, 64 and 65, and of 4095 mixed with 1. The targets
+are at least 85% and within 1%, and the fills miss the first. The share of
+cell times is stated over at least 8 whole list rounds of each output, and the
+class shares over whole rounds. The results are given with the
 model checking results above.
 
 RTL freeze
