@@ -451,7 +451,8 @@ time are assigned.
    * - p2
      - register-port write of a quantum, or else an append
    * - p3
-     - credit field of the head (credit and quantum)
+     - credit field (credit and quantum) of the queue checked at p0, or of the
+       follower after a pass, granted or not
 
 At most one message leaves the staging FIFO per cycle, and only an append needs
 a slot. A message that appends is therefore taken in p1 or p2, and other
