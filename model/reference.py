@@ -357,14 +357,21 @@ class Switch:
             return False
         return self.credit[o][grant.queue] == 1 and self.head_state[o] == LISTED
 
-    # parked queue that leaves the parking on this edge
+    # a grant with credit 1 in flight may park its head, whether or not it is accepted
+    def may_end_turn(self, o):
+        grant = self.grant[o]
+        if grant is None or self.cancelled[o] or self.substitutes[o] is not None:
+            return False
+        return self.credit[o][grant.queue] == 1
+
+    # parked queue that may leave the parking on this edge
     def leaving_parked(self, o, phase):
         parked = self.parked[o]
         if not parked:
             return None
         if phase == 0 and len(parked) >= self.park_depth:
             return parked[0]
-        if phase == 2 and (self.turn_ends(o) or self.leaving_head(o)):
+        if phase == 2 and (self.may_end_turn(o) or self.leaving_head(o)):
             rest = self.passable(o) if self.advance else []
             if len(self.lists[o]) == 1 + len(rest) and all(self.state[o][q] == LEAVING for q in rest):
                 return parked[0]
@@ -523,12 +530,12 @@ class Switch:
 
         # a head that is parked or removed on this edge takes its message one cycle later
         if self.park_depth and phase == 2 and queues and queues[0] == queue:
-            if self.turn_ends(o) or self.leaving_head(o):
+            if self.may_end_turn(o) or self.leaving_head(o):
                 return False
 
         # and so do the entries that the head update may pass
         if self.advance and phase == 2 and queue in self.passable(o):
-            if self.turn_ends(o) or self.leaving_head(o):
+            if self.may_end_turn(o) or self.leaving_head(o):
                 return False
         if nonempty and state == IDLE:
             if emptying or phase not in (1, 2):
