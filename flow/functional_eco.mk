@@ -8,26 +8,18 @@ ECO_COPIED = $(ECO_FILE_LIST) $(shell sed -e 's|//.*||' -e 's|\#.*||' $(ECO_FILE
     $(wildcard tests/unit/*.sv)
 ECO_STAGE_FILES = $(FLOW_DIR)/functional_eco.tcl $(FLOW_DIR)/functional_eco_procs.tcl $(BACKEND_FILES)
 
-# $(1) level, $(2) prefix of its variables, $(3) results folder of the start database,
-# $(4) patches in the order applied, $(5) script that writes the edits, $(6) results
-# folder of the level when it is not build/$(1)
-define functional_eco
-$(2)_DIR = $(if $(6),$(6),build/$(1))
-$(2)_SOURCES = $$($(2)_DIR)/src
-$(2)_PATCHES = $(4)
-$(2)_RESYNTH = $$($(2)_DIR)/resynth
-$(2)_FINAL = $$($(2)_DIR)/final
-$(2)_START = $(3)/finish.odb
-$(2)_NETLIST = $(3)/final/$$(DESIGN_NAME).v
-$(2)_EDITS = $$($(2)_DIR)/edits.tcl
-$(2)_GDS = $$($(2)_FINAL)/$$(DESIGN_NAME).gds
-$(2)_DEF = $$($(2)_FINAL)/$$(DESIGN_NAME).def
-$(2)_VERILOG = $$($(2)_FINAL)/$$(DESIGN_NAME).v
-
 # patched copy of the sources
+# $(1) level, $(2) prefix of its variables, $(3) patches in the order applied, $(4) folder
+# of the level when it is not build/$(1)
 # The file list of the copy names the copied files, since synthesis would otherwise
-# find the originals under the same relative names.
-$$($(2)_DIR)/sources.stamp: FORCE
+# find the originals under the same relative names. Every patch is a prerequisite, so a
+# patch that is named but missing stops the copy.
+define patched_sources
+$(2)_DIR = $(if $(4),$(4),build/$(1))
+$(2)_SOURCES = $$($(2)_DIR)/src
+$(2)_PATCHES = $(3)
+
+$$($(2)_DIR)/sources.stamp: FORCE $(3)
 	@mkdir -p $$(@D)
 	$$(call stamp,$$($(2)_PATCHES) $$(ECO_COPIED),)
 
@@ -42,6 +34,23 @@ $(1)-sources: $$($(2)_SOURCES)/stamp
 
 # RTL of the patched copy for the own simulations, read once the copy exists
 $(2)_RTL_FILES = $$(shell sed -e 's|//.*||' -e 's|\#.*||' $$($(2)_SOURCES)/$$(ECO_FILE_LIST) 2>/dev/null)
+
+.PHONY: $(1)-sources
+endef
+
+# $(1) level, $(2) prefix of its variables, $(3) results folder of the start database,
+# $(4) patches in the order applied, $(5) script that writes the edits, $(6) results
+# folder of the level when it is not build/$(1)
+define functional_eco
+$(call patched_sources,$(1),$(2),$(4),$(6))
+$(2)_RESYNTH = $$($(2)_DIR)/resynth
+$(2)_FINAL = $$($(2)_DIR)/final
+$(2)_START = $(3)/finish.odb
+$(2)_NETLIST = $(3)/final/$$(DESIGN_NAME).v
+$(2)_EDITS = $$($(2)_DIR)/edits.tcl
+$(2)_GDS = $$($(2)_FINAL)/$$(DESIGN_NAME).gds
+$(2)_DEF = $$($(2)_FINAL)/$$(DESIGN_NAME).def
+$(2)_VERILOG = $$($(2)_FINAL)/$$(DESIGN_NAME).v
 
 # resynthesis of the patched RTL, which equivalence compares with the ECO netlist
 $(1)-synth: $$($(2)_SOURCES)/stamp
@@ -118,7 +127,7 @@ $$($(2)_PICTURE): $$($(2)_DIR)/layout_picture.stamp
 $(1)-checks:
 	$$(MAKE) -k $$($(2)_CHECK_VARS) $$($(2)_OWN_CHECKS)
 
-.PHONY: $(1) $(1)-sources $(1)-synth $(1)-unit-bench $(1)-cells-picture $(1)-pictures $(1)-checks
+.PHONY: $(1) $(1)-synth $(1)-unit-bench $(1)-cells-picture $(1)-pictures $(1)-checks
 endef
 
 # hand-off views of a level made on a routed database, by the scripts of the 1.0 views
@@ -215,3 +224,7 @@ eco3-bench-cases: $(ECO3_SOURCES)/stamp
 	$(MAKE) -k $(ECO3_CHECK_VARS) WRITE_SPACING_FAILS_PERIODS=9 $(ECO3_BENCH_CASES)
 
 .PHONY: eco3-bench-cases
+
+# the patched copy of the eco4 RTL, which the new implementations of both grades read
+ECO4_PATCHES = $(ECO3_PATCHES) eco/eco4/rtl.patch eco/eco4/bench.patch
+$(eval $(call patched_sources,eco4,ECO4,$(ECO4_PATCHES),build/eco4))

@@ -1,16 +1,21 @@
-ifeq ($(GRADE),1ghz)
+ifneq ($(filter 1ghz 1ghz-eco4,$(GRADE)),)
 
 # 1 GHz grade
-# The RTL is that of release 1.2, the patched copy that the second ECO builds. The
-# constraints are those of 850 MHz with the clk period and the one-period bounds at
-# 1000 ps, generated so that every other line stays the same.
-GRADE_DIR = build/1ghz
+# The constraints are those of 850 MHz with the clk period and the one-period bounds at
+# 1000 ps, generated so that every other line stays the same. Each level of the grade has
+# a folder of its own, build/1ghz for release 1.3 and build/1ghz_eco4 for the new
+# implementation, whose RTL and bench period flow/implementation.mk gives.
+GRADE_DIR = build/$(subst -,_,$(GRADE))
 RESULTS_DIR = $(GRADE_DIR)/flow
-RTL_FILE_LIST = build/eco2/src/rtl/files.f
 SDC_FILE = $(GRADE_DIR)/constraints/func.sdc
 SHIFT_SDC_FILE = $(GRADE_DIR)/constraints/shift.sdc
 CLOCK_PERIOD_PS = 1000
+
+# the 1.3 level: the RTL of release 1.2, the patched copy that the second ECO builds
+ifeq ($(GRADE),1ghz)
+RTL_FILE_LIST = build/eco2/src/rtl/files.f
 BENCH_PERIOD_NS = 0.994
+endif
 
 # settings of the grade's layout
 # Timing repair at 1.0 ns removes scan enable buffers and leaves nets of up to 66 loads.
@@ -72,7 +77,7 @@ GRADE_1GHZ_OWN_CHECKS = backend-checks scan-shift four-state unit-bench first-gr
 	$(GRADE_1GHZ_MAKE) $*
 
 # hand-off views of the grade and their load-back, by the rules of the 850 MHz views
-# The views are named one by one, since the hand-off target also builds the ECO levels' views.
+# The views are named one by one, since the hand-off target also builds the other levels' views.
 1ghz-handoff: eco2-sources
 	$(GRADE_1GHZ_MAKE) $(patsubst $(RESULTS_DIR)/%,build/1ghz/flow/%,$(HANDOFF_VIEWS))
 1ghz-handoff-check: eco2-sources

@@ -1,0 +1,158 @@
+# levels implemented anew from synthesis, with the spare islands placed before the tree
+# Each level is a GRADE of its own with a folder build/GRADE, hyphens as underscores, and
+# one set of rules serves them all.
+IMPLEMENTATION_GRADES = compact eco4 1ghz-eco4
+
+ifneq ($(filter $(IMPLEMENTATION_GRADES),$(GRADE)),)
+RESULTS_DIR = build/$(subst -,_,$(GRADE))/flow
+
+# area-recovered derivative
+# The RTL is that of release 1.4, the patched copy that the third ECO builds, taken
+# through the whole flow with the settings of flow/settings_compact.mk.
+ifeq ($(GRADE),compact)
+include flow/settings_compact.mk
+RTL_FILE_LIST = build/eco3/src/rtl/files.f
+SETTINGS_FILES = $(FLOW_DIR)/settings.mk $(FLOW_DIR)/settings_compact.mk
+BUMPS_FILE = signoff/bumps_compact.toml
+endif
+
+# the eco4 RTL at 850 MHz with the settings of release 1.0, and in the 1 GHz grade with the
+# settings and constraints of flow/grade_1ghz.mk
+ifneq ($(filter eco4 1ghz-eco4,$(GRADE)),)
+RTL_FILE_LIST = build/eco4/src/rtl/files.f
+endif
+ifeq ($(GRADE),eco4)
+# Timing repair of this netlist at 850 MHz removes scan enable buffers and leaves nets of up
+# to 67 loads, as at 1 GHz and in the derivative.
+SCAN_ENABLE_KEEP = 1
+endif
+ifeq ($(GRADE),1ghz-eco4)
+BENCH_PERIOD_NS = 1.0
+endif
+
+# spare islands placed after detailed placement and before the tree
+export TREE_START_STAGE = spare
+$(RESULTS_DIR)/spare.stamp: FORCE | $(RESULTS_DIR)/repair.odb
+	$(call stamp,$(RESULTS_DIR)/repair.stamp $(FLOW_DIR)/spare_cells.tcl $(FLOW_DIR)/functional_eco_procs.tcl \
+	    $(BACKEND_FILES),$(SPARE_VARS))
+
+$(RESULTS_DIR)/spare.odb: $(RESULTS_DIR)/spare.stamp
+	@start=$$(date +%s); \
+	SPARE_BEFORE_TREE=1 SPARE_BASE=$(RESULTS_DIR)/repair.odb ECO_NAME=spare ECO_START_CELLS=$(RESULTS_DIR)/spare_start_cells.txt \
+	    $(PNR_RUN) $(RESULTS_DIR)/spare.log $(FLOW_DIR)/spare_cells.tcl > /dev/null \
+	    || { tail -20 $(RESULTS_DIR)/spare.log; exit 1; }; \
+	echo "spare $$(( $$(date +%s) - start )) s" | tee -a $(RESULTS_DIR)/times.txt
+
+spare-place: $(RESULTS_DIR)/spare.odb
+
+# pins in the order and on the layers of the 1.0 placement, which every later level keeps
+FLOORPLAN_CHECK_ARGS = --pin-order build/flow/repair.def
+
+# the pin order seen to fail on a copy of the placement with one west pin moved to M6
+check-pin-order-fails: $(RESULTS_DIR)/repair.odb
+	awk '/^PINS/ {inside = 1} inside && !moved && / LAYER M4 / {sub(/ LAYER M4 /, " LAYER M6 "); moved = 1} {print}' \
+	    $(RESULTS_DIR)/repair.def > $(RESULTS_DIR)/moved_pin.def
+	! cmp -s $(RESULTS_DIR)/repair.def $(RESULTS_DIR)/moved_pin.def
+	! python3 $(SCRIPTS_DIR)/check_floorplan.py --def $(RESULTS_DIR)/moved_pin.def --settings $(SETTINGS_FILES) \
+	    --lef $(LEF_FILES) $(FLOORPLAN_CHECK_ARGS) > $(RESULTS_DIR)/moved_pin.log
+	grep 'edge differ in order or layer' $(RESULTS_DIR)/moved_pin.log
+
+# the outline against the rule, from the level's own synthesis
+outline: $(SYNTH_NETLIST)
+	python3 $(SCRIPTS_DIR)/outline.py --netlist $(SYNTH_NETLIST) --lef $(LEF_FILES) --settings $(SETTINGS_FILES)
+
+# the rule seen to fail on this netlist under the 1.0 outline
+outline-fails: $(SYNTH_NETLIST)
+	! python3 $(SCRIPTS_DIR)/outline.py --netlist $(SYNTH_NETLIST) --lef $(LEF_FILES) --settings $(FLOW_DIR)/settings.mk \
+	    > $(RESULTS_DIR)/outline_fails.log
+	grep 'the settings give 150.768 x 211.680 um' $(RESULTS_DIR)/outline_fails.log
+
+# reach of the islands in the routed block
+reach-check: $(RESULTS_DIR)/finish.odb
+	$(CHECK_SPARE_REACH) --def $(FINAL_DEF)
+
+# the block with the islands highlighted, their flops in a second colour
+ISLANDS_PICTURE = $(RESULTS_DIR)/final/$(DESIGN_NAME)_islands.png
+islands-picture: $(ISLANDS_PICTURE)
+$(RESULTS_DIR)/islands_picture.stamp: FORCE | $(RESULTS_DIR)/finish.odb
+	$(call stamp,$(RESULTS_DIR)/finish.stamp $(FLOW_DIR)/functional_eco_picture.tcl,)
+$(ISLANDS_PICTURE): $(RESULTS_DIR)/islands_picture.stamp
+	DEF_FILE=$(FINAL_DEF) PICTURE=$(RESULTS_DIR)/islands_full.png PICTURE_RESOLUTION=0.15 ECO_NAME=spare \
+	    ECO_PICTURE_FLOPS='spare_*_sdfh_* spare_*_dffasrhqn_*' ECO_PICTURE_AREA= \
+	    QT_QPA_PLATFORM=offscreen openroad -gui -exit -no_splash -no_init $(FLOW_DIR)/functional_eco_picture.tcl \
+	    > $(RESULTS_DIR)/islands_picture.log 2>&1
+	@test -s $(RESULTS_DIR)/islands_full.png || { tail -5 $(RESULTS_DIR)/islands_picture.log; exit 1; }
+	convert $(RESULTS_DIR)/islands_full.png -resize 40% -colors 48 $@
+
+# the list of spare cells handed off with the views
+LEVEL_SPARE_LIST = $(HANDOFF_DIR)/$(DESIGN_NAME)_spares.tsv
+spare-list: $(RESULTS_DIR)/finish.odb $(SCRIPTS_DIR)/spare_list.py
+	@mkdir -p $(HANDOFF_DIR)
+	python3 $(SCRIPTS_DIR)/spare_list.py --def $(FINAL_DEF) --lef $(LEF_FILES) --output $(LEVEL_SPARE_LIST)
+
+.PHONY: spare-place check-pin-order-fails outline outline-fails reach-check islands-picture spare-list
+
+else
+
+# targets of the new implementations
+# Each runs in a make of its own that reads the level's settings, once the sources that it
+# reads have been patched.
+# $(1) GRADE of the level, $(2) prefix of its variables, $(3) target of its patched copy,
+# $(4) folder of that copy
+define implementation_level
+$(2)_LEVEL = $$(DESIGN_NAME)_$(subst -,_,$(1))
+$(2)_RESULTS = build/$(subst -,_,$(1))/flow
+$(2)_MAKE = $$(MAKE) GRADE=$(1) SIGNOFF_OUT=build/signoff/$$($(2)_LEVEL) SIM_LOG_DIR=build/sim/$(subst -,_,$(1)) \
+    BENCH_DIR=$(4)/tb UNIT_DIR=$(4)/tests/unit \
+    CLOCK_TREE_SHOW="--clock clk reg_clk --show '*u_clk_reset_copy*' '*done_fresh_q*' '*finish_q*'"
+
+$(1): $(3)
+	$$($(2)_MAKE) gds layout-picture small-picture overview-picture islands-picture
+$(1)-place: $(3)
+	$$($(2)_MAKE) repair
+$(1)-check-floorplan: $(3) repair
+	$$($(2)_MAKE) check-floorplan
+$(1)-checks: $(3) repair
+	$$($(2)_MAKE) -k $$($(2)_OWN_CHECKS)
+$(1)-%: $(3)
+	$$($(2)_MAKE) $$*
+
+# hand-off views of the level, its spare list, and their load-back
+$(1)-handoff: $(3)
+	$$($(2)_MAKE) $$(patsubst $$(RESULTS_DIR)/%,$$($(2)_RESULTS)/%,$$(HANDOFF_VIEWS)) spare-list
+$(1)-handoff-check: $(3)
+	$$($(2)_MAKE) handoff-check
+handoff: $(1)-handoff
+
+.PHONY: $(1) $(1)-place $(1)-check-floorplan $(1)-checks $(1)-handoff $(1)-handoff-check
+endef
+
+# the area-recovered derivative on the 1.4 RTL
+COMPACT_OWN_CHECKS = outline outline-fails check-floorplan check-pin-order-fails backend-checks scan-shift scan-shift-fails four-state \
+    reset-assertion-check reach-check
+$(eval $(call implementation_level,compact,COMPACT,eco3-sources,build/eco3/src))
+
+# the eco4 RTL in both grades
+ECO4_OWN_CHECKS = check-floorplan check-pin-order-fails backend-checks scan-shift scan-shift-fails four-state unit-bench \
+    first-grant read-enables reset-assertion-check reach-check
+GRADE_1GHZ_ECO4_OWN_CHECKS = $(ECO4_OWN_CHECKS)
+$(eval $(call implementation_level,eco4,ECO4,eco4-sources,build/eco4/src))
+$(eval $(call implementation_level,1ghz-eco4,GRADE_1GHZ_ECO4,eco4-sources,build/eco4/src))
+
+# the grade's abstract against that of the 850 MHz level, line for line, and the comparison
+# seen to fail on a pin moved by one track
+ECO4_LEF = build/eco4/flow/handoff/$(DESIGN_NAME).lef
+GRADE_1GHZ_ECO4_LEF = build/1ghz_eco4/flow/handoff/$(DESIGN_NAME).lef
+1ghz-eco4-abstract-check: eco4-handoff 1ghz-eco4-handoff
+	cmp $(ECO4_LEF) $(GRADE_1GHZ_ECO4_LEF)
+	@echo "abstract: the LEF of the 1 GHz level equals that of the 850 MHz level"
+1ghz-eco4-abstract-check-fails: eco4-handoff 1ghz-eco4-handoff
+	sed '/^  PIN gnt_link\[0\]$$/,/^  END gnt_link\[0\]$$/ s/RECT  0 6.432 0.084 6.456/RECT  0 6.480 0.084 6.504/' $(GRADE_1GHZ_ECO4_LEF) \
+	    > build/1ghz_eco4/moved_pin.lef
+	! cmp -s $(GRADE_1GHZ_ECO4_LEF) build/1ghz_eco4/moved_pin.lef
+	! cmp $(ECO4_LEF) build/1ghz_eco4/moved_pin.lef
+1ghz-eco4-handoff-check: 1ghz-eco4-abstract-check 1ghz-eco4-abstract-check-fails
+
+.PHONY: 1ghz-eco4-abstract-check 1ghz-eco4-abstract-check-fails
+
+endif
