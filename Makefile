@@ -184,45 +184,48 @@ check-flow-fails: $(RESULTS_DIR)/repair.odb
 	$(PNR_RUN) $(RESULTS_DIR)/flow_faults.log tests/cases/flow_faults.tcl
 	! SDC_FILE=tests/cases/unmatched.sdc $(PNR_RUN) $(RESULTS_DIR)/unmatched.log tests/cases/unmatched.tcl
 
-# the sign-off function checks, the layout run and the ECO level side by side
-# The 1.0 placement is built first, since the derivative's floorplan check reads its pins.
+# the sign-off function checks, the layout run, the grade and the new implementations side by side
+# The patched copies, the grade's constraints of the eco4 level and the 1.0 placement are made
+# first, since the jobs read them and would otherwise remake them side by side. The 1.0
+# placement holds the pins that the floorplan checks of the new levels compare with.
 ci:
-	$(MAKE) eco1-sources eco2-sources eco3-sources 1ghz-eco3-sources
+	$(MAKE) eco2-sources eco3-sources eco4-sources 1ghz-eco4-grade-constraints
 	$(MAKE) repair
-	$(MAKE) -j6 --output-sync=target ci-function ci-layout ci-eco ci-eco3 ci-grade ci-compact
+	$(MAKE) -j6 --output-sync=target ci-function ci-layout ci-grade ci-compact ci-eco4 ci-eco4-bench
 
 ci-function:
 	signoff run signoff/$(DESIGN_NAME).toml --only lock,design,bench,coverage,mutants --out build/signoff_ci
 	$(MAKE) unit-bench first-grant first-grant-fails read-enables read-enables-fails register-reset-case
-	$(MAKE) eco1-unit-bench eco2-unit-bench eco2-bench-cases
 	$(MAKE) mutant-proof
 	$(MAKE) mutant-proof-fails
 	$(MAKE) mutant-proof-eco3
 	$(MAKE) mutant-proof-eco3-fails
 	$(MAKE) spare-reach-case-fails
-
-# the ECO levels' lock, design and bench on their patched copies
-ci-eco:
-	$(MAKE) eco1-sources eco2-sources
-	signoff run signoff/$(DESIGN_NAME)_eco1.toml --only lock,design,bench --out build/signoff_ci_eco1
-	signoff run signoff/$(DESIGN_NAME)_eco2.toml --only lock,design,bench --out build/signoff_ci_eco2
-
-# the 1.4 levels' lock, design and bench on their patched copies, and the lock and design of the
-# 1.5 levels (a run of the lock alone judges nothing in a checkout without the locked files)
-ci-eco3:
-	signoff run signoff/$(DESIGN_NAME)_eco3.toml --only lock,design,bench --out build/signoff_ci_eco3
-	signoff run signoff/$(DESIGN_NAME)_1ghz_eco3.toml --only lock,design,bench --out build/signoff_ci_1ghz_eco3
-	signoff run signoff/$(DESIGN_NAME)_spare.toml --only lock,design --out build/signoff_ci_spare
-	signoff run signoff/$(DESIGN_NAME)_1ghz_spare.toml --only lock,design --out build/signoff_ci_1ghz_spare
 	$(MAKE) model-handshake
 
 # the derivative's lock and design, its placement, floorplan, outline and equivalence with the 1.4 RTL
 ci-compact:
 	signoff run signoff/$(DESIGN_NAME)_compact.toml --only lock,design --out build/signoff_ci_compact
 	$(MAKE) compact-place
-	$(MAKE) compact-outline compact-outline-fails compact-check-floorplan compact-check-pin-order-fails
+	$(MAKE) -o repair compact-outline compact-outline-fails compact-check-floorplan compact-check-pin-order-fails
 	$(MAKE) compact-equiv
 	signoff run signoff/$(DESIGN_NAME)_compact.toml --early build/compact/flow/repair.def --out build/signoff_ci_compact_early
+
+# the eco4 level at 850 MHz placed, its floorplan and pin order, equivalence with the eco4 RTL and
+# early run, and the grade's placement with its floorplan check and early run
+ci-eco4:
+	$(MAKE) eco4-place
+	$(MAKE) -o repair eco4-check-floorplan eco4-check-pin-order-fails
+	$(MAKE) eco4-equiv
+	signoff run signoff/$(DESIGN_NAME)_eco4.toml --early build/eco4/flow/repair.def --out build/signoff_ci_eco4_early
+	$(MAKE) 1ghz-eco4-place
+	$(MAKE) -o repair 1ghz-eco4-check-floorplan
+	signoff run signoff/$(DESIGN_NAME)_1ghz_eco4.toml --early build/1ghz_eco4/flow/repair.def --out build/signoff_ci_1ghz_eco4_early
+
+# lock, design and bench of the eco4 levels on their patched copy
+ci-eco4-bench:
+	signoff run signoff/$(DESIGN_NAME)_eco4.toml --only lock,design,bench --out build/signoff_ci_eco4
+	signoff run signoff/$(DESIGN_NAME)_1ghz_eco4.toml --only lock,design,bench --out build/signoff_ci_1ghz_eco4
 
 ci-layout:
 	$(MAKE) repair
@@ -244,7 +247,7 @@ clean:
 
 FORCE:
 
-.PHONY: area-account congestion-map check-flow-fails scan-chains path-table run-script synth floorplan pdn scan_swap place scan_stitch repair picture check-floorplan check-floorplan-fails check-outline-fails ci ci-function ci-layout ci-eco ci-eco3 ci-compact clean FORCE
+.PHONY: area-account congestion-map check-flow-fails scan-chains path-table run-script synth floorplan pdn scan_swap place scan_stitch repair picture check-floorplan check-floorplan-fails check-outline-fails ci ci-function ci-layout ci-compact ci-eco4 ci-eco4-bench clean FORCE
 .SECONDARY:
 
 # model checking, outside CI

@@ -161,8 +161,6 @@ $$($(2)_HANDOFF)/$$(DESIGN_NAME).gds: $$($(2)_GDS)
 
 $(1)-handoff: $$($(2)_HANDOFF_VIEWS)
 
-handoff: $(1)-handoff
-
 # the ECO views loaded back by the checks of the 1.0 views, which must not
 # rebuild them from the 1.0 database
 $(1)-handoff-check: $$($(2)_HANDOFF_VIEWS)

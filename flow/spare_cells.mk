@@ -105,8 +105,4 @@ spare-abstract-check: spare-handoff $(ECO3_HANDOFF)/$(DESIGN_NAME).lef
 	cmp $(ECO3_HANDOFF)/$(DESIGN_NAME).lef $(SPARE_HANDOFF)/$(DESIGN_NAME).lef
 	@echo "abstract: the LEF of $(SPARE_DIR) equals that of its base $(ECO3_DIR)"
 
-ifneq ($(GRADE),1ghz)
-handoff: 1ghz-spare-handoff
-endif
-
 .PHONY: spare-abstract-check
