@@ -2753,6 +2753,35 @@ islands hold 1,233 spare and tie cells, 1.2% of the 105,218 cells without fill
 and macros (1.5: 1,278 of 107,892), and every cell lies within 19.84 um of an
 island with every kind, the farthest a queue-state register of arbiter 4.
 
+Release 1.7
+-----------
+
+Release 1.7 mends the holds of the staging FIFO in every output arbiter, so
+that a message waits one cycle only where Parked queues, Emptying with parked
+queues and Second review cases 1 and 2 say it does. In the 1.4 RTL a removal
+decided at a p0 check survived an emptying on the edge that ended that p0 and
+held the next p2 message, and an emptying held every message. A lone queue
+whose empty and non-empty messages followed each other was then granted 10
+cycles after its transfer instead of 6, and a backlogged parked queue could
+lose a cell time. The change is ``eco/eco4/rtl.patch``, applied to the patched
+copy of the 1.4 sources after the patches of the three ECOs (``build/eco4/src``),
+and its unit tests are in ``eco/eco4/bench.patch``.
+
+Both grades are implemented anew from synthesis of that RTL by the rules of
+the derivative (``flow/implementation.mk``): ``lerici_sch_eco4`` at 850 MHz
+with the settings of 1.0 and ``SCAN_ENABLE_KEEP``, and ``lerici_sch_1ghz_eco4``
+with the settings and generated constraints of the 1 GHz grade. The spare
+islands of 1.5 are placed after placement repair and before the tree. The
+outline, the ports with their order and layers, the bump feed points, the
+supply grid, the constraints, the clocks and every limit stay those of 1.5, and
+the grade's abstract equals that of the 850 MHz level line for line. Neither
+level has a frozen base, so neither has ECO-size goals. The ECO levels of
+releases 1.1 to 1.5 and the metal-only rehearsals keep their scripts and
+targets but are no longer built by ``make signoff``, ``make handoff`` or CI.
+
+With lists filled in random orders the scheduler misses the throughput target
+(see Accept picker), so neither level is signed off.
+
 Trial synthesis and staging depth
 ---------------------------------
 
