@@ -68,6 +68,28 @@ lerici_sch_1ghz_eco3,setup_slack_ns,0.065073
 lerici_sch_1ghz_eco3,synth_cells,92897
 lerici_sch_1ghz_eco3,timed_endpoints,45940
 lerici_sch_1ghz_eco3,wire_length_um,807041
+lerici_sch_1ghz_eco4,bench_cycles,31889
+lerici_sch_1ghz_eco4,bench_empty_list_latency_cycles,9
+lerici_sch_1ghz_eco4,bench_empty_list_latency_disabled_cycles,9
+lerici_sch_1ghz_eco4,bench_empty_list_latency_shared_input_cycles,11
+lerici_sch_1ghz_eco4,bench_output_grant_pct_disabled_min,85.06
+lerici_sch_1ghz_eco4,bench_reg_ack_in_clk_reset,0
+lerici_sch_1ghz_eco4,bench_reg_reset_lost_writes,0
+lerici_sch_1ghz_eco4,bench_small_lists_empty_grants,22
+lerici_sch_1ghz_eco4,bench_stale_entry_idle_cells,0
+lerici_sch_1ghz_eco4,bench_stale_entry_idle_cells_disabled,12
+lerici_sch_1ghz_eco4,cell_area_um2,12915.8
+lerici_sch_1ghz_eco4,core_area_um2,31136.3
+lerici_sch_1ghz_eco4,die_area_um2,31914.6
+lerici_sch_1ghz_eco4,excepted_endpoints,220
+lerici_sch_1ghz_eco4,exceptions,14
+lerici_sch_1ghz_eco4,hold_slack_ns,0.014818
+lerici_sch_1ghz_eco4,max_delays_ns,1
+lerici_sch_1ghz_eco4,period_ns,1
+lerici_sch_1ghz_eco4,setup_slack_ns,0.07158
+lerici_sch_1ghz_eco4,synth_cells,92620
+lerici_sch_1ghz_eco4,timed_endpoints,45940
+lerici_sch_1ghz_eco4,wire_length_um,805779
 lerici_sch_1ghz_spare,bench_class_share_error_pct,0
 lerici_sch_1ghz_spare,bench_cycles,52766
 lerici_sch_1ghz_spare,bench_empty_list_latency_cycles,9
@@ -215,6 +237,28 @@ lerici_sch_eco3,setup_slack_ns,0.059014
 lerici_sch_eco3,synth_cells,90622
 lerici_sch_eco3,timed_endpoints,45940
 lerici_sch_eco3,wire_length_um,805564
+lerici_sch_eco4,bench_cycles,31691
+lerici_sch_eco4,bench_empty_list_latency_cycles,9
+lerici_sch_eco4,bench_empty_list_latency_disabled_cycles,9
+lerici_sch_eco4,bench_empty_list_latency_shared_input_cycles,11
+lerici_sch_eco4,bench_output_grant_pct_disabled_min,83.85
+lerici_sch_eco4,bench_reg_ack_in_clk_reset,0
+lerici_sch_eco4,bench_reg_reset_lost_writes,0
+lerici_sch_eco4,bench_small_lists_empty_grants,22
+lerici_sch_eco4,bench_stale_entry_idle_cells,0
+lerici_sch_eco4,bench_stale_entry_idle_cells_disabled,12
+lerici_sch_eco4,cell_area_um2,12756.1
+lerici_sch_eco4,core_area_um2,31136.3
+lerici_sch_eco4,die_area_um2,31914.6
+lerici_sch_eco4,excepted_endpoints,220
+lerici_sch_eco4,exceptions,14
+lerici_sch_eco4,hold_slack_ns,0.014748
+lerici_sch_eco4,max_delays_ns,1.176
+lerici_sch_eco4,period_ns,1.176
+lerici_sch_eco4,setup_slack_ns,0.077592
+lerici_sch_eco4,synth_cells,91167
+lerici_sch_eco4,timed_endpoints,45940
+lerici_sch_eco4,wire_length_um,788344
 lerici_sch_spare,bench_class_share_error_pct,0
 lerici_sch_spare,bench_cycles,52375
 lerici_sch_spare,bench_empty_list_latency_cycles,9
