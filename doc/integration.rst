@@ -725,6 +725,26 @@ clock tree, so the chains are those of release 1.4. The hand-off adds the
 spare list (Metal-only fixes). The figures of both levels are in the release
 record, ``runs/release_1_5.rst``.
 
+Changes to release 1.7
+----------------------
+
+Release 1.7 is two levels built from synthesis of the 1.4 RTL with the mended
+staging FIFO holds: ``lerici_sch_eco4`` at 850 MHz (``build/eco4/flow``) and
+``lerici_sch_1ghz_eco4`` at 1 GHz (``build/1ghz_eco4/flow``). The outline,
+ports, pin positions and layers, bump feed points, register map and timing
+budgets are those of release 1.5, and the grade's LEF equals the 850 MHz
+level's. Each has spare islands with the 1.5 mix and its own spare list
+(``make eco4-handoff``, ``make 1ghz-eco4-handoff``). The cells, scan chains and
+clock trees are new, so a metal-only fix prepared on a 1.5 database does not
+apply to them. At the ports a message may now act one cycle earlier than in
+1.4 where an emptying or a removal decided on the same edge used to hold it
+(Lerici-SCH interface, A status message in each loop phase), so
+a first grant can come up to a cell time sooner. The views of the first runs
+(``runs/eco4.rst``) give, with their SPEF, +71.6 ps and +70.0 ps of setup in
+``func`` at SS and +15.2 ps and +15.1 ps of hold at FF for the two levels.
+Neither level is signed off (throughput with random fill orders, see
+``runs/throughput_fills.rst``).
+
 The compact derivative
 ----------------------
 

@@ -44,6 +44,9 @@ release_1_5            eight levels     +58.9 ps    0      +14.8 ps    --       
 spare_rehearsal        rehearsal s/o    +58.9 ps    0      +14.8 ps    --                     0 / 0 (note 2)  12,808 um2 cells, 57.1%
 compact_area           routed, trials   -25.5 ps    --     --          none, 962 edges full   0 (router)      14,752 um2 synth (50.1%)
 compact (record)       whole sign-off   +107.7 ps   0      +13.5 ps    none, 962 edges full   0 / 0 (note 2)  10,976 um2 cells, 54.2%
+throughput_fills       reference model  --          --     --          --                     --              --
+eco4 (record)          whole sign-off   +77.6 ps    0      +14.7 ps    --                     0 / 0 (note 2)  12,756 um2 cells, 56.9%
+eco4 (record, 1 GHz)   whole sign-off   +71.6 ps    0      +14.8 ps    --                     0 / 0 (note 2)  12,916 um2 cells, 57.5%
 =====================  ===============  ==========  =====  ==========  =====================  ==============  ===================
 
 Note 1: the first route's slack was reported without parasitics and is not a
@@ -67,6 +70,11 @@ The compact_area row gives the placed slack (ideal clocks) and the routed
 figures of the level's final layout trial, its area the synthesized cells and
 macros with flops as scan flops (``compact_area.rst``); the compact row its
 first whole sign-off run, SIGNOFF OPEN on the die goal (``compact.rst``).
+
+The throughput_fills row is the reference model's fills of the testbench's
+kind and the attempts against their shortfall (``throughput_fills.rst``). The
+eco4 rows are the first whole runs of the 1.7 levels, FAIL and OPEN on what
+rests on the failing workload run (``eco4.rst``).
 
 Note 2: the router's checker and the kit's DRC deck. "Edges full" counts gcell
 edges above their derated capacity that still had free tracks.

@@ -318,6 +318,20 @@ release run of 1.6 from a clean checkout, with ``--release`` on the levels
 released that way before, and the first timed development run of all nine
 levels were not made; 1.5 stays the delivered pair.
 
+Release 1.7, not made
+---------------------
+
+Release 1.7 mends the staging FIFO's holds in every output arbiter and builds
+both grades anew from synthesis with the spare islands of 1.5,
+``lerici_sch_eco4`` and ``lerici_sch_1ghz_eco4`` (``eco4.rst``). By then the
+testbench's workload filled the lists in random orders, and every level,
+1.0 to 1.7, misses the 85% throughput target under it (``throughput_fills.rst``).
+The first runs of both levels passed 21 checks and left open only what rests
+on the workload run. No release run was made, and no level is signed off.
+The ECO levels of 1.1 to 1.5 and the rehearsals are outside ``make signoff``,
+``make handoff`` and CI from 4f40573 on; 6c53365 is the last commit that
+builds them in ``make signoff``.
+
 RTL freeze
 ----------
 
@@ -336,6 +350,16 @@ Open items
 ----------
 
 These items are open or were not checked. The README lists each in one line.
+
+* With the lists filled in random orders, as the testbench's workload does,
+  the worst output of every level carries an accepted grant in less than 85%
+  of cell times over 8 whole list rounds: 82.05% (1.0), 84.28% (1.3), 84.42%
+  (1.6 and 1.7 at 850 MHz) and 79.56% (1.7 at 1 GHz). The reference model
+  gives 80.9% over 40 fills at quantum 1 and 80.5% with quanta of 1, 64 and
+  65, and four attempts at the picker and the list order did not reach 85% in
+  every case (``throughput_fills.rst``). Because the workload run fails,
+  sign-off judges no power, static IR, coverage, mutants or gate-level
+  workload run of any level, and the VDDA drop script has no IR result.
 
 * The compact derivative misses its die goal of at most 28,723 um² with
   30,228 um² (``signoff/pending``). The 1.4 RTL synthesizes to 11,811 um² of
