@@ -81,8 +81,10 @@ router and kit DRC               0, pass           0, pass
 ===============================  ================  ================
 
 The 1.5 levels had +58.9 ps and +65.1 ps of setup at SS and 12,807.8 um2 of
-cells at 850 MHz (``release_1_5.rst``). The causes of the differences were
-not traced.
+cells at 850 MHz (``release_1_5.rst``). The grade's SLVT share is 19.46%
+against 9.07% in 1.5, under the 35% limit: the recovery after the tree moved
+the cells of every slack step back to LVT and left 6,234 SLVT cells. The
+causes of these differences were not traced.
 
 Own scripts
 -----------
