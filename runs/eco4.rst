@@ -62,8 +62,15 @@ the two bench goals::
             error bench_output_grant_pct_min: this run measured no figure bench_output_grant_pct_min; ...
 
 Those items were listed in ``signoff/pending`` (06fe47d) after the first run
-and before the second, so the 850 MHz level's run ends in FAIL and the grade's
-in OPEN on the same items. The 850 MHz run was not repeated.
+and before the second, so the 850 MHz level's first run ends in FAIL and the
+grade's in OPEN on the same items. A second whole run of the 850 MHz level at
+4771aa7, without ``--record``, ended::
+
+    PASS  record       24 of 24 items passed, 0 s
+    SIGNOFF OPEN lerici_sch_eco4 (not signed off): 22 passed; open: bench, coverage, mutants,
+    gatesim, power, ir, goals; not applicable: frozen, antenna, rebuilt, levels, faults
+
+so every recorded figure came back equal.
 
 ===============================  ================  ================
 Figure                           ``eco4``          ``1ghz_eco4``
@@ -116,5 +123,5 @@ by one track. The trial top of two instances meets setup at SS by +31.0 ps at
 850 MHz and misses it by 4.6 ps in the grade (the 1.3 grade's missed by
 16.9 ps), which the load-back reports but does not judge.
 
-Not run: a release run of 1.7 from a clean checkout, power and static IR of
-either level, and a second whole run of the 850 MHz level with the open rows.
+Not run: a release run of 1.7 from a clean checkout, and power and static IR
+of either level.
