@@ -2473,8 +2473,8 @@ utilization of its own first synthesis, with flops counted as scan flops, and a
 height 1.4 times the width. It is built from synthesis to GDS by the scripts of
 releases 1.0 to 1.5 under a settings file of its own,
 ``flow/settings_compact.mk``, read after ``flow/settings.mk`` in the make of
-``GRADE=compact`` (folder ``build/compact``). Release 1.5 stays the delivered
-pair, and the derivative is offered beside it.
+``GRADE=compact`` (folder ``build/compact``). The derivative is offered beside
+the two grades and does not replace either.
 
 The following stay exactly as in the 850 MHz level of release 1.5: the RTL and
 testbench of release 1.4 (the patched copy of ``build/eco3/src``, design file
