@@ -3,11 +3,17 @@ package read_enable_tally;
   longint window [16];
   longint window_cells [16];
   int cell_most = 0;
+  // each output's turns, grants and quanta on the edge that closes the window, since the
+  // workload's later fills restart the bench's counts and their clk resets return the quanta to 1
+  longint window_turns [16];
+  longint window_grants [16];
+  longint window_quanta [16];
+  bit window_closed [16];
 endpackage
 
 // The bench opens the steady window of the workload with measure_on, so the reads are counted
-// against its grant and turn counts. A cell time runs from the edge that ends p0 to the one that
-// ends p3, which is the loop's read edge.
+// against its grant and turn counts, taken when the window closes. A cell time runs from the edge
+// that ends p0 to the one that ends p3, which is the loop's read edge.
 module read_enable_count #(
   parameter int OUTPUT_INDEX = 0
 ) (
@@ -19,6 +25,7 @@ module read_enable_count #(
 
   real per_turn_expected = 1.0;
   int cell_reads = 0;
+  bit window_opened = 1'b0;
 
   initial
     void'($value$plusargs("read_enables_per_turn=%f", per_turn_expected));
@@ -37,6 +44,16 @@ module read_enable_count #(
     end
     if (cell_phase == 2'd0 && lerici_sch_tb.measure_on)
       window_cells[OUTPUT_INDEX]++;
+    if (lerici_sch_tb.measure_on)
+      window_opened = 1'b1;
+    else if (window_opened && !window_closed[OUTPUT_INDEX]) begin
+      window_closed[OUTPUT_INDEX] = 1'b1;
+      window_turns[OUTPUT_INDEX] = lerici_sch_tb.round_turns[OUTPUT_INDEX] + 1;
+      window_grants[OUTPUT_INDEX] = lerici_sch_tb.window_grants_out[OUTPUT_INDEX];
+      window_quanta[OUTPUT_INDEX] = 0;
+      for (int q = 128 * OUTPUT_INDEX; q < 128 * (OUTPUT_INDEX + 1); q++)
+        window_quanta[OUTPUT_INDEX] += lerici_sch_tb.quantum[q];
+    end
   end
 
   final
@@ -59,16 +76,14 @@ module read_enable_count #(
 
       // one turn per queue in a round, so the turns in a cell time are the grants over the quanta
       for (int o = 0; o < 16; o++) begin
-        quanta = 0;
-        for (int q = 128 * o; q < 128 * (o + 1); q++)
-          quanta += lerici_sch_tb.quantum[q];
+        quanta = window_quanta[o];
         reads += window[o];
         cells += window_cells[o];
-        turns += lerici_sch_tb.round_turns[o] + 1;
-        grants += lerici_sch_tb.window_grants_out[o];
-        if (window_cells[o] > 0) begin
+        turns += window_turns[o];
+        grants += window_grants[o];
+        if (window_cells[o] > 0 && quanta > 0) begin
           per_cell_max = real'(window[o]) / window_cells[o] > per_cell_max ? real'(window[o]) / window_cells[o] : per_cell_max;
-          per_cell_expected += 128.0 * lerici_sch_tb.window_grants_out[o] / quanta / window_cells[o] / 16.0;
+          per_cell_expected += 128.0 * window_grants[o] / quanta / window_cells[o] / 16.0;
         end
       end
       if (cells == 0 || turns <= 0) begin
