@@ -293,7 +293,9 @@ its grant on the grant link. For a message that reaches an empty list, having
 entered while no other message for its output was in the block, the latency is
 at most 12 cycles plus 4 for each cell time in which its input accepted two
 other grants while its grant waited. The arbiter's own grant, which the ports
-do not show, comes within 12 cycles. The derivation, and how a testbench counts
+do not show, comes within 12 cycles. The bound does not hold for a message that
+waits while its output rebuilds its list after an uncorrectable link error
+(Lerici-SCH specification, Errors and status). The derivation, and how a testbench counts
 those cell times from the grant link, are in the Lerici-SCH specification,
 Latency to grant.
 

@@ -886,7 +886,9 @@ apply to it.
 The grant is put on the grant link two edges later if the input's picker
 accepts it. The accepted grant is therefore on the grant link within 12 cycles
 of the transfer, plus 4 cycles for each cell time in which the input accepted
-two other grants while this grant waited.
+two other grants while this grant waited. The bound does not hold for a message
+that waits while its output rebuilds its list after an uncorrectable link error
+(Errors and status).
 
 .. list-table::
    :header-rows: 1
