@@ -161,18 +161,18 @@ eco3-mutants-fails:
 
 # SRAM read enables of the sustained workload, counted beside the testbench
 # The counter is bound to every arbiter's SRAM read enable and prints its own verdict after the
-# bench's, checking one read per turn over the workload's first measurement. The workload's
-# throughput verdict is judged by sign-off, so this target needs only that the first measurement
-# ended. It is also run once with a ratio the design can't meet.
+# bench's, checking one read per turn over the workload's first measurement. Both verdicts must
+# pass. It is also run once with a ratio the design can't meet.
 READ_ENABLE_DIR = $(SIM_LOG_DIR)/read_enables
-READ_ENABLE_SOURCES = $(SIM_RTL_FILES) $(BENCH_DIR)/lerici_sch_tb.sv tests/bench/read_enable_window.sv $(NETLIST_MODELS) $(MACRO_MODELS)
+READ_ENABLE_SOURCES = $(SIM_RTL_FILES) $(BENCH_DIR)/lerici_sch_tb.sv $(BENCH_DIR)/read_enable_count.sv $(NETLIST_MODELS) $(MACRO_MODELS)
 read-enables: $(NETLIST_MODELS)
 	@mkdir -p $(READ_ENABLE_DIR)
-	-$(SIM) sim --seed $(SIM_SEED) --top lerici_sch_tb $(READ_ENABLE_SOURCES) +test=workload +period_ns=$(BENCH_PERIOD_NS) \
-	    > $(READ_ENABLE_DIR)/workload.log 2>&1
-	grep -q "FIGURE workload_steady_end_ns" $(READ_ENABLE_DIR)/workload.log || { tail -20 $(READ_ENABLE_DIR)/workload.log; exit 1; }
-	grep -q "READ ENABLES PASS" $(READ_ENABLE_DIR)/workload.log || { grep -E "^read enables|READ ENABLES" $(READ_ENABLE_DIR)/workload.log; exit 1; }
-	grep -E "^read enables|FIGURE sram_read_enables" $(READ_ENABLE_DIR)/workload.log
+	$(SIM) sim --seed $(SIM_SEED) --top lerici_sch_tb $(READ_ENABLE_SOURCES) +test=workload +period_ns=$(BENCH_PERIOD_NS) \
+	    > $(READ_ENABLE_DIR)/workload.log 2>&1 || { tail -20 $(READ_ENABLE_DIR)/workload.log; exit 1; }
+	grep -E "^read enables|FIGURE sram_read_enables|FIGURE output_grant_pct_min|BENCH (PASS|FAIL)|READ ENABLES (PASS|FAIL)" \
+	    $(READ_ENABLE_DIR)/workload.log
+	grep -q "BENCH PASS" $(READ_ENABLE_DIR)/workload.log
+	grep -q "READ ENABLES PASS" $(READ_ENABLE_DIR)/workload.log
 
 read-enables-fails: $(NETLIST_MODELS)
 	@mkdir -p $(READ_ENABLE_DIR)
