@@ -394,8 +394,8 @@ the same runs and unit benches, on the sources of release 1.1
        * ``make read-enables``, a counter bound to the 16 SRAM read enables
          beside ``+test=workload``: 1.0000 reads per turn and 0.7710 per
          output and cell time against 0.771 derived from the grants and
-         quanta, at most one read of an output in a cell time of the steady
-         window (``FIGURE sram_read_enables_per_turn``,
+         quanta, at most one read of an output in a cell time of the
+         workload's first measurement (``FIGURE sram_read_enables_per_turn``,
          ``sram_read_enables_per_cell_time``). It fails with
          ``+read_enables_per_turn=0.9`` (``make read-enables-fails``).
    * - U1

@@ -532,10 +532,12 @@ time an output reads 128 / 150 = 0.853 times per cell time, and its read clock
 runs in 21.3% of the cycles. The measured run accepted a grant in 90.4% of the
 cell times, which gives 0.771.
 
-A counter bound to the read enable of every SRAM (``tb/read_enable_count.sv``)
-is run beside the workload by ``make read-enables``. It counts the reads in the
-bench's steady window of 10,000 cell times and compares them with the turns and
-grants that the bench counted at the ports.
+A counter in the testbench (``tb/read_enable_count.sv``) is bound to the SRAM
+read enable of every arbiter and is run beside the workload by ``make
+read-enables``. It counts the reads over the workload's first measurement of
+10,000 cell times and compares them with the turns and grants that the bench
+counted at the ports in that measurement. The measured figures are those of the
+release 1.0 RTL.
 
 .. list-table::
    :header-rows: 1
@@ -547,15 +549,15 @@ grants that the bench counted at the ports.
      - Name
    * - reads per turn
      - 1
-     - 1.0000 (123,364 reads, 123,364 turns)
+     - 1.0000 (123,408 reads, 123,410 turns)
      - ``sram_read_enables_per_turn``
    * - reads per output and cell time
      - 0.771
-     - 0.7710
+     - 0.7713
      - ``sram_read_enables_per_cell_time``
    * - the same, busiest output
      -
-     - 0.7760
+     - 0.7785
      - ``sram_read_enables_per_cell_time_max``
    * - most reads of one output in one cell time
      - 1
@@ -563,13 +565,13 @@ grants that the bench counted at the ports.
      - ``sram_read_enables_cell_most``
    * - reads of the 16 SRAMs in the whole run
      -
-     - 130,500
+     - 294,943
      - ``sram_read_enables_total``
 
-The target fails when the reads per turn or per cell time are more than 1% from
-the derived value, or when an output reads twice in one cell time of the
-window. With ``+read_enables_per_turn=0.9`` it fails (``make
-read-enables-fails``).
+The target fails when the workload run does not end in a bench pass, when the
+reads per turn or per cell time are more than 1% from the derived value, or
+when an output reads twice in one cell time of the measurement. With
+``+read_enables_per_turn=0.9`` it fails (``make read-enables-fails``).
 
 Outside the steady state a cell time can hold two reads. This happens when
 the new head was not in the follower registers, for example after an emptying
