@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import multiprocessing
 import random
 import sys
 import time
@@ -14,6 +15,12 @@ BACKLOGGED = 1 << 40
 LOSS_STEP = 9
 LOSS_PRIORITY = 9
 LOSS_LIMIT = 31
+# loss counts of the lag picker: +7 for a refused grant, -1 for an accepted one
+LAG_STEP = 7
+LAG_LIMIT = 127
+LAG_BEHIND = 64
+LONG_LAG_LIMIT = 16383
+LONG_LAG_STARVED = 8192
 
 
 class Grant:
@@ -55,6 +62,10 @@ class Switch:
         elif name == "tier":
             self.short_credit = int(value)
             self.short_tier = True
+        elif name == "lag":
+            self.short_credit = int(value)
+            self.short_tier = True
+            self.pointer_rule = "lag"
         elif name in ("refused", "random", "behind", "swap"):
             # tiered picker with another pointer rule, a loss counter or a list change on refusal
             self.short_credit = int(value)
@@ -83,6 +94,10 @@ class Switch:
         self.held = [[] for _ in range(PORTS)]
         self.pointer = [0] * PORTS
         self.lfsr = [input_port + 1 for input_port in range(PORTS)]
+        if self.pointer_rule == "lag":
+            self.pointer = [value & 15 for value in self.lfsr]
+        self.lag = [0] * PORTS
+        self.long_lag = [0] * PORTS
         self.loss = [0] * PORTS
         self.grant = [None] * PORTS
         self.substitutes = [None] * PORTS
@@ -144,6 +159,8 @@ class Switch:
 
     # accept picker
     def pick(self, input_port, offers):
+        if self.pointer_rule == "lag":
+            return self.pick_lag(input_port, offers)
         if self.policy == "rotate":
             return self.pick_rotate(input_port, offers)
         if self.policy == "oracle":
@@ -218,6 +235,68 @@ class Switch:
         elif self.pointer_rule == "random":
             self.pointer[input_port] = self.step_lfsr(input_port) & 15
         return taken
+
+    # tiers with loss counts, a hold taken over by a starved output, and an LFSR pointer
+    def pick_lag(self, input_port, offers):
+        held = [o for o in self.held[input_port] if o in offers]
+        start = self.pointer[input_port]
+        order = [(start + k) % PORTS for k in range(PORTS)]
+        behind = [count >= LAG_BEHIND for count in self.lag]
+        starved = [count >= LONG_LAG_STARVED for count in self.long_lag]
+
+        # the newer hold goes to the first starved free output
+        if len(held) == 2 and not starved[held[0]] and not starved[held[1]]:
+            for o in order:
+                if o in offers and o not in held and starved[o]:
+                    held.pop()
+                    held.append(o)
+                    break
+
+        taken = []
+        tiers = (
+            lambda o, grant, h: not h and (grant.last or grant.first) and behind[o],
+            lambda o, grant, h: not h and (grant.last or grant.first),
+            lambda o, grant, h: h and grant.short,
+            None,
+            lambda o, grant, h: not h and grant.short,
+            lambda o, grant, h: h,
+            lambda o, grant, h: not h,
+        )
+        for rule in tiers:
+            for o in order:
+                if o not in offers or o in taken or len(taken) == 2:
+                    continue
+                grant = offers[o]
+                if rule is None:
+                    # behind and long, only into a slot that no held output claims
+                    claimed = sum(1 for h in held if h not in taken)
+                    if o not in held and behind[o] and not grant.short and not grant.first \
+                            and len(taken) + claimed < 2:
+                        taken.append(o)
+                elif rule(o, grant, o in held):
+                    taken.append(o)
+
+        was_held = set(held)
+        for o in taken:
+            if offers[o].last:
+                if o in held:
+                    held.remove(o)
+            elif o not in was_held and len(held) < 2:
+                held.append(o)
+        self.held[input_port] = held
+        self.pointer[input_port] = self.step_lfsr(input_port) & 15
+        return taken
+
+    def count_lag(self):
+        for o in range(PORTS):
+            if self.grant[o] is None:
+                continue
+            if self.accepted[o]:
+                self.lag[o] = max(0, self.lag[o] - 1)
+                self.long_lag[o] = max(0, self.long_lag[o] - 1)
+            else:
+                self.lag[o] = min(LAG_LIMIT, self.lag[o] + LAG_STEP)
+                self.long_lag[o] = min(LONG_LAG_LIMIT, self.long_lag[o] + LAG_STEP)
 
     # x^16 + x^14 + x^13 + x^11 + 1, one step per cell time with a grant
     def step_lfsr(self, input_port):
@@ -339,6 +418,8 @@ class Switch:
                     self.accepted[o] = True
         if self.pointer_rule == "behind":
             self.count_loss()
+        elif self.pointer_rule == "lag":
+            self.count_lag()
 
     def leaving_head(self, o):
         grant = self.grant[o]
@@ -705,7 +786,7 @@ class Switch:
             elif self.grant[o] is not None and self.yield_after:
                 left = self.yield_after - self.refused[o] - 1
                 skip = left if skip is None else min(skip, left)
-        if self.policy == "age" or self.pass_random or self.pointer_rule in ("behind", "random") \
+        if self.policy == "age" or self.pass_random or self.pointer_rule in ("behind", "random", "lag") \
                 or self.swap_refused:
             return 0
         if self.pass_toggles and skip:
@@ -859,39 +940,45 @@ def backlogged(order, quanta, policy, rounds=2, cell_limit=3_000_000, seed=1, wi
     }
 
 
-def fills(quanta, policy, count, seed=1, rounds=8, **options):
+def one_fill(quanta, policy, fill, seed, rounds, options):
+    fill_seed = seed * 1000 + fill
+    order = "by_output" if fill % 2 else "random"
+    switch = Switch(quantum_rule(quanta, fill_seed), policy, announce_seed=fill_seed, **options)
+    for i, sequence in enumerate(announce_order(order, fill_seed)):
+        for o, c in sequence:
+            switch.announce(i, o, c)
+    switch.fill()
+    switch.announce_rng = None
+    switch.run_cycles(2000)
+    switch.run_rounds(rounds, 50_000_000)
+    pct = []
+    error = 0.0
+    for o in range(PORTS):
+        marks = switch.watch[o][2]
+        first, last = marks[0], marks[-1]
+        pct.append((last[1] - first[1]) * 100.0 / (last[0] - first[0]))
+        error = max(error, share_error(switch, o, first, last))
+    return min(pct), sum(pct) / len(pct), error
+
+
+def fills(quanta, policy, count, seed=1, rounds=8, jobs=1, **options):
     # as the testbench's workload: the input-port blocks announce every queue in a random
     # order, or output by output, and wait 0 to 8 cycles at random before about half of
     # their messages, so each list takes its inputs in a random order
-    worst = []
-    means = []
-    error = 0.0
-    for fill in range(count):
-        fill_seed = seed * 1000 + fill
-        order = "by_output" if fill % 2 else "random"
-        switch = Switch(quantum_rule(quanta, fill_seed), policy, announce_seed=fill_seed, **options)
-        for i, sequence in enumerate(announce_order(order, fill_seed)):
-            for o, c in sequence:
-                switch.announce(i, o, c)
-        switch.fill()
-        switch.announce_rng = None
-        switch.run_cycles(2000)
-        switch.run_rounds(rounds, 50_000_000)
-        pct = []
-        for o in range(PORTS):
-            marks = switch.watch[o][2]
-            first, last = marks[0], marks[-1]
-            pct.append((last[1] - first[1]) * 100.0 / (last[0] - first[0]))
-            error = max(error, share_error(switch, o, first, last))
-        worst.append(min(pct))
-        means.append(sum(pct) / len(pct))
+    work = [(quanta, policy, fill, seed, rounds, options) for fill in range(count)]
+    if jobs > 1:
+        with multiprocessing.Pool(jobs) as pool:
+            results = pool.starmap(one_fill, work)
+    else:
+        results = [one_fill(*item) for item in work]
+    worst = [result[0] for result in results]
     return {
         "fills": count,
         "output_grant_pct_min": min(worst),
-        "output_grant_pct_mean": sum(means) / len(means),
+        "output_grant_pct_mean": sum(result[1] for result in results) / count,
         "fills_below_85": sum(1 for value in worst if value < 85.0),
         "worst_fill": worst.index(min(worst)),
-        "class_share_error_pct": error,
+        "class_share_error_pct": max(result[2] for result in results),
     }
 
 
@@ -1038,7 +1125,7 @@ THROUGHPUT_CASES = {
 }
 
 POLICIES = ("contract", "rotate", "no_first", "age", "one_hold", "oracle",
-            "refused_64", "random_64", "behind_64", "swap_64", "short_64", "tier_64", "tier_256", "tier_1024",
+            "lag_64", "refused_64", "random_64", "behind_64", "swap_64", "short_64", "tier_64", "tier_256", "tier_1024",
             "release_256_64", "release_1024_256",
             "yield_2", "yield_4", "yield_16", "yield_64", "yield_1024")
 
@@ -1053,10 +1140,10 @@ OTHER_CASES = ("case4_latency", "case4_contention", "burst_latency", "case5_stal
                "order_two", "order_three")
 
 
-def run_case(name, policy, seed, rounds=2, fill_count=40, **options):
+def run_case(name, policy, seed, rounds=2, fill_count=40, jobs=1, **options):
     started = time.time()
     if name in FILL_CASES:
-        result = fills(FILL_CASES[name], policy, fill_count, seed=seed, rounds=rounds, **options)
+        result = fills(FILL_CASES[name], policy, fill_count, seed=seed, rounds=rounds, jobs=jobs, **options)
     elif name in THROUGHPUT_CASES:
         order, quanta = THROUGHPUT_CASES[name]
         result = backlogged(order, quanta, policy, rounds=rounds, seed=seed, **options)
@@ -1117,6 +1204,7 @@ def main():
     parser.add_argument("--rounds", type=int, default=2)
     parser.add_argument("--summary", action="store_true")
     parser.add_argument("--fills", type=int, default=40, help="fills of the fills_* cases, each with its own seed")
+    parser.add_argument("--jobs", type=int, default=1, help="processes for the fills of a fills_* case")
     parser.add_argument("--park-depth", type=int, default=2, help="parked queues per arbiter, 0 moves the head at once")
     parser.add_argument("--response", type=int, default=2,
                         help="cycles from the grant link edge to the edge that transfers the input's next message")
@@ -1150,7 +1238,7 @@ def main():
     if args.summary or not args.case:
         summary(args.policy, args.seed, **options)
         return 0
-    result = run_case(args.case, args.policy, args.seed, args.rounds, args.fills, **options)
+    result = run_case(args.case, args.policy, args.seed, args.rounds, args.fills, args.jobs, **options)
     for key, value in result.items():
         print(f"{key} {value}")
     return 0
