@@ -254,8 +254,8 @@ class Switch:
 
         taken = []
         tiers = (
-            lambda o, grant, h: not h and (grant.last or grant.first) and behind[o],
-            lambda o, grant, h: not h and (grant.last or grant.first),
+            lambda o, grant, h: not h and (grant.first or grant.last and behind[o]),
+            lambda o, grant, h: not h and grant.last,
             lambda o, grant, h: h and grant.short,
             None,
             lambda o, grant, h: not h and grant.short,

@@ -179,8 +179,8 @@
 +  assign turn_edge = grant_last | grant_first;
 +
 +  // tiers in order
-+  assign tier[0] = fresh & turn_edge & grant_behind;
-+  assign tier[1] = fresh & turn_edge & ~grant_behind;
++  assign tier[0] = fresh & (grant_first | grant_last & grant_behind);
++  assign tier[1] = fresh & grant_last & ~grant_first & ~grant_behind;
 +  assign tier[2] = held & grant_short;
 +  assign tier[3] = fresh & ~turn_edge & ~grant_short & grant_behind;
 +  assign tier[4] = fresh & ~turn_edge & grant_short;
