@@ -174,8 +174,8 @@
 +
 +    for (int tier = 1; tier <= 7; tier++) begin
 +      case (tier)
-+        1: eligible = free & (grant_last | grant_first) & grant_behind;
-+        2: eligible = free & (grant_last | grant_first);
++        1: eligible = free & (grant_first | (grant_last & grant_behind));
++        2: eligible = free & grant_last;
 +        3: eligible = held_now & grant_short;
 +        4: eligible = free & grant_behind & ~grant_short & ~grant_first;
 +        5: eligible = free & grant_short;
@@ -343,7 +343,7 @@
      end
    endtask
  
-@@ -154,83 +280,254 @@
+@@ -154,83 +280,257 @@
      reset = 1'b1;
      repeat (2) @(negedge clk);
      reset = 1'b0;
@@ -354,8 +354,8 @@
 +      newer[p] = 16'd0;
 +      lfsr[p] = 16'(input_index(p) + 1);
 +    end
-   endtask
- 
++  endtask
++
 +  // grant sources with turns that count down on accepted grants
 +  logic        source_active [16];
 +  int          source_credit [16];
@@ -426,8 +426,8 @@
 +        end
 +      end
 +    end
-+  endtask
-+
+   endtask
+ 
 +  // LFSR pointers of inputs 0 and 15 over the first cell times with grants
 +  int pointer_first [21] = '{1, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 8, 4, 2, 1, 0, 0, 0, 0};
 +  int pointer_last [21] = '{0, 8, 4, 2, 1, 0, 0, 0, 0, 0, 0, 0, 0, 0, 8, 12, 6, 11, 5, 2, 1};
@@ -490,8 +490,11 @@
 -    // short held output ahead of a short fresh one
 +    // tiers 1 and 2, tier 4 against tier 5, and tier 4 without short or first grants
 +    restart();
-+    run_cell(16'h0228, 16'h0000, 16'h0228, 48'h0, 16'h0000, 16'h0220);
-+    expect_accept(16'h0220, "behind first grants over a first grant", 1'b1);
++    run_cell(16'h0228, 16'h0228, 16'h0000, 48'h0, 16'h0228, 16'h0220);
++    expect_accept(16'h0220, "behind last grants over a last grant", 1'b1);
++    restart();
++    run_cell(16'h0228, 16'h0028, 16'h0200, 48'h0, 16'h0028);
++    expect_accept(16'h0208, "first grant over last grants", 1'b1);
 +    restart();
 +    run_cell(16'h0054, 16'h0040, 16'h0000, 48'h0, 16'h0044, 16'h0010);
 +    expect_accept(16'h0050, "last grant and behind grant over a short grant", 1'b1);
