@@ -3,8 +3,8 @@ include flow/settings.mk
 # the 1 GHz grade: its settings under GRADE=1ghz, else the targets that build it
 include flow/grade_1ghz.mk
 
-# the levels implemented anew from synthesis (the area-recovered derivative and the eco4 RTL in
-# both grades): a level's settings under its GRADE, else the targets that build them
+# the levels implemented anew from synthesis (the area-recovered derivative and the eco4 and
+# eco5 RTL in both grades): a level's settings under its GRADE, else the targets that build them
 include flow/implementation.mk
 
 export FLOW_HOME ?= /opt/orfs/flow

@@ -226,3 +226,8 @@ eco3-bench-cases: $(ECO3_SOURCES)/stamp
 # the patched copy of the eco4 RTL, which the new implementations of both grades read
 ECO4_PATCHES = $(ECO3_PATCHES) eco/eco4/rtl.patch eco/eco4/bench.patch
 $(eval $(call patched_sources,eco4,ECO4,$(ECO4_PATCHES),build/eco4))
+
+# the patched copy of the eco5 RTL, the eco4 patches followed by the new picker rule, which
+# the new implementations of both grades read
+ECO5_PATCHES = $(ECO4_PATCHES) eco/eco5/rtl.patch eco/eco5/bench.patch
+$(eval $(call patched_sources,eco5,ECO5,$(ECO5_PATCHES),build/eco5))

@@ -1,10 +1,10 @@
-ifneq ($(filter 1ghz 1ghz-eco4,$(GRADE)),)
+ifneq ($(filter 1ghz 1ghz-eco4 1ghz-eco5,$(GRADE)),)
 
 # 1 GHz grade
 # The constraints are those of 850 MHz with the clk period and the one-period bounds at
 # 1000 ps, generated so that every other line stays the same. Each level of the grade has
-# a folder of its own, build/1ghz for release 1.3 and build/1ghz_eco4 for the new
-# implementation, whose RTL and bench period flow/implementation.mk gives.
+# a folder of its own, build/1ghz for release 1.3 and build/1ghz_eco4 and build/1ghz_eco5
+# for the new implementations, whose RTL and bench period flow/implementation.mk gives.
 GRADE_DIR = build/$(subst -,_,$(GRADE))
 RESULTS_DIR = $(GRADE_DIR)/flow
 SDC_FILE = $(GRADE_DIR)/constraints/func.sdc

@@ -1,7 +1,7 @@
 # levels implemented anew from synthesis, with the spare islands placed before the tree
 # Each level is a GRADE of its own with a folder build/GRADE, hyphens as underscores, and
 # one set of rules serves them all.
-IMPLEMENTATION_GRADES = compact eco4 1ghz-eco4
+IMPLEMENTATION_GRADES = compact eco4 1ghz-eco4 eco5 1ghz-eco5
 
 ifneq ($(filter $(IMPLEMENTATION_GRADES),$(GRADE)),)
 RESULTS_DIR = build/$(subst -,_,$(GRADE))/flow
@@ -16,17 +16,20 @@ SETTINGS_FILES = $(FLOW_DIR)/settings.mk $(FLOW_DIR)/settings_compact.mk
 BUMPS_FILE = signoff/bumps_compact.toml
 endif
 
-# the eco4 RTL at 850 MHz with the settings of release 1.0, and in the 1 GHz grade with the
-# settings and constraints of flow/grade_1ghz.mk
+# the eco4 and eco5 RTL at 850 MHz with the settings of release 1.0, and in the 1 GHz grade
+# with the settings and constraints of flow/grade_1ghz.mk
 ifneq ($(filter eco4 1ghz-eco4,$(GRADE)),)
 RTL_FILE_LIST = build/eco4/src/rtl/files.f
 endif
-ifeq ($(GRADE),eco4)
-# Timing repair of this netlist at 850 MHz removes scan enable buffers and leaves nets of up
-# to 67 loads, as at 1 GHz and in the derivative.
+ifneq ($(filter eco5 1ghz-eco5,$(GRADE)),)
+RTL_FILE_LIST = build/eco5/src/rtl/files.f
+endif
+ifneq ($(filter eco4 eco5,$(GRADE)),)
+# Timing repair of the eco4 netlist at 850 MHz removes scan enable buffers and leaves nets of
+# up to 67 loads, as at 1 GHz and in the derivative. The eco5 level takes the same setting.
 SCAN_ENABLE_KEEP = 1
 endif
-ifeq ($(GRADE),1ghz-eco4)
+ifneq ($(filter 1ghz-eco4 1ghz-eco5,$(GRADE)),)
 BENCH_PERIOD_NS = 1.0
 endif
 
@@ -132,27 +135,37 @@ COMPACT_OWN_CHECKS = outline outline-fails check-floorplan check-pin-order-fails
     reset-assertion-check reach-check
 $(eval $(call implementation_level,compact,COMPACT,eco3-sources,build/eco3/src))
 
-# the eco4 RTL in both grades
+# the eco4 and eco5 RTL in both grades
 ECO4_OWN_CHECKS = check-floorplan check-pin-order-fails backend-checks scan-shift scan-shift-fails four-state unit-bench \
     first-grant read-enables reset-assertion-check reach-check
 GRADE_1GHZ_ECO4_OWN_CHECKS = $(ECO4_OWN_CHECKS)
+ECO5_OWN_CHECKS = $(ECO4_OWN_CHECKS)
+GRADE_1GHZ_ECO5_OWN_CHECKS = $(ECO4_OWN_CHECKS)
 $(eval $(call implementation_level,eco4,ECO4,eco4-sources,build/eco4/src))
 $(eval $(call implementation_level,1ghz-eco4,GRADE_1GHZ_ECO4,eco4-sources,build/eco4/src))
+$(eval $(call implementation_level,eco5,ECO5,eco5-sources,build/eco5/src))
+$(eval $(call implementation_level,1ghz-eco5,GRADE_1GHZ_ECO5,eco5-sources,build/eco5/src))
 
 # the grade's abstract against that of the 850 MHz level, line for line, and the comparison
 # seen to fail on a pin moved by one track
-ECO4_LEF = build/eco4/flow/handoff/$(DESIGN_NAME).lef
-GRADE_1GHZ_ECO4_LEF = build/1ghz_eco4/flow/handoff/$(DESIGN_NAME).lef
-1ghz-eco4-abstract-check: eco4-handoff 1ghz-eco4-handoff
-	cmp $(ECO4_LEF) $(GRADE_1GHZ_ECO4_LEF)
+# $(1) GRADE of the 850 MHz level, whose level in the grade is 1ghz-$(1), $(2) prefix of its
+# variables, $(3) prefix of the grade's
+define grade_abstract_check
+$(2)_LEF = build/$(1)/flow/handoff/$$(DESIGN_NAME).lef
+$(3)_LEF = build/1ghz_$(1)/flow/handoff/$$(DESIGN_NAME).lef
+1ghz-$(1)-abstract-check: $(1)-handoff 1ghz-$(1)-handoff
+	cmp $$($(2)_LEF) $$($(3)_LEF)
 	@echo "abstract: the LEF of the 1 GHz level equals that of the 850 MHz level"
-1ghz-eco4-abstract-check-fails: eco4-handoff 1ghz-eco4-handoff
-	sed '/^  PIN gnt_link\[0\]$$/,/^  END gnt_link\[0\]$$/ s/RECT  0 6.432 0.084 6.456/RECT  0 6.480 0.084 6.504/' $(GRADE_1GHZ_ECO4_LEF) \
-	    > build/1ghz_eco4/moved_pin.lef
-	! cmp -s $(GRADE_1GHZ_ECO4_LEF) build/1ghz_eco4/moved_pin.lef
-	! cmp $(ECO4_LEF) build/1ghz_eco4/moved_pin.lef
-1ghz-eco4-handoff-check: 1ghz-eco4-abstract-check 1ghz-eco4-abstract-check-fails
+1ghz-$(1)-abstract-check-fails: $(1)-handoff 1ghz-$(1)-handoff
+	sed '/^  PIN gnt_link\[0\]$$$$/,/^  END gnt_link\[0\]$$$$/ s/RECT  0 6.432 0.084 6.456/RECT  0 6.480 0.084 6.504/' $$($(3)_LEF) \
+	    > build/1ghz_$(1)/moved_pin.lef
+	! cmp -s $$($(3)_LEF) build/1ghz_$(1)/moved_pin.lef
+	! cmp $$($(2)_LEF) build/1ghz_$(1)/moved_pin.lef
+1ghz-$(1)-handoff-check: 1ghz-$(1)-abstract-check 1ghz-$(1)-abstract-check-fails
 
-.PHONY: 1ghz-eco4-abstract-check 1ghz-eco4-abstract-check-fails
+.PHONY: 1ghz-$(1)-abstract-check 1ghz-$(1)-abstract-check-fails
+endef
+$(eval $(call grade_abstract_check,eco4,ECO4,GRADE_1GHZ_ECO4))
+$(eval $(call grade_abstract_check,eco5,ECO5,GRADE_1GHZ_ECO5))
 
 endif

@@ -1,0 +1,94 @@
+include = ["signoff/lerici_sch.limits.toml", "signoff/bumps.toml"]
+design = "designs/lerici_sch_eco5.json"
+
+# The level is a new implementation of the eco5 RTL, so it has no frozen base, and the
+# ECO-size goals of the 1.5 level (cells and nets against a base) have nothing to count against.
+[files]
+synth = "build/eco5/flow/synth.v"
+def = "build/eco5/flow/final/lerici_sch.def"
+gds = "build/eco5/flow/final/lerici_sch.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# the kit's model has other ports and ORs its writes
+[[macro]]
+name = "fakeregfile_128x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef"
+lib = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib"
+model = ["views/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "thermal_sensor"
+lef = "views/thermal_sensor.lef"
+lib = { slow = "views/thermal_sensor_ss.lib", typical = "views/thermal_sensor_tt.lib", fast = "views/thermal_sensor_ff.lib" }
+model = ["views/thermal_sensor.v"]
+
+# clock domain crossings
+# rst_n also enters the reg_clk domain, at the two flops of the copy of the clk reset
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_clk_reset_copy.*"]
+reason = "asserted asynchronously at the reg_clk copy of the clk reset, which holds reg_ack back, and released through that reset_sync on reg_clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "reg_rst_n"]
+reason = "asserted asynchronously and released through a reset_sync in its own domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_register_port.request_level_q*", "u_register_port.done_level_q*"]
+reason = "four-phase handshake levels, each taken into the other domain by a sync_cell"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_register_port.host_write_q*", "u_register_port.host_address_q*", "u_register_port.host_wdata_q*", "u_register_port.read_data_q*"]
+reason = "held stable by the handshake and loaded only after the synchronized request or done level"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after placement; the spare flops of the islands have their scan and clock pins tied and belong to no chain"
+
+# one accepted grant per cell time while a queue is backlogged, with every pass-disable bit clear
+[[goal]]
+figure = "bench_stale_entry_idle_cells"
+max = 0
+
+# with a pass-disable bit set, the rule of the parked queues alone
+# Stale entries cost cell times again, which shows that the bit acts.
+[[goal]]
+figure = "bench_stale_entry_idle_cells_disabled"
+min = 1
+
+[[goal]]
+figure = "bench_empty_list_latency_disabled_cycles"
+max = 12
+
+# The outputs of the small-list phase give 86.5% or more with their bits clear,
+# and each LEAVING head costs one cell time with the bit set.
+[[goal]]
+figure = "bench_output_grant_pct_disabled_min"
+min = 80
+
+# no register write lost after a reg_clk reset
+[[goal]]
+figure = "bench_reg_reset_lost_writes"
+max = 0
+
+# no acknowledge from a done level raised before a clk reset
+[[goal]]
+figure = "bench_reg_ack_in_clk_reset"
+max = 0
+
+# power over the first measurement of the workload, before its clk resets and refills
+[power]
+to_ns = "workload_steady_end_ns"
