@@ -185,13 +185,13 @@ check-flow-fails: $(RESULTS_DIR)/repair.odb
 	! SDC_FILE=tests/cases/unmatched.sdc $(PNR_RUN) $(RESULTS_DIR)/unmatched.log tests/cases/unmatched.tcl
 
 # the sign-off function checks, the layout run, the grade and the new implementations side by side
-# The patched copies, the grade's constraints of the eco4 level and the 1.0 placement are made
+# The patched copies, the grade's constraints of the eco5 level and the 1.0 placement are made
 # first, since the jobs read them and would otherwise remake them side by side. The 1.0
 # placement holds the pins that the floorplan checks of the new levels compare with.
 ci:
-	$(MAKE) eco2-sources eco3-sources eco4-sources 1ghz-eco4-grade-constraints
+	$(MAKE) eco2-sources eco3-sources eco5-sources 1ghz-eco5-grade-constraints
 	$(MAKE) repair
-	$(MAKE) -j6 --output-sync=target ci-function ci-layout ci-grade ci-compact ci-eco4 ci-eco4-bench
+	$(MAKE) -j6 --output-sync=target ci-function ci-layout ci-grade ci-compact ci-eco5 ci-eco5-bench
 
 ci-function:
 	signoff run signoff/$(DESIGN_NAME).toml --only lock,design,bench,coverage,mutants --out build/signoff_ci
@@ -211,21 +211,21 @@ ci-compact:
 	$(MAKE) compact-equiv
 	signoff run signoff/$(DESIGN_NAME)_compact.toml --early build/compact/flow/repair.def --out build/signoff_ci_compact_early
 
-# the eco4 level at 850 MHz placed, its floorplan and pin order, equivalence with the eco4 RTL and
+# the eco5 level at 850 MHz placed, its floorplan and pin order, equivalence with the eco5 RTL and
 # early run, and the grade's placement with its floorplan check and early run
-ci-eco4:
-	$(MAKE) eco4-place
-	$(MAKE) -o repair eco4-check-floorplan eco4-check-pin-order-fails
-	$(MAKE) eco4-equiv
-	signoff run signoff/$(DESIGN_NAME)_eco4.toml --early build/eco4/flow/repair.def --out build/signoff_ci_eco4_early
-	$(MAKE) 1ghz-eco4-place
-	$(MAKE) -o repair 1ghz-eco4-check-floorplan
-	signoff run signoff/$(DESIGN_NAME)_1ghz_eco4.toml --early build/1ghz_eco4/flow/repair.def --out build/signoff_ci_1ghz_eco4_early
+ci-eco5:
+	$(MAKE) eco5-place
+	$(MAKE) -o repair eco5-check-floorplan eco5-check-pin-order-fails
+	$(MAKE) eco5-equiv
+	signoff run signoff/$(DESIGN_NAME)_eco5.toml --early build/eco5/flow/repair.def --out build/signoff_ci_eco5_early
+	$(MAKE) 1ghz-eco5-place
+	$(MAKE) -o repair 1ghz-eco5-check-floorplan
+	signoff run signoff/$(DESIGN_NAME)_1ghz_eco5.toml --early build/1ghz_eco5/flow/repair.def --out build/signoff_ci_1ghz_eco5_early
 
-# lock, design and bench of the eco4 levels on their patched copy
-ci-eco4-bench:
-	signoff run signoff/$(DESIGN_NAME)_eco4.toml --only lock,design,bench --out build/signoff_ci_eco4
-	signoff run signoff/$(DESIGN_NAME)_1ghz_eco4.toml --only lock,design,bench --out build/signoff_ci_1ghz_eco4
+# lock, design and bench of the eco5 levels on their patched copy
+ci-eco5-bench:
+	signoff run signoff/$(DESIGN_NAME)_eco5.toml --only lock,design,bench --out build/signoff_ci_eco5
+	signoff run signoff/$(DESIGN_NAME)_1ghz_eco5.toml --only lock,design,bench --out build/signoff_ci_1ghz_eco5
 
 ci-layout:
 	$(MAKE) repair
@@ -247,7 +247,7 @@ clean:
 
 FORCE:
 
-.PHONY: area-account congestion-map check-flow-fails scan-chains path-table run-script synth floorplan pdn scan_swap place scan_stitch repair picture check-floorplan check-floorplan-fails check-outline-fails ci ci-function ci-layout ci-compact ci-eco4 ci-eco4-bench clean FORCE
+.PHONY: area-account congestion-map check-flow-fails scan-chains path-table run-script synth floorplan pdn scan_swap place scan_stitch repair picture check-floorplan check-floorplan-fails check-outline-fails ci ci-function ci-layout ci-compact ci-eco5 ci-eco5-bench clean FORCE
 .SECONDARY:
 
 # model checking, outside CI

@@ -293,60 +293,69 @@ ECO3_OWN_CHECKS = backend-checks scan-shift four-state unit-bench first-grant re
     eco3-mutants eco3-bench-cases register-ack-reset-case
 SUBMAKE = $(MAKE_COMMAND)
 
-SIGNOFF_LEVELS = base 1ghz compact eco4 1ghz-eco4
+SIGNOFF_LEVELS = base 1ghz compact eco5 1ghz-eco5
 SIGNOFF_JOBS = 1
 LEVEL_BUILD_base = gds layout-picture small-picture overview-picture
 LEVEL_BUILD_1ghz = 1ghz
 LEVEL_BUILD_compact = compact
-LEVEL_BUILD_eco4 = eco4
-LEVEL_BUILD_1ghz-eco4 = 1ghz-eco4
+LEVEL_BUILD_eco5 = eco5
+LEVEL_BUILD_1ghz-eco5 = 1ghz-eco5
 LEVEL_CONFIG_base = $(DESIGN_NAME)
 LEVEL_CONFIG_1ghz = $(DESIGN_NAME)_1ghz
 LEVEL_CONFIG_compact = $(DESIGN_NAME)_compact
-LEVEL_CONFIG_eco4 = $(DESIGN_NAME)_eco4
-LEVEL_CONFIG_1ghz-eco4 = $(DESIGN_NAME)_1ghz_eco4
+LEVEL_CONFIG_eco5 = $(DESIGN_NAME)_eco5
+LEVEL_CONFIG_1ghz-eco5 = $(DESIGN_NAME)_1ghz_eco5
 LEVEL_ARGS_1ghz = $(GRADE_1GHZ_SIGNOFF_ARGS)
 LEVEL_ARGS_compact = $(COMPACT_SIGNOFF_ARGS)
-LEVEL_ARGS_eco4 = $(ECO4_SIGNOFF_ARGS)
-LEVEL_ARGS_1ghz-eco4 = $(GRADE_1GHZ_ECO4_SIGNOFF_ARGS)
+LEVEL_ARGS_eco5 = $(ECO5_SIGNOFF_ARGS)
+LEVEL_ARGS_1ghz-eco5 = $(GRADE_1GHZ_ECO5_SIGNOFF_ARGS)
 LEVEL_CHECKS_base = -k backend-checks scan-shift four-state unit-bench first-grant read-enables register-reset-case
 LEVEL_CHECKS_1ghz = 1ghz-checks
 LEVEL_CHECKS_compact = compact-checks
-LEVEL_CHECKS_eco4 = eco4-checks
-LEVEL_CHECKS_1ghz-eco4 = 1ghz-eco4-checks
+LEVEL_CHECKS_eco5 = eco5-checks
+LEVEL_CHECKS_1ghz-eco5 = 1ghz-eco5-checks
 
-# levels made by ECOs on a routed database, outside the full rebuild
-# Each is still built, judged and checked by its own signoff-LEVEL target, on the databases
-# that the build folder holds.
-ECO_CHAIN_LEVELS = eco1 eco2 eco3 1ghz-eco3 spare 1ghz-spare
+# levels of earlier releases outside the full rebuild
+# The levels made by ECOs on a routed database and the eco4 levels are still built, judged
+# and checked by their own signoff-LEVEL targets, on the databases that the build folder holds.
+EARLIER_LEVELS = eco1 eco2 eco3 1ghz-eco3 spare 1ghz-spare eco4 1ghz-eco4
 LEVEL_BUILD_eco1 = eco1 eco1-pictures
 LEVEL_BUILD_eco2 = eco2 eco2-pictures
 LEVEL_BUILD_eco3 = eco3 eco3-pictures
 LEVEL_BUILD_1ghz-eco3 = 1ghz-eco3 1ghz-eco3-pictures
 LEVEL_BUILD_spare = spare spare-picture
 LEVEL_BUILD_1ghz-spare = 1ghz-spare 1ghz-spare-picture
+LEVEL_BUILD_eco4 = eco4
+LEVEL_BUILD_1ghz-eco4 = 1ghz-eco4
 LEVEL_CONFIG_eco1 = $(DESIGN_NAME)_eco1
 LEVEL_CONFIG_eco2 = $(DESIGN_NAME)_eco2
 LEVEL_CONFIG_eco3 = $(DESIGN_NAME)_eco3
 LEVEL_CONFIG_1ghz-eco3 = $(DESIGN_NAME)_1ghz_eco3
 LEVEL_CONFIG_spare = $(DESIGN_NAME)_spare
 LEVEL_CONFIG_1ghz-spare = $(DESIGN_NAME)_1ghz_spare
+LEVEL_CONFIG_eco4 = $(DESIGN_NAME)_eco4
+LEVEL_CONFIG_1ghz-eco4 = $(DESIGN_NAME)_1ghz_eco4
 LEVEL_ARGS_eco2 = $(ECO2_SIGNOFF_ARGS)
 LEVEL_ARGS_eco3 = $(ECO3_SIGNOFF_ARGS)
 LEVEL_ARGS_1ghz-eco3 = $(GRADE_1GHZ_ECO3_SIGNOFF_ARGS)
 LEVEL_ARGS_spare = $(SPARE_SIGNOFF_ARGS)
 LEVEL_ARGS_1ghz-spare = $(GRADE_1GHZ_SPARE_SIGNOFF_ARGS)
+LEVEL_ARGS_eco4 = $(ECO4_SIGNOFF_ARGS)
+LEVEL_ARGS_1ghz-eco4 = $(GRADE_1GHZ_ECO4_SIGNOFF_ARGS)
 LEVEL_CHECKS_eco1 = eco1-checks
 LEVEL_CHECKS_eco2 = eco2-checks
 LEVEL_CHECKS_eco3 = eco3-checks
 LEVEL_CHECKS_1ghz-eco3 = 1ghz-eco3-checks
 LEVEL_CHECKS_spare = spare-checks
 LEVEL_CHECKS_1ghz-spare = 1ghz-spare-checks
+LEVEL_CHECKS_eco4 = eco4-checks
+LEVEL_CHECKS_1ghz-eco4 = 1ghz-eco4-checks
 
 # The patched copies that the 1 GHz grade and the derivative read are made again, and the
-# databases of the ECO levels are left as they are.
+# databases of the earlier levels are left as they are. The eco5 copy is made from the patches
+# in eco/, eco4's included, so it reads nothing of build/eco4.
 signoff:
-	rm -rf $(RESULTS_DIR) $(ECO2_SOURCES) $(ECO3_SOURCES) build/1ghz build/compact build/eco4 build/1ghz_eco4
+	rm -rf $(RESULTS_DIR) $(ECO2_SOURCES) $(ECO3_SOURCES) build/1ghz build/compact build/eco5 build/1ghz_eco5
 	$(SUBMAKE) $(foreach level,$(SIGNOFF_LEVELS),$(LEVEL_BUILD_$(level)))
 	bash $(FLOW_DIR)/signoff_levels.sh $(SUBMAKE) $(SIGNOFF_JOBS) build/signoff/levels $(SIGNOFF_LEVELS)
 
@@ -368,7 +377,7 @@ checks-$(1):
 
 .PHONY: signoff-$(1) signoff-run-$(1) checks-$(1)
 endef
-$(foreach level,$(SIGNOFF_LEVELS) $(ECO_CHAIN_LEVELS),$(eval $(call signoff_level,$(level))))
+$(foreach level,$(SIGNOFF_LEVELS) $(EARLIER_LEVELS),$(eval $(call signoff_level,$(level))))
 
 -include $(TOOLS_DIR)/backend.mk
 

@@ -125,7 +125,6 @@ $(1)-handoff: $(3)
 	$$($(2)_MAKE) $$(patsubst $$(RESULTS_DIR)/%,$$($(2)_RESULTS)/%,$$(HANDOFF_VIEWS)) spare-list
 $(1)-handoff-check: $(3)
 	$$($(2)_MAKE) handoff-check
-handoff: $(1)-handoff
 
 .PHONY: $(1) $(1)-place $(1)-check-floorplan $(1)-checks $(1)-handoff $(1)-handoff-check
 endef
@@ -145,6 +144,10 @@ $(eval $(call implementation_level,eco4,ECO4,eco4-sources,build/eco4/src))
 $(eval $(call implementation_level,1ghz-eco4,GRADE_1GHZ_ECO4,eco4-sources,build/eco4/src))
 $(eval $(call implementation_level,eco5,ECO5,eco5-sources,build/eco5/src))
 $(eval $(call implementation_level,1ghz-eco5,GRADE_1GHZ_ECO5,eco5-sources,build/eco5/src))
+
+# views of the levels in the hand-off
+# The eco4 levels are left out and keep their own targets.
+handoff: compact-handoff eco5-handoff 1ghz-eco5-handoff
 
 # the grade's abstract against that of the 850 MHz level, line for line, and the comparison
 # seen to fail on a pin moved by one track
