@@ -702,11 +702,21 @@ A removal in flight is dropped when the list is emptied, which
 is a choice of the models that the arbiter follows. With every queue
 backlogged no message flows after the lists have filled, so a cell whose
 decisions will repeat unchanged is skipped ahead to the next credit that runs
-out.
+out. The loss counts and the LFSR of ``lag_64`` change in every cell time with
+a grant, so its runs skip nothing and take minutes where those of the other
+pickers take seconds.
 
-The picker is chosen with ``--policy``. ``tier_64`` is the picker of the
-specification, with ``short`` set for a credit of 64 or less. ``contract`` is
-the earlier picker with tiers 1, 4 and 5 only. ``one_hold``, ``short_64``,
+The picker is chosen with ``--policy``. ``lag_64`` is the picker of the
+specification, with ``short`` set for a credit of 64 or less, the two loss
+counts of every output (``LAG_STEP``, ``LAG_BEHIND``, ``LONG_LAG_STARVED``),
+the takeover of a hold by a starved output and the LFSR pointer. ``tier_64``
+is the picker of release 1.7, kept for comparison. It has the tiers of 1.8
+without the loss counts, so tier 4 and the takeover are absent and tiers 1 and
+2 form one, and its pointer moves one past the last free output accepted.
+``refused_64``, ``random_64``, ``behind_64`` and ``swap_64`` are variants of
+``tier_64`` that were tried on the fills (see Fill orders). ``contract`` is
+the earlier picker, which takes free grants with ``first`` or ``last`` set,
+then held outputs, then the other free grants. ``one_hold``, ``short_64``,
 ``release_*`` and ``yield_*`` are the pickers tried and dropped, ``no_first``
 and ``age`` are variants of the earlier picker without the first-grant tier and
 with refused outputs taken oldest first, and ``rotate`` (a pointer that moves
@@ -745,12 +755,15 @@ The cases are the following:
 * ``order_two``, ``order_three``: lists of two and three queues at quantum 1,
   which must be served in strict round-robin order.
 
-Tiered picker
-~~~~~~~~~~~~~
+Picker of the specification
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Made by ``python3 model/reference.py --case CASE --policy tier_64 --seed 1
---rounds 8`` for each case, with two parking registers, which takes 1 to 18 s
-a case:
+Made by ``python3 model/reference.py --case CASE --policy lag_64 --seed 1
+--rounds 8`` for each case, with two parking registers and staging FIFOs of 8
+entries. A case takes 3 to 15 s with quanta of 1 and 64, 89 to 107 s with
+class 0 at 4095, 7.5 minutes with mixed quanta and 13 to 15 minutes with every
+quantum at 4095. The last column is the worst output with the picker of
+release 1.7, made in the same way with ``--policy tier_64``.
 
 .. list-table::
    :header-rows: 1
@@ -760,69 +773,80 @@ a case:
      - class_share_error_pct
      - Window grant % min
      - Window share error %
+     - ``tier_64`` grant % min
    * - fill_output_fastest_q1
-     - 91.27
+     - 90.30
      - 0.000
-     - 91.80
-     - 0.54
+     - 91.95
+     - 0.53
+     - 91.27
    * - fill_output_fastest_q64
      - 100.00
      - 0.000
      - 98.05
      - 25.32
+     - 100.00
    * - fill_output_fastest_q4095
      - 100.00
      - 0.000
      - 0.00
      - 700.00
+     - 100.00
    * - fill_output_fastest_mixed
-     - 90.37
+     - 88.73
      - 0.000
-     - 57.47
+     - 48.81
      - 969.67
+     - 90.37
    * - fill_random_q1
+     - 88.89
+     - 0.000
+     - 89.33
+     - 0.17
      - 89.20
-     - 0.000
-     - 89.19
-     - 0.19
    * - fill_random_q64
+     - 87.82
+     - 0.000
+     - 86.23
+     - 11.24
      - 88.66
-     - 0.000
-     - 86.24
-     - 12.63
    * - fill_random_q4095
+     - 88.81
+     - 0.000
+     - 73.81
+     - 518.00
      - 88.28
-     - 0.000
-     - 61.09
-     - 536.20
    * - fill_random_mixed
+     - 87.78
+     - 0.000
+     - 85.50
+     - 320.62
      - 88.11
-     - 0.000
-     - 79.85
-     - 298.47
    * - case3_output_fastest
+     - 99.88
+     - 0.000
+     - 0.00
+     - 100.00
      - 99.91
-     - 0.000
-     - 0.00
-     - 100.00
    * - case3_class_fastest
-     - 99.87
+     - 99.84
      - 0.000
      - 0.00
      - 100.00
+     - 99.87
    * - case3_random
-     - 92.08
+     - 89.75
      - 0.000
-     - 59.24
-     - 166.45
+     - 68.54
+     - 136.82
+     - 92.08
 
-With no parking registers the model gives the figures of the earlier rule, in
-which ``fill_random_mixed`` gave 87.40%, ``case3_random`` 85.92% and
-``fill_output_fastest_q1`` 90.30%, and with seeds 2 and 3 ``fill_random_mixed``
-gave 88.93% and 88.33%. The figures move with the parking because a queue
-appended during the fill goes ahead of the parked queues, so the lists leave
-the fill in another order. The other cases give the same latencies as with the
-earlier picker and rule:
+With lists filled back to back the worst output is lower than with the picker
+of 1.7 in every case below 100% but ``fill_random_q4095``, by up to 2.33
+points (``case3_random``). Every case stays above 85%, and the narrowest is
+``fill_random_mixed`` with 87.78%. The throughput and ``case5`` runs report
+no protocol error. The other cases give these results, and the picker of 1.7
+gives the same in every one but ``case4_contention``:
 
 .. list-table::
    :header-rows: 1
@@ -832,16 +856,18 @@ earlier picker and rule:
    * - case4_latency
      - first grant 6 to 9 cycles after the link transfer
    * - case4_contention
-     - first grant 6 to 29 cycles after the link transfer
+     - first grant 6 to 9 cycles after the link transfer at arrival cycles 0
+       to 12, and 87 to 105 cycles at arrival cycles 13 to 31 (6 to 29 with
+       the picker of 1.7)
    * - burst_latency
      - 6, 8, 9, 10, 11, 12, 13, 14, 15, 16, 17, 18, 19, 20, 21 and 23 cycles
    * - case5_stale
      - 1 of the next 192 cell times idle (46 of 237 with the parking alone,
-       123 of 314 with no parking)
+       ``--skip 0 --no-unpark-on-empty``, and 123 of 314 with no parking,
+       ``--park-depth 0`` as well)
    * - case5_small_lists
      - 0 idle cell times between the two grants in every start phase (9 or 10
-       with the parking alone, 85 or 86 with no parking, as in the testbench
-       before the parking)
+       with the parking alone, 85 or 86 with no parking)
    * - order_two, order_three
      - B A B A and B C A B C A, strict round robin
 
@@ -849,10 +875,19 @@ The latencies above 12 cycles are those that the latency rule of the
 specification allows. Counting, as the testbench does, the cell times from 6
 cycles after the transfer in which input 3 (or input 0) accepted two other
 grants, every first grant of ``case4_contention`` and ``burst_latency`` came
-within 12 cycles plus 4 for each such cell time. In ``case4_contention`` the
-latencies of 26 to 29 cycles met 5 such cell times, and in ``burst_latency``
-the latency of 23 cycles met 4. This count was made with a short script around
-the model's ``Switch`` class, which is not kept.
+within 12 cycles plus 4 for each such cell time, with at least 2 cycles to
+spare. In ``case4_contention`` the latencies of 87 to 105 cycles met 20 to 24
+such cell times, and in ``burst_latency`` the latency of 23 cycles met 4. This
+count was made with a short script around the model's ``Switch`` class, which
+is not kept.
+
+The long waits of ``case4_contention`` come from the loss counts. The twelve
+outputs with one-cell turns are refused in most cell times, so they become
+``behind`` within a few dozen cell times, and their last grants then share
+tier 1 with the first grant. The LFSR pointer decides among them, and a first
+grant that arrives after that point waits for the pointer to fall just ahead
+of output 15. From arrival cycle 13 on, every message was granted in the same
+cell time, after the 20 to 24 cell times above.
 
 Fill orders
 ~~~~~~~~~~~
@@ -869,9 +904,12 @@ the others at 1, and ``fills_mixed`` each quantum drawn from 1, 64 and 4095.
 
 Made by ``python3 model/reference.py --case CASE --policy POLICY --rounds 8
 --fills N --staging-depth 4``, with 40 fills of ``fills_q1`` and
-``fills_straddle`` and 12 of the others. The first row is the picker of the
-specification, and the figure is the worst output of any fill, with the
-number of fills below 85% in parentheses:
+``fills_straddle`` and 12 of the others. ``--jobs`` spreads the fills over
+processes without changing the figures. ``make model`` ends with the four
+cases of ``lag_64`` on 8 processes (``make model-throughput``), which fail
+when the worst output is below 85% or the class share error above 1%. The
+figure is the worst output of any fill, with the number of fills below 85% in
+parentheses:
 
 .. list-table::
    :header-rows: 1
@@ -882,7 +920,13 @@ number of fills below 85% in parentheses:
      - fills_case3
      - fills_mixed
      - Class share error
-   * - ``tier_64``
+   * - ``lag_64``, the picker of the specification
+     - 86.20% (0)
+     - 86.15% (0)
+     - 85.39% (0)
+     - MIXED_FIGURE
+     - 0.000%
+   * - ``tier_64``, the picker of release 1.7
      - 80.94% (10)
      - 80.54% (4)
      - 86.47% (0)
@@ -913,15 +957,16 @@ number of fills below 85% in parentheses:
      - not run
      - 2.08%
 
-The mean over all outputs stays at 89.3% to 89.8% in ``fills_q1`` and
-``fills_straddle`` with every policy but ``swap_64``. ``refused_64`` stops the
-pointer at the first refused output, ``random_64`` takes the pointer from a
-16-bit LFSR per input (x^16 + x^14 + x^13 + x^11 + 1) in every cell time with
-a grant, ``behind_64`` gives priority within each tier to an output refused
-within its last 9 accepted grants (``LOSS_STEP``, ``LOSS_PRIORITY``), and
-``swap_64`` links a refused head behind the queue after it. The runs without
-skipping ahead take up to 20 minutes a case, and those marked not run were
-not made.
+The mean over all outputs of ``lag_64`` is 88.81% in ``fills_q1``, 89.94% in
+``fills_straddle`` and 92.12% in ``fills_case3``. With every other policy but
+``swap_64`` it is 89.3% to 89.8% in ``fills_q1`` and ``fills_straddle``.
+``refused_64`` stops the pointer at the first refused output, ``random_64``
+takes the pointer from a 16-bit LFSR per input (x^16 + x^14 + x^13 + x^11 + 1)
+in every cell time with a grant, ``behind_64`` gives priority within each tier
+to an output refused within its last 9 accepted grants (``LOSS_STEP``,
+``LOSS_PRIORITY``), and ``swap_64`` links a refused head behind the queue after
+it. The runs without skipping ahead take up to 20 minutes a case, and those
+marked not run were not made.
 
 Earlier picker
 ~~~~~~~~~~~~~~
@@ -1004,14 +1049,22 @@ With quanta mixed at random per queue the earlier picker misses 85% on some
 outputs (77.1% to 82.1% over three rounds with seeds 1 to 3). The loss comes from
 a third output whose head is on an input that already holds two long turns. It
 waits, refused, for a whole turn. The tiers for short grants remove that wait,
-and the tiered picker meets 85% in every case above over 8 whole rounds.
-Before the parking the narrowest case was ``case3_random`` with 85.92%, and
-with the parking it is ``fill_random_mixed`` with 88.11%. Those cases fill the
-lists with every input announcing back to back, and the fills of the
-testbench's kind below miss 85%.
+and with lists filled back to back the pickers of 1.7 and of the specification
+meet 85% in every case over 8 whole rounds.
 
-The dropped policies were run in the same way (``--case CASE --policy POLICY
---seed 1 --rounds 8``):
+With the fills of the testbench's kind the picker of 1.7 misses 85%. Three or
+more heads meet at one input in about 7% of cell times, as random heads would,
+and one of them loses the cell time. A refused head is granted again
+unchanged and the lists keep their order from round to round, so with the
+round-robin pointer of 1.7 the same meetings return and the loss falls on a
+few outputs. The loss counts, the tiers of ``behind`` outputs, the takeover of
+a hold and the LFSR pointer share the loss out, so that no fill of
+``fills_q1``, ``fills_straddle`` or ``fills_case3`` falls below 85%. The loss
+itself stays, and the mean of ``fills_q1`` is 88.81% against 89.55% with the
+picker of 1.7.
+
+The pickers that were tried and dropped were run in the same way (``--case
+CASE --policy POLICY --seed 1 --rounds 8``):
 
 .. list-table::
    :header-rows: 1
@@ -1036,24 +1089,28 @@ The dropped policies were run in the same way (``--case CASE --policy POLICY
      - 64.13% (61.85% over two rounds)
 
 A substitute grant (``--substitute``), which grants the oldest parked queue
-in place of a ``LEAVING`` head, was tried with two parking registers and
-dropped. It brings ``case5_small_lists`` from 9 or 10 idle cell times to 0,
-but only because the backlogged queue, which is parked, and queues that have
-just drained are granted in those cell times. Grants that carry no cell rose
-from 20 to 61 in that case, ``case5_stale`` carried its 191 cells in the same
-237 cell times, and a parked queue was granted beyond its quantum while
-another backlogged queue waited in the list. The throughput, latency and order
-cases did not change with it.
+in place of a ``LEAVING`` head, is not used. With two parking registers it
+brings ``case5_small_lists`` from 9 or 10 idle cell times to 0, but only
+because the backlogged queue, which is parked, and queues that have just
+drained are granted in those cell times. Grants that carry no cell rise from
+20 to 61 in that case, ``case5_stale`` carries its 191 cells in the same 237
+cell times, and a parked queue is granted beyond its quantum while another
+backlogged queue waits in the list. With the picker of 1.7 the throughput,
+latency and order cases do not change with it.
 
 Stale entries
 ~~~~~~~~~~~~~
 
-The third attempt at the stale entries was chosen from these candidates, each
-run with ``--policy tier_64 --seed 1 --rounds 8`` on every case. The columns
-give ``case5_small_lists`` by start phase (idle cell times, the cells of the
-whole burst) and ``case5_stale`` (idle cell times), and then, over
-``case5_small_lists``, the cell times with a ``LEAVING`` head while a queue was
-``LISTED``, the grants that carry no cell and the grants out of turn.
+The list rules for stale entries, the pass at p0 and the emptying with parked
+queues, were chosen from these options, each run with the picker of release
+1.7 (``--policy tier_64 --seed 1 --rounds 8``) on every case. Only one output
+grants in the two ``case5`` cases, so the picker plays no part in them, and
+``lag_64`` gives the same figures in the rows of the parking alone and of the
+chosen pair. The columns give ``case5_small_lists`` by start phase (idle cell
+times, the cells of the whole burst) and ``case5_stale`` (idle cell times),
+and then, over ``case5_small_lists``, the cell times with a ``LEAVING`` head
+while a queue was ``LISTED``, the grants that carry no cell and the grants out
+of turn.
 
 .. list-table::
    :header-rows: 1
@@ -1068,7 +1125,7 @@ whole burst) and ``case5_stale`` (idle cell times), and then, over
      - 209 to 210
      - 46
      - 50 to 51, 21 to 22, 0
-   * - ``--substitute`` (dropped, see above)
+   * - ``--substitute`` (not used, see above)
      - 0
      - 199 to 200
      - 8
@@ -1113,15 +1170,15 @@ outputs, 3 classes, seeds 1 to 3), it cut the ``LEAVING``-head cell times by
 no cell, while the emptying alone added 5% to 10% ``LEAVING``-head cell times at
 light load.
 
-The first-grant bit is needed for ``case4_latency``. Without it the queue
-waits for one of the held turns to end (16,315 to 16,346 cycles). When other
-outputs send the same input tier-1 grants (``case4_contention``), or one input
-announces queues to many empty outputs at once (``burst_latency``), 12 cycles
-are not met by any picker, because an input accepts at most two grants per
-cell time. In ``case4_contention`` the two held outputs also receive no grant
-for as long as the tier-1 grants last.
+The first-grant bit is needed for ``case4_latency``. Without it (``--policy
+no_first``) the queue waits for one of the held turns to end (16,315 to 16,346
+cycles). When other outputs send the same input tier-1 grants
+(``case4_contention``), or one input announces queues to many empty outputs at
+once (``burst_latency``), 12 cycles are not met by any picker, because an
+input accepts at most two grants per cell time. In ``case4_contention`` the two
+held outputs also receive no grant for as long as the tier-1 grants last.
 
-Over the first 20,000 cell times the share error reaches 13% to 25% with
+Over the first 20,000 cell times the share error reaches 11% to 25% with
 quanta of 64 and 100% to 970% with quanta of 4095, and some outputs have no
 grant at all while two others hold the input that every list starts with. A
 testbench figure for class shares must therefore count grants over whole
@@ -1130,11 +1187,11 @@ rounds, or use quanta whose rounds fit in the run.
 Pass disable
 ~~~~~~~~~~~~
 
-Made by ``python3 model/reference.py --case CASE --policy tier_64 --seed 1
---rounds 8`` with the options in the first column, each case in under 25 s.
-With every bit set the model gives exactly the figures of the parking alone
-(``--skip 0 --no-unpark-on-empty``), and with every bit clear those of the
-default, in every case below.
+Made by ``python3 model/reference.py --case CASE --policy lag_64 --seed 1
+--rounds 8`` with the options in the first column, each case in 0.2 s to 7.6
+minutes. With every bit set the model gives exactly the figures of the parking
+alone (``--skip 0 --no-unpark-on-empty``), and with every bit clear those of
+the default, in every case below.
 
 .. list-table::
    :header-rows: 1
@@ -1144,9 +1201,9 @@ default, in every case below.
      - ``--pass-disable 0xffff``
      - ``--skip 0 --no-unpark-on-empty``
    * - fill_output_fastest_q1, fill_random_mixed, case3_random
-     - 91.27%, 88.11%, 92.08%
-     - 91.27%, 88.11%, 92.08%
-     - 91.27%, 88.11%, 92.08%
+     - 90.30%, 87.78%, 89.75%
+     - 90.30%, 87.78%, 89.75%
+     - 90.30%, 87.78%, 89.75%
    * - case4_latency
      - 6 to 9 cycles
      - 6 to 9 cycles
@@ -1170,11 +1227,12 @@ default, in every case below.
 
 The backlogged cases cannot differ, since no queue becomes ``LEAVING`` in
 them, and their window figures are equal as well. The bit matters only where
-queues drain.
+queues drain. ``case4_contention`` was not run with the bit set.
 
 Changes of the bit during ``case5_small_lists`` give the following idle cell
 times between the watched queue's first and second grant, for the four start
-phases. No run had a protocol error.
+phases, with ``--policy lag_64 --seed 1 --rounds 8`` and the options below. No
+run had a protocol error.
 
 .. list-table::
    :header-rows: 1
@@ -1210,4 +1268,3 @@ pass and the emptying, and the watched queue meets more ``LEAVING`` entries
 after its first grant. ``case5_stale`` gave 25, 38 and 36 idle cell times with
 ``--pass-random`` 16, 64 and 256, between the 1 and 46 of the two fixed
 settings.
-
