@@ -1,11 +1,12 @@
 name,figure,value
 lerici_sch,bench_class_share_error_pct,0
-lerici_sch,bench_cycles,51170
+lerici_sch,bench_cycles,99374
 lerici_sch,bench_empty_list_latency_cycles,9
 lerici_sch,bench_empty_list_latency_shared_input_cycles,11
-lerici_sch,bench_output_grant_pct_min,89.88
+lerici_sch,bench_output_grant_pct_min,82.05
 lerici_sch,bench_small_lists_empty_grants,22
 lerici_sch,bench_stale_entry_idle_cells,0
+lerici_sch,bench_workload_steady_end_ns,60382
 lerici_sch,cell_area_um2,12614.3
 lerici_sch,core_area_um2,31136.3
 lerici_sch,die_area_um2,31914.6
@@ -20,16 +21,17 @@ lerici_sch,synth_cells,90856
 lerici_sch,timed_endpoints,45826
 lerici_sch,wire_length_um,799553
 lerici_sch_1ghz,bench_class_share_error_pct,0
-lerici_sch_1ghz,bench_cycles,51456
+lerici_sch_1ghz,bench_cycles,99630
 lerici_sch_1ghz,bench_empty_list_latency_cycles,9
 lerici_sch_1ghz,bench_empty_list_latency_disabled_cycles,9
 lerici_sch_1ghz,bench_empty_list_latency_shared_input_cycles,11
 lerici_sch_1ghz,bench_output_grant_pct_disabled_min,85.53
-lerici_sch_1ghz,bench_output_grant_pct_min,89.59
+lerici_sch_1ghz,bench_output_grant_pct_min,84.28
 lerici_sch_1ghz,bench_reg_reset_lost_writes,0
 lerici_sch_1ghz,bench_small_lists_empty_grants,22
 lerici_sch_1ghz,bench_stale_entry_idle_cells,0
 lerici_sch_1ghz,bench_stale_entry_idle_cells_disabled,13
+lerici_sch_1ghz,bench_workload_steady_end_ns,51347
 lerici_sch_1ghz,cell_area_um2,12714.8
 lerici_sch_1ghz,core_area_um2,31136.3
 lerici_sch_1ghz,die_area_um2,31914.6
@@ -38,7 +40,7 @@ lerici_sch_1ghz,exceptions,14
 lerici_sch_1ghz,hold_slack_ns,0.014736
 lerici_sch_1ghz,max_delays_ns,1
 lerici_sch_1ghz,period_ns,1
-lerici_sch_1ghz,power_mw,78.3819
+lerici_sch_1ghz,power_mw,78.3565
 lerici_sch_1ghz,setup_slack_ns,0.065073
 lerici_sch_1ghz,synth_cells,91867
 lerici_sch_1ghz,timed_endpoints,45926
@@ -141,17 +143,18 @@ lerici_sch_1ghz_spare_rehearsal,synth_cells,92897
 lerici_sch_1ghz_spare_rehearsal,timed_endpoints,45940
 lerici_sch_1ghz_spare_rehearsal,wire_length_um,808097
 lerici_sch_compact,bench_class_share_error_pct,0
-lerici_sch_compact,bench_cycles,52375
+lerici_sch_compact,bench_cycles,100800
 lerici_sch_compact,bench_empty_list_latency_cycles,9
 lerici_sch_compact,bench_empty_list_latency_disabled_cycles,9
 lerici_sch_compact,bench_empty_list_latency_shared_input_cycles,11
 lerici_sch_compact,bench_output_grant_pct_disabled_min,83.85
-lerici_sch_compact,bench_output_grant_pct_min,90.16
+lerici_sch_compact,bench_output_grant_pct_min,84.42
 lerici_sch_compact,bench_reg_ack_in_clk_reset,0
 lerici_sch_compact,bench_reg_reset_lost_writes,0
 lerici_sch_compact,bench_small_lists_empty_grants,22
 lerici_sch_compact,bench_stale_entry_idle_cells,0
 lerici_sch_compact,bench_stale_entry_idle_cells_disabled,12
+lerici_sch_compact,bench_workload_steady_end_ns,61784
 lerici_sch_compact,cell_area_um2,10976.1
 lerici_sch_compact,core_area_um2,29432.5
 lerici_sch_compact,die_area_um2,30228.4
@@ -160,7 +163,7 @@ lerici_sch_compact,exceptions,14
 lerici_sch_compact,hold_slack_ns,0.013483
 lerici_sch_compact,max_delays_ns,1.176
 lerici_sch_compact,period_ns,1.176
-lerici_sch_compact,power_mw,65.3841
+lerici_sch_compact,power_mw,65.3874
 lerici_sch_compact,setup_slack_ns,0.107716
 lerici_sch_compact,synth_cells,87638
 lerici_sch_compact,timed_endpoints,45940
