@@ -296,7 +296,8 @@ SUBMAKE = $(MAKE_COMMAND)
 SIGNOFF_LEVELS = base 1ghz compact eco5 1ghz-eco5
 SIGNOFF_JOBS = 1
 LEVEL_BUILD_base = gds layout-picture small-picture overview-picture
-LEVEL_BUILD_1ghz = 1ghz
+# the grade keeps the ports and outline of the routed 1.2 level, which its [frozen] table reads
+LEVEL_BUILD_1ghz = eco2 1ghz
 LEVEL_BUILD_compact = compact
 LEVEL_BUILD_eco5 = eco5
 LEVEL_BUILD_1ghz-eco5 = 1ghz-eco5
