@@ -17,8 +17,8 @@ LOSS_PRIORITY = 9
 LOSS_LIMIT = 31
 # loss counts of the lag picker: +7 for a refused grant, -1 for an accepted one
 LAG_STEP = 7
-LAG_LIMIT = 127
-LAG_BEHIND = 64
+LAG_LIMIT = 63
+LAG_BEHIND = 32
 LONG_LAG_LIMIT = 16383
 LONG_LAG_STARVED = 8192
 
@@ -244,8 +244,8 @@ class Switch:
         behind = [count >= LAG_BEHIND for count in self.lag]
         starved = [count >= LONG_LAG_STARVED for count in self.long_lag]
 
-        # the newer hold goes to the first starved free output
-        if len(held) == 2 and not starved[held[0]] and not starved[held[1]]:
+        # the newer hold, if its grant is short, goes to the first starved free output
+        if len(held) == 2 and not starved[held[0]] and not starved[held[1]] and offers[held[1]].short:
             for o in order:
                 if o in offers and o not in held and starved[o]:
                     held.pop()
@@ -254,7 +254,8 @@ class Switch:
 
         taken = []
         tiers = (
-            lambda o, grant, h: not h and (grant.first or grant.last and behind[o]),
+            lambda o, grant, h: not h and grant.first,
+            lambda o, grant, h: not h and grant.last and behind[o],
             lambda o, grant, h: not h and grant.last,
             lambda o, grant, h: h and grant.short,
             None,

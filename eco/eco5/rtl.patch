@@ -22,20 +22,12 @@
    function automatic logic [3:0] encode(input logic [15:0] onehot);
      logic [3:0] index;
      index = 4'd0;
-@@ -87,187 +95,157 @@
+@@ -87,187 +95,166 @@
      return value;
    endfunction
  
-+  // slots left after a count of two or fewer, and the smaller of two counts
-+  function automatic logic [1:0] slots_after(input logic [1:0] used);
-+    return used[1] ? 2'd0 : (used[0] ? 2'd1 : 2'd2);
-+  endfunction
-+
-+  function automatic logic [1:0] smaller(input logic [1:0] a, input logic [1:0] b);
-+    return a < b ? a : b;
-+  endfunction
-+
-+  localparam int TIERS = 7;
++  localparam int TIERS = 8;
++  localparam int BEHIND_LONG = 4;
 +
    logic [15:0] held_q;
 -  logic [3:0]  pointer_q;
@@ -95,17 +87,21 @@
 -  logic [15:0] take_three;
 -  logic [15:0] take_five;
 -  logic [15:0] held_take;
-+  logic [15:0] turn_edge;
 +
 +  logic [15:0] tier [TIERS];
-+  logic [15:0] one_ahead [TIERS];
-+  logic [15:0] two_ahead [TIERS];
-+  logic [15:0] tier_first [TIERS];
-+  logic [15:0] tier_second [TIERS];
 +  logic [1:0]  tier_count [TIERS];
-+  logic [1:0]  slots [TIERS];
-+  logic [1:0]  taken_before [TIERS + 1];
-+  logic [1:0]  taken [TIERS];
++  logic [1:0]  behind_long_room;
++  logic [TIERS-1:0] one_more;
++  logic [TIERS-1:0] two_more;
++  logic [TIERS-1:0] lead_tier;
++  logic [TIERS-1:0] next_tier;
++  logic        lead_pair;
++  logic [15:0] lead_mask;
++  logic [15:0] next_mask;
++  logic [15:0] lead_ahead;
++  logic [15:0] lead_ahead_two;
++  logic [15:0] next_ahead;
++  logic [15:0] next_ahead_two;
 +
    logic [15:0] accept_next;
 -  logic [15:0] last_fresh;
@@ -134,7 +130,9 @@
  
 -  // No more than two outputs are held. The upper one comes second unless the pair
 -  // straddles the pointer.
-+  // a starved free output takes over the newer hold
++  // a starved free output takes over the newer hold, if that one's grant is short
++  // A long turn is left alone, since taking it over would only move the long wait
++  // to its output and back.
 +  assign held_valid = held_q & grant_valid;
 +  assign held_count = count_to_two(held_valid);
 +  assign starved_free = grant_valid & ~held_q & grant_starved;
@@ -173,27 +171,35 @@
 -  assign tier_three = fresh & ~(grant_last | grant_first) & grant_short;
 -  assign tier_five = fresh & ~(grant_last | grant_first) & ~grant_short;
 +  assign starved_first = starved_free & ~starved_ahead;
-+  assign swap = held_count[1] && !(|(held_valid & grant_starved)) && |starved_free && |(newer_q & held_valid);
++  assign swap = held_count[1] && !(|(held_valid & grant_starved)) && |starved_free && |(newer_q & held_valid & grant_short);
 +  assign held = swap ? (held_valid & ~newer_q) | starved_first : held_valid;
 +  assign fresh = grant_valid & ~held;
-+  assign turn_edge = grant_last | grant_first;
 +
-+  // tiers in order
-+  assign tier[0] = fresh & (grant_first | grant_last & grant_behind);
-+  assign tier[1] = fresh & grant_last & ~grant_first & ~grant_behind;
-+  assign tier[2] = held & grant_short;
-+  assign tier[3] = fresh & ~turn_edge & ~grant_short & grant_behind;
-+  assign tier[4] = fresh & ~turn_edge & grant_short;
-+  assign tier[5] = held & ~grant_short;
-+  assign tier[6] = fresh & ~turn_edge & ~grant_short & ~grant_behind;
++  // tiers in order, disjoint
++  assign tier[0] = fresh & grant_first;
++  assign tier[1] = fresh & grant_last & ~grant_first & grant_behind;
++  assign tier[2] = fresh & grant_last & ~grant_first & ~grant_behind;
++  assign tier[3] = held & grant_short;
++  assign tier[4] = fresh & ~grant_first & ~grant_short & grant_behind;
++  assign tier[5] = fresh & ~grant_first & ~grant_last & grant_short;
++  assign tier[6] = held & ~grant_short;
++  assign tier[7] = fresh & ~grant_first & ~grant_short & ~grant_behind;
++
++  // Tier 4 takes only slots that no held output claims, whether or not the held
++  // output is taken later.
++  assign behind_long_room = count_to_two(tier[0] | tier[1] | tier[2] | held);
  
    always_comb begin
 -    count_ahead(tier_one, start, upper, one_ahead[0], two_ahead[0]);
 -    count_ahead(tier_three, start, upper, one_ahead[1], two_ahead[1]);
 -    count_ahead(tier_five, start, upper, one_ahead[2], two_ahead[2]);
 +    for (int t = 0; t < TIERS; t++) begin
-+      count_ahead(tier[t], start, upper, one_ahead[t], two_ahead[t]);
++      tier_count[t] = count_to_two(tier[t]);
++      one_more[t] = tier_count[t] != 2'd0;
++      two_more[t] = tier_count[t][1];
 +    end
++    one_more[BEHIND_LONG] = one_more[BEHIND_LONG] && !behind_long_room[1];
++    two_more[BEHIND_LONG] = two_more[BEHIND_LONG] && behind_long_room == 2'd0;
    end
  
 -  assign one_first = tier_one & ~one_ahead[0];
@@ -219,12 +225,35 @@
 -  assign take_long = before_four[1] ? 16'd0 : (before_four[0] ? long_lead : held_long);
 -  assign take_five = before_five[1] ? 16'd0 : (before_five[0] ? five_first : five_first | five_second);
 -  assign held_take = take_short | take_long;
--
++  // The first tier with a grant fills the first slot, and the second one too if it
++  // has two. Otherwise the next tier with a grant fills the second slot.
++  always_comb begin
++    logic seen;
++    logic second_seen;
++    seen = 1'b0;
++    second_seen = 1'b0;
++    lead_tier = '0;
++    next_tier = '0;
++    for (int t = 0; t < TIERS; t++) begin
++      if (one_more[t] && !seen) begin
++        lead_tier[t] = 1'b1;
++      end else if (one_more[t] && seen && !second_seen) begin
++        next_tier[t] = 1'b1;
++      end
++      if (seen && one_more[t]) begin
++        second_seen = 1'b1;
++      end
++      if (one_more[t]) begin
++        seen = 1'b1;
++      end
++    end
++  end
+ 
 -  assign accept_next = one_first | one_second | held_take | take_three | take_five;
--
++  // tier 4 behind tiers 0 to 3: the slot left is counted in behind_long_room
++  assign lead_pair = |(lead_tier & two_more);
+ 
 -  // pointer moves past the last fresh accept
-+  // Tier 3 takes only slots that no held output claims, whether or not
-+  // the held output is taken later.
    always_comb begin
 -    if (!before_five[0] && five_count[1]) begin
 -      last_fresh = five_second;
@@ -238,18 +267,11 @@
 -      last_fresh = one_second;
 -    end else begin
 -      last_fresh = one_first;
-+    taken_before[0] = 2'd0;
++    lead_mask = 16'd0;
++    next_mask = 16'd0;
 +    for (int t = 0; t < TIERS; t++) begin
-+      tier_first[t] = tier[t] & ~one_ahead[t];
-+      tier_second[t] = tier[t] & one_ahead[t] & ~two_ahead[t];
-+      tier_count[t] = count_to_two(tier[t]);
-+      if (t == 3) begin
-+        slots[t] = slots_after(count_to_two(tier[0] | tier[1] | held));
-+      end else begin
-+        slots[t] = slots_after(taken_before[t]);
-+      end
-+      taken[t] = smaller(tier_count[t], slots[t]);
-+      taken_before[t + 1] = taken_before[t] + taken[t];
++      lead_mask = lead_mask | (lead_tier[t] ? tier[t] : 16'd0);
++      next_mask = next_mask | (next_tier[t] ? tier[t] : 16'd0);
      end
    end
  
@@ -262,36 +284,21 @@
 -  assign lead_hold = one_count[0] ? one_first & ~grant_last : (short_any ? 16'd0 : three_first);
 -  assign lead_released = ~one_count[0] & (first_short ? first_last : (second_short ? second_last : ~three_count[0] & first_last));
 -
-+  // accepts, and which of them fills each slot
    always_comb begin
 -    case ({first_grants, second_grants})
 -      2'b00: held_added = fresh_hold;
 -      2'b11: held_added = lead_released ? fresh_hold : 16'd0;
 -      default: held_added = |lead_hold ? lead_hold : fresh_hold;
 -    endcase
-+    accept_next = 16'd0;
-+    slot_one = 16'd0;
-+    slot_two = 16'd0;
-+    for (int t = 0; t < TIERS; t++) begin
-+      if (slots[t] != 2'd0) begin
-+        accept_next = accept_next | tier_first[t];
-+      end
-+      if (slots[t] == 2'd2) begin
-+        accept_next = accept_next | tier_second[t];
-+      end
-+      if (taken_before[t] == 2'd0 && slots[t] != 2'd0) begin
-+        slot_one = slot_one | tier_first[t];
-+      end
-+      if (taken_before[t] == 2'd0 && slots[t] == 2'd2) begin
-+        slot_two = slot_two | tier_second[t];
-+      end
-+      if (taken_before[t] == 2'd1 && slots[t] != 2'd0) begin
-+        slot_two = slot_two | tier_first[t];
-+      end
-+    end
++    count_ahead(lead_mask, start, upper, lead_ahead, lead_ahead_two);
++    count_ahead(next_mask, start, upper, next_ahead, next_ahead_two);
    end
  
 -  assign held_next = held_kept | held_added;
++  assign slot_one = lead_mask & ~lead_ahead;
++  assign slot_two = lead_pair ? lead_mask & lead_ahead & ~lead_ahead_two : next_mask & ~next_ahead;
++  assign accept_next = slot_one | slot_two;
++
 +  // hold rules, applied slot by slot
 +  // A held output released by the second accept does not make room for a free
 +  // output taken by the first.
@@ -369,26 +376,26 @@
 +  // loss counts for the pickers
 +  // A refused grant adds 7 and an accepted one takes 1 away, so a count climbs while
 +  // the output loses more than one cell time in eight. The short count saturates at
-+  // 127 and marks the output behind from 64, the long one at 16383 and starved from 8192.
-+  logic [6:0]  loss_count;
++  // 63 and marks the output behind from 32, the long one at 16383 and starved from 8192.
++  logic [5:0]  loss_count;
 +  logic [13:0] long_loss_count;
 +
 +  always_ff @(posedge clk) begin
 +    if (reset) begin
-+      loss_count <= 7'd0;
++      loss_count <= 6'd0;
 +      long_loss_count <= 14'd0;
 +    end else if (phase2 && granted_cell) begin
 +      if (accepted) begin
-+        loss_count <= loss_count - 7'(loss_count != 7'd0);
++        loss_count <= loss_count - 6'(loss_count != 6'd0);
 +        long_loss_count <= long_loss_count - 14'(long_loss_count != 14'd0);
 +      end else begin
-+        loss_count <= loss_count > 7'd120 ? 7'd127 : loss_count + 7'd7;
++        loss_count <= loss_count > 6'd56 ? 6'd63 : loss_count + 6'd7;
 +        long_loss_count <= long_loss_count > 14'd16376 ? 14'd16383 : long_loss_count + 14'd7;
 +      end
 +    end
 +  end
 +
-+  assign grant_behind = loss_count[6];
++  assign grant_behind = loss_count[5];
 +  assign grant_starved = long_loss_count[13];
 +
    // initialization and rebuild
