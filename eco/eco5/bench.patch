@@ -9,7 +9,7 @@
    logic        clk = 1'b0;
    logic        reset = 1'b1;
    logic [1:0]  cell_phase = 2'd0;
-@@ -10,129 +12,250 @@
+@@ -10,129 +12,254 @@
    logic [15:0] grant_last = 16'd0;
    logic [15:0] grant_first = 16'd0;
    logic [15:0] grant_short = 16'd0;
@@ -36,13 +36,14 @@
 -  int          wrapped_with_two_held = 0;
 +
 +  // events counted over both pickers
-+  int tier_accepts [8];
++  int tier_accepts [9];
 +  int no_grant_cells = 0;
 +  int both_held_granting = 0;
 +  int takeovers = 0;
 +  int takeover_blocked = 0;
++  int takeover_long = 0;
 +  int displaced_held_again = 0;
-+  int tier4_limited = 0;
++  int behind_limited = 0;
 +  int holds_dropped = 0;
 +  int holds_kept_empty = 0;
 +  int holds_refused = 0;
@@ -120,8 +121,7 @@
 +    int          count;
 +    int          pointer;
 +    int          taker;
-+    int          tier4_room;
-+    int          tier4_left;
++    int          behind_room;
      logic [15:0] held_now;
 +    logic [15:0] free;
 +    logic [15:0] eligible;
@@ -138,7 +138,7 @@
 -    for (int tier = 1; tier <= 5; tier++) begin
 +    accepted = 16'd0;
 +    taker = -1;
-+    tier4_room = 0;
++    behind_room = 0;
 +    held_now = held[picker] & grant_valid;
 +    if (grant_valid == 16'd0) begin
 +      no_grant_cells++;
@@ -157,40 +157,47 @@
 +          taker = o;
 +        end
 +      end
++      if ((newer[picker] & held_now) == 16'd0 || $countones(newer[picker]) != 1) begin
++        errors++;
++        $display("UNIT FAIL model: newer %h is not one of the held outputs %h", newer[picker], held_now);
++      end
 +      if (taker >= 0 && (held_now & grant_starved) != 16'd0) begin
 +        taker = -1;
 +        takeover_blocked++;
 +      end
++      if (taker >= 0 && (newer[picker] & grant_short) == 16'd0) begin
++        taker = -1;
++        takeover_long++;
++      end
 +      if (taker >= 0) begin
-+        if ((newer[picker] & held_now) == 16'd0 || $countones(newer[picker]) != 1) begin
-+          errors++;
-+          $display("UNIT FAIL model: newer %h is not one of the held outputs %h", newer[picker], held_now);
-+        end
 +        held_now = (held_now & ~newer[picker]) | (16'd1 << taker);
 +        takeovers++;
 +      end
 +    end
 +    free = grant_valid & ~held_now;
 +
-+    for (int tier = 1; tier <= 7; tier++) begin
++    for (int tier = 1; tier <= 8; tier++) begin
 +      case (tier)
-+        1: eligible = free & (grant_first | (grant_last & grant_behind));
-+        2: eligible = free & grant_last;
-+        3: eligible = held_now & grant_short;
-+        4: eligible = free & grant_behind & ~grant_short & ~grant_first;
-+        5: eligible = free & grant_short;
-+        6: eligible = held_now;
++        1: eligible = free & grant_first;
++        2: eligible = free & grant_last & grant_behind;
++        3: eligible = free & grant_last;
++        4: eligible = held_now & grant_short;
++        5: eligible = free & grant_behind & ~grant_short & ~grant_first;
++        6: eligible = free & grant_short;
++        7: eligible = held_now;
 +        default: eligible = free;
 +      endcase
 +      eligible = eligible & ~accepted;
-+      if (tier == 3) begin
-+        tier4_room = 2 - count - $countones(held_now);
-+        tier4_room = tier4_room < 0 ? 0 : tier4_room;
++
++      // tier 5 room, fixed before the held short grants are taken
++      if (tier == 4) begin
++        behind_room = 2 - count - $countones(held_now);
++        behind_room = behind_room < 0 ? 0 : behind_room;
 +      end
-+      if (tier == 4 && $countones(eligible) > tier4_room && 2 - count > tier4_room) begin
-+        tier4_limited++;
++      if (tier == 5 && $countones(eligible) > behind_room && 2 - count > behind_room) begin
++        behind_limited++;
 +      end
-+      tier4_left = tier4_room;
++
        for (int k = 0; k < 16; k++) begin
          int o;
 -        logic eligible;
@@ -203,21 +210,18 @@
 -          default: eligible = grant_valid[o] & ~held_now[o] & ~accept_model[o];
 -        endcase
 -        if (eligible && count < 2) begin
-+        if (eligible[o] && count < 2 && (tier != 4 || tier4_left > 0)) begin
++        if (eligible[o] && count < 2 && (tier != 5 || behind_room > 0)) begin
            order[count] = o;
 -          fresh[count] = (tier % 2 == 1);
 -          accept_model[o] = 1'b1;
 +          accepted[o] = 1'b1;
            count++;
 +          tier_accepts[tier]++;
-+          if (tier == 4) begin
-+            tier4_left--;
++          if (tier == 5) begin
++            behind_room--;
 +          end
          end
        end
-+      if (tier == 4) begin
-+        tier4_room = tier4_left;
-+      end
      end
  
 -    // slots applied in order
@@ -325,7 +329,7 @@
        end
      end
      cells_run++;
-@@ -142,10 +265,13 @@
+@@ -142,10 +269,13 @@
      cell_phase = 2'd0;
    endtask
  
@@ -343,7 +347,7 @@
      end
    endtask
  
-@@ -154,83 +280,257 @@
+@@ -154,83 +284,277 @@
      reset = 1'b1;
      repeat (2) @(negedge clk);
      reset = 1'b0;
@@ -364,10 +368,16 @@
 +  logic [15:0] source_starved = 16'd0;
 +  int          source_on_chance = 8;
 +  int          source_starved_chance = 40;
++  logic        source_near_short = 1'b0;
 +
++  // Long turns that start a few cells above the short threshold let a held output turn short
++  // while it is still held, which a takeover needs.
 +  function automatic int new_credit();
 +    int pick;
 +    pick = $urandom_range(0, 9);
++    if (source_near_short && pick >= 6) begin
++      return $urandom_range(65, 67);
++    end
 +    case (pick)
 +      0, 1, 2: return 1;
 +      3: return $urandom_range(2, 4);
@@ -433,7 +443,7 @@
 +  int pointer_last [21] = '{0, 8, 4, 2, 1, 0, 0, 0, 0, 0, 0, 0, 0, 0, 8, 12, 6, 11, 5, 2, 1};
 +
    initial begin
-+    for (int tier = 0; tier < 8; tier++) begin
++    for (int tier = 0; tier < 9; tier++) begin
 +      tier_accepts[tier] = 0;
 +    end
 +    for (int o = 0; o < 16; o++) begin
@@ -488,7 +498,7 @@
      end
  
 -    // short held output ahead of a short fresh one
-+    // tiers 1 and 2, tier 4 against tier 5, and tier 4 without short or first grants
++    // tiers 1 to 3, tier 5 against tier 6, and tier 5 without short or first grants
 +    restart();
 +    run_cell(16'h0228, 16'h0228, 16'h0000, 48'h0, 16'h0228, 16'h0220);
 +    expect_accept(16'h0220, "behind last grants over a last grant", 1'b1);
@@ -496,13 +506,16 @@
 +    run_cell(16'h0228, 16'h0028, 16'h0200, 48'h0, 16'h0028);
 +    expect_accept(16'h0208, "first grant over last grants", 1'b1);
 +    restart();
++    run_cell(16'h0228, 16'h0028, 16'h0200, 48'h0, 16'h0028, 16'h0028);
++    expect_accept(16'h0208, "first grant over behind last grants", 1'b1);
++    restart();
 +    run_cell(16'h0054, 16'h0040, 16'h0000, 48'h0, 16'h0044, 16'h0010);
 +    expect_accept(16'h0050, "last grant and behind grant over a short grant", 1'b1);
 +    restart();
 +    run_cell(16'h0a14, 16'h0000, 16'h0000, 48'h0, 16'h0814, 16'h0214);
-+    expect_accept(16'h0204, "behind short grants wait for tier 5", 1'b1);
++    expect_accept(16'h0204, "behind short grants wait for tier 6", 1'b1);
 +
-+    // holds through tiers 3 to 7 and a cell time without grants
++    // holds through tiers 4 to 8 and a cell time without grants
 +    restart();
 +    run_cell(16'h0028, 16'h0000, 16'h0000, 48'h0);
 +    expect_accept(16'h0028, "two outputs taken", 1'b1);
@@ -511,9 +524,9 @@
 +    run_cell(16'h02a8, 16'h0080, 16'h0000, 48'h0, 16'h0088, 16'h0080);
 +    expect_accept(16'h0088, "last grant and short hold");
 +    run_cell(16'h0228, 16'h0000, 16'h0000, 48'h0, 16'h0000, 16'h0200);
-+    expect_accept(16'h0028, "no tier 4 room beside two holds");
++    expect_accept(16'h0028, "no tier 5 room beside two holds");
 +    run_cell(16'h0a20, 16'h0000, 16'h0000, 48'h0, 16'h0000, 16'h0a00);
-+    expect_accept(16'h0220, "tier 4 room of one beside one hold");
++    expect_accept(16'h0220, "tier 5 room of one beside one hold");
 +    run_cell(16'h2a20, 16'h0000, 16'h0000, 48'h0, 16'h2000, 16'h0800, 16'h1000);
 +    expect_accept(16'h2020, "short free grant beside two holds");
 +    run_cell(16'h0000, 16'h0000, 16'h0000, 48'h0);
@@ -568,7 +581,13 @@
 +    run_cell(16'h001c, 16'h0000, 16'h0000, 48'h0, 16'h0010);
 +    expect_accept(16'h0018, "first grant was not held", 1'b1);
  
-+    // every held output that grants counts against tier 4, taken or not
++    // a last grant and a long hold leave no tier 5 room
++    restart();
++    run_cell(16'h0008, 16'h0000, 16'h0000, 48'h0);
++    run_cell(16'h020c, 16'h0004, 16'h0000, 48'h0, 16'h0004, 16'h0200);
++    expect_accept(16'h000c, "no tier 5 room beside a last grant and a hold", 1'b1);
++
++    // every held output that grants counts against tier 5, taken or not
 +    restart();
 +    run_cell(16'h0048, 16'h0000, 16'h0000, 48'h0);
 +    run_cell(16'h1248, 16'h0000, 16'h0000, 48'h0, 16'h1008, 16'h0200);
@@ -576,20 +595,24 @@
 +    run_cell(16'h1208, 16'h0000, 16'h0000, 48'h0, 16'h1008, 16'h0200);
 +    expect_accept(16'h0208, "short hold and behind grant after a drop");
 +
-+    // takeover by the first starved output from the pointer
++    // takeover by the first starved output from the pointer, of a short newer hold only
++    // Every output involved sends a short grant where the case allows, so that a wrong
++    // hold shows in tier 4 of the same cell time.
 +    restart();
 +    run_cell(16'h0048, 16'h0000, 16'h0000, 48'h0);
-+    run_cell(16'h0448, 16'h0000, 16'h0000, 48'h0, 16'h0000, 16'h0000, 16'h0400);
-+    expect_accept(16'h0408, "starved output takes the newer hold");
++    run_cell(16'h0448, 16'h0000, 16'h0000, 48'h0, 16'h0008, 16'h0000, 16'h0400);
++    expect_accept(16'h0048, "no takeover of a long newer hold");
++    run_cell(16'h0448, 16'h0000, 16'h0000, 48'h0, 16'h0448, 16'h0000, 16'h0400);
++    expect_accept(16'h0408, "starved output takes the short newer hold");
 +    run_cell(16'h0448, 16'h0000, 16'h0000, 48'h0, 16'h0000, 16'h0000, 16'h0800);
 +    expect_accept(16'h0408, "hold kept after the takeover");
-+    run_cell(16'h5408, 16'h0000, 16'h0000, 48'h0, 16'h0000, 16'h0000, 16'h5000);
++    run_cell(16'h5408, 16'h0000, 16'h0000, 48'h0, 16'h1408, 16'h0000, 16'h5000);
 +    expect_accept(16'h1008, "second takeover of the newer hold");
-+    run_cell(16'h5008, 16'h0000, 16'h0000, 48'h0, 16'h0000, 16'h0000, 16'h4008);
++    run_cell(16'h5008, 16'h0000, 16'h0000, 48'h0, 16'h5008, 16'h0000, 16'h4008);
 +    expect_accept(16'h1008, "no takeover from a starved hold");
 +    run_cell(16'h4008, 16'h0000, 16'h0000, 48'h0, 16'h0000, 16'h0000, 16'h4000);
 +    expect_accept(16'h4008, "no takeover beside one hold");
-+    run_cell(16'h4028, 16'h0000, 16'h0000, 48'h0, 16'h0000, 16'h0000, 16'h0020);
++    run_cell(16'h4028, 16'h0000, 16'h0000, 48'h0, 16'h4028, 16'h0000, 16'h0020);
 +    expect_accept(16'h0028, "takeover of the hold taken last");
 +    run_cell(16'h4028, 16'h0000, 16'h0000, 48'h0);
 +    expect_accept(16'h0028, "holds after the takeover");
@@ -599,12 +622,12 @@
 +    run_cell(16'h0048, 16'h0000, 16'h0000, 48'h0);
 +    run_cell(16'h0448, 16'h0008, 16'h0000, 48'h0, 16'h0048, 16'h0000, 16'h0400);
 +    expect_accept(16'h0048, "released hold and free output of the takeover");
-+    run_cell(16'h1440, 16'h0000, 16'h0000, 48'h0, 16'h0000, 16'h0000, 16'h1000);
++    run_cell(16'h1440, 16'h0000, 16'h0000, 48'h0, 16'h1440, 16'h0000, 16'h1000);
 +    expect_accept(16'h1400, "takeover of the hold made last");
 +    run_cell(16'h1440, 16'h0000, 16'h0000, 48'h0);
 +    expect_accept(16'h1400, "holds after the takeover of a new hold");
 +
-+    // the output that lost its hold takes a tier 2 slot
++    // the output that lost its hold takes a tier 3 slot
 +    restart();
 +    run_cell(16'h0048, 16'h0000, 16'h0000, 48'h0);
 +    run_cell(16'h0448, 16'h0040, 16'h0000, 48'h0, 16'h0048, 16'h0000, 16'h0400);
@@ -614,9 +637,10 @@
 +
 +    // grant sources at three densities, then unrelated random grants
 +    restart();
-+    for (int block = 0; block < 24; block++) begin
++    for (int block = 0; block < 36; block++) begin
 +      source_on_chance = block % 3 == 0 ? 30 : (block % 3 == 1 ? 8 : 3);
 +      source_starved_chance = block % 2 == 0 ? 80 : 25;
++      source_near_short = (block / 6) % 2 == 1;
 +      for (int cell_time = 0; cell_time < 2000; cell_time++) begin
 +        source_cell();
 +      end
@@ -633,26 +657,26 @@
      end
 +
      $display("accepted %0d grants in %0d cells", accepted_total, cells_run);
-+    $display("tiers 1 to 7: %0d %0d %0d %0d %0d %0d %0d", tier_accepts[1], tier_accepts[2], tier_accepts[3], tier_accepts[4],
-+             tier_accepts[5], tier_accepts[6], tier_accepts[7]);
-+    $display("takeovers %0d, blocked by a starved hold %0d, output held again %0d, both holds granting %0d", takeovers,
-+             takeover_blocked, displaced_held_again, both_held_granting);
-+    $display("tier 4 limited %0d, cells without grants %0d", tier4_limited, no_grant_cells);
++    $display("tiers 1 to 8: %0d %0d %0d %0d %0d %0d %0d %0d", tier_accepts[1], tier_accepts[2], tier_accepts[3], tier_accepts[4],
++             tier_accepts[5], tier_accepts[6], tier_accepts[7], tier_accepts[8]);
++    $display("takeovers %0d, blocked by a starved hold %0d, by a long newer hold %0d, output held again %0d, both holds granting %0d",
++             takeovers, takeover_blocked, takeover_long, displaced_held_again, both_held_granting);
++    $display("tier 5 limited %0d, cells without grants %0d", behind_limited, no_grant_cells);
 +    $display("holds made %0d, released %0d, dropped %0d, refused %0d, kept without grants %0d, full %0d, released after full %0d",
 +             holds_made, holds_released, holds_dropped, holds_refused, holds_kept_empty, holds_full, release_after_full);
-+    for (int tier = 1; tier <= 7; tier++) begin
++    for (int tier = 1; tier <= 8; tier++) begin
 +      if (tier_accepts[tier] < 1000) begin
 +        errors++;
 +        $display("UNIT FAIL tier %0d took only %0d grants", tier, tier_accepts[tier]);
 +      end
 +    end
-+    if (takeovers < 1000 || takeover_blocked < 1000 || displaced_held_again < 5 || both_held_granting < 10000) begin
++    if (takeovers < 1000 || takeover_blocked < 1000 || takeover_long < 1000 || displaced_held_again < 5 || both_held_granting < 10000) begin
 +      errors++;
 +      $display("UNIT FAIL too few takeovers or cells with both holds granting");
 +    end
-+    if (tier4_limited < 1000 || no_grant_cells < 1000) begin
++    if (behind_limited < 1000 || no_grant_cells < 1000) begin
 +      errors++;
-+      $display("UNIT FAIL too few cells with tier 4 limited or without grants");
++      $display("UNIT FAIL too few cells with tier 5 limited or without grants");
 +    end
 +    if (holds_made < 2000 || holds_released < 500 || holds_dropped < 500 || holds_refused < 2000 || holds_kept_empty < 100
 +        || holds_full < 2000 || release_after_full < 5) begin
@@ -728,7 +752,7 @@
 +        loss_short = loss_short == 0 ? 0 : loss_short - 1;
 +        loss_long = loss_long == 0 ? 0 : loss_long - 1;
 +      end else begin
-+        loss_short = loss_short + 7 > 127 ? 127 : loss_short + 7;
++        loss_short = loss_short + 7 > 63 ? 63 : loss_short + 7;
 +        loss_long = loss_long + 7 > 16383 ? 16383 : loss_long + 7;
 +      end
 +    end
@@ -736,7 +760,7 @@
 +
 +  always @(negedge clk) begin
 +    if (!reset && cell_phase == 2'd1 && (|grant_onehot)
-+        && (grant_behind !== (loss_short >= 64) || grant_starved !== (loss_long >= 8192))) begin
++        && (grant_behind !== (loss_short >= 32) || grant_starved !== (loss_long >= 8192))) begin
 +      loss_errors++;
 +      if (loss_errors <= 10) begin
 +        $display("ERROR loss flags at cycle %0d: behind %b starved %b, counts %0d and %0d", cycle, grant_behind, grant_starved,
@@ -799,7 +823,7 @@
  
    logic [15:0] value;
    int          start;
-@@ -2257,7 +2329,53 @@
+@@ -2257,7 +2329,56 @@
      push(1'b0, QZ);
      wait_empty();
  
@@ -813,7 +837,7 @@
 +    write_quantum(QV, 16'd4095);
 +    push(1'b1, QV);
 +    loss_run(3, 1'b1, 1'b0, 0, 1'b0, 0, "accepted from 0");
-+    loss_run(5, 1'b0, 1'b0, 0, 1'b0, 0, "refused from 0");
++    loss_run(4, 1'b0, 1'b0, 0, 1'b0, 0, "refused from 0");
 +
 +    // no update in cell times without a grant
 +    // The empty message goes in at p3, so that the p0 check already sees the queue leave.
@@ -827,11 +851,14 @@
 +      errors++;
 +    end
 +    push(1'b1, QV);
-+    loss_run(6, 1'b0, 1'b0, 6, 1'b0, 0, "behind from 64");
 +
-+    // short count held at 127 while the long one reaches 8192 and saturates
-+    loss_run(2400, 1'b0, 1'b1, 0, 1'b0, 1161, "starved from 8192");
-+    loss_run(8193, 1'b1, 1'b1, 65, 1'b1, 8193, "accepted from saturation");
++    // short count from 28 down to 25, then up to 32 exactly
++    loss_run(3, 1'b1, 1'b0, 0, 1'b0, 0, "accepted after the gap");
++    loss_run(2, 1'b0, 1'b0, 2, 1'b0, 0, "behind from 32");
++
++    // short count held at 63 while the long one reaches 8192 and saturates
++    loss_run(2400, 1'b0, 1'b1, 0, 1'b0, 1166, "starved from 8192");
++    loss_run(8193, 1'b1, 1'b1, 33, 1'b1, 8193, "accepted from saturation");
 +
 +    // reset in mid-traffic clears both counts
 +    loss_run(2, 1'b0, 1'b0, 0, 1'b0, 2, "starved again");
@@ -845,7 +872,7 @@
 +    reset = 1'b0;
 +    wait (init_done);
 +    push(1'b1, QV);
-+    loss_run(11, 1'b0, 1'b0, 11, 1'b0, 0, "refused after the reset");
++    loss_run(11, 1'b0, 1'b0, 6, 1'b0, 0, "refused after the reset");
 +    accept_mode = 0;
 +    push(1'b0, QV);
 +    wait_empty();
