@@ -98,6 +98,7 @@ class Switch:
             self.pointer = [value & 15 for value in self.lfsr]
         self.lag = [0] * PORTS
         self.long_lag = [0] * PORTS
+        self.challenger = [None] * PORTS
         self.loss = [0] * PORTS
         self.grant = [None] * PORTS
         self.substitutes = [None] * PORTS
@@ -244,12 +245,19 @@ class Switch:
         behind = [count >= LAG_BEHIND for count in self.lag]
         starved = [count >= LONG_LAG_STARVED for count in self.long_lag]
 
-        # the newer hold, if its grant is short, goes to the first starved free output
-        if len(held) == 2 and not starved[held[0]] and not starved[held[1]] and offers[held[1]].short:
+        # the challenger noted in the last cell time with a grant takes over the newer hold
+        challenger = self.challenger[input_port]
+        if len(held) == 2 and not starved[held[0]] and not starved[held[1]] \
+                and challenger in offers and challenger not in held:
+            held.pop()
+            held.append(challenger)
+
+        # the first starved free output, if both holds grant and neither is starved
+        self.challenger[input_port] = None
+        if len(held) == 2 and not starved[held[0]] and not starved[held[1]]:
             for o in order:
                 if o in offers and o not in held and starved[o]:
-                    held.pop()
-                    held.append(o)
+                    self.challenger[input_port] = o
                     break
 
         taken = []

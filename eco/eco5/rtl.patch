@@ -9,20 +9,7 @@
    output logic [15:0] accept,
    output logic [7:0]  slot_low,
    output logic [7:0]  slot_high
-@@ -65,6 +67,12 @@
-     return {two[0], one[0]};
-   endfunction
- 
-+  function automatic logic held_count_of(input logic [15:0] value);
-+    logic [1:0] count;
-+    count = count_to_two(value);
-+    return count[1];
-+  endfunction
-+
-   function automatic logic [3:0] encode(input logic [15:0] onehot);
-     logic [3:0] index;
-     index = 4'd0;
-@@ -87,187 +95,166 @@
+@@ -87,187 +89,181 @@
      return value;
    endfunction
  
@@ -59,7 +46,9 @@
 +  logic [15:0] starved_free;
 +  logic [15:0] starved_ahead;
 +  logic [15:0] starved_ahead_two;
-+  logic [15:0] starved_first;
++  logic        holds_open;
++  logic [15:0] challenger_q;
++  logic [15:0] challenger_next;
 +  logic        swap;
 +  logic [15:0] held;
    logic [15:0] fresh;
@@ -115,6 +104,9 @@
 -  logic [15:0] held_added;
 +  logic [15:0] held_after_one;
    logic [15:0] held_next;
++  logic [1:0]  held_total;
++  logic        one_released;
++  logic        two_room;
 +  logic        one_added;
 +  logic        two_added;
 +  logic [15:0] newer_next;
@@ -130,12 +122,18 @@
  
 -  // No more than two outputs are held. The upper one comes second unless the pair
 -  // straddles the pointer.
-+  // a starved free output takes over the newer hold, if that one's grant is short
-+  // A long turn is left alone, since taking it over would only move the long wait
-+  // to its output and back.
++  // the challenger noted in the last cell time with a grant takes over the newer hold
++  // The challenger is found a cell time ahead, so that the search from the pointer
++  // stays off the accept path.
 +  assign held_valid = held_q & grant_valid;
 +  assign held_count = count_to_two(held_valid);
-+  assign starved_free = grant_valid & ~held_q & grant_starved;
++  assign holds_open = held_count[1] && !(|(held_valid & grant_starved));
++  assign swap = holds_open && |(challenger_q & grant_valid & ~held_q) && |(newer_q & held_valid);
++  assign held = swap ? (held_valid & ~newer_q) | challenger_q : held_valid;
++  assign fresh = grant_valid & ~held;
++
++  // next challenger, the first starved free output while both holds grant and neither is starved
++  assign starved_free = fresh & grant_starved;
 +
    always_comb begin
 -    logic seen;
@@ -170,20 +168,17 @@
 -  assign tier_one = fresh & (grant_last | grant_first);
 -  assign tier_three = fresh & ~(grant_last | grant_first) & grant_short;
 -  assign tier_five = fresh & ~(grant_last | grant_first) & ~grant_short;
-+  assign starved_first = starved_free & ~starved_ahead;
-+  assign swap = held_count[1] && !(|(held_valid & grant_starved)) && |starved_free && |(newer_q & held_valid & grant_short);
-+  assign held = swap ? (held_valid & ~newer_q) | starved_first : held_valid;
-+  assign fresh = grant_valid & ~held;
++  assign challenger_next = holds_open && !(|(held & grant_starved)) ? starved_free & ~starved_ahead : 16'd0;
 +
 +  // tiers in order, disjoint
 +  assign tier[0] = fresh & grant_first;
 +  assign tier[1] = fresh & grant_last & ~grant_first & grant_behind;
 +  assign tier[2] = fresh & grant_last & ~grant_first & ~grant_behind;
 +  assign tier[3] = held & grant_short;
-+  assign tier[4] = fresh & ~grant_first & ~grant_short & grant_behind;
++  assign tier[4] = fresh & ~grant_first & ~grant_last & ~grant_short & grant_behind;
 +  assign tier[5] = fresh & ~grant_first & ~grant_last & grant_short;
 +  assign tier[6] = held & ~grant_short;
-+  assign tier[7] = fresh & ~grant_first & ~grant_short & ~grant_behind;
++  assign tier[7] = fresh & ~grant_first & ~grant_last & ~grant_short & ~grant_behind;
 +
 +  // Tier 4 takes only slots that no held output claims, whether or not the held
 +  // output is taken later.
@@ -302,17 +297,23 @@
 +  // hold rules, applied slot by slot
 +  // A held output released by the second accept does not make room for a free
 +  // output taken by the first.
-+  assign one_added = |(slot_one & ~held & ~grant_last) && !held_count_of(held);
++  // The count of holds after the first slot is taken from the count before it, so the
++  // second slot's rule does not wait for a count of the updated bits.
++  assign held_total = count_to_two(held);
++  assign one_released = |(slot_one & held & grant_last);
++  assign one_added = |(slot_one & ~held & ~grant_last) && !held_total[1];
++  assign two_room = (held_total == 2'd0) || (held_total == 2'd1 && !one_added) || (held_total[1] && one_released);
++  assign two_added = |(slot_two & ~held & ~grant_last) && two_room;
 +  assign held_after_one = (held & ~(slot_one & grant_last)) | (one_added ? slot_one : 16'd0);
-+  assign two_added = |(slot_two & ~held & ~grant_last) && !held_count_of(held_after_one);
 +  assign held_next = (held_after_one & ~(slot_two & grant_last)) | (two_added ? slot_two : 16'd0);
-+  assign newer_next = two_added ? slot_two : (one_added ? slot_one : (swap ? starved_first : newer_q));
++  assign newer_next = two_added ? slot_two : (one_added ? slot_one : (swap ? challenger_q : newer_q));
  
    always_ff @(posedge clk) begin
      if (reset) begin
        held_q <= 16'd0;
 -      pointer_q <= 4'd0;
 +      newer_q <= 16'd0;
++      challenger_q <= 16'd0;
 +      lfsr_q <= 16'(INPUT_INDEX + 1);
        accept_q <= 16'd0;
      end else if (cell_phase == 2'd1) begin
@@ -325,6 +326,7 @@
 -      if (|last_fresh) begin
 -        pointer_q <= encode({last_fresh[14:0], last_fresh[15]});
 +        newer_q <= newer_next;
++        challenger_q <= challenger_next;
 +        lfsr_q <= {lfsr_q[0] ^ lfsr_q[2] ^ lfsr_q[3] ^ lfsr_q[5], lfsr_q[15:1]};
        end
        accept_q <= accept_next;
