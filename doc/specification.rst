@@ -83,8 +83,8 @@ counts are given in Trial synthesis and staging depth.
      - 35,000
    * - ``accept_picker``
      - 16
-     - accepts up to two grants for one input in five tiers and builds its grant
-       link slots
+     - accepts up to two grants for one input in eight tiers and builds its
+       grant link slots
      - 5,600
    * - ``register_port``
      - 1
@@ -405,12 +405,13 @@ loop.
      - grant one-hot, class, ``last``, ``first``, ``short``
    * - p1
      - grant wires to the 16 pickers, accept
-     - accept bits, held bits and pointer of each picker
+     - accept bits, held bits, ``newer`` and LFSR of each picker
    * - p2
-     - accept wires back to the arbiters, credit charge or refill, head and
-       tail update, grant link slots built from the registered accept bits and
-       the arbiters' grant class
-     - head, tail, credit write data, grant links and crossbar setting
+     - accept wires back to the arbiters, credit charge or refill, loss
+       counts, head and tail update, grant link slots built from the
+       registered accept bits and the arbiters' grant class
+     - head, tail, credit write data, loss counts, grant links and crossbar
+       setting
    * - p3
      - SRAM write of the credit field of the queue checked at p0, or of the
        follower after a pass, granted or not, next read address
@@ -427,8 +428,8 @@ otherwise gets no grant. A head that is not passed is removed in p2 only if it
 is still ``LEAVING`` then, so a non-empty message handled in p0 or p1 keeps it
 at the head, to be granted in the next cell time.
 
-In p2 a refused grant changes nothing. An accepted grant decrements the credit.
-When the credit was 1, the credit is refilled to the quantum and the queue is
+In p2 a refused grant changes only the loss counts. An accepted grant
+decrements the credit. When the credit was 1, the credit is refilled to the quantum and the queue is
 parked, or leaves the list if it is ``LEAVING`` by then. A list of one queue
 keeps that queue at the head when no queue is parked.
 
@@ -514,7 +515,7 @@ ends in p2 the follower becomes head. Its word is already in the follower
 registers and moves into the head registers on the edge that ends p3, so the
 head read is skipped and that edge reads the word of the new follower. While a
 turn goes on, both register sets hold their words and the read clock stays
-gated. A refused grant changes nothing and reads nothing. The edge that ends p1
+gated. A refused grant changes no word and reads nothing. The edge that ends p1
 is not used, since the follower read on the p3 edge is valid. An output then
 makes one read per turn, and its reads per cell time are
 
@@ -805,74 +806,89 @@ Accept picker
 -------------
 
 Each input has one accept picker with the state ``held[15:0]`` (at most two bits
-set) and ``pointer[3:0]``. A held output is one whose turn the input is taking,
-and the other outputs are called free here. In p1 the picker accepts up to two
-grants, taking the tiers below in order until both are chosen:
+set), ``newer[15:0]`` (the output whose hold was taken last), ``challenger[15:0]``
+(at most one bit set) and a 16-bit LFSR. The ``clk`` reset clears all but the
+LFSR. A held output is one whose turn the input is taking, and the other outputs are
+called free here. Every grant carries two flags from its arbiter's loss counts,
+``behind`` and ``starved`` (see Loss counts).
 
-#. grants with ``last`` or ``first`` set from free outputs, in round-robin order
-   from the pointer,
-#. held outputs whose grant has ``short`` set, in order from the pointer,
-#. grants with ``short`` set from free outputs, in round-robin order from the
-   pointer,
-#. the other held outputs that grant, in order from the pointer,
-#. the other grants from free outputs, in round-robin order from the pointer.
+The pointer is the LFSR's low four bits. The LFSR is reset to the input number
+plus one and steps once at the end of every p1 in which the input receives at
+least one grant, with the polynomial x\ :sup:`16` + x\ :sup:`14` +
+x\ :sup:`13` + x\ :sup:`11` + 1 (the new bit 15 is the XOR of bits 0, 2, 3
+and 5, and the other bits shift down by one). A cell time without a grant for
+the input leaves the whole state unchanged.
 
-A refused grant costs no credit. The pointer moves one past the last output
-accepted under tier 1, 3 or 5, and stays where it is when only held outputs are
-accepted.
+In p1 the picker first drops the held outputs that send no grant. When both
+held outputs grant, neither is ``starved``, and the ``challenger`` grants and
+is not held, the ``challenger`` takes the hold of the ``newer`` held output,
+which is free for the rest of the cell time. The picker then accepts up to two
+grants, taking the tiers below in order until both are chosen, each tier in
+round-robin order from the pointer:
 
-The held bits are updated at the end of p1 by these rules:
+#. grants with ``first`` set from free outputs,
+#. grants with ``last`` set from free outputs with ``behind`` set,
+#. the other grants with ``last`` set from free outputs,
+#. held outputs whose grant has ``short`` set,
+#. grants from free outputs with ``behind`` set and neither ``short`` nor
+   ``first``, but only as many as the slots left over by tiers 1 to 3 and by
+   every held output that grants, taken or not,
+#. grants with ``short`` set from free outputs,
+#. the other held outputs that grant,
+#. the other grants from free outputs.
 
-* a held output that sends no grant is released, but only in a cell time in
-  which the input receives at least one grant, and a cell time with no grant
-  for the input leaves the held bits unchanged,
-* a held output refused because earlier tiers took both accepts stays held,
+A refused grant costs no credit. The held bits are updated at the end of p1
+by these rules, applied to the two accepts in the order in which they were
+taken:
+
 * an accepted grant with ``last`` set releases its output,
-* an accepted grant without ``last`` from a free output makes that output held
-  if fewer than two outputs are held.
+* an accepted grant without ``last`` from an output that was free at the
+  start of the tiers makes that output held if fewer than two outputs are held.
 
-The accepts are applied in tier order. A held output released by the second
-accept therefore does not make room for a free output taken by the first, which
-stays free. The reference model applies the same order and keeps the held bits
-in a cell time without grants in the same way.
+A held output refused because earlier tiers took both accepts stays held. The
+held output released by the second accept therefore does not make room for a
+free output taken by the first, which stays free. ``newer`` is set to the
+output that the last of these rules made held, or else to the output that took
+over a hold, and is kept otherwise. ``challenger`` is set to the first free
+output from the pointer whose grant has ``starved`` set, if after the takeover
+both held outputs grant and neither is ``starved``, and is cleared otherwise.
+It is chosen a cell time ahead so that this search stays off the accept path.
 
 Holding an output for its whole turn keeps the outputs from moving through the
-inputs in step. With a pointer that moved every cell time, lists filled in the
-same order make all 16 heads meet on one input and leave it together, which
-gives each output a grant in 2 cell times of 16 (design review, R1). Tier 1 lets
-a turn that ends, or a queue that reached an empty list, displace a held output
-for one cell time.
+inputs in step. With lists filled in the same order and a pointer that moved
+every cell time, all 16 heads would meet on one input and leave it together,
+which gives each output a grant in 2 cell times of 16 (design review, R1).
+Tiers 1 to 3 let a queue that reached an empty list, or a turn that ends,
+displace a held output for one cell time. Tiers 4 and 6 keep a short turn from
+waiting for a whole long turn at an input that holds two long turns.
 
-The tiers for short grants were added after the reference model showed that,
-with quanta of 1, 64 and 4095 mixed at random, a picker with only tiers 1, 4
-and 5 leaves the worst output a grant in 77% to 82% of cell times. A short turn
-whose head sat on an input holding two long turns waited for a whole long turn.
-Lists filled in one order stay at 100% with quanta of 64 and 4095, so R1 does
-not return. Lists filled in random orders miss the target. Over 8 whole list
-rounds of each of 40 fills, the worst output gets 80.9% of cell times with
-quanta of 1 and 80.5% with quanta of 1, 64 and 65, against a mean of 89.5%
-(Models, Fill orders). With quantum 1 every grant is in tier 1, three or more
-heads meet at one input about as often as random heads would, and a refused
-head is granted again unchanged while the lists keep their order, so the same
-meetings return each round and the loss falls on a few outputs. With quanta
-that straddle the short threshold a third long turn still waits for a hold.
+Loss counts
+~~~~~~~~~~~
 
-Four other pickers were tried in the reference model and dropped. One held
-output per input leaves the worst output at 84.6% with mixed quanta. Releasing a
-hold after a bounded run of cells brings R1 back, with 13% to 16% for quantum
-4095 in one order. Moving a head that has been refused for 64 or 1,024 cell
-times to the tail gives a class share error of 13% to 19% over whole rounds.
-Treating short grants like tier 1 instead of giving them their own tiers brings
-R1 back as well, with 64.1% for quantum 64 in one order.
+Three or more heads meet at one input in about 7% of cell times, as random
+heads would, and one of them loses the cell time. With a plain round-robin
+pointer the lists keep their order from round to round, so the same meetings
+return and the loss falls on a few outputs. The loss counts, the tiers of
+``behind`` outputs, the takeover of a hold and the LFSR pointer share it out.
 
-Against the loss with random fill orders four more changes were run in the
-reference model, and none reaches 85% in every case: a pointer that stops at
-the first refused output (82.1% with quanta of 1), a pointer from a 16-bit
-LFSR per input (85.3% with quanta of 1, 83.9% with 1, 64 and 65), priority
-within each tier for an output refused within its last 9 accepted grants
-(74.7% with 1, 64 and 65), and a refused head linked behind the queue after it
-(79.4% with quanta of 1, class shares 2.1% off). Each of them also changes the
-accepts or the list order that the testbench checks against this section.
+Each output arbiter keeps two loss counts, reset to 0 by the ``clk`` reset and
+updated at the end of p2 of every cell time in which it issued a grant. A
+refused grant adds 7 and an accepted one subtracts 1, so a count rises while
+the output loses more than one cell time in eight. The short count saturates
+at 0 and 63 and sets ``behind`` from 32. The long count saturates at 0 and
+16,383 and sets ``starved`` from 8,192. Both flags are the counts' top bits and
+are sent with every grant.
+
+``behind`` responds within a few dozen cell times and lifts an output that
+loses one-cell turns, and long turns that no held output blocks. An output
+that waits behind two held turns is ``behind`` too, but tier 5 does not
+displace a hold. Only an output that has lost far more than its share over
+thousands of cell times becomes ``starved`` and takes over a hold. The takeover
+costs the other output the rest of its turn at that input, so it is kept rare.
+
+Over 8 whole list rounds of each of 40 fills, the worst output gets 86.2% of
+cell times with quanta of 1 and 86.1% with quanta of 1, 64 and 65, against
+80.9% and 80.5% with the picker of release 1.7 (Models, Fill orders).
 
 Latency to grant
 ----------------
@@ -942,13 +958,13 @@ parked queue does not reach an empty list, since a parked queue is ``LISTED``.
 The reference model gives the same latency figures with every bit set (Models,
 Pass disable).
 
-A refused grant changes nothing in the arbiter, and the queue is granted again
-in every cell time until the grant is accepted. The arbiter's bound therefore
-holds whatever the pickers do. A first grant is in tier 1 and displaces any held
-output, but two other tier-1 grants that come earlier from the pointer still
-take both accepts. When three or more first grants meet at one input in one
-cell time, the ones beyond two are refused, and each cell time in which that
-happens delays their accepted grant by 4 cycles.
+A refused grant changes neither credit nor list in the arbiter, and the queue is
+granted again in every cell time until the grant is accepted. The arbiter's
+bound therefore holds whatever the pickers do. A first grant is in tier 1 and
+displaces any other grant, but two other first grants that come earlier from
+the pointer still take both accepts. When three or more first grants meet at
+one input in one cell time, the ones beyond two are refused, and each cell time
+in which that happens delays their accepted grant by 4 cycles.
 
 The testbench sees only the ports, so it checks the accepted grant of every
 qualifying message in every run against the second bound. It counts the cell
@@ -2783,8 +2799,30 @@ level has a frozen base, so neither has ECO-size goals. The ECO levels of
 releases 1.1 to 1.5 and the metal-only rehearsals keep their scripts and
 targets but are no longer built by ``make signoff``, ``make handoff`` or CI.
 
-With lists filled in random orders the scheduler misses the throughput target
-(see Accept picker), so neither level is signed off.
+With lists filled in random orders the picker of 1.7 misses the throughput
+target, so neither level is signed off.
+
+Release 1.8
+-----------
+
+Release 1.8 changes the accept pickers and the output arbiters so that every
+output carries an accepted grant in at least 85% of cell times with the lists
+filled in random orders (see Accept picker and Loss counts). Each arbiter keeps
+two loss counts and sends their flags with its grant, and each picker takes
+eight tiers, lets a starved output take over a hold, and draws its pointer from
+an LFSR. The list rules, the credit and the class shares are those of 1.7. The
+change is ``eco/eco5/rtl.patch``, applied to the patched copy of 1.7
+(``build/eco5/src``), and its unit tests are in ``eco/eco5/bench.patch``.
+
+Both grades are implemented anew from synthesis of that RTL by the rules of
+1.7: ``lerici_sch_eco5`` at 850 MHz and ``lerici_sch_1ghz_eco5`` in the 1 GHz
+grade. The outline, the ports with their order and layers, the bump feed
+points, the supply grid, the constraints, the clocks and every limit stay
+those of 1.5. The levels of 1.7 keep their scripts and targets but are no
+longer built by ``make signoff``, ``make handoff`` or CI.
+
+The testbench's picker run checks every accept against the picker of 1.7, so
+it fails on the 1.8 RTL until it follows the new rule.
 
 Trial synthesis and staging depth
 ---------------------------------
