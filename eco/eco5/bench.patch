@@ -9,7 +9,7 @@
    logic        clk = 1'b0;
    logic        reset = 1'b1;
    logic [1:0]  cell_phase = 2'd0;
-@@ -10,129 +12,254 @@
+@@ -10,129 +12,273 @@
    logic [15:0] grant_last = 16'd0;
    logic [15:0] grant_first = 16'd0;
    logic [15:0] grant_short = 16'd0;
@@ -28,6 +28,7 @@
 +  // model state of each picker
 +  logic [15:0] held [PICKERS];
 +  logic [15:0] newer [PICKERS];
++  logic [15:0] challenger [PICKERS];
 +  logic [15:0] lfsr [PICKERS];
 +  logic [15:0] accept_model [PICKERS];
    int          errors = 0;
@@ -39,9 +40,13 @@
 +  int tier_accepts [9];
 +  int no_grant_cells = 0;
 +  int both_held_granting = 0;
++  int challengers_noted = 0;
 +  int takeovers = 0;
 +  int takeover_blocked = 0;
-+  int takeover_long = 0;
++  int challenger_silent = 0;
++  int challenger_held = 0;
++  int challenger_one_hold = 0;
++  int starved_beside_starved_hold = 0;
 +  int displaced_held_again = 0;
 +  int behind_limited = 0;
 +  int holds_dropped = 0;
@@ -128,6 +133,7 @@
      logic [15:0] held_after;
 -    int last_fresh;
 +    logic [15:0] newer_after;
++    logic [15:0] challenger_after;
 +    logic        full_seen;
 +
 +    pointer = lfsr[picker][3:0];
@@ -147,34 +153,46 @@
 +      holds_dropped += $countones(held[picker] & ~grant_valid);
 +    end
 +
-+    // takeover of the newer hold
++    // takeover of the newer hold by the challenger of the last cell time with grants
 +    if ($countones(held_now) == 2) begin
 +      both_held_granting++;
-+      for (int k = 0; k < 16 && taker < 0; k++) begin
-+        int o;
-+        o = (pointer + k) % 16;
-+        if (grant_valid[o] && !held_now[o] && grant_starved[o]) begin
-+          taker = o;
-+        end
-+      end
 +      if ((newer[picker] & held_now) == 16'd0 || $countones(newer[picker]) != 1) begin
 +        errors++;
 +        $display("UNIT FAIL model: newer %h is not one of the held outputs %h", newer[picker], held_now);
 +      end
-+      if (taker >= 0 && (held_now & grant_starved) != 16'd0) begin
-+        taker = -1;
++    end
++    if (challenger[picker] != 16'd0 && grant_valid != 16'd0) begin
++      if ((challenger[picker] & grant_valid) == 16'd0) begin
++        challenger_silent++;
++      end else if ((challenger[picker] & held[picker]) != 16'd0) begin
++        challenger_held++;
++      end else if ($countones(held_now) != 2) begin
++        challenger_one_hold++;
++      end else if ((held_now & grant_starved) != 16'd0) begin
 +        takeover_blocked++;
-+      end
-+      if (taker >= 0 && (newer[picker] & grant_short) == 16'd0) begin
-+        taker = -1;
-+        takeover_long++;
-+      end
-+      if (taker >= 0) begin
-+        held_now = (held_now & ~newer[picker]) | (16'd1 << taker);
++      end else begin
++        taker = $clog2(challenger[picker]);
++        held_now = (held_now & ~newer[picker]) | challenger[picker];
 +        takeovers++;
 +      end
 +    end
++
 +    free = grant_valid & ~held_now;
++
++    // next challenger, searched after the takeover
++    challenger_after = 16'd0;
++    if ($countones(held_now) == 2 && (held_now & grant_starved) == 16'd0) begin
++      for (int k = 0; k < 16 && challenger_after == 16'd0; k++) begin
++        int o;
++        o = (pointer + k) % 16;
++        if (free[o] && grant_starved[o]) begin
++          challenger_after = 16'd1 << o;
++        end
++      end
++    end else if ((free & grant_starved) != 16'd0 && $countones(held_now) == 2) begin
++      starved_beside_starved_hold++;
++    end
++    challengers_noted += int'(challenger_after != 16'd0);
 +
 +    for (int tier = 1; tier <= 8; tier++) begin
 +      case (tier)
@@ -182,10 +200,10 @@
 +        2: eligible = free & grant_last & grant_behind;
 +        3: eligible = free & grant_last;
 +        4: eligible = held_now & grant_short;
-+        5: eligible = free & grant_behind & ~grant_short & ~grant_first;
++        5: eligible = free & grant_behind & ~grant_short & ~grant_first & ~grant_last;
 +        6: eligible = free & grant_short;
 +        7: eligible = held_now;
-+        default: eligible = free;
++        default: eligible = free & ~grant_last;
 +      endcase
 +      eligible = eligible & ~accepted;
 +
@@ -272,6 +290,7 @@
 -      pointer = 4'(last_fresh + 1);
 +      held[picker] = held_after;
 +      newer[picker] = newer_after;
++      challenger[picker] = challenger_after;
 +      lfsr[picker] = lfsr_step(lfsr[picker]);
      end
      accepted_total += count;
@@ -329,7 +348,7 @@
        end
      end
      cells_run++;
-@@ -142,10 +269,13 @@
+@@ -142,10 +288,13 @@
      cell_phase = 2'd0;
    endtask
  
@@ -347,7 +366,7 @@
      end
    endtask
  
-@@ -154,83 +284,277 @@
+@@ -154,83 +303,320 @@
      reset = 1'b1;
      repeat (2) @(negedge clk);
      reset = 1'b0;
@@ -356,6 +375,7 @@
 +    for (int p = 0; p < PICKERS; p++) begin
 +      held[p] = 16'd0;
 +      newer[p] = 16'd0;
++      challenger[p] = 16'd0;
 +      lfsr[p] = 16'(input_index(p) + 1);
 +    end
 +  endtask
@@ -370,8 +390,7 @@
 +  int          source_starved_chance = 40;
 +  logic        source_near_short = 1'b0;
 +
-+  // Long turns that start a few cells above the short threshold let a held output turn short
-+  // while it is still held, which a takeover needs.
++  // long turns that turn short while held
 +  function automatic int new_credit();
 +    int pick;
 +    pick = $urandom_range(0, 9);
@@ -540,6 +559,99 @@
 +    expect_accept(16'h0a00, "holds kept after tiers 1 and 2");
 +
 +    // a hold released in the second slot leaves no room for the first slot's grant
++    restart();
++    run_cell(16'h0028, 16'h0000, 16'h0000, 48'h0);
++    run_cell(16'h002c, 16'h0020, 16'h0004, 48'h0, 16'h0020);
++    expect_accept(16'h0024, "first grant and last grant of a hold", 1'b1);
++    run_cell(16'h001c, 16'h0000, 16'h0000, 48'h0, 16'h0010);
++    expect_accept(16'h0018, "first grant was not held", 1'b1);
++
++    // a last grant and a long hold leave no tier 5 room
++    restart();
++    run_cell(16'h0008, 16'h0000, 16'h0000, 48'h0);
++    run_cell(16'h020c, 16'h0004, 16'h0000, 48'h0, 16'h0004, 16'h0200);
++    expect_accept(16'h000c, "no tier 5 room beside a last grant and a hold", 1'b1);
++
++    // every held output that grants counts against tier 5, taken or not
++    restart();
++    run_cell(16'h0048, 16'h0000, 16'h0000, 48'h0);
++    run_cell(16'h1248, 16'h0000, 16'h0000, 48'h0, 16'h1008, 16'h0200);
++    expect_accept(16'h1008, "short hold and short grant beside a long hold");
++    run_cell(16'h1208, 16'h0000, 16'h0000, 48'h0, 16'h1008, 16'h0200);
++    expect_accept(16'h0208, "short hold and behind grant after a drop");
++
++    // a last grant is not taken again in tier 5 or tier 8
++    restart();
++    run_cell(16'h000c, 16'h0004, 16'h0000, 48'h0);
++    expect_accept(16'h000c, "last grant and a tier 8 grant", 1'b1);
++    restart();
++    run_cell(16'h000c, 16'h0004, 16'h0000, 48'h0, 16'h0000, 16'h000c);
++    expect_accept(16'h000c, "behind last grant and a tier 5 grant", 1'b1);
++
++    // A starved output is noted in one cell time and takes the newer hold in the next.
++    // Only the older hold sends a short grant, so that a wrong hold shows in the
++    // accepts of the same cell time.
++    restart();
++    run_cell(16'h0048, 16'h0000, 16'h0000, 48'h0);
++    run_cell(16'h0448, 16'h0000, 16'h0000, 48'h0, 16'h0000, 16'h0000, 16'h0400);
++    expect_accept(16'h0048, "no takeover in the cell time that notes the challenger");
++    run_cell(16'h0448, 16'h0000, 16'h0000, 48'h0, 16'h0008, 16'h0000, 16'h0400);
++    expect_accept(16'h0408, "challenger takes the long newer hold");
++    run_cell(16'h0448, 16'h0000, 16'h0000, 48'h0, 16'h0000, 16'h0000, 16'h0800);
++    expect_accept(16'h0408, "hold kept after the takeover");
++    run_cell(16'h5408, 16'h0000, 16'h0000, 48'h0, 16'h0000, 16'h0000, 16'h5000);
++    expect_accept(16'h0408, "second challenger noted");
++    run_cell(16'h5408, 16'h0000, 16'h0000, 48'h0, 16'h0008, 16'h0000, 16'h5000);
++    expect_accept(16'h1008, "second takeover of the newer hold");
++    run_cell(16'h5008, 16'h0000, 16'h0000, 48'h0, 16'h5008, 16'h0000, 16'h4008);
++    expect_accept(16'h1008, "no challenger beside a starved hold");
++    run_cell(16'h5008, 16'h0000, 16'h0000, 48'h0, 16'h1008, 16'h0000, 16'h4000);
++    expect_accept(16'h1008, "no takeover after a starved hold");
++    run_cell(16'h4008, 16'h0000, 16'h0000, 48'h0, 16'h0000, 16'h0000, 16'h4000);
++    expect_accept(16'h4008, "no challenger beside one hold");
++    run_cell(16'h4028, 16'h0000, 16'h0000, 48'h0, 16'h0000, 16'h0000, 16'h0020);
++    expect_accept(16'h4008, "challenger noted beside the hold taken last");
++    run_cell(16'h4028, 16'h0000, 16'h0000, 48'h0, 16'h0008, 16'h0000, 16'h0020);
++    expect_accept(16'h0028, "takeover of the hold taken last");
++    run_cell(16'h4028, 16'h0000, 16'h0000, 48'h0);
++    expect_accept(16'h0028, "holds after the takeover");
++
++    // the challenger stops granting before it can take over
++    restart();
++    run_cell(16'h0048, 16'h0000, 16'h0000, 48'h0);
++    run_cell(16'h0448, 16'h0000, 16'h0000, 48'h0, 16'h0000, 16'h0000, 16'h0400);
++    run_cell(16'h0048, 16'h0000, 16'h0000, 48'h0);
++    expect_accept(16'h0048, "no takeover by a challenger without a grant");
++    run_cell(16'h0448, 16'h0000, 16'h0000, 48'h0, 16'h0008, 16'h0000, 16'h0400);
++    expect_accept(16'h0048, "challenger cleared in a cell time without its grant");
++    run_cell(16'h0448, 16'h0000, 16'h0000, 48'h0, 16'h0008, 16'h0000, 16'h0400);
++    expect_accept(16'h0408, "takeover by the challenger noted again");
++
++    // a held output becomes starved between the noting and the takeover
++    restart();
++    run_cell(16'h0048, 16'h0000, 16'h0000, 48'h0);
++    run_cell(16'h0448, 16'h0000, 16'h0000, 48'h0, 16'h0000, 16'h0000, 16'h0400);
++    run_cell(16'h0448, 16'h0000, 16'h0000, 48'h0, 16'h0008, 16'h0000, 16'h0408);
++    expect_accept(16'h0048, "no takeover once a hold is starved");
++    run_cell(16'h0448, 16'h0000, 16'h0000, 48'h0, 16'h0008, 16'h0000, 16'h0400);
++    expect_accept(16'h0048, "challenger cleared beside a starved hold");
++    run_cell(16'h0448, 16'h0000, 16'h0000, 48'h0, 16'h0008, 16'h0000, 16'h0400);
++    expect_accept(16'h0408, "takeover after the hold is no longer starved");
++
++    // the output that lost its hold is free and is held again, and newer follows it
++    restart();
++    run_cell(16'h0048, 16'h0000, 16'h0000, 48'h0);
++    run_cell(16'h0448, 16'h0000, 16'h0000, 48'h0, 16'h0000, 16'h0000, 16'h0400);
++    run_cell(16'h0448, 16'h0008, 16'h0000, 48'h0, 16'h0048, 16'h0000, 16'h0400);
++    expect_accept(16'h0048, "released hold and free output of the takeover");
++    run_cell(16'h1440, 16'h0000, 16'h0000, 48'h0, 16'h0000, 16'h0000, 16'h1000);
++    expect_accept(16'h0440, "challenger noted beside the output held again");
++    run_cell(16'h1440, 16'h0000, 16'h0000, 48'h0, 16'h0400, 16'h0000, 16'h1000);
++    expect_accept(16'h1400, "takeover of the hold made last");
++    run_cell(16'h1440, 16'h0000, 16'h0000, 48'h0);
++    expect_accept(16'h1400, "holds after the takeover of a new hold");
++
++    // the output that lost its hold takes a tier 3 slot
      restart();
 -    run_cell(16'h0020, 16'h0000, 16'h0000, 48'h0, 16'h0020);
 -    expect_accept(16'h0020, "short fresh grant alone");
@@ -575,66 +687,13 @@
 -    run_cell(16'h0000, 16'h0000, 16'h0000, 48'h0, 16'h0000);
 -    run_cell(16'h00e0, 16'h0000, 16'h0000, 48'h0, 16'h0000);
 -    expect_accept(16'h0060, "held outputs after an empty cell time");
-+    run_cell(16'h0028, 16'h0000, 16'h0000, 48'h0);
-+    run_cell(16'h002c, 16'h0020, 16'h0004, 48'h0, 16'h0020);
-+    expect_accept(16'h0024, "first grant and last grant of a hold", 1'b1);
-+    run_cell(16'h001c, 16'h0000, 16'h0000, 48'h0, 16'h0010);
-+    expect_accept(16'h0018, "first grant was not held", 1'b1);
- 
-+    // a last grant and a long hold leave no tier 5 room
-+    restart();
-+    run_cell(16'h0008, 16'h0000, 16'h0000, 48'h0);
-+    run_cell(16'h020c, 16'h0004, 16'h0000, 48'h0, 16'h0004, 16'h0200);
-+    expect_accept(16'h000c, "no tier 5 room beside a last grant and a hold", 1'b1);
-+
-+    // every held output that grants counts against tier 5, taken or not
-+    restart();
 +    run_cell(16'h0048, 16'h0000, 16'h0000, 48'h0);
-+    run_cell(16'h1248, 16'h0000, 16'h0000, 48'h0, 16'h1008, 16'h0200);
-+    expect_accept(16'h1008, "short hold and short grant beside a long hold");
-+    run_cell(16'h1208, 16'h0000, 16'h0000, 48'h0, 16'h1008, 16'h0200);
-+    expect_accept(16'h0208, "short hold and behind grant after a drop");
-+
-+    // takeover by the first starved output from the pointer, of a short newer hold only
-+    // Every output involved sends a short grant where the case allows, so that a wrong
-+    // hold shows in tier 4 of the same cell time.
-+    restart();
-+    run_cell(16'h0048, 16'h0000, 16'h0000, 48'h0);
-+    run_cell(16'h0448, 16'h0000, 16'h0000, 48'h0, 16'h0008, 16'h0000, 16'h0400);
-+    expect_accept(16'h0048, "no takeover of a long newer hold");
-+    run_cell(16'h0448, 16'h0000, 16'h0000, 48'h0, 16'h0448, 16'h0000, 16'h0400);
-+    expect_accept(16'h0408, "starved output takes the short newer hold");
-+    run_cell(16'h0448, 16'h0000, 16'h0000, 48'h0, 16'h0000, 16'h0000, 16'h0800);
-+    expect_accept(16'h0408, "hold kept after the takeover");
-+    run_cell(16'h5408, 16'h0000, 16'h0000, 48'h0, 16'h1408, 16'h0000, 16'h5000);
-+    expect_accept(16'h1008, "second takeover of the newer hold");
-+    run_cell(16'h5008, 16'h0000, 16'h0000, 48'h0, 16'h5008, 16'h0000, 16'h4008);
-+    expect_accept(16'h1008, "no takeover from a starved hold");
-+    run_cell(16'h4008, 16'h0000, 16'h0000, 48'h0, 16'h0000, 16'h0000, 16'h4000);
-+    expect_accept(16'h4008, "no takeover beside one hold");
-+    run_cell(16'h4028, 16'h0000, 16'h0000, 48'h0, 16'h4028, 16'h0000, 16'h0020);
-+    expect_accept(16'h0028, "takeover of the hold taken last");
-+    run_cell(16'h4028, 16'h0000, 16'h0000, 48'h0);
-+    expect_accept(16'h0028, "holds after the takeover");
-+
-+    // the output that lost its hold is free and is held again, and newer follows it
-+    restart();
-+    run_cell(16'h0048, 16'h0000, 16'h0000, 48'h0);
-+    run_cell(16'h0448, 16'h0008, 16'h0000, 48'h0, 16'h0048, 16'h0000, 16'h0400);
-+    expect_accept(16'h0048, "released hold and free output of the takeover");
-+    run_cell(16'h1440, 16'h0000, 16'h0000, 48'h0, 16'h1440, 16'h0000, 16'h1000);
-+    expect_accept(16'h1400, "takeover of the hold made last");
-+    run_cell(16'h1440, 16'h0000, 16'h0000, 48'h0);
-+    expect_accept(16'h1400, "holds after the takeover of a new hold");
-+
-+    // the output that lost its hold takes a tier 3 slot
-+    restart();
-+    run_cell(16'h0048, 16'h0000, 16'h0000, 48'h0);
++    run_cell(16'h0448, 16'h0000, 16'h0000, 48'h0, 16'h0000, 16'h0000, 16'h0400);
 +    run_cell(16'h0448, 16'h0040, 16'h0000, 48'h0, 16'h0048, 16'h0000, 16'h0400);
 +    expect_accept(16'h0048, "last grant of the output that lost its hold");
 +    run_cell(16'h0448, 16'h0000, 16'h0000, 48'h0);
 +    expect_accept(16'h0408, "hold of the starved output refused and kept");
-+
+ 
 +    // grant sources at three densities, then unrelated random grants
 +    restart();
 +    for (int block = 0; block < 36; block++) begin
@@ -659,8 +718,10 @@
      $display("accepted %0d grants in %0d cells", accepted_total, cells_run);
 +    $display("tiers 1 to 8: %0d %0d %0d %0d %0d %0d %0d %0d", tier_accepts[1], tier_accepts[2], tier_accepts[3], tier_accepts[4],
 +             tier_accepts[5], tier_accepts[6], tier_accepts[7], tier_accepts[8]);
-+    $display("takeovers %0d, blocked by a starved hold %0d, by a long newer hold %0d, output held again %0d, both holds granting %0d",
-+             takeovers, takeover_blocked, takeover_long, displaced_held_again, both_held_granting);
++    $display("challengers noted %0d, takeovers %0d, output held again %0d, both holds granting %0d", challengers_noted, takeovers,
++             displaced_held_again, both_held_granting);
++    $display("challenger without a grant %0d, held %0d, beside one hold %0d, beside a starved hold %0d, starved output beside a starved hold %0d",
++             challenger_silent, challenger_held, challenger_one_hold, takeover_blocked, starved_beside_starved_hold);
 +    $display("tier 5 limited %0d, cells without grants %0d", behind_limited, no_grant_cells);
 +    $display("holds made %0d, released %0d, dropped %0d, refused %0d, kept without grants %0d, full %0d, released after full %0d",
 +             holds_made, holds_released, holds_dropped, holds_refused, holds_kept_empty, holds_full, release_after_full);
@@ -670,7 +731,8 @@
 +        $display("UNIT FAIL tier %0d took only %0d grants", tier, tier_accepts[tier]);
 +      end
 +    end
-+    if (takeovers < 1000 || takeover_blocked < 1000 || takeover_long < 1000 || displaced_held_again < 5 || both_held_granting < 10000) begin
++    if (takeovers < 1000 || displaced_held_again < 5 || both_held_granting < 10000 || challenger_silent < 100
++        || challenger_one_hold < 100 || takeover_blocked < 500 || starved_beside_starved_hold < 1000) begin
 +      errors++;
 +      $display("UNIT FAIL too few takeovers or cells with both holds granting");
 +    end
