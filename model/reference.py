@@ -98,7 +98,6 @@ class Switch:
             self.pointer = [value & 15 for value in self.lfsr]
         self.lag = [0] * PORTS
         self.long_lag = [0] * PORTS
-        self.challenger = [None] * PORTS
         self.loss = [0] * PORTS
         self.grant = [None] * PORTS
         self.substitutes = [None] * PORTS
@@ -245,21 +244,6 @@ class Switch:
         behind = [count >= LAG_BEHIND for count in self.lag]
         starved = [count >= LONG_LAG_STARVED for count in self.long_lag]
 
-        # the challenger noted in the last cell time with a grant takes over the newer hold
-        challenger = self.challenger[input_port]
-        if len(held) == 2 and not starved[held[0]] and not starved[held[1]] \
-                and challenger in offers and challenger not in held:
-            held.pop()
-            held.append(challenger)
-
-        # the first starved free output, if both holds grant and neither is starved
-        self.challenger[input_port] = None
-        if len(held) == 2 and not starved[held[0]] and not starved[held[1]]:
-            for o in order:
-                if o in offers and o not in held and starved[o]:
-                    self.challenger[input_port] = o
-                    break
-
         taken = []
         tiers = (
             lambda o, grant, h: not h and grant.first,
@@ -292,6 +276,14 @@ class Switch:
                     held.remove(o)
             elif o not in was_held and len(held) < 2:
                 held.append(o)
+
+        # the newer of two holds goes to the first starved free output, if neither hold is starved
+        if len(held) == 2 and not starved[held[0]] and not starved[held[1]]:
+            for o in order:
+                if o in offers and o not in held and starved[o]:
+                    held.pop()
+                    held.append(o)
+                    break
         self.held[input_port] = held
         self.pointer[input_port] = self.step_lfsr(input_port) & 15
         return taken

@@ -9,7 +9,7 @@
    output logic [15:0] accept,
    output logic [7:0]  slot_low,
    output logic [7:0]  slot_high
-@@ -87,187 +89,181 @@
+@@ -87,194 +89,194 @@
      return value;
    endfunction
  
@@ -41,15 +41,6 @@
 -  logic [15:0] long_lead;
 -  logic        short_any;
  
-+  logic [15:0] held_valid;
-+  logic [1:0]  held_count;
-+  logic [15:0] starved_free;
-+  logic [15:0] starved_ahead;
-+  logic [15:0] starved_ahead_two;
-+  logic        holds_open;
-+  logic [15:0] challenger_q;
-+  logic [15:0] challenger_next;
-+  logic        swap;
 +  logic [15:0] held;
    logic [15:0] fresh;
 -  logic [15:0] tier_one;
@@ -102,13 +93,23 @@
 -  logic [15:0] lead_hold;
 -  logic        lead_released;
 -  logic [15:0] held_added;
-+  logic [15:0] held_after_one;
-   logic [15:0] held_next;
++  logic [15:0] slot_one_q;
++  logic [15:0] held_cell_q;
++  logic [15:0] slot_two_q;
 +  logic [1:0]  held_total;
 +  logic        one_released;
-+  logic        two_room;
 +  logic        one_added;
++  logic        two_room;
 +  logic        two_added;
++  logic [15:0] held_after_one;
++  logic [15:0] held_updated;
++  logic [15:0] newer_updated;
++  logic [1:0]  updated_count;
++  logic [15:0] starved_free;
++  logic [15:0] starved_ahead;
++  logic [15:0] starved_ahead_two;
++  logic        takeover;
+   logic [15:0] held_next;
 +  logic [15:0] newer_next;
  
    logic [15:0] lower_accept;
@@ -122,27 +123,59 @@
  
 -  // No more than two outputs are held. The upper one comes second unless the pair
 -  // straddles the pointer.
-+  // the challenger noted in the last cell time with a grant takes over the newer hold
-+  // The challenger is found a cell time ahead, so that the search from the pointer
-+  // stays off the accept path.
-+  assign held_valid = held_q & grant_valid;
-+  assign held_count = count_to_two(held_valid);
-+  assign holds_open = held_count[1] && !(|(held_valid & grant_starved));
-+  assign swap = holds_open && |(challenger_q & grant_valid & ~held_q) && |(newer_q & held_valid);
-+  assign held = swap ? (held_valid & ~newer_q) | challenger_q : held_valid;
++  // holds of this cell time
++  assign held = held_q & grant_valid;
 +  assign fresh = grant_valid & ~held;
 +
-+  // next challenger, the first starved free output while both holds grant and neither is starved
-+  assign starved_free = fresh & grant_starved;
++  // tiers in order, disjoint
++  assign tier[0] = fresh & grant_first;
++  assign tier[1] = fresh & grant_last & ~grant_first & grant_behind;
++  assign tier[2] = fresh & grant_last & ~grant_first & ~grant_behind;
++  assign tier[3] = held & grant_short;
++  assign tier[4] = fresh & ~grant_first & ~grant_last & ~grant_short & grant_behind;
++  assign tier[5] = fresh & ~grant_first & ~grant_last & grant_short;
++  assign tier[6] = held & ~grant_short;
++  assign tier[7] = fresh & ~grant_first & ~grant_last & ~grant_short & ~grant_behind;
 +
++  // Tier 4 takes only slots that no held output claims, whether or not the held
++  // output is taken later.
++  assign behind_long_room = count_to_two(tier[0] | tier[1] | tier[2] | held);
++
++  always_comb begin
++    for (int t = 0; t < TIERS; t++) begin
++      tier_count[t] = count_to_two(tier[t]);
++      one_more[t] = tier_count[t] != 2'd0;
++      two_more[t] = tier_count[t][1];
++    end
++    one_more[BEHIND_LONG] = one_more[BEHIND_LONG] && !behind_long_room[1];
++    two_more[BEHIND_LONG] = two_more[BEHIND_LONG] && behind_long_room == 2'd0;
++  end
++
++  // The first tier with a grant fills the first slot, and the second one too if it
++  // has two. Otherwise the next tier with a grant fills the second slot.
    always_comb begin
--    logic seen;
--    seen = 1'b0;
+     logic seen;
++    logic second_seen;
+     seen = 1'b0;
 -    for (int k = 0; k < 16; k++) begin
 -      held_below[k] = seen;
 -      seen = seen | held_q[k];
--    end
-+    count_ahead(starved_free, start, upper, starved_ahead, starved_ahead_two);
++    second_seen = 1'b0;
++    lead_tier = '0;
++    next_tier = '0;
++    for (int t = 0; t < TIERS; t++) begin
++      if (one_more[t] && !seen) begin
++        lead_tier[t] = 1'b1;
++      end else if (one_more[t] && seen && !second_seen) begin
++        next_tier[t] = 1'b1;
++      end
++      if (seen && one_more[t]) begin
++        second_seen = 1'b1;
++      end
++      if (one_more[t]) begin
++        seen = 1'b1;
++      end
+     end
    end
  
 -  assign held_split = |(held_q & upper) & |(held_q & ~upper);
@@ -168,33 +201,19 @@
 -  assign tier_one = fresh & (grant_last | grant_first);
 -  assign tier_three = fresh & ~(grant_last | grant_first) & grant_short;
 -  assign tier_five = fresh & ~(grant_last | grant_first) & ~grant_short;
-+  assign challenger_next = holds_open && !(|(held & grant_starved)) ? starved_free & ~starved_ahead : 16'd0;
-+
-+  // tiers in order, disjoint
-+  assign tier[0] = fresh & grant_first;
-+  assign tier[1] = fresh & grant_last & ~grant_first & grant_behind;
-+  assign tier[2] = fresh & grant_last & ~grant_first & ~grant_behind;
-+  assign tier[3] = held & grant_short;
-+  assign tier[4] = fresh & ~grant_first & ~grant_last & ~grant_short & grant_behind;
-+  assign tier[5] = fresh & ~grant_first & ~grant_last & grant_short;
-+  assign tier[6] = held & ~grant_short;
-+  assign tier[7] = fresh & ~grant_first & ~grant_last & ~grant_short & ~grant_behind;
-+
-+  // Tier 4 takes only slots that no held output claims, whether or not the held
-+  // output is taken later.
-+  assign behind_long_room = count_to_two(tier[0] | tier[1] | tier[2] | held);
++  // tier 4 behind tiers 0 to 3: the slot left is counted in behind_long_room
++  assign lead_pair = |(lead_tier & two_more);
  
    always_comb begin
 -    count_ahead(tier_one, start, upper, one_ahead[0], two_ahead[0]);
 -    count_ahead(tier_three, start, upper, one_ahead[1], two_ahead[1]);
 -    count_ahead(tier_five, start, upper, one_ahead[2], two_ahead[2]);
++    lead_mask = 16'd0;
++    next_mask = 16'd0;
 +    for (int t = 0; t < TIERS; t++) begin
-+      tier_count[t] = count_to_two(tier[t]);
-+      one_more[t] = tier_count[t] != 2'd0;
-+      two_more[t] = tier_count[t][1];
++      lead_mask = lead_mask | (lead_tier[t] ? tier[t] : 16'd0);
++      next_mask = next_mask | (next_tier[t] ? tier[t] : 16'd0);
 +    end
-+    one_more[BEHIND_LONG] = one_more[BEHIND_LONG] && !behind_long_room[1];
-+    two_more[BEHIND_LONG] = two_more[BEHIND_LONG] && behind_long_room == 2'd0;
    end
  
 -  assign one_first = tier_one & ~one_ahead[0];
@@ -220,34 +239,9 @@
 -  assign take_long = before_four[1] ? 16'd0 : (before_four[0] ? long_lead : held_long);
 -  assign take_five = before_five[1] ? 16'd0 : (before_five[0] ? five_first : five_first | five_second);
 -  assign held_take = take_short | take_long;
-+  // The first tier with a grant fills the first slot, and the second one too if it
-+  // has two. Otherwise the next tier with a grant fills the second slot.
-+  always_comb begin
-+    logic seen;
-+    logic second_seen;
-+    seen = 1'b0;
-+    second_seen = 1'b0;
-+    lead_tier = '0;
-+    next_tier = '0;
-+    for (int t = 0; t < TIERS; t++) begin
-+      if (one_more[t] && !seen) begin
-+        lead_tier[t] = 1'b1;
-+      end else if (one_more[t] && seen && !second_seen) begin
-+        next_tier[t] = 1'b1;
-+      end
-+      if (seen && one_more[t]) begin
-+        second_seen = 1'b1;
-+      end
-+      if (one_more[t]) begin
-+        seen = 1'b1;
-+      end
-+    end
-+  end
- 
+-
 -  assign accept_next = one_first | one_second | held_take | take_three | take_five;
-+  // tier 4 behind tiers 0 to 3: the slot left is counted in behind_long_room
-+  assign lead_pair = |(lead_tier & two_more);
- 
+-
 -  // pointer moves past the last fresh accept
    always_comb begin
 -    if (!before_five[0] && five_count[1]) begin
@@ -262,11 +256,26 @@
 -      last_fresh = one_second;
 -    end else begin
 -      last_fresh = one_first;
-+    lead_mask = 16'd0;
-+    next_mask = 16'd0;
-+    for (int t = 0; t < TIERS; t++) begin
-+      lead_mask = lead_mask | (lead_tier[t] ? tier[t] : 16'd0);
-+      next_mask = next_mask | (next_tier[t] ? tier[t] : 16'd0);
++    count_ahead(lead_mask, start, upper, lead_ahead, lead_ahead_two);
++    count_ahead(next_mask, start, upper, next_ahead, next_ahead_two);
++  end
++
++  assign slot_one = lead_mask & ~lead_ahead;
++  assign slot_two = lead_pair ? lead_mask & lead_ahead & ~lead_ahead_two : next_mask & ~next_ahead;
++  assign accept_next = slot_one | slot_two;
++
++  // Accepts are registered at the end of p1. The holds, the newer hold and the LFSR
++  // are updated at the end of p2 from the registered first slot and holds, since the
++  // arbiters keep their grant flags and loss flags unchanged until p0.
++  always_ff @(posedge clk) begin
++    if (reset) begin
++      accept_q <= 16'd0;
++      slot_one_q <= 16'd0;
++      held_cell_q <= 16'd0;
++    end else if (cell_phase == 2'd1) begin
++      accept_q <= accept_next;
++      slot_one_q <= slot_one;
++      held_cell_q <= held;
      end
    end
  
@@ -278,59 +287,69 @@
 -  assign fresh_hold = (one_first | one_second) & ~grant_last | take_three | take_five;
 -  assign lead_hold = one_count[0] ? one_first & ~grant_last : (short_any ? 16'd0 : three_first);
 -  assign lead_released = ~one_count[0] & (first_short ? first_last : (second_short ? second_last : ~three_count[0] & first_last));
--
++  assign accept = accept_q;
++
++  // hold rules, applied slot by slot
++  // A held output released by the second accept does not make room for a free
++  // output taken by the first.
++  assign slot_two_q = accept_q & ~slot_one_q;
++  assign held_total = count_to_two(held_cell_q);
++  assign one_released = |(slot_one_q & held_cell_q & grant_last);
++  assign one_added = |(slot_one_q & ~held_cell_q & ~grant_last) && !held_total[1];
++  assign two_room = (held_total == 2'd0) || (held_total == 2'd1 && !one_added) || (held_total[1] && one_released);
++  assign two_added = |(slot_two_q & ~held_cell_q & ~grant_last) && two_room;
++  assign held_after_one = (held_cell_q & ~(slot_one_q & grant_last)) | (one_added ? slot_one_q : 16'd0);
++  assign held_updated = (held_after_one & ~(slot_two_q & grant_last)) | (two_added ? slot_two_q : 16'd0);
++  assign newer_updated = two_added ? slot_two_q : (one_added ? slot_one_q : newer_q);
++
++  // the newer of two holds goes to the first starved free output, if neither hold is starved
++  assign updated_count = count_to_two(held_updated);
++  assign starved_free = grant_valid & ~held_updated & grant_starved;
+ 
    always_comb begin
 -    case ({first_grants, second_grants})
 -      2'b00: held_added = fresh_hold;
 -      2'b11: held_added = lead_released ? fresh_hold : 16'd0;
 -      default: held_added = |lead_hold ? lead_hold : fresh_hold;
 -    endcase
-+    count_ahead(lead_mask, start, upper, lead_ahead, lead_ahead_two);
-+    count_ahead(next_mask, start, upper, next_ahead, next_ahead_two);
++    count_ahead(starved_free, start, upper, starved_ahead, starved_ahead_two);
    end
  
 -  assign held_next = held_kept | held_added;
-+  assign slot_one = lead_mask & ~lead_ahead;
-+  assign slot_two = lead_pair ? lead_mask & lead_ahead & ~lead_ahead_two : next_mask & ~next_ahead;
-+  assign accept_next = slot_one | slot_two;
-+
-+  // hold rules, applied slot by slot
-+  // A held output released by the second accept does not make room for a free
-+  // output taken by the first.
-+  // The count of holds after the first slot is taken from the count before it, so the
-+  // second slot's rule does not wait for a count of the updated bits.
-+  assign held_total = count_to_two(held);
-+  assign one_released = |(slot_one & held & grant_last);
-+  assign one_added = |(slot_one & ~held & ~grant_last) && !held_total[1];
-+  assign two_room = (held_total == 2'd0) || (held_total == 2'd1 && !one_added) || (held_total[1] && one_released);
-+  assign two_added = |(slot_two & ~held & ~grant_last) && two_room;
-+  assign held_after_one = (held & ~(slot_one & grant_last)) | (one_added ? slot_one : 16'd0);
-+  assign held_next = (held_after_one & ~(slot_two & grant_last)) | (two_added ? slot_two : 16'd0);
-+  assign newer_next = two_added ? slot_two : (one_added ? slot_one : (swap ? challenger_q : newer_q));
++  assign takeover = updated_count[1] && !(|(held_updated & grant_starved)) && |starved_free;
++  assign held_next = takeover ? (held_updated & ~newer_updated) | (starved_free & ~starved_ahead) : held_updated;
++  assign newer_next = takeover ? starved_free & ~starved_ahead : newer_updated;
  
    always_ff @(posedge clk) begin
      if (reset) begin
        held_q <= 16'd0;
 -      pointer_q <= 4'd0;
-+      newer_q <= 16'd0;
-+      challenger_q <= 16'd0;
-+      lfsr_q <= 16'(INPUT_INDEX + 1);
-       accept_q <= 16'd0;
-     end else if (cell_phase == 2'd1) begin
+-      accept_q <= 16'd0;
+-    end else if (cell_phase == 2'd1) begin
 -      // A cell time without any grant for this input leaves the held bits alone.
-+      // A cell time without any grant for this input leaves the held bits and the LFSR alone.
++      newer_q <= 16'd0;
++      lfsr_q <= 16'(INPUT_INDEX + 1);
++    end else if (cell_phase == 2'd2 && |grant_valid) begin
++      // A cell time without any grant for this input leaves the holds and the LFSR alone.
        // Outputs that have moved on are dropped at the next grant instead.
-       if (|grant_valid) begin
-         held_q <= held_next;
+-      if (|grant_valid) begin
+-        held_q <= held_next;
 -      end
 -      if (|last_fresh) begin
 -        pointer_q <= encode({last_fresh[14:0], last_fresh[15]});
-+        newer_q <= newer_next;
-+        challenger_q <= challenger_next;
-+        lfsr_q <= {lfsr_q[0] ^ lfsr_q[2] ^ lfsr_q[3] ^ lfsr_q[5], lfsr_q[15:1]};
-       end
-       accept_q <= accept_next;
+-      end
+-      accept_q <= accept_next;
++      held_q <= held_next;
++      newer_q <= newer_next;
++      lfsr_q <= {lfsr_q[0] ^ lfsr_q[2] ^ lfsr_q[3] ^ lfsr_q[5], lfsr_q[15:1]};
      end
+   end
+ 
+-  assign accept = accept_q;
+-
+   // grant link slots
+   // Decode the slots in p2 from the registered accepts, to keep them off the p1
+   // path. The arbiters hold grant_class from the end of p0 through p2.
 --- a/rtl/lerici_sch.sv
 +++ b/rtl/lerici_sch.sv
 @@ -52,6 +52,8 @@
