@@ -405,13 +405,13 @@ loop.
      - grant one-hot, class, ``last``, ``first``, ``short``
    * - p1
      - grant wires to the 16 pickers, accept
-     - accept bits, held bits, ``newer`` and LFSR of each picker
+     - accept bits of each picker
    * - p2
      - accept wires back to the arbiters, credit charge or refill, loss
        counts, head and tail update, grant link slots built from the
        registered accept bits and the arbiters' grant class
-     - head, tail, credit write data, loss counts, grant links and crossbar
-       setting
+     - head, tail, credit write data, loss counts, grant links, crossbar
+       setting, and each picker's holds and LFSR
    * - p3
      - SRAM write of the credit field of the queue checked at p0, or of the
        follower after a pass, granted or not, next read address
@@ -806,25 +806,21 @@ Accept picker
 -------------
 
 Each input has one accept picker with the state ``held[15:0]`` (at most two bits
-set), ``newer[15:0]`` (the output whose hold was taken last), ``challenger[15:0]``
-(at most one bit set) and a 16-bit LFSR. The ``clk`` reset clears all but the
-LFSR. A held output is one whose turn the input is taking, and the other outputs are
+set), ``newer[15:0]`` (the output whose hold was taken last) and a 16-bit LFSR.
+The ``clk`` reset clears ``held`` and ``newer``. A held output is one whose turn the input is taking, and the other outputs are
 called free here. Every grant carries two flags from its arbiter's loss counts,
 ``behind`` and ``starved`` (see Loss counts).
 
 The pointer is the LFSR's low four bits. The LFSR is reset to the input number
-plus one and steps once at the end of every p1 in which the input receives at
+plus one and steps once at the end of every p2 in which the input receives at
 least one grant, with the polynomial x\ :sup:`16` + x\ :sup:`14` +
 x\ :sup:`13` + x\ :sup:`11` + 1 (the new bit 15 is the XOR of bits 0, 2, 3
 and 5, and the other bits shift down by one). A cell time without a grant for
 the input leaves the whole state unchanged.
 
-In p1 the picker first drops the held outputs that send no grant. When both
-held outputs grant, neither is ``starved``, and the ``challenger`` grants and
-is not held, the ``challenger`` takes the hold of the ``newer`` held output,
-which is free for the rest of the cell time. The picker then accepts up to two
-grants, taking the tiers below in order until both are chosen, each tier in
-round-robin order from the pointer:
+In p1 the held outputs that send no grant are dropped, and the picker accepts
+up to two grants, taking the tiers below in order until both are chosen, each
+tier in round-robin order from the pointer:
 
 #. grants with ``first`` set from free outputs,
 #. grants with ``last`` set from free outputs with ``behind`` set,
@@ -837,9 +833,10 @@ round-robin order from the pointer:
 #. the other held outputs that grant,
 #. the other grants from free outputs.
 
-A refused grant costs no credit. The held bits are updated at the end of p1
-by these rules, applied to the two accepts in the order in which they were
-taken:
+A refused grant costs no credit. The accepts are registered at the end of p1.
+``held`` and ``newer`` are updated at the end of p2, from the grants of the
+cell time, which the arbiters hold until p0, by these rules, applied to the two
+accepts in the order in which they were taken:
 
 * an accepted grant with ``last`` set releases its output,
 * an accepted grant without ``last`` from an output that was free at the
@@ -848,11 +845,11 @@ taken:
 A held output refused because earlier tiers took both accepts stays held. The
 held output released by the second accept therefore does not make room for a
 free output taken by the first, which stays free. ``newer`` is set to the
-output that the last of these rules made held, or else to the output that took
-over a hold, and is kept otherwise. ``challenger`` is set to the first free
-output from the pointer whose grant has ``starved`` set, if after the takeover
-both held outputs grant and neither is ``starved``, and is cleared otherwise.
-It is chosen a cell time ahead so that this search stays off the accept path.
+output that the last of these rules made held, and is kept otherwise. Then, if
+two outputs are held and neither has ``starved`` set, the first free output
+from the pointer that granted with ``starved`` set takes over the hold of the
+``newer`` output and becomes ``newer``. The update is made in p2 so that it
+stays off the p1 accept path.
 
 Holding an output for its whole turn keeps the outputs from moving through the
 inputs in step. With lists filled in the same order and a pointer that moved
