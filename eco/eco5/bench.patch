@@ -9,7 +9,7 @@
    logic        clk = 1'b0;
    logic        reset = 1'b1;
    logic [1:0]  cell_phase = 2'd0;
-@@ -10,129 +12,273 @@
+@@ -10,142 +12,311 @@
    logic [15:0] grant_last = 16'd0;
    logic [15:0] grant_first = 16'd0;
    logic [15:0] grant_short = 16'd0;
@@ -28,7 +28,7 @@
 +  // model state of each picker
 +  logic [15:0] held [PICKERS];
 +  logic [15:0] newer [PICKERS];
-+  logic [15:0] challenger [PICKERS];
++  logic [15:0] displaced [PICKERS];
 +  logic [15:0] lfsr [PICKERS];
 +  logic [15:0] accept_model [PICKERS];
    int          errors = 0;
@@ -40,13 +40,14 @@
 +  int tier_accepts [9];
 +  int no_grant_cells = 0;
 +  int both_held_granting = 0;
-+  int challengers_noted = 0;
 +  int takeovers = 0;
++  int takeover_of_new_hold = 0;
++  int takeover_by_released = 0;
++  int takeover_by_full = 0;
++  int takeover_by_refused = 0;
++  int takeover_choice = 0;
 +  int takeover_blocked = 0;
-+  int challenger_silent = 0;
-+  int challenger_held = 0;
-+  int challenger_one_hold = 0;
-+  int starved_beside_starved_hold = 0;
++  int starved_beside_one_hold = 0;
 +  int displaced_held_again = 0;
 +  int behind_limited = 0;
 +  int holds_dropped = 0;
@@ -125,7 +126,6 @@
 +    int          order [2];
 +    int          count;
 +    int          pointer;
-+    int          taker;
 +    int          behind_room;
      logic [15:0] held_now;
 +    logic [15:0] free;
@@ -133,7 +133,12 @@
      logic [15:0] held_after;
 -    int last_fresh;
 +    logic [15:0] newer_after;
-+    logic [15:0] challenger_after;
++    logic [15:0] made;
++    logic [15:0] released;
++    logic [15:0] full;
++    logic [15:0] starved_free;
++    logic [15:0] taker;
++    logic [15:0] lost;
 +    logic        full_seen;
 +
 +    pointer = lfsr[picker][3:0];
@@ -143,7 +148,6 @@
 -    held_now = held & grant_valid;
 -    for (int tier = 1; tier <= 5; tier++) begin
 +    accepted = 16'd0;
-+    taker = -1;
 +    behind_room = 0;
 +    held_now = held[picker] & grant_valid;
 +    if (grant_valid == 16'd0) begin
@@ -152,8 +156,6 @@
 +    end else begin
 +      holds_dropped += $countones(held[picker] & ~grant_valid);
 +    end
-+
-+    // takeover of the newer hold by the challenger of the last cell time with grants
 +    if ($countones(held_now) == 2) begin
 +      both_held_granting++;
 +      if ((newer[picker] & held_now) == 16'd0 || $countones(newer[picker]) != 1) begin
@@ -161,38 +163,8 @@
 +        $display("UNIT FAIL model: newer %h is not one of the held outputs %h", newer[picker], held_now);
 +      end
 +    end
-+    if (challenger[picker] != 16'd0 && grant_valid != 16'd0) begin
-+      if ((challenger[picker] & grant_valid) == 16'd0) begin
-+        challenger_silent++;
-+      end else if ((challenger[picker] & held[picker]) != 16'd0) begin
-+        challenger_held++;
-+      end else if ($countones(held_now) != 2) begin
-+        challenger_one_hold++;
-+      end else if ((held_now & grant_starved) != 16'd0) begin
-+        takeover_blocked++;
-+      end else begin
-+        taker = $clog2(challenger[picker]);
-+        held_now = (held_now & ~newer[picker]) | challenger[picker];
-+        takeovers++;
-+      end
-+    end
 +
 +    free = grant_valid & ~held_now;
-+
-+    // next challenger, searched after the takeover
-+    challenger_after = 16'd0;
-+    if ($countones(held_now) == 2 && (held_now & grant_starved) == 16'd0) begin
-+      for (int k = 0; k < 16 && challenger_after == 16'd0; k++) begin
-+        int o;
-+        o = (pointer + k) % 16;
-+        if (free[o] && grant_starved[o]) begin
-+          challenger_after = 16'd1 << o;
-+        end
-+      end
-+    end else if ((free & grant_starved) != 16'd0 && $countones(held_now) == 2) begin
-+      starved_beside_starved_hold++;
-+    end
-+    challengers_noted += int'(challenger_after != 16'd0);
 +
 +    for (int tier = 1; tier <= 8; tier++) begin
 +      case (tier)
@@ -248,31 +220,65 @@
 +    // hold rules in slot order
      held_after = held_now;
 -    last_fresh = -1;
-+    newer_after = taker >= 0 ? 16'd1 << taker : newer[picker];
++    newer_after = newer[picker];
++    made = 16'd0;
++    released = 16'd0;
++    full = 16'd0;
 +    full_seen = 1'b0;
      for (int n = 0; n < count; n++) begin
        if (grant_last[order[n]]) begin
 +        if (held_after[order[n]]) begin
 +          holds_released++;
 +          release_after_full += int'(full_seen);
++          released[order[n]] = 1'b1;
 +        end
          held_after[order[n]] = 1'b0;
 -      end else if (fresh[n] && $countones(held_after) < 2) begin
 +      end else if (!held_now[order[n]] && $countones(held_after) < 2) begin
          held_after[order[n]] = 1'b1;
--      end
--      if (fresh[n]) begin
--        last_fresh = order[n];
 +        newer_after = 16'd1 << order[n];
++        made[order[n]] = 1'b1;
 +        holds_made++;
-+        if (held[picker][order[n]] && taker >= 0) begin
++        if (displaced[picker][order[n]]) begin
 +          displaced_held_again++;
 +        end
 +      end else if (!held_now[order[n]]) begin
 +        holds_full++;
++        full[order[n]] = 1'b1;
 +        full_seen = 1'b1;
        end
+-      if (fresh[n]) begin
+-        last_fresh = order[n];
++    end
++
++    // takeover of the newer hold, after the hold rules and from the same pointer
++    starved_free = grant_valid & ~held_after & grant_starved;
++    taker = 16'd0;
++    lost = 16'd0;
++    if ($countones(held_after) < 2) begin
++      starved_beside_one_hold += int'(starved_free != 16'd0);
++    end else if ((held_after & grant_starved) != 16'd0) begin
++      takeover_blocked += int'(starved_free != 16'd0);
++    end else begin
++      for (int k = 0; k < 16 && taker == 16'd0; k++) begin
++        int o;
++        o = (pointer + k) % 16;
++        if (starved_free[o]) begin
++          taker = 16'd1 << o;
++        end
+       end
      end
++    if (taker != 16'd0) begin
++      takeovers++;
++      takeover_of_new_hold += int'((made & newer_after) != 16'd0);
++      takeover_by_released += int'((released & taker) != 16'd0);
++      takeover_by_full += int'((full & taker) != 16'd0);
++      takeover_by_refused += int'((accepted & taker) == 16'd0);
++      takeover_choice += int'($countones(starved_free) > 1);
++      lost = newer_after;
++      held_after = (held_after & ~newer_after) | taker;
++      newer_after = taker;
++    end
  
      low_model = 8'd0;
      high_model = 8'd0;
@@ -288,15 +294,25 @@
 -    end
 -    if (last_fresh >= 0) begin
 -      pointer = 4'(last_fresh + 1);
++      displaced[picker] = (displaced[picker] | lost) & ~held_after;
 +      held[picker] = held_after;
 +      newer[picker] = newer_after;
-+      challenger[picker] = challenger_after;
 +      lfsr[picker] = lfsr_step(lfsr[picker]);
      end
      accepted_total += count;
    endtask
  
-   // one cell time: grants in p1, results checked in p2
+-  // one cell time: grants in p1, results checked in p2
++  task automatic scramble_grants();
++    grant_valid = 16'($urandom);
++    grant_last = 16'($urandom);
++    grant_first = 16'($urandom);
++    grant_short = 16'($urandom);
++    grant_behind = 16'($urandom);
++    grant_starved = 16'($urandom);
++  endtask
++
++  // one cell time: grants from p1 to p2, accepts checked in p2
    task automatic run_cell(input logic [15:0] valid, input logic [15:0] last, input logic [15:0] first, input logic [47:0] classes,
 -                          input logic [15:0] short = 16'd0);
 -    logic [15:0] accept_model;
@@ -325,19 +341,16 @@
 +      expected(p, accept_model[p], low_model[p], high_model[p]);
      end
 +
-+    // grants other than the class are not used after p1
++    // The arbiters hold the grants through p2, where the holds and the LFSR take
++    // them. They are scrambled in p3 and p0, which the picker must not use.
      @(negedge clk);
      cell_phase = 2'd2;
-     grant_valid = 16'($urandom);
-+    grant_last = 16'($urandom);
-+    grant_first = 16'($urandom);
-     grant_short = 16'($urandom);
+-    grant_valid = 16'($urandom);
+-    grant_short = 16'($urandom);
 -    if (accept !== accept_model || slot_low !== low_model || slot_high !== high_model) begin
 -      errors++;
 -      if (errors < 10) begin
 -        $display("UNIT FAIL cell_time %0d accept %h expected %h slots %h %h expected %h %h", cells_run, accept, accept_model, slot_high, slot_low, high_model, low_model);
-+    grant_behind = 16'($urandom);
-+    grant_starved = 16'($urandom);
 +    for (int p = 0; p < PICKERS; p++) begin
 +      if (accept[p] !== accept_model[p] || slot_low[p] !== low_model[p] || slot_high[p] !== high_model[p]) begin
 +        errors++;
@@ -348,8 +361,12 @@
        end
      end
      cells_run++;
-@@ -142,10 +288,13 @@
+     @(negedge clk);
+     cell_phase = 2'd3;
++    scramble_grants();
+     @(negedge clk);
      cell_phase = 2'd0;
++    scramble_grants();
    endtask
  
 -  task automatic expect_accept(input logic [15:0] value, input string what);
@@ -363,10 +380,19 @@
 +        errors++;
 +        $display("UNIT FAIL %s: input %0d accept %h expected %h", what, input_index(p), accept[p], value);
 +      end
++    end
++  endtask
++
++  task automatic expect_accepts(input logic [15:0] first_value, input logic [15:0] last_value, input string what);
++    for (int p = 0; p < PICKERS; p++) begin
++      if (accept[p] !== (p == 0 ? first_value : last_value)) begin
++        errors++;
++        $display("UNIT FAIL %s: input %0d accept %h expected %h", what, input_index(p), accept[p], p == 0 ? first_value : last_value);
++      end
      end
    endtask
  
-@@ -154,83 +303,320 @@
+@@ -154,83 +325,304 @@
      reset = 1'b1;
      repeat (2) @(negedge clk);
      reset = 1'b0;
@@ -375,11 +401,11 @@
 +    for (int p = 0; p < PICKERS; p++) begin
 +      held[p] = 16'd0;
 +      newer[p] = 16'd0;
-+      challenger[p] = 16'd0;
++      displaced[p] = 16'd0;
 +      lfsr[p] = 16'(input_index(p) + 1);
 +    end
-+  endtask
-+
+   endtask
+ 
 +  // grant sources with turns that count down on accepted grants
 +  logic        source_active [16];
 +  int          source_credit [16];
@@ -455,8 +481,8 @@
 +        end
 +      end
 +    end
-   endtask
- 
++  endtask
++
 +  // LFSR pointers of inputs 0 and 15 over the first cell times with grants
 +  int pointer_first [21] = '{1, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 8, 4, 2, 1, 0, 0, 0, 0};
 +  int pointer_last [21] = '{0, 8, 4, 2, 1, 0, 0, 0, 0, 0, 0, 0, 0, 0, 8, 12, 6, 11, 5, 2, 1};
@@ -573,85 +599,6 @@
 +    expect_accept(16'h000c, "no tier 5 room beside a last grant and a hold", 1'b1);
 +
 +    // every held output that grants counts against tier 5, taken or not
-+    restart();
-+    run_cell(16'h0048, 16'h0000, 16'h0000, 48'h0);
-+    run_cell(16'h1248, 16'h0000, 16'h0000, 48'h0, 16'h1008, 16'h0200);
-+    expect_accept(16'h1008, "short hold and short grant beside a long hold");
-+    run_cell(16'h1208, 16'h0000, 16'h0000, 48'h0, 16'h1008, 16'h0200);
-+    expect_accept(16'h0208, "short hold and behind grant after a drop");
-+
-+    // a last grant is not taken again in tier 5 or tier 8
-+    restart();
-+    run_cell(16'h000c, 16'h0004, 16'h0000, 48'h0);
-+    expect_accept(16'h000c, "last grant and a tier 8 grant", 1'b1);
-+    restart();
-+    run_cell(16'h000c, 16'h0004, 16'h0000, 48'h0, 16'h0000, 16'h000c);
-+    expect_accept(16'h000c, "behind last grant and a tier 5 grant", 1'b1);
-+
-+    // A starved output is noted in one cell time and takes the newer hold in the next.
-+    // Only the older hold sends a short grant, so that a wrong hold shows in the
-+    // accepts of the same cell time.
-+    restart();
-+    run_cell(16'h0048, 16'h0000, 16'h0000, 48'h0);
-+    run_cell(16'h0448, 16'h0000, 16'h0000, 48'h0, 16'h0000, 16'h0000, 16'h0400);
-+    expect_accept(16'h0048, "no takeover in the cell time that notes the challenger");
-+    run_cell(16'h0448, 16'h0000, 16'h0000, 48'h0, 16'h0008, 16'h0000, 16'h0400);
-+    expect_accept(16'h0408, "challenger takes the long newer hold");
-+    run_cell(16'h0448, 16'h0000, 16'h0000, 48'h0, 16'h0000, 16'h0000, 16'h0800);
-+    expect_accept(16'h0408, "hold kept after the takeover");
-+    run_cell(16'h5408, 16'h0000, 16'h0000, 48'h0, 16'h0000, 16'h0000, 16'h5000);
-+    expect_accept(16'h0408, "second challenger noted");
-+    run_cell(16'h5408, 16'h0000, 16'h0000, 48'h0, 16'h0008, 16'h0000, 16'h5000);
-+    expect_accept(16'h1008, "second takeover of the newer hold");
-+    run_cell(16'h5008, 16'h0000, 16'h0000, 48'h0, 16'h5008, 16'h0000, 16'h4008);
-+    expect_accept(16'h1008, "no challenger beside a starved hold");
-+    run_cell(16'h5008, 16'h0000, 16'h0000, 48'h0, 16'h1008, 16'h0000, 16'h4000);
-+    expect_accept(16'h1008, "no takeover after a starved hold");
-+    run_cell(16'h4008, 16'h0000, 16'h0000, 48'h0, 16'h0000, 16'h0000, 16'h4000);
-+    expect_accept(16'h4008, "no challenger beside one hold");
-+    run_cell(16'h4028, 16'h0000, 16'h0000, 48'h0, 16'h0000, 16'h0000, 16'h0020);
-+    expect_accept(16'h4008, "challenger noted beside the hold taken last");
-+    run_cell(16'h4028, 16'h0000, 16'h0000, 48'h0, 16'h0008, 16'h0000, 16'h0020);
-+    expect_accept(16'h0028, "takeover of the hold taken last");
-+    run_cell(16'h4028, 16'h0000, 16'h0000, 48'h0);
-+    expect_accept(16'h0028, "holds after the takeover");
-+
-+    // the challenger stops granting before it can take over
-+    restart();
-+    run_cell(16'h0048, 16'h0000, 16'h0000, 48'h0);
-+    run_cell(16'h0448, 16'h0000, 16'h0000, 48'h0, 16'h0000, 16'h0000, 16'h0400);
-+    run_cell(16'h0048, 16'h0000, 16'h0000, 48'h0);
-+    expect_accept(16'h0048, "no takeover by a challenger without a grant");
-+    run_cell(16'h0448, 16'h0000, 16'h0000, 48'h0, 16'h0008, 16'h0000, 16'h0400);
-+    expect_accept(16'h0048, "challenger cleared in a cell time without its grant");
-+    run_cell(16'h0448, 16'h0000, 16'h0000, 48'h0, 16'h0008, 16'h0000, 16'h0400);
-+    expect_accept(16'h0408, "takeover by the challenger noted again");
-+
-+    // a held output becomes starved between the noting and the takeover
-+    restart();
-+    run_cell(16'h0048, 16'h0000, 16'h0000, 48'h0);
-+    run_cell(16'h0448, 16'h0000, 16'h0000, 48'h0, 16'h0000, 16'h0000, 16'h0400);
-+    run_cell(16'h0448, 16'h0000, 16'h0000, 48'h0, 16'h0008, 16'h0000, 16'h0408);
-+    expect_accept(16'h0048, "no takeover once a hold is starved");
-+    run_cell(16'h0448, 16'h0000, 16'h0000, 48'h0, 16'h0008, 16'h0000, 16'h0400);
-+    expect_accept(16'h0048, "challenger cleared beside a starved hold");
-+    run_cell(16'h0448, 16'h0000, 16'h0000, 48'h0, 16'h0008, 16'h0000, 16'h0400);
-+    expect_accept(16'h0408, "takeover after the hold is no longer starved");
-+
-+    // the output that lost its hold is free and is held again, and newer follows it
-+    restart();
-+    run_cell(16'h0048, 16'h0000, 16'h0000, 48'h0);
-+    run_cell(16'h0448, 16'h0000, 16'h0000, 48'h0, 16'h0000, 16'h0000, 16'h0400);
-+    run_cell(16'h0448, 16'h0008, 16'h0000, 48'h0, 16'h0048, 16'h0000, 16'h0400);
-+    expect_accept(16'h0048, "released hold and free output of the takeover");
-+    run_cell(16'h1440, 16'h0000, 16'h0000, 48'h0, 16'h0000, 16'h0000, 16'h1000);
-+    expect_accept(16'h0440, "challenger noted beside the output held again");
-+    run_cell(16'h1440, 16'h0000, 16'h0000, 48'h0, 16'h0400, 16'h0000, 16'h1000);
-+    expect_accept(16'h1400, "takeover of the hold made last");
-+    run_cell(16'h1440, 16'h0000, 16'h0000, 48'h0);
-+    expect_accept(16'h1400, "holds after the takeover of a new hold");
-+
-+    // the output that lost its hold takes a tier 3 slot
      restart();
 -    run_cell(16'h0020, 16'h0000, 16'h0000, 48'h0, 16'h0020);
 -    expect_accept(16'h0020, "short fresh grant alone");
@@ -688,12 +635,73 @@
 -    run_cell(16'h00e0, 16'h0000, 16'h0000, 48'h0, 16'h0000);
 -    expect_accept(16'h0060, "held outputs after an empty cell time");
 +    run_cell(16'h0048, 16'h0000, 16'h0000, 48'h0);
-+    run_cell(16'h0448, 16'h0000, 16'h0000, 48'h0, 16'h0000, 16'h0000, 16'h0400);
-+    run_cell(16'h0448, 16'h0040, 16'h0000, 48'h0, 16'h0048, 16'h0000, 16'h0400);
-+    expect_accept(16'h0048, "last grant of the output that lost its hold");
-+    run_cell(16'h0448, 16'h0000, 16'h0000, 48'h0);
-+    expect_accept(16'h0408, "hold of the starved output refused and kept");
++    run_cell(16'h1248, 16'h0000, 16'h0000, 48'h0, 16'h1008, 16'h0200);
++    expect_accept(16'h1008, "short hold and short grant beside a long hold");
++    run_cell(16'h1208, 16'h0000, 16'h0000, 48'h0, 16'h1008, 16'h0200);
++    expect_accept(16'h0208, "short hold and behind grant after a drop");
  
++    // a last grant is not taken again in tier 5 or tier 8
++    restart();
++    run_cell(16'h000c, 16'h0004, 16'h0000, 48'h0);
++    expect_accept(16'h000c, "last grant and a tier 8 grant", 1'b1);
++    restart();
++    run_cell(16'h000c, 16'h0004, 16'h0000, 48'h0, 16'h0000, 16'h000c);
++    expect_accept(16'h000c, "behind last grant and a tier 5 grant", 1'b1);
++
++    // The takeover is made at the end of p2, so it shows from the next cell time on.
++    // Only the older hold sends a short grant, so that a wrong newer hold shows in the
++    // accepts. The pointers are 1, 0 and 0 at input 0 and 0, 8 and 4 at input 15.
++    restart();
++    run_cell(16'h0048, 16'h0000, 16'h0000, 48'h0);
++    expect_accept(16'h0048, "two long holds", 1'b1);
++    run_cell(16'h0268, 16'h0000, 16'h0000, 48'h0, 16'h0000, 16'h0000, 16'h0220);
++    expect_accept(16'h0048, "no takeover in the accepts of its own cell time", 1'b1);
++    run_cell(16'h0268, 16'h0000, 16'h0000, 48'h0, 16'h0008);
++    expect_accepts(16'h0028, 16'h0208, "first starved output from the pointer of the takeover cell time");
++    run_cell(16'h0268, 16'h0000, 16'h0000, 48'h0, 16'h0008, 16'h0000, 16'h0260);
++    expect_accepts(16'h0028, 16'h0208, "holds kept beside a starved hold");
++    run_cell(16'h0268, 16'h0000, 16'h0000, 48'h0, 16'h0008);
++    expect_accepts(16'h0028, 16'h0208, "no takeover beside a starved hold");
++
++    // a hold made in the cell time is taken over in it
++    restart();
++    run_cell(16'h0008, 16'h0000, 16'h0000, 48'h0);
++    run_cell(16'h0448, 16'h0000, 16'h0000, 48'h0, 16'h0040, 16'h0000, 16'h0400);
++    expect_accept(16'h0048, "new hold beside a starved free output", 1'b1);
++    run_cell(16'h0448, 16'h0000, 16'h0000, 48'h0, 16'h0008);
++    expect_accept(16'h0408, "takeover of the hold made in the same cell time", 1'b1);
++
++    // a starved output that ends its hold with a last grant takes the newer hold
++    restart();
++    run_cell(16'h0048, 16'h0000, 16'h0000, 48'h0);
++    run_cell(16'h0448, 16'h0008, 16'h0000, 48'h0, 16'h0408, 16'h0000, 16'h0008);
++    expect_accept(16'h0408, "last grant of a starved hold and a short free grant", 1'b1);
++    run_cell(16'h0448, 16'h0000, 16'h0000, 48'h0, 16'h0040);
++    expect_accept(16'h0048, "released starved output holds again", 1'b1);
++
++    // a starved output accepted beside two holds but not held takes the newer hold,
++    // then the output that lost it is held again and becomes newer
++    restart();
++    run_cell(16'h0048, 16'h0000, 16'h0000, 48'h0);
++    run_cell(16'h0448, 16'h0000, 16'h0400, 48'h0, 16'h0000, 16'h0000, 16'h0400);
++    expect_accept(16'h0408, "starved first grant beside two holds", 1'b1);
++    run_cell(16'h0448, 16'h0000, 16'h0000, 48'h0, 16'h0008);
++    expect_accept(16'h0408, "takeover by an output that was not held", 1'b1);
++    run_cell(16'h0448, 16'h0008, 16'h0000, 48'h0, 16'h0048);
++    expect_accept(16'h0048, "hold released and the output that lost its hold taken", 1'b1);
++    run_cell(16'h1448, 16'h0000, 16'h0000, 48'h0, 16'h0000, 16'h0000, 16'h1000);
++    expect_accept(16'h0440, "holds before the takeover of the output held again", 1'b1);
++    run_cell(16'h1448, 16'h0000, 16'h0000, 48'h0, 16'h0400);
++    expect_accept(16'h1400, "takeover of the output held again", 1'b1);
++
++    // no takeover beside one hold
++    restart();
++    run_cell(16'h0008, 16'h0000, 16'h0000, 48'h0);
++    run_cell(16'h0448, 16'h0040, 16'h0000, 48'h0, 16'h0000, 16'h0000, 16'h0400);
++    expect_accept(16'h0048, "free last grant and one hold", 1'b1);
++    run_cell(16'h0448, 16'h0000, 16'h0000, 48'h0, 16'h0008);
++    expect_accept(16'h0048, "no hold for a starved output beside one hold", 1'b1);
++
 +    // grant sources at three densities, then unrelated random grants
 +    restart();
 +    for (int block = 0; block < 36; block++) begin
@@ -718,10 +726,11 @@
      $display("accepted %0d grants in %0d cells", accepted_total, cells_run);
 +    $display("tiers 1 to 8: %0d %0d %0d %0d %0d %0d %0d %0d", tier_accepts[1], tier_accepts[2], tier_accepts[3], tier_accepts[4],
 +             tier_accepts[5], tier_accepts[6], tier_accepts[7], tier_accepts[8]);
-+    $display("challengers noted %0d, takeovers %0d, output held again %0d, both holds granting %0d", challengers_noted, takeovers,
-+             displaced_held_again, both_held_granting);
-+    $display("challenger without a grant %0d, held %0d, beside one hold %0d, beside a starved hold %0d, starved output beside a starved hold %0d",
-+             challenger_silent, challenger_held, challenger_one_hold, takeover_blocked, starved_beside_starved_hold);
++    $display("takeovers %0d, of a hold made in the cell time %0d, by a released hold %0d, by an output not held for want of room %0d",
++             takeovers, takeover_of_new_hold, takeover_by_released, takeover_by_full);
++    $display("takeovers by a refused output %0d, among several starved outputs %0d, output held again %0d, both holds granting %0d",
++             takeover_by_refused, takeover_choice, displaced_held_again, both_held_granting);
++    $display("starved free output beside a starved hold %0d, beside fewer than two holds %0d", takeover_blocked, starved_beside_one_hold);
 +    $display("tier 5 limited %0d, cells without grants %0d", behind_limited, no_grant_cells);
 +    $display("holds made %0d, released %0d, dropped %0d, refused %0d, kept without grants %0d, full %0d, released after full %0d",
 +             holds_made, holds_released, holds_dropped, holds_refused, holds_kept_empty, holds_full, release_after_full);
@@ -731,8 +740,9 @@
 +        $display("UNIT FAIL tier %0d took only %0d grants", tier, tier_accepts[tier]);
 +      end
 +    end
-+    if (takeovers < 1000 || displaced_held_again < 5 || both_held_granting < 10000 || challenger_silent < 100
-+        || challenger_one_hold < 100 || takeover_blocked < 500 || starved_beside_starved_hold < 1000) begin
++    if (takeovers < 5000 || takeover_of_new_hold < 500 || takeover_by_released < 20 || takeover_by_full < 500
++        || takeover_by_refused < 5000 || takeover_choice < 2000 || displaced_held_again < 500 || both_held_granting < 10000
++        || takeover_blocked < 5000 || starved_beside_one_hold < 1000) begin
 +      errors++;
 +      $display("UNIT FAIL too few takeovers or cells with both holds granting");
 +    end
