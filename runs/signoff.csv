@@ -262,6 +262,32 @@ lerici_sch_eco4,setup_slack_ns,0.077592
 lerici_sch_eco4,synth_cells,91167
 lerici_sch_eco4,timed_endpoints,45940
 lerici_sch_eco4,wire_length_um,788344
+lerici_sch_eco5,bench_class_share_error_pct,0
+lerici_sch_eco5,bench_cycles,100800
+lerici_sch_eco5,bench_empty_list_latency_cycles,9
+lerici_sch_eco5,bench_empty_list_latency_disabled_cycles,9
+lerici_sch_eco5,bench_empty_list_latency_shared_input_cycles,12
+lerici_sch_eco5,bench_output_grant_pct_disabled_min,83.85
+lerici_sch_eco5,bench_output_grant_pct_min,86.85
+lerici_sch_eco5,bench_reg_ack_in_clk_reset,0
+lerici_sch_eco5,bench_reg_reset_lost_writes,0
+lerici_sch_eco5,bench_small_lists_empty_grants,22
+lerici_sch_eco5,bench_stale_entry_idle_cells,0
+lerici_sch_eco5,bench_stale_entry_idle_cells_disabled,12
+lerici_sch_eco5,bench_workload_steady_end_ns,61784
+lerici_sch_eco5,cell_area_um2,13726.9
+lerici_sch_eco5,core_area_um2,31136.3
+lerici_sch_eco5,die_area_um2,31914.6
+lerici_sch_eco5,excepted_endpoints,220
+lerici_sch_eco5,exceptions,14
+lerici_sch_eco5,hold_slack_ns,0.014694
+lerici_sch_eco5,max_delays_ns,1.176
+lerici_sch_eco5,period_ns,1.176
+lerici_sch_eco5,power_mw,68.5267
+lerici_sch_eco5,setup_slack_ns,0.076575
+lerici_sch_eco5,synth_cells,95289
+lerici_sch_eco5,timed_endpoints,51060
+lerici_sch_eco5,wire_length_um,864227
 lerici_sch_spare,bench_class_share_error_pct,0
 lerici_sch_spare,bench_cycles,52375
 lerici_sch_spare,bench_empty_list_latency_cycles,9
