@@ -707,12 +707,17 @@ a grant, so its runs skip nothing and take minutes where those of the other
 pickers take seconds.
 
 The picker is chosen with ``--policy``. ``lag_64`` is the picker of the
-specification, with ``short`` set for a credit of 64 or less, the two loss
-counts of every output (``LAG_STEP``, ``LAG_BEHIND``, ``LONG_LAG_STARVED``),
-the takeover of a hold by a starved output and the LFSR pointer. ``tier_64``
-is the picker of release 1.7, kept for comparison. It has the tiers of 1.8
-without the loss counts, so tier 4 and the takeover are absent and tiers 1 and
-2 form one, and its pointer moves one past the last free output accepted.
+specification. It takes the eight tiers, with first grants alone in tier 1,
+sets ``short`` for a credit of 64 or less and keeps the two loss counts of
+every output (``LAG_STEP``, ``LAG_LIMIT``, ``LAG_BEHIND``, ``LONG_LAG_LIMIT``,
+``LONG_LAG_STARVED``), whose short count saturates at 63 and sets ``behind``
+from 32. Its pointer is the low four bits of the LFSR. After the hold rules of
+a cell time, the first starved free output from the pointer takes over the
+newer of two holds when neither is starved, and the holds and the LFSR take
+effect from the next cell time. ``tier_64`` is the picker of release 1.7, kept
+for comparison. It has the tiers of 1.8 without the loss counts, so tiers 1 to
+3 form one and tier 5 and the takeover are absent, and its pointer moves one
+past the last free output accepted.
 ``refused_64``, ``random_64``, ``behind_64`` and ``swap_64`` are variants of
 ``tier_64`` that were tried on the fills (see Fill orders). ``contract`` is
 the earlier picker, which takes free grants with ``first`` or ``last`` set,
@@ -760,9 +765,9 @@ Picker of the specification
 
 Made by ``python3 model/reference.py --case CASE --policy lag_64 --seed 1
 --rounds 8`` for each case, with two parking registers and staging FIFOs of 8
-entries. A case takes 3 to 15 s with quanta of 1 and 64, 89 to 107 s with
-class 0 at 4095, 7.5 minutes with mixed quanta and 13 to 15 minutes with every
-quantum at 4095. The last column is the worst output with the picker of
+entries. A case takes 4 to 16 s with quanta of 1 and 64, 97 to 124 s with
+class 0 at 4095, about 6 minutes with mixed quanta and 12 to 15 minutes with
+every quantum at 4095. The last column is the worst output with the picker of
 release 1.7, made in the same way with ``--policy tier_64``.
 
 .. list-table::
@@ -775,10 +780,10 @@ release 1.7, made in the same way with ``--policy tier_64``.
      - Window share error %
      - ``tier_64`` grant % min
    * - fill_output_fastest_q1
-     - 90.30
+     - 91.76
      - 0.000
-     - 91.95
-     - 0.53
+     - 92.58
+     - 0.54
      - 91.27
    * - fill_output_fastest_q64
      - 100.00
@@ -793,16 +798,16 @@ release 1.7, made in the same way with ``--policy tier_64``.
      - 700.00
      - 100.00
    * - fill_output_fastest_mixed
-     - 88.73
+     - 88.42
      - 0.000
-     - 48.81
+     - 52.35
      - 969.67
      - 90.37
    * - fill_random_q1
      - 88.89
      - 0.000
-     - 89.33
-     - 0.17
+     - 89.49
+     - 0.22
      - 89.20
    * - fill_random_q64
      - 87.82
@@ -811,16 +816,16 @@ release 1.7, made in the same way with ``--policy tier_64``.
      - 11.24
      - 88.66
    * - fill_random_q4095
-     - 88.81
+     - 87.83
      - 0.000
-     - 73.81
-     - 518.00
+     - 75.91
+     - 518.31
      - 88.28
    * - fill_random_mixed
-     - 87.78
+     - 88.58
      - 0.000
-     - 85.50
-     - 320.62
+     - 85.17
+     - 309.47
      - 88.11
    * - case3_output_fastest
      - 99.88
@@ -829,24 +834,25 @@ release 1.7, made in the same way with ``--policy tier_64``.
      - 100.00
      - 99.91
    * - case3_class_fastest
-     - 99.84
+     - 99.88
      - 0.000
      - 0.00
      - 100.00
      - 99.87
    * - case3_random
-     - 89.75
+     - 88.81
      - 0.000
-     - 68.54
-     - 136.82
+     - 67.95
+     - 172.87
      - 92.08
 
 With lists filled back to back the worst output is lower than with the picker
-of 1.7 in every case below 100% but ``fill_random_q4095``, by up to 2.33
-points (``case3_random``). Every case stays above 85%, and the narrowest is
-``fill_random_mixed`` with 87.78%. The throughput and ``case5`` runs report
-no protocol error. The other cases give these results, and the picker of 1.7
-gives the same in every one but ``case4_contention``:
+of 1.7 in six of the nine cases below 100%, by up to 3.27 points
+(``case3_random``), and higher in ``fill_output_fastest_q1``,
+``fill_random_mixed`` and ``case3_class_fastest``. Every case stays above 85%,
+and the narrowest is ``fill_random_q64`` with 87.82%. The throughput and
+``case5`` runs report no protocol error. The other cases give these results,
+and the picker of 1.7 gives the same in every one but ``case4_contention``:
 
 .. list-table::
    :header-rows: 1
@@ -856,9 +862,8 @@ gives the same in every one but ``case4_contention``:
    * - case4_latency
      - first grant 6 to 9 cycles after the link transfer
    * - case4_contention
-     - first grant 6 to 9 cycles after the link transfer at arrival cycles 0
-       to 12, and 87 to 105 cycles at arrival cycles 13 to 31 (6 to 29 with
-       the picker of 1.7)
+     - first grant 6 to 9 cycles after the link transfer (6 to 29 with the
+       picker of 1.7)
    * - burst_latency
      - 6, 8, 9, 10, 11, 12, 13, 14, 15, 16, 17, 18, 19, 20, 21 and 23 cycles
    * - case5_stale
@@ -871,23 +876,18 @@ gives the same in every one but ``case4_contention``:
    * - order_two, order_three
      - B A B A and B C A B C A, strict round robin
 
-The latencies above 12 cycles are those that the latency rule of the
-specification allows. Counting, as the testbench does, the cell times from 6
-cycles after the transfer in which input 3 (or input 0) accepted two other
-grants, every first grant of ``case4_contention`` and ``burst_latency`` came
-within 12 cycles plus 4 for each such cell time, with at least 2 cycles to
-spare. In ``case4_contention`` the latencies of 87 to 105 cycles met 20 to 24
-such cell times, and in ``burst_latency`` the latency of 23 cycles met 4. This
-count was made with a short script around the model's ``Switch`` class, which
-is not kept.
+The latencies of ``burst_latency`` above 12 cycles are those that the latency
+rule of the specification allows. Counting, as the testbench does, the cell
+times from 6 cycles after the transfer in which input 0 accepted two other
+grants, every first grant came within 12 cycles plus 4 for each such cell
+time, with at least 2 cycles to spare, and the latency of 23 cycles met 4 such
+cell times. This count was made with a short script around the model's
+``Switch`` class, which is not kept.
 
-The long waits of ``case4_contention`` come from the loss counts. The twelve
-outputs with one-cell turns are refused in most cell times, so they become
-``behind`` within a few dozen cell times, and their last grants then share
-tier 1 with the first grant. The LFSR pointer decides among them, and a first
-grant that arrives after that point waits for the pointer to fall just ahead
-of output 15. From arrival cycle 13 on, every message was granted in the same
-cell time, after the 20 to 24 cell times above.
+In ``case4_contention`` outputs 2 to 13 send input 3 the last grants of
+one-cell turns. The first grant is alone in tier 1 and comes before them, so
+it meets the 6 to 9 cycles of ``case4_latency``. The picker of 1.7 takes first
+and last grants in one tier, in which the first grant waits up to 29 cycles.
 
 Fill orders
 ~~~~~~~~~~~
@@ -922,9 +922,9 @@ parentheses:
      - Class share error
    * - ``lag_64``, the picker of the specification
      - 86.20% (0)
-     - 86.15% (0)
-     - 85.39% (0)
-     - MIXED_FIGURE
+     - 85.85% (0)
+     - 86.98% (0)
+     - 74.69% (5)
      - 0.000%
    * - ``tier_64``, the picker of release 1.7
      - 80.94% (10)
@@ -957,16 +957,21 @@ parentheses:
      - not run
      - 2.08%
 
-The mean over all outputs of ``lag_64`` is 88.81% in ``fills_q1``, 89.94% in
-``fills_straddle`` and 92.12% in ``fills_case3``. With every other policy but
-``swap_64`` it is 89.3% to 89.8% in ``fills_q1`` and ``fills_straddle``.
+``lag_64`` misses 85% in ``fills_mixed`` and does worse there than the picker
+of 1.7, so ``make model-throughput`` fails on that case. The loss with quanta
+of 4095 comes from outputs that wait behind two held turns of 4095 cells, and
+a takeover moves that wait to the output whose hold is taken.
+
+The mean over all outputs of ``lag_64`` is 88.77% in ``fills_q1``, 90.05% in
+``fills_straddle``, 91.75% in ``fills_case3`` and 88.65% in ``fills_mixed``.
+With every other policy but ``swap_64`` it is 89.3% to 89.8% in ``fills_q1``
+and ``fills_straddle``.
 ``refused_64`` stops the pointer at the first refused output, ``random_64``
 takes the pointer from a 16-bit LFSR per input (x^16 + x^14 + x^13 + x^11 + 1)
 in every cell time with a grant, ``behind_64`` gives priority within each tier
 to an output refused within its last 9 accepted grants (``LOSS_STEP``,
 ``LOSS_PRIORITY``), and ``swap_64`` links a refused head behind the queue after
-it. The runs without skipping ahead take up to 20 minutes a case, and those
-marked not run were not made.
+it. The cases marked not run were not made.
 
 Earlier picker
 ~~~~~~~~~~~~~~
@@ -1060,8 +1065,9 @@ round-robin pointer of 1.7 the same meetings return and the loss falls on a
 few outputs. The loss counts, the tiers of ``behind`` outputs, the takeover of
 a hold and the LFSR pointer share the loss out, so that no fill of
 ``fills_q1``, ``fills_straddle`` or ``fills_case3`` falls below 85%. The loss
-itself stays, and the mean of ``fills_q1`` is 88.81% against 89.55% with the
-picker of 1.7.
+itself stays, and the mean of ``fills_q1`` is 88.77% against 89.55% with the
+picker of 1.7. With quanta drawn from 1, 64 and 4095 (``fills_mixed``) the
+picker of the specification misses 85% (see Fill orders).
 
 The pickers that were tried and dropped were run in the same way (``--case
 CASE --policy POLICY --seed 1 --rounds 8``):
@@ -1172,11 +1178,11 @@ light load.
 
 The first-grant bit is needed for ``case4_latency``. Without it (``--policy
 no_first``) the queue waits for one of the held turns to end (16,315 to 16,346
-cycles). When other outputs send the same input tier-1 grants
-(``case4_contention``), or one input announces queues to many empty outputs at
-once (``burst_latency``), 12 cycles are not met by any picker, because an
-input accepts at most two grants per cell time. In ``case4_contention`` the two
-held outputs also receive no grant for as long as the tier-1 grants last.
+cycles). When one input announces queues to many empty outputs at once
+(``burst_latency``), 12 cycles are not met by any picker, because an input
+accepts at most two grants per cell time. In ``case4_contention`` the two
+held outputs are refused for as long as the other outputs send last grants,
+because every tier that takes those comes before the held outputs.
 
 Over the first 20,000 cell times the share error reaches 11% to 25% with
 quanta of 64 and 100% to 970% with quanta of 4095, and some outputs have no
@@ -1188,7 +1194,7 @@ Pass disable
 ~~~~~~~~~~~~
 
 Made by ``python3 model/reference.py --case CASE --policy lag_64 --seed 1
---rounds 8`` with the options in the first column, each case in 0.2 s to 7.6
+--rounds 8`` with the options in the first column, each case in 0.1 s to 6.4
 minutes. With every bit set the model gives exactly the figures of the parking
 alone (``--skip 0 --no-unpark-on-empty``), and with every bit clear those of
 the default, in every case below.
@@ -1201,9 +1207,9 @@ the default, in every case below.
      - ``--pass-disable 0xffff``
      - ``--skip 0 --no-unpark-on-empty``
    * - fill_output_fastest_q1, fill_random_mixed, case3_random
-     - 90.30%, 87.78%, 89.75%
-     - 90.30%, 87.78%, 89.75%
-     - 90.30%, 87.78%, 89.75%
+     - 91.76%, 88.58%, 88.81%
+     - 91.76%, 88.58%, 88.81%
+     - 91.76%, 88.58%, 88.81%
    * - case4_latency
      - 6 to 9 cycles
      - 6 to 9 cycles
