@@ -884,8 +884,12 @@ thousands of cell times becomes ``starved`` and takes over a hold. The takeover
 costs the other output the rest of its turn at that input, so it is kept rare.
 
 Over 8 whole list rounds of each of 40 fills, the worst output gets 86.2% of
-cell times with quanta of 1 and 86.1% with quanta of 1, 64 and 65, against
-80.9% and 80.5% with the picker of release 1.7 (Models, Fill orders).
+cell times with quanta of 1 and 85.9% with quanta of 1, 64 and 65, against
+80.9% and 80.5% with the picker of release 1.7, and 87.0% over 12 fills with
+class 0 at 4095 and the others at 1. With each quantum drawn from 1, 64 and
+4095 it gets 74.7% over 12 fills, below the target and below the 82.4% of
+1.7. There an output waits behind two held turns of 4095 cells, and a takeover
+only moves the wait to the output whose hold it takes (Models, Fill orders).
 
 Latency to grant
 ----------------

@@ -332,6 +332,21 @@ The ECO levels of 1.1 to 1.5 and the rehearsals are outside ``make signoff``,
 ``make handoff`` and CI from 4f40573 on; 6c53365 is the last commit that
 builds them in ``make signoff``.
 
+Release 1.8, not made
+---------------------
+
+Release 1.8 replaces the accept picker: each output arbiter keeps two loss
+counts and sends their flags with its grant, and each picker takes eight
+tiers, lets a starved output take over a hold and draws its pointer from an
+LFSR (``picker_lag.rst``). Both grades are built anew from synthesis,
+``lerici_sch_eco5`` and ``lerici_sch_1ghz_eco5`` (``eco5.rst``). The
+testbench's workload gives the worst output at least 85% of cell times, and
+sign-off judges power, static IR, coverage, mutants and the gate-level runs
+again. The testbench's picker run still checks the 1.7 rule and fails, with
+coverage, mutants and the gate-level picker runs behind it. The 1.7 levels
+keep their scripts and targets outside ``make signoff``, ``make handoff`` and
+CI from bd5efb4 on. No release run was made, and no level is signed off.
+
 RTL freeze
 ----------
 
