@@ -92,6 +92,32 @@ lerici_sch_1ghz_eco4,setup_slack_ns,0.07158
 lerici_sch_1ghz_eco4,synth_cells,92620
 lerici_sch_1ghz_eco4,timed_endpoints,45940
 lerici_sch_1ghz_eco4,wire_length_um,805779
+lerici_sch_1ghz_eco5,bench_class_share_error_pct,0
+lerici_sch_1ghz_eco5,bench_cycles,101052
+lerici_sch_1ghz_eco5,bench_empty_list_latency_cycles,9
+lerici_sch_1ghz_eco5,bench_empty_list_latency_disabled_cycles,9
+lerici_sch_1ghz_eco5,bench_empty_list_latency_shared_input_cycles,12
+lerici_sch_1ghz_eco5,bench_output_grant_pct_disabled_min,85.06
+lerici_sch_1ghz_eco5,bench_output_grant_pct_min,87.07
+lerici_sch_1ghz_eco5,bench_reg_ack_in_clk_reset,0
+lerici_sch_1ghz_eco5,bench_reg_reset_lost_writes,0
+lerici_sch_1ghz_eco5,bench_small_lists_empty_grants,22
+lerici_sch_1ghz_eco5,bench_stale_entry_idle_cells,0
+lerici_sch_1ghz_eco5,bench_stale_entry_idle_cells_disabled,12
+lerici_sch_1ghz_eco5,bench_workload_steady_end_ns,52933
+lerici_sch_1ghz_eco5,cell_area_um2,13782.8
+lerici_sch_1ghz_eco5,core_area_um2,31136.3
+lerici_sch_1ghz_eco5,die_area_um2,31914.6
+lerici_sch_1ghz_eco5,excepted_endpoints,220
+lerici_sch_1ghz_eco5,exceptions,14
+lerici_sch_1ghz_eco5,hold_slack_ns,0.010281
+lerici_sch_1ghz_eco5,max_delays_ns,1
+lerici_sch_1ghz_eco5,period_ns,1
+lerici_sch_1ghz_eco5,power_mw,80.0081
+lerici_sch_1ghz_eco5,setup_slack_ns,-0.032878
+lerici_sch_1ghz_eco5,synth_cells,96549
+lerici_sch_1ghz_eco5,timed_endpoints,51060
+lerici_sch_1ghz_eco5,wire_length_um,868776
 lerici_sch_1ghz_spare,bench_class_share_error_pct,0
 lerici_sch_1ghz_spare,bench_cycles,52766
 lerici_sch_1ghz_spare,bench_empty_list_latency_cycles,9
