@@ -44,9 +44,9 @@ the same runs and unit benches, on the sources of release 1.1
        credits run out together, and the outputs move on together. Each output
        carries a grant in 2 cell times of 16 (12.5%).
      - high
-     - A picker holds an accepted output until a grant with the last-cell bit
-       and then moves its pointer past it, so pairs leave an input one turn
-       apart.
+     - A picker holds an accepted output until a grant with the last-cell bit,
+       so pairs leave an input one turn apart. Since release 1.8 the pointer
+       comes from an LFSR.
      - * reference model cases ``fill_output_fastest_*`` and ``fill_random_*``
          with quanta 1, 64, 4095 and mixed, run before the picker RTL and again
          for the tiered picker over 8 rounds
@@ -193,8 +193,8 @@ the same runs and unit benches, on the sources of release 1.1
        turn, and its output idles meanwhile. With quanta 1, 64 and 4095 mixed at
        random the worst output carries a grant in only 77% to 82% of cell times.
      - high
-     - Fixed by the tiered picker. A last grant is in tier 1 and a short grant in
-       tier 2 or 3, ahead of the long turns of held outputs.
+     - Fixed by the tiered picker. A last grant is in tier 2 or 3 and a short
+       grant in tier 4 or 6, ahead of the long turns of held outputs.
      - * reference model cases ``case3_*`` and ``fill_*_mixed``
        * ``+test=workload`` (``output_grant_pct_min``)
    * - S4
@@ -202,8 +202,8 @@ the same runs and unit benches, on the sources of release 1.1
        with long turns. Its grant is refused until one of those turns ends, far
        beyond the 12-cycle limit.
      - high
-     - Fixed by the first-grant priority (tier 1), which displaces a held
-       output for that cell time. The requirement is held to the arbiter's
+     - Fixed by the first-grant priority (tier 1, first grants alone), which
+       displaces a held output for that cell time. The requirement is held to the arbiter's
        grant, which comes within 12 cycles of the message whatever the pickers
        do, because a refused grant is issued again in every cell time. When
        three or more first grants meet at one input, the accepted grant is

@@ -745,6 +745,28 @@ a first grant can come up to a cell time sooner. The views of the first runs
 Neither level is signed off (throughput with random fill orders, see
 ``runs/throughput_fills.rst``).
 
+Changes to release 1.8
+----------------------
+
+Release 1.8 is two levels built from synthesis of the 1.7 RTL with the new
+accept picker and loss counts: ``lerici_sch_eco5`` at 850 MHz
+(``build/eco5/flow``) and ``lerici_sch_1ghz_eco5`` at 1 GHz
+(``build/1ghz_eco5/flow``). The outline, ports, pin positions and layers, bump
+feed points, register map and timing budgets are those of release 1.5, and
+each level has spare islands with the 1.5 mix and its own spare list (``make
+eco5-handoff``, ``make 1ghz-eco5-handoff``). The cells, scan chains and clock
+trees are new, so a metal-only fix prepared on an earlier database does not
+apply to them.
+
+At the ports the rules are unchanged: one grant per output per cell time, at
+most two accepted per input, a refused grant costs no credit and the lists
+keep their order. Which grants an input accepts when three or more meet there
+differs from 1.7 (Lerici-SCH specification, Accept picker), so a model of the
+block that predicts accepts cycle by cycle must take the new rule. The
+first-grant bound of the interface is unchanged. With every queue backlogged
+and the lists filled in random orders, every output now carries an accepted
+grant in at least 85% of cell times in the testbench's workload.
+
 The compact derivative
 ----------------------
 

@@ -47,6 +47,9 @@ compact (record)       whole sign-off   +107.7 ps   0      +13.5 ps    none, 962
 throughput_fills       reference model  --          --     --          --                     --              --
 eco4 (record)          whole sign-off   +77.6 ps    0      +14.7 ps    --                     0 / 0 (note 2)  12,756 um2 cells, 56.9%
 eco4 (record, 1 GHz)   whole sign-off   +71.6 ps    0      +14.8 ps    --                     0 / 0 (note 2)  12,916 um2 cells, 57.5%
+picker_lag             reference model  --          --     --          --                     --              16,457 um2 synth
+eco5 (record)          whole sign-off   +76.6 ps    0      +14.7 ps    --                     0 / 0 (note 2)  13,727 um2 cells, 61.2%
+eco5 (record, 1 GHz)   whole sign-off   -32.9 ps    -0.40  +10.3 ps    --                     0 / 0 (note 2)  13,783 um2 cells, 61.5%
 =====================  ===============  ==========  =====  ==========  =====================  ==============  ===================
 
 Note 1: the first route's slack was reported without parasitics and is not a
@@ -75,6 +78,12 @@ The throughput_fills row is the reference model's fills of the testbench's
 kind and the attempts against their shortfall (``throughput_fills.rst``). The
 eco4 rows are the first whole runs of the 1.7 levels, FAIL and OPEN on what
 rests on the failing workload run (``eco4.rst``).
+
+The picker_lag row is the search for the 1.8 picker in the reference model and
+the synthesis of its RTL (``picker_lag.rst``). The eco5 rows are the first
+whole runs of the 1.8 levels, OPEN on the testbench's picker run and what
+rests on it, and at 1 GHz FAIL on setup at SS (``eco5.rst``). Their TNS is in
+nanoseconds.
 
 Note 2: the router's checker and the kit's DRC deck. "Edges full" counts gcell
 edges above their derated capacity that still had free tracks.
