@@ -55,6 +55,7 @@ export PLACE_DENSITY GPL_TIMING_DRIVEN GPL_ROUTABILITY_DRIVEN GPL_SEED CLOCK_WIR
 export SLEW_MARGIN CAP_MARGIN SETUP_MARGIN
 
 include tools/flow.mk
+include tools/tree.mk
 
 comma = ,
 empty =

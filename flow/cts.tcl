@@ -69,6 +69,15 @@ foreach buffer $trunk {
     $buffer setPlacementStatus FIRM
 }
 
+# registers clocked early on purpose
+# A level may have the registers that launch its longest paths clocked earlier than
+# the rest. The latency is built into the tree as skew and then removed.
+if {$::env(CLOCK_EARLY_REGISTERS) ne ""} {
+    set early [get_pins -hierarchical [lmap pattern $::env(CLOCK_EARLY_REGISTERS) {string cat $pattern /CLK}]]
+    puts "cts: [llength $early] register clock pins $::env(CLOCK_EARLY_PS) ps early"
+    set_clock_latency -$::env(CLOCK_EARLY_PS) $early
+}
+
 # tree below the trunk and on the register port clock
 set clock_nets [list [$net getName] [[[$block findBTerm $::env(REG_CLOCK_PORT)] getNet] getName]]
 clock_tree_synthesis -clk_nets $clock_nets \
@@ -76,7 +85,7 @@ clock_tree_synthesis -clk_nets $clock_nets \
     -root_buf $::env(CTS_ROOT_BUF) \
     -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
     -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
-    -apply_ndr none
+    -apply_ndr none {*}$::env(CTS_TOOL_ARGS)
 report_cts
 
 # port budgets count from the built tree

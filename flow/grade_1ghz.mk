@@ -23,6 +23,13 @@ SCAN_ENABLE_KEEP = 1
 # Synthesis at 1.0 ns maps 19% of the cells to SLVT by its own estimate; after the tree
 # those whose paths keep the slack go back to LVT.
 VT_RECOVERY_STEPS = 200 150 100 80 60 50
+# In the 1.8 level the accept paths run from the arbiters' grant and loss-count registers
+# across the die into the pickers, while the paths into those registers keep over 150 ps,
+# so they are clocked 50 ps early. The skew stays within the 80 ps of the specification.
+ifeq ($(GRADE),1ghz-eco5)
+CLOCK_EARLY_REGISTERS = g_output*.u_arbiter.grant_* g_output*.u_arbiter.loss_count* g_output*.u_arbiter.long_loss_count*
+CLOCK_EARLY_PS = 50
+endif
 
 # sdc of the grade
 GRADE_PERIOD_EDIT = -e 's/^\(create_clock -name clk -period\) 1176 /\1 $(CLOCK_PERIOD_PS) /' \

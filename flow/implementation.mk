@@ -23,6 +23,10 @@ RTL_FILE_LIST = build/eco4/src/rtl/files.f
 endif
 ifneq ($(filter eco5 1ghz-eco5,$(GRADE)),)
 RTL_FILE_LIST = build/eco5/src/rtl/files.f
+# The scan enable buffers are kept from repair, and with BUFx4 the nets between the
+# upper levels of the tree reached 320.1 ps of slew at SS in the 1 GHz level and 333.5 ps
+# in the 850 MHz one, against 320 ps.
+SCAN_ENABLE_BUFFER = BUFx6f_ASAP7_75t_L
 endif
 ifneq ($(filter eco4 eco5,$(GRADE)),)
 # Timing repair of the eco4 netlist at 850 MHz removes scan enable buffers and leaves nets of
