@@ -713,7 +713,7 @@ every output (``LAG_STEP``, ``LAG_LIMIT``, ``LAG_BEHIND``, ``LONG_LAG_LIMIT``,
 ``LONG_LAG_STARVED``), whose short count saturates at 63 and sets ``behind``
 from 32. Its pointer is the low four bits of the LFSR. After the hold rules of
 a cell time, the first starved free output from the pointer takes over the
-newer of two holds when neither is starved, and the holds and the LFSR take
+newer of two holds unless that one is starved, and the holds and the LFSR take
 effect from the next cell time. ``tier_64`` is the picker of release 1.7, kept
 for comparison. It has the tiers of 1.8 without the loss counts, so tiers 1 to
 3 form one and tier 5 and the takeover are absent, and its pointer moves one
@@ -768,7 +768,9 @@ Made by ``python3 model/reference.py --case CASE --policy lag_64 --seed 1
 entries. A case takes 4 to 16 s with quanta of 1 and 64, 97 to 124 s with
 class 0 at 4095, about 6 minutes with mixed quanta and 12 to 15 minutes with
 every quantum at 4095. The last column is the worst output with the picker of
-release 1.7, made in the same way with ``--policy tier_64``.
+release 1.7, made in the same way with ``--policy tier_64``. The other columns
+were last made with ``pypy3`` in place of ``python3``, which runs the same
+script about three times faster and gives the same figures.
 
 .. list-table::
    :header-rows: 1
@@ -798,7 +800,7 @@ release 1.7, made in the same way with ``--policy tier_64``.
      - 700.00
      - 100.00
    * - fill_output_fastest_mixed
-     - 88.42
+     - 89.63
      - 0.000
      - 52.35
      - 969.67
@@ -816,13 +818,13 @@ release 1.7, made in the same way with ``--policy tier_64``.
      - 11.24
      - 88.66
    * - fill_random_q4095
-     - 87.83
+     - 87.78
      - 0.000
      - 75.91
      - 518.31
      - 88.28
    * - fill_random_mixed
-     - 88.58
+     - 87.68
      - 0.000
      - 85.17
      - 309.47
@@ -834,23 +836,23 @@ release 1.7, made in the same way with ``--policy tier_64``.
      - 100.00
      - 99.91
    * - case3_class_fastest
-     - 99.88
+     - 99.87
      - 0.000
      - 0.00
      - 100.00
      - 99.87
    * - case3_random
-     - 88.81
+     - 89.29
      - 0.000
      - 67.95
-     - 172.87
+     - 171.66
      - 92.08
 
 With lists filled back to back the worst output is lower than with the picker
-of 1.7 in six of the nine cases below 100%, by up to 3.27 points
-(``case3_random``), and higher in ``fill_output_fastest_q1``,
-``fill_random_mixed`` and ``case3_class_fastest``. Every case stays above 85%,
-and the narrowest is ``fill_random_q64`` with 87.82%. The throughput and
+of 1.7 in seven of the nine cases below 100%, by up to 2.79 points
+(``case3_random``), higher in ``fill_output_fastest_q1`` and the same in
+``case3_class_fastest``. Every case stays above 85%, and the narrowest is
+``fill_random_mixed`` with 87.68%. The throughput and
 ``case5`` runs report no protocol error. The other cases give these results,
 and the picker of 1.7 gives the same in every one but ``case4_contention``:
 
@@ -922,9 +924,9 @@ parentheses:
      - Class share error
    * - ``lag_64``, the picker of the specification
      - 86.20% (0)
-     - 85.85% (0)
-     - 86.98% (0)
-     - 74.69% (5)
+     - 85.94% (0)
+     - 86.14% (0)
+     - 83.01% (3)
      - 0.000%
    * - ``tier_64``, the picker of release 1.7
      - 80.94% (10)
@@ -957,13 +959,15 @@ parentheses:
      - not run
      - 2.08%
 
-``lag_64`` misses 85% in ``fills_mixed`` and does worse there than the picker
-of 1.7, so ``make model-throughput`` fails on that case. The loss with quanta
-of 4095 comes from outputs that wait behind two held turns of 4095 cells, and
-a takeover moves that wait to the output whose hold is taken.
+``lag_64`` misses 85% in ``fills_mixed``, so ``make model-throughput`` fails
+on that case. The loss with quanta of 4095 comes from outputs that wait behind
+two held turns of 4095 cells. Some inputs hold more long queues than others,
+and the outputs whose long turns fall on them wait there in every round.
+Pickers that see the credit left in every head, or exact refusal totals, did
+no better than 82.10% there (``runs/picker_lag.rst``).
 
-The mean over all outputs of ``lag_64`` is 88.77% in ``fills_q1``, 90.05% in
-``fills_straddle``, 91.75% in ``fills_case3`` and 88.65% in ``fills_mixed``.
+The mean over all outputs of ``lag_64`` is 88.77% in ``fills_q1``, 90.08% in
+``fills_straddle``, 91.80% in ``fills_case3`` and 88.87% in ``fills_mixed``.
 With every other policy but ``swap_64`` it is 89.3% to 89.8% in ``fills_q1``
 and ``fills_straddle``.
 ``refused_64`` stops the pointer at the first refused output, ``random_64``
@@ -1195,7 +1199,8 @@ Pass disable
 
 Made by ``python3 model/reference.py --case CASE --policy lag_64 --seed 1
 --rounds 8`` with the options in the first column, each case in 0.1 s to 6.4
-minutes. With every bit set the model gives exactly the figures of the parking
+minutes, and the backlogged row again with ``pypy3`` for the final takeover
+rule. With every bit set the model gives exactly the figures of the parking
 alone (``--skip 0 --no-unpark-on-empty``), and with every bit clear those of
 the default, in every case below.
 
@@ -1207,9 +1212,9 @@ the default, in every case below.
      - ``--pass-disable 0xffff``
      - ``--skip 0 --no-unpark-on-empty``
    * - fill_output_fastest_q1, fill_random_mixed, case3_random
-     - 91.76%, 88.58%, 88.81%
-     - 91.76%, 88.58%, 88.81%
-     - 91.76%, 88.58%, 88.81%
+     - 91.76%, 87.68%, 89.29%
+     - 91.76%, 87.68%, 89.29%
+     - 91.76%, 87.68%, 89.29%
    * - case4_latency
      - 6 to 9 cycles
      - 6 to 9 cycles

@@ -277,8 +277,8 @@ class Switch:
             elif o not in was_held and len(held) < 2:
                 held.append(o)
 
-        # the newer of two holds goes to the first starved free output, if neither hold is starved
-        if len(held) == 2 and not starved[held[0]] and not starved[held[1]]:
+        # the newer of two holds goes to the first starved free output, unless it is starved itself
+        if len(held) == 2 and not starved[held[1]]:
             for o in order:
                 if o in offers and o not in held and starved[o]:
                     held.pop()

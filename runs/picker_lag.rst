@@ -40,7 +40,8 @@ first grants alone in the top tier, count to 63, behind from 32        86.20    
 the same, takeover only from a short hold                              86.20     85.93       87.65    76.12
 the same, no takeover                                                  86.20     --          --       82.53
 the same, takeover a cell time after the starved output is found       86.20     85.60       84.90    82.32
-the same, takeover at the end of the cell time's hold update (1.8)     86.20     85.85       86.98    74.69
+the same, takeover at the end of the cell time's hold update           86.20     85.85       86.98    74.69
+the same, takeover unless the newer hold is starved (1.8)              86.20     85.94       86.14    83.01
 =====================================================================  ========  ==========  =======  =======
 
 Priority that displaced a hold lowered the mean, since a long meeting of
@@ -54,11 +55,58 @@ lifted ``straddle`` above 85%. Putting first grants with the behind last
 grants in one tier raised the model's ``case4_contention`` latency from 29 to
 105 cycles, so first grants got a tier of their own (6 to 9 cycles).
 
+Fills with mixed quanta
+-----------------------
+
 No picker of the search reached 85% in ``fills_mixed``, where each queue's
-quantum is drawn from 1, 64 and 4095. There the loss comes from outputs that
-wait behind two held turns of 4095 cells, and a takeover only moves that wait
-to the output whose hold was taken. ``make model-throughput`` fails on this
-case, and the miss is listed in ``signoff/pending``.
+quantum is drawn from 1, 64 and 4095, and the first 1.8 picker gave 74.69%
+there, below the 82.44% of 1.7. In its worst fill the worst output was
+refused in 660,615 cell times, 89% of them as a free long grant at an input
+holding two turns while it was ``starved`` itself. The takeover was then
+barred because one of the two holds was ``starved`` as well: with quanta of
+4095 one wait behind two held turns brings an output to 8,192, so most outputs
+are ``starved`` much of the time. The same output lost its hold to a takeover
+108 times. Barring the takeover only when the newer hold, the one it would
+take, is ``starved`` keeps a ``starved`` older hold and lets the waiting output
+in beside it.
+
+A second search ran the variants below on the same fills of ``fills_mixed``
+(12 fills, seed 1) under PyPy, which gives the same figures as CPython in a
+third of the time. Two of them use what no picker can see: the credit left in
+each head (``oracle``, which accepts the two shortest turns at every input and
+holds nothing) and exact refusal totals per output.
+
+====================================================================  ==========  ======================
+Picker                                                                Worst       Fills below 85%
+====================================================================  ==========  ======================
+first 1.8 (long count to 16,383, starved from 8,192)                  74.69       5
+the same, long count to 65,535, starved from 32,768                   82.72       3
+the same, long count to 262,143, starved from 131,072                 81.33       4
+the same, long count to 1,048,575, starved from 524,288               82.56       4
+no takeover                                                           82.53       4
+takeover unless the newer hold is starved (1.8)                       83.01       3
+the same with the long count to 65,535                                81.01       3
+exact totals: the hold with the fewest refusals gives way to a        75.19,      6, 5, 5
+waiting output with 1,024, 4,096 or 16,384 more                       76.36,
+                                                                      77.97
+exact totals: freed slots go to the waiting output with the most      81.51       2
+refusals, with the takeover of 1.8
+``oracle``                                                            82.10       6
+plain round robin without holds (``rotate``)                          72.51       12
+====================================================================  ==========  ======================
+
+With 12 other fills (seed 2) the final rule gives 82.01% with 4 fills below
+85%, against 79.07% with 2 below for the first 1.8 rule. Taking a hold from a
+turn that has run for a while and giving it to a fresh turn of 4095 cells
+keeps the input busy longer, so the mean falls and the takeovers by exact
+totals do worse than none. Sharing an input between three long turns without
+holds does worse still. Even the picker that knows every credit leaves its
+worst output at 82.10%. In these fills some inputs hold more long queues than
+others, and the outputs whose long turns fall on them wait there in every
+round. The final rule raises the worst output from 74.69% to 83.01% and costs
+0.84 points in ``fills_case3``, which stays above 85%. ``make
+model-throughput`` still fails on ``fills_mixed``, and the miss is listed in
+``signoff/pending``.
 
 RTL
 ---

@@ -257,7 +257,7 @@
 +    lost = 16'd0;
 +    if ($countones(held_after) < 2) begin
 +      starved_beside_one_hold += int'(starved_free != 16'd0);
-+    end else if ((held_after & grant_starved) != 16'd0) begin
++    end else if ((newer_after & grant_starved) != 16'd0) begin
 +      takeover_blocked += int'(starved_free != 16'd0);
 +    end else begin
 +      for (int k = 0; k < 16 && taker == 16'd0; k++) begin
@@ -392,7 +392,7 @@
      end
    endtask
  
-@@ -154,83 +325,304 @@
+@@ -154,83 +325,308 @@
      reset = 1'b1;
      repeat (2) @(negedge clk);
      reset = 1'b0;
@@ -662,6 +662,10 @@
 +    expect_accepts(16'h0028, 16'h0208, "holds kept beside a starved hold");
 +    run_cell(16'h0268, 16'h0000, 16'h0000, 48'h0, 16'h0008);
 +    expect_accepts(16'h0028, 16'h0208, "no takeover beside a starved hold");
++    run_cell(16'h0268, 16'h0000, 16'h0000, 48'h0, 16'h0008, 16'h0000, 16'h0048);
++    expect_accepts(16'h0028, 16'h0208, "holds kept in the cell time of a takeover beside a starved older hold");
++    run_cell(16'h0268, 16'h0000, 16'h0000, 48'h0, 16'h0008);
++    expect_accept(16'h0048, "takeover of the newer hold beside a starved older hold", 1'b1);
 +
 +    // a hold made in the cell time is taken over in it
 +    restart();

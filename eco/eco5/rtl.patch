@@ -302,7 +302,7 @@
 +  assign held_updated = (held_after_one & ~(slot_two_q & grant_last)) | (two_added ? slot_two_q : 16'd0);
 +  assign newer_updated = two_added ? slot_two_q : (one_added ? slot_one_q : newer_q);
 +
-+  // the newer of two holds goes to the first starved free output, if neither hold is starved
++  // the newer of two holds goes to the first starved free output, unless it is starved itself
 +  assign updated_count = count_to_two(held_updated);
 +  assign starved_free = grant_valid & ~held_updated & grant_starved;
  
@@ -316,7 +316,7 @@
    end
  
 -  assign held_next = held_kept | held_added;
-+  assign takeover = updated_count[1] && !(|(held_updated & grant_starved)) && |starved_free;
++  assign takeover = updated_count[1] && !(|(newer_updated & grant_starved)) && |starved_free;
 +  assign held_next = takeover ? (held_updated & ~newer_updated) | (starved_free & ~starved_ahead) : held_updated;
 +  assign newer_next = takeover ? starved_free & ~starved_ahead : newer_updated;
  
