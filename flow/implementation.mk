@@ -28,6 +28,12 @@ RTL_FILE_LIST = build/eco5/src/rtl/files.f
 # in the 850 MHz one, against 320 ps.
 SCAN_ENABLE_BUFFER = BUFx6f_ASAP7_75t_L
 endif
+ifeq ($(GRADE),eco5)
+# Cells that the repairs after the tree moved came to 20.17 um from every island of the
+# 850 MHz level with the islands placed to cover 19.5 um, against the 20 um of the
+# specification, so its islands cover 19 um.
+SPARE_PLACE_REACH = 19
+endif
 ifneq ($(filter eco4 eco5,$(GRADE)),)
 # Timing repair of the eco4 netlist at 850 MHz removes scan enable buffers and leaves nets of
 # up to 67 loads, as at 1 GHz and in the derivative. The eco5 level takes the same setting.

@@ -11,7 +11,7 @@ SPARE_LEVEL = $(DESIGN_NAME)_$(notdir $(SPARE_DIR))
 # The grid keeps every cell within SPARE_PLACE_REACH of an island's point, which leaves
 # room for the island's own width inside the specification's reach of 20 um.
 export SPARE_PITCH = 19
-export SPARE_PLACE_REACH = 19.5
+export SPARE_PLACE_REACH ?= 19.5
 export SPARE_EDGE_MARGIN = 1
 export SPARE_BIN = 2
 export SPARE_SHIFT = 4
