@@ -765,7 +765,16 @@ differs from 1.7 (Lerici-SCH specification, Accept picker), so a model of the
 block that predicts accepts cycle by cycle must take the new rule. The
 first-grant bound of the interface is unchanged. With every queue backlogged
 and the lists filled in random orders, every output now carries an accepted
-grant in at least 85% of cell times in the testbench's workload.
+grant in at least 85% of cell times in the testbench's workload. With each
+queue's quantum drawn at random from 1, 64 and 4095 the reference model's
+worst output gets 83.0%, below that target (Lerici-SCH specification, Loss
+counts). A configuration with many quanta of 4095 can therefore leave some
+outputs below 85%.
+
+In the 1 GHz level the arbiters' grant and loss-count registers are clocked
+50 ps before the others. No port register is among them, so the port budgets
+and the timing views are those of a balanced tree, and the insertion and skew
+stay within 350 ps and 80 ps.
 
 The compact derivative
 ----------------------

@@ -846,10 +846,11 @@ A held output refused because earlier tiers took both accepts stays held. The
 held output released by the second accept therefore does not make room for a
 free output taken by the first, which stays free. ``newer`` is set to the
 output that the last of these rules made held, and is kept otherwise. Then, if
-two outputs are held and neither has ``starved`` set, the first free output
-from the pointer that granted with ``starved`` set takes over the hold of the
-``newer`` output and becomes ``newer``. The update is made in p2 so that it
-stays off the p1 accept path.
+two outputs are held and the ``newer`` output has ``starved`` clear, the first
+free output from the pointer that granted with ``starved`` set takes over the
+hold of the ``newer`` output and becomes ``newer``. The older hold is kept
+whether or not it is ``starved``. The update is made in p2 so that it stays off
+the p1 accept path.
 
 Holding an output for its whole turn keeps the outputs from moving through the
 inputs in step. With lists filled in the same order and a pointer that moved
@@ -885,11 +886,13 @@ costs the other output the rest of its turn at that input, so it is kept rare.
 
 Over 8 whole list rounds of each of 40 fills, the worst output gets 86.2% of
 cell times with quanta of 1 and 85.9% with quanta of 1, 64 and 65, against
-80.9% and 80.5% with the picker of release 1.7, and 87.0% over 12 fills with
+80.9% and 80.5% with the picker of release 1.7, and 86.1% over 12 fills with
 class 0 at 4095 and the others at 1. With each quantum drawn from 1, 64 and
-4095 it gets 74.7% over 12 fills, below the target and below the 82.4% of
-1.7. There an output waits behind two held turns of 4095 cells, and a takeover
-only moves the wait to the output whose hold it takes (Models, Fill orders).
+4095 it gets 83.0% over 12 fills, 3 of them below 85%, which misses the
+target. There some inputs hold more long queues than others, and the outputs
+whose long turns fall on them wait behind two held turns of 4095 cells in
+every round. Pickers that see the credit left in every head, or exact refusal
+totals, did no better than 82.1% in the model (Models, Fill orders).
 
 Latency to grant
 ----------------
@@ -1791,6 +1794,18 @@ pin, the sensor's 60 ps included, with skew within 80 ps. The static IR limits
 stay 3% on VDD and 2% on VDDA. Sign-off takes each SRAM at 1.77 mW beside its
 Liberty power, the 1.5 mW of the requirements scaled from 850 MHz to 1 GHz,
 and the sensor at 0.42 mW.
+
+In the grade's level of release 1.8 the grant registers and both loss counts
+of every arbiter, 752 clock pins, are clocked 50 ps before the other
+registers (``CLOCK_EARLY_REGISTERS``, ``CLOCK_EARLY_PS``). They launch the
+accept paths, which run from the arbiters across the die to the pickers in the
+west band and have p1 alone. With a balanced tree those paths missed setup at
+SS by 32.9 ps, while the paths that load these registers in p0 kept over 150
+ps. The tree builder takes the early latency as skew, and the other registers
+stay balanced among themselves. The project's clock script measures 265.5 to
+323.3 ps of insertion at SS with 57.8 ps of skew, within 350 ps and 80 ps
+(``runs/eco5_grade_clock.rst``). The ports' registers are not among the early
+ones, so the port budgets are unchanged.
 
 Abstract of the grade
 ~~~~~~~~~~~~~~~~~~~~~
@@ -2819,8 +2834,10 @@ Both grades are implemented anew from synthesis of that RTL by the rules of
 1.7: ``lerici_sch_eco5`` at 850 MHz and ``lerici_sch_1ghz_eco5`` in the 1 GHz
 grade. The outline, the ports with their order and layers, the bump feed
 points, the supply grid, the constraints, the clocks and every limit stay
-those of 1.5. The levels of 1.7 keep their scripts and targets but are no
-longer built by ``make signoff``, ``make handoff`` or CI.
+those of 1.5, except that the 1 GHz level clocks the arbiters' grant and
+loss-count registers 50 ps early and takes BUFx6f for its scan enable buffers
+(Clocks of the grade). The levels of 1.7 keep their scripts and targets but
+are no longer built by ``make signoff``, ``make handoff`` or CI.
 
 The testbench's picker run checks every accept against the picker of 1.7, so
 it fails on the 1.8 RTL until it follows the new rule.

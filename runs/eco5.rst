@@ -71,3 +71,51 @@ pickers; neither was tried.
 With a refused first grant the latency run gives 12 cycles to the grant link,
 against 11 in 1.7 and a bound of 16: which of three first grants meeting at
 one input is refused now follows the LFSR pointer.
+
+Final takeover rule
+-------------------
+
+The takeover rule then changed (``picker_lag.rst``: the newer hold is taken
+over unless it is ``starved`` itself), so both levels were built again from
+synthesis, the 1 GHz level with its arbiters' grant and loss-count registers
+clocked 50 ps early (``eco5_grade_clock.rst``). The first whole run of the
+850 MHz level on the new RTL failed on slew alone: its kept scan enable tree,
+still of BUFx4, reached 333.5 ps at ``scan_enable_1_16_buffer/A`` against
+320 ps, in both modes at SS. Both 1.8 levels take BUFx6f for that tree since
+then, and the 850 MHz level was placed again from the scan stitch. Its own
+reach check then failed: cells moved by the repairs after the tree came to
+20.17 um from every island with every kind, against 20 um, since the islands
+were placed to cover 19.5 um. That level's islands now cover 19 um (91
+islands against 81, largest reach 19.23 um). Both levels were then judged by
+``signoff run CONFIG --record`` on the RTL and settings of 1b698fe::
+
+    SIGNOFF OPEN lerici_sch_eco5 (not signed off): 24 passed; open: bench, coverage,
+    mutants, gatesim; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF FAIL lerici_sch_1ghz_eco5 (not signed off): 23 passed; failed: slack; open:
+    bench, coverage, mutants, gatesim; not applicable: frozen, antenna, rebuilt, levels,
+    faults, record
+
+The grade's one failure is the pending row of its setup miss, which the run
+asks to remove since nothing fails under it; setup itself is met at every
+corner. The row was removed after that run, and ``--only slack`` then
+passed all 48 items (``setup_slack_ns=0.053267 hold_slack_ns=0.014514``).
+
+=======================================  ================  ================  ================  ================
+Figure                                   first, 850 MHz    final, 850 MHz    first, 1 GHz      final, 1 GHz
+=======================================  ================  ================  ================  ================
+``bench_output_grant_pct_min``           86.85             86.85             87.07             87.07
+setup slack, func, SS                    +76.6 ps          +86.1 ps          -32.9 ps          +53.3 ps
+hold slack, FF                           +14.7 ps          +14.6 ps          +10.3 ps          +14.5 ps
+clock insertion at SS, ps (own script)   274.5 to 295.5    269.6 to 298.7    286.2 to 307.9    265.5 to 323.3
+skew at SS, TT and FF, ps (own script)   20.9 at SS        29.1, 31.0, 37.9  21.7 at SS        57.8, 44.4, 47.6
+SLVT share (own script)                  3.21%             8.18%             17.55%            18.92%
+cell area                                13,727 um²        13,677 um²        13,783 um²        13,689 um²
+power on the workload (TT)               68.5 mW           68.7 mW           80.0 mW           81.3 mW
+static IR drop, VDD and VSS              1.83%, 1.95%      1.86%, 1.94%      2.04%, 2.21%      2.08%, 2.23%
+=======================================  ================  ================  ================  ================
+
+The grade's worst setup path is now a request input into its link register,
+and the accept paths keep more. Its skew is the 50 ps built into the tree on
+purpose plus the tree's own. The own scripts pass on both levels
+(``make eco5-checks``, ``make 1ghz-eco5-checks``), and the picker run fails
+as before, on the check of the 1.7 picker.

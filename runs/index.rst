@@ -50,6 +50,9 @@ eco4 (record, 1 GHz)   whole sign-off   +71.6 ps    0      +14.8 ps    --       
 picker_lag             reference model  --          --     --          --                     --              16,457 um2 synth
 eco5 (record)          whole sign-off   +76.6 ps    0      +14.7 ps    --                     0 / 0 (note 2)  13,727 um2 cells, 61.2%
 eco5 (record, 1 GHz)   whole sign-off   -32.9 ps    -0.40  +10.3 ps    --                     0 / 0 (note 2)  13,783 um2 cells, 61.5%
+eco5_grade_clock       sign-off timing  +52.7 ps    0      +14.7 ps    --                     --              --
+eco5 (final)           whole sign-off   +86.1 ps    0      +14.6 ps    --                     0 / 0 (note 2)  13,677 um2 cells, 59.9%
+eco5 (final, 1 GHz)    whole sign-off   +53.3 ps    0      +14.5 ps    --                     0 / 0 (note 2)  13,689 um2 cells, 59.9%
 =====================  ===============  ==========  =====  ==========  =====================  ==============  ===================
 
 Note 1: the first route's slack was reported without parasitics and is not a
@@ -83,7 +86,10 @@ The picker_lag row is the search for the 1.8 picker in the reference model and
 the synthesis of its RTL (``picker_lag.rst``). The eco5 rows are the first
 whole runs of the 1.8 levels, OPEN on the testbench's picker run and what
 rests on it, and at 1 GHz FAIL on setup at SS (``eco5.rst``). Their TNS is in
-nanoseconds.
+nanoseconds. The eco5_grade_clock row is the slack run of the 1 GHz level with
+its launching registers clocked early (``eco5_grade_clock.rst``), and the
+final rows are the whole runs on the final takeover rule, OPEN on the picker
+run alone, the 1 GHz one after a rerun of its slack check (``eco5.rst``).
 
 Note 2: the router's checker and the kit's DRC deck. "Edges full" counts gcell
 edges above their derated capacity that still had free tracks.

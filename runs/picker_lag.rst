@@ -121,28 +121,33 @@ update then missed at 850 MHz after routing (-3.35 ps on ``newer_q``, and
 the holds, the newer hold and the LFSR moved to the end of p2, from the first
 slot and the holds registered at the end of p1. The arbiters keep their grant
 and loss flags until p0, so nothing else changed. A compare of the RTL picker
-against the model's over 40,000 random cell times gave no difference.
+against the model's over 40,000 random cell times gave no difference. It was
+made with the first takeover rule and not repeated for the final one, which the
+unit bench's model checks.
 
-=========================================  ===========  ===========  ==========
-Synthesis (850 MHz)                        1.7          first 1.8    1.8
-=========================================  ===========  ===========  ==========
-cells                                      91,000       114,072      95,306
-area with macros                           15,760 um²   18,113 um²   16,457 um²
-placed utilization (floorplan check)       --           64.5%        58.3%
-=========================================  ===========  ===========  ==========
+=========================================  ===========  ===========  ==========  ==============
+Synthesis (850 MHz)                        1.7          first 1.8    1.8         final takeover
+=========================================  ===========  ===========  ==========  ==============
+cells                                      91,000       114,072      95,306      95,043
+area with macros                           15,760 um²   18,113 um²   16,457 um²  16,446 um²
+placed utilization (floorplan check)       --           64.5%        58.3%       58.1%
+=========================================  ===========  ===========  ==========  ==============
 
 After routing the 850 MHz level has +66.8 ps of setup in the flow's view, on an
 arbiter path. The 1 GHz grade misses by 28.8 ps on the accept path: the grant
 of output 15 crosses the die to the picker of input 3 (236 ps of wire and
 buffers), and the eight tiers, the two searches and the slot choice take
-624 ps after it, about 100 ps more than the picker of 1.7.
+624 ps after it, about 100 ps more than the picker of 1.7. The registers that
+launch that path are now clocked 50 ps early in the grade
+(``eco5_grade_clock.rst``).
 
 Top-level bench
 ---------------
 
 The testbench's workload (simulator of the flow, clk at 1.176 ns) gives
-``output_grant_pct_min`` 86.41 on the final RTL, against 80.13 on 1.7 with
-that simulator, and every run but ``+test=picker`` passes. The picker run
+``output_grant_pct_min`` 86.41 on the RTL of the first takeover rule, against
+80.13 on 1.7 with that simulator (not run again on the final rule, for which
+sign-off's bench gives 86.85 as before), and every run but ``+test=picker`` passes. The picker run
 fails on its first contested cell, as the bench checks the 1.7 rule
 (``input 0 accepted outputs 0120 at edge 7445, its picker should take 0024``).
 ``+test=latency`` gives 9 cycles at the first grant and 12 with one refused
@@ -156,4 +161,9 @@ Unit benches
 rule, written from the specification, and the arbiter bench its own loss
 counts. On the 1.8 RTL both pass. Hand mutations of the new lines (takeover
 before the hold rules, LFSR stepped in p1, a count that wraps, behind from the
-wrong bit, first grants sharing a tier) each fail them.
+wrong bit, first grants sharing a tier) each fail them. The case of a
+``starved`` older hold beside a newer one that is not, added with the final
+takeover rule, fails on the RTL of the earlier rule (``takeover of the newer
+hold beside a starved older hold: input 0 accept 0028 expected 0048``), and
+the bench's random cell times then differ from its model in other cell times
+as well.

@@ -337,15 +337,19 @@ Release 1.8, not made
 
 Release 1.8 replaces the accept picker: each output arbiter keeps two loss
 counts and sends their flags with its grant, and each picker takes eight
-tiers, lets a starved output take over a hold and draws its pointer from an
-LFSR (``picker_lag.rst``). Both grades are built anew from synthesis,
-``lerici_sch_eco5`` and ``lerici_sch_1ghz_eco5`` (``eco5.rst``). The
+tiers, lets a starved output take over a newer hold that is not starved
+itself and draws its pointer from an LFSR (``picker_lag.rst``). Both grades
+are built anew from synthesis, ``lerici_sch_eco5`` and
+``lerici_sch_1ghz_eco5`` (``eco5.rst``), the latter with the registers that
+launch the accept paths clocked 50 ps early (``eco5_grade_clock.rst``). The
 testbench's workload gives the worst output at least 85% of cell times, and
 sign-off judges power, static IR, coverage, mutants and the gate-level runs
 again. The testbench's picker run still checks the 1.7 rule and fails, with
-coverage, mutants and the gate-level picker runs behind it. The 1.7 levels
-keep their scripts and targets outside ``make signoff``, ``make handoff`` and
-CI from bd5efb4 on. No release run was made, and no level is signed off.
+coverage, mutants and the gate-level picker runs behind it, and every other
+check of both levels passes. The reference model's worst output with quanta
+drawn from 1, 64 and 4095 is 83.01%, below 85%. The 1.7 levels keep their
+scripts and targets outside ``make signoff``, ``make handoff`` and CI from
+bd5efb4 on. No release run was made, and no level is signed off.
 
 RTL freeze
 ----------

@@ -105,19 +105,19 @@ lerici_sch_1ghz_eco5,bench_small_lists_empty_grants,22
 lerici_sch_1ghz_eco5,bench_stale_entry_idle_cells,0
 lerici_sch_1ghz_eco5,bench_stale_entry_idle_cells_disabled,12
 lerici_sch_1ghz_eco5,bench_workload_steady_end_ns,52933
-lerici_sch_1ghz_eco5,cell_area_um2,13782.8
+lerici_sch_1ghz_eco5,cell_area_um2,13689.4
 lerici_sch_1ghz_eco5,core_area_um2,31136.3
 lerici_sch_1ghz_eco5,die_area_um2,31914.6
 lerici_sch_1ghz_eco5,excepted_endpoints,220
 lerici_sch_1ghz_eco5,exceptions,14
-lerici_sch_1ghz_eco5,hold_slack_ns,0.010281
+lerici_sch_1ghz_eco5,hold_slack_ns,0.014514
 lerici_sch_1ghz_eco5,max_delays_ns,1
 lerici_sch_1ghz_eco5,period_ns,1
-lerici_sch_1ghz_eco5,power_mw,80.0081
-lerici_sch_1ghz_eco5,setup_slack_ns,-0.032878
-lerici_sch_1ghz_eco5,synth_cells,96549
+lerici_sch_1ghz_eco5,power_mw,81.2617
+lerici_sch_1ghz_eco5,setup_slack_ns,0.053267
+lerici_sch_1ghz_eco5,synth_cells,95120
 lerici_sch_1ghz_eco5,timed_endpoints,51060
-lerici_sch_1ghz_eco5,wire_length_um,868776
+lerici_sch_1ghz_eco5,wire_length_um,876921
 lerici_sch_1ghz_spare,bench_class_share_error_pct,0
 lerici_sch_1ghz_spare,bench_cycles,52766
 lerici_sch_1ghz_spare,bench_empty_list_latency_cycles,9
@@ -301,19 +301,19 @@ lerici_sch_eco5,bench_small_lists_empty_grants,22
 lerici_sch_eco5,bench_stale_entry_idle_cells,0
 lerici_sch_eco5,bench_stale_entry_idle_cells_disabled,12
 lerici_sch_eco5,bench_workload_steady_end_ns,61784
-lerici_sch_eco5,cell_area_um2,13726.9
+lerici_sch_eco5,cell_area_um2,13676.8
 lerici_sch_eco5,core_area_um2,31136.3
 lerici_sch_eco5,die_area_um2,31914.6
 lerici_sch_eco5,excepted_endpoints,220
 lerici_sch_eco5,exceptions,14
-lerici_sch_eco5,hold_slack_ns,0.014694
+lerici_sch_eco5,hold_slack_ns,0.014592
 lerici_sch_eco5,max_delays_ns,1.176
 lerici_sch_eco5,period_ns,1.176
-lerici_sch_eco5,power_mw,68.5267
-lerici_sch_eco5,setup_slack_ns,0.076575
-lerici_sch_eco5,synth_cells,95289
+lerici_sch_eco5,power_mw,68.6626
+lerici_sch_eco5,setup_slack_ns,0.08609
+lerici_sch_eco5,synth_cells,95026
 lerici_sch_eco5,timed_endpoints,51060
-lerici_sch_eco5,wire_length_um,864227
+lerici_sch_eco5,wire_length_um,881592
 lerici_sch_spare,bench_class_share_error_pct,0
 lerici_sch_spare,bench_cycles,52375
 lerici_sch_spare,bench_empty_list_latency_cycles,9
