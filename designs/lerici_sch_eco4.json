@@ -61,7 +61,7 @@
       "+test=reset_reg",
       "+test=protocol",
       "+test=small_lists",
-      "+test=picker"
+      "+test=picker +picker_1_7"
     ]
   },
   "spec": "doc/specification.rst",

@@ -215,11 +215,30 @@ module lerici_sch_tb;
   localparam int OUTPUT_ACTIVE = 2;
   localparam int OUTPUT_STOPPING = 3;
 
+  localparam int BEHIND_COUNT = 32;
+  localparam int SHORT_COUNT_MAX = 63;
+  localparam int STARVED_COUNT = 8192;
+  localparam int LONG_COUNT_MAX = 16383;
+
+  // Each state holds the picker's held and newer bits and LFSR, which outputs grant, and the loss
+  // counts of the outputs that carry this input's queues (Accept picker, Loss counts).
   bit model_on [PORTS];
   int model_count [PORTS];
   logic [15:0] model_held [PORTS][HYPOTHESES];
-  logic [3:0] model_pointer [PORTS][HYPOTHESES];
+  logic [15:0] model_newer [PORTS][HYPOTHESES];
+  logic [15:0] model_lfsr [PORTS][HYPOTHESES];
   logic [15:0] model_granting [PORTS][HYPOTHESES];
+  int model_short [PORTS][HYPOTHESES][PORTS];
+  int model_long [PORTS][HYPOTHESES][PORTS];
+  int model_takeovers = 0;
+  int model_behind_accepts = 0;
+
+  // The levels built before release 1.8 have the picker of release 1.7 (five tiers, a pointer one
+  // past the last free output accepted, no loss counts), which their runs ask for with +picker_1_7.
+  bit picker_1_7 = 1'b0;
+
+  initial
+    picker_1_7 = $test$plusargs("picker_1_7");
   int model_cells = 0;
   int model_contested = 0;
   int model_credit [QUEUES];
@@ -552,12 +571,107 @@ module lerici_sch_tb;
     end
   endfunction
 
-  // picker tiers for one cell, from the held bits and pointer before it
-  function automatic void picker_step(input logic [15:0] held_in, input logic [3:0] pointer_in,
-                                      input logic [15:0] valid, input logic [15:0] last,
-                                      input logic [15:0] first, input logic [15:0] short_grant,
-                                      output logic [15:0] accept, output logic [15:0] held_out,
-                                      output logic [3:0] pointer_out);
+  // picker tiers for one cell, from the held and newer bits and the LFSR before it, and the updates
+  // at the end of p2 (Accept picker)
+  function automatic void picker_step(input logic [15:0] held_in, input logic [15:0] newer_in,
+                                      input logic [15:0] lfsr_in, input logic [15:0] valid,
+                                      input logic [15:0] last, input logic [15:0] first,
+                                      input logic [15:0] short_grant, input logic [15:0] behind,
+                                      input logic [15:0] starved, output logic [15:0] accept,
+                                      output logic [15:0] held_out, output logic [15:0] newer_out,
+                                      output logic [15:0] lfsr_out, output bit takeover);
+    int taken [2];
+    int count;
+    int early;
+    int room;
+    int o;
+    logic [3:0] pointer;
+    logic [15:0] held;
+    logic [15:0] was_held;
+    logic [15:0] newer;
+    accept = '0;
+    held_out = held_in;
+    newer_out = newer_in;
+    lfsr_out = lfsr_in;
+    takeover = 1'b0;
+    if (valid == '0)
+      return;
+    pointer = lfsr_in[3:0];
+    held = held_in & valid;
+    count = 0;
+    early = 0;
+    if (picker_1_7) begin
+      picker_step_1_7(held, pointer, valid, last, first, short_grant, accept, held_out, pointer);
+      lfsr_out = {12'd0, pointer};
+      return;
+    end
+    for (int tier = 1; tier <= 8; tier++) begin
+      // tier 5 takes only the slots left over by tiers 1 to 3 and by every held output that grants
+      room = tier == 5 ? 2 - early - $countones(held) : 2;
+      if (tier == 4)
+        early = count;
+      for (int k = 0; k < PORTS; k++) begin
+        bit take;
+        o = (pointer + k) % PORTS;
+        if (count == 2 || room <= 0 || !valid[o] || accept[o])
+          continue;
+        case (tier)
+          1: take = !held[o] && first[o];
+          2: take = !held[o] && last[o] && behind[o];
+          3: take = !held[o] && last[o];
+          4: take = held[o] && short_grant[o];
+          5: take = !held[o] && behind[o] && !short_grant[o] && !first[o];
+          6: take = !held[o] && short_grant[o];
+          7: take = held[o];
+          default: take = !held[o];
+        endcase
+        if (take) begin
+          taken[count] = o;
+          count++;
+          room--;
+          accept[o] = 1'b1;
+        end
+      end
+    end
+
+    // holds, in the order of the accepts
+    was_held = held;
+    newer = newer_in;
+    for (int n = 0; n < count; n++) begin
+      o = taken[n];
+      if (last[o])
+        held[o] = 1'b0;
+      else if (!was_held[o] && $countones(held) < 2) begin
+        held[o] = 1'b1;
+        newer = '0;
+        newer[o] = 1'b1;
+      end
+    end
+
+    // the first starved free output from the pointer takes over a newer hold that is not starved
+    if ($countones(held) == 2 && (held & newer) != '0 && (starved & newer) == '0)
+      for (int k = 0; k < PORTS; k++) begin
+        o = (pointer + k) % PORTS;
+        if (valid[o] && !held[o] && starved[o]) begin
+          held = (held & ~newer);
+          held[o] = 1'b1;
+          newer = '0;
+          newer[o] = 1'b1;
+          takeover = 1'b1;
+          break;
+        end
+      end
+    held_out = held;
+    newer_out = newer;
+    lfsr_out = {lfsr_in[0] ^ lfsr_in[2] ^ lfsr_in[3] ^ lfsr_in[5], lfsr_in[15:1]};
+  endfunction
+
+  // the picker of release 1.7, from the held bits after the drop and the pointer before the cell
+  function automatic void picker_step_1_7(input logic [15:0] held_in, input logic [3:0] pointer_in,
+                                          input logic [15:0] valid, input logic [15:0] last,
+                                          input logic [15:0] first, input logic [15:0] short_grant,
+                                          output logic [15:0] accept, output logic [15:0] held_out,
+                                          output logic [3:0] pointer_out);
     int taken [2];
     int count;
     int fresh_last;
@@ -565,11 +679,8 @@ module lerici_sch_tb;
     logic [15:0] held;
     logic [15:0] was_held;
     accept = '0;
-    held_out = held_in;
+    held = held_in;
     pointer_out = pointer_in;
-    if (valid == '0)
-      return;
-    held = held_in & valid;
     count = 0;
     fresh_last = -1;
     for (int tier = 1; tier <= 5; tier++)
@@ -644,10 +755,20 @@ module lerici_sch_tb;
     logic [15:0] granting;
     logic [15:0] accept;
     logic [15:0] held;
-    logic [3:0] pointer;
+    logic [15:0] newer;
+    logic [15:0] lfsr;
+    logic [15:0] behind;
+    logic [15:0] starved;
+    logic [15:0] mine;
+    bit takeover;
+    int short_next [PORTS];
+    int long_next [PORTS];
     logic [15:0] next_held [HYPOTHESES];
-    logic [3:0] next_pointer [HYPOTHESES];
+    logic [15:0] next_newer [HYPOTHESES];
+    logic [15:0] next_lfsr [HYPOTHESES];
     logic [15:0] next_granting [HYPOTHESES];
+    int next_short [HYPOTHESES][PORTS];
+    int next_long [HYPOTHESES][PORTS];
     logic [7:0] slot;
     int choices [4];
     int choice_count;
@@ -699,8 +820,17 @@ module lerici_sch_tb;
         endcase
       end
 
+    mine = '0;
+    for (int o = 0; o < PORTS; o++)
+      if (track_input[o] == input_port)
+        mine[o] = 1'b1;
     count = 0;
     for (int h = 0; h < model_count[input_port]; h++) begin
+      // the loss flags that the grants of this cell carry
+      for (int o = 0; o < PORTS; o++) begin
+        behind[o] = model_short[input_port][h][o] >= BEHIND_COUNT;
+        starved[o] = model_long[input_port][h][o] >= STARVED_COUNT;
+      end
       // an output starts or stops once, so a hypothesis past the change keeps it
       choice_count = 0;
       granting = fixed;
@@ -718,22 +848,52 @@ module lerici_sch_tb;
         trial = granting;
         for (int n = 0; n < choice_count; n++)
           trial[choices[n]] = pick[n] ^ (track_mode[choices[n]] == OUTPUT_STOPPING);
-        picker_step(model_held[input_port][h], model_pointer[input_port][h], trial, last, first, short_grant,
-                    accept, held, pointer);
+        picker_step(model_held[input_port][h], model_newer[input_port][h], model_lfsr[input_port][h], trial, last,
+                    first, short_grant, behind, starved, accept, held, newer, lfsr, takeover);
         if (h == 0 && pick == 0)
           expected = accept;
         if (accept != observed)
           continue;
+        // loss counts at the end of p2: a refused grant adds 7, an accepted one takes 1
+        for (int o = 0; o < PORTS; o++) begin
+          short_next[o] = model_short[input_port][h][o];
+          long_next[o] = model_long[input_port][h][o];
+          if (picker_1_7) begin
+            short_next[o] = 0;
+            long_next[o] = 0;
+          end else if (trial[o] && accept[o]) begin
+            short_next[o] = max2(short_next[o] - 1, 0);
+            long_next[o] = max2(long_next[o] - 1, 0);
+          end else if (trial[o]) begin
+            short_next[o] = short_next[o] + 7 > SHORT_COUNT_MAX ? SHORT_COUNT_MAX : short_next[o] + 7;
+            long_next[o] = long_next[o] + 7 > LONG_COUNT_MAX ? LONG_COUNT_MAX : long_next[o] + 7;
+          end
+        end
         known = 1'b0;
-        for (int n = 0; n < count; n++)
-          if (next_held[n] == held && next_pointer[n] == pointer && next_granting[n] == trial)
+        for (int n = 0; n < count && !known; n++)
+          if (next_held[n] == held && next_newer[n] == newer && next_lfsr[n] == lfsr && next_granting[n] == trial) begin
             known = 1'b1;
+            for (int o = 0; o < PORTS; o++)
+              if (mine[o] && (next_short[n][o] != short_next[o] || next_long[n][o] != long_next[o]))
+                known = 1'b0;
+          end
         if (!known && count == HYPOTHESES) begin
           fail($sformatf("picker model of input %0d needs more than %0d states", input_port, HYPOTHESES));
         end else if (!known) begin
           next_held[count] = held;
-          next_pointer[count] = pointer;
+          next_newer[count] = newer;
+          next_lfsr[count] = lfsr;
           next_granting[count] = trial;
+          for (int o = 0; o < PORTS; o++) begin
+            next_short[count][o] = short_next[o];
+            next_long[count][o] = long_next[o];
+          end
+          if (takeover && h == 0)
+            model_takeovers++;
+          if (h == 0)
+            for (int o = 0; o < PORTS; o++)
+              if (accept[o] && behind[o])
+                model_behind_accepts++;
           count++;
         end
       end
@@ -742,17 +902,26 @@ module lerici_sch_tb;
     if ($countones(fixed | open) > 2)
       model_contested++;
     if (count == 0) begin
-      fail($sformatf("input %0d accepted outputs %h at edge %0d, its picker should take %h (held %h, pointer %0d, last %h, first %h, short %h)",
-                     input_port, observed, put_edge, expected, model_held[input_port][0], model_pointer[input_port][0],
-                     last, first, short_grant));
+      for (int o = 0; o < PORTS; o++) begin
+        behind[o] = model_short[input_port][0][o] >= BEHIND_COUNT;
+        starved[o] = model_long[input_port][0][o] >= STARVED_COUNT;
+      end
+      fail($sformatf("input %0d accepted outputs %h at edge %0d, its picker should take %h (held %h, newer %h, pointer %0d, last %h, first %h, short %h, behind %h, starved %h)",
+                     input_port, observed, put_edge, expected, model_held[input_port][0], model_newer[input_port][0],
+                     model_lfsr[input_port][0][3:0], last, first, short_grant, behind, starved));
       model_on[input_port] = 1'b0;
       return;
     end
     model_count[input_port] = count;
     for (int n = 0; n < count; n++) begin
       model_held[input_port][n] = next_held[n];
-      model_pointer[input_port][n] = next_pointer[n];
+      model_newer[input_port][n] = next_newer[n];
+      model_lfsr[input_port][n] = next_lfsr[n];
       model_granting[input_port][n] = next_granting[n];
+      for (int o = 0; o < PORTS; o++) begin
+        model_short[input_port][n][o] = next_short[n][o];
+        model_long[input_port][n][o] = next_long[n][o];
+      end
     end
 
     // charges and list moves of the accepted grants
@@ -3144,9 +3313,15 @@ module lerici_sch_tb;
     quanta = '{1, 2, 3, 5, 40, 64, 65, 70, 90, 1100};
 
     // Four inputs at a time, each on four outputs of its own. The second pass gives every
-    // input four other outputs.
+    // input four other outputs. A clk reset starts every epoch, so that the pickers' holds and
+    // LFSRs and the arbiters' loss counts, which follow an output from one input to the next, are
+    // known.
     for (int pass = 0; pass < 2; pass++)
     for (int epoch = 0; epoch < 4; epoch++) begin
+      clk_reset_assert(0.37);
+      run_cycles(4);
+      clk_reset_release(0.53);
+      wait_link_up();
       if (pass == 0)
         offsets = '{15, 8, 5, 2};
       else
@@ -3186,13 +3361,19 @@ module lerici_sch_tb;
             model_credit[q] = credit_known[q] ? credit[q] : quantum[q];
           end
         end
-        // the pointer left by an earlier pass is not known, so every value starts as a candidate
+        // the state that the clk reset leaves; the 1.7 picker's pointer after a reset is not
+        // specified, so there every value starts as a candidate
         model_on[input_port] = 1'b1;
-        model_count[input_port] = PORTS;
-        for (int h = 0; h < PORTS; h++) begin
+        model_count[input_port] = picker_1_7 ? PORTS : 1;
+        for (int h = 0; h < model_count[input_port]; h++) begin
           model_held[input_port][h] = '0;
-          model_pointer[input_port][h] = 4'(h);
+          model_newer[input_port][h] = '0;
+          model_lfsr[input_port][h] = picker_1_7 ? 16'(h) : 16'(input_port + 1);
           model_granting[input_port][h] = '0;
+          for (int o = 0; o < PORTS; o++) begin
+            model_short[input_port][h][o] = 0;
+            model_long[input_port][h][o] = 0;
+          end
         end
       end
 
@@ -3258,6 +3439,30 @@ module lerici_sch_tb;
         picker_trim(epoch, k, 7);
       run_cycles(100);
 
+      // In the first pass a long turn beside two held long ones is refused until its long loss
+      // count makes it starved, about 1,170 cell times, and then takes over the newer hold; the
+      // output that lost the hold does the same later.
+      if (pass == 0) begin
+        for (int m = 0; m < 4; m++) begin
+          input_port = epoch + 4 * m;
+          for (int k = 0; k < 3; k++) begin
+            q = queue_index(picker_output[input_port][k], input_port, 6);
+            write_quantum(q, 4095);
+            model_credit[q] = credit_known[q] ? credit[q] : quantum[q];
+          end
+        end
+        @(negedge clk);
+        picker_add(epoch, 0, 6, 1000000);
+        picker_add(epoch, 1, 6, 1000000);
+        run_cycles(40);
+        @(negedge clk);
+        picker_add(epoch, 2, 6, 1000000);
+        run_cycles(12000);
+        for (int k = 0; k < 3; k++)
+          picker_trim(epoch, k, 6);
+        run_cycles(100);
+      end
+
       // random lists
       repeat (1600) begin
         @(negedge clk);
@@ -3304,9 +3509,14 @@ module lerici_sch_tb;
       for (int n = 0; n < PORTS; n++)
         track_input[n] = -1;
     end
-    $display("picker: %0d input cells checked against the tiers, %0d with more than two grants", model_cells, model_contested);
+    $display("picker: %0d input cells checked against the tiers, %0d with more than two grants, %0d takeovers of a hold, %0d accepts of behind outputs",
+             model_cells, model_contested, model_takeovers, model_behind_accepts);
     if (model_contested < 1000)
       fail($sformatf("only %0d cells offered an input more than two grants", model_contested));
+    if (!picker_1_7 && model_takeovers < 32)
+      fail($sformatf("only %0d takeovers of a hold by a starved output", model_takeovers));
+    if (!picker_1_7 && model_behind_accepts < 100)
+      fail($sformatf("only %0d accepts of outputs with behind set", model_behind_accepts));
     expect_counters_clear("picker");
   endtask
 
