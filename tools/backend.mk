@@ -119,6 +119,20 @@ unit-bench: $(NETLIST_MODELS)
 	    echo "$$bench: UNIT PASS"; done
 	$(if $(wildcard $(UNIT_DIR)/register_port_tb.sv),$(MAKE) --no-print-directory register-port-unit)
 
+# grant share of every output with the lists filled in the order of second review case 3
+# The bench drives only the top's ports, so every level takes the same file.
+FILL_ORDER_QUANTUM ?= 512
+FILL_ORDER_BENCH ?= tests/unit/fill_order_tb.sv
+FILL_ORDER_LOG = $(SIM_LOG_DIR)/unit/fill_order.log
+fill-order-case: $(NETLIST_MODELS)
+	@mkdir -p $(SIM_LOG_DIR)/unit
+	-$(SIM) sim --threads 4 --seed $(SIM_SEED) --top fill_order_tb $(SIM_RTL_FILES) $(NETLIST_MODELS) $(MACRO_MODELS) \
+	    $(FILL_ORDER_BENCH) +quantum=$(FILL_ORDER_QUANTUM) +period_ns=$(BENCH_PERIOD_NS) > $(FILL_ORDER_LOG) 2>&1
+	grep "FIGURE fill_order_grant_pct_min" $(FILL_ORDER_LOG) || { tail -20 $(FILL_ORDER_LOG); exit 1; }
+	grep -q "UNIT PASS" $(FILL_ORDER_LOG) || { grep -m1 "UNIT FAIL" $(FILL_ORDER_LOG); exit 1; }
+
+.PHONY: fill-order-case
+
 # unit bench of the register port from release 1.4, at both clk periods
 # unit-bench runs it only where the sources hold it, so the benches of 1.0 to 1.3 run as before.
 REGISTER_PORT_UNIT_SOURCES = $(filter %/sync_cell.sv %/reset_sync.sv %/register_port.sv,$(SIM_RTL_FILES))
@@ -158,6 +172,26 @@ eco3-mutants-fails:
 	grep -m1 "survived the unit bench" $(ECO3_MUTANT_DIR)/unobservable.log
 
 .PHONY: register-port-unit eco3-mutants eco3-mutants-fails
+
+# mutants of release 1.8 that the top bench leaves alive, each run by its unit bench
+# The mutant script takes one unit bench a run, so the cases are split by the file they
+# mutate and each bench gets those of its own sources.
+ECO5_MUTANT_DIR = $(ECO5_DIR)/mutants
+ECO5_MUTANT_CASES = tests/cases/eco5_mutants.txt
+ECO5_MUTANT_RUN = python3 $(SCRIPTS_DIR)/rtl_mutants.py --rtl $(ECO5_SOURCES)/rtl --patch eco/eco5/rtl.patch --jobs 4
+ECO5_MUTANT_SIMULATE = $(SIM) sim --threads 1 --seed $(SIM_SEED) --top {top}
+eco5-mutants: eco5-sources $(NETLIST_MODELS)
+	@mkdir -p $(ECO5_MUTANT_DIR)
+	awk -v RS= -v ORS='\n\n' '/\nfile: accept_picker\.sv\n/' $(ECO5_MUTANT_CASES) > $(ECO5_MUTANT_DIR)/picker.txt
+	$(ECO5_MUTANT_RUN) --cases $(ECO5_MUTANT_DIR)/picker.txt --work $(ECO5_MUTANT_DIR)/picker \
+	    --simulate '$(ECO5_MUTANT_SIMULATE)' --unit-bench $(ECO5_SOURCES)/tests/unit/accept_picker_tb.sv --unit-rtl accept_picker.sv
+	awk -v RS= -v ORS='\n\n' '/\nfile: output_arbiter\.sv\n/' $(ECO5_MUTANT_CASES) > $(ECO5_MUTANT_DIR)/arbiter.txt
+	$(ECO5_MUTANT_RUN) --cases $(ECO5_MUTANT_DIR)/arbiter.txt --work $(ECO5_MUTANT_DIR)/arbiter \
+	    --simulate '$(ECO5_MUTANT_SIMULATE) $(filter-out %.sv,$(UNIT_ARBITER_SOURCES))' \
+	    --unit-bench $(ECO5_SOURCES)/tests/unit/output_arbiter_tb.sv \
+	    --unit-rtl secded_encode.sv secded_decode.sv clock_gate.sv sram_2p_128x64.sv output_arbiter.sv
+
+.PHONY: eco5-mutants
 
 # SRAM read enables of the sustained workload, counted beside the testbench
 # The counter is bound to every arbiter's SRAM read enable and prints its own verdict after the
