@@ -201,6 +201,7 @@ ci-function:
 	$(MAKE) mutant-proof-fails
 	$(MAKE) mutant-proof-eco3
 	$(MAKE) mutant-proof-eco3-fails
+	$(MAKE) eco5-mutants
 	$(MAKE) spare-reach-case-fails
 	$(MAKE) model-handshake
 

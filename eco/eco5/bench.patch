@@ -392,7 +392,7 @@
      end
    endtask
  
-@@ -154,83 +325,308 @@
+@@ -154,83 +325,335 @@
      reset = 1'b1;
      repeat (2) @(negedge clk);
      reset = 1'b0;
@@ -404,8 +404,8 @@
 +      displaced[p] = 16'd0;
 +      lfsr[p] = 16'(input_index(p) + 1);
 +    end
-   endtask
- 
++  endtask
++
 +  // grant sources with turns that count down on accepted grants
 +  logic        source_active [16];
 +  int          source_credit [16];
@@ -481,8 +481,8 @@
 +        end
 +      end
 +    end
-+  endtask
-+
+   endtask
+ 
 +  // LFSR pointers of inputs 0 and 15 over the first cell times with grants
 +  int pointer_first [21] = '{1, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 8, 4, 2, 1, 0, 0, 0, 0};
 +  int pointer_last [21] = '{0, 8, 4, 2, 1, 0, 0, 0, 0, 0, 0, 0, 0, 0, 8, 12, 6, 11, 5, 2, 1};
@@ -599,47 +599,13 @@
 +    expect_accept(16'h000c, "no tier 5 room beside a last grant and a hold", 1'b1);
 +
 +    // every held output that grants counts against tier 5, taken or not
-     restart();
--    run_cell(16'h0020, 16'h0000, 16'h0000, 48'h0, 16'h0020);
--    expect_accept(16'h0020, "short fresh grant alone");
--    run_cell(16'h1028, 16'h1000, 16'h0000, 48'h0, 16'h1028);
--    expect_accept(16'h1020, "last grant and short held output");
--    run_cell(16'h0028, 16'h0000, 16'h0000, 48'h0, 16'h0028);
--    expect_accept(16'h0028, "short held and short fresh");
--
--    // two short fresh grants pass two long holds, which stay held
--    run_cell(16'h04a8, 16'h0000, 16'h0000, 48'h0, 16'h0480);
--    expect_accept(16'h0480, "short fresh over long holds");
--    run_cell(16'h04a8, 16'h0000, 16'h0000, 48'h0, 16'h0000);
--    expect_accept(16'h0028, "long holds after short fresh");
--    run_cell(16'h4029, 16'h0000, 16'h0001, 48'h0, 16'h4000);
--    expect_accept(16'h4001, "first and short fresh over long holds");
--    run_cell(16'h4029, 16'h0000, 16'h0000, 48'h0, 16'h0000);
--    expect_accept(16'h0028, "long holds after first and short fresh");
--
--    // last and first grants ahead of every other tier
--    run_cell(16'h212a, 16'h2000, 16'h0002, 48'h0, 16'h2128);
--    expect_accept(16'h2002, "last and first over short holds");
--    run_cell(16'h0128, 16'h0000, 16'h0000, 48'h0, 16'h0128);
--    expect_accept(16'h0028, "short holds after last and first");
--
--    // A held output released in the second slot leaves no room for the
--    // first slot's fresh grant, which the next cell time shows.
--    run_cell(16'h002c, 16'h0008, 16'h0004, 48'h0, 16'h0008);
--    expect_accept(16'h000c, "first grant and held last grant");
--    run_cell(16'h00e4, 16'h0000, 16'h0000, 48'h0, 16'h0000);
--    expect_accept(16'h0060, "first grant was not held");
--
--    // no grant at all keeps the held outputs
--    run_cell(16'h0000, 16'h0000, 16'h0000, 48'h0, 16'h0000);
--    run_cell(16'h00e0, 16'h0000, 16'h0000, 48'h0, 16'h0000);
--    expect_accept(16'h0060, "held outputs after an empty cell time");
++    restart();
 +    run_cell(16'h0048, 16'h0000, 16'h0000, 48'h0);
 +    run_cell(16'h1248, 16'h0000, 16'h0000, 48'h0, 16'h1008, 16'h0200);
 +    expect_accept(16'h1008, "short hold and short grant beside a long hold");
 +    run_cell(16'h1208, 16'h0000, 16'h0000, 48'h0, 16'h1008, 16'h0200);
 +    expect_accept(16'h0208, "short hold and behind grant after a drop");
- 
++
 +    // a last grant is not taken again in tier 5 or tier 8
 +    restart();
 +    run_cell(16'h000c, 16'h0004, 16'h0000, 48'h0);
@@ -705,6 +671,67 @@
 +    expect_accept(16'h0048, "free last grant and one hold", 1'b1);
 +    run_cell(16'h0448, 16'h0000, 16'h0000, 48'h0, 16'h0008);
 +    expect_accept(16'h0048, "no hold for a starved output beside one hold", 1'b1);
++
++    // no third hold beside one hold
++    // The holds of these cases lie in different pairs of outputs, since two holds in
++    // one pair are counted by the first level of the hold count alone.
+     restart();
+-    run_cell(16'h0020, 16'h0000, 16'h0000, 48'h0, 16'h0020);
+-    expect_accept(16'h0020, "short fresh grant alone");
+-    run_cell(16'h1028, 16'h1000, 16'h0000, 48'h0, 16'h1028);
+-    expect_accept(16'h1020, "last grant and short held output");
+-    run_cell(16'h0028, 16'h0000, 16'h0000, 48'h0, 16'h0028);
+-    expect_accept(16'h0028, "short held and short fresh");
+-
+-    // two short fresh grants pass two long holds, which stay held
+-    run_cell(16'h04a8, 16'h0000, 16'h0000, 48'h0, 16'h0480);
+-    expect_accept(16'h0480, "short fresh over long holds");
+-    run_cell(16'h04a8, 16'h0000, 16'h0000, 48'h0, 16'h0000);
+-    expect_accept(16'h0028, "long holds after short fresh");
+-    run_cell(16'h4029, 16'h0000, 16'h0001, 48'h0, 16'h4000);
+-    expect_accept(16'h4001, "first and short fresh over long holds");
+-    run_cell(16'h4029, 16'h0000, 16'h0000, 48'h0, 16'h0000);
+-    expect_accept(16'h0028, "long holds after first and short fresh");
+-
+-    // last and first grants ahead of every other tier
+-    run_cell(16'h212a, 16'h2000, 16'h0002, 48'h0, 16'h2128);
+-    expect_accept(16'h2002, "last and first over short holds");
+-    run_cell(16'h0128, 16'h0000, 16'h0000, 48'h0, 16'h0128);
+-    expect_accept(16'h0028, "short holds after last and first");
+-
+-    // A held output released in the second slot leaves no room for the
+-    // first slot's fresh grant, which the next cell time shows.
+-    run_cell(16'h002c, 16'h0008, 16'h0004, 48'h0, 16'h0008);
+-    expect_accept(16'h000c, "first grant and held last grant");
+-    run_cell(16'h00e4, 16'h0000, 16'h0000, 48'h0, 16'h0000);
+-    expect_accept(16'h0060, "first grant was not held");
+-
+-    // no grant at all keeps the held outputs
+-    run_cell(16'h0000, 16'h0000, 16'h0000, 48'h0, 16'h0000);
+-    run_cell(16'h00e0, 16'h0000, 16'h0000, 48'h0, 16'h0000);
+-    expect_accept(16'h0060, "held outputs after an empty cell time");
++    run_cell(16'h0008, 16'h0000, 16'h0000, 48'h0);
++    expect_accept(16'h0008, "one long hold", 1'b1);
++    run_cell(16'h0038, 16'h0000, 16'h0030, 48'h0);
++    expect_accept(16'h0030, "two first grants beside one hold", 1'b1);
++    run_cell(16'h0078, 16'h0000, 16'h0060, 48'h0);
++    expect_accept(16'h0060, "second first grant beside one hold was not held", 1'b1);
+ 
++    // no third hold from the first slot beside two holds
++    restart();
++    run_cell(16'h0048, 16'h0000, 16'h0000, 48'h0);
++    run_cell(16'h0248, 16'h0000, 16'h0200, 48'h0);
++    expect_accept(16'h0208, "first grant beside two holds", 1'b1);
++    run_cell(16'h0648, 16'h0000, 16'h0600, 48'h0);
++    expect_accept(16'h0600, "first grant beside two holds was not held", 1'b1);
++
++    // no third hold from the second slot beside two holds
++    restart();
++    run_cell(16'h0048, 16'h0000, 16'h0000, 48'h0);
++    run_cell(16'h0248, 16'h0000, 16'h0000, 48'h0, 16'h0208);
++    expect_accept(16'h0208, "short free grant after a short hold", 1'b1);
++    run_cell(16'h0648, 16'h0000, 16'h0600, 48'h0);
++    expect_accept(16'h0600, "short free grant beside two holds was not held", 1'b1);
 +
 +    // grant sources at three densities, then unrelated random grants
 +    restart();
@@ -899,7 +926,7 @@
  
    logic [15:0] value;
    int          start;
-@@ -2257,7 +2329,56 @@
+@@ -2257,7 +2329,73 @@
      push(1'b0, QZ);
      wait_empty();
  
@@ -949,6 +976,23 @@
 +    wait (init_done);
 +    push(1'b1, QV);
 +    loss_run(11, 1'b0, 1'b0, 6, 1'b0, 0, "refused after the reset");
++    accept_mode = 0;
++    push(1'b0, QV);
++    wait_empty();
++
++    // long count through bit 8 and back
++    // 1207 refusals leave 8449, which has bit 8 set, and 258 accepts bring it to 8191.
++    // Seven refusals from 8149 then cross 8192 at the last one.
++    @(negedge clk);
++    reset = 1'b1;
++    repeat (3) @(negedge clk);
++    reset = 1'b0;
++    wait (init_done);
++    write_quantum(QV, 16'd4095);
++    push(1'b1, QV);
++    loss_run(1207, 1'b0, 1'b0, 6, 1'b0, 1172, "refused up to 8449");
++    loss_run(300, 1'b1, 1'b1, 33, 1'b1, 259, "accepted from 8449");
++    loss_run(8, 1'b0, 1'b0, 6, 1'b0, 8, "refused from 8149");
 +    accept_mode = 0;
 +    push(1'b0, QV);
 +    wait_empty();
