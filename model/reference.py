@@ -844,6 +844,11 @@ def quantum_rule(name, seed=1):
         return lambda o, i, c: table[o][i][c]
     if name == "class0":
         return lambda o, i, c: 4095 if c == 0 else 1
+    if name.startswith("class0_"):
+        long_quantum = int(name.split("_")[1])
+        return lambda o, i, c: long_quantum if c == 0 else 1
+    if name == "by_class":
+        return lambda o, i, c: c + 1
     if name == "straddle":
         return lambda o, i, c: (1, 64, 65)[c % 3]
     raise ValueError(name)
@@ -870,6 +875,41 @@ def announce_order(name, seed=1):
             raise ValueError(name)
         orders.append(order)
     return orders
+
+
+# fill order of second review case 3, as {input, class} by output
+def review_order():
+    lists = []
+    for o in range(PORTS):
+        base = o & ~3
+        if o % 4 < 2:
+            start = [(base, 0), (base + 2, 1), (base + 3, 1), (base + 1, 1), (base + 1, 0)]
+        else:
+            start = [(base, 1), (base + 1, 0), (base + 2, 2), (base + 3, 2)]
+        start = [(i % PORTS, c) for i, c in start]
+        lists.append(start + [(i, c) for i in range(PORTS) for c in range(CLASSES) if (i, c) not in start])
+    return lists
+
+
+def review_fill(long_quantum, policy, rounds=8, **options):
+    # position k of every list before position k + 1, one message every 2 cycles
+    switch = Switch(quantum_rule(f"class0_{long_quantum}"), policy, **options)
+    lists = review_order()
+    for k in range(QUEUES):
+        for o in range(PORTS):
+            i, c = lists[o][k]
+            switch.announce(i, o, c)
+            switch.run_cycles(2)
+    switch.fill()
+    switch.run_cycles(400)
+    switch.run_rounds(rounds, 50_000_000)
+    pct = []
+    error = 0.0
+    for o in range(PORTS):
+        first, last = switch.watch[o][2][0], switch.watch[o][2][-1]
+        pct.append((last[1] - first[1]) * 100.0 / (last[0] - first[0]))
+        error = max(error, share_error(switch, o, first, last))
+    return min(pct), pct.index(min(pct)), error
 
 
 def share_error(switch, o, first, last):
@@ -1135,7 +1175,10 @@ FILL_CASES = {
     "fills_straddle": "straddle",
     "fills_case3": "class0",
     "fills_mixed": "mixed",
+    "fills_by_class": "by_class",
 }
+
+REVIEW_QUANTA = (256, 512, 1024, 2048, 4095)
 
 OTHER_CASES = ("case4_latency", "case4_contention", "burst_latency", "case5_stale", "case5_small_lists",
                "order_two", "order_three")
@@ -1148,6 +1191,12 @@ def run_case(name, policy, seed, rounds=2, fill_count=40, jobs=1, **options):
     elif name in THROUGHPUT_CASES:
         order, quanta = THROUGHPUT_CASES[name]
         result = backlogged(order, quanta, policy, rounds=rounds, seed=seed, **options)
+    elif name == "case3_review_order":
+        runs = {q: review_fill(q, policy, rounds=rounds, **options) for q in REVIEW_QUANTA}
+        result = {"output_grant_pct_min": min(run[0] for run in runs.values()),
+                  "class_share_error_pct": max(run[2] for run in runs.values())}
+        for q, run in runs.items():
+            result[f"quantum_{q}"] = f"{run[0]:.2f} at output {run[1]}"
     elif name == "case4_latency":
         latencies = [first_grant_latency(policy, offset, **options) for offset in range(32)]
         result = {"latency_min": min(latencies), "latency_max": max(latencies)}
