@@ -765,11 +765,12 @@ differs from 1.7 (Lerici-SCH specification, Accept picker), so a model of the
 block that predicts accepts cycle by cycle must take the new rule. The
 first-grant bound of the interface is unchanged. With every queue backlogged
 and the lists filled in random orders, every output now carries an accepted
-grant in at least 85% of cell times in the testbench's workload. With each
-queue's quantum drawn at random from 1, 64 and 4095 the reference model's
-worst output gets 83.0%, below that target (Lerici-SCH specification, Loss
-counts). A configuration with many quanta of 4095 can therefore leave some
-outputs below 85%.
+grant in at least 85% of cell times in the testbench's workload, and in the
+reference model with quanta of 1. Other quanta can leave an output below 85%
+over 8 list rounds in some fills: 83.0% with each quantum drawn from 1, 64 and
+4095, 83.8% to 85.0% with the quantum of class c set to c + 1, and 84.4% with
+quanta of 1, 64 and 65 at a staging depth of 16 (Lerici-SCH specification,
+Loss counts).
 
 In the 1 GHz level the arbiters' grant and loss-count registers are clocked
 50 ps before the others. No port register is among them, so the port budgets

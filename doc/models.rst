@@ -908,8 +908,9 @@ Made by ``python3 model/reference.py --case CASE --policy POLICY --rounds 8
 --fills N --staging-depth 4``, with 40 fills of ``fills_q1`` and
 ``fills_straddle`` and 12 of the others. ``--jobs`` spreads the fills over
 processes without changing the figures. ``make model`` ends with the four
-cases of ``lag_64`` on 8 processes (``make model-throughput``), which fail
-when the worst output is below 85% or the class share error above 1%. The
+cases of ``lag_64`` on 8 processes and two more (``make model-throughput``),
+which fail when the worst output is below 85% or the class share error above
+1%. The
 figure is the worst output of any fill, with the number of fills below 85% in
 parentheses:
 
@@ -965,6 +966,20 @@ two held turns of 4095 cells. Some inputs hold more long queues than others,
 and the outputs whose long turns fall on them wait there in every round.
 Pickers that see the credit left in every head, or exact refusal totals, did
 no better than 82.10% there (``runs/picker_lag.rst``).
+
+The two more cases of ``make model-throughput`` are ``fills_by_class`` (12
+fills, the quantum of class c set to c + 1) and ``case3_review_order``, the
+lists filled in the order of second review case 3 with class 0 at 256, 512,
+1024, 2048 and 4095 and the others at 1 (see Second review cases). ``lag_64``
+gives 84.92% in ``fills_by_class``, one fill below 85%, and 86.58% in
+``case3_review_order`` (91.90%, 86.58%, 96.49%, 96.09% and 95.41% by long
+quantum), with no class share error. Over 48 fills at each staging depth
+(seeds 1 and 2, 24 each) it stays above 85% with quanta of 1 at depths 4, 8
+and 16 and with quanta of 1, 64 and 65 at depths 4 and 8, and misses with
+quanta by class at every depth (84.07%, 84.99%, 83.80%) and with 1, 64 and 65
+at depth 16 (84.42%). Ten changes of the tiers, the loss counts and the
+holds were tried on those fills, and each one that lifted quanta by class
+lowered another case (``runs/fill_orders_1_8.rst``).
 
 The mean over all outputs of ``lag_64`` is 88.77% in ``fills_q1``, 90.08% in
 ``fills_straddle``, 91.80% in ``fills_case3`` and 88.87% in ``fills_mixed``.

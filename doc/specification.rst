@@ -887,12 +887,25 @@ costs the other output the rest of its turn at that input, so it is kept rare.
 Over 8 whole list rounds of each of 40 fills, the worst output gets 86.2% of
 cell times with quanta of 1 and 85.9% with quanta of 1, 64 and 65, against
 80.9% and 80.5% with the picker of release 1.7, and 86.1% over 12 fills with
-class 0 at 4095 and the others at 1. With each quantum drawn from 1, 64 and
-4095 it gets 83.0% over 12 fills, 3 of them below 85%, which misses the
-target. There some inputs hold more long queues than others, and the outputs
-whose long turns fall on them wait behind two held turns of 4095 cells in
-every round. Pickers that see the credit left in every head, or exact refusal
-totals, did no better than 82.1% in the model (Models, Fill orders).
+class 0 at 4095 and the others at 1. With quanta of 1 it stays above 85% at
+staging depths of 4, 8 and 16 as well. The target is missed in three kinds
+of fill:
+
+* With each quantum drawn from 1, 64 and 4095 the worst output gets 83.0%
+  over 12 fills, 3 of them below 85%. Some inputs hold more long queues than
+  others, and the outputs whose long turns fall on them wait behind two held
+  turns of 4095 cells in every round. Pickers that see the credit left in
+  every head, or exact refusal totals, did no better than 82.1% in the model.
+* With the quantum of class c set to c + 1 it gets 84.92% over 12 fills, one
+  of them below 85%, and 83.80% to 84.99% over 48 fills at each of the three
+  depths.
+* With quanta of 1, 64 and 65 at depth 16 it gets 84.42% over 48 fills, two of
+  them below 85%.
+
+The mean share in these fills is 88.7% to 89.9%, and the misses are in the
+spread between outputs over the 5,000 or so cell times of 8 rounds. Changes
+of the tiers, the loss counts and the holds that lifted one of these cases
+lowered another (Models, Fill orders).
 
 Latency to grant
 ----------------
@@ -1270,7 +1283,11 @@ the loop and the pickers. They are settled as follows.
    two other outputs with long turns. With only the hold it would be refused for
    a whole long turn and its output would idle. Tiers 1 to 3 of the accept
    picker settle this, and the held output that is displaced stays held and
-   loses no credit.
+   loses no credit. With every queue backlogged, class 0 at a long quantum of
+   256 to 4095 and the others at 1, and the lists filled in the order of this
+   case, the worst output carries an accepted grant in 85.66% (quantum 512) to
+   92.74% (quantum 1024) of cell times over 8 whole rounds (``make
+   fill-order-case``, ``FILL_ORDER_QUANTUM``).
 4. A queue that reaches an empty list grants an input that holds two other
    outputs with long turns. Its ``first`` grant is in tier 1, so it is accepted
    in the same cell time. When three or more first grants meet at one input, the
@@ -2839,8 +2856,10 @@ loss-count registers 50 ps early and takes BUFx6f for its scan enable buffers
 (Clocks of the grade). The levels of 1.7 keep their scripts and targets but
 are no longer built by ``make signoff``, ``make handoff`` or CI.
 
-The testbench's picker run checks every accept against the picker of 1.7, so
-it fails on the 1.8 RTL until it follows the new rule.
+The testbench's picker run checks every accept of the 1.8 levels against the
+Accept picker and Loss counts sections. The levels built before 1.8 have the
+picker of 1.7, and their picker run takes the plusarg ``+picker_1_7``, which
+checks that picker instead.
 
 Trial synthesis and staging depth
 ---------------------------------
