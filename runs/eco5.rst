@@ -119,3 +119,49 @@ and the accept paths keep more. Its skew is the 50 ps built into the tree on
 purpose plus the tree's own. The own scripts pass on both levels
 (``make eco5-checks``, ``make 1ghz-eco5-checks``), and the picker run fails
 as before, on the check of the 1.7 picker.
+
+Sign-off with the picker check of 1.8
+-------------------------------------
+
+The testbench's picker run was then changed to check every accept against the
+Accept picker and Loss counts sections: eight tiers with the ``behind`` and
+``starved`` flags, the holds and the newer hold in accept order with the
+takeover, and the LFSR pointer, with a ``clk`` reset before every epoch and a
+phase in which three queues of quantum 4095 meet at each input. The levels
+built before 1.8 run it with ``+picker_1_7``, and their bench runs pass with it
+(``--only lock,design,bench`` on 1.0, the 1.3 grade and the derivative). The
+RTL, settings and layouts of both 1.8 levels are those of 1b698fe, built again
+on a new machine from synthesis, and ``signoff run CONFIG --record`` wrote the
+same figures to ``signoff.csv`` as before::
+
+    picker: 85640 input cells checked against the tiers, 64753 with more than two
+    grants, 393 takeovers of a hold, 14970 accepts of behind outputs
+    PASS  coverage     3 of 3 items passed, 1419 s
+    PASS  gatesim      24 of 24 items passed, 2265 s
+    PASS  mutants      2 of 2 items passed, 2536 s
+    SIGNOFF PASS lerici_sch_eco5: 28 passed; not applicable: frozen, antenna, rebuilt,
+    levels, faults, record
+    SIGNOFF PASS lerici_sch_1ghz_eco5: 28 passed; not applicable: frozen, antenna,
+    rebuilt, levels, faults, record
+
+At 1 GHz the picker run checked 85,808 input cell times with 276 takeovers and
+12,498 accepts of ``behind`` outputs. Every other figure equals the final
+columns of the table above, both levels' own scripts pass, and so does the
+fill-order bench at quantum 512 (85.66% in both grades).
+
+=================================  =====================  =====================
+Check                              850 MHz                1 GHz
+=================================  =====================  =====================
+coverage, lines and branches       99.72%, 98.77%         99.72%, 98.77%
+mutants, all and control           96.7%, 90%             96.7%, 95%
+gate-level runs                    24 of 24               24 of 24
+=================================  =====================  =====================
+
+Coverage misses lines 517 and 518 of the arbiter and three branches. Three
+mutants survive the top bench: ``register_port.sv:221``, proved equivalent
+(``make mutant-proof-eco3``), the held count of input 3's picker with its
+tree's OR made an AND (850 MHz only), and bit 8 of output 15's long loss count
+stuck at 0 on accept. The unit benches already killed the last two, and a
+directed case was added for each (``tests/cases/eco5_mutants.txt``, ``make
+eco5-mutants``). Sign-off runs the top bench alone, so it still
+counts them as survivors.

@@ -53,6 +53,9 @@ eco5 (record, 1 GHz)   whole sign-off   -32.9 ps    -0.40  +10.3 ps    --       
 eco5_grade_clock       sign-off timing  +52.7 ps    0      +14.7 ps    --                     --              --
 eco5 (final)           whole sign-off   +86.1 ps    0      +14.6 ps    --                     0 / 0 (note 2)  13,677 um2 cells, 59.9%
 eco5 (final, 1 GHz)    whole sign-off   +53.3 ps    0      +14.5 ps    --                     0 / 0 (note 2)  13,689 um2 cells, 59.9%
+fill_orders_1_8        reference model  --          --     --          --                     --              --
+eco5 (1.8 bench)       whole sign-off   +86.1 ps    0      +14.6 ps    --                     0 / 0 (note 2)  13,677 um2 cells, 59.9%
+eco5 (1.8 bench, 1G)   whole sign-off   +53.3 ps    0      +14.5 ps    --                     0 / 0 (note 2)  13,689 um2 cells, 59.9%
 =====================  ===============  ==========  =====  ==========  =====================  ==============  ===================
 
 Note 1: the first route's slack was reported without parasitics and is not a
@@ -89,7 +92,11 @@ rests on it, and at 1 GHz FAIL on setup at SS (``eco5.rst``). Their TNS is in
 nanoseconds. The eco5_grade_clock row is the slack run of the 1 GHz level with
 its launching registers clocked early (``eco5_grade_clock.rst``), and the
 final rows are the whole runs on the final takeover rule, OPEN on the picker
-run alone, the 1 GHz one after a rerun of its slack check (``eco5.rst``).
+run alone, the 1 GHz one after a rerun of its slack check (``eco5.rst``). The
+fill_orders_1_8 row measures the 1.8 picker in more fill orders
+(``fill_orders_1_8.rst``), and the rows marked 1.8 bench are the whole runs
+with the testbench's picker run checking the 1.8 picker, SIGNOFF PASS on both
+levels (``eco5.rst``).
 
 Note 2: the router's checker and the kit's DRC deck. "Edges full" counts gcell
 edges above their derated capacity that still had free tracks.

@@ -342,14 +342,15 @@ itself and draws its pointer from an LFSR (``picker_lag.rst``). Both grades
 are built anew from synthesis, ``lerici_sch_eco5`` and
 ``lerici_sch_1ghz_eco5`` (``eco5.rst``), the latter with the registers that
 launch the accept paths clocked 50 ps early (``eco5_grade_clock.rst``). The
-testbench's workload gives the worst output at least 85% of cell times, and
-sign-off judges power, static IR, coverage, mutants and the gate-level runs
-again. The testbench's picker run still checks the 1.7 rule and fails, with
-coverage, mutants and the gate-level picker runs behind it, and every other
-check of both levels passes. The reference model's worst output with quanta
-drawn from 1, 64 and 4095 is 83.01%, below 85%. The 1.7 levels keep their
-scripts and targets outside ``make signoff``, ``make handoff`` and CI from
-bd5efb4 on. No release run was made, and no level is signed off.
+testbench's workload gives the worst output at least 85% of cell times, and its
+picker run checks every accept against the 1.8 picker. Both levels end in
+SIGNOFF PASS in whole runs with ``--record``, coverage, mutants and the
+gate-level runs judged, and their own scripts pass. The reference model's
+worst output misses 85% in some fills: 83.01% with quanta drawn from 1, 64 and
+4095, 83.80% to 84.99% with the quantum of class c set to c + 1, and 84.42%
+with quanta of 1, 64 and 65 at a staging depth of 16 (``fill_orders_1_8.rst``).
+The 1.7 levels keep their scripts and targets outside ``make signoff``,
+``make handoff`` and CI from bd5efb4 on. No release run was made.
 
 RTL freeze
 ----------
