@@ -115,12 +115,12 @@ the output refused longest at the input first, tiers 6 and 8           81.04 (9)
 ``oracle``, the two shortest turns by credit                           83.09 (2)   81.03 (4)    78.45 (15)    82.45
 =====================================================================  ==========  ===========  ============  ========
 
-Figures are the worst output with the fills below 85% in parentheses. Holds help even
-for short turns, and strict orders by waiting time or by loss count bring
-outputs into step and do much worse than the LFSR pointer. With the mean near
-89%, an output's share over 8 rounds of 576 grants (about 5,400 cell times)
-varies by about a point from fill to fill, and no loss count that the picker
-can see reacts within that window without moving loss onto other outputs.
+Figures are the worst output with the fills below 85% in parentheses. Holds
+help even for short turns, and a strict order by waiting time brings outputs
+into step and does much worse than the LFSR pointer. With the mean near 89%,
+an output's share over 8 rounds of 576 grants (about 5,400 cell times) varies
+by about a point from fill to fill, and none of the counts tried moved loss
+off the worst outputs without moving it onto others.
 
 Not run
 -------
