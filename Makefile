@@ -192,7 +192,7 @@ check-flow-fails: $(RESULTS_DIR)/repair.odb
 ci:
 	$(MAKE) eco2-sources eco3-sources eco5-sources 1ghz-eco5-grade-constraints
 	$(MAKE) repair
-	$(MAKE) -j6 --output-sync=target ci-function ci-layout ci-grade ci-compact ci-eco5 ci-eco5-bench
+	$(MAKE) -j7 --output-sync=target ci-function ci-layout ci-grade ci-compact ci-eco5 ci-eco5-bench ci-1ghz-eco5-bench
 
 ci-function:
 	signoff run signoff/$(DESIGN_NAME).toml --only lock,design,bench,coverage,mutants --out build/signoff_ci
@@ -224,9 +224,10 @@ ci-eco5:
 	$(MAKE) -o repair 1ghz-eco5-check-floorplan
 	signoff run signoff/$(DESIGN_NAME)_1ghz_eco5.toml --early build/1ghz_eco5/flow/repair.def --out build/signoff_ci_1ghz_eco5_early
 
-# lock, design and bench of the eco5 levels on their patched copy
+# lock, design and bench of the eco5 levels on their patched copy, each about ten minutes
 ci-eco5-bench:
 	signoff run signoff/$(DESIGN_NAME)_eco5.toml --only lock,design,bench --out build/signoff_ci_eco5
+ci-1ghz-eco5-bench:
 	signoff run signoff/$(DESIGN_NAME)_1ghz_eco5.toml --only lock,design,bench --out build/signoff_ci_1ghz_eco5
 
 ci-layout:
@@ -249,7 +250,7 @@ clean:
 
 FORCE:
 
-.PHONY: area-account congestion-map check-flow-fails scan-chains path-table run-script synth floorplan pdn scan_swap place scan_stitch repair picture check-floorplan check-floorplan-fails check-outline-fails ci ci-function ci-layout ci-compact ci-eco5 ci-eco5-bench clean FORCE
+.PHONY: area-account congestion-map check-flow-fails scan-chains path-table run-script synth floorplan pdn scan_swap place scan_stitch repair picture check-floorplan check-floorplan-fails check-outline-fails ci ci-function ci-layout ci-compact ci-eco5 ci-eco5-bench ci-1ghz-eco5-bench clean FORCE
 .SECONDARY:
 
 # model checking, outside CI
