@@ -192,7 +192,7 @@ check-flow-fails: $(RESULTS_DIR)/repair.odb
 ci:
 	$(MAKE) eco2-sources eco3-sources eco5-sources 1ghz-eco5-grade-constraints
 	$(MAKE) repair
-	$(MAKE) -j7 --output-sync=target ci-function ci-layout ci-grade ci-compact ci-eco5 ci-eco5-bench ci-1ghz-eco5-bench
+	$(MAKE) -j8 --output-sync=target ci-function ci-layout ci-grade ci-compact ci-eco5 ci-1ghz-eco5 ci-eco5-bench ci-1ghz-eco5-bench
 
 ci-function:
 	signoff run signoff/$(DESIGN_NAME).toml --only lock,design,bench,coverage,mutants --out build/signoff_ci
@@ -201,7 +201,7 @@ ci-function:
 	$(MAKE) mutant-proof-fails
 	$(MAKE) mutant-proof-eco3
 	$(MAKE) mutant-proof-eco3-fails
-	$(MAKE) eco5-mutants
+	$(MAKE) -o eco5-sources eco5-mutants
 	$(MAKE) spare-reach-case-fails
 	$(MAKE) model-handshake
 
@@ -214,14 +214,16 @@ ci-compact:
 	signoff run signoff/$(DESIGN_NAME)_compact.toml --early build/compact/flow/repair.def --out build/signoff_ci_compact_early
 
 # the eco5 level at 850 MHz placed, its floorplan and pin order, equivalence with the eco5 RTL and
-# early run, and the grade's placement with its floorplan check and early run
+# early run, and beside it the grade's placement with its floorplan check and early run
+# The jobs beside ci-eco5 take the patched copy as made, so that no two of them rewrite its stamp.
 ci-eco5:
 	$(MAKE) eco5-place
 	$(MAKE) -o repair eco5-check-floorplan eco5-check-pin-order-fails
 	$(MAKE) eco5-equiv
 	signoff run signoff/$(DESIGN_NAME)_eco5.toml --early build/eco5/flow/repair.def --out build/signoff_ci_eco5_early
-	$(MAKE) 1ghz-eco5-place
-	$(MAKE) -o repair 1ghz-eco5-check-floorplan
+ci-1ghz-eco5:
+	$(MAKE) -o eco5-sources 1ghz-eco5-place
+	$(MAKE) -o eco5-sources -o repair 1ghz-eco5-check-floorplan
 	signoff run signoff/$(DESIGN_NAME)_1ghz_eco5.toml --early build/1ghz_eco5/flow/repair.def --out build/signoff_ci_1ghz_eco5_early
 
 # lock, design and bench of the eco5 levels on their patched copy, each about ten minutes
@@ -250,7 +252,7 @@ clean:
 
 FORCE:
 
-.PHONY: area-account congestion-map check-flow-fails scan-chains path-table run-script synth floorplan pdn scan_swap place scan_stitch repair picture check-floorplan check-floorplan-fails check-outline-fails ci ci-function ci-layout ci-compact ci-eco5 ci-eco5-bench ci-1ghz-eco5-bench clean FORCE
+.PHONY: area-account congestion-map check-flow-fails scan-chains path-table run-script synth floorplan pdn scan_swap place scan_stitch repair picture check-floorplan check-floorplan-fails check-outline-fails ci ci-function ci-layout ci-compact ci-eco5 ci-1ghz-eco5 ci-eco5-bench ci-1ghz-eco5-bench clean FORCE
 .SECONDARY:
 
 # model checking, outside CI
