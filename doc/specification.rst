@@ -1461,7 +1461,11 @@ Power grid and bumps
 VDD and VSS use the M1 and M2 rails, M5 straps over the SRAMs to reach their M4
 supply pins, M6 and M7 straps, and an M8 and M9 mesh with block pins on M9. VDDA
 has its own M9 pin above the sensor and a short stack down to the sensor's VDDA
-pin. The VDD and VSS straps avoid that stack.
+pin, through three M7 straps of 0.544 um, since the kit allows M7 no wider than
+0.64 um. The VDD and VSS straps avoid that stack. Where the M2 rails
+meet the M5 straps, each via stack's M3 patch is 38 nm tall, so that its ends
+count as sides in the kit's spacing rules, and an M3 blockage 7 nm beyond its
+long edges keeps the ends of signal wires 25 nm from it.
 
 For static IR the VDD and VSS feeds are bumps that alternate on a 40 um grid
 with 16 um pads. They are given to sign-off as source points along the M9 straps

@@ -70,9 +70,12 @@ add_pdn_stripe -grid core -layer M9 -width 1.6 -pitch $pitch \
 # sensor grid
 # The sensor has VDD, VSS and VDDA rails on M6. Its own M7 and M8 straps join
 # them, with the VDDA stack in the middle and VDD and VSS straps clear of it.
+# M7 may be at most 0.64 um wide and never an even multiple of its 0.032 um
+# minimum (kit rules M7.W.2 and M7.W.3), so VDDA comes down to M6 on three
+# straps of 0.544 um, 17 times the minimum, with their centres 1 um apart.
 define_pdn_grid -name sensor -macro -instances "^$::env(SENSOR_INSTANCE)\$" -grid_over_boundary
 add_pdn_stripe -grid sensor -layer M7 -width 0.544 -spacing 2.456 -pitch 12 -offset 2 -nets {VDD VSS}
-add_pdn_stripe -grid sensor -layer M7 -width 1.6 -pitch 20 -offset 10 -number_of_straps 1 -nets VDDA
+add_pdn_stripe -grid sensor -layer M7 -width 0.544 -spacing 0.456 -pitch 1.0 -offset 9 -number_of_straps 3 -nets VDDA
 add_pdn_stripe -grid sensor -layer M8 -width 1.6 -spacing 7.4 -pitch 18 -offset 1.7 -nets {VDD VSS}
 add_pdn_stripe -grid sensor -layer M8 -width 1.6 -pitch 14 -offset 7 -number_of_straps 1 -nets VDDA
 add_pdn_connect -grid sensor -layers {M6 M7} -cut_pitch 0.078
