@@ -233,6 +233,7 @@ ci-1ghz-eco5-bench:
 	signoff run signoff/$(DESIGN_NAME)_1ghz_eco5.toml --only lock,design,bench --out build/signoff_ci_1ghz_eco5
 
 ci-layout:
+	$(MAKE) short-edges-case
 	$(MAKE) repair
 	$(MAKE) check-floorplan
 	$(MAKE) check-floorplan-fails

@@ -234,6 +234,19 @@ check-vdda:
 
 backend-checks: check-clock-tree check-layout check-vdda check-bumps
 
+# the own deck of gaps at short edges, which sign-off runs on each level's GDS, on a case
+# that draws each rule's wires a database unit closer than its gap and exactly at it
+SHORT_EDGES_DECK = signoff/rules/short_edges.drc
+SHORT_EDGES_CASE = tests/cases/short_edges_case.py
+SHORT_EDGES_DIR = build/short_edges
+short-edges-case:
+	@mkdir -p $(SHORT_EDGES_DIR)
+	rm -f $(SHORT_EDGES_DIR)/case.gds $(SHORT_EDGES_DIR)/case.lyrdb
+	python3 $(SHORT_EDGES_CASE) write $(SHORT_EDGES_DIR)/case.gds
+	klayout -b -r $(SHORT_EDGES_DECK) -rd input=$(abspath $(SHORT_EDGES_DIR)/case.gds) -rd top_cell=short_edges_case \
+	    -rd report=$(abspath $(SHORT_EDGES_DIR)/case.lyrdb) > $(SHORT_EDGES_DIR)/case.log 2>&1 || { tail -5 $(SHORT_EDGES_DIR)/case.log; exit 1; }
+	python3 $(SHORT_EDGES_CASE) check $(SHORT_EDGES_DIR)/case.lyrdb
+
 # the assertion of the reg_clk copy of the clk reset, from rst_n through the clear arcs
 # to the one register that decides a finish, within the one-period bound of the grade
 RESET_ASSERTION_DIR ?= $(RESULTS_DIR)
@@ -388,4 +401,4 @@ $(foreach level,$(SIGNOFF_LEVELS) $(EARLIER_LEVELS),$(eval $(call signoff_level,
 -include $(TOOLS_DIR)/backend.mk
 
 .PHONY: cts route eco finish gds handoff handoff-check handoff-check-fails layout-picture small-picture bumps check-clock-tree check-layout check-vdda \
-    check-bumps backend-checks backend-checks-fail reset-assertion-check port-slack signoff
+    check-bumps backend-checks short-edges-case backend-checks-fail reset-assertion-check port-slack signoff

@@ -6,6 +6,12 @@ synth = "build/flow/synth.v"
 def = "build/flow/final/lerici_sch.def"
 gds = "build/flow/final/lerici_sch.gds"
 
+# gaps at the short edges of wires on M2, M3, M8 and M9, measured over the whole die,
+# since the kit's deck drops its markers of these rules wherever a wire's long edge
+# touches them (signoff/pending, row short-edge-gaps)
+[decks]
+own = ["signoff/rules/short_edges.drc"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]

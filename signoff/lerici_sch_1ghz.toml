@@ -11,6 +11,12 @@ start = "build/eco2/final/lerici_sch.def"
 keep = ["ports", "pins", "pin_order", "outline"]
 reason = "the 1 GHz grade is a new implementation of the 1.2 RTL that the chip places in the slots of the 850 MHz block, so its ports, pin shapes, pin order and outline are those of the routed 1.2 database"
 
+# gaps at the short edges of wires on M2, M3, M8 and M9, measured over the whole die,
+# since the kit's deck drops its markers of these rules wherever a wire's long edge
+# touches them (signoff/pending, row short-edge-gaps)
+[decks]
+own = ["signoff/rules/short_edges.drc"]
+
 [[mode]]
 name = "func"
 sdc = ["build/1ghz/constraints/func.sdc"]

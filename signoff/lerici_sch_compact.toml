@@ -8,6 +8,12 @@ synth = "build/compact/flow/synth.v"
 def = "build/compact/flow/final/lerici_sch.def"
 gds = "build/compact/flow/final/lerici_sch.gds"
 
+# gaps at the short edges of wires on M2, M3, M8 and M9, measured over the whole die,
+# since the kit's deck drops its markers of these rules wherever a wire's long edge
+# touches them (signoff/pending, row short-edge-gaps)
+[decks]
+own = ["signoff/rules/short_edges.drc"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
