@@ -201,6 +201,12 @@ $(OVERVIEW_PICTURE): $(RESULTS_DIR)/overview_picture.stamp
 	@test -s $(RESULTS_DIR)/overview_full.png || { tail -5 $(RESULTS_DIR)/overview_picture.log; exit 1; }
 	convert $(RESULTS_DIR)/overview_full.png -resize 40% -colors 48 $@
 
+# the VDDA stack over the sensor centre, M6 to M8 and their vias
+SENSOR_STACK_PICTURE ?= $(RESULTS_DIR)/final/sensor_stack.png
+sensor-stack-picture:
+	python3 $(SCRIPTS_DIR)/sensor_stack_picture.py --gds $(FINAL_GDS) --lyp $(PLATFORM_DIR)/KLayout/asap7.lyp --lef $(SENSOR_LEF) \
+	    --output $(SENSOR_STACK_PICTURE)
+
 # bump sources for sign-off
 BUMPS = python3 $(FLOW_DIR)/bumps.py --lef $(SENSOR_LEF) --sensor $(SENSOR_INSTANCE)
 BUMPS_FILE ?= signoff/bumps.toml
@@ -401,4 +407,4 @@ $(foreach level,$(SIGNOFF_LEVELS) $(EARLIER_LEVELS),$(eval $(call signoff_level,
 -include $(TOOLS_DIR)/backend.mk
 
 .PHONY: cts route eco finish gds handoff handoff-check handoff-check-fails layout-picture small-picture bumps check-clock-tree check-layout check-vdda \
-    check-bumps backend-checks short-edges-case backend-checks-fail reset-assertion-check port-slack signoff
+    check-bumps backend-checks short-edges-case sensor-stack-picture backend-checks-fail reset-assertion-check port-slack signoff
