@@ -64,11 +64,12 @@ space = $(empty) $(empty)
 # stage inputs by content
 # A stamp holds the hash of a stage's scripts, settings and the stamp before it,
 # and is rewritten only when that hash changes, so a stage reruns only when
-# something it reads has changed, not when a file was merely touched.
+# something it reads has changed, not when a file was merely touched. Each shell
+# hashes into a file of its own, since two makes side by side can check one stamp.
 define stamp
 	@mkdir -p $(RESULTS_DIR)
-	@{ sha256sum $(1); printf '%s\n' $(foreach v,$(2),'$(v)=$($(v))'); } | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $@) changed"; fi
+	@new=$@.$$$$.new; { sha256sum $(1); printf '%s\n' $(foreach v,$(2),'$(v)=$($(v))'); } | sha256sum > $$new; \
+	if cmp -s $$new $@; then rm $$new; else mv $$new $@; echo "$(notdir $@) changed"; fi
 endef
 
 define run_stage
