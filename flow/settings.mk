@@ -55,7 +55,9 @@ SCAN_ENABLE_FANOUT = 24
 SCAN_EXCLUDE = *stage1*
 SCAN_BUFFER = BUFx2_ASAP7_75t_L
 SCAN_ENABLE_BUFFER = BUFx4_ASAP7_75t_L
-SCAN_ENABLE_KEEP = 0
+# The tree is kept from timing repair, which would otherwise remove its buffers on
+# paths short of setup and leave enable nets over the fanout.
+SCAN_ENABLE_KEEP = 1
 
 # placement
 PLACE_DENSITY = 0.62
