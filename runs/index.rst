@@ -56,6 +56,11 @@ eco5 (final, 1 GHz)    whole sign-off   +53.3 ps    0      +14.5 ps    --       
 fill_orders_1_8        reference model  --          --     --          --                     --              --
 eco5 (1.8 bench)       whole sign-off   +86.1 ps    0      +14.6 ps    --                     0 / 0 (note 2)  13,677 um2 cells, 59.9%
 eco5 (1.8 bench, 1G)   whole sign-off   +53.3 ps    0      +14.5 ps    --                     0 / 0 (note 2)  13,689 um2 cells, 59.9%
+kit_rules (1.0)        whole sign-off   +107.3 ps   0      +14.3 ps    --                     0 / 0 (note 3)  12,590 um2 cells, 56.4%
+kit_rules (1.3)        whole sign-off   +64.3 ps    0      +14.7 ps    --                     0 / 0 (note 3)  12,723 um2 cells, 56.8%
+kit_rules (1.6)        whole sign-off   +130.1 ps   0      +14.6 ps    --                     0 / 0 (note 3)  11,046 um2 cells, 54.4%
+kit_rules (1.8)        whole sign-off   +97.5 ps    0      +14.6 ps    --                     0 / 0 (note 3)  13,691 um2 cells, 59.9%
+kit_rules (1.8, 1G)    whole sign-off   +65.5 ps    0      +14.5 ps    --                     0 / 0 (note 3)  13,783 um2 cells, 60.2%
 =====================  ===============  ==========  =====  ==========  =====================  ==============  ===================
 
 Note 1: the first route's slack was reported without parasitics and is not a
@@ -100,6 +105,13 @@ levels (``eco5.rst``).
 
 Note 2: the router's checker and the kit's DRC deck. "Edges full" counts gcell
 edges above their derated capacity that still had free tracks.
+
+The kit_rules rows are the whole runs on the layouts whose supply grid keeps
+the kit's M7 width and the gaps at short edges, with the own deck of those gaps
+judged in drc (``kit_rules.rst``): 1.0 and 1.6 OPEN on their listed goals,
+the 1.3 grade OPEN on its listed goal, both 1.8 levels SIGNOFF PASS.
+
+Note 3: as note 2, with the own deck of gaps at short edges also at 0 markers.
 
 ``signoff.csv`` holds the main figures of the whole sign-off run, written by
 its ``--record``.

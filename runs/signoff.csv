@@ -7,19 +7,19 @@ lerici_sch,bench_output_grant_pct_min,82.05
 lerici_sch,bench_small_lists_empty_grants,22
 lerici_sch,bench_stale_entry_idle_cells,0
 lerici_sch,bench_workload_steady_end_ns,60382
-lerici_sch,cell_area_um2,12614.3
+lerici_sch,cell_area_um2,12589.9
 lerici_sch,core_area_um2,31136.3
 lerici_sch,die_area_um2,31914.6
 lerici_sch,excepted_endpoints,188
 lerici_sch,exceptions,14
-lerici_sch,hold_slack_ns,0.014775
+lerici_sch,hold_slack_ns,0.014308
 lerici_sch,max_delays_ns,1.176
 lerici_sch,period_ns,1.176
-lerici_sch,power_mw,66.8661
-lerici_sch,setup_slack_ns,0.08704
+lerici_sch,power_mw,66.5351
+lerici_sch,setup_slack_ns,0.107353
 lerici_sch,synth_cells,90856
 lerici_sch,timed_endpoints,45826
-lerici_sch,wire_length_um,799553
+lerici_sch,wire_length_um,789383
 lerici_sch_1ghz,bench_class_share_error_pct,0
 lerici_sch_1ghz,bench_cycles,99630
 lerici_sch_1ghz,bench_empty_list_latency_cycles,9
@@ -32,19 +32,19 @@ lerici_sch_1ghz,bench_small_lists_empty_grants,22
 lerici_sch_1ghz,bench_stale_entry_idle_cells,0
 lerici_sch_1ghz,bench_stale_entry_idle_cells_disabled,13
 lerici_sch_1ghz,bench_workload_steady_end_ns,51347
-lerici_sch_1ghz,cell_area_um2,12714.8
+lerici_sch_1ghz,cell_area_um2,12723.4
 lerici_sch_1ghz,core_area_um2,31136.3
 lerici_sch_1ghz,die_area_um2,31914.6
 lerici_sch_1ghz,excepted_endpoints,204
 lerici_sch_1ghz,exceptions,14
-lerici_sch_1ghz,hold_slack_ns,0.014736
+lerici_sch_1ghz,hold_slack_ns,0.014697
 lerici_sch_1ghz,max_delays_ns,1
 lerici_sch_1ghz,period_ns,1
-lerici_sch_1ghz,power_mw,78.3565
-lerici_sch_1ghz,setup_slack_ns,0.065073
+lerici_sch_1ghz,power_mw,78.5725
+lerici_sch_1ghz,setup_slack_ns,0.064316
 lerici_sch_1ghz,synth_cells,91867
 lerici_sch_1ghz,timed_endpoints,45926
-lerici_sch_1ghz,wire_length_um,806974
+lerici_sch_1ghz,wire_length_um,802720
 lerici_sch_1ghz_eco3,bench_class_share_error_pct,0
 lerici_sch_1ghz_eco3,bench_cycles,52766
 lerici_sch_1ghz_eco3,bench_empty_list_latency_cycles,9
@@ -105,19 +105,19 @@ lerici_sch_1ghz_eco5,bench_small_lists_empty_grants,22
 lerici_sch_1ghz_eco5,bench_stale_entry_idle_cells,0
 lerici_sch_1ghz_eco5,bench_stale_entry_idle_cells_disabled,12
 lerici_sch_1ghz_eco5,bench_workload_steady_end_ns,52933
-lerici_sch_1ghz_eco5,cell_area_um2,13689.4
+lerici_sch_1ghz_eco5,cell_area_um2,13782.9
 lerici_sch_1ghz_eco5,core_area_um2,31136.3
 lerici_sch_1ghz_eco5,die_area_um2,31914.6
 lerici_sch_1ghz_eco5,excepted_endpoints,220
 lerici_sch_1ghz_eco5,exceptions,14
-lerici_sch_1ghz_eco5,hold_slack_ns,0.014514
+lerici_sch_1ghz_eco5,hold_slack_ns,0.014525
 lerici_sch_1ghz_eco5,max_delays_ns,1
 lerici_sch_1ghz_eco5,period_ns,1
-lerici_sch_1ghz_eco5,power_mw,81.2617
-lerici_sch_1ghz_eco5,setup_slack_ns,0.053267
+lerici_sch_1ghz_eco5,power_mw,80.7054
+lerici_sch_1ghz_eco5,setup_slack_ns,0.065546
 lerici_sch_1ghz_eco5,synth_cells,95120
 lerici_sch_1ghz_eco5,timed_endpoints,51060
-lerici_sch_1ghz_eco5,wire_length_um,876921
+lerici_sch_1ghz_eco5,wire_length_um,868351
 lerici_sch_1ghz_spare,bench_class_share_error_pct,0
 lerici_sch_1ghz_spare,bench_cycles,52766
 lerici_sch_1ghz_spare,bench_empty_list_latency_cycles,9
@@ -181,19 +181,19 @@ lerici_sch_compact,bench_small_lists_empty_grants,22
 lerici_sch_compact,bench_stale_entry_idle_cells,0
 lerici_sch_compact,bench_stale_entry_idle_cells_disabled,12
 lerici_sch_compact,bench_workload_steady_end_ns,61784
-lerici_sch_compact,cell_area_um2,10976.1
+lerici_sch_compact,cell_area_um2,11046
 lerici_sch_compact,core_area_um2,29432.5
 lerici_sch_compact,die_area_um2,30228.4
 lerici_sch_compact,excepted_endpoints,220
 lerici_sch_compact,exceptions,14
-lerici_sch_compact,hold_slack_ns,0.013483
+lerici_sch_compact,hold_slack_ns,0.014553
 lerici_sch_compact,max_delays_ns,1.176
 lerici_sch_compact,period_ns,1.176
-lerici_sch_compact,power_mw,65.3874
-lerici_sch_compact,setup_slack_ns,0.107716
+lerici_sch_compact,power_mw,65.3771
+lerici_sch_compact,setup_slack_ns,0.130095
 lerici_sch_compact,synth_cells,87638
 lerici_sch_compact,timed_endpoints,45940
-lerici_sch_compact,wire_length_um,727048
+lerici_sch_compact,wire_length_um,728121
 lerici_sch_eco1,bench_class_share_error_pct,0
 lerici_sch_eco1,bench_cycles,51170
 lerici_sch_eco1,bench_empty_list_latency_cycles,9
@@ -301,19 +301,19 @@ lerici_sch_eco5,bench_small_lists_empty_grants,22
 lerici_sch_eco5,bench_stale_entry_idle_cells,0
 lerici_sch_eco5,bench_stale_entry_idle_cells_disabled,12
 lerici_sch_eco5,bench_workload_steady_end_ns,61784
-lerici_sch_eco5,cell_area_um2,13676.8
+lerici_sch_eco5,cell_area_um2,13691.1
 lerici_sch_eco5,core_area_um2,31136.3
 lerici_sch_eco5,die_area_um2,31914.6
 lerici_sch_eco5,excepted_endpoints,220
 lerici_sch_eco5,exceptions,14
-lerici_sch_eco5,hold_slack_ns,0.014592
+lerici_sch_eco5,hold_slack_ns,0.014613
 lerici_sch_eco5,max_delays_ns,1.176
 lerici_sch_eco5,period_ns,1.176
-lerici_sch_eco5,power_mw,68.6626
-lerici_sch_eco5,setup_slack_ns,0.08609
+lerici_sch_eco5,power_mw,68.8091
+lerici_sch_eco5,setup_slack_ns,0.097465
 lerici_sch_eco5,synth_cells,95026
 lerici_sch_eco5,timed_endpoints,51060
-lerici_sch_eco5,wire_length_um,881592
+lerici_sch_eco5,wire_length_um,879570
 lerici_sch_spare,bench_class_share_error_pct,0
 lerici_sch_spare,bench_cycles,52375
 lerici_sch_spare,bench_empty_list_latency_cycles,9
