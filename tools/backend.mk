@@ -121,13 +121,19 @@ unit-bench: $(NETLIST_MODELS)
 
 # grant share of every output with the lists filled in the order of second review case 3
 # The bench drives only the top's ports, so every level takes the same file.
+# FILL_ORDER_FILL=by_class gives class c the quantum c + 1 and fills the lists from every input
+# at once in an order drawn from FILL_ORDER_SEED.
 FILL_ORDER_QUANTUM ?= 512
+FILL_ORDER_FILL ?= review
+FILL_ORDER_SEED ?= 1
+FILL_ORDER_THREADS ?= 4
 FILL_ORDER_BENCH ?= tests/unit/fill_order_tb.sv
-FILL_ORDER_LOG = $(SIM_LOG_DIR)/unit/fill_order.log
+FILL_ORDER_LOG = $(SIM_LOG_DIR)/unit/fill_order$(if $(filter-out review,$(FILL_ORDER_FILL)),_$(FILL_ORDER_FILL)_$(FILL_ORDER_SEED)).log
 fill-order-case: $(NETLIST_MODELS)
 	@mkdir -p $(SIM_LOG_DIR)/unit
-	-$(SIM) sim --threads 4 --seed $(SIM_SEED) --top fill_order_tb $(SIM_RTL_FILES) $(NETLIST_MODELS) $(MACRO_MODELS) \
-	    $(FILL_ORDER_BENCH) +quantum=$(FILL_ORDER_QUANTUM) +period_ns=$(BENCH_PERIOD_NS) > $(FILL_ORDER_LOG) 2>&1
+	-$(SIM) sim --threads $(FILL_ORDER_THREADS) --seed $(SIM_SEED) --top fill_order_tb $(SIM_RTL_FILES) $(NETLIST_MODELS) $(MACRO_MODELS) \
+	    $(FILL_ORDER_BENCH) +quantum=$(FILL_ORDER_QUANTUM) +period_ns=$(BENCH_PERIOD_NS) \
+	    +fill=$(FILL_ORDER_FILL) +fill_seed=$(FILL_ORDER_SEED) > $(FILL_ORDER_LOG) 2>&1
 	grep "FIGURE fill_order_grant_pct_min" $(FILL_ORDER_LOG) || { tail -20 $(FILL_ORDER_LOG); exit 1; }
 	grep -q "UNIT PASS" $(FILL_ORDER_LOG) || { grep -m1 "UNIT FAIL" $(FILL_ORDER_LOG); exit 1; }
 
