@@ -408,3 +408,11 @@ $(foreach level,$(SIGNOFF_LEVELS) $(EARLIER_LEVELS),$(eval $(call signoff_level,
 
 .PHONY: cts route eco finish gds handoff handoff-check handoff-check-fails layout-picture small-picture bumps check-clock-tree check-layout check-vdda \
     check-bumps backend-checks short-edges-case sensor-stack-picture backend-checks-fail reset-assertion-check port-slack signoff
+
+
+# A fill from every input at once, class c at quantum c + 1. Seed 6 leaves output 1 below 85%
+# with the 1.8 picker, a listed miss (signoff/pending).
+fill-order-ports-case:
+	$(MAKE) fill-order-case FILL_ORDER_FILL=by_class FILL_ORDER_SEED=6
+
+.PHONY: fill-order-ports-case

@@ -148,8 +148,8 @@ $(eval $(call implementation_level,compact,COMPACT,eco3-sources,build/eco3/src))
 ECO4_OWN_CHECKS = check-floorplan check-pin-order-fails backend-checks scan-shift scan-shift-fails four-state unit-bench \
     first-grant read-enables reset-assertion-check reach-check
 GRADE_1GHZ_ECO4_OWN_CHECKS = $(ECO4_OWN_CHECKS)
-ECO5_OWN_CHECKS = $(ECO4_OWN_CHECKS) fill-order-case
-GRADE_1GHZ_ECO5_OWN_CHECKS = $(ECO4_OWN_CHECKS) fill-order-case
+ECO5_OWN_CHECKS = $(ECO4_OWN_CHECKS) fill-order-case fill-order-ports-case
+GRADE_1GHZ_ECO5_OWN_CHECKS = $(ECO4_OWN_CHECKS) fill-order-case fill-order-ports-case
 $(eval $(call implementation_level,eco4,ECO4,eco4-sources,build/eco4/src))
 $(eval $(call implementation_level,1ghz-eco4,GRADE_1GHZ_ECO4,eco4-sources,build/eco4/src))
 $(eval $(call implementation_level,eco5,ECO5,eco5-sources,build/eco5/src))

@@ -21,11 +21,15 @@ module fill_order_tb;
   logic [8:0]   scan_in = 9'd0;
   logic [8:0]   scan_out;
 
-  real period_ns = 1.176;
-  int  quantum = 512;
-  real grant_limit = 85.0;
-  int  round_grants;
-  int  target_grants;
+  real   period_ns = 1.176;
+  int    quantum = 512;
+  real   grant_limit = 85.0;
+  string fill_mode = "review";
+  int    fill_seed = 1;
+  int    round_grants;
+  int    target_grants;
+  int    settle_cycles;
+  int    quantum_writes;
 
   int errors = 0;
   int cycle = 0;
@@ -81,10 +85,11 @@ module fill_order_tb;
   always #5 reg_clk = ~reg_clk;
 
   // The watchdog allows every output a share down to 50%, plus the register writes and the fill.
+  // A register access takes about 80 ns, so 400 ns each leaves ample margin.
   initial begin
     real limit_ns;
-    void'($value$plusargs("quantum=%d", quantum));
-    limit_ns = 200000.0 + period_ns * (8.0 * 8.0 * (16.0 * quantum + 112.0) + 20000.0);
+    wait (target_grants > 0);
+    limit_ns = 400.0 * (quantum_writes + 1) + 100000.0 + period_ns * (8.0 * 8.0 * round_grants + settle_cycles + 20000.0);
     #(limit_ns);
     for (int o = 0; o < 16; o++) begin
       $display("output %0d: %0d grants of %0d, turn boundary %s", o, grants[o], target_grants, started[o] ? "seen" : "not seen");
@@ -164,6 +169,22 @@ module fill_order_tb;
     req_valid[link] = 1'b0;
   endtask
 
+  // holds req_valid high from one message to the next one sent at once
+  task automatic send_next(input int link, input logic [7:0] message);
+    req_valid[link] = 1'b1;
+    req_msg[8*link +: 8] = message;
+    while (!req_ready[link]) begin
+      @(negedge clk);
+    end
+    if (first_message_cycle < 0 || cycle < first_message_cycle) begin
+      first_message_cycle = cycle;
+    end
+    if (cycle > last_message_cycle) begin
+      last_message_cycle = cycle;
+    end
+    @(negedge clk);
+  endtask
+
   task automatic register_access(input logic write, input logic [11:0] address, input logic [15:0] data, output logic [15:0] result);
     @(negedge reg_clk);
     reg_req = 1'b1;
@@ -184,6 +205,13 @@ module fill_order_tb;
 
   function automatic logic [11:0] quantum_address(input int output_port, input int input_port, input int class_id);
     return 12'(output_port * 128 + input_port * 8 + class_id);
+  endfunction
+
+  function automatic int class_quantum(input int class_id);
+    if (fill_mode == "by_class") begin
+      return class_id + 1;
+    end
+    return class_id == 0 ? quantum : 1;
   endfunction
 
   // lists in the order of second review case 3
@@ -220,15 +248,64 @@ module fill_order_tb;
     end
   endfunction
 
+  // one input-port block in the fill by class
+  // Each block announces output 0's queues first, then output 1's, with the classes of one
+  // output in a random order, and waits 1 to 8 cycles before a message with chance 1/2.
+  // Its own stream is seeded from the fill seed, so a seed always gives the same fill.
+  task automatic port_fill(input int link);
+    int order [8];
+    process::self().srandom(fill_seed * 16 + link);
+    @(negedge clk);
+    for (int o = 0; o < 16; o++) begin
+      for (int c = 0; c < 8; c++) begin
+        order[c] = c;
+      end
+      for (int c = 7; c > 0; c--) begin
+        int pick;
+        int swap;
+        pick = $urandom_range(c, 0);
+        swap = order[c];
+        order[c] = order[pick];
+        order[pick] = swap;
+      end
+      for (int c = 0; c < 8; c++) begin
+        if ($urandom_range(1, 0) == 1) begin
+          req_valid[link] = 1'b0;
+          repeat ($urandom_range(8, 1)) @(negedge clk);
+        end
+        send_next(link, {1'b1, 4'(o), 3'(order[c])});
+      end
+    end
+    req_valid[link] = 1'b0;
+  endtask
+
   initial begin
     real share;
     real minimum_share;
     int worst_output;
     int cell_times;
+    int longest_round;
 
     void'($value$plusargs("quantum=%d", quantum));
     void'($value$plusargs("grant_limit=%f", grant_limit));
-    round_grants = 16 * quantum + 112;
+    void'($value$plusargs("fill=%s", fill_mode));
+    void'($value$plusargs("fill_seed=%d", fill_seed));
+    if (fill_mode != "review" && fill_mode != "by_class") begin
+      $display("UNIT FAIL unknown fill %s", fill_mode);
+      $fatal(1);
+    end
+
+    // every output has the same quanta, so each round is 16 inputs times the sum over classes
+    longest_round = 0;
+    quantum_writes = fill_mode == "review" ? 256 : 0;
+    for (int c = 0; c < 8; c++) begin
+      longest_round += 16 * class_quantum(c);
+      if (fill_mode == "by_class" && class_quantum(c) != 1) begin
+        quantum_writes += 256;
+      end
+    end
+    settle_cycles = fill_mode == "by_class" ? 4 * (longest_round + 200) : 400;
+    round_grants = longest_round;
     target_grants = 8 * round_grants;
     for (int o = 0; o < 16; o++) begin
       last_queue[o] = -1;
@@ -245,24 +322,50 @@ module fill_order_tb;
     reg_rst_n = 1'b1;
     release_cycle = cycle;
 
-    // long turns for class 0, the first write waits for the initialization
-    for (int o = 0; o < 16; o++) begin
-      for (int i = 0; i < 16; i++) begin
-        register_access(1'b1, quantum_address(o, i, 0), 16'(quantum), read_value);
-      end
-    end
-    register_access(1'b0, quantum_address(15, 15, 0), 16'd0, read_value);
-    check(read_value == 16'(quantum), "quantum read back differs");
-
-    // one position of every list before the next
-    for (int k = 0; k < 128; k++) begin
+    // quanta, the first write waits for the initialization
+    if (fill_mode == "review") begin
       for (int o = 0; o < 16; o++) begin
-        send(fill_list[o][k] / 8, {1'b1, 4'(o), fill_list[o][k][2:0]});
+        for (int i = 0; i < 16; i++) begin
+          register_access(1'b1, quantum_address(o, i, 0), 16'(quantum), read_value);
+        end
       end
+      register_access(1'b0, quantum_address(15, 15, 0), 16'd0, read_value);
+      check(read_value == 16'(quantum), "quantum read back differs");
+    end else begin
+      // quantum 1 is left as the initialization wrote it
+      for (int o = 0; o < 16; o++) begin
+        for (int i = 0; i < 16; i++) begin
+          for (int c = 0; c < 8; c++) begin
+            if (class_quantum(c) != 1) begin
+              register_access(1'b1, quantum_address(o, i, c), 16'(class_quantum(c)), read_value);
+            end
+          end
+        end
+      end
+      register_access(1'b0, quantum_address(15, 15, 7), 16'd0, read_value);
+      check(read_value == 16'(class_quantum(7)), "quantum read back differs");
+    end
+
+    if (fill_mode == "review") begin
+      // one position of every list before the next
+      for (int k = 0; k < 128; k++) begin
+        for (int o = 0; o < 16; o++) begin
+          send(fill_list[o][k] / 8, {1'b1, 4'(o), fill_list[o][k][2:0]});
+        end
+      end
+    end else begin
+      // every input-port block at once
+      for (int i = 0; i < 16; i++) begin
+        fork
+          automatic int link = i;
+          port_fill(link);
+        join_none
+      end
+      wait fork;
     end
     $display("fill: messages from cycle %0d to %0d after the clk reset release", first_message_cycle - release_cycle, last_message_cycle - release_cycle);
 
-    repeat (400) @(negedge clk);
+    repeat (settle_cycles) @(negedge clk);
     watch_on = 1'b1;
     wait (outputs_done == 16);
 
