@@ -21,6 +21,10 @@ LAG_LIMIT = 63
 LAG_BEHIND = 32
 LONG_LAG_LIMIT = 16383
 LONG_LAG_STARVED = 8192
+# debt picker, a candidate: a 24-bit count (+7, -1, floor 0) sent as its bit length above 8
+DEBT_LIMIT = (1 << 24) - 1
+DEBT_BASE = 8
+DEBT_MARGIN = 2
 
 
 class Grant:
@@ -54,6 +58,7 @@ class Switch:
         self.short_tier = False
         self.pointer_rule = "last"
         self.swap_refused = False
+        self.debt_rule = False
         name, _, value = policy.partition("_")
         if name == "yield":
             self.yield_after = int(value)
@@ -62,10 +67,11 @@ class Switch:
         elif name == "tier":
             self.short_credit = int(value)
             self.short_tier = True
-        elif name == "lag":
+        elif name in ("lag", "debt"):
             self.short_credit = int(value)
             self.short_tier = True
             self.pointer_rule = "lag"
+            self.debt_rule = name == "debt"
         elif name in ("refused", "random", "behind", "swap"):
             # tiered picker with another pointer rule, a loss counter or a list change on refusal
             self.short_credit = int(value)
@@ -98,6 +104,7 @@ class Switch:
             self.pointer = [value & 15 for value in self.lfsr]
         self.lag = [0] * PORTS
         self.long_lag = [0] * PORTS
+        self.debt = [0] * PORTS
         self.loss = [0] * PORTS
         self.grant = [None] * PORTS
         self.substitutes = [None] * PORTS
@@ -251,6 +258,7 @@ class Switch:
             lambda o, grant, h: not h and grant.last,
             lambda o, grant, h: h and grant.short,
             None,
+            lambda o, grant, h: self.debt_rule and not h and grant.short and behind[o],
             lambda o, grant, h: not h and grant.short,
             lambda o, grant, h: h,
             lambda o, grant, h: not h,
@@ -277,8 +285,10 @@ class Switch:
             elif o not in was_held and len(held) < 2:
                 held.append(o)
 
+        if self.debt_rule:
+            self.take_by_debt(held, offers, order)
         # the newer of two holds goes to the first starved free output, unless it is starved itself
-        if len(held) == 2 and not starved[held[1]]:
+        elif len(held) == 2 and not starved[held[1]]:
             for o in order:
                 if o in offers and o not in held and starved[o]:
                     held.pop()
@@ -288,6 +298,23 @@ class Switch:
         self.pointer[input_port] = self.step_lfsr(input_port) & 15
         return taken
 
+    # the newer of two holds goes to the free output of the highest debt level, first from the
+    # pointer, among those with a full short count and a level DEBT_MARGIN above the newer hold's
+    def take_by_debt(self, held, offers, order):
+        if len(held) < 2:
+            return
+        floor = self.debt_level(held[1]) + DEBT_MARGIN
+        best = None
+        for o in order:
+            if o in offers and o not in held and self.lag[o] == LAG_LIMIT and self.debt_level(o) >= floor:
+                if best is None or self.debt_level(o) > self.debt_level(best):
+                    best = o
+        if best is not None:
+            held[1] = best
+
+    def debt_level(self, o):
+        return max(0, self.debt[o].bit_length() - DEBT_BASE)
+
     def count_lag(self):
         for o in range(PORTS):
             if self.grant[o] is None:
@@ -295,9 +322,11 @@ class Switch:
             if self.accepted[o]:
                 self.lag[o] = max(0, self.lag[o] - 1)
                 self.long_lag[o] = max(0, self.long_lag[o] - 1)
+                self.debt[o] = max(0, self.debt[o] - 1)
             else:
                 self.lag[o] = min(LAG_LIMIT, self.lag[o] + LAG_STEP)
                 self.long_lag[o] = min(LONG_LAG_LIMIT, self.long_lag[o] + LAG_STEP)
+                self.debt[o] = min(DEBT_LIMIT, self.debt[o] + LAG_STEP)
 
     # x^16 + x^14 + x^13 + x^11 + 1, one step per cell time with a grant
     def step_lfsr(self, input_port):
@@ -851,6 +880,17 @@ def quantum_rule(name, seed=1):
         return lambda o, i, c: c + 1
     if name == "straddle":
         return lambda o, i, c: (1, 64, 65)[c % 3]
+    if name == "sparse":
+        # one queue in 32 at 4095, the others at 1 or 64, drawn again while some input would be
+        # asked for more than 1.5 grants per cell time with every output at 100%
+        rng = random.Random(seed)
+        while True:
+            table = [[[4095 if rng.random() < 1 / 32 else rng.choice((1, 64)) for _ in range(CLASSES)]
+                      for _ in range(PORTS)] for _ in range(PORTS)]
+            rounds = [sum(sum(row) for row in table[o]) for o in range(PORTS)]
+            demand = max(sum(sum(table[o][i]) / rounds[o] for o in range(PORTS)) for i in range(PORTS))
+            if demand <= 1.5:
+                return lambda o, i, c: table[o][i][c]
     raise ValueError(name)
 
 
@@ -1023,6 +1063,52 @@ def fills(quanta, policy, count, seed=1, rounds=8, jobs=1, **options):
     }
 
 
+def one_port_fill(quanta, policy, fill, seed, rounds, options):
+    # each input-port block sends output 0's queues first, then output 1's, each output's classes
+    # in a random order, and the window opens after the longest round plus 200 cell times
+    fill_seed = seed * 1000 + fill
+    rng = random.Random(fill_seed)
+    switch = Switch(quantum_rule(quanta, fill_seed), policy, announce_seed=fill_seed, **options)
+    for i in range(PORTS):
+        for o in range(PORTS):
+            classes = list(range(CLASSES))
+            rng.shuffle(classes)
+            for c in classes:
+                switch.announce(i, o, c)
+    switch.fill()
+    switch.announce_rng = None
+    longest = max(sum(row) for row in switch.quantum)
+    for _ in range(longest + 200):
+        switch.cell()
+    switch.run_rounds(rounds, 100_000_000)
+    pct = []
+    error = 0.0
+    for o in range(PORTS):
+        marks = switch.watch[o][2]
+        first, last = marks[0], marks[-1]
+        pct.append((last[1] - first[1]) * 100.0 / (last[0] - first[0]))
+        error = max(error, share_error(switch, o, first, last))
+    return min(pct), sum(pct) / len(pct), error
+
+
+def port_fills(quanta, policy, count, seed=1, rounds=8, jobs=1, **options):
+    work = [(quanta, policy, fill, seed, rounds, options) for fill in range(count)]
+    if jobs > 1:
+        with multiprocessing.Pool(jobs) as pool:
+            results = pool.starmap(one_port_fill, work, chunksize=1)
+    else:
+        results = [one_port_fill(*item) for item in work]
+    worst = [result[0] for result in results]
+    return {
+        "fills": count,
+        "output_grant_pct_min": min(worst),
+        "output_grant_pct_mean": sum(result[1] for result in results) / count,
+        "fills_below_85": sum(1 for value in worst if value < 85.0),
+        "worst_fill": worst.index(min(worst)),
+        "class_share_error_pct": max(result[2] for result in results),
+    }
+
+
 def hold_two_turns(switch, i):
     # input i holds outputs 0 and 1 in turns of 4095 cells
     for o in (0, 1):
@@ -1166,7 +1252,7 @@ THROUGHPUT_CASES = {
 }
 
 POLICIES = ("contract", "rotate", "no_first", "age", "one_hold", "oracle",
-            "lag_64", "refused_64", "random_64", "behind_64", "swap_64", "short_64", "tier_64", "tier_256", "tier_1024",
+            "lag_64", "debt_64", "refused_64", "random_64", "behind_64", "swap_64", "short_64", "tier_64", "tier_256", "tier_1024",
             "release_256_64", "release_1024_256",
             "yield_2", "yield_4", "yield_16", "yield_64", "yield_1024")
 
@@ -1176,6 +1262,14 @@ FILL_CASES = {
     "fills_case3": "class0",
     "fills_mixed": "mixed",
     "fills_by_class": "by_class",
+}
+
+PORT_FILL_CASES = {
+    "ports_q1": "1",
+    "ports_by_class": "by_class",
+    "ports_straddle": "straddle",
+    "ports_sparse": "sparse",
+    "ports_mixed": "mixed",
 }
 
 REVIEW_QUANTA = (256, 512, 1024, 2048, 4095)
@@ -1188,6 +1282,8 @@ def run_case(name, policy, seed, rounds=2, fill_count=40, jobs=1, **options):
     started = time.time()
     if name in FILL_CASES:
         result = fills(FILL_CASES[name], policy, fill_count, seed=seed, rounds=rounds, jobs=jobs, **options)
+    elif name in PORT_FILL_CASES:
+        result = port_fills(PORT_FILL_CASES[name], policy, fill_count, seed=seed, rounds=rounds, jobs=jobs, **options)
     elif name in THROUGHPUT_CASES:
         order, quanta = THROUGHPUT_CASES[name]
         result = backlogged(order, quanta, policy, rounds=rounds, seed=seed, **options)
@@ -1253,7 +1349,7 @@ def main():
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--rounds", type=int, default=2)
     parser.add_argument("--summary", action="store_true")
-    parser.add_argument("--fills", type=int, default=40, help="fills of the fills_* cases, each with its own seed")
+    parser.add_argument("--fills", type=int, default=40, help="fills of the fills_* and ports_* cases, each with its own seed")
     parser.add_argument("--jobs", type=int, default=1, help="processes for the fills of a fills_* case")
     parser.add_argument("--park-depth", type=int, default=2, help="parked queues per arbiter, 0 moves the head at once")
     parser.add_argument("--response", type=int, default=2,
