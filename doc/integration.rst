@@ -765,12 +765,12 @@ differs from 1.7 (Lerici-SCH specification, Accept picker), so a model of the
 block that predicts accepts cycle by cycle must take the new rule. The
 first-grant bound of the interface is unchanged. With every queue backlogged
 and the lists filled in random orders, every output now carries an accepted
-grant in at least 85% of cell times in the testbench's workload, and in the
-reference model with quanta of 1. Other quanta can leave an output below 85%
-over 8 list rounds in some fills: 83.0% with each quantum drawn from 1, 64 and
-4095, 83.8% to 85.0% with the quantum of class c set to c + 1, and 84.4% with
-quanta of 1, 64 and 65 at a staging depth of 16 (Lerici-SCH specification,
-Loss counts).
+grant in at least 85% of cell times in the testbench's workload, but not in
+every fill. Over 8 list rounds some fills leave an output below 85%: 79.2% with
+each quantum drawn from 1, 64 and 4095, 83.5% with the quantum of class c set
+to c + 1 (83.9% at the ports), 84.4% with quanta of 1, 64 and 65, and 84.7%
+with quanta of 1, and lower figures are possible in other fills (Lerici-SCH
+specification, Loss counts).
 
 In the 1 GHz level the arbiters' grant and loss-count registers are clocked
 50 ps before the others. No port register is among them, so the port budgets

@@ -992,6 +992,67 @@ to an output refused within its last 9 accepted grants (``LOSS_STEP``,
 ``LOSS_PRIORITY``), and ``swap_64`` links a refused head behind the queue after
 it. The cases marked not run were not made.
 
+Port-order fills
+~~~~~~~~~~~~~~~~
+
+The ``ports_*`` cases fill the lists in the order of the testbench's random
+fill-order run. Every input-port block sends output 0's queues first, then output 1's
+and so on, with the classes of one output in a random order, and waits 0 to 8
+cycles at random before about half of its messages. The window opens after the
+longest output round plus 200 cell times and holds 8 whole list rounds of every
+output. ``ports_q1`` has quanta of 1, ``ports_by_class`` the quantum c + 1 on
+class c, ``ports_straddle`` quanta of 1, 64 and 65 as ``fills_straddle``, and
+``ports_mixed`` each quantum drawn from 1, 64 and 4095. ``ports_sparse`` draws
+each quantum as 4095 with chance 1/32 and otherwise as 1 or 64, and draws again
+while some input would be asked for more than 1.5 grants per cell time with
+every output at 100%.
+
+``make model-port-fills`` runs them at staging depths 4, 8 and 16 (24, 48, 48,
+14 and 6 fills) and fails where the worst output is below 85%. It takes about
+15 minutes per policy on 14 processes under PyPy (``MODEL_PYTHON=pypy3
+THROUGHPUT_JOBS=14``). The worst output of ``lag_64``, with the fills below
+85% in parentheses:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Depth 4
+     - Depth 8
+     - Depth 16
+   * - ``ports_q1``
+     - 86.71% (0)
+     - 84.84% (1)
+     - 84.70% (1)
+   * - ``ports_by_class``
+     - 83.71% (2)
+     - 83.86% (4)
+     - 83.51% (4)
+   * - ``ports_straddle``
+     - 85.84% (0)
+     - 84.84% (1)
+     - 84.43% (2)
+   * - ``ports_sparse``
+     - 84.86% (1)
+     - 85.04% (0)
+     - 85.25% (0)
+   * - ``ports_mixed``
+     - 82.59% (2)
+     - 81.38% (5)
+     - 79.19% (3)
+
+The class share error is 0.000% in every fill. ``debt_64`` is the last
+candidate of the search in ``runs/port_fills_1_8.rst``. It keeps a second long
+count per arbiter (+7 for a refusal, -1 for an accept, floored at 0, up to
+2^24 - 1), puts free short grants of ``behind`` outputs ahead of the other free
+short grants, and lets the free output with the highest level (bit length of
+the count above 8) take over the newer of two holds when its short count is
+full and its level is at least 2 above that hold's. It replaces the takeover
+of ``lag_64``. It gives 86.71%, 84.84% and 84.70% in ``ports_q1``, 86.08%,
+85.41% and 83.00% in ``ports_by_class``, 82.73%, 85.24% and 84.29% in
+``ports_straddle``, 85.57%, 85.30% and 86.62% in ``ports_sparse`` and 84.03%,
+81.00% and 83.58% in ``ports_mixed``.
+
 Earlier picker
 ~~~~~~~~~~~~~~
 

@@ -888,8 +888,8 @@ Over 8 whole list rounds of each of 40 fills, the worst output gets 86.2% of
 cell times with quanta of 1 and 85.9% with quanta of 1, 64 and 65, against
 80.9% and 80.5% with the picker of release 1.7, and 86.1% over 12 fills with
 class 0 at 4095 and the others at 1. With quanta of 1 it stays above 85% at
-staging depths of 4, 8 and 16 as well. The target is missed in three kinds
-of fill:
+staging depths of 4, 8 and 16 as well in those fills. The target is missed in
+four kinds of fill:
 
 * With each quantum drawn from 1, 64 and 4095 the worst output gets 83.0%
   over 12 fills, 3 of them below 85%. Some inputs hold more long queues than
@@ -901,11 +901,18 @@ of fill:
   depths.
 * With quanta of 1, 64 and 65 at depth 16 it gets 84.42% over 48 fills, two of
   them below 85%.
+* In fills made output by output from every input at once, as at the ports,
+  each of the five kinds of quanta of Models, Port-order fills leaves an
+  output below 85% at some depth, quanta of 1 as well (84.70% at depth 16),
+  and quanta drawn from 1, 64 and 4095 give 79.19% at depth 16. The
+  testbench's fill-order run gives 83.89% at the ports with the quantum of
+  class c set to c + 1 (seed 6 of ``+fill=by_class``).
 
-The mean share in these fills is 88.7% to 89.9%, and the misses are in the
+The mean share in these fills is 87.7% to 91.7%, and the misses are in the
 spread between outputs over the 5,000 or so cell times of 8 rounds. Changes
 of the tiers, the loss counts and the holds that lifted one of these cases
-lowered another (Models, Fill orders).
+lowered another (Models, Fill orders and Port-order fills). Other fills can
+leave an output lower than these figures.
 
 Latency to grant
 ----------------

@@ -61,6 +61,7 @@ kit_rules (1.3)        whole sign-off   +64.3 ps    0      +14.7 ps    --       
 kit_rules (1.6)        whole sign-off   +130.1 ps   0      +14.6 ps    --                     0 / 0 (note 3)  11,046 um2 cells, 54.4%
 kit_rules (1.8)        whole sign-off   +97.5 ps    0      +14.6 ps    --                     0 / 0 (note 3)  13,691 um2 cells, 59.9%
 kit_rules (1.8, 1G)    whole sign-off   +65.5 ps    0      +14.5 ps    --                     0 / 0 (note 3)  13,783 um2 cells, 60.2%
+port_fills_1_8         reference model  --          --     --          --                     --              --
 =====================  ===============  ==========  =====  ==========  =====================  ==============  ===================
 
 Note 1: the first route's slack was reported without parasitics and is not a
@@ -112,6 +113,11 @@ judged in drc (``kit_rules.rst``): 1.0 and 1.6 OPEN on their listed goals,
 the 1.3 grade OPEN on its listed goal, both 1.8 levels SIGNOFF PASS.
 
 Note 3: as note 2, with the own deck of gaps at short edges also at 0 markers.
+
+The port_fills_1_8 row measures the 1.8 picker in fills made output by output
+as at the ports, in the reference model and with the fill-order bench on the
+RTL, and the picker changes tried against their shortfall, none of which
+lifted every case (``port_fills_1_8.rst``).
 
 ``signoff.csv`` holds the main figures of the whole sign-off run, written by
 its ``--record``.
