@@ -111,14 +111,15 @@ is the 1.8 picker, since no output is held.
 Why no change lifted every case
 -------------------------------
 
-The mean share is 87.7% to 91.7%, near what random meetings of 16 heads on 16
-inputs of two accepts each allow, and the misses are in the spread between
-outputs over 8 rounds. A takeover moves a wait from one output to another but
+The mean share is 87.7% to 91.7%. Heads that met at random, one to each input
+on average, would leave each output about 89.6% (a Poisson count with mean 1
+exceeds 2 by 0.104 on average). The misses are in the spread between outputs
+over 8 rounds. A takeover moves a wait from one output to another but
 puts a whole new turn in place of one partly served, so the meeting of three
-heads lasts longer. In one fill with quanta by class at depth 16, inputs met
-three or more grants in 7,462 cell times with the 1.8 picker, in 8,260 with the
-takeover two levels up and in 8,626 with one level up, and the mean fell from
-90.69% to 89.19% and 88.70%. A strict order of free outputs by debt level
+heads lasts longer. In one fill with quanta by class at depth 16, an input met
+three or more grants 7,462 times (counted over inputs and cell times) with the
+1.8 picker, 8,260 times with the takeover two levels up and 8,626 times with
+one level up, and the mean fell from 90.69% to 89.19% and 88.70%. A strict order of free outputs by debt level
 brings outputs into step, as the strict orders of the 1.8 search did, and
 lowered the mean by up to 4 points. The debt count cannot tell the outputs of
 one window apart where the window is short: in the worst fill of ``debt_64``
